@@ -1,0 +1,746 @@
+==================
+TXE Specification
+==================
+
+1. Design
+=========
+
+TXE is the transmit engine of a virtio-net device with 512 split-ring queues. It takes doorbells
+from the host, reads avail entries and descriptors from host memory, walks each descriptor chain
+into payload commands for the east side, and writes used elements, used indices and avail_event
+back to host memory. It raises an MSI-X request where the event-index test asks for one. A register
+ring node sets the queues up, and a 576-bit host-write bus of the neighbouring receive tile passes
+through the block in two register stages.
+
+VIRTIO_F_EVENT_IDX is negotiated and VIRTIO_F_INDIRECT_DESC is not. The ring layout and the event
+index follow Virtual I/O Device (VIRTIO) Version 1.2, section 2.7 (Split Virtqueues). The ports,
+registers and host memory formats are given in the TXE Interface specification, which is part of
+this specification.
+
+The block is one flat level in the ASAP7 PDK, clocked at 893 MHz (1.120 ns), with about 52,000
+standard cells and 16 SRAM macros. It is signed off at the slow corner (SS, 0.63 V, 100 C) with 5%
+OCV, and for hold also at the fast corner.
+
+The parameters and fixed sizes of the design are listed in the table below.
+
+=================== ========= ===============================================================
+name                value     meaning
+=================== ========= ===============================================================
+``READS_IN_FLIGHT`` 32        fetch read tags 0 to READS_IN_FLIGHT-1, accepted range 16 to 48
+``BEAT_BUFFER``     4         read-data beats buffered, equal to the beat credits
+``HOLD_CYCLES``     256       longest hold of a run after a read-back moved K (section 4.5)
+``RUN_LIMIT``       16        packets a grant at reset, register-programmable 1 to 16
+``NODE_ID``         8'h05     ring node address, a parameter of ``txe_ring_node`` only
+queues              512       queue number 0 to 511
+descriptor slots    64        16 descriptors each
+avail segments      64        32 entries each
+completion entries  512       in-order completion queue
+event read tags     16        tags 48 to 55 for used_event, 56 to 63 for the avail index
+=================== ========= ===============================================================
+
+Each queue has four 16-bit indices in the run-state memories. The known avail index K is the
+newest avail index that the engine has learnt from a doorbell or a read-back. The next avail
+position P is the first position not yet claimed for fetch. The used index U counts retired
+packets, and S is the used index that the last event test used. Positions and indices run free
+over 16 bits, and position p names ring slot p mod size.
+
+2. Performance
+==============
+
+2.1 Packet Rate
+---------------
+
+A 400 Gb/s port carries at most 595.2 Mpps of minimum-size frames. The engine sustains one
+single-descriptor packet every 1.5 cycles, and 595.2 Mpps x 1.5 = 892.8 MHz sets the clock at
+893 MHz (1.120 ns). The figure holds when each grant carries four or more packets. A grant then
+retires as a batch of at least four used elements, which costs at most three host writes (two
+element lines and the used index) in the six cycles of four packets.
+
+The figure assumes the traffic of the workload run: several busy queues, the driver at least 128
+entries ahead of the engine, heads that are used in order so that each block of 16 descriptors
+serves 16 packets, and a host read latency of 750 ns x READS_IN_FLIGHT / 32.
+
+2.2 Reads in Flight
+-------------------
+
+Each packet costs one avail entry (2 bytes) and one descriptor (16 bytes). An avail read brings
+up to 128 entries and a descriptor read brings one slot of 16 descriptors, so a packet needs
+1/128 + 1/16 = 0.0703 reads and one read serves 14.2 packets on average. By Little's law,
+750 ns of host read latency at 595.2 Mpps holds 446 packets in flight. The table below gives the
+latency that the tag count covers at the full rate.
+
+=================== ======================= ====================== ====================
+READS_IN_FLIGHT     packets in flight       latency covered        bench read latency
+=================== ======================= ====================== ====================
+16                  228                     382 ns                 375 ns (335 cycles)
+32                  455                     765 ns                 750 ns (670 cycles)
+48                  683                     1,147 ns               1,125 ns (1,004 cycles)
+=================== ======================= ====================== ====================
+
+The latency that the rate holds through scales with the tag count, and the workload run uses
+750 ns x READS_IN_FLIGHT / 32. At 32 tags the margin is 14.6 ns for each tag, so a tag must not be
+held more than 13 cycles beyond the host latency, counting its last beat, the drain into the cache
+and the issue of the next read. Host read latency is counted from the edge at which the request
+is sampled to the edge at which its first beat is sampled.
+
+The completion unit's 2-byte reads use tags 48 to 63 and take nothing from the fetch tags.
+
+2.3 Buffer Sizes
+----------------
+
+The read data of the workload is 4 beats for each descriptor read and 4 for each avail read, so
+0.281 beats a packet or 0.1875 beats a cycle. The four beat credits carry that rate while the
+credit loop (credit pulse, host reaction, beat register, drain) stays within 21 cycles.
+
+The completion queue of 512 entries holds each packet between its first command and its
+retirement. At 1.5 cycles a packet it covers 768 cycles (860 ns) of transmit completion latency
+before the walker stalls on a full queue.
+
+The 64 descriptor slots and 64 avail segments hold the 455 packets in flight at 32 tags in about
+29 slots and 15 segments, and the rest serve the runs that the walker is working on.
+
+2.4 One Packet a Grant
+----------------------
+
+With RUN_LIMIT = 1 and several busy queues, consecutive completion entries belong to different
+queues. Each batch is one element, so each packet costs an element line and a used-index write
+on a host-write port of one line a cycle. The rate is then 2 cycles a packet when no used element
+crosses a 32-byte line, which is the case when used_addr mod 8 = 4. When used_addr mod 8 = 0,
+one element in four straddles two lines and needs a second line write, and the rate is 2.25
+cycles a packet.
+
+2.5 Hit Latency
+---------------
+
+A doorbell on an idle queue whose avail entries and descriptors are resident reaches its first
+payload command within 12 cycles. The count runs from the edge at which the doorbell transfer
+happens to the first edge at which ``tx_cmd_valid`` is sampled high for that packet. It holds
+with the walker idle and ``tx_cmd_ready`` high. Section 3.1 gives the stages and section 4.5 the
+only way in which a queue reaches that state.
+
+2.6 Interrupt Delay
+-------------------
+
+A queue gets a used_event read once all its used-index writes are acknowledged (rule C2 of
+section 4.9). Eight tags serve the test-pending map in round-robin order. In the worst case all
+512 queues are pending at once, which takes 64 rounds of reads. A queue whose bit is set again
+while its read is out waits for that read first, so the MSI-X request of a queue is raised at
+most 65 host read latencies after the queue's last used-index write is acknowledged. At 750 ns
+that is 48.8 us, to which any back-pressure on ``tx_msix_ready`` adds.
+
+A queue that retires batches back to back always has a used-index write outstanding while the
+host takes longer to acknowledge than the queue takes to retire the next batch. Its event test
+then waits until its traffic pauses. No interrupt is lost, because the last used-index write of
+each burst is tested.
+
+2.7 Idle Transitions
+--------------------
+
+A queue becomes idle when a claim takes all the entries it knows (P = K). The engine then writes
+avail_event = K, and once that write is acknowledged it reads the avail index back. Each idle
+transition therefore costs one host-write line with two strobed bytes, one 2-byte host read with
+one beat, and one request credit. It happens at most once a grant. With four or more packets a
+grant the host-write port then carries at most four lines in six cycles, and the rate of section
+2.1 holds. A queue that goes idle after each single packet costs up to four writes a packet.
+
+When a read-back moves K and no doorbell follows, the new packets of that queue wait for
+HOLD_CYCLES = 256 cycles (287 ns) before they are issued. Other queues are not delayed.
+
+3. Units and Pipeline
+=====================
+
+The RTL contains one module per file. The units and their estimated cell counts are listed in
+the table below. The counts are checked at the first synthesis, and READS_IN_FLIGHT is then set
+within 16 to 48 to come nearest to 52,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 40 10
+
+   * - unit
+     - modules
+     - function
+     - est. cells
+   * - doorbell and scheduler
+     - ``txe_doorbell``, ``txe_scheduler``
+     - doorbell FIFO, 512-bit pending map, two-level round robin over 16 groups of 32, hold release
+     - 6,000
+   * - fetch
+     - ``txe_fetch``
+     - avail and descriptor read requests, tag table, beat buffer, steering into the caches
+     - 10,000
+   * - avail cache
+     - ``txe_avail_cache``
+     - 64 segments of 32 entries, per-queue segment lists
+     - 4,000
+   * - descriptor cache
+     - ``txe_desc_cache``
+     - 64 slots of 16 descriptors, tag compare on {queue, head[15:4]}, slot validity
+     - 7,000
+   * - walker
+     - ``txe_walker``
+     - chain walk, payload commands, completion-entry allocation, hold table
+     - 4,000
+   * - completion
+     - ``txe_completion``
+     - completion queue, used-line coalescing, event test, avail_event, MSI-X
+     - 8,000
+   * - run state
+     - ``txe_run_state``
+     - run-state read-modify-write with forwarding
+     - 2,500
+   * - queue context
+     - ``txe_queue_context``
+     - context memories, enable flops, ring registers, enable and disable
+     - 1,500
+   * - ring node
+     - ``txe_ring_node``
+     - decode, forward, crossing to ``clk``
+     - 2,000
+   * - pass-through
+     - ``txe_passthrough``
+     - 2 x 576 flip-flops without reset
+     - 2,500
+   * - buffers
+     -
+     - from synthesis and repair
+     - 4,500
+
+The front end (doorbell, scheduler, fetch, both caches and walker) sits behind the wrapper
+``txe_front``. SRAMs, clock gates and synchronisers sit behind the wrappers ``txe_sram_1rw``,
+``txe_sram_1r1w``, ``txe_clock_gate`` and ``txe_sync``.
+
+Fetch is decoupled from the walker so that host latency is hidden. A claimed run {q, P, n}
+passes three stages in order. The avail stage reads the entries that are not cached, the head
+stage reads the heads and requests the descriptor slots that are neither cached nor in flight,
+and the walker waits for each slot and issues the commands.
+
+3.1 Hit Path
+------------
+
+The hit path is budgeted at 11 register stages, listed in the table below. The doorbell register
+is loaded at the acceptance edge (edge 0), so the output register is loaded at edge 10 and
+``tx_cmd_valid`` is first sampled high at edge 11, one edge inside the limit of 12. Each FIFO on
+the path is bypassed when it is empty.
+
+===== ========================= ====================================================
+stage register loaded at edge   work
+===== ========================= ====================================================
+1     0                         doorbell register (skid buffer entry)
+2     1                         pending-map set, or hold release
+3     2                         scheduler, group select
+4     3                         scheduler, queue select within the group
+5     4                         active-queue lookup (run and segment of the queue)
+6     5                         avail-cache read
+7     6                         head register
+8     7                         slot tag compare on {queue, head[15:4]}
+9     8                         descriptor-cache read
+10    9                         command assembly
+11    10                        output register (``tx_cmd_valid``)
+===== ========================= ====================================================
+
+The doorbell's UPDATE_KNOWN goes to the run state beside this path. Its two-cycle response is
+not waited for, because a doorbell that releases a held queue is compared with the K that the
+hold table recorded. A run that is held at the walker input has already passed stages 5 to 7 and
+enters at stage 8 once it is released, so the table is the longest path that a hit can take.
+
+4. Operation
+============
+
+4.1 Doorbells and the Known Index
+---------------------------------
+
+A doorbell {idx, q} passes the doorbell FIFO (a two-entry skid buffer and four entries) and is
+dropped if queue q is disabled. Otherwise it goes to the run state as UPDATE_KNOWN, which moves
+K only by rule C1 (section 4.9). A doorbell that moves K sets the queue's pending
+bit. An avail-index read-back is applied by the same operation under the same rule.
+
+4.2 Scheduling and Claims
+-------------------------
+
+The scheduler picks one pending queue at a time by a two-level round robin (16 groups of 32)
+and sends CLAIM to the run state, which returns n = min((u16)(K - P), RUN_LIMIT) and stores
+P + n. The pending bit is cleared when n = 0 or P + n = K. A doorbell and a claim on one queue
+meet at the run-state front port, which takes one operation a cycle and answers in order two
+cycles later, and the pending map applies sets and clears in the order of those answers. A
+doorbell that moves K after a claim has cleared the bit therefore sets it again. When P + n = K
+the queue is idle and the scheduler sends an idle notice {q, K} to the completion unit.
+
+4.3 Fetch and Caches
+--------------------
+
+The avail stage reads from the first missing position of a run, with the address and length of
+TXE Interface, section 5.1. A read stops at K, at the end of the ring and at the end of the fourth
+32-entry segment, so it does not read an entry that the driver has not published. The head stage
+waits for a run's entries in order, reads the heads, and requests the slot {q, h[15:4]} for each
+head whose slot is neither cached nor in flight. A descriptor read stops at the end of the
+table.
+
+Each slot records the K at which its read was issued (K_slot). A lookup for the packet at
+position p hits only if (u16)(K_slot - 1 - p) < size. A slot of queue q is invalidated when the
+walker finishes the packet at position K_slot - 1 of q. Slots and segments in use by a run in
+flight are not replaced, and an avail segment is freed once the walker has consumed its last
+entry. The read-data buffer holds four beats and returns a beat credit for each beat that it
+drains.
+
+A descriptor slot is filled one row across the four banks a beat, and a walker read uses one
+bank. A fill and a walker read can meet on one bank, and their order is free. A slot becomes
+visible to lookups only after its last beat is written, and a slot in use is not filled, so
+the order changes no command.
+
+4.4 Walker
+----------
+
+The walker takes runs in order, waits for each packet's slot, follows NEXT within cached slots
+(requesting a missing slot and waiting for it), and issues one command per descriptor. It
+allocates one completion entry per packet and stalls while the completion queue is full. A
+chain ends at a descriptor without NEXT, at a NEXT index of size or more, or after size
+descriptors.
+
+4.5 Read-back and Hold
+----------------------
+
+After the avail_event write of an idle transition is acknowledged, the completion unit reads the
+avail index (tags 56 to 63) and hands {q, value} to the doorbell unit as a read-back. This
+catches entries that the driver published while the write was in flight, for which no doorbell
+will come. The read-back is applied like a doorbell. If it moves K, the queue is held. Its run
+is claimed and fetched, but the walker does not issue it until a doorbell for the queue is
+accepted or HOLD_CYCLES pass, whichever comes first.
+
+Any doorbell accepted for a held queue releases it, whatever its index. A doorbell whose index
+equals K releases the queue without moving K. A doorbell that moves K releases it and sets the
+pending bit. A held run is set aside in a small table of held queues at the walker input, so
+that runs of other queues pass it. Later runs of a held queue wait behind it to keep avail order.
+A read-back that finds the table full does not hold.
+
+This is how a queue legally reaches the hit state of section 2.5. The driver publishes entries
+around the time of the engine's avail_event write, and its doorbell for them arrives after the
+read-back has seen them. The read-back moves K, and the entries and descriptors of the held run
+are fetched while the doorbell is on its way. The doorbell then releases the run, and its first
+command leaves within 12 cycles. No other sequence leaves an idle queue
+with entries resident, because avail reads do not pass K and a slot does not hit at or above its
+K_slot.
+
+4.6 Completion and Used Writes
+------------------------------
+
+The completion queue (512 entries) holds {queue, head} for each packet in flight, with a
+512-bit done map in flip-flops. Transmit completions set done bits in any order. Retirement is
+strictly in allocation order and never waits for a host read. Consecutive retirements of one
+queue are coalesced into aligned 32-byte used-ring line writes whose strobes cover only the
+element bytes. A batch ends when the next entry belongs to another queue, when it is not done and
+the line writer is free, at ring slot size-1, or at 16 elements. Batches therefore grow while the
+host-write port is busy. After each batch the used index is written.
+
+USED_ADD on the run state's completion port returns U and stores U + n. Back-to-back batches of
+one queue take one cycle, with a 16-bit increment and a forwarding mux after the run-state read.
+The host-write port sends writes in the order they are queued, and the host acknowledges them in
+that order, so the used index of a batch is not visible before its elements.
+
+4.7 Event Test and MSI-X
+------------------------
+
+An acknowledged used-index write sets the queue's bit in a 512-bit test-pending map. A pending
+queue gets a used_event read (tags 48 to 55) when it has no used_event read in flight, no
+used-index write queued or unacknowledged, and a tag is free. The tag entry records the U of the
+run state, which by that rule has been acknowledged. When the read returns e, the unit computes
+need_event(e, U_recorded, S), stores S = U_recorded, and queues an MSI-X request if the test
+passed and the queue's vector is not 0x7FF. A bit set again while the read was out causes one
+more read.
+
+Avail_event is written on each idle notice {q, K} as 2 bytes at used_addr + 4 + 8 x size. Its
+acknowledge starts the read-back of section 4.5.
+
+4.8 Enable and Disable
+----------------------
+
+An ENABLE write of 1 to a disabled queue zeroes its four indices, clears its pending bit, hold,
+avail segments and descriptor slots (through a ``queue_clear`` pulse to the front end), then
+sets the enable bit and responds. Enabling an enabled queue has no effect.
+
+An ENABLE write of 0 clears the enable bit at once. From then on doorbells and read-backs of the
+queue are dropped and it gets no new grant. Runs already claimed finish and their commands are
+issued. The response waits until the queue is quiet, that is when all of the following hold:
+
+* the front end has no run, read tag, slot fill or hold of the queue (``front_quiet``),
+* every completion entry allocated before that point has retired,
+* every host write queued before that point is acknowledged,
+* no test-pending bit, used_event read, avail-index read or MSI-X request of the queue waits.
+
+The ring node serves one access at a time, and a ring reset does not end the wait (section 10),
+so no COMMIT or ENABLE can reach a queue that is still being disabled.
+
+4.9 Design Rules
+----------------
+
+The rules in the table below settle cases that the second design review raised. Each is stated
+where it applies, and the TXE Design Review lists the runs that cover them.
+
+====== ==================================================================== ===========
+rule   statement                                                            section
+====== ==================================================================== ===========
+C1     K changes only when (u16)(new - K) is 1 to size, from a doorbell or  4.1
+       a read-back, so a late doorbell never moves K backwards.
+C2     A used_event read is issued only when the queue has no used-index    4.7
+       write queued or unacknowledged, and its tag records that index.
+C3     A disable is acknowledged only when the queue also has no queued or  4.8
+       unacknowledged host write, no pending event test or avail-index
+       read, and no waiting MSI-X request.
+C4     A descriptor slot is invalidated once the walker finishes the        4.3
+       packet at K_slot - 1, so it cannot hit again after the 16-bit
+       index wraps.
+C5     The 12-cycle hit state is reached only through the read-back hold.   4.5
+C6     After every completed event test, S takes the tested used index,     4.7
+       whether or not an MSI-X request was raised.
+====== ==================================================================== ===========
+
+5. Memories
+===========
+
+The design uses 16 macros of the ASAP7 platform, listed in the table below. Their Liberty views
+are typical only (218 ps clock to output, 50 ps setup and hold), so all figures that rest on
+them are estimates, and timing applies a 10% derate to them.
+
+================== ==================== ===== =============== ==================================
+function           macro                count size (um)       organisation
+================== ==================== ===== =============== ==================================
+queue context      fakeram7_256x256     2     33.25 x 84.0    bank = queue[0], row = queue[8:1]
+run state          fakeregfile_128x64   4     8.36 x 33.6     bank = queue[1:0], row = queue[8:2]
+descriptor cache   fakeram_256x128      4     16.72 x 84.0    bank = descriptor[1:0],
+                                                              row = slot x 4 + descriptor[3:2]
+avail-entry cache  fakeram7_256x32      4     8.36 x 42.0     two entries a word, bank =
+                                                              word[1:0], row = segment x 4 +
+                                                              word[3:2]
+completion queue   fakeram_256x64       2     16.72 x 42.0    bank = entry[0], row = entry[8:1]
+================== ==================== ===== =============== ==================================
+
+The macros cover 15,136 um2. A queue-context word holds desc_addr [63:0], avail_addr [127:64],
+used_addr [191:128], size [207:192] and vector [218:208]. A run-state word holds K [15:0],
+P [31:16], U [47:32] and S [63:48], written through the bit mask of the 1R1W register file. In
+the avail cache, entry 2w of a segment lies at [15:0] of word w, and word = entry[4:1].
+
+The enable bits and the size_log2 of each queue are flip-flops in the queue-context unit, because
+the doorbell, scheduler, fetch and completion units read them each cycle. A read of a run-state
+row that is written in the same cycle returns the old data, and the run-state unit forwards the
+new value.
+
+6. Area and Outline
+===================
+
+The standard-cell area is estimated at 8,900 um2, from 14,000 flip-flops at the 0.365 um2 of
+SDFHx1 and 38,000 other cells at 0.1 um2. The outline is sized from this post-scan area, since
+synthesis gives DFFHQNx1 (0.292 um2) and the scan swap adds 25% to each flop. With the macros,
+the core holds 24,040 um2 of cells and macros. At 54% utilisation that is a core of 44,500 um2,
+which at a width of 1.6 times the height is 267 x 167 um.
+
+These figures are estimates from cell counts. The outline is derived again from the first full
+synthesis and is fixed at RTL freeze.
+
+7. Floorplan
+============
+
+7.1 Macro Band
+--------------
+
+The 16 macros stand in one band, 84 um tall, flush with the south edge of the core. Each macro
+has all its signal pins on one long edge on M4 (the west edge in the LEF's orientation), so the
+columns are placed in mirrored pairs whose pin edges face a shared channel. The order from west
+to east, with the widths, is given in the table below.
+
+=========================== ============ ============================================
+column or channel           width (um)   contents
+=========================== ============ ============================================
+west pass-through column    6.0          stage 1 of the pass-through, no macros
+avail cache, pair           2 x 8.36     two stacks of two, pins into channel 1
+channel 1                   8.0 to 9.5
+descriptor cache            4 x 16.72    two pairs, pins into channels 2 and 3
+channels 2 and 3            8.0 to 9.5
+queue context               2 x 33.25    either side of channel 4
+channel 4                   8.0 to 9.5   ring pins and ``ring_clk`` tree
+run state, pair             2 x 8.36     two stacks of two, pins into channel 5
+channel 5                   8.0 to 9.5
+completion queue            16.72        one stack of two, pins facing east
+east pass-through column    6.0 or more  stage 2 of the pass-through, the spare width,
+                                         the completion queue's pin channel
+=========================== ============ ============================================
+
+The 11 macro columns take 183.5 um. With five channels of 8 um and the two pass-through columns the
+band needs at least 235.5 um, and with channels of 10 um it would need 245.5 um, against a core
+width of 267 um. The floorplan script fails if the core is narrower than the band. The channels are
+widened to at most 9.5 um, which leaves the east column about 30 um wide at the estimated outline.
+The run-state stacks are 67.2 um tall, and the rows above them hold run-state logic.
+
+The avail and descriptor caches lie under the fetch unit, the queue context either side of the
+central channel with the ring node just north of it, and the run state and completion queue
+under the completion unit. Soft placement blockages cover the mouths of the channels so that
+their routing is not crowded by logic.
+
+7.2 Logic Band
+--------------
+
+The logic band above the macros is 83 um tall. From west to east it holds the doorbell and
+scheduler, fetch with its read-data buffer, the walker, and the completion unit. Signals route on
+M1 to M7, and M8 and M9 carry only power. M1 to M4 are blocked over the macros.
+
+7.3 Pins
+--------
+
+The pins are placed by edge as the table below gives.
+
+======= ============================================================ ======
+edge    pins                                                         count
+======= ============================================================ ======
+north   ``host_db_*``, ``host_rreq_*`` and ``host_rdata_*`` over     629
+        the west half
+north   ``host_wr_*`` and ``host_wack_*`` over the east half          356
+north   ``clk`` at the centre, ``rst_n`` beside it                    2
+east    ``tx_*`` beside the completion unit and walker, above the     170
+        macro band
+east    ``pass_out[575:0]`` over the whole edge height, on M4         576
+west    ``pass_in[575:0]`` over the whole edge height, on M4          576
+west    ``scan_en``, ``scan_in[14:0]`` and ``scan_out[14:0]`` on M6   31
+south   ``ring_in``, ``ring_out``, ``ring_clk``, ``ring_rst_n``,      76
+        ``scan_in[15]`` and ``scan_out[15]`` at the mouth of
+        channel 4
+======= ============================================================ ======
+
+The north edge needs a pitch of 0.27 um and the east edge 0.22 um, several routing tracks a pin
+at the 0.048 um pitch of M4 and M5. The ports of the 15 core scan chains stand on the west edge,
+each at the height of the band of flops that its chain is stitched from, on M6, which the
+pass-through pins leave free. The ring chain's ports go with the ring pins.
+
+7.4 Pass-through Columns
+------------------------
+
+Bit i of ``pass_in`` and bit i of ``pass_out`` are placed at the same height, so the bus keeps
+the neighbour's bit order at both edges. Stage 1 stands in the west column and stage 2 in the
+east column. 576 SDFHx1 need 155.5 um of rows at one cell a row, and the rest of each 6 um column
+holds the port buffers and taps. The net from stage 1 to stage 2 crosses the core width of about
+267 um with a full cycle (section 9.1).
+
+8. Clocks
+=========
+
+The two clocks are listed in the table below.
+
+============ ================ ============= ==========================================
+clock        functional       scan shift    domain
+============ ================ ============= ==========================================
+``clk``      1.120 ns         10 ns         all logic except the ring side of the node
+``ring_clk`` 4.000 ns         10 ns         ring side of ``txe_ring_node``
+============ ================ ============= ==========================================
+
+``clk`` feeds all core flip-flops and the clock pins of the 16 macros from one balanced tree
+rooted at the centre of the core, with its trunk on M5 and large buffers. The macros are taken
+off the tree builder's macro tree and balanced with the flip-flops, 0 to 40 ps early, which eases
+hold at their inputs and gives setup to their read paths. ``ring_clk`` has its own small tree in
+channel 4. Clock gates are placed in the RTL through ``txe_clock_gate``, one for each register
+group with a common enable.
+
+The clock targets are listed in the table below.
+
+=========================================== ============ ===========================
+target                                      limit        scope
+=========================================== ============ ===========================
+insertion delay, ``clk``                    350 ps       flip-flops and macro pins
+skew, ``clk``                               80 ps        flip-flops and macro pins
+port registers from the mean arrival        56 ps        5% of the ``clk`` period
+port registers from the mean arrival        200 ps       5% of the ``ring_clk`` period
+=========================================== ============ ===========================
+
+A flip-flop to flip-flop path in ``clk`` keeps 1,120 - 34 - 80 = 1,006 ps after uncertainty and
+skew. The launching flop's clock to output (about 85 ps at the slow corner), the capturing flop's
+setup (about 40 ps) and 5% OCV on up to 200 ps of unshared clock path (20 ps) leave about 860 ps
+for logic and wire, which is 12 to 14 levels of simple gates. The port-register limit keeps the
+1,152 pass-through flops, which span the full core width, within both neighbours' budgets.
+
+9. Timing Budgets
+=================
+
+9.1 Ports
+---------
+
+Port delays count from the mean clock arrival at the registers, and the minimum port delays
+are zero, so hold at the ports is closed inside the block. The internal budgets per interface are
+given in the table below. Each budget covers the path from the pin to the flop's D pin including
+its setup, or from the flop's clock pin to the pin including its clock to output.
+
+============================ ============== ============== =========== ===================
+interface                    clock          external delay uncertainty internal budget
+============================ ============== ============== =========== ===================
+north ``host_*``             ``clk``        560 ps         34 ps       526 ps
+east ``tx_*``                ``clk``        450 ps         34 ps       636 ps
+``pass_in``, ``pass_out``    ``clk``        500 ps         34 ps       586 ps
+``ring_in``, ``ring_out``    ``ring_clk``   1,600 ps       120 ps      2,280 ps
+every port in shift          both at 10 ns  4,000 ps       34, 120 ps  5,966 ps, 5,880 ps
+============================ ============== ============== =========== ===================
+
+On the north side 526 ps leave about 440 ps of wire and buffers after the clock to output, or
+about 485 ps after setup. The two pass-through stages are 1,086 ps apart after uncertainty, which
+leaves about 960 ps for the 267 um between them. The hold uncertainty is 8 ps everywhere.
+
+9.2 SRAM Paths
+--------------
+
+The SRAM paths are budgeted in the table below at the slow corner, with the macros' typical
+values derated by 10%. These figures are estimates.
+
+==================== ===================================================== ==========
+path                 budget                                                remaining
+==================== ===================================================== ==========
+read                 1,120 - 34 uncertainty - 240 clock to output - 40     806 ps
+                     setup of the capturing flop
+write                1,120 - 34 uncertainty - 85 clock to output - 55      906 ps
+                     macro setup - 40 early macro clock
+hold at macro input  55 macro hold + 8 uncertainty + 40 flop before the    70 ps
+                     macro - 33 fast-corner clock to output                added
+==================== ===================================================== ==========
+
+The added hold delay is about five BUFx2 at the fast corner on each of the 1,976 macro input
+pins in the worst case, where a launching flop is clocked 40 ps before the macro. The macros'
+early clock of section 8 reduces it.
+
+9.3 Clock-domain Crossing
+-------------------------
+
+The ring node passes each access between ``ring_clk`` and ``clk`` by a request and acknowledge
+through ``txe_sync``, with the address, data and write bit held stable from the request until the
+acknowledge. The answer crosses back the same way. A crossing path therefore needs only a bound
+on its delay of one ``clk`` period (1.120 ns), ignoring clock latency, because the request reaches
+the destination at least one period after the data. Hold is not checked on those paths.
+
+10. Resets
+==========
+
+Both resets are active low and may be asserted asynchronously. Each passes ``txe_sync`` (two
+flops) in its own domain and acts synchronously. ``rst_n`` gives ``core_reset`` in ``clk`` and
+``core_reset_ring`` in ``ring_clk``. ``ring_rst_n`` gives ``ring_reset`` in ``ring_clk`` and
+``ring_reset_core`` in ``clk``. The synchronised resets clear control state only (valid bits,
+pointers, counters, state machines, enables and credits). Data registers, the memories and the
+pass-through have no reset.
+
+A reset of one domain alone leaves the other domain running, and no port accepts a transfer while
+the logic behind it is in reset.
+
+* ``rst_n`` alone clears the whole core. Outstanding reads, writes, commands, acknowledges and
+  credits are dropped, and the host interface and the east side must be reset by the same
+  ``rst_n`` so that they drop theirs on the same edge. The engine gives its beat credits only
+  after the reset ends. While ``core_reset_ring`` is high the ring node answers each access to
+  this node with an error flit and forwards all other flits, and it abandons an access that was
+  in progress with an error flit.
+* ``ring_rst_n`` alone clears the ring side of the node and, through ``ring_reset_core``, the
+  core side of the crossing. An access in progress gets no response. The core keeps running, and
+  a disable that is waiting for its queue to become quiet goes on, with its response dropped. The
+  core side takes the next access only after that wait ends.
+
+The minimum lengths follow from the crossing. When ``rst_n`` falls, the ring side sees
+``core_reset_ring`` within 3 ``ring_clk`` periods (12 ns) and clears its request, and that change
+reaches the core through ``txe_sync`` within 3 ``clk`` periods (3.4 ns). The core must still be in
+reset then, so ``rst_n`` must stay low for at least 15.4 ns. In the other direction,
+``ring_rst_n`` reaches the core within 3.4 ns, and the cleared acknowledge reaches the ring side
+within 12 ns, which needs 15.4 ns too. The table below gives the minimum lengths, which also
+cover the two synchroniser flops and one reset cycle in each domain.
+
+================ =============================== ===========
+reset            minimum length                  needed
+================ =============================== ===========
+``rst_n``        16 ``clk`` cycles (17.9 ns)     15.4 ns
+``ring_rst_n``   4 ``ring_clk`` cycles (16 ns)   15.4 ns
+================ =============================== ===========
+
+Because the ring side leaves ``core_reset_ring`` 8 to 12 ns after ``rst_n`` rises and the core
+leaves reset within 3.4 ns, no access reaches a core that is still in reset.
+
+11. Scan and Clock Gating
+=========================
+
+Full scan uses the ASAP7 SDFHx1 flip-flop, which the flow swaps in for each DFFHQNx1 after
+synthesis. The flops are stitched by location into 16 chains, 15 on ``clk`` and one on
+``ring_clk``, so no chain crosses a clock domain and no lockup latch is needed. Each chain holds
+at most 1,000 flops, which allows up to 15,000 flops on ``clk`` against the estimate of about
+14,000. No chain ends on the first flop of a synchroniser. SDFHx1 has only an inverted output,
+so each chain inverts, and the flow records the parity of each chain.
+
+The RTL declares ``scan_en``, ``scan_in`` and ``scan_out`` and ties ``scan_out`` low.
+``scan_en`` drives the test enable of each ``txe_clock_gate`` (ICGx1), so all gated registers
+are clocked in shift. In functional mode ``scan_en`` is held low. Shift runs both clocks at
+10 ns.
+
+12. Power Grid and IR Drop
+==========================
+
+The grid uses the platform's M1 and M2 rails, M5 and M6 stripes, M7 and M8 straps, and M9 straps
+on top. The macros join it from their M4 pins through M5. The block is fed on M9 at feed points
+on a 40 um grid for each rail, which stand for the chip grid above.
+
+Static IR drop must stay within 3% per rail at the typical corner (21 mV at 0.70 V), measured
+from the M9 feed points to the cells. The drop in the chip grid above the feed points is not in
+this budget and is shared out at the chip level. The macro power used for the analysis is given
+in the table below.
+
+======================================== ======= ============ ========
+macro                                    count   power each   total
+======================================== ======= ============ ========
+fakeram7_256x256                         2       3.0 mW       6.0 mW
+fakeram_256x128                          4       3.0 mW       12.0 mW
+fakeram7_256x32                          4       1.5 mW       6.0 mW
+fakeram_256x64                           2       1.5 mW       3.0 mW
+fakeregfile_128x64                       4       1.5 mW       6.0 mW
+======================================== ======= ============ ========
+
+The macros draw 33 mW. The cell power is taken from the activity of the workload run at sign-off,
+which has not been run yet.
+
+13. Cell Mix and Hold Buffers
+=============================
+
+SLVT cells are at most 28% of all cells. Hold buffers take less than 10% of the standard-cell area,
+which is 890 um2 at the estimate of section 6. The worst case of section 9.2, five BUFx2 (0.073 um2)
+on each of the 1,976 macro inputs, takes an estimated 720 um2 (8.1%). Flop-to-flop hold is expected
+to add little, because flops joined by short paths sit on nearby leaves of the tree, where the skew
+is far below 80 ps, and their fast-corner clock to output is about 35 ps.
+
+14. Verification
+================
+
+A Python reference model (``model/txe_model.py``) holds the rules of sections 4.1 to 4.8 and
+decides the expected outcomes. The self-checking testbench ``txe_tb`` is written from this
+specification and runs once for each of the runs in the table below.
+
+================ ==========================================================================
+run              content
+================ ==========================================================================
+workload         sustained single-descriptor packets over several queues, runs of 16 a
+                 grant, host read latency 750 ns x READS_IN_FLIGHT / 32, event index on
+latency          the hit case, reached through the read-back hold
+event            used_event moved during a read, publishing during an avail_event write,
+                 rules C2 and C6
+reuse            descriptor reuse within a block of 16 and across a ring lap
+single           RUN_LIMIT = 1 with several busy queues
+setup            enable after reset with random memory contents, disable and re-enable in
+                 mid-traffic, doorbells to a disabled queue
+sizes            ring sizes 1, 2, 256 and 32768, index wrap at 65536
+chains           long chains across slots, descriptor numbering, last flag
+backpressure     back-pressure and stalls on every interface at once
+reset            each reset alone in mid-traffic and in each cycle of a ring transfer, both
+                 together, at the minimum lengths, with an access in the first cycle after
+                 each reset ends
+ring             every register, errors, forwarding, a second access while busy
+readback         late doorbells after a read-back (rule C1), the hold (rule C5)
+================ ==========================================================================
+
+The runs print the figures that the table below lists, and end with ``BENCH PASS``.
+
+================================================ ============= ==================================
+printed line                                     goal          run
+================================================ ============= ==================================
+``FIGURE cycles_per_packet X``                   1.5 or less   workload, over at least 1,000
+                                                               packets in the steady state
+``FIGURE doorbell_to_command_cycles N``          12 or less    latency
+``FIGURE one_packet_grant_cycles_per_packet X``  2.0 or less   single, all used_addr mod 8 = 4 
+``FIGURE one_packet_grant_cycles_per_packet X``  2.25 or less  single, any used_addr
+================================================ ============= ==================================
+
+The ordering rules of the split ring are model-checked in Murphi before the completion and fetch
+RTL, in two models described in the Protocol Models document, one of the messages and one of the
+completion and run-state pipeline.
