@@ -1,0 +1,1108 @@
+// =============================================================================
+// txe_tb.sv   Self-checking top-level testbench of TXE
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module txe_tb;
+
+  import txe_bench_pkg::*;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+
+  real period_ns;
+  real ring_phase_ns;
+
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.12;
+    end
+    clk = 0;
+    ring_clk = 0;
+  end
+
+  always begin
+    #(period_ns / 2.0);
+    clk = ~clk;
+  end
+
+  // ring_clk starts at a random phase against clk
+  initial begin
+    ring_phase_ns = real'($urandom_range(3999, 0)) / 1000.0;
+    #(ring_phase_ns);
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(negedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         host_db_valid;
+  logic         host_db_ready;
+  logic [24:0]  host_db_data;
+  logic         host_rreq_valid;
+  logic [63:0]  host_rreq_addr;
+  logic [8:0]   host_rreq_len;
+  logic [5:0]   host_rreq_tag;
+  logic         host_rreq_credit;
+  logic         host_rdata_valid;
+  logic [5:0]   host_rdata_tag;
+  logic         host_rdata_last;
+  logic [511:0] host_rdata_data;
+  logic         host_rdata_credit;
+  logic         host_wr_valid;
+  logic         host_wr_ready;
+  logic [63:0]  host_wr_addr;
+  logic [255:0] host_wr_data;
+  logic [31:0]  host_wr_strb;
+  logic         host_wack_valid;
+  logic         host_wack_ready;
+  logic         tx_cmd_valid;
+  logic         tx_cmd_ready;
+  logic [127:0] tx_cmd_data;
+  logic         tx_cpl_valid;
+  logic         tx_cpl_ready;
+  logic [24:0]  tx_cpl_data;
+  logic         tx_msix_valid;
+  logic         tx_msix_ready;
+  logic [10:0]  tx_msix_vector;
+  logic [575:0] pass_in;
+  logic [575:0] pass_out;
+  logic [35:0]  ring_in;
+  logic [35:0]  ring_out;
+
+  assign scan_en = 1'b0;
+  assign scan_in = 16'h0000;
+
+  txe dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .host_db_valid     (host_db_valid),
+    .host_db_ready     (host_db_ready),
+    .host_db_data      (host_db_data),
+    .host_rreq_valid   (host_rreq_valid),
+    .host_rreq_addr    (host_rreq_addr),
+    .host_rreq_len     (host_rreq_len),
+    .host_rreq_tag     (host_rreq_tag),
+    .host_rreq_credit  (host_rreq_credit),
+    .host_rdata_valid  (host_rdata_valid),
+    .host_rdata_tag    (host_rdata_tag),
+    .host_rdata_last   (host_rdata_last),
+    .host_rdata_data   (host_rdata_data),
+    .host_rdata_credit (host_rdata_credit),
+    .host_wr_valid     (host_wr_valid),
+    .host_wr_ready     (host_wr_ready),
+    .host_wr_addr      (host_wr_addr),
+    .host_wr_data      (host_wr_data),
+    .host_wr_strb      (host_wr_strb),
+    .host_wack_valid   (host_wack_valid),
+    .host_wack_ready   (host_wack_ready),
+    .tx_cmd_valid      (tx_cmd_valid),
+    .tx_cmd_ready      (tx_cmd_ready),
+    .tx_cmd_data       (tx_cmd_data),
+    .tx_cpl_valid      (tx_cpl_valid),
+    .tx_cpl_ready      (tx_cpl_ready),
+    .tx_cpl_data       (tx_cpl_data),
+    .tx_msix_valid     (tx_msix_valid),
+    .tx_msix_ready     (tx_msix_ready),
+    .tx_msix_vector    (tx_msix_vector),
+    .pass_in           (pass_in),
+    .pass_out          (pass_out),
+    .ring_in           (ring_in),
+    .ring_out          (ring_out)
+  );
+
+  // ===========================================================================
+  // Models
+  // ===========================================================================
+
+  txe_tb_host host (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .host_db_valid     (host_db_valid),
+    .host_db_ready     (host_db_ready),
+    .host_db_data      (host_db_data),
+    .host_rreq_valid   (host_rreq_valid),
+    .host_rreq_addr    (host_rreq_addr),
+    .host_rreq_len     (host_rreq_len),
+    .host_rreq_tag     (host_rreq_tag),
+    .host_rreq_credit  (host_rreq_credit),
+    .host_rdata_valid  (host_rdata_valid),
+    .host_rdata_tag    (host_rdata_tag),
+    .host_rdata_last   (host_rdata_last),
+    .host_rdata_data   (host_rdata_data),
+    .host_rdata_credit (host_rdata_credit),
+    .host_wr_valid     (host_wr_valid),
+    .host_wr_ready     (host_wr_ready),
+    .host_wr_addr      (host_wr_addr),
+    .host_wr_data      (host_wr_data),
+    .host_wr_strb      (host_wr_strb),
+    .host_wack_valid   (host_wack_valid),
+    .host_wack_ready   (host_wack_ready)
+  );
+
+  txe_tb_east east (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .tx_cmd_valid   (tx_cmd_valid),
+    .tx_cmd_ready   (tx_cmd_ready),
+    .tx_cmd_data    (tx_cmd_data),
+    .tx_cpl_valid   (tx_cpl_valid),
+    .tx_cpl_ready   (tx_cpl_ready),
+    .tx_cpl_data    (tx_cpl_data),
+    .tx_msix_valid  (tx_msix_valid),
+    .tx_msix_ready  (tx_msix_ready),
+    .tx_msix_vector (tx_msix_vector)
+  );
+
+  txe_tb_ring ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .ring_in    (ring_in),
+    .ring_out   (ring_out)
+  );
+
+  txe_tb_pass pass (
+    .clk      (clk),
+    .pass_in  (pass_in),
+    .pass_out (pass_out)
+  );
+
+  // ===========================================================================
+  // Driver traffic
+  // ===========================================================================
+
+  bit traffic_on;
+  int publish_pct;
+
+  always @(posedge clk) begin
+    int q;
+    int count;
+    int chain;
+    int published;
+
+    if (rst_n) begin
+      foreach (active_queues[i]) begin
+        q = active_queues[i];
+        if (!queues[q].enabled) begin
+          continue;
+        end
+
+        if (host_memory::read16(queues[q].used_addr + 2) != queues[q].last_used) begin
+          void'(reclaim(q));
+        end
+
+        if (traffic_on && queues[q].budget > 0 && chance(publish_pct)) begin
+          count = random_between(1, queues[q].batch_max);
+          published = 0;
+          while (count > 0 && queues[q].budget > 0) begin
+            chain = random_between(queues[q].chain_min, queues[q].chain_max);
+            if (ahead(queues[q].avail_idx, queues[q].last_used) >= queues[q].size ||
+                free_descriptors(q) < chain) begin
+              break;
+            end
+            publish_chain(q, chain);
+            queues[q].budget--;
+            count--;
+            published++;
+          end
+          if (published > 0) begin
+            void'(publish_batch(q, 1));
+          end
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  task automatic core_reset(int length = RST_MIN_CYCLES);
+    drop_outstanding();
+    rst_n = 0;
+    repeat (length) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1;
+  endtask
+
+  task automatic ring_reset(int length = RING_RST_MIN);
+    ring_rst_n = 0;
+    ring_requests.delete();
+    ring_responses.delete();
+    repeat (length) @(posedge ring_clk);
+    #(RING_PERIOD_NS / 4.0);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic power_on_reset();
+    rst_n = 0;
+    ring_rst_n = 0;
+    drop_outstanding();
+    repeat (RST_MIN_CYCLES) @(posedge clk);
+    repeat (RING_RST_MIN) @(posedge ring_clk);
+    #(period_ns / 4.0);
+    rst_n = 1;
+    ring_rst_n = 1;
+    repeat (RESET_SYNC + 4) @(posedge ring_clk);
+  endtask
+
+  // ===========================================================================
+  // Shared run pieces
+  // ===========================================================================
+
+  function automatic int workload_latency();
+    return int'($ceil(750.0 * real'(READS_IN_FLIGHT) / 32.0 / period_ns));
+  endfunction
+
+  // Queue numbers spread over the scheduler's groups
+  function automatic int spread_queue(int i);
+    return (37 * i + 5) % QUEUES;
+  endfunction
+
+  task automatic start_traffic();
+    traffic_on = 1;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+  endtask
+
+  task automatic send_packets(int total, int timeout, string what);
+    longint start;
+    start = cycle;
+    while (packets_total < total) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: %0d of %0d packets sent within %0d cycles", what, packets_total, total, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // workload
+  // ===========================================================================
+
+  task automatic run_workload();
+    int  q;
+    int  total;
+    real figure;
+
+    knobs.read_latency  = workload_latency();
+    knobs.read_jitter   = 0;
+    knobs.cpl_delay_min = 8;
+    knobs.cpl_delay_max = 64;
+    knobs.cpl_error_pct = 1;
+    publish_pct = 100;
+    total = 0;
+    for (int i = 0; i < 16; i++) begin
+      q = spread_queue(i);
+      bench::setup_queue(q, 512, ALLOC_IN_ORDER, (i % 2 == 0) ? USED_EVENT_EVERY : USED_EVENT_DELAYED, 1, 1, 32);
+      queues[q].budget = 220;
+      total += 220;
+      active_queues.push_back(q);
+    end
+    start_traffic();
+    send_packets(total, 40 * total, "workload");
+    bench::wait_drained(20000, "workload");
+    figure = bench::cycles_per_packet(800, 3000);
+    $display("workload: %0d packets, read latency %0d cycles, %0d reads, %0d writes, %0d MSI-X",
+             packets_total, knobs.read_latency, reads_total, writes_total, msix_total);
+    $display("FIGURE cycles_per_packet %.3f", figure);
+  endtask
+
+  // ===========================================================================
+  // latency
+  // ===========================================================================
+
+  task automatic run_latency();
+    knobs.read_latency = 20;
+    knobs.read_jitter  = 0;
+    bench::hit_latency_max    = 0;
+    bench::run_script("latency");
+    if (bench::hit_latency_max == 0) begin
+      fail("latency: no hit was measured");
+    end
+    $display("FIGURE doorbell_to_command_cycles %0d", bench::hit_latency_max);
+  endtask
+
+  // ===========================================================================
+  // event
+  // ===========================================================================
+
+  // Moves used_event while a used_event read is in flight, as a driver that
+  // re-arms its callback at any time does.
+  bit move_used_event;
+
+  always @(posedge clk) begin
+    int q;
+    if (rst_n && move_used_event) begin
+      foreach (active_queues[i]) begin
+        q = active_queues[i];
+        if (queues[q].enabled && queues[q].event_read_out && chance(20)) begin
+          host_memory::write16(used_event_address(q), queues[q].last_used + 16'($urandom_range(24, 0)) - 16'd2);
+        end
+      end
+    end
+  end
+
+  task automatic run_event();
+    int q;
+
+    bench::run_script("event");
+
+    knobs.read_jitter   = 30;
+    knobs.ack_delay_min = 2;
+    knobs.ack_delay_max = 80;
+    knobs.cpl_delay_max = 120;
+    for (int i = 0; i < 6; i++) begin
+      q = spread_queue(i + 20);
+      bench::setup_queue(q, (i < 3) ? 64 : 256, ALLOC_IN_ORDER, USED_EVENT_RANDOM, 1, 2, 8, -1, (i == 5) ? 2047 : -1);
+      queues[q].budget = 250;
+      active_queues.push_back(q);
+    end
+    move_used_event = 1;
+    publish_pct = 20;
+    start_traffic();
+    bench::wait_drained(200000, "event");
+    move_used_event = 0;
+  endtask
+
+  // ===========================================================================
+  // reuse
+  // ===========================================================================
+
+  task automatic run_reuse();
+    int q;
+
+    bench::run_script("reuse");
+
+    for (int i = 0; i < 4; i++) begin
+      q = spread_queue(i + 40);
+      bench::setup_queue(q, 16 << i, (i % 2 == 0) ? ALLOC_LIFO : ALLOC_RANDOM, USED_EVENT_EVERY, 1, 3, 6);
+      queues[q].budget = 300;
+      active_queues.push_back(q);
+    end
+    publish_pct = 30;
+    start_traffic();
+    bench::wait_drained(200000, "reuse");
+  endtask
+
+  // ===========================================================================
+  // single
+  // ===========================================================================
+
+  task automatic run_single();
+    int  q;
+    int  total;
+    real figure;
+
+    knobs.read_latency  = workload_latency();
+    knobs.read_jitter   = 0;
+    knobs.cpl_delay_min = 8;
+    knobs.cpl_delay_max = 64;
+    bench::reg_write(REG_RUN_LIMIT, 1);
+    bench::reg_expect(REG_RUN_LIMIT, 1);
+    publish_pct = 100;
+    total = 0;
+    for (int i = 0; i < 8; i++) begin
+      q = spread_queue(i + 60);
+      bench::setup_queue(q, 256, ALLOC_IN_ORDER, USED_EVENT_DELAYED, 1, 1, 32, 4);
+      queues[q].budget = 200;
+      total += 200;
+      active_queues.push_back(q);
+    end
+    start_traffic();
+    send_packets(total, 40 * total, "single");
+    bench::wait_drained(20000, "single");
+    figure = bench::cycles_per_packet(500, 1400);
+    $display("FIGURE one_packet_grant_cycles_per_packet %.3f", figure);
+  endtask
+
+  // ===========================================================================
+  // setup
+  // ===========================================================================
+
+  task automatic run_setup();
+    int q;
+    int victim;
+    int sizes[$];
+
+    sizes = '{64, 128, 256, 32};
+    for (int i = 0; i < 4; i++) begin
+      q = spread_queue(i + 80);
+      bench::setup_queue(q, sizes[i], ALLOC_RANDOM, USED_EVENT_DELAYED, 1, 3, 8);
+      queues[q].budget = 200;
+      active_queues.push_back(q);
+    end
+
+    // doorbells to queues never enabled are dropped
+    for (int i = 0; i < 8; i++) begin
+      ring_doorbell(spread_queue(i + 90), 16'($urandom_range(40, 1)));
+    end
+
+    // Disable in mid-traffic. Slow completions keep entries in flight.
+    knobs.cpl_delay_min = 50;
+    knobs.cpl_delay_max = 300;
+    publish_pct = 40;
+    start_traffic();
+    victim = active_queues[1];
+    bench::wait_cycles(1500);
+    queues[victim].budget = 0;
+    bench::wait_cycles(10);
+    bench::disable_queue(victim);
+    for (int i = 0; i < 6; i++) begin
+      ring_doorbell(victim, queues[victim].avail_idx + 16'(i));
+    end
+    bench::wait_cycles(600);
+
+    // re-enable on a new ring, the run state restarting at 0
+    place_queue(victim, 128, -1);
+    bench::program_queue(victim);
+    bench::enable_queue(victim);
+    queues[victim].budget = 150;
+
+    // enabling an enabled queue changes nothing
+    bench::reg_write(REG_QUEUE_SELECT, victim);
+    bench::reg_write(REG_ENABLE, 1);
+
+    bench::wait_cycles(2000);
+    knobs.cpl_delay_min = 4;
+    knobs.cpl_delay_max = 40;
+
+    // disable and re-enable on the same ring
+    queues[victim].budget = 0;
+    bench::disable_queue(victim);
+    bench::enable_queue(victim);
+    queues[victim].budget = 100;
+    bench::wait_drained(300000, "setup traffic");
+
+    // Enable after a core reset. The run-state memories keep their old
+    // contents, so the indices must be zeroed by the enable itself.
+    stop_traffic();
+    core_reset();
+    bench::wait_cycles(RESET_SYNC + 4);
+    foreach (active_queues[i]) begin
+      q = active_queues[i];
+      bench::program_queue(q);
+      bench::enable_queue(q);
+      queues[q].budget = 80;
+    end
+    start_traffic();
+    bench::wait_drained(300000, "setup after reset");
+  endtask
+
+  // ===========================================================================
+  // sizes
+  // ===========================================================================
+
+  // Queue of size 256 driven through the 16-bit wrap. Descriptor 255 is used
+  // at position 10 and again at position 65546 only, so a slot that is not
+  // invalidated after position 10 would hit with stale contents after the wrap.
+  int wrap_queue;
+
+  task automatic run_sizes();
+    int     q;
+    int     sizes[$];
+    int     trap_positions[$];
+    int     published;
+    longint start;
+
+    bench::run_script("sizes");
+
+    knobs.read_latency  = 6;
+    knobs.read_jitter   = 4;
+    knobs.cpl_delay_min = 1;
+    knobs.cpl_delay_max = 12;
+    knobs.ack_delay_min = 1;
+    knobs.ack_delay_max = 4;
+    knobs.cpl_error_pct = 0;
+
+    sizes = '{1, 2, 32768};
+    foreach (sizes[i]) begin
+      q = spread_queue(i + 100);
+      bench::setup_queue(q, sizes[i], (sizes[i] > 2) ? ALLOC_RANDOM : ALLOC_IN_ORDER, USED_EVENT_EVERY, 1, (sizes[i] > 2) ? 3 : 1, 4);
+      queues[q].budget = (sizes[i] > 2) ? 200 : 60;
+      active_queues.push_back(q);
+    end
+
+    wrap_queue = spread_queue(110);
+    bench::setup_queue(wrap_queue, 256, ALLOC_LIFO, USED_EVENT_EVERY, 1, 1, 64);
+    free_list[wrap_queue].delete();
+    for (int i = 0; i < 32; i++) begin
+      free_list[wrap_queue].push_back(i);
+    end
+    publish_pct = 100;
+    start_traffic();
+
+    trap_positions = '{10, 65546};
+    published = 0;
+    start = cycle;
+    while (published < 65536 + 64) begin
+      @(posedge clk);
+      if (!queues[wrap_queue].enabled) begin
+        break;
+      end
+      if (host_memory::read16(queues[wrap_queue].used_addr + 2) != queues[wrap_queue].last_used) begin
+        void'(reclaim(wrap_queue));
+        for (int i = 0; i < free_list[wrap_queue].size(); i++) begin
+          if (free_list[wrap_queue][i] == 255) begin
+            free_list[wrap_queue].delete(i);
+            break;
+          end
+        end
+      end
+      for (int n = 0; n < 8 && published < 65536 + 64; n++) begin
+        if (ahead(queues[wrap_queue].avail_idx, queues[wrap_queue].last_used) >= 200 ||
+            free_descriptors(wrap_queue) == 0) begin
+          break;
+        end
+        if (published == trap_positions[0] || published == trap_positions[1]) begin
+          publish_packet(wrap_queue, 1, '{255});
+        end else begin
+          publish_chain(wrap_queue, 1);
+        end
+        published++;
+      end
+      void'(publish_batch(wrap_queue, 1));
+      if (cycle - start > 2000000) begin
+        fail("sizes: wrap queue stalled");
+        break;
+      end
+    end
+    active_queues.push_back(wrap_queue);
+    bench::wait_drained(100000, "sizes");
+    $display("sizes: wrap queue sent %0d packets, used index %0d", queues[wrap_queue].packets_sent,
+             host_memory::read16(queues[wrap_queue].used_addr + 2));
+  endtask
+
+  // ===========================================================================
+  // chains
+  // ===========================================================================
+
+  task automatic run_chains();
+    int q;
+    int big;
+    int odd;
+
+    knobs.read_latency = 12;
+
+    // chains ended by the ring size and by a NEXT index out of range
+    odd = spread_queue(131);
+    bench::setup_queue(odd, 8, ALLOC_RANDOM, USED_EVENT_EVERY, 1, 3, 2);
+    active_queues.push_back(odd);
+    publish_looped_chain(odd);
+    void'(publish_batch(odd, 1));
+    bench::wait_drained(20000, "looped chain");
+    publish_escaping_chain(odd, 3);
+    publish_escaping_chain(odd, 1);
+    void'(publish_batch(odd, 1));
+    queues[odd].budget = 30;
+
+    for (int i = 0; i < 3; i++) begin
+      q = spread_queue(i + 120);
+      bench::setup_queue(q, (i == 0) ? 256 : 128, (i == 1) ? ALLOC_IN_ORDER : ALLOC_RANDOM, USED_EVENT_DELAYED,
+                         (i == 1) ? 16 : 1, (i == 1) ? 20 : 40, 4);
+      queues[q].budget = (i == 1) ? 40 : 60;
+      active_queues.push_back(q);
+    end
+
+    // one chain longer than the 12-bit descriptor number
+    big = spread_queue(130);
+    bench::setup_queue(big, 8192, ALLOC_RANDOM, USED_EVENT_EVERY, 1, 2, 1);
+    publish_chain(big, 2);
+    publish_chain(big, 4100);
+    publish_chain(big, 1);
+    void'(publish_batch(big, 1));
+    active_queues.push_back(big);
+
+    publish_pct = 30;
+    start_traffic();
+    bench::wait_drained(200000, "chains");
+  endtask
+
+  // ===========================================================================
+  // backpressure
+  // ===========================================================================
+
+  task automatic run_backpressure();
+    int q;
+
+    knobs.read_latency     = 30;
+    knobs.read_jitter      = 60;
+    knobs.request_credits  = 2;
+    knobs.credit_delay     = 12;
+    knobs.beat_gap_pct     = 40;
+    knobs.write_ready_pct  = 35;
+    knobs.ack_delay_min    = 10;
+    knobs.ack_delay_max    = 90;
+    knobs.cmd_ready_pct    = 30;
+    knobs.cpl_delay_min    = 10;
+    knobs.cpl_delay_max    = 250;
+    knobs.msix_ready_pct   = 15;
+    knobs.doorbell_gap_pct = 50;
+    knobs.cpl_error_pct    = 10;
+    knobs.fetch_sample_late = 1;
+    for (int i = 0; i < 8; i++) begin
+      q = spread_queue(i + 140);
+      bench::setup_queue(q, (i < 4) ? 32 : 128, (i % 3 == 0) ? ALLOC_LIFO : ALLOC_RANDOM, USED_EVENT_RANDOM, 1, 4, 6);
+      queues[q].budget = 120;
+      active_queues.push_back(q);
+    end
+    publish_pct = 25;
+    start_traffic();
+    bench::wait_drained(300000, "backpressure");
+    check_tx_errors();
+  endtask
+
+  task automatic check_tx_errors();
+    bench::reg_expect(REG_TX_ERRORS, tx_errors_expected);
+  endtask
+  // ===========================================================================
+  // reset
+  // ===========================================================================
+
+  // Ring cycles from a header leaving the master to its response
+  task automatic measure_ring_transfer(output int length);
+    longint start;
+    start = ring_cycle;
+    bench::reg_write(REG_RUN_LIMIT, 16);
+    length = int'(ring_cycle - start);
+  endtask
+
+  task automatic wait_header_sent(longint since);
+    while (ring_header_cycle <= since) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  // After rst_n an access may be refused until the ring side has left reset.
+  task automatic read_after_core_reset(input bit [15:0] address, output bit [31:0] data);
+    bit [2:0] kind;
+    for (int tries = 0; tries < 8; tries++) begin
+      bench::ring_access(0, address, 0, kind, data);
+      if (kind == KIND_OK) begin
+        return;
+      end
+    end
+    fail($sformatf("register %h still refused long after rst_n", address));
+  endtask
+
+  task automatic expect_core_defaults();
+    bit [31:0] data;
+    read_after_core_reset(REG_RUN_LIMIT, data);
+    if (data != 16) begin
+      fail($sformatf("RUN_LIMIT reads %0d after rst_n, expected 16", data));
+    end
+    bench::reg_expect(REG_TX_ERRORS, 0);
+    bench::reg_expect(REG_QUEUE_SELECT, 0);
+  endtask
+
+  task automatic restart_traffic_queues(int budget);
+    foreach (active_queues[i]) begin
+      bench::program_queue(active_queues[i]);
+      bench::enable_queue(active_queues[i]);
+      queues[active_queues[i]].budget = budget;
+    end
+  endtask
+
+  task automatic run_reset();
+    int        q;
+    int        transfer;
+    int        offset;
+    int        value;
+    bit [31:0] data;
+    bit [2:0]  kind;
+    bit [31:0] payload;
+    int        limit;
+    longint    since;
+
+    knobs.read_jitter   = 20;
+    knobs.cpl_delay_max = 80;
+    for (int i = 0; i < 4; i++) begin
+      q = spread_queue(i + 160);
+      bench::setup_queue(q, 64, ALLOC_RANDOM, USED_EVENT_EVERY, 1, 3, 8);
+      queues[q].budget = 100000;
+      active_queues.push_back(q);
+    end
+    publish_pct = 20;
+    start_traffic();
+    bench::wait_cycles(1200);
+
+    // rst_n alone in mid-traffic, then a doorbell in the first cycle after it
+    fork
+      core_reset();
+      begin
+        bench::wait_cycles(RESET_SYNC + 6);
+        bench::ring_access(0, REG_ID, 0, kind, payload);
+        if (kind != KIND_ERROR) begin
+          fail($sformatf("access during rst_n answered with kind %0d", kind));
+        end
+      end
+    join
+    ring_doorbell(active_queues[0], 16'd3);
+    bench::wait_cycles(RESET_SYNC + 8);
+    if (doorbell_fifo.size() != 0) begin
+      fail("doorbell offered after rst_n not accepted");
+    end
+    expect_core_defaults();
+    restart_traffic_queues(100000);
+    bench::wait_cycles(1500);
+
+    // ring_rst_n alone in mid-traffic
+    since = packets_total;
+    ring_reset();
+    bench::reg_expect(REG_ID, ID_VALUE);
+    bench::wait_cycles(600);
+    if (packets_total == since) begin
+      fail("traffic stopped during a ring reset");
+    end
+
+    // ring_rst_n in each cycle of a ring transfer
+    measure_ring_transfer(transfer);
+    $display("reset: ring transfer takes %0d ring cycles", transfer);
+    limit = 16;
+    for (offset = 0; offset <= transfer + 1; offset++) begin
+      value = 1 + (offset % 15);
+      since = ring_header_cycle;
+      ring_requests.push_back('{write: 1, node: NODE_ID, address: REG_RUN_LIMIT, data: value, second_while_busy: 0});
+      wait_header_sent(since);
+      repeat (offset) @(posedge ring_clk);
+      ring_reset();
+      bench::reg_read(REG_RUN_LIMIT, data);
+      if (data != limit && data != value) begin
+        fail($sformatf("RUN_LIMIT reads %0d after a ring reset during its write of %0d (was %0d)", data, value, limit));
+      end
+      limit = int'(data);
+    end
+    bench::reg_write(REG_RUN_LIMIT, 16);
+
+    // drain the traffic before the core resets of the next part
+    foreach (active_queues[i]) begin
+      queues[active_queues[i]].budget = 0;
+    end
+    bench::wait_drained(100000, "reset before transfer loop");
+    stop_traffic();
+
+    // rst_n in each cycle of a ring transfer
+    for (offset = 0; offset <= transfer + 1; offset++) begin
+      since = ring_header_cycle;
+      fork
+        begin
+          bench::ring_access(1, REG_QUEUE_SELECT, 32'(offset + 1), kind, payload);
+          if (kind != KIND_OK && kind != KIND_ERROR) begin
+            fail("access interrupted by rst_n got no answer");
+          end
+        end
+        begin
+          wait_header_sent(since);
+          repeat (offset) @(posedge ring_clk);
+          core_reset();
+        end
+      join
+      expect_core_defaults();
+    end
+
+    // both resets together in each cycle of a ring transfer
+    for (offset = 0; offset <= transfer + 1; offset++) begin
+      since = ring_header_cycle;
+      ring_requests.push_back('{write: 1, node: NODE_ID, address: REG_RUN_LIMIT, data: 5, second_while_busy: 0});
+      wait_header_sent(since);
+      repeat (offset) @(posedge ring_clk);
+      fork
+        core_reset();
+        ring_reset();
+      join
+      ring_responses.delete();
+      expect_core_defaults();
+    end
+
+    // both resets in mid-traffic
+    restart_traffic_queues(120);
+    start_traffic();
+    bench::wait_cycles(900);
+    fork
+      core_reset();
+      ring_reset();
+    join
+    expect_core_defaults();
+    restart_traffic_queues(120);
+    bench::wait_drained(200000, "reset final traffic");
+  endtask
+
+  // ===========================================================================
+  // ring
+  // ===========================================================================
+
+  task automatic run_ring();
+    int        q;
+    int        other;
+    bit [31:0] value;
+    bit [31:0] data;
+    bit [2:0]  kind;
+    bit [31:0] payload;
+    bit [15:0] bad_addresses[$];
+    ring_response_t response;
+
+    knobs.foreign_flit_pct = 45;
+
+    // identity and reset values
+    bench::reg_expect(REG_ID, ID_VALUE);
+    bench::reg_expect(REG_RUN_LIMIT, 16);
+    bench::reg_expect(REG_TX_ERRORS, 0);
+    bench::reg_expect(REG_QUEUE_SELECT, 0);
+
+    // staging registers
+    for (int i = 0; i < 3; i++) begin
+      value = $urandom();
+      bench::reg_write(REG_QUEUE_SELECT, value);
+      bench::reg_expect(REG_QUEUE_SELECT, value & 32'h1FF);
+      for (int r = REG_DESC_LO; r <= REG_USED_HI; r++) begin
+        value = $urandom();
+        bench::reg_write(16'(r), value);
+        bench::reg_expect(16'(r), value);
+      end
+      value = $urandom();
+      bench::reg_write(REG_SIZE, value);
+      bench::reg_expect(REG_SIZE, value & 32'hFFFF);
+      value = $urandom();
+      bench::reg_write(REG_VECTOR, value);
+      bench::reg_expect(REG_VECTOR, value & 32'h7FF);
+    end
+
+    // refused accesses
+    bench::reg_write(REG_ID, 32'h1234_5678, 0);
+    bench::reg_write(REG_TX_ERRORS, 32'h0000_0001, 0);
+    bench::reg_read(REG_COMMIT, data, 0);
+    bad_addresses = '{16'h000E, 16'h000F, 16'h0010, 16'h0100, 16'h8000, 16'hFFFF};
+    foreach (bad_addresses[i]) begin
+      bench::reg_read(bad_addresses[i], data, 0);
+      bench::reg_write(bad_addresses[i], $urandom(), 0);
+    end
+
+    // RUN_LIMIT range
+    bench::reg_write(REG_RUN_LIMIT, 0, 0);
+    bench::reg_write(REG_RUN_LIMIT, 17, 0);
+    bench::reg_write(REG_RUN_LIMIT, 32'h0000_0021, 0);
+    bench::reg_write(REG_RUN_LIMIT, 32'h8000_0004, 0);
+    bench::reg_expect(REG_RUN_LIMIT, 16);
+    for (int n = 1; n <= 16; n++) begin
+      bench::reg_write(REG_RUN_LIMIT, n);
+      bench::reg_expect(REG_RUN_LIMIT, n);
+    end
+    bench::reg_write(REG_RUN_LIMIT, 3);
+
+    // COMMIT with bad sizes and on an enabled queue
+    q = spread_queue(200);
+    place_queue(q, 64, -1);
+    queues[q].vector = 11'(q);
+    queues[q].event_on = 1;
+    queues[q].alloc_mode = ALLOC_RANDOM;
+    queues[q].used_event_mode = USED_EVENT_EVERY;
+    queues[q].chain_min = 1;
+    queues[q].chain_max = 4;
+    queues[q].batch_max = 8;
+    bench::program_queue(q);
+    bench::reg_write(REG_DESC_LO, 32'hDEAD_0000);
+    bench::reg_write(REG_SIZE, 0);
+    bench::reg_write(REG_COMMIT, 0, 0);
+    bench::reg_write(REG_SIZE, 3);
+    bench::reg_write(REG_COMMIT, 0, 0);
+    bench::reg_write(REG_SIZE, 96);
+    bench::reg_write(REG_COMMIT, 0, 0);
+    bench::reg_write(REG_SIZE, 32'h0001_0000);
+    bench::reg_write(REG_COMMIT, 0, 0);
+    bench::reg_write(REG_SIZE, 32769);
+    bench::reg_write(REG_COMMIT, 0, 0);
+    bench::reg_expect(REG_ENABLE, 0);
+    bench::enable_queue(q);
+    bench::reg_expect(REG_ENABLE, 1);
+    bench::reg_write(REG_SIZE, 32768);
+    bench::reg_write(REG_COMMIT, 0, 0);
+
+    // traffic with transmit errors
+    knobs.cpl_error_pct = 30;
+    other = spread_queue(201);
+    bench::setup_queue(other, 32, ALLOC_LIFO, USED_EVENT_DELAYED, 1, 2, 4);
+    queues[q].budget = 150;
+    queues[other].budget = 150;
+    active_queues.push_back(q);
+    active_queues.push_back(other);
+    publish_pct = 30;
+    start_traffic();
+
+    // accesses to other nodes
+    for (int i = 0; i < 6; i++) begin
+      ring_requests.push_back('{write: i[0], node: 8'(NODE_ID + 1 + i), address: 16'(i), data: $urandom(),
+                                second_while_busy: 0});
+    end
+    bench::wait_drained(200000, "ring traffic");
+    if (ring_responses.size() != 0) begin
+      fail("response to an access addressed to another node");
+    end
+    check_tx_errors();
+    bench::reg_write(REG_QUEUE_SELECT, q);
+    bench::reg_expect(REG_ENABLE, 1);
+
+    // second access while a disable waits
+    knobs.cpl_delay_min = 400;
+    knobs.cpl_delay_max = 600;
+    queues[q].budget = 40;
+    bench::wait_cycles(300);
+    queues[q].budget = 0;
+    queues[q].disabling = 1;
+    queues[q].enabled = 0;
+    bench::reg_write(REG_QUEUE_SELECT, q);
+    ring_requests.push_back('{write: 1, node: NODE_ID, address: REG_ENABLE, data: 0, second_while_busy: 0});
+    bench::wait_cycles(40);
+    ring_requests.push_back('{write: 0, node: NODE_ID, address: REG_ID, data: 0, second_while_busy: 1});
+    ring_requests.push_back('{write: 1, node: NODE_ID, address: REG_RUN_LIMIT, data: 9, second_while_busy: 1});
+    for (int i = 0; i < 3; i++) begin
+      while (ring_responses.size() == 0) begin
+        @(posedge ring_clk);
+      end
+      response = ring_responses.pop_front();
+      if (i < 2 && response.kind != KIND_ERROR) begin
+        fail($sformatf("access during a waiting disable answered with kind %0d", response.kind));
+      end
+      if (i == 2) begin
+        if (response.kind != KIND_OK) begin
+          fail($sformatf("disable answered with kind %0d", response.kind));
+        end
+        if (!queue_quiet(q)) begin
+          fail($sformatf("queue %0d: disable answered before quiet: %s", q, quiet_reason(q)));
+        end
+      end
+    end
+    queues[q].disabling = 0;
+    bench::reg_expect(REG_RUN_LIMIT, 3);
+    bench::reg_expect(REG_ENABLE, 0);
+    knobs.cpl_delay_min = 4;
+    knobs.cpl_delay_max = 40;
+
+    // disable of a disabled queue
+    bench::reg_write(REG_ENABLE, 0);
+
+    // accesses refused during rst_n
+    stop_traffic();
+    fork
+      core_reset(RST_MIN_CYCLES + 40);
+      begin
+        bench::wait_cycles(RESET_SYNC + 10);
+        bench::ring_access(0, REG_ID, 0, kind, payload);
+        if (kind != KIND_ERROR) begin
+          fail($sformatf("access during rst_n answered with kind %0d", kind));
+        end
+      end
+    join
+    expect_core_defaults();
+    $display("ring: %0d flits forwarded, %0d responses", ring.forwarded_total, ring.responses_total);
+  endtask
+
+  // ===========================================================================
+  // readback
+  // ===========================================================================
+
+  task automatic run_readback();
+    knobs.read_latency = 16;
+    knobs.read_jitter  = 0;
+    bench::hit_latency_max    = 0;
+    bench::run_script("readback");
+  endtask
+
+  // ===========================================================================
+  // Run selection
+  // ===========================================================================
+
+  initial begin
+    string test;
+    int    seed;
+
+    default_knobs();
+    rst_n = 0;
+    ring_rst_n = 0;
+    traffic_on = 0;
+    move_used_event = 0;
+    publish_pct = 100;
+    error_count = 0;
+    cycle = 0;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    host_memory::seed = {$urandom(), $urandom()};
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    $display("run %s, clk period %.3f ns, ring_clk phase %.3f ns", test, period_ns, ring_phase_ns);
+
+    power_on_reset();
+    case (test)
+      "workload":     run_workload();
+      "latency":      run_latency();
+      "event":        run_event();
+      "reuse":        run_reuse();
+      "single":       run_single();
+      "setup":        run_setup();
+      "sizes":        run_sizes();
+      "chains":       run_chains();
+      "backpressure": run_backpressure();
+      "reset":        run_reset();
+      "ring":         run_ring();
+      "readback":     run_readback();
+      default:        fail($sformatf("unknown run %s", test));
+    endcase
+    finish_run();
+  end
+
+  // ===========================================================================
+  // Watchdog and verdict
+  // ===========================================================================
+
+  longint watchdog_cycles;
+
+  initial begin
+    watchdog_cycles = 400000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle > 0);
+    while (cycle < watchdog_cycles) begin
+      @(posedge clk);
+    end
+    fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+endmodule
