@@ -1,0 +1,890 @@
+// =============================================================================
+// txe_avail_cache.sv   Avail stage, segment table, avail-entry cache
+// =============================================================================
+
+module txe_avail_cache (
+  input  logic         clk,
+  input  logic         core_reset,
+  input  logic         scan_en,
+
+  // runs from the claim FIFO
+  input  logic         run_valid,
+  output logic         run_ready,
+  input  logic [8:0]   run_queue,
+  input  logic [15:0]  run_position,
+  input  logic [4:0]   run_count,
+  input  logic [15:0]  run_known,
+  input  logic [3:0]   run_size_log2,
+  input  logic [6:0]   run_sequence,
+
+  // runs with their segments, to the head stage
+  output logic         done_valid,
+  input  logic         done_ready,
+  output logic [8:0]   done_queue,
+  output logic [15:0]  done_position,
+  output logic [4:0]   done_count,
+  output logic [15:0]  done_known,
+  output logic [3:0]   done_size_log2,
+  output logic [6:0]   done_sequence,
+  output logic [5:0]   done_segment0,
+  output logic [5:0]   done_segment1,
+
+  // avail read jobs
+  output logic         job_valid,
+  input  logic         job_ready,
+  output logic [8:0]   job_queue,
+  output logic [15:0]  job_position,
+  output logic [7:0]   job_count,
+  output logic [3:0]   job_size_log2,
+  output logic [2:0]   job_read,
+
+  // read data beats
+  input  logic         beat_valid,
+  input  logic [2:0]   beat_read,
+  input  logic         beat_last,
+  input  logic [511:0] beat_data,
+  output logic         beat_drained,
+
+  // settled entries of the head stage's run
+  input  logic [5:0]   settled_segment0,
+  input  logic [5:0]   settled_segment1,
+  output logic [5:0]   settled_end0,
+  output logic [5:0]   settled_end1,
+
+  // row reads
+  input  logic         walker_row_request,
+  input  logic [5:0]   walker_row_segment,
+  input  logic [1:0]   walker_row_index,
+  output logic         walker_row_grant,
+  output logic         walker_row_data_valid,
+  input  logic         head_row_request,
+  input  logic [5:0]   head_row_segment,
+  input  logic [1:0]   head_row_index,
+  output logic         head_row_grant,
+  output logic         head_row_data_valid,
+  output logic [127:0] row_data,
+
+  // segment release
+  input  logic         segment_free_valid,
+  input  logic [5:0]   segment_free_segment,
+  input  logic         queue_clear_valid,
+  input  logic [8:0]   queue_clear_queue,
+  input  logic [7:0]   live_epochs
+);
+
+  localparam int SEGMENTS = 64;
+  localparam int READS    = 8;
+
+  // ===========================================================================
+  // Segment table
+  // ===========================================================================
+
+  logic [SEGMENTS-1:0]       segment_valid;
+  logic [SEGMENTS-1:0][8:0]  segment_queue;
+  logic [SEGMENTS-1:0][10:0] segment_base;
+  logic [SEGMENTS-1:0][5:0]  segment_requested;
+  logic [SEGMENTS-1:0][5:0]  segment_settled;
+  logic [SEGMENTS-1:0][1:0]  segment_outstanding;
+  logic [SEGMENTS-1:0][2:0]  segment_epoch;
+
+  assign settled_end0 = segment_settled[settled_segment0];
+  assign settled_end1 = segment_settled[settled_segment1];
+
+  // ===========================================================================
+  // Segment lookup
+  // ===========================================================================
+
+  logic [8:0]          key_queue;
+  logic [10:0]         key_base;
+  logic [SEGMENTS-1:0] key_match;
+  logic                key_hit;
+  logic [5:0]          key_segment;
+  logic                selected_hit;
+  logic [5:0]          selected_segment;
+  logic [5:0]          selected_requested;
+
+  always_ff @(posedge clk) begin
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      key_match[segment] <= segment_valid[segment]
+                         && (segment_queue[segment] == key_queue)
+                         && (segment_base[segment] == key_base);
+    end
+  end
+
+  always_comb begin
+    key_segment = '0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      key_segment = key_segment | (key_match[segment] ? 6'(segment) : 6'd0);
+    end
+  end
+
+  assign key_hit = |(key_match & segment_valid);
+
+  always_ff @(posedge clk) begin
+    selected_hit       <= key_hit;
+    selected_segment   <= key_segment;
+    selected_requested <= segment_requested[key_segment];
+  end
+
+  // ===========================================================================
+  // Victim choice
+  // ===========================================================================
+
+  logic [SEGMENTS-1:0] candidate;
+  logic [5:0]          victim_pointer;
+  logic [5:0]          victim_pick;
+  logic                victim_pick_found;
+  logic [5:0]          victim;
+  logic                victim_found;
+
+  always_comb begin
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      candidate[segment] = (segment_outstanding[segment] == '0)
+                        && (!segment_valid[segment] || !live_epochs[segment_epoch[segment]]);
+    end
+  end
+
+  txe_first_set #(
+    .WIDTH (SEGMENTS)
+  ) u_victim_pick (
+    .request (candidate),
+    .start   (victim_pointer),
+    .index   (victim_pick),
+    .found   (victim_pick_found)
+  );
+
+  // The victim is registered. Allocations are at least two cycles apart,
+  // so it always reflects the last allocation.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      victim_found <= 1'b0;
+    end else begin
+      victim_found <= victim_pick_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    victim <= victim_pick;
+  end
+
+  // ===========================================================================
+  // Avail stage
+  // ===========================================================================
+
+  typedef enum logic [3:0] {
+    STAGE_IDLE,
+    STAGE_LOOKUP,
+    STAGE_SELECT,
+    STAGE_CHECK,
+    STAGE_LIMITS,
+    STAGE_LENGTH,
+    STAGE_ALLOCATE,
+    STAGE_NEXT_LOOKUP,
+    STAGE_NEXT_CHECK,
+    STAGE_ISSUE,
+    STAGE_DONE
+  } stage_state_t;
+
+  stage_state_t stage_state;
+
+  logic [8:0]       stage_queue;
+  logic [15:0]      stage_position;
+  logic [4:0]       stage_count;
+  logic [15:0]      stage_known;
+  logic [3:0]       stage_size_log2;
+  logic [6:0]       stage_sequence;
+  logic [15:0]      stage_end;
+  logic [15:0]      check_position;
+  logic [5:0]       stage_segment0;
+  logic [5:0]       stage_segment1;
+  logic             stage_have_first;
+
+  logic [15:0]      read_start;
+  logic [7:0]       read_count;
+  logic [1:0]       read_part;
+  logic [3:0][5:0]  read_segments;
+  logic             read_existing;
+  logic [5:0]       read_existing_segment;
+  logic [2:0]       read_slot;
+
+  // Coverage of the segment that holds check_position
+  logic [5:0]       need_end;
+  logic [15:0]      check_base_position;
+  logic [5:0]       have_end;
+  logic             covered;
+  logic [15:0]      first_missing;
+  logic [15:0]      segment_end_position;
+  logic             run_complete;
+  logic [6:0]       need_sum;
+
+  assign check_base_position  = {check_position[15:5], 5'b0};
+  assign need_sum             = {2'b0, check_position[4:0]} + 7'(stage_end - check_position);
+  assign need_end             = (need_sum > 7'd32) ? 6'd32 : need_sum[5:0];
+  assign have_end             = selected_requested;
+  assign covered              = selected_hit && (have_end >= need_end);
+  assign first_missing        = (selected_hit && (have_end > {1'b0, check_position[4:0]}))
+                              ? (check_base_position + {10'b0, have_end})
+                              : check_position;
+  assign segment_end_position = check_base_position + 16'd32;
+  assign run_complete         = (need_end != 6'd32) || (segment_end_position == stage_end);
+
+  // Read length limits
+  logic [15:0] size_mask;
+  logic [15:0] limit_known;
+  logic [16:0] limit_ring;
+  logic [7:0]  limit_segments;
+  logic [16:0] length_pick;
+  logic [5:0]  start_offset;
+  logic [15:0] limit_known_next;
+  logic [16:0] limit_ring_next;
+
+  assign size_mask        = 16'((17'h1 << stage_size_log2) - 17'h1);
+  assign start_offset     = {1'b0, read_start[4:0]};
+  assign limit_known_next = stage_known - read_start;
+  assign limit_ring_next  = (17'h1 << stage_size_log2) - {1'b0, read_start & size_mask};
+  assign limit_segments   = 8'd128 - {3'b0, read_start[4:0]};
+
+  always_ff @(posedge clk) begin
+    limit_known <= limit_known_next;
+    limit_ring  <= limit_ring_next;
+  end
+
+  always_comb begin
+    length_pick = {1'b0, limit_known};
+    if (limit_ring < length_pick) begin
+      length_pick = limit_ring;
+    end
+    if ({9'b0, limit_segments} < length_pick) begin
+      length_pick = {9'b0, limit_segments};
+    end
+  end
+
+  // Segment part j of the read
+  logic [10:0] part_base;
+  logic [15:0] part_start;
+  logic [15:0] read_end;
+  logic [16:0] part_fill;
+  logic [5:0]  part_requested;
+  logic        part_more;
+
+  assign part_base      = read_start[15:5] + {9'b0, read_part};
+  assign part_start     = {part_base, 5'b0};
+  assign read_end       = read_start + {8'b0, read_count};
+  assign part_fill      = {1'b0, read_end} - {1'b0, part_start};
+  assign part_requested = (part_fill > 17'd32) ? 6'd32 : part_fill[5:0];
+  assign part_more      = part_fill > 17'd32;
+
+  // Read table
+  logic [READS-1:0]           read_table_valid;
+  logic [READS-1:0][3:0][5:0] read_table_segments;
+  logic [READS-1:0][4:0]      read_table_offset;
+  logic [READS-1:0][7:0]      read_table_remaining;
+  logic [READS-1:0][1:0]      read_table_beat;
+  logic [2:0]                 read_free_slot;
+  logic                       read_free_found;
+
+  txe_first_set #(
+    .WIDTH (READS)
+  ) u_read_pick (
+    .request (~read_table_valid),
+    .start   (3'd0),
+    .index   (read_free_slot),
+    .found   (read_free_found)
+  );
+
+  // Table update requests from the stage
+  logic       stage_touch;
+  logic [5:0] stage_touch_segment;
+  logic       stage_extend;
+  logic       stage_allocate;
+  logic [5:0] stage_allocate_segment;
+  logic [5:0] stage_allocate_settled;
+  logic       stage_issue;
+  logic [2:0] run_epoch;
+
+  assign run_epoch = stage_sequence[6:4];
+
+  always_comb begin
+    stage_touch            = 1'b0;
+    stage_touch_segment    = selected_segment;
+    stage_extend           = 1'b0;
+    stage_allocate         = 1'b0;
+    stage_allocate_segment = victim;
+    stage_allocate_settled = '0;
+    stage_issue            = 1'b0;
+    case (stage_state)
+      STAGE_CHECK: begin
+        stage_touch = covered;
+      end
+      STAGE_ALLOCATE: begin
+        if (read_existing) begin
+          stage_extend = (segment_outstanding[read_existing_segment] != 2'd3);
+        end else begin
+          stage_allocate         = victim_found;
+          stage_allocate_settled = start_offset;
+        end
+      end
+      STAGE_NEXT_CHECK: begin
+        stage_allocate = !key_hit && victim_found;
+      end
+      STAGE_ISSUE: begin
+        stage_issue = job_ready;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign run_ready = (stage_state == STAGE_IDLE);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stage_state    <= STAGE_IDLE;
+      victim_pointer <= '0;
+    end else begin
+      if (stage_allocate) begin
+        victim_pointer <= victim + 1'b1;
+      end
+      case (stage_state)
+        STAGE_IDLE: begin
+          if (run_valid) begin
+            stage_state <= STAGE_LOOKUP;
+          end
+        end
+        STAGE_LOOKUP: begin
+          stage_state <= STAGE_SELECT;
+        end
+        STAGE_SELECT: begin
+          stage_state <= STAGE_CHECK;
+        end
+        STAGE_CHECK: begin
+          if (covered && run_complete) begin
+            stage_state <= STAGE_DONE;
+          end else if (covered) begin
+            stage_state <= STAGE_LOOKUP;
+          end else begin
+            stage_state <= STAGE_LIMITS;
+          end
+        end
+        STAGE_LIMITS: begin
+          stage_state <= STAGE_LENGTH;
+        end
+        STAGE_LENGTH: begin
+          if (read_free_found) begin
+            stage_state <= STAGE_ALLOCATE;
+          end
+        end
+        STAGE_ALLOCATE: begin
+          if ((read_existing && stage_extend) || (!read_existing && victim_found)) begin
+            stage_state <= part_more ? STAGE_NEXT_LOOKUP : STAGE_ISSUE;
+          end
+        end
+        STAGE_NEXT_LOOKUP: begin
+          stage_state <= STAGE_NEXT_CHECK;
+        end
+        STAGE_NEXT_CHECK: begin
+          if (key_hit) begin
+            stage_state <= STAGE_ISSUE;
+          end else if (victim_found) begin
+            stage_state <= part_more ? STAGE_NEXT_LOOKUP : STAGE_ISSUE;
+          end
+        end
+        STAGE_ISSUE: begin
+          if (job_ready) begin
+            stage_state <= STAGE_LOOKUP;
+          end
+        end
+        STAGE_DONE: begin
+          if (done_ready) begin
+            stage_state <= STAGE_IDLE;
+          end
+        end
+        default: begin
+          stage_state <= STAGE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (stage_state)
+      STAGE_IDLE: begin
+        stage_queue      <= run_queue;
+        stage_position   <= run_position;
+        stage_count      <= run_count;
+        stage_known      <= run_known;
+        stage_size_log2  <= run_size_log2;
+        stage_sequence   <= run_sequence;
+        stage_end        <= run_position + {11'b0, run_count};
+        check_position   <= run_position;
+        stage_have_first <= 1'b0;
+        key_queue        <= run_queue;
+        key_base         <= run_position[15:5];
+      end
+      STAGE_CHECK: begin
+        if (covered) begin
+          if (!stage_have_first) begin
+            stage_segment0   <= selected_segment;
+            stage_have_first <= 1'b1;
+          end
+          stage_segment1 <= selected_segment;
+          check_position <= segment_end_position;
+          key_base       <= segment_end_position[15:5];
+        end else begin
+          read_start            <= first_missing;
+          read_existing         <= selected_hit;
+          read_existing_segment <= selected_segment;
+        end
+      end
+      STAGE_LENGTH: begin
+        read_count <= length_pick[7:0];
+        read_part  <= '0;
+        read_slot  <= read_free_slot;
+      end
+      STAGE_ALLOCATE: begin
+        if ((read_existing && stage_extend) || (!read_existing && victim_found)) begin
+          read_segments[0] <= read_existing ? read_existing_segment : victim;
+          read_part        <= 2'd1;
+          key_base         <= part_base + 11'd1;
+        end
+      end
+      STAGE_NEXT_CHECK: begin
+        if (key_hit) begin
+          read_count <= 8'(part_start - read_start);
+        end else if (victim_found) begin
+          read_segments[read_part] <= victim;
+          read_part                <= read_part + 1'b1;
+          key_base                 <= part_base + 11'd1;
+        end
+      end
+      STAGE_ISSUE: begin
+        key_base <= check_position[15:5];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign job_valid     = (stage_state == STAGE_ISSUE);
+  assign job_queue     = stage_queue;
+  assign job_position  = read_start;
+  assign job_count     = read_count;
+  assign job_size_log2 = stage_size_log2;
+  assign job_read      = read_slot;
+
+  assign done_valid     = (stage_state == STAGE_DONE);
+  assign done_queue     = stage_queue;
+  assign done_position  = stage_position;
+  assign done_count     = stage_count;
+  assign done_known     = stage_known;
+  assign done_size_log2 = stage_size_log2;
+  assign done_sequence  = stage_sequence;
+  assign done_segment0  = stage_segment0;
+  assign done_segment1  = stage_segment1;
+
+  // ===========================================================================
+  // Beat buffer
+  // ===========================================================================
+
+  logic [2:0][511:0] buffer_data;
+  logic [2:0][2:0]   buffer_read;
+  logic [2:0]        buffer_last;
+  logic [1:0]        buffer_write_pointer;
+  logic [1:0]        buffer_read_pointer;
+  logic [1:0]        buffer_count;
+  logic              buffer_pop;
+
+  function automatic logic [1:0] next_pointer(input logic [1:0] pointer);
+    return (pointer == 2'd2) ? 2'd0 : pointer + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      buffer_write_pointer <= '0;
+      buffer_read_pointer  <= '0;
+      buffer_count         <= '0;
+    end else begin
+      if (beat_valid) begin
+        buffer_write_pointer <= next_pointer(buffer_write_pointer);
+      end
+      if (buffer_pop) begin
+        buffer_read_pointer <= next_pointer(buffer_read_pointer);
+      end
+      buffer_count <= buffer_count + {1'b0, beat_valid} - {1'b0, buffer_pop};
+    end
+  end
+
+  for (genvar entry = 0; entry < 3; entry++) begin : g_beat
+    logic         beat_clock;
+    logic [511:0] data;
+    logic [2:0]   read;
+    logic         last;
+
+    txe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_valid && (buffer_write_pointer == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clock)
+    );
+
+    always_ff @(posedge beat_clock) begin
+      data <= beat_data;
+      read <= beat_read;
+      last <= beat_last;
+    end
+
+    assign buffer_data[entry] = data;
+    assign buffer_read[entry] = read;
+    assign buffer_last[entry] = last;
+  end
+
+  // ===========================================================================
+  // Fill engine
+  // ===========================================================================
+
+  typedef enum logic [2:0] {
+    FILL_IDLE,
+    FILL_FIRST_READ,
+    FILL_FIRST_CAPTURE,
+    FILL_LAST_READ,
+    FILL_LAST_CAPTURE,
+    FILL_STREAM,
+    FILL_DONE
+  } fill_state_t;
+
+  fill_state_t fill_state;
+
+  logic [511:0] rotate;
+  logic         rotate_clock;
+  logic         rotate_load;
+  logic         rotate_step;
+  logic [2:0]   fill_read;
+  logic         fill_last;
+  logic [5:0]   fill_segment_a;
+  logic [5:0]   fill_segment_b;
+  logic [4:0]   fill_offset;
+  logic [5:0]   fill_length;
+  logic [4:0]   fill_word;
+  logic [4:0]   fill_first_word;
+  logic [4:0]   fill_last_word;
+  logic         fill_last_odd;
+  logic [15:0]  first_old;
+  logic [15:0]  last_old;
+  logic [2:0]   load_read;
+  logic [7:0]   load_remaining;
+  logic [1:0]   load_beat;
+  logic [5:0]   load_length;
+  logic [5:0]   load_last_entry;
+  logic         first_partial;
+  logic         last_partial;
+
+  assign buffer_pop      = (fill_state == FILL_IDLE) && (buffer_count != '0);
+  assign rotate_load     = buffer_pop;
+  assign load_read       = buffer_read[buffer_read_pointer];
+  assign load_remaining  = read_table_remaining[load_read];
+  assign load_beat       = read_table_beat[load_read];
+  assign load_length     = (load_remaining > 8'd32) ? 6'd32 : load_remaining[5:0];
+  assign load_last_entry = {1'b0, read_table_offset[load_read]} + load_length - 6'd1;
+
+  // Only the first word can lack its low entry and only the last word its
+  // high entry. Such a word is read first and its other half written back.
+  assign first_partial = fill_offset[0];
+  assign last_partial  = !fill_last_odd;
+
+  txe_clock_gate u_rotate_gate (
+    .clk         (clk),
+    .enable      (rotate_load || rotate_step),
+    .test_enable (scan_en),
+    .gated_clk   (rotate_clock)
+  );
+
+  // The register turns by eight entries a step, so the four words of the
+  // step always sit at the low end whatever the start offset was.
+  always_ff @(posedge rotate_clock) begin
+    if (rotate_load) begin
+      rotate <= buffer_data[buffer_read_pointer];
+    end else begin
+      rotate <= {rotate[127:0], rotate[511:128]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rotate_load) begin
+      fill_read       <= load_read;
+      fill_last       <= buffer_last[buffer_read_pointer];
+      fill_segment_a  <= read_table_segments[load_read][load_beat];
+      fill_segment_b  <= read_table_segments[load_read][(load_beat == 2'd3) ? 2'd3 : load_beat + 2'd1];
+      fill_offset     <= read_table_offset[load_read];
+      fill_length     <= load_length;
+      fill_first_word <= {1'b0, read_table_offset[load_read][4:1]};
+      fill_word       <= {1'b0, read_table_offset[load_read][4:1]};
+      fill_last_word  <= load_last_entry[5:1];
+      fill_last_odd   <= load_last_entry[0];
+    end else if (rotate_step) begin
+      fill_word <= fill_word + 5'd4;
+    end
+  end
+
+  // Words of a step
+  logic             readers_active;
+  logic             fill_reading;
+  logic             fill_writing;
+  logic             fill_stream_last;
+  logic [4:0]       read_word;
+  logic [3:0][15:0] tap_low;
+  logic [3:0][15:0] tap_high;
+  logic [3:0]       bank_word_valid;
+  logic [3:0][31:0] bank_write_data;
+  logic [3:0][7:0]  bank_fill_address;
+
+  assign read_word        = ((fill_state == FILL_FIRST_READ) || (fill_state == FILL_FIRST_CAPTURE))
+                          ? fill_first_word : fill_last_word;
+  assign fill_reading     = !readers_active && ((fill_state == FILL_FIRST_READ) || (fill_state == FILL_LAST_READ));
+  assign fill_writing     = !readers_active && (fill_state == FILL_STREAM);
+  assign fill_stream_last = (fill_last_word - fill_word) < 5'd4;
+  assign rotate_step      = fill_writing;
+
+  always_comb begin
+    for (int word = 0; word < 4; word++) begin
+      tap_low[word]  = fill_offset[0] ? rotate[((2*word + 31) % 32)*16 +: 16] : rotate[(2*word)*16 +: 16];
+      tap_high[word] = fill_offset[0] ? rotate[(2*word)*16 +: 16] : rotate[(2*word + 1)*16 +: 16];
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [1:0]  step_index;
+      logic [4:0]  word;
+      logic        low_valid;
+      logic        high_valid;
+      logic [5:0]  segment;
+      step_index              = 2'(bank) - fill_word[1:0];
+      word                    = fill_word + {3'b0, step_index};
+      bank_word_valid[bank]   = (word - fill_first_word) <= (fill_last_word - fill_first_word);
+      low_valid               = !((word == fill_first_word) && first_partial);
+      high_valid              = !((word == fill_last_word) && last_partial);
+      bank_write_data[bank]   = {high_valid ? tap_high[step_index] : last_old,
+                                 low_valid ? tap_low[step_index] : first_old};
+      segment                 = word[4] ? fill_segment_b : fill_segment_a;
+      bank_fill_address[bank] = {segment, word[3:2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      fill_state <= FILL_IDLE;
+    end else begin
+      case (fill_state)
+        FILL_IDLE: begin
+          if (rotate_load) begin
+            fill_state <= FILL_FIRST_READ;
+          end
+        end
+        FILL_FIRST_READ: begin
+          if (!first_partial) begin
+            fill_state <= FILL_LAST_READ;
+          end else if (fill_reading) begin
+            fill_state <= FILL_FIRST_CAPTURE;
+          end
+        end
+        FILL_FIRST_CAPTURE: begin
+          fill_state <= FILL_LAST_READ;
+        end
+        FILL_LAST_READ: begin
+          if (!last_partial) begin
+            fill_state <= FILL_STREAM;
+          end else if (fill_reading) begin
+            fill_state <= FILL_LAST_CAPTURE;
+          end
+        end
+        FILL_LAST_CAPTURE: begin
+          fill_state <= FILL_STREAM;
+        end
+        FILL_STREAM: begin
+          if (fill_writing && fill_stream_last) begin
+            fill_state <= FILL_DONE;
+          end
+        end
+        default: begin
+          fill_state <= FILL_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ===========================================================================
+  // Memories
+  // ===========================================================================
+
+  logic             walker_take;
+  logic             head_take;
+  logic [7:0]       reader_address;
+  logic [7:0]       read_word_address;
+  logic [3:0]       bank_enable;
+  logic [3:0]       bank_write;
+  logic [3:0][7:0]  bank_address;
+  logic [3:0][31:0] bank_data;
+
+  assign walker_take       = walker_row_request;
+  assign head_take         = head_row_request && !walker_row_request;
+  assign readers_active    = walker_take || head_take;
+  assign walker_row_grant  = walker_take;
+  assign head_row_grant    = head_take;
+  assign reader_address    = walker_take ? {walker_row_segment, walker_row_index}
+                                         : {head_row_segment, head_row_index};
+  assign read_word_address = {read_word[4] ? fill_segment_b : fill_segment_a, read_word[3:2]};
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic read_here;
+
+    assign read_here          = fill_reading && (read_word[1:0] == 2'(bank));
+    assign bank_write[bank]   = fill_writing && bank_word_valid[bank];
+    assign bank_enable[bank]  = readers_active || read_here || bank_write[bank];
+    assign bank_address[bank] = readers_active ? reader_address
+                              : (fill_writing ? bank_fill_address[bank] : read_word_address);
+
+    txe_sram_1rw #(
+      .MACRO ("fakeram7_256x32"),
+      .WIDTH (32),
+      .DEPTH (256)
+    ) u_avail_bank (
+      .clk        (clk),
+      .enable     (bank_enable[bank]),
+      .write      (bank_write[bank]),
+      .address    (bank_address[bank]),
+      .write_data (bank_write_data[bank]),
+      .read_data  (bank_data[bank])
+    );
+  end
+
+  assign row_data = {bank_data[3], bank_data[2], bank_data[1], bank_data[0]};
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      walker_row_data_valid <= 1'b0;
+      head_row_data_valid   <= 1'b0;
+    end else begin
+      walker_row_data_valid <= walker_take;
+      head_row_data_valid   <= head_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_state == FILL_FIRST_CAPTURE) begin
+      first_old <= bank_data[read_word[1:0]][15:0];
+    end
+    if (fill_state == FILL_LAST_CAPTURE) begin
+      last_old <= bank_data[read_word[1:0]][31:16];
+    end
+  end
+
+  // ===========================================================================
+  // Beat completion
+  // ===========================================================================
+
+  // Segment A of a beat is always complete when the beat is. Segment B is
+  // complete only with the read's last beat, since the next beat starts in it.
+  logic fill_done;
+  logic release_a;
+  logic release_b;
+
+  assign fill_done    = (fill_state == FILL_DONE);
+  assign release_a    = fill_done;
+  assign release_b    = fill_done && fill_last && (({1'b0, fill_offset} + fill_length) > 6'd32);
+  assign beat_drained = fill_done;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_table_valid <= '0;
+    end else begin
+      for (int slot = 0; slot < READS; slot++) begin
+        if (stage_issue && (read_slot == 3'(slot))) begin
+          read_table_valid[slot] <= 1'b1;
+        end else if (fill_done && fill_last && (fill_read == 3'(slot))) begin
+          read_table_valid[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < READS; slot++) begin
+      if (stage_issue && (read_slot == 3'(slot))) begin
+        read_table_segments[slot]  <= read_segments;
+        read_table_offset[slot]    <= read_start[4:0];
+        read_table_remaining[slot] <= read_count;
+        read_table_beat[slot]      <= '0;
+      end else if (fill_done && (fill_read == 3'(slot))) begin
+        read_table_remaining[slot] <= read_table_remaining[slot] - 8'd32;
+        read_table_beat[slot]      <= read_table_beat[slot] + 1'b1;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Segment table update
+  // ===========================================================================
+
+  logic [SEGMENTS-1:0] allocate_select;
+  logic [SEGMENTS-1:0] extend_select;
+  logic [SEGMENTS-1:0] touch_select;
+  logic [SEGMENTS-1:0] free_select;
+  logic [SEGMENTS-1:0] release_a_select;
+  logic [SEGMENTS-1:0] release_b_select;
+
+  txe_decoder #(.BITS (6)) u_allocate_decode  (.index (stage_allocate_segment), .enable (stage_allocate), .select (allocate_select));
+  txe_decoder #(.BITS (6)) u_extend_decode    (.index (read_existing_segment),  .enable (stage_extend),   .select (extend_select));
+  txe_decoder #(.BITS (6)) u_touch_decode     (.index (stage_touch_segment),    .enable (stage_touch),    .select (touch_select));
+  txe_decoder #(.BITS (6)) u_free_decode      (.index (segment_free_segment),   .enable (segment_free_valid), .select (free_select));
+  txe_decoder #(.BITS (6)) u_release_a_decode (.index (fill_segment_a),         .enable (release_a),      .select (release_a_select));
+  txe_decoder #(.BITS (6)) u_release_b_decode (.index (fill_segment_b),         .enable (release_b),      .select (release_b_select));
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      segment_valid       <= '0;
+      segment_outstanding <= '0;
+    end else begin
+      for (int segment = 0; segment < SEGMENTS; segment++) begin
+        logic increment;
+        logic decrement;
+        increment = allocate_select[segment] || extend_select[segment];
+        decrement = release_a_select[segment] || release_b_select[segment];
+        if (allocate_select[segment]) begin
+          segment_valid[segment]       <= 1'b1;
+          segment_outstanding[segment] <= 2'd1;
+        end else begin
+          if (free_select[segment]
+              || (queue_clear_valid && (segment_queue[segment] == queue_clear_queue))) begin
+            segment_valid[segment] <= 1'b0;
+          end
+          if (increment && !decrement) begin
+            segment_outstanding[segment] <= segment_outstanding[segment] + 1'b1;
+          end else if (decrement && !increment) begin
+            segment_outstanding[segment] <= segment_outstanding[segment] - 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      if (allocate_select[segment]) begin
+        segment_queue[segment]     <= stage_queue;
+        segment_base[segment]      <= part_base;
+        segment_requested[segment] <= part_requested;
+        segment_settled[segment]   <= stage_allocate_settled;
+        segment_epoch[segment]     <= run_epoch;
+      end else begin
+        if (extend_select[segment]) begin
+          segment_requested[segment] <= part_requested;
+          segment_epoch[segment]     <= run_epoch;
+        end else if (touch_select[segment]) begin
+          segment_epoch[segment] <= run_epoch;
+        end
+        if ((release_a_select[segment] || release_b_select[segment])
+            && (segment_outstanding[segment] == 2'd1) && !extend_select[segment]) begin
+          segment_settled[segment] <= segment_requested[segment];
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,632 @@
+// =============================================================================
+// txe_desc_cache.sv   Descriptor slots, tag compare, lookup pipeline
+// =============================================================================
+
+module txe_desc_cache #(
+  parameter int CONTEXT_BITS = 24
+) (
+  input  logic                    clk,
+  input  logic                    core_reset,
+  input  logic                    scan_en,
+
+  // walker lookups
+  input  logic                    walker_valid,
+  output logic                    walker_ready,
+  input  logic [8:0]              walker_queue,
+  input  logic [14:0]             walker_index,
+  input  logic [15:0]             walker_position,
+  input  logic [15:0]             walker_known,
+  input  logic [3:0]              walker_size_log2,
+  input  logic [2:0]              walker_epoch,
+  input  logic [CONTEXT_BITS-1:0] walker_context,
+
+  // head-stage lookups
+  input  logic                    head_valid,
+  output logic                    head_ready,
+  input  logic [8:0]              head_queue,
+  input  logic [10:0]             head_group,
+  input  logic [15:0]             head_position,
+  input  logic [15:0]             head_known,
+  input  logic [3:0]              head_size_log2,
+  input  logic [2:0]              head_epoch,
+
+  // results of walker lookups
+  output logic                    result_valid,
+  output logic [1:0]              result_status,
+  output logic [5:0]              result_slot,
+  output logic [127:0]            result_descriptor,
+  output logic [CONTEXT_BITS-1:0] result_context,
+
+  // descriptor read jobs
+  output logic                    job_valid,
+  input  logic                    job_ready,
+  output logic [8:0]              job_queue,
+  output logic [5:0]              job_slot,
+  output logic [10:0]             job_group,
+  output logic [3:0]              job_size_log2,
+  input  logic                    job_space,
+
+  // fills
+  input  logic                    fill_valid,
+  input  logic [5:0]              fill_slot,
+  input  logic [1:0]              fill_beat,
+  input  logic                    fill_last,
+  input  logic [511:0]            fill_data,
+
+  // invalidation
+  input  logic                    invalidate_valid,
+  input  logic [8:0]              invalidate_queue,
+  input  logic [15:0]             invalidate_known,
+  input  logic                    queue_clear_valid,
+  input  logic [8:0]              queue_clear_queue,
+  input  logic [7:0]              live_epochs,
+  output logic [63:0]             slot_filling
+);
+
+  localparam int         SLOTS         = 64;
+  localparam logic [1:0] STATUS_HIT    = 2'd0;
+  localparam logic [1:0] STATUS_WAIT   = 2'd1;
+  localparam logic [1:0] STATUS_RETRY  = 2'd2;
+
+  // ===========================================================================
+  // Slot table
+  // ===========================================================================
+
+  logic [SLOTS-1:0]       slot_valid;
+  logic [SLOTS-1:0][8:0]  slot_queue;
+  logic [SLOTS-1:0][10:0] slot_group;
+  logic [SLOTS-1:0][15:0] slot_known;
+  logic [SLOTS-1:0][2:0]  slot_epoch;
+
+  // ===========================================================================
+  // Request select
+  // ===========================================================================
+
+  logic        advance;
+  logic        take_walker;
+  logic        take_head;
+  logic [8:0]  source_queue;
+  logic [10:0] source_group;
+  logic [15:0] source_position;
+
+  // Head-stage lookups wait for room in the job FIFO, because a prefetch
+  // that finds no room is lost. A walker miss without room retries instead.
+  assign take_walker  = walker_valid;
+  assign take_head    = head_valid && !walker_valid && job_space;
+  assign walker_ready = advance;
+  assign head_ready   = advance && !walker_valid && job_space;
+
+  assign source_queue    = take_walker ? walker_queue : head_queue;
+  assign source_group    = take_walker ? walker_index[14:4] : head_group;
+  assign source_position = take_walker ? walker_position : head_position;
+
+  // ===========================================================================
+  // Stage 1: tag compare
+  // ===========================================================================
+
+  logic                    s1_valid;
+  logic                    s1_walker;
+  logic [8:0]              s1_queue;
+  logic [10:0]             s1_group;
+  logic [3:0]              s1_entry;
+  logic [15:0]             s1_position_next;
+  logic [15:0]             s1_known;
+  logic [15:0]             s1_size_mask;
+  logic [3:0]              s1_size_log2;
+  logic [2:0]              s1_epoch;
+  logic [CONTEXT_BITS-1:0] s1_context;
+  logic [SLOTS-1:0]        s1_match;
+  logic [3:0]              source_size_log2;
+
+  assign source_size_log2 = take_walker ? walker_size_log2 : head_size_log2;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      s1_valid <= 1'b0;
+    end else if (advance) begin
+      s1_valid <= take_walker || take_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s1_walker        <= take_walker;
+      s1_queue         <= source_queue;
+      s1_group         <= source_group;
+      s1_entry         <= take_walker ? walker_index[3:0] : 4'd0;
+      s1_position_next <= source_position + 16'd1;
+      s1_known         <= take_walker ? walker_known : head_known;
+      s1_size_mask     <= 16'((17'h1 << source_size_log2) - 17'h1);
+      s1_size_log2     <= source_size_log2;
+      s1_epoch         <= take_walker ? walker_epoch : head_epoch;
+      s1_context       <= walker_context;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        s1_match[slot] <= slot_valid[slot]
+                       && (slot_queue[slot] == source_queue)
+                       && (slot_group[slot] == source_group);
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Stage 2: slot select
+  // ===========================================================================
+
+  logic                    s2_valid;
+  logic                    s2_walker;
+  logic [8:0]              s2_queue;
+  logic [10:0]             s2_group;
+  logic [3:0]              s2_entry;
+  logic [15:0]             s2_position_next;
+  logic [15:0]             s2_known;
+  logic [15:0]             s2_size_mask;
+  logic [3:0]              s2_size_log2;
+  logic [2:0]              s2_epoch;
+  logic [CONTEXT_BITS-1:0] s2_context;
+  logic                    s2_hit;
+  logic [5:0]              s2_slot;
+  logic [15:0]             s2_slot_known;
+  logic [5:0]              s1_slot;
+  logic [15:0]             s1_slot_known;
+
+  always_comb begin
+    s1_slot       = '0;
+    s1_slot_known = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      s1_slot       = s1_slot | (s1_match[slot] ? 6'(slot) : 6'd0);
+      s1_slot_known = s1_slot_known | (s1_match[slot] ? slot_known[slot] : 16'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      s2_valid <= 1'b0;
+    end else if (advance) begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s2_walker        <= s1_walker;
+      s2_queue         <= s1_queue;
+      s2_group         <= s1_group;
+      s2_entry         <= s1_entry;
+      s2_position_next <= s1_position_next;
+      s2_known         <= s1_known;
+      s2_size_mask     <= s1_size_mask;
+      s2_size_log2     <= s1_size_log2;
+      s2_epoch         <= s1_epoch;
+      s2_context       <= s1_context;
+      s2_hit           <= |s1_match;
+      s2_slot          <= s1_slot;
+      s2_slot_known    <= s1_slot_known;
+    end
+  end
+
+  // ===========================================================================
+  // Allocation history
+  // ===========================================================================
+
+  // A request compares tags when it enters stage 1 and decides in stage 3,
+  // so the two allocations made in between are checked in stage 2 and the
+  // last one in stage 3. A forwarded slot has just been allocated and is
+  // therefore still filling.
+  logic        last_valid;
+  logic [5:0]  last_slot;
+  logic [8:0]  last_queue;
+  logic [10:0] last_group;
+  logic        older_valid;
+  logic [5:0]  older_slot;
+  logic [8:0]  older_queue;
+  logic [10:0] older_group;
+
+  // ===========================================================================
+  // Stage 3: window and slot state
+  // ===========================================================================
+
+  logic                    s3_valid;
+  logic                    s3_walker;
+  logic [8:0]              s3_queue;
+  logic [10:0]             s3_group;
+  logic [3:0]              s3_entry;
+  logic [15:0]             s3_known;
+  logic [3:0]              s3_size_log2;
+  logic [2:0]              s3_epoch;
+  logic [CONTEXT_BITS-1:0] s3_context;
+  logic                    s3_hit;
+  logic [5:0]              s3_slot;
+  logic                    s3_forwarded;
+  logic                    s3_window_ok;
+  logic                    s3_filling;
+  logic                    s3_pinned;
+
+  logic                    s2_last_forward;
+  logic                    s2_older_forward;
+  logic                    s2_replaced;
+  logic [15:0]             s2_distance;
+
+  assign s2_last_forward  = last_valid && (last_queue == s2_queue) && (last_group == s2_group);
+  assign s2_older_forward = older_valid && (older_queue == s2_queue) && (older_group == s2_group);
+  assign s2_replaced      = (last_valid && (last_slot == s2_slot)) || (older_valid && (older_slot == s2_slot));
+
+  // The packet at p hits only if K_slot - 1 - p lies below the ring size.
+  assign s2_distance = s2_slot_known - s2_position_next;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      s3_valid <= 1'b0;
+    end else if (advance) begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s3_walker    <= s2_walker;
+      s3_queue     <= s2_queue;
+      s3_group     <= s2_group;
+      s3_entry     <= s2_entry;
+      s3_known     <= s2_known;
+      s3_size_log2 <= s2_size_log2;
+      s3_epoch     <= s2_epoch;
+      s3_context   <= s2_context;
+      s3_window_ok <= (s2_distance & ~s2_size_mask) == 16'd0;
+      s3_filling   <= slot_filling[s2_slot];
+      s3_pinned    <= live_epochs[slot_epoch[s2_slot]];
+      if (s2_last_forward) begin
+        s3_hit       <= 1'b1;
+        s3_slot      <= last_slot;
+        s3_forwarded <= 1'b1;
+      end else if (s2_older_forward) begin
+        s3_hit       <= 1'b1;
+        s3_slot      <= older_slot;
+        s3_forwarded <= 1'b1;
+      end else begin
+        s3_hit       <= s2_hit && !s2_replaced;
+        s3_slot      <= s2_slot;
+        s3_forwarded <= 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Victims
+  // ===========================================================================
+
+  // The head stage takes only slots that no run in flight uses, the walker
+  // any slot that is not filling. Two victims are kept for each kind, the
+  // lowest from the pointer and the highest, because one of them may have
+  // been allocated at the edge that loaded them.
+  logic [SLOTS-1:0] free_slot;
+  logic [SLOTS-1:0] quiet_slot;
+  logic [SLOTS-1:0] free_reversed;
+  logic [SLOTS-1:0] quiet_reversed;
+  logic [5:0]       victim_pointer;
+  logic [5:0]       free_low;
+  logic [5:0]       free_high_reversed;
+  logic [5:0]       quiet_low;
+  logic [5:0]       quiet_high_reversed;
+  logic             free_any;
+  logic             quiet_any;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      quiet_slot[slot]                 = !slot_filling[slot];
+      free_slot[slot]                  = !slot_filling[slot]
+                                      && (!slot_valid[slot] || !live_epochs[slot_epoch[slot]]);
+      free_reversed[SLOTS - 1 - slot]  = free_slot[slot];
+      quiet_reversed[SLOTS - 1 - slot] = quiet_slot[slot];
+    end
+  end
+
+  txe_first_set #(
+    .WIDTH (SLOTS)
+  ) u_free_low (
+    .request (free_slot),
+    .start   (victim_pointer),
+    .index   (free_low),
+    .found   (free_any)
+  );
+
+  txe_first_set #(
+    .WIDTH (SLOTS)
+  ) u_free_high (
+    .request (free_reversed),
+    .start   (6'd0),
+    .index   (free_high_reversed),
+    .found   ()
+  );
+
+  txe_first_set #(
+    .WIDTH (SLOTS)
+  ) u_quiet_low (
+    .request (quiet_slot),
+    .start   (victim_pointer),
+    .index   (quiet_low),
+    .found   (quiet_any)
+  );
+
+  txe_first_set #(
+    .WIDTH (SLOTS)
+  ) u_quiet_high (
+    .request (quiet_reversed),
+    .start   (6'd0),
+    .index   (quiet_high_reversed),
+    .found   ()
+  );
+
+  logic       free_valid_a;
+  logic [5:0] free_a;
+  logic [5:0] free_b;
+  logic       quiet_valid_a;
+  logic [5:0] quiet_a;
+  logic [5:0] quiet_b;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      free_valid_a  <= 1'b0;
+      quiet_valid_a <= 1'b0;
+    end else begin
+      free_valid_a  <= free_any;
+      quiet_valid_a <= quiet_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_a  <= free_low;
+    free_b  <= 6'd63 - free_high_reversed;
+    quiet_a <= quiet_low;
+    quiet_b <= 6'd63 - quiet_high_reversed;
+  end
+
+  logic       victim_free_found;
+  logic [5:0] victim_free;
+  logic       victim_quiet_found;
+  logic [5:0] victim_quiet;
+
+  always_comb begin
+    victim_free        = free_a;
+    victim_free_found  = free_valid_a;
+    if (last_valid && (last_slot == free_a)) begin
+      victim_free       = free_b;
+      victim_free_found = free_valid_a && (free_b != free_a);
+    end
+    victim_quiet       = quiet_a;
+    victim_quiet_found = quiet_valid_a;
+    if (last_valid && (last_slot == quiet_a)) begin
+      victim_quiet       = quiet_b;
+      victim_quiet_found = quiet_valid_a && (quiet_b != quiet_a);
+    end
+  end
+
+  // ===========================================================================
+  // Decision
+  // ===========================================================================
+
+  logic       last_forward;
+  logic       hit;
+  logic [5:0] hit_slot;
+  logic       hit_filling;
+  logic       read_hit;
+  logic       allocate;
+  logic       allocate_wanted;
+  logic [5:0] allocate_slot;
+  logic       touch;
+  logic [1:0] status;
+  logic [5:0] status_slot;
+
+  assign last_forward = last_valid && (last_queue == s3_queue) && (last_group == s3_group);
+  assign hit_slot     = last_forward ? last_slot : s3_slot;
+  assign hit          = last_forward || (s3_hit && !(last_valid && (last_slot == s3_slot)));
+  assign hit_filling  = last_forward || s3_forwarded || s3_filling;
+
+  always_comb begin
+    read_hit        = 1'b0;
+    allocate_wanted = 1'b0;
+    allocate_slot   = hit_slot;
+    touch           = 1'b0;
+    status          = STATUS_RETRY;
+    status_slot     = hit_slot;
+    if (s3_valid && s3_walker) begin
+      if (hit && hit_filling) begin
+        status = STATUS_WAIT;
+      end else if (hit && s3_window_ok) begin
+        read_hit = 1'b1;
+        status   = STATUS_HIT;
+      end else if (hit) begin
+        allocate_wanted = 1'b1;
+        status          = job_ready ? STATUS_WAIT : STATUS_RETRY;
+      end else if (victim_free_found || victim_quiet_found) begin
+        allocate_wanted = 1'b1;
+        allocate_slot   = victim_free_found ? victim_free : victim_quiet;
+        status          = job_ready ? STATUS_WAIT : STATUS_RETRY;
+        status_slot     = allocate_slot;
+      end
+    end else if (s3_valid) begin
+      if (hit && (hit_filling || s3_window_ok)) begin
+        touch = 1'b1;
+      end else if (hit && !s3_pinned) begin
+        allocate_wanted = 1'b1;
+      end else if (!hit && victim_free_found) begin
+        allocate_wanted = 1'b1;
+        allocate_slot   = victim_free;
+      end
+    end
+  end
+
+  assign allocate      = allocate_wanted && job_ready;
+  assign advance       = !(fill_valid && s3_valid);
+  assign job_valid     = advance && allocate;
+  assign job_queue     = s3_queue;
+  assign job_slot      = allocate_slot;
+  assign job_group     = s3_group;
+  assign job_size_log2 = s3_size_log2;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      last_valid     <= 1'b0;
+      older_valid    <= 1'b0;
+      victim_pointer <= '0;
+    end else if (advance) begin
+      last_valid  <= allocate;
+      older_valid <= last_valid;
+      if (allocate) begin
+        victim_pointer <= allocate_slot + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      last_slot   <= allocate_slot;
+      last_queue  <= s3_queue;
+      last_group  <= s3_group;
+      older_slot  <= last_slot;
+      older_queue <= last_queue;
+      older_group <= last_group;
+    end
+  end
+
+  // ===========================================================================
+  // Slot table update
+  // ===========================================================================
+
+  logic        invalidate_pending;
+  logic [8:0]  invalidate_pending_queue;
+  logic [15:0] invalidate_pending_known;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      invalidate_pending <= 1'b0;
+    end else begin
+      invalidate_pending <= invalidate_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    invalidate_pending_queue <= invalidate_queue;
+    invalidate_pending_known <= invalidate_known;
+  end
+
+  logic [SLOTS-1:0] allocate_select;
+  logic [SLOTS-1:0] touch_select;
+  logic [SLOTS-1:0] filled_select;
+
+  txe_decoder #(.BITS (6)) u_allocate_decode (.index (allocate_slot), .enable (advance && allocate), .select (allocate_select));
+  txe_decoder #(.BITS (6)) u_touch_decode    (.index (hit_slot),      .enable (advance && touch),    .select (touch_select));
+  txe_decoder #(.BITS (6)) u_filled_decode   (.index (fill_slot),     .enable (fill_valid && fill_last), .select (filled_select));
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      slot_valid   <= '0;
+      slot_filling <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (allocate_select[slot]) begin
+          slot_valid[slot]   <= 1'b1;
+          slot_filling[slot] <= 1'b1;
+        end else begin
+          if ((invalidate_pending && (slot_queue[slot] == invalidate_pending_queue)
+               && (slot_known[slot] == invalidate_pending_known))
+              || (queue_clear_valid && (slot_queue[slot] == queue_clear_queue))) begin
+            slot_valid[slot] <= 1'b0;
+          end
+          if (filled_select[slot]) begin
+            slot_filling[slot] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic        tag_clock;
+    logic        allocate_here;
+    logic [8:0]  queue;
+    logic [10:0] group;
+    logic [15:0] known;
+
+    assign allocate_here = allocate_select[slot];
+
+    txe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate_here),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      queue <= s3_queue;
+      group <= s3_group;
+      known <= s3_known;
+    end
+
+    assign slot_queue[slot] = queue;
+    assign slot_group[slot] = group;
+    assign slot_known[slot] = known;
+
+    always_ff @(posedge clk) begin
+      if (allocate_here || touch_select[slot]) begin
+        slot_epoch[slot] <= s3_epoch;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Memories
+  // ===========================================================================
+
+  logic [3:0]        bank_enable;
+  logic [3:0]        bank_write;
+  logic [3:0][7:0]   bank_address;
+  logic [3:0][127:0] bank_data;
+  logic              read_now;
+
+  assign read_now = advance && read_hit;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    assign bank_enable[bank]  = fill_valid || (read_now && (s3_entry[1:0] == 2'(bank)));
+    assign bank_write[bank]   = fill_valid;
+    assign bank_address[bank] = fill_valid ? {fill_slot, fill_beat} : {hit_slot, s3_entry[3:2]};
+
+    txe_sram_1rw #(
+      .MACRO ("fakeram_256x128"),
+      .WIDTH (128),
+      .DEPTH (256)
+    ) u_desc_bank (
+      .clk        (clk),
+      .enable     (bank_enable[bank]),
+      .write      (bank_write[bank]),
+      .address    (bank_address[bank]),
+      .write_data (fill_data[bank*128 +: 128]),
+      .read_data  (bank_data[bank])
+    );
+  end
+
+  // ===========================================================================
+  // Results
+  // ===========================================================================
+
+  logic [1:0] result_bank;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= advance && s3_valid && s3_walker;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      result_status  <= status;
+      result_slot    <= status_slot;
+      result_context <= s3_context;
+      result_bank    <= s3_entry[1:0];
+    end
+  end
+
+  assign result_descriptor = bank_data[result_bank];
+
+endmodule
