@@ -197,8 +197,8 @@ fix is given, the specification states it.
      - A release that waits for the doorbell's UPDATE_KNOWN response (two cycles) before the
        walker starts makes the hit path 13 cycles.
      - moderate
-     - The release compares the doorbell with the K recorded in the hold table, and the
-       UPDATE_KNOWN runs beside the hit path.
+     - Any doorbell for a held queue releases it (S6), so the release is taken from the
+       doorbell register without a compare, and the UPDATE_KNOWN runs beside the hit path.
      - ``+test=latency``, planned
    * - S4
      - A queue that retires batches back to back, with an acknowledge latency longer than the
@@ -245,3 +245,49 @@ fix is given, the specification states it.
      - The outputs are specified low from the third edge after ``rst_n`` is sampled low, and the
        host and east side, reset by the same ``rst_n``, drop transfers of the two edges before.
      - ``+test=reset``, planned
+
+4. Findings of the Protocol Models
+==================================
+
+The Murphi models of the TXE Protocol Models document gave the findings in the table below. The
+switch named with a finding is the broken variant that shows its failing case under
+``make model``. The testbench runs named here are planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The event test reads U through the run-state port one cycle after a USED_ADD of the same
+       queue. That USED_ADD has not yet queued its used-index write, so the check of rule C2
+       finds no write, and forwarding hands the test the new U. The tag records an index that
+       is not acknowledged, and the MSI-X request can overtake its write (BUG_CAM_ONLY).
+     - serious
+     - Rule C2 also waits until no USED_ADD of the queue is in the run-state pipeline.
+     - ``make model`` (protocol/pipeline.m), ``+test=event``, planned
+   * - P2
+     - A second batch of one queue reads the run state in the cycle in which the first batch
+       writes it. The memory returns the old row, and a forwarding mux over one cycle misses
+       the first result, so the used index loses the first batch (BUG_ONE_FORWARD).
+     - serious
+     - The forwarding mux covers the results of the previous two cycles.
+     - ``make model`` (protocol/pipeline.m), ``+test=sizes`` at ring size 1, planned
+   * - P3
+     - A USED_ADD issued while the write queue has no room returns its U two cycles later into
+       a data stage that cannot stall, and the batch's writes are lost.
+     - serious
+     - Room for the writes of a batch is reserved before its USED_ADD is issued.
+     - ``make model`` (protocol/pipeline.m), ``+test=backpressure``, planned
+   * - P4
+     - The batch is formed before the run-state read returns U, so the cut at ring slot
+       size-1 cannot be found from U in time.
+     - moderate
+     - The completion entry carries the packet's avail position, which equals its used
+       position because U and P both start at 0 at enable and retirement is in allocation
+       order. The pipeline model does not model the cut.
+     - ``+test=sizes``, planned

@@ -9,6 +9,11 @@ TXE is the top module ``txe``, with one parameter, ``READS_IN_FLIGHT`` (default 
 48). Every input port goes to a flip-flop through buffers only, and every output port comes from
 a flip-flop. No path runs from an input port to an output port without a register.
 
+The ready inputs ``host_wr_ready``, ``tx_cmd_ready`` and ``tx_msix_ready`` are an exception.
+Each drives the load enable of its output register through one gate. A registered ready would
+reach the output register one edge late, so the sink could take the same transfer twice, and
+avoiding that would need a second register of the full output width behind each port.
+
 1.1 Clocks, Resets and Scan
 ---------------------------
 
@@ -113,6 +118,9 @@ high) gives it one credit. It sends at most one request a cycle, only while it h
 and each request spends one. A request needs no ready. The host accepts any byte address and
 any length from 1 to 256.
 
+The engine counts its request credits in 8 bits. The host must not give more than 255 credits
+that the engine has not spent.
+
 2.3 Read Data
 -------------
 
@@ -122,8 +130,8 @@ addr + 64k + 63, with byte i at [8i+7:8i], and the bytes past L are undefined.
 of different tags may interleave in any way.
 
 The host sends a beat only while it holds a beat credit, and each beat spends one. The engine
-buffers four beats. After reset it pulses ``host_rdata_credit`` in four consecutive cycles, and
-then once for each beat that it drains from its buffer.
+buffers four beats. After reset it pulses ``host_rdata_credit`` in four consecutive cycles
+(section 8), and then once for each beat that it drains from its buffer.
 
 2.4 Host Writes and Acknowledges
 --------------------------------
@@ -203,15 +211,20 @@ avail index    avail_addr + 2                              2                    
 ============== =========================================== ======================================= ==================
 
 An avail read starts at the first position p of a claimed run whose entry is not cached, and
-never covers a position at or above K. A descriptor read fetches the block of 16 descriptors
-that holds head h, or the whole table when size is below 16. A tag is not reused until the last
-beat of its request has arrived.
+never covers a position at or above K. It is also cut short before a later 32-entry segment of
+the queue that is still cached, so it can be shorter than the table gives. A descriptor read
+fetches the block of 16 descriptors that holds head h, or the whole table when size is below 16.
+A tag is not reused until the last beat of its request has arrived.
+
+A head index h of size or more is taken as h mod size, for the descriptor read, for the
+commands and for the id of the used element.
 
 5.2 Writes
 ----------
 
 The engine makes the writes given in the table below. Each write strobes only the bytes named in
-the table, so the other bytes of the line are left as they were.
+the table, so the other bytes of the line are left as they were. The data of the bytes that are
+not strobed is undefined.
 
 ============== ======================================= =========================================== ================
 write          line address                            strobed bytes                               value
@@ -273,9 +286,9 @@ element is written as section 5.2 gives.
 ------------------
 
 The engine raises MSI-X requests through the event test. After a used-index write of queue q is
-acknowledged, the engine reads used_event of q once q has no used-index write queued or
-unacknowledged. The read is made for the used index U that was acknowledged last, with S the U of
-the previous completed test (0 after enable). When it returns e, the engine raises one MSI-X
+acknowledged, the engine reads used_event of q once q has no packet in retirement and no
+used-index write queued or unacknowledged. The read is made for the used index U that was
+acknowledged last, with S the U of the previous completed test (0 after enable). When it returns e, the engine raises one MSI-X
 request with the queue's vector if need_event(e, U, S) holds and the vector is not 0x7FF. In
 either case S then takes U. A queue has at most one used_event read in flight, and an
 acknowledge that comes while it is out causes one more read after it returns.
@@ -316,24 +329,27 @@ kind  name             payload
 ------------------
 
 A valid WRITE or READ header whose node id equals ``NODE_ID`` (8'h05) is addressed to this node.
-The node removes it, and for a WRITE also the DATA flit of the next cycle, from the ring, so
-those slots leave empty. Every other flit is forwarded unchanged. A flit sampled on ``ring_in``
-at ``ring_clk`` edge t is driven on ``ring_out`` after edge t + 1.
+The node removes it from the ring, and for a WRITE also the flit of the next cycle, which it takes
+as the DATA flit whatever its valid bit and kind. The master must therefore send a WRITE header's
+DATA flit in the very next cycle. Every other flit is forwarded unchanged. A flit sampled on
+``ring_in`` at ``ring_clk`` edge t is sampled on ``ring_out`` at edge t + 2.
 
-The node answers each access addressed to it with exactly one response flit, placed in the first
-slot after the answer is ready whose incoming flit is not valid. It serves one access at a time.
-An access that arrives while another is in progress, or while the core is in reset (section 8),
-is refused with RESPONSE ERROR at once and has no effect. When a refused access's error and the
-response of the access in progress are both waiting, their order is free. The master must send a
-WRITE header's DATA flit in the very next cycle.
+The node serves one access at a time and answers each access addressed to it with one response
+flit. The response is placed in the first slot after the answer is ready whose incoming flit is
+not valid and does not follow an addressed WRITE header, so it never takes the slot of a removed
+flit. An access that arrives while another is in progress, or while the core is in reset
+(section 8), is refused. It has no effect, its DATA flit is removed as well, and it is answered
+with RESPONSE ERROR in the next such free slot. Up to 15 of these error answers can wait for a
+free slot, and a refused access that finds 15 waiting gets no answer. When error answers and the
+response of the access in progress are both waiting, their order is free.
 
 7.3 Registers
 -------------
 
 The register map is given in the table below. QUEUE_SELECT chooses the queue that COMMIT and
 ENABLE act on. Except for RUN_LIMIT, bits above a field are ignored on write, and they read as
-zero. Any address not listed, a write to a read-only register and a read of COMMIT are refused
-with RESPONSE ERROR.
+zero. A read of COMMIT, a write to ID or TX_ERRORS and any access to an address above 0x000D are
+refused with RESPONSE ERROR.
 
 ======= ============== ====== ============ ================================================================
 address name           access reset        content
@@ -369,10 +385,11 @@ transmitted and completed. The OK response is held until the queue is quiet: no 
 fill or hold of the queue remains in the front end, every packet of the queue has retired, every
 host write queued for it is acknowledged, and no event test, avail-index read or MSI-X request of
 the queue waits. After that response the engine makes no command, host access or MSI-X request
-for the queue. An ENABLE write of 0 to a disabled queue responds once any earlier disable of that
-queue is quiet.
+for the queue. An ENABLE write of 0 to a disabled queue has no other effect. It waits for the
+queue to be quiet in the same way and then responds with OK.
 
-The queue context memory has no reset, so a queue must be committed before its first enable.
+The addresses, size and vector of a queue have no reset and are valid only after the queue's
+first COMMIT, so a queue must be committed before its first enable.
 
 7.4 Programming
 ---------------
@@ -385,11 +402,12 @@ its rings.
 ===============================
 
 Let A be the ``clk`` edge at which ``rst_n`` is first sampled low, and E the first ``clk`` edge at
-which it is sampled high again. The reset takes effect two edges after A, so every valid, ready
-and credit output in ``clk`` is low at each edge from A + 3 up to and including E + 2. Work
-transferred at edges A + 1 and A + 2 counts as outstanding and is dropped. A ready or valid output
-can first be sampled high at edge E + 3, and the first of the four beat credits is sampled high at
-edge E + 3.
+which it is sampled high again. The reset passes the two synchroniser flops and is applied at
+edge A + 2, so every valid, ready and credit output in ``clk`` is low at each edge from A + 3 up
+to and including E + 2. Outputs sampled at edges A + 1 and A + 2 may still be high, and work
+transferred at those edges counts as outstanding and is dropped. A ready or valid output can
+first be sampled high at edge E + 3. ``host_rdata_credit`` is sampled high at exactly the four
+edges E + 3 to E + 6 and then only for drained beats.
 
 ``rst_n`` resets the whole core, and the host interface and the east side must be reset by the
 same ``rst_n``. All reads, writes, commands, acknowledges and credits that are outstanding when the
@@ -399,9 +417,9 @@ the first beat credit. All queues are disabled after ``rst_n``, RUN_LIMIT is 16 
 0.
 
 Let B be the ``ring_clk`` edge at which ``ring_rst_n`` is first sampled low, and F the first
-``ring_clk`` edge at which it is sampled high again. ``ring_out[35]`` is low at each edge from
-B + 3 up to and including F + 2. Flits sampled on ``ring_in`` from B + 1 up to F + 1 may be
-dropped, and a flit sampled at edge F + 2 or later is handled.
+``ring_clk`` edge at which it is sampled high again. By the same timing ``ring_out[35]`` is low
+at each edge from B + 3 up to and including F + 2. Flits sampled on ``ring_in`` from B + 1 up to
+F + 1 may be dropped, and a flit sampled at edge F + 2 or later is handled.
 
 The resets act on their own domains as follows:
 
@@ -476,7 +494,8 @@ resource, the outcome or the fact that the order is free.
      - Element, used-index and avail_event writes strobe disjoint bytes, and the host performs
        them in order, so each byte holds the value of the last write that strobed it.
    * - fetch reads and event reads on the read-request port
-     - They share the request credits and the port, with separate tags. Their order is free.
+     - They share the request credits and the port, with separate tags. A used_event or
+       avail-index read that is waiting goes before any fetch read.
    * - ring access while another is in progress
      - The second access is refused with RESPONSE ERROR and has no effect. The order of its
        response and the response of the access in progress is free.
@@ -485,6 +504,8 @@ resource, the outcome or the fact that the order is free.
 =================================
 
 A chain that is longer than the ring, or whose NEXT index is size or more, ends as section 6.1
-gives. A head index of size or more, a completion with a tag that has no packet outstanding, or a
-second completion for one packet is an error of the driver or of the east side. The engine then
-keeps serving other queues, but its output for the queue concerned is not specified.
+gives, and a head index of size or more is taken modulo size (section 5.1). A completion with a
+tag that has no packet outstanding, or a second completion for one packet, is an error of the
+east side. It can mark the next packet that is given that completion tag as done before its own
+completion, so the used ring of that packet's queue is not specified from then on. The engine
+keeps serving the other queues.

@@ -35,6 +35,9 @@ queues              512       queue number 0 to 511
 descriptor slots    64        16 descriptors each
 avail segments      64        32 entries each
 completion entries  512       in-order completion queue
+write tracking      32        host writes queued or unacknowledged that the completion unit
+                              tracks (used index and avail_event)
+hold table          4         queues held after a read-back
 event read tags     16        tags 48 to 55 for used_event, 56 to 63 for the avail index
 =================== ========= ===============================================================
 
@@ -83,7 +86,9 @@ held more than 13 cycles beyond the host latency, counting its last beat, the dr
 and the issue of the next read. Host read latency is counted from the edge at which the request
 is sampled to the edge at which its first beat is sampled.
 
-The completion unit's 2-byte reads use tags 48 to 63 and take nothing from the fetch tags.
+The completion unit's 2-byte reads use tags 48 to 63 and take nothing from the fetch tags. They
+do share the request credits, and a waiting event or avail-index read goes before any fetch
+read, so that the interrupt delay of section 2.6 does not grow with fetch traffic.
 
 2.3 Buffer Sizes
 ----------------
@@ -95,6 +100,12 @@ credit loop (credit pulse, host reaction, beat register, drain) stays within 21 
 The completion queue of 512 entries holds each packet between its first command and its
 retirement. At 1.5 cycles a packet it covers 768 cycles (860 ns) of transmit completion latency
 before the walker stalls on a full queue.
+
+The write tracking holds the used-index and avail_event writes that are queued or
+unacknowledged, and element lines are not tracked. With one packet a grant such a write leaves
+every two cycles, so the 32 entries keep the rate of section 2.4 while the host acknowledges each
+write within 64 cycles (71.7 ns). With four packets a grant the limit is 96 cycles. A longer
+acknowledge latency stalls retirement, and the batches then grow towards 16 elements.
 
 The 64 descriptor slots and 64 avail segments hold the 455 packets in flight at 32 tags in about
 29 slots and 15 segments, and the rest serve the runs that the walker is working on.
@@ -144,7 +155,9 @@ grant the host-write port then carries at most four lines in six cycles, and the
 2.1 holds. A queue that goes idle after each single packet costs up to four writes a packet.
 
 When a read-back moves K and no doorbell follows, the new packets of that queue wait for
-HOLD_CYCLES = 256 cycles (287 ns) before they are issued. Other queues are not delayed.
+HOLD_CYCLES = 256 cycles (287 ns) before they are issued. Other queues are not delayed by the
+first run of a held queue. When the read-back moves K by more than RUN_LIMIT, the second run of
+the held queue waits at the walker input and stops it until the release (section 4.5).
 
 3. Units and Pipeline
 =====================
@@ -240,9 +253,10 @@ stage register loaded at edge   work
 ===== ========================= ====================================================
 
 The doorbell's UPDATE_KNOWN goes to the run state beside this path. Its two-cycle response is
-not waited for, because a doorbell that releases a held queue is compared with the K that the
-hold table recorded. A run that is held at the walker input has already passed stages 5 to 7 and
-enters at stage 8 once it is released, so the table is the longest path that a hit can take.
+not waited for, because any doorbell for a held queue releases it and the release is taken from
+the doorbell register at stage 1. A run that is held at the walker input has already passed
+stages 5 to 7 and enters at stage 8 once it is released, so the table is the longest path that
+a hit can take.
 
 4. Operation
 ============
@@ -276,11 +290,14 @@ waits for a run's entries in order, reads the heads, and requests the slot {q, h
 head whose slot is neither cached nor in flight. A descriptor read stops at the end of the
 table.
 
-Each slot records the K at which its read was issued (K_slot). A lookup for the packet at
-position p hits only if (u16)(K_slot - 1 - p) < size. A slot of queue q is invalidated when the
-walker finishes the packet at position K_slot - 1 of q. Slots and segments in use by a run in
-flight are not replaced, and an avail segment is freed once the walker has consumed its last
-entry. The read-data buffer holds four beats and returns a beat credit for each beat that it
+Each slot records K_slot, the known index returned by the claim of the run whose lookup started
+the slot's read. A lookup for the packet at position p hits only if (u16)(K_slot - 1 - p) < size.
+A slot whose read is still in flight counts as a hit, and the walker waits for its last beat.
+Two slots with the same tag {q, h[15:4]} can therefore be valid at once, and each packet uses
+the slot that its own lookup resolved. When the walker finishes the packet at position
+K_slot - 1 of q, every slot of q with that K_slot is invalidated. Slots and segments in use by a
+run in flight are not replaced, and an avail segment is freed once the walker has consumed its
+last entry. The read-data buffer holds four beats and returns a beat credit for each beat that it
 drains.
 
 A descriptor slot is filled one row across the four banks a beat, and a walker read uses one
@@ -307,11 +324,19 @@ will come. The read-back is applied like a doorbell. If it moves K, the queue is
 is claimed and fetched, but the walker does not issue it until a doorbell for the queue is
 accepted or HOLD_CYCLES pass, whichever comes first.
 
-Any doorbell accepted for a held queue releases it, whatever its index. A doorbell whose index
-equals K releases the queue without moving K. A doorbell that moves K releases it and sets the
-pending bit. A held run is set aside in a small table of held queues at the walker input, so
-that runs of other queues pass it. Later runs of a held queue wait behind it to keep avail order.
-A read-back that finds the table full does not hold.
+Any doorbell accepted for a held queue releases it, whatever its index. The release is taken
+from the doorbell register at the port, ahead of the doorbell FIFO. A doorbell whose index
+equals K then leaves K unchanged, and a doorbell that moves K also sets the pending bit. The
+hold also ends when the queue is disabled, and when HOLD_CYCLES have passed since it was set.
+The hold is set a few cycles after the read-back beat is sampled, so a held run is not issued
+without a doorbell within HOLD_CYCLES of that beat.
+
+The held queues are kept in the hold table beside the walker input. A read-back that finds the
+table full does not hold, and a read-back for a queue that is already held does not restart its
+timer. The first run of a held queue that reaches the walker input is set aside in its table
+entry, so that runs of other queues pass it. A later run of the same queue waits at the walker
+input until the set-aside run has been taken, to keep avail order, and the runs behind it wait
+too.
 
 This is how a queue legally reaches the hit state of section 2.5. The driver publishes entries
 around the time of the engine's avail_event write, and its doorbell for them arrives after the
@@ -332,21 +357,32 @@ element bytes. A batch ends when the next entry belongs to another queue, when i
 the line writer is free, at ring slot size-1, or at 16 elements. Batches therefore grow while the
 host-write port is busy. After each batch the used index is written.
 
-USED_ADD on the run state's completion port returns U and stores U + n. Back-to-back batches of
-one queue take one cycle, with a 16-bit increment and a forwarding mux after the run-state read.
-The host-write port sends writes in the order they are queued, and the host acknowledges them in
-that order, so the used index of a batch is not visible before its elements.
+The batch is formed before the run-state read returns U, so the cut at ring slot size-1 is taken
+from the avail position that each completion entry carries. The two positions are equal, because
+U and P both start at 0 at enable and a queue retires its packets in allocation order.
+
+Each retired entry issues USED_ADD on the run state's completion port, which returns U and stores
+U + 1. Entries of one queue can retire in consecutive cycles, with a 16-bit increment and a
+forwarding mux after the run-state read. The mux covers the results of the previous two cycles,
+because a read in the cycle of a write to the same row returns the old row. The data stage of
+the port cannot stall, so room for the writes of the entry's batch (element lines and used
+index) is reserved before the entry issues USED_ADD. The used-index and avail_event writes that
+are queued or unacknowledged are held in the write tracking, and retirement stalls while it is
+full. The host-write port sends writes in the order they are queued, and the host acknowledges
+them in that order, so the used index of a batch is not visible before its elements.
 
 4.7 Event Test and MSI-X
 ------------------------
 
 An acknowledged used-index write sets the queue's bit in a 512-bit test-pending map. A pending
 queue gets a used_event read (tags 48 to 55) when it has no used_event read in flight, no
-used-index write queued or unacknowledged, and a tag is free. The tag entry records the U of the
-run state, which by that rule has been acknowledged. When the read returns e, the unit computes
-need_event(e, U_recorded, S), stores S = U_recorded, and queues an MSI-X request if the test
-passed and the queue's vector is not 0x7FF. A bit set again while the read was out causes one
-more read.
+USED_ADD in the run-state pipeline, no used-index write queued or unacknowledged, and a tag is
+free. The test reads U through the run state's completion port, where retirement goes first,
+and the tag entry records that U. A USED_ADD still in the pipeline has not yet queued its write,
+and forwarding would hand the test its new U, so the test must wait for it as well as for the
+writes. When the read returns e, the unit computes need_event(e, U_recorded, S), stores
+S = U_recorded, and queues an MSI-X request if the test passed and the queue's vector is not
+0x7FF. A bit set again while the read was out causes one more read.
 
 Avail_event is written on each idle notice {q, K} as 2 bytes at used_addr + 4 + 8 x size. Its
 acknowledge starts the read-back of section 4.5.
@@ -381,8 +417,9 @@ rule   statement                                                            sect
 ====== ==================================================================== ===========
 C1     K changes only when (u16)(new - K) is 1 to size, from a doorbell or  4.1
        a read-back, so a late doorbell never moves K backwards.
-C2     A used_event read is issued only when the queue has no used-index    4.7
-       write queued or unacknowledged, and its tag records that index.
+C2     A used_event read is issued only when the queue has no USED_ADD in   4.7
+       the run-state pipeline and no used-index write queued or
+       unacknowledged, and its tag records that index.
 C3     A disable is acknowledged only when the queue also has no queued or  4.8
        unacknowledged host write, no pending event test or avail-index
        read, and no waiting MSI-X request.
@@ -578,6 +615,10 @@ every port in shift          both at 10 ns  4,000 ps       34, 120 ps  5,966 ps,
 On the north side 526 ps leave about 440 ps of wire and buffers after the clock to output, or
 about 485 ps after setup. The two pass-through stages are 1,086 ps apart after uncertainty, which
 leaves about 960 ps for the 267 um between them. The hold uncertainty is 8 ps everywhere.
+
+``host_wr_ready``, ``tx_cmd_ready`` and ``tx_msix_ready`` reach the load enable of a wide output
+register through one gate (TXE Interface, section 1). They have the same budget as the other
+inputs of their edge, and the enable net is buffered as a tree inside it.
 
 9.2 SRAM Paths
 --------------
