@@ -1,0 +1,214 @@
+# =============================================================================
+# floorplan.tcl   Outline, macro band, rows and taps of txe
+# =============================================================================
+
+set script_dir   [file dirname [file normalize [info script]]]
+set flow_dir     [file normalize [file join $script_dir .. .. build flow]]
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+  set flow_dir [file normalize $::env(FLOW_BUILD_DIR)]
+}
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+
+set_thread_count 4
+
+# =============================================================================
+# Netlist
+# =============================================================================
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeram7_256x256 fakeregfile_128x64 fakeram_256x128 fakeram7_256x32 fakeram_256x64} {
+  read_lef $platform_dir/lef/$macro.lef
+}
+
+read_verilog $flow_dir/1_synth.v
+link_design txe
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+source $script_dir/scan_swap.tcl
+
+# =============================================================================
+# Outline
+# =============================================================================
+
+set site       [[$db findMaster TAPCELL_ASAP7_75t_R] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+# The swap has run, so every flop counts at its SDFH area.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set utilization 0.54
+set aspect      1.6
+set core_target [expr {($cell_area + $macro_area) / $utilization * $dbu * $dbu}]
+set core_height [expr {round(sqrt($core_target / $aspect) / $row_height) * $row_height}]
+set core_width  [expr {round($core_target / $core_height / $site_width) * $site_width}]
+
+# A margin of 2.16 um is 8 rows, 40 sites and 45 tracks of M4 and M5, so the
+# core origin keeps rows, sites and macro pins on their grids.
+set margin      2160
+set core_left   $margin
+set core_bottom $margin
+set core_right  [expr {$margin + $core_width}]
+set core_top    [expr {$margin + $core_height}]
+
+initialize_floorplan -site [$site getName] \
+  -die_area  [list 0 0 [expr {($core_right + $margin) / double($dbu)}] [expr {($core_top + $margin) / double($dbu)}]] \
+  -core_area [list [expr {$core_left / double($dbu)}] [expr {$core_bottom / double($dbu)}] \
+                   [expr {$core_right / double($dbu)}] [expr {$core_top / double($dbu)}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+puts [format "floorplan: cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%, aspect %.4f" \
+  [expr {$core_width / double($dbu)}] [expr {$core_height / double($dbu)}] \
+  [expr {100.0 * ($cell_area + $macro_area) * $dbu * $dbu / $core_width / $core_height}] \
+  [expr {double($core_width) / $core_height}]]
+
+# =============================================================================
+# Macro band
+# =============================================================================
+
+# Columns from west to east, banks south first. Pins sit on the west edge in
+# R0 and on the east edge in MY, and a channel follows every column marked 1.
+set columns {
+  fakeram7_256x32    avail_bank   {0 1} MY 1
+  fakeram7_256x32    avail_bank   {2 3} R0 0
+  fakeram_256x128    desc_bank    {0}   MY 1
+  fakeram_256x128    desc_bank    {1}   R0 0
+  fakeram_256x128    desc_bank    {2}   MY 1
+  fakeram_256x128    desc_bank    {3}   R0 0
+  fakeram7_256x256   context_bank {0}   MY 1
+  fakeram7_256x256   context_bank {1}   R0 0
+  fakeregfile_128x64 run_bank     {0 1} MY 1
+  fakeregfile_128x64 run_bank     {2 3} R0 0
+  fakeram_256x64     cq_bank      {0 1} MY 0
+}
+
+# Macros by master and bank
+set macros [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {![regexp {([a-z]+_bank)([0-9]+)} [$inst getName] -> kind bank]} {
+    error "floorplan: macro [$inst getName] has no bank in its name"
+  }
+  dict set macros [list [$master getName] $kind $bank] $inst
+}
+
+set column_sum    0
+set channel_count 0
+foreach {master kind banks orient channel} $columns {
+  set column_sum [expr {$column_sum + [[$db findMaster $master] getWidth]}]
+  incr channel_count $channel
+}
+
+# Macro origins step on a 0.432 um grid, the common multiple of the site
+# width and the M5 pitch. Snapping can add up to one step a column, so the
+# channels aim at 9.5 um and stay under 10.
+set keepout     6048
+set grid        432
+set channel_min 8000
+set channel_max 9500
+set snap_slack  [expr {[llength $columns] / 5 * $grid}]
+set band_need   [expr {$column_sum + $channel_count * $channel_min + 2 * $keepout}]
+if {$band_need + $snap_slack > $core_width} {
+  error [format "floorplan: the macro band needs %.1f um (%d columns, %d channels of 8 um, two %.1f um columns) but the core is %.1f um wide" \
+    [expr {($band_need + $snap_slack) / double($dbu)}] [expr {[llength $columns] / 5}] $channel_count \
+    [expr {$keepout / double($dbu)}] [expr {$core_width / double($dbu)}]]
+}
+set channel [expr {min($channel_max, ($core_width - $column_sum - 2 * $keepout - $snap_slack) / $channel_count)}]
+
+# Place columns
+set x        [expr {$core_left + $keepout}]
+set band_top $core_bottom
+set channels {}
+set used     0
+foreach {master kind banks orient has_channel} $columns {
+  set width [[$db findMaster $master] getWidth]
+  set y     $core_bottom
+  foreach bank $banks {
+    set key [list $master $kind $bank]
+    if {![dict exists $macros $key]} {
+      error "floorplan: no $master instance named *${kind}${bank}*"
+    }
+    set inst [dict get $macros $key]
+    place_macro -macro_name [$inst getName] -orientation $orient -exact \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    $inst setPlacementStatus LOCKED
+    set y [expr {$y + [[$inst getMaster] getHeight]}]
+    incr used
+  }
+  set band_top [expr {max($band_top, $y)}]
+  set right    [expr {$x + $width}]
+  set x        $right
+  if {$has_channel} {
+    set x [expr {$x + $channel}]
+  }
+  set x [expr {($x + $grid - 1) / $grid * $grid}]
+  if {$has_channel} {
+    lappend channels $right $x
+  }
+}
+if {$used != [dict size $macros]} {
+  error "floorplan: [dict size $macros] macros found, $used placed"
+}
+if {$core_right - $right < $keepout} {
+  error [format "floorplan: the east column is %.3f um wide, under the %.3f um keep-out" \
+    [expr {($core_right - $right) / double($dbu)}] [expr {$keepout / double($dbu)}]]
+}
+
+puts [format "floorplan: band %.3f um tall, west column %.3f um, east column %.3f um" \
+  [expr {($band_top - $core_bottom) / double($dbu)}] [expr {$keepout / double($dbu)}] \
+  [expr {($core_right - $right) / double($dbu)}]]
+foreach {channel_left channel_right} $channels {
+  puts [format "floorplan: channel %8.3f to %8.3f um, %.3f um wide" \
+    [expr {$channel_left / double($dbu)}] [expr {$channel_right / double($dbu)}] \
+    [expr {($channel_right - $channel_left) / double($dbu)}]]
+}
+
+# =============================================================================
+# Blockages, rows and taps
+# =============================================================================
+
+# The placer would fill the channels with logic and crowd their mouths, so
+# each channel and 10 um above it take only repair buffers.
+set mouth 10000
+foreach {channel_left channel_right} $channels {
+  set blockage [odb::dbBlockage_create $block $channel_left $core_bottom $channel_right [expr {$band_top + $mouth}]]
+  $blockage setSoft
+}
+
+# The kit's TAPCELL is also the endcap, so every row segment beside a macro
+# ends in a tap, however short it is.
+tapcell \
+  -distance       25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master  TAPCELL_ASAP7_75t_R \
+  -halo_width_x   2 \
+  -halo_width_y   2
+
+# =============================================================================
+# Pins, grid and database
+# =============================================================================
+
+source $script_dir/pins.tcl
+source $script_dir/pdn.tcl
+
+write_db $flow_dir/2_floorplan.odb

@@ -1,0 +1,214 @@
+# =============================================================================
+# place.tcl   Global placement, scan chains, repair and legalisation
+# =============================================================================
+
+set script_dir [file dirname [file normalize [info script]]]
+set flow_dir   [file normalize [file join $script_dir .. .. build flow]]
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+  set flow_dir [file normalize $::env(FLOW_BUILD_DIR)]
+}
+set report_dir [file join $flow_dir reports]
+file mkdir $report_dir
+
+set_thread_count 8
+
+read_db $flow_dir/2_floorplan.odb
+source $script_dir/common.tcl
+
+# A constraint that names a missing object is only a warning in the timer,
+# so the stage stops on any warning while the constraints are read.
+tee -variable sdc_log [list read_sdc $sdc_file]
+if {[regexp {WARNING STA-[0-9]+} $sdc_log]} {
+  error "place: reading $sdc_file gave warnings"
+}
+
+# =============================================================================
+# Stage checks
+# =============================================================================
+
+# Fails on a port without a delay, an endpoint that no clock or bound
+# reaches, and a cell whose supply pin is unconnected. The timer lists the
+# asynchronous resets and their synchroniser inputs too, although their
+# set_max_delay times them, so a listed input counts only if no timed path
+# starts there, and a listed endpoint only if its slack is not finite.
+proc check_stage {stage} {
+  tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay}
+  set unconstrained {}
+  foreach line [split $setup_log \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "output"} {
+      lappend unconstrained $name
+      continue
+    }
+    if {$port ne ""} {
+      if {[llength [find_timing_paths -from $port -path_delay max]] == 0} {
+        lappend unconstrained $name
+      }
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || abs([get_property $pin slack_max]) > 1e20} {
+      lappend unconstrained $name
+    }
+  }
+
+  set floating {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+
+  puts [format "%s: %d unconstrained ports or endpoints, %d unconnected supply pins" \
+    $stage [llength $unconstrained] [llength $floating]]
+  if {[llength $unconstrained] || [llength $floating]} {
+    puts "  [lrange [concat $unconstrained $floating] 0 19]"
+    error "$stage: stage check failed"
+  }
+}
+
+# =============================================================================
+# Buffers and ties
+# =============================================================================
+
+# Synthesis buffers are removed so that timing-driven placement sees the logic
+# alone. Repair rebuilds the buffering on placed wires.
+remove_buffers
+
+repair_tie_fanout -separation 1 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+repair_tie_fanout -separation 1 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+
+# =============================================================================
+# Global placement
+# =============================================================================
+
+# The target density takes a quarter of the room left above the uniform
+# density, for the repair buffers, hold buffers and clock tree to come.
+set uniform [gpl::get_global_placement_uniform_density]
+set density [expr {$uniform + 0.25 * (1.0 - $uniform)}]
+puts [format "place: uniform density %.3f, target density %.3f" $uniform $density]
+
+global_placement -timing_driven -routability_driven -density $density
+
+estimate_parasitics -placement
+global_connect
+check_stage gpl
+puts [format "gpl: setup WNS %.1f ps, TNS %.1f ps (slow)" \
+  [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max]]
+write_db $flow_dir/3_gpl.odb
+
+# Continuous integration stops here
+if {[info exists ::env(PLACE_UNTIL)] && $::env(PLACE_UNTIL) eq "gpl"} {
+  exit
+}
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+source $script_dir/scan_stitch.tcl
+
+# =============================================================================
+# Port buffers and electrical repair
+# =============================================================================
+
+# scan_en is constant in every sign-off mode, but it switches between them,
+# so its port needs a buffer and its net a repair like any other. The case
+# analysis is lifted while buffer_ports and repair_design run, and the timing
+# reports see functional mode again afterwards.
+unset_case_analysis [get_ports scan_en]
+
+# Every switching port gets its own buffer. This follows the stitching, which
+# ties the scan ports to the chains' ends. The stitching edits the database
+# directly, so the estimate is rebuilt before the resizer runs.
+estimate_parasitics -placement
+buffer_ports
+
+estimate_parasitics -placement
+repair_design
+
+set_case_analysis 0 [get_ports scan_en]
+
+# =============================================================================
+# Detailed placement
+# =============================================================================
+
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+estimate_parasitics -placement
+check_stage place
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} \
+  > $report_dir/3_place_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 > $report_dir/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_electrical.rpt
+report_design_area > $report_dir/3_place_area.rpt
+
+set setup_wns [sta::worst_slack -scene slow -max]
+set setup_tns [sta::total_negative_slack -scene slow -max]
+set hold_wns  [sta::worst_slack -scene fast -min]
+set hold_tns  [sta::total_negative_slack -scene fast -min]
+
+# Cell counts by flavour, taps left out
+set counts [dict create L 0 R 0 SL 0]
+set cells  0
+set flops  0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} {
+    continue
+  }
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
+    error "place: $name has no threshold flavour"
+  }
+  dict incr counts $flavour
+  incr cells
+  if {[string match SDFH* $name] || [string match DFF* $name]} {
+    incr flops
+  }
+}
+
+set summary [list \
+  [format "%-24s %10.1f ps" "setup WNS (slow)" $setup_wns] \
+  [format "%-24s %10.1f ps" "setup TNS (slow)" $setup_tns] \
+  [format "%-24s %10.1f ps" "hold WNS (fast, ideal)" $hold_wns] \
+  [format "%-24s %10.1f ps" "hold TNS (fast, ideal)" $hold_tns] \
+  [format "%-24s %10d"      "standard cells"   $cells] \
+  [format "%-24s %10d"      "flops"            $flops]]
+foreach flavour {L R SL} {
+  lappend summary [format "%-24s %10d %6.1f%%" "cells ${flavour}VT" [dict get $counts $flavour] \
+    [expr {100.0 * [dict get $counts $flavour] / $cells}]]
+}
+set summary_file [open $report_dir/3_place_summary.txt w]
+puts $summary_file [join $summary \n]
+close $summary_file
+puts [join $summary \n]
+
+write_db $flow_dir/3_place.odb
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+# The image is drawn without a display. Power nets are hidden, the detailed
+# view draws every standard cell, and 460 pixels keep the file near 170 kB.
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 460 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {{Misc/Detailed view} true} \
+  $flow_dir/3_place.png

@@ -1,0 +1,45 @@
+# =============================================================================
+# floorplan.mk   Floorplan and scan checks, layout picture
+# =============================================================================
+
+FLOORPLAN_DB       ?= $(BUILD)/flow/3_gpl.odb
+FLOORPLAN_CHAINS   ?= $(dir $(FLOORPLAN_DB))scan_chains.txt
+FLOORPLAN_PNG      ?= $(BUILD)/floorplan/layout.png
+FLOORPLAN_SELFTEST := $(BUILD)/floorplan/selftest
+FLOORPLAN_CHECK    := openroad -python -exit scripts/check_floorplan.py
+
+.PHONY: floorplan-check floorplan-check-selftest floorplan-png
+
+floorplan-check:
+	$(FLOORPLAN_CHECK) $(FLOORPLAN_DB) --chains $(FLOORPLAN_CHAINS)
+
+# -----------------------------------------------------------------------------
+# Self-test on a damaged copy
+# -----------------------------------------------------------------------------
+
+# The placed design is written as a DEF, and a copy has the first
+# fakeram7_256x256 moved 20 um east onto its partner. The check must pass the
+# macro checks on the first and fail them, and the run, on the second.
+floorplan-check-selftest:
+	rm -rf $(FLOORPLAN_SELFTEST)
+	mkdir -p $(FLOORPLAN_SELFTEST)
+	echo 'read_db $(abspath $(FLOORPLAN_DB))'                  >  $(FLOORPLAN_SELFTEST)/write_def.tcl
+	echo 'write_def $(abspath $(FLOORPLAN_SELFTEST))/good.def' >> $(FLOORPLAN_SELFTEST)/write_def.tcl
+	openroad -no_init -exit $(FLOORPLAN_SELFTEST)/write_def.tcl > $(FLOORPLAN_SELFTEST)/write_def.log
+	awk '!moved && $$3 == "fakeram7_256x256" { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 20000; break }; moved = 1 } { print }' \
+	  $(FLOORPLAN_SELFTEST)/good.def > $(FLOORPLAN_SELFTEST)/bad.def
+	! cmp -s $(FLOORPLAN_SELFTEST)/good.def $(FLOORPLAN_SELFTEST)/bad.def
+	-$(FLOORPLAN_CHECK) $(FLOORPLAN_SELFTEST)/good.def --chains $(FLOORPLAN_CHAINS) > $(FLOORPLAN_SELFTEST)/good.txt 2>&1
+	! $(FLOORPLAN_CHECK) $(FLOORPLAN_SELFTEST)/bad.def --chains $(FLOORPLAN_CHAINS) > $(FLOORPLAN_SELFTEST)/bad.txt 2>&1
+	grep '^PASS  macro_overlap' $(FLOORPLAN_SELFTEST)/good.txt
+	grep '^PASS  macro_facing'  $(FLOORPLAN_SELFTEST)/good.txt
+	grep '^FAIL  macro_overlap' $(FLOORPLAN_SELFTEST)/bad.txt
+	grep '^FAIL  macro_facing'  $(FLOORPLAN_SELFTEST)/bad.txt
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+
+floorplan-png:
+	mkdir -p $(dir $(FLOORPLAN_PNG))
+	$(PYTHON_EXE) scripts/layout_png.py $(FLOORPLAN_DB) $(FLOORPLAN_PNG)
