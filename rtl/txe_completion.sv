@@ -72,9 +72,14 @@ module txe_completion (
   // Sizes and codes
   // ===========================================================================
 
+  // Retire and formation FIFOs need four entries to take one entry a cycle
+  // with two more in flight behind their credit. Only used-index and
+  // avail_event writes are tracked, at most one in two cycles with one packet
+  // a grant, so 16 entries cover 32 cycles of acknowledge latency.
   localparam int RETIRE_DEPTH = 4;
   localparam int FORM_DEPTH   = 4;
-  localparam int TRACK_DEPTH  = 32;
+  localparam int TRACK_DEPTH  = 16;
+  localparam int TRACK_BITS   = $clog2(TRACK_DEPTH);
   localparam int MSIX_DEPTH   = 4;
   localparam int IDLE_DEPTH   = 2;
 
@@ -92,14 +97,39 @@ module txe_completion (
   localparam logic [1:0] SIDE_AVAIL  = 2'd2;
   localparam logic [1:0] SIDE_TEST   = 2'd3;
 
-  // Two-level decode, so the 512-bit maps share one set of gates
-  function automatic logic [511:0] decode_queue(input logic [8:0] value);
+  // Queue decode
+  // The enable and the all-queues term act on the two one-hot halves, so each
+  // map bit costs one AND for its decode.
+  function automatic logic [511:0] decode_queue(input logic enable, input logic all_queues,
+                                                input logic [8:0] value);
     logic [31:0] high;
     logic [15:0] low;
-    high = 32'd1 << value[8:4];
-    low  = 16'd1 << value[3:0];
-    for (int index = 0; index < 512; index++) begin
-      decode_queue[index] = high[index / 16] && low[index % 16];
+    high = (enable ? 32'd1 << value[8:4] : 32'd0) | {32{all_queues}};
+    low  = (16'd1 << value[3:0]) | {16{all_queues}};
+    for (int group = 0; group < 32; group++) begin
+      decode_queue[16*group +: 16] = low & {16{high[group]}};
+    end
+  endfunction
+
+  // Map bit select, AND-OR over the groups and then a 16:1 mux
+  function automatic logic select_bit(input logic [511:0] map, input logic [8:0] index);
+    logic [31:0] high;
+    logic [15:0] column;
+    high   = 32'd1 << index[8:4];
+    column = '0;
+    for (int group = 0; group < 32; group++) begin
+      column = column | (map[16*group +: 16] & {16{high[group]}});
+    end
+    return column[index[3:0]];
+  endfunction
+
+  // Map word select, 32 bits of group index
+  function automatic logic [31:0] select_word(input logic [511:0] map, input logic [3:0] index);
+    logic [15:0] high;
+    high        = 16'd1 << index;
+    select_word = '0;
+    for (int group = 0; group < 16; group++) begin
+      select_word = select_word | (map[32*group +: 32] & {32{high[group]}});
     end
   endfunction
 
@@ -200,15 +230,12 @@ module txe_completion (
   logic [511:0] done_set;
   logic [511:0] done_clear;
 
-  assign done_set   = cpl_take ? decode_queue(cpl_tag) : '0;
-  assign done_clear = retire_fire ? decode_queue(retire_pointer[8:0]) : '0;
+  // The reset is folded into the clear decode
+  assign done_set   = decode_queue(cpl_take, 1'b0, cpl_tag);
+  assign done_clear = decode_queue(retire_fire, core_reset, retire_pointer[8:0]);
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      done <= '0;
-    end else begin
-      done <= (done | done_set) & ~done_clear;
-    end
+    done <= (done | done_set) & ~done_clear;
   end
 
   // ===========================================================================
@@ -221,7 +248,7 @@ module txe_completion (
   logic [1:0][63:0] cq_read_data;
 
   assign retire_bank_free = !(alloc_take && (alloc_pointer[0] == retire_pointer[0]));
-  assign retire_fire      = done[retire_pointer[8:0]] && retire_credit && retire_bank_free;
+  assign retire_fire      = select_bit(done, retire_pointer[8:0]) && retire_credit && retire_bank_free;
 
   // Banks are instantiated one by one so that each macro's instance name
   // carries its bank number.
@@ -334,7 +361,6 @@ module txe_completion (
   // before this entry's USED_ADD, so the register still holds the right
   // address when the run-state response returns.
   logic        side_uses_ctx;
-  logic        side_uses_rs;
   logic        previous_valid;
   logic [8:0]  previous_queue;
   logic        head_valid;
@@ -354,7 +380,7 @@ module txe_completion (
                            && (!add_valid || add_issue)
                            && (!head_needs_context || head_context_grant);
 
-  assign add_issue = add_valid && !side_uses_rs && rs_cpl_ready && form_credit;
+  assign add_issue = add_valid && rs_cpl_ready && form_credit;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -854,7 +880,7 @@ module txe_completion (
 
   always_ff @(posedge clk) begin
     if (!scan_phase) begin
-      scan_word  <= test_pending[32*scan_pointer[8:5] +: 32] & (32'hFFFF_FFFF << scan_pointer[4:0]);
+      scan_word  <= select_word(test_pending, scan_pointer[8:5]) & (32'hFFFF_FFFF << scan_pointer[4:0]);
       scan_group <= scan_pointer[8:5];
     end
     if (scan_phase && scan_found) begin
@@ -1004,8 +1030,10 @@ module txe_completion (
   // Side pipeline
   // ===========================================================================
 
-  // One side request is in flight at a time. It takes the context and
-  // run-state ports ahead of retirement in the cycle it issues.
+  // One side request is in flight at a time. It takes the context port ahead
+  // of retirement, but the run-state port only when no USED_ADD is issued in
+  // that cycle. A test can then wait only while retirements go on, and the
+  // last used index of such a burst is still tested.
   logic        side_stage1;
   logic        side_stage2;
   logic        side_stage3;
@@ -1030,12 +1058,13 @@ module txe_completion (
   assign avail_queue     = tag_queue[{1'b1, avail_pending_index}];
   assign idle_head_queue = idle_entry_queue[idle_read_index];
 
-  assign test_go  = !side_busy && event_tag_back && (msix_count < 3'(MSIX_DEPTH)) && rs_cpl_ready;
+  assign test_go  = !side_busy && event_tag_back && (msix_count < 3'(MSIX_DEPTH))
+                 && rs_cpl_ready && !add_issue;
   assign avail_go = !side_busy && !test_go && avail_tag_pending && ctx_cpl_ready[avail_queue[0]];
   assign event_go = !side_busy && !test_go && !avail_go && !search_phase
                  && candidate_valid && event_tag_free
                  && !candidate_busy_tag && !candidate_busy_write
-                 && rs_cpl_ready && ctx_cpl_ready[candidate_queue[0]];
+                 && rs_cpl_ready && !add_issue && ctx_cpl_ready[candidate_queue[0]];
   assign idle_go  = !side_busy && !test_go && !avail_go && !event_go
                  && (idle_count != 2'd0) && ctx_cpl_ready[idle_head_queue[0]];
 
@@ -1045,7 +1074,6 @@ module txe_completion (
   assign candidate_done = candidate_valid && !search_phase && (event_go || event_blocked);
 
   assign side_uses_ctx = avail_go || event_go || idle_go;
-  assign side_uses_rs  = test_go || event_go;
   assign idle_pop      = idle_go;
 
   // Port requests
@@ -1061,7 +1089,7 @@ module txe_completion (
       ctx_cpl_queue = head_queue;
     end
 
-    rs_cpl_valid = side_uses_rs || add_issue;
+    rs_cpl_valid = test_go || event_go || add_issue;
     if (test_go) begin
       rs_cpl_op    = OP_TEST;
       rs_cpl_queue = test_queue;
@@ -1158,18 +1186,19 @@ module txe_completion (
 
   // Stage 3: low half of the address sum
   logic [20:0] side_low;
-  logic [43:0] side_upper;
   logic [63:0] side_address;
 
   always_ff @(posedge clk) begin
     if (side_stage3) begin
-      side_low   <= {1'b0, side_base[19:0]} + {2'd0, side_offset};
-      side_upper <= side_base[63:20];
+      side_low <= {1'b0, side_base[19:0]} + {2'd0, side_offset};
     end
   end
 
   // Stage 4: carry into the upper part
-  assign side_address = {side_low[20] ? 44'(increment({20'd0, side_upper})) : side_upper, side_low[19:0]};
+  // side_base is not reloaded before this request leaves, because only one
+  // side request is in flight.
+  assign side_address = {side_low[20] ? 44'(increment({20'd0, side_base[63:20]})) : side_base[63:20],
+                         side_low[19:0]};
 
   logic        side_result_write;
   logic [63:0] side_result_address;
@@ -1293,8 +1322,11 @@ module txe_completion (
   logic                        msix_pop;
   logic                        msix_out_load;
 
+  // The output register is loaded only while it is empty, so tx_msix_ready
+  // reaches nothing but the valid flop. A request then takes two cycles, and
+  // tests finish at most one in three cycles.
   assign msix_push     = side_stage2 && (side_kind == SIDE_TEST) && side_notify;
-  assign msix_out_load = !tx_msix_valid || tx_msix_ready;
+  assign msix_out_load = !tx_msix_valid;
   assign msix_pop      = msix_out_load && (msix_count != 3'd0);
 
   always_ff @(posedge clk) begin
@@ -1315,7 +1347,9 @@ module txe_completion (
           msix_entry_valid[slot] <= 1'b0;
         end
       end
-      if (msix_out_load) begin
+      if (tx_msix_valid) begin
+        tx_msix_valid <= !tx_msix_ready;
+      end else begin
         tx_msix_valid <= msix_count != 3'd0;
       end
     end
@@ -1337,7 +1371,7 @@ module txe_completion (
   // ===========================================================================
 
   logic         write_skid_valid;
-  logic [5:0]   track_count;
+  logic [TRACK_BITS:0] track_count;
   logic         write_space;
   logic         write_push;
   logic         write_tracked;
@@ -1347,7 +1381,7 @@ module txe_completion (
   logic [255:0] write_data;
   logic [31:0]  write_strobe;
 
-  assign write_space     = !write_skid_valid && (track_count < 6'(TRACK_DEPTH));
+  assign write_space     = !write_skid_valid && (track_count < (TRACK_BITS+1)'(TRACK_DEPTH));
   assign side_write_take = side_write_valid && write_space;
   assign line_accept     = write_space && !side_write_valid;
   assign write_push      = side_write_take || line_emit;
@@ -1448,8 +1482,8 @@ module txe_completion (
   // Only used index and avail_event writes get an entry. Each entry counts
   // the untracked element lines written just before it, and acknowledges
   // arrive in write order.
-  logic [4:0] track_write_index;
-  logic [4:0] track_read_index;
+  logic [TRACK_BITS-1:0] track_write_index;
+  logic [TRACK_BITS-1:0] track_read_index;
   logic [2:0] untracked_count;
   logic [7:0] ack_count;
   logic       ack_port_valid;
@@ -1462,7 +1496,7 @@ module txe_completion (
   assign track_head_skip = track_entry_skip[track_read_index];
   assign track_pop_avail = track_entry_avail[track_read_index];
   assign track_pop_queue = track_entry_queue[track_read_index];
-  assign track_pop       = (track_count != 6'd0)
+  assign track_pop       = (track_count != '0)
                         && (ack_count > {5'd0, track_head_skip})
                         && (!track_pop_avail || avail_tag_free);
   assign ack_take        = ack_port_valid && ack_port_ready;
@@ -1486,18 +1520,18 @@ module txe_completion (
       ack_port_ready    <= host_wack_ready;
       ack_count         <= ack_count + {7'd0, ack_take}
                          - (track_pop ? {5'd0, track_head_skip} + 8'd1 : 8'd0);
-      track_write_index <= track_write_index + {4'd0, track_push};
-      track_read_index  <= track_read_index + {4'd0, track_pop};
-      track_count       <= track_count + {5'd0, track_push} - {5'd0, track_pop};
+      track_write_index <= track_write_index + TRACK_BITS'(track_push);
+      track_read_index  <= track_read_index + TRACK_BITS'(track_pop);
+      track_count       <= track_count + (TRACK_BITS+1)'(track_push) - (TRACK_BITS+1)'(track_pop);
       if (track_push) begin
         untracked_count <= '0;
       end else if (write_push) begin
         untracked_count <= untracked_count + 3'd1;
       end
       for (int slot = 0; slot < TRACK_DEPTH; slot++) begin
-        if (track_push && (track_write_index == slot[4:0])) begin
+        if (track_push && (track_write_index == TRACK_BITS'(slot))) begin
           track_entry_valid[slot] <= 1'b1;
-        end else if (track_pop && (track_read_index == slot[4:0])) begin
+        end else if (track_pop && (track_read_index == TRACK_BITS'(slot))) begin
           track_entry_valid[slot] <= 1'b0;
         end
       end
@@ -1512,7 +1546,7 @@ module txe_completion (
 
     txe_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (track_push && (track_write_index == slot)),
+      .enable      (track_push && (track_write_index == TRACK_BITS'(slot))),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -1532,15 +1566,14 @@ module txe_completion (
   logic [511:0] pending_set;
   logic [511:0] pending_clear;
 
-  assign pending_set   = (track_pop && !track_pop_avail) ? decode_queue(track_pop_queue) : '0;
-  assign pending_clear = event_go ? decode_queue(candidate_queue) : '0;
+  // A set wins over the clear of the same cycle, so an index acknowledged
+  // while its queue's read is issued gets one more read. The reset is folded
+  // into the clear decode and blocks the set.
+  assign pending_set   = decode_queue(track_pop && !track_pop_avail && !core_reset, 1'b0, track_pop_queue);
+  assign pending_clear = decode_queue(event_go, core_reset, candidate_queue);
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      test_pending <= '0;
-    end else begin
-      test_pending <= (test_pending & ~pending_clear) | pending_set;
-    end
+    test_pending <= (test_pending & ~pending_clear) | pending_set;
   end
 
   // ===========================================================================
@@ -1577,7 +1610,7 @@ module txe_completion (
     end else begin
       if (search_phase) begin
         completion_quiet <= drain_active && drain_marked && drain_reached
-                         && !queue_seen && !test_pending[quiesce_queue];
+                         && !queue_seen && !select_bit(test_pending, quiesce_queue);
       end
     end
   end

@@ -71,15 +71,30 @@ module txe_queue_context (
   localparam logic [31:0] ID_VALUE             = 32'h5458_4501;
   localparam int          QUIESCE_SETTLE       = 4;
 
-  // Two-level decode, so the 512 queue flops share one set of gates
-  function automatic logic [511:0] decode_queue(input logic [8:0] value);
+  // Queue decode
+  // The enable and the all-queues term act on the two one-hot halves, so each
+  // queue costs one AND for its decode.
+  function automatic logic [511:0] decode_queue(input logic enable, input logic all_queues,
+                                                input logic [8:0] value);
     logic [31:0] high;
     logic [15:0] low;
-    high = 32'd1 << value[8:4];
-    low  = 16'd1 << value[3:0];
-    for (int index = 0; index < 512; index++) begin
-      decode_queue[index] = high[index / 16] && low[index % 16];
+    high = (enable ? 32'd1 << value[8:4] : 32'd0) | {32{all_queues}};
+    low  = (16'd1 << value[3:0]) | {16{all_queues}};
+    for (int group = 0; group < 32; group++) begin
+      decode_queue[16*group +: 16] = low & {16{high[group]}};
     end
+  endfunction
+
+  // Map bit select, AND-OR over the groups and then a 16:1 mux
+  function automatic logic select_bit(input logic [511:0] map, input logic [8:0] index);
+    logic [31:0] high;
+    logic [15:0] column;
+    high   = 32'd1 << index[8:4];
+    column = '0;
+    for (int group = 0; group < 32; group++) begin
+      column = column | (map[16*group +: 16] & {16{high[group]}});
+    end
+    return column[index[3:0]];
   endfunction
 
   // ===========================================================================
@@ -140,49 +155,69 @@ module txe_queue_context (
   // ===========================================================================
 
   logic [8:0]  queue_select;
-  logic [63:0] staging_desc;
-  logic [63:0] staging_avail;
-  logic [63:0] staging_used;
+  logic [31:0] staging_desc_low;
+  logic [31:0] staging_desc_high;
+  logic [31:0] staging_avail_low;
+  logic [31:0] staging_avail_high;
+  logic [31:0] staging_used_low;
+  logic [31:0] staging_used_high;
   logic [15:0] staging_size;
   logic [10:0] staging_vector;
   logic [31:0] tx_errors;
 
   logic        register_write;
-  logic        staging_load;
-  logic        staging_clk;
+  logic [9:1]  staging_write;
+  logic [9:1]  staging_clk;
+  logic [31:0] staging_data;
 
-  assign staging_load = register_write || core_reset;
+  // One gate a register, so no register needs a hold mux
+  for (genvar address = 1; address <= 9; address++) begin : g_staging_gate
+    assign staging_write[address] = register_write && (access_address[3:0] == 4'(address));
 
-  txe_clock_gate u_staging_gate (
-    .clk         (clk),
-    .enable      (staging_load),
-    .test_enable (scan_en),
-    .gated_clk   (staging_clk)
-  );
+    txe_clock_gate u_staging_gate (
+      .clk         (clk),
+      .enable      (staging_write[address] || core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (staging_clk[address])
+    );
+  end
 
-  always_ff @(posedge staging_clk) begin
-    if (core_reset) begin
-      queue_select   <= '0;
-      staging_desc   <= '0;
-      staging_avail  <= '0;
-      staging_used   <= '0;
-      staging_size   <= '0;
-      staging_vector <= '0;
-    end else begin
-      case (access_address)
-        ADDRESS_QUEUE_SELECT: queue_select         <= access_data[8:0];
-        ADDRESS_DESC_LO:      staging_desc[31:0]   <= access_data;
-        ADDRESS_DESC_HI:      staging_desc[63:32]  <= access_data;
-        ADDRESS_AVAIL_LO:     staging_avail[31:0]  <= access_data;
-        ADDRESS_AVAIL_HI:     staging_avail[63:32] <= access_data;
-        ADDRESS_USED_LO:      staging_used[31:0]   <= access_data;
-        ADDRESS_USED_HI:      staging_used[63:32]  <= access_data;
-        ADDRESS_SIZE:         staging_size         <= access_data[15:0];
-        ADDRESS_VECTOR:       staging_vector       <= access_data[10:0];
-        default: begin
-        end
-      endcase
-    end
+  assign staging_data = core_reset ? 32'd0 : access_data;
+
+  always_ff @(posedge staging_clk[ADDRESS_QUEUE_SELECT]) begin
+    queue_select <= staging_data[8:0];
+  end
+
+  always_ff @(posedge staging_clk[ADDRESS_DESC_LO]) begin
+    staging_desc_low <= staging_data;
+  end
+
+  always_ff @(posedge staging_clk[ADDRESS_DESC_HI]) begin
+    staging_desc_high <= staging_data;
+  end
+
+  always_ff @(posedge staging_clk[ADDRESS_AVAIL_LO]) begin
+    staging_avail_low <= staging_data;
+  end
+
+  always_ff @(posedge staging_clk[ADDRESS_AVAIL_HI]) begin
+    staging_avail_high <= staging_data;
+  end
+
+  always_ff @(posedge staging_clk[ADDRESS_USED_LO]) begin
+    staging_used_low <= staging_data;
+  end
+
+  always_ff @(posedge staging_clk[ADDRESS_USED_HI]) begin
+    staging_used_high <= staging_data;
+  end
+
+  always_ff @(posedge staging_clk[ADDRESS_SIZE]) begin
+    staging_size <= staging_data[15:0];
+  end
+
+  always_ff @(posedge staging_clk[ADDRESS_VECTOR]) begin
+    staging_vector <= staging_data[10:0];
   end
 
   logic run_limit_write;
@@ -251,7 +286,7 @@ module txe_queue_context (
 
   assign access_busy     = access_state != STATE_IDLE;
   assign access_done     = access_state == STATE_RESPOND;
-  assign selected_enable = queue_enable[queue_select];
+  assign selected_enable = select_bit(queue_enable, queue_select);
   assign commit_request  = access_state == STATE_COMMIT;
   assign zero_valid      = access_state == STATE_ZERO;
   assign zero_queue      = queue_select;
@@ -261,12 +296,12 @@ module txe_queue_context (
     case (access_address)
       ADDRESS_ID:           read_value = ID_VALUE;
       ADDRESS_QUEUE_SELECT: read_value = {23'd0, queue_select};
-      ADDRESS_DESC_LO:      read_value = staging_desc[31:0];
-      ADDRESS_DESC_HI:      read_value = staging_desc[63:32];
-      ADDRESS_AVAIL_LO:     read_value = staging_avail[31:0];
-      ADDRESS_AVAIL_HI:     read_value = staging_avail[63:32];
-      ADDRESS_USED_LO:      read_value = staging_used[31:0];
-      ADDRESS_USED_HI:      read_value = staging_used[63:32];
+      ADDRESS_DESC_LO:      read_value = staging_desc_low;
+      ADDRESS_DESC_HI:      read_value = staging_desc_high;
+      ADDRESS_AVAIL_LO:     read_value = staging_avail_low;
+      ADDRESS_AVAIL_HI:     read_value = staging_avail_high;
+      ADDRESS_USED_LO:      read_value = staging_used_low;
+      ADDRESS_USED_HI:      read_value = staging_used_high;
       ADDRESS_SIZE:         read_value = {16'd0, staging_size};
       ADDRESS_VECTOR:       read_value = {21'd0, staging_vector};
       ADDRESS_ENABLE:       read_value = {31'd0, selected_enable};
@@ -386,39 +421,41 @@ module txe_queue_context (
   // Queue flops
   // ===========================================================================
 
-  logic [511:0] selected_queue;
+  // The reset is folded into the clear decode
+  logic [511:0] enable_set_queue;
+  logic [511:0] enable_clear_queue;
 
-  assign selected_queue = decode_queue(queue_select);
+  assign enable_set_queue   = decode_queue(enable_set, 1'b0, queue_select);
+  assign enable_clear_queue = decode_queue(enable_clear, core_reset, queue_select);
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      queue_enable <= '0;
-    end else if (enable_set) begin
-      queue_enable <= queue_enable | selected_queue;
-    end else if (enable_clear) begin
-      queue_enable <= queue_enable & ~selected_queue;
-    end
+    queue_enable <= (queue_enable | enable_set_queue) & ~enable_clear_queue;
   end
 
   // Sizes are configuration, not control state, and have no reset. A
   // queue's size is only read while the queue is enabled, after a COMMIT.
-  // Each queue's four bits get their own clock gate in place of a hold mux.
-  for (genvar queue = 0; queue < 512; queue++) begin : g_size
-    logic       size_clk;
-    logic [3:0] size_value;
+  // One clock gate serves a group of 16 queues. A gate for every queue would
+  // save about 1,500 cells but gives the simulator 512 clocks to evaluate.
+  logic [31:0] size_group_write;
+
+  assign size_group_write = size_write ? 32'd1 << queue_select[8:4] : 32'd0;
+
+  for (genvar group = 0; group < 32; group++) begin : g_size
+    logic             size_clk;
+    logic [15:0][3:0] size_value;
 
     txe_clock_gate u_size_gate (
       .clk         (clk),
-      .enable      (size_write && selected_queue[queue]),
+      .enable      (size_group_write[group]),
       .test_enable (scan_en),
       .gated_clk   (size_clk)
     );
 
     always_ff @(posedge size_clk) begin
-      size_value <= size_log2;
+      size_value[queue_select[3:0]] <= size_log2;
     end
 
-    assign queue_size_log2[queue] = size_value;
+    assign queue_size_log2[16*group +: 16] = size_value;
   end
 
   // ===========================================================================
@@ -437,7 +474,10 @@ module txe_queue_context (
   logic [1:0][255:0] bank_data;
   logic [255:0]      context_word;
 
-  assign context_word = {37'd0, staging_vector, staging_size, staging_used, staging_avail, staging_desc};
+  assign context_word = {37'd0, staging_vector, staging_size,
+                         staging_used_high, staging_used_low,
+                         staging_avail_high, staging_avail_low,
+                         staging_desc_high, staging_desc_low};
 
   logic [1:0]      bank_enable;
   logic [1:0][7:0] bank_address;

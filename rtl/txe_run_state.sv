@@ -207,7 +207,22 @@ module txe_run_state (
   logic [1:0]  s1_front_op;
   logic [3:0]  front_size_log2;
 
-  assign front_size_log2 = queue_size_log2[rs_front_queue];
+  // Size lookup
+  // The 32 groups are merged by an AND-OR on a one-hot group select before a
+  // 16:1 mux. This is about half the cells of a plain 512:1 mux tree.
+  logic [31:0]      front_group_hot;
+  logic [15:0][3:0] front_group_sizes;
+
+  assign front_group_hot = 32'd1 << rs_front_queue[8:4];
+
+  always_comb begin
+    front_group_sizes = '0;
+    for (int group = 0; group < 32; group++) begin
+      front_group_sizes = front_group_sizes | (queue_size_log2[16*group +: 16] & {64{front_group_hot[group]}});
+    end
+  end
+
+  assign front_size_log2 = front_group_sizes[rs_front_queue[3:0]];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
