@@ -646,7 +646,7 @@ module txe_avail_cache (
 
   always_comb begin
     for (int word = 0; word < 4; word++) begin
-      tap_low[word]  = fill_offset[0] ? rotate[((2*word + 31) % 32)*16 +: 16] : rotate[(2*word)*16 +: 16];
+      tap_low[word]  = fill_offset[0] ? rotate[5'(2*word + 31)*16 +: 16] : rotate[(2*word)*16 +: 16];
       tap_high[word] = fill_offset[0] ? rotate[(2*word)*16 +: 16] : rotate[(2*word + 1)*16 +: 16];
     end
     for (int bank = 0; bank < 4; bank++) begin

@@ -12,21 +12,20 @@ module txe_decoder #(
 
   localparam int LOW_BITS  = BITS / 2;
   localparam int HIGH_BITS = BITS - LOW_BITS;
+  localparam int LOW_SIZE  = 1 << LOW_BITS;
+  localparam int HIGH_SIZE = 1 << HIGH_BITS;
 
   // Two small one-hot groups are ANDed, so each output costs one gate.
-  logic [(1<<LOW_BITS)-1:0]  low;
-  logic [(1<<HIGH_BITS)-1:0] high;
+  logic [LOW_SIZE-1:0]  low;
+  logic [HIGH_SIZE-1:0] high;
 
-  always_comb begin
-    for (int value = 0; value < (1 << LOW_BITS); value++) begin
-      low[value] = (index[LOW_BITS-1:0] == LOW_BITS'(value));
-    end
-    for (int value = 0; value < (1 << HIGH_BITS); value++) begin
-      high[value] = enable && (index[BITS-1:LOW_BITS] == HIGH_BITS'(value));
-    end
-    for (int value = 0; value < (1 << BITS); value++) begin
-      select[value] = high[value >> LOW_BITS] && low[value % (1 << LOW_BITS)];
-    end
+  for (genvar value = 0; value < LOW_SIZE; value++) begin : g_low
+    assign low[value] = (index[LOW_BITS-1:0] == LOW_BITS'(value));
+  end
+
+  for (genvar value = 0; value < HIGH_SIZE; value++) begin : g_high
+    assign high[value] = enable && (index[BITS-1:LOW_BITS] == HIGH_BITS'(value));
+    assign select[value*LOW_SIZE +: LOW_SIZE] = high[value] ? low : '0;
   end
 
 endmodule

@@ -132,8 +132,12 @@ module txe_fetch #(
 
   localparam int TAGS          = READS_IN_FLIGHT;
   localparam int TAG_BITS      = $clog2(TAGS);
+  // Each run FIFO covers one host latency of runs of 16 at the full rate
+  // (670 x R / 32 cycles at 24 cycles a run, about 0.9 R runs). A deeper walk
+  // FIFO lets the head stage run further ahead than the 64 slots can hold,
+  // and the slots then thrash.
   localparam int ENTRY_DEPTH   = READS_IN_FLIGHT;
-  localparam int WALK_DEPTH    = READS_IN_FLIGHT + READS_IN_FLIGHT / 2;
+  localparam int WALK_DEPTH    = READS_IN_FLIGHT;
   localparam int CLAIM_BITS    = 57;
   localparam int RUN_BITS      = 69;
   localparam int AVAIL_JOBS    = 2;

@@ -346,13 +346,7 @@ module txe_scheduler #(
     if (core_reset) begin
       pending <= '0;
     end else begin
-      for (int queue = 0; queue < 512; queue++) begin
-        if (enable_clear_select[queue]) begin
-          pending[queue] <= 1'b0;
-        end else if (answer_select[queue]) begin
-          pending[queue] <= pending_set;
-        end
-      end
+      pending <= ((pending & ~answer_select) | (answer_select & {512{pending_set}})) & ~enable_clear_select;
     end
   end
 
