@@ -276,6 +276,9 @@ package txe_bench_pkg;
     int        reads_out;
     longint    readback_cycle;
     longint    readback_moved_cycle;
+    bit        held_armed;
+    bit [15:0] held_position;
+    longint    held_issue_cycle;
     bit [15:0] readback_value;
     longint    doorbell_cycle;
     int        packets_sent;
@@ -456,6 +459,8 @@ package txe_bench_pkg;
     queues[q].readback_due     = 0;
     queues[q].readback_cycle   = -1;
     queues[q].readback_moved_cycle = -1;
+    queues[q].held_armed       = 0;
+    queues[q].held_issue_cycle = -1;
     queues[q].doorbell_cycle   = -1;
     free_list[q].delete();
     for (int i = 0; i < queues[q].size; i++) begin
@@ -723,10 +728,15 @@ package txe_bench_pkg;
         fail($sformatf("queue %0d: %s index %0d was never published (avail idx %0d)",
                        q, source, index, queues[q].avail_idx));
       end
-      queues[q].known = index;
+      // The hold covers only the entries that the read-back found, so its
+      // first packet is the one at the index known before it.
       if (source == "read-back") begin
         queues[q].readback_moved_cycle = cycle;
+        queues[q].held_armed       = 1;
+        queues[q].held_position    = queues[q].known;
+        queues[q].held_issue_cycle = -1;
       end
+      queues[q].known = index;
     end
   endfunction
 
@@ -798,7 +808,6 @@ package txe_bench_pkg;
   int     active_queues [$];
   int     packets_total;
   longint packet_cycles [$];
-  longint first_command_cycle [QUEUES];
   int     commands_total;
   int     msix_total;
   int     reads_total;
@@ -1080,9 +1089,9 @@ package txe_bench_pkg;
           return;
         end
       end
-      if (first_command_cycle[q] > queues[q].readback_moved_cycle) begin
+      if (queues[q].held_issue_cycle >= 0) begin
         fail($sformatf("queue %0d: held run issued %0d cycles after the read-back, before its doorbell",
-                       q, first_command_cycle[q] - queues[q].readback_moved_cycle));
+                       q, queues[q].held_issue_cycle - queues[q].readback_moved_cycle));
       end
       if (cycle - queues[q].readback_moved_cycle > HOLD_CYCLES - 40) begin
         fail($sformatf("queue %0d: prefetch took too long for a hit measurement", q));
@@ -1103,14 +1112,14 @@ package txe_bench_pkg;
       doorbell_fifo.push_back(doorbell);
 
       start = cycle;
-      while (!(queues[q].doorbell_cycle >= start && first_command_cycle[q] > queues[q].doorbell_cycle)) begin
+      while (!(queues[q].doorbell_cycle >= start && queues[q].held_issue_cycle > queues[q].doorbell_cycle)) begin
         @(cycle);
         if (cycle - start > 2000) begin
           fail($sformatf("queue %0d: no command after the releasing doorbell", q));
           return;
         end
       end
-      latency = int'(first_command_cycle[q] - queues[q].doorbell_cycle);
+      latency = int'(queues[q].held_issue_cycle - queues[q].doorbell_cycle);
       $display("queue %0d: doorbell to command %0d cycles", q, latency);
       if (latency > hit_latency_max) begin
         hit_latency_max = latency;
@@ -1132,14 +1141,14 @@ package txe_bench_pkg;
         end
       end
       moved = queues[q].readback_moved_cycle;
-      while (first_command_cycle[q] < moved) begin
+      while (queues[q].held_issue_cycle < 0) begin
         @(cycle);
         if (cycle - moved > 4 * HOLD_CYCLES) begin
           fail($sformatf("queue %0d: held run never issued", q));
           return;
         end
       end
-      delay = int'(first_command_cycle[q] - moved);
+      delay = int'(queues[q].held_issue_cycle - moved);
       if (delay < HOLD_CYCLES) begin
         fail($sformatf("queue %0d: held run issued %0d cycles after the read-back, before HOLD_CYCLES", q, delay));
       end

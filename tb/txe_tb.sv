@@ -273,6 +273,8 @@ module txe_tb;
   // Shared run pieces
   // ===========================================================================
 
+  localparam int WORKLOAD_WARMUP = 800;
+
   function automatic int workload_latency();
     return int'($ceil(750.0 * real'(READS_IN_FLIGHT) / 32.0 / period_ns));
   endfunction
@@ -306,10 +308,15 @@ module txe_tb;
   // workload
   // ===========================================================================
 
+  // The figure is taken over the packets sent while every queue still has
+  // at least 128 published entries ahead of its next command.
   task automatic run_workload();
-    int  q;
-    int  total;
-    real figure;
+    int     q;
+    int     total;
+    int     window_end;
+    int     lead;
+    longint start;
+    real    figure;
 
     knobs.read_latency  = workload_latency();
     knobs.read_jitter   = 0;
@@ -321,16 +328,36 @@ module txe_tb;
     for (int i = 0; i < 16; i++) begin
       q = spread_queue(i);
       bench::setup_queue(q, 512, ALLOC_IN_ORDER, (i % 2 == 0) ? USED_EVENT_EVERY : USED_EVENT_DELAYED, 1, 1, 32);
-      queues[q].budget = 220;
-      total += 220;
+      queues[q].budget = 320;
+      total += 320;
       active_queues.push_back(q);
     end
     start_traffic();
+
+    window_end = 0;
+    start = cycle;
+    while (window_end == 0 && packets_total < total) begin
+      @(posedge clk);
+      foreach (active_queues[i]) begin
+        q = active_queues[i];
+        lead = ahead(queues[q].avail_idx, queues[q].cmd_pos) + queues[q].budget;
+        if (packets_total > WORKLOAD_WARMUP && lead < 128) begin
+          window_end = packets_total;
+        end
+      end
+      if (cycle - start > 40 * total) begin
+        fail($sformatf("workload: %0d of %0d packets sent within %0d cycles", packets_total, total, 40 * total));
+        break;
+      end
+    end
     send_packets(total, 40 * total, "workload");
     bench::wait_drained(20000, "workload");
-    figure = bench::cycles_per_packet(800, 3000);
-    $display("workload: %0d packets, read latency %0d cycles, %0d reads, %0d writes, %0d MSI-X",
-             packets_total, knobs.read_latency, reads_total, writes_total, msix_total);
+    if (window_end - WORKLOAD_WARMUP < 1000) begin
+      fail($sformatf("workload: steady window of %0d packets, 1000 needed", window_end - WORKLOAD_WARMUP));
+    end
+    figure = bench::cycles_per_packet(WORKLOAD_WARMUP, window_end - 1);
+    $display("workload: %0d packets, window %0d to %0d, read latency %0d cycles, %0d reads, %0d writes, %0d MSI-X",
+             packets_total, WORKLOAD_WARMUP, window_end - 1, knobs.read_latency, reads_total, writes_total, msix_total);
     $display("FIGURE cycles_per_packet %.3f", figure);
   endtask
 
@@ -519,9 +546,11 @@ module txe_tb;
   // sizes
   // ===========================================================================
 
-  // Queue of size 256 driven through the 16-bit wrap. Descriptor 255 is used
-  // at position 10 and again at position 65546 only, so a slot that is not
-  // invalidated after position 10 would hit with stale contents after the wrap.
+  // Queue of size 256 driven through the 16-bit wrap. The indices restart at 0
+  // on every enable and K moves only to a published index, so the wrap takes
+  // 65,536 packets. Descriptor 255 is used at positions 10 and 65546 only and
+  // the rest of its block never, so a slot that is not invalidated after
+  // position 10 would hit with stale contents after the wrap.
   int wrap_queue;
 
   task automatic run_sizes();
@@ -550,9 +579,9 @@ module txe_tb;
     end
 
     wrap_queue = spread_queue(110);
-    bench::setup_queue(wrap_queue, 256, ALLOC_LIFO, USED_EVENT_EVERY, 1, 1, 64);
+    bench::setup_queue(wrap_queue, 256, ALLOC_IN_ORDER, USED_EVENT_EVERY, 1, 1, 64);
     free_list[wrap_queue].delete();
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < 240; i++) begin
       free_list[wrap_queue].push_back(i);
     end
     publish_pct = 100;
@@ -575,26 +604,31 @@ module txe_tb;
           end
         end
       end
-      for (int n = 0; n < 8 && published < 65536 + 64; n++) begin
-        if (ahead(queues[wrap_queue].avail_idx, queues[wrap_queue].last_used) >= 200 ||
-            free_descriptors(wrap_queue) == 0) begin
-          break;
+
+      // publish in batches of 64 once a third of the window is free
+      if (ahead(queues[wrap_queue].avail_idx, queues[wrap_queue].last_used) <= 136) begin
+        for (int n = 0; n < 64 && published < 65536 + 64; n++) begin
+          if (ahead(queues[wrap_queue].avail_idx, queues[wrap_queue].last_used) >= 200 ||
+              free_descriptors(wrap_queue) == 0) begin
+            break;
+          end
+          if (published == trap_positions[0] || published == trap_positions[1]) begin
+            free_list[wrap_queue].push_back(255);
+            publish_packet(wrap_queue, 1, '{255});
+          end else begin
+            publish_chain(wrap_queue, 1);
+          end
+          published++;
         end
-        if (published == trap_positions[0] || published == trap_positions[1]) begin
-          publish_packet(wrap_queue, 1, '{255});
-        end else begin
-          publish_chain(wrap_queue, 1);
-        end
-        published++;
+        void'(publish_batch(wrap_queue, 1));
       end
-      void'(publish_batch(wrap_queue, 1));
       if (cycle - start > 2000000) begin
         fail("sizes: wrap queue stalled");
         break;
       end
     end
     active_queues.push_back(wrap_queue);
-    bench::wait_drained(100000, "sizes");
+    bench::wait_drained(20000, "sizes");
     $display("sizes: wrap queue sent %0d packets, used index %0d", queues[wrap_queue].packets_sent,
              host_memory::read16(queues[wrap_queue].used_addr + 2));
   endtask
@@ -630,9 +664,10 @@ module txe_tb;
       active_queues.push_back(q);
     end
 
-    // one chain longer than the 12-bit descriptor number
+    // One chain longer than the 12-bit descriptor number. Its descriptors are
+    // consecutive so that each slot read serves 16 of them.
     big = spread_queue(130);
-    bench::setup_queue(big, 8192, ALLOC_RANDOM, USED_EVENT_EVERY, 1, 2, 1);
+    bench::setup_queue(big, 8192, ALLOC_IN_ORDER, USED_EVENT_EVERY, 1, 2, 1);
     publish_chain(big, 2);
     publish_chain(big, 4100);
     publish_chain(big, 1);
@@ -1084,8 +1119,14 @@ module txe_tb;
 
   longint watchdog_cycles;
 
+  // The wrap in run sizes needs about 140,000 cycles, every other run less
+  // than 50,000.
   initial begin
-    watchdog_cycles = 400000;
+    string test;
+    watchdog_cycles = 100000;
+    if ($value$plusargs("test=%s", test) && test == "sizes") begin
+      watchdog_cycles = 260000;
+    end
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     wait (cycle > 0);
     while (cycle < watchdog_cycles) begin
@@ -1096,6 +1137,7 @@ module txe_tb;
   end
 
   function automatic void finish_run();
+    $display("%0d cycles, %0d packets, %0d commands", cycle, packets_total, commands_total);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

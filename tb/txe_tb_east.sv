@@ -63,9 +63,6 @@ module txe_tb_east
     msix_total    = 0;
     reset_age     = 0;
     release_cycle = 0;
-    for (int q = 0; q < QUEUES; q++) begin
-      first_command_cycle[q] = -1;
-    end
   end
 
   // ===========================================================================
@@ -225,6 +222,7 @@ module txe_tb_east
   // ===========================================================================
 
   always @(posedge clk) begin
+    int          q;
     int          pick;
     int          candidates[$];
     bit [15:0]   status;
@@ -259,7 +257,11 @@ module txe_tb_east
         if (tx_cmd_valid && !valid_seen) begin
           valid_seen = 1;
           if (!in_packet && tx_cmd_data[12]) begin
-            first_command_cycle[int'(tx_cmd_data[31:23])] = cycle;
+            q = int'(tx_cmd_data[31:23]);
+            if (queues[q].held_armed && queues[q].cmd_pos == queues[q].held_position) begin
+              queues[q].held_armed       = 0;
+              queues[q].held_issue_cycle = cycle;
+            end
           end
         end
         if (tx_cmd_valid && tx_cmd_ready) begin
@@ -275,6 +277,7 @@ module txe_tb_east
           completion_driven = 0;
         end
         if (!completion_driven && !knobs.hold_completions) begin
+          candidates.delete();
           for (int i = 0; i < completions.size(); i++) begin
             if (completions[i].ready_cycle <= cycle) begin
               candidates.push_back(i);

@@ -449,6 +449,10 @@ module txe_tb_host
       queues[q].writes_out++;
     end
 
+    if (trace) begin
+      $display("[cycle %0d] write queue %0d kind %0d address %h strobe %h value %0d", cycle, entry.q, entry.kind,
+               address, strobe, entry.value);
+    end
     entry.ack_cycle = cycle + random_between(knobs.ack_delay_min, knobs.ack_delay_max);
     if (entry.ack_cycle <= last_ack_cycle) begin
       entry.ack_cycle = last_ack_cycle + 1;
@@ -624,6 +628,7 @@ module txe_tb_host
         host_rdata_valid <= 0;
         host_rdata_last  <= 0;
         if (beat_credits > 0 && !chance(knobs.beat_gap_pct)) begin
+          ready_tags.delete();
           for (int t = 0; t < 64; t++) begin
             if (tag_out[t] && tag_ready[t] <= cycle) begin
               ready_tags.push_back(t);
