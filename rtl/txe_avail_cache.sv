@@ -263,16 +263,18 @@ module txe_avail_cache (
   logic [10:0] part_base;
   logic [15:0] part_start;
   logic [15:0] read_end;
-  logic [16:0] part_fill;
+  logic [15:0] part_fill;
   logic [5:0]  part_requested;
   logic        part_more;
 
+  // A read that ends at the 16-bit wrap has read_end 0, so the fill is taken
+  // modulo 2^16 to avoid a spurious segment past the wrap.
   assign part_base      = read_start[15:5] + {9'b0, read_part};
   assign part_start     = {part_base, 5'b0};
   assign read_end       = read_start + {8'b0, read_count};
-  assign part_fill      = {1'b0, read_end} - {1'b0, part_start};
-  assign part_requested = (part_fill > 17'd32) ? 6'd32 : part_fill[5:0];
-  assign part_more      = part_fill > 17'd32;
+  assign part_fill      = read_end - part_start;
+  assign part_requested = (part_fill > 16'd32) ? 6'd32 : part_fill[5:0];
+  assign part_more      = part_fill > 16'd32;
 
   // Read table
   logic [READS-1:0]           read_table_valid;
