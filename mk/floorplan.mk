@@ -14,12 +14,17 @@ floorplan-check:
 	$(FLOORPLAN_CHECK) $(FLOORPLAN_DB) --chains $(FLOORPLAN_CHAINS)
 
 # -----------------------------------------------------------------------------
-# Self-test on a damaged copy
+# Self-test on a damaged copy and on pending lists
 # -----------------------------------------------------------------------------
 
 # The placed design is written as a DEF, and a copy has the first
 # fakeram7_256x256 moved 20 um east onto its partner. The check must pass the
-# macro checks on the first and fail them, and the run, on the second.
+# macro checks on the first and fail them, and the run, on the second. A
+# pending row for an item that passes must fail the run. A row for the chain
+# length must turn its FAIL into PENDING, or fail as stale where the chains
+# already meet the target.
+FLOORPLAN_CASES := tests/cases/floorplan
+
 floorplan-check-selftest:
 	rm -rf $(FLOORPLAN_SELFTEST)
 	mkdir -p $(FLOORPLAN_SELFTEST)
@@ -29,12 +34,26 @@ floorplan-check-selftest:
 	awk '!moved && $$3 == "fakeram7_256x256" { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 20000; break }; moved = 1 } { print }' \
 	  $(FLOORPLAN_SELFTEST)/good.def > $(FLOORPLAN_SELFTEST)/bad.def
 	! cmp -s $(FLOORPLAN_SELFTEST)/good.def $(FLOORPLAN_SELFTEST)/bad.def
-	-$(FLOORPLAN_CHECK) $(FLOORPLAN_SELFTEST)/good.def --chains $(FLOORPLAN_CHAINS) > $(FLOORPLAN_SELFTEST)/good.txt 2>&1
-	! $(FLOORPLAN_CHECK) $(FLOORPLAN_SELFTEST)/bad.def --chains $(FLOORPLAN_CHAINS) > $(FLOORPLAN_SELFTEST)/bad.txt 2>&1
+
+	-$(FLOORPLAN_CHECK) $(FLOORPLAN_SELFTEST)/good.def --chains $(FLOORPLAN_CHAINS) --pending /dev/null > $(FLOORPLAN_SELFTEST)/good.txt 2>&1
+	! $(FLOORPLAN_CHECK) $(FLOORPLAN_SELFTEST)/bad.def --chains $(FLOORPLAN_CHAINS) --pending /dev/null > $(FLOORPLAN_SELFTEST)/bad.txt 2>&1
 	grep '^PASS  macro_overlap' $(FLOORPLAN_SELFTEST)/good.txt
 	grep '^PASS  macro_facing'  $(FLOORPLAN_SELFTEST)/good.txt
 	grep '^FAIL  macro_overlap' $(FLOORPLAN_SELFTEST)/bad.txt
 	grep '^FAIL  macro_facing'  $(FLOORPLAN_SELFTEST)/bad.txt
+
+	! $(FLOORPLAN_CHECK) $(FLOORPLAN_SELFTEST)/good.def --chains $(FLOORPLAN_CHAINS) \
+	  --pending $(FLOORPLAN_CASES)/pending_stale > $(FLOORPLAN_SELFTEST)/stale.txt 2>&1
+	grep '^FAIL  macro_overlap .*pending list still holds a row' $(FLOORPLAN_SELFTEST)/stale.txt
+
+	-$(FLOORPLAN_CHECK) $(FLOORPLAN_SELFTEST)/good.def --chains $(FLOORPLAN_CHAINS) \
+	  --pending $(FLOORPLAN_CASES)/pending_scan > $(FLOORPLAN_SELFTEST)/scan.txt 2>&1
+	if grep -q '^FAIL  scan_chain_length' $(FLOORPLAN_SELFTEST)/good.txt; then \
+	  grep '^PENDING  scan_chain_length' $(FLOORPLAN_SELFTEST)/scan.txt; \
+	else \
+	  grep '^PASS  scan_chain_length' $(FLOORPLAN_SELFTEST)/good.txt && \
+	  grep '^FAIL  scan_chain_length .*pending list still holds a row' $(FLOORPLAN_SELFTEST)/scan.txt; \
+	fi
 
 # -----------------------------------------------------------------------------
 # Layout picture

@@ -39,12 +39,12 @@ $(FLOW_OUT)/synth.inputs:     STAGE_SETTINGS = $(FLOW_DONT_USE) $(shell yosys -V
 
 $(FLOW_OUT)/floorplan.inputs: $(FLOW_OUT)/1_synth.v
 $(FLOW_OUT)/floorplan.inputs: STAGE_SETTINGS = $(shell openroad -version)
-$(FLOW_OUT)/floorplan.inputs: STAGE_INPUTS   = $(FLOW_OUT)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/pins.tcl \
-                                               flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
+$(FLOW_OUT)/floorplan.inputs: STAGE_INPUTS   = $(FLOW_OUT)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/liberty.tcl \
+                                               flow/scripts/pins.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
 
 $(FLOW_OUT)/place.inputs:     $(FLOW_OUT)/2_floorplan.odb
 $(FLOW_OUT)/place.inputs:     STAGE_SETTINGS = $(shell openroad -version)
-$(FLOW_OUT)/place.inputs:     STAGE_INPUTS   = $(FLOW_OUT)/2_floorplan.odb flow/scripts/common.tcl flow/sdc/txe_func.sdc \
+$(FLOW_OUT)/place.inputs:     STAGE_INPUTS   = $(FLOW_OUT)/2_floorplan.odb flow/scripts/common.tcl flow/scripts/liberty.tcl flow/sdc/txe_func.sdc \
                                                flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
 
 # -----------------------------------------------------------------------------

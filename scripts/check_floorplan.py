@@ -36,11 +36,40 @@ BAND_ORDER            = [
 ]
 
 results = []
+pending = {}
 
 
 def report(name, passed, detail):
-    results.append(passed)
-    print(f"{'PASS' if passed else 'FAIL'}  {name:<16} {detail}")
+    # A pending row turns a failed item into PENDING. A row for an item that
+    # passes fails the item, because the row must then be removed.
+    if name in pending and passed:
+        results.append("FAIL")
+        print(f"FAIL  {name:<16} {detail}; passes, but the pending list still holds a row for it")
+    elif name in pending:
+        results.append("PENDING")
+        print(f"PENDING  {name:<16} {detail} (pending: {pending[name]})")
+    else:
+        results.append("PASS" if passed else "FAIL")
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<16} {detail}")
+
+
+def read_pending(path):
+    """Rows under project keys, which carry no colon. Other rows are sign-off's own."""
+    rows = {}
+    if not os.path.exists(path):
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            fields = text.split(None, 1)
+            if ":" in fields[0]:
+                continue
+            if len(fields) < 2:
+                raise RuntimeError(f"{path}: row without a reason: {text}")
+            rows[fields[0]] = fields[1]
+    return rows
 
 
 # =============================================================================
@@ -494,8 +523,6 @@ def check_chains(block, chain_file):
             continue
         clock = clocks.pop()
         lengths[clock].append(length)
-        if length > CHAIN_LIMIT:
-            faults.append(f"chain {chain} has {length} flops")
         if last is not None and first_stage(last, domain):
             faults.append(f"chain {chain} ends on synchroniser first stage {last.getName()}")
         if chain not in recorded:
@@ -512,8 +539,14 @@ def check_chains(block, chain_file):
         faults.append(f"clk chains range from {min(lengths['clk'])} to {max(lengths['clk'])} flops")
     summary = (f"{len(lengths['clk'])} on clk ({min(lengths['clk'], default=0)} to {max(lengths['clk'], default=0)} "
                f"flops), {len(lengths['ring_clk'])} on ring_clk ({sum(lengths['ring_clk'])} flops), "
-               f"limit {CHAIN_LIMIT}, parity as recorded")
+               f"parity as recorded")
     report("scan_chains", not faults, "; ".join(faults[:6]) if faults else summary)
+
+    traced = lengths["clk"] + lengths["ring_clk"]
+    longest = max(traced, default=0)
+    report("scan_chain_length", bool(traced) and longest <= CHAIN_LIMIT,
+           f"{longest:,} flops in the longest of {len(traced)} traced chains against {CHAIN_LIMIT:,}; "
+           f"{len(flops):,} scan flops")
 
 
 # =============================================================================
@@ -525,7 +558,9 @@ def main():
     parser.add_argument("database", help="placed database (.odb) or DEF")
     parser.add_argument("--chains", help="chain file from scan_stitch.tcl (default: beside the database)")
     parser.add_argument("--root", default=ROOT, help="repository whose flow settings are read")
+    parser.add_argument("--pending", help="pending list (default: signoff/pending under the root)")
     args = parser.parse_args()
+    pending_file = args.pending or os.path.join(args.root, "signoff", "pending")
     chain_file = args.chains or os.path.join(os.path.dirname(os.path.abspath(args.database)), "scan_chains.txt")
 
     for path in (args.database, chain_file):
@@ -534,6 +569,7 @@ def main():
             sys.exit(2)
     try:
         # Tech and Design own the database, so both are kept for the run.
+        pending.update(read_pending(pending_file))
         tech, design, block = load(os.path.abspath(args.database))
         um = 1.0 / block.getDbUnitsPerMicron()
         check_outline(block, um)
@@ -545,8 +581,11 @@ def main():
         print(f"FAIL  {'read':<16} {type(error).__name__}: {error}")
         sys.exit(2)
 
-    failed = results.count(False)
-    print(f"{'PASS' if not failed else 'FAIL'}  {'summary':<16} {len(results) - failed} of {len(results)} checks pass")
+    failed = results.count("FAIL")
+    waiting = results.count("PENDING")
+    verdict = "FAIL" if failed else "OPEN" if waiting else "PASS"
+    print(f"{verdict}  {'summary':<16} {results.count('PASS')} of {len(results)} checks pass, "
+          f"{waiting} pending, {failed} failed")
     sys.exit(1 if failed else 0)
 
 

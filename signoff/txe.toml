@@ -52,3 +52,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis"
+
+# -----------------------------------------------------------------------------
+# Scan ports in functional mode
+# -----------------------------------------------------------------------------
+
+# The chains are timed in func too, at 40% of their own clock, as in shift.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]

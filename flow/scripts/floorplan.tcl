@@ -30,6 +30,12 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Synthesis buffers are removed before the outline is sized, so that the
+# utilization counts the logic that placement sees. Repair rebuilds the
+# buffering on placed wires.
+source $script_dir/liberty.tcl
+remove_buffers
+
 source $script_dir/scan_swap.tcl
 
 # =============================================================================
@@ -86,30 +92,87 @@ puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%, aspect %.4f" \
 # Columns from west to east, banks south first. Pins sit on the west edge in
 # R0 and on the east edge in MY, and a channel follows every column marked 1.
 set columns {
-  fakeram7_256x32    avail_bank   {0 1} MY 1
-  fakeram7_256x32    avail_bank   {2 3} R0 0
-  fakeram_256x128    desc_bank    {0}   MY 1
-  fakeram_256x128    desc_bank    {1}   R0 0
-  fakeram_256x128    desc_bank    {2}   MY 1
-  fakeram_256x128    desc_bank    {3}   R0 0
-  fakeram7_256x256   context_bank {0}   MY 1
-  fakeram7_256x256   context_bank {1}   R0 0
-  fakeregfile_128x64 run_bank     {0 1} MY 1
-  fakeregfile_128x64 run_bank     {2 3} R0 0
-  fakeram_256x64     cq_bank      {0 1} MY 0
+  fakeram7_256x32    avail   {0 1} MY 1
+  fakeram7_256x32    avail   {2 3} R0 0
+  fakeram_256x128    desc    {0}   MY 1
+  fakeram_256x128    desc    {1}   R0 0
+  fakeram_256x128    desc    {2}   MY 1
+  fakeram_256x128    desc    {3}   R0 0
+  fakeram7_256x256   context {0}   MY 1
+  fakeram7_256x256   context {1}   R0 0
+  fakeregfile_128x64 run     {0 1} MY 1
+  fakeregfile_128x64 run     {2 3} R0 0
+  fakeram_256x64     cq      {0 1} MY 0
 }
 
-# Macros by master and bank
-set macros [dict create]
+# -----------------------------------------------------------------------------
+# Macros by kind and bank
+# -----------------------------------------------------------------------------
+
+# The bank number follows the kind (u_cq_bank1) or, where the wrapper sits in
+# a generate loop, is the only index in the path (g_bank[2].u_desc_bank).
+set macro_masters [lsort -unique [lmap {master kind banks orient channel} $columns {set master}]]
+set macros   [dict create]
+set problems {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $macro_masters $master] < 0} {
+    if {[[$inst getMaster] isBlock]} {
+      lappend problems "[$inst getName] is a $master, which no column takes"
+    }
     continue
   }
-  if {![regexp {([a-z]+_bank)([0-9]+)} [$inst getName] -> kind bank]} {
-    error "floorplan: macro [$inst getName] has no bank in its name"
+
+  set path    [string map {\\ {}} [$inst getName]]
+  set matches [regexp -all -inline {(?:^|[./])u_(avail|desc|context|run|cq)_bank([0-9]*)(?=$|[./])} $path]
+  if {[llength $matches] != 3} {
+    lappend problems "$path ($master) names [expr {[llength $matches] / 3}] macro kinds, one expected"
+    continue
   }
-  dict set macros [list [$master getName] $kind $bank] $inst
+  lassign $matches -> kind bank
+  if {$bank eq ""} {
+    set indices [regexp -all -inline {\[([0-9]+)\]} $path]
+    if {[llength $indices] != 2} {
+      lappend problems "$path ($master) has no single bank index"
+      continue
+    }
+    set bank [lindex $indices 1]
+  }
+
+  set key [list $kind [scan $bank %d]]
+  if {[dict exists $macros $key]} {
+    lappend problems "$path and [[dict get $macros $key] getName] are both $kind bank $bank"
+    continue
+  }
+  dict set macros $key $inst
+}
+
+# Every column must find its banks, and every macro a column.
+set assigned [dict create]
+foreach {master kind banks orient channel} $columns {
+  foreach bank $banks {
+    set key [list $kind $bank]
+    if {![dict exists $macros $key]} {
+      lappend problems "column $kind bank $bank ($master) has no macro"
+      continue
+    }
+    set inst [dict get $macros $key]
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend problems "[$inst getName] is a [[$inst getMaster] getName], column $kind takes $master"
+    }
+    dict set assigned $key 1
+  }
+}
+dict for {key inst} $macros {
+  if {![dict exists $assigned $key]} {
+    lappend problems "[$inst getName] ([lindex $key 0] bank [lindex $key 1]) is in no column"
+  }
+}
+if {[llength $problems]} {
+  foreach problem $problems {
+    puts "floorplan: $problem"
+  }
+  error "floorplan: [llength $problems] faults in the macro assignment"
 }
 
 set column_sum    0
@@ -144,11 +207,7 @@ foreach {master kind banks orient has_channel} $columns {
   set width [[$db findMaster $master] getWidth]
   set y     $core_bottom
   foreach bank $banks {
-    set key [list $master $kind $bank]
-    if {![dict exists $macros $key]} {
-      error "floorplan: no $master instance named *${kind}${bank}*"
-    }
-    set inst [dict get $macros $key]
+    set inst [dict get $macros [list $kind $bank]]
     place_macro -macro_name [$inst getName] -orientation $orient -exact \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     $inst setPlacementStatus LOCKED

@@ -74,12 +74,8 @@ proc check_stage {stage} {
 }
 
 # =============================================================================
-# Buffers and ties
+# Ties
 # =============================================================================
-
-# Synthesis buffers are removed so that timing-driven placement sees the logic
-# alone. Repair rebuilds the buffering on placed wires.
-remove_buffers
 
 repair_tie_fanout -separation 1 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout -separation 1 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
@@ -96,6 +92,14 @@ puts [format "place: uniform density %.3f, target density %.3f" $uniform $densit
 
 global_placement -timing_driven -routability_driven -density $density
 
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+# The chains are stitched ahead of the global placement database, so that the
+# checks on it see the chains and the scan ports driven.
+source $script_dir/scan_stitch.tcl
+
 estimate_parasitics -placement
 global_connect
 check_stage gpl
@@ -109,12 +113,6 @@ if {[info exists ::env(PLACE_UNTIL)] && $::env(PLACE_UNTIL) eq "gpl"} {
 }
 
 # =============================================================================
-# Scan chains
-# =============================================================================
-
-source $script_dir/scan_stitch.tcl
-
-# =============================================================================
 # Port buffers and electrical repair
 # =============================================================================
 
@@ -124,9 +122,9 @@ source $script_dir/scan_stitch.tcl
 # reports see functional mode again afterwards.
 unset_case_analysis [get_ports scan_en]
 
-# Every switching port gets its own buffer. This follows the stitching, which
-# ties the scan ports to the chains' ends. The stitching edits the database
-# directly, so the estimate is rebuilt before the resizer runs.
+# Every switching port gets its own buffer, the scan ports at the chain ends
+# included. The case analysis change leaves the estimate stale, and the
+# resizer stops on it (EST-0104), so the estimate is rebuilt first.
 estimate_parasitics -placement
 buffer_ports
 
@@ -139,7 +137,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Detailed placement
 # =============================================================================
 
-detailed_placement
+# Repair can drop a wire buffer over the middle of the 84 um macro band, up to
+# 42 um from the nearest row and beyond the default search of 100 rows
+# (DPL-0036), so the search reaches 50 um.
+detailed_placement -max_displacement {50 50}
 improve_placement
 optimize_mirroring
 check_placement -verbose
@@ -205,9 +206,9 @@ write_db $flow_dir/3_place.odb
 # =============================================================================
 
 # The image is drawn without a display. Power nets are hidden, the detailed
-# view draws every standard cell, and 460 pixels keep the file near 170 kB.
+# view draws every standard cell, and 400 pixels keep the file under 150 kB.
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 460 \
+save_image -width 400 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {{Misc/Detailed view} true} \
