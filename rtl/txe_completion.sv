@@ -194,6 +194,7 @@ module txe_completion (
   logic [9:0] alloc_pointer;
   logic [9:0] retire_pointer;
   logic [9:0] cq_count;
+  logic       cq_occupied;
   logic       alloc_take;
   logic       retire_fire;
 
@@ -209,11 +210,13 @@ module txe_completion (
       alloc_pointer  <= '0;
       retire_pointer <= '0;
       cq_count       <= '0;
+      cq_occupied    <= 1'b0;
       cq_alloc_ready <= 1'b0;
     end else begin
       alloc_pointer  <= alloc_pointer + {9'd0, alloc_take};
       retire_pointer <= retire_pointer + {9'd0, retire_fire};
       cq_count       <= cq_count_next;
+      cq_occupied    <= cq_count_next != 10'd0;
       cq_alloc_ready <= cq_count_next < 10'd512;
     end
   end
@@ -230,9 +233,13 @@ module txe_completion (
   logic [511:0] done_set;
   logic [511:0] done_clear;
 
-  // The reset is folded into the clear decode
+  // A completion for a tag with no packet outstanding leaves a done bit on a
+  // free entry. Each entry is cleared again when it is allocated, so such a
+  // completion can finish at most the next packet given its tag. The reset is
+  // folded into the clear decode.
   assign done_set   = decode_queue(cpl_take, 1'b0, cpl_tag);
-  assign done_clear = decode_queue(retire_fire, core_reset, retire_pointer[8:0]);
+  assign done_clear = decode_queue(retire_fire, core_reset, retire_pointer[8:0])
+                    | decode_queue(alloc_take, 1'b0, alloc_pointer[8:0]);
 
   always_ff @(posedge clk) begin
     done <= (done | done_set) & ~done_clear;
@@ -248,7 +255,8 @@ module txe_completion (
   logic [1:0][63:0] cq_read_data;
 
   assign retire_bank_free = !(alloc_take && (alloc_pointer[0] == retire_pointer[0]));
-  assign retire_fire      = select_bit(done, retire_pointer[8:0]) && retire_credit && retire_bank_free;
+  assign retire_fire      = select_bit(done, retire_pointer[8:0]) && cq_occupied
+                         && retire_credit && retire_bank_free;
 
   // Banks are instantiated one by one so that each macro's instance name
   // carries its bank number.
@@ -925,12 +933,12 @@ module txe_completion (
   end
 
   always_comb begin
-    search_write = (add1_valid && (add1_queue == search_queue))
+    search_write = (add_valid && (add_queue == search_queue))
+                || (add1_valid && (add1_queue == search_queue))
                 || (add2_valid && (add2_queue == search_queue))
                 || (batch_open && (batch_queue == search_queue))
                 || (line_busy && (line_queue == search_queue));
     search_other = read_valid
-                || (add_valid && (add_queue == search_queue))
                 || (side_busy && (side_queue == search_queue))
                 || (readback_valid && (readback_queue == search_queue))
                 || (tx_msix_valid && (msix_out_queue == search_queue));
@@ -984,10 +992,10 @@ module txe_completion (
   logic [2:0] event_tag_index;
   logic       avail_tag_free;
   logic [2:0] avail_free_index;
-  logic       avail_tag_pending;
-  logic [2:0] avail_pending_index;
-  logic       event_tag_back;
-  logic [2:0] event_back_index;
+  logic       avail_tag_pending_now;
+  logic [2:0] avail_pending_index_now;
+  logic       event_tag_back_now;
+  logic [2:0] event_back_index_now;
   logic       avail_tag_back;
   logic [2:0] avail_back_index;
 
@@ -996,10 +1004,10 @@ module txe_completion (
     event_tag_index     = '0;
     avail_tag_free      = 1'b0;
     avail_free_index    = '0;
-    avail_tag_pending   = 1'b0;
-    avail_pending_index = '0;
-    event_tag_back      = 1'b0;
-    event_back_index    = '0;
+    avail_tag_pending_now   = 1'b0;
+    avail_pending_index_now = '0;
+    event_tag_back_now      = 1'b0;
+    event_back_index_now    = '0;
     avail_tag_back      = 1'b0;
     avail_back_index    = '0;
     for (int tag = 7; tag >= 0; tag--) begin
@@ -1008,16 +1016,16 @@ module txe_completion (
         event_tag_index = 3'(tag);
       end
       if (tag_state[tag] == TAG_BACK) begin
-        event_tag_back   = 1'b1;
-        event_back_index = 3'(tag);
+        event_tag_back_now   = 1'b1;
+        event_back_index_now = 3'(tag);
       end
       if (tag_state[tag + 8] == TAG_FREE) begin
         avail_tag_free   = 1'b1;
         avail_free_index = 3'(tag);
       end
       if (tag_state[tag + 8] == TAG_PENDING) begin
-        avail_tag_pending   = 1'b1;
-        avail_pending_index = 3'(tag);
+        avail_tag_pending_now   = 1'b1;
+        avail_pending_index_now = 3'(tag);
       end
       if (tag_state[tag + 8] == TAG_BACK) begin
         avail_tag_back   = 1'b1;
@@ -1054,24 +1062,69 @@ module txe_completion (
   logic [8:0] avail_queue;
   logic [8:0] idle_head_queue;
 
-  assign test_queue      = tag_queue[{1'b0, event_back_index}];
-  assign avail_queue     = tag_queue[{1'b1, avail_pending_index}];
+  // Tag choices
+  // The tag that a side request takes is chosen a cycle ahead, so the go
+  // terms see only flops and the two port readies. A chosen tag leaves its
+  // state only through its own go, and the side pipeline is then busy for
+  // more than one cycle, so a choice is never one cycle stale when used.
+  logic       avail_tag_pending;
+  logic [2:0] avail_pending_index;
+  logic       event_tag_back;
+  logic [2:0] event_back_index;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      event_tag_back    <= 1'b0;
+      avail_tag_pending <= 1'b0;
+    end else begin
+      event_tag_back    <= event_tag_back_now;
+      avail_tag_pending <= avail_tag_pending_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_back_index    <= event_back_index_now;
+    avail_pending_index <= avail_pending_index_now;
+    test_queue          <= tag_queue[{1'b0, event_back_index_now}];
+    avail_queue         <= tag_queue[{1'b1, avail_pending_index_now}];
+  end
+
+  // Event candidate check
+  // The search of an even cycle is registered and used in the odd cycle that
+  // follows. A USED_ADD of the candidate issued in the even cycle is counted
+  // by the search, and one in the odd cycle excludes the read.
+  logic candidate_checked;
+  logic candidate_busy;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      candidate_checked <= 1'b0;
+    end else begin
+      candidate_checked <= candidate_valid && !search_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!search_phase) begin
+      candidate_busy <= candidate_busy_tag || candidate_busy_write;
+    end
+  end
+
   assign idle_head_queue = idle_entry_queue[idle_read_index];
 
   assign test_go  = !side_busy && event_tag_back && (msix_count < 3'(MSIX_DEPTH))
                  && rs_cpl_ready && !add_issue;
   assign avail_go = !side_busy && !test_go && avail_tag_pending && ctx_cpl_ready[avail_queue[0]];
-  assign event_go = !side_busy && !test_go && !avail_go && !search_phase
-                 && candidate_valid && event_tag_free
-                 && !candidate_busy_tag && !candidate_busy_write
+  assign event_go = !side_busy && !test_go && !avail_go
+                 && candidate_checked && !candidate_busy && event_tag_free
                  && rs_cpl_ready && !add_issue && ctx_cpl_ready[candidate_queue[0]];
   assign idle_go  = !side_busy && !test_go && !avail_go && !event_go
                  && (idle_count != 2'd0) && ctx_cpl_ready[idle_head_queue[0]];
 
   // A candidate that cannot be issued now for a lasting reason is dropped,
   // and its pending bit brings it back on a later scan.
-  assign event_blocked  = !event_tag_free || candidate_busy_tag || candidate_busy_write;
-  assign candidate_done = candidate_valid && !search_phase && (event_go || event_blocked);
+  assign event_blocked  = !event_tag_free || candidate_busy;
+  assign candidate_done = candidate_checked && (event_go || event_blocked);
 
   assign side_uses_ctx = avail_go || event_go || idle_go;
   assign idle_pop      = idle_go;

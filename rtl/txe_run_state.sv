@@ -200,7 +200,7 @@ module txe_run_state (
   logic [2:0]  s1_kind;
   logic [8:0]  s1_queue;
   logic [15:0] s1_value;
-  logic [15:0] s1_size_mask;
+  logic [3:0]  s1_size_log2;
   logic        s1_forward_near;
   logic        s1_forward_far;
   logic [3:0]  s1_bank;
@@ -237,7 +237,7 @@ module txe_run_state (
     s1_queue        <= accept_queue;
     s1_value        <= accept_value;
     s1_front_op     <= rs_front_op;
-    s1_size_mask    <= 16'((17'd1 << front_size_log2) - 17'd1);
+    s1_size_log2    <= front_size_log2;
     s1_forward_near <= s1_valid && (s1_queue == accept_queue);
     s1_forward_far  <= r1_valid && (r1_queue == accept_queue);
     s1_bank         <= bank_read;
@@ -275,11 +275,20 @@ module txe_run_state (
   assign tested = old_record[63:48];
 
   // Doorbell rule: K moves only if (index - K) is 1 .. size
+  // The bits at and above log2(size) are decoded here from the registered
+  // log2, beside the index sum, to keep the size lookup out of this stage.
   logic [15:0] index_gap;
+  logic [15:0] size_upper;
   logic        known_moves;
 
+  always_comb begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      size_upper[bit_index] = 4'(bit_index) >= s1_size_log2;
+    end
+  end
+
   assign index_gap   = s1_value + ~known;
-  assign known_moves = (index_gap & ~s1_size_mask) == 16'd0;
+  assign known_moves = (index_gap & size_upper) == 16'd0;
 
   // Claim: n = min(K - P, limit) and P += n
   // K - P < limit is decided without the 16-bit difference. Its upper 11
