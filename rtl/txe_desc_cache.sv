@@ -329,13 +329,17 @@ module txe_desc_cache #(
     .found   (free_any)
   );
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic free_high_found;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   txe_first_set #(
     .WIDTH (SLOTS)
   ) u_free_high (
     .request (free_reversed),
     .start   (6'd0),
     .index   (free_high_reversed),
-    .found   ()
+    .found   (free_high_found)
   );
 
   txe_first_set #(
@@ -347,13 +351,17 @@ module txe_desc_cache #(
     .found   (quiet_any)
   );
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic quiet_high_found;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   txe_first_set #(
     .WIDTH (SLOTS)
   ) u_quiet_high (
     .request (quiet_reversed),
     .start   (6'd0),
     .index   (quiet_high_reversed),
-    .found   ()
+    .found   (quiet_high_found)
   );
 
   logic       free_valid_a;

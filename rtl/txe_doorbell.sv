@@ -87,6 +87,12 @@ module txe_doorbell (
   logic [2:0]  fifo_count;
   logic [2:0]  fifo_count_next;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                        doorbell_fifo_full;
+  logic [FIFO_DEPTH-1:0]       doorbell_fifo_occupied;
+  logic [FIFO_DEPTH-1:0][24:0] doorbell_fifo_entries;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   txe_fifo #(
     .WIDTH (25),
     .DEPTH (FIFO_DEPTH)
@@ -99,10 +105,10 @@ module txe_doorbell (
     .pop        (fifo_pop),
     .pop_data   (fifo_data),
     .empty      (fifo_empty),
-    .full       (),
+    .full       (doorbell_fifo_full),
     .count      (fifo_count),
-    .occupied   (),
-    .entries    ()
+    .occupied   (doorbell_fifo_occupied),
+    .entries    (doorbell_fifo_entries)
   );
 
   // Ready counts the doorbell that may be on the port now and the one that

@@ -142,7 +142,7 @@ module txe_fetch #(
   localparam int RUN_BITS      = 69;
   localparam int AVAIL_JOBS    = 2;
   localparam int DESC_JOBS     = 4;
-  localparam int REQUESTS      = 4;
+  localparam int REQUESTS      = 5;
   localparam int REQUEST_BITS  = 89;
   localparam int BEAT_BUFFER   = 4;
   localparam logic KIND_AVAIL  = 1'b0;
@@ -164,6 +164,13 @@ module txe_fetch #(
     end
   end
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                                 claim_fifo_full;
+  logic [$clog2(RUN_SLOTS+1)-1:0]       claim_fifo_count;
+  logic [RUN_SLOTS-1:0]                 claim_fifo_occupied;
+  logic [RUN_SLOTS-1:0][CLAIM_BITS-1:0] claim_fifo_entries;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   txe_fifo #(
     .WIDTH (CLAIM_BITS),
     .DEPTH (RUN_SLOTS)
@@ -176,10 +183,10 @@ module txe_fetch #(
     .pop        (claim_pop),
     .pop_data   (claim_head),
     .empty      (claim_empty),
-    .full       (),
-    .count      (),
-    .occupied   (),
-    .entries    ()
+    .full       (claim_fifo_full),
+    .count      (claim_fifo_count),
+    .occupied   (claim_fifo_occupied),
+    .entries    (claim_fifo_entries)
   );
 
   assign avail_run_valid     = !claim_empty;
@@ -203,6 +210,12 @@ module txe_fetch #(
 
   assign avail_done_ready = !entry_full;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [$clog2(ENTRY_DEPTH+1)-1:0]     entry_fifo_count;
+  logic [ENTRY_DEPTH-1:0]               entry_fifo_occupied;
+  logic [ENTRY_DEPTH-1:0][RUN_BITS-1:0] entry_fifo_entries;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   txe_fifo #(
     .WIDTH (RUN_BITS),
     .DEPTH (ENTRY_DEPTH)
@@ -217,9 +230,9 @@ module txe_fetch #(
     .pop_data   (entry_head),
     .empty      (entry_empty),
     .full       (entry_full),
-    .count      (),
-    .occupied   (),
-    .entries    ()
+    .count      (entry_fifo_count),
+    .occupied   (entry_fifo_occupied),
+    .entries    (entry_fifo_entries)
   );
 
   // ===========================================================================
@@ -232,6 +245,7 @@ module txe_fetch #(
   logic [5:0]  need_first;
   logic [5:0]  need_second;
   logic        entries_settled;
+  logic        settled_ready;
   logic        walk_full;
   logic        head_busy;
   logic        handoff;
@@ -245,8 +259,19 @@ module txe_fetch #(
   assign need_second      = entry_reach - 6'd32;
   assign entries_settled  = (settled_end0 >= need_first)
                          && ((entry_reach <= 6'd32) || (settled_end1 >= need_second));
-  assign handoff          = !entry_empty && entries_settled && !walk_full && !head_busy;
+  assign handoff          = settled_ready && !walk_full && !head_busy;
   assign entry_pop        = handoff;
+
+  // The settled test is registered and counts only while the head entry
+  // stays the same. Settled ends only grow while a run pins its segments, so
+  // a result one cycle old is still true.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      settled_ready <= 1'b0;
+    end else begin
+      settled_ready <= !entry_empty && !entry_pop && entries_settled;
+    end
+  end
 
   // The stage works a row of eight heads at a time and looks up only the
   // heads whose slot differs from the head before them.
@@ -380,6 +405,12 @@ module txe_fetch #(
   logic                walk_empty;
   logic [RUN_BITS-1:0] walk_head;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [$clog2(WALK_DEPTH+1)-1:0]     walk_fifo_count;
+  logic [WALK_DEPTH-1:0]               walk_fifo_occupied;
+  logic [WALK_DEPTH-1:0][RUN_BITS-1:0] walk_fifo_entries;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   txe_fifo #(
     .WIDTH (RUN_BITS),
     .DEPTH (WALK_DEPTH)
@@ -393,9 +424,9 @@ module txe_fetch #(
     .pop_data   (walk_head),
     .empty      (walk_empty),
     .full       (walk_full),
-    .count      (),
-    .occupied   (),
-    .entries    ()
+    .count      (walk_fifo_count),
+    .occupied   (walk_fifo_occupied),
+    .entries    (walk_fifo_entries)
   );
 
   assign walk_run_valid     = !walk_empty;
@@ -430,6 +461,10 @@ module txe_fetch #(
   assign desc_job_ready  = !desc_jobs_full;
   assign desc_job_space  = (desc_jobs_count <= 3'(DESC_JOBS - 3));
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [$clog2(AVAIL_JOBS+1)-1:0] avail_jobs_count;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   txe_fifo #(
     .WIDTH (40),
     .DEPTH (AVAIL_JOBS)
@@ -443,7 +478,7 @@ module txe_fetch #(
     .pop_data   (avail_jobs_head),
     .empty      (avail_jobs_empty),
     .full       (avail_jobs_full),
-    .count      (),
+    .count      (avail_jobs_count),
     .occupied   (avail_jobs_occupied),
     .entries    (avail_jobs_entries)
   );
@@ -478,12 +513,13 @@ module txe_fetch #(
   logic        build1_valid;
   logic        build2_valid;
   logic        build3_valid;
+  logic        build4_valid;
   logic [2:0]  request_count;
   logic        ctx_accept;
 
   assign choose_desc     = !desc_jobs_empty && (avail_jobs_empty || prefer_desc);
   assign builder_room    = ({1'b0, request_count} + {3'b0, build1_valid} + {3'b0, build2_valid}
-                            + {3'b0, build3_valid}) < 4'(REQUESTS);
+                            + {3'b0, build3_valid} + {3'b0, build4_valid}) < 4'(REQUESTS);
   assign ctx_front_valid = (!avail_jobs_empty || !desc_jobs_empty) && builder_room;
   assign ctx_front_queue = choose_desc ? desc_jobs_head[29:21] : avail_jobs_head[39:31];
   assign ctx_accept      = ctx_front_valid && ctx_front_ready;
@@ -552,11 +588,11 @@ module txe_fetch #(
   // ===========================================================================
 
   logic [63:0] build_base;
-  logic [24:0] build_low;
+  logic [16:0] build_low;
   logic [8:0]  build_length;
 
   assign build_base = (build2_kind == KIND_DESC) ? ctx_front_resp_desc_addr : ctx_front_resp_avail_addr;
-  assign build_low  = {1'b0, build_base[23:0]} + {1'b0, build2_offset};
+  assign build_low  = {1'b0, build_base[15:0]} + {1'b0, build2_offset[15:0]};
 
   // A descriptor read is min(256, 16 x size) bytes and an avail read two
   // bytes an entry.
@@ -571,25 +607,68 @@ module txe_fetch #(
   logic        build3_kind;
   logic [8:0]  build3_queue;
   logic [5:0]  build3_reference;
-  logic [24:0] build3_low;
-  logic [39:0] build3_high;
-  logic [8:0]  build3_length;
+  logic [16:0]      build3_low;
+  logic [7:0]       build3_middle;
+  logic [7:0]       build3_offset_high;
+  logic [4:0][7:0]  build3_high;
+  logic [4:0][7:0]  build3_high_next;
+  logic [3:0]       build3_high_full;
+  logic [8:0]       build3_length;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       build3_valid <= 1'b0;
+      build4_valid <= 1'b0;
     end else begin
       build3_valid <= build2_valid && ctx_front_resp_valid;
+      build4_valid <= build3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    build3_kind      <= build2_kind;
-    build3_queue     <= build2_queue;
-    build3_reference <= build2_reference;
-    build3_low       <= build_low;
-    build3_high      <= build_base[63:24];
-    build3_length    <= build_length;
+    build3_kind        <= build2_kind;
+    build3_queue       <= build2_queue;
+    build3_reference   <= build2_reference;
+    build3_low         <= build_low;
+    build3_middle      <= build_base[23:16];
+    build3_offset_high <= build2_offset[23:16];
+    build3_length      <= build_length;
+    for (int part = 0; part < 5; part++) begin
+      build3_high[part]      <= build_base[24 + 8*part +: 8];
+      build3_high_next[part] <= build_base[24 + 8*part +: 8] + 8'd1;
+    end
+    for (int part = 0; part < 4; part++) begin
+      build3_high_full[part] <= &build_base[24 + 8*part +: 8];
+    end
+  end
+
+  // The add is split over two cycles. Bits 63:24 take a carry only, so
+  // each byte is kept both as it is and incremented, and the carry selects.
+  logic        build4_kind;
+  logic [8:0]  build4_queue;
+  logic [5:0]  build4_reference;
+  logic [63:0] build4_address;
+  logic [8:0]  build4_length;
+  logic [8:0]  build3_middle_sum;
+  logic [4:0]  build3_carry;
+
+  assign build3_middle_sum = {1'b0, build3_middle} + {1'b0, build3_offset_high} + {8'b0, build3_low[16]};
+
+  assign build3_carry[0] = build3_middle_sum[8];
+
+  for (genvar part = 1; part < 5; part++) begin : g_carry
+    assign build3_carry[part] = build3_carry[part-1] && build3_high_full[part-1];
+  end
+
+  always_ff @(posedge clk) begin
+    build4_kind          <= build3_kind;
+    build4_queue         <= build3_queue;
+    build4_reference     <= build3_reference;
+    build4_address[23:0] <= {build3_middle_sum[7:0], build3_low[15:0]};
+    build4_length        <= build3_length;
+    for (int part = 0; part < 5; part++) begin
+      build4_address[24 + 8*part +: 8] <= build3_carry[part] ? build3_high_next[part] : build3_high[part];
+    end
   end
 
   // ===========================================================================
@@ -601,9 +680,10 @@ module txe_fetch #(
   logic                                  request_pop;
   logic [REQUESTS-1:0]                   requests_occupied;
   logic [REQUESTS-1:0][REQUEST_BITS-1:0] requests_entries;
-  logic [63:0]                           build3_address;
 
-  assign build3_address = {build3_high + {39'b0, build3_low[24]}, build3_low[23:0]};
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic requests_full;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   txe_fifo #(
     .WIDTH (REQUEST_BITS),
@@ -612,12 +692,12 @@ module txe_fetch #(
     .clk        (clk),
     .core_reset (core_reset),
     .scan_en    (scan_en),
-    .push       (build3_valid),
-    .push_data  ({build3_address, build3_length, build3_kind, build3_queue, build3_reference}),
+    .push       (build4_valid),
+    .push_data  ({build4_address, build4_length, build4_kind, build4_queue, build4_reference}),
     .pop        (request_pop),
     .pop_data   (request_head),
     .empty      (requests_empty),
-    .full       (),
+    .full       (requests_full),
     .count      (request_count),
     .occupied   (requests_occupied),
     .entries    (requests_entries)
@@ -841,7 +921,8 @@ module txe_fetch #(
     end
     if ((build1_valid && (build1_queue == quiesce_queue))
         || (build2_valid && (build2_queue == quiesce_queue))
-        || (build3_valid && (build3_queue == quiesce_queue))) begin
+        || (build3_valid && (build3_queue == quiesce_queue))
+        || (build4_valid && (build4_queue == quiesce_queue))) begin
       job_of_queue = 1'b1;
     end
   end

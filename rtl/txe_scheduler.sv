@@ -97,13 +97,17 @@ module txe_scheduler #(
   logic [4:0]       bit_pick;
   logic [15:0][4:0] bit_pointer;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic group_pick_found;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   txe_first_set #(
     .WIDTH (16)
   ) u_group_pick (
     .request (group_any),
     .start   (group_pointer),
     .index   (group_pick),
-    .found   ()
+    .found   (group_pick_found)
   );
 
   assign group_stage_load = !group_stage_valid || claim_load;
@@ -146,13 +150,17 @@ module txe_scheduler #(
   logic [2:0]       idle_credits;
   logic             credits_ok;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic bit_pick_found;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   txe_first_set #(
     .WIDTH (32)
   ) u_bit_pick (
     .request (group_stage_bits),
     .start   (group_stage_pointer),
     .index   (bit_pick),
-    .found   ()
+    .found   (bit_pick_found)
   );
 
   assign pick_queue = {group_stage_group, bit_pick};
@@ -365,6 +373,11 @@ module txe_scheduler #(
   assign idle_queue = idle_head[8:0];
   assign idle_known = idle_head[24:9];
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                            idle_fifo_full;
+  logic [$clog2(IDLE_DEPTH+1)-1:0] idle_fifo_count;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   txe_fifo #(
     .WIDTH (25),
     .DEPTH (IDLE_DEPTH)
@@ -377,8 +390,8 @@ module txe_scheduler #(
     .pop        (idle_pop),
     .pop_data   (idle_head),
     .empty      (idle_empty),
-    .full       (),
-    .count      (),
+    .full       (idle_fifo_full),
+    .count      (idle_fifo_count),
     .occupied   (idle_occupied),
     .entries    (idle_entries)
   );

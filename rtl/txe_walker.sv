@@ -261,6 +261,10 @@ module txe_walker (
     end
   end
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic reader_head_last;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   txe_head_reader u_reader (
     .clk            (clk),
     .core_reset     (core_reset),
@@ -283,7 +287,7 @@ module txe_walker (
     .head_index     (head_index),
     .head_position  (head_position),
     .head_segment   (head_segment),
-    .head_last      ()
+    .head_last      (reader_head_last)
   );
 
   // ===========================================================================
@@ -353,7 +357,25 @@ module txe_walker (
   logic [3:0]            oldest_size_log2;
   logic [5:0]            oldest_segment;
 
-  assign oldest           = head_entries[commit_pointer[2:0]];
+  // One-hot copies of the commit and issue pointers steer the two entry
+  // reads, so the lookup path sees an AND-OR rather than a binary mux.
+  logic [HEAD_ENTRIES-1:0] commit_select;
+  logic [HEAD_ENTRIES-1:0] issue_select;
+
+  function automatic logic [HEAD_ENTRIES-1:0] step_select(input logic [HEAD_ENTRIES-1:0] select);
+    return {select[HEAD_ENTRIES-2:0], select[HEAD_ENTRIES-1]};
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] pick_entry(input logic [HEAD_ENTRIES-1:0] select);
+    logic [ENTRY_BITS-1:0] value;
+    value = '0;
+    for (int entry = 0; entry < HEAD_ENTRIES; entry++) begin
+      value = value | (head_entries[entry] & {ENTRY_BITS{select[entry]}});
+    end
+    return value;
+  endfunction
+
+  assign oldest           = pick_entry(commit_select);
   assign oldest_queue     = oldest[72:64];
   assign oldest_position  = oldest[63:48];
   assign oldest_head      = oldest[47:33];
@@ -366,7 +388,7 @@ module txe_walker (
   /* verilator lint_on UNUSEDSIGNAL */
   logic                  issue_available;
 
-  assign issue_entry     = head_entries[issue_pointer[2:0]];
+  assign issue_entry     = pick_entry(issue_select);
   assign issue_available = (issue_pointer != write_pointer);
 
   // ===========================================================================
@@ -395,9 +417,26 @@ module txe_walker (
   logic        issue_head;
   logic        issue_accept;
 
+  // The slot state is looked up a cycle early. A stale result only delays
+  // the retry or repeats a lookup that the cache answers again.
+  logic slot_settled;
+  logic pending_fresh;
+
+  always_ff @(posedge clk) begin
+    slot_settled <= !slot_filling[pending_slot];
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pending_fresh <= 1'b0;
+    end else begin
+      pending_fresh <= squash;
+    end
+  end
+
   always_comb begin
     case (pending_wait)
-      WAIT_SLOT:       pending_ready = !slot_filling[pending_slot];
+      WAIT_SLOT:       pending_ready = slot_settled && !pending_fresh;
       WAIT_TIMER:      pending_ready = (pending_timer == '0);
       WAIT_COMPLETION: pending_ready = cq_alloc_ready;
       default:         pending_ready = 1'b1;
@@ -495,6 +534,8 @@ module txe_walker (
       write_pointer  <= '0;
       commit_pointer <= '0;
       issue_pointer  <= '0;
+      commit_select  <= HEAD_ENTRIES'(1);
+      issue_select   <= HEAD_ENTRIES'(1);
       pending_valid  <= 1'b0;
       pending_wait   <= WAIT_NONE;
       generation     <= 1'b0;
@@ -506,6 +547,7 @@ module txe_walker (
       end
       if (commit) begin
         commit_pointer <= commit_pointer + 1'b1;
+        commit_select  <= step_select(commit_select);
       end
 
       in_flight <= in_flight + {3'b0, issue_accept} - {3'b0, result_valid};
@@ -517,6 +559,7 @@ module txe_walker (
       if (squash) begin
         generation    <= !generation;
         issue_pointer <= commit_pointer + 1'b1;
+        issue_select  <= step_select(commit_select);
         pending_valid <= 1'b1;
         if (command_valid) begin
           pending_first <= 1'b0;
@@ -543,6 +586,7 @@ module txe_walker (
         end
         if (issue_accept && issue_head) begin
           issue_pointer <= issue_pointer + 1'b1;
+          issue_select  <= step_select(issue_select);
         end
       end
     end
@@ -586,6 +630,12 @@ module txe_walker (
   assign command_pop  = output_load && !command_empty;
   assign command_push = command_valid && !(output_load && command_empty);
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                        command_fifo_full;
+  logic [CMD_DEPTH-1:0]        command_fifo_occupied;
+  logic [CMD_DEPTH-1:0][127:0] command_fifo_entries;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   txe_fifo #(
     .WIDTH (128),
     .DEPTH (CMD_DEPTH)
@@ -598,10 +648,10 @@ module txe_walker (
     .pop        (command_pop),
     .pop_data   (command_head),
     .empty      (command_empty),
-    .full       (),
+    .full       (command_fifo_full),
     .count      (command_count),
-    .occupied   (),
-    .entries    ()
+    .occupied   (command_fifo_occupied),
+    .entries    (command_fifo_entries)
   );
 
   always_ff @(posedge clk) begin
