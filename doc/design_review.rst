@@ -6,19 +6,25 @@ TXE Design Review
 =====================
 
 The plan was reviewed before any design work, from the requirements and the plan alone. Each
-finding below was shown with a failing case, and the plan was changed as its fix says. None of
-the tests and runs named here has been run yet, so all of them are marked planned. The findings
-are listed in the table below.
+finding below was shown with a failing case, and the plan was changed as its fix says.
+
+The outcomes in this document come from three runs. The testbench at commit d5d7845 passed all
+twelve runs under ``signoff run signoff/txe.toml --only lock,design,bench``, with 16 of 16 bench
+items. ``make model`` passed both protocol models, and each of its ten broken variants failed the
+property that it must fail. ``make floorplan-check`` on the placed run P2 of ``runs/runs.rst``
+passed 15 of its 16 items, and the scan chain length is pending. A passing run shows only what
+its own checks test, and a model result holds for the model, not for the RTL. The findings are
+listed in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 31 20
+   :widths: 5 30 8 27 30
 
    * - id
      - failing case
      - severity
      - fix
-     - covered by
+     - runs and outcome
    * - R1
      - With one used_event read per batch on eight tags, one busy queue retiring four packets a
        batch needs 148.8 M reads/s, each holding a tag for 750 ns, which is 112 tags. Eight tags
@@ -27,8 +33,8 @@ are listed in the table below.
      - Retirement never waits for a read. A 512-bit test-pending map allows one used_event read
        per queue in flight, the test uses the used index acknowledged before the read, and a bit
        set again causes one more read. The worst interrupt delay is specified.
-     - ``+test=workload``, ``+test=event``, ``make model`` (protocol/messages.m,
-       protocol/pipeline.m), all planned
+     - ``+test=workload`` and ``+test=event`` pass. Under ``make model`` BUG_UNACKED_INDEX and
+       BUG_NO_RETEST fail as expected. The workload figure is an open miss (R9).
    * - R2
      - The engine writes avail_event = 20 while the driver publishes entry 20 and reads the old
        avail_event of 12. need_event(12, 21, 20) is false, so no doorbell comes, and none ever
@@ -36,7 +42,7 @@ are listed in the table below.
      - serious
      - After each avail_event write is acknowledged the avail index is read back and applied
        like a doorbell.
-     - ``+test=event``, ``make model`` (protocol/messages.m), planned
+     - ``+test=event`` passes. BUG_NO_READBACK fails as expected under ``make model``.
    * - R3
      - A 16-descriptor read for position 0 also caches descriptors 1 to 15 before the driver
        writes them, and a later hit sends the old buffer. On the second lap of a ring the first
@@ -44,7 +50,7 @@ are listed in the table below.
      - serious
      - Each slot records the known avail index at which its read was issued, and a lookup for
        position p hits only if p lies within one ring size below it. Slots are cleared at enable.
-     - ``+test=reuse``, ``make model`` (protocol/messages.m), planned
+     - ``+test=reuse`` passes. BUG_NO_SLOT_INDEX fails as expected under ``make model``.
    * - R4
      - A round robin of one packet a grant makes each batch one element, so each packet costs
        two host writes in 1.5 cycles on a port of one write a cycle. Elements at offset 4 + 8i
@@ -53,7 +59,10 @@ are listed in the table below.
      - A grant serves up to 16 packets of one queue, and used elements are written one aligned
        line at a time. The 1.5-cycle rate is claimed with four or more packets a grant, and the
        one-packet rate is specified.
-     - ``+test=workload``, ``+test=single``, planned
+     - ``+test=workload`` and ``+test=single`` pass their checks. Both figures are open misses.
+       The workload gives 2.40 cycles a packet against 1.5, for the cause given with R9. The
+       single run gives 14.4 against 2.0, because the run FIFOs hold about 32 runs, which at one
+       packet a grant cannot cover a host read latency.
    * - R5
      - A queue enabled after power-up keeps old indices, so its first doorbell makes 26,053
        entries look pending. A disable with 40 commands and two reads in flight lets old
@@ -63,7 +72,7 @@ are listed in the table below.
        answered only when the queue is quiet. Addresses and size are written only while the
        queue is disabled, the enables are cleared by ``rst_n``, and doorbells to a disabled
        queue are dropped.
-     - ``+test=setup``, planned
+     - ``+test=setup`` passes.
    * - R6
      - A core reset alone breaks the host and east loops. The host spends beat credits while the
        buffer is in reset, old read and completion tags alias new ones, and an old acknowledge is
@@ -71,7 +80,7 @@ are listed in the table below.
      - serious
      - ``rst_n`` also resets the host interface and the east side, which drop outstanding work
        and credits on the same edge. The engine returns beat credits only after reset.
-     - ``+test=reset``, planned
+     - ``+test=reset`` passes.
    * - R7
      - A ring access during a core reset alone is held in the crossing for the whole reset, and a
        second flit to this node is lost.
@@ -79,21 +88,24 @@ are listed in the table below.
      - ``rst_n`` is synchronised into ``ring_clk``, and while it is asserted the node refuses
        this node's accesses with an error flit and forwards the rest. ``ring_rst_n`` is
        synchronised into ``clk`` and clears the core side of the crossing.
-     - ``+test=reset``, ``+test=ring``, planned
+     - ``+test=reset`` and ``+test=ring`` pass.
    * - R8
      - At ring size 1 a 256-byte descriptor read fetches 240 bytes that the driver did not give. At
        size 2 a coalesced used write runs into avail_event.
      - moderate
      - A descriptor read is min(256, 16 x size) bytes and stops at the table's end, a batch ends
        at the ring's last slot, and an avail read stops at the ring's end.
-     - ``+test=sizes``, planned
+     - ``+test=sizes`` passes with ring sizes 1, 2, 256 and 32768.
    * - R9
      - With READS_IN_FLIGHT set below 32 to approach the cell count, the rate at a fixed 750 ns
        fails (16 tags give 2.95 cycles a packet).
      - serious
      - The workload runs at 750 ns x READS_IN_FLIGHT / 32, as the requirements let the latency
        scale with the count.
-     - ``+test=workload`` at the chosen READS_IN_FLIGHT, planned
+     - ``+test=workload`` at READS_IN_FLIGHT = 32 passes its checks, and its figure of 2.40
+       cycles a packet is an open miss against 1.5. A trace shows 404 reads for 5,120 packets,
+       which at 32 tags bounds the rate at about 1.66. The reads leave in bursts far below the
+       tag limit and the prefetch starves. The cause of the bursts is not known.
    * - R10
      - The macro band (183.5 um of macros, six 10 um channels and two 10 um pass-through
        columns, 263.5 um) is wider than a core sized from the first synthesis's DFFHQNx1 area
@@ -102,7 +114,9 @@ are listed in the table below.
      - The outline is sized from the area after the scan swap (about 267 x 167 um), with
        pass-through columns of about 6 um and five channels of 8 to 10 um. The floorplan script
        fails if the band is wider than the core.
-     - ``make floorplan-check``, first placed run, planned
+     - ``make floorplan-check`` on P2 passes 15 of 16 items, among them the utilization
+       (54.06%) and the macro band within a core of 317.0 x 197.9 um. The scan chain length is
+       pending.
 
 2. Second Review
 ================
@@ -112,27 +126,28 @@ to C6 of the specification, listed in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 31 20
+   :widths: 5 30 8 27 30
 
    * - id
      - failing case
      - severity
      - fix
-     - covered by
+     - runs and outcome
    * - C1
      - A read-back sets K = 30 and the engine claims up to P = 30. A doorbell with index 25, sent
        earlier, then arrives. Taking its index would set K = 25 below P, and the next claim would
        see (u16)(K - P) = 65531 entries and fetch positions that the driver never published.
      - serious
      - K changes only when (u16)(new - K) is 1 to size, for doorbells and read-backs alike.
-     - ``+test=readback``, ``make model`` (protocol/messages.m), planned
+     - ``+test=readback`` passes. BUG_NO_SIZE_RULE fails as expected under ``make model``.
    * - C2
      - A used_event read issued while a used-index write is still unacknowledged tests an index
        that the driver may not yet see, and the MSI-X can overtake the write it signals.
      - serious
      - A used_event read is issued only when the queue has no used-index write queued or
        unacknowledged, and its tag records that index.
-     - ``+test=event``, ``make model`` (protocol/messages.m, protocol/pipeline.m), planned
+     - ``+test=event`` passes. BUG_UNACKED_INDEX and BUG_TEST_UNACKED fail as expected under
+       ``make model``.
    * - C3
      - A disable answered when only the read tags and completion entries are idle lets a used
        write, an event read or an MSI-X request of the old ring arrive after the driver has
@@ -140,28 +155,30 @@ to C6 of the specification, listed in the table below.
      - serious
      - The disable also waits for all queued or unacknowledged host writes, pending event test,
        avail-index read and waiting MSI-X request of the queue.
-     - ``+test=setup``, planned
+     - ``+test=setup`` passes.
    * - C4
      - A slot read at K_slot = 16 for positions 0 to 15 hits again when the 16-bit position 3
        comes round after 65,536 packets, and sends a descriptor from the previous wrap.
      - serious
      - The slot is invalidated once the walker finishes the packet at K_slot - 1.
-     - ``+test=sizes``, ``+test=reuse``, ``make model`` (protocol/messages.m), planned
+     - ``+test=sizes``, which carries one queue across the 16-bit wrap, and ``+test=reuse``
+       pass. BUG_NO_INVALIDATE fails as expected under ``make model``.
    * - C5
      - The plan required a 12-cycle hit on an idle queue with resident entries, but avail reads
        never pass K, so no idle queue can have its next entries resident.
      - moderate
      - A read-back that moves K holds the queue. Its run is fetched but not issued until a
        doorbell arrives or 256 cycles pass.
-     - ``+test=latency``, ``+test=readback``, planned
+     - ``+test=latency`` passes with 10 cycles from doorbell to command, and
+       ``+test=readback`` passes.
    * - C6
      - S updated only when an MSI-X is raised leaves an old S after a failed test. A later test
        then spans the already tested range and raises an interrupt that the driver did not ask
        for, or misses one after the index wraps.
      - moderate
      - S takes the tested used index after every completed test.
-     - ``+test=event``, ``+test=sizes``, ``make model`` (protocol/messages.m,
-       protocol/pipeline.m), planned
+     - ``+test=event`` and ``+test=sizes`` pass. BUG_S_ON_MSIX fails as expected under
+       ``make model``.
 
 3. Findings while Writing the Specification
 ===========================================
@@ -171,13 +188,13 @@ fix is given, the specification states it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 31 20
+   :widths: 5 30 8 27 30
 
    * - id
      - failing case
      - severity
      - fix or reason for none
-     - covered by
+     - runs and outcome
    * - S1
      - With one packet a grant and a used ring at used_addr mod 8 = 0, one element in four
        straddles two 32-byte lines. Those packets need three writes, so the rate is 2.25 cycles
@@ -185,21 +202,23 @@ fix is given, the specification states it.
      - minor
      - None, since the host-write port takes one line a cycle. The rate is specified as 2 cycles
        for used_addr mod 8 = 4 and 2.25 otherwise.
-     - ``+test=single``, planned
+     - ``+test=single`` passes its checks. Its figure of 14.4 cycles a packet at used_addr
+       mod 8 = 4 is an open miss against 2.0 (R4). The rate at used_addr mod 8 = 0 is not
+       measured.
    * - S2
      - A held run that waits at an in-order walker input stops all queues. In the race of R2 no
        doorbell follows, so all queues stall for 256 cycles at each such read-back.
      - serious
      - A held run is set aside in the hold table, and runs of other queues pass it. Later runs of
        the held queue wait behind it.
-     - ``+test=readback``, ``+test=workload``, planned
+     - ``+test=readback`` and ``+test=workload`` pass.
    * - S3
      - A release that waits for the doorbell's UPDATE_KNOWN response (two cycles) before the
        walker starts makes the hit path 13 cycles.
      - moderate
      - Any doorbell for a held queue releases it (S6), so the release is taken from the
        doorbell register without a compare, and the UPDATE_KNOWN runs beside the hit path.
-     - ``+test=latency``, planned
+     - ``+test=latency`` passes with 10 cycles.
    * - S4
      - A queue that retires batches back to back, with an acknowledge latency longer than the
        time between its batches, always has a used-index write outstanding. By rule C2 its event
@@ -207,7 +226,7 @@ fix is given, the specification states it.
      - moderate
      - None. The delay bound counts from the acknowledge of the queue's last used-index write,
        and no interrupt is lost because the last write of each burst is tested.
-     - ``+test=event``, ``make model`` (protocol/pipeline.m), planned
+     - ``+test=event`` passes, and ``make model`` passes protocol/pipeline.m.
    * - S5
      - A ring reset during a disable's wait drops the crossing. A COMMIT that follows could then
        change the used_addr of a queue whose packets are still retiring, and its used elements
@@ -215,28 +234,29 @@ fix is given, the specification states it.
      - serious
      - A ring reset drops only the disable's response. The wait goes on in the core, and the
        next access is served only after it ends.
-     - ``+test=reset``, ``+test=setup``, planned
+     - ``+test=reset`` and ``+test=setup`` pass.
    * - S6
      - A doorbell with an index behind K, arriving for a queue that a read-back has just held,
        neither moves K nor equals it. If only an equal index released the hold, those packets
        would wait 256 cycles.
      - minor
      - Any doorbell accepted for a held queue releases it.
-     - ``+test=readback``, planned
+     - ``+test=readback`` passes.
    * - S7
      - At 32 tags and 750 ns the tags cover 765 ns, a margin of 14.6 ns a tag. A fetch unit that
        holds each tag 30 cycles beyond the host latency reaches only 1.54 cycles a packet.
      - moderate
      - None in the structure. The specification limits what a tag may take beyond the host
        latency to 13 cycles.
-     - ``+test=workload``, planned
+     - ``+test=workload`` passes its checks, and its figure is an open miss (R9). The time
+       that a tag is held beyond the host latency is not checked.
    * - S8
      - A ``rst_n`` pulse shorter than 15.4 ns lets the core leave reset before the ring side's
        cleared request has crossed back, and the core then takes a stale request.
      - moderate
      - ``rst_n`` is at least 16 ``clk`` cycles and ``ring_rst_n`` at least 4 ``ring_clk``
        cycles.
-     - ``+test=reset`` at the minimum lengths, planned
+     - ``+test=reset`` passes at the minimum lengths.
    * - S9
      - Outputs cannot be low for the whole time that ``rst_n`` is low, because the synchronous
        reset takes effect two edges after ``rst_n`` is sampled low. A transfer in those edges
@@ -244,24 +264,24 @@ fix is given, the specification states it.
      - minor
      - The outputs are specified low from the third edge after ``rst_n`` is sampled low, and the
        host and east side, reset by the same ``rst_n``, drop transfers of the two edges before.
-     - ``+test=reset``, planned
+     - ``+test=reset`` passes.
 
 4. Findings of the Protocol Models
 ==================================
 
 The Murphi models of the TXE Protocol Models document gave the findings in the table below. The
 switch named with a finding is the broken variant that shows its failing case under
-``make model``. The testbench runs named here are planned.
+``make model``. The outcomes are those of the runs of section 1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 31 20
+   :widths: 5 30 8 27 30
 
    * - id
      - failing case
      - severity
      - fix
-     - covered by
+     - runs and outcome
    * - P1
      - The event test reads U through the run-state port one cycle after a USED_ADD of the same
        queue. That USED_ADD has not yet queued its used-index write, so the check of rule C2
@@ -269,25 +289,26 @@ switch named with a finding is the broken variant that shows its failing case un
        is not acknowledged, and the MSI-X request can overtake its write (BUG_CAM_ONLY).
      - serious
      - Rule C2 also waits until no USED_ADD of the queue is in the run-state pipeline.
-     - ``make model`` (protocol/pipeline.m), ``+test=event``, planned
+     - BUG_CAM_ONLY fails as expected under ``make model``, and ``+test=event`` passes.
    * - P2
      - A second batch of one queue reads the run state in the cycle in which the first batch
        writes it. The memory returns the old row, and a forwarding mux over one cycle misses
        the first result, so the used index loses the first batch (BUG_ONE_FORWARD).
      - serious
      - The forwarding mux covers the results of the previous two cycles.
-     - ``make model`` (protocol/pipeline.m), ``+test=sizes`` at ring size 1, planned
+     - BUG_ONE_FORWARD fails as expected under ``make model``, and ``+test=sizes`` passes at
+       ring size 1.
    * - P3
      - A USED_ADD issued while the write queue has no room returns its U two cycles later into
        a data stage that cannot stall, and the batch's writes are lost.
      - serious
      - Room for the writes of a batch is reserved before its USED_ADD is issued.
-     - ``make model`` (protocol/pipeline.m), ``+test=backpressure``, planned
+     - ``make model`` passes protocol/pipeline.m with the reservation, which no variant
+       removes. ``+test=backpressure`` passes.
    * - P4
      - The batch is formed before the run-state read returns U, so the cut at ring slot
        size-1 cannot be found from U in time.
      - moderate
-     - The completion entry carries the packet's avail position, which equals its used
-       position because U and P both start at 0 at enable and retirement is in allocation
-       order. The pipeline model does not model the cut.
-     - ``+test=sizes``, planned
+     - Each entry issues its own USED_ADD with n = 1, and the batch is formed after U returns,
+       so the cut is taken from the U of each entry. The pipeline model does not model the cut.
+     - ``+test=sizes`` passes.

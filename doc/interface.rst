@@ -9,10 +9,12 @@ TXE is the top module ``txe``, with one parameter, ``READS_IN_FLIGHT`` (default 
 48). Every input port goes to a flip-flop through buffers only, and every output port comes from
 a flip-flop. No path runs from an input port to an output port without a register.
 
-The ready inputs ``host_wr_ready``, ``tx_cmd_ready`` and ``tx_msix_ready`` are an exception.
-Each drives the load enable of its output register through one gate. A registered ready would
-reach the output register one edge late, so the sink could take the same transfer twice, and
-avoiding that would need a second register of the full output width behind each port.
+The ready inputs ``host_wr_ready`` and ``tx_cmd_ready`` are an exception. Each drives the load
+enable of its output register through one gate. A registered ready would reach the output
+register one edge late, and the sink could take the same transfer twice. Avoiding that would
+need a second register of the full output width behind each port. ``tx_msix_ready`` passes one
+gate into the ``tx_msix_valid`` flop only, because the MSI-X output register is loaded only
+while it is empty (section 6.3).
 
 1.1 Clocks, Resets and Scan
 ---------------------------
@@ -288,13 +290,16 @@ element is written as section 5.2 gives.
 The engine raises MSI-X requests through the event test. After a used-index write of queue q is
 acknowledged, the engine reads used_event of q once q has no packet in retirement and no
 used-index write queued or unacknowledged. The read is made for the used index U that was
-acknowledged last, with S the U of the previous completed test (0 after enable). When it returns e, the engine raises one MSI-X
-request with the queue's vector if need_event(e, U, S) holds and the vector is not 0x7FF. In
-either case S then takes U. A queue has at most one used_event read in flight, and an
-acknowledge that comes while it is out causes one more read after it returns.
+acknowledged last, with S the U of the previous completed test (0 after enable). When it
+returns e, the engine raises one MSI-X request with the queue's vector if need_event(e, U, S)
+holds and the vector is not 0x7FF. In either case S then takes U. A queue has at most one
+used_event read in flight, and an acknowledge that comes while it is out causes one more read
+after it returns.
 
 An MSI-X request therefore always follows the acknowledge of the used-index write that it
-signals. Requests leave in the order of their tests.
+signals. Requests leave in the order of their tests. The MSI-X output register is loaded only
+while it is empty, so ``tx_msix_valid`` is low for at least one cycle after each transfer, and
+the port carries at most one request every two cycles.
 
 7. Register Ring
 ================
@@ -506,6 +511,7 @@ resource, the outcome or the fact that the order is free.
 A chain that is longer than the ring, or whose NEXT index is size or more, ends as section 6.1
 gives, and a head index of size or more is taken modulo size (section 5.1). A completion with a
 tag that has no packet outstanding, or a second completion for one packet, is an error of the
-east side. It can mark the next packet that is given that completion tag as done before its own
-completion, so the used ring of that packet's queue is not specified from then on. The engine
-keeps serving the other queues.
+east side. A free completion entry never retires, and its done bit is cleared when the entry is
+next allocated, so such a completion affects at most the next packet that is given that tag.
+That packet can be marked done before its own completion, and the used ring of its queue is not
+specified from then on. The engine keeps serving the other queues.

@@ -35,7 +35,7 @@ queues              512       queue number 0 to 511
 descriptor slots    64        16 descriptors each
 avail segments      64        32 entries each
 completion entries  512       in-order completion queue
-write tracking      32        host writes queued or unacknowledged that the completion unit
+write tracking      16        host writes queued or unacknowledged that the completion unit
                               tracks (used index and avail_event)
 hold table          4         queues held after a read-back
 event read tags     16        tags 48 to 55 for used_event, 56 to 63 for the avail index
@@ -50,6 +50,10 @@ over 16 bits, and position p names ring slot p mod size.
 2. Performance
 ==============
 
+The measured values in this section come from the testbench at commit d5d7845, run by
+``signoff run signoff/txe.toml --only lock,design,bench``, in which all twelve runs pass. The
+interrupt delay, the buffer limits and the cost of idle transitions are not measured.
+
 2.1 Packet Rate
 ---------------
 
@@ -62,6 +66,13 @@ element lines and the used index) in the six cycles of four packets.
 The figure assumes the traffic of the workload run: several busy queues, the driver at least 128
 entries ahead of the engine, heads that are used in order so that each block of 16 descriptors
 serves 16 packets, and a host read latency of 750 ns x READS_IN_FLIGHT / 32.
+
+The workload run measures 2.40 cycles a packet, and 2.72 with another random start, so the
+figure is an open miss. A trace of the workload shows 404 reads for 5,120 packets, of which 336
+are descriptor reads of 256 bytes and 68 are avail reads of 81 entries on average. At 32 tags,
+each held about 674 cycles, that number of reads bounds the rate at about 1.66 cycles a packet.
+The reads leave in bursts, with far fewer in flight than the tags allow, and the prefetch
+starves between them. The cause of the bursts has not been found.
 
 2.2 Reads in Flight
 -------------------
@@ -103,9 +114,10 @@ before the walker stalls on a full queue.
 
 The write tracking holds the used-index and avail_event writes that are queued or
 unacknowledged, and element lines are not tracked. With one packet a grant such a write leaves
-every two cycles, so the 32 entries keep the rate of section 2.4 while the host acknowledges each
-write within 64 cycles (71.7 ns). With four packets a grant the limit is 96 cycles. A longer
-acknowledge latency stalls retirement, and the batches then grow towards 16 elements.
+every two cycles, so the 16 entries keep the rate of section 2.4 while the host acknowledges
+each write within 32 cycles (35.8 ns). With four packets a grant the limit is 48 cycles
+(53.8 ns). A longer acknowledge latency stalls retirement, and the batches then grow towards 16
+elements.
 
 The 64 descriptor slots and 64 avail segments hold the 455 packets in flight at 32 tags in about
 29 slots and 15 segments, and the rest serve the runs that the walker is working on.
@@ -120,6 +132,11 @@ crosses a 32-byte line, which is the case when used_addr mod 8 = 4. When used_ad
 one element in four straddles two lines and needs a second line write, and the rate is 2.25
 cycles a packet.
 
+The single run, with every used ring at used_addr mod 8 = 4, measures 14.4 cycles a packet, an
+open miss against 2.0. The run FIFOs between the claim and the walker hold about 32 runs. At one
+packet a run they cannot cover a host read latency, and the walker waits for fetches. The rate
+at used_addr mod 8 = 0 is not measured.
+
 2.5 Hit Latency
 ---------------
 
@@ -127,7 +144,8 @@ A doorbell on an idle queue whose avail entries and descriptors are resident rea
 payload command within 12 cycles. The count runs from the edge at which the doorbell transfer
 happens to the first edge at which ``tx_cmd_valid`` is sampled high for that packet. It holds
 with the walker idle and ``tx_cmd_ready`` high. Section 3.1 gives the stages and section 4.5 the
-only way in which a queue reaches that state.
+only way in which a queue reaches that state. The latency run measures 10 cycles, which meets
+the figure.
 
 2.6 Interrupt Delay
 -------------------
@@ -288,7 +306,12 @@ TXE Interface, section 5.1. A read stops at K, at the end of the ring and at the
 32-entry segment, so it does not read an entry that the driver has not published. The head stage
 waits for a run's entries in order, reads the heads, and requests the slot {q, h[15:4]} for each
 head whose slot is neither cached nor in flight. A descriptor read stops at the end of the
-table.
+table. Read requests are built in four register stages after the queue-context read, and the
+builder holds at most five requests including those waiting for a credit.
+
+A run whose avail entries are all cached can take one cycle more in the head stage than stages 5
+to 7 of section 3.1 give. A held run has passed those stages before its release, and the hit
+path is not affected.
 
 Each slot records K_slot, the known index returned by the claim of the run whose lookup started
 the slot's read. A lookup for the packet at position p hits only if (u16)(K_slot - 1 - p) < size.
@@ -324,6 +347,11 @@ will come. The read-back is applied like a doorbell. If it moves K, the queue is
 is claimed and fetched, but the walker does not issue it until a doorbell for the queue is
 accepted or HOLD_CYCLES pass, whichever comes first.
 
+The hold covers only the entries that the read-back found, from the K before the read-back
+upwards. A packet claimed before the read-back, such as the run whose claim made the queue idle,
+is not held and may be issued before or after the read-back. The hold and the hit latency are
+therefore timed from the first command at the position of the K before the read-back.
+
 Any doorbell accepted for a held queue releases it, whatever its index. The release is taken
 from the doorbell register at the port, ahead of the doorbell FIFO. A doorbell whose index
 equals K then leaves K unchanged, and a doorbell that moves K also sets the pending bit. The
@@ -357,19 +385,17 @@ element bytes. A batch ends when the next entry belongs to another queue, when i
 the line writer is free, at ring slot size-1, or at 16 elements. Batches therefore grow while the
 host-write port is busy. After each batch the used index is written.
 
-The batch is formed before the run-state read returns U, so the cut at ring slot size-1 is taken
-from the avail position that each completion entry carries. The two positions are equal, because
-U and P both start at 0 at enable and a queue retires its packets in allocation order.
-
-Each retired entry issues USED_ADD on the run state's completion port, which returns U and stores
-U + 1. Entries of one queue can retire in consecutive cycles, with a 16-bit increment and a
-forwarding mux after the run-state read. The mux covers the results of the previous two cycles,
-because a read in the cycle of a write to the same row returns the old row. The data stage of
-the port cannot stall, so room for the writes of the entry's batch (element lines and used
-index) is reserved before the entry issues USED_ADD. The used-index and avail_event writes that
-are queued or unacknowledged are held in the write tracking, and retirement stalls while it is
-full. The host-write port sends writes in the order they are queued, and the host acknowledges
-them in that order, so the used index of a batch is not visible before its elements.
+Each retired entry issues its own USED_ADD with n = 1 on the run state's completion port, which
+returns U and stores U + 1. The batch is formed after U returns, so the cut at ring slot size-1
+is taken from the U of each entry. Entries of one queue can retire in consecutive cycles, with a
+16-bit increment and a forwarding mux after the run-state read. The mux covers the results of
+the previous two cycles, because a read in the cycle of a write to the same row returns the old
+row. The data stage of the port cannot stall, so room for the writes of the entry's batch
+(element lines and used index) is reserved before the entry issues USED_ADD. The used-index and
+avail_event writes that are queued or unacknowledged are held in the write tracking, and
+retirement stalls while it is full. The host-write port sends writes in the order they are
+queued, and the host acknowledges them in that order, so the used index of a batch is not
+visible before its elements.
 
 4.7 Event Test and MSI-X
 ------------------------
@@ -382,7 +408,8 @@ and the tag entry records that U. A USED_ADD still in the pipeline has not yet q
 and forwarding would hand the test its new U, so the test must wait for it as well as for the
 writes. When the read returns e, the unit computes need_event(e, U_recorded, S), stores
 S = U_recorded, and queues an MSI-X request if the test passed and the queue's vector is not
-0x7FF. A bit set again while the read was out causes one more read.
+0x7FF. A bit set again while the read was out causes one more read. The tag of each used_event
+and avail-index read is chosen and registered in the cycle before the read is issued.
 
 Avail_event is written on each idle notice {q, K} as 2 bytes at used_addr + 4 + 8 x size. Its
 acknowledge starts the read-back of section 4.5.
@@ -468,7 +495,8 @@ The standard-cell area is estimated at 8,900 um2, from 14,000 flip-flops at the 
 SDFHx1 and 38,000 other cells at 0.1 um2. The outline is sized from this post-scan area, since
 synthesis gives DFFHQNx1 (0.292 um2) and the scan swap adds 25% to each flop. With the macros,
 the core holds 24,040 um2 of cells and macros. At 54% utilisation that is a core of 44,500 um2,
-which at a width of 1.6 times the height is 267 x 167 um.
+which at a width of 1.6 times the height is 267 x 167 um. The utilisation counts the macros and
+the netlist cells without the synthesis buffers, which are removed before the core is sized.
 
 These figures are estimates from cell counts. The outline is derived again from the first full
 synthesis and is fixed at RTL freeze.
@@ -616,9 +644,10 @@ On the north side 526 ps leave about 440 ps of wire and buffers after the clock 
 about 485 ps after setup. The two pass-through stages are 1,086 ps apart after uncertainty, which
 leaves about 960 ps for the 267 um between them. The hold uncertainty is 8 ps everywhere.
 
-``host_wr_ready``, ``tx_cmd_ready`` and ``tx_msix_ready`` reach the load enable of a wide output
-register through one gate (TXE Interface, section 1). They have the same budget as the other
-inputs of their edge, and the enable net is buffered as a tree inside it.
+``host_wr_ready`` and ``tx_cmd_ready`` reach the load enable of a wide output register through
+one gate (TXE Interface, section 1). They have the same budget as the other inputs of their
+edge, and the enable net is buffered as a tree inside it. ``tx_msix_ready`` reaches only the
+``tx_msix_valid`` flop.
 
 9.2 SRAM Paths
 --------------
@@ -769,6 +798,15 @@ reset            each reset alone in mid-traffic and in each cycle of a ring tra
 ring             every register, errors, forwarding, a second access while busy
 readback         late doorbells after a read-back (rule C1), the hold (rule C5)
 ================ ==========================================================================
+
+The sizes run reaches the 16-bit index wrap only through traffic. Every enable sets the indices
+to 0, K moves only to a published index at most size ahead, and every position below K is
+transmitted, so the wrap queue sends 65,536 packets. This takes about 140,000 cycles, or 8 s in
+Verilator.
+
+The steady window of the workload run starts at packet 800 and ends at the last packet sent
+while every queue still has at least 128 published entries ahead of its next command. The run
+fails if the window holds fewer than 1,000 packets.
 
 The runs print the figures that the table below lists, and end with ``BENCH PASS``.
 
