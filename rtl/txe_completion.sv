@@ -1449,10 +1449,8 @@ module txe_completion (
       write_tracked_avail = 1'b1;
       write_queue         = side_queue;
       write_address       = {side_result_address[63:5], 5'd0};
-      write_data          = '0;
-      write_strobe        = '0;
-      write_data[32*side_word +: 16] = side_known;
-      write_strobe[4*side_word +: 2] = 2'b11;
+      write_data          = {240'd0, side_known} << (32 * side_word);
+      write_strobe        = 32'h0000_0003 << (4 * side_word);
     end else if (line_elements_left) begin
       write_tracked       = 1'b0;
       write_tracked_avail = 1'b0;
