@@ -6,15 +6,16 @@ S1 first full RTL, flat           synthesis                                     
 P0 first full RTL, patched copies detailed  -324.7 ps -102.3 ns -6.1 ps  0.0999   not run 37,259 (55%) 147,366
 P1 second RTL snapshot            detailed  -85.3 ps  -5.8 ns   -4.0 ps  0.0988   not run 35,263 (55%) 129,727
 P2 third RTL snapshot             detailed  -103.5 ps -23.3 ns  -7.1 ps  0.0994   not run 35,434 (56%) 129,680
+P3 RTL at d5d7845                 detailed  -109.9 ps -11.8 ns  -5.7 ps  0.0992   not run 35,582 (57%) 129,405
 == ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
-``place_third_rtl.rst``. The area of S1 is the synthesis area with macros, and the others give
-the design area of the placed database with its utilization of the core. Cells of P0 to P2
+``place_third_rtl.rst``, P3 in ``place_p3.rst``. The area of S1 is the synthesis area with macros, and the others give
+the design area of the placed database with its utilization of the core. Cells of P0 to P3
 exclude the macros and taps.
 
 2. Picture
 ----------
 
-``place.png`` shows P2 after detailed placement, with the macro band along the south edge of the
+``place.png`` shows P3 after detailed placement, with the macro band along the south edge of the
 core and the five channels between its columns.
