@@ -219,10 +219,10 @@ The following decisions were taken to build the models and must hold in the RTL:
 * A slot read in flight counts as a hit for later positions within its window. Two slots of one
   tag can be valid at once. The walker uses the slot that the head stage resolved, and the
   invalidation at K_slot - 1 applies to every slot of the queue with that K_slot.
-* The batch is formed before the run-state read returns U, so the retire stage cannot find the
-  ring's last position from U. Because retirement is in allocation order, the used position of a
-  packet equals its avail position, and the completion entry can carry the position bits for the
-  cut. The specification must say where the cut comes from.
+* A batch formed before the run-state read returns U cannot find the ring's last position from U.
+  The design therefore issues one USED_ADD of 1 for each retired entry and forms the batch after
+  U returns, so the cut at the ring's last slot comes from each entry's own U. The pipeline model
+  leaves this cut out (section 3.2).
 
 6. Broken Variants
 ==================
