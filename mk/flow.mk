@@ -15,12 +15,16 @@ ORFS          := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DONT_USE_CELLS="$(FLOW_DONT_USE)"
 OPENROAD      := openroad -no_init -exit
 
-.PHONY: synth floorplan gpl place FORCE
+.PHONY: synth floorplan gpl place cts grt route gds FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 gpl:       $(FLOW_OUT)/3_gpl.odb
 place:     $(FLOW_OUT)/3_place.odb
+cts:       $(FLOW_OUT)/4_cts.odb
+grt:       $(FLOW_OUT)/5_grt.odb
+route:     $(FLOW_OUT)/6_final.odb
+gds:       $(FLOW_OUT)/6_final.gds
 
 # -----------------------------------------------------------------------------
 # Input stamps
@@ -46,6 +50,25 @@ $(FLOW_OUT)/place.inputs:     $(FLOW_OUT)/2_floorplan.odb
 $(FLOW_OUT)/place.inputs:     STAGE_SETTINGS = $(shell openroad -version)
 $(FLOW_OUT)/place.inputs:     STAGE_INPUTS   = $(FLOW_OUT)/2_floorplan.odb flow/scripts/common.tcl flow/scripts/liberty.tcl flow/sdc/txe_func.sdc \
                                                flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
+
+$(FLOW_OUT)/cts.inputs:       $(FLOW_OUT)/3_place.odb
+$(FLOW_OUT)/cts.inputs:       STAGE_SETTINGS = $(shell openroad -version)
+$(FLOW_OUT)/cts.inputs:       STAGE_INPUTS   = $(FLOW_OUT)/3_place.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
+                                               flow/sdc/txe_func.sdc flow/scripts/cts.tcl
+
+$(FLOW_OUT)/grt.inputs:       $(FLOW_OUT)/4_cts.odb
+$(FLOW_OUT)/grt.inputs:       STAGE_SETTINGS = $(shell openroad -version)
+$(FLOW_OUT)/grt.inputs:       STAGE_INPUTS   = $(FLOW_OUT)/4_cts.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
+                                               flow/sdc/txe_func.sdc flow/scripts/grt.tcl
+
+$(FLOW_OUT)/route.inputs:     $(FLOW_OUT)/5_grt.odb
+$(FLOW_OUT)/route.inputs:     STAGE_SETTINGS = $(shell openroad -version)
+$(FLOW_OUT)/route.inputs:     STAGE_INPUTS   = $(FLOW_OUT)/5_grt.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
+                                               flow/scripts/drt.tcl
+
+$(FLOW_OUT)/gds.inputs:       $(FLOW_OUT)/6_final.odb
+$(FLOW_OUT)/gds.inputs:       STAGE_SETTINGS = $(shell klayout -v)
+$(FLOW_OUT)/gds.inputs:       STAGE_INPUTS   = $(FLOW_OUT)/6_final.def flow/config.mk
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -86,3 +109,35 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/place.inputs
 	rm -f $@
 	set -o pipefail; $(OPENROAD) -threads 8 flow/scripts/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_place.log
 	test -s $@
+
+# -----------------------------------------------------------------------------
+# Clock trees, routing and GDS
+# -----------------------------------------------------------------------------
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.inputs
+	@mkdir -p $(FLOW_LOGS)
+	rm -f $@
+	set -o pipefail; $(OPENROAD) -threads 8 flow/scripts/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
+	test -s $@
+
+$(FLOW_OUT)/5_grt.odb: $(FLOW_OUT)/grt.inputs
+	@mkdir -p $(FLOW_LOGS)
+	rm -f $@
+	set -o pipefail; $(OPENROAD) -threads 8 flow/scripts/grt.tcl 2>&1 | tee $(FLOW_LOGS)/5_grt.log
+	test -s $@
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/route.inputs
+	@mkdir -p $(FLOW_LOGS)
+	rm -f $@ $(FLOW_OUT)/6_final.def
+	set -o pipefail; $(OPENROAD) -threads 8 flow/scripts/drt.tcl 2>&1 | tee $(FLOW_LOGS)/6_route.log
+	test -s $@ && test -s $(FLOW_OUT)/6_final.def
+
+# The stream-out is the platform's own, run by the flow's make from its
+# results folder, since the layer map finds the LEF views relative to the
+# DEF. The register files ship no layout, so their cells stay empty.
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.inputs
+	@mkdir -p $(FLOW_LOGS) $(ORFS_RESULTS)
+	rm -f $@ $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds
+	cp $(FLOW_OUT)/6_final.def $(ORFS_RESULTS)/6_final.def
+	set -o pipefail; $(ORFS) GDS_ALLOW_EMPTY='fake.*' do-gds 2>&1 | tee $(FLOW_LOGS)/6_gds.log
+	cp $(ORFS_RESULTS)/6_final.gds $@

@@ -224,7 +224,7 @@ join $rows \n
 design.evalTclString(f"source {ROOT}/flow/scripts/common.tcl")
 for mode, sdc in MODES.items():
     design.evalTclString(f"read_sdc {ROOT}/{sdc}")
-    design.evalTclString("reset_timing_derate")
+    design.evalTclString("unset_timing_derate")
     design.evalTclString("set_propagated_clock [all_clocks]")
     if mode == "shift":
         # OpenSTA passes no rising edge through an ICG whose SE is held at 1,

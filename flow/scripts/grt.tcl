@@ -1,0 +1,80 @@
+# =============================================================================
+# grt.tcl   Global routing and repair on routed estimates
+# =============================================================================
+
+set script_dir [file dirname [file normalize [info script]]]
+set flow_dir   [file normalize [file join $script_dir .. .. build flow]]
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+  set flow_dir [file normalize $::env(FLOW_BUILD_DIR)]
+}
+set report_dir [file join $flow_dir reports]
+file mkdir $report_dir
+
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+read_db $flow_dir/4_cts.odb
+source $script_dir/common.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# =============================================================================
+# Global routing
+# =============================================================================
+
+pin_access
+global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+set before_setup [sta::worst_slack -scene slow -max]
+set before_hold  [sta::worst_slack -scene fast -min]
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+repair_design
+
+global_route -start_incremental
+detailed_placement -max_displacement {50 50}
+global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin 5 -repair_tns 30 -verbose
+
+# Hold with scan_en free, as in the clock tree stage
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 12 -verbose
+read_sdc $sdc_file
+
+global_route -start_incremental
+detailed_placement -max_displacement {50 50}
+global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_timing.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} \
+  > $report_dir/5_grt_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 > $report_dir/5_grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_grt_electrical.rpt
+
+set summary [list \
+  [format "%-28s %10.1f ps" "setup WNS before repair"  $before_setup] \
+  [format "%-28s %10.1f ps" "hold WNS before repair"   $before_hold] \
+  [format "%-28s %10.1f ps" "setup WNS (slow)" [sta::worst_slack -scene slow -max]] \
+  [format "%-28s %10.1f ps" "setup TNS (slow)" [sta::total_negative_slack -scene slow -max]] \
+  [format "%-28s %10.1f ps" "hold WNS (fast)"  [sta::worst_slack -scene fast -min]] \
+  [format "%-28s %10.1f ps" "hold TNS (fast)"  [sta::total_negative_slack -scene fast -min]]]
+set summary_file [open $report_dir/5_grt_summary.txt w]
+puts $summary_file [join $summary \n]
+close $summary_file
+puts [join $summary \n]
+
+write_db $flow_dir/5_grt.odb
