@@ -646,9 +646,11 @@ module txe_avail_cache (
   assign fill_stream_last = (fill_last_word - fill_word) < 5'd4;
   assign rotate_step      = fill_writing;
 
+  // The entry index wraps with % 32 rather than a 5'() cast, because the cast
+  // keeps the sign of int and word 0 would then select bit -16, an X.
   always_comb begin
     for (int word = 0; word < 4; word++) begin
-      tap_low[word]  = fill_offset[0] ? rotate[5'(2*word + 31)*16 +: 16] : rotate[(2*word)*16 +: 16];
+      tap_low[word]  = fill_offset[0] ? rotate[((2*word + 31) % 32)*16 +: 16] : rotate[(2*word)*16 +: 16];
       tap_high[word] = fill_offset[0] ? rotate[(2*word)*16 +: 16] : rotate[(2*word + 1)*16 +: 16];
     end
     for (int bank = 0; bank < 4; bank++) begin

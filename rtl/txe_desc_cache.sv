@@ -616,25 +616,49 @@ module txe_desc_cache #(
   // Results
   // ===========================================================================
 
-  logic [1:0] result_bank;
+  // The macro output goes through the bank mux into a register before the
+  // walker decodes it, which adds one cycle to every lookup.
+  logic                    read_valid;
+  logic [1:0]              read_status;
+  logic [5:0]              read_slot;
+  logic [CONTEXT_BITS-1:0] read_context;
+  logic [1:0]              read_bank;
+  logic                    result_clock;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      read_valid   <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      result_valid <= advance && s3_valid && s3_walker;
+      read_valid   <= advance && s3_valid && s3_walker;
+      result_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      result_status  <= status;
-      result_slot    <= status_slot;
-      result_context <= s3_context;
-      result_bank    <= s3_entry[1:0];
+      read_status  <= status;
+      read_slot    <= status_slot;
+      read_context <= s3_context;
+      read_bank    <= s3_entry[1:0];
     end
   end
 
-  assign result_descriptor = bank_data[result_bank];
+  always_ff @(posedge clk) begin
+    result_status  <= read_status;
+    result_slot    <= read_slot;
+    result_context <= read_context;
+  end
+
+  txe_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    result_descriptor <= bank_data[read_bank];
+  end
 
 endmodule

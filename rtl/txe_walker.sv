@@ -417,13 +417,15 @@ module txe_walker (
   logic        issue_head;
   logic        issue_accept;
 
-  // The slot state is looked up a cycle early. A stale result only delays
-  // the retry or repeats a lookup that the cache answers again.
+  // The slot and completion-queue state are looked up a cycle early. A stale
+  // result only delays the retry or repeats a lookup that is refused again.
   logic slot_settled;
+  logic completion_settled;
   logic pending_fresh;
 
   always_ff @(posedge clk) begin
-    slot_settled <= !slot_filling[pending_slot];
+    slot_settled       <= !slot_filling[pending_slot];
+    completion_settled <= cq_alloc_ready;
   end
 
   always_ff @(posedge clk) begin
@@ -438,7 +440,7 @@ module txe_walker (
     case (pending_wait)
       WAIT_SLOT:       pending_ready = slot_settled && !pending_fresh;
       WAIT_TIMER:      pending_ready = (pending_timer == '0);
-      WAIT_COMPLETION: pending_ready = cq_alloc_ready;
+      WAIT_COMPLETION: pending_ready = completion_settled;
       default:         pending_ready = 1'b1;
     endcase
   end
