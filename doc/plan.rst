@@ -144,7 +144,7 @@ A doorbell on an idle queue whose avail entries and descriptors are resident rea
 payload command within 12 cycles. The count runs from the edge at which the doorbell transfer
 happens to the first edge at which ``tx_cmd_valid`` is sampled high for that packet. It holds
 with the walker idle and ``tx_cmd_ready`` high. Section 3.1 gives the stages and section 4.5 the
-only way in which a queue reaches that state. The latency run measures 10 cycles, which meets
+only way in which a queue reaches that state. The latency run measures 11 cycles, which meets
 the figure.
 
 2.6 Interrupt Delay
@@ -249,10 +249,11 @@ and the walker waits for each slot and issues the commands.
 3.1 Hit Path
 ------------
 
-The hit path is budgeted at 11 register stages, listed in the table below. The doorbell register
-is loaded at the acceptance edge (edge 0), so the output register is loaded at edge 10 and
-``tx_cmd_valid`` is first sampled high at edge 11, one edge inside the limit of 12. Each FIFO on
-the path is bypassed when it is empty.
+The hit path is budgeted at 12 register stages, listed in the table below. The doorbell register
+is loaded at the acceptance edge (edge 0), so the output register is loaded at edge 11 and
+``tx_cmd_valid`` is first sampled high at edge 12, at the limit. Each FIFO on the path is bypassed
+when it is empty. The latency run measures 11 cycles, one fewer than the table counts. The stage
+that the run does not see has not been traced.
 
 ===== ========================= ====================================================
 stage register loaded at edge   work
@@ -266,8 +267,9 @@ stage register loaded at edge   work
 7     6                         head register
 8     7                         slot tag compare on {queue, head[15:4]}
 9     8                         descriptor-cache read
-10    9                         command assembly
-11    10                        output register (``tx_cmd_valid``)
+10    9                         descriptor register (selected bank)
+11    10                        command assembly
+12    11                        output register (``tx_cmd_valid``)
 ===== ========================= ====================================================
 
 The doorbell's UPDATE_KNOWN goes to the run state beside this path. Its two-cycle response is
