@@ -105,9 +105,15 @@ module txe_queue_context (
   // by the ring side while the request is high. After a reset the core side
   // waits to see the request low once, so a request left over from before the
   // reset is never executed.
+  //
+  // A ring reset clears the handshake alone. An access already running, such
+  // as a disable waiting for its queue to go quiet, goes on to its end with
+  // its acknowledge withheld, so it cannot answer a request made after the
+  // reset. That request is taken only once the running access has ended.
   logic crossing_reset;
   logic request_sync;
   logic request_armed;
+  logic response_dropped;
   logic access_start;
   logic access_done;
   logic access_busy;
@@ -125,12 +131,16 @@ module txe_queue_context (
   always_ff @(posedge clk) begin
     if (crossing_reset) begin
       request_armed    <= 1'b0;
+      response_dropped <= 1'b1;
       ring_acknowledge <= 1'b0;
     end else begin
       if (!request_sync) begin
         request_armed <= 1'b1;
       end
-      if (access_done) begin
+      if (access_start) begin
+        response_dropped <= 1'b0;
+      end
+      if (access_done && !response_dropped) begin
         ring_acknowledge <= 1'b1;
       end else if (!request_sync) begin
         ring_acknowledge <= 1'b0;
@@ -329,7 +339,7 @@ module txe_queue_context (
                         && (access_address == ADDRESS_ENABLE) && !access_data[0];
 
   always_ff @(posedge clk) begin
-    if (crossing_reset) begin
+    if (core_reset) begin
       access_state      <= STATE_IDLE;
       queue_clear_valid <= 1'b0;
       quiesce_active    <= 1'b0;
