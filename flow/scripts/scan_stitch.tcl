@@ -12,6 +12,7 @@ if {[info exists ::env(FLOW_BUILD_DIR)]} {
 set core_chains  15
 set chain_limit  1000
 set bucket_width 5400
+set by_clock_net [expr {[info exists ::scan_by_clock_net] && $::scan_by_clock_net}]
 
 # -----------------------------------------------------------------------------
 # Clock domain of every scan flop
@@ -198,6 +199,16 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
     [chain_sweep [lrange $group 0 [expr {$half - 1}]] $bucket_width east] \
     [chain_sweep [lrange $group $half end] $bucket_width west]]
 
+  # Once the tree is built, the flops of one leaf net are kept together in
+  # the order of the sweep, so that only the links between leaves see skew.
+  if {$by_clock_net} {
+    set leaves [dict create]
+    foreach entry $order {
+      dict lappend leaves [[[lindex $entry 0] findITerm CLK] getNet] $entry
+    }
+    set order [concat {*}[dict values $leaves]]
+  }
+
   set scan_in  [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
@@ -241,9 +252,13 @@ foreach entry $chains {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $previous
   }
+  set dead {}
   foreach flop $order {
     set inst [lindex $flop 0]
     set scan_data [$inst findITerm SI]
+    if {[$scan_data getNet] ne "NULL"} {
+      lappend dead [$scan_data getNet]
+    }
     $scan_data disconnect
     $scan_data connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -251,8 +266,10 @@ foreach entry $chains {
 
   # scan_out is tied low in the RTL, through a tie cell and often a buffer.
   # Once the port moves to the chain's last QN, that logic drives nothing
-  # and is removed, net by net back to the tie.
-  set dead [list [$scan_out getNet]]
+  # and is removed, net by net back to the tie, as is whatever drove the
+  # scan inputs before.
+  lappend dead [$scan_out getNet]
+  set dead [lsort -unique $dead]
   $scan_out disconnect
   $scan_out connect $previous
   while {[llength $dead] > 0} {
