@@ -312,3 +312,47 @@ switch named with a finding is the broken variant that shows its failing case un
      - Each entry issues its own USED_ADD with n = 1, and the batch is formed after U returns,
        so the cut is taken from the U of each entry. The pipeline model does not model the cut.
      - ``+test=sizes`` passes.
+
+5. Findings of the Implementation
+=================================
+
+Sign-off runs and the layout flow gave the findings in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - runs and outcome
+   * - I1
+     - The odd-offset tap of avail word 0 selected ``rotate[5'(2*word + 31)*16 +: 16]``. The
+       cast keeps the sign of ``int``, so the index was -16. Verilator wrapped it to entry 31,
+       while synthesis read an X and folded the select to entry 0. The netlist took the
+       neighbouring avail entry at every fourth position of an odd-offset fill.
+     - serious
+     - The index wraps with ``% 32`` (commit 056c1cd).
+     - Before the fix, ``+test=workload`` failed at cycle 9877 on the RTL as Yosys reads it and
+       on a trial netlist. After it, every bench run passes on the RTL as Yosys reads it
+       (``signoff run --only mutants``, with no mutant on). The gate-level check of the routed
+       netlist has not run on the fixed RTL yet.
+   * - I2
+     - A ring reset cleared the access state machine of the ring crossing, and with it the
+       wait of a disable for its queue to become quiet. A COMMIT or ENABLE could then reach a
+       queue that was still draining, against section 10 of the TXE Specification.
+     - serious
+     - The state machine is reset by ``core_reset`` alone. The handshake registers follow
+       ``ring_reset_core``, and an access cut off by a ring reset raises no acknowledge
+       (commit 506c4c6).
+     - The twelve bench runs pass. A case with a ring reset during a disable's wait is being
+       added to ``+test=reset`` and has not run on this RTL yet.
+   * - I3
+     - The walker decided on the descriptor-cache read data in the cycle of the SRAM read, and
+       the bank mux and its wire missed placed timing by 110 ps (run P3).
+     - moderate
+     - The selected descriptor is registered at the cache output. The hit path is one cycle
+       longer (commit 056c1cd).
+     - ``+test=latency`` measures 11 cycles against 12. Placed timing of this RTL has not run
+       yet.
