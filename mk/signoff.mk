@@ -20,6 +20,8 @@ signoff: gds
 	  2>&1 | tee $(OWN_OUT)/scan_shift.txt; echo "scan-shift   $${PIPESTATUS[0]}" >> $(OWN_OUT)/status.txt
 	-$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(OWN_OUT)/final_netlist.v \
 	  2>&1 | tee $(OWN_OUT)/xcheck.txt; echo "xcheck       $${PIPESTATUS[0]}" >> $(OWN_OUT)/status.txt
+	-$(MAKE) --no-print-directory targets TARGETS_DB=$(BUILD)/flow/2_floorplan.odb STAGE=floorplan \
+	  2>&1 | tee $(OWN_OUT)/targets_floorplan.txt; echo "floorplan    $${PIPESTATUS[0]}" >> $(OWN_OUT)/status.txt
 	-$(MAKE) --no-print-directory targets TARGETS_DB=$(FINAL_DB) STAGE=final \
 	  2>&1 | tee $(OWN_OUT)/targets.txt; echo "targets      $${PIPESTATUS[0]}" >> $(OWN_OUT)/status.txt
 	@cat $(OWN_OUT)/status.txt

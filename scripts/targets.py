@@ -15,7 +15,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # Targets
 # =============================================================================
 
-UTILIZATION_PCT   = 54.0     # cells and macros over the core, at most
+UTILIZATION_PCT   = 54.0     # cells and macros over the core at the start
+UTILIZATION_TOL   = 0.25     # points, for rounding the core to rows and sites
 ASPECT            = 1.6      # core width over height
 ASPECT_TOLERANCE  = 0.01     # relative
 SLVT_SHARE_PCT    = 28.0     # of all cells, at most
@@ -109,8 +110,15 @@ for inst in block.getInsts():
 if cells == 0 or core_area == 0:
     sys.exit(f"FAIL  {args.database} holds no cells or no core")
 
+# The target is the starting utilization, which the floorplan sets from the
+# area after the scan swap. Later stages add repair, hold and clock buffers,
+# so their figure is printed and not judged.
 utilization = 100.0 * (cell_area + macro_area) / core_area
-report("utilization", utilization <= UTILIZATION_PCT, f"{utilization:.2f}%", f"{UTILIZATION_PCT:g}%")
+if args.stage == "floorplan":
+    report("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOL, f"{utilization:.2f}%",
+           f"{UTILIZATION_PCT:g}%")
+else:
+    print(f"note: utilization {utilization:.2f}%, judged at stage floorplan only")
 
 aspect = (core.xMax() - core.xMin()) / (core.yMax() - core.yMin())
 report("aspect", abs(aspect / ASPECT - 1.0) <= ASPECT_TOLERANCE, f"{aspect:.4f}", f"{ASPECT:g}")
@@ -135,8 +143,8 @@ for net in block.getNets():
 tree = fanout <= TREE_FANOUT
 print(f"note: the largest clock net has {fanout} sinks, so a clock tree {'exists' if tree else 'does not exist yet'}")
 
-if not tree and args.stage == "place":
-    print("note: clock items skipped at stage place")
+if not tree and args.stage in ("floorplan", "place"):
+    print(f"note: clock items skipped at stage {args.stage}")
     sys.exit(1 if failed else 0)
 
 if not tree:
