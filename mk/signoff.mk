@@ -24,6 +24,10 @@ signoff: gds
 	  2>&1 | tee $(OWN_OUT)/targets_floorplan.txt; echo "floorplan    $${PIPESTATUS[0]}" >> $(OWN_OUT)/status.txt
 	-$(MAKE) --no-print-directory targets TARGETS_DB=$(FINAL_DB) STAGE=final \
 	  2>&1 | tee $(OWN_OUT)/targets.txt; echo "targets      $${PIPESTATUS[0]}" >> $(OWN_OUT)/status.txt
+	-$(MAKE) --no-print-directory handoff \
+	  2>&1 | tee $(OWN_OUT)/handoff.txt; echo "handoff      $${PIPESTATUS[0]}" >> $(OWN_OUT)/status.txt
+	-$(MAKE) --no-print-directory clock-report \
+	  2>&1 | tee $(OWN_OUT)/clock_report.txt; echo "clock-report $${PIPESTATUS[0]}" >> $(OWN_OUT)/status.txt
 	@cat $(OWN_OUT)/status.txt
 	@! awk '$$2 != 0 { bad = 1 } END { exit !bad }' $(OWN_OUT)/status.txt
 

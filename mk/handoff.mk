@@ -1,0 +1,200 @@
+# =============================================================================
+# handoff.mk   Hand-off views and clock report of the block
+# =============================================================================
+
+HANDOFF_OUT        ?= $(BUILD)/handoff
+HANDOFF_DB         ?= $(BUILD)/flow/6_final.odb
+HANDOFF_GDS        ?= $(BUILD)/flow/6_final.gds
+HANDOFF_PARASITICS ?= extracted
+HANDOFF_WORK       := $(HANDOFF_OUT)/work
+HANDOFF_HELPER     := /opt/signoff/sdc.tcl
+OPENROAD_HANDOFF   := openroad -no_init -exit -threads 4
+
+HANDOFF_CORNERS    := slow typical fast
+HANDOFF_MODES      := func shift
+HANDOFF_LAYOUT     := $(HANDOFF_OUT)/txe.lef $(HANDOFF_OUT)/txe.v $(HANDOFF_OUT)/txe_pg.v
+HANDOFF_SPEF       := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/txe_$(corner).spef)
+HANDOFF_LIBS       := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/txe_$(corner).lib)
+HANDOFF_SDC_COPIES := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/txe_$(mode).sdc)
+HANDOFF_SDC_FLAT   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/txe_$(mode)_standalone.sdc)
+HANDOFF_SPEF_USED  := $(if $(filter extracted,$(HANDOFF_PARASITICS)),$(HANDOFF_SPEF))
+
+HANDOFF_ENV        := HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_WORK) \
+                      HANDOFF_PARASITICS=$(HANDOFF_PARASITICS)
+
+.PHONY: handoff clock-report clock-report-selftest FORCE
+
+# An unrouted database (HANDOFF_PARASITICS=placement) gives the views that
+# need no wires, with timing models from placement estimates.
+ifeq ($(HANDOFF_PARASITICS),extracted)
+handoff: $(HANDOFF_OUT)/txe.gds $(HANDOFF_SPEF)
+else ifneq ($(HANDOFF_PARASITICS),placement)
+$(error HANDOFF_PARASITICS is '$(HANDOFF_PARASITICS)', expected extracted or placement)
+endif
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF_LIBS) $(HANDOFF_SDC_COPIES) $(HANDOFF_SDC_FLAT) $(HANDOFF_OUT)/README
+
+# -----------------------------------------------------------------------------
+# Input stamps
+# -----------------------------------------------------------------------------
+
+# As in flow.mk, a stamp holds the hashes of a view's inputs and changes only
+# with them, and a missing input fails the view. The flow's results are not
+# prerequisites, so the hand-off never starts the flow, which would rerun
+# every stage after a change of RTL. Run make gds first.
+$(HANDOFF_WORK)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(HANDOFF_SETTINGS)"; sha256sum $(HANDOFF_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_WORK)/layout.inputs:      HANDOFF_SETTINGS = $(shell openroad -version)
+$(HANDOFF_WORK)/layout.inputs:      HANDOFF_INPUTS   = $(HANDOFF_DB) flow/scripts/handoff.tcl flow/scripts/handoff_corner.tcl
+
+$(HANDOFF_WORK)/spef.inputs:        HANDOFF_SETTINGS = $(shell openroad -version)
+$(HANDOFF_WORK)/spef.inputs:        HANDOFF_INPUTS   = $(HANDOFF_DB) flow/scripts/handoff_spef.tcl \
+                                                       $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+$(HANDOFF_WORK)/lib.inputs:         $(HANDOFF_SPEF_USED)
+$(HANDOFF_WORK)/lib.inputs:         HANDOFF_SETTINGS = $(shell openroad -version) $(HANDOFF_PARASITICS)
+$(HANDOFF_WORK)/lib.inputs:         HANDOFF_INPUTS   = $(HANDOFF_DB) $(HANDOFF_SPEF_USED) flow/sdc/txe_func.sdc $(HANDOFF_HELPER) \
+                                                       flow/scripts/handoff_liberty.tcl flow/scripts/handoff_corner.tcl
+
+$(HANDOFF_WORK)/sdc_func.inputs:    $(HANDOFF_SPEF_USED)
+$(HANDOFF_WORK)/sdc_func.inputs:    HANDOFF_SETTINGS = $(shell openroad -version) $(HANDOFF_PARASITICS)
+$(HANDOFF_WORK)/sdc_func.inputs:    HANDOFF_INPUTS   = $(HANDOFF_DB) $(HANDOFF_SPEF_USED) flow/sdc/txe_func.sdc $(HANDOFF_HELPER) \
+                                                       flow/scripts/handoff_sdc.tcl flow/scripts/common.tcl flow/scripts/liberty.tcl
+
+$(HANDOFF_WORK)/sdc_shift.inputs:   $(HANDOFF_SPEF_USED)
+$(HANDOFF_WORK)/sdc_shift.inputs:   HANDOFF_SETTINGS = $(shell openroad -version) $(HANDOFF_PARASITICS)
+$(HANDOFF_WORK)/sdc_shift.inputs:   HANDOFF_INPUTS   = $(HANDOFF_DB) $(HANDOFF_SPEF_USED) flow/sdc/txe_shift.sdc $(HANDOFF_HELPER) \
+                                                       flow/scripts/handoff_sdc.tcl flow/scripts/common.tcl flow/scripts/liberty.tcl
+
+$(HANDOFF_WORK)/gds.inputs:         HANDOFF_INPUTS   = $(HANDOFF_GDS)
+
+$(HANDOFF_WORK)/readme.inputs:      HANDOFF_SETTINGS = $(HANDOFF_DB) $(HANDOFF_PARASITICS)
+$(HANDOFF_WORK)/readme.inputs:      HANDOFF_INPUTS   = mk/handoff.mk
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+$(HANDOFF_OUT)/txe.gds: $(HANDOFF_WORK)/gds.inputs
+	cp $(HANDOFF_GDS) $@.tmp
+	mv $@.tmp $@
+
+$(HANDOFF_LAYOUT) &: $(HANDOFF_WORK)/layout.inputs
+	rm -f $(HANDOFF_LAYOUT)
+	SECONDS=0; $(HANDOFF_ENV) $(OPENROAD_HANDOFF) flow/scripts/handoff.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }; echo "abstract and netlists: $$SECONDS s"
+	test -s $(HANDOFF_OUT)/txe.lef && test -s $(HANDOFF_OUT)/txe.v && test -s $(HANDOFF_OUT)/txe_pg.v
+
+# -----------------------------------------------------------------------------
+# Parasitics and timing models
+# -----------------------------------------------------------------------------
+
+$(HANDOFF_SPEF) &: $(HANDOFF_WORK)/spef.inputs
+	rm -f $(HANDOFF_SPEF)
+	SECONDS=0; $(HANDOFF_ENV) $(OPENROAD_HANDOFF) flow/scripts/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }; echo "extraction: $$SECONDS s"
+	test -s $(HANDOFF_OUT)/txe_slow.spef
+
+# Each corner is written in a session of its own. With several corners
+# loaded, write_timing_model gives the fast view the slow clock-to-output.
+$(HANDOFF_LIBS): $(HANDOFF_OUT)/txe_%.lib: $(HANDOFF_WORK)/lib.inputs
+	rm -f $@
+	SECONDS=0; $(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=flow/sdc/txe_func.sdc $(OPENROAD_HANDOFF) flow/scripts/handoff_liberty.tcl \
+	  > $(HANDOFF_WORK)/lib_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }; echo "$(@F): $$SECONDS s"
+	test -s $@
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+$(HANDOFF_SDC_COPIES): $(HANDOFF_OUT)/%.sdc: flow/sdc/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_SDC_FLAT): $(HANDOFF_OUT)/txe_%_standalone.sdc: $(HANDOFF_WORK)/sdc_%.inputs
+	rm -f $@
+	SECONDS=0; $(HANDOFF_ENV) HANDOFF_MODE=$* $(OPENROAD_HANDOFF) flow/scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }; echo "$(@F): $$SECONDS s"
+	grep -q -- '-reference_pin' $@
+
+# -----------------------------------------------------------------------------
+# Notes
+# -----------------------------------------------------------------------------
+
+define HANDOFF_README
+TXE hand-off views
+
+The views were written from $(HANDOFF_DB) by make handoff.
+$(if $(HANDOFF_SPEF_USED),Parasitics were extracted by OpenRCX with the platform's rcx_patterns.rules.,Parasitics were estimated from placement because the database is not routed. No GDS or SPEF was written.)
+
+  txe.gds                     copy of $(HANDOFF_GDS)
+  txe.lef                     abstract, every occupied layer blocked whole
+  txe.v                       netlist without supplies and physical-only cells
+  txe_pg.v                    netlist with supplies and every cell, for LVS
+  txe_CORNER.spef             extracted parasitics, slow, typical and fast
+  txe_CORNER.lib              timing model, slow (SS), typical (TT), fast (FF)
+  txe_func.sdc                copy of flow/sdc/txe_func.sdc
+  txe_shift.sdc               copy of flow/sdc/txe_shift.sdc
+  txe_MODE_standalone.sdc     the same constraints as written by write_sdc
+
+The kit ships one set of extraction rules, so the three SPEF files hold the
+same extraction. The macros have a typical view only, which every corner
+uses.
+
+The SDC copies cannot be read alone. Each sources /opt/signoff/sdc.tcl,
+whose at_mean_arrival sets every port budget against the mean clock arrival
+at the registers, and read_sdc stops at that line where the file is
+missing. They also need the ASAP7 Liberty and the macro views loaded (the
+port driver and the macro derates name kit cells), the parasitics read
+before the SDC, and ::clock_tree_built set to 1 for propagated clocks and a
+reference pin on every port budget. Without the flag the budgets count from
+the ideal clock edge.
+
+The standalone SDC files were written in a session with the slow and fast
+corners, these parasitics and ::clock_tree_built at 1. Every at_mean_arrival
+is resolved there into an explicit -reference_pin, so they need no other
+file, and they hold for this database only.
+
+The timing models were written from a copy of txe_func.sdc without
+set_driving_cell and set_load, one corner to a session, with propagated
+clocks. They include the derates of that SDC, so a top must not derate the
+txe cell again. The bound that set_max_delay -ignore_clock_latency puts on rst_n and
+ring_rst_n is not in the models, which hold a plain setup check for each.
+endef
+
+$(HANDOFF_OUT)/README: $(HANDOFF_WORK)/readme.inputs
+	$(file >$@,$(HANDOFF_README))
+
+# -----------------------------------------------------------------------------
+# Clock report
+# -----------------------------------------------------------------------------
+
+CLOCK_DB       ?= $(HANDOFF_DB)
+CLOCK_REPORT   := python3 scripts/clock_report.py
+CLOCK_SELFTEST := $(HANDOFF_WORK)/clock_selftest
+
+clock-report:
+	$(CLOCK_REPORT) $(CLOCK_DB) --out $(HANDOFF_OUT)/txe_clock.rpt --jobs 4 \
+	  --spef-dir $(HANDOFF_OUT) --spef-stamp $(HANDOFF_WORK)/spef.inputs
+
+# A copy of the database has the clock pin of its first macro disconnected.
+# The report must pass on the original, fail on the copy with that pin named,
+# and fail on a database that does not exist.
+clock-report-selftest:
+	rm -rf $(CLOCK_SELFTEST)
+	mkdir -p $(CLOCK_SELFTEST)
+	HANDOFF_DB=$(CLOCK_DB) HANDOFF_CUT_DB=$(CLOCK_SELFTEST)/cut.odb \
+	  $(OPENROAD_HANDOFF) flow/scripts/handoff_cut_clock.tcl > $(CLOCK_SELFTEST)/cut.log 2>&1
+	sed -n 's/^handoff: disconnected //p' $(CLOCK_SELFTEST)/cut.log > $(CLOCK_SELFTEST)/pin
+	test -s $(CLOCK_SELFTEST)/pin
+	$(CLOCK_REPORT) $(CLOCK_DB) --corners slow --modes func --jobs 1 \
+	  --out $(CLOCK_SELFTEST)/good.rpt > /dev/null
+	! $(CLOCK_REPORT) $(CLOCK_SELFTEST)/cut.odb --corners slow --modes func --jobs 1 \
+	  --out $(CLOCK_SELFTEST)/cut.rpt > /dev/null
+	! $(CLOCK_REPORT) $(CLOCK_SELFTEST)/missing.odb --out $(CLOCK_SELFTEST)/missing.rpt \
+	  > $(CLOCK_SELFTEST)/missing.txt 2>&1
+	grep '^PASS  clock report' $(CLOCK_SELFTEST)/good.rpt
+	grep -F "FAIL  $$(cat $(CLOCK_SELFTEST)/pin) is reached by no clock in func at slow" $(CLOCK_SELFTEST)/cut.rpt
+	grep '^FAIL  database .* is missing' $(CLOCK_SELFTEST)/missing.txt
