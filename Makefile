@@ -18,7 +18,7 @@ include $(wildcard mk/*.mk)
 
 .PHONY: bench model-test
 bench:
-	$(SIGNOFF) --only lock,design,bench,coverage -j $(CORES) --out $(BUILD)/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(CORES) --out $(BUILD)/signoff/bench
 
 model-test:
 	python3 -m pytest -q model

@@ -23,8 +23,6 @@ if {![grt::have_routes]} {
 # =============================================================================
 
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M7 \
   -droute_end_iter      64 \
   -drc_report_iter_step 5 \
   -output_drc           $report_dir/5_route_drc.rpt \

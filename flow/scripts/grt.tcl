@@ -22,8 +22,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # Global routing
 # =============================================================================
 
+# On the first routed pass, the extra iterations against overflow ran for
+# over 45 minutes without an end, so they are bounded, and what overflow is
+# left goes to the congestion report and on to detailed routing.
 pin_access
-global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -verbose
+global_route -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $report_dir/5_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 set before_setup [sta::worst_slack -scene slow -max]
