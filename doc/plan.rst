@@ -493,15 +493,32 @@ new value.
 6. Area and Outline
 ===================
 
-The standard-cell area is estimated at 8,900 um2, from 14,000 flip-flops at the 0.365 um2 of
-SDFHx1 and 38,000 other cells at 0.1 um2. The outline is sized from this post-scan area, since
-synthesis gives DFFHQNx1 (0.292 um2) and the scan swap adds 25% to each flop. With the macros,
-the core holds 24,040 um2 of cells and macros. At 54% utilisation that is a core of 44,500 um2,
-which at a width of 1.6 times the height is 267 x 167 um. The utilisation counts the macros and
-the netlist cells without the synthesis buffers, which are removed before the core is sized.
+The outline is sized from the area after the scan swap, without the synthesis buffers, which are
+removed before the core is sized. The frozen RTL (section 15) gives the figures in the table below,
+from its synthesis and floorplan.
 
-These figures are estimates from cell counts. The outline is derived again from the first full
-synthesis and is fixed at RTL freeze.
+===================================== ================
+figure                                value
+===================================== ================
+cells after synthesis, with macros    127,136
+flip-flops, swapped to SDFHx1         29,119
+standard-cell area after the swap     18,908.1 um2
+macro area (16 macros)                15,136.5 um2
+area at the start                     34,044.6 um2
+core at 54% utilization               63,044.0 um2
+core, width x height                  317.682 x 198.450 um
+core aspect                           1.6008
+margin on each side                   2.160 um
+die, width x height                   322.002 x 202.770 um
+die area                              65,292.4 um2
+===================================== ================
+
+The core area is the area at the start divided by 0.54. Its height is the square root of that
+area over 1.6, rounded to the 0.270 um row height (735 rows), and its width is the area over the
+height, rounded to the 0.054 um site. The margin of 2.160 um is 8 rows, 40 sites and 45 tracks of
+M4 and M5, so rows, sites and macro pins stay on their grids. The plan's first estimate, 267 x
+167 um from 14,000 flip-flops and 38,000 other cells, is superseded, because the RTL holds 2.1
+times the planned flip-flops.
 
 7. Floorplan
 ============
@@ -825,3 +842,10 @@ printed line                                     goal          run
 The ordering rules of the split ring are model-checked in Murphi before the completion and fetch
 RTL, in two models described in the Protocol Models document, one of the messages and one of the
 completion and run-state pipeline.
+
+15. RTL Freeze
+==============
+
+The RTL is frozen at commit 506c4c6. The outline of section 6 is derived from it. From then on an
+RTL change needs a reason from a timing or sign-off report, a review finding or a failing test,
+which its commit message and the run record in runs/ give.

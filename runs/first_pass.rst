@@ -1,0 +1,90 @@
+First Routed Pass
+=================
+
+1. Netlist and Placement (P4)
+-----------------------------
+
+Run P4 took the RTL of commit 458642c through synthesis, floorplan, scan stitching and placement
+with the committed scripts. This RTL still holds the avail-cache select fault I1 and the ring
+reset fault I2 of the review table, both fixed later (commits 056c1cd and 506c4c6), so the
+netlist of this pass is known to fail the workload run at the gate level. The pass was run to
+prove the stages from clock tree to GDS, and its timing figures describe the physical design.
+
+.. code-block:: text
+
+   floorplan: core 317.466 x 198.450 um, utilization 54.00%, aspect 1.5997
+   setup WNS (slow)             -142.1 ps
+   setup TNS (slow)            -7743.8 ps
+   hold WNS (fast, ideal)         -8.9 ps
+   standard cells               129465
+   flops                         28993
+   cells SLVT                     9525    7.4%
+
+2. Clock Tree (C4)
+------------------
+
+``cts.tcl`` took the 20 macro clock pins off ``clk``, built the tree (BUFx4 to BUFx12 in LVT,
+clusters of 30 sinks within 50 um, no level balancing, no dummy loads) and hung each macro on its
+own BUFx4 from the tree net that brought it nearest to 20 ps before the median flop. The tree had
+depth 8 on the 11,672 free flops and 4 to 5 to the 301 clock gates, whose 17,120 flops follow
+through 2 or 3 more levels. Setup repair then reached -15.4 ps. Hold repair, with ``scan_en``
+free, inserted 19,605 buffers and stopped at -63.8 ps (RSZ-0064).
+
+.. code-block:: text
+
+   cts: median flop arrival 471.2 ps, macro target 451.2 ps
+   cts: u_run_state.u_run_bank2.u_macro on clknet_3_5_0_clk_regs, arrival 486.1 ps
+   setup WNS (slow)              -15.4 ps
+   hold WNS (fast)               -63.8 ps
+   hold TNS (fast)            -60782.0 ps
+
+``scripts/targets.py`` on the tree database (slow corner, derates off, placement estimates):
+
+.. code-block:: text
+
+   FAIL     clock_insertion_func_all            504.9ps      350ps
+   FAIL     clock_skew_func_all                 119.8ps       80ps
+   FAIL     clock_insertion_func_macros         463.8ps      350ps
+   PASS     clock_skew_func_macros               33.0ps       80ps
+   FAIL     clock_skew_func_ports               102.8ps       80ps
+   PASS     slvt_share                            6.42%        28%
+   PASS     hold_buffer_area                      6.42%        10%
+
+Three causes were read from the reports.
+
+* The clock gates are clocked about 150 ps before the flops that drive their enables, because
+  their own subtrees come after them. The worst setup path ends on a gate's enable:
+  ``queue_clear_queue[6]`` is launched at 463 ps and the gate ``u_desc_jobs.u_head_gate`` is
+  clocked at 321 ps (slack -15.5 ps after repair, -195 ps before).
+* The 1,152 pass-through flops at the west edge are clocked 83 ps after the mean arrival at the
+  fast corner, while the port budgets count from the mean. Their input hold misses by 64 ps, and
+  hold repair could not close it.
+* Scan links join flops of different leaves. On the trial tree of run P3 the shift paths made
+  4,850 of the 6,909 hold misses, and restitching the chains by leaf net after the tree cut them
+  to 816 (commit 2936321, not used in this pass).
+
+3. Global Route (G4)
+--------------------
+
+``grt.tcl`` as it stood spent 21 minutes in pin access and then over 45 minutes in extra overflow
+iterations (15 of 50) and was stopped. The database of C4 was then routed globally in a separate
+session, without pin access or repair, with five extra iterations and congestion allowed:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1220307        563345           46.16%             2 /  0 / 57
+   M4             1332732        572520           42.96%             7 /  0 / 988
+   M6             1061500        394799           37.19%             4 /  0 / 1072
+   Total          7852481       2553567           32.52%            13 /  4 / 2124
+
+The overflow is horizontal and lies over the east end of the macro band (x = 225 to 240 um,
+y = 30 to 85 um), where the read-data buses of the queue-context and run-state macros cross the
+band. M2 and M4 are blocked over the macros, so M6 carries them alone there. The grid stage now
+bounds the extra iterations at 10 and passes the overflow on (commit bfbc6f2).
+
+4. Detailed Route
+-----------------
+
+Detailed routing of the G4 database, limited to 12 iterations, was started from the committed
+``drt.tcl`` with that one change.
