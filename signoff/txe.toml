@@ -11,7 +11,7 @@ patience = 4
 layout = "build/flow"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "$layout/1_synth.v"
 odb   = "$layout/6_final.odb"
 gds   = "$layout/6_final.gds"
 
