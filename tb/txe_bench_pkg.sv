@@ -79,6 +79,8 @@ package txe_bench_pkg;
     bit  event_sample_late;
     bit  hold_completions;    // keep completions until released
     bit  reverse_completions;
+    bit  full_batches;        // every packet sent is done before retirement starts
+    int  bogus_doorbell_pct;
   } knobs_t;
 
   knobs_t knobs;
@@ -103,6 +105,8 @@ package txe_bench_pkg;
     knobs.event_sample_late = 1;
     knobs.hold_completions  = 0;
     knobs.reverse_completions = 0;
+    knobs.full_batches      = 0;
+    knobs.bogus_doorbell_pct = 0;
   endfunction
 
   // ===========================================================================
@@ -130,11 +134,71 @@ package txe_bench_pkg;
     return int'($urandom_range(99, 0) < pct);
   endfunction
 
-  function automatic int random_between(int low, int high);
-    if (high <= low) begin
-      return low;
+  // ===========================================================================
+  // Random streams
+  // ===========================================================================
+
+  // The simulator draws $urandom from one generator for all processes, so
+  // a change in the order of same-edge processes shifts every later draw.
+  // Each free-running stimulus draws from its own stream instead, seeded
+  // from +seed and the stream name. $urandom is left to the run thread.
+  class random_stream;
+    bit [63:0] state;
+
+    function new(string name);
+      int base;
+      base = 1;
+      void'($value$plusargs("seed=%d", base));
+      state = 64'hCBF2_9CE4_8422_2325;
+      for (int i = 0; i < name.len(); i++) begin
+        state = (state ^ 64'(name[i])) * 64'h0000_0100_0000_01B3;
+      end
+      state = state ^ (64'(base) * 64'hD6E8_FEB8_6659_FD93);
+    endfunction
+
+    // splitmix64
+    function bit [31:0] next();
+      bit [63:0] mixed;
+      state = state + 64'h9E37_79B9_7F4A_7C15;
+      mixed = state;
+      mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+      mixed = mixed ^ (mixed >> 31);
+      return mixed[63:32];
+    endfunction
+
+    function int below(int count);
+      return int'(next() % 32'(count));
+    endfunction
+
+    // Certain outcomes draw nothing, so a knob at 0 or 100 leaves the
+    // stream where it was.
+    function int chance(int pct);
+      if (pct <= 0) begin
+        return 0;
+      end
+      if (pct >= 100) begin
+        return 1;
+      end
+      return int'(below(100) < pct);
+    endfunction
+
+    function int between(int low, int high);
+      if (high <= low) begin
+        return low;
+      end
+      return low + below(high - low + 1);
+    endfunction
+  endclass
+
+  // The driver of each queue has a stream of its own.
+  random_stream queue_random [QUEUES];
+
+  function automatic random_stream queue_stream(int q);
+    if (queue_random[q] == null) begin
+      queue_random[q] = new($sformatf("queue %0d", q));
     end
-    return low + int'($urandom_range(high - low, 0));
+    return queue_random[q];
   endfunction
 
   // ===========================================================================
@@ -236,8 +300,8 @@ package txe_bench_pkg;
   typedef struct {
     // programming
     bit        configured;
+    bit        far;
     bit        enabled;
-    bit        disabling;
     int        size;
     bit [63:0] desc_addr;
     bit [63:0] avail_addr;
@@ -259,6 +323,7 @@ package txe_bench_pkg;
 
     // engine as observed at the ports
     bit [15:0] known;
+    int        known_moves;
     bit [15:0] cmd_pos;
     bit [15:0] used_written;
     bit [15:0] used_idx_written;
@@ -296,8 +361,25 @@ package txe_bench_pkg;
     return REGION_BASE + (64'(q) << 32);
   endfunction
 
+  // Queues placed far from the regions, where address sums carry through
+  // the upper bits
+  int far_queues [$];
+
+  function automatic bit inside_window(bit [63:0] address, bit [63:0] base, int length);
+    return address >= base && address - base < 64'(length);
+  endfunction
+
   function automatic int queue_of_address(bit [63:0] address);
     bit [63:0] offset;
+    int        q;
+    foreach (far_queues[i]) begin
+      q = far_queues[i];
+      if (inside_window(address, queues[q].desc_addr, 16 * queues[q].size) ||
+          inside_window(address, queues[q].avail_addr, 6 + 2 * queues[q].size) ||
+          inside_window(address, queues[q].used_addr, 6 + 8 * queues[q].size)) begin
+        return q;
+      end
+    end
     offset = address - REGION_BASE;
     if (address < REGION_BASE || offset[63:41] != 0) begin
       return -1;
@@ -332,6 +414,23 @@ package txe_bench_pkg;
     end
     queues[q].used_addr  = used;
     queues[q].configured = 1;
+    queues[q].far        = 0;
+  endfunction
+
+  // Each ring straddles a power of two high in the address space (2^62 for
+  // the table, 2^61 for the avail ring, 2^63 for the used ring), so every
+  // read and write address past the middle of a ring carries through all
+  // bits above the boundary's lower neighbour.
+  function automatic void place_queue_far(int q, int size);
+    queues[q].size       = size;
+    queues[q].desc_addr  = (64'd1 << 62) - 64'(8 * size);
+    queues[q].avail_addr = (64'd1 << 61) - 64'(size);
+    queues[q].used_addr  = (64'd1 << 63) - 64'(4 * size);
+    queues[q].configured = 1;
+    if (!queues[q].far) begin
+      far_queues.push_back(q);
+    end
+    queues[q].far = 1;
   endfunction
 
   // ===========================================================================
@@ -450,6 +549,7 @@ package txe_bench_pkg;
     queues[q].last_used        = 0;
     queues[q].descs_in_use     = 0;
     queues[q].known            = 0;
+    queues[q].known_moves      = 0;
     queues[q].cmd_pos          = 0;
     queues[q].used_written     = 0;
     queues[q].used_idx_written = 0;
@@ -490,7 +590,7 @@ package txe_bench_pkg;
         index = free_list[q].pop_back();
       end
       ALLOC_RANDOM: begin
-        pick = $urandom_range(free_list[q].size() - 1, 0);
+        pick = queue_stream(q).below(free_list[q].size());
         index = free_list[q][pick];
         free_list[q].delete(pick);
       end
@@ -542,15 +642,15 @@ package txe_bench_pkg;
 
     foreach (descs[k]) begin
       entry  = queues[q].desc_addr + 64'(16 * descs[k]);
-      buffer = {$urandom(), $urandom()};
-      length = $urandom();
+      buffer = {queue_stream(q).next(), queue_stream(q).next()};
+      length = queue_stream(q).next();
       if (length == 0) begin
         length = 1;
       end
       host_memory::write64(entry, buffer);
       host_memory::write32(entry + 8, length);
       host_memory::write16(entry + 12, (k + 1 < descs.size()) ? DESC_NEXT : 16'h0000);
-      host_memory::write16(entry + 14, (k + 1 < descs.size()) ? 16'(descs[k + 1]) : 16'(16'h8000 | $urandom_range(16'h7FFF, 0)));
+      host_memory::write16(entry + 14, (k + 1 < descs.size()) ? 16'(descs[k + 1]) : 16'(16'h8000 | queue_stream(q).next()));
       packet_addr[desc_key(q, position, k)] = buffer;
       packet_len[desc_key(q, position, k)]  = length;
       packet_desc[desc_key(q, position, k)] = descs[k];
@@ -580,7 +680,7 @@ package txe_bench_pkg;
     publish_chain(q, chain);
     entry = queues[q].desc_addr + 64'(16 * packet_desc[desc_key(q, queues[q].avail_idx - 1, chain - 1)]);
     host_memory::write16(entry + 12, DESC_NEXT);
-    host_memory::write16(entry + 14, 16'(queues[q].size + $urandom_range(100, 0)));
+    host_memory::write16(entry + 14, 16'(queues[q].size + queue_stream(q).below(101)));
   endfunction
 
   // A chain of size descriptors whose last points back at the head ends
@@ -616,6 +716,15 @@ package txe_bench_pkg;
 
   function automatic void ring_doorbell(int q, bit [15:0] index);
     doorbell_fifo.push_back('{q: q, index: index});
+  endfunction
+
+  // A doorbell more than size ahead of every index the engine can know must
+  // change nothing. Half a ring beyond that still passes a size test that
+  // takes the size as twice what it is.
+  function automatic void bogus_doorbell(int q);
+    int beyond;
+    beyond = queues[q].size + queue_stream(q).between(1, (queues[q].size + 1) / 2);
+    ring_doorbell(q, queues[q].avail_idx + 16'(beyond));
   endfunction
 
   // Reclaim what the used ring shows and re-arm used_event.
@@ -662,8 +771,8 @@ package txe_bench_pkg;
           host_memory::write16(used_event_address(q), queues[q].last_used + ((outstanding * 3) >> 2));
         end
         USED_EVENT_RANDOM: begin
-          if (count > 0 || chance(2)) begin
-            host_memory::write16(used_event_address(q), queues[q].last_used + 16'($urandom_range(20, 0)));
+          if (count > 0 || queue_stream(q).chance(2)) begin
+            host_memory::write16(used_event_address(q), queues[q].last_used + 16'(queue_stream(q).below(21)));
           end
         end
         default: begin
@@ -737,6 +846,7 @@ package txe_bench_pkg;
         queues[q].held_issue_cycle = -1;
       end
       queues[q].known = index;
+      queues[q].known_moves++;
     end
   endfunction
 
@@ -777,7 +887,6 @@ package txe_bench_pkg;
   function automatic void drop_outstanding();
     for (int q = 0; q < QUEUES; q++) begin
       queues[q].enabled         = 0;
-      queues[q].disabling       = 0;
       queues[q].writes_out      = 0;
       queues[q].used_idx_out    = 0;
       queues[q].event_read_out  = 0;
@@ -911,11 +1020,15 @@ package txe_bench_pkg;
     // The driver sets its ring up before the queue is enabled, as after a
     // device reset. It zeroes the four index fields only, so descriptors,
     // avail entries and used elements start with whatever memory holds.
-    static task enable_queue(int q);
+    static function void fresh_rings(int q);
       driver_reset_queue(q, 1);
       host_memory::write16(queues[q].used_addr, 16'h0000);
       host_memory::write16(queues[q].used_addr + 2, 16'h0000);
       host_memory::write16(avail_event_address(q), 16'h0000);
+    endfunction
+
+    static task enable_queue(int q);
+      fresh_rings(q);
       reg_write(REG_QUEUE_SELECT, q);
       queues[q].enabled = 1;
       reg_write(REG_ENABLE, 1);
@@ -923,8 +1036,12 @@ package txe_bench_pkg;
 
     static task setup_queue(int q, int size, int alloc_mode, int used_event_mode, int chain_min = 1,
                                int chain_max = 1, int batch_max = 16, int used_mod8 = -1,
-                               int vector = -1);
-      place_queue(q, size, used_mod8);
+                               int vector = -1, bit far = 0);
+      if (far) begin
+        place_queue_far(q, size);
+      end else begin
+        place_queue(q, size, used_mod8);
+      end
       queues[q].vector          = (vector < 0) ? 11'(q + 100) : 11'(vector);
       queues[q].event_on        = 1;
       queues[q].alloc_mode      = alloc_mode;
@@ -940,12 +1057,13 @@ package txe_bench_pkg;
     endtask
 
     // A disable is answered only once the queue is quiet, so the response time
-    // is long and the bench checks quietness when it arrives.
+    // is long and the bench checks quietness when it arrives. The enable bit
+    // clears somewhere between the header and the response, so the queue is
+    // counted as enabled until the response and the doorbells and read-backs
+    // of that window are applied as if the engine took them.
     static task disable_queue(int q, int timeout = 20000);
       bit [2:0]  kind;
       bit [31:0] payload;
-      queues[q].disabling = 1;
-      queues[q].enabled = 0;
       reg_write(REG_QUEUE_SELECT, q);
       ring_access(1, REG_ENABLE, 0, kind, payload, timeout);
       if (kind != KIND_OK) begin
@@ -954,7 +1072,7 @@ package txe_bench_pkg;
       if (!queue_quiet(q)) begin
         fail($sformatf("queue %0d: disable answered before the queue was quiet: %s", q, quiet_reason(q)));
       end
-      queues[q].disabling = 0;
+      queues[q].enabled = 0;
     endtask
 
     // ===========================================================================
@@ -1070,6 +1188,7 @@ package txe_bench_pkg;
     static bit [31:0] script_expect [SCRIPT_WORDS];
     static int        expect_at;
     static int        hit_latency_max;
+    static longint    hold_window;
 
     // Commands of a scripted queue must not pass the doorbell that releases a
     // held run, and the first one must follow within the hit budget.
@@ -1127,13 +1246,15 @@ package txe_bench_pkg;
     endtask
 
     // With no doorbell, a held run waits HOLD_CYCLES after the read-back.
+    // The read-back may come before the step, anywhere after the last quiet
+    // step, so that several queues can be held at once.
     static task expect_hold(int q);
       longint start;
       longint moved;
       int     delay;
 
       start = cycle;
-      while (queues[q].readback_moved_cycle < start) begin
+      while (queues[q].readback_moved_cycle < hold_window) begin
         @(cycle);
         if (cycle - start > 8000) begin
           fail($sformatf("queue %0d: no read-back moved the known index", q));
@@ -1250,6 +1371,7 @@ package txe_bench_pkg;
         return;
       end
       expect_at = 0;
+      hold_window = cycle;
       observed_reads.delete();
 
       // Slow acknowledges keep each read-back behind the head stage of the
@@ -1322,6 +1444,7 @@ package txe_bench_pkg;
           OP_COMPLETIONS: begin
             knobs.hold_completions    = (a == 1);
             knobs.reverse_completions = (a == 2);
+            knobs.full_batches        = (a == 2);
           end
           OP_LIMIT: begin
             reg_write(REG_RUN_LIMIT, a);
@@ -1331,6 +1454,7 @@ package txe_bench_pkg;
           end
           OP_QUIET: begin
             wait_drained(60000, $sformatf("scenario %s step %0d", name, at / 4));
+            hold_window = cycle;
           end
           OP_CHECK: begin
             script_check(int'(a));
@@ -1354,6 +1478,7 @@ package txe_bench_pkg;
       end
       knobs.hold_completions    = 0;
       knobs.reverse_completions = 0;
+      knobs.full_batches        = 0;
     endtask
 
   endclass

@@ -35,7 +35,9 @@ module txe_tb;
 
   // ring_clk starts at a random phase against clk
   initial begin
-    ring_phase_ns = real'($urandom_range(3999, 0)) / 1000.0;
+    random_stream phase_random;
+    phase_random = new("ring phase");
+    ring_phase_ns = real'(phase_random.below(4000)) / 1000.0;
     #(ring_phase_ns);
     forever begin
       #(RING_PERIOD_NS / 2.0);
@@ -214,11 +216,11 @@ module txe_tb;
           void'(reclaim(q));
         end
 
-        if (traffic_on && queues[q].budget > 0 && chance(publish_pct)) begin
-          count = random_between(1, queues[q].batch_max);
+        if (traffic_on && queues[q].budget > 0 && queue_stream(q).chance(publish_pct)) begin
+          count = queue_stream(q).between(1, queues[q].batch_max);
           published = 0;
           while (count > 0 && queues[q].budget > 0) begin
-            chain = random_between(queues[q].chain_min, queues[q].chain_max);
+            chain = queue_stream(q).between(queues[q].chain_min, queues[q].chain_max);
             if (ahead(queues[q].avail_idx, queues[q].last_used) >= queues[q].size ||
                 free_descriptors(q) < chain) begin
               break;
@@ -230,6 +232,9 @@ module txe_tb;
           end
           if (published > 0) begin
             void'(publish_batch(q, 1));
+            if (queues[q].size <= 16384 && queue_stream(q).chance(knobs.bogus_doorbell_pct)) begin
+              bogus_doorbell(q);
+            end
           end
         end
       end
@@ -382,15 +387,20 @@ module txe_tb;
 
   // Moves used_event while a used_event read is in flight, as a driver that
   // re-arms its callback at any time does.
-  bit move_used_event;
+  bit           move_used_event;
+  random_stream used_event_random;
+
+  initial begin
+    used_event_random = new("used_event");
+  end
 
   always @(posedge clk) begin
     int q;
     if (rst_n && move_used_event) begin
       foreach (active_queues[i]) begin
         q = active_queues[i];
-        if (queues[q].enabled && queues[q].event_read_out && chance(20)) begin
-          host_memory::write16(used_event_address(q), queues[q].last_used + 16'($urandom_range(24, 0)) - 16'd2);
+        if (queues[q].enabled && queues[q].event_read_out && used_event_random.chance(20)) begin
+          host_memory::write16(used_event_address(q), queues[q].last_used + 16'(used_event_random.below(25)) - 16'd2);
         end
       end
     end
@@ -411,9 +421,27 @@ module txe_tb;
       queues[q].budget = 250;
       active_queues.push_back(q);
     end
+
+    // rings across 2^61, 2^62 and 2^63
+    q = spread_queue(26);
+    bench::setup_queue(q, 256, ALLOC_RANDOM, USED_EVENT_RANDOM, 1, 2, 8, -1, -1, 1);
+    queues[q].budget = 300;
+    active_queues.push_back(q);
+
+    knobs.bogus_doorbell_pct = 10;
     move_used_event = 1;
     publish_pct = 20;
     start_traffic();
+
+    // disables while the other queues keep the event reads busy
+    bench::wait_cycles(1500);
+    for (int i = 0; i < 3; i++) begin
+      q = spread_queue(20 + 2 * i);
+      queues[q].budget = 0;
+      bench::disable_queue(q);
+      bench::enable_queue(q);
+      queues[q].budget = 40;
+    end
     bench::wait_drained(200000, "event");
     move_used_event = 0;
   endtask
@@ -434,8 +462,20 @@ module txe_tb;
       active_queues.push_back(q);
     end
     publish_pct = 30;
+    knobs.bogus_doorbell_pct = 10;
     start_traffic();
     bench::wait_drained(200000, "reuse");
+
+    // far more blocks in use than the cache has slots, many runs in flight
+    knobs.read_latency = 80;
+    knobs.read_jitter  = 40;
+    for (int i = 0; i < 8; i++) begin
+      q = spread_queue(i + 44);
+      bench::setup_queue(q, 1024, ALLOC_RANDOM, USED_EVENT_DELAYED, 1, 2, 16);
+      queues[q].budget = 50;
+      active_queues.push_back(q);
+    end
+    bench::wait_drained(300000, "slot pressure");
   endtask
 
   // ===========================================================================
@@ -473,6 +513,49 @@ module txe_tb;
   // setup
   // ===========================================================================
 
+  // The queue knows many more entries than its first claims take, and its
+  // first avail read is held out by a long latency when the disable arrives.
+  // The disable must wait for that read. The enable that follows clears the
+  // pending state, so with no doorbell the queue must stay silent.
+  task automatic disable_with_read_out(int q);
+    longint start;
+    int     latency;
+
+    queues[q].budget = 0;
+    start = cycle;
+    while (!queue_drained(q)) begin
+      @(cycle);
+      if (cycle - start > 20000) begin
+        fail($sformatf("queue %0d: did not drain before the disable", q));
+        return;
+      end
+    end
+
+    latency = knobs.read_latency;
+    knobs.read_latency = 400;
+    bench::reg_write(REG_RUN_LIMIT, 1);
+    for (int i = 0; i < 100; i++) begin
+      publish_chain(q, 1);
+    end
+    void'(publish_batch(q, 0));
+    ring_doorbell(q, queues[q].avail_idx);
+
+    start = cycle;
+    while (queues[q].reads_out == 0) begin
+      @(cycle);
+      if (cycle - start > 2000) begin
+        fail($sformatf("queue %0d: no avail read after the doorbell", q));
+        break;
+      end
+    end
+    bench::disable_queue(q);
+    knobs.read_latency = latency;
+    bench::reg_write(REG_RUN_LIMIT, 16);
+
+    bench::enable_queue(q);
+    bench::wait_cycles(400);
+  endtask
+
   task automatic run_setup();
     int q;
     int victim;
@@ -494,6 +577,7 @@ module txe_tb;
     // Disable in mid-traffic. Slow completions keep entries in flight.
     knobs.cpl_delay_min = 50;
     knobs.cpl_delay_max = 300;
+    knobs.bogus_doorbell_pct = 10;
     publish_pct = 40;
     start_traffic();
     victim = active_queues[1];
@@ -526,6 +610,10 @@ module txe_tb;
     bench::enable_queue(victim);
     queues[victim].budget = 100;
     bench::wait_drained(300000, "setup traffic");
+
+    disable_with_read_out(victim);
+    queues[victim].budget = 60;
+    bench::wait_drained(300000, "setup after the read-out disable");
 
     // Enable after a core reset. The run-state memories keep their old
     // contents, so the indices must be zeroed by the enable itself.
@@ -578,6 +666,21 @@ module txe_tb;
       active_queues.push_back(q);
     end
 
+    // Neighbouring heads of the large ring that differ only in bit 14, the
+    // later one with it set, at both parities of the position
+    q = spread_queue(102);
+    for (int half = 0; half < 2; half++) begin
+      for (int m = 0; m < 24; m++) begin
+        publish_packet(q, 1, '{100 + 24 * half + m});
+        publish_packet(q, 1, '{16384 + 100 + 24 * half + m});
+      end
+      if (half == 0) begin
+        publish_packet(q, 1, '{300});
+      end
+    end
+    void'(publish_batch(q, 1));
+    knobs.bogus_doorbell_pct = 10;
+
     wrap_queue = spread_queue(110);
     bench::setup_queue(wrap_queue, 256, ALLOC_IN_ORDER, USED_EVENT_EVERY, 1, 1, 64);
     free_list[wrap_queue].delete();
@@ -621,6 +724,9 @@ module txe_tb;
           published++;
         end
         void'(publish_batch(wrap_queue, 1));
+        if (queue_stream(wrap_queue).chance(25)) begin
+          bogus_doorbell(wrap_queue);
+        end
       end
       if (cycle - start > 2000000) begin
         fail("sizes: wrap queue stalled");
@@ -764,6 +870,70 @@ module txe_tb;
     end
   endtask
 
+  // A disable that waits for its queue goes on through a ring reset with its
+  // response dropped, and the core side takes no access until the wait ends.
+  // The ENABLE sent straight after the reset must therefore be answered only
+  // once the old traffic of the queue has gone through, and the driver sets
+  // the rings up again only then.
+  task automatic disable_across_ring_reset(int q);
+    bit [2:0]  kind;
+    bit [31:0] payload;
+    bit [15:0] slow_from;
+    longint    since;
+    longint    start;
+
+    // Four packets sent with slow completions keep the queue busy well past
+    // the ring reset.
+    knobs.cpl_delay_min = 300;
+    knobs.cpl_delay_max = 500;
+    slow_from = queues[q].cmd_pos;
+    start = cycle;
+    while (ahead(queues[q].cmd_pos, slow_from) < 4) begin
+      @(cycle);
+      if (cycle - start > 4000) begin
+        fail($sformatf("queue %0d: no traffic in flight to disable", q));
+        break;
+      end
+    end
+    queues[q].budget = 0;
+
+    bench::reg_write(REG_QUEUE_SELECT, q);
+    since = ring_header_cycle;
+    ring_requests.push_back('{write: 1, node: NODE_ID, address: REG_ENABLE, data: 0, second_while_busy: 0});
+    wait_header_sent(since);
+
+    // Sixteen ring cycles leave the crossing several times the time it needs.
+    repeat (16) @(posedge ring_clk);
+    if (queue_quiet(q)) begin
+      fail($sformatf("queue %0d: quiet before the ring reset, so the disable did not wait", q));
+    end
+    $display("reset: ring reset during the disable of queue %0d, %0d packets sent and %0d retired",
+             q, queues[q].cmd_pos, queues[q].used_written);
+    ring_reset();
+
+    start = cycle;
+    bench::ring_access(1, REG_ENABLE, 1, kind, payload, 4000);
+    $display("reset: ENABLE after the ring reset answered %0d cycles after it was issued", cycle - start);
+    if (kind != KIND_OK) begin
+      fail($sformatf("queue %0d: ENABLE after a ring reset answered with kind %0d", q, kind));
+    end
+    if (!queue_quiet(q)) begin
+      fail($sformatf("queue %0d: ENABLE after a ring reset answered before the disabled queue was quiet: %s",
+                     q, quiet_reason(q)));
+    end
+    if (host_memory::read16(queues[q].used_addr + 2) != queues[q].cmd_pos) begin
+      fail($sformatf("queue %0d: used index %0d when the disable ended, %0d packets were sent",
+                     q, host_memory::read16(queues[q].used_addr + 2), queues[q].cmd_pos));
+    end
+
+    bench::fresh_rings(q);
+    bench::reg_expect(REG_QUEUE_SELECT, q);
+    bench::reg_expect(REG_ENABLE, 1);
+    knobs.cpl_delay_min = 4;
+    knobs.cpl_delay_max = 80;
+    queues[q].budget = 100000;
+  endtask
+
   task automatic run_reset();
     int        q;
     int        transfer;
@@ -835,6 +1005,10 @@ module txe_tb;
     end
     bench::reg_write(REG_RUN_LIMIT, 16);
 
+    // ring_rst_n while a disable waits, then an ENABLE of the same queue
+    disable_across_ring_reset(active_queues[1]);
+    bench::wait_cycles(600);
+
     // drain the traffic before the core resets of the next part
     foreach (active_queues[i]) begin
       queues[active_queues[i]].budget = 0;
@@ -891,6 +1065,75 @@ module txe_tb;
   // ===========================================================================
   // ring
   // ===========================================================================
+
+  // One packet at a time until an event test of the queue asks for an
+  // MSI-X request. used_event is left at the used index before the packet,
+  // because the driver would otherwise move it past the packet on reclaim.
+  task automatic provoke_msix(int q);
+    int     expected;
+    int     mode;
+    longint start;
+    expected = queues[q].msi_expected;
+    mode = queues[q].used_event_mode;
+    queues[q].used_event_mode = USED_EVENT_FIXED;
+    start = cycle;
+    while (queues[q].msi_expected == expected) begin
+      if (queues[q].budget == 0 && queue_drained(q)) begin
+        host_memory::write16(used_event_address(q), queues[q].last_used);
+        queues[q].budget = 1;
+      end
+      @(cycle);
+      if (cycle - start > 20000) begin
+        fail($sformatf("queue %0d: no event test asked for an MSI-X request", q));
+        break;
+      end
+    end
+    queues[q].used_event_mode = mode;
+  endtask
+
+  // Requests of the other queue pass through the MSI-X queue first, so
+  // that its entries have all held another queue. The disable must then wait
+  // until the request of its own queue has left the port.
+  task automatic disable_with_msix_waiting(int q, int other);
+    for (int i = 0; i < 3; i++) begin
+      provoke_msix(other);
+    end
+    knobs.msix_ready_pct = 0;
+    provoke_msix(q);
+    fork
+      begin
+        bench::wait_cycles(300);
+        knobs.msix_ready_pct = 100;
+      end
+      bench::disable_queue(q);
+    join
+    bench::enable_queue(q);
+  endtask
+
+  // All sixteen queues of one group are set up one after the other while
+  // those before them carry traffic. Sizes alternate between 32 and 1024, so
+  // every size bit of a queue differs from its neighbours', and each packet
+  // is followed by a doorbell beyond the ring, which a size taken too large
+  // would accept.
+  task automatic commits_in_group(int group);
+    int q;
+    int first;
+    first = active_queues.size();
+    knobs.bogus_doorbell_pct = 100;
+    publish_pct = 1;
+    for (int e = 0; e < 16; e++) begin
+      q = 16 * group + e;
+      bench::setup_queue(q, (e % 2 == 0) ? 32 : 1024, ALLOC_RANDOM, USED_EVENT_EVERY, 1, 1, 1);
+      queues[q].budget = 1000;
+      active_queues.push_back(q);
+    end
+    bench::wait_cycles(400);
+    for (int i = first; i < active_queues.size(); i++) begin
+      queues[active_queues[i]].budget = 0;
+    end
+    bench::wait_drained(100000, "commits in a group");
+    knobs.bogus_doorbell_pct = 0;
+  endtask
 
   task automatic run_ring();
     int        q;
@@ -1002,14 +1245,15 @@ module txe_tb;
     bench::reg_write(REG_QUEUE_SELECT, q);
     bench::reg_expect(REG_ENABLE, 1);
 
+    // disable while an MSI-X request of the queue waits at the port
+    disable_with_msix_waiting(q, other);
+
     // second access while a disable waits
     knobs.cpl_delay_min = 400;
     knobs.cpl_delay_max = 600;
     queues[q].budget = 40;
     bench::wait_cycles(300);
     queues[q].budget = 0;
-    queues[q].disabling = 1;
-    queues[q].enabled = 0;
     bench::reg_write(REG_QUEUE_SELECT, q);
     ring_requests.push_back('{write: 1, node: NODE_ID, address: REG_ENABLE, data: 0, second_while_busy: 0});
     bench::wait_cycles(40);
@@ -1030,9 +1274,9 @@ module txe_tb;
         if (!queue_quiet(q)) begin
           fail($sformatf("queue %0d: disable answered before quiet: %s", q, quiet_reason(q)));
         end
+        queues[q].enabled = 0;
       end
     end
-    queues[q].disabling = 0;
     bench::reg_expect(REG_RUN_LIMIT, 3);
     bench::reg_expect(REG_ENABLE, 0);
     knobs.cpl_delay_min = 4;
@@ -1040,6 +1284,8 @@ module txe_tb;
 
     // disable of a disabled queue
     bench::reg_write(REG_ENABLE, 0);
+
+    commits_in_group(2);
 
     // accesses refused during rst_n
     stop_traffic();

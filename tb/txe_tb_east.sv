@@ -50,7 +50,20 @@ module txe_tb_east
   longint    reset_age;
   longint    release_cycle;
 
+  // Draws made per cycle and per event come from separate streams, so a
+  // shift of one event by a cycle leaves the other draws where they were.
+  random_stream ready_random;
+  random_stream delay_random;
+  random_stream pick_random;
+  random_stream status_random;
+  random_stream msix_random;
+
   initial begin
+    ready_random  = new("command ready");
+    delay_random  = new("completion delay");
+    pick_random   = new("completion pick");
+    status_random = new("completion status");
+    msix_random   = new("msix ready");
     tx_cmd_ready  = 0;
     tx_cpl_valid  = 0;
     tx_cpl_data   = 0;
@@ -97,7 +110,7 @@ module txe_tb_east
       if (!first || number != 0) begin
         fail($sformatf("command of queue %0d starts a packet without first (number %0d)", q, number));
       end
-      if (!queues[q].enabled && !queues[q].disabling) begin
+      if (!queues[q].enabled) begin
         fail($sformatf("command for queue %0d, which is disabled", q));
       end
       current_queue    = q;
@@ -168,7 +181,7 @@ module txe_tb_east
       packets_total++;
       packet_cycles.push_back(cycle);
       completions.push_back('{tag: current_tag,
-                              ready_cycle: cycle + random_between(knobs.cpl_delay_min, knobs.cpl_delay_max)});
+                              ready_cycle: cycle + delay_random.between(knobs.cpl_delay_min, knobs.cpl_delay_max)});
     end
   endfunction
 
@@ -268,7 +281,7 @@ module txe_tb_east
           take_command(tx_cmd_data);
           valid_seen = 0;
         end
-        tx_cmd_ready <= chance(knobs.cmd_ready_pct);
+        tx_cmd_ready <= ready_random.chance(knobs.cmd_ready_pct);
 
         // Completions
         if (completion_driven && tx_cpl_ready) begin
@@ -287,13 +300,13 @@ module txe_tb_east
             if (knobs.reverse_completions) begin
               pick = candidates[candidates.size() - 1];
             end else begin
-              pick = candidates[$urandom_range(candidates.size() - 1, 0)];
+              pick = candidates[pick_random.below(candidates.size())];
             end
             entry = completions[pick];
             completions.delete(pick);
             completion_driven = 1;
             completion_tag = entry.tag;
-            status = chance(knobs.cpl_error_pct) ? 16'($urandom_range(16'hFFFF, 1)) : 16'h0000;
+            status = status_random.chance(knobs.cpl_error_pct) ? 16'(status_random.between(1, 16'hFFFF)) : 16'h0000;
             tx_cpl_data <= {9'(entry.tag), status};
           end
         end
@@ -303,7 +316,7 @@ module txe_tb_east
         if (tx_msix_valid && tx_msix_ready) begin
           take_msix(tx_msix_vector);
         end
-        tx_msix_ready <= chance(knobs.msix_ready_pct);
+        tx_msix_ready <= msix_random.chance(knobs.msix_ready_pct);
       end
     end
   end

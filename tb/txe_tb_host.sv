@@ -85,6 +85,26 @@ module txe_tb_host
   write_t writes [$];
   longint last_ack_cycle;
 
+  // Draws made per cycle and per event come from separate streams, so a
+  // shift of one event by a cycle leaves the other draws where they were.
+  random_stream latency_random;
+  random_stream filler_random;
+  random_stream gap_random;
+  random_stream pick_random;
+  random_stream ready_random;
+  random_stream ack_random;
+  random_stream doorbell_random;
+
+  initial begin
+    latency_random  = new("read latency");
+    filler_random   = new("read filler");
+    gap_random      = new("beat gap");
+    pick_random     = new("beat pick");
+    ready_random    = new("write ready");
+    ack_random      = new("write ack");
+    doorbell_random = new("doorbell gap");
+  end
+
 
   // ===========================================================================
   // Read request checks
@@ -168,7 +188,7 @@ module txe_tb_host
       fail($sformatf("read at %h (tag %0d) outside every queue's rings", address, tag));
       return;
     end
-    if (!queues[q].enabled && !queues[q].disabling) begin
+    if (!queues[q].enabled) begin
       fail($sformatf("queue %0d: read at %h (tag %0d) while the queue is disabled", q, address, tag));
     end
 
@@ -182,6 +202,9 @@ module txe_tb_host
         check_avail_read(q, address, length);
       end else begin
         fail($sformatf("queue %0d: fetch read at %h is neither an avail entry nor a descriptor", q, address));
+      end
+      if (queues[q].known_moves == 0) begin
+        fail($sformatf("queue %0d: fetch read at %h before any doorbell or read-back moved the known index", q, address));
       end
       queues[q].reads_out++;
     end else if (tag >= EVENT_TAG_FIRST && tag < INDEX_TAG_FIRST) begin
@@ -224,7 +247,7 @@ module txe_tb_host
       $display("[cycle %0d] read tag %0d queue %0d kind %0d address %h length %0d known %0d",
                cycle, tag, q, kind, address, length, (q >= 0) ? queues[q].known : 0);
     end
-    latency = knobs.read_latency + random_between(0, knobs.read_jitter);
+    latency = knobs.read_latency + latency_random.between(0, knobs.read_jitter);
     if (latency < 1) begin
       latency = 1;
     end
@@ -245,7 +268,7 @@ module txe_tb_host
 
   function automatic void sample_read(int tag);
     for (int i = 0; i < 256; i++) begin
-      tag_bytes[tag][i] = (i < tag_length[tag]) ? host_memory::read8(tag_address[tag] + 64'(i)) : 8'($urandom());
+      tag_bytes[tag][i] = (i < tag_length[tag]) ? host_memory::read8(tag_address[tag] + 64'(i)) : 8'(filler_random.next());
     end
     tag_sampled[tag] = 1;
   endfunction
@@ -333,6 +356,7 @@ module txe_tb_host
     int        slot;
     bit [15:0] value;
     bit [15:0] position;
+    int        batch;
 
     writes_total++;
     entry.address = address;
@@ -353,7 +377,7 @@ module txe_tb_host
       fail($sformatf("host write at %h outside every queue's used ring", address));
     end else begin
       entry.q = q;
-      if (!queues[q].enabled && !queues[q].disabling) begin
+      if (!queues[q].enabled) begin
         fail($sformatf("queue %0d: host write at %h while the queue is disabled", q, address));
       end
       size = queues[q].size;
@@ -429,6 +453,21 @@ module txe_tb_host
             fail($sformatf("queue %0d: used index %0d covers elements not written (written up to %0d)",
                            q, value, queues[q].used_written));
           end
+
+          // A batch may end early only while the next packet is not done.
+          if (knobs.full_batches) begin
+            batch = ahead(queues[q].cmd_pos, queues[q].used_idx_written);
+            if (batch > 16) begin
+              batch = 16;
+            end
+            if (batch > size - int'(queues[q].used_idx_written) % size) begin
+              batch = size - int'(queues[q].used_idx_written) % size;
+            end
+            if (ahead(value, queues[q].used_idx_written) != batch) begin
+              fail($sformatf("queue %0d: batch from %0d holds %0d elements, %0d were done",
+                             q, queues[q].used_idx_written, ahead(value, queues[q].used_idx_written), batch));
+            end
+          end
           queues[q].used_idx_written = value;
           queues[q].used_idx_out++;
         end
@@ -439,6 +478,10 @@ module txe_tb_host
               ahead(queues[q].known, queues[q].cmd_pos) > queues[q].size) begin
             fail($sformatf("queue %0d: avail_event %0d is not between the next command %0d and the known index %0d",
                            q, value, queues[q].cmd_pos, queues[q].known));
+          end
+          if (queues[q].known_moves == 0) begin
+            fail($sformatf("queue %0d: avail_event %0d written before any doorbell or read-back moved the known index",
+                           q, value));
           end
           queues[q].avail_event_out++;
           avail_event_hook(q, 1);
@@ -453,7 +496,7 @@ module txe_tb_host
       $display("[cycle %0d] write queue %0d kind %0d address %h strobe %h value %0d", cycle, entry.q, entry.kind,
                address, strobe, entry.value);
     end
-    entry.ack_cycle = cycle + random_between(knobs.ack_delay_min, knobs.ack_delay_max);
+    entry.ack_cycle = cycle + ack_random.between(knobs.ack_delay_min, knobs.ack_delay_max);
     if (entry.ack_cycle <= last_ack_cycle) begin
       entry.ack_cycle = last_ack_cycle + 1;
     end
@@ -627,7 +670,7 @@ module txe_tb_host
         // Read data beats
         host_rdata_valid <= 0;
         host_rdata_last  <= 0;
-        if (beat_credits > 0 && !chance(knobs.beat_gap_pct)) begin
+        if (beat_credits > 0 && !gap_random.chance(knobs.beat_gap_pct)) begin
           ready_tags.delete();
           for (int t = 0; t < 64; t++) begin
             if (tag_out[t] && tag_ready[t] <= cycle) begin
@@ -635,12 +678,12 @@ module txe_tb_host
             end
           end
           if (ready_tags.size() > 0) begin
-            tag = ready_tags[$urandom_range(ready_tags.size() - 1, 0)];
+            tag = ready_tags[pick_random.below(ready_tags.size())];
             if (!tag_sampled[tag]) begin
               sample_read(tag);
             end
             for (int i = 0; i < 64; i++) begin
-              beat[8 * i +: 8] = (64 * tag_sent[tag] + i < 256) ? tag_bytes[tag][64 * tag_sent[tag] + i] : 8'($urandom());
+              beat[8 * i +: 8] = (64 * tag_sent[tag] + i < 256) ? tag_bytes[tag][64 * tag_sent[tag] + i] : 8'h00;
             end
             tag_sent[tag]++;
             beat_credits--;
@@ -670,7 +713,7 @@ module txe_tb_host
           end
           apply_known(doorbell.q, doorbell.index, "doorbell");
         end
-        if (doorbell_fifo.size() > 0 && !chance(knobs.doorbell_gap_pct)) begin
+        if (doorbell_fifo.size() > 0 && !doorbell_random.chance(knobs.doorbell_gap_pct)) begin
           host_db_valid <= 1;
           host_db_data  <= {doorbell_fifo[0].index, 9'(doorbell_fifo[0].q)};
         end else begin
@@ -681,7 +724,7 @@ module txe_tb_host
         if (host_wr_valid && host_wr_ready) begin
           take_write(host_wr_addr, host_wr_data, host_wr_strb);
         end
-        host_wr_ready <= chance(knobs.write_ready_pct);
+        host_wr_ready <= ready_random.chance(knobs.write_ready_pct);
 
         // Write acknowledges
         if (host_wack_valid && host_wack_ready) begin

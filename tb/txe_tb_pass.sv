@@ -13,11 +13,13 @@ module txe_tb_pass
 );
 
   // Values sampled on pass_in at the last three edges
-  bit [575:0] history [3];
-  int         edges;
-  int         checked;
+  bit [575:0]   history [3];
+  int           edges;
+  int           checked;
+  random_stream bus_random;
 
   initial begin
+    bus_random = new("pass");
     pass_in = 0;
     edges   = 0;
     checked = 0;
@@ -26,7 +28,7 @@ module txe_tb_pass
   function automatic bit [575:0] random_bus();
     bit [575:0] value;
     for (int i = 0; i < 18; i++) begin
-      value[32 * i +: 32] = $urandom();
+      value[32 * i +: 32] = bus_random.next();
     end
     return value;
   endfunction

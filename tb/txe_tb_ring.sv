@@ -37,7 +37,10 @@ module txe_tb_ring
   int        foreign_total;
   int        responses_total;
 
+  random_stream flit_random;
+
   initial begin
+    flit_random = new("ring");
     ring_in = 0;
     data_pending = 0;
     outstanding = 0;
@@ -57,11 +60,11 @@ module txe_tb_ring
     bit [2:0]  kind;
     bit [7:0]  node;
     bit [31:0] payload;
-    kind = 3'($urandom_range(7, 0));
-    payload = $urandom();
+    kind = 3'(flit_random.below(8));
+    payload = flit_random.next();
     if (kind == KIND_WRITE || kind == KIND_READ) begin
       do begin
-        node = 8'($urandom());
+        node = 8'(flit_random.next());
       end while (node == NODE_ID);
       payload[31:24] = node;
     end
@@ -156,11 +159,11 @@ module txe_tb_ring
             data_forward = forward;
           end
           ring_header_cycle = int'(ring_cycle);
-        end else if (chance(knobs.foreign_flit_pct)) begin
+        end else if (flit_random.chance(knobs.foreign_flit_pct)) begin
           flit = foreign_flit();
           foreign_total++;
-        end else if (chance(20)) begin
-          flit = {1'b0, 35'($urandom())};
+        end else if (flit_random.chance(20)) begin
+          flit = {1'b0, 3'(flit_random.next()), flit_random.next()};
         end
       end
       sent_flit[slot]    = flit;
