@@ -803,19 +803,23 @@ workload         sustained single-descriptor packets over several queues, runs o
                  grant, host read latency 750 ns x READS_IN_FLIGHT / 32, event index on
 latency          the hit case, reached through the read-back hold
 event            used_event moved during a read, publishing during an avail_event write,
-                 rules C2 and C6
+                 rules C2 and C6, rings that straddle 2^61 to 2^63, full batches,
+                 disables in mid-run
 reuse            descriptor reuse within a block of 16 and across a ring lap
 single           RUN_LIMIT = 1 with several busy queues
 setup            enable after reset with random memory contents, disable and re-enable in
-                 mid-traffic, doorbells to a disabled queue
+                 mid-traffic, doorbells to a disabled queue, doorbells beyond the published
+                 index, a disable while the first avail read is outstanding
 sizes            ring sizes 1, 2, 256 and 32768, index wrap at 65536
 chains           long chains across slots, descriptor numbering, last flag
 backpressure     back-pressure and stalls on every interface at once
 reset            each reset alone in mid-traffic and in each cycle of a ring transfer, both
                  together, at the minimum lengths, with an access in the first cycle after
-                 each reset ends
-ring             every register, errors, forwarding, a second access while busy
-readback         late doorbells after a read-back (rule C1), the hold (rule C5)
+                 each reset ends, a ring reset during a disable's wait
+ring             every register, errors, forwarding, a second access while busy, a disable
+                 while an MSI-X request waits, commits across one queue group
+readback         late doorbells after a read-back (rule C1), the hold (rule C5), four holds
+                 at once
 ================ ==========================================================================
 
 The sizes run reaches the 16-bit index wrap only through traffic. Every enable sets the indices
@@ -826,6 +830,9 @@ Verilator.
 The steady window of the workload run starts at packet 800 and ends at the last packet sent
 while every queue still has at least 128 published entries ahead of its next command. The run
 fails if the window holds fewer than 1,000 packets.
+
+Every free-running stimulus draws from its own random stream, seeded from ``+seed`` and the
+stream's name, so that a change of timing in the design does not move the other random choices.
 
 The runs print the figures that the table below lists, and end with ``BENCH PASS``.
 
