@@ -720,7 +720,11 @@ the logic behind it is in reset.
 * ``ring_rst_n`` alone clears the ring side of the node and, through ``ring_reset_core``, the
   core side of the crossing. An access in progress gets no response. The core keeps running, and
   a disable that is waiting for its queue to become quiet goes on, with its response dropped. The
-  core side takes the next access only after that wait ends.
+  core side takes the next access only after that wait ends. An access that the core had started
+  before ``ring_reset_core`` reached it runs to its end and takes effect, with its response
+  dropped, and one that it had not started never runs. The first access after a ring reset can
+  therefore wait as long as a disable does, and other headers meanwhile get RESPONSE ERROR.
+  QUEUE_SELECT and the other core registers keep their values.
 
 The minimum lengths follow from the crossing. When ``rst_n`` falls, the ring side sees
 ``core_reset_ring`` within 3 ``ring_clk`` periods (12 ns) and clears its request, and that change
