@@ -346,8 +346,9 @@ Sign-off runs and the layout flow gave the findings in the table below.
      - The state machine is reset by ``core_reset`` alone. The handshake registers follow
        ``ring_reset_core``, and an access cut off by a ring reset raises no acknowledge
        (commit 506c4c6).
-     - The twelve bench runs pass. A case with a ring reset during a disable's wait is being
-       added to ``+test=reset`` and has not run on this RTL yet.
+     - ``+test=reset`` holds a ring reset during a disable's wait, followed at once by an
+       ENABLE. It passes on this RTL and fails on the RTL before the fix (the ENABLE was answered
+       42 cycles after it was issued, with 14 packets still to retire).
    * - I3
      - The walker decided on the descriptor-cache read data in the cycle of the SRAM read, and
        the bank mux and its wire missed placed timing by 110 ps (run P3).
