@@ -10,8 +10,12 @@ ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
 ![Placement of run P3](runs/place.png)
 
-The block is **not signed off**. The RTL passes its testbench, and the design has been taken through
-detailed placement; clock tree, routing, GDS and the full sign-off have not run yet.
+The block is **not signed off**. The RTL is frozen at commit 506c4c6 (specification section 15).
+Its outline, sized at 54% starting utilization and 1.6:1 from the area after the scan swap, is a
+core of 317.682 x 198.450 um in a die of 322.002 x 202.770 um (65,292.4 um2). The first pass from
+placement through clock tree and global routing to detailed routing ran on the RTL of 458642c,
+which still held two faults fixed since (review findings I1 and I2), and is recorded in
+`runs/first_pass.rst`.
 
 ## Targets and results
 
@@ -21,20 +25,26 @@ views with a 10% derate and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| testbench, twelve runs | all pass | 12 of 12 pass | `signoff --only lock,design,bench` at 3c87490 |
-| sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | 2.37 cycles a packet (miss) | bench run workload at 3c87490 |
-| rate with one packet a grant | 2 cycles a packet (specification) | 16.5 cycles a packet (miss) | bench run single at 3c87490 |
-| doorbell to command on a held queue | at most 12 cycles | 10 cycles | bench run latency at 3c87490 |
-| cells (plan) | about 52,000 | 126,955 with macros, 28,961 flip-flops (far over) | synthesis of run P3 (d5d7845) |
-| setup at SS, after placement | WNS no worse than -56 ps (5% of the period) | -109.9 ps, TNS -11.8 ns (miss) | run P3 (d5d7845), ideal clocks, no repair_timing |
-| starting utilization | 54% | 54.08% (netlist cells and macros over the core) | run P3 |
-| outline aspect | 1.6:1 | 317.1 x 198.5 um core, 1.598 | run P3 |
-| SLVT share | at most 28% of cells | 6.3% | run P3 |
-| scan chains | 16 chains of at most 1,000 flip-flops | 16 chains, up to 1,920 flip-flops (pending) | run P3 |
-| insertion delay, skew | at most 350 ps, 80 ps | not measured (no clock tree yet) | |
-| hold buffers | under 10% of cell area | not measured (no hold repair yet) | |
+| testbench, twelve runs | all pass | 12 of 12 pass, 26 s | `signoff --only lock,design,bench,coverage` at 7ffb6bb |
+| line and branch coverage | 90% | passes | same run |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30 (miss), 14 of 20 | `signoff --only mutants` at 7ffb6bb |
+| sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | 2.646 cycles a packet (miss) | bench run workload at 7ffb6bb |
+| rate with one packet a grant | 2 cycles a packet (specification) | 14.84 cycles a packet (miss) | bench run single at 7ffb6bb |
+| doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
+| cells (plan) | about 52,000 | 127,136 with macros, 29,119 flip-flops (far over) | synthesis of the frozen RTL (506c4c6) |
+| starting utilization | 54% | 54.00% | floorplan of the frozen RTL |
+| outline aspect | 1.6:1 | 317.682 x 198.450 um core, 1.6008 | floorplan of the frozen RTL |
+| setup at SS, after placement | WNS no worse than -56 ps | -142.1 ps, TNS -7.7 ns (miss) | run P4 (458642c), ideal clocks |
+| setup at SS, after the tree and repair | no negative slack | -15.4 ps (miss) | run C4 (458642c), placement estimates |
+| hold at FF, after the tree and repair | no negative slack | -63.8 ps, TNS -60.8 ns (miss) | run C4 |
+| SLVT share | at most 28% of cells | 6.4% | run C4 |
+| hold buffers | under 10% of cell area | 6.4% (19,605 buffers) | run C4 |
+| insertion delay | at most 350 ps at SS | 504.9 ps (miss) | run C4, flops and macros together |
+| skew | at most 80 ps | 119.8 ps (miss) | run C4 |
+| scan chains | 16 chains of at most 1,000 flip-flops | 16 chains, up to 1,922 flip-flops (pending) | run P4 |
+| global route | no overflow | 2,124 overflowing edges on M2, M4 and M6 (miss) | run G4 |
 | static IR drop | within 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas | clean | not measured | |
 
 ## Layout of the repository
 
@@ -59,9 +69,13 @@ machine's sign-off command `signoff`, which the project needs and does not conta
 
 | command | what it does |
 |---|---|
-| `make test` | CI: model tests, `signoff run signoff/txe.toml --only lock,design,bench`, then the flow through global placement with `signoff --early` and the floorplan check (`.ci/run` calls it) |
+| `make test` | CI: model tests, `signoff run signoff/txe.toml --only lock,design,bench,coverage,mutants`, then the flow through global placement with `signoff --early` and the floorplan check (`.ci/run` calls it) |
 | `make model` | both Murphi models and their broken variants (outside CI, about 4 minutes) |
 | `make synth floorplan place` | the flow through detailed placement into `build/flow/` |
+| `make cts grt route gds` | clock tree and repair, global routing and repair, detailed routing with fill, and the GDS |
+| `make signoff` | the flow to GDS, then `signoff run signoff/txe.toml` in full and the own checks: scan shift, four-state reset check, targets at the floorplan and the final database, hand-off views and the clock report; it fails if any of them fails |
+| `make handoff` | GDS, abstract LEF, netlists, SPEF and a timing model for each corner, and the SDC of each mode, into `build/handoff/` |
+| `make clock-report` | insertion delay and skew by sink group, mode and corner (`build/handoff/txe_clock.rpt`) |
 | `make floorplan-check` | the floorplan and scan targets on the placed database |
 
 The block is flat, so a timing check across a hierarchy has nothing to judge here.
@@ -76,13 +90,17 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
 - The design holds about 127,000 cells and 29,000 flip-flops against the plan's 52,000 and
   14,000. The causes are per-unit structures of the implementation (segment and slot tables, run FIFOs,
   the 512-bit maps and per-queue size flops); the counts by unit are in `runs/flow_first_synthesis.rst`.
-- Placed setup timing misses the 5% target by 54 ps. The worst path runs from a descriptor-cache read
-  into the walker's slot register (`runs/place_p3.rst`); the next change registers the cache output.
+- No routed layout of the frozen RTL exists yet. The first pass (`runs/first_pass.rst`) ran on the RTL
+  of 458642c, whose netlist holds fault I1, so its gate-level runs fail by design.
+- The clock tree misses insertion and skew. Clock gates are clocked about 150 ps before the flops that
+  drive their enables, and the pass-through flops 83 ps after the mean arrival that the port budgets
+  count from, which leaves hold misses that repair could not close.
+- Global routing overflows over the east end of the macro band, where the queue-context and run-state
+  read buses cross it on M6 alone.
 - The sustained rate misses 1.5 cycles a packet. The reads per packet of the workload bound the rate near
   1.66 cycles at 32 tags, and the prefetch issues its reads in bursts far below the tag limit.
 - With one packet a grant the rate is far from the specified 2 cycles, because the run FIFOs hold about
   32 runs, which cannot cover one host latency at one packet a run.
 - The scan chains hold about 1,920 flip-flops each against the plan's 1,000.
-- Mutants are not yet in CI: with no mutant on, the workload run fails on the RTL as Yosys reads it
-  while it passes on the RTL itself (cause not confirmed; see `signoff/pending`). Coverage, gate-level simulation, equivalence and every
-  layout and timing check after placement have not run.
+- Mutants: 24 of 30 are caught against 26. The six survivors change nothing that the specification
+  makes visible at the ports (`signoff/pending`).
