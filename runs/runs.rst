@@ -7,12 +7,16 @@ P0 first full RTL, patched copies detailed  -324.7 ps -102.3 ns -6.1 ps  0.0999 
 P1 second RTL snapshot            detailed  -85.3 ps  -5.8 ns   -4.0 ps  0.0988   not run 35,263 (55%) 129,727
 P2 third RTL snapshot             detailed  -103.5 ps -23.3 ns  -7.1 ps  0.0994   not run 35,434 (56%) 129,680
 P3 RTL at d5d7845                 detailed  -109.9 ps -11.8 ns  -5.7 ps  0.0992   not run 35,582 (57%) 129,405
+P4 RTL at 458642c                 detailed  -142.1 ps -7.7 ns   -8.9 ps           not run 35,572 (56%) 129,465
+C4 P4, tree and repair            cts       -15.4 ps  -0.02 ns  -63.8 ps          not run (59%)        
+G4 C4, no repair                  grt                                    2,124    not run              
 == ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
-``place_third_rtl.rst``, P3 in ``place_p3.rst``. The area of S1 is the synthesis area with macros, and the others give
+``place_third_rtl.rst``, P3 in ``place_p3.rst``, and P4, C4 and G4 in ``first_pass.rst``. The area of S1 is the synthesis area with macros, and the others give
 the design area of the placed database with its utilization of the core. Cells of P0 to P3
-exclude the macros and taps.
+exclude the macros and taps. The overflow column gives the placer's final overflow for the P runs
+and the overflowing global-route edges for G4.
 
 2. Picture
 ----------
