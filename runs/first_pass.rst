@@ -88,3 +88,22 @@ bounds the extra iterations at 10 and passes the overflow on (commit bfbc6f2).
 
 Detailed routing of the G4 database, limited to 12 iterations, was started from the committed
 ``drt.tcl`` with that one change.
+
+5. Logic Checks on the Pass Netlist
+-----------------------------------
+
+The logic group of the sign-off command was run on the synthesised netlist and the netlist of G4,
+which detailed routing does not change (``signoff run signoff/txe.toml -D layout=... --only
+size,equiv,rtl,structure,crossings``, RTL at f00a4c1):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 68 s
+   PASS  structure    7 of 7 items passed, 77 s
+   PASS  equiv        6 of 6 items passed, 144 s
+   PASS  crossings    8 of 8 items passed, 189 s
+   FAIL  rtl          3 of 6 items passed, 700 s
+           fail registers: 5644 of 28967 registers' next states differ from the RTL
+
+The netlist equals its synthesis through scan insertion, tree and repair. The rtl check fails as
+expected, since the layout is older than the frozen RTL (fixes I1, I2 and I3).
