@@ -107,3 +107,15 @@ size,equiv,rtl,structure,crossings``, RTL at f00a4c1):
 
 The netlist equals its synthesis through scan insertion, tree and repair. The rtl check fails as
 expected, since the layout is older than the frozen RTL (fixes I1, I2 and I3).
+
+The gate-level check ran on the same two netlists with the bench of 7ffb6bb (``--only gatesim``):
+
+.. code-block:: text
+
+   FAIL  gatesim      4 of 24 items passed, 1055 s
+           fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after:
+           [cycle 9838] CHECK FAILED: queue 5 position 10 descriptor 0
+
+Every failing run shows the descriptor of the neighbouring avail entry at a position that a fill
+with an odd offset wrote, which is fault I1 of this netlist. The netlist of the frozen RTL has not
+been simulated at the gate level.
