@@ -83,11 +83,25 @@ y = 30 to 85 um), where the read-data buses of the queue-context and run-state m
 band. M2 and M4 are blocked over the macros, so M6 carries them alone there. The grid stage now
 bounds the extra iterations at 10 and passes the overflow on (commit bfbc6f2).
 
-4. Detailed Route
------------------
+4. Detailed Route (R4, failed)
+------------------------------
 
-Detailed routing of the G4 database, limited to 12 iterations, was started from the committed
-``drt.tcl`` with that one change.
+Detailed routing was started on the G4 database although global routing had left overflow, to
+reach a GDS for a first sign-off run. It was started from ``drt.tcl`` with the iterations cut,
+first to 12 and then, to finish in time, to the first iteration alone, on 8 threads. The second
+start ran out of memory 67 minutes in, at 70% of the first iteration, with 30,734 violations, and
+was killed by the kernel at 49.0 GB of resident memory on a 47 GB machine:
+
+.. code-block:: text
+
+       Completing 60% with 30734 violations.
+       elapsed time = 00:46:11, memory = 42550.07 (MB).
+       Completing 70% with 30734 violations.
+       elapsed time = 01:06:39, memory = 43092.50 (MB).
+   Out of memory: Killed process 15723 (openroad.bin) anon-rss:48964404kB
+
+Pin access alone took 20 minutes and 15.9 GB. No routed database, GDS, parasitics, timing,
+power, IR-drop, DRC or LVS result exists from this pass.
 
 5. Logic Checks on the Pass Netlist
 -----------------------------------
@@ -119,3 +133,19 @@ The gate-level check ran on the same two netlists with the bench of 7ffb6bb (``-
 Every failing run shows the descriptor of the neighbouring avail entry at a position that a fill
 with an odd offset wrote, which is fault I1 of this netlist. The netlist of the frozen RTL has not
 been simulated at the gate level.
+
+6. Next Changes
+---------------
+
+The runs above point at the following changes, in this order.
+
+1. Clear the global-route overflow before detailed routing. The read buses of the queue-context
+   and run-state macros cross the east end of the band on M6 alone. Widen the channel that they
+   leave by, or turn those macros so that their pins face the logic they feed, and judge at
+   global route until the overflow is zero.
+2. Cut the hold buffers. Restitching the chains by leaf net (commit 2936321) removes most shift
+   hold misses. The functional misses come from the spread between gated and free branches.
+3. Build a tree with less spread and less insertion: clock gates nearer their leaves, and the
+   pass-through and other port registers balanced to the mean arrival.
+4. Route with fewer threads or a smaller worker region if memory still binds, once the overflow
+   is gone.

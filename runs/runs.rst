@@ -10,13 +10,15 @@ P3 RTL at d5d7845                 detailed  -109.9 ps -11.8 ns  -5.7 ps  0.0992 
 P4 RTL at 458642c                 detailed  -142.1 ps -7.7 ns   -8.9 ps           not run 35,572 (56%) 129,465
 C4 P4, tree and repair            cts       -15.4 ps  -0.02 ns  -63.8 ps          not run (59%)        
 G4 C4, no repair                  grt                                    2,124    not run              
+R4 G4, first iteration only       route                                           30,734
 == ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
-``place_third_rtl.rst``, P3 in ``place_p3.rst``, and P4, C4 and G4 in ``first_pass.rst``. The area of S1 is the synthesis area with macros, and the others give
+``place_third_rtl.rst``, P3 in ``place_p3.rst``, and P4, C4, G4 and R4 in ``first_pass.rst``. The area of S1 is the synthesis area with macros, and the others give
 the design area of the placed database with its utilization of the core. Cells of P0 to P3
 exclude the macros and taps. The overflow column gives the placer's final overflow for the P runs
-and the overflowing global-route edges for G4.
+and the overflowing global-route edges for G4. R4 ran out of memory at 70% of the first routing
+iteration, and its DRC figure is the violation count at that point.
 
 2. Picture
 ----------
