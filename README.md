@@ -13,9 +13,10 @@ ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 The block is **not signed off**. The RTL is frozen at commit 506c4c6 (specification section 15).
 Its outline, sized at 54% starting utilization and 1.6:1 from the area after the scan swap, is a
 core of 317.682 x 198.450 um in a die of 322.002 x 202.770 um (65,292.4 um2). The first pass from
-placement through clock tree and global routing to detailed routing ran on the RTL of 458642c,
-which still held two faults fixed since (review findings I1 and I2), and is recorded in
-`runs/first_pass.rst`.
+placement through clock tree and global routing ran on the RTL of 458642c, which still held two
+faults fixed since (review findings I1 and I2). Its detailed routing, started with global-route
+overflow left, ran out of memory, so no routed database, GDS or full sign-off run exists yet
+(`runs/first_pass.rst`).
 
 ## Targets and results
 
@@ -43,8 +44,12 @@ views with a 10% derate and are estimates.
 | skew | at most 80 ps | 119.8 ps (miss) | run C4 |
 | scan chains | 16 chains of at most 1,000 flip-flops | 16 chains, up to 1,922 flip-flops (pending) | run P4 |
 | global route | no overflow | 2,124 overflowing edges on M2, M4 and M6 (miss) | run G4 |
-| static IR drop | within 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not measured | |
+| detailed route | clean | out of memory at 70% of the first iteration, 30,734 violations (miss) | run R4 |
+| equivalence, structure, crossings | pass | pass | `signoff --only size,equiv,structure,crossings` on the G4 netlist |
+| gate-level runs | all pass | 4 of 24 (fault I1 in that netlist) | `signoff --only gatesim` on the G4 netlist |
+| static IR drop, power | within 3% per rail | not measured (no routed database) | |
+| timing with extracted parasitics | no negative slack | not measured (no routed database) | |
+| DRC, LVS | clean | not measured (no GDS) | |
 
 ## Layout of the repository
 
