@@ -149,3 +149,28 @@ The runs above point at the following changes, in this order.
    pass-through and other port registers balanced to the mean arrival.
 4. Route with fewer threads or a smaller worker region if memory still binds, once the overflow
    is gone.
+
+7. Other Checks
+---------------
+
+On the G4 database, ``signoff run signoff/txe.toml -D layout=... --only
+placement,macros,grid,antenna``:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 27 s
+   PASS  grid         7 of 7 items passed, 166 s
+   PASS  macros       23 of 23 items passed, 198 s
+   N/A   antenna      the kit has no antenna rules
+   figures: die_area_um2=65249 core_area_um2=63001 cell_area_um2=22248
+
+The project's own checks:
+
+.. code-block:: text
+
+   PASS  scan_shift  16 of 16 chains shift 2019 cycles correctly      (netlist of C4)
+   PASS  xcheck  0 unknown values on 9 control outputs over 200 cycles after reset
+                                                                      (synthesis of 506c4c6)
+
+The scan-shift simulation ran on the netlist after the tree and 19,605 hold buffers, with
+zero delays, so it shows the stitching and not the hold margins of the shift paths.

@@ -46,6 +46,9 @@ views with a 10% derate and are estimates.
 | global route | no overflow | 2,124 overflowing edges on M2, M4 and M6 (miss) | run G4 |
 | detailed route | clean | out of memory at 70% of the first iteration, 30,734 violations (miss) | run R4 |
 | equivalence, structure, crossings | pass | pass | `signoff --only size,equiv,structure,crossings` on the G4 netlist |
+| placement, macros, grid | pass | pass | `signoff --only placement,macros,grid` on G4 |
+| scan shift through every chain | all 16 chains | 16 of 16 | `make scan-shift` on the netlist of C4 |
+| no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | `make xcheck` on the synthesis of 506c4c6 |
 | gate-level runs | all pass | 4 of 24 (fault I1 in that netlist) | `signoff --only gatesim` on the G4 netlist |
 | static IR drop, power | within 3% per rail | not measured (no routed database) | |
 | timing with extracted parasitics | no negative slack | not measured (no routed database) | |
