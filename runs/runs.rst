@@ -11,10 +11,11 @@ P4 RTL at 458642c                 detailed  -142.1 ps -7.7 ns   -8.9 ps         
 C4 P4, tree and repair            cts       -15.4 ps  -0.02 ns  -63.8 ps          not run (59%)        
 G4 C4, no repair                  grt                                    2,124    not run              
 R4 G4, first iteration only       route                                           30,734
+P5 frozen RTL at 506c4c6          detailed  -60.6 ps  -0.78 ns  -8.1 ps           not run 35,577 (56%) 129,272
 == ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
-``place_third_rtl.rst``, P3 in ``place_p3.rst``, and P4, C4, G4 and R4 in ``first_pass.rst``. The area of S1 is the synthesis area with macros, and the others give
+``place_third_rtl.rst``, P3 in ``place_p3.rst``, P4, C4, G4 and R4 in ``first_pass.rst``, and P5 in ``place_p5.rst``. The area of S1 is the synthesis area with macros, and the others give
 the design area of the placed database with its utilization of the core. Cells of P0 to P3
 exclude the macros and taps. The overflow column gives the placer's final overflow for the P runs
 and the overflowing global-route edges for G4. R4 ran out of memory at 70% of the first routing
@@ -23,5 +24,5 @@ iteration, and its DRC figure is the violation count at that point.
 2. Picture
 ----------
 
-``place.png`` shows P3 after detailed placement, with the macro band along the south edge of the
+``place.png`` shows P5 after detailed placement, with the macro band along the south edge of the
 core and the five channels between its columns.

@@ -8,7 +8,7 @@ MSI-X requests where the event-index test asks for one. A register ring node set
 the receive tile's 576-bit host-write bus passes through two register stages. The block is flat, in
 ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
-![Placement of run P3](runs/place.png)
+![Placement of run P5, the frozen RTL](runs/place.png)
 
 The block is **not signed off**. The RTL is frozen at commit 506c4c6 (specification section 15).
 Its outline, sized at 54% starting utilization and 1.6:1 from the area after the scan swap, is a
@@ -35,7 +35,7 @@ views with a 10% derate and are estimates.
 | cells (plan) | about 52,000 | 127,136 with macros, 29,119 flip-flops (far over) | synthesis of the frozen RTL (506c4c6) |
 | starting utilization | 54% | 54.00% | floorplan of the frozen RTL |
 | outline aspect | 1.6:1 | 317.682 x 198.450 um core, 1.6008 | floorplan of the frozen RTL |
-| setup at SS, after placement | WNS no worse than -56 ps | -142.1 ps, TNS -7.7 ns (miss) | run P4 (458642c), ideal clocks |
+| setup at SS, after placement | WNS no worse than -56 ps | -60.6 ps, TNS -0.78 ns (4.6 ps beyond) | run P5 (frozen RTL 506c4c6), ideal clocks |
 | setup at SS, after the tree and repair | no negative slack | -15.4 ps (miss) | run C4 (458642c), placement estimates |
 | hold at FF, after the tree and repair | no negative slack | -63.8 ps, TNS -60.8 ns (miss) | run C4 |
 | SLVT share | at most 28% of cells | 6.4% | run C4 |
