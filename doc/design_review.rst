@@ -357,3 +357,15 @@ Sign-off runs and the layout flow gave the findings in the table below.
        longer (commit 056c1cd).
      - ``+test=latency`` measures 11 cycles against 12. Placed timing of this RTL has not run
        yet.
+   * - I4
+     - The band of R10 left a 79 um logic column east of the macros. The read buses of the queue
+       context and run state crossed the run-state and completion-queue columns on M6, the only
+       east-west layer over the macros, to reach the completion logic in that column: 2,124
+       global-route edges overflowed there (run G4).
+     - serious
+     - The band fills the core's width: each channel is 8 um plus a share of the spare width in
+       proportion to the macro pins that face it (13.7 to 28.5 um), and the completion queue
+       faces a pin channel of its own in the east column (plan section 7.1). This changes the
+       channel widths of R10, 8 to 10 um, which came from a core of 267 um.
+     - The floorplan check in CI (channels of 8 to 40 um) and the global route of the new
+       placement, recorded in ``runs/``.

@@ -534,24 +534,35 @@ to east, with the widths, is given in the table below.
 =========================== ============ ============================================
 column or channel           width (um)   contents
 =========================== ============ ============================================
-west pass-through column    6.0          stage 1 of the pass-through, no macros
+west pass-through column    6.048        stage 1 of the pass-through, no macros
 avail cache, pair           2 x 8.36     two stacks of two, pins into channel 1
-channel 1                   8.0 to 9.5
+channel 1                   13.672       308 macro pins
 descriptor cache            4 x 16.72    two pairs, pins into channels 2 and 3
-channels 2 and 3            8.0 to 9.5
+channels 2 and 3            18.704       538 macro pins each
 queue context               2 x 33.25    either side of channel 4
-channel 4                   8.0 to 9.5   ring pins and ``ring_clk`` tree
+channel 4                   28.526       1,050 macro pins, ring pins and the
+                                         ``ring_clk`` tree
 run state, pair             2 x 8.36     two stacks of two, pins into channel 5
-channel 5                   8.0 to 9.5
+channel 5                   24.472       848 macro pins
 completion queue            16.72        one stack of two, pins facing east
-east pass-through column    6.0 or more  stage 2 of the pass-through, the spare width,
-                                         the completion queue's pin channel
+east column                 23.186       the completion queue's pin channel (282
+                                         macro pins), then stage 2 of the
+                                         pass-through in its 6.048 um column
 =========================== ============ ============================================
 
-The 11 macro columns take 183.5 um. With five channels of 8 um and the two pass-through columns the
-band needs at least 235.5 um, and with channels of 10 um it would need 245.5 um, against a core
-width of 267 um. The floorplan script fails if the core is narrower than the band. The channels are
-widened to at most 9.5 um, which leaves the east column about 30 um wide at the estimated outline.
+The 11 macro columns take 183.5 um of the 317.682 um core. Each of the five channels, and the
+completion queue's pin channel, is 8 um wide plus a share of the spare width in proportion to the
+macro signal pins that face it, rounded down to the 0.432 um macro grid (the widths above are
+those that ``flow/scripts/floorplan.tcl`` printed for the frozen RTL's outline). The floorplan
+script fails if the core is narrower than the band with channels of 8 um.
+
+The band fills the core's width, so that no logic stands beside the macros. Over the macros M1
+to M4 are blocked, and the only east-west layer is M6. On the first routed pass the band left a
+79 um logic column east of the macros, with channels of 9.5 um, and the read buses of the queue
+context and run state crossed the run-state and completion-queue columns on M6 to reach the
+completion logic in that column: 2,124 global-route edges overflowed there (run G4,
+``runs/first_pass.rst``). With the band across the core every macro wire leaves its channel
+northward, where M3, M5 and M7 run north-south, over the macros too.
 The run-state stacks are 67.2 um tall, and the rows above them hold run-state logic.
 
 The avail and descriptor caches lie under the fetch unit, the queue context either side of the

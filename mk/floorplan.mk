@@ -18,7 +18,7 @@ floorplan-check:
 # -----------------------------------------------------------------------------
 
 # The placed design is written as a DEF, and a copy has the first
-# fakeram7_256x256 moved 20 um east onto its partner. The check must pass the
+# fakeram7_256x256 moved 45 um east onto its partner. The check must pass the
 # macro checks on the first and fail them, and the run, on the second. A
 # pending row for an item that passes must fail the run. A row for the chain
 # length must turn its FAIL into PENDING, or fail as stale where the chains
@@ -31,7 +31,7 @@ floorplan-check-selftest:
 	echo 'read_db $(abspath $(FLOORPLAN_DB))'                  >  $(FLOORPLAN_SELFTEST)/write_def.tcl
 	echo 'write_def $(abspath $(FLOORPLAN_SELFTEST))/good.def' >> $(FLOORPLAN_SELFTEST)/write_def.tcl
 	openroad -no_init -exit $(FLOORPLAN_SELFTEST)/write_def.tcl > $(FLOORPLAN_SELFTEST)/write_def.log
-	awk '!moved && $$3 == "fakeram7_256x256" { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 20000; break }; moved = 1 } { print }' \
+	awk '!moved && $$3 == "fakeram7_256x256" { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 45000; break }; moved = 1 } { print }' \
 	  $(FLOORPLAN_SELFTEST)/good.def > $(FLOORPLAN_SELFTEST)/bad.def
 	! cmp -s $(FLOORPLAN_SELFTEST)/good.def $(FLOORPLAN_SELFTEST)/bad.def
 

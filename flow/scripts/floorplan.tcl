@@ -183,26 +183,64 @@ foreach {master kind banks orient channel} $columns {
 }
 
 # Macro origins step on a 0.432 um grid, the common multiple of the site
-# width and the M5 pitch. Snapping can add up to one step a column, so the
-# channels aim at 9.5 um and stay under 10.
+# width and the M5 pitch. Snapping can add up to one step a column.
 set keepout     6048
 set grid        432
 set channel_min 8000
-set channel_max 9500
 set snap_slack  [expr {[llength $columns] / 5 * $grid}]
-set band_need   [expr {$column_sum + $channel_count * $channel_min + 2 * $keepout}]
+set band_need   [expr {$column_sum + ($channel_count + 1) * $channel_min + 2 * $keepout}]
 if {$band_need + $snap_slack > $core_width} {
-  error [format "floorplan: the macro band needs %.1f um (%d columns, %d channels of 8 um, two %.1f um columns) but the core is %.1f um wide" \
+  error [format "floorplan: the macro band needs %.1f um (%d columns, %d channels and the east pin channel of 8 um, two %.1f um columns) but the core is %.1f um wide" \
     [expr {($band_need + $snap_slack) / double($dbu)}] [expr {[llength $columns] / 5}] $channel_count \
     [expr {$keepout / double($dbu)}] [expr {$core_width / double($dbu)}]]
 }
-set channel [expr {min($channel_max, ($core_width - $column_sum - 2 * $keepout - $snap_slack) / $channel_count)}]
+
+# -----------------------------------------------------------------------------
+# Channel widths from the pins that face them
+# -----------------------------------------------------------------------------
+
+# No logic stands beside the band, so every macro wire leaves through a
+# channel and then runs north over the macros, where M5 and M7 are free;
+# over the macros only M6 runs east to west. Each channel, and the completion
+# queue's pin channel in the east column, is 8 um wide plus a share of the
+# width left over in proportion to the signal pins that face it.
+proc signal_pins {master} {
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set column_pins {}
+foreach {master kind banks orient channel} $columns {
+  lappend column_pins [expr {[llength $banks] * [signal_pins [$db findMaster $master]]}]
+}
+set facing_pins {}
+set index 0
+foreach {master kind banks orient channel} $columns {
+  if {$channel} {
+    lappend facing_pins [expr {[lindex $column_pins $index] + [lindex $column_pins [expr {$index + 1}]]}]
+  }
+  incr index
+}
+lassign [lrange $columns end-4 end] last_master last_kind last_banks last_orient
+set east_pins [expr {$last_orient eq "MY" ? [lindex $column_pins end] : 0}]
+
+set spare      [expr {$core_width - $band_need - $snap_slack}]
+set total_pins [expr {[tcl::mathop::+ {*}$facing_pins] + $east_pins}]
+set channel_widths [lmap pins $facing_pins {
+  expr {$channel_min + $spare * $pins / $total_pins / $grid * $grid}
+}]
 
 # Place columns
 set x        [expr {$core_left + $keepout}]
 set band_top $core_bottom
 set channels {}
 set used     0
+set index    0
 foreach {master kind banks orient has_channel} $columns {
   set width [[$db findMaster $master] getWidth]
   set y     $core_bottom
@@ -218,7 +256,8 @@ foreach {master kind banks orient has_channel} $columns {
   set right    [expr {$x + $width}]
   set x        $right
   if {$has_channel} {
-    set x [expr {$x + $channel}]
+    set x [expr {$x + [lindex $channel_widths $index]}]
+    incr index
   }
   set x [expr {($x + $grid - 1) / $grid * $grid}]
   if {$has_channel} {
@@ -251,6 +290,13 @@ foreach {channel_left channel_right} $channels {
 set mouth 10000
 foreach {channel_left channel_right} $channels {
   set blockage [odb::dbBlockage_create $block $channel_left $core_bottom $channel_right [expr {$band_top + $mouth}]]
+  $blockage setSoft
+}
+
+# The completion queue's pin channel, between its column and the east
+# pass-through column, is kept the same way.
+if {$east_pins} {
+  set blockage [odb::dbBlockage_create $block $right $core_bottom [expr {$core_right - $keepout}] [expr {$band_top + $mouth}]]
   $blockage setSoft
 }
 
