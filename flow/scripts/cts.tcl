@@ -64,6 +64,45 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# On one placement the latency balancing left a clock gate's CLK pin
+# unconnected. Such a gate joins the net of the nearest connected gate,
+# whose place in the tree matches its own.
+set gates     {}
+set orphans   {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+    lappend orphans $inst
+  } else {
+    lappend gates $inst
+  }
+}
+foreach orphan $orphans {
+  lassign [$orphan getLocation] x y
+  set nearest ""
+  set nearest_distance 1e30
+  foreach gate $gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $gate
+      set nearest_distance $distance
+    }
+  }
+  set net [[$nearest findITerm CLK] getNet]
+  [$orphan findITerm CLK] connect $net
+  puts [format "cts: %s had no clock after the build, joined %s of %s (%.1f um away)" \
+    [$orphan getName] [$net getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] eq "NULL"} {
+    error "cts: [$inst getName] has no clock after the build"
+  }
+}
+
 # =============================================================================
 # Macro clock pins on the tree
 # =============================================================================
@@ -135,12 +174,15 @@ set median_arrival [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
 set macro_target   [expr {$median_arrival - 20.0}]
 puts [format "cts: median flop arrival %.1f ps, macro target %.1f ps" $median_arrival $macro_target]
 
-# A first hook-up on the nearest tap measures the delay of the macro's own
-# buffer and wire. The second picks, among taps within 80 um, the one whose
-# arrival plus that delay comes nearest the target.
+# A first hook-up of every macro on its nearest tap measures the delay of
+# the macro's own buffer and wire. The second picks, among taps within
+# 80 um, the one whose arrival plus that delay comes nearest the target.
+# One extra BUFx4 load on a tree net barely moves its arrival, so both
+# rounds read one estimate each.
 set ::timer_pins [timer_pins]
 set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set reach        [expr {80 * $dbu}]
+set hookups {}
 set index 0
 foreach pins $macro_clock_pins {
   set pin_box [[lindex $pins 0] getBBox]
@@ -164,12 +206,17 @@ foreach pins $macro_clock_pins {
   foreach iterm $pins {
     $iterm connect $net
   }
-
   set first [lindex $near 0 1]
   [$buffer findITerm A] connect [$first getNet]
-  estimate_parasitics -placement
-  set own_delay [expr {[rise_arrival [lindex $pins 0]] - [rise_arrival $first]}]
+  lappend hookups [list $pins $buffer $near $first]
+  incr index
+}
+estimate_parasitics -placement
 
+set choices {}
+foreach hookup $hookups {
+  lassign $hookup pins buffer near first
+  set own_delay [expr {[rise_arrival [lindex $pins 0]] - [rise_arrival $first]}]
   set best $first
   set best_error 1e30
   foreach candidate $near {
@@ -183,12 +230,18 @@ foreach pins $macro_clock_pins {
       set best_error $error
     }
   }
+  lappend choices [list $pins $buffer $best]
+}
+foreach choice $choices {
+  lassign $choice pins buffer best
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [$best getNet]
-  estimate_parasitics -placement
+}
+estimate_parasitics -placement
+foreach choice $choices {
+  lassign $choice pins buffer best
   puts [format "cts: %s on %s, arrival %.1f ps" [[[lindex $pins 0] getInst] getName] [[$best getNet] getName] \
     [rise_arrival [lindex $pins 0]]]
-  incr index
 }
 
 global_connect
