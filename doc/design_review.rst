@@ -369,3 +369,11 @@ Sign-off runs and the layout flow gave the findings in the table below.
        channel widths of R10, 8 to 10 um, which came from a core of 267 um.
      - The floorplan check in CI (channels of 8 to 40 um) and the global route of the new
        placement, recorded in ``runs/``.
+   * - I5
+     - On a miss with no free slot, ``txe_desc_cache`` lets the walker take a slot that is only
+       quiet, which can be a slot pinned by a run in flight. Section 4.3 says that such slots are
+       not replaced. Found by reading the RTL, not by a test.
+     - open
+     - None yet. The specification or the RTL must settle which rule holds.
+     - No test. A bench case needs all 64 slots swept within the hold time of a run, which the
+       bench does not generate.

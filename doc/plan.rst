@@ -816,15 +816,18 @@ run              content
 ================ ==========================================================================
 workload         sustained single-descriptor packets over several queues, runs of 16 a
                  grant, host read latency 750 ns x READS_IN_FLIGHT / 32, event index on
-latency          the hit case, reached through the read-back hold
+latency          the hit case, reached through the read-back hold, a held run on a
+                 32,768-entry ring that crosses an avail row
 event            used_event moved during a read, publishing during an avail_event write,
                  rules C2 and C6, rings that straddle 2^61 to 2^63, full batches,
-                 disables in mid-run
+                 disables in mid-run, disables of queues whose idle notice waits behind
+                 those of other queues
 reuse            descriptor reuse within a block of 16 and across a ring lap
 single           RUN_LIMIT = 1 with several busy queues
 setup            enable after reset with random memory contents, disable and re-enable in
                  mid-traffic, doorbells to a disabled queue, doorbells beyond the published
-                 index, a disable while the first avail read is outstanding
+                 index, a disable while the first avail read is outstanding, a disable
+                 while the later beats of an avail read are held back
 sizes            ring sizes 1, 2, 256 and 32768, index wrap at 65536
 chains           long chains across slots, descriptor numbering, last flag
 backpressure     back-pressure and stalls on every interface at once

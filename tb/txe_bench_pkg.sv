@@ -65,6 +65,7 @@ package txe_bench_pkg;
     int  request_credits;
     int  credit_delay;
     int  beat_gap_pct;
+    int  avail_beat_hold;     // cycles between the first and second beat of an avail read
     int  write_ready_pct;
     int  ack_delay_min;
     int  ack_delay_max;
@@ -91,6 +92,7 @@ package txe_bench_pkg;
     knobs.request_credits   = 16;
     knobs.credit_delay      = 2;
     knobs.beat_gap_pct      = 0;
+    knobs.avail_beat_hold   = 0;
     knobs.write_ready_pct   = 100;
     knobs.ack_delay_min     = 4;
     knobs.ack_delay_max     = 12;
@@ -1061,10 +1063,12 @@ package txe_bench_pkg;
     // clears somewhere between the header and the response, so the queue is
     // counted as enabled until the response and the doorbells and read-backs
     // of that window are applied as if the engine took them.
-    static task disable_queue(int q, int timeout = 20000);
+    static task disable_queue(int q, int timeout = 20000, bit selected = 0);
       bit [2:0]  kind;
       bit [31:0] payload;
-      reg_write(REG_QUEUE_SELECT, q);
+      if (!selected) begin
+        reg_write(REG_QUEUE_SELECT, q);
+      end
       ring_access(1, REG_ENABLE, 0, kind, payload, timeout);
       if (kind != KIND_OK) begin
         fail($sformatf("queue %0d: disable answered with kind %0d", q, kind));
@@ -1196,13 +1200,24 @@ package txe_bench_pkg;
       doorbell_t doorbell;
       longint    start;
       int        latency;
+      bit [15:0] held_end;
+      int        held_reads;
+      longint    reads_quiet;
 
       // The held run's avail and descriptor reads take two host latencies
-      // after the read-back; the doorbell is released once they are in.
+      // after the read-back. The doorbell is released once the queue has had
+      // no fetch read out or issued for 40 cycles, well beyond the time from
+      // an avail beat to the descriptor read that follows it.
       start = cycle;
-      while (queues[q].readback_moved_cycle < start || queues[q].reads_out != 0 ||
+      reads_quiet = cycle;
+      held_reads = queues[q].avail_reads + queues[q].desc_reads;
+      while (queues[q].readback_moved_cycle < start || cycle - reads_quiet < 40 ||
              cycle < queues[q].readback_moved_cycle + 2 * knobs.read_latency + 40) begin
         @(cycle);
+        if (queues[q].reads_out != 0 || queues[q].avail_reads + queues[q].desc_reads != held_reads) begin
+          reads_quiet = cycle;
+          held_reads = queues[q].avail_reads + queues[q].desc_reads;
+        end
         if (cycle - start > 4000) begin
           fail($sformatf("queue %0d: no read-back moved the known index before the release", q));
           return;
@@ -1228,6 +1243,7 @@ package txe_bench_pkg;
         doorbell.q = q;
         doorbell.index = host_memory::read16(queues[q].avail_addr + 2);
       end
+      held_end = queues[q].known;
       doorbell_fifo.push_back(doorbell);
 
       start = cycle;
@@ -1242,6 +1258,21 @@ package txe_bench_pkg;
       $display("queue %0d: doorbell to command %0d cycles", q, latency);
       if (latency > hit_latency_max) begin
         hit_latency_max = latency;
+      end
+
+      // The scripted held runs are single descriptors, so the head stage
+      // requests every slot they use before the release and the walker
+      // needs no read of its own.
+      while (queues[q].cmd_pos != held_end) begin
+        @(cycle);
+        if (cycle - start > 4000) begin
+          fail($sformatf("queue %0d: held run not sent up to %0d after its release", q, held_end));
+          return;
+        end
+      end
+      if (queues[q].avail_reads + queues[q].desc_reads != held_reads) begin
+        fail($sformatf("queue %0d: %0d fetch reads for the held run after its release",
+                       q, queues[q].avail_reads + queues[q].desc_reads - held_reads));
       end
     endtask
 

@@ -444,6 +444,87 @@ module txe_tb;
     end
     bench::wait_drained(200000, "event");
     move_used_event = 0;
+
+    disables_behind_idle_notices();
+  endtask
+
+  // Seven queues and then a target send one packet each while the host
+  // write port is not ready, so that the idle notices of the seven queues
+  // stand ahead of the target's in the idle FIFOs. Once the port opens, their
+  // avail_event writes, avail-index reads and event tests keep the side
+  // requests busy while the target's packet retires and is tested. The target
+  // is disabled just after its doorbell, and the disable must wait for its
+  // own avail_event write as well. The target sits just above a loader, so
+  // that the event scan reaches it early. The rounds start at different
+  // phases of the scan, and every other round follows one more idle
+  // transition, so that the target's notice takes either entry of the
+  // completion unit's idle FIFO.
+  task automatic disables_behind_idle_notices();
+    int     q;
+    int     target;
+    int     loaders[$];
+    longint start;
+
+    knobs.read_latency       = 4;
+    knobs.read_jitter        = 0;
+    knobs.cpl_delay_min      = 1;
+    knobs.cpl_delay_max      = 2;
+    knobs.ack_delay_min      = 1;
+    knobs.ack_delay_max      = 2;
+    knobs.bogus_doorbell_pct = 0;
+    for (int i = 0; i < 7; i++) begin
+      q = spread_queue(i + 30);
+      bench::setup_queue(q, 64, ALLOC_IN_ORDER, USED_EVENT_EVERY);
+      loaders.push_back(q);
+      active_queues.push_back(q);
+    end
+    target = loaders[1] + 20;
+    bench::setup_queue(target, 64, ALLOC_IN_ORDER, USED_EVENT_EVERY);
+    active_queues.push_back(target);
+
+    for (int round = 0; round < 16; round++) begin
+      if (round % 2 == 1) begin
+        publish_chain(loaders[0], 1);
+        void'(publish_batch(loaders[0], 0));
+        ring_doorbell(loaders[0], queues[loaders[0]].avail_idx);
+        bench::wait_drained(20000, "one idle transition");
+      end
+      if (round > 0) begin
+        bench::enable_queue(target);
+      end
+      bench::wait_cycles(round);
+
+      knobs.write_ready_pct = 0;
+      foreach (loaders[i]) begin
+        publish_chain(loaders[i], 1);
+        void'(publish_batch(loaders[i], 0));
+        ring_doorbell(loaders[i], queues[loaders[i]].avail_idx);
+      end
+      while (doorbell_fifo.size() != 0) begin
+        @(cycle);
+      end
+      bench::wait_cycles(20);
+
+      start = cycle;
+      publish_chain(target, 1);
+      void'(publish_batch(target, 0));
+      ring_doorbell(target, queues[target].avail_idx);
+      while (queues[target].doorbell_cycle < start) begin
+        @(cycle);
+        if (cycle - start > 2000) begin
+          fail($sformatf("queue %0d: doorbell not taken", target));
+          break;
+        end
+      end
+      fork
+        bench::disable_queue(target, 20000, 1);
+        begin
+          bench::wait_cycles(120);
+          knobs.write_ready_pct = 100;
+        end
+      join
+      bench::wait_drained(20000, "disables behind idle notices");
+    end
   endtask
 
   // ===========================================================================
@@ -517,6 +598,11 @@ module txe_tb;
   // first avail read is held out by a long latency when the disable arrives.
   // The disable must wait for that read. The enable that follows clears the
   // pending state, so with no doorbell the queue must stay silent.
+  //
+  // The queue restarts at position 0 so that the avail read spans four
+  // beats, and the host holds back the beats after the first. The claimed
+  // runs need only the first segment, so they finish while the rest of the
+  // read is still out, and the disable must go on waiting for it.
   task automatic disable_with_read_out(int q);
     longint start;
     int     latency;
@@ -530,9 +616,12 @@ module txe_tb;
         return;
       end
     end
+    bench::disable_queue(q);
+    bench::enable_queue(q);
 
     latency = knobs.read_latency;
-    knobs.read_latency = 400;
+    knobs.read_latency    = 400;
+    knobs.avail_beat_hold = 2000;
     bench::reg_write(REG_RUN_LIMIT, 1);
     for (int i = 0; i < 100; i++) begin
       publish_chain(q, 1);
@@ -549,7 +638,8 @@ module txe_tb;
       end
     end
     bench::disable_queue(q);
-    knobs.read_latency = latency;
+    knobs.read_latency    = latency;
+    knobs.avail_beat_hold = 0;
     bench::reg_write(REG_RUN_LIMIT, 16);
 
     bench::enable_queue(q);

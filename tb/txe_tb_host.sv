@@ -686,6 +686,9 @@ module txe_tb_host
               beat[8 * i +: 8] = (64 * tag_sent[tag] + i < 256) ? tag_bytes[tag][64 * tag_sent[tag] + i] : 8'h00;
             end
             tag_sent[tag]++;
+            if (tag_kind[tag] == READ_AVAIL && tag_sent[tag] == 1 && knobs.avail_beat_hold > 0) begin
+              tag_ready[tag] = cycle + knobs.avail_beat_hold;
+            end
             beat_credits--;
             beats_total++;
             host_rdata_valid <= 1;
