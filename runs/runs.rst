@@ -12,13 +12,18 @@ C4 P4, tree and repair            cts       -15.4 ps  -0.02 ns  -63.8 ps        
 G4 C4, no repair                  grt                                    2,124    not run              
 R4 G4, first iteration only       route                                           30,734
 P5 frozen RTL at 506c4c6          detailed  -60.6 ps  -0.78 ns  -8.1 ps           not run 35,577 (56%) 129,272
+C5 P5, tree and repair (trial)    cts       +1.0 ps   0.0 ns    +11.6 ps          not run                     
+P6 frozen RTL, spread band        detailed  -66.2 ps  -0.19 ns  -9.0 ps           not run 35,575 (56%) 128,715
+C6 P6, tree and repair            cts       +6.4 ps   0.0 ns    +11.2 ps          not run (58%)               
+G6 C6, repair                     grt       +3.7 ps   0.0 ns    +10.7 ps 0        not run                     
 == ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
-``place_third_rtl.rst``, P3 in ``place_p3.rst``, P4, C4, G4 and R4 in ``first_pass.rst``, and P5 in ``place_p5.rst``. The area of S1 is the synthesis area with macros, and the others give
+``place_third_rtl.rst``, P3 in ``place_p3.rst``, P4, C4, G4 and R4 in ``first_pass.rst``, P5 in ``place_p5.rst``, and C5 to G6
+in ``route_pass2.rst``. The area of S1 is the synthesis area with macros, and the others give
 the design area of the placed database with its utilization of the core. Cells of P0 to P3
 exclude the macros and taps. The overflow column gives the placer's final overflow for the P runs
-and the overflowing global-route edges for G4. R4 ran out of memory at 70% of the first routing
+and the overflowing global-route edges for G4 and G6. R4 ran out of memory at 70% of the first routing
 iteration, and its DRC figure is the violation count at that point.
 
 2. Picture
