@@ -115,3 +115,19 @@ repair left no overflow.
 Hold repair added 1,550 buffers, most of them on the host read-data inputs of the fetch unit. One
 shift-path endpoint (``u_ring_node.incoming[31]``, -0.9 ps) resisted repair for about 1,000
 passes, which took 25 minutes, and was met after the final incremental placement.
+
+5. Gate-Level Runs on the Synthesised Netlist
+---------------------------------------------
+
+The gate-level check ran on the synthesised netlist of the frozen RTL with the bench of commit
+36e3f54 (``signoff run signoff/txe.toml --only gatesim -j 2``), while detailed routing was still
+running, so its final-netlist items had no database to read.
+
+.. code-block:: text
+
+   OPEN  gatesim      12 of 13 items passed, 456 s
+           error final/build: files.odb: there is no file build/flow/6_final.odb
+
+Every one of the twelve runs passes on the synthesised netlist from three random starts and from
+all ones. This is the first gate-level result on the frozen RTL, and it shows that fault I1 is
+gone from the netlist.

@@ -29,5 +29,6 @@ iteration, and its DRC figure is the violation count at that point.
 2. Picture
 ----------
 
-``place.png`` shows P5 after detailed placement, with the macro band along the south edge of the
-core and the five channels between its columns.
+``place.png`` shows P6 after detailed placement, with the macro band along the south edge of the
+core across its width, the five channels between its columns and the completion queue's pin
+channel at the east end. Cells are grey, macro blockages blue and the M9 power straps red.

@@ -8,15 +8,15 @@ MSI-X requests where the event-index test asks for one. A register ring node set
 the receive tile's 576-bit host-write bus passes through two register stages. The block is flat, in
 ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
-![Placement of run P5, the frozen RTL](runs/place.png)
+![Placement of run P6, the frozen RTL on the spread macro band](runs/place.png)
 
 The block is **not signed off**. The RTL is frozen at commit 506c4c6 (specification section 15).
 Its outline, sized at 54% starting utilization and 1.6:1 from the area after the scan swap, is a
-core of 317.682 x 198.450 um in a die of 322.002 x 202.770 um (65,292.4 um2). The first pass from
-placement through clock tree and global routing ran on the RTL of 458642c, which still held two
-faults fixed since (review findings I1 and I2). Its detailed routing, started with global-route
-overflow left, ran out of memory, so no routed database, GDS or full sign-off run exists yet
-(`runs/first_pass.rst`).
+core of 317.682 x 198.450 um in a die of 322.002 x 202.770 um (65,292.4 um2). The macro band spans
+the core's width, with channels sized by the macro pins that face them (plan section 7.1). On
+this floorplan the frozen RTL is placed, has its clock tree and is routed globally without
+overflow, with setup and hold met on routed estimates (runs P6, C6 and G6,
+`runs/route_pass2.rst`). Detailed routing of G6 ROUTE_STATUS
 
 ## Targets and results
 
@@ -28,28 +28,31 @@ views with a 10% derate and are estimates.
 |---|---|---|---|
 | testbench, twelve runs | all pass | 12 of 12 pass, 26 s | `signoff --only lock,design,bench,coverage` at 7ffb6bb |
 | line and branch coverage | 90% | passes | same run |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30 (miss), 14 of 20 | `signoff --only mutants` at 7ffb6bb |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | `signoff --only mutants` at 36e3f54 |
 | sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | 2.646 cycles a packet (miss) | bench run workload at 7ffb6bb |
 | rate with one packet a grant | 2 cycles a packet (specification) | 14.84 cycles a packet (miss) | bench run single at 7ffb6bb |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
 | cells (plan) | about 52,000 | 127,136 with macros, 29,119 flip-flops (far over) | synthesis of the frozen RTL (506c4c6) |
 | starting utilization | 54% | 54.00% | floorplan of the frozen RTL |
 | outline aspect | 1.6:1 | 317.682 x 198.450 um core, 1.6008 | floorplan of the frozen RTL |
-| setup at SS, after placement | WNS no worse than -56 ps | -60.6 ps, TNS -0.78 ns (4.6 ps beyond) | run P5 (frozen RTL 506c4c6), ideal clocks |
-| setup at SS, after the tree and repair | no negative slack | -15.4 ps (miss) | run C4 (458642c), placement estimates |
-| hold at FF, after the tree and repair | no negative slack | -63.8 ps, TNS -60.8 ns (miss) | run C4 |
-| SLVT share | at most 28% of cells | 6.4% | run C4 |
-| hold buffers | under 10% of cell area | 6.4% (19,605 buffers) | run C4 |
-| insertion delay | at most 350 ps at SS | 504.9 ps (miss) | run C4, flops and macros together |
-| skew | at most 80 ps | 119.8 ps (miss) | run C4 |
-| scan chains | 16 chains of at most 1,000 flip-flops | 16 chains, up to 1,922 flip-flops (pending) | run P4 |
-| global route | no overflow | 2,124 overflowing edges on M2, M4 and M6 (miss) | run G4 |
-| detailed route | clean | out of memory at 70% of the first iteration, 30,734 violations (miss) | run R4 |
+| setup at SS, after placement | WNS no worse than -56 ps | -66.2 ps, TNS -0.19 ns (10.2 ps beyond) | run P6 (frozen RTL 506c4c6), ideal clocks |
+| setup at SS, after the tree and repair | no negative slack | +6.4 ps | run C6, placement estimates |
+| hold at FF, after the tree and repair | no negative slack | +11.2 ps | run C6 |
+| setup and hold after global routing and repair | no negative slack | +3.7 ps and +10.7 ps | run G6, global-route estimates |
+| SLVT share | at most 28% of cells | 6.98% | run C6 |
+| hold buffers | under 10% of cell area | 3.51% (10,407 buffers) | run C6 |
+| insertion delay | at most 350 ps at SS | 475.8 ps at the flops, 422.7 ps at the macros (miss) | run C6, placement estimates |
+| skew | at most 80 ps | 91.0 ps at the flops (miss), 54.6 ps at the macros | run C6 |
+| skew among port registers | at most 80 ps | 53.2 ps (the 56 ps bound to the mean arrival is judged by the sign-off clocks check, not run yet) | run C6 |
+| scan chains | 16 chains of at most 1,000 flip-flops | 16 chains, up to 1,930 flip-flops (pending) | run P6 |
+| global route | no overflow | no overflow | run G6 |
+| detailed route | clean | ROUTE_ROW | run R6 |
 | equivalence, structure, crossings | pass | pass | `signoff --only size,equiv,structure,crossings` on the G4 netlist |
 | placement, macros, grid | pass | pass | `signoff --only placement,macros,grid` on G4 |
 | scan shift through every chain | all 16 chains | 16 of 16 | `make scan-shift` on the netlist of C4 |
 | no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | `make xcheck` on the synthesis of 506c4c6 |
-| gate-level runs | all pass | 4 of 24 (fault I1 in that netlist) | `signoff --only gatesim` on the G4 netlist |
+| gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | `signoff --only gatesim` on the synthesis of 506c4c6, bench of 36e3f54 |
+| gate-level runs, final netlist | all pass | not run (no routed database) | |
 | static IR drop, power | within 3% per rail | not measured (no routed database) | |
 | timing with extracted parasitics | no negative slack | not measured (no routed database) | |
 | DRC, LVS | clean | not measured (no GDS) | |
@@ -98,17 +101,17 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
 - The design holds about 127,000 cells and 29,000 flip-flops against the plan's 52,000 and
   14,000. The causes are per-unit structures of the implementation (segment and slot tables, run FIFOs,
   the 512-bit maps and per-queue size flops); the counts by unit are in `runs/flow_first_synthesis.rst`.
-- No routed layout of the frozen RTL exists yet. The first pass (`runs/first_pass.rst`) ran on the RTL
-  of 458642c, whose netlist holds fault I1, so its gate-level runs fail by design.
-- The clock tree misses insertion and skew. Clock gates are clocked about 150 ps before the flops that
-  drive their enables, and the pass-through flops 83 ps after the mean arrival that the port budgets
-  count from, which leaves hold misses that repair could not close.
-- Global routing overflows over the east end of the macro band, where the queue-context and run-state
-  read buses cross it on M6 alone.
+- No detailed route has finished. ROUTE_OPEN
+- The clock tree misses insertion (about 476 ps against 350) and flop skew (91 ps against 80). Clock
+  gates and their subtrees add three levels to the tree, and the west pass-through flops are clocked
+  about 80 ps after the mean arrival, so hold repair buffers their inputs.
 - The sustained rate misses 1.5 cycles a packet. The reads per packet of the workload bound the rate near
   1.66 cycles at 32 tags, and the prefetch issues its reads in bursts far below the tag limit.
 - With one packet a grant the rate is far from the specified 2 cycles, because the run FIFOs hold about
   32 runs, which cannot cover one host latency at one packet a run.
 - The scan chains hold about 1,920 flip-flops each against the plan's 1,000.
-- Mutants: 24 of 30 are caught against 26. The six survivors change nothing that the specification
-  makes visible at the ports (`signoff/pending`).
+- Mutants: 27 of 30 are caught. The three survivors change only a claim of zero entries after an
+  enable, an event tag freed in a cycle that no legal beat reaches, and a batch place that no batch
+  reaches.
+- Review row I5: the descriptor cache may replace a quiet slot that a run in flight still pins,
+  which section 4.3 forbids. This was found by reading the RTL and has no test yet.
