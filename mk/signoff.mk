@@ -2,37 +2,59 @@
 # signoff.mk   Full sign-off of the routed block
 # =============================================================================
 
-SIGNOFF_OUT := $(BUILD)/signoff/full
-FINAL_DB    := $(BUILD)/flow/6_final.odb
-OWN_OUT     := $(BUILD)/signoff/own
+SIGNOFF_OUT    := $(BUILD)/signoff/full
+FINAL_DB       := $(BUILD)/flow/6_final.odb
+OWN_OUT        := $(BUILD)/signoff/own
+SIGNOFF_STEPS  := signoff scan-shift xcheck floorplan targets handoff
+SIGNOFF_STATUS := $(SIGNOFF_STEPS) clock-report
 
-.PHONY: signoff signoff-command signoff-own
+.PHONY: signoff signoff-command signoff-steps $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
-# The command and each own script run to the end whatever the others give,
-# and the target fails at the end if any of them failed. The command exits
-# 0 on SIGNOFF OPEN, where every failure is on the pending list.
+# The command and the own steps run side by side and each to its end, whatever
+# the others give, and the target fails at the end if any of them failed or
+# left no status. The command exits 0 on SIGNOFF OPEN, where every failure is
+# on the pending list. Each step's output goes to a file of its own in
+# $(OWN_OUT). SIGNOFF_FLAGS passes options such as --record to the command.
 signoff: gds
-	@mkdir -p $(OWN_OUT)
-	@rm -f $(OWN_OUT)/status.txt
+	@rm -rf $(OWN_OUT)/status
+	@mkdir -p $(OWN_OUT)/status
 	$(MAKE) --no-print-directory $(OWN_OUT)/final_netlist.v
-	-$(MAKE) --no-print-directory signoff-command; echo "signoff      $$?" >> $(OWN_OUT)/status.txt
+	-$(MAKE) --no-print-directory -j $(words $(SIGNOFF_STEPS)) signoff-steps
+	@cat $(OWN_OUT)/status/*
+	@for step in $(SIGNOFF_STATUS); do test -f $(OWN_OUT)/status/$$step || { echo "$$step left no status"; exit 1; }; done
+	@! awk '$$2 != 0 { bad = 1 } END { exit !bad }' $(OWN_OUT)/status/*
+
+signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+signoff-step-signoff:
+	-$(MAKE) --no-print-directory signoff-command > $(OWN_OUT)/signoff.txt 2>&1; \
+	  echo "signoff      $$?" > $(OWN_OUT)/status/signoff
+
+signoff-step-scan-shift:
 	-$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL_DB) SCAN_NETLIST=$(OWN_OUT)/final_netlist.v \
-	  2>&1 | tee $(OWN_OUT)/scan_shift.txt; echo "scan-shift   $${PIPESTATUS[0]}" >> $(OWN_OUT)/status.txt
+	  > $(OWN_OUT)/scan_shift.txt 2>&1; echo "scan-shift   $$?" > $(OWN_OUT)/status/scan-shift
+
+signoff-step-xcheck:
 	-$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(OWN_OUT)/final_netlist.v \
-	  2>&1 | tee $(OWN_OUT)/xcheck.txt; echo "xcheck       $${PIPESTATUS[0]}" >> $(OWN_OUT)/status.txt
+	  > $(OWN_OUT)/xcheck.txt 2>&1; echo "xcheck       $$?" > $(OWN_OUT)/status/xcheck
+
+signoff-step-floorplan:
 	-$(MAKE) --no-print-directory targets TARGETS_DB=$(BUILD)/flow/2_floorplan.odb STAGE=floorplan \
-	  2>&1 | tee $(OWN_OUT)/targets_floorplan.txt; echo "floorplan    $${PIPESTATUS[0]}" >> $(OWN_OUT)/status.txt
+	  > $(OWN_OUT)/targets_floorplan.txt 2>&1; echo "floorplan    $$?" > $(OWN_OUT)/status/floorplan
+
+signoff-step-targets:
 	-$(MAKE) --no-print-directory targets TARGETS_DB=$(FINAL_DB) STAGE=final \
-	  2>&1 | tee $(OWN_OUT)/targets.txt; echo "targets      $${PIPESTATUS[0]}" >> $(OWN_OUT)/status.txt
-	-$(MAKE) --no-print-directory handoff \
-	  2>&1 | tee $(OWN_OUT)/handoff.txt; echo "handoff      $${PIPESTATUS[0]}" >> $(OWN_OUT)/status.txt
-	-$(MAKE) --no-print-directory clock-report \
-	  2>&1 | tee $(OWN_OUT)/clock_report.txt; echo "clock-report $${PIPESTATUS[0]}" >> $(OWN_OUT)/status.txt
-	@cat $(OWN_OUT)/status.txt
-	@! awk '$$2 != 0 { bad = 1 } END { exit !bad }' $(OWN_OUT)/status.txt
+	  > $(OWN_OUT)/targets.txt 2>&1; echo "targets      $$?" > $(OWN_OUT)/status/targets
+
+# The clock report reads the parasitics that the hand-off extracts.
+signoff-step-handoff:
+	-$(MAKE) --no-print-directory handoff > $(OWN_OUT)/handoff.txt 2>&1; \
+	  echo "handoff      $$?" > $(OWN_OUT)/status/handoff
+	-$(MAKE) --no-print-directory clock-report > $(OWN_OUT)/clock_report.txt 2>&1; \
+	  echo "clock-report $$?" > $(OWN_OUT)/status/clock-report
 
 signoff-command:
-	$(SIGNOFF) -j $(CORES) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) -j $(CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 $(OWN_OUT)/final_netlist.v: $(FINAL_DB)
 	@mkdir -p $(@D)

@@ -16,7 +16,7 @@ core of 317.682 x 198.450 um in a die of 322.002 x 202.770 um (65,292.4 um2). Th
 the core's width, with channels sized by the macro pins that face them (plan section 7.1). On
 this floorplan the frozen RTL is placed, has its clock tree and is routed globally without
 overflow, with setup and hold met on routed estimates (runs P6, C6 and G6,
-`runs/route_pass2.rst`). Detailed routing of G6 ROUTE_STATUS
+`runs/route_pass2.rst`). No detailed route of G6 has finished yet, so no routed database, GDS or full sign-off run exists.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ views with a 10% derate and are estimates.
 | skew among port registers | at most 80 ps | 53.2 ps (the 56 ps bound to the mean arrival is judged by the sign-off clocks check, not run yet) | run C6 |
 | scan chains | 16 chains of at most 1,000 flip-flops | 16 chains, up to 1,930 flip-flops (pending) | run P6 |
 | global route | no overflow | no overflow | run G6 |
-| detailed route | clean | ROUTE_ROW | run R6 |
+| detailed route | clean | not finished | run R6 |
 | equivalence, structure, crossings | pass | pass | `signoff --only size,equiv,structure,crossings` on the G4 netlist |
 | placement, macros, grid | pass | pass | `signoff --only placement,macros,grid` on G4 |
 | scan shift through every chain | all 16 chains | 16 of 16 | `make scan-shift` on the netlist of C4 |
@@ -101,7 +101,7 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
 - The design holds about 127,000 cells and 29,000 flip-flops against the plan's 52,000 and
   14,000. The causes are per-unit structures of the implementation (segment and slot tables, run FIFOs,
   the 512-bit maps and per-queue size flops); the counts by unit are in `runs/flow_first_synthesis.rst`.
-- No detailed route has finished. ROUTE_OPEN
+- No detailed route has finished, so timing with extracted parasitics, power, IR drop, DRC and LVS are not measured.
 - The clock tree misses insertion (about 476 ps against 350) and flop skew (91 ps against 80). Clock
   gates and their subtrees add three levels to the tree, and the west pass-through flops are clocked
   about 80 ps after the mean arrival, so hold repair buffers their inputs.
