@@ -126,10 +126,15 @@ $(FLOW_OUT)/5_grt.odb: $(FLOW_OUT)/grt.inputs
 	set -o pipefail; $(OPENROAD) -threads 8 flow/scripts/grt.tcl 2>&1 | tee $(FLOW_LOGS)/5_grt.log
 	test -s $@
 
+# Detailed routing runs alone, on 14 threads. On 8 threads its memory reached
+# 47.7 GB (run R6), so a 48 GB machine needs a swap file for it. How the
+# memory follows the thread count has not been measured.
+ROUTE_THREADS ?= 14
+
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/route.inputs
 	@mkdir -p $(FLOW_LOGS)
 	rm -f $@ $(FLOW_OUT)/6_final.def
-	set -o pipefail; $(OPENROAD) -threads 8 flow/scripts/drt.tcl 2>&1 | tee $(FLOW_LOGS)/6_route.log
+	set -o pipefail; FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/scripts/drt.tcl 2>&1 | tee $(FLOW_LOGS)/6_route.log
 	test -s $@ && test -s $(FLOW_OUT)/6_final.def
 
 # The stream-out is the platform's own, run by the flow's make from its

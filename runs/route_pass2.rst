@@ -131,3 +131,54 @@ running, so its final-netlist items had no database to read.
 Every one of the twelve runs passes on the synthesised netlist from three random starts and from
 all ones. This is the first gate-level result on the frozen RTL, and it shows that fault I1 is
 gone from the netlist.
+
+6. Detailed Route (R6)
+----------------------
+
+``drt.tcl`` on G6 (``make route``, 8 threads). Pin access took another 16 minutes, since the
+database does not keep the access points of the global-route stage. The first iteration took two
+hours and left 78,645 violations, most of them on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1318      0    678      0    120      0     16      0
+   EOL                  0   3683      0   1014      0    789      0     75      0     10      0      0
+   Metal Spacing      432   1866      0   4753      0   2235      0    374      0    116      0      4
+   Recheck             49  10493      0   7659      0   2318      0    419      0    104      0      5
+   Short                0   7205    418   2548     58   2007     86    305     32    290      7      3
+   eolKeepOut           0  19479      0   3453      0   3800      0    378      0     45      0      0
+   [INFO DRT-0267] cpu time = 15:56:29, elapsed time = 02:02:49, memory = 47616.61 (MB), peak = 47724.84 (MB)
+
+The router's resident memory followed the same course as in R4: 17 GB at 10% of the first
+iteration, 38 GB from 30% on, and 47.7 GB at its end, which is the whole memory of the machine. A
+16 GB swap file, added 60 minutes into the route, held the run, and up to 10 GB of it was in use.
+R4, with 2,124 overflowing edges, and R6, with none, reached the same figures at the same
+points, so the memory does not follow the overflow.
+
+R6 went on into its second iteration, which reached 10% in 15 minutes, about the pace of the first.
+At that pace the route would not end within the time left for it, and no routed database, GDS or
+sign-off run on a layout came out of this pass.
+
+7. Next Changes
+---------------
+
+A global route of C6 with the adjustments on M2 and M3 raised to 0.55 and 0.40 (M4 to M7 at 0.25,
+a trial in a session of its own, no repair) ended without overflow after three rounds of extra
+iterations, in 26 minutes instead of 5:
+
+=========== ================ ================
+layer       demand, G6       demand, trial
+=========== ================ ================
+M2          540,008          356,808
+M3          693,569          624,675
+M4          572,936          685,611
+M6          426,987          482,367
+wirelength  1,715,143 um     1,773,022 um
+=========== ================ ================
+
+``grt.tcl`` now uses these adjustments, so that the router finds more of M2 free for pin access,
+where over half of the first iteration's violations lay. Detailed routing now runs on 14 threads.
+Whether the adjustments shorten the route is not known until the next detailed route. If the
+route still misses its time, the placement density (0.685 against a uniform 0.580) is the next
+lever, since the logic band packs its cells more densely than the spread would need.
