@@ -156,9 +156,10 @@ iteration, 38 GB from 30% on, and 47.7 GB at its end, which is the whole memory 
 R4, with 2,124 overflowing edges, and R6, with none, reached the same figures at the same
 points, so the memory does not follow the overflow.
 
-R6 went on into its second iteration, which reached 10% in 15 minutes, about the pace of the first.
-At that pace the route would not end within the time left for it, and no routed database, GDS or
-sign-off run on a layout came out of this pass.
+R6 went on into its second iteration, which reached 10% in 15 minutes. It then reported no further
+progress for 40 minutes, while a global-route trial ran beside it and the machine swapped, and it
+was stopped 2 hours 52 minutes after its start. No routed database, GDS or sign-off run on a layout
+came out of this pass.
 
 7. Next Changes
 ---------------

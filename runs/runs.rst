@@ -16,6 +16,7 @@ C5 P5, tree and repair (trial)    cts       +1.0 ps   0.0 ns    +11.6 ps        
 P6 frozen RTL, spread band        detailed  -66.2 ps  -0.19 ns  -9.0 ps           not run 35,575 (56%) 128,715
 C6 P6, tree and repair            cts       +6.4 ps   0.0 ns    +11.2 ps          not run (58%)               
 G6 C6, repair                     grt       +3.7 ps   0.0 ns    +10.7 ps 0        not run                     
+R6 G6, 8 threads, stopped         route                                           78,645
 == ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -24,7 +25,8 @@ in ``route_pass2.rst``. The area of S1 is the synthesis area with macros, and th
 the design area of the placed database with its utilization of the core. Cells of P0 to P3
 exclude the macros and taps. The overflow column gives the placer's final overflow for the P runs
 and the overflowing global-route edges for G4 and G6. R4 ran out of memory at 70% of the first routing
-iteration, and its DRC figure is the violation count at that point.
+iteration, and its DRC figure is the violation count at that point. R6 was stopped in its second
+iteration, and its DRC figure is the count after the first.
 
 2. Picture
 ----------

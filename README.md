@@ -16,7 +16,10 @@ core of 317.682 x 198.450 um in a die of 322.002 x 202.770 um (65,292.4 um2). Th
 the core's width, with channels sized by the macro pins that face them (plan section 7.1). On
 this floorplan the frozen RTL is placed, has its clock tree and is routed globally without
 overflow, with setup and hold met on routed estimates (runs P6, C6 and G6,
-`runs/route_pass2.rst`). No detailed route of G6 has finished yet, so no routed database, GDS or full sign-off run exists.
+`runs/route_pass2.rst`). Detailed routing of G6 (run R6) took two hours for its first iteration, left 78,645 violations
+and filled the machine's 48 GB of memory, and it was stopped in its second iteration. So no routed
+database, GDS or full sign-off run exists yet. The global route now leaves more of M2 free for
+the detailed router (`runs/route_pass2.rst`, section 7).
 
 ## Targets and results
 
@@ -46,7 +49,7 @@ views with a 10% derate and are estimates.
 | skew among port registers | at most 80 ps | 53.2 ps (the 56 ps bound to the mean arrival is judged by the sign-off clocks check, not run yet) | run C6 |
 | scan chains | 16 chains of at most 1,000 flip-flops | 16 chains, up to 1,930 flip-flops (pending) | run P6 |
 | global route | no overflow | no overflow | run G6 |
-| detailed route | clean | not finished | run R6 |
+| detailed route | clean | 78,645 violations after the first iteration, stopped (miss) | run R6 |
 | equivalence, structure, crossings | pass | pass | `signoff --only size,equiv,structure,crossings` on the G4 netlist |
 | placement, macros, grid | pass | pass | `signoff --only placement,macros,grid` on G4 |
 | scan shift through every chain | all 16 chains | 16 of 16 | `make scan-shift` on the netlist of C4 |
@@ -84,7 +87,7 @@ machine's sign-off command `signoff`, which the project needs and does not conta
 | `make model` | both Murphi models and their broken variants (outside CI, about 4 minutes) |
 | `make synth floorplan place` | the flow through detailed placement into `build/flow/` |
 | `make cts grt route gds` | clock tree and repair, global routing and repair, detailed routing with fill, and the GDS |
-| `make signoff` | the flow to GDS, then `signoff run signoff/txe.toml` in full and the own checks: scan shift, four-state reset check, targets at the floorplan and the final database, hand-off views and the clock report; it fails if any of them fails |
+| `make signoff` | the flow to GDS, then `signoff run signoff/txe.toml` in full and the own checks side by side: scan shift, four-state reset check, targets at the floorplan and the final database, hand-off views and the clock report; it fails if any of them fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF and a timing model for each corner, and the SDC of each mode, into `build/handoff/` |
 | `make clock-report` | insertion delay and skew by sink group, mode and corner (`build/handoff/txe_clock.rpt`) |
 | `make floorplan-check` | the floorplan and scan targets on the placed database |
@@ -92,6 +95,8 @@ machine's sign-off command `signoff`, which the project needs and does not conta
 The block is flat, so a timing check across a hierarchy has nothing to judge here.
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`).
+Detailed routing needs about 48 GB of memory, so a 48 GB machine needs a swap file of 16 GB for
+it (`fallocate -l 16G FILE`, `mkswap FILE`, `swapon FILE` as root).
 Each stage reruns only when the content of its inputs changes.
 
 ## Open items
