@@ -178,8 +178,14 @@ M6          426,987          482,367
 wirelength  1,715,143 um     1,773,022 um
 =========== ================ ================
 
-``grt.tcl`` now uses these adjustments, so that the router finds more of M2 free for pin access,
-where over half of the first iteration's violations lay. Detailed routing now runs on 14 threads.
-Whether the adjustments shorten the route is not known until the next detailed route. If the
+The global-route stage itself (``make grt`` on C6, with pin access, 14 threads) was then run with
+these adjustments. Its access points left less room than the trial had, and after 35 minutes it
+was still removing overflow in a fourth round of extra iterations, with the NDR of three clock
+nets dropped. It was stopped, and ``grt.tcl`` keeps the adjustment of 0.25 that routed G6 without
+overflow in 5 minutes. The stopped stage had already removed the database of G6, so the next pass
+starts again at the global route.
+
+Detailed routing now runs on 14 threads. Before the next detailed route, the adjustments on M2 and
+M3 are to be judged again at the global-route stage, with values between G6 and the trial. If the
 route still misses its time, the placement density (0.685 against a uniform 0.580) is the next
 lever, since the logic band packs its cells more densely than the spread would need.

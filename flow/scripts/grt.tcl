@@ -18,14 +18,6 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# M2 held over half of the violations after the first detailed-route iteration of
-# run R6, so the global route leaves more of M2 and M3 to pin access. With
-# these figures a trial on C6 still ended without overflow, with 34% less
-# demand on M2. The earlier stages keep the common adjustment.
-set_global_routing_layer_adjustment M2    0.55
-set_global_routing_layer_adjustment M3    0.40
-set_global_routing_layer_adjustment M4-M7 0.25
-
 # =============================================================================
 # Global routing
 # =============================================================================

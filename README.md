@@ -18,8 +18,7 @@ this floorplan the frozen RTL is placed, has its clock tree and is routed global
 overflow, with setup and hold met on routed estimates (runs P6, C6 and G6,
 `runs/route_pass2.rst`). Detailed routing of G6 (run R6) took two hours for its first iteration, left 78,645 violations
 and filled the machine's 48 GB of memory, and it was stopped in its second iteration. So no routed
-database, GDS or full sign-off run exists yet. The global route now leaves more of M2 free for
-the detailed router (`runs/route_pass2.rst`, section 7).
+database, GDS or full sign-off run exists yet (`runs/route_pass2.rst`, sections 6 and 7).
 
 ## Targets and results
 
