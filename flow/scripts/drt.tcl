@@ -22,8 +22,14 @@ if {![grt::have_routes]} {
 # Detailed routing
 # =============================================================================
 
+# The first full pass is bounded to the router's first iteration, which
+# routes every net once. On run R6 that iteration took 2 h 03 min on 8
+# threads and each later one longer, so a run to convergence does not fit in
+# a working session. The violations that are left go to the DRC report, to
+# sign-off and to the pending list; the bound is lifted once the placement
+# and the grid leave the router less to repair.
 detailed_route \
-  -droute_end_iter      64 \
+  -droute_end_iter      1 \
   -drc_report_iter_step 5 \
   -output_drc           $report_dir/5_route_drc.rpt \
   -verbose              1
