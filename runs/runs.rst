@@ -17,11 +17,12 @@ P6 frozen RTL, spread band        detailed  -66.2 ps  -0.19 ns  -9.0 ps         
 C6 P6, tree and repair            cts       +6.4 ps   0.0 ns    +11.2 ps          not run (58%)               
 G6 C6, repair                     grt       +3.7 ps   0.0 ns    +10.7 ps 0        not run                     
 R6 G6, 8 threads, stopped         route                                           78,645
+G7 C6, repair (repeat of G6)      grt       +3.7 ps   0.0 ns    +10.7 ps 0        not run                     
 == ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
-``place_third_rtl.rst``, P3 in ``place_p3.rst``, P4, C4, G4 and R4 in ``first_pass.rst``, P5 in ``place_p5.rst``, and C5 to G6
-in ``route_pass2.rst``. The area of S1 is the synthesis area with macros, and the others give
+``place_third_rtl.rst``, P3 in ``place_p3.rst``, P4, C4, G4 and R4 in ``first_pass.rst``, P5 in ``place_p5.rst``, C5 to R6
+in ``route_pass2.rst``, and G7 on in ``route_pass3.rst``. The area of S1 is the synthesis area with macros, and the others give
 the design area of the placed database with its utilization of the core. Cells of P0 to P3
 exclude the macros and taps. The overflow column gives the placer's final overflow for the P runs
 and the overflowing global-route edges for G4 and G6. R4 ran out of memory at 70% of the first routing

@@ -69,7 +69,7 @@ views with a 10% derate and are estimates.
 | `model/` | the transaction-level reference model and its tests; `gen_cases.py` writes the expected-value files in `tests/cases/` |
 | `protocol/` | the Murphi models of the split-ring protocol and of the completion pipeline |
 | `flow/` | constraints by mode (`flow/sdc/`), ORFS synthesis settings and the own Tcl stages |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state reset, targets) |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state reset, targets) and two layout reports (cell density per tile, router violations per tile) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification (`plan.rst`), interface, design review, protocol models |
 | `runs/` | the table of runs, run records and the layout picture |
