@@ -4,11 +4,11 @@
 # =============================================================================
 #
 # Reads the router's DRC report (detailed_route -output_drc) and the die size
-# from the routed DEF, and prints the violations by type and layer and a map
+# from a DEF of the design (or --die), and prints the violations by type and layer and a map
 # of their count in square tiles, north up. A report block without a type or
 # a box, or a line that is not understood, stops the script with an error.
 #
-#   drc_map.py REPORT DEF [--tile UM]
+#   drc_map.py REPORT (DEF | --die X0 Y0 X1 Y1) [--tile UM]
 
 import argparse
 import math
@@ -70,11 +70,14 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
-    parser.add_argument("def_file")
+    parser.add_argument("def_file", nargs="?")
+    parser.add_argument("--die", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--tile", type=float, default=20.0)
     args = parser.parse_args()
 
-    x0, y0, x1, y1 = read_die(args.def_file)
+    if (args.def_file is None) == (args.die is None):
+        sys.exit("drc_map: give either a DEF or --die")
+    x0, y0, x1, y1 = args.die if args.die else read_die(args.def_file)
     violations = read_report(args.report)
     if not violations:
         print(f"{args.report}: no violations")
