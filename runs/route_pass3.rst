@@ -47,3 +47,85 @@ The logic above the macro band runs at 60 to 80% in most tiles, while the channe
 macros hold 2 to 16% and the north-east corner 26 to 42%. The placement's target density (0.685
 against a uniform 0.580) lets the placer pack the logic that tightly, and the tree and the hold
 repair add to it afterwards.
+
+3. Detailed Route (R7)
+----------------------
+
+``make route`` on G7 at commit 07c1d99 (14 threads, ``-droute_end_iter 1``). Pin access took 10
+minutes. The first iteration repeated R6 exactly (78,645 violations) in 1 hour 30 minutes instead
+of 2 hours 3 minutes on 8 threads. The option runs iterations 0 to N, so a second iteration
+followed; it took 2 hours 7 minutes and left 16,123 violations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16123.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    547      0    190      0     23      0      4
+   EOL                  0    888      0    251      0    332      0     32      0      9      0
+   Metal Spacing      243    310      0   2392      0    549      0     91      0     29      0
+   Recheck             30    881      0    659      0    101      0     12      0      2      0
+   Short                0    692     28    595     12    501      2     30      0      9      0
+   eolKeepOut           0   4059      0    884      0   1545      0    150      0     39      0
+   [INFO DRT-0267] cpu time = 46:15:42, elapsed time = 03:36:48, memory = 45045.12 (MB), peak = 47757.82 (MB)
+   Total wire length = 1456208 um.
+
+The router's memory went past the machine's 48 GB in both iterations, and up to 23 GB of swap
+was in use; in the second iteration the router stood in single-threaded phases that waited on
+the swap. The stage then stopped in the fill, before writing any database:
+
+.. code-block:: text
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+   Error: drt.tcl, 42 DPL-0050
+
+The placer fills each threshold-voltage class with fillers of its own class, and ``drt.tcl`` gave
+only the LVT fillers. The route was lost with the process. ``drt.tcl`` now writes
+``5_route.odb`` directly after routing and gives the fillers of all three classes; the fill alone,
+run on G7 in a scratch session, placed 823,501 fillers with ``check_placement`` clean.
+
+The router's DRC report, mapped by ``scripts/drc_map.py`` (``--die 0 0 322.002 202.770``), shows
+where the 16,123 violations lie:
+
+.. code-block:: text
+
+              0    20    40    60    80   100   120   140   160   180   200   220   240   260   280   300   320
+      200     0     0     0     0     0     0     0     8    10    17     0     0     0     0     0     0     0
+      180    29    29    32    14    83   124  1046   706    77   171   115   115    95    57    67     0     0
+      160    67   118    97   135    95    82   379   584   229   347   140    68   144   300   145    66     0
+      140    80   211   223   200   186   290   788   532   217   154   102   122   242   369   453   124     0
+      120    77   277   405   276   113   165   263   266   215   143   100    93    91   329   288    66     0
+      100     2   107    51    60   175   163   202    82   138   244   123    87    84    81   242    76     0
+       80     6    42    52    27    45    48    60    63    30    31   205    72    37    75    29     7     0
+       60    14     0     0     0     0     2     1     0     1     0     0     0     0     6     1     6     0
+       40    19     1     1     0     0     1     0     0     0     0     1     0     6     1     1     9     0
+       20    23     0     0     0     0     0     2     0     0     0     0     0     4     2     0     1     0
+        0     4     0     0     0     0     4     3     0     0     2     1     0     5     4     0     0     0
+
+The macro band is nearly clean. The worst tiles lie under the north edge between x = 120 and
+160 um, where the port placer packed the host read side into one M5 track each: the 512 bits of
+``host_rdata_data`` stand between x = 135.0 and 159.6 um, and with the request, tag and doorbell
+ports about 620 pins fill 30 um; ``host_wr_data`` and ``host_wr_strb`` fill 161 to 178 um. The
+pins were placed with ``-min_distance 1 -min_distance_in_tracks``, so nothing kept them apart. The
+descriptor cache and fetch unit under them are among the densest tiles of section 2. The other
+dense tiles (60 to 80% cell area) give a few hundred violations each.
+
+4. Detailed Route, One Iteration (R8)
+-------------------------------------
+
+``make route gds`` on G7 at commit 2f57562 (``-droute_end_iter 0``, 14 threads), so that a routed
+database, a GDS and a sign-off run of this pass exist. Its first iteration is the same as R6's and
+R7's, so it will leave 78,645 violations.
+
+5. Next Changes
+---------------
+
+- Ports: spread the north-edge ports over their halves of the edge with at least four M5 tracks
+  between pins (about 620 pins in 119 um of the west half and 360 in 69 um of the east half),
+  in ``pins.tcl``. This is a floorplan change, so every stage runs again.
+- Placement density: the target of 0.685 packs the logic to 60 to 80% of its tiles before the
+  tree and hold repair. The platform's default is 0.60. A lower target, judged at the global
+  route together with the port spread, moves cells into the sparse north-east corner and the
+  edges of the band.
+- Detailed routing needs more memory than the machine has at 14 threads. A route to convergence
+  takes several iterations beyond the two of R7, each about two hours at present; the two
+  changes above are meant to cut both the count of violations and the time per iteration.
