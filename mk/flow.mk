@@ -127,8 +127,8 @@ $(FLOW_OUT)/5_grt.odb: $(FLOW_OUT)/grt.inputs
 	test -s $@
 
 # Detailed routing runs alone, on 14 threads. On 8 threads its memory reached
-# 47.7 GB (run R6), so a 48 GB machine needs a swap file for it. How the
-# memory follows the thread count has not been measured.
+# 47.7 GB (run R6); on 14 it filled the 48 GB of the machine and used up to
+# 23 GB of swap besides (run R7), so a 48 GB machine needs swap for it.
 ROUTE_THREADS ?= 14
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/route.inputs

@@ -18,6 +18,8 @@ C6 P6, tree and repair            cts       +6.4 ps   0.0 ns    +11.2 ps        
 G6 C6, repair                     grt       +3.7 ps   0.0 ns    +10.7 ps 0        not run                     
 R6 G6, 8 threads, stopped         route                                           78,645
 G7 C6, repair (repeat of G6)      grt       +3.7 ps   0.0 ns    +10.7 ps 0        not run                     
+R7 G7, 14 threads, 2 iterations   route                                           16,123
+R8 G7, 14 threads, 1 iteration    route                                           running
 == ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -27,7 +29,8 @@ the design area of the placed database with its utilization of the core. Cells o
 exclude the macros and taps. The overflow column gives the placer's final overflow for the P runs
 and the overflowing global-route edges for G4 and G6. R4 ran out of memory at 70% of the first routing
 iteration, and its DRC figure is the violation count at that point. R6 was stopped in its second
-iteration, and its DRC figure is the count after the first.
+iteration, and its DRC figure is the count after the first. R7 lost its route to an error in the
+fill after its second iteration, and its DRC figure is the router's count after that iteration.
 
 2. Picture
 ----------

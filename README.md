@@ -16,9 +16,11 @@ core of 317.682 x 198.450 um in a die of 322.002 x 202.770 um (65,292.4 um2). Th
 the core's width, with channels sized by the macro pins that face them (plan section 7.1). On
 this floorplan the frozen RTL is placed, has its clock tree and is routed globally without
 overflow, with setup and hold met on routed estimates (runs P6, C6 and G6,
-`runs/route_pass2.rst`). Detailed routing of G6 (run R6) took two hours for its first iteration, left 78,645 violations
-and filled the machine's 48 GB of memory, and it was stopped in its second iteration. So no routed
-database, GDS or full sign-off run exists yet (`runs/route_pass2.rst`, sections 6 and 7).
+`runs/route_pass2.rst`). Detailed routing of the same global route (run R7, 14 threads) left
+78,645 violations after its first iteration and 16,123 after its second, in 3 h 37 min, with the
+router's memory past the machine's 48 GB; the route was then lost to an error in the fill, which
+is fixed. The worst violations lie under the north edge, where the host ports stand one M5 track
+apart. So no routed database, GDS or full sign-off run exists yet (`runs/route_pass3.rst`).
 
 ## Targets and results
 
@@ -48,7 +50,7 @@ views with a 10% derate and are estimates.
 | skew among port registers | at most 80 ps | 53.2 ps (the 56 ps bound to the mean arrival is judged by the sign-off clocks check, not run yet) | run C6 |
 | scan chains | 16 chains of at most 1,000 flip-flops | 16 chains, up to 1,930 flip-flops (pending) | run P6 |
 | global route | no overflow | no overflow | run G6 |
-| detailed route | clean | 78,645 violations after the first iteration, stopped (miss) | run R6 |
+| detailed route | clean | 16,123 violations after two iterations, route lost in the fill (miss) | run R7 |
 | equivalence, structure, crossings | pass | pass | `signoff --only size,equiv,structure,crossings` on the G4 netlist |
 | placement, macros, grid | pass | pass | `signoff --only placement,macros,grid` on G4 |
 | scan shift through every chain | all 16 chains | 16 of 16 | `make scan-shift` on the netlist of C4 |
@@ -94,8 +96,9 @@ machine's sign-off command `signoff`, which the project needs and does not conta
 The block is flat, so a timing check across a hierarchy has nothing to judge here.
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`).
-Detailed routing needs about 48 GB of memory, so a 48 GB machine needs a swap file of 16 GB for
-it (`fallocate -l 16G FILE`, `mkswap FILE`, `swapon FILE` as root).
+Detailed routing on 14 threads needs more than 48 GB of memory (runs R6 and R7), so a 48 GB
+machine needs swap for it; up to 23 GB were in use (`fallocate -l 32G FILE`, `mkswap FILE`,
+`swapon FILE` as root).
 Each stage reruns only when the content of its inputs changes.
 
 ## Open items
@@ -105,7 +108,9 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
 - The design holds about 127,000 cells and 29,000 flip-flops against the plan's 52,000 and
   14,000. The causes are per-unit structures of the implementation (segment and slot tables, run FIFOs,
   the 512-bit maps and per-queue size flops); the counts by unit are in `runs/flow_first_synthesis.rst`.
-- No detailed route has finished, so timing with extracted parasitics, power, IR drop, DRC and LVS are not measured.
+- No routed database exists yet, so timing with extracted parasitics, power, IR drop, DRC and LVS are not
+  measured. The next pass spreads the north-edge ports and lowers the placement density
+  (`runs/route_pass3.rst`, section 5).
 - The clock tree misses insertion (about 476 ps against 350) and flop skew (91 ps against 80). Clock
   gates and their subtrees add three levels to the tree, and the west pass-through flops are clocked
   about 80 ps after the mean arrival, so hold repair buffers their inputs.
