@@ -119,9 +119,19 @@ R7's, so it will leave 78,645 violations.
 5. Next Changes
 ---------------
 
-- Ports: spread the north-edge ports over their halves of the edge with at least four M5 tracks
-  between pins (about 620 pins in 119 um of the west half and 360 in 69 um of the east half),
-  in ``pins.tcl``. This is a floorplan change, so every stage runs again.
+- Ports: keep four tracks between ports (``place_pins -min_distance 4 -min_distance_in_tracks``
+  in ``pins.tcl``). A trial in a scratch session, which placed the host, east and ring ports of
+  the floorplan database again with that setting, gave these spans (um along the edge):
+
+  .. code-block:: text
+
+     host_rreq_*        40.3 ..  55.6     host_wr_addr      161.0 .. 281.4
+     host_rdata_data    57.4 .. 155.5     host_wr_data      166.4 .. 228.2
+     host_db_*         155.9 .. 160.9     host_wr_strb      221.9 .. 227.9
+     tx_cmd_data        86.5 .. 129.5     tx_cpl_data        88.5 .. 129.0
+
+  against 135.0 to 159.6 um for ``host_rdata_data`` and 161.0 to 177.8 um for ``host_wr_data``
+  in the floorplan of this pass. This is a floorplan change, so every stage runs again.
 - Placement density: the target of 0.685 packs the logic to 60 to 80% of its tiles before the
   tree and hold repair. The platform's default is 0.60. A lower target, judged at the global
   route together with the port spread, moves cells into the sparse north-east corner and the
