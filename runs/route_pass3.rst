@@ -112,11 +112,43 @@ dense tiles (60 to 80% cell area) give a few hundred violations each.
 4. Detailed Route, One Iteration (R8)
 -------------------------------------
 
-``make route gds`` on G7 at commit 2f57562 (``-droute_end_iter 0``, 14 threads), so that a routed
-database, a GDS and a sign-off run of this pass exist. Its first iteration is the same as R6's and
-R7's, so it will leave 78,645 violations.
+``make route gds`` on G7 at commit 2f57562 (``-droute_end_iter 0``, 14 threads) was started so
+that a routed database and a GDS of this pass would exist. It could not end within the session,
+and it was stopped during pin access, so that the machine served the placement trials below.
 
-5. Next Changes
+5. Placement Trials T1 and T2
+-----------------------------
+
+Both trials ran the floorplan and placement stages from the synthesis of the frozen RTL in build
+folders of their own, with run-time copies of the scripts that differ from commit 997ff5e in two
+lines: ports four M5 or M6 tracks apart (``place_pins -min_distance 4``), and the target density
+at the uniform density plus 10% (T1) or 5% (T2) of the room above it, instead of 25%. Each was
+then routed globally without clock nets and with the adjustments of section 7 of
+``route_pass2.rst`` (M2 0.55, M3 0.40, M4 to M7 0.25), which leave less room than the stage's
+0.25, so that the placements differ at global route.
+
+=============================== ============ ============ ============
+figure                          P6           T1           T2
+=============================== ============ ============ ============
+target density                  0.685        0.622        0.601
+setup WNS, after global place   -236.7 ps    -196.9 ps    -374.1 ps
+setup WNS (slow, ideal clocks)  -66.2 ps     -59.9 ps     -75.3 ps
+setup TNS                       -0.19 ns     -1.70 ns     -1.74 ns
+hold WNS (fast, ideal)          -9.0 ps      -10.0 ps     -9.9 ps
+densest logic tile              72%          67%          65%
+global route, extra iterations  5            10           7
+global route, overflow          0            4            0
+wirelength (global route)       1,460,347 um 1,474,644 um 1,475,630 um
+=============================== ============ ============ ============
+
+The density map of T1 (``scripts/density_map.tcl`` on its detailed placement) shows the logic at
+54 to 67% of its tiles, and the tiles under the north-west and north-east ends of the edge at 30
+to 55%, where P6 left 8 to 36%. T1's four overflowing edges lie at the east side of the first
+channel (x = 30 to 33 um, y = 53 um, M4 and M6), on the descriptor cache's read data. T1 gives the best setup WNS of
+the three, 6.3 ps better than P6, but more endpoints fail, so TNS is worse. T2 spreads the
+cells further and loses 9 ps of WNS to P6.
+
+6. Next Changes
 ---------------
 
 - Ports: keep four tracks between ports (``place_pins -min_distance 4 -min_distance_in_tracks``
@@ -132,10 +164,11 @@ R7's, so it will leave 78,645 violations.
 
   against 135.0 to 159.6 um for ``host_rdata_data`` and 161.0 to 177.8 um for ``host_wr_data``
   in the floorplan of this pass. This is a floorplan change, so every stage runs again.
-- Placement density: the target of 0.685 packs the logic to 60 to 80% of its tiles before the
-  tree and hold repair. The platform's default is 0.60. A lower target, judged at the global
-  route together with the port spread, moves cells into the sparse north-east corner and the
-  edges of the band.
+- Placement density: the target of 0.685 packs the logic to 60 to 80% of its tiles once the tree
+  and hold repair are in (G7). T1 (0.622 with the port spread) is the candidate for the next
+  pass: its setup WNS is better than P6's, and its densest tile is 5 points lower. It is to be
+  judged through the tree stage and the real global route before the next detailed route; the
+  east side of the first channel is the place to watch.
 - Detailed routing needs more memory than the machine has at 14 threads. A route to convergence
   takes several iterations beyond the two of R7, each about two hours at present; the two
   changes above are meant to cut both the count of violations and the time per iteration.

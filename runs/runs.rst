@@ -19,7 +19,9 @@ G6 C6, repair                     grt       +3.7 ps   0.0 ns    +10.7 ps 0      
 R6 G6, 8 threads, stopped         route                                           78,645
 G7 C6, repair (repeat of G6)      grt       +3.7 ps   0.0 ns    +10.7 ps 0        not run                     
 R7 G7, 14 threads, 2 iterations   route                                           16,123
-R8 G7, 14 threads, 1 iteration    route                                           running
+R8 G7, 14 threads, 1 iteration    route                                           stopped
+T1 frozen RTL, ports, 0.622       detailed  -59.9 ps  -1.70 ns  -10.0 ps          not run              128,611
+T2 frozen RTL, ports, 0.601       detailed  -75.3 ps  -1.74 ns  -9.9 ps           not run              128,843
 == ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -31,6 +33,8 @@ and the overflowing global-route edges for G4 and G6. R4 ran out of memory at 70
 iteration, and its DRC figure is the violation count at that point. R6 was stopped in its second
 iteration, and its DRC figure is the count after the first. R7 lost its route to an error in the
 fill after its second iteration, and its DRC figure is the router's count after that iteration.
+R8 was stopped during pin access. T1 and T2 are placement trials with the ports four tracks
+apart and lower target densities (``route_pass3.rst``, section 5).
 
 2. Picture
 ----------

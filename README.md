@@ -109,8 +109,9 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
   14,000. The causes are per-unit structures of the implementation (segment and slot tables, run FIFOs,
   the 512-bit maps and per-queue size flops); the counts by unit are in `runs/flow_first_synthesis.rst`.
 - No routed database exists yet, so timing with extracted parasitics, power, IR drop, DRC and LVS are not
-  measured. The next pass spreads the north-edge ports and lowers the placement density
-  (`runs/route_pass3.rst`, section 5).
+  measured. The next pass spreads the north-edge ports and lowers the placement density; trial T1
+  (ports four tracks apart, target density 0.622) placed with setup WNS -59.9 ps against P6's
+  -66.2 ps and its densest logic tile 5 points lower (`runs/route_pass3.rst`, sections 5 and 6).
 - The clock tree misses insertion (about 476 ps against 350) and flop skew (91 ps against 80). Clock
   gates and their subtrees add three levels to the tree, and the west pass-through flops are clocked
   about 80 ps after the mean arrival, so hold repair buffers their inputs.
