@@ -42,8 +42,10 @@ signoff-step-floorplan:
 	-$(MAKE) --no-print-directory targets TARGETS_DB=$(BUILD)/flow/2_floorplan.odb STAGE=floorplan \
 	  > $(OWN_OUT)/targets_floorplan.txt 2>&1; echo "floorplan    $$?" > $(OWN_OUT)/status/floorplan
 
-signoff-step-targets:
-	-$(MAKE) --no-print-directory targets TARGETS_DB=$(FINAL_DB) STAGE=final \
+# The final database is judged with the parasitics that the hand-off
+# extracts, so this step waits for it.
+signoff-step-targets: signoff-step-handoff
+	-$(MAKE) --no-print-directory targets TARGETS_DB=$(FINAL_DB) STAGE=final TARGETS_SPEF=$(HANDOFF_OUT) \
 	  > $(OWN_OUT)/targets.txt 2>&1; echo "targets      $$?" > $(OWN_OUT)/status/targets
 
 # The clock report reads the parasitics that the hand-off extracts.
@@ -56,7 +58,7 @@ signoff-step-handoff:
 signoff-command:
 	$(SIGNOFF) -j $(CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-$(OWN_OUT)/final_netlist.v: $(FINAL_DB)
+$(OWN_OUT)/final_netlist.v: $(FINAL_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	CHECKS_DB=$(FINAL_DB) CHECKS_NETLIST=$@.tmp $(OPENROAD_CHECK) scripts/write_netlist.tcl > $(OWN_OUT)/write_netlist.log
 	mv $@.tmp $@
