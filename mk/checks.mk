@@ -73,7 +73,7 @@ TARGETS_DB ?= $(BUILD)/flow/3_place.odb
 TARGETS    := openroad -python -exit -threads 2 scripts/targets.py
 
 targets:
-	$(TARGETS) $(TARGETS_DB) $(if $(STAGE),--stage $(STAGE))
+	$(TARGETS) $(TARGETS_DB) $(if $(STAGE),--stage $(STAGE)) $(if $(TARGETS_SPEF),--spef-dir $(TARGETS_SPEF))
 
 # A copy of the database has every cell that has an SLVT twin swapped to it.
 # slvt_share must pass on the original and fail on the copy, a pending row

@@ -31,6 +31,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("database", nargs="?", default="build/flow/3_place.odb")
 parser.add_argument("--stage", default="")
 parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"))
+parser.add_argument("--spef-dir", default="",
+                    help="folder with txe_slow.spef and txe_fast.spef extracted from the database")
 args = parser.parse_args()
 
 failed = False
@@ -230,6 +232,13 @@ join $rows \n
 """
 
 design.evalTclString(f"source {ROOT}/flow/scripts/common.tcl")
+spef_files = {corner: os.path.join(args.spef_dir, f"txe_{corner}.spef") for corner in ("slow", "fast")}
+if args.spef_dir:
+    for path in spef_files.values():
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            sys.exit(f"FAIL  parasitics {path} are missing or empty")
+    for corner, path in spef_files.items():
+        design.evalTclString(f"read_spef -corner {corner} {path}")
 for mode, sdc in MODES.items():
     design.evalTclString(f"read_sdc {ROOT}/{sdc}")
     design.evalTclString("unset_timing_derate")
@@ -239,7 +248,8 @@ for mode, sdc in MODES.items():
         # so the case value is lifted. The gates are open in shift anyway.
         design.evalTclString("unset_case_analysis [get_ports scan_en]")
         print("note: shift is timed with scan_en free, since OpenSTA blocks the clock gates at SE = 1")
-    design.evalTclString("estimate_parasitics -placement")
+    if not args.spef_dir:
+        design.evalTclString("estimate_parasitics -placement")
 
     arrivals = {group: [] for group in GROUPS}
     for line in design.evalTclString(arrival_script).splitlines():
@@ -269,5 +279,8 @@ for mode, sdc in MODES.items():
         report(f"clock_insertion_{mode}_{group}", insertion <= INSERTION_PS, f"{insertion:.1f}ps", f"{INSERTION_PS:g}ps")
         report(f"clock_skew_{mode}_{group}", skew <= SKEW_PS, f"{skew:.1f}ps", f"{SKEW_PS:g}ps")
 
-print("note: parasitics are estimated from placement")
+if args.spef_dir:
+    print(f"note: parasitics are extracted, read from {args.spef_dir}")
+else:
+    print("note: parasitics are estimated from placement")
 sys.exit(1 if failed else 0)
