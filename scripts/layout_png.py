@@ -36,6 +36,18 @@ STYLE = [
 ]
 
 
+# A streamed layout is drawn by GDS layer (ASAP7 numbers, datatype 0),
+# bottom first: M4 and M5, where most signal wires run, M7 and the M9
+# straps. M2, M3 and M6, which the grid's stripes and rails fill, are left
+# out so that the wiring stays visible.
+GDS_STYLE = [
+    ("M4", 40, 0x27ae60, 0),
+    ("M5", 50, 0xe0a030, 0),
+    ("M7", 70, 0x2c3e90, 0),
+    ("M9", 90, 0xc0392b, 1),
+]
+
+
 def write_def(database, folder):
     script = os.path.join(folder, "write_def.tcl")
     target = os.path.join(folder, "layout.def")
@@ -70,20 +82,25 @@ def load(def_path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write a small PNG of a placed txe database.")
-    parser.add_argument("database", help="an OpenROAD database (.odb) or a DEF")
+    parser = argparse.ArgumentParser(description="Write a small PNG of a placed or streamed txe layout.")
+    parser.add_argument("database", help="an OpenROAD database (.odb), a DEF, or a GDS (metals drawn)")
     parser.add_argument("png", help="output picture")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
     args = parser.parse_args()
 
     with tempfile.TemporaryDirectory(prefix="layout_png_") as folder:
         def_path = args.database
-        if args.database.endswith(".odb"):
-            def_path = write_def(os.path.abspath(args.database), folder)
-        layout = load(def_path)
+        streamed = args.database.endswith(".gds")
+        if streamed:
+            layout = kdb.Layout()
+            layout.read(args.database)
+        else:
+            if args.database.endswith(".odb"):
+                def_path = write_def(os.path.abspath(args.database), folder)
+            layout = load(def_path)
         top = layout.top_cell()
         if top is None:
-            sys.exit(f"layout_png: no top cell in {def_path}")
+            sys.exit(f"layout_png: no top cell in {args.database}")
         box = top.dbbox()
 
         view = klay.LayoutView()
@@ -96,7 +113,12 @@ def main():
         for index in layout.layer_indexes():
             info = layout.get_info(index)
             numbers[info.name] = f"{info.layer}/{info.datatype}@1"
-        for name, colour, pattern in STYLE:
+        if streamed:
+            numbers = {name: f"{number}/0@1" for name, number, _, _ in GDS_STYLE}
+            style = [(name, colour, pattern) for name, _, colour, pattern in GDS_STYLE]
+        else:
+            style = STYLE
+        for name, colour, pattern in style:
             if name not in numbers:
                 continue
             properties = klay.LayerPropertiesNode()
