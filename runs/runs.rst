@@ -22,6 +22,10 @@ R7 G7, 14 threads, 2 iterations   route                                         
 R8 G7, 14 threads, 1 iteration    route                                           stopped
 T1 frozen RTL, ports, 0.622       detailed  -59.9 ps  -1.70 ns  -10.0 ps          not run              128,611
 T2 frozen RTL, ports, 0.601       detailed  -75.3 ps  -1.74 ns  -9.9 ps           not run              128,843
+R9 G7, 14 threads, 1 iteration    route                                           78,645
+F1 R9, make signoff               sign-off  -56.9 ps  -1.35 ns  +1.9 ps           DRC fail
+T3 T1, tree and repair            cts       +0.3 ps   0.0 ns    +11.3 ps          not run
+T4 T3, repair, stopped            grt       +5.3 ps   0.0 ns    -23.8 ps 0        not run
 == ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -34,11 +38,16 @@ iteration, and its DRC figure is the violation count at that point. R6 was stopp
 iteration, and its DRC figure is the count after the first. R7 lost its route to an error in the
 fill after its second iteration, and its DRC figure is the router's count after that iteration.
 R8 was stopped during pin access. T1 and T2 are placement trials with the ports four tracks
-apart and lower target densities (``route_pass3.rst``, section 5).
+apart and lower target densities (``route_pass3.rst``, section 5). R9 and F1 are described in
+``signoff_pass1.rst``: F1's timing is the sign-off command's with extracted parasitics (setup at
+SS, hold worst over all corners), and its DRC entry is the command's verdict on the kit's deck.
+T3 and T4 take T1 through the committed tree and global-route stages in a build folder of their
+own; T4's hold repair was stopped with its worst endpoint unchanged for 1,000 iterations.
 
 2. Picture
 ----------
 
-``place.png`` shows P6 after detailed placement, with the macro band along the south edge of the
+``route.png`` shows the GDS of R9: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
+M2, M3 and M6 are left out. ``place.png`` shows P6 after detailed placement, with the macro band along the south edge of the
 core across its width, the five channels between its columns and the completion queue's pin
 channel at the east end. Cells are grey, macro blockages blue and the M9 power straps red.

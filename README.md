@@ -8,19 +8,22 @@ MSI-X requests where the event-index test asks for one. A register ring node set
 the receive tile's 576-bit host-write bus passes through two register stages. The block is flat, in
 ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
-![Placement of run P6, the frozen RTL on the spread macro band](runs/place.png)
+![Metals M4, M5 and M7 and the M9 straps of the GDS of run R9](runs/route.png)
 
 The block is **not signed off**. The RTL is frozen at commit 506c4c6 (specification section 15).
 Its outline, sized at 54% starting utilization and 1.6:1 from the area after the scan swap, is a
 core of 317.682 x 198.450 um in a die of 322.002 x 202.770 um (65,292.4 um2). The macro band spans
-the core's width, with channels sized by the macro pins that face them (plan section 7.1). On
-this floorplan the frozen RTL is placed, has its clock tree and is routed globally without
-overflow, with setup and hold met on routed estimates (runs P6, C6 and G6,
-`runs/route_pass2.rst`). Detailed routing of the same global route (run R7, 14 threads) left
-78,645 violations after its first iteration and 16,123 after its second, in 3 h 37 min, with the
-router's memory past the machine's 48 GB; the route was then lost to an error in the fill, which
-is fixed. The worst violations lie under the north edge, where the host ports stand one M5 track
-apart. So no routed database, GDS or full sign-off run exists yet (`runs/route_pass3.rst`).
+the core's width, with channels sized by the macro pins that face them (plan section 7.1).
+
+The first full pass is done: the frozen RTL is placed (P6), has its clock tree (C6), is routed
+globally without overflow (G7) and in detail with one router iteration (R9), filled and streamed
+to GDS, and `make signoff` has run on it (F1, `runs/signoff_pass1.rst`). The verdict is a fail.
+The layout is not clean: one router iteration leaves 78,645 violations, the kit's deck finds
+markers in 17 rules and the trace finds 3,576 shorts. Timing with extracted parasitics misses
+setup at SS in func by 56.9 ps at 85 endpoints and meets hold at every corner in both modes; 92
+pins break the slew limit. Bench, coverage, mutants, equivalence with the synthesis, gate-level
+runs on the final netlist, crossings, grid, macros, placement and power pass. The rtl check does
+not match the final netlist to the RTL at 86 registers, and the cause is not found.
 
 ## Targets and results
 
@@ -30,9 +33,9 @@ views with a 10% derate and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| testbench, twelve runs | all pass | 12 of 12 pass, 26 s | `signoff --only lock,design,bench,coverage` at 7ffb6bb |
-| line and branch coverage | 90% | passes | same run |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | `signoff --only mutants` at 36e3f54 |
+| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items) | run F1 (`make signoff` at 6447601) |
+| line and branch coverage | 90% | passes | run F1 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | run F1 |
 | sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | 2.646 cycles a packet (miss) | bench run workload at 7ffb6bb |
 | rate with one packet a grant | 2 cycles a packet (specification) | 14.84 cycles a packet (miss) | bench run single at 7ffb6bb |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
@@ -43,23 +46,27 @@ views with a 10% derate and are estimates.
 | setup at SS, after the tree and repair | no negative slack | +6.4 ps | run C6, placement estimates |
 | hold at FF, after the tree and repair | no negative slack | +11.2 ps | run C6 |
 | setup and hold after global routing and repair | no negative slack | +3.7 ps and +10.7 ps | run G6, global-route estimates |
-| SLVT share | at most 28% of cells | 6.98% | run C6 |
-| hold buffers | under 10% of cell area | 3.51% (10,407 buffers) | run C6 |
-| insertion delay | at most 350 ps at SS | 475.8 ps at the flops, 422.7 ps at the macros (miss) | run C6, placement estimates |
-| skew | at most 80 ps | 91.0 ps at the flops (miss), 54.6 ps at the macros | run C6 |
-| skew among port registers | at most 80 ps | 53.2 ps (the 56 ps bound to the mean arrival is judged by the sign-off clocks check, not run yet) | run C6 |
+| setup with extracted parasitics, every mode and corner | no negative slack | -56.9 ps at SS in func, 85 endpoints, TNS -1.348 ns (miss); TT +179.1 ps, FF +260.4 ps; shift +888.6 ps and better | run F1 on R9 |
+| hold with extracted parasitics, every mode and corner | no negative slack | +12.1 ps SS, +8.5 ps TT, +1.9 ps FF, in both modes | run F1 on R9 |
+| slew | at most 0.32 ns | 92 pins over at SS, worst 0.453 ns (miss) | run F1 on R9 |
+| SLVT share | at most 28% of cells | 6.94% | run F1 (targets on R9) |
+| hold buffers | under 10% of cell area | 4.01% | run F1 (targets on R9) |
+| insertion delay | at most 350 ps at SS | 482.1 ps at the flops, 426.1 ps at the macros (miss) | R9 with extracted parasitics (clock report of F1) |
+| skew | at most 80 ps | 104.1 ps at the flops, 126.0 ps flops and macros together (miss), 70.0 ps at the macros | R9 with extracted parasitics (clock report of F1) |
+| skew among port registers | at most 80 ps | 67.6 ps | R9 with extracted parasitics (clock report of F1) |
 | scan chains | 16 chains of at most 1,000 flip-flops | 16 chains, up to 1,930 flip-flops (pending) | run P6 |
-| global route | no overflow | no overflow | run G6 |
-| detailed route | clean | 16,123 violations after two iterations, route lost in the fill (miss) | run R7 |
-| equivalence, structure, crossings | pass | pass | `signoff --only size,equiv,structure,crossings` on the G4 netlist |
-| placement, macros, grid | pass | pass | `signoff --only placement,macros,grid` on G4 |
-| scan shift through every chain | all 16 chains | 16 of 16 | `make scan-shift` on the netlist of C4 |
-| no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | `make xcheck` on the synthesis of 506c4c6 |
-| gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | `signoff --only gatesim` on the synthesis of 506c4c6, bench of 36e3f54 |
-| gate-level runs, final netlist | all pass | not run (no routed database) | |
-| static IR drop, power | within 3% per rail | not measured (no routed database) | |
-| timing with extracted parasitics | no negative slack | not measured (no routed database) | |
-| DRC, LVS | clean | not measured (no GDS) | |
+| global route | no overflow | no overflow | runs G6, G7 |
+| detailed route | clean | 78,645 violations after one iteration (miss); 16,123 after two in R7 | run R9 |
+| equivalence, structure, crossings | pass | pass | run F1 |
+| final netlist against the RTL (rtl check) | pass | 86 registers differ, 2,247 not matched, cause not found (miss) | run F1 |
+| placement, macros, grid, power | pass | pass | run F1 |
+| scan shift through every chain | all 16 chains | 16 of 16 | run F2 (`make signoff` at 13ef83c) on R9 |
+| no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | run F2 on R9 |
+| gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F1 |
+| gate-level runs, final netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F1 |
+| static IR drop, power | within 3% per rail | VSS 21.0 mV worst (3.00%) at 0.115 W, estimates; VDD and the ir check's verdict not printed when this was written | run F1 |
+| DRC | clean | markers in 17 rules over a fifth of the die (miss) | run F1 |
+| LVS | clean | 3,576 shorts (miss) | run F1 |
 
 ## Layout of the repository
 
@@ -108,20 +115,25 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
 - The design holds about 127,000 cells and 29,000 flip-flops against the plan's 52,000 and
   14,000. The causes are per-unit structures of the implementation (segment and slot tables, run FIFOs,
   the 512-bit maps and per-queue size flops); the counts by unit are in `runs/flow_first_synthesis.rst`.
-- No routed database exists yet, so timing with extracted parasitics, power, IR drop, DRC and LVS are not
-  measured. The next pass spreads the north-edge ports and lowers the placement density; trial T1
-  (ports four tracks apart, target density 0.622) placed with setup WNS -59.9 ps against P6's
-  -66.2 ps and its densest logic tile 5 points lower (`runs/route_pass3.rst`, sections 5 and 6).
-- The clock tree misses insertion (about 476 ps against 350) and flop skew (91 ps against 80). Clock
-  gates and their subtrees add three levels to the tree, and the west pass-through flops are clocked
-  about 80 ps after the mean arrival, so hold repair buffers their inputs.
+- The layout of R9 is not clean, and setup misses at SS (section 1 above). The next pass spreads
+  the north-edge ports and lowers the placement density; trial T1 (ports four tracks apart,
+  target density 0.622) placed with setup WNS -59.9 ps against P6's -66.2 ps and its densest
+  logic tile 5 points lower, and its tree met timing (T3), but the hold repair at global route
+  stalled on one endpoint (T4, `runs/signoff_pass1.rst` section 7). A repair stage after
+  detailed routing and a buffer at each scan-out port are to come (section 8 there).
+- The rtl check does not match the final netlist to the RTL at 86 registers of the completion
+  unit's side path and one of the run state, and 2,247 registers are not matched; the gate-level
+  runs pass on the same netlist. The cause is not found.
+- The clock tree misses insertion (482 ps against 350) and skew (104 ps at the flops, 126 ps with
+  the macros, against 80) with extracted parasitics. Clock gates and their subtrees add three
+  levels to the tree, and the west pass-through flops are clocked late, so hold repair buffers
+  their inputs.
 - The sustained rate misses 1.5 cycles a packet. The reads per packet of the workload bound the rate near
   1.66 cycles at 32 tags, and the prefetch issues its reads in bursts far below the tag limit.
 - With one packet a grant the rate is far from the specified 2 cycles, because the run FIFOs hold about
   32 runs, which cannot cover one host latency at one packet a run.
 - The scan chains hold about 1,920 flip-flops each against the plan's 1,000.
-- Mutants: 27 of 30 are caught. The three survivors change only a claim of zero entries after an
-  enable, an event tag freed in a cycle that no legal beat reaches, and a batch place that no batch
-  reaches.
+- Mutants: 27 of 30 and 14 of 20 in control are caught (F1); the survivors are listed in
+  `runs/signoff_pass1.rst` section 2.
 - Review row I5: the descriptor cache may replace a quiet slot that a run in flight still pins,
   which section 4.3 forbids. This was found by reading the RTL and has no test yet.
