@@ -99,10 +99,25 @@ shortened or summarised:
            u_run_state.s1_size_log2[2]; 85 of 60360 endpoints miss, by 1.348 ns in all
    PASS  corners      11 of 11 items passed, 5673 s
    PASS  macros       23 of 23 items passed, 5673 s
+   PASS  exceptions   3 of 3 items passed, 12794 s
+   PASS  constrained  19 of 19 items passed, 12795 s
+           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+   FAIL  clocks       14 of 16 items passed, 12796 s
+           fail slew/func/TT: 181.65 ps (at most 60), u_ring_node.incoming[0]$_DFF_P_/CLK; 80 of 29119 pins over
+           fail slew/shift/TT: the same
+   PASS  sdc          21 of 21 items passed, 12801 s
+   FAIL  ir           1 of 2 items passed, 13182 s
+           fail drop/VDD: 6.2427 % (at most 3), 43.7 mV at u_run_state.u_run_bank2.u_macro (275.476, 19.104)
+           note: static, with ideal supplies: VSS at the 40 points of power.sources; VDD at the 40 points of power.sources
 
-The checks sdc, constrained, exceptions, clocks, routing, ir, goals, record, levels and faults had
-not printed their lines when this record was written: the command runs its timing audits one at
-a time, and that of func at SS alone took 57 minutes on one core.
+The checks routing, goals, record, levels and faults had not printed their lines when this record
+was written. The command ran its timing audits one at a time (func at SS alone took 57 minutes on
+one core), and the routing check was still tracing its tiles.
+
+The clocks check passes the port registers' arrivals against their mean and fails the clock slew
+at TT: 80 sink pins over 60 ps, the worst on the ring-clock flip-flop that also held up T4's hold
+repair (section 7). The drop on VDD peaks at a macro of the run-state banks at the south edge of
+the band, twice the limit; VSS reads 3.00%, which passes.
 
 The surviving mutants are stuck-at faults on the enable decoder's enable (5), bit 4 of an
 inverter in ``u_completion.tag_state`` (21), ``write_place[3]`` in a batch place compare (28), a
@@ -208,8 +223,7 @@ drivers unannotated, which the open and shorted nets of section 5 explain in par
 - routing: not ended when this record was written (section 2).
 - grid, placement, macros and power pass. Power and IR drop rest on the macros' Liberty and the
   power.macro_mw figures and are estimates. The drop analysis of VSS reported 0.115 W in all and a
-  worst drop of 21.0 mV (3.00%); the ir check had not printed its line when this record was
-  written.
+  worst drop of 21.0 mV (3.00%); ir fails on VDD at 6.24% (section 2).
 
 6. Logic Checks
 ---------------

@@ -21,8 +21,10 @@ to GDS, and `make signoff` has run on it (F1, `runs/signoff_pass1.rst`). The ver
 The layout is not clean: one router iteration leaves 78,645 violations, the kit's deck finds
 markers in 17 rules and the trace finds 3,576 shorts. Timing with extracted parasitics misses
 setup at SS in func by 56.9 ps at 85 endpoints and meets hold at every corner in both modes; 92
-pins break the slew limit. Bench, coverage, mutants, equivalence with the synthesis, gate-level
-runs on the final netlist, crossings, grid, macros, placement and power pass. The rtl check does
+pins break the slew limit, 80 clock pins the clock slew limit at TT, and the drop on VDD reads
+6.24% against 3%. Bench, coverage, mutants, equivalence with the synthesis, gate-level
+runs on the final netlist, crossings, grid, macros, placement, power and the constraint checks
+(sdc, constrained, exceptions) pass. The rtl check does
 not match the final netlist to the RTL at 86 registers, and the cause is not found.
 
 ## Targets and results
@@ -64,7 +66,9 @@ views with a 10% derate and are estimates.
 | no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | run F2 on R9 |
 | gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F1 |
 | gate-level runs, final netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F1 |
-| static IR drop, power | within 3% per rail | VSS 21.0 mV worst (3.00%) at 0.115 W, estimates; VDD and the ir check's verdict not printed when this was written | run F1 |
+| static IR drop, power | within 3% per rail | VDD 6.24% (43.7 mV) at a run-state macro (miss), VSS 3.00%, 0.115 W; estimates | run F1 |
+| clock slew | at most 60 ps | 80 sink pins over at TT, worst 181.65 ps (miss) | run F1 |
+| port registers near the mean clock arrival, SDC, constrained, exceptions | pass | pass | run F1 |
 | DRC | clean | markers in 17 rules over a fifth of the die (miss) | run F1 |
 | LVS | clean | 3,576 shorts (miss) | run F1 |
 
