@@ -223,7 +223,22 @@ drivers unannotated, which the open and shorted nets of section 5 explain in par
 - routing: not ended when this record was written (section 2).
 - grid, placement, macros and power pass. Power and IR drop rest on the macros' Liberty and the
   power.macro_mw figures and are estimates. The drop analysis of VSS reported 0.115 W in all and a
-  worst drop of 21.0 mV (3.00%); ir fails on VDD at 6.24% (section 2).
+  worst drop of 21.0 mV (3.00%); ir fails on VDD at 6.24% (section 2). The check's node
+  voltages (``ir/VDD.voltage.csv``), as the worst drop in mV per 40 um tile, show that the drop
+  lies in the macro band:
+
+  .. code-block:: text
+
+            x:   0     40    80    120   160   200   240   280
+       y 200:   6.4   6.9   6.8   7.0   7.1   7.3   7.4   8.3
+       y 160:   9.9   9.8   9.7   8.7   9.3  10.3  10.4  11.4
+       y 120:  14.0  13.4  12.1  12.3  13.0  14.3  14.6  15.5
+       y  80:  27.4  23.0  21.1  17.8  17.8  20.7  25.2  25.8
+       y  40:  33.1  27.2  23.2  20.2  20.9  25.8  39.3  31.3
+       y   0:  35.9  25.0  21.3  20.5  22.8  22.9  43.7  37.3
+
+  The supply reaches the band through the same 40 M9 source points as the logic above it, so
+  the grid over and between the macros is the part to read next.
 
 6. Logic Checks
 ---------------
@@ -266,3 +281,5 @@ folder:
   endpoints at SS.
 - The rtl check: read the check's points and the synthesis of ``u_completion`` to find why the
   side-path registers differ.
+- The grid over the macro band, where VDD drops 20 to 44 mV against 6 to 16 mV above it, and the
+  ring-clock leaf that drives ``u_ring_node.incoming`` (clock slew 181.65 ps at TT).
