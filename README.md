@@ -17,9 +17,11 @@ the core's width, with channels sized by the macro pins that face them (plan sec
 
 The first full pass is done: the frozen RTL is placed (P6), has its clock tree (C6), is routed
 globally without overflow (G7) and in detail with one router iteration (R9), filled and streamed
-to GDS, and `make signoff` has run on it (F1, `runs/signoff_pass1.rst`). The verdict is a fail.
-The layout is not clean: one router iteration leaves 78,645 violations, the kit's deck finds
-markers in 17 rules and the trace finds 3,576 shorts. Timing with extracted parasitics misses
+to GDS, and `make signoff` has run on it (F1, `runs/signoff_pass1.rst`). The verdict is SIGNOFF
+FAIL: 18 checks pass, 7 fail and 3 are open.
+The layout is not clean: one router iteration leaves 78,645 violations; every net is connected,
+but the routing check finds 9,657 shorts and 53,355 rule markers, and the kit's deck finds
+markers in 17 rules. Timing with extracted parasitics misses
 setup at SS in func by 56.9 ps at 85 endpoints and meets hold at every corner in both modes; 92
 pins break the slew limit, 80 clock pins the clock slew limit at TT, and the drop on VDD reads
 6.24% against 3%. Bench, coverage, mutants, equivalence with the synthesis, gate-level
@@ -59,6 +61,7 @@ views with a 10% derate and are estimates.
 | scan chains | 16 chains of at most 1,000 flip-flops | 16 chains, up to 1,930 flip-flops (pending) | run P6 |
 | global route | no overflow | no overflow | runs G6, G7 |
 | detailed route | clean | 78,645 violations after one iteration (miss); 16,123 after two in R7 | run R9 |
+| routing check | no open, short or rule marker | 0 opens, 9,657 shorts, 53,355 rule markers (miss) | run F1 |
 | equivalence, structure, crossings | pass | pass | run F1 |
 | final netlist against the RTL (rtl check) | pass | 86 registers differ, 2,247 not matched, cause not found (miss) | run F1 |
 | placement, macros, grid, power | pass | pass | run F1 |
