@@ -227,7 +227,7 @@ fast     all      28970  206.7    249.7     286.4    79.7
 ======== ======== ====== ======== ========= ======== ========
 
 ``ring_clk`` at slow: 169 sinks, 196.1 to 263.9 ps, skew 67.8 ps. The extraction left 212
-drivers unannotated, which the open and shorted nets of section 5 explain in part.
+drivers unannotated; the routing check finds no open net, and the cause was not examined.
 
 5. Layout Checks
 ----------------
