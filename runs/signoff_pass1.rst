@@ -300,5 +300,10 @@ folder:
   endpoints at SS.
 - The rtl check: read the check's points and the synthesis of ``u_completion`` to find why the
   side-path registers differ.
-- The grid over the macro band, where VDD drops 20 to 44 mV against 6 to 16 mV above it, and the
-  ring-clock leaf that drives ``u_ring_node.incoming`` (clock slew 181.65 ps at TT).
+- The grid over the macro band, where VDD drops 20 to 44 mV against 6 to 16 mV above it.
+- The ring-clock leaf that drives ``u_ring_node.incoming`` (clock slew 181.65 ps at TT). Read from
+  R9's database: the leaf buffer ``clkbuf_4_5_0_ring_clk`` at (248.0, 85.1) um drives ten
+  ``incoming`` flip-flops spread over x = 255 to 310 um and y = 8 to 97 um, inside the macro
+  band's east end; ``incoming[0]`` sits at (306.7, 7.8) um, about 135 um of wire from it. The
+  ``ring_in`` ports stand on the south edge near x = 177 um. Keeping the ring node's input
+  registers together near their ports, or a smaller cluster for this tree, is the fix to try.
