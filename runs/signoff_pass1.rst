@@ -274,6 +274,12 @@ fetch units), 370 inputs of ``u_run_state.u_run_bank3`` differ, and so does the 
 and nothing there explains it; the flip-flops of the netlist carry the RTL's register names. With gatesim passing every bench run from random starts on this netlist, a real
 difference would have to lie outside what the bench reaches; this is not shown either way.
 
+One lead was read after the run: of the 123 RTL registers without a partner, ``add_queue`` is
+loaded on the same enable (``retire_pop``) from the same data (``head_queue``) as
+``previous_queue``, and in the synthesised netlist ``u_completion.add_queue`` is only a net
+driven by the ``previous_queue`` flip-flops, so synthesis merged the two registers. Whether the
+unpartnered registers explain the 86 that differ was not established.
+
 7. Trial T1 Through the Tree and Global Route
 ---------------------------------------------
 
@@ -299,7 +305,7 @@ folder:
 - A post-route repair stage on the routed database for the 92 slew pins and the 85 setup
   endpoints at SS.
 - The rtl check: read the check's points and the synthesis of ``u_completion`` to find why the
-  side-path registers differ.
+  side-path registers differ, starting from the merged ``add_queue`` (section 6).
 - The grid over the macro band, where VDD drops 20 to 44 mV against 6 to 16 mV above it.
 - The ring-clock leaf that drives ``u_ring_node.incoming`` (clock slew 181.65 ps at TT). Read from
   R9's database: the leaf buffer ``clkbuf_4_5_0_ring_clk`` at (248.0, 85.1) um drives ten
