@@ -589,10 +589,19 @@ module txe_fetch #(
 
   logic [63:0] build_base;
   logic [16:0] build_low;
+  logic [16:0] build_low_desc;
+  logic [16:0] build_low_avail;
   logic [8:0]  build_length;
 
-  assign build_base = (build2_kind == KIND_DESC) ? ctx_front_resp_desc_addr : ctx_front_resp_avail_addr;
-  assign build_low  = {1'b0, build_base[15:0]} + {1'b0, build2_offset[15:0]};
+  // Both low sums are formed and the kind selects afterwards, because the
+  // kind fans out to the whole base select and arrives late. A table offset
+  // is a multiple of 256, so its sum leaves the low byte as it is. That
+  // shape also keeps synthesis from sharing one adder behind a select again.
+  assign build_base      = (build2_kind == KIND_DESC) ? ctx_front_resp_desc_addr : ctx_front_resp_avail_addr;
+  assign build_low_desc  = {{1'b0, ctx_front_resp_desc_addr[15:8]} + {1'b0, build2_offset[15:8]},
+                            ctx_front_resp_desc_addr[7:0]};
+  assign build_low_avail = {1'b0, ctx_front_resp_avail_addr[15:0]} + {1'b0, build2_offset[15:0]};
+  assign build_low       = (build2_kind == KIND_DESC) ? build_low_desc : build_low_avail;
 
   // A descriptor read is min(256, 16 x size) bytes and an avail read two
   // bytes an entry.

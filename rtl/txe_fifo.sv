@@ -83,8 +83,10 @@ module txe_fifo #(
     .gated_clk   (head_clock)
   );
 
+  // Whenever the head loads while the store holds an entry, it loads from
+  // the store, so the select is store_any alone and pop only gates the clock.
   always_ff @(posedge head_clock) begin
-    head_value <= head_from_store ? store_head : push_data;
+    head_value <= store_any ? store_head : push_data;
   end
 
   assign pop_data    = head_value;
