@@ -59,11 +59,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.54
-set aspect      1.6
-set core_target [expr {($cell_area + $macro_area) / $utilization * $dbu * $dbu}]
-set core_height [expr {round(sqrt($core_target / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_target / $core_height / $site_width) * $site_width}]
+# The outline was sized at RTL freeze (506c4c6) from the area after the
+# swap, at 54% and 1.6:1, and is held for later RTL changes, so that the
+# grid and its feed points stay where they are. The utilization printed
+# below shows how far the present netlist has moved from 54%.
+set core_width  [expr {5883 * $site_width}]
+set core_height [expr {735 * $row_height}]
 
 # A margin of 2.16 um is 8 rows, 40 sites and 45 tracks of M4 and M5, so the
 # core origin keeps rows, sites and macro pins on their grids.

@@ -123,7 +123,10 @@ set_io_pin_constraint -region right:[expr {$band_top * $um}]-[expr {[$core yMax]
 set_io_pin_constraint -region bottom:[expr {$central_left * $um}]-[expr {$central_right * $um}] \
   -pin_names [concat [port_names $block {ring_*}] {scan_in[15] scan_out[15]}]
 
-place_pins -hor_layers M6 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+# Ports one track apart packed the 512 read-data bits into 25 um of the
+# north edge, and the router could not clear the cells beneath them. Four
+# tracks spread them over about 100 um.
+place_pins -hor_layers M6 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
 # Fixed pins keep their places through any later pin placement.
 foreach bterm [$block getBTerms] {

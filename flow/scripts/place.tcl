@@ -84,13 +84,75 @@ repair_tie_fanout -separation 1 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0
 # Global placement
 # =============================================================================
 
-# The target density takes a quarter of the room left above the uniform
-# density, for the repair buffers, hold buffers and clock tree to come.
+# The target density takes a tenth of the room left above the uniform
+# density. A quarter packed the logic to 60 to 80% of its tiles once the
+# tree and hold buffers were in, and the router could not clear them.
 set uniform [gpl::get_global_placement_uniform_density]
-set density [expr {$uniform + 0.25 * (1.0 - $uniform)}]
+set density [expr {$uniform + 0.10 * (1.0 - $uniform)}]
 puts [format "place: uniform density %.3f, target density %.3f" $uniform $density]
 
 global_placement -timing_driven -routability_driven -density $density
+
+# =============================================================================
+# Ring port registers
+# =============================================================================
+
+# The soft blockage over the central channel keeps the placer out of it, so
+# the registers on ring_in and ring_out were pushed as far as the east
+# column of the macro band, and one ring_clk leaf spanned 90 um. They are
+# moved down the channel beside their ports, where the ring clock has its
+# own small tree, and detailed placement legalises them there.
+set block       [ord::get_db_block]
+set core_bottom [[$block getCoreArea] yMin]
+set ring_flops  {}
+foreach bterm [$block getBTerms] {
+  if {![string match {ring_in*} [$bterm getName]] && ![string match {ring_out*} [$bterm getName]]} {
+    continue
+  }
+  set port_box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+
+  # Through buffers and inverters to the register
+  set net   [$bterm getNet]
+  set flops {}
+  for {set depth 0} {$depth < 4 && [llength $flops] == 0 && $net ne "NULL"} {incr depth} {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      foreach iterm $loads {
+        if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend flops [$iterm getInst]
+        }
+      }
+      set first [lindex $loads 0 ]
+      if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [[[$first getInst] getMaster] getName]]} {
+        set net [[[$first getInst] findITerm Y] getNet]
+      } else {
+        set net NULL
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master]} {
+        lappend flops [$driver getInst]
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+  }
+  if {[llength $flops] != 1} {
+    error "place: port [$bterm getName] reaches [llength $flops] registers"
+  }
+  set flop [lindex $flops 0]
+  $flop setLocation [expr {$port_x - [[$flop getMaster] getWidth] / 2}] $core_bottom
+  $flop setPlacementStatus PLACED
+  lappend ring_flops $flop
+}
+puts "place: [llength $ring_flops] ring port registers moved beside their ports"
 
 # =============================================================================
 # Scan chains
