@@ -299,7 +299,22 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew ca
   > $report_dir/4_cts_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 > $report_dir/4_cts_hold.rpt
 
+# Clock pin slews at the slow corner, a bound on sign-off's limit at TT
+set clock_slews {}
+foreach pin [all_registers -clock_pins] {
+  lappend clock_slews [get_property $pin slew_max]
+}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *]] {
+  if {[string match */*clk [get_full_name $pin]]} {
+    lappend clock_slews [get_property $pin slew_max]
+  }
+}
+set clock_slews [lsort -real -decreasing $clock_slews]
+set slow_clock_pins [llength [lmap slew $clock_slews {expr {$slew > 60.0 ? 1 : [continue]}}]]
+
 set summary [list \
+  [format "%-24s %10.1f ps" "worst clock pin slew"    [lindex $clock_slews 0]] \
+  [format "%-24s %10d"      "clock pins over 60 ps"   $slow_clock_pins] \
   [format "%-24s %10.1f ps" "setup WNS (slow)" [sta::worst_slack -scene slow -max]] \
   [format "%-24s %10.1f ps" "setup TNS (slow)" [sta::total_negative_slack -scene slow -max]] \
   [format "%-24s %10.1f ps" "hold WNS (fast)"  [sta::worst_slack -scene fast -min]] \

@@ -267,11 +267,31 @@ foreach entry $chains {
   # scan_out is tied low in the RTL, through a tie cell and often a buffer.
   # Once the port moves to the chain's last QN, that logic drives nothing
   # and is removed, net by net back to the tie, as is whatever drove the
-  # scan inputs before.
-  lappend dead [$scan_out getNet]
+  # scan inputs before. When the chains are stitched again after the tree,
+  # the port keeps the buffer that placement gave it, and only its input
+  # moves to the new last flop.
+  set port_net    [$scan_out getNet]
+  set port_buffer "NULL"
+  if {$by_clock_net && $port_net ne "NULL" && [llength [$port_net getITerms]] == 1} {
+    set driver [$port_net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set port_buffer [$driver getInst]
+    }
+  }
+  if {$port_buffer ne "NULL"} {
+    set buffer_input [$port_buffer findITerm A]
+    lappend dead [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+  } else {
+    if {$by_clock_net} {
+      error "scan_stitch: scan_out\[$chain\] has no port buffer"
+    }
+    lappend dead $port_net
+    $scan_out disconnect
+    $scan_out connect $previous
+  }
   set dead [lsort -unique $dead]
-  $scan_out disconnect
-  $scan_out connect $previous
   while {[llength $dead] > 0} {
     set net  [lindex $dead 0]
     set dead [lrange $dead 1 end]
