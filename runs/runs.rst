@@ -26,6 +26,9 @@ R9 G7, 14 threads, 1 iteration    route                                         
 F1 R9, make signoff               sign-off  -56.9 ps  -1.35 ns  +1.9 ps           DRC fail
 T3 T1, tree and repair            cts       +0.3 ps   0.0 ns    +11.3 ps          not run
 T4 T3, repair, stopped            grt       +5.3 ps   0.0 ns    -23.8 ps 0        not run
+P7 RTL 9f43dc2, T1 settings       detailed  +17.8 ps  0.0 ns    -9.4 ps           not run 35,693 (57%) 128,457
+C7 P7, tree and repair            cts       -2.5 ps   -0.003 ns +10.9 ps          not run
+T5 P7, leaf clusters 20 in 30 um  cts       +4.8 ps   0.0 ns    +10.4 ps          not run
 == ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -43,11 +46,13 @@ apart and lower target densities (``route_pass3.rst``, section 5). R9 and F1 are
 SS, hold worst over all corners), and its DRC entry is the command's verdict on the kit's deck.
 T3 and T4 take T1 through the committed tree and global-route stages in a build folder of their
 own; T4's hold repair was stopped with its worst endpoint unchanged for 1,000 iterations.
+P7 and C7 are described in ``place_p7.rst`` and ``route_pass4.rst``. T5 is C7's tree stage with
+smaller leaf clusters, in a build folder of its own (``route_pass4.rst``, section 2).
 
 2. Picture
 ----------
 
 ``route.png`` shows the GDS of R9: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
-M2, M3 and M6 are left out. ``place.png`` shows P6 after detailed placement, with the macro band along the south edge of the
+M2, M3 and M6 are left out. ``place.png`` shows P7 after detailed placement, with the macro band along the south edge of the
 core across its width, the five channels between its columns and the completion queue's pin
 channel at the east end. Cells are grey, macro blockages blue and the M9 power straps red.

@@ -299,15 +299,11 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew ca
   > $report_dir/4_cts_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 > $report_dir/4_cts_hold.rpt
 
-# Clock pin slews at the slow corner, a bound on sign-off's limit at TT
+# Clock pin slews at the slow corner, macros included, a bound on
+# sign-off's limit at TT
 set clock_slews {}
 foreach pin [all_registers -clock_pins] {
   lappend clock_slews [get_property $pin slew_max]
-}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *]] {
-  if {[string match */*clk [get_full_name $pin]]} {
-    lappend clock_slews [get_property $pin slew_max]
-  }
 }
 set clock_slews [lsort -real -decreasing $clock_slews]
 set slow_clock_pins [llength [lmap slew $clock_slews {expr {$slew > 60.0 ? 1 : [continue]}}]]

@@ -44,7 +44,9 @@ detailed_placement -max_displacement {50 50}
 global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup -setup_margin 5 -repair_tns 30 -verbose
+# Run F1 read setup 60 ps worse with extracted parasitics than this stage's
+# estimate on the same netlist, so the repair aims 20 ps above zero.
+repair_timing -setup -setup_margin 20 -repair_tns 30 -verbose
 
 # Hold with scan_en free, as in the clock tree stage
 unset_case_analysis [get_ports scan_en]

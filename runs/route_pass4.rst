@@ -1,0 +1,115 @@
+Fourth Routed Pass
+==================
+
+This pass takes placement P7 (RTL 9f43dc2, ``place_p7.rst``) through the clock tree, global
+routing and one detailed-routing iteration. Its changes answer the misses of run F1: the ring
+registers' clock leaf, the scan_out port buffers, the setup lost between global routing and
+extraction, the packed north-edge ports and the packed logic.
+
+1. Clock Tree (C7)
+------------------
+
+``make cts`` on P7 at commit db0e718 with the working copy of ``cts.tcl`` and
+``scan_stitch.tcl`` that landed as b20bf3b (8 threads). The chains were stitched again by leaf,
+each scan_out port kept its buffer, and repair gave:
+
+.. code-block:: text
+
+   worst clock pin slew          122.7 ps
+   clock pins over 60 ps           178
+   setup WNS (slow)               -2.5 ps
+   setup TNS (slow)               -3.3 ps
+   hold WNS (fast)                10.9 ps
+   [INFO RSZ-0032] Inserted 3759 hold buffers.
+
+The slews are read at the slow corner with placement parasitics, so they bound sign-off's clock
+slew at TT from above. The summary counted some macro clock pins twice; a listing of every
+register and macro clock pin over 60 ps on C7's database finds 158, and ``cts.tcl`` now counts
+each pin once. No ``ring_clk`` pin is among them: the ring registers sit in the channel beside
+their ports. The table below groups them by driver.
+
+=============================================== ====== ========== ==========================
+driver                                          pins   worst      sinks
+=============================================== ====== ========== ==========================
+seven ``clk_regs`` leaves (four of 30 sinks)    133    74.0 ps    up to 69 x 24 um a leaf
+``u_queue_context.front_clk`` gated subtree     9      120.2 ps   x = 308-316, y = 29-103 um
+the 16 macro clock buffers (BUFx4)              16     122.7 ps   one macro each
+=============================================== ====== ========== ==========================
+
+The gated subtree drives the queue context's front response registers, which the placer spread
+into the east column of the macro band.
+
+2. Smaller Leaf Clusters (T5)
+-----------------------------
+
+Trial T5 ran the same stage on P7 in a build folder of its own (6 threads), with leaf clusters
+of at most 20 sinks within 30 um instead of 30 within 50 um:
+
+================================= ========== ==========
+figure                            C7         T5
+================================= ========== ==========
+clock pins over 60 ps (slow)      158        26
+worst clock pin slew              122.7 ps   122.6 ps
+setup WNS (slow)                  -2.5 ps    +4.8 ps
+hold WNS (fast)                   +10.9 ps   +10.4 ps
+hold buffers                      3,759      9,528
+================================= ========== ==========
+
+T5 leaves the gated subtree, the macros and one register pin over 60 ps, but it takes 2.5 times the hold
+buffers, which adds about 5,800 cells to a layout whose routing is the first problem. Why the
+smaller clusters need so many more was not found, so the pass goes on with C7.
+
+3. Global Route (G8)
+--------------------
+
+``make grt`` on C7 at commit b20bf3b with the setup repair aiming 20 ps above zero instead of
+5, since F1 read setup 60 ps worse with extracted parasitics than G7 did (14 threads). The global
+route had no overflow:
+
+.. code-block:: text
+
+   M5             1440679        208260           14.46%             0 /  0 /  0
+   M6             1061500        403045           37.97%             0 /  0 /  0
+   M7             1073862         10447            0.97%             0 /  0 /  0
+   Total          7853833       2486177           31.66%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1709465 um
+
+   setup WNS before repair           -78.9 ps
+   hold WNS before repair             -8.0 ps
+   setup WNS (slow)                   -3.8 ps
+   setup TNS (slow)                   -5.6 ps
+   hold WNS (fast)                    -6.9 ps
+   hold TNS (fast)                  -147.0 ps
+
+Setup repair reached +20.0 ps and hold repair +12 ps, but the incremental route and legalisation
+after them left -3.8 ps of setup, on the walker's command count through the descriptor cache's
+tag compare (``s1_match``), and -6.9 ps of hold, on port inputs of the pass-through and the read
+data. M7 carries under 1% of the demand and M5 14%, while M2 to M4 carry 43 to 46%.
+
+4. Power Grid over the Macro Band (T6)
+--------------------------------------
+
+F1 read 6.24% of VDD drop at the run-state macro ``u_run_bank2`` and 3.00% on VSS. The current
+that F1 wrote for each feed point shows the cause. Each VDD feed point sits on M9 about 12 um from
+the nearest VDD M8 strap, and its whole current, up to 8.77 mA, runs that length of M9 (about
+0.25 ohm/um on a 1.6 um strap), about 25 mV. The VSS feeds lie about 2 um from theirs. The VDD drop
+is about twice the VSS drop in every 40 um tile, as a loss at the feed would give. The macros are
+joined as planned: every M4 supply bar meets every M5 stripe that crosses it, and the straps above
+the band are all connected.
+
+Trial T6 rebuilt the grid of R9's database with M8 every 10 um for each net, a VDD strap centred
+on each row of feed points and a VSS strap 1.175 um above it, and ran the sign-off command's grid
+and ir checks on it (the signal wiring of R9 was left in place, so no other check means anything
+on that database):
+
+============ ================== ==================
+rail         F1 (R9)            T6
+============ ================== ==================
+VDD          6.24% (43.7 mV)    2.30% (16.1 mV)
+VSS          3.00% (21.0 mV)    2.71% (19.0 mV)
+============ ================== ==================
+
+The grid check passed. Total power stays at 0.115 W, and the figures rest on the macros' typical
+views. The M8 change is in ``pdn.tcl`` from this pass on; it costs no signal track, since signals
+stop at M7. Its DRC and the rest of sign-off have not run yet, so the pending row stays until a
+layout built with it is checked.

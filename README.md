@@ -10,7 +10,8 @@ ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
 ![Metals M4, M5 and M7 and the M9 straps of the GDS of run R9](runs/route.png)
 
-The block is **not signed off**. The RTL is frozen at commit 506c4c6 (specification section 15).
+The block is **not signed off**. The RTL is frozen at commit 506c4c6 (specification section 15),
+and two timing fixes that leave its function unchanged followed at 9f43dc2 (`runs/place_p7.rst`).
 Its outline, sized at 54% starting utilization and 1.6:1 from the area after the scan swap, is a
 core of 317.682 x 198.450 um in a die of 322.002 x 202.770 um (65,292.4 um2). The macro band spans
 the core's width, with channels sized by the macro pins that face them (plan section 7.1).
@@ -43,10 +44,10 @@ views with a 10% derate and are estimates.
 | sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | 2.646 cycles a packet (miss) | bench run workload at 7ffb6bb |
 | rate with one packet a grant | 2 cycles a packet (specification) | 14.84 cycles a packet (miss) | bench run single at 7ffb6bb |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
-| cells (plan) | about 52,000 | 127,136 with macros, 29,119 flip-flops (far over) | synthesis of the frozen RTL (506c4c6) |
-| starting utilization | 54% | 54.00% | floorplan of the frozen RTL |
+| cells (plan) | about 52,000 | 126,887 with macros, 29,119 flip-flops (far over) | synthesis of 9f43dc2 (run P7) |
+| starting utilization | 54% | 54.07% in the outline fixed at freeze | floorplan of run P7 |
 | outline aspect | 1.6:1 | 317.682 x 198.450 um core, 1.6008 | floorplan of the frozen RTL |
-| setup at SS, after placement | WNS no worse than -56 ps | -66.2 ps, TNS -0.19 ns (10.2 ps beyond) | run P6 (frozen RTL 506c4c6), ideal clocks |
+| setup at SS, after placement | WNS no worse than -56 ps | +17.8 ps, TNS 0 | run P7 (9f43dc2), ideal clocks |
 | setup at SS, after the tree and repair | no negative slack | +6.4 ps | run C6, placement estimates |
 | hold at FF, after the tree and repair | no negative slack | +11.2 ps | run C6 |
 | setup and hold after global routing and repair | no negative slack | +3.7 ps and +10.7 ps | run G6, global-route estimates |
