@@ -29,6 +29,7 @@ T4 T3, repair, stopped            grt       +5.3 ps   0.0 ns    -23.8 ps 0      
 P7 RTL 9f43dc2, T1 settings       detailed  +17.8 ps  0.0 ns    -9.4 ps           not run 35,693 (57%) 128,457
 C7 P7, tree and repair            cts       -2.5 ps   -0.003 ns +10.9 ps          not run
 T5 P7, leaf clusters 20 in 30 um  cts       +4.8 ps   0.0 ns    +10.4 ps          not run
+G8 C7, repair, margin 20 ps       grt       -3.8 ps   -0.006 ns -6.9 ps  0        not run
 == ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -46,8 +47,10 @@ apart and lower target densities (``route_pass3.rst``, section 5). R9 and F1 are
 SS, hold worst over all corners), and its DRC entry is the command's verdict on the kit's deck.
 T3 and T4 take T1 through the committed tree and global-route stages in a build folder of their
 own; T4's hold repair was stopped with its worst endpoint unchanged for 1,000 iterations.
-P7 and C7 are described in ``place_p7.rst`` and ``route_pass4.rst``. T5 is C7's tree stage with
-smaller leaf clusters, in a build folder of its own (``route_pass4.rst``, section 2).
+P7 is described in ``place_p7.rst``, and C7 and G8 in ``route_pass4.rst``. T5 is C7's tree stage
+with smaller leaf clusters, in a build folder of its own (``route_pass4.rst``, section 2), and
+trial T6, a new grid on R9's database judged by the grid and ir checks alone, is in section 4
+there.
 
 2. Picture
 ----------

@@ -48,9 +48,9 @@ views with a 10% derate and are estimates.
 | starting utilization | 54% | 54.07% in the outline fixed at freeze | floorplan of run P7 |
 | outline aspect | 1.6:1 | 317.682 x 198.450 um core, 1.6008 | floorplan of the frozen RTL |
 | setup at SS, after placement | WNS no worse than -56 ps | +17.8 ps, TNS 0 | run P7 (9f43dc2), ideal clocks |
-| setup at SS, after the tree and repair | no negative slack | +6.4 ps | run C6, placement estimates |
-| hold at FF, after the tree and repair | no negative slack | +11.2 ps | run C6 |
-| setup and hold after global routing and repair | no negative slack | +3.7 ps and +10.7 ps | run G6, global-route estimates |
+| setup at SS, after the tree and repair | no negative slack | -2.5 ps, TNS -3.3 ps (miss) | run C7, placement estimates |
+| hold at FF, after the tree and repair | no negative slack | +10.9 ps | run C7 |
+| setup and hold after global routing and repair | no negative slack | -3.8 ps and -6.9 ps (miss) | run G8, global-route estimates |
 | setup with extracted parasitics, every mode and corner | no negative slack | -56.9 ps at SS in func, 85 endpoints, TNS -1.348 ns (miss); TT +179.1 ps, FF +260.4 ps; shift +888.6 ps and better | run F1 on R9 |
 | hold with extracted parasitics, every mode and corner | no negative slack | +12.1 ps SS, +8.5 ps TT, +1.9 ps FF, in both modes | run F1 on R9 |
 | slew | at most 0.32 ns | 92 pins over at SS, worst 0.453 ns (miss) | run F1 on R9 |
@@ -60,7 +60,7 @@ views with a 10% derate and are estimates.
 | skew | at most 80 ps | 104.1 ps at the flops, 126.0 ps flops and macros together (miss), 70.0 ps at the macros | R9 with extracted parasitics (clock report of F1) |
 | skew among port registers | at most 80 ps | 67.6 ps | R9 with extracted parasitics (clock report of F1) |
 | scan chains | 16 chains of at most 1,000 flip-flops | 16 chains, up to 1,930 flip-flops (pending) | run P6 |
-| global route | no overflow | no overflow | runs G6, G7 |
+| global route | no overflow | no overflow | runs G7, G8 |
 | detailed route | clean | 78,645 violations after one iteration (miss); 16,123 after two in R7 | run R9 |
 | routing check | no open, short or rule marker | 0 opens, 9,657 shorts, 53,355 rule markers (miss) | run F1 |
 | equivalence, structure, crossings | pass | pass | run F1 |
@@ -70,7 +70,7 @@ views with a 10% derate and are estimates.
 | no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | run F2 on R9 |
 | gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F1 |
 | gate-level runs, final netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F1 |
-| static IR drop, power | within 3% per rail | VDD 6.24% (43.7 mV) at a run-state macro (miss), VSS 3.00%, 0.115 W; estimates | run F1 |
+| static IR drop, power | within 3% per rail | VDD 6.24% (43.7 mV) at a run-state macro (miss), VSS 3.00%, 0.115 W; with the M8 straps of e9770f6 on R9's database, VDD 2.30% and VSS 2.71%; estimates | runs F1, T6 |
 | clock slew | at most 60 ps | 80 sink pins over at TT, worst 181.65 ps (miss) | run F1 |
 | port registers near the mean clock arrival, SDC, constrained, exceptions | pass | pass | run F1 |
 | DRC | clean | markers in 17 rules over a fifth of the die (miss) | run F1 |
