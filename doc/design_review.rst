@@ -60,7 +60,7 @@ listed in the table below.
        line at a time. The 1.5-cycle rate is claimed with four or more packets a grant, and the
        one-packet rate is specified.
      - ``+test=workload`` and ``+test=single`` pass their checks. Both figures are open misses.
-       The workload gives 2.40 cycles a packet against 1.5, for the cause given with R9. The
+       The workload gives 1.79 cycles a packet against 1.5, for the cause given with R9. The
        single run gives 14.4 against 2.0, because the run FIFOs hold about 32 runs, which at one
        packet a grant cannot cover a host read latency.
    * - R5
@@ -102,10 +102,12 @@ listed in the table below.
      - serious
      - The workload runs at 750 ns x READS_IN_FLIGHT / 32, as the requirements let the latency
        scale with the count.
-     - ``+test=workload`` at READS_IN_FLIGHT = 32 passes its checks, and its figure of 2.40
-       cycles a packet is an open miss against 1.5. A trace shows 404 reads for 5,120 packets,
-       which at 32 tags bounds the rate at about 1.66. The reads leave in bursts far below the
-       tag limit and the prefetch starves. The cause of the bursts is not known.
+     - ``+test=workload`` at READS_IN_FLIGHT = 32 passes its checks, and its figure of 1.79
+       cycles a packet is an open miss against 1.5. The reads had left in bursts far below the
+       tag limit (2.65 cycles a packet), because a read that found no free avail segment for a
+       later part waited for the walker, and the walker held the descriptor cache's lookup port
+       against the prefetch. Both are fixed (specification section 4.3). The 64 avail segments
+       now cut reads to 74 entries on average, which bounds the rate at about 1.64.
    * - R10
      - The macro band (183.5 um of macros, six 10 um channels and two 10 um pass-through
        columns, 263.5 um) is wider than a core sized from the first synthesis's DFFHQNx1 area

@@ -67,12 +67,13 @@ The figure assumes the traffic of the workload run: several busy queues, the dri
 entries ahead of the engine, heads that are used in order so that each block of 16 descriptors
 serves 16 packets, and a host read latency of 750 ns x READS_IN_FLIGHT / 32.
 
-The workload run measures 2.40 cycles a packet, and 2.72 with another random start, so the
-figure is an open miss. A trace of the workload shows 404 reads for 5,120 packets, of which 336
-are descriptor reads of 256 bytes and 68 are avail reads of 81 entries on average. At 32 tags,
-each held about 674 cycles, that number of reads bounds the rate at about 1.66 cycles a packet.
-The reads leave in bursts, with far fewer in flight than the tags allow, and the prefetch
-starves between them. The cause of the bursts has not been found.
+The workload run measures 1.79 cycles a packet, and 1.78 to 1.84 with seeds 2 to 8, so the
+figure is an open miss. The limit is the avail cache. With 16 busy queues that advance
+together, each queue holds the entries from its walker to the end of a read ahead, and at 1.5
+cycles a packet that needs about 68 to 72 segments where the cache has 64. Avail reads are cut short,
+to 74 entries on average in the steady state, and at 32 tags, each held about 677 cycles, the
+reads then bound the rate at about 1.64 cycles a packet, as a trace of the run shows. Reads of
+128 entries would bound it at 1.49 and reads of 96 entries at 1.54.
 
 2.2 Reads in Flight
 -------------------
@@ -305,10 +306,14 @@ the queue is idle and the scheduler sends an idle notice {q, K} to the completio
 
 The avail stage reads from the first missing position of a run, with the address and length of
 TXE Interface, section 5.1. A read stops at K, at the end of the ring and at the end of the fourth
-32-entry segment, so it does not read an entry that the driver has not published. The head stage
+32-entry segment, so it does not read an entry that the driver has not published. It also stops
+after the segments that it holds when no free segment is left for its next part, because a read
+that waited for the walker to free one would stop every run behind it, hits included. The head stage
 waits for a run's entries in order, reads the heads, and requests the slot {q, h[15:4]} for each
-head whose slot is neither cached nor in flight. A descriptor read stops at the end of the
-table. Read requests are built in four register stages after the queue-context read, and the
+head whose slot is neither cached nor in flight. The walker and the head stage share the
+descriptor cache's lookup port. A head-stage lookup that is refused in one cycle goes first in
+the next, so the walker waits one cycle at most and a walker that streams hits does not hold off
+the prefetch. A descriptor read stops at the end of the table. Read requests are built in four register stages after the queue-context read, and the
 builder holds at most five requests including those waiting for a credit.
 
 A run whose avail entries are all cached can take one cycle more in the head stage than stages 5

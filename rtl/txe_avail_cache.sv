@@ -384,10 +384,13 @@ module txe_avail_cache (
         STAGE_NEXT_LOOKUP: begin
           stage_state <= STAGE_NEXT_CHECK;
         end
+        // A read that finds no free segment for a later part is cut after
+        // the parts it holds. Waiting for the walker to free one would stop
+        // every run behind it, hits included, and starve both fetches.
         STAGE_NEXT_CHECK: begin
-          if (key_hit) begin
+          if (key_hit || !victim_found) begin
             stage_state <= STAGE_ISSUE;
-          end else if (victim_found) begin
+          end else begin
             stage_state <= part_more ? STAGE_NEXT_LOOKUP : STAGE_ISSUE;
           end
         end
@@ -451,9 +454,9 @@ module txe_avail_cache (
         end
       end
       STAGE_NEXT_CHECK: begin
-        if (key_hit) begin
+        if (key_hit || !victim_found) begin
           read_count <= 8'(part_start - read_start);
-        end else if (victim_found) begin
+        end else begin
           read_segments[read_part] <= victim;
           read_part                <= read_part + 1'b1;
           key_base                 <= part_base + 11'd1;

@@ -85,16 +85,31 @@ module txe_desc_cache #(
   logic        advance;
   logic        take_walker;
   logic        take_head;
+  logic        head_turn;
+  logic        head_first;
   logic [8:0]  source_queue;
   logic [10:0] source_group;
   logic [15:0] source_position;
 
   // Head-stage lookups wait for room in the job FIFO, because a prefetch
   // that finds no room is lost. A walker miss without room retries instead.
-  assign take_walker  = walker_valid;
-  assign take_head    = head_valid && !walker_valid && job_space;
-  assign walker_ready = advance;
-  assign head_ready   = advance && !walker_valid && job_space;
+  // A head-stage lookup refused in one cycle goes first in the next, because
+  // a walker that streams hits would otherwise hold the port for over a
+  // hundred cycles and let the read tags drain. The walker waits one cycle
+  // at most.
+  assign head_first   = head_turn && head_valid && job_space;
+  assign take_walker  = walker_valid && !head_first;
+  assign take_head    = head_valid && job_space && !take_walker;
+  assign walker_ready = advance && !head_first;
+  assign head_ready   = advance && take_head;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      head_turn <= 1'b0;
+    end else begin
+      head_turn <= head_valid && job_space && !head_ready;
+    end
+  end
 
   assign source_queue    = take_walker ? walker_queue : head_queue;
   assign source_group    = take_walker ? walker_index[14:4] : head_group;
