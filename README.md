@@ -10,8 +10,10 @@ ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
 ![Metals M4, M5 and M7 and the M9 straps of the GDS of run R9](runs/route.png)
 
-The block is **not signed off**. The RTL is frozen at commit 506c4c6 (specification section 15),
-and two timing fixes that leave its function unchanged followed at 9f43dc2 (`runs/place_p7.rst`).
+The block is **not signed off**. The RTL is frozen at commit 506c4c6 (specification section 15).
+Two timing fixes that leave its function unchanged followed at 9f43dc2 (`runs/place_p7.rst`), and
+two fixes for the sustained rate at 54c56b1 (`runs/rate_t7.rst`). The layouts of this pass are
+built from 9f43dc2.
 Its outline, sized at 54% starting utilization and 1.6:1 from the area after the scan swap, is a
 core of 317.682 x 198.450 um in a die of 322.002 x 202.770 um (65,292.4 um2). The macro band spans
 the core's width, with channels sized by the macro pins that face them (plan section 7.1).
@@ -41,8 +43,8 @@ views with a 10% derate and are estimates.
 | testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items) | run F1 (`make signoff` at 6447601) |
 | line and branch coverage | 90% | passes | run F1 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | run F1 |
-| sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | 2.646 cycles a packet (miss) | bench run workload at 7ffb6bb |
-| rate with one packet a grant | 2 cycles a packet (specification) | 14.84 cycles a packet (miss) | bench run single at 7ffb6bb |
+| sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | 1.792 cycles a packet (miss) | bench run workload at 54c56b1 |
+| rate with one packet a grant | 2 cycles a packet (specification) | 14.8 cycles a packet (miss) | bench run single at 54c56b1 |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
 | cells (plan) | about 52,000 | 126,887 with macros, 29,119 flip-flops (far over) | synthesis of 9f43dc2 (run P7) |
 | starting utilization | 54% | 54.07% in the outline fixed at freeze | floorplan of run P7 |
@@ -136,8 +138,9 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
   the macros, against 80) with extracted parasitics. Clock gates and their subtrees add three
   levels to the tree, and the west pass-through flops are clocked late, so hold repair buffers
   their inputs.
-- The sustained rate misses 1.5 cycles a packet. The reads per packet of the workload bound the rate near
-  1.66 cycles at 32 tags, and the prefetch issues its reads in bursts far below the tag limit.
+- The sustained rate misses 1.5 cycles a packet (1.792 at 54c56b1). The 64 avail segments cannot hold
+  a read ahead for 16 busy queues, so avail reads are cut to 74 entries on average, which bounds the
+  rate near 1.64 cycles at 32 tags (specification section 2).
 - With one packet a grant the rate is far from the specified 2 cycles, because the run FIFOs hold about
   32 runs, which cannot cover one host latency at one packet a run.
 - The scan chains hold about 1,920 flip-flops each against the plan's 1,000.
