@@ -113,3 +113,56 @@ The grid check passed. Total power stays at 0.115 W, and the figures rest on the
 views. The M8 change is in ``pdn.tcl`` from this pass on; it costs no signal track, since signals
 stop at M7. Its DRC and the rest of sign-off have not run yet, so the pending row stays until a
 layout built with it is checked.
+
+5. Detailed Route (R10)
+-----------------------
+
+``make route gds`` on G8 at commit e9770f6 (14 threads, one router iteration, as in R9). The
+iteration took 1 hour 30 minutes, with a peak of 47.2 GB, and left 68,832 violations against
+78,645 in R9. The fill placed 821,722 fillers, and the GDS was streamed in 50 seconds.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 68832.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1091      0    487      0     75      0     13      0
+   EOL                  0   3328      0    815      0    559      0     45      0     13      0      4
+   Metal Spacing      350   1657      0   4394      0   1889      0    326      0     79      0      5
+   Recheck             34   9680      0   6831      0   2025      0    371      0     79      0      6
+   Short                0   6504    312   2081     56   1671     73    202     20    195     10      1
+   eolKeepOut           0  17607      0   2862      0   2783      0    234      0     51      0     12
+
+``scripts/drc_map.py`` (``--die 0 0 322.002 202.770``) maps the markers of the router's report,
+which lists at most 10,000 of a type, in 20 um tiles:
+
+.. code-block:: text
+
+              0    20    40    60    80   100   120   140   160   180   200   220   240   260   280   300   320
+      200     0    11     2     9     3     1     3     3    11     8     1     0     0     0     0     0     0
+      180   244   223   509   554   446   472   460   414   400   548   547   156   409   493   370   132     0
+      160   158   311   555   542   524   888   670   792   750   426   414   471   418   513   354   152     0
+      140   333   457   638   595   504   746   571   427   378   461   382   452   509  1140   794   205     0
+      120   292   409   527   741  1119  1001   642   896  1155   824   567   386   495   742   468   238     0
+      100   173   544   333   677  1035   609   413   486   602   566   441   326   429   536   365   266     0
+       80    17   188   179   163   467   348   208   200   278   124   631   279   195   286   189   100     0
+       60     2     0     0     7     0     6     9     2     0     6    23     0     1    44     3    14     0
+       40    10    13     7     0     0     0     0     0     1    10     3     0    16    12     6    70     1
+       20     7     0     5     1     0     9     0     0     0     1     0     0     9     6     2    29     2
+        0    60    14    13     0     0    12     0     0     1    10     1     0     8    24     0     9     0
+
+The north edge no longer stands out as it did in R7, so spreading the ports helped there. The
+markers now spread over the whole logic area at 300 to 1,100 a tile, and two thirds of them lie
+on M2 and V2, led by end-of-line keep-outs. The first iteration routes every net once, so these
+counts say where the router must work, not what it leaves after convergence. No sign-off run
+was made on R10, and its timing after routing was not read.
+
+6. Next Changes
+---------------
+
+- Rebuild from 54c56b1 with the M8 grid of e9770f6 and judge the walker's path into the
+  descriptor cache's tag compare at placement (T7: -34.3 ps).
+- Push wires off M2 and M3: at G8 M7 carries under 1% of the demand and M5 14%.
+- Find why smaller leaf clusters (T5) take 2.5 times the hold buffers before taking them, and
+  bring the gated ``front_clk`` registers out of the band's east column.
+- Route to convergence with more iterations, judged from the violation map, and then a scripted
+  repair after routing for slew and setup.

@@ -1,38 +1,41 @@
 Flow Runs
-== ============================== ========= ========= ========= ======== ======== ======= ============ =======
-id netlist and scripts            stage     setup WNS setup TNS hold WNS overflow DRC     area (um2)   cells
-== ============================== ========= ========= ========= ======== ======== ======= ============ =======
-S1 first full RTL, flat           synthesis                                       not run 33,232       134,429
-P0 first full RTL, patched copies detailed  -324.7 ps -102.3 ns -6.1 ps  0.0999   not run 37,259 (55%) 147,366
-P1 second RTL snapshot            detailed  -85.3 ps  -5.8 ns   -4.0 ps  0.0988   not run 35,263 (55%) 129,727
-P2 third RTL snapshot             detailed  -103.5 ps -23.3 ns  -7.1 ps  0.0994   not run 35,434 (56%) 129,680
-P3 RTL at d5d7845                 detailed  -109.9 ps -11.8 ns  -5.7 ps  0.0992   not run 35,582 (57%) 129,405
-P4 RTL at 458642c                 detailed  -142.1 ps -7.7 ns   -8.9 ps           not run 35,572 (56%) 129,465
-C4 P4, tree and repair            cts       -15.4 ps  -0.02 ns  -63.8 ps          not run (59%)        
-G4 C4, no repair                  grt                                    2,124    not run              
-R4 G4, first iteration only       route                                           30,734
-P5 frozen RTL at 506c4c6          detailed  -60.6 ps  -0.78 ns  -8.1 ps           not run 35,577 (56%) 129,272
-C5 P5, tree and repair (trial)    cts       +1.0 ps   0.0 ns    +11.6 ps          not run                     
-P6 frozen RTL, spread band        detailed  -66.2 ps  -0.19 ns  -9.0 ps           not run 35,575 (56%) 128,715
-C6 P6, tree and repair            cts       +6.4 ps   0.0 ns    +11.2 ps          not run (58%)               
-G6 C6, repair                     grt       +3.7 ps   0.0 ns    +10.7 ps 0        not run                     
-R6 G6, 8 threads, stopped         route                                           78,645
-G7 C6, repair (repeat of G6)      grt       +3.7 ps   0.0 ns    +10.7 ps 0        not run                     
-R7 G7, 14 threads, 2 iterations   route                                           16,123
-R8 G7, 14 threads, 1 iteration    route                                           stopped
-T1 frozen RTL, ports, 0.622       detailed  -59.9 ps  -1.70 ns  -10.0 ps          not run              128,611
-T2 frozen RTL, ports, 0.601       detailed  -75.3 ps  -1.74 ns  -9.9 ps           not run              128,843
-R9 G7, 14 threads, 1 iteration    route                                           78,645
-F1 R9, make signoff               sign-off  -56.9 ps  -1.35 ns  +1.9 ps           DRC fail
-T3 T1, tree and repair            cts       +0.3 ps   0.0 ns    +11.3 ps          not run
-T4 T3, repair, stopped            grt       +5.3 ps   0.0 ns    -23.8 ps 0        not run
-P7 RTL 9f43dc2, T1 settings       detailed  +17.8 ps  0.0 ns    -9.4 ps           not run 35,693 (57%) 128,457
-C7 P7, tree and repair            cts       -2.5 ps   -0.003 ns +10.9 ps          not run
-T5 P7, leaf clusters 20 in 30 um  cts       +4.8 ps   0.0 ns    +10.4 ps          not run
-G8 C7, repair, margin 20 ps       grt       -3.8 ps   -0.006 ns -6.9 ps  0        not run
-T7 RTL 54c56b1 (trial)            detailed  -34.3 ps  -0.13 ns  -10.6 ps          not run              128,970
-T8 T7 with both tag compares      detailed  -66.3 ps  -0.09 ns  -9.4 ps           not run 35,957 (57%) 131,465
-== ============================== ========= ========= ========= ======== ======== ======= ============ =======
+=========
+
+=== ============================== ========= ========= ========= ======== ======== ======= ============ =======
+id  netlist and scripts            stage     setup WNS setup TNS hold WNS overflow DRC     area (um2)   cells
+=== ============================== ========= ========= ========= ======== ======== ======= ============ =======
+S1  first full RTL, flat           synthesis                                       not run 33,232       134,429
+P0  first full RTL, patched copies detailed  -324.7 ps -102.3 ns -6.1 ps  0.0999   not run 37,259 (55%) 147,366
+P1  second RTL snapshot            detailed  -85.3 ps  -5.8 ns   -4.0 ps  0.0988   not run 35,263 (55%) 129,727
+P2  third RTL snapshot             detailed  -103.5 ps -23.3 ns  -7.1 ps  0.0994   not run 35,434 (56%) 129,680
+P3  RTL at d5d7845                 detailed  -109.9 ps -11.8 ns  -5.7 ps  0.0992   not run 35,582 (57%) 129,405
+P4  RTL at 458642c                 detailed  -142.1 ps -7.7 ns   -8.9 ps           not run 35,572 (56%) 129,465
+C4  P4, tree and repair            cts       -15.4 ps  -0.02 ns  -63.8 ps          not run (59%)        
+G4  C4, no repair                  grt                                    2,124    not run              
+R4  G4, first iteration only       route                                           30,734
+P5  frozen RTL at 506c4c6          detailed  -60.6 ps  -0.78 ns  -8.1 ps           not run 35,577 (56%) 129,272
+C5  P5, tree and repair (trial)    cts       +1.0 ps   0.0 ns    +11.6 ps          not run                     
+P6  frozen RTL, spread band        detailed  -66.2 ps  -0.19 ns  -9.0 ps           not run 35,575 (56%) 128,715
+C6  P6, tree and repair            cts       +6.4 ps   0.0 ns    +11.2 ps          not run (58%)               
+G6  C6, repair                     grt       +3.7 ps   0.0 ns    +10.7 ps 0        not run                     
+R6  G6, 8 threads, stopped         route                                           78,645
+G7  C6, repair (repeat of G6)      grt       +3.7 ps   0.0 ns    +10.7 ps 0        not run                     
+R7  G7, 14 threads, 2 iterations   route                                           16,123
+R8  G7, 14 threads, 1 iteration    route                                           stopped
+T1  frozen RTL, ports, 0.622       detailed  -59.9 ps  -1.70 ns  -10.0 ps          not run              128,611
+T2  frozen RTL, ports, 0.601       detailed  -75.3 ps  -1.74 ns  -9.9 ps           not run              128,843
+R9  G7, 14 threads, 1 iteration    route                                           78,645
+F1  R9, make signoff               sign-off  -56.9 ps  -1.35 ns  +1.9 ps           fail
+T3  T1, tree and repair            cts       +0.3 ps   0.0 ns    +11.3 ps          not run
+T4  T3, repair, stopped            grt       +5.3 ps   0.0 ns    -23.8 ps 0        not run
+P7  RTL 9f43dc2, T1 settings       detailed  +17.8 ps  0.0 ns    -9.4 ps           not run 35,693 (57%) 128,457
+C7  P7, tree and repair            cts       -2.5 ps   -0.003 ns +10.9 ps          not run
+T5  P7, leaf clusters 20 in 30 um  cts       +4.8 ps   0.0 ns    +10.4 ps          not run
+G8  C7, repair, margin 20 ps       grt       -3.8 ps   -0.006 ns -6.9 ps  0        not run
+T7  RTL 54c56b1 (trial)            detailed  -34.3 ps  -0.13 ns  -10.6 ps          not run              128,970
+T8  T7 with both tag compares      detailed  -66.3 ps  -0.09 ns  -9.4 ps           not run 35,957 (57%) 131,465
+R10 G8, 14 threads, 1 iteration    route                                           68,832
+=== ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
 ``place_third_rtl.rst``, P3 in ``place_p3.rst``, P4, C4, G4 and R4 in ``first_pass.rst``, P5 in ``place_p5.rst``, C5 to R6
@@ -49,7 +52,7 @@ apart and lower target densities (``route_pass3.rst``, section 5). R9 and F1 are
 SS, hold worst over all corners), and its DRC entry is the command's verdict on the kit's deck.
 T3 and T4 take T1 through the committed tree and global-route stages in a build folder of their
 own; T4's hold repair was stopped with its worst endpoint unchanged for 1,000 iterations.
-P7 is described in ``place_p7.rst``, and C7 and G8 in ``route_pass4.rst``. T5 is C7's tree stage
+P7 is described in ``place_p7.rst``, and C7, G8 and R10 in ``route_pass4.rst``. T5 is C7's tree stage
 with smaller leaf clusters, in a build folder of its own (``route_pass4.rst``, section 2), and
 trial T6, a new grid on R9's database judged by the grid and ir checks alone, is in section 4
 there. T7 and T8 are placement trials of the rate fixes, described in ``rate_t7.rst``.
@@ -57,7 +60,7 @@ there. T7 and T8 are placement trials of the rate fixes, described in ``rate_t7.
 2. Picture
 ----------
 
-``route.png`` shows the GDS of R9: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
+``route.png`` shows the GDS of R10: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
 M2, M3 and M6 are left out. ``place.png`` shows P7 after detailed placement, with the macro band along the south edge of the
 core across its width, the five channels between its columns and the completion queue's pin
 channel at the east end. Cells are grey, macro blockages blue and the M9 power straps red.

@@ -8,7 +8,7 @@ MSI-X requests where the event-index test asks for one. A register ring node set
 the receive tile's 576-bit host-write bus passes through two register stages. The block is flat, in
 ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
-![Metals M4, M5 and M7 and the M9 straps of the GDS of run R9](runs/route.png)
+![Metals M4, M5 and M7 and the M9 straps of the GDS of run R10](runs/route.png)
 
 The block is **not signed off**. The RTL is frozen at commit 506c4c6 (specification section 15).
 Two timing fixes that leave its function unchanged followed at 9f43dc2 (`runs/place_p7.rst`), and
@@ -61,9 +61,9 @@ views with a 10% derate and are estimates.
 | insertion delay | at most 350 ps at SS | 482.1 ps at the flops, 426.1 ps at the macros (miss) | R9 with extracted parasitics (clock report of F1) |
 | skew | at most 80 ps | 104.1 ps at the flops, 126.0 ps flops and macros together (miss), 70.0 ps at the macros | R9 with extracted parasitics (clock report of F1) |
 | skew among port registers | at most 80 ps | 67.6 ps | R9 with extracted parasitics (clock report of F1) |
-| scan chains | 16 chains of at most 1,000 flip-flops | 16 chains, up to 1,930 flip-flops (pending) | run P6 |
+| scan chains | 16 chains of at most 1,000 flip-flops | 16 chains, up to 1,931 flip-flops (pending) | CI flow at cbfb1fc (RTL 54c56b1) |
 | global route | no overflow | no overflow | runs G7, G8 |
-| detailed route | clean | 78,645 violations after one iteration (miss); 16,123 after two in R7 | run R9 |
+| detailed route | clean | 68,832 violations after one iteration (miss), 78,645 in R9; 16,123 after two in R7 | run R10 |
 | routing check | no open, short or rule marker | 0 opens, 9,657 shorts, 53,355 rule markers (miss) | run F1 |
 | equivalence, structure, crossings | pass | pass | run F1 |
 | final netlist against the RTL (rtl check) | pass | 86 registers differ, 2,247 not matched, cause not found (miss) | run F1 |
