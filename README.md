@@ -12,8 +12,7 @@ ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
 The block is **not signed off**. The RTL is frozen at commit 506c4c6 (specification section 15).
 Two timing fixes that leave its function unchanged followed at 9f43dc2 (`runs/place_p7.rst`), and
-two fixes for the sustained rate at 54c56b1 (`runs/rate_t7.rst`). The layouts of this pass are
-built from 9f43dc2.
+two fixes for the sustained rate at 54c56b1 (`runs/rate_t7.rst`).
 Its outline, sized at 54% starting utilization and 1.6:1 from the area after the scan swap, is a
 core of 317.682 x 198.450 um in a die of 322.002 x 202.770 um (65,292.4 um2). The macro band spans
 the core's width, with channels sized by the macro pins that face them (plan section 7.1).
@@ -31,6 +30,13 @@ pins break the slew limit, 80 clock pins the clock slew limit at TT, and the dro
 runs on the final netlist, crossings, grid, macros, placement, power and the constraint checks
 (sdc, constrained, exceptions) pass. The rtl check does
 not match the final netlist to the RTL at 86 registers, and the cause is not found.
+
+The fourth pass (`runs/route_pass4.rst`) rebuilt the layout from 9f43dc2 with the ports four
+tracks apart, a lower placement density and the ring registers beside their ports. It placed
+with setup WNS +17.8 ps (P7), routed globally without overflow (G8, -3.8 ps of setup and -6.9
+ps of hold after repair) and left 68,832 violations after one router iteration (R10). No
+sign-off run was made on it. The M8 grid change and the rate fixes came after it and are not in
+its layout.
 
 ## Targets and results
 
@@ -125,12 +131,12 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
 - The design holds about 127,000 cells and 29,000 flip-flops against the plan's 52,000 and
   14,000. The causes are per-unit structures of the implementation (segment and slot tables, run FIFOs,
   the 512-bit maps and per-queue size flops); the counts by unit are in `runs/flow_first_synthesis.rst`.
-- The layout of R9 is not clean, and setup misses at SS (section 1 above). The next pass spreads
-  the north-edge ports and lowers the placement density; trial T1 (ports four tracks apart,
-  target density 0.622) placed with setup WNS -59.9 ps against P6's -66.2 ps and its densest
-  logic tile 5 points lower, and its tree met timing (T3), but the hold repair at global route
-  stalled on one endpoint (T4, `runs/signoff_pass1.rst` section 7). A repair stage after
-  detailed routing and a buffer at each scan-out port are to come (section 8 there).
+- The layouts of R9 and R10 are not clean, and setup missed at SS in F1 (section 1 above). The
+  router's markers now spread over the whole logic area, two thirds of them on M2 and V2, while
+  M5 and M7 carry little of the global route. More router iterations and a repair stage after
+  detailed routing are to come (`runs/route_pass4.rst`, section 6).
+- The placement of 54c56b1 (T7) has setup WNS -34.3 ps at SS, on the walker's path into the
+  descriptor cache's tag compare, which missed by 54.2 ps after routing in F1.
 - The rtl check does not match the final netlist to the RTL at 86 registers of the completion
   unit's side path and one of the run state, and 2,247 registers are not matched; the gate-level
   runs pass on the same netlist. The cause is not found.
@@ -138,12 +144,16 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
   the macros, against 80) with extracted parasitics. Clock gates and their subtrees add three
   levels to the tree, and the west pass-through flops are clocked late, so hold repair buffers
   their inputs.
+- Clock slew missed at TT in F1 (80 pins, worst on the ring registers' leaf). In C7 no ring_clk
+  pin is over 60 ps at SS. 158 pins still are, in seven large leaves, behind the gated
+  `front_clk` of the queue context and at the macros' clock buffers. Smaller leaf clusters (T5)
+  leave 26 but take 2.5 times the hold buffers.
 - The sustained rate misses 1.5 cycles a packet (1.792 at 54c56b1). The 64 avail segments cannot hold
   a read ahead for 16 busy queues, so avail reads are cut to 74 entries on average, which bounds the
   rate near 1.64 cycles at 32 tags (specification section 2).
 - With one packet a grant the rate is far from the specified 2 cycles, because the run FIFOs hold about
   32 runs, which cannot cover one host latency at one packet a run.
-- The scan chains hold about 1,920 flip-flops each against the plan's 1,000.
+- The scan chains hold about 1,930 flip-flops each against the plan's 1,000.
 - Mutants: 27 of 30 and 14 of 20 in control are caught (F1); the survivors are listed in
   `runs/signoff_pass1.rst` section 2.
 - Review row I5: the descriptor cache may replace a quiet slot that a run in flight still pins,
