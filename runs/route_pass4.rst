@@ -156,12 +156,35 @@ on M2 and V2, led by end-of-line keep-outs. The first iteration routes every net
 counts say where the router must work, not what it leaves after convergence. No sign-off run
 was made on R10, and its timing after routing was not read.
 
-6. Next Changes
+6. Layer Adjustments (T9)
+-------------------------
+
+Trial T9 routed C7's database globally in a session of its own (6 threads, no repair), with less
+room on the lower layers than the flat 0.25 of G8: 0.55 on M2, 0.40 on M3, 0.25 on M4 and 0.15
+on M5 to M7. The table below gives the demand on each layer.
+
+====== ============ ============
+layer  G8           T9
+====== ============ ============
+M2     558,437      355,505
+M3     736,189      614,160
+M4     569,799      636,875
+M5     208,260      324,304
+M6     403,045      530,070
+M7     10,447       26,386
+====== ============ ============
+
+The route ended without overflow, and the wirelength rose from 1,709,465 to 1,714,899 um. A third
+of the M2 demand moved up, mostly to M5 and M6. ``grt.tcl`` uses these adjustments from this pass
+on; the placer does not read them. Whether they cut the router's M2 markers has not been seen,
+since no detailed route has run on them.
+
+7. Next Changes
 ---------------
 
 - Rebuild from 54c56b1 with the M8 grid of e9770f6 and judge the walker's path into the
   descriptor cache's tag compare at placement (T7: -34.3 ps).
-- Push wires off M2 and M3: at G8 M7 carries under 1% of the demand and M5 14%.
+- Route the adjustments of T9 in detail and compare the M2 markers with R10's.
 - Find why smaller leaf clusters (T5) take 2.5 times the hold buffers before taking them, and
   bring the gated ``front_clk`` registers out of the band's east column.
 - Route to convergence with more iterations, judged from the violation map, and then a scripted

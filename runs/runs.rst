@@ -35,6 +35,7 @@ G8  C7, repair, margin 20 ps       grt       -3.8 ps   -0.006 ns -6.9 ps  0     
 T7  RTL 54c56b1 (trial)            detailed  -34.3 ps  -0.13 ns  -10.6 ps          not run              128,970
 T8  T7 with both tag compares      detailed  -66.3 ps  -0.09 ns  -9.4 ps           not run 35,957 (57%) 131,465
 R10 G8, 14 threads, 1 iteration    route                                           68,832
+T9  C7, layer adjustments          grt                                    0        not run
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -55,7 +56,8 @@ own; T4's hold repair was stopped with its worst endpoint unchanged for 1,000 it
 P7 is described in ``place_p7.rst``, and C7, G8 and R10 in ``route_pass4.rst``. T5 is C7's tree stage
 with smaller leaf clusters, in a build folder of its own (``route_pass4.rst``, section 2), and
 trial T6, a new grid on R9's database judged by the grid and ir checks alone, is in section 4
-there. T7 and T8 are placement trials of the rate fixes, described in ``rate_t7.rst``.
+there. T7 and T8 are placement trials of the rate fixes, described in ``rate_t7.rst``. T9 is a
+global route of C7 without repair, with other layer adjustments (``route_pass4.rst``, section 6).
 
 2. Picture
 ----------

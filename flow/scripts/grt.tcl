@@ -25,6 +25,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # On the first routed pass, the extra iterations against overflow ran for
 # over 45 minutes without an end, so they are bounded, and what overflow is
 # left goes to the congestion report and on to detailed routing.
+# Route R10 left two thirds of its markers on M2 and V2, while M5 and M7
+# carried 14% and 1% of the global route's demand. Less room on M2 and M3
+# moved a third of the M2 demand up in trial T9 without overflow. The
+# placer never sees these figures.
+set_global_routing_layer_adjustment M2    0.55
+set_global_routing_layer_adjustment M3    0.40
+set_global_routing_layer_adjustment M4    0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+
 pin_access
 global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $report_dir/5_grt_congestion.rpt -verbose

@@ -134,7 +134,7 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
 - The layouts of R9 and R10 are not clean, and setup missed at SS in F1 (section 1 above). The
   router's markers now spread over the whole logic area, two thirds of them on M2 and V2, while
   M5 and M7 carry little of the global route. More router iterations and a repair stage after
-  detailed routing are to come (`runs/route_pass4.rst`, section 6).
+  detailed routing are to come (`runs/route_pass4.rst`, section 7).
 - The placement of 54c56b1 (T7) has setup WNS -34.3 ps at SS, on the walker's path into the
   descriptor cache's tag compare, which missed by 54.2 ps after routing in F1.
 - The rtl check does not match the final netlist to the RTL at 86 registers of the completion
