@@ -78,5 +78,6 @@ scheduler into the run state's size lookup, which missed by 42.4 ps in T1 and by
 routing in F1, is not among the worst ten here. It is unchanged in the RTL and can come back with
 another placement.
 
-``place.png`` shows P7 after detailed placement: the logic now fills the whole area above the
-macro band, and the ring registers sit at the foot of the central channel.
+After P7 the rate fixes of 54c56b1 changed the RTL again, and its placement P8 (``make place`` at
+c2559fa) gives -34.3 ps (``rate_t7.rst``). ``place.png`` shows P8: the logic fills the whole
+area above the macro band, and the ring registers sit at the foot of the central channel.

@@ -36,6 +36,7 @@ T7  RTL 54c56b1 (trial)            detailed  -34.3 ps  -0.13 ns  -10.6 ps       
 T8  T7 with both tag compares      detailed  -66.3 ps  -0.09 ns  -9.4 ps           not run 35,957 (57%) 131,465
 R10 G8, 14 threads, 1 iteration    route                                           68,832
 T9  C7, layer adjustments          grt                                    0        not run
+P8  RTL 54c56b1, scripts c2559fa   detailed  -34.3 ps  -0.13 ns  -10.6 ps          not run 35,700 (57%) 128,970
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -58,11 +59,13 @@ with smaller leaf clusters, in a build folder of its own (``route_pass4.rst``, s
 trial T6, a new grid on R9's database judged by the grid and ir checks alone, is in section 4
 there. T7 and T8 are placement trials of the rate fixes, described in ``rate_t7.rst``. T9 is a
 global route of C7 without repair, with other layer adjustments (``route_pass4.rst``, section 6).
+P8 is ``make place`` at c2559fa, the first placement of the present RTL and scripts; it repeats
+T7 to the picosecond, since the M8 straps do not change the placement.
 
 2. Picture
 ----------
 
 ``route.png`` shows the GDS of R10: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
-M2, M3 and M6 are left out. ``place.png`` shows P7 after detailed placement, with the macro band along the south edge of the
+M2, M3 and M6 are left out. ``place.png`` shows P8 after detailed placement, with the macro band along the south edge of the
 core across its width, the five channels between its columns and the completion queue's pin
 channel at the east end. Cells are grey, macro blockages blue and the M9 power straps red.

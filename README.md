@@ -55,7 +55,7 @@ views with a 10% derate and are estimates.
 | cells (plan) | about 52,000 | 126,887 with macros, 29,119 flip-flops (far over) | synthesis of 9f43dc2 (run P7) |
 | starting utilization | 54% | 54.07% in the outline fixed at freeze | floorplan of run P7 |
 | outline aspect | 1.6:1 | 317.682 x 198.450 um core, 1.6008 | floorplan of the frozen RTL |
-| setup at SS, after placement | WNS no worse than -56 ps | +17.8 ps, TNS 0 | run P7 (9f43dc2), ideal clocks |
+| setup at SS, after placement | WNS no worse than -56 ps | -34.3 ps, TNS -0.13 ns at 54c56b1 (P8); +17.8 ps at 9f43dc2 (P7) | runs P8 and P7, ideal clocks |
 | setup at SS, after the tree and repair | no negative slack | -2.5 ps, TNS -3.3 ps (miss) | run C7, placement estimates |
 | hold at FF, after the tree and repair | no negative slack | +10.9 ps | run C7 |
 | setup and hold after global routing and repair | no negative slack | -3.8 ps and -6.9 ps (miss) | run G8, global-route estimates |
