@@ -42,7 +42,8 @@ a small test case showed that the different shape keeps them apart.
   blockage had pushed 16 of the input registers into the east column of the macro band (x = 255 to
   312 um), where one ``ring_clk`` leaf spanned 90 um. A test on T1's global placement put all 72
   between x = 178 and 190 um and y = 2.2 to 4.3 um, and the legaliser moved no cell more than
-  22.9 um.
+  22.9 um. After the improvement passes of the full stage, P8's 72 lie in the channel between
+  x = 181 and 202 um and y = 3 and 81 um.
 
 3. Results
 ----------
