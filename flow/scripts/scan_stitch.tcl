@@ -252,6 +252,16 @@ foreach entry $chains {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $previous
   }
+
+  # After the tree the chain starts behind the port buffer that placement
+  # gave scan_in, as scan_out keeps its own below. Without it the port
+  # drove the first flop directly, and hold repair left those inputs.
+  if {$by_clock_net && [llength [$previous getITerms]] == 1} {
+    set port_load [lindex [$previous getITerms] 0]
+    if {[string match BUF* [[[$port_load getInst] getMaster] getName]]} {
+      set previous [[[$port_load getInst] findITerm Y] getNet]
+    }
+  }
   set dead {}
   foreach flop $order {
     set inst [lindex $flop 0]
