@@ -179,11 +179,34 @@ of the M2 demand moved up, mostly to M5 and M6. ``grt.tcl`` uses these adjustmen
 on; the placer does not read them. Whether they cut the router's M2 markers has not been seen,
 since no detailed route has run on them.
 
-7. Next Changes
+7. Tree of the Present RTL (C8, T10)
+------------------------------------
+
+``make cts`` on P8 (RTL 54c56b1) at commit cbb31ca gave run C8, and trial T10 repeated the stage
+in a folder of its own with the change of cf5b98d, which starts each restitched chain behind
+its scan_in port buffer. In C8 the chains' first flops hung on the scan_in ports directly.
+
+=============================== ============ ============
+figure                          C8           T10
+=============================== ============ ============
+setup WNS (slow)                +2.2 ps      +2.2 ps
+hold WNS (fast)                 -30.2 ps     -17.4 ps
+hold TNS (fast)                 -677.1 ps    -402.9 ps
+hold buffers                    643          645
+clock pins over 60 ps (slow)    132          132
+=============================== ============ ============
+
+Hold repair stopped early in both (RSZ-0064), against 3,759 buffers in C7. In C8 the ten worst
+endpoints were scan_in paths; in T10 one is left (-16.0 ps), and the worst are shift paths from
+the walker's command registers into the pass-through flops, whose clock arrives 68 ps later.
+Why repair gives up was not found. The global route of P8 has not run.
+
+8. Next Changes
 ---------------
 
-- Rebuild from 54c56b1 with the M8 grid of e9770f6 and judge the walker's path into the
-  descriptor cache's tag compare at placement (T7: -34.3 ps).
+- Find why hold repair stops after about 650 buffers on P8's tree, then route P8 with the M8
+  grid of e9770f6 and the adjustments of T9. The walker's path into the descriptor cache's tag
+  compare leads at placement (P8: -34.3 ps).
 - Route the adjustments of T9 in detail and compare the M2 markers with R10's.
 - Find why smaller leaf clusters (T5) take 2.5 times the hold buffers before taking them, and
   bring the gated ``front_clk`` registers out of the band's east column.

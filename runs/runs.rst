@@ -37,6 +37,8 @@ T8  T7 with both tag compares      detailed  -66.3 ps  -0.09 ns  -9.4 ps        
 R10 G8, 14 threads, 1 iteration    route                                           68,832
 T9  C7, layer adjustments          grt                                    0        not run
 P8  RTL 54c56b1, scripts c2559fa   detailed  -34.3 ps  -0.13 ns  -10.6 ps          not run 35,700 (57%) 128,970
+C8  P8, tree and repair            cts       +2.2 ps   0.0 ns    -30.2 ps          not run
+T10 P8, scan_in buffer kept        cts       +2.2 ps   0.0 ns    -17.4 ps          not run
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -60,7 +62,8 @@ trial T6, a new grid on R9's database judged by the grid and ir checks alone, is
 there. T7 and T8 are placement trials of the rate fixes, described in ``rate_t7.rst``. T9 is a
 global route of C7 without repair, with other layer adjustments (``route_pass4.rst``, section 6).
 P8 is ``make place`` at c2559fa, the first placement of the present RTL and scripts; it repeats
-T7 to the picosecond, since the M8 straps do not change the placement.
+T7 to the picosecond, since the M8 straps do not change the placement. C8 and T10 are its tree
+stage before and after cf5b98d (``route_pass4.rst``, section 7).
 
 2. Picture
 ----------

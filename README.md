@@ -56,8 +56,8 @@ views with a 10% derate and are estimates.
 | starting utilization | 54% | 54.07% in the outline fixed at freeze | floorplan of run P7 |
 | outline aspect | 1.6:1 | 317.682 x 198.450 um core, 1.6008 | floorplan of the frozen RTL |
 | setup at SS, after placement | WNS no worse than -56 ps | -34.3 ps, TNS -0.13 ns at 54c56b1 (P8); +17.8 ps at 9f43dc2 (P7) | runs P8 and P7, ideal clocks |
-| setup at SS, after the tree and repair | no negative slack | -2.5 ps, TNS -3.3 ps (miss) | run C7, placement estimates |
-| hold at FF, after the tree and repair | no negative slack | +10.9 ps | run C7 |
+| setup at SS, after the tree and repair | no negative slack | +2.2 ps at 54c56b1 (T10); -2.5 ps at 9f43dc2 (C7) | runs T10 and C7, placement estimates |
+| hold at FF, after the tree and repair | no negative slack | -17.4 ps at 54c56b1, hold repair stops early (miss); +10.9 ps at 9f43dc2 | runs T10 and C7 |
 | setup and hold after global routing and repair | no negative slack | -3.8 ps and -6.9 ps (miss) | run G8, global-route estimates |
 | setup with extracted parasitics, every mode and corner | no negative slack | -56.9 ps at SS in func, 85 endpoints, TNS -1.348 ns (miss); TT +179.1 ps, FF +260.4 ps; shift +888.6 ps and better | run F1 on R9 |
 | hold with extracted parasitics, every mode and corner | no negative slack | +12.1 ps SS, +8.5 ps TT, +1.9 ps FF, in both modes | run F1 on R9 |
@@ -134,7 +134,7 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
 - The layouts of R9 and R10 are not clean, and setup missed at SS in F1 (section 1 above). The
   router's markers now spread over the whole logic area, two thirds of them on M2 and V2, while
   M5 and M7 carry little of the global route. More router iterations and a repair stage after
-  detailed routing are to come (`runs/route_pass4.rst`, section 7).
+  detailed routing are to come (`runs/route_pass4.rst`, section 8).
 - The placement of 54c56b1 (T7) has setup WNS -34.3 ps at SS, on the walker's path into the
   descriptor cache's tag compare, which missed by 54.2 ps after routing in F1.
 - The rtl check does not match the final netlist to the RTL at 86 registers of the completion
