@@ -106,3 +106,7 @@ max    = 1.5
 [[goal]]
 figure = "bench_max_doorbell_to_command_cycles" # idle queue, entries resident
 max    = 12
+
+[[goal]]
+figure = "die_area_um2"                        # 1.6:1 die at 54% starting utilization,
+max    = 65300                                 # sized at RTL freeze (65,292 um2)
