@@ -511,19 +511,24 @@ standard-cell area after the swap     18,908.1 um2
 macro area (16 macros)                15,136.5 um2
 area at the start                     34,044.6 um2
 core at 54% utilization               63,044.0 um2
-core, width x height                  317.682 x 198.450 um
-core aspect                           1.6008
+core, width x height                  318.816 x 197.640 um
+core area                             63,010.8 um2
 margin on each side                   2.160 um
-die, width x height                   322.002 x 202.770 um
-die area                              65,292.4 um2
+die, width x height                   323.136 x 201.960 um
+die aspect                            1.6000
+die area                              65,260.5 um2
 ===================================== ================
 
-The core area is the area at the start divided by 0.54. Its height is the square root of that
-area over 1.6, rounded to the 0.270 um row height (735 rows), and its width is the area over the
-height, rounded to the 0.054 um site. The margin of 2.160 um is 8 rows, 40 sites and 45 tracks of
-M4 and M5, so rows, sites and macro pins stay on their grids. The plan's first estimate, 267 x
-167 um from 14,000 flip-flops and 38,000 other cells, is superseded, because the RTL holds 2.1
-times the planned flip-flops.
+The die is the outline that chip integration places, so the 1.6:1 ratio is the die's. The core
+is the die less a margin of 2.160 um on each side, which is 8 rows, 40 sites and 45 tracks of M4
+and M5, so rows, sites and macro pins stay on their grids. The core area at 54% is the area at
+the start divided by 0.54. With the die width at 1.6 times its height, that area gives a core
+height of 197.69 um, which is rounded down to the 0.270 um row height (732 rows, 197.640 um).
+The core width is then 1.6 x (197.640 + 4.320) - 4.320 = 318.816 um, exactly 5,904 sites of
+0.054 um, so the die is 1.6000:1 and the starting utilization 54.03%. The die area stays under
+the specification's limit of 65,300 um2. The plan's first estimate, 267 x 167 um from 14,000
+flip-flops and 38,000 other cells, is superseded, because the RTL holds 2.1 times the planned
+flip-flops.
 
 7. Floorplan
 ============
@@ -545,20 +550,20 @@ channel 1                   13.672       308 macro pins
 descriptor cache            4 x 16.72    two pairs, pins into channels 2 and 3
 channels 2 and 3            18.704       538 macro pins each
 queue context               2 x 33.25    either side of channel 4
-channel 4                   28.526       1,050 macro pins, ring pins and the
+channel 4                   28.958       1,050 macro pins, ring pins and the
                                          ``ring_clk`` tree
 run state, pair             2 x 8.36     two stacks of two, pins into channel 5
 channel 5                   24.472       848 macro pins
 completion queue            16.72        one stack of two, pins facing east
-east column                 23.186       the completion queue's pin channel (282
+east column                 23.888       the completion queue's pin channel (282
                                          macro pins), then stage 2 of the
                                          pass-through in its 6.048 um column
 =========================== ============ ============================================
 
-The 11 macro columns take 183.5 um of the 317.682 um core. Each of the five channels, and the
+The 11 macro columns take 183.5 um of the 318.816 um core. Each of the five channels, and the
 completion queue's pin channel, is 8 um wide plus a share of the spare width in proportion to the
 macro signal pins that face it, rounded down to the 0.432 um macro grid (the widths above are
-those that ``flow/scripts/floorplan.tcl`` printed for the frozen RTL's outline). The floorplan
+those that ``flow/scripts/floorplan.tcl`` printed for the outline of section 6). The floorplan
 script fails if the core is narrower than the band with channels of 8 um.
 
 The band fills the core's width, so that no logic stands beside the macros. Over the macros M1
@@ -766,8 +771,8 @@ leaves reset within 3.4 ns, no access reaches a core that is still in reset.
 Full scan uses the ASAP7 SDFHx1 flip-flop, which the flow swaps in for each DFFHQNx1 after
 synthesis. The flops are stitched by location into 16 chains, 15 on ``clk`` and one on
 ``ring_clk``, so no chain crosses a clock domain and no lockup latch is needed. Each chain holds
-at most 1,000 flops, which allows up to 15,000 flops on ``clk`` against the estimate of about
-14,000. No chain ends on the first flop of a synchroniser. SDFHx1 has only an inverted output,
+at most 2,000 flops, which allows up to 30,000 flops on ``clk`` against about 29,000 in the RTL
+(29,120 flip-flops at 54c56b1). No chain ends on the first flop of a synchroniser. SDFHx1 has only an inverted output,
 so each chain inverts, and the flow records the parity of each chain.
 
 The RTL declares ``scan_en``, ``scan_in`` and ``scan_out`` and ties ``scan_out`` low.

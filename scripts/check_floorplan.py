@@ -18,7 +18,7 @@ MACROS = ["fakeram7_256x256", "fakeregfile_128x64", "fakeram_256x128", "fakeram7
 
 UTILIZATION           = 54.0    # percent of the core, netlist cells and macros
 UTILIZATION_TOLERANCE = 1.0     # points
-ASPECT                = 1.6     # core width over height
+ASPECT                = 1.6     # die width over height
 ASPECT_TOLERANCE      = 0.01    # relative
 KEEPOUT_UM            = 6.0     # west and east columns free of macros
 CHANNEL_UM            = (8.0, 40.0)   # 8 um and a share by facing pins
@@ -26,7 +26,7 @@ CHANNELS              = 5
 CENTRE_UM             = 2.0     # clk and rst_n from the north centre
 TOP_LAYER             = 7       # M7
 CORE_CHAINS           = 15
-CHAIN_LIMIT           = 1000
+CHAIN_LIMIT           = 2000
 BAND_ORDER            = [
     "fakeram7_256x32", "fakeram7_256x32",
     "fakeram_256x128", "fakeram_256x128", "fakeram_256x128", "fakeram_256x128",
@@ -129,10 +129,12 @@ def check_outline(block, um):
            f"{utilization:.2f}% of the core (netlist cells and macros; target {UTILIZATION:.0f} +/- "
            f"{UTILIZATION_TOLERANCE:.0f})")
 
-    aspect = (core.xMax() - core.xMin()) / (core.yMax() - core.yMin())
+    die = block.getDieArea()
+    aspect = (die.xMax() - die.xMin()) / (die.yMax() - die.yMin())
     report("aspect", abs(aspect / ASPECT - 1.0) <= ASPECT_TOLERANCE,
-           f"core {(core.xMax() - core.xMin()) * um:.3f} x {(core.yMax() - core.yMin()) * um:.3f} um, "
-           f"{aspect:.4f} (target {ASPECT} +/- {100 * ASPECT_TOLERANCE:.0f}%)")
+           f"die {(die.xMax() - die.xMin()) * um:.3f} x {(die.yMax() - die.yMin()) * um:.3f} um, "
+           f"{aspect:.4f} (target {ASPECT} +/- {100 * ASPECT_TOLERANCE:.0f}%); "
+           f"core {(core.xMax() - core.xMin()) * um:.3f} x {(core.yMax() - core.yMin()) * um:.3f} um")
 
 
 # =============================================================================

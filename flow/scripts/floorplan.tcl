@@ -60,11 +60,11 @@ foreach inst [$block getInsts] {
 }
 
 # The outline was sized at RTL freeze (506c4c6) from the area after the
-# swap, at 54% and 1.6:1, and is held for later RTL changes, so that the
-# grid and its feed points stay where they are. The utilization printed
-# below shows how far the present netlist has moved from 54%.
-set core_width  [expr {5883 * $site_width}]
-set core_height [expr {735 * $row_height}]
+# swap, at 54%, with the die at 1.6:1, and is held for later RTL changes, so
+# that the grid and its feed points stay where they are. The utilization
+# printed below shows how far the present netlist has moved from 54%.
+set core_width  [expr {5904 * $site_width}]
+set core_height [expr {732 * $row_height}]
 
 # A margin of 2.16 um is 8 rows, 40 sites and 45 tracks of M4 and M5, so the
 # core origin keeps rows, sites and macro pins on their grids.
@@ -81,10 +81,10 @@ initialize_floorplan -site [$site getName] \
 source $platform_dir/openRoad/make_tracks.tcl
 
 puts [format "floorplan: cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%, aspect %.4f" \
+puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%, die aspect %.4f" \
   [expr {$core_width / double($dbu)}] [expr {$core_height / double($dbu)}] \
   [expr {100.0 * ($cell_area + $macro_area) * $dbu * $dbu / $core_width / $core_height}] \
-  [expr {double($core_width) / $core_height}]]
+  [expr {double($core_width + 2 * $margin) / ($core_height + 2 * $margin)}]]
 
 # =============================================================================
 # Macro band

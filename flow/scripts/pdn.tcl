@@ -22,7 +22,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # so feed points on a 40 um grid land on straps of their own net.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
-# The feed points stand in rows at y = 21.385 um and every 40 um above. A
+# The feed points stand in rows at y = 20.980 um and every 40 um above. A
 # VDD M8 strap is centred on each row and a VSS strap lies 1.175 um above
 # it, so no feed is more than 2 um of M9 from an M8 strap of its net. With
 # M8 every 20 um, VDD feeds ran 12 um of M9 and lost 25 mV there alone. The
@@ -33,7 +33,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0     -fol
 add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 5.40  -offset 0.300 -spacing 0.072
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.40  -offset 0.513 -spacing 0.096
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.80 -offset 1.000 -spacing 4.856
-add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 10.00 -offset 9.225 -spacing 1.175 -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 10.00 -offset 8.820 -spacing 1.175 -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 20.00 -offset 2.000 -spacing 8.400
 
 # Above M6 the default via arrays break the cut spacing of V6 and V8, so the
