@@ -54,8 +54,8 @@ views with a 10% derate and are estimates.
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
 | cells (plan) | about 52,000 | 126,887 with macros, 29,119 flip-flops (far over) | synthesis of 9f43dc2 (run P7) |
 | starting utilization | 54% | 54.07% in the outline fixed at freeze | floorplan of run P7 |
-| outline aspect | die at 1.6:1 | 323.136 x 201.960 um die, 1.6000 | floorplan of 54c56b1 at 3fa7dc4+ |
-| die area | at most 65,300 um2 | 65,260.5 um2 | floorplan of 54c56b1 |
+| outline aspect | die at 1.6:1 | 323.136 x 201.960 um die, 1.6000 | floorplan of 54c56b1 at 5ec80cb |
+| die area | at most 65,300 um2 | 65,260.5 um2 | floorplan of 54c56b1 at 5ec80cb |
 | setup at SS, after placement | WNS no worse than -56 ps | -34.3 ps, TNS -0.13 ns at 54c56b1 (P8); +17.8 ps at 9f43dc2 (P7) | runs P8 and P7, ideal clocks |
 | setup at SS, after the tree and repair | no negative slack | +2.2 ps at 54c56b1 (T10); -2.5 ps at 9f43dc2 (C7) | runs T10 and C7, placement estimates |
 | hold at FF, after the tree and repair | no negative slack | -17.4 ps at 54c56b1, hold repair stops early (miss); +10.9 ps at 9f43dc2 | runs T10 and C7 |
