@@ -379,3 +379,14 @@ Sign-off runs and the layout flow gave the findings in the table below.
      - None yet. The specification or the RTL must settle which rule holds.
      - No test. A bench case needs all 64 slots swept within the hold time of a run, which the
        bench does not generate.
+   * - I6
+     - The FSM pass of synthesis recoded the reset-less state registers ``u_completion.side_kind``
+       and ``u_run_state.s1_kind`` one-hot under their own names. The rtl check paired the RTL's
+       binary ``side_kind[0]`` with the netlist's one-hot bit of that name. 86 registers then
+       differed, and 2,247 registers and 370 macro inputs behind them were not matched (run F1).
+       gatesim passed every bench run on the same netlist.
+     - moderate
+     - Synthesis keeps the RTL's state encodings (``-nofsm`` in ``flow/config.mk``).
+     - The check repeats F1's result on the former synthesis (V1) and passes on the new one (V2,
+       ``runs/rtl_check.rst``). No bench case fails on the old netlist, since the fix changes
+       only its register encoding. No layout of the new synthesis exists yet.

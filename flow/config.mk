@@ -43,7 +43,11 @@ export SYNTH_HIERARCHICAL      = 0
 # All mapping is left to the final ABC run against the 1120 ps target, and
 # the stock FAx1 and HAxp5 adder map is left out so that adders are mapped as
 # plain gates. ABC_AREA selects the script that maps against that target.
-export SYNTH_ARGS              = -noabc
+#
+# State registers keep their RTL encoding (-nofsm). The FSM pass recoded the
+# reset-less u_completion.side_kind and u_run_state.s1_kind one-hot, and the
+# rtl check did not map them back to the RTL (runs/rtl_check.rst).
+export SYNTH_ARGS              = -noabc -nofsm
 export ADDER_MAP_FILE          =
 export ABC_AREA                = 1
 export ABC_CLOCK_PERIOD_IN_PS  = 1120

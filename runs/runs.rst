@@ -39,6 +39,9 @@ T9  C7, layer adjustments          grt                                    0     
 P8  RTL 54c56b1, scripts c2559fa   detailed  -34.3 ps  -0.13 ns  -10.6 ps          not run 35,700 (57%) 128,970
 C8  P8, tree and repair            cts       +2.2 ps   0.0 ns    -30.2 ps          not run
 T10 P8, scan_in buffer kept        cts       +2.2 ps   0.0 ns    -17.4 ps          not run
+V1  RTL 54c56b1 synthesised        rtl check
+S2  RTL 54c56b1, -nofsm            synthesis                                       not run 32,483       128,577
+V2  S2                             rtl check
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -63,7 +66,10 @@ there. T7 and T8 are placement trials of the rate fixes, described in ``rate_t7.
 global route of C7 without repair, with other layer adjustments (``route_pass4.rst``, section 6).
 P8 is ``make place`` at c2559fa, the first placement of the present RTL and scripts; it repeats
 T7 to the picosecond, since the M8 straps do not change the placement. C8 and T10 are its tree
-stage before and after cf5b98d (``route_pass4.rst``, section 7).
+stage before and after cf5b98d (``route_pass4.rst``, section 7). V1 and V2 run the rtl check
+alone on a synthesised netlist, V1 on the present RTL synthesised with the FSM pass and V2 on
+S2, which keeps the RTL's state encodings. All three are described in ``rtl_check.rst``; the
+area of S2 is the synthesis area with macros.
 
 2. Picture
 ----------

@@ -280,6 +280,9 @@ loaded on the same enable (``retire_pop``) from the same data (``head_queue``) a
 driven by the ``previous_queue`` flip-flops, so synthesis merged the two registers. Whether the
 unpartnered registers explain the 86 that differ was not established.
 
+Runs V1 and V2 later traced the failure to the FSM pass of synthesis, which recoded two
+reset-less state registers one-hot (``rtl_check.rst``).
+
 7. Trial T1 Through the Tree and Global Route
 ---------------------------------------------
 

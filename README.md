@@ -29,7 +29,9 @@ pins break the slew limit, 80 clock pins the clock slew limit at TT, and the dro
 6.24% against 3%. Bench, coverage, mutants, equivalence with the synthesis, gate-level
 runs on the final netlist, crossings, grid, macros, placement, power and the constraint checks
 (sdc, constrained, exceptions) pass. The rtl check does
-not match the final netlist to the RTL at 86 registers, and the cause is not found.
+not match the final netlist to the RTL at 86 registers, because synthesis recoded two state
+registers that have no reset. Synthesis now keeps the RTL's encodings, and the check passes on
+the new synthesised netlist (run V2, `runs/rtl_check.rst`).
 
 The fourth pass (`runs/route_pass4.rst`) rebuilt the layout from 9f43dc2 with the ports four
 tracks apart, a lower placement density and the ring registers beside their ports. It placed
@@ -73,7 +75,7 @@ views with a 10% derate and are estimates.
 | detailed route | clean | 68,832 violations after one iteration (miss), 78,645 in R9; 16,123 after two in R7 | run R10 |
 | routing check | no open, short or rule marker | 0 opens, 9,657 shorts, 53,355 rule markers (miss) | run F1 |
 | equivalence, structure, crossings | pass | pass | run F1 |
-| final netlist against the RTL (rtl check) | pass | 86 registers differ, 2,247 not matched, cause not found (miss) | run F1 |
+| final netlist against the RTL (rtl check) | pass | 86 registers differ, 2,247 not matched on R9 (miss); passes on the synthesised netlist of S2, which has no layout yet | runs F1, V2 |
 | placement, macros, grid, power | pass | pass | run F1 |
 | scan shift through every chain | all 16 chains | 16 of 16 | run F2 (`make signoff` at 13ef83c) on R9 |
 | no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | run F2 on R9 |
@@ -138,9 +140,10 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
   detailed routing are to come (`runs/route_pass4.rst`, section 8).
 - The placement of 54c56b1 (T7) has setup WNS -34.3 ps at SS, on the walker's path into the
   descriptor cache's tag compare, which missed by 54.2 ps after routing in F1.
-- The rtl check does not match the final netlist to the RTL at 86 registers of the completion
-  unit's side path and one of the run state, and 2,247 registers are not matched; the gate-level
-  runs pass on the same netlist. The cause is not found.
+- The rtl check fails on the layouts of R9 and R10. Their synthesis recoded the reset-less state
+  registers `u_completion.side_kind` and `u_run_state.s1_kind` one-hot, which the check does not
+  map to the RTL. Synthesis now runs with `-nofsm`, and the check passes on that netlist (V2),
+  but no layout of it has been built.
 - The clock tree misses insertion (482 ps against 350) and skew (104 ps at the flops, 126 ps with
   the macros, against 80) with extracted parasitics. Clock gates and their subtrees add three
   levels to the tree, and the west pass-through flops are clocked late, so hold repair buffers
