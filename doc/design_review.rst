@@ -374,11 +374,17 @@ Sign-off runs and the layout flow gave the findings in the table below.
    * - I5
      - On a miss with no free slot, ``txe_desc_cache`` lets the walker take a slot that is only
        quiet, which can be a slot pinned by a run in flight. Section 4.3 says that such slots are
-       not replaced. Found by reading the RTL, not by a test.
-     - open
-     - None yet. The specification or the RTL must settle which rule holds.
-     - No test. A bench case needs all 64 slots swept within the hold time of a run, which the
-       bench does not generate.
+       not replaced. Commands stay correct, and the run that loses its slot reads its block
+       again. Found by reading the RTL.
+     - moderate
+     - None in the RTL yet. In a trial copy a walker miss takes a quiet slot that the walker
+       filled itself and no later lookup has touched, and only then any quiet slot. That copy
+       passes the run below and the twelve runs with unchanged figures. Where no such slot is
+       quiet it still replaces another, so section 4.3 must state that case too.
+     - ``+test=victim`` (``tests/cases/victim.scn``) walks one chain through 140 blocks while
+       the run of queue 71 waits with its four blocks prefetched. It fails on this RTL: the four
+       blocks are read 13 times, where the model reads each once. The run stays outside the
+       twelve sign-off runs and is kept open by ``make bench-open`` (``runs/bench_cases.rst``).
    * - I6
      - The FSM pass of synthesis recoded the reset-less state registers ``u_completion.side_kind``
        and ``u_run_state.s1_kind`` one-hot under their own names. The rtl check paired the RTL's

@@ -278,7 +278,8 @@ module txe_tb;
   // Shared run pieces
   // ===========================================================================
 
-  localparam int WORKLOAD_WARMUP = 800;
+  localparam int  WORKLOAD_WARMUP = 800;
+  localparam real WORKLOAD_LIMIT  = 1.90;
 
   function automatic int workload_latency();
     return int'($ceil(750.0 * real'(READS_IN_FLIGHT) / 32.0 / period_ns));
@@ -364,6 +365,13 @@ module txe_tb;
     $display("workload: %0d packets, window %0d to %0d, read latency %0d cycles, %0d reads, %0d writes, %0d MSI-X",
              packets_total, WORKLOAD_WARMUP, window_end - 1, knobs.read_latency, reads_total, writes_total, msix_total);
     $display("FIGURE cycles_per_packet %.3f", figure);
+
+    // The goal of 1.5 is judged at sign-off. The run fails only when the rate
+    // falls well behind the 1.78 to 1.84 cycles a packet of seeds 1 to 8, as
+    // it does when prefetches are lost and the walker reads its own blocks.
+    if (figure > WORKLOAD_LIMIT) begin
+      fail($sformatf("workload: %.3f cycles a packet, worse than the recorded rate (limit %.2f)", figure, WORKLOAD_LIMIT));
+    end
   endtask
 
   // ===========================================================================
@@ -379,6 +387,90 @@ module txe_tb;
       fail("latency: no hit was measured");
     end
     $display("FIGURE doorbell_to_command_cycles %0d", bench::hit_latency_max);
+
+    claim_during_retirement();
+  endtask
+
+  // Claim under retirement
+  //
+  // The completions of 300 packets are held back and then released newest
+  // first, so that retirement issues a USED_ADD in nearly every cycle for
+  // about 300 cycles. The run state takes its front and completion ports in
+  // turn when both ask, so a doorbell in the middle of that burst must reach
+  // its avail read within a few cycles of its time on a quiet engine.
+  localparam int CLAIM_LIMIT = 40;
+
+  task automatic doorbell_to_read(input int q, output int latency);
+    int     reads;
+    longint start;
+    reads = queues[q].avail_reads;
+    start = cycle;
+    publish_chain(q, 1);
+    void'(publish_batch(q, 1));
+    while (queues[q].doorbell_cycle < start || queues[q].avail_reads == reads) begin
+      @(cycle);
+      if (cycle - start > 2000) begin
+        fail($sformatf("queue %0d: no avail read after the doorbell", q));
+        break;
+      end
+    end
+    latency = int'(cycle - queues[q].doorbell_cycle);
+  endtask
+
+  task automatic claim_during_retirement();
+    int     busy;
+    int     idle;
+    int     quiet_latency;
+    int     busy_latency;
+    longint start;
+
+    busy = spread_queue(12);
+    idle = spread_queue(13);
+    knobs.read_latency  = 20;
+    knobs.read_jitter   = 0;
+    knobs.cpl_delay_min = 1;
+    knobs.cpl_delay_max = 1;
+    bench::setup_queue(busy, 512, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
+    bench::setup_queue(idle, 64, ALLOC_IN_ORDER, USED_EVENT_EVERY);
+    active_queues.push_back(busy);
+    active_queues.push_back(idle);
+
+    doorbell_to_read(idle, quiet_latency);
+    bench::wait_drained(20000, "claim on a quiet engine");
+
+    knobs.hold_completions = 1;
+    for (int i = 0; i < 300; i++) begin
+      publish_chain(busy, 1);
+    end
+    void'(publish_batch(busy, 1));
+    start = cycle;
+    while (queues[busy].cmd_pos != queues[busy].avail_idx) begin
+      @(cycle);
+      if (cycle - start > 20000) begin
+        fail("claim under retirement: held packets not sent");
+        break;
+      end
+    end
+    bench::wait_cycles(20);
+    knobs.reverse_completions = 1;
+    knobs.hold_completions    = 0;
+    start = cycle;
+    while (queues[busy].used_written < 16'd32) begin
+      @(cycle);
+      if (cycle - start > 4000) begin
+        fail("claim under retirement: retirement did not start");
+        break;
+      end
+    end
+
+    doorbell_to_read(idle, busy_latency);
+    $display("latency: doorbell to avail read %0d cycles on a quiet engine, %0d during retirement (%0d of 300 retired)",
+             quiet_latency, busy_latency, queues[busy].used_written);
+    if (busy_latency > CLAIM_LIMIT) begin
+      fail($sformatf("claim under retirement: doorbell to avail read %0d cycles, limit %0d", busy_latency, CLAIM_LIMIT));
+    end
+    knobs.reverse_completions = 0;
+    bench::wait_drained(20000, "claim under retirement");
   endtask
 
   // ===========================================================================
@@ -557,6 +649,20 @@ module txe_tb;
       active_queues.push_back(q);
     end
     bench::wait_drained(300000, "slot pressure");
+  endtask
+
+  // ===========================================================================
+  // victim
+  // ===========================================================================
+
+  // The walker replaces a slot that a run in flight has prefetched, so this
+  // run fails on the present RTL. It runs under make bench-open and not
+  // among the twelve sign-off runs, because one failing run there stops
+  // coverage and mutants from running at all.
+  task automatic run_victim();
+    knobs.read_latency = 24;
+    knobs.read_jitter  = 0;
+    bench::run_script("victim");
   endtask
 
   // ===========================================================================
@@ -1401,6 +1507,7 @@ module txe_tb;
     knobs.read_latency = 16;
     knobs.read_jitter  = 0;
     bench::hit_latency_max    = 0;
+    bench::run_script("slots");
     bench::run_script("readback");
   endtask
 
@@ -1444,6 +1551,7 @@ module txe_tb;
       "reset":        run_reset();
       "ring":         run_ring();
       "readback":     run_readback();
+      "victim":       run_victim();
       default:        fail($sformatf("unknown run %s", test));
     endcase
     finish_run();

@@ -50,7 +50,7 @@ views with a 10% derate and are estimates.
 |---|---|---|---|
 | testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items) | run F1 (`make signoff` at 6447601) |
 | line and branch coverage | 90% | passes | run F1 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | run F1 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `make bench` of `runs/bench_cases.rst` |
 | sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | 1.792 cycles a packet (miss) | bench run workload at 54c56b1 |
 | rate with one packet a grant | 2 cycles a packet (specification) | 14.8 cycles a packet (miss) | bench run single at 54c56b1 |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
@@ -110,7 +110,8 @@ machine's sign-off command `signoff`, which the project needs and does not conta
 
 | command | what it does |
 |---|---|
-| `make test` | CI: model tests, `signoff run signoff/txe.toml --only lock,design,bench,coverage,mutants`, then the flow through global placement with `signoff --early` and the floorplan check (`.ci/run` calls it) |
+| `make test` | CI: model tests, `signoff run signoff/txe.toml --only lock,design,bench,coverage,mutants`, the open bench runs, then the flow through global placement with `signoff --early` and the floorplan check (`.ci/run` calls it) |
+| `make bench-open` | the bench runs that fail on the present RTL, each of which must fail with its own check; one that passes fails the target |
 | `make model` | both Murphi models and their broken variants (outside CI, about 4 minutes) |
 | `make synth floorplan place` | the flow through detailed placement into `build/flow/` |
 | `make cts grt route gds` | clock tree and repair, global routing and repair, detailed routing with fill, and the GDS |
@@ -157,7 +158,9 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
   rate near 1.64 cycles at 32 tags (specification section 2).
 - With one packet a grant the rate is far from the specified 2 cycles, because the run FIFOs hold about
   32 runs, which cannot cover one host latency at one packet a run.
-- Mutants: 27 of 30 and 14 of 20 in control are caught (F1); the survivors are listed in
-  `runs/signoff_pass1.rst` section 2.
-- Review row I5: the descriptor cache may replace a quiet slot that a run in flight still pins,
-  which section 4.3 forbids. This was found by reading the RTL and has no test yet.
+- Mutants: 27 of 30 and 18 of 20 in control are caught. Of the five survivors, two change no
+  output under legal inputs and three change only timing or the scheduler's order
+  (`runs/bench_cases.rst`, section 2).
+- Review row I5: the walker may replace a quiet slot that a run in flight still pins, which
+  section 4.3 forbids. The run `victim` shows it and is kept open by `make bench-open`, outside
+  the twelve sign-off runs.
