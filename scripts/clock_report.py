@@ -17,7 +17,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = ["slow", "typical", "fast"]
 MODES   = {"func": "flow/sdc/txe_func.sdc", "shift": "flow/sdc/txe_shift.sdc"}
 CLOCKS  = ["clk", "ring_clk"]
-GROUPS  = ["flops", "macros", "ports", "gates", "all"]
+GROUPS  = ["flops", "macros", "ports", "west", "east", "gates", "all"]
 LIMIT   = 1e6    # ps, an arrival beyond it means the pin is not reached
 
 parser = argparse.ArgumentParser()
@@ -77,11 +77,13 @@ def register_before(net):
     return None
 
 
-def port_registers(block):
+def port_registers(block, prefix=""):
     found = set()
     for bterm in block.getBTerms():
         name = bterm.getName()
         if bterm.getSigType() in ("POWER", "GROUND") or re.match(r"(clk|ring_clk|rst_n|ring_rst_n|scan_)", name):
+            continue
+        if not name.startswith(prefix):
             continue
         if bterm.getIoType() == "INPUT":
             registers_after(bterm.getNet(), found, set())
@@ -90,6 +92,10 @@ def port_registers(block):
             if source:
                 found.add(source)
     return {name.replace("\\", "") for name in found}
+
+
+def port_count(block, prefix):
+    return sum(1 for bterm in block.getBTerms() if bterm.getName().startswith(prefix))
 
 
 # =============================================================================
@@ -135,6 +141,8 @@ def measure():
     if block is None:
         sys.exit(f"FAIL  no block in {args.database}")
     ports = port_registers(block)
+    west = port_registers(block, "pass_in")
+    east = port_registers(block, "pass_out")
 
     design.evalTclString(f"set ::env(HANDOFF_CORNER) {args.corner}")
     design.evalTclString(f"source {ROOT}/flow/scripts/handoff_corner.tcl")
@@ -175,12 +183,15 @@ def measure():
             value = float(arrival)
         except ValueError:
             value = None
-        sinks.append({"pin": pin, "group": group, "arrival": value,
+        plain = instance.replace("\\", "")
+        stage = "west" if plain in west else "east" if plain in east else None
+        sinks.append({"pin": pin, "group": group, "stage": stage, "arrival": value,
                       "clocks": [name for name in clocks.split(",") if name]})
 
     with open(args.part, "w") as part:
         json.dump({"corner": args.corner, "mode": args.mode,
                    "unannotated": int(match.group(1)), "port_registers": len(ports),
+                   "pass_ports": [port_count(block, "pass_in"), port_count(block, "pass_out")],
                    "sinks": sinks}, part)
 
 
@@ -276,10 +287,15 @@ header = f"{'clock':<9}{'mode':<7}{'corner':<9}{'group':<8}{'sinks':>7}{'min_ps'
 table = [header, "-" * len(header)]
 port_counts = set()
 
+# Extracted parasitics must cover every driver, or the report mixes wire
+# estimates into the tree.
 for result in results.values():
     for sink in result["sinks"]:
         if not sink["clocks"]:
             failures.append(f"{sink['pin']} is reached by no clock in {result['mode']} at {result['corner']}")
+    if spef[result["corner"]] and result["unannotated"]:
+        failures.append(f"{result['unannotated']} drivers are not annotated by {spef[result['corner']]} "
+                        f"in {result['mode']} at {result['corner']}")
 
 for clock in CLOCKS:
     for mode in modes:
@@ -298,11 +314,20 @@ for clock in CLOCKS:
                     failures.append(f"{sink['pin']} has no {clock} arrival in {mode} at {corner}")
                     continue
                 arrivals[sink["group"]].append(value)
+                if sink.get("stage"):
+                    arrivals[sink["stage"]].append(value)
                 if sink["group"] != "gates":
                     arrivals["all"].append(value)
             for group in ("flops", "ports"):
                 if not arrivals[group]:
                     failures.append(f"{clock} reaches no sink in {group} in {mode} at {corner}")
+
+            # Each pass-through stage holds one flop a bit, on clk.
+            if clock == "clk":
+                for group, ports in zip(("west", "east"), result["pass_ports"]):
+                    if len(arrivals[group]) != ports:
+                        failures.append(f"{group} stage has {len(arrivals[group])} flops on clk against {ports} "
+                                        f"pass-through ports in {mode} at {corner}")
             for group in GROUPS:
                 table.append(row(clock, mode, corner, group, arrivals[group]))
         table.append("")
@@ -339,8 +364,10 @@ lines += [
     "",
     "Flops, macros and ports are grouped as in scripts/targets.py, and all is their union.",
     "Macros also hold the write clocks (wclk) of the register files, which carry checks only",
-    "and which scripts/targets.py does not count. Gates are the clock pins of the ICG cells,",
-    f"which are not in all. Port registers found: {', '.join(str(count) for count in sorted(port_counts)) or 'none'}.",
+    "and which scripts/targets.py does not count. West and east are the two pass-through",
+    "stages (the flops after pass_in and before pass_out), which are also counted in ports.",
+    "Gates are the clock pins of the ICG cells, which are not in all. Port registers found:",
+    f"{', '.join(str(count) for count in sorted(port_counts)) or 'none'}.",
     "",
 ]
 lines += table

@@ -1,0 +1,388 @@
+=======================
+TXE Integration Notes
+=======================
+
+1. Block
+========
+
+TXE is a flat hard block of the network-emulation tile in ASAP7. It runs its core at 1.120 ns on
+``clk`` and its register-ring node at 4.000 ns on ``ring_clk``, and it holds 16 SRAM macros. This
+document gives what the tile needs to place, connect, time and power it. The behaviour at the
+ports is specified in the TXE Interface document, and the sizes and budgets come from the TXE
+Specification.
+
+The block is not signed off. The hand-off views were written by ``make handoff`` from route R10,
+the newest routed database. R10 holds the RTL of 9f43dc2 in the outline used before commit
+5ec80cb, and its layout is not clean (section 11). The outline, pins and grid of sections 2, 3,
+8 and 9 are those of the specification and of the present floorplan scripts, from which R10
+differs in its outline. Every figure names the run that gave it. Timing figures rest on the
+typical-only views of the SRAMs and are estimates.
+
+The views are listed in the table below. ``make handoff`` writes them into ``build/handoff/``,
+and ``make clock-report`` adds the clock report there.
+
+================================== ===============================================================
+file                               content
+================================== ===============================================================
+``txe.gds``                        layout, each macro cell holding the outline, pins, labels and
+                                   obstructions of the kit's LEF, since the kit ships no macro
+                                   layout
+``txe.lef``                        abstract with signal pins, M9 supply pins and obstructions
+``txe.v``                          netlist without supplies and physical-only cells, as sign-off
+                                   reads it
+``txe_pg.v``                       netlist with supplies and every cell, for LVS
+``txe_CORNER.spef``                extracted parasitics at slow (SS), typical (TT) and fast (FF),
+                                   every driver annotated
+``txe_CORNER.lib``                 timing model for max analysis at each corner
+``txe_CORNER_min.lib``             timing model for min analysis at each corner
+``txe_MODE.sdc``                   constraints of func and shift, as committed
+``txe_MODE_standalone.sdc``        the same, with every budget resolved to a reference pin
+``txe_ports.rpt``                  port slack of the flat block and of the models in a top, and
+                                   the reference clock arrivals, by mode and corner
+``txe_clock.rpt``                  clock insertion and skew by sink group, mode and corner
+``README``                         database and run of the views, and how to read them
+================================== ===============================================================
+
+2. Outline
+==========
+
+The outline is given in the table below (TXE Specification, section 6). Coordinates count from
+the lower left corner of the die.
+
+========================= =============================================
+figure                    value
+========================= =============================================
+die                       323.136 x 201.960 um, 65,260.5 um2, 1.6000:1
+core                      318.816 x 197.640 um, from (2.160, 2.160) um
+margin                    2.160 um on each side, no cells
+rows                      732 of 0.270 um
+sites                     5,904 of 0.054 um
+========================= =============================================
+
+The macro band fills the south 84 um of the core, and the logic band lies above it. Signals
+route on M1 to M7, and M8 and M9 carry only the supply. The pin map holds for the block placed in
+R0. The pass-through bus enters on the west edge and leaves on the east edge, so the block must
+not be mirrored about the y axis.
+
+R10 has the earlier outline of 322.002 x 202.770 um, and every position in its views differs from
+those below.
+
+3. Pin Map
+==========
+
+The pins are placed by edge as the table below gives. The ranges are pin centres from a floorplan
+of the present scripts (``flow/scripts/pins.tcl``) in the outline of section 2. Within a range
+the pin placer orders the ports, so the exact place of each is in ``txe.lef`` of the final
+layout. The routing pitch is 0.048 um on M4 and M5 and 0.064 um on M6.
+
+====== ======================================= ===== ===== ======================== ============ =============
+edge   ports                                   count layer centres (um)             pitch (um)   size (um)
+====== ======================================= ===== ===== ======================== ============ =============
+north  ``host_rreq_*``, ``host_rdata_*``,      629   M5    x = 40.860 to 161.436    0.192        0.024 x 0.084
+       ``host_db_*``
+north  ``clk``                                 1     M5    x = 161.532                           0.024 x 0.240
+north  ``rst_n``                               1     M5    x = 163.452                           0.024 x 0.240
+north  ``host_wr_*``, ``host_wack_*``          356   M5    x = 161.628 to 282.396   0.192        0.024 x 0.084
+east   ``tx_*``                                170   M6    y = 86.224 to 129.488    0.256        0.069 x 0.032
+east   ``pass_out[575:0]``                     576   M4    y = 2.316 to 199.644     0.336, 0.384 0.240 x 0.024
+west   ``pass_in[575:0]``                      576   M4    as ``pass_out``          0.336, 0.384 0.240 x 0.024
+west   ``scan_in[14:0]``, ``scan_out[14:0]``   30    M6    y = 89.296 to 196.624    section 7    0.240 x 0.032
+west   ``scan_en``                             1     M6    y = 101.264                           0.240 x 0.032
+south  ``ring_in``, ``ring_out``,              76    M5    x = 176.796 to 191.196   0.192        0.024 x 0.084
+       ``ring_clk``, ``ring_rst_n``,
+       ``scan_in[15]``, ``scan_out[15]``
+====== ======================================= ===== ===== ======================== ============ =============
+
+The signal pins of the north, east and south edges stand at least four routing tracks apart.
+A few neighbours of ``clk`` and ``rst_n`` stand two tracks away from them. The north read-side
+ports cover about 120 um of the edge. The south pins lie in the mouth of the central channel of
+the macro band, between the two queue-context macros (x = 176.674 to 205.632 um), where the ring
+node's wires come down to the edge.
+
+4. Port Budgets
+===============
+
+Every port is registered inside the block (TXE Interface, section 1). The external delay that
+the tile may take at each port is given by mode in the table below. Each counts from the mean
+clock arrival at the block's registers, and every minimum delay is zero, so hold at the ports is
+closed inside the block.
+
+============================= ============ ============== ================= ===============
+ports                         clock        func, external shift, external   uncertainty
+============================= ============ ============== ================= ===============
+``host_*`` (north)            ``clk``      560 ps         4,000 ps          34 ps
+``tx_*`` (east)               ``clk``      450 ps         4,000 ps          34 ps
+``pass_in``, ``pass_out``     ``clk``      500 ps         4,000 ps          34 ps
+``ring_in``, ``ring_out``     ``ring_clk`` 1,600 ps       4,000 ps          120 ps
+``scan_in[14:0]``,            ``clk``      448 ps         4,000 ps          34 ps
+``scan_out[14:0]``
+``scan_in[15]``,              ``ring_clk`` 1,600 ps       4,000 ps          120 ps
+``scan_out[15]``
+============================= ============ ============== ================= ===============
+
+The hold uncertainty is 8 ps on both clocks. Each input is driven by a BUFx4_ASAP7_75t_R and
+each output carries 4 fF in the block's timing. ``scan_en`` is held low in func and high in
+shift. The resets are bounded separately (section 6).
+
+Each corner has two timing models, ``txe_CORNER.lib`` for max analysis and ``txe_CORNER_min.lib``
+for min analysis, read with ``read_liberty -max`` and ``-min``. They differ only in the clock to
+output, which is the latest in the first and the earliest in the second. Every arc counts from the
+block's ``clk`` or ``ring_clk`` pin. At the top, with the clock pin driven as in the block's SDC,
+an input delay is therefore the budget plus the reference arrival of section 5, and an output
+delay is the budget minus it, with the latest arrival for a maximum delay and the earliest for a
+minimum delay. The models hold no on-chip variation in their delays, so the top's derates apply
+to the ``txe`` cell as to any other cell. Their setup and hold values already hold the block's
+5% derates and must not be derated again.
+
+The worst port slack of R10 in func is given in the table below, from ``txe_ports.rpt``. The
+block columns are flat timing with the extracted parasitics and the committed SDC, one corner a
+session, as sign-off sets it up. The model columns come from a top that holds the models alone,
+with the same budgets, drivers, loads and derates. These figures are estimates.
+
+====================== ============== ============== ============== ==============
+ports                  setup SS       setup SS       hold FF        hold FF
+                       block (ps)     model (ps)     block (ps)     model (ps)
+====================== ============== ============== ============== ==============
+``host_*`` in          88.1           92.4           -13.1          -15.9
+``host_*`` out         134.1          131.1          26.4           29.1
+``tx_*`` in            81.9           85.1           17.7           15.5
+``tx_*`` out           346.4          343.7          32.3           35.1
+``pass_*`` in          147.9          151.9          -1.1           -4.0
+``pass_*`` out         143.2          140.1          53.1           55.9
+``ring_*`` in          2126.6         2131.3         14.3           11.1
+``ring_*`` out         1917.5         1913.4         71.0           74.1
+``scan_*`` in          384.7          388.9          9.6            6.7
+``scan_*`` out         467.7          464.9          36.4           39.4
+====================== ============== ============== ============== ==============
+
+Every port of R10 meets its setup budget at every corner in both modes. In func, hold at the
+inputs misses at FF on ``host_*`` (-13.1 ps) and ``pass_in`` (-1.1 ps), and at TT on ``host_*``
+(-5.3 ps). In shift, whose reference register is clocked about 10 ps later, only ``host_*`` misses
+hold, by 3.4 ps at FF, and setup has over 5.4 ns of slack.
+
+Outside ``pass_in`` the models agree with the block within 5.6 ps at every port, corner and
+mode, and at FF within 7.8 ps everywhere. At SS 10 bits of ``pass_in`` (3 at TT) differ by 10.5
+to 17.5 ps, the model having less setup slack and more hold slack. Their port nets carry 22 to
+31 fF, against a median of 3.4 fF. The model sees such a net as a lumped load on the top's
+driver, where flat timing has the driver's resistance in front of the wire, so the driver's delay
+reads too long. The hand-off check allows 10 ps and fails on these bits (section 11).
+
+5. Clocks
+=========
+
+The two clocks are listed in the table below.
+
+============ ============ ============ ============ ===============================================
+clock        port         func         shift        domain
+============ ============ ============ ============ ===============================================
+``clk``      north        1.120 ns     10 ns        every core flip-flop and the 16 macros
+``ring_clk`` south        4.000 ns     10 ns        ring side of the ring node, 169 flip-flops
+============ ============ ============ ============ ===============================================
+
+The clocks are asynchronous to each other. Each has its own tree inside the block, ``clk`` from
+the centre of the core and ``ring_clk`` in the central channel. The tile balances its own tree
+against the insertion delay inside the block, which the timing models give on each clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path``, without derates. The port budgets count from
+the reference arrival, the earliest and latest clock arrival at the register nearest the mean of
+all registers, with the derates. The reference arrivals count from the clock edge ahead of the SDC's port driver on
+the clock pin (a BUFx4_ASAP7_75t_R), so they include its delay, 19.8 to 24.8 ps at SS in the
+flat timing of R10. Both figures are given in the table below for R10.
+
+============ ======== =============================== ================================
+clock        corner   tree from the pin, min to max   reference arrival, func (shift)
+============ ======== =============================== ================================
+``clk``      SS       312.0 to 447.2 ps               370.5 to 426.0 ps (383.1 to 436.1)
+``clk``      TT       230.3 to 343.8 ps               274.1 to 315.2 ps (286.3 to 324.8)
+``clk``      FF       183.5 to 284.7 ps               221.0 to 251.0 ps (230.7 to 262.3)
+``ring_clk`` SS       111.1 to 126.5 ps               123.5 to 141.6 ps
+``ring_clk`` TT       84.4 to 96.8 ps                 91.9 to 105.2 ps
+``ring_clk`` FF       69.0 to 80.1 ps                 74.2 to 85.1 ps
+============ ======== =============================== ================================
+
+Insertion and skew by sink group are given in the table below, in ps, from ``txe_clock.rpt`` of
+R10 in func. Shift gives the same figures. The arrivals are the latest rise at each sink with
+every derate removed, and they include the SDC's port driver. Port registers hold both
+pass-through stages, and the other flip-flops are the rest. The specification's limits are 350
+ps of insertion and 80 ps of skew for ``clk`` at SS, flops and macros together, which R10 misses.
+
+========================== ======= ======================== ==================== ====================
+group                      sinks   SS, min to max (skew)    TT, max (skew)       FF, max (skew)
+========================== ======= ======================== ==================== ====================
+other flip-flops           26,656  345.7 to 463.3 (117.6)   353.0 (97.8)         290.6 (86.6)
+port registers             2,294   372.1 to 458.8 (86.7)    350.1 (77.7)         288.8 (72.9)
+west pass-through stage    576     393.7 to 458.7 (65.0)    350.0 (56.3)         288.7 (52.1)
+east pass-through stage    576     404.5 to 458.8 (54.3)    350.1 (50.5)         288.8 (49.3)
+macro clock pins           20      331.9 to 451.2 (119.3)   335.3 (92.7)         269.3 (77.7)
+flops and macros           28,970  331.9 to 463.3 (131.4)   353.0 (110.5)        290.6 (99.0)
+``ring_clk``, every sink   169     128.4 to 140.0 (11.6)    104.5 (9.5)          84.8 (8.8)
+========================== ======= ======================== ==================== ====================
+
+6. Resets
+=========
+
+Both resets are active low, may be asserted asynchronously, and pass two synchroniser flops in
+each clock domain, so they end synchronously inside the block (TXE Specification, section 10).
+The minimum lengths are given in the table below.
+
+============== =================================== =================================
+reset          clears                              minimum length
+============== =================================== =================================
+``rst_n``      the whole core                      16 ``clk`` cycles (17.9 ns)
+``ring_rst_n`` the ring side of the node and the   4 ``ring_clk`` cycles (16 ns)
+               core side of the crossing
+============== =================================== =================================
+
+``rst_n`` must reset the host interface and the east side on the same edge, because the block
+drops its outstanding reads, writes, commands, acknowledges and credits. While the core is in
+reset the ring node answers each access to this node with an error flit and forwards the others. The pass-through bus
+has no reset. Inside the block each reset reaches its synchronisers within one ``clk`` period
+(1,120 ps, latency ignored), and it has no hold check, so the tile needs no timing on the reset
+nets beyond a glitch-free drive.
+
+7. Scan Chains
+==============
+
+The block has full scan in 16 chains of SDFHx1 flip-flops, stitched by location after placement.
+Chains 0 to 14 run on ``clk``. Chain k takes the k-th of 15 bands of equal count from the south,
+so its ports stand at the height of its band on the west edge. Chain 15 runs on ``ring_clk`` and
+has its ports with the ring pins. No chain crosses a clock domain or needs a lockup latch. Shift
+runs both clocks at 10 ns with ``scan_en`` high, and every clock gate is then open. The chains are
+given in the table below, with the port positions of the present floorplan and the lengths of R10
+(``scan_chains.txt`` of its flow).
+
+====== ============= ==================== ==================== ====== =========
+chain  clock         scan_in (um)         scan_out (um)        flops  inverted
+====== ============= ==================== ==================== ====== =========
+0      ``clk``       west, y = 89.296     west, y = 90.576     1,930  no
+1      ``clk``       west, y = 96.848     west, y = 98.128     1,930  no
+2      ``clk``       west, y = 104.400    west, y = 105.680    1,930  no
+3      ``clk``       west, y = 112.016    west, y = 113.296    1,930  no
+4      ``clk``       west, y = 119.568    west, y = 120.848    1,930  no
+5      ``clk``       west, y = 127.184    west, y = 128.464    1,930  no
+6      ``clk``       west, y = 134.736    west, y = 136.016    1,930  no
+7      ``clk``       west, y = 142.288    west, y = 143.568    1,930  no
+8      ``clk``       west, y = 149.904    west, y = 151.184    1,930  no
+9      ``clk``       west, y = 157.456    west, y = 158.736    1,930  no
+10     ``clk``       west, y = 165.008    west, y = 166.288    1,930  no
+11     ``clk``       west, y = 172.624    west, y = 173.904    1,930  no
+12     ``clk``       west, y = 180.176    west, y = 181.456    1,930  no
+13     ``clk``       west, y = 187.792    west, y = 189.072    1,930  no
+14     ``clk``       west, y = 195.344    west, y = 196.624    1,930  no
+15     ``ring_clk``  south, x = 191.004   south, x = 191.196   169    yes
+====== ============= ==================== ==================== ====== =========
+
+Within a chain the south half of its band runs east and the north half returns west, in columns
+5.4 um wide that are swept up and down in turn. Once the clock tree is built the flops of one leaf
+stay together. SDFHx1 has only an inverted output, so the bit that leaves ``scan_out`` after a
+full shift is the complement of the bit loaded where the chain length is odd (the inverted
+column). The first and last flop of each chain are listed in ``scan_chains.txt``, which is
+written again with each database.
+
+8. Power
+========
+
+The supply pins are the M9 straps of the grid, listed in the table below with the grid beneath
+them (``flow/scripts/pdn.tcl``). Each net has 16 straps, 20 um apart, running from y = 2.151 to
+199.809 um.
+
+====== ============ ============ ========== ==================================================
+layer  width (um)   pitch (um)   direction  use
+====== ============ ============ ========== ==================================================
+M9     1.600        20.00        vertical   supply pins, VSS at x = 3.36 + 20k, VDD at
+                                            x = 13.36 + 20k (left edges, k = 0 to 15)
+M8     1.600        10.00        horizontal a VDD strap centred on y = 20.98 + 10k and a VSS
+                                            strap 1.175 um above it
+M7     0.544        10.80        vertical   straps
+M5, M6 0.120, 0.288 5.40         both       stripes, which take the macros' M4 supply bars
+M1, M2 0.018        0.54         horizontal cell rails
+====== ============ ============ ========== ==================================================
+
+The block is fed at 40 points on M9 for each net, on a 40 um grid that stands for the tile's grid
+above (``signoff/txe.power.toml``). The VDD points lie at x = 14.16 + 40i, the VSS points at
+x = 24.16 + 40i (i = 0 to 7), and both at y = 20.98 + 40j (j = 0 to 4), each on a strap of its
+net. The tile must reach every feed point from above through V9, which the abstract leaves free.
+
+The static drop is given in the table below. Both runs analysed R9's database with sign-off's ir
+check at TT (0.70 V), with the power of the bench's workload on the final netlist (0.115 W in all)
+and the macro power of the TXE Specification, section 12 (33 mW), and with ideal sources at the
+feed points. The figures rest on the macros' typical views and are estimates.
+
+============ ========================================= ================== ==================
+run          grid                                      VDD                VSS
+============ ========================================= ================== ==================
+F1           M8 every 20 um, before e9770f6            6.24% (43.7 mV)    3.00% (21.0 mV)
+T6           M8 every 10 um a net, as ``pdn.tcl`` now  2.30% (16.1 mV)    2.71% (19.0 mV)
+============ ========================================= ================== ==================
+
+The specification allows 3% (21 mV) on each rail from the feed points to the cells. The drop in
+the tile's grid above the feed points is not in that budget, and it adds to the block's. No
+layout built with the present grid has been analysed yet.
+
+9. Keep-outs and Routing Blockages
+==================================
+
+The abstract obstructs every layer that the block uses over its whole outline: M1 to M9 and the
+threshold-voltage layers. The tile routes nothing across the block, and reaches each signal pin on
+the pin's layer from outside the die edge. V9 and the pad layer above it are not obstructed, so
+the tile's grid lands on the M9 supply pins. The block keeps 2.160 um without cells inside its
+edge, and its pins stand at the die edge, so the tile needs no halo around it.
+
+In ``txe.gds`` the macro cells hold the LEF views of the kit: the outline on 235/0, the pins on
+the metal and its pin purpose (40/0 and 40/251 for M4) with labels on 40/2, and the obstructions
+on datatype 3 of each metal. A tile's DRC and LVS take the macros as black boxes, as sign-off
+does. The soft placement blockages over the channels of the macro band lie inside the core and
+are not in the abstract.
+
+10. Pass-through Bus
+====================
+
+``pass_in[575:0]`` enters on the west edge and ``pass_out[575:0]`` leaves on the east edge two
+``clk`` cycles later. ``pass_out`` at edge n + 2 equals ``pass_in`` at edge n, bit for bit, and
+neither reset changes it. Bit i of both buses stands at the same height, bit 0 at the south end,
+so the bus keeps the neighbour's bit order at both edges and tiles in a row meet pin to pin.
+
+Stage 1 stands in the west column of the core and stage 2 in the east column, each 6.048 um
+wide. In the present floorplan their centres are 312.8 um apart, which the wire between them
+crosses in a full cycle. At each edge the tile's wire and the neighbour's register path must fit
+in the 500 ps of section 4, counted from this block's reference arrival. In R10 the west stage is
+clocked 393.7 to 458.7 ps and the east stage 404.5 to 458.8 ps after the clock edge at SS
+(section 5).
+
+11. Known Limits and Listed Misses
+==================================
+
+The block is not signed off. The misses that bear on integration are listed in the table below,
+each with its run. Those of F1 stand in ``signoff/pending``. R10 has had no sign-off run, and its
+figures come from the hand-off's own sessions.
+
+========================================= ================================================ ==============
+miss                                      figure against the limit                         run
+========================================= ================================================ ==============
+setup with extracted parasitics, SS, func -56.9 ps at 85 endpoints, against 0              F1 on R9
+hold at the inputs, FF, func              -13.1 ps on ``host_*``, -1.1 ps on ``pass_in``   R10, flat
+slew                                      92 pins over 0.32 ns at SS, worst 0.453 ns       F1 on R9
+clock slew at TT                          80 pins over 60 ps, worst 181.65 ps              F1 on R9
+``clk`` insertion, flops and macros       482.1 ps at SS (463.3 ps in R10), against 350 ps F1, R10
+``clk`` skew, flops and macros            126.0 ps at SS (131.4 ps in R10), against 80 ps  F1, R10
+static drop on VDD                        6.24% (2.30% with the present grid), against 3%  F1, T6
+detailed routing                          68,832 router markers after one iteration        R10
+routing check, DRC and LVS                9,657 shorts, 17 DRC rules, 3,576 LVS shorts     F1 on R9
+final netlist against the RTL             86 registers differ, cause not found             F1 on R9
+sustained rate, 4 or more packets a grant 1.792 cycles a packet, against 1.5               bench, 54c56b1
+========================================= ================================================ ==============
+
+The hand-off views have limits of their own:
+
+- They come from R10 (RTL 9f43dc2, earlier outline), which has had no sign-off run. The present
+  RTL and scripts have not been routed yet.
+- The check of the models against the block fails at SS and TT on the ``pass_in`` bits of
+  section 4, whose port nets are long in R10, so ``make handoff`` ends in error with the report
+  kept as ``txe_ports.rpt.failed``. Every other view is written before the check.
+- Hold at the inputs misses in R10's flat timing at FF and TT (section 4).
+- The kit ships one set of extraction rules, so the three SPEF files hold the same extraction,
+  and every corner uses the macros' typical views.
+- The models hold a plain setup check on ``rst_n`` and ``ring_rst_n`` in place of the block's
+  bound of section 6.
+- The models assume at each input the slew that the block's port driver gives there, at ``clk``
+  49.8 ps rising at SS, 33.2 ps at TT and 23.9 ps at FF. A tile clock with a slower edge adds
+  insertion delay that the models do not show.

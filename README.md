@@ -116,7 +116,7 @@ machine's sign-off command `signoff`, which the project needs and does not conta
 | `make synth floorplan place` | the flow through detailed placement into `build/flow/` |
 | `make cts grt route gds` | clock tree and repair, global routing and repair, detailed routing with fill, and the GDS |
 | `make signoff` | the flow to GDS, then `signoff run signoff/txe.toml` in full and the own checks side by side: scan shift, four-state reset check, targets at the floorplan and the final database, hand-off views and the clock report; it fails if any of them fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make handoff` | GDS, abstract LEF, netlists, SPEF and a timing model for each corner, and the SDC of each mode, into `build/handoff/` |
+| `make handoff` | GDS with the macros' abstracts drawn in, abstract LEF with the M9 supply pins, netlists, SPEF with every driver annotated, max and min timing models for each corner checked against flat port timing, and the SDC of each mode, into `build/handoff/`; doc/integration.rst describes them |
 | `make clock-report` | insertion delay and skew by sink group, mode and corner (`build/handoff/txe_clock.rpt`) |
 | `make floorplan-check` | the floorplan and scan targets on the placed database |
 
