@@ -372,19 +372,20 @@ Sign-off runs and the layout flow gave the findings in the table below.
      - The floorplan check in CI (channels of 8 to 40 um) and the global route of the new
        placement, recorded in ``runs/``.
    * - I5
-     - On a miss with no free slot, ``txe_desc_cache`` lets the walker take a slot that is only
-       quiet, which can be a slot pinned by a run in flight. Section 4.3 says that such slots are
-       not replaced. Commands stay correct, and the run that loses its slot reads its block
-       again. Found by reading the RTL.
+     - On a miss with no free slot, ``txe_desc_cache`` let the walker take any slot that was not
+       filling, which could be a slot pinned by a run in flight, against section 4.3. In the
+       victim run, queue 71's run waits with four blocks prefetched while queue 70's walker
+       misses through a 140-block chain, and those four blocks were read 13 times.
      - moderate
-     - None in the RTL yet. In a trial copy a walker miss takes a quiet slot that the walker
-       filled itself and no later lookup has touched, and only then any quiet slot. That copy
-       passes the run below and the twelve runs with unchanged figures. Where no such slot is
-       quiet it still replaces another, so section 4.3 must state that case too.
-     - ``+test=victim`` (``tests/cases/victim.scn``) walks one chain through 140 blocks while
-       the run of queue 71 waits with its four blocks prefetched. It fails on this RTL: the four
-       blocks are read 13 times, where the model reads each once. The run stays outside the
-       twelve sign-off runs and is kept open by ``make bench-open`` (``runs/bench_cases.rst``).
+     - A walker miss takes a free slot or one of the walker's own, then slot 63, which the head
+       stage never reads into or pins, and otherwise repeats its lookup. Slots are pinned in
+       epochs of eight runs instead of sixteen, so that the head stage does not run out of
+       slots without slot 63. Section 4.3 gives the rule and why the walker cannot wait for
+       ever.
+     - The victim run passes, and fails on the RTL before the fix with 14 fetch reads of queue
+       71 where the model expects 5. The twelve runs pass (``runs/slot_replacement.rst``).
+       ``make model`` passes the slot model, whose variants BUG_TAKE_QUIET and BUG_NO_SPARE
+       fail as expected. Placed timing of this RTL has not run yet.
    * - I6
      - The FSM pass of synthesis recoded the reset-less state registers ``u_completion.side_kind``
        and ``u_run_state.s1_kind`` one-hot under their own names. The rtl check paired the RTL's

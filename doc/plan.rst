@@ -325,15 +325,51 @@ the slot's read. A lookup for the packet at position p hits only if (u16)(K_slot
 A slot whose read is still in flight counts as a hit, and the walker waits for its last beat.
 Two slots with the same tag {q, h[15:4]} can therefore be valid at once, and each packet uses
 the slot that its own lookup resolved. When the walker finishes the packet at position
-K_slot - 1 of q, every slot of q with that K_slot is invalidated. Slots and segments in use by a
-run in flight are not replaced, and an avail segment is freed once the walker has consumed its
-last entry. The read-data buffer holds four beats and returns a beat credit for each beat that it
+K_slot - 1 of q, every slot of q with that K_slot is invalidated. Segments in use by a run in
+flight are not replaced, and an avail segment is freed once the walker has consumed its last
+entry. The read-data buffer holds four beats and returns a beat credit for each beat that it
 drains.
 
 A descriptor slot is filled one row across the four banks a beat, and a walker read uses one
 bank. A fill and a walker read can meet on one bank, and their order is free. A slot becomes
 visible to lookups only after its last beat is written, and a slot in use is not filled, so
 the order changes no command.
+
+A slot is pinned by the run of its last lookup while that run is in flight. Runs are counted in
+epochs of eight by their claim sequence, and a pin holds while the run's epoch lies between the
+epoch of the oldest run that the walker has not finished and that of the newest claim, so a pin
+can outlast its run by up to seven runs. Slot 63 is kept for walker misses, and the head stage
+reads into the other 63. A lookup that misses takes a slot as the table below gives, and a slot
+that is filling is never taken.
+
+=========== =============================================== ======================================
+lookup      slots that it may replace, in order             when none is available
+=========== =============================================== ======================================
+head stage  a slot other than 63 that is invalid or not     no read; the walker reads the block
+            pinned                                          when it misses
+walker      a slot other than 63 that is invalid or not     the lookup is repeated after 15
+            pinned, or one of the walker's own; then slot   cycles
+            63
+=========== =============================================== ======================================
+
+The walker's own slots are those that a walker miss read and that no head-stage lookup has hit
+since. The walker's run pins them, so the head stage does not take one before the walker has
+used it. A head-stage hit pins its slot for the run that hit it and ends the walker's claim on
+it. Slot 63 is the exception, since nothing pins it, and a run that hit it can find the block
+replaced and then reads it again. Any other slot that a head-stage lookup read or hit for a run
+in flight is therefore never replaced. A walker lookup whose window fails reads the block again
+into the slot that it hit. K_slot is never more than a ring size ahead of a packet in flight, so the
+window fails only once the walker's position has passed K_slot. Every later run has passed it
+too, and no run in flight loses a block that it can use.
+
+The walker cannot wait for ever on a slot. The head stage never reads into slot 63, so slot 63
+is filling only after a walker miss, and that fill ends because no read waits for the walker (an
+avail read that finds no free segment stops instead). While the oldest packet's lookup waits to
+be repeated, the walker issues no other lookup. Only the lookups issued before it can take slot
+63 first, and once their fills end the repeat finds slot 63 not filling. The block that the
+repeat reads stays in its slot, because the head stage does not take it and the walker's next
+lookup is the one that hits it. The oldest packet therefore always moves on, and the pins of the
+runs behind it end in turn.
 
 4.4 Walker
 ----------
@@ -875,8 +911,9 @@ printed line                                     goal          run
 ================================================ ============= ==================================
 
 The ordering rules of the split ring are model-checked in Murphi before the completion and fetch
-RTL, in two models described in the Protocol Models document, one of the messages and one of the
-completion and run-state pipeline.
+RTL, in three models described in the Protocol Models document: one of the messages, one of the
+completion and run-state pipeline, and one of the descriptor slots that the head stage and the
+walker share.
 
 15. RTL Freeze
 ==============

@@ -8,14 +8,15 @@ TXE Protocol Models
 The ordering rules of the split ring are checked in two Murphi models before the completion and
 fetch RTL is final. The message model (``protocol/messages.m``) contains the driver, host memory
 and the engine's units as agents that exchange messages in any order. The pipeline model
-(``protocol/pipeline.m``) contains the completion unit and the run-state port cycle by cycle. Both
-are checked exhaustively by Rumur (Debian package ``rumur``, version 2025.02.02) at the smallest
-size at which requests collide.
+(``protocol/pipeline.m``) contains the completion unit and the run-state port cycle by cycle. A
+third model, the slot model (``protocol/slots.m``), checks how the head stage and the walker
+share the descriptor slots. All three are checked exhaustively by Rumur (Debian package
+``rumur``, version 2025.02.02) at the smallest size at which requests collide.
 
 ``make model`` generates each verifier with
 ``rumur --threads 2 --value-type int32_t --deadlock-detection stuck``, compiles it with
 ``cc -O2 -mcx16`` and runs it under a limit of 300 s. It then builds each broken variant of
-section 6 by setting its switch to ``true`` and expects the variant to fail the named property.
+section 7 by setting its switch to ``true`` and expects the variant to fail the named property.
 The target fails when a model finds an error, when a variant passes or fails another property,
 and on a time-out, a crash or a build error. Output goes to ``build/model/``. The 32-bit value
 type is needed because the 16-bit index arithmetic of the models overflows the 16-bit type that
@@ -73,7 +74,7 @@ DB_DEPTH       2      doorbell FIFO entries
 ----------------------
 
 Packets are single descriptors, so NEXT chains and the walker's own slot fetch are not
-modelled. There is one queue, so the pending map, the round robin and the table of held queues
+modelled. The slot model of section 4 covers the walker's own fetch. There is one queue, so the pending map, the round robin and the table of held queues
 are absent. HOLD_CYCLES is a step that can fire at any time while the queue is held. Credits
 and beats are not modelled, and a read returns in one message. Enable, disable (rule C3) and
 the resets are not modelled, and the queue always has an MSI-X vector. The host answers the
@@ -177,27 +178,95 @@ no deadlock                                      liveness   the end state can be
                                                             every state
 ================================================ ========== =====================================
 
-4. Results
+4. Slot Model
+=============
+
+4.1 Contents
+------------
+
+The slot model checks the replacement rule of specification section 4.3. Three packets are
+walked in order, each starting in one of four descriptor blocks and passing into a second one or
+not, and every choice of blocks is a start state. Every step of the head stage, the walker and
+the host is one rule.
+
+The head stage looks up the first block of each packet ahead of the walker. It uses a slot that
+holds the block, or reads the block into a slot that is not the spare, not filling and not
+pinned, or passes the packet on without a read when no such slot is left. The walker takes each
+block of its packet from a valid slot and waits while the slot fills. On a miss it reads the
+block into a slot that is not filling and is either not pinned or one of its own, and otherwise
+into the spare. The host ends a fill at any time.
+
+A slot is pinned by the packets from the walker's position up to the head stage's whose lookup
+read or found it. The walker's own slots are those that it read and that no head-stage lookup has
+found since. A head-stage lookup that finds one takes it from the walker, and one that finds the
+spare pins nothing. The head stage does not take a slot that the walker read for the packet that
+it is walking, as the epoch of the walker's run prevents in the RTL.
+
+The sizes of the model are listed in the table below.
+
+============== ====== =====================================================================
+constant       value  meaning
+============== ====== =====================================================================
+PACKETS        3      packets walked
+BLOCKS         4      descriptor blocks
+CHAIN          2      blocks that a packet's chain passes through at most
+SLOTS          3      descriptor slots
+SPARE          2      the slot kept for walker misses
+============== ====== =====================================================================
+
+With two slots for the head stage, a later packet can hold a slot of its own while the walker's
+packet holds the other, which is the case of the victim run.
+
+4.2 What It Leaves Out
+----------------------
+
+A pin ends with its packet, not with an epoch of eight runs, and a slot holds one block without
+K_slot, window or invalidation, which the message model covers. Lookups are not pipelined, so the
+walker's lookups for younger packets, the two registered victims of each kind and the edge at
+which a slot changes are absent. The job FIFO, the tags and the wait of 15 cycles before a
+lookup is repeated are not modelled, and a walker that finds no slot has no rule to fire until a
+fill ends.
+
+4.3 Properties
+--------------
+
+The properties of the slot model are listed in the table below.
+
+============================== ========== ==========================================================
+property                       kind       statement
+============================== ========== ==========================================================
+prefetched block read again    assertion  the walker never misses on the first block of a packet
+                                          whose head-stage lookup read or found a slot other than
+                                          the spare
+deadlock                       Rumur      no state without an enabled rule, except the end state
+                                          after the last packet
+============================== ========== ==========================================================
+
+5. Results
 ==========
 
-Both models pass. The figures in the table below were measured with ``make model`` (two
-threads) on the project's build machine. The whole target, with the ten broken variants, took
-4 min 5 s.
+All three models pass. The figures in the table below were measured with ``make model`` (two
+threads) on the project's build machine. The first two rows come from the run before the slot
+model existed, whose whole target, with ten broken variants, took 4 min 5 s. The slots row comes
+from a later run with all three models and twelve variants, which took 5 min 47 s and gave the
+same state counts for the first two.
 
 ========== ============ ============== ======== ========
 model      states       rules fired    time     result
 ========== ============ ============== ======== ========
 messages   8,109,373    43,549,886     83 s     no error
 pipeline   288,763      4,437,692      59 s     no error
+slots      2,047,712    2,952,912      8 s      no error
 ========== ============ ============== ======== ========
 
 With rules R1, R2 and R3 and rules C1, C2, C4 and C6 in place, no property of the message model
 fails at its size, across the 16-bit wrap. Rule C6 is present there, but only the pipeline model
 has a property that fails without it. In the pipeline model no property fails with two-cycle
 forwarding of USED_ADD, the in-order write and acknowledge path, the test-pending map with one
-more read for a bit set again, and the extended rule C2 of section 5.
+more read for a bit set again, and the extended rule C2 of section 6. In the slot model no
+prefetched block is read again and the walker always finishes, with every choice of blocks.
 
-5. Findings and Decisions
+6. Findings and Decisions
 =========================
 
 The pipeline model found that rule C2 as written is not enough when the event test reads U
@@ -223,12 +292,14 @@ The following decisions were taken to build the models and must hold in the RTL:
   The design therefore issues one USED_ADD of 1 for each retired entry and forms the batch after
   U returns, so the cut at the ring's last slot comes from each entry's own U. The pipeline model
   leaves this cut out (section 3.2).
+* One slot is kept for walker misses and is never pinned. Without it, a walker miss can find
+  every slot pinned by the packets behind it and wait for ever (variant BUG_NO_SPARE).
 
-6. Broken Variants
+7. Broken Variants
 ==================
 
 Each variant removes one rule and is kept in the model as a ``const`` switch. The table below
-gives the property each fails under ``make model``, the counterexample of the run in section 4
+gives the property each fails under ``make model``, the counterexample of the run in section 5
 with its length in steps, and the testbench run that must cover the same case. Two threads
 search at once, so another run can give a different trace of the same kind.
 
@@ -302,6 +373,22 @@ search at once, so another run can give a different trace of the same kind.
      - 19
      - The last test of a queue finds used_event not armed, raises no MSI-X request and leaves S at the older index.
      - event
+   * - BUG_TAKE_QUIET
+     - slots
+     - prefetched block read again
+     - 8
+     - Packet 0 reads block 0 into slot 0 and packet 1 finds it there. The walker's miss on packet 0's second block takes slot 0, so packet 1 misses on block 0.
+     - victim
+   * - BUG_NO_SPARE
+     - slots
+     - deadlock
+     - 6
+     - Packets 0 and 1 pin slot 0 with block 0 and packet 2 pins slot 1 with block 2. Packet 0 passes into block 1 and finds no slot that the walker may take.
+     - none
+
+The two variants of the slot model come from the later run of section 5. No run of the bench
+pins every slot but the spare, which BUG_NO_SPARE needs, and only a scratch scenario outside the
+bench has reached that case on the RTL.
 
 For the testbench, the sizes run takes BUG_ONE_FORWARD at ring size 1, where every element ends
 a batch and batches of one queue follow each other every cycle or every other cycle. The

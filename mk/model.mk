@@ -25,6 +25,10 @@ pipeline_VARIANTS := \
   BUG_NO_RETEST=every_acknowledged_index_is_tested \
   BUG_S_ON_MSIX=every_acknowledged_index_is_tested
 
+slots_VARIANTS := \
+  BUG_TAKE_QUIET=prefetched_block_read_again \
+  BUG_NO_SPARE=deadlock
+
 # -----------------------------------------------------------------------------
 # Generate, compile and run one model: $(1) source, $(2) output stem
 # -----------------------------------------------------------------------------
@@ -41,10 +45,10 @@ endef
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: model model-messages model-pipeline
-model: model-messages model-pipeline
+.PHONY: model model-messages model-pipeline model-slots
+model: model-messages model-pipeline model-slots
 
-model-messages model-pipeline: model-%: protocol/%.m
+model-messages model-pipeline model-slots: model-%: protocol/%.m
 	@mkdir -p $(MODEL_OUT)
 	$(call model_run,$<,$(MODEL_OUT)/$*)
 	@rc=$$(cat $(MODEL_OUT)/$*.rc); \

@@ -112,6 +112,63 @@ def test_slot_invalidated_after_its_last_position():
     assert scenario.queues[1].slots == {}
 
 
+def pinned_table(count):
+    slots = [m.Slot() for _ in range(m.SLOTS)]
+    for number in range(count):
+        m.head_read(slots, number)
+        slots[number].filling = False
+    return slots
+
+
+def test_walker_misses_keep_the_slots_of_a_waiting_run():
+    # The victim case: a run with four blocks waits while one chain misses 140 times.
+    slots = pinned_table(0)
+    waiting = [m.head_victim(slots, start) for start in (5, 6, 7, 8)]
+    for number in waiting:
+        m.head_read(slots, number)
+        slots[number].filling = False
+    pointer = 0
+    for _ in range(140):
+        number = m.walker_victim(slots, pointer)
+        assert number is not None and number not in waiting
+        m.walker_read(slots, number)
+        slots[number].filling = False
+        pointer = (number + 1) % m.SLOTS
+    assert all(slots[number].pinned and not slots[number].walker for number in waiting)
+
+
+def test_walker_takes_the_spare_when_every_other_slot_is_pinned():
+    slots = pinned_table(m.SPARE_SLOT)
+    assert m.head_victim(slots) is None
+    assert m.walker_victim(slots, 17) == m.SPARE_SLOT
+
+
+def test_walker_retries_while_the_spare_fills():
+    slots = pinned_table(m.SPARE_SLOT)
+    m.walker_read(slots, m.SPARE_SLOT)
+    assert m.walker_victim(slots) is None
+    slots[m.SPARE_SLOT].filling = False
+    assert m.walker_victim(slots) == m.SPARE_SLOT
+
+
+def test_head_stage_never_takes_or_pins_the_spare():
+    slots = pinned_table(m.SPARE_SLOT)
+    m.walker_read(slots, m.SPARE_SLOT)
+    slots[m.SPARE_SLOT].filling = False
+    m.head_hit(slots, m.SPARE_SLOT)
+    assert m.head_victim(slots) is None
+    assert m.walker_victim(slots) == m.SPARE_SLOT
+
+
+def test_head_hit_takes_a_slot_from_the_walker():
+    slots = pinned_table(0)
+    m.walker_read(slots, 3)
+    slots[3].filling = False
+    assert m.walker_may_take(slots[3], 3) and not m.head_may_take(slots[3], 3)
+    m.head_hit(slots, 3)
+    assert not m.walker_may_take(slots[3], 3)
+
+
 # -----------------------------------------------------------------------------
 # Used writes
 # -----------------------------------------------------------------------------

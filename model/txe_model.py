@@ -15,6 +15,8 @@ BATCH_LIMIT = 16
 LINE_BYTES = 32
 ELEMENT_BYTES = 8
 RUN_LIMIT_RESET = 16
+SLOTS = 64
+SPARE_SLOT = SLOTS - 1
 
 READ_AVAIL = 0
 READ_DESC = 1
@@ -66,6 +68,61 @@ def slot_hits(slot_known, position, size):
 
 def is_power_of_two_size(size):
     return 1 <= size <= 32768 and size & (size - 1) == 0
+
+
+# -----------------------------------------------------------------------------
+# Slot replacement
+# -----------------------------------------------------------------------------
+
+@dataclass
+class Slot:
+    valid: bool = False
+    filling: bool = False
+    pinned: bool = False           # its last lookup belongs to a run in flight
+    walker: bool = False           # read on a walker miss, no head-stage hit since
+
+
+def head_may_take(slot, number):
+    return number != SPARE_SLOT and not slot.filling and (not slot.valid or not slot.pinned)
+
+
+def walker_may_take(slot, number):
+    if slot.filling:
+        return False
+    return number == SPARE_SLOT or not slot.valid or not slot.pinned or slot.walker
+
+
+def head_victim(slots, start=0):
+    """First slot from start that a head-stage read may replace, or None."""
+    for offset in range(len(slots)):
+        number = (start + offset) % len(slots)
+        if head_may_take(slots[number], number):
+            return number
+    return None
+
+
+def walker_victim(slots, start=0):
+    """Slot for a walker miss, the spare last, or None when the walker must retry."""
+    for offset in range(len(slots)):
+        number = (start + offset) % len(slots)
+        if number != SPARE_SLOT and walker_may_take(slots[number], number):
+            return number
+    return SPARE_SLOT if walker_may_take(slots[SPARE_SLOT], SPARE_SLOT) else None
+
+
+def head_read(slots, number):
+    slots[number] = Slot(valid=True, filling=True, pinned=True)
+
+
+def head_hit(slots, number):
+    """A head-stage hit pins its slot, except the spare, which nothing pins."""
+    if number != SPARE_SLOT:
+        slots[number].pinned = True
+        slots[number].walker = False
+
+
+def walker_read(slots, number):
+    slots[number] = Slot(valid=True, filling=True, pinned=True, walker=True)
 
 
 # -----------------------------------------------------------------------------

@@ -17,7 +17,7 @@ module txe_desc_cache #(
   input  logic [15:0]             walker_position,
   input  logic [15:0]             walker_known,
   input  logic [3:0]              walker_size_log2,
-  input  logic [2:0]              walker_epoch,
+  input  logic [3:0]              walker_epoch,
   input  logic [CONTEXT_BITS-1:0] walker_context,
 
   // head-stage lookups
@@ -28,7 +28,7 @@ module txe_desc_cache #(
   input  logic [15:0]             head_position,
   input  logic [15:0]             head_known,
   input  logic [3:0]              head_size_log2,
-  input  logic [2:0]              head_epoch,
+  input  logic [3:0]              head_epoch,
 
   // results of walker lookups
   output logic                    result_valid,
@@ -59,11 +59,12 @@ module txe_desc_cache #(
   input  logic [15:0]             invalidate_known,
   input  logic                    queue_clear_valid,
   input  logic [8:0]              queue_clear_queue,
-  input  logic [7:0]              live_epochs,
+  input  logic [15:0]             live_slot_epochs,
   output logic [63:0]             slot_filling
 );
 
   localparam int         SLOTS         = 64;
+  localparam logic [5:0] SPARE_SLOT    = 6'd63;
   localparam logic [1:0] STATUS_HIT    = 2'd0;
   localparam logic [1:0] STATUS_WAIT   = 2'd1;
   localparam logic [1:0] STATUS_RETRY  = 2'd2;
@@ -76,7 +77,8 @@ module txe_desc_cache #(
   logic [SLOTS-1:0][8:0]  slot_queue;
   logic [SLOTS-1:0][10:0] slot_group;
   logic [SLOTS-1:0][15:0] slot_known;
-  logic [SLOTS-1:0][2:0]  slot_epoch;
+  logic [SLOTS-1:0][3:0]  slot_epoch;
+  logic [SLOTS-1:0]       slot_walker;
 
   // ===========================================================================
   // Request select
@@ -128,7 +130,7 @@ module txe_desc_cache #(
   logic [15:0]             s1_known;
   logic [15:0]             s1_size_mask;
   logic [3:0]              s1_size_log2;
-  logic [2:0]              s1_epoch;
+  logic [3:0]              s1_epoch;
   logic [CONTEXT_BITS-1:0] s1_context;
   logic [SLOTS-1:0]        s1_match;
   logic [3:0]              source_size_log2;
@@ -176,7 +178,7 @@ module txe_desc_cache #(
   logic [15:0]             s2_known;
   logic [15:0]             s2_size_mask;
   logic [3:0]              s2_size_log2;
-  logic [2:0]              s2_epoch;
+  logic [3:0]              s2_epoch;
   logic [CONTEXT_BITS-1:0] s2_context;
   logic                    s2_hit;
   logic [5:0]              s2_slot;
@@ -235,6 +237,7 @@ module txe_desc_cache #(
   logic [5:0]  older_slot;
   logic [8:0]  older_queue;
   logic [10:0] older_group;
+  logic        touched_valid;
 
   // ===========================================================================
   // Stage 3: window and slot state
@@ -247,7 +250,7 @@ module txe_desc_cache #(
   logic [3:0]              s3_entry;
   logic [15:0]             s3_known;
   logic [3:0]              s3_size_log2;
-  logic [2:0]              s3_epoch;
+  logic [3:0]              s3_epoch;
   logic [CONTEXT_BITS-1:0] s3_context;
   logic                    s3_hit;
   logic [5:0]              s3_slot;
@@ -255,6 +258,7 @@ module txe_desc_cache #(
   logic                    s3_window_ok;
   logic                    s3_filling;
   logic                    s3_pinned;
+  logic                    s3_spare;
 
   logic                    s2_last_forward;
   logic                    s2_older_forward;
@@ -288,7 +292,8 @@ module txe_desc_cache #(
       s3_context   <= s2_context;
       s3_window_ok <= (s2_distance & ~s2_size_mask) == 16'd0;
       s3_filling   <= slot_filling[s2_slot];
-      s3_pinned    <= live_epochs[slot_epoch[s2_slot]];
+      s3_pinned    <= live_slot_epochs[slot_epoch[s2_slot]];
+      s3_spare     <= s2_slot == SPARE_SLOT;
       if (s2_last_forward) begin
         s3_hit       <= 1'b1;
         s3_slot      <= last_slot;
@@ -309,29 +314,32 @@ module txe_desc_cache #(
   // Victims
   // ===========================================================================
 
-  // The head stage takes only slots that no run in flight uses, the walker
-  // any slot that is not filling. Two victims are kept for each kind, the
-  // lowest from the pointer and the highest, because one of them may have
-  // been allocated at the edge that loaded them.
+  // The head stage takes only free slots, which no run in flight pins. The
+  // walker also takes slots that it read itself and that no head-stage lookup
+  // has hit since, so a miss never replaces a slot pinned by a later run.
+  // Two victims are kept for each kind, the lowest from the pointer and the
+  // highest, because one of them may have been allocated or pinned at the
+  // edge that loaded them.
   logic [SLOTS-1:0] free_slot;
-  logic [SLOTS-1:0] quiet_slot;
+  logic [SLOTS-1:0] walker_slot;
   logic [SLOTS-1:0] free_reversed;
-  logic [SLOTS-1:0] quiet_reversed;
+  logic [SLOTS-1:0] walker_reversed;
   logic [5:0]       victim_pointer;
   logic [5:0]       free_low;
   logic [5:0]       free_high_reversed;
-  logic [5:0]       quiet_low;
-  logic [5:0]       quiet_high_reversed;
+  logic [5:0]       walker_low;
+  logic [5:0]       walker_high_reversed;
   logic             free_any;
-  logic             quiet_any;
+  logic             walker_any;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      quiet_slot[slot]                 = !slot_filling[slot];
-      free_slot[slot]                  = !slot_filling[slot]
-                                      && (!slot_valid[slot] || !live_epochs[slot_epoch[slot]]);
-      free_reversed[SLOTS - 1 - slot]  = free_slot[slot];
-      quiet_reversed[SLOTS - 1 - slot] = quiet_slot[slot];
+      free_slot[slot]                   = !slot_filling[slot] && (6'(slot) != SPARE_SLOT)
+                                       && (!slot_valid[slot] || !live_slot_epochs[slot_epoch[slot]]);
+      walker_slot[slot]                 = free_slot[slot]
+                                       || (!slot_filling[slot] && slot_walker[slot] && (6'(slot) != SPARE_SLOT));
+      free_reversed[SLOTS - 1 - slot]   = free_slot[slot];
+      walker_reversed[SLOTS - 1 - slot] = walker_slot[slot];
     end
   end
 
@@ -359,68 +367,79 @@ module txe_desc_cache #(
 
   txe_first_set #(
     .WIDTH (SLOTS)
-  ) u_quiet_low (
-    .request (quiet_slot),
+  ) u_walker_low (
+    .request (walker_slot),
     .start   (victim_pointer),
-    .index   (quiet_low),
-    .found   (quiet_any)
+    .index   (walker_low),
+    .found   (walker_any)
   );
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic quiet_high_found;
+  logic walker_high_found;
   /* verilator lint_on UNUSEDSIGNAL */
 
   txe_first_set #(
     .WIDTH (SLOTS)
-  ) u_quiet_high (
-    .request (quiet_reversed),
+  ) u_walker_high (
+    .request (walker_reversed),
     .start   (6'd0),
-    .index   (quiet_high_reversed),
-    .found   (quiet_high_found)
+    .index   (walker_high_reversed),
+    .found   (walker_high_found)
   );
 
   logic       free_valid_a;
   logic [5:0] free_a;
   logic [5:0] free_b;
-  logic       quiet_valid_a;
-  logic [5:0] quiet_a;
-  logic [5:0] quiet_b;
+  logic       walker_valid_a;
+  logic [5:0] walker_a;
+  logic [5:0] walker_b;
+  logic       spare_quiet;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      free_valid_a  <= 1'b0;
-      quiet_valid_a <= 1'b0;
+      free_valid_a   <= 1'b0;
+      walker_valid_a <= 1'b0;
+      spare_quiet    <= 1'b0;
     end else begin
-      free_valid_a  <= free_any;
-      quiet_valid_a <= quiet_any;
+      free_valid_a   <= free_any;
+      walker_valid_a <= walker_any;
+      spare_quiet    <= !slot_filling[SPARE_SLOT];
     end
   end
 
   always_ff @(posedge clk) begin
-    free_a  <= free_low;
-    free_b  <= 6'd63 - free_high_reversed;
-    quiet_a <= quiet_low;
-    quiet_b <= 6'd63 - quiet_high_reversed;
+    free_a   <= free_low;
+    free_b   <= 6'd63 - free_high_reversed;
+    walker_a <= walker_low;
+    walker_b <= 6'd63 - walker_high_reversed;
   end
 
+  // Slot 63 is kept for walker misses, so the oldest packet finds a slot
+  // once the walker's earlier reads have filled. The head stage neither
+  // requests nor pins it.
+  logic       changed_valid;
   logic       victim_free_found;
   logic [5:0] victim_free;
-  logic       victim_quiet_found;
-  logic [5:0] victim_quiet;
+  logic       victim_walker_found;
+  logic [5:0] victim_walker;
+  logic       victim_spare_found;
+
+  assign changed_valid = last_valid || touched_valid;
 
   always_comb begin
-    victim_free        = free_a;
-    victim_free_found  = free_valid_a;
-    if (last_valid && (last_slot == free_a)) begin
+    victim_free         = free_a;
+    victim_free_found   = free_valid_a;
+    if (changed_valid && (last_slot == free_a)) begin
       victim_free       = free_b;
       victim_free_found = free_valid_a && (free_b != free_a);
     end
-    victim_quiet       = quiet_a;
-    victim_quiet_found = quiet_valid_a;
-    if (last_valid && (last_slot == quiet_a)) begin
-      victim_quiet       = quiet_b;
-      victim_quiet_found = quiet_valid_a && (quiet_b != quiet_a);
+    victim_walker         = walker_a;
+    victim_walker_found   = walker_valid_a;
+    if (changed_valid && (last_slot == walker_a)) begin
+      victim_walker       = walker_b;
+      victim_walker_found = walker_valid_a && (walker_b != walker_a);
     end
+    victim_spare_found = spare_quiet && !(last_valid && (last_slot == SPARE_SLOT));
   end
 
   // ===========================================================================
@@ -460,16 +479,16 @@ module txe_desc_cache #(
       end else if (hit) begin
         allocate_wanted = 1'b1;
         status          = job_ready ? STATUS_WAIT : STATUS_RETRY;
-      end else if (victim_free_found || victim_quiet_found) begin
+      end else if (victim_walker_found || victim_spare_found) begin
         allocate_wanted = 1'b1;
-        allocate_slot   = victim_free_found ? victim_free : victim_quiet;
+        allocate_slot   = victim_walker_found ? victim_walker : SPARE_SLOT;
         status          = job_ready ? STATUS_WAIT : STATUS_RETRY;
         status_slot     = allocate_slot;
       end
     end else if (s3_valid) begin
       if (hit && (hit_filling || s3_window_ok)) begin
         touch = 1'b1;
-      end else if (hit && !s3_pinned) begin
+      end else if (hit && !s3_pinned && !s3_spare) begin
         allocate_wanted = 1'b1;
       end else if (!hit && victim_free_found) begin
         allocate_wanted = 1'b1;
@@ -490,10 +509,12 @@ module txe_desc_cache #(
     if (core_reset) begin
       last_valid     <= 1'b0;
       older_valid    <= 1'b0;
+      touched_valid  <= 1'b0;
       victim_pointer <= '0;
     end else if (advance) begin
-      last_valid  <= allocate;
-      older_valid <= last_valid;
+      last_valid    <= allocate;
+      older_valid   <= last_valid;
+      touched_valid <= touch;
       if (allocate) begin
         victim_pointer <= allocate_slot + 1'b1;
       end
@@ -544,12 +565,17 @@ module txe_desc_cache #(
     if (core_reset) begin
       slot_valid   <= '0;
       slot_filling <= '0;
+      slot_walker  <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (allocate_select[slot]) begin
           slot_valid[slot]   <= 1'b1;
           slot_filling[slot] <= 1'b1;
+          slot_walker[slot]  <= s3_walker;
         end else begin
+          if (touch_select[slot]) begin
+            slot_walker[slot] <= 1'b0;
+          end
           if ((invalidate_pending && (slot_queue[slot] == invalidate_pending_queue)
                && (slot_known[slot] == invalidate_pending_known))
               || (queue_clear_valid && (slot_queue[slot] == queue_clear_queue))) begin

@@ -84,7 +84,7 @@ module txe_fetch #(
   output logic [15:0]  head_lookup_position,
   output logic [15:0]  head_lookup_known,
   output logic [3:0]   head_lookup_size_log2,
-  output logic [2:0]   head_lookup_epoch,
+  output logic [3:0]   head_lookup_epoch,
   input  logic         desc_job_valid,
   output logic         desc_job_ready,
   output logic         desc_job_space,
@@ -278,7 +278,7 @@ module txe_fetch #(
   logic [8:0]   lookup_queue;
   logic [15:0]  lookup_known;
   logic [3:0]   lookup_size_log2;
-  logic [2:0]   lookup_epoch;
+  logic [3:0]   lookup_epoch;
   logic [14:0]  lookup_mask;
   logic [5:0]   lookup_segment0;
   logic [5:0]   lookup_segment1;
@@ -302,7 +302,7 @@ module txe_fetch #(
       lookup_queue     <= entry_head[68:60];
       lookup_known     <= entry_head[38:23];
       lookup_size_log2 <= entry_head[22:19];
-      lookup_epoch     <= entry_head[18:16];
+      lookup_epoch     <= entry_head[18:15];
       lookup_mask      <= 15'((17'h1 << entry_head[22:19]) - 17'h1);
       lookup_segment0  <= entry_head[11:6];
       lookup_segment1  <= entry_head[5:0];

@@ -185,6 +185,7 @@ module txe_front #(
 
   logic [6:0]   next_sequence;
   logic [7:0]   live_epochs;
+  logic [15:0]  live_slot_epochs;
   logic         fetch_quiet;
 
   logic         avail_run_valid;
@@ -243,7 +244,7 @@ module txe_front #(
   logic [15:0]  head_lookup_position;
   logic [15:0]  head_lookup_known;
   logic [3:0]   head_lookup_size_log2;
-  logic [2:0]   head_lookup_epoch;
+  logic [3:0]   head_lookup_epoch;
   logic         desc_job_valid;
   logic         desc_job_ready;
   logic         desc_job_space;
@@ -449,7 +450,7 @@ module txe_front #(
   logic [15:0]  walker_lookup_position;
   logic [15:0]  walker_lookup_known;
   logic [3:0]   walker_lookup_size_log2;
-  logic [2:0]   walker_lookup_epoch;
+  logic [3:0]   walker_lookup_epoch;
   logic [1:0]   walker_lookup_context;
   logic         result_valid;
   logic [1:0]   result_status;
@@ -506,7 +507,7 @@ module txe_front #(
     .invalidate_known  (invalidate_known),
     .queue_clear_valid (queue_clear_valid),
     .queue_clear_queue (queue_clear_queue),
-    .live_epochs       (live_epochs),
+    .live_slot_epochs  (live_slot_epochs),
     .slot_filling      (slot_filling)
   );
 
@@ -568,6 +569,7 @@ module txe_front #(
     .tx_cmd_data          (tx_cmd_data),
     .next_sequence        (next_sequence),
     .live_epochs          (live_epochs),
+    .live_slot_epochs     (live_slot_epochs),
     .queue_clear_valid    (queue_clear_valid),
     .queue_clear_queue    (queue_clear_queue),
     .quiesce_active       (quiesce_active),

@@ -43,7 +43,7 @@ module txe_walker (
   output logic [15:0]  lookup_position,
   output logic [15:0]  lookup_known,
   output logic [3:0]   lookup_size_log2,
-  output logic [2:0]   lookup_epoch,
+  output logic [3:0]   lookup_epoch,
   output logic [1:0]   lookup_context,
   input  logic         result_valid,
   input  logic [1:0]   result_status,
@@ -72,6 +72,7 @@ module txe_walker (
   // run sequence, pinning and quiesce
   input  logic [6:0]   next_sequence,
   output logic [7:0]   live_epochs,
+  output logic [15:0]  live_slot_epochs,
   input  logic         queue_clear_valid,
   input  logic [8:0]   queue_clear_queue,
   input  logic         quiesce_active,
@@ -459,7 +460,7 @@ module txe_walker (
   assign lookup_position  = issue_pending ? oldest_position : issue_entry[63:48];
   assign lookup_known     = issue_pending ? oldest[32:17] : issue_entry[32:17];
   assign lookup_size_log2 = issue_pending ? oldest_size_log2 : issue_entry[16:13];
-  assign lookup_epoch     = issue_pending ? oldest[12:10] : issue_entry[12:10];
+  assign lookup_epoch     = issue_pending ? oldest[12:9] : issue_entry[12:9];
   assign lookup_context   = {generation, issue_pending ? pending_first : 1'b1};
 
   // ===========================================================================
@@ -679,8 +680,9 @@ module txe_walker (
   // Run pinning
   // ===========================================================================
 
-  // A segment or slot is kept while the epoch (sequence / 16) of its last
-  // user lies between the oldest run still held here and the newest run.
+  // A segment or slot is kept while the epoch of its last user lies between
+  // the oldest run still held here and the newest run. Segment epochs are
+  // sequence / 16.
   function automatic logic [7:0] epoch_range(input logic [2:0] first, input logic [2:0] last);
     logic [7:0] mask;
     for (int epoch = 0; epoch < 8; epoch++) begin
@@ -725,6 +727,48 @@ module txe_walker (
       live_epochs <= '0;
     end else begin
       live_epochs <= live_next;
+    end
+  end
+
+  // Descriptor slots are pinned in epochs of eight runs (sequence / 8). With
+  // sixteen, the finished runs of the oldest epoch held so many slots that
+  // the head stage found none free in the workload once slot 63 was kept
+  // for the walker.
+  function automatic logic [15:0] slot_epoch_range(input logic [3:0] first, input logic [3:0] last);
+    logic [15:0] mask;
+    for (int epoch = 0; epoch < 16; epoch++) begin
+      mask[epoch] = (4'(epoch) - first) <= (last - first);
+    end
+    return mask;
+  endfunction
+
+  logic [15:0] live_slot_next;
+  logic [3:0]  newest_slot_epoch;
+
+  assign newest_slot_epoch = next_sequence[6:3];
+
+  always_comb begin
+    live_slot_next = slot_epoch_range(entered_sequence[6:3], newest_slot_epoch);
+    if (reader_active) begin
+      live_slot_next = live_slot_next | slot_epoch_range(reader_sequence[6:3], newest_slot_epoch);
+    end
+    for (int entry = 0; entry < HEAD_ENTRIES; entry++) begin
+      if (head_occupied[entry]) begin
+        live_slot_next = live_slot_next | slot_epoch_range(head_entries[entry][12:9], newest_slot_epoch);
+      end
+    end
+    for (int entry = 0; entry < HOLD_ENTRIES; entry++) begin
+      if (hold_parked[entry]) begin
+        live_slot_next = live_slot_next | slot_epoch_range(hold_run[entry][18:15], newest_slot_epoch);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      live_slot_epochs <= '0;
+    end else begin
+      live_slot_epochs <= live_slot_next;
     end
   end
 

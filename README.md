@@ -50,9 +50,9 @@ views with a 10% derate and are estimates.
 |---|---|---|---|
 | testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items) | run F1 (`make signoff` at 6447601) |
 | line and branch coverage | 90% | passes | run F1 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `make bench` of `runs/bench_cases.rst` |
-| sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | 1.792 cycles a packet (miss) | bench run workload at 54c56b1 |
-| rate with one packet a grant | 2 cycles a packet (specification) | 14.8 cycles a packet (miss) | bench run single at 54c56b1 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `make bench` of `runs/slot_replacement.rst` |
+| sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | 1.795 cycles a packet (miss) | bench run workload with the slot rule of review row I5 (`runs/slot_replacement.rst`) |
+| rate with one packet a grant | 2 cycles a packet (specification) | 13.2 cycles a packet (miss) | bench run single with the slot rule of review row I5 (`runs/slot_replacement.rst`) |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
 | cells (plan) | about 52,000 | 126,887 with macros, 29,119 flip-flops (far over) | synthesis of 9f43dc2 (run P7) |
 | starting utilization | 54% | 54.07% in the outline fixed at freeze | floorplan of run P7 |
@@ -95,7 +95,7 @@ views with a 10% derate and are estimates.
 | `macros/` | the simulation model of the 128x64 register file (the kit ships none that matches its LEF) |
 | `tb/` | the self-checking top-level testbench (twelve runs) |
 | `model/` | the transaction-level reference model and its tests; `gen_cases.py` writes the expected-value files in `tests/cases/` |
-| `protocol/` | the Murphi models of the split-ring protocol and of the completion pipeline |
+| `protocol/` | the Murphi models of the split-ring protocol, the completion pipeline and the descriptor slots |
 | `flow/` | constraints by mode (`flow/sdc/`), ORFS synthesis settings and the own Tcl stages |
 | `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state reset, targets) and two layout reports (cell density per tile, router violations per tile) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
@@ -158,9 +158,8 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
   rate near 1.64 cycles at 32 tags (specification section 2).
 - With one packet a grant the rate is far from the specified 2 cycles, because the run FIFOs hold about
   32 runs, which cannot cover one host latency at one packet a run.
-- Mutants: 27 of 30 and 18 of 20 in control are caught. Of the five survivors, two change no
-  output under legal inputs and three change only timing or the scheduler's order
-  (`runs/bench_cases.rst`, section 2).
-- Review row I5: the walker may replace a quiet slot that a run in flight still pins, which
-  section 4.3 forbids. The run `victim` shows it and is kept open by `make bench-open`, outside
-  the twelve sign-off runs.
+- Mutants: 27 of 30 and 16 of 20 in control are caught (`runs/slot_replacement.rst`). The
+  survivors and what each changes are listed in `runs/bench_cases.rst`, section 2; 96 and 103
+  survive again since the slot rule of review row I5, because the workload no longer runs at
+  the slot limit where its rate check caught them.
+- Review row I5 is fixed by the slot rule of specification section 4.3 (`runs/slot_replacement.rst`).
