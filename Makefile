@@ -27,7 +27,7 @@ model-test:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-test: model-test bench bench-open ci-flow
+test: model-test bench ci-flow
 
 clean:
 	rm -rf $(BUILD)/*

@@ -319,7 +319,7 @@ def test_committed_cases_are_current(path):
     import gen_cases
     stem = path.with_suffix("").name
     steps = m.parse_scenario(path.read_text())
-    scenario = m.run_scenario(path.read_text())
+    scenario = m.run_scenario(gen_cases.model_text(path.read_text()))
     expected_steps = [" ".join(f"{w:08x}" for w in r) for r in gen_cases.encode_steps(steps)]
     expected_checks = gen_cases.encode_checks(scenario.checks)
     steps_file = (CASES / f"{stem}_steps.hex").read_text().splitlines()[1:]

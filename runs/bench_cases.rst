@@ -1,12 +1,11 @@
 Bench Cases for the Mutant Survivors, Review Row I5 and the Size Select
 =======================================================================
 
-The bench gains four checks inside the twelve sign-off runs and one run of its own, which fails
-on the present RTL. The figures below come from four sources. ``make bench CORES=3`` ran in
-this folder before and after the change. The bench that signoff builds for its mutants was
-rebuilt with the new bench and run with ``+signoff_mutant=N``. Scratch copies of the RTL outside
-the project held the wrong size selects and the trial fixes of row I5, and ``make bench-open``
-ran the open run.
+The bench gains five checks, all of them inside the twelve sign-off runs. The figures below
+come from four sources. ``make bench CORES=3`` ran in this folder before and after the change.
+The bench that signoff builds for its mutants was rebuilt with the new bench and run with
+``+signoff_mutant=N``. Scratch copies of the RTL outside the project held the wrong size selects
+and the trial fixes of row I5, and the victim case first ran in a bench built outside signoff.
 
 1. Cases
 --------
@@ -34,14 +33,14 @@ workload rate          workload     The run fails above 1.90 cycles a packet. Se
 size select            sizes        Five queues of sizes 4 to 64 in five groups of 32, with different
                                     low queue bits, ring their doorbells one after the other, and every
                                     round crosses each ring's end (``tests/cases/sizes.scn``).
-victim                 own run      One chain through 140 blocks is walked while queue 71's run waits
+victim                 readback     One chain through 140 blocks is walked while queue 71's run waits
                                     with four blocks prefetched (``tests/cases/victim.scn``). Queue
                                     71's blocks must be read once each.
 ====================== ============ ===================================================================
 
-The victim run fails on the present RTL, and it stays out of ``design.json``. Run there, a
-failing run stops the coverage and mutants checks altogether. A trial ``make bench`` with the
-case inside the reuse run gave this:
+The victim case failed on the RTL of that time, and a failing sign-off run stops the coverage
+and mutants checks altogether. A trial ``make bench`` with the case inside the reuse run gave
+this:
 
 .. code-block:: text
 
@@ -49,12 +48,8 @@ case inside the reuse run gave this:
    ERROR coverage     1 of 2 items passed, 178 s
    ERROR mutants      0 of 1 items passed, 198 s
 
-Declared as an ``[[extra_bench]]`` in a scratch copy of the configuration, the run stopped
-coverage and mutants in the same way. ``make bench-open`` therefore builds the bench with Verilator on its own
-(``tests/models/icgx1.sv`` stands in for the kit's clock gate, whose model Verilator does not
-read), runs each open run and passes only while each fails with its own check. Run on the trial
-fix of section 4 it fails with ``FAIL  victim passes``, and with a run name that does not exist
-it fails with ``did not end with its own check``. The run has its row in ``signoff/pending``.
+The case therefore ran outside the sign-off runs until the slot rule of specification section
+4.3 was in the RTL. It now runs at the end of the readback run (``runs/bench_retry.rst``).
 
 2. Mutant Survivors
 -------------------
@@ -120,7 +115,7 @@ case the random traffic of the same run catches them later, on the avail reads o
 4. Review Row I5
 ----------------
 
-The victim run fails on the present RTL with the line below. Queue 71's four blocks are read 13
+The victim case failed on the RTL of that time with the line below. Queue 71's four blocks are read 13
 times in all, because the walker's 140 misses sweep every quiet slot once the free ones are gone.
 Commands stay correct.
 

@@ -119,9 +119,10 @@ ten variants give the results of the TXE Protocol Models document, section 5.
 
 The retry that a walker miss returns when no slot is available is not reached by the twelve
 runs (``txe_walker.sv`` lines 443, 558 and 578 in ``coverage/uncovered.txt``), while before the
-fix it was. Only the scratch scenario of section 3 reaches it. The victim run stays in ``make
-bench-open``, which now fails with ``FAIL  victim passes``, because all twelve runs of the
-sign-off bench are in use. No synthesis or placement of this RTL has run, so its timing is not
+fix it was. Only the scratch scenario of section 3 reaches it. The victim run stayed in ``make
+bench-open``, which then failed with ``FAIL  victim passes``, because all twelve runs of the
+sign-off bench were in use. Both cases have since moved into the sign-off runs
+(``runs/bench_retry.rst``). No synthesis or placement of this RTL has run, so its timing is not
 known. The new logic ends in registers outside the tag compare, but the walker's lookup epoch is
 one bit wider and loads the select of that path with one more mux. The gate-level runs and the
 equivalence check were not repeated.

@@ -1185,6 +1185,7 @@ package txe_bench_pkg;
     localparam int OP_CHECK       = 13;
     localparam int OP_RELEASE     = 14;
     localparam int OP_EXPECT_HOLD = 15;
+    localparam int OP_REREAD      = 16;
 
     localparam int SCRIPT_WORDS = 16384;
 
@@ -1193,6 +1194,7 @@ package txe_bench_pkg;
     static int        expect_at;
     static int        hit_latency_max;
     static longint    hold_window;
+    static bit [31:0] reread_blocks [$];
 
     // Commands of a scripted queue must not pass the doorbell that releases a
     // held run, and the first one must follow within the hit budget.
@@ -1353,6 +1355,7 @@ package txe_bench_pkg;
         end
         expected.sort();
         seen.sort();
+        allow_reread(q, expected, seen);
         if (!same_list(expected, seen)) begin
           fail($sformatf("check %0d queue %0d: fetch reads differ from the model (%0d seen, %0d expected)",
                          number, q, seen.size(), expected.size()));
@@ -1365,6 +1368,39 @@ package txe_bench_pkg;
         end
       end
     endtask
+
+    // A block that only walker misses read can sit in slot 63, which nothing
+    // pins, and be replaced before its packet uses it. A reread step names such
+    // a block, which may then be seen once more than the model reads it.
+    static function void allow_reread(int q, bit [63:0] expected[$], ref bit [63:0] seen[$]);
+      int in_model;
+      int in_seen;
+      int last;
+
+      for (int k = reread_blocks.size() - 1; k >= 0; k--) begin
+        if (int'(reread_blocks[k][31:20]) != q) begin
+          continue;
+        end
+        in_model = 0;
+        in_seen  = 0;
+        last     = -1;
+        foreach (expected[i]) begin
+          if (expected[i][54:52] == 3'(READ_DESC) && expected[i][51:32] == reread_blocks[k][19:0]) begin
+            in_model++;
+          end
+        end
+        foreach (seen[i]) begin
+          if (seen[i][54:52] == 3'(READ_DESC) && seen[i][51:32] == reread_blocks[k][19:0]) begin
+            in_seen++;
+            last = i;
+          end
+        end
+        if (in_model == 1 && in_seen == 2) begin
+          seen.delete(last);
+        end
+        reread_blocks.delete(k);
+      end
+    endfunction
 
     static function bit same_list(bit [63:0] left[$], bit [63:0] right[$]);
       if (left.size() != right.size()) begin
@@ -1404,6 +1440,7 @@ package txe_bench_pkg;
       expect_at = 0;
       hold_window = cycle;
       observed_reads.delete();
+      reread_blocks.delete();
 
       // Slow acknowledges keep each read-back behind the head stage of the
       // run that went idle, so the reads of a step do not depend on timing.
@@ -1495,6 +1532,9 @@ package txe_bench_pkg;
           end
           OP_EXPECT_HOLD: begin
             expect_hold(q);
+          end
+          OP_REREAD: begin
+            reread_blocks.push_back({12'(q), 20'(b)});
           end
           default: begin
             fail($sformatf("scenario %s: unknown step %0d", name, op));

@@ -381,6 +381,8 @@ module txe_tb;
   task automatic run_latency();
     knobs.read_latency = 20;
     knobs.read_jitter  = 0;
+    bench::run_script("retry");
+
     bench::hit_latency_max    = 0;
     bench::run_script("latency");
     if (bench::hit_latency_max == 0) begin
@@ -649,20 +651,6 @@ module txe_tb;
       active_queues.push_back(q);
     end
     bench::wait_drained(300000, "slot pressure");
-  endtask
-
-  // ===========================================================================
-  // victim
-  // ===========================================================================
-
-  // The walker replaces a slot that a run in flight has prefetched, so this
-  // run fails on the present RTL. It runs under make bench-open and not
-  // among the twelve sign-off runs, because one failing run there stops
-  // coverage and mutants from running at all.
-  task automatic run_victim();
-    knobs.read_latency = 24;
-    knobs.read_jitter  = 0;
-    bench::run_script("victim");
   endtask
 
   // ===========================================================================
@@ -1509,6 +1497,10 @@ module txe_tb;
     bench::hit_latency_max    = 0;
     bench::run_script("slots");
     bench::run_script("readback");
+
+    // walker misses beside a prefetched run
+    knobs.read_latency = 24;
+    bench::run_script("victim");
   endtask
 
   // ===========================================================================
@@ -1551,7 +1543,6 @@ module txe_tb;
       "reset":        run_reset();
       "ring":         run_ring();
       "readback":     run_readback();
-      "victim":       run_victim();
       default:        fail($sformatf("unknown run %s", test));
     endcase
     finish_run();

@@ -50,7 +50,7 @@ views with a 10% derate and are estimates.
 |---|---|---|---|
 | testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items) | run F1 (`make signoff` at 6447601) |
 | line and branch coverage | 90% | passes | run F1 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `make bench` of `runs/slot_replacement.rst` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `make bench` of `runs/bench_retry.rst` |
 | sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | 1.795 cycles a packet (miss) | bench run workload with the slot rule of review row I5 (`runs/slot_replacement.rst`) |
 | rate with one packet a grant | 2 cycles a packet (specification) | 13.2 cycles a packet (miss) | bench run single with the slot rule of review row I5 (`runs/slot_replacement.rst`) |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
@@ -110,8 +110,7 @@ machine's sign-off command `signoff`, which the project needs and does not conta
 
 | command | what it does |
 |---|---|
-| `make test` | CI: model tests, `signoff run signoff/txe.toml --only lock,design,bench,coverage,mutants`, the open bench runs, then the flow through global placement with `signoff --early` and the floorplan check (`.ci/run` calls it) |
-| `make bench-open` | the bench runs that fail on the present RTL, each of which must fail with its own check; one that passes fails the target |
+| `make test` | CI: model tests, `signoff run signoff/txe.toml --only lock,design,bench,coverage,mutants`, then the flow through global placement with `signoff --early` and the floorplan check (`.ci/run` calls it) |
 | `make model` | both Murphi models and their broken variants (outside CI, about 4 minutes) |
 | `make synth floorplan place` | the flow through detailed placement into `build/flow/` |
 | `make cts grt route gds` | clock tree and repair, global routing and repair, detailed routing with fill, and the GDS |
@@ -158,8 +157,10 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
   rate near 1.64 cycles at 32 tags (specification section 2).
 - With one packet a grant the rate is far from the specified 2 cycles, because the run FIFOs hold about
   32 runs, which cannot cover one host latency at one packet a run.
-- Mutants: 27 of 30 and 16 of 20 in control are caught (`runs/slot_replacement.rst`). The
-  survivors and what each changes are listed in `runs/bench_cases.rst`, section 2; 96 and 103
-  survive again since the slot rule of review row I5, because the workload no longer runs at
-  the slot limit where its rate check caught them.
+- Mutants: 27 of 30 and 16 of 20 in control are caught (`runs/bench_retry.rst`). The
+  survivors and what each changes are listed in `runs/bench_cases.rst`, section 2. Mutants 96
+  and 103 survive again since the slot rule of review row I5, because the workload no longer
+  runs at the slot limit where its rate check caught them, and no other check has been found.
 - Review row I5 is fixed by the slot rule of specification section 4.3 (`runs/slot_replacement.rst`).
+  The victim case runs in the readback run, and a case in the latency run reaches the walker's
+  retry with every slot but the spare pinned (`runs/bench_retry.rst`).
