@@ -60,9 +60,10 @@ listed in the table below.
        line at a time. The 1.5-cycle rate is claimed with four or more packets a grant, and the
        one-packet rate is specified.
      - ``+test=workload`` and ``+test=single`` pass their checks. Both figures are open misses.
-       The workload gives 1.79 cycles a packet against 1.5, for the cause given with R9. The
-       single run gives 14.4 against 2.0, because the run FIFOs hold about 32 runs, which at one
-       packet a grant cannot cover a host read latency.
+       The workload gives 1.564 cycles a packet against 1.5, for the cause given with R9. The
+       single run gives 13.168 against 2.0, because the 40 runs between the head stage and the
+       walker cover 80 of the 680 cycles of a descriptor read at one packet a grant
+       (specification section 2.4).
    * - R5
      - A queue enabled after power-up keeps old indices, so its first doorbell makes 26,053
        entries look pending. A disable with 40 commands and two reads in flight lets old
@@ -102,12 +103,14 @@ listed in the table below.
      - serious
      - The workload runs at 750 ns x READS_IN_FLIGHT / 32, as the requirements let the latency
        scale with the count.
-     - ``+test=workload`` at READS_IN_FLIGHT = 32 passes its checks, and its figure of 1.79
+     - ``+test=workload`` at READS_IN_FLIGHT = 32 passes its checks, and its figure of 1.564
        cycles a packet is an open miss against 1.5. The reads had left in bursts far below the
        tag limit (2.65 cycles a packet), because a read that found no free avail segment for a
        later part waited for the walker, and the walker held the descriptor cache's lookup port
        against the prefetch. Both are fixed (specification section 4.3). The 64 avail segments
-       now cut reads to 74 entries on average, which bounds the rate at about 1.64.
+       then cut reads to 74 entries on average (1.79 cycles a packet). The avail cache now takes
+       a segment when the data arrives and reads ahead from a low-water mark, and its reads
+       average 103 entries (specification section 2.8).
    * - R10
      - The macro band (183.5 um of macros, six 10 um channels and two 10 um pass-through
        columns, 263.5 um) is wider than a core sized from the first synthesis's DFFHQNx1 area
@@ -204,7 +207,7 @@ fix is given, the specification states it.
      - minor
      - None, since the host-write port takes one line a cycle. The rate is specified as 2 cycles
        for used_addr mod 8 = 4 and 2.25 otherwise.
-     - ``+test=single`` passes its checks. Its figure of 14.4 cycles a packet at used_addr
+     - ``+test=single`` passes its checks. Its figure of 13.168 cycles a packet at used_addr
        mod 8 = 4 is an open miss against 2.0 (R4). The rate at used_addr mod 8 = 0 is not
        measured.
    * - S2

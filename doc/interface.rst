@@ -212,9 +212,10 @@ used_event     avail_addr + 4 + 2 x size                   2                    
 avail index    avail_addr + 2                              2                                       56 to 63
 ============== =========================================== ======================================= ==================
 
-An avail read starts at the first position p of a claimed run whose entry is not cached, and
+An avail read starts at the first position p, from a claimed run up to 96 positions past its
+end, whose entry is neither cached nor requested, so the engine reads ahead of its claims, and it
 never covers a position at or above K. It is also cut short before a later 32-entry segment of
-the queue that is still cached, so it can be shorter than the table gives. A descriptor read
+the queue that is cached or requested already, so it can be shorter than the table gives. A descriptor read
 fetches the block of 16 descriptors that holds head h, or the whole table when size is below 16.
 A tag is not reused until the last beat of its request has arrived.
 

@@ -50,9 +50,10 @@ over 16 bits, and position p names ring slot p mod size.
 2. Performance
 ==============
 
-The measured values in this section come from the testbench at commit d5d7845, run by
-``signoff run signoff/txe.toml --only lock,design,bench``, in which all twelve runs pass. The
-interrupt delay, the buffer limits and the cost of idle transitions are not measured.
+The measured values in this section come from the testbench, run by
+``signoff run signoff/txe.toml --only lock,design,bench``, in which all twelve runs pass, and
+from the seed runs and traces of ``runs/rate_avail.rst``. The interrupt delay, the buffer limits
+and the cost of idle transitions are not measured.
 
 2.1 Packet Rate
 ---------------
@@ -67,13 +68,14 @@ The figure assumes the traffic of the workload run: several busy queues, the dri
 entries ahead of the engine, heads that are used in order so that each block of 16 descriptors
 serves 16 packets, and a host read latency of 750 ns x READS_IN_FLIGHT / 32.
 
-The workload run measures 1.79 cycles a packet, and 1.78 to 1.84 with seeds 2 to 8, so the
-figure is an open miss. The limit is the avail cache. With 16 busy queues that advance
-together, each queue holds the entries from its walker to the end of a read ahead, and at 1.5
-cycles a packet that needs about 68 to 72 segments where the cache has 64. Avail reads are cut short,
-to 74 entries on average in the steady state, and at 32 tags, each held about 677 cycles, the
-reads then bound the rate at about 1.64 cycles a packet, as a trace of the run shows. Reads of
-128 entries would bound it at 1.49 and reads of 96 entries at 1.54.
+The workload run measures 1.564 cycles a packet, and 1.561 to 1.941 with seeds 1 to 8 (1.690
+on average), so the figure is an open miss (``runs/rate_avail.rst``). The avail cache still
+limits the rate. With 16 busy queues a read of 128 entries for each queue fills the 64 segments
+with almost no margin (section 2.8), so reads ahead are held back or dropped, and the avail reads
+of the steady state average 103 entries. Seeds 4 and 7 are slower still, because in each the
+head stage once waits about 540 cycles for avail entries that were read late, and the walker,
+whose runs have drained meanwhile, then waits a whole read latency for a descriptor slot, as a
+trace of the run shows.
 
 2.2 Reads in Flight
 -------------------
@@ -120,8 +122,9 @@ each write within 32 cycles (35.8 ns). With four packets a grant the limit is 48
 (53.8 ns). A longer acknowledge latency stalls retirement, and the batches then grow towards 16
 elements.
 
-The 64 descriptor slots and 64 avail segments hold the 455 packets in flight at 32 tags in about
-29 slots and 15 segments, and the rest serve the runs that the walker is working on.
+The 64 descriptor slots hold the 455 packets in flight at 32 tags in about 29 slots, and the rest
+serve the runs that the walker is working on. Section 2.8 gives the occupancy of the 64 avail
+segments.
 
 2.4 One Packet a Grant
 ----------------------
@@ -133,10 +136,24 @@ crosses a 32-byte line, which is the case when used_addr mod 8 = 4. When used_ad
 one element in four straddles two lines and needs a second line write, and the rate is 2.25
 cycles a packet.
 
-The single run, with every used ring at used_addr mod 8 = 4, measures 14.4 cycles a packet, an
-open miss against 2.0. The run FIFOs between the claim and the walker hold about 32 runs. At one
-packet a run they cannot cover a host read latency, and the walker waits for fetches. The rate
-at used_addr mod 8 = 0 is not measured.
+The single run, with every used ring at used_addr mod 8 = 4, measures 13.168 cycles a packet, an
+open miss against 2.0 (``runs/rate_avail.rst``). The run storage sets the bound. The head stage
+requests a descriptor slot when the first run that needs it enters the walk FIFO, and at most 40
+runs stand between it and the walker, the 32 of the walk FIFO and 8 packets in the walker. At
+one packet a run and 2 cycles a packet they cover 80 of the 680 cycles of a descriptor read,
+which would need about 340 runs. With the heads of each queue in order, a queue needs a new slot
+every 16 of its packets, and Q queues that advance together need theirs in the same round of 16Q
+packets. Each round therefore waits at least one read latency less the 80 cycles covered, and the
+rate is at least 2 + 600/(16Q) cycles a packet, which is 6.7 for the eight queues of the single
+run.
+
+The run measures about twice that bound. A trace shows two waits in each round of 128 packets,
+one of a whole read latency and one of about 155 cycles for the slots requested during the first,
+and the waits take 55% of the time. Between rounds the walk FIFO is refilled at the pace of the
+avail stage, which spends about 10 cycles on a run when it looks past the run for reads ahead
+(section 4.3) and 3 cycles when it does not, and gaps of 10 to 53 cycles between packets take
+another 30%. A trial without the look past the run (LOW_WATER = 0) measures 11.9 cycles a
+packet. The rate at used_addr mod 8 = 0 is not measured.
 
 2.5 Hit Latency
 ---------------
@@ -177,6 +194,62 @@ When a read-back moves K and no doorbell follows, the new packets of that queue 
 HOLD_CYCLES = 256 cycles (287 ns) before they are issued. Other queues are not delayed by the
 first run of a held queue. When the read-back moves K by more than RUN_LIMIT, the second run of
 the held queue waits at the walker input and stops it until the release (section 4.5).
+
+2.8 Avail Cache Occupancy
+-------------------------
+
+The avail cache holds 2,048 entries in 64 segments of 32. A segment is taken when the data of a
+read arrives, or earlier when a run needs one of its entries, and it is freed when the walker has
+consumed its last entry (section 4.3). Each busy queue therefore holds the entries from its
+walker up to the end of its newest read that has arrived. The table below gives the average share
+of one queue with 16 busy queues at 1.5 cycles a packet, where each queue takes an entry every 24
+cycles.
+
+============================== ======= ====================================================
+share                          entries origin
+============================== ======= ====================================================
+walker window                  30      heads that the head stage has read and the walker
+                                       will read again, about two runs of each queue in
+                                       the walk FIFO (27 to 32 measured)
+consumed part of the walker's  16      a segment is freed only at its last entry
+segment
+read in hand                   64      a read of 128 entries arrives at once and is
+                                       consumed over 3,072 cycles
+arrival margin                 16      avail reads take 689 to 1,071 cycles from issue to
+                                       the last beat drained
+total                          126
+============================== ======= ====================================================
+
+Sixteen queues then need 2,016 of the 2,048 entries, so reads of 128 entries fit with almost no
+margin for queues that drift apart or reads that arrive early. Reads of 96 entries need 110
+entries a queue, 55 segments in all. While a segment was taken when its read was issued, a queue
+also held one read latency of its own advance, 30 to 45 entries, which took 16 queues to 2,500 to
+2,700 entries, and the reads were cut to 74 entries on average.
+
+A fetch tag is held for about 677 cycles: the host latency of 670 cycles, three more beats, the
+drain and the issue of the next read. A packet costs one sixteenth of a descriptor read and 1/L
+of an avail read of L entries, so at 32 tags the rate is at least 677/32 x (1/16 + 1/L) cycles a
+packet. The table below gives this bound for the read lengths above.
+
+================== ================
+avail read entries cycles a packet
+================== ================
+128                1.49
+96                 1.54
+74                 1.61
+================== ================
+
+The reach of LOW_WATER = 96 entries lets a read ahead leave while the stage is still three
+segments short of its first entry. A queue advances 28 to 40 entries in one read latency at the
+measured rates, and the stage looks at a queue once a run, so the data of a read ahead usually
+arrives before a run needs it and takes its segment on arrival. The allowance of eight segments
+for the admission of a read ahead (section 4.3) is about half of what the walker frees in one
+read latency at 1.5 cycles a packet, one segment every 48 cycles. Both values were chosen from
+trials of the workload run (``runs/rate_avail.rst``).
+
+In the steady window of the workload run with seeds 1 to 8, the avail reads average 103 entries,
+59 to 62 segments are valid, 64 parts in all are dropped and read again, and 28.0 to 31.6 of the
+32 fetch tags are busy.
 
 3. Units and Pipeline
 =====================
@@ -304,17 +377,35 @@ the queue is idle and the scheduler sends an idle notice {q, K} to the completio
 4.3 Fetch and Caches
 --------------------
 
-The avail stage reads from the first missing position of a run, with the address and length of
-TXE Interface, section 5.1. A read stops at K, at the end of the ring and at the end of the fourth
-32-entry segment, so it does not read an entry that the driver has not published. It also stops
-after the segments that it holds when no free segment is left for its next part, because a read
-that waited for the walker to free one would stop every run behind it, hits included. The head stage
-waits for a run's entries in order, reads the heads, and requests the slot {q, h[15:4]} for each
-head whose slot is neither cached nor in flight. The walker and the head stage share the
-descriptor cache's lookup port. A head-stage lookup that is refused in one cycle goes first in
-the next, so the walker waits one cycle at most and a walker that streams hits does not hold off
-the prefetch. A descriptor read stops at the end of the table. Read requests are built in four register stages after the queue-context read, and the
-builder holds at most five requests including those waiting for a credit.
+The avail stage checks the entries of each run and then looks past it, up to the run's reach:
+LOW_WATER = 96 entries beyond the run's end, or K when that is nearer. A read starts at the first
+entry up to the reach that is neither cached nor requested, with the address and length of TXE
+Interface, section 5.1. It stops at K, at the end of the ring, at the end of the fourth 32-entry
+segment and before a segment that is cached or requested already, so it does not read an entry
+that the driver has not published and no entry is requested twice. A read that holds entries of
+the run itself is a demand read, and any other is a read ahead. At most eight avail reads are in
+flight.
+
+The share of a read that falls in one segment is a part. A part is bound to a segment when a run
+first needs one of its entries or when its data arrives, whichever comes first, so the parts of
+a demand read that hold the run's own entries are bound when the read is issued. An arriving part
+takes only a free segment, one that is neither valid nor being filled. When none is free, the
+part is dropped with every later part of its read, and the run that needs those entries reads
+them again. A part that a run needs is never dropped. A run takes a free segment, or else a stale
+one whose last run has left the walker, and waits when there is neither. A later part of a demand
+read that finds no segment cuts the read before it, because waiting for the walker to free one
+would stop every run behind it, hits included. A read ahead is issued only when a read slot is
+free and the free segments, with an allowance of eight for those that the walker frees while the
+read is out, cover the parts in flight that are not yet bound and four more. Otherwise it is left
+to the queue's next run. Section 2.8 derives these figures.
+
+The head stage waits for a run's entries in order, reads the heads, and requests the slot
+{q, h[15:4]} for each head whose slot is neither cached nor in flight. The walker and the head
+stage share the descriptor cache's lookup port. A head-stage lookup that is refused in one cycle
+goes first in the next, so the walker waits one cycle at most and a walker that streams hits does
+not hold off the prefetch. A descriptor read stops at the end of the table. Read requests are
+built in four register stages after the queue-context read, and the builder holds at most five
+requests including those waiting for a credit.
 
 A run whose avail entries are all cached can take one cycle more in the head stage than stages 5
 to 7 of section 3.1 give. A held run has passed those stages before its release, and the hit

@@ -44,12 +44,14 @@ used_event with its last used index, reads the used index again and sleeps if no
 Only an MSI-X request wakes it.
 
 The engine applies doorbells and read-backs with the 1..size rule, holds the queue when a
-read-back moves K, claims runs, reads avail entries up to K, resolves each head to a descriptor
-slot with the hit rule and issues packets in order. A slot records K when its read is issued,
-and a slot is invalidated when the walker finishes the packet at K_slot - 1. The completion
-unit retires in order, writes used elements and the used index through an in-order write queue,
-runs the event test on acknowledged indices and writes avail_event on each idle notice. The
-acknowledge of that write starts the avail-index read-back.
+read-back moves K, claims runs, reads avail entries ahead of its claims up to K, resolves each
+head to a descriptor slot with the hit rule and issues packets in order. The data of any avail
+read may be dropped on arrival, as a read ahead that finds no free segment is, and the entries
+are then read again. A slot records K when its read is issued, and a slot is invalidated when
+the walker finishes the packet at K_slot - 1. The completion unit retires in order, writes used
+elements and the used index through an in-order write queue, runs the event test on acknowledged
+indices and writes avail_event on each idle notice. The acknowledge of that write starts the
+avail-index read-back.
 
 A message that its receiver does not expect is an error. This covers avail data for an entry
 that is not being read, descriptor data for a slot that is not being filled, and an
@@ -74,12 +76,14 @@ DB_DEPTH       2      doorbell FIFO entries
 ----------------------
 
 Packets are single descriptors, so NEXT chains and the walker's own slot fetch are not
-modelled. The slot model of section 4 covers the walker's own fetch. There is one queue, so the pending map, the round robin and the table of held queues
-are absent. HOLD_CYCLES is a step that can fire at any time while the queue is held. Credits
-and beats are not modelled, and a read returns in one message. Enable, disable (rule C3) and
-the resets are not modelled, and the queue always has an MSI-X vector. The host answers the
-used_event read and the avail-index read in the step that consumes the answer. A later answer
-only delays an MSI-X request or a read-back, which the receiver takes at any time anyway.
+modelled. The slot model of section 4 covers the walker's own fetch. The avail segments are not modelled either. Each ring entry stands for its segment, and
+any read may be dropped, whereas the RTL drops only parts that no run has needed yet. There is
+one queue, so the pending map, the round robin and the table of held queues are absent.
+HOLD_CYCLES is a step that can fire at any time while the queue is held. Credits and beats are
+not modelled, and a read returns in one message. Enable, disable (rule C3) and the resets are
+not modelled, and the queue always has an MSI-X vector. The host answers the used_event read
+and the avail-index read in the step that consumes the answer. A later answer only delays an
+MSI-X request or a read-back, which the receiver takes at any time anyway.
 
 An earlier version of the model with TOTAL = 4 had explored 35 million states without an end
 when it reached the limit of 300 s. The model was therefore cut to three packets, which still
@@ -246,22 +250,25 @@ deadlock                       Rumur      no state without an enabled rule, exce
 ==========
 
 All three models pass. The figures in the table below were measured with ``make model`` (two
-threads) on the project's build machine. The first two rows come from the run before the slot
-model existed, whose whole target, with ten broken variants, took 4 min 5 s. The slots row comes
-from a later run with all three models and twelve variants, which took 5 min 47 s and gave the
-same state counts for the first two.
+threads) on the project's build machine, with the reads ahead and dropped reads of section 2.1
+in the message model. The messages and pipeline rows come from a run with eleven broken
+variants and no slot model, which took 5 min 47 s; the slots row comes from a run with the
+slot model before the reads ahead were added, which also took 5 min 47 s. Every variant failed
+its property, and the traces in section 6 other than that of BUG_READ_PAST_KNOWN are those of
+the run before the reads ahead were added.
 
 ========== ============ ============== ======== ========
 model      states       rules fired    time     result
 ========== ============ ============== ======== ========
-messages   8,109,373    43,549,886     83 s     no error
-pipeline   288,763      4,437,692      59 s     no error
+messages   9,191,571    51,846,468     107 s    no error
+pipeline   288,763      4,437,692      56 s     no error
 slots      2,047,712    2,952,912      8 s      no error
 ========== ============ ============== ======== ========
 
 With rules R1, R2 and R3 and rules C1, C2, C4 and C6 in place, no property of the message model
-fails at its size, across the 16-bit wrap. Rule C6 is present there, but only the pipeline model
-has a property that fails without it. In the pipeline model no property fails with two-cycle
+fails at its size, across the 16-bit wrap, with reads ahead up to K and dropped avail reads.
+A read ahead past K hands the walker a stale head (BUG_READ_PAST_KNOWN). Rule C6 is present
+there, but only the pipeline model has a property that fails without it. In the pipeline model no property fails with two-cycle
 forwarding of USED_ADD, the in-order write and acknowledge path, the test-pending map with one
 more read for a bit set again, and the extended rule C2 of section 6. In the slot model no
 prefetched block is read again and the walker always finishes, with every choice of blocks.
@@ -343,6 +350,12 @@ search at once, so another run can give a different trace of the same kind.
      - 67
      - The used_event read is issued while the write of used index 0 is queued. The test passes on 0 and its MSI-X reaches the driver before it sleeps, the driver still reads the old used index and sleeps, and no later test fires.
      - event
+   * - BUG_READ_PAST_KNOWN
+     - messages
+     - stale avail entry
+     - 11
+     - A read ahead takes the ring entry of position 65534 before the driver publishes it there, and the walker issues the packet with the old head.
+     - every run (each avail read is checked against K)
    * - BUG_ONE_FORWARD
      - pipeline
      - used index is not the count of retired elements

@@ -16,7 +16,8 @@ messages_VARIANTS := \
   BUG_NO_READBACK=no_lost_doorbell \
   BUG_NO_SLOT_INDEX=stale_descriptor_or_packet_out_of_order \
   BUG_NO_INVALIDATE=slot_invalidated_after_its_window \
-  BUG_UNACKED_INDEX=no_lost_interrupt
+  BUG_UNACKED_INDEX=no_lost_interrupt \
+  BUG_READ_PAST_KNOWN=stale_avail_entry
 
 pipeline_VARIANTS := \
   BUG_ONE_FORWARD=used_index_is_not_the_count_of_retired_elements \

@@ -71,6 +71,44 @@ def test_avail_read_across_index_wrap():
     assert m.avail_read_entries(0xFFF0, 0x0010, 32768) == 32 - 0x10
 
 
+@pytest.mark.parametrize("end, known, reach", [
+    (16, 1000, 16 + m.LOW_WATER),
+    (16, 40, 40),
+    (16, 16 + m.LOW_WATER, 16 + m.LOW_WATER),
+    (0xFFF0, 0x0020, 0x0020),
+    (0xFFF0, 0x0100, 0x0050),
+])
+def test_read_ahead_reach(end, known, reach):
+    assert m.read_ahead_reach(end, known) == reach
+
+
+def avail_reads(queue):
+    return [r for r in queue.reads if r[0] == m.READ_AVAIL]
+
+
+def test_read_ahead_is_issued_before_the_run_that_needs_it():
+    scenario = m.Scenario()
+    scenario.step(["queue", "8", "size", "512", "vector", "1", "event"])
+    queue = scenario.queues[8]
+    for position in range(300):
+        scenario.publish(8, [position])
+    queue.known = 300
+    scenario.run_packets(queue, 0, 16)
+    scenario.run_packets(queue, 16, 16)
+    assert avail_reads(queue) == [(m.READ_AVAIL, 0, 256)]
+    scenario.run_packets(queue, 32, 16)
+    assert avail_reads(queue) == [(m.READ_AVAIL, 0, 256), (m.READ_AVAIL, 128, 256)]
+
+
+def test_read_ahead_leaves_the_reads_of_a_settled_queue_unchanged():
+    text = "queue 7 size 512 vector 1 event\n"
+    text += "".join(f"publish 7 {position}\n" for position in range(300))
+    text += "avail 7 event\nquiet\ncheck\n"
+    record = records_of(m.run_scenario(text), 7)[-1]
+    assert [r for r in record["reads"] if r[0] == m.READ_AVAIL] == [
+        (m.READ_AVAIL, 0, 256), (m.READ_AVAIL, 128, 256), (m.READ_AVAIL, 256, 88)]
+
+
 @pytest.mark.parametrize("head, size, first, length", [
     (0, 1, 0, 16),
     (1, 2, 0, 32),

@@ -11,6 +11,7 @@ INDEX_MASK = 0xFFFF
 NO_VECTOR = 0x7FF
 SEGMENT_ENTRIES = 32
 AVAIL_READ_SEGMENTS = 4
+LOW_WATER = 96
 BATCH_LIMIT = 16
 LINE_BYTES = 32
 ELEMENT_BYTES = 8
@@ -54,6 +55,11 @@ def avail_read_entries(position, known, size):
     """Entries of an avail read that starts at the first missing position."""
     return min(u16(known - position), size - position % size,
                AVAIL_READ_SEGMENTS * SEGMENT_ENTRIES - position % SEGMENT_ENTRIES)
+
+
+def read_ahead_reach(end, known):
+    """The avail stage looks LOW_WATER entries past a run's end, or up to K if nearer."""
+    return known if u16(known - end) < LOW_WATER else u16(end + LOW_WATER)
 
 
 def desc_read(head, size):
@@ -315,18 +321,29 @@ class Scenario:
             queue.slots[block] = queue.known
             queue.reads.append((READ_DESC, block, length))
 
+    def read_avail(self, queue, start):
+        entries = avail_read_entries(start, queue.known, queue.size)
+        queue.reads.append((READ_AVAIL, start % queue.size, 2 * entries))
+        for i in range(entries):
+            queue.cached_positions.add(u16(start + i))
+
+    def first_missing(self, queue, start, stop):
+        position = start
+        while position != stop:
+            if position not in queue.cached_positions:
+                return position
+            position = u16(position + 1)
+        return None
+
     def run_packets(self, queue, first, count):
         """Avail stage, head stage and walker for one claimed run."""
         positions = [u16(first + i) for i in range(count)]
-        while True:
-            missing = [p for p in positions if p not in queue.cached_positions]
-            if not missing:
-                break
-            start = missing[0]
-            entries = avail_read_entries(start, queue.known, queue.size)
-            queue.reads.append((READ_AVAIL, start % queue.size, 2 * entries))
-            for i in range(entries):
-                queue.cached_positions.add(u16(start + i))
+        end = u16(first + count)
+        reach = read_ahead_reach(end, queue.known)
+        while (start := self.first_missing(queue, first, end)) is not None:
+            self.read_avail(queue, start)
+        while (start := self.first_missing(queue, end, reach)) is not None:
+            self.read_avail(queue, start)
         for position in positions:
             self.fetch_slot(queue, queue.ring[position % queue.size], position)
         for position in positions:

@@ -14,11 +14,12 @@ const
   DB_DEPTH    : 2;
 
   -- broken variants for make model
-  BUG_NO_SIZE_RULE  : false;
-  BUG_NO_READBACK   : false;
-  BUG_NO_SLOT_INDEX : false;
-  BUG_NO_INVALIDATE : false;
-  BUG_UNACKED_INDEX : false;
+  BUG_NO_SIZE_RULE    : false;
+  BUG_NO_READBACK     : false;
+  BUG_NO_SLOT_INDEX   : false;
+  BUG_NO_INVALIDATE   : false;
+  BUG_UNACKED_INDEX   : false;
+  BUG_READ_PAST_KNOWN : false;
 
 type
   index_t  : 0..65535;
@@ -238,10 +239,12 @@ end;
 -- Fetch and walker
 -- =============================================================================
 
+-- Reads ahead of the claims stop at K, the newest index the engine knows.
 ruleset t : tag_t do
   rule "fetch issues an avail read" tags[t].state = TAG_FREE
     & exists i : head_t do
-        i < sub16(next, head_pos) & entries[add16(head_pos, i) % SIZE].state = ENTRY_EMPTY
+        (BUG_READ_PAST_KNOWN | i < sub16(known, head_pos))
+        & entries[add16(head_pos, i) % SIZE].state = ENTRY_EMPTY
       endexists ==>
   var pos : index_t; len : 0..SIZE;
   begin
@@ -250,7 +253,7 @@ ruleset t : tag_t do
       pos := add16(pos, 1);
     endwhile;
     len := 0;
-    while len < SIZE - pos % SIZE & len < sub16(known, pos)
+    while len < SIZE - pos % SIZE & (BUG_READ_PAST_KNOWN | len < sub16(known, pos))
         & entries[add16(pos, len) % SIZE].state = ENTRY_EMPTY do
       entries[add16(pos, len) % SIZE].state := ENTRY_READING;
       entries[add16(pos, len) % SIZE].pos := add16(pos, len);
@@ -294,6 +297,16 @@ ruleset t : tag_t do
       slots[tags[t].slot].state := SLOT_VALID;
       slots[tags[t].slot].data := tags[t].data;
     endif;
+    clear tags[t];
+  end;
+
+  -- Avail data that finds no free segment is dropped and read again later.
+  rule "fetch drops avail data" tags[t].state = TAG_SERVED & tags[t].avail ==> begin
+    for i : head_t do
+      if i < tags[t].len then
+        clear entries[add16(tags[t].pos, i) % SIZE];
+      endif;
+    endfor;
     clear tags[t];
   end;
 end;

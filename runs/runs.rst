@@ -42,6 +42,9 @@ T10 P8, scan_in buffer kept        cts       +2.2 ps   0.0 ns    -17.4 ps       
 V1  RTL 54c56b1 synthesised        rtl check
 S2  RTL 54c56b1, -nofsm            synthesis                                       not run 32,483       128,577
 V2  S2                             rtl check
+P9  RTL 54c56b1, -nofsm, 5ec80cb   detailed  -56.1 ps  -0.90 ns  -10.3 ps          not run 35,798 (57%) 130,242
+T11 avail rework, old outline      detailed  -96.4 ps  -3.13 ns  -10.6 ps          not run              133,881
+P10 RTL cc5d75d, -nofsm            detailed  -8.3 ps   -0.05 ns  -10.1 ps          not run 36,126 (57%) 133,592
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -69,7 +72,11 @@ T7 to the picosecond, since the M8 straps do not change the placement. C8 and T1
 stage before and after cf5b98d (``route_pass4.rst``, section 7). V1 and V2 run the rtl check
 alone on a synthesised netlist, V1 on the present RTL synthesised with the FSM pass and V2 on
 S2, which keeps the RTL's state encodings. All three are described in ``rtl_check.rst``; the
-area of S2 is the synthesis area with macros.
+area of S2 is the synthesis area with macros. P9 and P10 are ``make place`` in the outline of 5ec80cb
+(die at 1.6:1) with ``-nofsm``, P9 on the RTL of 54c56b1 and P10 on the slot rule of review row
+I5 (cc5d75d); both are described in ``closure_pass5.rst``. T11 is the placement trial of the
+reworked avail cache, made in a folder of its own on the scripts and outline before 5ec80cb and
+without ``-nofsm`` (``rate_avail.rst``, section 6).
 
 2. Picture
 ----------

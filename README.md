@@ -12,7 +12,9 @@ ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
 The block is **not signed off**. The RTL is frozen at commit 506c4c6 (specification section 15).
 Two timing fixes that leave its function unchanged followed at 9f43dc2 (`runs/place_p7.rst`), and
-two fixes for the sustained rate at 54c56b1 (`runs/rate_t7.rst`).
+two fixes for the sustained rate at 54c56b1 (`runs/rate_t7.rst`). The avail cache was reworked
+after that to take its segments when the data arrives and to read ahead from a low-water mark
+(`runs/rate_avail.rst`).
 Its outline, sized at 54% starting utilization from the area after the scan swap, is a die of
 323.136 x 201.960 um (1.6:1, 65,260.5 um2) around a core of 318.816 x 197.640 um. The macro band spans
 the core's width, with channels sized by the macro pins that face them (plan section 7.1).
@@ -50,15 +52,15 @@ views with a 10% derate and are estimates.
 |---|---|---|---|
 | testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items) | run F1 (`make signoff` at 6447601) |
 | line and branch coverage | 90% | passes | run F1 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `make bench` of `runs/bench_retry.rst` |
-| sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | 1.795 cycles a packet (miss) | bench run workload with the slot rule of review row I5 (`runs/slot_replacement.rst`) |
-| rate with one packet a grant | 2 cycles a packet (specification) | 13.2 cycles a packet (miss) | bench run single with the slot rule of review row I5 (`runs/slot_replacement.rst`) |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `make bench` at the commit of the reworked avail cache (`runs/closure_pass5.rst`) |
+| sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | 1.564 cycles a packet; 1.561 to 1.941 with seeds 1 to 8 before the slot rule (miss) | bench run workload (`runs/closure_pass5.rst`, `runs/rate_avail.rst`) |
+| rate with one packet a grant | 2 cycles a packet (specification) | 13.586 cycles a packet (miss); the run storage bounds it near 6.7 (specification section 2.4) | bench run single (`runs/closure_pass5.rst`) |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
 | cells (plan) | about 52,000 | 126,887 with macros, 29,119 flip-flops (far over) | synthesis of 9f43dc2 (run P7) |
 | starting utilization | 54% | 54.07% in the outline fixed at freeze | floorplan of run P7 |
 | outline aspect | die at 1.6:1 | 323.136 x 201.960 um die, 1.6000 | floorplan of 54c56b1 at 5ec80cb |
 | die area | at most 65,300 um2 | 65,260.5 um2 | floorplan of 54c56b1 at 5ec80cb |
-| setup at SS, after placement | WNS no worse than -56 ps | -34.3 ps, TNS -0.13 ns at 54c56b1 (P8); +17.8 ps at 9f43dc2 (P7) | runs P8 and P7, ideal clocks |
+| setup at SS, after placement | WNS no worse than -56 ps | -96.4 ps, TNS -3.13 ns with the reworked avail cache (miss, outside the avail cache); -34.3 ps, TNS -0.13 ns at 54c56b1 (P8); +17.8 ps at 9f43dc2 (P7) | placement trial of `runs/rate_avail.rst`, runs P8 and P7, ideal clocks |
 | setup at SS, after the tree and repair | no negative slack | +2.2 ps at 54c56b1 (T10); -2.5 ps at 9f43dc2 (C7) | runs T10 and C7, placement estimates |
 | hold at FF, after the tree and repair | no negative slack | -17.4 ps at 54c56b1, hold repair stops early (miss); +10.9 ps at 9f43dc2 | runs T10 and C7 |
 | setup and hold after global routing and repair | no negative slack | -3.8 ps and -6.9 ps (miss) | run G8, global-route estimates |
@@ -152,15 +154,18 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
   pin is over 60 ps at SS. 158 pins still are, in seven large leaves, behind the gated
   `front_clk` of the queue context and at the macros' clock buffers. Smaller leaf clusters (T5)
   leave 26 but take 2.5 times the hold buffers.
-- The sustained rate misses 1.5 cycles a packet (1.792 at 54c56b1). The 64 avail segments cannot hold
-  a read ahead for 16 busy queues, so avail reads are cut to 74 entries on average, which bounds the
-  rate near 1.64 cycles at 32 tags (specification section 2).
-- With one packet a grant the rate is far from the specified 2 cycles, because the run FIFOs hold about
-  32 runs, which cannot cover one host latency at one packet a run.
-- Mutants: 27 of 30 and 16 of 20 in control are caught (`runs/bench_retry.rst`). The
-  survivors and what each changes are listed in `runs/bench_cases.rst`, section 2. Mutants 96
-  and 103 survive again since the slot rule of review row I5, because the workload no longer
-  runs at the slot limit where its rate check caught them, and no other check has been found.
+- The sustained rate misses 1.5 cycles a packet (1.564, and 1.690 on average over seeds 1 to 8
+  before the slot rule).
+  With 16 busy queues the 64 avail segments hold a read of 128 entries for each queue with almost
+  no margin, so reads ahead are held back or dropped and avail reads average 103 entries
+  (specification section 2.8).
+- With one packet a grant the rate is far from the specified 2 cycles (13.168). The 40 runs between
+  the head stage and the walker cover 80 of the 680 cycles of a descriptor read, which bounds the
+  rate at 6.7 cycles a packet for eight queues (specification section 2.4).
+- Mutants: 26 of 30 and 16 of 20 in control are caught on the present RTL, which passes the
+  bars of 26 and 14. The survivors are 5, 15, 21 and 29, and 90, 96, 97 and 102 in control
+  (`runs/closure_pass5.rst`, section 3). The draw follows the RTL, so the numbers differ from
+  those of `runs/bench_cases.rst`, which gives what each earlier survivor changes.
 - Review row I5 is fixed by the slot rule of specification section 4.3 (`runs/slot_replacement.rst`).
   The victim case runs in the readback run, and a case in the latency run reaches the walker's
   retry with every slot but the spare pinned (`runs/bench_retry.rst`).
