@@ -762,29 +762,131 @@ clock        functional       scan shift    domain
 ``ring_clk`` 4.000 ns         10 ns         ring side of ``txe_ring_node``
 ============ ================ ============= ==========================================
 
-``clk`` feeds all core flip-flops and the clock pins of the 16 macros from one balanced tree
-rooted at the centre of the core, with its trunk on M5 and large buffers. The macros are taken
-off the tree builder's macro tree and balanced with the flip-flops, 0 to 40 ps early, which eases
-hold at their inputs and gives setup to their read paths. ``ring_clk`` has its own small tree in
-channel 4. Clock gates are placed in the RTL through ``txe_clock_gate``, one for each register
-group with a common enable.
+8.1 Tree of ``clk``
+-------------------
 
-The clock targets are listed in the table below.
+``clk`` enters at the centre of the north edge and drives the 28,951 core flip-flops, the 302
+clock gates and the 20 clock pins of the 16 macros through one tree. The flow builds the tree
+itself, level by level from the clock pins up, and does not use the tool's tree builder. Each
+level cuts its loads at their median across the longer side until every part fits the level's
+fanout and span, and places one buffer at the mean place of each part. Every flip-flop is seven
+cells from the port.
 
-=========================================== ============ ===========================
+Clock gates are placed in the RTL through ``txe_clock_gate``, one for each register group with a
+common enable. Before the tree is built, each gate is moved to the centre of the registers that
+it drives. A gate then stands in for a region buffer and drives a single buffer beside it, the
+gate buffer, which drives the group's leaves, so that a gated flip-flop sees as many cells as a
+free one. The ICGx1 cell reaches 86 ps of slew at the slow corner with 5.8 fF of load, so each gate
+drives nothing but its gate buffer. A gate whose registers spread over several groups takes its
+clock one level higher, where the wires are as long as its own, and builds the lower levels
+inside its group. The macro clock pins hang on region buffers through a buffer of their own, one
+cell fewer than the flip-flops, so that their clock comes about one leaf delay early, which
+eases hold at the macro inputs and gives setup to their read paths.
+
+The levels are listed in the table below, with the cells of run T19 on placement P8. Spans are
+half-perimeters of the loads of one buffer.
+
+============== ======= ================ ========== ==========================================
+level          cells   loads, at most   span (um)  loads
+============== ======= ================ ========== ==========================================
+root           1       4                -          trunk2 buffers and one spread gate
+trunk2         3       4                -          trunk1 buffers and one spread gate
+trunk1         9       12               -          branch buffers and 70 spread gates
+branch         27      10               120        region buffers and 230 gates
+region         16      8                110        group buffers and macro buffers
+group          49      8                70         leaves
+gate buffer    302     8                70         leaves, or the upper level of a spread gate
+leaf           1,432   32               45         flip-flop clock pins, 21 on the median
+macro buffer   16      2                -          the clock pins of one macro
+============== ======= ================ ========== ==========================================
+
+The root is a BUFx24 at the port. The trunk buffers are drawn from the centre of their loads
+toward their parent, trunk2 halfway and trunk1 a quarter of the way, so that the wire is shared
+between the two nets. All buffers are BUFx8 to BUFx24, in SLVT as built. Each buffer is sized for
+its estimated load and grown by one size while a load pin sees over 45 ps of slew at the slow
+corner.
+
+``ring_clk`` has its own tree in channel 4, a BUFx24 root at its port and 12 leaves.
+
+8.2 Insertion and Skew
+----------------------
+
+The delay from the port to a free flip-flop at the slow corner is derived in the table below,
+level by level, with every tree buffer in SLVT. The cell delays follow from the kit's tables at
+the loads of section 8.1, about 26 to 34 ps, and the wire delays from M5 (19.3 ohm and 0.172 fF
+per um) over the distances between the levels. The figures are the medians of run T19 with each
+tree buffer set back to SLVT, with placement parasitics.
+
+============== ========== ============ ========== =============================================
+stage          cell (ps)  wire (ps)    sum (ps)   wire
+============== ========== ============ ========== =============================================
+port           6.8        -            6.8        port driver into the root
+root           25.6       21.3         53.7       35 to 87 um to the trunk2 buffers
+trunk2         27.2       16.0         96.9
+trunk1         33.6       8.3          138.8
+branch         29.6       17.8         186.2
+region         26.1       1.8          214.1
+group          27.0       2.0          243.1
+leaf           26.3       1.9          271.3      to the flip-flop clock pins
+============== ========== ============ ========== =============================================
+
+Seven cells give 196 ps and the wire 69 ps, so a free flip-flop is expected at about 270 ps. A
+gate and its gate buffer take 54 ps where a region and a group buffer with their wires take
+73 ps, so a gated flip-flop comes about 20 ps earlier. The leaves spread around these values with
+their wire and load: in run T19 before balance, from 229 ps to 317 ps, with the median at 266 ps
+and 99% by 306 ps. The latest leaves belong to the front response registers of the queue
+context, 128 flip-flops behind one gate and spread over 177 x 181 um.
+
+The spread is then taken up by slowing the early subtrees. From the top down, each buffer moves
+to LVT (1.18 times the SLVT delay) or RVT (1.48 times), which keeps its footprint, as far as the
+latest leaf below it stays at or before the latest leaf of the tree. The macro buffers aim 20 ps
+before that leaf. So the insertion is the latest leaf before balance, about 317 ps. Six levels of
+RVT can add about 80 ps to a subtree, and the smallest step, a leaf buffer to LVT, is about 5 ps.
+What remains is the skew between subtrees that share an ancestor but not their latest leaf,
+and is expected below 60 ps.
+
+The table below gives the measured figures of run T19 at the slow corner, with placement
+parasitics and every derate removed. Figures at the macros rest on their typical views and are
+estimates. Functional and shift mode give the same figures.
+
+==================== ======== ============= ========== =========== ===========
+sink group           sinks    earliest (ps) median     latest      skew (ps)
+==================== ======== ============= ========== =========== ===========
+flip-flops           26,657   264.6         303.3      317.0       52.4
+port registers       2,294    286.2         302.4      314.4       28.2
+macro clock pins     20       271.2         285.8      292.6       21.4
+all                  28,971   264.6         303.1      317.0       52.4
+==================== ======== ============= ========== =========== ===========
+
+The worst clock pin slew is 47.7 ps at the slow corner and 36.3 ps at the typical corner. The
+clock gates see their clock at 67 to 215 ps, 100 ps or more before their registers, which
+shortens the time for their enables by that much.
+
+8.3 Targets
+-----------
+
+The clock targets are listed in the table below. Insertion and skew hold at the slow corner with
+extracted parasitics, for each sink group and in each mode.
+
+=========================================== ============ ===================================
 target                                      limit        scope
-=========================================== ============ ===========================
-insertion delay, ``clk``                    350 ps       flip-flops and macro pins
-skew, ``clk``                               80 ps        flip-flops and macro pins
+=========================================== ============ ===================================
+insertion delay, ``clk``                    350 ps       flip-flops, port registers, macro
+                                                         pins, and all together
+skew, ``clk``                               80 ps        the same groups
+clock pin slew                              60 ps        every register and macro clock pin
+                                                         at the typical corner
 port registers from the mean arrival        56 ps        5% of the ``clk`` period
 port registers from the mean arrival        200 ps       5% of the ``ring_clk`` period
-=========================================== ============ ===========================
+=========================================== ============ ===================================
 
 A flip-flop to flip-flop path in ``clk`` keeps 1,120 - 34 - 80 = 1,006 ps after uncertainty and
 skew. The launching flop's clock to output (about 85 ps at the slow corner), the capturing flop's
-setup (about 40 ps) and 5% OCV on up to 200 ps of unshared clock path (20 ps) leave about 860 ps
-for logic and wire, which is 12 to 14 levels of simple gates. The port-register limit keeps the
-1,152 pass-through flops, which span the full core width, within both neighbours' budgets.
+setup (about 40 ps) and 5% OCV on up to 280 ps of unshared clock path (28 ps) leave about 850 ps
+for logic and wire, which is 12 to 14 levels of simple gates. Neighbouring flip-flops share the
+tree down to their region or group, and their unshared path stays under 100 ps. The
+port-register limit keeps the 1,152 pass-through flops, which span the full core width, within
+both neighbours' budgets.
 
 9. Timing Budgets
 =================

@@ -54,7 +54,8 @@ $(FLOW_OUT)/place.inputs:     STAGE_INPUTS   = $(FLOW_OUT)/2_floorplan.odb flow/
 $(FLOW_OUT)/cts.inputs:       $(FLOW_OUT)/3_place.odb
 $(FLOW_OUT)/cts.inputs:       STAGE_SETTINGS = $(shell openroad -version)
 $(FLOW_OUT)/cts.inputs:       STAGE_INPUTS   = $(FLOW_OUT)/3_place.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
-                                               flow/sdc/txe_func.sdc flow/scripts/cts.tcl
+                                               flow/sdc/txe_func.sdc flow/scripts/cts.tcl flow/scripts/clock_gates.tcl \
+                                               flow/scripts/scan_stitch.tcl
 
 $(FLOW_OUT)/grt.inputs:       $(FLOW_OUT)/4_cts.odb
 $(FLOW_OUT)/grt.inputs:       STAGE_SETTINGS = $(shell openroad -version)

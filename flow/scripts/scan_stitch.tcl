@@ -133,6 +133,24 @@ foreach inst $flops {
 }
 set core_flops [lsort -integer -index 2 [lsort -integer -index 1 $core_flops]]
 
+# Once the tree is built, the bands are cut by the centre of each leaf
+# instead, so that a leaf seldom spreads over several chains. Each link
+# between two leaves can cross a skew and need hold delay, and a leaf in
+# one chain adds one such link where one spread over three adds three.
+if {$by_clock_net} {
+  set leaf_y [dict create]
+  foreach entry $core_flops {
+    dict lappend leaf_y [[[lindex $entry 0] findITerm CLK] getNet] [lindex $entry 2]
+  }
+  set keyed {}
+  foreach entry $core_flops {
+    set net     [[[lindex $entry 0] findITerm CLK] getNet]
+    set heights [dict get $leaf_y $net]
+    lappend keyed [list [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}] [$net getName] $entry]
+  }
+  set core_flops [lmap item [lsort -real -index 0 [lsort -index 1 $keyed]] {lindex $item 2}]
+}
+
 set members {}
 set start   0
 set count   [llength $core_flops]
