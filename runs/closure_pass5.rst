@@ -110,3 +110,20 @@ one packet a grant, cycles a packet   14.813    13.228         13.168           
 
 The seed sweep of ``runs/rate_avail.rst`` (1.561 to 1.941 over seeds 1 to 8) was made on the
 avail rework alone and was not repeated on both changes together. No placement of both has run.
+
+4. Utilization of the Present RTL
+---------------------------------
+
+``make place`` of the present RTL (5842755) in the outline of 5ec80cb printed a starting
+utilization of 55.88%, with 20,076.3 um2 of cells after the scan swap against 18,939.5 um2 at
+54c56b1. The floorplan check of its global placement gave:
+
+.. code-block:: text
+
+   FAIL  utilization      55.92% of the core (netlist cells and macros; target 54 +/- 1)
+   PASS  scan_chains      15 on clk (1978 to 1979 flops), 1 on ring_clk (169 flops), parity as recorded
+   PASS  scan_chain_length 1,979 flops in the longest of 16 traced chains against 2,000; 29,843 scan flops
+
+The outline is held at its size from RTL freeze, and at 1.6:1 the die-area limit of 65,300 um2
+leaves it no room to grow, so the item stands in ``signoff/pending``. The global placement
+ended at setup WNS -86.3 ps (TNS -6.77 ns) before the placement's repair.
