@@ -783,7 +783,7 @@ inside its group. The macro clock pins hang on region buffers through a buffer o
 cell fewer than the flip-flops, so that their clock comes about one leaf delay early, which
 eases hold at the macro inputs and gives setup to their read paths.
 
-The levels are listed in the table below, with the cells of run T19 on placement P8. Spans are
+The levels are listed in the table below, with the cells of run T21 on placement P8. Spans are
 half-perimeters of the loads of one buffer.
 
 ============== ======= ================ ========== ==========================================
@@ -802,7 +802,8 @@ macro buffer   16      2                -          the clock pins of one macro
 
 The root is a BUFx24 at the port. The trunk buffers are drawn from the centre of their loads
 toward their parent, trunk2 halfway and trunk1 a quarter of the way, so that the wire is shared
-between the two nets. All buffers are BUFx8 to BUFx24, in SLVT as built. Each buffer is sized for
+between the two nets. A gate on the root or on trunk2 moves halfway toward it with its gate
+buffer, so that its weak input does not end one of the longest wires. All buffers are BUFx8 to BUFx24, in SLVT as built. Each buffer is sized for
 its estimated load and grown by one size while a load pin sees over 45 ps of slew at the slow
 corner.
 
@@ -814,53 +815,59 @@ corner.
 The delay from the port to a free flip-flop at the slow corner is derived in the table below,
 level by level, with every tree buffer in SLVT. The cell delays follow from the kit's tables at
 the loads of section 8.1, about 26 to 34 ps, and the wire delays from M5 (19.3 ohm and 0.172 fF
-per um) over the distances between the levels. The figures are the medians of run T19 with each
+per um) over the distances between the levels. The figures are the medians of run T21 with each
 tree buffer set back to SLVT, with placement parasitics.
 
 ============== ========== ============ ========== =============================================
 stage          cell (ps)  wire (ps)    sum (ps)   wire
 ============== ========== ============ ========== =============================================
 port           6.8        -            6.8        port driver into the root
-root           25.6       21.3         53.7       35 to 87 um to the trunk2 buffers
-trunk2         27.2       16.0         96.9
-trunk1         33.6       8.3          138.8
-branch         29.6       17.8         186.2
-region         26.1       1.8          214.1
-group          27.0       2.0          243.1
-leaf           26.3       1.9          271.3      to the flip-flop clock pins
+root           25.5       18.6         50.9       35 to 87 um to the trunk2 buffers
+trunk2         27.5       15.9         94.3
+trunk1         33.5       7.1          134.9
+branch         29.6       18.0         182.5
+region         26.1       3.7          212.3
+group          27.0       2.0          241.3
+leaf           26.3       1.9          269.5      to the flip-flop clock pins
 ============== ========== ============ ========== =============================================
 
-Seven cells give 196 ps and the wire 69 ps, so a free flip-flop is expected at about 270 ps. A
+Seven cells give 196 ps and the wire 67 ps, so a free flip-flop is expected at about 270 ps. A
 gate and its gate buffer take 54 ps where a region and a group buffer with their wires take
-73 ps, so a gated flip-flop comes about 20 ps earlier. The leaves spread around these values with
-their wire and load: in run T19 before balance, from 229 ps to 317 ps, with the median at 266 ps
-and 99% by 306 ps. The latest leaves belong to the front response registers of the queue
-context, 128 flip-flops behind one gate and spread over 177 x 181 um.
+75 ps, so a gated flip-flop comes about 20 ps earlier. The leaves spread around these values with
+their wire and load. In run T21 before balance they end between 222 ps and 306 ps, with the
+median at 260 ps and 99% by 298 ps. The latest leaves belong to the front response registers of
+the queue context, 128 flip-flops behind one gate and spread over 177 x 181 um.
 
 The spread is then taken up by slowing the early subtrees. From the top down, each buffer moves
 to LVT (1.18 times the SLVT delay) or RVT (1.48 times), which keeps its footprint, as far as the
 latest leaf below it stays at or before the latest leaf of the tree. The macro buffers aim 20 ps
-before that leaf. So the insertion is the latest leaf before balance, about 317 ps. Six levels of
+before that leaf. So the insertion is the latest leaf before balance, about 306 ps. Six levels of
 RVT can add about 80 ps to a subtree, and the smallest step, a leaf buffer to LVT, is about 5 ps.
 What remains is the skew between subtrees that share an ancestor but not their latest leaf,
 and is expected below 60 ps.
 
-The table below gives the measured figures of run T19 at the slow corner, with placement
+The table below gives the measured figures of run T21 at the slow corner, with placement
 parasitics and every derate removed. Figures at the macros rest on their typical views and are
 estimates. Functional and shift mode give the same figures.
 
 ==================== ======== ============= ========== =========== ===========
 sink group           sinks    earliest (ps) median     latest      skew (ps)
 ==================== ======== ============= ========== =========== ===========
-flip-flops           26,657   264.6         303.3      317.0       52.4
-port registers       2,294    286.2         302.4      314.4       28.2
-macro clock pins     20       271.2         285.8      292.6       21.4
-all                  28,971   264.6         303.1      317.0       52.4
+flip-flops           26,657   257.6         296.8      305.6       47.9
+port registers       2,294    279.2         296.5      305.0       25.7
+macro clock pins     20       267.3         277.7      280.9       13.6
+all                  28,971   257.6         296.8      305.6       47.9
 ==================== ======== ============= ========== =========== ===========
 
 The worst clock pin slew is 47.7 ps at the slow corner and 36.3 ps at the typical corner. The
-clock gates see their clock at 67 to 215 ps, 100 ps or more before their registers, which
-shortens the time for their enables by that much.
+clock gates see their clock at 52 to 201 ps, about 100 ps before their registers, which
+shortens the time for their enables by as much.
+
+With the parasitics of a global route of T21's database, the clock comes later and spreads
+wider, with 330.1 ps of insertion and 63.3 ps of skew over all sinks at the slow corner. The global
+route made some leaf nets about twice as long as their estimate, and the worst clock pin slew is
+64.6 ps at the typical corner, on seven pins of one leaf in the fetch unit's entry FIFO. These
+figures are estimates, and none has yet been taken with extracted parasitics.
 
 8.3 Targets
 -----------

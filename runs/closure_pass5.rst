@@ -75,7 +75,7 @@ P10 that family stands at -7.8 ps, from the walker's ``in_flight`` count, and th
 ``queue_clear_queue`` into the clock gates of the queue context's staging registers (-8.3 ps).
 P9 and P10 differ by 48 ps on the same path family with nearly the same netlist, which shows
 how much the placement of this path varies from one netlist to the next. The reworked avail
-cache (``runs/rate_avail.rst``) came after P10 and has been placed only in trial T21, in the
+cache (``runs/rate_avail.rst``) came after P10 and has been placed only in trial T22, in the
 older outline.
 
 3. Bench of the Present RTL

@@ -43,7 +43,7 @@ V1  RTL 54c56b1 synthesised        rtl check
 S2  RTL 54c56b1, -nofsm            synthesis                                       not run 32,483       128,577
 V2  S2                             rtl check
 P9  RTL 54c56b1, -nofsm, 5ec80cb   detailed  -56.1 ps  -0.90 ns  -10.3 ps          not run 35,798 (57%) 130,242
-T21 avail rework, old outline      detailed  -96.4 ps  -3.13 ns  -10.6 ps          not run              133,881
+T22 avail rework, old outline      detailed  -96.4 ps  -3.13 ns  -10.6 ps          not run              133,881
 P10 RTL cc5d75d, -nofsm            detailed  -8.3 ps   -0.05 ns  -10.1 ps          not run 36,126 (57%) 133,592
 T11 T10, hold repair in rounds     cts       +2.3 ps   0.0 ns    +12.0 ps          not run
 T12 P8, own tree, first            cts                                             not run
@@ -54,7 +54,8 @@ T16 P8, own tree, balanced         cts                                          
 T17 P8, own tree, spread gates     cts                                             not run
 T18 P8, own tree, tree and repair  cts       +2.6 ps   0.0 ns    +11.7 ps          not run
 T19 T18, chains cut by leaf        cts       +3.1 ps   0.0 ns    +11.9 ps          not run
-T20 P8, final tree script          cts       +4.6 ps   0.0 ns    +9.7 ps           not run
+T20 T19, sizes to 38 ps of slew    cts       +4.6 ps   0.0 ns    +9.7 ps           not run
+T21 T19, root gate drawn up        cts       +2.6 ps   0.0 ns    +11.9 ps          not run
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -84,11 +85,11 @@ alone on a synthesised netlist, V1 on the present RTL synthesised with the FSM p
 S2, which keeps the RTL's state encodings. All three are described in ``rtl_check.rst``; the
 area of S2 is the synthesis area with macros. P9 and P10 are ``make place`` in the outline of 5ec80cb
 (die at 1.6:1) with ``-nofsm``, P9 on the RTL of 54c56b1 and P10 on the slot rule of review row
-I5 (cc5d75d); both are described in ``closure_pass5.rst``. T21 is the placement trial of the
+I5 (cc5d75d); both are described in ``closure_pass5.rst``. T22 is the placement trial of the
 reworked avail cache, made in a folder of its own on the scripts and outline before 5ec80cb and
-without ``-nofsm`` (``rate_avail.rst``, section 6). T11 to T20 are described in
+without ``-nofsm`` (``rate_avail.rst``, section 6). T11 to T21 are described in
 ``clock_tree_p8.rst``. T11 repairs hold in rounds on T10's tree, T12 to T17 build the tree of
-``cts.tcl`` without timing repair, and T18 to T20 run the whole stage with it; T20 is the tree
+``cts.tcl`` without timing repair, and T18 to T21 run the whole stage with it; T21 is the tree
 script as committed.
 
 2. Picture

@@ -356,8 +356,23 @@ while {[llength $pending] > 0} {
         continue
       }
     }
-    set node_x($child) [expr {round($node_x($child) + $pull * ($node_x($parent) - $node_x($child)))}]
-    set node_y($child) [expr {round($node_y($child) + $pull * ($node_y($parent) - $node_y($child)))}]
+
+    # A gate on the root or on trunk2 moves too, with its gate buffer,
+    # since its weak input would otherwise end the longest wire.
+    if {$node_kind($child) eq "gate" && ($node_kind($parent) eq "root" || [regexp {^trunk[2-9]} $node_kind($parent)])} {
+      set pull $top_pull
+    }
+    set move_x [expr {round($pull * ($node_x($parent) - $node_x($child)))}]
+    set move_y [expr {round($pull * ($node_y($parent) - $node_y($child)))}]
+    set node_x($child) [expr {$node_x($child) + $move_x}]
+    set node_y($child) [expr {$node_y($child) + $move_y}]
+    if {$node_kind($child) eq "gate" && ($move_x != 0 || $move_y != 0)} {
+      lassign [$node_inst($child) getLocation] gate_x gate_y
+      $node_inst($child) setLocation [expr {$gate_x + $move_x}] [expr {$gate_y + $move_y}]
+      set driver [lindex $node_children($child) 0]
+      set node_x($driver) [expr {$node_x($driver) + $move_x}]
+      set node_y($driver) [expr {$node_y($driver) + $move_y}]
+    }
     lappend pending $child
   }
 }
@@ -404,6 +419,9 @@ for {set id 1} {$id <= $node_count} {incr id} {
 # Instances and nets
 # =============================================================================
 
+# A net must not share its name with an instance: a SPEF names the inner
+# nodes of net N as N:1, N:2 and so on, and a reader takes N:1 for pin 1
+# of instance N, which leaves the net unannotated.
 set serial [dict create]
 for {set id 1} {$id <= $node_count} {incr id} {
   set kind $node_kind($id)
@@ -419,7 +437,7 @@ for {set id 1} {$id <= $node_count} {incr id} {
     set name "${prefix}_[dict get $serial $kind]"
   }
   set node_inst($id) [make_buffer $name $node_master($id) $node_x($id) $node_y($id)]
-  set node_net($id)  [make_net $name]
+  set node_net($id)  [make_net ${name}_net]
   [$node_inst($id) findITerm Y] connect $node_net($id)
 }
 
@@ -461,7 +479,7 @@ global_connect
 # delay is predicted from the measured cell delay (LVT 1.18 and RVT 1.48
 # times SLVT in the kit's tables, plus 15%), and the tree is measured again
 # between the two passes.
-set slew_goal      38.0
+set slew_goal      45.0
 set macro_lead     20.0
 set size_steps     {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set flavour_delay  {SL 1.0 L 1.18 R 1.48}

@@ -61,8 +61,8 @@ views with a 10% derate and are estimates.
 | outline aspect | die at 1.6:1 | 323.136 x 201.960 um die, 1.6000 | floorplan of 54c56b1 at 5ec80cb |
 | die area | at most 65,300 um2 | 65,260.5 um2 | floorplan of 54c56b1 at 5ec80cb |
 | setup at SS, after placement | WNS no worse than -56 ps | -96.4 ps, TNS -3.13 ns with the reworked avail cache (miss, outside the avail cache); -34.3 ps, TNS -0.13 ns at 54c56b1 (P8); +17.8 ps at 9f43dc2 (P7) | placement trial of `runs/rate_avail.rst`, runs P8 and P7, ideal clocks |
-| setup at SS, after the tree and repair | no negative slack | +4.6 ps on P8 with the present tree script (T20); +2.2 ps at 54c56b1 (T10) | runs T20 and T10, placement estimates |
-| hold at FF, after the tree and repair | no negative slack | +9.7 ps on P8 with the present tree script, 4,103 hold buffers (T20); -17.4 ps in T10, where repair stopped early | runs T20 and T10 |
+| setup at SS, after the tree and repair | no negative slack | +2.6 ps on P8 with the present tree script (T21); +2.2 ps at 54c56b1 (T10) | runs T21 and T10, placement estimates |
+| hold at FF, after the tree and repair | no negative slack | +11.9 ps on P8 with the present tree script, 3,842 hold buffers (T21); -17.4 ps in T10, where repair stopped early | runs T21 and T10 |
 | setup and hold after global routing and repair | no negative slack | -3.8 ps and -6.9 ps (miss) | run G8, global-route estimates |
 | setup with extracted parasitics, every mode and corner | no negative slack | -56.9 ps at SS in func, 85 endpoints, TNS -1.348 ns (miss); TT +179.1 ps, FF +260.4 ps; shift +888.6 ps and better | run F1 on R9 |
 | hold with extracted parasitics, every mode and corner | no negative slack | +12.1 ps SS, +8.5 ps TT, +1.9 ps FF, in both modes | run F1 on R9 |
@@ -149,9 +149,10 @@ Every miss stands in `signoff/pending`. The main ones are listed below.
 - The clock tree missed insertion (482 ps against 350) and skew (104 ps at the flops, 126 ps with
   the macros, against 80) in F1 with extracted parasitics, and 80 clock pins were over 60 ps at
   TT. The tree stage now builds its own trunk and leaves, with each clock gate beside its
-  registers (specification section 8.1). On P8 with placement parasitics it gives 322.1 ps of
-  insertion, 51.3 ps of skew over all clk sinks and a worst clock pin slew of 47.7 ps (T20,
-  `runs/clock_tree_p8.rst`). No tree of this script has been routed or extracted, so the
+  registers (specification section 8.1). On P8 with placement parasitics it gives 305.6 ps of
+  insertion, 47.9 ps of skew over all clk sinks and a worst clock pin slew of 47.7 ps (T21,
+  `runs/clock_tree_p8.rst`). After a global route without repair it reads 330.1 ps and 63.3 ps,
+  and 20 clock pins of the fetch entry FIFO's leaves are over 60 ps at SS. No tree of this script has been routed or extracted, so the
   pending rows for insertion, skew and clock slew stand.
 - The sustained rate misses 1.5 cycles a packet (1.564, and 1.690 on average over seeds 1 to 8
   before the slot rule).
