@@ -178,8 +178,8 @@ net given the name of the first leaf's net (``cts: net clk_leaf_1_net exists alr
 - No trial was routed in detail, so nothing here is judged with extracted parasitics, and
   sign-off's pending rows for clock insertion, skew and clock slew stay. With global-route
   parasitics, seven clock pins of one leaf are over the 60 ps limit at the typical corner.
-- ``mk/flow.mk`` lists neither ``clock_gates.tcl`` nor ``scan_stitch.tcl`` among the inputs of
-  the tree stage, so a change to them alone does not rerun it.
+- ``mk/flow.mk`` now lists ``clock_gates.tcl`` and ``scan_stitch.tcl`` among the inputs of the
+  tree stage, which it did not while these trials ran.
 - The front response registers of the queue context, 128 flip-flops spread over 177 x 181 um
   behind one gate, set the latest leaf and so the insertion. Placing them nearer their gate
   would lower it.
