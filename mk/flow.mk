@@ -15,7 +15,7 @@ ORFS          := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DONT_USE_CELLS="$(FLOW_DONT_USE)"
 OPENROAD      := openroad -no_init -exit
 
-.PHONY: synth floorplan gpl place cts grt route gds FORCE
+.PHONY: synth floorplan gpl place cts grt drt route-repair route gds FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -23,6 +23,8 @@ gpl:       $(FLOW_OUT)/3_gpl.odb
 place:     $(FLOW_OUT)/3_place.odb
 cts:       $(FLOW_OUT)/4_cts.odb
 grt:       $(FLOW_OUT)/5_grt.odb
+drt:       $(FLOW_OUT)/5_route.odb
+route-repair: $(FLOW_OUT)/5_repair.odb
 route:     $(FLOW_OUT)/6_final.odb
 gds:       $(FLOW_OUT)/6_final.gds
 
@@ -66,6 +68,16 @@ $(FLOW_OUT)/route.inputs:     $(FLOW_OUT)/5_grt.odb
 $(FLOW_OUT)/route.inputs:     STAGE_SETTINGS = $(shell openroad -version)
 $(FLOW_OUT)/route.inputs:     STAGE_INPUTS   = $(FLOW_OUT)/5_grt.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
                                                flow/scripts/drt.tcl
+
+$(FLOW_OUT)/repair.inputs:    $(FLOW_OUT)/5_route.odb
+$(FLOW_OUT)/repair.inputs:    STAGE_SETTINGS = $(shell openroad -version)
+$(FLOW_OUT)/repair.inputs:    STAGE_INPUTS   = $(FLOW_OUT)/5_route.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
+                                               flow/sdc/txe_func.sdc flow/scripts/route_repair.tcl
+
+$(FLOW_OUT)/fill.inputs:      $(FLOW_OUT)/5_repair.odb
+$(FLOW_OUT)/fill.inputs:      STAGE_SETTINGS = $(shell openroad -version)
+$(FLOW_OUT)/fill.inputs:      STAGE_INPUTS   = $(FLOW_OUT)/5_repair.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
+                                               flow/scripts/fill.tcl
 
 $(FLOW_OUT)/gds.inputs:       $(FLOW_OUT)/6_final.odb
 $(FLOW_OUT)/gds.inputs:       STAGE_SETTINGS = $(shell klayout -v)
@@ -127,15 +139,30 @@ $(FLOW_OUT)/5_grt.odb: $(FLOW_OUT)/grt.inputs
 	set -o pipefail; $(OPENROAD) -threads 8 flow/scripts/grt.tcl 2>&1 | tee $(FLOW_LOGS)/5_grt.log
 	test -s $@
 
-# Detailed routing runs alone, on 14 threads. On 8 threads its memory reached
-# 47.7 GB (run R6); on 14 it filled the 48 GB of the machine and used up to
-# 23 GB of swap besides (run R7), so a 48 GB machine needs swap for it.
+# Detailed routing runs alone, and needs swap on this machine. It filled the
+# 47 GB on 8 threads (R6) and on 14 (R10) alike. On a window of R10 about
+# 240 MB a thread of its memory followed the thread count, so the count is
+# chosen for time.
 ROUTE_THREADS ?= 14
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/route.inputs
+$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/route.inputs
+	@mkdir -p $(FLOW_LOGS)
+	rm -f $@
+	set -o pipefail; FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/scripts/drt.tcl 2>&1 | tee $(FLOW_LOGS)/5_route.log
+	test -s $@
+
+# Repair on extracted parasitics, then an incremental route of the changed
+# nets, which is a detailed route of the whole block again.
+$(FLOW_OUT)/5_repair.odb: $(FLOW_OUT)/repair.inputs
+	@mkdir -p $(FLOW_LOGS)
+	rm -f $@
+	set -o pipefail; FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/scripts/route_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_repair.log
+	test -s $@
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/fill.inputs
 	@mkdir -p $(FLOW_LOGS)
 	rm -f $@ $(FLOW_OUT)/6_final.def
-	set -o pipefail; FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/scripts/drt.tcl 2>&1 | tee $(FLOW_LOGS)/6_route.log
+	set -o pipefail; $(OPENROAD) -threads 4 flow/scripts/fill.tcl 2>&1 | tee $(FLOW_LOGS)/6_fill.log
 	test -s $@ && test -s $(FLOW_OUT)/6_final.def
 
 # The stream-out is the platform's own, run by the flow's make from its

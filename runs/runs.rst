@@ -90,7 +90,9 @@ reworked avail cache, made in a folder of its own on the scripts and outline bef
 without ``-nofsm`` (``rate_avail.rst``, section 6). T11 to T21 are described in
 ``clock_tree_p8.rst``. T11 repairs hold in rounds on T10's tree, T12 to T17 build the tree of
 ``cts.tcl`` without timing repair, and T18 to T21 run the whole stage with it; T21 is the tree
-script as committed.
+script as committed. The windowed routing
+trials W1 to W15 on cuts of R10's placement, which are not flow runs and have no row, and the
+first steps of the repair after routing on R10 are in ``route_study.rst``.
 
 2. Picture
 ----------

@@ -1,5 +1,5 @@
 # =============================================================================
-# drt.tcl   Detailed routing, fill and final database
+# drt.tcl   Detailed routing
 # =============================================================================
 
 set script_dir [file dirname [file normalize [info script]]]
@@ -22,34 +22,27 @@ if {![grt::have_routes]} {
 # Detailed routing
 # =============================================================================
 
-# The first full pass is bounded to the router's first iteration, which
-# routes every net once. -droute_end_iter N runs iterations 0 to N: with
-# N = 1, run R7 ran two iterations in 3 h 37 min on 14 threads, past 48 GB
-# with swap, and left 16,123 violations; the first alone took 1 h 30 min
-# and left 78,645 (R6, R7). The violations that are left go to the DRC
-# report, to sign-off and to the pending list; the bound is lifted once the
-# placement leaves the router less to repair.
-detailed_route \
-  -droute_end_iter      0 \
+# Signals stop at M7, so the track grids above it are removed before the
+# router reads the design. On a 50 um window of R10, routed back to back
+# with and without them, the first iteration took 18% less time and 10%
+# less memory, and left 4,618 markers against 4,622.
+set block [ord::get_db_block]
+foreach name {M8 M9 Pad} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $name]]
+  if {$grid ne "NULL"} {
+    odb::dbTrackGrid_destroy $grid
+  }
+}
+
+# The router runs to its own end. ROUTE_END_ITER bounds it for a trial:
+# -droute_end_iter N runs iterations 0 to N.
+set bound {}
+if {[info exists ::env(ROUTE_END_ITER)]} {
+  set bound [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
+detailed_route {*}$bound \
   -drc_report_iter_step 5 \
   -output_drc           $report_dir/5_route_drc.rpt \
   -verbose              1
 
-# The routed database is written before anything else can fail: R7 lost
-# its route to an error in the fill below.
 write_db $flow_dir/5_route.odb
-
-# =============================================================================
-# Fill
-# =============================================================================
-
-# Filler cells carry only the M1 rails, so they go in after routing. The
-# placer fills each cell's threshold-voltage class with fillers of its own
-# class (DPL-0050 with the LVT fillers alone), so all three are given.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-
-write_db  $flow_dir/6_final.odb
-write_def $flow_dir/6_final.def

@@ -25,10 +25,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # On the first routed pass, the extra iterations against overflow ran for
 # over 45 minutes without an end, so they are bounded, and what overflow is
 # left goes to the congestion report and on to detailed routing.
-# Route R10 left two thirds of its markers on M2 and V2, while M5 and M7
-# carried 14% and 1% of the global route's demand. Less room on M2 and M3
-# moved a third of the M2 demand up in trial T9 without overflow. The
-# placer never sees these figures.
+# Route R10 left 57% of its markers on M2 and V2, where G8's guides took a
+# median 85% of the free tracks of a logic tile besides every pin's own
+# landing, while M5 and M7 carried 14% and 1% of the demand. Less room on
+# M2 and M3 moved a third of the M2 demand up in trial T9 without overflow,
+# and cut the first iteration's markers by 19% on a 50 um window of R10.
+# The placer never sees these figures.
 set_global_routing_layer_adjustment M2    0.55
 set_global_routing_layer_adjustment M3    0.40
 set_global_routing_layer_adjustment M4    0.25
@@ -37,6 +39,14 @@ set_global_routing_layer_adjustment M5-M7 0.15
 pin_access
 global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $report_dir/5_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# The port budgets count from a register clock pin that the constraints
+# pick by its arrival when they are read, so they are read again now that
+# the wires have parasitics. On R10's routed database, budgets read before
+# the parasitics put hold at the fast corner 15 ps better than budgets read
+# after them, as sign-off reads them.
+read_sdc $sdc_file
 estimate_parasitics -global_routing
 
 set before_setup [sta::worst_slack -scene slow -max]
@@ -61,7 +71,25 @@ repair_timing -setup -setup_margin 20 -repair_tns 30 -verbose
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 12 -verbose
+# Hold is repaired in rounds, as in the tree stage: the repairer ends a call
+# once a pass seems to gain less than the pass before (RSZ-0064), and a new
+# call counts afresh. Rounds go on while they gain.
+set hold_margin 12.0
+proc hold_figures {} {
+  return [list [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}] \
+               [expr {[sta::total_negative_slack -scene slow -min] + [sta::total_negative_slack -scene fast -min]}]]
+}
+lassign [hold_figures] hold_slack hold_total
+for {set round 1} {$round <= 6} {incr round} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  lassign [hold_figures] slack total
+  puts [format "%s: hold round %d, worst %.1f ps, total %.1f ps" grt $round $slack $total]
+  if {$slack >= $hold_margin || ($slack <= $hold_slack && $total <= $hold_total)} {
+    break
+  }
+  set hold_slack $slack
+  set hold_total $total
+}
 read_sdc $sdc_file
 
 global_route -start_incremental
