@@ -747,8 +747,8 @@ pass-through pins leave free. The ring chain's ports go with the ring pins.
 Bit i of ``pass_in`` and bit i of ``pass_out`` are placed at the same height, so the bus keeps
 the neighbour's bit order at both edges. Stage 1 stands in the west column and stage 2 in the
 east column. 576 SDFHx1 need 155.5 um of rows at one cell a row, and the rest of each 6 um column
-holds the port buffers and taps. The net from stage 1 to stage 2 crosses the core width of about
-267 um with a full cycle (section 9.1).
+holds the port buffers and taps. The net from stage 1 to stage 2 runs about 313 um between the
+two columns of the 318.8 um core with a full cycle (section 9.1).
 
 8. Clocks
 =========
@@ -918,7 +918,7 @@ every port in shift          both at 10 ns  4,000 ps       34, 120 ps  5,966 ps,
 
 On the north side 526 ps leave about 440 ps of wire and buffers after the clock to output, or
 about 485 ps after setup. The two pass-through stages are 1,086 ps apart after uncertainty, which
-leaves about 960 ps for the 267 um between them. The hold uncertainty is 8 ps everywhere.
+leaves about 960 ps for the 313 um between them. The hold uncertainty is 8 ps everywhere.
 
 ``host_wr_ready`` and ``tx_cmd_ready`` reach the load enable of a wide output register through
 one gate (TXE Interface, section 1). They have the same budget as the other inputs of their
