@@ -70,6 +70,8 @@ package txe_bench_pkg;
     int  ack_delay_min;
     int  ack_delay_max;
     int  cmd_ready_pct;
+    int  cmd_stop_queue;      // no command taken while this queue has sent
+    int  cmd_stop_position;   // exactly this many packets (-1: no stop)
     int  cpl_delay_min;
     int  cpl_delay_max;
     int  cpl_error_pct;
@@ -97,6 +99,8 @@ package txe_bench_pkg;
     knobs.ack_delay_min     = 4;
     knobs.ack_delay_max     = 12;
     knobs.cmd_ready_pct     = 100;
+    knobs.cmd_stop_queue    = -1;
+    knobs.cmd_stop_position = 0;
     knobs.cpl_delay_min     = 4;
     knobs.cpl_delay_max     = 40;
     knobs.cpl_error_pct     = 2;

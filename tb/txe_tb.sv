@@ -391,6 +391,7 @@ module txe_tb;
     $display("FIGURE doorbell_to_command_cycles %0d", bench::hit_latency_max);
 
     claim_during_retirement();
+    groups_in_turn();
   endtask
 
   // Claim under retirement
@@ -473,6 +474,79 @@ module txe_tb;
     end
     knobs.reverse_completions = 0;
     bench::wait_drained(20000, "claim under retirement");
+  endtask
+
+  // Groups in turn
+  //
+  // Queues 66 and 430, in groups 2 and 13, are given eight runs of work each
+  // by two doorbells in a row. The group round robin must grant the two
+  // groups in turn, so neither queue may send more than two runs of packets
+  // in a row while the other still has packets to send.
+  localparam int TURN_PACKETS = 128;
+  localparam int TURN_STREAK  = 32;
+
+  task automatic groups_in_turn();
+    int        turn_queues[2];
+    bit [15:0] first[2];
+    int        sent[2];
+    int        streak[2];
+    int        longest;
+    int        moved;
+    bit        failed;
+    longint    start;
+
+    turn_queues = '{66, 430};
+    knobs.read_latency  = 20;
+    knobs.read_jitter   = 0;
+    knobs.cpl_delay_min = 4;
+    knobs.cpl_delay_max = 40;
+    foreach (turn_queues[i]) begin
+      bench::setup_queue(turn_queues[i], 256, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
+      active_queues.push_back(turn_queues[i]);
+      first[i]  = queues[turn_queues[i]].cmd_pos;
+      sent[i]   = 0;
+      streak[i] = 0;
+      for (int p = 0; p < TURN_PACKETS; p++) begin
+        publish_chain(turn_queues[i], 1);
+      end
+      void'(publish_batch(turn_queues[i], 0));
+    end
+    foreach (turn_queues[i]) begin
+      ring_doorbell(turn_queues[i], queues[turn_queues[i]].avail_idx);
+    end
+
+    longest = 0;
+    failed  = 0;
+    start   = cycle;
+    while (sent[0] < TURN_PACKETS || sent[1] < TURN_PACKETS) begin
+      @(cycle);
+      foreach (turn_queues[i]) begin
+        moved = ahead(queues[turn_queues[i]].cmd_pos, first[i]) - sent[i];
+        if (moved == 0) begin
+          continue;
+        end
+        sent[i]       += moved;
+        streak[i]     += moved;
+        streak[1 - i]  = 0;
+        if (sent[1 - i] == TURN_PACKETS) begin
+          continue;
+        end
+        if (streak[i] > longest) begin
+          longest = streak[i];
+        end
+        if (!failed && streak[i] > TURN_STREAK) begin
+          fail($sformatf("groups in turn: queue %0d sent %0d packets in a row while queue %0d had sent %0d of %0d",
+                         turn_queues[i], streak[i], turn_queues[1 - i], sent[1 - i], TURN_PACKETS));
+          failed = 1;
+        end
+      end
+      if (cycle - start > 20000) begin
+        fail($sformatf("groups in turn: %0d and %0d of %0d packets sent", sent[0], sent[1], TURN_PACKETS));
+        break;
+      end
+    end
+    $display("latency: groups in turn, longest streak %0d packets (limit %0d)", longest, TURN_STREAK);
+    bench::wait_drained(20000, "groups in turn");
   endtask
 
   // ===========================================================================
@@ -812,6 +886,131 @@ module txe_tb;
     end
     start_traffic();
     bench::wait_drained(300000, "setup after reset");
+
+    enable_clears_pending();
+  endtask
+
+  // Enable clears pending
+  //
+  // Queue 100 is disabled while it still has entries to claim, so its pending
+  // bit is still set when it is enabled again, and the enable must clear it.
+  // Group 3 grants queue 120 just before that enable. Queues 98 and 110 then
+  // become pending together while no claim can be made, and round robin from
+  // queue 120 grants queue 98 first. A grant to the re-enabled queue 100
+  // would move the pointer of the group back to 101 and put queue 110 first.
+  task automatic enable_clears_pending();
+    int        stale;
+    int        last;
+    int        first;
+    int        second;
+    int        filler;
+    int        order[$];
+    bit [15:0] first_sent;
+    bit [15:0] second_sent;
+    longint    start;
+
+    stale  = 100;
+    last   = 120;
+    first  = 98;
+    second = 110;
+    filler = 200;
+    knobs.read_latency  = 16;
+    knobs.read_jitter   = 0;
+    knobs.cpl_delay_min = 4;
+    knobs.cpl_delay_max = 40;
+    knobs.bogus_doorbell_pct = 0;
+    bench::reg_write(REG_RUN_LIMIT, 1);
+    bench::setup_queue(stale, 256, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
+    bench::setup_queue(last, 64, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
+    bench::setup_queue(first, 64, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
+    bench::setup_queue(second, 64, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
+    bench::setup_queue(filler, 256, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
+    active_queues.push_back(stale);
+    active_queues.push_back(last);
+    active_queues.push_back(first);
+    active_queues.push_back(second);
+    active_queues.push_back(filler);
+
+    // Queue 100 still pending at its disable. The east side takes no command,
+    // so claims stop once the runs fill the front end.
+    knobs.cmd_stop_queue    = stale;
+    knobs.cmd_stop_position = 0;
+    for (int i = 0; i < 150; i++) begin
+      publish_chain(stale, 1);
+    end
+    void'(publish_batch(stale, 0));
+    ring_doorbell(stale, queues[stale].avail_idx);
+    bench::wait_cycles(600);
+    bench::reg_write(REG_QUEUE_SELECT, stale);
+    fork
+      bench::disable_queue(stale, 20000, 1);
+      begin
+        bench::wait_cycles(300);
+        knobs.cmd_stop_queue = -1;
+      end
+    join
+
+    // last grant of group 3 before the enable
+    publish_chain(last, 1);
+    void'(publish_batch(last, 0));
+    ring_doorbell(last, queues[last].avail_idx);
+    bench::wait_drained(20000, "grant before the enable");
+    bench::enable_queue(stale);
+    bench::wait_cycles(100);
+
+    // Claims stop behind queue 200, and both doorbells are taken meanwhile.
+    knobs.cmd_stop_queue    = filler;
+    knobs.cmd_stop_position = 0;
+    for (int i = 0; i < 80; i++) begin
+      publish_chain(filler, 1);
+    end
+    void'(publish_batch(filler, 0));
+    ring_doorbell(filler, queues[filler].avail_idx);
+    bench::wait_cycles(600);
+    start = cycle;
+    first_sent  = queues[first].cmd_pos;
+    second_sent = queues[second].cmd_pos;
+    publish_chain(first, 1);
+    void'(publish_batch(first, 0));
+    ring_doorbell(first, queues[first].avail_idx);
+    publish_chain(second, 1);
+    void'(publish_batch(second, 0));
+    ring_doorbell(second, queues[second].avail_idx);
+    while (queues[first].doorbell_cycle < start || queues[second].doorbell_cycle < start) begin
+      @(cycle);
+      if (cycle - start > 2000) begin
+        fail("enable clears pending: doorbells not taken");
+        break;
+      end
+    end
+    bench::wait_cycles(40);
+    knobs.cmd_stop_queue = -1;
+
+    start = cycle;
+    while (order.size() < 2) begin
+      @(cycle);
+      if (queues[first].cmd_pos != first_sent) begin
+        order.push_back(first);
+        first_sent = queues[first].cmd_pos;
+      end
+      if (queues[second].cmd_pos != second_sent) begin
+        order.push_back(second);
+        second_sent = queues[second].cmd_pos;
+      end
+      if (cycle - start > 20000) begin
+        fail("enable clears pending: pending pair not sent");
+        break;
+      end
+    end
+    if (order.size() == 2) begin
+      $display("setup: after the enable of queue %0d, group 3 granted queue %0d first", stale, order[0]);
+      if (order[0] != first) begin
+        fail($sformatf("enable clears pending: queue %0d granted before queue %0d, so the enable of queue %0d left it pending",
+                       order[0], first, stale));
+      end
+    end
+    bench::wait_drained(40000, "enable clears pending");
+    bench::reg_write(REG_RUN_LIMIT, 16);
   endtask
 
   // ===========================================================================
@@ -1491,7 +1690,72 @@ module txe_tb;
   // readback
   // ===========================================================================
 
+  // Last free slots
+  //
+  // Queue 85 publishes 250 packets of one descriptor each, every head in a
+  // block of its own, three packets a run. The east side takes no command
+  // after the 72nd packet, so the walker holds its runs while the head stage
+  // reads ahead into each slot that the pins of finished runs release. From
+  // the run sequence and victim pointer of a fresh reset this fills the slots
+  // in exactly 135 reads. The last ones land in slots 40 to 47, and one
+  // reuses slot 48 once the pin of its first run has lapsed. The walker reads
+  // nothing while it waits, so all 135 must come from the head stage before
+  // the east side is released.
+  localparam int LAST_FREE_QUEUE   = 85;
+  localparam int LAST_FREE_PACKETS = 250;
+  localparam int LAST_FREE_STOP    = 72;
+  localparam int LAST_FREE_READS   = 135;
+
+  task automatic last_free_slots();
+    int     q;
+    int     reads;
+    longint start;
+    longint quiet;
+
+    q = LAST_FREE_QUEUE;
+    knobs.read_latency = 16;
+    knobs.read_jitter  = 0;
+    bench::reg_write(REG_RUN_LIMIT, 3);
+    bench::setup_queue(q, 4096, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
+    active_queues.push_back(q);
+    for (int i = 0; i < LAST_FREE_PACKETS; i++) begin
+      publish_packet(q, 1, '{16 * i});
+    end
+    void'(publish_batch(q, 0));
+    knobs.cmd_stop_queue    = q;
+    knobs.cmd_stop_position = LAST_FREE_STOP;
+    ring_doorbell(q, queues[q].avail_idx);
+
+    start = cycle;
+    while (queues[q].cmd_pos != 16'(LAST_FREE_STOP)) begin
+      @(cycle);
+      if (cycle - start > 4000) begin
+        fail($sformatf("last free slots: %0d of %0d packets sent before the stop", queues[q].cmd_pos, LAST_FREE_STOP));
+        break;
+      end
+    end
+    reads = queues[q].desc_reads;
+    quiet = cycle;
+    while (cycle - quiet < 200) begin
+      @(cycle);
+      if (queues[q].desc_reads != reads) begin
+        reads = queues[q].desc_reads;
+        quiet = cycle;
+      end
+    end
+    $display("readback: last free slots, %0d blocks read while the east side waited", reads);
+    if (reads != LAST_FREE_READS) begin
+      fail($sformatf("last free slots: %0d blocks read while the east side waited, the released slots hold %0d",
+                     reads, LAST_FREE_READS));
+    end
+
+    knobs.cmd_stop_queue = -1;
+    bench::wait_drained(20000, "last free slots");
+    bench::reg_write(REG_RUN_LIMIT, 16);
+  endtask
+
   task automatic run_readback();
+    last_free_slots();
     knobs.read_latency = 16;
     knobs.read_jitter  = 0;
     bench::hit_latency_max    = 0;

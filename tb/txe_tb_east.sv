@@ -281,7 +281,9 @@ module txe_tb_east
           take_command(tx_cmd_data);
           valid_seen = 0;
         end
-        tx_cmd_ready <= ready_random.chance(knobs.cmd_ready_pct);
+        tx_cmd_ready <= ready_random.chance(knobs.cmd_ready_pct) &&
+                        !(knobs.cmd_stop_queue >= 0 && !in_packet &&
+                          queues[knobs.cmd_stop_queue].cmd_pos == 16'(knobs.cmd_stop_position));
 
         // Completions
         if (completion_driven && tx_cpl_ready) begin
