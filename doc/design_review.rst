@@ -61,7 +61,7 @@ listed in the table below.
        one-packet rate is specified.
      - ``+test=workload`` and ``+test=single`` pass their checks. Both figures are open misses.
        The workload gives 1.564 cycles a packet against 1.5, for the cause given with R9. The
-       single run gives 13.168 against 2.0, because the 40 runs between the head stage and the
+       single run gives 13.586 against 2.0, because the 40 runs between the head stage and the
        walker cover 80 of the 680 cycles of a descriptor read at one packet a grant
        (specification section 2.4).
    * - R5
@@ -207,7 +207,7 @@ fix is given, the specification states it.
      - minor
      - None, since the host-write port takes one line a cycle. The rate is specified as 2 cycles
        for used_addr mod 8 = 4 and 2.25 otherwise.
-     - ``+test=single`` passes its checks. Its figure of 13.168 cycles a packet at used_addr
+     - ``+test=single`` passes its checks. Its figure of 13.586 cycles a packet at used_addr
        mod 8 = 4 is an open miss against 2.0 (R4). The rate at used_addr mod 8 = 0 is not
        measured.
    * - S2

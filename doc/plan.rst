@@ -136,8 +136,8 @@ crosses a 32-byte line, which is the case when used_addr mod 8 = 4. When used_ad
 one element in four straddles two lines and needs a second line write, and the rate is 2.25
 cycles a packet.
 
-The single run, with every used ring at used_addr mod 8 = 4, measures 13.168 cycles a packet, an
-open miss against 2.0 (``runs/rate_avail.rst``). The run storage sets the bound. The head stage
+The single run, with every used ring at used_addr mod 8 = 4, measures 13.586 cycles a packet, an
+open miss against 2.0 (``runs/closure_pass5.rst``). The run storage sets the bound. The head stage
 requests a descriptor slot when the first run that needs it enters the walk FIFO, and at most 40
 runs stand between it and the walker, the 32 of the walk FIFO and 8 packets in the walker. At
 one packet a run and 2 cycles a packet they cover 80 of the 680 cycles of a descriptor read,
