@@ -72,11 +72,14 @@ $(FLOW_OUT)/route.inputs:     STAGE_INPUTS   = $(FLOW_OUT)/5_grt.odb flow/script
 $(FLOW_OUT)/repair.inputs:    $(FLOW_OUT)/5_route.odb
 $(FLOW_OUT)/repair.inputs:    STAGE_SETTINGS = $(shell openroad -version)
 $(FLOW_OUT)/repair.inputs:    STAGE_INPUTS   = $(FLOW_OUT)/5_route.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
-                                               flow/sdc/txe_func.sdc flow/scripts/route_repair.tcl
+                                               flow/sdc/txe_func.sdc flow/scripts/route_repair.tcl flow/scripts/clock_leaves.tcl
 
-$(FLOW_OUT)/fill.inputs:      $(FLOW_OUT)/5_repair.odb
+# Fill takes the routed database itself. The repair stage is not in the
+# chain yet: on R11 its incremental route lost the guides of 23,847 nets
+# ("pin not visited") and stopped on a segmentation fault (run E11).
+$(FLOW_OUT)/fill.inputs:      $(FLOW_OUT)/5_route.odb
 $(FLOW_OUT)/fill.inputs:      STAGE_SETTINGS = $(shell openroad -version)
-$(FLOW_OUT)/fill.inputs:      STAGE_INPUTS   = $(FLOW_OUT)/5_repair.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
+$(FLOW_OUT)/fill.inputs:      STAGE_INPUTS   = $(FLOW_OUT)/5_route.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
                                                flow/scripts/fill.tcl
 
 $(FLOW_OUT)/gds.inputs:       $(FLOW_OUT)/6_final.odb

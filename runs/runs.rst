@@ -56,6 +56,14 @@ T18 P8, own tree, tree and repair  cts       +2.6 ps   0.0 ns    +11.7 ps       
 T19 T18, chains cut by leaf        cts       +3.1 ps   0.0 ns    +11.9 ps          not run
 T20 T19, sizes to 38 ps of slew    cts       +4.6 ps   0.0 ns    +9.7 ps           not run
 T21 T19, root gate drawn up        cts       +2.6 ps   0.0 ns    +11.9 ps          not run
+L1  T21 tree, leaves over 30 ps    leaves                                          not run
+L2  L1 copy, one leaf spread       leaves                                          not run
+L3  P11 global route, leaves       leaves    -14.7 ps            +1.2 ps           not run
+P11 RTL 5842755, scripts bfb317c   detailed  -93.7 ps  -2.71 ns  -7.6 ps           not run 36,845 (58%) 139,036
+C11 P11, tree and repair           cts       -10.6 ps  -0.017 ns +11.8 ps          not run
+G11 C11, repair, T9 adjustments    grt       -14.7 ps  -0.017 ns +5.8 ps  0        not run              145,778
+R11 G11, 14 threads, to the end    route     -30.0 ps  -0.387 ns +1.6 ps           3
+E11 R11, repair after routing      repair                                          stopped
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -90,14 +98,18 @@ reworked avail cache, made in a folder of its own on the scripts and outline bef
 without ``-nofsm`` (``rate_avail.rst``, section 6). T11 to T21 are described in
 ``clock_tree_p8.rst``. T11 repairs hold in rounds on T10's tree, T12 to T17 build the tree of
 ``cts.tcl`` without timing repair, and T18 to T21 run the whole stage with it; T21 is the tree
-script as committed. The windowed routing
+script as committed. L1 to L3 run the clock leaf step of the repair stage on copies of a tree
+database, L1 and L2 with placement estimates and L3 with global-route estimates, and are
+described in ``clock_leaves.rst``. P11 to R11 are pass 6, ``make place cts grt drt`` at d33447c on the RTL of 5842755, and
+E11 is the repair stage's three attempts on R11 (``closure_pass6.rst``); R11's timing is from
+E11's extraction. The windowed routing
 trials W1 to W15 on cuts of R10's placement, which are not flow runs and have no row, and the
 first steps of the repair after routing on R10 are in ``route_study.rst``.
 
 2. Picture
 ----------
 
-``route.png`` shows the GDS of R10: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
+``route.png`` shows the GDS of R11, filled: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
 M2, M3 and M6 are left out. ``place.png`` shows P8 after detailed placement, with the macro band along the south edge of the
 core across its width, the five channels between its columns and the completion queue's pin
 channel at the east end. Cells are grey, macro blockages blue and the M9 power straps red.

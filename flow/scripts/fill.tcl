@@ -10,7 +10,7 @@ if {[info exists ::env(FLOW_BUILD_DIR)]} {
 
 set_thread_count 4
 
-read_db $flow_dir/5_repair.odb
+read_db $flow_dir/5_route.odb
 source $script_dir/common.tcl
 
 # Filler cells carry only the M1 rails, so they go in after routing. The

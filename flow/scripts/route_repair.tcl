@@ -140,6 +140,11 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# Clock leaves are split by clock_leaves.tcl, which is not run here yet:
+# after it split four leaves of R11, repair_design stopped on EST-0104
+# (inconsistent parasitics state), also with the global-route estimate and
+# the SPEF read again after the step (run E11).
+
 # scan_en is a constant in each mode but switches between them, so its net
 # is repaired for slew like any other, with the case analysis lifted.
 unset_case_analysis [get_ports scan_en]

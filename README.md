@@ -8,7 +8,7 @@ MSI-X requests where the event-index test asks for one. A register ring node set
 the receive tile's 576-bit host-write bus passes through two register stages. The block is flat, in
 ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
-![Metals M4, M5 and M7 and the M9 straps of the GDS of run R10](runs/route.png)
+![Metals M4, M5 and M7 and the M9 straps of the GDS of run R11](runs/route.png)
 
 The block is **not signed off**. The RTL is frozen at commit 506c4c6 (specification section 15).
 Two timing fixes that leave its function unchanged followed at 9f43dc2 (`runs/place_p7.rst`), and
@@ -18,6 +18,16 @@ after that to take its segments when the data arrives and to read ahead from a l
 Its outline, sized at 54% starting utilization from the area after the scan swap, is a die of
 323.136 x 201.960 um (1.6:1, 65,260.5 um2) around a core of 318.816 x 197.640 um. The macro band spans
 the core's width, with channels sized by the macro pins that face them (plan section 7.1).
+
+Pass 6 (`runs/closure_pass6.rst`) is the first layout of the present RTL past the tree. It is
+placed (P11), has its tree (C11), is routed globally without overflow (G11) and in detail to the
+router's own end in 51 minutes on 14 threads, at a peak of 26.5 GB (R11), and is filled and
+streamed to GDS. The router leaves 3 markers, all M4 spacing errors at joints of stacked SRAM
+macros, where the floorplan puts the upper macro's lowest pin 48 nm from the lower macro's
+obstruction. The repair stage after routing did not finish, because its incremental route failed
+(E11). With the flow's own extraction, R11 misses setup at SS by 30.0 ps (TNS 0.387 ns) and meets
+hold (+1.6 ps at FF); 63 pins break the slew limit and 46 clock pins the 60 ps clock slew limit
+at TT. No `make signoff` has run on R11 yet.
 
 The first full pass is done: the frozen RTL is placed (P6), has its clock tree (C6), is routed
 globally without overflow (G7) and in detail with one router iteration (R9), filled and streamed
@@ -60,10 +70,11 @@ views with a 10% derate and are estimates.
 | starting utilization | 54% | 55.92% with the avail rework, in the outline held since freeze (pending) | floorplan check of the global placement of 5842755 |
 | outline aspect | die at 1.6:1 | 323.136 x 201.960 um die, 1.6000 | floorplan of 54c56b1 at 5ec80cb |
 | die area | at most 65,300 um2 | 65,260.5 um2 | floorplan of 54c56b1 at 5ec80cb |
-| setup at SS, after placement | WNS no worse than -56 ps | -96.4 ps, TNS -3.13 ns with the reworked avail cache (miss, outside the avail cache); -34.3 ps, TNS -0.13 ns at 54c56b1 (P8); +17.8 ps at 9f43dc2 (P7) | placement trial of `runs/rate_avail.rst`, runs P8 and P7, ideal clocks |
-| setup at SS, after the tree and repair | no negative slack | +2.6 ps on P8 with the present tree script (T21); +2.2 ps at 54c56b1 (T10) | runs T21 and T10, placement estimates |
-| hold at FF, after the tree and repair | no negative slack | +11.9 ps on P8 with the present tree script, 3,842 hold buffers (T21); -17.4 ps in T10, where repair stopped early | runs T21 and T10 |
-| setup and hold after global routing and repair | no negative slack | -3.8 ps and -6.9 ps (miss) | run G8, global-route estimates |
+| setup at SS, after placement | WNS no worse than -56 ps | -93.7 ps, TNS -2.71 ns (miss; fetch row_change to the descriptor cache's tag compare) | run P11, ideal clocks |
+| setup at SS, after the tree and repair | no negative slack | -10.6 ps, TNS -0.017 ns (miss); +2.6 ps on P8 with the same tree script (T21) | runs C11 and T21, placement estimates |
+| hold at FF, after the tree and repair | no negative slack | +11.8 ps, 3,742 hold buffers (1.23% of cell area) | run C11 |
+| setup and hold after global routing and repair | no negative slack | -14.7 ps (miss, two clock-gate enables of descriptor slots) and +5.8 ps | run G11, global-route estimates |
+| setup and hold on the routed layout | no negative slack | -30.0 ps, TNS -0.387 ns (miss) and +1.6 ps; 63 pins over the slew limit | R11, the flow's OpenRCX extraction (first step of E11) |
 | setup with extracted parasitics, every mode and corner | no negative slack | -56.9 ps at SS in func, 85 endpoints, TNS -1.348 ns (miss); TT +179.1 ps, FF +260.4 ps; shift +888.6 ps and better | run F1 on R9 |
 | hold with extracted parasitics, every mode and corner | no negative slack | +12.1 ps SS, +8.5 ps TT, +1.9 ps FF, in both modes | run F1 on R9 |
 | slew | at most 0.32 ns | 92 pins over at SS, worst 0.453 ns (miss) | run F1 on R9 |
@@ -73,8 +84,8 @@ views with a 10% derate and are estimates.
 | skew | at most 80 ps | 104.1 ps at the flops, 126.0 ps flops and macros together (miss), 70.0 ps at the macros | R9 with extracted parasitics (clock report of F1) |
 | skew among port registers | at most 80 ps | 67.6 ps | R9 with extracted parasitics (clock report of F1) |
 | scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,931 flip-flops | CI flow at cbfb1fc (RTL 54c56b1) |
-| global route | no overflow | no overflow | runs G7, G8 |
-| detailed route | clean | 68,832 violations after one iteration (miss), 78,645 in R9; 16,123 after two in R7 | run R10 |
+| global route | no overflow | no overflow | runs G7, G8, G11 |
+| detailed route | clean | 3 markers at the router's end (miss), all at joints of stacked macros; 50,386 after the first iteration | run R11 |
 | routing check | no open, short or rule marker | 0 opens, 9,657 shorts, 53,355 rule markers (miss) | run F1 |
 | equivalence, structure, crossings | pass | pass | run F1 |
 | final netlist against the RTL (rtl check) | pass | 86 registers differ, 2,247 not matched on R9 (miss); passes on the synthesised netlist of S2, which has no layout yet | runs F1, V2 |
@@ -84,7 +95,7 @@ views with a 10% derate and are estimates.
 | gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F1 |
 | gate-level runs, final netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F1 |
 | static IR drop, power | within 3% per rail | VDD 6.24% (43.7 mV) at a run-state macro (miss), VSS 3.00%, 0.115 W; with the M8 straps of e9770f6 on R9's database, VDD 2.30% and VSS 2.71%; estimates | runs F1, T6 |
-| clock slew | at most 60 ps | 80 sink pins over at TT, worst 181.65 ps (miss) | run F1 |
+| clock slew | at most 60 ps | 46 sink pins over at TT, worst 91.8 ps (miss), on leaves of the fetch unit's beat data and the walker's command FIFO; 80 over in F1 | R11, the flow's extraction timed by `clock_leaves.tcl`; run F1 |
 | port registers near the mean clock arrival, SDC, constrained, exceptions | pass | pass | run F1 |
 | DRC | clean | markers in 17 rules over a fifth of the die (miss) | run F1 |
 | LVS | clean | 3,576 shorts (miss) | run F1 |
@@ -115,7 +126,8 @@ machine's sign-off command `signoff`, which the project needs and does not conta
 | `make test` | CI: model tests, `signoff run signoff/txe.toml --only lock,design,bench,coverage,mutants`, then the flow through global placement with `signoff --early` and the floorplan check (`.ci/run` calls it) |
 | `make model` | both Murphi models and their broken variants (outside CI, about 4 minutes) |
 | `make synth floorplan place` | the flow through detailed placement into `build/flow/` |
-| `make cts grt drt route-repair route gds` | clock tree and repair, global routing and repair, detailed routing to the router's end (`5_route.odb`), repair on extracted parasitics with an incremental route (`5_repair.odb`), fill (`6_final.odb`), and the GDS |
+| `make cts grt drt route gds` | clock tree and repair, global routing and repair, detailed routing to the router's end (`5_route.odb`), fill (`6_final.odb`), and the GDS |
+| `make route-repair` | repair on extracted parasitics with an incremental route (`5_repair.odb`); outside the chain, since its route failed on R11 (`runs/closure_pass6.rst`) |
 | `make signoff` | the flow to GDS, then `signoff run signoff/txe.toml` in full and the own checks side by side: scan shift, four-state reset check, targets at the floorplan and the final database, hand-off views and the clock report; it fails if any of them fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | GDS with the macros' abstracts drawn in, abstract LEF with the M9 supply pins, netlists, SPEF with every driver annotated, max and min timing models for each corner checked against flat port timing, and the SDC of each mode, into `build/handoff/`; doc/integration.rst describes them |
 | `make clock-report` | insertion delay and skew by sink group, mode and corner (`build/handoff/txe_clock.rpt`) |
