@@ -152,10 +152,28 @@ data with the pass-through stages, and of the walker's command FIFO. The step of
 it read a worst slew of 53.9 ps with the split nets on Steiner estimates. The repair could not
 follow it (section 4), so R11 keeps its leaves, and the clock slew row stays pending.
 
-6. Not Checked
+6. Sign-off Checks on R11
+-------------------------
+
+Run F3 is ``signoff run signoff/txe.toml --only`` on R11's filled database and GDS, in three
+runs side by side: drc and lvs, the timing checks (slack, clocks, electrical, parasitics,
+corners), and routing, antenna and macros. The lvs check passes every item on R11. Its only
+failure was the pending row of F1's 3,576 shorts, under which nothing failed any longer, so the
+row is removed:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 530 s
+           fail pending/*: nothing fails under the pending row txe:lvs: remove the row
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+antenna is N/A, since the kit has no antenna rules. The other checks of F3 had not ended when
+this record was written.
+
+7. Not Checked
 --------------
 
-- No sign-off run has been made on R11. The figures of sections 1 and 5 come from the flow's
+- No full sign-off run has been made on R11. The figures of sections 1 and 5 come from the flow's
   own extraction, not from the sign-off command's.
 - The three markers of section 3 are the router's. Whether the kit's deck flags the same joints
   in the GDS is not known, since the fakeram layouts are the kit's.
