@@ -167,8 +167,24 @@ row is removed:
            fail pending/*: nothing fails under the pending row txe:lvs: remove the row
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
 
-antenna is N/A, since the kit has no antenna rules. The other checks of F3 had not ended when
-this record was written.
+The drc check passes too. Its one failure was again the stale pending row, and the row is
+removed. The deck ran on 139 of the die's 693 windows, and 110,970 markers in 16 rules that stock
+blocks also break are not judged. antenna is N/A, since the kit has no antenna rules, and macros
+passes 23 of 23 items.
+
+The timing checks give the figures of the flow's extraction. parasitics and corners pass. slack
+passes 35 of 36 items: hold is met at every corner in both modes, and setup misses only in func
+at SS.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.029986 ns (at least 0), u_front.u_desc_cache.last_valid$_SDFFE_PN0N_/QN to
+        u_front.u_desc_cache.g_slot[6].u_gate.u_icg/ENA; 33 of 61809 endpoints miss, by 0.3873 ns in all
+   fail slew/func/SS: 63 pins over; worst u_passthrough.west_stage[241]$_DFF_P_/D 0.5113 ns (at most 0.32)
+
+electrical passes its port buffer item, so F1's row for the scan_out ports is removed. The slew
+items fail with 63 pins at SS, 7 at TT and 9 at FF. The clocks check and the routing check had
+not ended when this record was written.
 
 7. Not Checked
 --------------
