@@ -183,8 +183,9 @@ at SS.
    fail slew/func/SS: 63 pins over; worst u_passthrough.west_stage[241]$_DFF_P_/D 0.5113 ns (at most 0.32)
 
 electrical passes its port buffer item, so F1's row for the scan_out ports is removed. The slew
-items fail with 63 pins at SS, 7 at TT and 9 at FF. The clocks check and the routing check had
-not ended when this record was written.
+items fail with 63 pins at SS, 7 at TT and 9 at FF. The routing check finds no open or short and
+passes 5 of its 6 items. The sixth is the three M4 spacing markers of section 3, at the same
+places. The clocks check had not ended when this record was written.
 
 7. Not Checked
 --------------

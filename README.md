@@ -27,7 +27,7 @@ macros, where the floorplan puts the upper macro's lowest pin 48 nm from the low
 obstruction. The repair stage after routing did not finish, because its incremental route failed
 (E11). With the flow's own extraction, R11 misses setup at SS by 30.0 ps (TNS 0.387 ns) and meets
 hold (+1.6 ps at FF); 46 clock pins break the 60 ps clock slew limit at TT. Sign-off checks run
-alone on R11 (run F3) pass DRC, LVS, macros, parasitics and corners, and meet hold at every
+alone on R11 (run F3) pass DRC, LVS, macros, parasitics and corners, find no open or short, and meet hold at every
 corner in both modes. Setup misses by 30.0 ps at SS in func at 33 endpoints, and 63 pins break
 the slew limit at SS. No full `make signoff` has run on R11 yet.
 
@@ -87,7 +87,7 @@ views with a 10% derate and are estimates.
 | scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,931 flip-flops | CI flow at cbfb1fc (RTL 54c56b1) |
 | global route | no overflow | no overflow | runs G7, G8, G11 |
 | detailed route | clean | 3 markers at the router's end (miss), all at joints of stacked macros; 50,386 after the first iteration | run R11 |
-| routing check | no open, short or rule marker | 0 opens, 9,657 shorts, 53,355 rule markers (miss) | run F1 |
+| routing check | no open, short or rule marker | no open or short; 3 M4 spacing markers at joints of stacked macros (miss) | run F3 on R11 |
 | equivalence, structure, crossings | pass | pass | run F1 |
 | final netlist against the RTL (rtl check) | pass | 86 registers differ, 2,247 not matched on R9 (miss); passes on the synthesised netlist of S2, which has no layout yet | runs F1, V2 |
 | placement, macros, grid, power | pass | pass | run F1 |
