@@ -185,12 +185,28 @@ at SS.
 electrical passes its port buffer item, so F1's row for the scan_out ports is removed. The slew
 items fail with 63 pins at SS, 7 at TT and 9 at FF. The routing check finds no open or short and
 passes 5 of its 6 items. The sixth is the three M4 spacing markers of section 3, at the same
-places. The clocks check had not ended when this record was written.
+places. The clocks check had not ended after 54 minutes and was stopped with its run at the end of the
+session, so the timing run wrote no report.json and its figures above are from its printed
+output. The verdict lines of the three runs, against the pending list as it stood before the
+rows for drc, lvs and the port buffers were removed, are:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 530 s
+   FAIL  drc          3 of 4 items passed, 2963 s
+   FAIL  electrical   7 of 14 items passed, 2896 s
+   PASS  parasitics   3 of 3 items passed, 2902 s
+   PASS  corners      11 of 11 items passed, 2910 s
+   OPEN  slack        35 of 36 items passed, 2912 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  macros       23 of 23 items passed, 2267 s
+   OPEN  routing      5 of 6 items passed, 3067 s
 
 7. Not Checked
 --------------
 
-- No full sign-off run has been made on R11. The figures of sections 1 and 5 come from the flow's
+- No full sign-off run has been made on R11, and the clocks check of F3 did not finish, so clock
+  insertion, skew and slew are not judged by the command on R11. The figures of sections 1 and 5 come from the flow's
   own extraction, not from the sign-off command's.
 - The three markers of section 3 are the router's. Whether the kit's deck flags the same joints
   in the GDS is not known, since the fakeram layouts are the kit's.

@@ -103,7 +103,8 @@ script as committed. L1 to L3 run the clock leaf step of the repair stage on cop
 database, L1 and L2 with placement estimates and L3 with global-route estimates, and are
 described in ``clock_leaves.rst``. P11 to R11 are pass 6, ``make place cts grt drt`` at d33447c on the RTL of 5842755, and
 E11 is the repair stage's three attempts on R11 (``closure_pass6.rst``); R11's timing is from
-E11's extraction. F3 is ``signoff run --only`` on R11 filled, in three runs side by side. The windowed routing
+E11's extraction. F3 is ``signoff run --only`` on R11 filled, at eac94c2, in three runs side by side; its
+clocks check was stopped unfinished. The windowed routing
 trials W1 to W15 on cuts of R10's placement, which are not flow runs and have no row, and the
 first steps of the repair after routing on R10 are in ``route_study.rst``.
 

@@ -64,7 +64,7 @@ views with a 10% derate and are estimates.
 |---|---|---|---|
 | testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items) | run F1 (`make signoff` at 6447601) |
 | line and branch coverage | 90% | passes | run F1 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `make bench` with the cases for the present draw (`runs/bench_cases.rst`, section 2.1) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `make bench CORES=3` on the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1) |
 | sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | 1.564 cycles a packet; 1.561 to 1.941 with seeds 1 to 8 before the slot rule (miss) | bench run workload (`runs/closure_pass5.rst`, `runs/rate_avail.rst`) |
 | rate with one packet a grant | 2 cycles a packet (specification) | 13.586 cycles a packet (miss); the run storage bounds it near 6.7 (specification section 2.4) | bench run single (`runs/closure_pass5.rst`) |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
