@@ -131,7 +131,7 @@ repeat exactly for the same input, on 2, 4 or 5 threads.
 
 === ========================================== ====== ======= ===== ===== ========= =========
 id  change against W2                          thr.   markers inner M2+V2 router    peak
-                                                                  inner CPU       memory
+                                                                    inner CPU       memory
 === ========================================== ====== ======= ===== ===== ========= =========
 W1  full die kept                              5      4,317   1,749 949   1 h 36 m  5,561 MB
 W2  reference: flat 0.25, die cut              5      4,622   1,949 960   1 h 27 m  5,271 MB

@@ -64,7 +64,7 @@ C11 P11, tree and repair           cts       -10.6 ps  -0.017 ns +11.8 ps       
 G11 C11, repair, T9 adjustments    grt       -14.7 ps  -0.017 ns +5.8 ps  0        not run              145,778
 R11 G11, 14 threads, to the end    route     -30.0 ps  -0.387 ns +1.6 ps           3
 E11 R11, repair after routing      repair                                          stopped
-F3  R11 filled, signoff --only    sign-off
+F3  R11 filled, signoff --only     sign-off
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
