@@ -15,7 +15,7 @@ ORFS          := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DONT_USE_CELLS="$(FLOW_DONT_USE)"
 OPENROAD      := openroad -no_init -exit
 
-.PHONY: synth floorplan gpl place cts grt drt route-repair route gds FORCE
+.PHONY: synth floorplan gpl place cts grt drt route-leaves route-repair route gds FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -24,6 +24,7 @@ place:     $(FLOW_OUT)/3_place.odb
 cts:       $(FLOW_OUT)/4_cts.odb
 grt:       $(FLOW_OUT)/5_grt.odb
 drt:       $(FLOW_OUT)/5_route.odb
+route-leaves: $(FLOW_OUT)/5_leaves.odb
 route-repair: $(FLOW_OUT)/5_repair.odb
 route:     $(FLOW_OUT)/6_final.odb
 gds:       $(FLOW_OUT)/6_final.gds
@@ -69,17 +70,20 @@ $(FLOW_OUT)/route.inputs:     STAGE_SETTINGS = $(shell openroad -version)
 $(FLOW_OUT)/route.inputs:     STAGE_INPUTS   = $(FLOW_OUT)/5_grt.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
                                                flow/scripts/drt.tcl
 
-$(FLOW_OUT)/repair.inputs:    $(FLOW_OUT)/5_route.odb
-$(FLOW_OUT)/repair.inputs:    STAGE_SETTINGS = $(shell openroad -version)
-$(FLOW_OUT)/repair.inputs:    STAGE_INPUTS   = $(FLOW_OUT)/5_route.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
-                                               flow/sdc/txe_func.sdc flow/scripts/route_repair.tcl flow/scripts/clock_leaves.tcl
+$(FLOW_OUT)/leaves.inputs:    $(FLOW_OUT)/5_route.odb
+$(FLOW_OUT)/leaves.inputs:    STAGE_SETTINGS = $(shell openroad -version)
+$(FLOW_OUT)/leaves.inputs:    STAGE_INPUTS   = $(FLOW_OUT)/5_route.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
+                                               flow/sdc/txe_func.sdc flow/scripts/route_eco.tcl flow/scripts/route_leaves.tcl \
+                                               flow/scripts/clock_leaves.tcl
 
-# Fill takes the routed database itself. The repair stage is not in the
-# chain yet: on R11 its incremental route lost the guides of 23,847 nets
-# ("pin not visited") and stopped on a segmentation fault (run E11).
-$(FLOW_OUT)/fill.inputs:      $(FLOW_OUT)/5_route.odb
+$(FLOW_OUT)/repair.inputs:    $(FLOW_OUT)/5_leaves.odb
+$(FLOW_OUT)/repair.inputs:    STAGE_SETTINGS = $(shell openroad -version)
+$(FLOW_OUT)/repair.inputs:    STAGE_INPUTS   = $(FLOW_OUT)/5_leaves.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
+                                               flow/sdc/txe_func.sdc flow/scripts/route_eco.tcl flow/scripts/route_repair.tcl
+
+$(FLOW_OUT)/fill.inputs:      $(FLOW_OUT)/5_repair.odb
 $(FLOW_OUT)/fill.inputs:      STAGE_SETTINGS = $(shell openroad -version)
-$(FLOW_OUT)/fill.inputs:      STAGE_INPUTS   = $(FLOW_OUT)/5_route.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
+$(FLOW_OUT)/fill.inputs:      STAGE_INPUTS   = $(FLOW_OUT)/5_repair.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
                                                flow/scripts/fill.tcl
 
 $(FLOW_OUT)/gds.inputs:       $(FLOW_OUT)/6_final.odb
@@ -154,8 +158,16 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/route.inputs
 	set -o pipefail; FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/scripts/drt.tcl 2>&1 | tee $(FLOW_LOGS)/5_route.log
 	test -s $@
 
-# Repair on extracted parasitics, then an incremental route of the changed
-# nets, which is a detailed route of the whole block again.
+# Clock leaves slow at TT are split on the routed database, and the
+# changed nets get global routes. The repair then runs in a session of its
+# own on extracted parasitics, and the block is routed again in detail from
+# its guides (runs/route_repair.rst).
+$(FLOW_OUT)/5_leaves.odb: $(FLOW_OUT)/leaves.inputs
+	@mkdir -p $(FLOW_LOGS)
+	rm -f $@
+	set -o pipefail; FLOW_THREADS=4 $(OPENROAD) -threads 4 flow/scripts/route_leaves.tcl 2>&1 | tee $(FLOW_LOGS)/5_leaves.log
+	test -s $@
+
 $(FLOW_OUT)/5_repair.odb: $(FLOW_OUT)/repair.inputs
 	@mkdir -p $(FLOW_LOGS)
 	rm -f $@

@@ -65,6 +65,7 @@ G11 C11, repair, T9 adjustments    grt       -14.7 ps  -0.017 ns +5.8 ps  0     
 R11 G11, 14 threads, to the end    route     -30.0 ps  -0.387 ns +1.6 ps           3
 E11 R11, repair after routing      repair                                          stopped
 F3  R11 filled, signoff --only     sign-off
+E12 R11, leaves and repair         repair    -30.0 ps  -0.387 ns -10.0 ps          stopped
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -104,7 +105,9 @@ database, L1 and L2 with placement estimates and L3 with global-route estimates,
 described in ``clock_leaves.rst``. P11 to R11 are pass 6, ``make place cts grt drt`` at d33447c on the RTL of 5842755, and
 E11 is the repair stage's three attempts on R11 (``closure_pass6.rst``); R11's timing is from
 E11's extraction. F3 is ``signoff run --only`` on R11 filled, at eac94c2, in three runs side by side; its
-clocks check was stopped unfinished. The windowed routing
+clocks check was stopped unfinished. E12 is the leaf step and the repair on R11 with the guides
+of untouched nets put back, stopped in its first routing iteration; its figures are from before
+the repair (``route_repair.rst``). The windowed routing
 trials W1 to W15 on cuts of R10's placement, which are not flow runs and have no row, and the
 first steps of the repair after routing on R10 are in ``route_study.rst``.
 

@@ -2,19 +2,28 @@
 # route_repair.tcl   Timing and electrical repair on the routed database
 # =============================================================================
 
+# The step reads 5_leaves.odb, the routed database with the clock leaves
+# split, repairs slew, capacitance, setup and hold on extracted parasitics,
+# routes the block again in detail from its guides and writes 5_repair.odb.
+
 set script_dir [file dirname [file normalize [info script]]]
 set flow_dir   [file normalize [file join $script_dir .. .. build flow]]
 if {[info exists ::env(FLOW_BUILD_DIR)]} {
   set flow_dir [file normalize $::env(FLOW_BUILD_DIR)]
 }
-set report_dir [file join $flow_dir reports]
-file mkdir $report_dir
 
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
+set start [clock seconds]
+proc elapsed {step} {
+  puts [format "%s: %-28s %6d s" $::eco_stage $step [expr {[clock seconds] - $::start}]]
+}
+set eco_stage route_repair
+set eco_spef  5_repair.spef
+
 # REPAIR_DB names another routed database, for example a filled one of an
 # earlier pass; REPAIR_UNTIL=legalise stops before the incremental route.
-set route_db $flow_dir/5_route.odb
+set route_db $flow_dir/5_leaves.odb
 if {[info exists ::env(REPAIR_DB)]} {
   set route_db [file normalize $::env(REPAIR_DB)]
 }
@@ -23,127 +32,25 @@ if {$until ni {"" legalise}} {
   error "route_repair: REPAIR_UNTIL must be legalise or unset, not $until"
 }
 
-set start [clock seconds]
-proc elapsed {step} {
-  puts [format "route_repair: %-28s %6d s" $step [expr {[clock seconds] - $::start}]]
-}
-
 read_db $route_db
 source $script_dir/common.tcl
-set block [ord::get_db_block]
-
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    incr routed
-  }
-}
-if {$routed == 0} {
-  error "route_repair: $route_db has no routed signal net"
-}
-if {![grt::have_routes]} {
-  error "route_repair: $route_db holds no global routes"
-}
-
-set fillers 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} {
-    incr fillers
-  }
-}
-if {$fillers} {
-  remove_fillers
-}
-puts "route_repair: $routed routed signal nets, $fillers fillers removed"
-elapsed "database read"
-
-# =============================================================================
-# Parasitics
-# =============================================================================
-
-# The routed nets are extracted as sign-off extracts them, with the kit's one
-# rule set at both corners. The estimate from the global routes is made first
-# only to give the resizer that source for the nets it changes, and the SPEF
-# then replaces it on every routed net.
-set spef $flow_dir/5_route.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-file delete -force txe.totCap
-estimate_parasitics -global_routing
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+source $script_dir/route_eco.tcl
+extract_and_read
 elapsed "extraction"
-
-# The port budgets count from a register clock pin near the mean clock
-# arrival, which the constraints pick when they are read, so they are read
-# after the SPEF, as sign-off reads them. Read before it on R10, they
-# showed +2.0 ps of hold at the fast corner where this order shows -13.1 ps.
-set ::clock_tree_built 1
-read_sdc $sdc_file
-
-proc electrical_count {} {
-  set counts {}
-  foreach kind {max_slew max_capacitance} {
-    tee -variable text -quiet [list report_check_types -$kind -violators]
-    lappend counts [regexp -all -line {\(VIOLATED\)$} $text]
-  }
-  return $counts
-}
-
-proc figures {} {
-  lassign [electrical_count] slews caps
-  return [dict create \
-    setup_wns [sta::worst_slack -scene slow -max] \
-    setup_tns [sta::total_negative_slack -scene slow -max] \
-    hold_wns  [sta::worst_slack -scene fast -min] \
-    hold_tns  [sta::total_negative_slack -scene fast -min] \
-    slews     $slews \
-    caps      $caps]
-}
 
 set before [figures]
 puts "route_repair: before repair $before"
 
-# =============================================================================
-# Netlist and placement before repair
-# =============================================================================
-
-# Each cell's master and place, and each net's pins, are kept so that the
-# nets whose pins change or move can be found afterwards.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-set old_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
-    [$inst getOrient] [$inst getPlacementStatus]]
-}
-set old_nets [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set old_nets [$net getName] [net_pins $net]
-  }
-}
+set totals [dict create added 0 resized 0 removed 0 nets 0]
 
 # =============================================================================
 # Repair
 # =============================================================================
 
+snapshot
+set kept_guides [keep_guides]
+elapsed "guides kept"
 global_route -start_incremental
-
-# Clock leaves are split by clock_leaves.tcl, which is not run here yet:
-# after it split four leaves of R11, repair_design stopped on EST-0104
-# (inconsistent parasitics state), also with the global-route estimate and
-# the SPEF read again after the step (run E11).
 
 # scan_en is a constant in each mode but switches between them, so its net
 # is repaired for slew like any other, with the case analysis lifted.
@@ -183,101 +90,8 @@ for {set round 1} {$round <= 6} {incr round} {
 read_sdc $sdc_file
 elapsed "hold repair"
 
-# =============================================================================
-# Legalisation
-# =============================================================================
-
-# Cells that repair left alone are locked, so that only new and resized
-# cells move and the routed wires of the rest stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $old_cells $name] || [$inst isFixed]} {
-    continue
-  }
-  if {[lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {50 50}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+set reroute [settle repair]
 elapsed "legalisation"
-
-# =============================================================================
-# Wires of changed nets
-# =============================================================================
-
-set changed_cells [dict create]
-set added   0
-set resized 0
-set moved   0
-set added_masters [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $old_cells $name]} {
-    dict set changed_cells $name 1
-    dict incr added_masters [[$inst getMaster] getName]
-    incr added
-    continue
-  }
-  lassign [dict get $old_cells $name] master x y orient
-  if {$master ne [[$inst getMaster] getName]} {
-    dict set changed_cells $name 1
-    incr resized
-  } elseif {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    dict set changed_cells $name 1
-    incr moved
-  }
-}
-set removed [expr {[dict size $old_cells] - ([llength [$block getInsts]] - $added)}]
-
-set reroute {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set dirty [expr {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]}]
-  if {!$dirty} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-        set dirty 1
-        break
-      }
-    }
-  }
-  if {$dirty} {
-    lappend reroute $net
-  }
-}
-
-proc destroy_wires {nets} {
-  set count 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-set unrouted [destroy_wires $reroute]
-set still_routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    incr still_routed
-  }
-}
-puts "route_repair: $added cells added, $removed removed, $resized resized, $moved moved by legalisation"
-puts "route_repair: added [lrange [lsort -stride 2 -index 1 -integer -decreasing $added_masters] 0 11]"
-puts "route_repair: [llength $reroute] nets changed, $unrouted of them still had wires, $still_routed nets keep theirs"
-elapsed "wires destroyed"
 
 if {$until eq "legalise"} {
   set after [figures]
@@ -286,43 +100,37 @@ if {$until eq "legalise"} {
   exit
 }
 
-global_route -end_incremental -congestion_report_file $report_dir/5_repair_congestion.rpt
+end_incremental repair $kept_guides $reroute
 elapsed "incremental global route"
 
 # =============================================================================
-# Incremental detailed route
+# Detailed route
 # =============================================================================
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that repair did not touch but whose neighbours moved. The wires of the
-# nets of the pins it names are destroyed and the route is run again, at
-# most three times.
-set drc_report $report_dir/5_repair_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
-    break
+# The router is not given the routed wires of the untouched nets. With
+# them in place on R11 it found 2.18 million violations 40% into its first
+# iteration and held 38 GB on 8 threads (run E12), and without the guides
+# put back it had stopped on a segmentation fault at 5.68 million (run E11).
+# Every signal wire is destroyed, and the block is routed again from its
+# guides: those of the first route for the untouched nets, and new ones for the
+# changed nets. The database before the route is kept as 5_repair_eco.odb.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  if {$attempt > 3 || ![regexp {DRT-1231} "$message $route_log"]} {
-    error "route_repair: detailed_route failed on attempt $attempt: $message"
-  }
-  set stuck {}
-  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
-    foreach {-> inst_name term_name} [regexp -all -inline {([^\s/()]+)/([^\s/().]+)} $line] {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst $inst_name]
-      }
-      if {$inst ne "NULL" && [set iterm [$inst findITerm $term_name]] ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend stuck [$iterm getNet]
-      }
-    }
-  }
-  if {![llength $stuck]} {
-    error "route_repair: DRT-1231 names no pin that can be found: $message"
-  }
-  puts "route_repair: DRT-1231 on attempt $attempt, [destroy_wires $stuck] more nets lose their wires"
 }
-elapsed "incremental detailed route"
+puts "route_repair: wires of $destroyed signal nets destroyed, the guides kept"
+write_db $flow_dir/5_repair_eco.odb
+elapsed "database before the route"
+
+set drc_report $report_dir/5_repair_drc.rpt
+detailed_route \
+  -drc_report_iter_step 5 \
+  -output_drc           $drc_report \
+  -verbose              1
+elapsed "detailed route"
 
 set markers 0
 if {[file exists $drc_report]} {
@@ -361,9 +169,9 @@ foreach {key label unit} {
   lappend summary [format "%-24s %10.1f %10.1f %s" $label [dict get $before $key] [dict get $after $key] $unit]
 }
 lappend summary \
-  [format "%-24s %10d" "cells added"     $added] \
-  [format "%-24s %10d" "cells resized"   $resized] \
-  [format "%-24s %10d" "nets rerouted"   [llength $reroute]] \
+  [format "%-24s %10d" "cells added"     [dict get $totals added]] \
+  [format "%-24s %10d" "cells resized"   [dict get $totals resized]] \
+  [format "%-24s %10d" "nets rerouted"   [dict get $totals nets]] \
   [format "%-24s %10d" "router markers"  $markers] \
   [format "%-24s %10d s" "run time"      [expr {[clock seconds] - $start}]]
 set summary_file [open $report_dir/5_repair_summary.txt w]

@@ -1,0 +1,84 @@
+Steps on the Routed Database
+============================
+
+The steps after detailed routing are the clock leaf splits (``route_leaves.tcl``) and the repair
+(``route_repair.tcl``), which share ``route_eco.tcl``. Run E11 on R11 failed in both (section 1
+of this record and ``closure_pass6.rst``). This record gives the causes found in runs E12a to E12c
+on R11's routed database and the fixes in the scripts. Figures that include the macros' clock pins
+rest on the macros' typical-only views and are estimates.
+
+1. Failures of E11
+------------------
+
+The failures of E11 are listed in the table below.
+
+========================================= ===================================================
+step                                      failure
+========================================= ===================================================
+repair after the leaf split, same session ``EST-0104`` (inconsistent parasitics state) in
+                                          ``repair_design``
+incremental detailed route                "pin not visited" on 23,847 nets, 5.68 million
+                                          markers, then a segmentation fault
+========================================= ===================================================
+
+2. Guides of Untouched Nets
+---------------------------
+
+Run E12a repeated E11's repair without the split and compared every net's guides before
+``global_route -start_incremental`` and after ``-end_incremental``. The incremental global route
+had changed the guides of 17,664 nets that the repair did not touch, and of 629 of the 670 nets
+that it did. On the nets read back, the change is two more guides on M1 and M2 over a pin's
+global-route cell, a copy of two existing guides that is not marked as joined to a pin. The
+routed database of R11 itself has no such copies, and its route found no pin that its guides did
+not visit.
+
+``route_eco.tcl`` now keeps every net's guides before a step and, once the incremental global
+route has ended, puts back those of each net that the step does not route again. The put-back
+guides are checked against the kept ones. In E12c the leaf step put back the guides of 17,687
+nets and the repair those of 17,661, and the router then reported no pin that was not visited.
+
+3. Two Sessions
+---------------
+
+A one-leaf split on R11 (trial E12b), followed in the same session by the end of the
+incremental global route, the guides put back, a new extraction and a new start of the
+incremental global route, stopped in ``repair_design`` on ``RSZ-0074``: the resizer found the
+global route of an untouched net reaching one of its three pins. The global router keeps its own
+copy of the routes, which the guides put back do not change. The split is therefore a step of its
+own, ``route_leaves.tcl``, which writes ``5_leaves.odb``, and the repair reads that database in a
+new session. In E12c the repair read it and ran without ``EST-0104`` or ``RSZ-0074``.
+
+4. Detailed Route
+-----------------
+
+With the guides put back, E12c's detailed route on 8 threads kept the routed wires of the
+untouched nets. Its first iteration held 38 GB and reported 2,181,438 violations 40% of the way
+through, against 50,386 at the end of R11's whole first iteration from no wires, so the run was
+stopped. ``route_repair.tcl`` now destroys every signal wire after the incremental global route
+and routes the block again from its guides, as the first route did, on ``ROUTE_THREADS``. The
+database before that route is kept as ``5_repair_eco.odb``.
+
+5. E12c Figures before the Route
+--------------------------------
+
+The figures of E12c up to the detailed route are given in the table below. They are on the flow's
+OpenRCX extraction of R11 and on global-route estimates for the changed nets.
+
+=============================================== ==========================================
+figure                                          E12c
+=============================================== ==========================================
+clock leaves over 55 ps at TT before the split  55 sink pins on 4 leaves, worst 91.8 ps
+leaves split, clones added                      4 (``clk_leaf_98``, 667, 802 and 821)
+worst clock pin slew at TT after the split      53.9 ps (estimate on the split nets)
+largest rise on leaves left whole               0.12 ps
+setup WNS, TNS at SS before repair              -30.0 ps, -0.387 ns
+hold WNS, TNS at FF before repair               -10.0 ps, -0.064 ns (after the split)
+slew pins over the limit before repair          63
+repair                                          401 cells added, 9 resized
+setup WNS at SS after repair (estimate)         +10.7 ps
+hold WNS after repair (estimate)                +12.0 ps
+nets with wires destroyed by the repair         814
+=============================================== ==========================================
+
+The figures after the route are those of the pass that runs these scripts through
+``make signoff`` (``runs.rst``).

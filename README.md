@@ -127,8 +127,8 @@ machine's sign-off command `signoff`, which the project needs and does not conta
 | `make test` | CI: model tests, `signoff run signoff/txe.toml --only lock,design,bench,coverage,mutants`, then the flow through global placement with `signoff --early` and the floorplan check (`.ci/run` calls it) |
 | `make model` | both Murphi models and their broken variants (outside CI, about 4 minutes) |
 | `make synth floorplan place` | the flow through detailed placement into `build/flow/` |
-| `make cts grt drt route gds` | clock tree and repair, global routing and repair, detailed routing to the router's end (`5_route.odb`), fill (`6_final.odb`), and the GDS |
-| `make route-repair` | repair on extracted parasitics with an incremental route (`5_repair.odb`); outside the chain, since its route failed on R11 (`runs/closure_pass6.rst`) |
+| `make cts grt drt route gds` | clock tree and repair, global routing and repair, detailed routing to the router's end (`5_route.odb`), clock leaf splits (`5_leaves.odb`), repair on extracted parasitics with an incremental route (`5_repair.odb`), fill (`6_final.odb`), and the GDS |
+| `make route-leaves route-repair` | the two steps on the routed database alone (`runs/route_repair.rst`) |
 | `make signoff` | the flow to GDS, then `signoff run signoff/txe.toml` in full and the own checks side by side: scan shift, four-state reset check, targets at the floorplan and the final database, hand-off views and the clock report; it fails if any of them fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | GDS with the macros' abstracts drawn in, abstract LEF with the M9 supply pins, netlists, SPEF with every driver annotated, max and min timing models for each corner checked against flat port timing, and the SDC of each mode, into `build/handoff/`; doc/integration.rst describes them |
 | `make clock-report` | insertion delay and skew by sink group, mode and corner (`build/handoff/txe_clock.rpt`) |
