@@ -663,10 +663,10 @@ flip-flops.
 7.1 Macro Band
 --------------
 
-The 16 macros stand in one band, 84 um tall, flush with the south edge of the core. Each macro
-has all its signal pins on one long edge on M4 (the west edge in the LEF's orientation), so the
-columns are placed in mirrored pairs whose pin edges face a shared channel. The order from west
-to east, with the widths, is given in the table below.
+The 16 macros stand in one band, 84.096 um tall, along the south edge of the core. Every column
+starts at that edge. Each macro has all its signal pins on one long edge on M4 (the west edge in
+the LEF's orientation), so the columns are placed in mirrored pairs whose pin edges face a shared
+channel. The order from west to east, with the widths, is given in the table below.
 
 =========================== ============ ============================================
 column or channel           width (um)   contents
@@ -700,7 +700,14 @@ context and run state crossed the run-state and completion-queue columns on M6 t
 completion logic in that column: 2,124 global-route edges overflowed there (run G4,
 ``runs/first_pass.rst``). With the band across the core every macro wire leaves its channel
 northward, where M3, M5 and M7 run north-south, over the macros too.
-The run-state stacks are 67.2 um tall, and the rows above them hold run-state logic.
+
+The banks of a stack stand 0.096 um apart. Every M4 obstruction of a macro is wider than
+0.025 um, so the technology's M4 spacing table asks 0.072 um between it and any other M4 shape,
+and the kit counts obstructions at their own width. The supply bar on the south edge of a bank
+starts at the edge and the lowest signal pin 0.048 um above it, so the gap must be at least
+0.072 um. Macro origins stay on the 0.048 um M4 track grid, which sets the gap at two tracks.
+The stacks of two 42 um banks are then 84.096 um tall, and the run-state stacks 67.296 um, with
+the rows above them holding run-state logic.
 
 The avail and descriptor caches lie under the fetch unit, the queue context either side of the
 central channel with the ring node just north of it, and the run state and completion queue
@@ -710,9 +717,10 @@ their routing is not crowded by logic.
 7.2 Logic Band
 --------------
 
-The logic band above the macros is 83 um tall. From west to east it holds the doorbell and
-scheduler, fetch with its read-data buffer, the walker, and the completion unit. Signals route on
-M1 to M7, and M8 and M9 carry only power. M1 to M4 are blocked over the macros.
+The logic band above the macros is 113.544 um tall, the core's 197.640 um less the macro band.
+From west to east it holds the doorbell and scheduler, fetch with its read-data buffer, the
+walker, and the completion unit. Signals route on M1 to M7, and M8 and M9 carry only power. M1 to
+M4 are blocked over the macros.
 
 7.3 Pins
 --------

@@ -7,11 +7,13 @@ FLOORPLAN_CHAINS   ?= $(dir $(FLOORPLAN_DB))scan_chains.txt
 FLOORPLAN_PNG      ?= $(BUILD)/floorplan/layout.png
 FLOORPLAN_SELFTEST := $(BUILD)/floorplan/selftest
 FLOORPLAN_CHECK    := openroad -python -exit scripts/check_floorplan.py
+STACK_GAP_CHECK    := openroad -python -exit scripts/check_stack_gap.py
 
 .PHONY: floorplan-check floorplan-check-selftest floorplan-png
 
 floorplan-check:
 	$(FLOORPLAN_CHECK) $(FLOORPLAN_DB) --chains $(FLOORPLAN_CHAINS)
+	$(STACK_GAP_CHECK) $(FLOORPLAN_DB)
 
 # -----------------------------------------------------------------------------
 # Self-test on a damaged copy and on pending lists
@@ -22,7 +24,9 @@ floorplan-check:
 # macro checks on the first and fail them, and the run, on the second. A
 # pending row for an item that passes must fail the run. A row for the chain
 # length must turn its FAIL into PENDING, or fail as stale where the chains
-# already meet the target.
+# already meet the target. A third copy has every macro above the core's
+# south edge (y = 2.160 um) moved 0.096 um down, flush on the bank below, and
+# the stack gap check must fail all five joints there.
 FLOORPLAN_CASES := tests/cases/floorplan
 
 floorplan-check-selftest:
@@ -54,6 +58,13 @@ floorplan-check-selftest:
 	  grep '^PASS  scan_chain_length' $(FLOORPLAN_SELFTEST)/good.txt && \
 	  grep '^FAIL  scan_chain_length .*pending list still holds a row' $(FLOORPLAN_SELFTEST)/scan.txt; \
 	fi
+
+	$(STACK_GAP_CHECK) $(FLOORPLAN_SELFTEST)/good.def > $(FLOORPLAN_SELFTEST)/gap_good.txt 2>&1
+	awk '$$3 ~ /^fake/ { for (i = 1; i < NF; i++) if ($$i == "(" && $$(i + 2) != 2160) { $$(i + 2) -= 96; break } } { print }' \
+	  $(FLOORPLAN_SELFTEST)/good.def > $(FLOORPLAN_SELFTEST)/flush.def
+	! $(STACK_GAP_CHECK) $(FLOORPLAN_SELFTEST)/flush.def > $(FLOORPLAN_SELFTEST)/gap_flush.txt 2>&1
+	cat $(FLOORPLAN_SELFTEST)/gap_flush.txt
+	test $$(grep -c '^FAIL  joint ' $(FLOORPLAN_SELFTEST)/gap_flush.txt) -eq 5
 
 # -----------------------------------------------------------------------------
 # Layout picture

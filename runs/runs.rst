@@ -66,6 +66,8 @@ R11 G11, 14 threads, to the end    route     -30.0 ps  -0.387 ns +1.6 ps        
 E11 R11, repair after routing      repair                                          stopped
 F3  R11 filled, signoff --only     sign-off
 E12 R11, leaves and repair         repair    -30.0 ps  -0.387 ns -10.0 ps          stopped
+P12 P11 with stacks 0.096 um apart detailed  -71.7 ps  -2.31 ns  -8.0 ps           not run 36,876 (59%) 139,331
+C12 P12, tree and repair           cts       +0.7 ps   0.0 ns    +11.7 ps          not run              146,063
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -107,7 +109,10 @@ E11 is the repair stage's three attempts on R11 (``closure_pass6.rst``); R11's t
 E11's extraction. F3 is ``signoff run --only`` on R11 filled, at eac94c2, in three runs side by side; its
 clocks check was stopped unfinished. E12 is the leaf step and the repair on R11 with the guides
 of untouched nets put back, stopped in its first routing iteration; its figures are from before
-the repair (``route_repair.rst``). The windowed routing
+the repair (``route_repair.rst``). P12 and C12 run ``make grt`` on a fresh clone at 55d5da9 with
+the stack gap of ``macro_stack_gap.rst``; C12's tree has 327.7 ps of insertion and 52.6 ps of skew
+at SS on placement parasitics, worst clock pin slew 48.4 ps, and 4,701 hold buffers (1.54% of
+cell area). The windowed routing
 trials W1 to W15 on cuts of R10's placement, which are not flow runs and have no row, and the
 first steps of the repair after routing on R10 are in ``route_study.rst``.
 

@@ -21,6 +21,7 @@ UTILIZATION_TOLERANCE = 1.0     # points
 ASPECT                = 1.6     # die width over height
 ASPECT_TOLERANCE      = 0.01    # relative
 KEEPOUT_UM            = 6.0     # west and east columns free of macros
+STACK_GAP_UM          = 0.096   # between the banks of a stack
 CHANNEL_UM            = (8.0, 40.0)   # 8 um and a share by facing pins
 CHANNELS              = 5
 CENTRE_UM             = 2.0     # clk and rst_n from the north centre
@@ -153,7 +154,9 @@ def check_macros(block, um):
     unplaced = [inst.getName() for inst in macros if inst.getPlacementStatus() in ("NONE", "UNPLACED")]
     report("macro_placed", not unplaced, f"{len(unplaced)} unplaced" if unplaced else "all placed and fixed")
 
-    band_top = core.yMin() + max(inst.getMaster().getHeight() for inst in macros)
+    # A stack of two banks is as tall as the tallest macro, plus its gap.
+    stack_gap = round(STACK_GAP_UM * dbu)
+    band_top = core.yMin() + max(inst.getMaster().getHeight() for inst in macros) + stack_gap
     outside = []
     floating = []
     for inst in macros:
@@ -161,14 +164,15 @@ def check_macros(block, um):
         if box.xMin() < core.xMin() or box.xMax() > core.xMax() or box.yMin() < core.yMin() or box.yMax() > band_top:
             outside.append(inst.getName())
         resting = box.yMin() == core.yMin() or any(
-            other.getBBox().yMax() == box.yMin() and other.getBBox().xMin() < box.xMax()
+            other.getBBox().yMax() + stack_gap == box.yMin() and other.getBBox().xMin() < box.xMax()
             and other.getBBox().xMax() > box.xMin() for other in macros if other is not inst)
         if not resting:
             floating.append(inst.getName())
     report("macro_band", not outside and not floating,
            f"band {core.yMin() * um:.3f} to {band_top * um:.3f} um; "
            + (f"outside: {' '.join(outside)} " if outside else "")
-           + (f"not on the south edge or a stack: {' '.join(floating)}" if floating else "every macro inside, stacks flush south"))
+           + (f"not on the south edge or {STACK_GAP_UM} um above a bank: {' '.join(floating)}" if floating else
+              f"every macro inside, stacks from the south edge with {STACK_GAP_UM} um gaps"))
 
     overlaps = []
     for index, first in enumerate(macros):

@@ -236,6 +236,14 @@ set channel_widths [lmap pins $facing_pins {
   expr {$channel_min + $spare * $pins / $total_pins / $grid * $grid}
 }]
 
+# Banks of a stack stand 0.096 um apart, two M4 tracks, so that the upper
+# bank keeps its pins on the track grid. Every macro's M4 obstruction is
+# wide, so M4 needs 0.072 um to it, and the supply bar on an upper bank's
+# south edge starts at the edge itself. Stacked flush, the lowest signal pin
+# stood 0.048 um from the bank below and the router left three spacing
+# markers there (R11).
+set stack_gap 96
+
 # Place columns
 set x        [expr {$core_left + $keepout}]
 set band_top $core_bottom
@@ -250,10 +258,11 @@ foreach {master kind banks orient has_channel} $columns {
     place_macro -macro_name [$inst getName] -orientation $orient -exact \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     $inst setPlacementStatus LOCKED
-    set y [expr {$y + [[$inst getMaster] getHeight]}]
+    set top [expr {$y + [[$inst getMaster] getHeight]}]
+    set y   [expr {$top + $stack_gap}]
     incr used
   }
-  set band_top [expr {max($band_top, $y)}]
+  set band_top [expr {max($band_top, $top)}]
   set right    [expr {$x + $width}]
   set x        $right
   if {$has_channel} {
