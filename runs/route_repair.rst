@@ -80,5 +80,34 @@ hold WNS after repair (estimate)                +12.0 ps
 nets with wires destroyed by the repair         814
 =============================================== ==========================================
 
-The figures after the route are those of the pass that runs these scripts through
-``make signoff`` (``runs.rst``).
+6. E13: the Steps through ``make signoff``
+------------------------------------------
+
+``make signoff`` at 7e37802 on a copy of R11's build folder ran the leaf step (L4) and the repair
+with its full detailed route (E13), then the fill and the GDS. L4 wrote a database identical, byte
+for byte, to E12c's. The figures of E13 are given in the table below. Its detailed route ran on 14
+threads beside pass P12's global route on 8.
+
+=============================================== ==========================================
+figure                                          E13
+=============================================== ==========================================
+repair                                          401 cells added, 9 resized, 814 nets changed
+setup WNS at SS after repair (estimate)         +10.7 ps (as E12c)
+router markers after iterations 0 to 4          50,728, 7,996, 5,782, 183, 7
+router markers at the end                       3, the M4 joints of R11
+detailed route                                  62 min 46 s, peak 36.0 GB
+whole step                                      96 min 26 s
+setup WNS, TNS at SS on the new extraction      -26.7 ps, -0.471 ns
+hold WNS, TNS at FF                             +4.3 ps, 0.0 ns
+slew pins over the limit                        12, worst 377.4 ps on ``place18924/A``
+=============================================== ==========================================
+
+The full route gives back what the repair gained in setup. Before repair the worst path ran from
+``u_desc_cache.last_valid`` to a descriptor slot's clock-gate enable; after the new route it runs
+from ``u_fetch.row_change[1]`` to ``u_desc_cache.s1_match[24]``, a path that the repair had not
+judged critical, and 35 more endpoints fail. On that path the launch clock arrives at 346.4 ps and
+the capture clock at 301.2 ps, so 45.2 ps of clock skew (33.3 ps after reconvergence pessimism is
+removed) works against it, and one net of 57.4 fF with 27 loads gives a 197.8 ps OR3x2 delay at
+its far end. A route that keeps the wires of untouched nets keeps their parasitics too, and is
+therefore the fix that this step needs; the first attempt at it (E12c) is section 4. Slew misses
+fell from 63 to 12 pins, and hold, -10.0 ps after the split, is met.

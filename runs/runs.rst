@@ -68,6 +68,9 @@ F3  R11 filled, signoff --only     sign-off
 E12 R11, leaves and repair         repair    -30.0 ps  -0.387 ns -10.0 ps          stopped
 P12 P11 with stacks 0.096 um apart detailed  -71.7 ps  -2.31 ns  -8.0 ps           not run 36,876 (59%) 139,331
 C12 P12, tree and repair           cts       +0.7 ps   0.0 ns    +11.7 ps          not run              146,063
+L4  R11, make signoff at 7e37802   leaves    -30.0 ps  -0.387 ns -10.0 ps          not run
+E13 L4, repair, full route         repair    -26.7 ps  -0.471 ns +4.3 ps           3
+G12 C12, repair                    grt       +0.1 ps   0.0 ns    +11.8 ps 0        not run              147,162
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -112,7 +115,9 @@ of untouched nets put back, stopped in its first routing iteration; its figures 
 the repair (``route_repair.rst``). P12 and C12 run ``make grt`` on a fresh clone at 55d5da9 with
 the stack gap of ``macro_stack_gap.rst``; C12's tree has 327.7 ps of insertion and 52.6 ps of skew
 at SS on placement parasitics, worst clock pin slew 48.4 ps, and 4,701 hold buffers (1.54% of
-cell area). The windowed routing
+cell area). L4 and E13 are the leaf step and the repair of ``make signoff`` at 7e37802 on a copy
+of R11's build folder, with E13's figures from its own extraction after the route
+(``route_repair.rst``, section 6); G12 is P12's global route. The windowed routing
 trials W1 to W15 on cuts of R10's placement, which are not flow runs and have no row, and the
 first steps of the repair after routing on R10 are in ``route_study.rst``.
 
