@@ -111,3 +111,16 @@ removed) works against it, and one net of 57.4 fF with 27 loads gives a 197.8 ps
 its far end. A route that keeps the wires of untouched nets keeps their parasitics too, and is
 therefore the fix that this step needs; the first attempt at it (E12c) is section 4. Slew misses
 fell from 63 to 12 pins, and hold, -10.0 ps after the split, is met.
+
+7. E14: a Route of the Changed Nets Alone
+-----------------------------------------
+
+Trial E14 read E13's routed database, destroyed the wires of 20 nets driven by hold buffers, and
+cleared the guides of the other 148,697 signal nets, so that the router would route only the 20
+nets and keep the wires of the rest as they stand. Track assignment then handled 130 wires, against
+1,305,351 in E13, so the router took only the 20 nets as its own. Its first iteration still reported
+2,201,324 violations 30% of the way through, as E12c did with every net's guides, and the trial was
+stopped. The router thus reports some two million violations on the wires of an earlier session
+as it reads them back, whatever it is asked to route, while the session that drew the same wires
+ended with 3. The cause was not found, so the repair keeps the full route of section 4, and the
+setup that the full route gives back (section 6) stays a miss.
