@@ -126,7 +126,8 @@ first steps of the repair after routing on R10 are in ``route_study.rst``.
 2. Picture
 ----------
 
-``route.png`` shows the GDS of R11, filled: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
-M2, M3 and M6 are left out. ``place.png`` shows P8 after detailed placement, with the macro band along the south edge of the
-core across its width, the five channels between its columns and the completion queue's pin
+``route.png`` shows the GDS of E13 (R11 after the leaf step and the repair), filled, as
+``make signoff`` of F4 streamed it: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
+M2, M3 and M6 are left out. ``place.png`` shows P8 after detailed placement, with the macro band
+along the south edge of the core across its width, the five channels between its columns and the completion queue's pin
 channel at the east end. Cells are grey, macro blockages blue and the M9 power straps red.

@@ -8,7 +8,7 @@ MSI-X requests where the event-index test asks for one. A register ring node set
 the receive tile's 576-bit host-write bus passes through two register stages. The block is flat, in
 ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
-![Metals M4, M5 and M7 and the M9 straps of the GDS of run R11](runs/route.png)
+![Metals M4, M5 and M7 and the M9 straps of the GDS of run E13, R11 after the leaf step and the repair](runs/route.png)
 
 The block is **not signed off**. The RTL is frozen at commit 506c4c6 (specification section 15).
 Two timing fixes that leave its function unchanged followed at 9f43dc2 (`runs/place_p7.rst`), and
@@ -21,15 +21,26 @@ the core's width, with channels sized by the macro pins that face them (plan sec
 
 Pass 6 (`runs/closure_pass6.rst`) is the first layout of the present RTL past the tree. It is
 placed (P11), has its tree (C11), is routed globally without overflow (G11) and in detail to the
-router's own end in 51 minutes on 14 threads, at a peak of 26.5 GB (R11), and is filled and
-streamed to GDS. The router leaves 3 markers, all M4 spacing errors at joints of stacked SRAM
-macros, where the floorplan puts the upper macro's lowest pin 48 nm from the lower macro's
-obstruction. The repair stage after routing did not finish, because its incremental route failed
-(E11). With the flow's own extraction, R11 misses setup at SS by 30.0 ps (TNS 0.387 ns) and meets
-hold (+1.6 ps at FF); 46 clock pins break the 60 ps clock slew limit at TT. Sign-off checks run
-alone on R11 (run F3) pass DRC, LVS, macros, parasitics and corners, find no open or short, and meet hold at every
-corner in both modes. Setup misses by 30.0 ps at SS in func at 33 endpoints, and 63 pins break
-the slew limit at SS. No full `make signoff` has run on R11 yet.
+router's own end in 51 minutes on 14 threads, at a peak of 26.5 GB (R11). The router leaves 3
+markers, all M4 spacing errors at joints of stacked SRAM macros, where the floorplan put the upper
+macro's lowest pin 48 nm from the lower macro's obstruction. With the flow's own extraction, R11
+misses setup at SS by 30.0 ps and 63 pins break the slew limit; 46 clock pins break the 60 ps
+clock slew limit at TT.
+
+The steps after routing now run (`runs/route_repair.rst`). The leaf step splits the 4 clock leaves
+whose pins were over 55 ps at TT (L4), and the repair, in a session of its own, puts back the
+guides that the incremental global route rewrote and routes the block again in detail from its
+guides (E13). On R11, E13 ends with the same 3 markers, meets hold (+4.3 ps) and leaves 12 slew
+pins, but the new route gives back the setup that the repair gained: -26.7 ps at SS (TNS 0.471
+ns), on a path with 45 ps of clock skew against it. A route of the changed nets alone, with the
+other wires kept, reports some two million violations in its first iteration (E12c, E14), so it
+is not used. `make signoff` runs on R11 with these steps (run F4); its results are in the table
+below as far as they had come in when this was written.
+
+The stacked banks now stand 0.096 um apart (`runs/macro_stack_gap.rst`), which clears the M4
+rule at every joint. Pass 7 on that floorplan is placed (P12, -71.7 ps), has its tree (C12, +0.7
+ps of setup and +11.7 ps of hold) and is routed globally without overflow at +0.1 ps of setup and
++11.8 ps of hold (G12). It has not been routed in detail yet.
 
 The first full pass is done: the frozen RTL is placed (P6), has its clock tree (C6), is routed
 globally without overflow (G7) and in detail with one router iteration (R9), filled and streamed
