@@ -122,5 +122,25 @@ nets and keep the wires of the rest as they stand. Track assignment then handled
 2,201,324 violations 30% of the way through, as E12c did with every net's guides, and the trial was
 stopped. The router thus reports some two million violations on the wires of an earlier session
 as it reads them back, whatever it is asked to route, while the session that drew the same wires
-ended with 3. The cause was not found, so the repair keeps the full route of section 4, and the
-setup that the full route gives back (section 6) stays a miss.
+ended with 3. The cause is in section 8.
+
+8. E15: the Extraction Removes the Router's Patches
+----------------------------------------------------
+
+``make signoff`` of F4 found the GDS of E13 breaking V1 enclosure by M2 at 44,035 places, M3
+corner spacing at 3,179 and M2 corner spacing at 541, with 17 wires of the database missing from
+it, where R11's GDS had passed the same check (run F3). E13's DEF has no ``RECT`` entry in its
+routed nets and R11's has 279,362: these are the router's patch shapes, which keep the metal round
+a via and the minimum area. Trial E15 read R11's routed database, ran ``extract_parasitics`` as
+the steps did, and wrote a DEF: the 279,362 patches were gone, with the 450,328 V1 vias all there.
+A DEF of the same database without the extraction has them all.
+
+Every step that extracted in its own session and then wrote its database therefore lost the
+patches. E13's repair wrote ``5_repair.odb`` after its final extraction, and the leaf step's
+``5_leaves.odb`` had lost them too. It also explains E12c and E14: their routers read wires
+without patches, and the two million violations were those missing patches at every V1.
+
+``route_extract.tcl`` now extracts in an OpenROAD session of its own and writes only the SPEF,
+which the steps read. ``route_repair.tcl`` writes its database before it extracts the final wires.
+No layout has been built with these scripts yet, so E13's GDS, which F4 judged, still lacks the
+patches.

@@ -72,6 +72,8 @@ L4  R11, make signoff at 7e37802   leaves    -30.0 ps  -0.387 ns -10.0 ps       
 E13 L4, repair, full route         repair    -26.7 ps  -0.471 ns +4.3 ps           3
 G12 C12, repair                    grt       +0.1 ps   0.0 ns    +11.8 ps 0        not run              147,162
 E14 E13, 20 nets routed alone      route                                           stopped
+F4  E13, make signoff at 7e37802   sign-off                                        fail
+E15 R11, extraction, DEF written   extract
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -119,7 +121,9 @@ at SS on placement parasitics, worst clock pin slew 48.4 ps, and 4,701 hold buff
 cell area). L4 and E13 are the leaf step and the repair of ``make signoff`` at 7e37802 on a copy
 of R11's build folder, with E13's figures from its own extraction after the route
 (``route_repair.rst``, section 6); G12 is P12's global route. E14 routes 20 nets of E13 with the
-other wires kept and was stopped in its first iteration (section 7 there). The windowed routing
+other wires kept and was stopped in its first iteration (section 7 there). F4 is ``make signoff``
+at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
+there). The windowed routing
 trials W1 to W15 on cuts of R10's placement, which are not flow runs and have no row, and the
 first steps of the repair after routing on R10 are in ``route_study.rst``.
 

@@ -106,21 +106,27 @@ proc restore_guides {kept rerouted} {
 # =============================================================================
 
 # The routed nets are extracted as sign-off extracts them, with the kit's one
-# rule set at both corners. The estimate from the global routes is made first
-# only to give the resizer that source for the nets it changes, and the SPEF
-# then replaces it on every routed net. Nets without wires, such as those of
-# split clock leaves, keep their estimate.
+# rule set at both corners, by route_extract.tcl in a session of its own from
+# the database that the step read, since the extraction removes the router's
+# patch shapes from the wires. The estimate from the global routes is made
+# first only to give the resizer that source for the nets it changes, and the
+# SPEF then replaces it on every routed net. Nets without wires, such as
+# those of split clock leaves, keep their estimate.
 #
 # The port budgets count from a register clock pin near the mean clock
 # arrival, which the constraints pick when they are read, so they are read
 # after the SPEF, as sign-off reads them. Read before it on R10, they
 # showed +2.0 ps of hold at the fast corner where this order shows -13.1 ps.
 set spef $flow_dir/$eco_spef
-define_process_corner -ext_model_index 0 X
 proc extract_and_read {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::spef
-  file delete -force txe.totCap
+  set log [file rootname $::spef].log
+  if {[catch {exec env EXTRACT_DB=$::route_db EXTRACT_SPEF=$::spef \
+                openroad -no_init -exit -threads 1 $::script_dir/route_extract.tcl >& $log} message]} {
+    error "$::eco_stage: the extraction failed, see $log: $message"
+  }
+  if {![file exists $::spef] || [file size $::spef] == 0} {
+    error "$::eco_stage: the extraction wrote no SPEF, see $log"
+  }
   estimate_parasitics -global_routing
   read_spef -corner slow $::spef
   read_spef -corner fast $::spef

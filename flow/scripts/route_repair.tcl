@@ -143,13 +143,14 @@ if {[file exists $drc_report]} {
 # Reports
 # =============================================================================
 
-# Timing is read once more from a fresh extraction of the final wires.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-file delete -force txe.totCap
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-read_sdc $sdc_file
+# The database is written before the final wires are extracted, which keeps
+# the router's patch shapes in it. Timing is then read once more from an
+# extraction of that database, which takes its final name once the reports
+# are written.
+set routed_db $flow_dir/5_repair_routed.odb
+write_db $routed_db
+set route_db $routed_db
+extract_and_read
 set after [figures]
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} \
@@ -180,4 +181,4 @@ puts $summary_file [join $summary \n]
 close $summary_file
 puts [join $summary \n]
 
-write_db $flow_dir/5_repair.odb
+file rename -force $routed_db $flow_dir/5_repair.odb

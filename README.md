@@ -73,9 +73,9 @@ views with a 10% derate and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items) | run F1 (`make signoff` at 6447601) |
-| line and branch coverage | 90% | passes | run F1 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `make bench CORES=3` on the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1) |
+| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items) | run F4 (`make signoff` at 7e37802 on R11 with the steps after routing) |
+| line and branch coverage | 90% | passes | run F4 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; survivors 21, 29, 90 and 97 | `make bench CORES=3` on the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1); run F4 |
 | sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | 1.564 cycles a packet; 1.561 to 1.941 with seeds 1 to 8 before the slot rule (miss) | bench run workload (`runs/closure_pass5.rst`, `runs/rate_avail.rst`) |
 | rate with one packet a grant | 2 cycles a packet (specification) | 13.586 cycles a packet (miss); the run storage bounds it near 6.7 (specification section 2.4) | bench run single (`runs/closure_pass5.rst`) |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
@@ -87,29 +87,29 @@ views with a 10% derate and are estimates.
 | setup at SS, after the tree and repair | no negative slack | -10.6 ps, TNS -0.017 ns (miss); +2.6 ps on P8 with the same tree script (T21) | runs C11 and T21, placement estimates |
 | hold at FF, after the tree and repair | no negative slack | +11.8 ps, 3,742 hold buffers (1.23% of cell area) | run C11 |
 | setup and hold after global routing and repair | no negative slack | -14.7 ps (miss, two clock-gate enables of descriptor slots) and +5.8 ps | run G11, global-route estimates |
-| setup with extracted parasitics, every mode and corner | no negative slack | -30.0 ps at SS in func, 33 of 61,809 endpoints, TNS -0.387 ns (miss); every other mode and corner met | run F3 on R11 |
-| hold with extracted parasitics, every mode and corner | no negative slack | met at every corner in both modes | run F3 on R11 |
-| slew | at most 0.32 ns | 63 pins over at SS, 7 at TT, 9 at FF, worst 0.511 ns at a west pass-through stage (miss); every digital port has its buffer | run F3 on R11 |
-| SLVT share | at most 28% of cells | 6.94% | run F1 (targets on R9) |
-| hold buffers | under 10% of cell area | 4.01% | run F1 (targets on R9) |
-| insertion delay | at most 350 ps at SS | 482.1 ps at the flops, 426.1 ps at the macros (miss) | R9 with extracted parasitics (clock report of F1) |
-| skew | at most 80 ps | 104.1 ps at the flops, 126.0 ps flops and macros together (miss), 70.0 ps at the macros | R9 with extracted parasitics (clock report of F1) |
-| skew among port registers | at most 80 ps | 67.6 ps | R9 with extracted parasitics (clock report of F1) |
+| setup with extracted parasitics, every mode and corner | no negative slack | -30.0 ps at SS in func, 33 of 61,809 endpoints, TNS -0.387 ns (miss); every other mode and corner met; after the repair and a new route -26.7 ps, TNS -0.471 ns with the flow's extraction (miss) | run F3 on R11; run E13 |
+| hold with extracted parasitics, every mode and corner | no negative slack | met at every corner in both modes; +4.3 ps at FF after the repair with the flow's extraction | run F3 on R11; run E13 |
+| slew | at most 0.32 ns | 63 pins over at SS, 7 at TT, 9 at FF, worst 0.511 ns at a west pass-through stage (miss); every digital port has its buffer; 12 pins over at SS after the repair, worst 0.377 ns, with the flow's extraction | run F3 on R11; run E13 |
+| SLVT share | at most 28% of cells | 7.76% | run F4 (targets on E13) |
+| hold buffers | under 10% of cell area | 1.62% | run F4 (targets on E13) |
+| insertion delay | at most 350 ps at SS | 344.8 ps at the flops, 310.0 ps at the macros, 337.7 ps at the port registers, in both modes; 482.1 ps on R9 | run F4, E13 with extracted parasitics (clock report and targets); run F1 |
+| skew | at most 80 ps | 47.7 ps at the flops, 58.1 ps flops and macros together, 23.3 ps at the macros, at SS in both modes; 64.0 ps at the flops at FF | run F4, E13 with extracted parasitics (clock report and targets) |
+| skew among port registers | at most 80 ps | 31.8 ps at SS | run F4 (targets on E13) |
 | scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,931 flip-flops | CI flow at cbfb1fc (RTL 54c56b1) |
 | global route | no overflow | no overflow | runs G7, G8, G11 |
-| detailed route | clean | 3 markers at the router's end (miss), all at joints of stacked macros; 50,386 after the first iteration | run R11 |
+| detailed route | clean | 3 markers at the router's end (miss), all at joints of stacked macros, on R11 and again after the repair; 50,386 after the first iteration | runs R11, E13 |
 | routing check | no open, short or rule marker | no open or short; 3 M4 spacing markers at joints of stacked macros (miss) | run F3 on R11 |
-| equivalence, structure, crossings | pass | pass | run F1 |
-| final netlist against the RTL (rtl check) | pass | 86 registers differ, 2,247 not matched on R9 (miss); passes on the synthesised netlist of S2, which has no layout yet | runs F1, V2 |
-| placement, macros, grid, power | pass | pass | run F1 |
-| scan shift through every chain | all 16 chains | 16 of 16 | run F2 (`make signoff` at 13ef83c) on R9 |
-| no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | run F2 on R9 |
-| gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F1 |
-| gate-level runs, final netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F1 |
+| equivalence, structure, crossings | pass | equivalence and structure pass (F4); crossings pass (F1) | runs F4, F1 |
+| final netlist against the RTL (rtl check) | pass | passes on E13 (7 of 8 items; the eighth names the pending row of F1's miss, now removed); 3 of 93,042 compare points rest on 20,000 random cycles, not on a proof | run F4 |
+| placement, macros, grid, power | pass | pass (F1); grid passes on E13 (F4) | runs F1, F4 |
+| scan shift through every chain | all 16 chains | 16 of 16 | run F4 |
+| no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | run F4 |
+| gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F4 (24 of 24 items) |
+| gate-level runs, final netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F4 (24 of 24 items) |
 | static IR drop, power | within 3% per rail | VDD 6.24% (43.7 mV) at a run-state macro (miss), VSS 3.00%, 0.115 W; with the M8 straps of e9770f6 on R9's database, VDD 2.30% and VSS 2.71%; estimates | runs F1, T6 |
-| clock slew | at most 60 ps | 46 sink pins over at TT, worst 91.8 ps (miss), on leaves of the fetch unit's beat data and the walker's command FIFO; 80 over in F1 | R11, the flow's extraction timed by `clock_leaves.tcl`; run F1 |
+| clock slew | at most 60 ps | 46 sink pins over at TT on R11, worst 91.8 ps (miss), on 4 leaves of the fetch unit's beat data and the walker's command FIFO; the leaf step splits them, and they read 53.9 ps at worst on estimates; the command's clocks check on E13 had not ended when this was written | R11, the flow's extraction timed by `clock_leaves.tcl`; run L4 |
 | port registers near the mean clock arrival, SDC, constrained, exceptions | pass | pass | run F1 |
-| DRC | clean | passes on 139 of the die's 693 windows drawn by the command; 110,970 markers in 16 rules that stock blocks also break are not judged | run F3 on R11 |
+| DRC | clean | passes on R11 in 139 of the die's 693 windows drawn by the command (F3); fails on E13 (F4): 44,035 V1 enclosure, 3,179 M3 and 541 M2 corner-spacing markers and 17 wires missing from the GDS, since the repair wrote its database after an extraction that removes the router's patch shapes (cause fixed in the scripts, not yet rebuilt) | runs F3, F4, E15 |
 | LVS | clean | passes: every pin and port on its net in the GDS's metal (the kit has no LVS deck; the macros are taken as their LEF pins); 3,576 shorts on R9 in F1 | `signoff run --only drc,lvs` on R11 (run F3) |
 
 ## Layout of the repository
