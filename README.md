@@ -32,10 +32,16 @@ whose pins were over 55 ps at TT (L4), and the repair, in a session of its own, 
 guides that the incremental global route rewrote and routes the block again in detail from its
 guides (E13). On R11, E13 ends with the same 3 markers, meets hold (+4.3 ps) and leaves 12 slew
 pins, but the new route gives back the setup that the repair gained: -26.7 ps at SS (TNS 0.471
-ns), on a path with 45 ps of clock skew against it. A route of the changed nets alone, with the
-other wires kept, reports some two million violations in its first iteration (E12c, E14), so it
-is not used. `make signoff` runs on R11 with these steps (run F4); its results are in the table
-below as far as they had come in when this was written.
+ns), on a path with 45 ps of clock skew against it. The extraction that these steps ran in their
+own session removes the router's patch shapes from the wires (E15): E13's database was written
+after it, so its GDS fails DRC at 44,035 V1 enclosures (run F4), and the routes of the changed
+nets alone that E12c and E14 tried read wires without patches and reported some two million
+violations. The steps now extract in a session of their own; no layout has been built with that
+change yet. `make signoff` on E13 (run F4) passes the rtl check, the clock insertion and skew
+targets at SS with extracted parasitics (344.8 ps and 47.7 ps at the flops), hold in every mode
+and corner, bench, coverage, mutants, equivalence, gate-level runs, grid, crossings, parasitics
+and corners. It fails setup at SS by 26.7 ps, slew at 12 pins, DRC, and the hand-off models' port
+timing; its other checks had not ended when this was written.
 
 The stacked banks now stand 0.096 um apart (`runs/macro_stack_gap.rst`), which clears the M4
 rule at every joint. Pass 7 on that floorplan is placed (P12, -71.7 ps), has its tree (C12, +0.7
@@ -87,9 +93,9 @@ views with a 10% derate and are estimates.
 | setup at SS, after the tree and repair | no negative slack | -10.6 ps, TNS -0.017 ns (miss); +2.6 ps on P8 with the same tree script (T21) | runs C11 and T21, placement estimates |
 | hold at FF, after the tree and repair | no negative slack | +11.8 ps, 3,742 hold buffers (1.23% of cell area) | run C11 |
 | setup and hold after global routing and repair | no negative slack | -14.7 ps (miss, two clock-gate enables of descriptor slots) and +5.8 ps | run G11, global-route estimates |
-| setup with extracted parasitics, every mode and corner | no negative slack | -30.0 ps at SS in func, 33 of 61,809 endpoints, TNS -0.387 ns (miss); every other mode and corner met; after the repair and a new route -26.7 ps, TNS -0.471 ns with the flow's extraction (miss) | run F3 on R11; run E13 |
-| hold with extracted parasitics, every mode and corner | no negative slack | met at every corner in both modes; +4.3 ps at FF after the repair with the flow's extraction | run F3 on R11; run E13 |
-| slew | at most 0.32 ns | 63 pins over at SS, 7 at TT, 9 at FF, worst 0.511 ns at a west pass-through stage (miss); every digital port has its buffer; 12 pins over at SS after the repair, worst 0.377 ns, with the flow's extraction | run F3 on R11; run E13 |
+| setup with extracted parasitics, every mode and corner | no negative slack | -30.0 ps at SS in func, 33 of 61,809 endpoints, TNS -0.387 ns (miss); every other mode and corner met; on E13, after the repair and a new route, -26.7 ps at SS in func, 33 endpoints, TNS -0.471 ns (miss), every other mode and corner met | runs F3 (R11) and F4 (E13) |
+| hold with extracted parasitics, every mode and corner | no negative slack | met at every corner in both modes on R11 and on E13 | runs F3 and F4 |
+| slew | at most 0.32 ns | 63 pins over at SS, 7 at TT, 9 at FF, worst 0.511 ns at a west pass-through stage (miss); every digital port has its buffer; on E13 12 pins over at SS, 1 at TT and 1 at FF, worst 0.377 ns (miss) | runs F3 (R11) and F4 (E13) |
 | SLVT share | at most 28% of cells | 7.76% | run F4 (targets on E13) |
 | hold buffers | under 10% of cell area | 1.62% | run F4 (targets on E13) |
 | insertion delay | at most 350 ps at SS | 344.8 ps at the flops, 310.0 ps at the macros, 337.7 ps at the port registers, in both modes; 482.1 ps on R9 | run F4, E13 with extracted parasitics (clock report and targets); run F1 |
