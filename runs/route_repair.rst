@@ -144,3 +144,9 @@ without patches, and the two million violations were those missing patches at ev
 which the steps read. ``route_repair.tcl`` writes its database before it extracts the final wires.
 No layout has been built with these scripts yet, so E13's GDS, which F4 judged, still lacks the
 patches.
+
+Trial E15 also routed 20 nets of R11 alone, with the guides of the other 148,292 nets cleared and
+their wires, patches included, kept, as E14 did on E13's database. Its track assignment took 130
+wires. When this record was written, its first iteration had passed 20% with no violation, where
+E14 had 2,201,324 at 30%; it had not reached 30%, so whether a route of the changed nets alone now
+ends clean is not known, and the repair still routes the whole block again.
