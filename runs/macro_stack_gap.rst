@@ -183,7 +183,9 @@ report.
 6. Not Checked
 --------------
 
-- The block was not yet routed in detail on the new floorplan, and ``signoff`` was not run on it.
+- Pass 7 was routed in detail on the new floorplan (R12): 1 h 16 min 55 s on 14 threads, at a
+  peak of 25.5 GB, with 51,800, 7,669, 5,732, 170 and 5 markers after iterations 0 to 4 and
+  none after iteration 5. ``signoff`` was not run on it.
 - The completion-queue joint was not routed in a trial. Its pins, obstruction and gap are those
   of the avail joints, and the stack gap check covers it.
 - The global placement of the new floorplan gave setup WNS -194.9 ps (TNS -8,288.6 ps) at the

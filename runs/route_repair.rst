@@ -150,3 +150,28 @@ their wires, patches included, kept, as E14 did on E13's database. Its track ass
 wires. When this record was written, its first iteration had passed 20% with no violation, where
 E14 had 2,201,324 at 30%; it had not reached 30%, so whether a route of the changed nets alone now
 ends clean is not known, and the repair still routes the whole block again.
+
+9. E16, L5 and E17: the Steps with the Extraction in its Own Session
+--------------------------------------------------------------------
+
+E16 ran ``route_leaves.tcl`` of c2c9ae7 on R11. Its extraction in a session of its own took 499
+s, it split the same 4 leaves as L4, and a DEF of its ``5_leaves.odb`` holds 279,192 patch shapes
+against R11's 279,362; the rest belonged to the 8 split nets whose wires the step destroys.
+
+L5 and E17 are the same steps on R12, the detailed route of pass 7 (``runs.rst``). The figures
+are given in the table below, with the flow's extraction and, for E17, estimates on the changed
+nets.
+
+=============================================== ==========================================
+figure                                          L5 and E17 on R12
+=============================================== ==========================================
+clock pins over 60 ps at TT before the split    35 of 29,863, worst 67.6 ps
+leaves split, clones added                      6
+worst clock pin slew at TT after the split      53.9 ps (estimate on the split nets)
+setup WNS, TNS at SS before repair              -8.5 ps, -0.019 ns
+hold WNS at FF before repair                    -3.7 ps (after the split)
+slew pins over the limit before repair          57
+repair_design                                   43 buffers in 29 nets, 9 cells resized
+=============================================== ==========================================
+
+E17 was stopped in ``repair_design`` when the session's runs were ended, so it wrote no database.

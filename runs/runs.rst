@@ -72,8 +72,12 @@ L4  R11, make signoff at 7e37802   leaves    -30.0 ps  -0.387 ns -10.0 ps       
 E13 L4, repair, full route         repair    -26.7 ps  -0.471 ns +4.3 ps           3
 G12 C12, repair                    grt       +0.1 ps   0.0 ns    +11.8 ps 0        not run              147,162
 E14 E13, 20 nets routed alone      route                                           stopped
-F4  E13, make signoff at 7e37802   sign-off                                        fail
+F4  E13, make signoff at 7e37802   sign-off                                        stopped
 E15 R11, extraction, DEF written   extract
+E16 R11, leaf step at c2c9ae7      leaves                                          not run
+R12 G12, 14 threads, to the end    route                                           0
+L5  R12, leaf step at c2c9ae7      leaves                                          not run
+E17 L5, repair                     repair    -8.5 ps   -0.019 ns -3.7 ps           stopped
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -121,7 +125,12 @@ at SS on placement parasitics, worst clock pin slew 48.4 ps, and 4,701 hold buff
 cell area). L4 and E13 are the leaf step and the repair of ``make signoff`` at 7e37802 on a copy
 of R11's build folder, with E13's figures from its own extraction after the route
 (``route_repair.rst``, section 6); G12 is P12's global route. E14 routes 20 nets of E13 with the
-other wires kept and was stopped in its first iteration (section 7 there). F4 is ``make signoff``
+other wires kept and was stopped in its first iteration (section 7 there); it was stopped after 4 h 14 min with its clocks, routing, power, IR, macros, placement
+and constraint checks unfinished (``signoff_pass7.rst``). E16 runs the leaf step with the extraction
+in a session of its own on R11 and keeps the patch shapes (section 9 there). R12, L5 and E17 are
+pass 7 on the stack-gap floorplan, ``make gds`` in a fresh clone, at 3e71231 for the stages through
+R12 and c2c9ae7 for the steps after it; R12 ends with no marker, and E17, whose figures are from
+before its repair, was stopped in ``repair_design``. F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing
 trials W1 to W15 on cuts of R10's placement, which are not flow runs and have no row, and the

@@ -41,12 +41,16 @@ change yet. `make signoff` on E13 (run F4) passes the rtl check, the clock inser
 targets at SS with extracted parasitics (344.8 ps and 47.7 ps at the flops), hold in every mode
 and corner, bench, coverage, mutants, equivalence, gate-level runs, grid, crossings, parasitics
 and corners. It fails setup at SS by 26.7 ps, slew at 12 pins, DRC, and the hand-off models' port
-timing; its other checks had not ended when this was written.
+timing. It was stopped after 4 h 14 min, before its clocks, routing, power, IR, macros, placement
+and constraint checks had ended, so it has no verdict (`runs/signoff_pass7.rst`).
 
 The stacked banks now stand 0.096 um apart (`runs/macro_stack_gap.rst`), which clears the M4
 rule at every joint. Pass 7 on that floorplan is placed (P12, -71.7 ps), has its tree (C12, +0.7
 ps of setup and +11.7 ps of hold) and is routed globally without overflow at +0.1 ps of setup and
-+11.8 ps of hold (G12). It has not been routed in detail yet.
++11.8 ps of hold (G12). Its detailed route ends with no marker, in 1 h 17 min on 14 threads at a
+peak of 25.5 GB (R12). The leaf step split 6 leaves there (L5); before repair, R12 reads -8.5 ps
+of setup at SS (TNS 0.019 ns) and 57 slew pins with the flow's extraction. Its repair (E17) was
+stopped in `repair_design`, so pass 7 has no repaired database, GDS or sign-off run yet.
 
 The first full pass is done: the frozen RTL is placed (P6), has its clock tree (C6), is routed
 globally without overflow (G7) and in detail with one router iteration (R9), filled and streamed
@@ -103,7 +107,7 @@ views with a 10% derate and are estimates.
 | skew among port registers | at most 80 ps | 31.8 ps at SS | run F4 (targets on E13) |
 | scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,931 flip-flops | CI flow at cbfb1fc (RTL 54c56b1) |
 | global route | no overflow | no overflow | runs G7, G8, G11 |
-| detailed route | clean | 3 markers at the router's end (miss), all at joints of stacked macros, on R11 and again after the repair; 50,386 after the first iteration | runs R11, E13 |
+| detailed route | clean | no marker at the router's end on the floorplan with stacked banks 0.096 um apart; 3 markers at the macro joints of the flush floorplan (R11, E13) | run R12 (pass 7, 3e71231); runs R11, E13 |
 | routing check | no open, short or rule marker | no open or short; 3 M4 spacing markers at joints of stacked macros (miss) | run F3 on R11 |
 | equivalence, structure, crossings | pass | equivalence and structure pass (F4); crossings pass (F1) | runs F4, F1 |
 | final netlist against the RTL (rtl check) | pass | passes on E13 (7 of 8 items; the eighth names the pending row of F1's miss, now removed); 3 of 93,042 compare points rest on 20,000 random cycles, not on a proof | run F4 |
@@ -113,7 +117,7 @@ views with a 10% derate and are estimates.
 | gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F4 (24 of 24 items) |
 | gate-level runs, final netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F4 (24 of 24 items) |
 | static IR drop, power | within 3% per rail | VDD 6.24% (43.7 mV) at a run-state macro (miss), VSS 3.00%, 0.115 W; with the M8 straps of e9770f6 on R9's database, VDD 2.30% and VSS 2.71%; estimates | runs F1, T6 |
-| clock slew | at most 60 ps | 46 sink pins over at TT on R11, worst 91.8 ps (miss), on 4 leaves of the fetch unit's beat data and the walker's command FIFO; the leaf step splits them, and they read 53.9 ps at worst on estimates; the command's clocks check on E13 had not ended when this was written | R11, the flow's extraction timed by `clock_leaves.tcl`; run L4 |
+| clock slew | at most 60 ps | 46 sink pins over at TT on R11, worst 91.8 ps (miss), on 4 leaves of the fetch unit's beat data and the walker's command FIFO; the leaf step splits them, and they read 53.9 ps at worst on estimates; on R12, 35 pins over, worst 67.6 ps, and 53.9 ps after 6 splits (estimate); the command's clocks check on E13 did not end | the flow's extraction timed by `clock_leaves.tcl`: runs L4 (R11) and L5 (R12); run F4 stopped |
 | port registers near the mean clock arrival, SDC, constrained, exceptions | pass | pass | run F1 |
 | DRC | clean | passes on R11 in 139 of the die's 693 windows drawn by the command (F3); fails on E13 (F4): 44,035 V1 enclosure, 3,179 M3 and 541 M2 corner-spacing markers and 17 wires missing from the GDS, since the repair wrote its database after an extraction that removes the router's patch shapes (cause fixed in the scripts, not yet rebuilt) | runs F3, F4, E15 |
 | LVS | clean | passes: every pin and port on its net in the GDS's metal (the kit has no LVS deck; the macros are taken as their LEF pins); 3,576 shorts on R9 in F1 | `signoff run --only drc,lvs` on R11 (run F3) |
