@@ -93,10 +93,10 @@ views with a 10% derate and are estimates.
 | starting utilization | 54% | 55.92% with the avail rework, in the outline held since freeze (pending) | floorplan check of the global placement of 5842755 |
 | outline aspect | die at 1.6:1 | 323.136 x 201.960 um die, 1.6000 | floorplan of 54c56b1 at 5ec80cb |
 | die area | at most 65,300 um2 | 65,260.5 um2 | floorplan of 54c56b1 at 5ec80cb |
-| setup at SS, after placement | WNS no worse than -56 ps | -93.7 ps, TNS -2.71 ns (miss; fetch row_change to the descriptor cache's tag compare) | run P11, ideal clocks |
-| setup at SS, after the tree and repair | no negative slack | -10.6 ps, TNS -0.017 ns (miss); +2.6 ps on P8 with the same tree script (T21) | runs C11 and T21, placement estimates |
-| hold at FF, after the tree and repair | no negative slack | +11.8 ps, 3,742 hold buffers (1.23% of cell area) | run C11 |
-| setup and hold after global routing and repair | no negative slack | -14.7 ps (miss, two clock-gate enables of descriptor slots) and +5.8 ps | run G11, global-route estimates |
+| setup at SS, after placement | WNS no worse than -56 ps | -71.7 ps, TNS -2.31 ns (miss); -93.7 ps on P11 | run P12 (3e71231), ideal clocks |
+| setup at SS, after the tree and repair | no negative slack | +0.7 ps; -10.6 ps on C11 | run C12 (3e71231), placement estimates |
+| hold at FF, after the tree and repair | no negative slack | +11.7 ps, 4,701 hold buffers (1.54% of cell area) | run C12 |
+| setup and hold after global routing and repair | no negative slack | +0.1 ps and +11.8 ps; -14.7 ps and +5.8 ps on G11 | run G12 (3e71231), global-route estimates |
 | setup with extracted parasitics, every mode and corner | no negative slack | -30.0 ps at SS in func, 33 of 61,809 endpoints, TNS -0.387 ns (miss); every other mode and corner met; on E13, after the repair and a new route, -26.7 ps at SS in func, 33 endpoints, TNS -0.471 ns (miss), every other mode and corner met | runs F3 (R11) and F4 (E13) |
 | hold with extracted parasitics, every mode and corner | no negative slack | met at every corner in both modes on R11 and on E13 | runs F3 and F4 |
 | slew | at most 0.32 ns | 63 pins over at SS, 7 at TT, 9 at FF, worst 0.511 ns at a west pass-through stage (miss); every digital port has its buffer; on E13 12 pins over at SS, 1 at TT and 1 at FF, worst 0.377 ns (miss) | runs F3 (R11) and F4 (E13) |
@@ -106,7 +106,7 @@ views with a 10% derate and are estimates.
 | skew | at most 80 ps | 47.7 ps at the flops, 58.1 ps flops and macros together, 23.3 ps at the macros, at SS in both modes; 64.0 ps at the flops at FF | run F4, E13 with extracted parasitics (clock report and targets) |
 | skew among port registers | at most 80 ps | 31.8 ps at SS | run F4 (targets on E13) |
 | scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,931 flip-flops | CI flow at cbfb1fc (RTL 54c56b1) |
-| global route | no overflow | no overflow | runs G7, G8, G11 |
+| global route | no overflow | no overflow | runs G7, G8, G11, G12 |
 | detailed route | clean | no marker at the router's end on the floorplan with stacked banks 0.096 um apart; 3 markers at the macro joints of the flush floorplan (R11, E13) | run R12 (pass 7, 3e71231); runs R11, E13 |
 | routing check | no open, short or rule marker | no open or short; 3 M4 spacing markers at joints of stacked macros (miss) | run F3 on R11 |
 | equivalence, structure, crossings | pass | equivalence and structure pass (F4); crossings pass (F1) | runs F4, F1 |
