@@ -77,7 +77,7 @@ $(FLOW_OUT)/leaves.inputs:    STAGE_INPUTS   = $(FLOW_OUT)/5_route.odb flow/scri
                                                flow/scripts/clock_leaves.tcl
 
 $(FLOW_OUT)/repair.inputs:    $(FLOW_OUT)/5_leaves.odb
-$(FLOW_OUT)/repair.inputs:    STAGE_SETTINGS = $(shell openroad -version)
+$(FLOW_OUT)/repair.inputs:    STAGE_SETTINGS = $(shell openroad -version) REPAIR_ROUTE=$(REPAIR_ROUTE)
 $(FLOW_OUT)/repair.inputs:    STAGE_INPUTS   = $(FLOW_OUT)/5_leaves.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
                                                flow/sdc/txe_func.sdc flow/scripts/route_eco.tcl flow/scripts/route_repair.tcl
 
@@ -151,6 +151,7 @@ $(FLOW_OUT)/5_grt.odb: $(FLOW_OUT)/grt.inputs
 # 240 MB a thread of its memory followed the thread count, so the count is
 # chosen for time.
 ROUTE_THREADS ?= 14
+REPAIR_ROUTE  ?= changed
 
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/route.inputs
 	@mkdir -p $(FLOW_LOGS)
@@ -160,8 +161,9 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/route.inputs
 
 # Clock leaves slow at TT are split on the routed database, and the
 # changed nets get global routes. The repair then runs in a session of its
-# own on extracted parasitics, and the block is routed again in detail from
-# its guides (runs/route_repair.rst).
+# own on extracted parasitics, and the nets that it changed are routed in
+# detail around the wires of the rest; REPAIR_ROUTE=full routes the whole
+# block again from its guides instead (runs/route_repair.rst).
 $(FLOW_OUT)/5_leaves.odb: $(FLOW_OUT)/leaves.inputs
 	@mkdir -p $(FLOW_LOGS)
 	rm -f $@
@@ -171,7 +173,7 @@ $(FLOW_OUT)/5_leaves.odb: $(FLOW_OUT)/leaves.inputs
 $(FLOW_OUT)/5_repair.odb: $(FLOW_OUT)/repair.inputs
 	@mkdir -p $(FLOW_LOGS)
 	rm -f $@
-	set -o pipefail; FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/scripts/route_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_repair.log
+	set -o pipefail; FLOW_THREADS=$(ROUTE_THREADS) REPAIR_ROUTE=$(REPAIR_ROUTE) $(OPENROAD) -threads $(ROUTE_THREADS) flow/scripts/route_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_repair.log
 	test -s $@
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/fill.inputs

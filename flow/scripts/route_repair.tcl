@@ -4,7 +4,8 @@
 
 # The step reads 5_leaves.odb, the routed database with the clock leaves
 # split, repairs slew, capacitance, setup and hold on extracted parasitics,
-# routes the block again in detail from its guides and writes 5_repair.odb.
+# routes in detail the nets that it changed (or, with REPAIR_ROUTE=full,
+# the whole block from its guides) and writes 5_repair.odb.
 
 set script_dir [file dirname [file normalize [info script]]]
 set flow_dir   [file normalize [file join $script_dir .. .. build flow]]
@@ -107,21 +108,40 @@ elapsed "incremental global route"
 # Detailed route
 # =============================================================================
 
-# The router is not given the routed wires of the untouched nets. With
-# them in place on R11 it found 2.18 million violations 40% into its first
-# iteration and held 38 GB on 8 threads (run E12), and without the guides
-# put back it had stopped on a segmentation fault at 5.68 million (run E11).
-# Every signal wire is destroyed, and the block is routed again from its
-# guides: those of the first route for the untouched nets, and new ones for the
-# changed nets. The database before the route is kept as 5_repair_eco.odb.
+# REPAIR_ROUTE=changed (the default) routes only the nets without wires:
+# those that the leaf step or the repair changed. The router routes every
+# net that has guides, so the guides of the routed nets are set aside for
+# the route and put back after it, and their wires, with the router's patch
+# shapes, stay as they are. Without the patches, which an extraction in the
+# same session had removed, such a route reported some two million
+# violations at the vias of the wires that it kept (runs E12c and E14);
+# with them, a route of 20 nets on R11 showed none 20% into its first
+# iteration (run E15).
+#
+# REPAIR_ROUTE=full destroys every signal wire and routes the whole block
+# again from its guides, as E13 did; the repair's gain is then partly lost
+# to the new wires.
+set route_mode [expr {[info exists ::env(REPAIR_ROUTE)] ? $::env(REPAIR_ROUTE) : "changed"}]
+if {$route_mode ni {changed full}} {
+  error "route_repair: REPAIR_ROUTE must be changed or full, not $route_mode"
+}
+set set_aside [dict create]
 set destroyed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {$route_mode eq "full"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
+  } else {
+    dict set set_aside [$net getName] [guide_list $net]
+    $net clearGuides
   }
 }
-puts "route_repair: wires of $destroyed signal nets destroyed, the guides kept"
+puts "route_repair: route of $route_mode nets: wires of $destroyed nets destroyed,\
+ guides of [dict size $set_aside] routed nets set aside"
+# The database before the route is kept as 5_repair_eco.odb.
 write_db $flow_dir/5_repair_eco.odb
 elapsed "database before the route"
 
@@ -150,6 +170,32 @@ if {[file exists $drc_report]} {
 set routed_db $flow_dir/5_repair_routed.odb
 write_db $routed_db
 set route_db $routed_db
+
+# Every net that kept its wires must still have them, and every other
+# signal net with two pins or more must now have wires. The routed database
+# is written first, so that a failure here leaves it to be read.
+if {$route_mode eq "changed"} {
+  puts "route_repair: guides of [restore_guides $set_aside [dict create]] routed nets put back"
+}
+set lost 0
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    if {[dict exists $set_aside [$net getName]]} {
+      incr lost
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+}
+puts "route_repair: after the route, $lost kept nets without wires, $unrouted other nets without wires"
+if {$lost || $unrouted} {
+  error "route_repair: the route left nets without wires; its database is $routed_db"
+}
+
 extract_and_read
 set after [figures]
 
