@@ -151,7 +151,9 @@ $(FLOW_OUT)/5_grt.odb: $(FLOW_OUT)/grt.inputs
 # 240 MB a thread of its memory followed the thread count, so the count is
 # chosen for time.
 ROUTE_THREADS ?= 14
-REPAIR_ROUTE  ?= changed
+# A route of the changed nets alone stopped on a kept net's pin without an
+# access point (DRT-1231, run E18), so the whole block is routed again.
+REPAIR_ROUTE  ?= full
 
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/route.inputs
 	@mkdir -p $(FLOW_LOGS)
@@ -161,9 +163,9 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/route.inputs
 
 # Clock leaves slow at TT are split on the routed database, and the
 # changed nets get global routes. The repair then runs in a session of its
-# own on extracted parasitics, and the nets that it changed are routed in
-# detail around the wires of the rest; REPAIR_ROUTE=full routes the whole
-# block again from its guides instead (runs/route_repair.rst).
+# own on extracted parasitics, and the whole block is routed again in detail
+# from its guides; REPAIR_ROUTE=changed routes only the nets that the repair
+# changed, around the wires of the rest (runs/route_repair.rst, E18).
 $(FLOW_OUT)/5_leaves.odb: $(FLOW_OUT)/leaves.inputs
 	@mkdir -p $(FLOW_LOGS)
 	rm -f $@

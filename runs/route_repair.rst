@@ -175,3 +175,36 @@ repair_design                                   43 buffers in 29 nets, 9 cells r
 =============================================== ==========================================
 
 E17 was stopped in ``repair_design`` when the session's runs were ended, so it wrote no database.
+
+10. E18: a Route of the Changed Nets Alone on L5
+------------------------------------------------
+
+E18 is ``make gds`` at a193b04 in the main build folder, which resumed at the repair on L5's
+``5_leaves.odb`` with ``REPAIR_ROUTE=changed``: the guides of the 149,409 routed nets were set
+aside, their wires and patch shapes kept, and only the nets that the repair changed were to be
+routed. Its figures are given in the table below, with the flow's extraction before the repair
+and the resizer's estimates on the changed nets after it.
+
+=============================================== ==========================================
+figure                                          E18 on L5
+=============================================== ==========================================
+setup WNS, TNS at SS before repair              -8.5 ps, -0.019 ns, 11 endpoints
+slew pins over the limit before repair          57 (29 nets)
+repair_design                                   43 buffers in 29 nets, 9 cells resized
+setup repair                                    17 cells resized, 16 of them to a faster
+                                                threshold voltage; +10.4 ps estimated
+hold repair                                     192 buffers in one round, +12.0 ps estimated
+cells added, changed nets                       235, 510
+guides put back after the global route          17,823 untouched nets
+=============================================== ==========================================
+
+The router found access for every pin (``stdCellPinNoAp`` 0) and read 6,990 guides. One minute
+and 29 seconds into its first iteration it stopped with ``DRT-1231``: pin ``SE`` of
+``u_queue_context.queue_size_log2[1628]`` has no access point. That pin is on ``net27298``, a
+branch of the ``scan_en`` tree with 56 pins, which kept its wires and had no guide. No cell that
+the repair added or resized stands within 4 um of it, so the router took up a kept net that
+nothing had disturbed. E15's route of 20 nets on R11 had not met such a net in the 20% of its
+first iteration that it ran. A route of the changed nets alone therefore fails on this router once
+it reaches a kept net. ``mk/flow.mk`` now sets ``REPAIR_ROUTE=full``, and the repair routes the
+whole block again (run E19). The database before E18's route is kept outside the repository for
+a later trial with the guides of the kept nets in place.
