@@ -208,3 +208,39 @@ first iteration that it ran. A route of the changed nets alone therefore fails o
 it reaches a kept net. ``mk/flow.mk`` now sets ``REPAIR_ROUTE=full``, and the repair routes the
 whole block again (run E19). The database before E18's route is kept outside the repository for
 a later trial with the guides of the kept nets in place.
+
+11. T23: Threshold-Voltage Swaps on the Routed Database
+-------------------------------------------------------
+
+The kit draws the R, L and SL variants of each cell alike except for the threshold-voltage
+layers (``RVTN`` and ``RVTP`` against ``SLVTN`` and ``SLVTP``; the LEF views of ``AND2x2`` differ
+in those two lines and the names alone). A swap between them keeps every pin, so the routed wires
+and their extraction stay valid, and the routed database needs no new route.
+``flow/scripts/route_vt.tcl`` uses this: it runs the resizer's threshold-voltage move alone
+(``repair_timing -setup -sequence vt_swap``, 5 ps margin), then swaps the driver of each pin over
+its slew limit to its faster variant, in up to three rounds, and fails if any cell changed in any
+other way.
+
+Trial T23 ran a first version of the script on R12's ``5_route.odb`` (before the leaf step and the
+repair), with 2 threads in a folder of its own. That version swapped a driver once for each
+violating pin that it drives, which the script now does once a round. Its figures, from the flow's
+extraction of R12, are given in the table below.
+
+=============================================== ============== ==============
+figure                                          before         after
+=============================================== ============== ==============
+setup WNS at SS                                 -8.5 ps        +6.0 ps
+setup TNS at SS                                 -0.019 ns      0
+endpoints failing setup                         5              0
+hold WNS at FF                                  +4.5 ps        +4.5 ps
+slew pins over 0.32 ns                          57             24
+cells swapped (5 for setup)                                    25
+run time, extraction included                                  703 s
+=============================================== ============== ==============
+
+The five setup swaps were on the paths into ``u_desc_cache.s1_match`` and
+``u_scheduler.flight1_size_group``. Of the 24 slew pins left, the worst are the ``D`` pins of
+``u_passthrough.west_stage[240:243]`` (394 ps at bit 241), buffers of the placement stage
+(``place21052`` and its neighbours, 384 ps), and the ``QN`` outputs of
+``u_desc_cache.result_descriptor`` flops, whose scan flip-flops are not open to the resizer, so
+their drivers have no swap. The repair's ``repair_design`` deals with those before this step.

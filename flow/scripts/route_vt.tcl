@@ -1,0 +1,200 @@
+# =============================================================================
+# route_vt.tcl   Threshold-voltage swaps on the routed database
+# =============================================================================
+
+# The step reads 5_repair.odb, the repaired and routed database, and closes
+# what is left of setup and slew by swapping cells to a faster threshold
+# voltage. The kit draws each cell's R, L and SL variants alike but for the
+# threshold-voltage layers, so a swap keeps every pin and every routed wire,
+# and the database needs no new route. The extraction of the wires stays
+# valid, and only the pin capacitances of the swapped cells change. The step
+# writes 5_vt.odb.
+
+set script_dir [file dirname [file normalize [info script]]]
+set flow_dir   [file normalize [file join $script_dir .. .. build flow]]
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+  set flow_dir [file normalize $::env(FLOW_BUILD_DIR)]
+}
+
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+set start [clock seconds]
+proc elapsed {step} {
+  puts [format "%s: %-28s %6d s" $::eco_stage $step [expr {[clock seconds] - $::start}]]
+}
+set eco_stage route_vt
+set eco_spef  5_vt.spef
+
+# VT_DB names another routed database, for a trial.
+set route_db $flow_dir/5_repair.odb
+if {[info exists ::env(VT_DB)]} {
+  set route_db [file normalize $::env(VT_DB)]
+}
+set out_db $flow_dir/5_vt.odb
+if {[info exists ::env(VT_OUT)]} {
+  set out_db [file normalize $::env(VT_OUT)]
+}
+
+read_db $route_db
+source $script_dir/common.tcl
+source $script_dir/route_eco.tcl
+extract_and_read
+elapsed "extraction"
+
+set before [figures]
+puts "route_vt: before the swaps $before"
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# =============================================================================
+# Variants
+# =============================================================================
+
+# Each cell's faster variant has the same name with _R turned into _L and _L
+# into _SL. A swap must keep the cell's outline and pins, which is checked
+# on the LEF views, and the faster cell must be allowed to the resizer.
+proc faster_master {master} {
+  set name [$master getName]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base vt]} {
+    return NULL
+  }
+  set next [dict get {R L L SL} $vt]
+  set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+  if {$faster eq "NULL"} {
+    return NULL
+  }
+  if {[$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  set cell [get_lib_cells -quiet */[$faster getName]]
+  if {[llength $cell] == 0} {
+    return NULL
+  }
+  if {[get_property [lindex $cell 0] dont_use]} {
+    return NULL
+  }
+  return $faster
+}
+
+# =============================================================================
+# Setup
+# =============================================================================
+
+# The resizer's own threshold-voltage move alone, aiming 5 ps above zero,
+# since sign-off extracts the same wires with the same rules.
+set vt_margin 5
+repair_timing -setup -sequence vt_swap -setup_margin $vt_margin -repair_tns 100 -verbose
+elapsed "setup swaps"
+
+# =============================================================================
+# Slew
+# =============================================================================
+
+# The driver of each pin over its slew limit is swapped to its faster
+# variant, in rounds while any driver can still be swapped.
+proc slew_pins {} {
+  tee -variable text -quiet {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set slew_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers [dict create]
+  foreach name [lsort -unique [slew_pins]] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set swapped 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set faster [faster_master [$inst getMaster]]
+    if {$faster ne "NULL"} {
+      replace_cell [get_cells $name] [$faster getName]
+      incr swapped
+    }
+  }
+  puts [format "route_vt: slew round %d, %d of %d drivers swapped, %d pins over" \
+    $round $swapped [dict size $drivers] [llength [slew_pins]]]
+  incr slew_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+elapsed "slew swaps"
+
+# =============================================================================
+# Check and write
+# =============================================================================
+
+# Every change must be a swap between variants of one cell; any other
+# change would leave the routed wires behind.
+set swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    error "route_vt: $name was added"
+  }
+  set old [dict get $masters $name]
+  set new [[$inst getMaster] getName]
+  if {$old ne $new} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_base
+    regsub {_ASAP7_75t_(R|L|SL)$} $new {} new_base
+    if {$old_base ne $new_base} {
+      error "route_vt: $name changed from $old to $new"
+    }
+    incr swaps
+  }
+}
+if {[llength [$block getInsts]] != [dict size $masters]} {
+  error "route_vt: cells were removed"
+}
+
+write_db $out_db
+set after [figures]
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} \
+  > $report_dir/5_vt_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 > $report_dir/5_vt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_vt_electrical.rpt
+
+set summary {}
+foreach {key label unit} {
+  setup_wns "setup WNS (slow)"    ps
+  setup_tns "setup TNS (slow)"    ps
+  hold_wns  "hold WNS (fast)"     ps
+  hold_tns  "hold TNS (fast)"     ps
+  slews     "slew violations"     pins
+  caps      "capacitance violations" pins
+} {
+  lappend summary [format "%-24s %10.1f %10.1f %s" $label [dict get $before $key] [dict get $after $key] $unit]
+}
+lappend summary \
+  [format "%-24s %10d" "cells swapped"      $swaps] \
+  [format "%-24s %10d" "swaps for slew"     $slew_swaps] \
+  [format "%-24s %10d s" "run time"         [expr {[clock seconds] - $start}]]
+set summary_file [open $report_dir/5_vt_summary.txt w]
+puts $summary_file [format "%-24s %10s %10s" "" before after]
+puts $summary_file [join $summary \n]
+close $summary_file
+puts [join $summary \n]
