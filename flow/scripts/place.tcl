@@ -81,38 +81,12 @@ repair_tie_fanout -separation 1 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0
 repair_tie_fanout -separation 1 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 
 # =============================================================================
-# Global placement
+# Port registers
 # =============================================================================
 
-# The target density takes a tenth of the room left above the uniform
-# density. A quarter packed the logic to 60 to 80% of its tiles once the
-# tree and hold buffers were in, and the router could not clear them.
-set uniform [gpl::get_global_placement_uniform_density]
-set density [expr {$uniform + 0.10 * (1.0 - $uniform)}]
-puts [format "place: uniform density %.3f, target density %.3f" $uniform $density]
-
-global_placement -timing_driven -routability_driven -density $density
-
-# =============================================================================
-# Ring port registers
-# =============================================================================
-
-# The soft blockage over the central channel keeps the placer out of it, so
-# the registers on ring_in and ring_out were pushed as far as the east
-# column of the macro band, and one ring_clk leaf spanned 90 um. They are
-# moved down the channel beside their ports, where the ring clock has its
-# own small tree, and detailed placement legalises them there.
-set block       [ord::get_db_block]
-set core_bottom [[$block getCoreArea] yMin]
-set ring_flops  {}
-foreach bterm [$block getBTerms] {
-  if {![string match {ring_in*} [$bterm getName]] && ![string match {ring_out*} [$bterm getName]]} {
-    continue
-  }
-  set port_box [[lindex [$bterm getBPins] 0] getBBox]
-  set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-
-  # Through buffers and inverters to the register
+# The register on a port, found through buffers and inverters: the one that
+# an input drives, or the one that drives an output.
+proc port_register {bterm} {
   set net   [$bterm getNet]
   set flops {}
   for {set depth 0} {$depth < 4 && [llength $flops] == 0 && $net ne "NULL"} {incr depth} {
@@ -147,8 +121,121 @@ foreach bterm [$block getBTerms] {
   if {[llength $flops] != 1} {
     error "place: port [$bterm getName] reaches [llength $flops] registers"
   }
-  set flop [lindex $flops 0]
-  $flop setLocation [expr {$port_x - [[$flop getMaster] getWidth] / 2}] $core_bottom
+  return [lindex $flops 0]
+}
+
+proc pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# =============================================================================
+# Pass-through stages
+# =============================================================================
+
+# Stage 1 of the pass-through stands in the west column and stage 2 in the
+# east column (plan section 7.4), each register in the free row nearest its
+# pin, and the global placement takes them as fixed. Left to the placer, the
+# stages spread over the core: in R12, 306 of the 576 registers of stage 1
+# stood by the east edge, and the wire from a pin's buffer to its register
+# ran up to 197 um, which gave the worst slew pins of R11 and R12 and the
+# port nets of 22 to 31 fF that the hand-off models do not follow.
+set block       [ord::get_db_block]
+set core        [$block getCoreArea]
+set site_width  [[lindex [$block getRows] 0] getSite]
+set site_width  [$site_width getWidth]
+set pass_flops  {}
+foreach {pattern side} {pass_in* west pass_out* east} {
+  # Rows that reach the column, by their lower edge
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {($side eq "west" && [$box xMin] <= [$core xMin] + $site_width) ||
+        ($side eq "east" && [$box xMax] >= [$core xMax] - $site_width)} {
+      dict set rows [$box yMin] [list [$row getOrient] [$box xMin] [$box xMax]]
+    }
+  }
+  set row_ys [lsort -integer [dict keys $rows]]
+  if {[llength $row_ys] == 0} {
+    error "place: no row reaches the $side column"
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  # Registers in the order of their pins, each in the nearest row above the
+  # row of the one before
+  set order {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend order [list [lindex [pin_centre $bterm] 1] [port_register $bterm]]
+    }
+  }
+  set last -1
+  foreach entry [lsort -integer -index 0 $order] {
+    lassign $entry pin_y flop
+    set index 0
+    while {$index < [llength $row_ys] - 1 && [lindex $row_ys [expr {$index + 1}]] <= $pin_y - $row_height / 2} {
+      incr index
+    }
+    if {$index <= $last} {
+      set index [expr {$last + 1}]
+    }
+    if {$index >= [llength $row_ys]} {
+      error "place: the $side column has no row left for [$flop getName]"
+    }
+    set last  $index
+    set row_y [lindex $row_ys $index]
+    lassign [dict get $rows $row_y] orient row_left row_right
+    set width [[$flop getMaster] getWidth]
+    # One site in from the tap that ends each row
+    if {$side eq "west"} {
+      set x [expr {max($row_left, [$core xMin]) + 2 * $site_width}]
+    } else {
+      set x [expr {min($row_right, [$core xMax]) - 2 * $site_width - $width}]
+      set x [expr {$x - ($x - $row_left) % $site_width}]
+    }
+    $flop setOrient $orient
+    $flop setLocation $x $row_y
+    $flop setPlacementStatus FIRM
+    lappend pass_flops $flop
+  }
+}
+puts "place: [llength $pass_flops] pass-through registers in their columns"
+
+# =============================================================================
+# Global placement
+# =============================================================================
+
+# The target density takes a tenth of the room left above the uniform
+# density. A quarter packed the logic to 60 to 80% of its tiles once the
+# tree and hold buffers were in, and the router could not clear them.
+set uniform [gpl::get_global_placement_uniform_density]
+set density [expr {$uniform + 0.10 * (1.0 - $uniform)}]
+puts [format "place: uniform density %.3f, target density %.3f" $uniform $density]
+
+global_placement -timing_driven -routability_driven -density $density
+
+# The pass-through registers are legalised with the rest from here on.
+foreach flop $pass_flops {
+  $flop setPlacementStatus PLACED
+}
+
+# =============================================================================
+# Ring port registers
+# =============================================================================
+
+# The soft blockage over the central channel keeps the placer out of it, so
+# the registers on ring_in and ring_out were pushed as far as the east
+# column of the macro band, and one ring_clk leaf spanned 90 um. They are
+# moved down the channel beside their ports, where the ring clock has its
+# own small tree, and detailed placement legalises them there.
+set core_bottom [[$block getCoreArea] yMin]
+set ring_flops  {}
+foreach bterm [$block getBTerms] {
+  if {![string match {ring_in*} [$bterm getName]] && ![string match {ring_out*} [$bterm getName]]} {
+    continue
+  }
+  set flop [port_register $bterm]
+  $flop setLocation [expr {[lindex [pin_centre $bterm] 0] - [[$flop getMaster] getWidth] / 2}] $core_bottom
   $flop setPlacementStatus PLACED
   lappend ring_flops $flop
 }
