@@ -80,6 +80,7 @@ L5  R12, leaf step at c2c9ae7      leaves                                       
 E17 L5, repair                     repair    -8.5 ps   -0.019 ns -3.7 ps           stopped
 E18 L5, repair, changed nets only  repair    -8.5 ps   -0.019 ns -3.7 ps           DRT-1231
 T23 R12, threshold-voltage swaps   vt swap   +6.0 ps   0.0 ns    +4.5 ps           not run
+P13 P12's floorplan, pass columns  detailed  -26.2 ps  -0.120 ns -9.2 ps           not run 36,785 (58%) 139,443
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -135,7 +136,9 @@ R12 and c2c9ae7 for the steps after it; R12 ends with no marker, and E17, whose 
 before its repair, was stopped in ``repair_design``. E18 is ``make gds`` at a193b04 in the main build
 folder on L5 with the route of the changed nets alone; its router stopped on a kept net's pin
 without an access point (``route_repair.rst``, section 10), and its figures are from before its repair. T23 is a trial of ``route_vt.tcl`` on R12's routed database in a
-folder of its own, with the flow's extraction (``route_repair.rst``, section 11). F4 is ``make signoff``
+folder of its own, with the flow's extraction (``route_repair.rst``, section 11). P13 is a placement
+trial with the pass-through stages in their columns, 3 threads, in a folder of its own
+(``pass_columns.rst``). F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing
 trials W1 to W15 on cuts of R10's placement, which are not flow runs and have no row, and the

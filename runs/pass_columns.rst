@@ -1,0 +1,60 @@
+Pass-through Columns
+====================
+
+The plan puts stage 1 of the pass-through in a column along the west edge and stage 2 in one along
+the east edge (plan section 7.4). Until pass 8 the placer was free to put both stages anywhere,
+and it spread them over the core. Placement now puts each register in its column, in the row
+nearest its pin, and keeps it there through global placement. The placement of the present
+netlist improves from -71.7 to -26.2 ps of setup WNS at SS (trial P13 against P12).
+
+1. Cause
+--------
+
+The worst slew pin of R11 and R12 was the ``D`` pin of ``u_passthrough.west_stage[241]`` (0.511
+ns on R11 and 0.394 ns on R12 with the flow's extraction, run T23). A query of R12 after T23 found
+that register at x = 289.7 um, by the east edge, with the buffer of its port ``pass_in[241]`` at x =
+92.8 um and 197 um of wire between them. The x positions of the 1,152 pass-through registers of
+R12 are given in the table below.
+
+=================================== ============= ===============================================
+registers                           count         place
+=================================== ============= ===============================================
+stage 1 (``west_stage``)            576           12 within 10 um of the west edge, 306 in the 10
+                                                  um by the east edge, the rest spread between
+stage 2 (``pass_out``)              576           spread over the core width
+=================================== ============= ===============================================
+
+The same long nets explain the port nets of 22 to 31 fF on ``pass_in`` bits, against a median of
+3.4 fF, at which the hand-off models miss flat port timing by more than 10 ps (run F4).
+
+2. Placement of the Columns
+---------------------------
+
+``flow/scripts/place.tcl`` finds the register on each ``pass_in`` and ``pass_out`` port through
+buffers and inverters, as it does for the ring ports. The registers of each column are taken in
+the order of their pins' heights, and each goes to the nearest row that reaches the column, above
+the row of the one before, two sites in from the tap that ends the row. They are fixed (``FIRM``)
+through global placement and are then legalised with the other cells. Pins stand 0.336 or 0.384
+um apart and rows 0.270 um, so every register gets the row at its pin's height or the next one.
+
+Trial P13 ran the script with 3 threads in a folder of its own on P12's floorplan, with the same
+netlist. Its figures against P12 (``make place`` at 3e71231, 8 threads) are given in the table
+below, with placement parasitics and ideal clocks.
+
+=============================================== ============== ==============
+figure                                          P12            P13
+=============================================== ============== ==============
+setup WNS at SS after global placement          -194.9 ps      -197.5 ps
+setup TNS at SS after global placement          -8.29 ns       -4.21 ns
+setup WNS at SS, placed                         -71.7 ps       -26.2 ps
+setup TNS at SS, placed                         -2.31 ns       -0.120 ns
+hold WNS at FF, placed, ideal clocks            -8.0 ps        -9.2 ps
+slew pins over 0.32 ns, placed                  40             77
+standard cells                                  139,331        139,443
+SLVT share                                                     7.7%
+=============================================== ============== ==============
+
+Of P13's 77 slew pins, 35 are the ``SE`` pins of ``u_ring_node.incoming`` and 8 those of
+``u_ring_node.ring_out`` (up to 628 ps), on the ``scan_en`` tree, which the tree and global-route
+stages repair again with its case analysis lifted; the rest are spread. Pass 8 runs the stages
+from placement with the committed script (P14 onwards).
