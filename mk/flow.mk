@@ -15,7 +15,7 @@ ORFS          := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DONT_USE_CELLS="$(FLOW_DONT_USE)"
 OPENROAD      := openroad -no_init -exit
 
-.PHONY: synth floorplan gpl place cts grt drt route-leaves route-repair route gds FORCE
+.PHONY: synth floorplan gpl place cts grt drt route-leaves route-repair route-vt route gds FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -26,6 +26,7 @@ grt:       $(FLOW_OUT)/5_grt.odb
 drt:       $(FLOW_OUT)/5_route.odb
 route-leaves: $(FLOW_OUT)/5_leaves.odb
 route-repair: $(FLOW_OUT)/5_repair.odb
+route-vt:  $(FLOW_OUT)/5_vt.odb
 route:     $(FLOW_OUT)/6_final.odb
 gds:       $(FLOW_OUT)/6_final.gds
 
@@ -81,9 +82,14 @@ $(FLOW_OUT)/repair.inputs:    STAGE_SETTINGS = $(shell openroad -version) REPAIR
 $(FLOW_OUT)/repair.inputs:    STAGE_INPUTS   = $(FLOW_OUT)/5_leaves.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
                                                flow/sdc/txe_func.sdc flow/scripts/route_eco.tcl flow/scripts/route_repair.tcl
 
-$(FLOW_OUT)/fill.inputs:      $(FLOW_OUT)/5_repair.odb
+$(FLOW_OUT)/vt.inputs:        $(FLOW_OUT)/5_repair.odb
+$(FLOW_OUT)/vt.inputs:        STAGE_SETTINGS = $(shell openroad -version)
+$(FLOW_OUT)/vt.inputs:        STAGE_INPUTS   = $(FLOW_OUT)/5_repair.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
+                                               flow/sdc/txe_func.sdc flow/scripts/route_eco.tcl flow/scripts/route_vt.tcl
+
+$(FLOW_OUT)/fill.inputs:      $(FLOW_OUT)/5_vt.odb
 $(FLOW_OUT)/fill.inputs:      STAGE_SETTINGS = $(shell openroad -version)
-$(FLOW_OUT)/fill.inputs:      STAGE_INPUTS   = $(FLOW_OUT)/5_repair.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
+$(FLOW_OUT)/fill.inputs:      STAGE_INPUTS   = $(FLOW_OUT)/5_vt.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
                                                flow/scripts/fill.tcl
 
 $(FLOW_OUT)/gds.inputs:       $(FLOW_OUT)/6_final.odb
@@ -176,6 +182,15 @@ $(FLOW_OUT)/5_repair.odb: $(FLOW_OUT)/repair.inputs
 	@mkdir -p $(FLOW_LOGS)
 	rm -f $@
 	set -o pipefail; FLOW_THREADS=$(ROUTE_THREADS) REPAIR_ROUTE=$(REPAIR_ROUTE) $(OPENROAD) -threads $(ROUTE_THREADS) flow/scripts/route_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_repair.log
+	test -s $@
+
+# What setup and slew the repair leaves is closed by swapping cells to a
+# faster threshold voltage, which keeps every pin and wire, so the routed
+# database needs no new route (runs/route_repair.rst).
+$(FLOW_OUT)/5_vt.odb: $(FLOW_OUT)/vt.inputs
+	@mkdir -p $(FLOW_LOGS)
+	rm -f $@
+	set -o pipefail; FLOW_THREADS=4 $(OPENROAD) -threads 4 flow/scripts/route_vt.tcl 2>&1 | tee $(FLOW_LOGS)/5_vt.log
 	test -s $@
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/fill.inputs

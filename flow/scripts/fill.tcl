@@ -10,8 +10,8 @@ if {[info exists ::env(FLOW_BUILD_DIR)]} {
 
 set_thread_count 4
 
-# The repaired database, whose changed nets are routed again.
-read_db $flow_dir/5_repair.odb
+# The routed database after the repair and the threshold-voltage swaps.
+read_db $flow_dir/5_vt.odb
 source $script_dir/common.tcl
 
 # Filler cells carry only the M1 rails, so they go in after routing. The
