@@ -244,3 +244,49 @@ The five setup swaps were on the paths into ``u_desc_cache.s1_match`` and
 (``place21052`` and its neighbours, 384 ps), and the ``QN`` outputs of
 ``u_desc_cache.result_descriptor`` flops, whose scan flip-flops are not open to the resizer, so
 their drivers have no swap. The repair's ``repair_design`` deals with those before this step.
+
+12. E19: the Repair on L5 with a Full Route
+-------------------------------------------
+
+E19 is ``make gds ROUTE_THREADS=12 REPAIR_ROUTE=full`` at a193b04 in the main build folder, on L5
+(the leaf step on R12). Its repair made the same changes as E18's (section 10): 235 cells added,
+25 resized, 510 nets changed. The block was then routed again in full from its guides on 12
+threads. The router's markers by iteration were 51,342, 7,701, 5,957, 168, 1, 1 and 0, in 59 min
+54 s of routing at a peak of 35.4 GB; the step took 5,874 s in all. Its figures, from the flow's
+extraction of the new route, are given in the table below.
+
+=============================================== ============== ==============
+figure                                          before repair  after route
+=============================================== ============== ==============
+setup WNS at SS                                 -8.5 ps        -0.4 ps
+setup TNS at SS                                 -0.019 ns      -0.0004 ns
+hold WNS at FF                                  -3.7 ps        +8.5 ps
+slew pins over 0.32 ns                          57             3
+router markers                                                 0
+=============================================== ============== ==============
+
+The three slew pins left are ``place19286/A`` (340 ps), ``_238031_/A2`` (339 ps) and
+``_238028_/Y`` (326 ps). The full route keeps most of the repair's gain on R12, where on R11 it
+gave back all of it (E13, section 6): R12 had much less to repair. ``make gds`` then went on to
+fill and stream E19 as it stood; the threshold-voltage step of section 11 came into the flow
+after it (E20).
+
+13. E20: the Threshold-Voltage Step on E19
+------------------------------------------
+
+E20 is ``make gds`` at ec2d89b, which added the step of section 11 to the flow (``route-vt``,
+``5_vt.odb``, which the fill stage now reads). It resumed at that step on E19's
+``5_repair.odb``, on 4 threads, and took 492 s, 394 s of them for the extraction. Its figures, from
+the flow's extraction of E19's wires, are given in the table below.
+
+=============================================== ============== ==============
+figure                                          E19            E20
+=============================================== ============== ==============
+setup WNS at SS                                 -0.4 ps        +6.3 ps
+setup TNS at SS                                 -0.0004 ns     0
+hold WNS at FF                                  +8.5 ps        +8.5 ps
+slew pins over 0.32 ns                          3              0
+cells swapped                                                  5 (3 for setup, 2 for slew)
+=============================================== ============== ==============
+
+The fill and the stream-out followed, and ``make signoff`` judges E20's GDS (run F5).
