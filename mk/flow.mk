@@ -85,7 +85,8 @@ $(FLOW_OUT)/repair.inputs:    STAGE_INPUTS   = $(FLOW_OUT)/5_leaves.odb flow/scr
 $(FLOW_OUT)/vt.inputs:        $(FLOW_OUT)/5_repair.odb
 $(FLOW_OUT)/vt.inputs:        STAGE_SETTINGS = $(shell openroad -version)
 $(FLOW_OUT)/vt.inputs:        STAGE_INPUTS   = $(FLOW_OUT)/5_repair.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
-                                               flow/sdc/txe_func.sdc flow/scripts/route_eco.tcl flow/scripts/route_vt.tcl
+                                               flow/sdc/txe_func.sdc flow/scripts/route_eco.tcl flow/scripts/route_vt.tcl \
+                                               flow/scripts/route_vt_apply.tcl
 
 $(FLOW_OUT)/fill.inputs:      $(FLOW_OUT)/5_vt.odb
 $(FLOW_OUT)/fill.inputs:      STAGE_SETTINGS = $(shell openroad -version)

@@ -7,8 +7,13 @@
 # voltage. The kit draws each cell's R, L and SL variants alike but for the
 # threshold-voltage layers, so a swap keeps every pin and every routed wire,
 # and the database needs no new route. The extraction of the wires stays
-# valid, and only the pin capacitances of the swapped cells change. The step
-# writes 5_vt.odb.
+# valid, and only the pin capacitances of the swapped cells change.
+#
+# The resizer destroys the wires of every net on a cell that it swaps (run
+# E20 lost those of 7 nets for 5 swaps), so this session only chooses the
+# swaps. route_vt_apply.tcl, in a session of its own, makes them on a fresh
+# copy of the routed database with the database's own master swap, which
+# keeps the wires, reads the same extraction, and writes 5_vt.odb.
 
 set script_dir [file dirname [file normalize [info script]]]
 set flow_dir   [file normalize [file join $script_dir .. .. build flow]]
@@ -149,7 +154,7 @@ elapsed "slew swaps"
 
 # Every change must be a swap between variants of one cell; any other
 # change would leave the routed wires behind.
-set swaps 0
+set swap_list {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
@@ -163,20 +168,35 @@ foreach inst [$block getInsts] {
     if {$old_base ne $new_base} {
       error "route_vt: $name changed from $old to $new"
     }
-    incr swaps
+    lappend swap_list [list $name $old $new]
   }
 }
 if {[llength [$block getInsts]] != [dict size $masters]} {
   error "route_vt: cells were removed"
 }
+set swaps [llength $swap_list]
+set swap_file $report_dir/5_vt_swaps.txt
+set handle [open $swap_file w]
+foreach swap $swap_list {
+  puts $handle $swap
+}
+close $handle
 
-write_db $out_db
-set after [figures]
-
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} \
-  > $report_dir/5_vt_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 > $report_dir/5_vt_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_vt_electrical.rpt
+set figures_file $report_dir/5_vt_after.txt
+file delete -force $out_db $figures_file
+set log $flow_dir/5_vt_apply.log
+if {[catch {exec env VT_DB=$route_db VT_SWAPS=$swap_file VT_OUT=$out_db VT_SPEF=$spef \
+              VT_FIGURES=$figures_file FLOW_BUILD_DIR=$flow_dir \
+              openroad -no_init -exit -threads 1 $script_dir/route_vt_apply.tcl >& $log} message]} {
+  error "route_vt: the swaps could not be applied, see $log: $message"
+}
+if {![file exists $out_db] || ![file exists $figures_file]} {
+  error "route_vt: route_vt_apply.tcl wrote no database or figures, see $log"
+}
+set handle [open $figures_file]
+set after [read $handle]
+close $handle
+elapsed "swaps applied"
 
 set summary {}
 foreach {key label unit} {
