@@ -271,22 +271,39 @@ gave back all of it (E13, section 6): R12 had much less to repair. ``make gds`` 
 fill and stream E19 as it stood; the threshold-voltage step of section 11 came into the flow
 after it (E20).
 
-13. E20: the Threshold-Voltage Step on E19
-------------------------------------------
+13. E20 and E21: the Threshold-Voltage Step on E19
+--------------------------------------------------
 
 E20 is ``make gds`` at ec2d89b, which added the step of section 11 to the flow (``route-vt``,
 ``5_vt.odb``, which the fill stage now reads). It resumed at that step on E19's
-``5_repair.odb``, on 4 threads, and took 492 s, 394 s of them for the extraction. Its figures, from
-the flow's extraction of E19's wires, are given in the table below.
+``5_repair.odb``, on 4 threads, and took 492 s, 394 s of them for the extraction. It swapped 5
+cells, 3 for setup and 2 for slew. The hand-off of ``make signoff`` on its GDS then stopped:
+``handoff_spef.tcl`` found 7 nets with pins and no wire (``_020379_``, ``_034320_``,
+``_056239_``, ``net17592``, ``net17593``, ``net17596``, ``net32607``). A query of the databases
+showed each of them routed in ``5_repair.odb`` and without wires in ``5_vt.odb``: they are the
+nets on the 5 swapped cells. A trial that swapped ``hold32624`` with the database's own
+``swapMaster`` in a session without the resizer kept the wires of both its nets, so the wires
+were destroyed by the resizer's swap, not by the database. ``make signoff`` was stopped after 5
+minutes.
+
+The step now chooses the swaps in its own session and lists them; ``route_vt_apply.tcl`` makes
+them in a session of its own on a fresh copy of ``5_repair.odb`` with ``swapMaster``, fails if
+any net's wires differ from those of the database it read, writes ``5_vt.odb``, and reads the same
+extraction for the figures. E21 is ``make gds`` at ca732b1 with that change. It made the same 5
+swaps, and every net kept its wires. Its figures, from the flow's extraction of E19's wires, are
+given in the table below.
 
 =============================================== ============== ==============
-figure                                          E19            E20
+figure                                          E19            E21
 =============================================== ============== ==============
 setup WNS at SS                                 -0.4 ps        +6.3 ps
 setup TNS at SS                                 -0.0004 ns     0
 hold WNS at FF                                  +8.5 ps        +8.5 ps
 slew pins over 0.32 ns                          3              0
 cells swapped                                                  5 (3 for setup, 2 for slew)
+run time                                                       744 s
 =============================================== ============== ==============
 
-The fill and the stream-out followed, and ``make signoff`` judges E20's GDS (run F5).
+The fill and the stream-out followed, and ``make signoff`` judges E21's GDS (run F5). The check
+of the wires in ``route_vt_apply.tcl`` has not yet been seen to fail on a bad input; E20's loss was
+found by the hand-off's own check of open nets.

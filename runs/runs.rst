@@ -81,7 +81,8 @@ E17 L5, repair                     repair    -8.5 ps   -0.019 ns -3.7 ps        
 E18 L5, repair, changed nets only  repair    -8.5 ps   -0.019 ns -3.7 ps           DRT-1231
 T23 R12, threshold-voltage swaps   vt swap   +6.0 ps   0.0 ns    +4.5 ps           not run
 E19 L5, repair, full route         repair    -0.4 ps   -0.000 ns +8.5 ps           0
-E20 E19, threshold-voltage swaps   vt swap   +6.3 ps   0.0 ns    +8.5 ps           0
+E20 E19, threshold-voltage swaps   vt swap   +6.3 ps   0.0 ns    +8.5 ps           7 open
+E21 E19, swaps kept on the wires   vt swap   +6.3 ps   0.0 ns    +8.5 ps           0
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -139,7 +140,8 @@ folder on L5 with the route of the changed nets alone; its router stopped on a k
 without an access point (``route_repair.rst``, section 10), and its figures are from before its repair. T23 is a trial of ``route_vt.tcl`` on R12's routed database in a
 folder of its own, with the flow's extraction (``route_repair.rst``, section 11). E19 is the repair on
 L5 with the full route, ``make gds`` at a193b04 with ``REPAIR_ROUTE=full`` (section 12 there), and E20
-the threshold-voltage step on it, ``make gds`` at ec2d89b (section 13 there). F4 is ``make signoff``
+the threshold-voltage step on it, ``make gds`` at ec2d89b, whose swaps left 7 nets without wires; E21 is
+the step again at ca732b1 with the swaps made by the database (section 13 there). F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing
 trials W1 to W15 on cuts of R10's placement, which are not flow runs and have no row, and the
@@ -148,8 +150,8 @@ first steps of the repair after routing on R10 are in ``route_study.rst``.
 2. Picture
 ----------
 
-``route.png`` shows the GDS of E20 (pass 7: R12 after the leaf step, the repair and the
-threshold-voltage step), filled, as ``make gds`` at ec2d89b streamed it: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
+``route.png`` shows the GDS of E21 (pass 7: R12 after the leaf step, the repair and the
+threshold-voltage step), filled, as ``make gds`` at ca732b1 streamed it: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
 M2, M3 and M6 are left out. ``place.png`` shows P8 after detailed placement, with the macro band
 along the south edge of the core across its width, the five channels between its columns and the completion queue's pin
 channel at the east end. Cells are grey, macro blockages blue and the M9 power straps red.
