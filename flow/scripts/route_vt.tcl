@@ -149,6 +149,65 @@ for {set round 1} {$round <= 3} {incr round} {
 elapsed "slew swaps"
 
 # =============================================================================
+# Clock leaves
+# =============================================================================
+
+# The specification allows 350 ps of clk insertion at SS, counted without
+# derates. The buffer that drives each register clock pin arriving later
+# than 347 ps is swapped to its faster variant, in rounds, so the latest
+# leaves of the tree arrive sooner while the rest keep their arrival. The
+# derates are lifted while the arrivals are read and restored with the
+# constraints after. E21 read 355.9 ps at the walk FIFO's leaves in the
+# hand-off's clock report.
+set insertion_aim 347.0
+proc late_leaves {aim} {
+  set worst   0.0
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e5} {
+      continue
+    }
+    set worst [expr {max($worst, $arrival)}]
+    if {$arrival > $aim} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  return [list $worst [dict keys $drivers]]
+}
+
+unset_timing_derate
+set clock_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [late_leaves $insertion_aim] worst drivers
+  set swapped 0
+  foreach name $drivers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set faster [faster_master [$inst getMaster]]
+    if {$faster ne "NULL"} {
+      replace_cell [get_cells $name] [$faster getName]
+      incr swapped
+    }
+  }
+  puts [format "route_vt: clock round %d, latest sink %.1f ps, %d of %d leaf drivers swapped" \
+    $round $worst $swapped [llength $drivers]]
+  incr clock_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+lassign [late_leaves $insertion_aim] worst drivers
+puts [format "route_vt: latest clock sink %.1f ps without derates, %d leaf drivers later than %.1f ps" \
+  $worst [llength $drivers] $insertion_aim]
+read_sdc $sdc_file
+elapsed "clock swaps"
+
+# =============================================================================
 # Check and write
 # =============================================================================
 
@@ -198,6 +257,11 @@ set after [read $handle]
 close $handle
 elapsed "swaps applied"
 
+# The swaps must not cost hold.
+if {[dict get $after hold_wns] < 0 && [dict get $after hold_wns] < [dict get $before hold_wns]} {
+  error "route_vt: the swaps take hold at FF from [dict get $before hold_wns] to [dict get $after hold_wns] ps"
+}
+
 set summary {}
 foreach {key label unit} {
   setup_wns "setup WNS (slow)"    ps
@@ -212,6 +276,7 @@ foreach {key label unit} {
 lappend summary \
   [format "%-24s %10d" "cells swapped"      $swaps] \
   [format "%-24s %10d" "swaps for slew"     $slew_swaps] \
+  [format "%-24s %10d" "swaps for the clock" $clock_swaps] \
   [format "%-24s %10d s" "run time"         [expr {[clock seconds] - $start}]]
 set summary_file [open $report_dir/5_vt_summary.txt w]
 puts $summary_file [format "%-24s %10s %10s" "" before after]
