@@ -58,3 +58,37 @@ Of P13's 77 slew pins, 35 are the ``SE`` pins of ``u_ring_node.incoming`` and 8 
 ``u_ring_node.ring_out`` (up to 628 ps), on the ``scan_en`` tree, which the tree and global-route
 stages repair again with its case analysis lifted; the rest are spread. Pass 8 runs the stages
 from placement with the committed script (P14 onwards).
+
+3. Pass 8: Tree and Global Route
+--------------------------------
+
+Pass 8 is ``make grt`` at 798f733 in a clone of its own, from P12's synthesis and floorplan, whose
+inputs are unchanged. P14 is its placement, C14 its tree and G14 its global route. Its figures
+against pass 7 are given in the table below, with placement parasitics through C14 and global-route
+estimates at G14.
+
+=============================================== ============== ==============
+figure                                          pass 7         pass 8
+=============================================== ============== ==============
+setup WNS at SS, placed (P12, P14)              -71.7 ps       -26.2 ps
+setup TNS at SS, placed                         -2.31 ns       -0.120 ns
+clk insertion at SS after the tree (C12, C14)   327.7 ps       310.3 ps
+clk skew at SS after the tree                   52.6 ps        36.4 ps
+worst clk pin slew at SS after the tree         48.4 ps        48.3 ps
+setup WNS at SS after the tree and repair       +0.7 ps        -13.4 ps
+hold WNS at FF after the tree and repair        +11.7 ps       +10.0 ps
+hold buffers after the tree (area share)        4,701 (1.54%)  6,811 (2.22%)
+setup WNS at SS after global route (G12, G14)   +0.1 ps        +2.9 ps
+hold WNS at FF after global route               +11.8 ps       +7.9 ps
+global-route overflow                           0              0
+total global-route wire length                  1,760,254 um   1,768,310 um
+slew pins over 0.32 ns after global route       0              57
+=============================================== ============== ==============
+
+C14's worst setup path runs from ``u_walker.tx_cmd_data[102]`` to the port ``scan_out[3]`` (-13.4
+ps), which the global-route stage repairs. The 2,110 more hold buffers are on the short paths
+from ``pass_in`` to stage 1, which now stand by their pins. The 57 slew pins of G14 are the ``SE``
+pins of ``u_ring_node.incoming`` and ``u_ring_node.ring_out`` (up to 941 ps) on the ``scan_en``
+tree: the global-route stage repairs with the case analysis of ``scan_en`` in place, so it leaves
+that net alone, and the repair after routing lifts it. Pass 8 is being routed (R14); its GDS and
+sign-off are not yet made.
