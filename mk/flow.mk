@@ -15,7 +15,7 @@ ORFS          := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DONT_USE_CELLS="$(FLOW_DONT_USE)"
 OPENROAD      := openroad -no_init -exit
 
-.PHONY: synth floorplan gpl place cts grt drt route-leaves route-repair route-vt route gds FORCE
+.PHONY: synth floorplan gpl place cts grt drt route-leaves route-repair route-vt route-vt-selftest route gds FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -193,6 +193,22 @@ $(FLOW_OUT)/5_vt.odb: $(FLOW_OUT)/vt.inputs
 	rm -f $@
 	set -o pipefail; FLOW_THREADS=4 $(OPENROAD) -threads 4 flow/scripts/route_vt.tcl 2>&1 | tee $(FLOW_LOGS)/5_vt.log
 	test -s $@
+
+# The wire check of route_vt_apply.tcl must fail once a net loses its wires:
+# a fault planted after the swaps destroys the wires of one net, and the
+# check must name one net and write no database.
+VT_SELFTEST := $(BUILD)/checks/route_vt_selftest
+
+route-vt-selftest:
+	rm -rf $(VT_SELFTEST)
+	mkdir -p $(VT_SELFTEST)
+	test -s $(FLOW_OUT)/reports/5_vt_swaps.txt && test -s $(FLOW_OUT)/5_vt.spef
+	! env VT_DB=$(FLOW_OUT)/5_repair.odb VT_SWAPS=$(FLOW_OUT)/reports/5_vt_swaps.txt VT_OUT=$(VT_SELFTEST)/cut.odb \
+	  VT_SPEF=$(FLOW_OUT)/5_vt.spef VT_FIGURES=$(VT_SELFTEST)/figures.txt FLOW_BUILD_DIR=$(VT_SELFTEST) VT_SELFTEST_CUT=1 \
+	  $(OPENROAD) -threads 1 flow/scripts/route_vt_apply.tcl > $(VT_SELFTEST)/cut.log 2>&1
+	grep -q 'the swaps changed the wires of 1 nets' $(VT_SELFTEST)/cut.log
+	test ! -e $(VT_SELFTEST)/cut.odb
+	@echo "route-vt-selftest: the wire check fails on the planted fault"
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/fill.inputs
 	@mkdir -p $(FLOW_LOGS)

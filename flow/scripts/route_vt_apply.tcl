@@ -72,6 +72,19 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
+# VT_SELFTEST_CUT plants a fault for the self-test of the check below: the
+# wires of the first routed net on the last swapped cell are destroyed.
+if {[info exists ::env(VT_SELFTEST_CUT)] && $swapped > 0} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "route_vt_apply: self-test: wires of [$net getName] destroyed"
+      break
+    }
+  }
+}
+
 set wires_after [wire_state]
 if {$wires_after ne $wires_before} {
   set lost [dict keys [dict filter $wires_after script {name wired} {
