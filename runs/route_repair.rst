@@ -307,3 +307,35 @@ run time                                                       744 s
 The fill and the stream-out followed, and ``make signoff`` judges E21's GDS (run F5). The check
 of the wires in ``route_vt_apply.tcl`` has not yet been seen to fail on a bad input; E20's loss was
 found by the hand-off's own check of open nets.
+
+14. E22: Swaps at the Latest Clock Leaves
+-----------------------------------------
+
+``make signoff`` on E21 (run F5) read 355.9 ps of ``clk`` insertion at SS at the flip-flops,
+against the specification's 350 ps, with 73.6 ps of skew, in the hand-off's clock report with
+every derate removed. A query of E21's clock arrivals put the latest sinks on four leaves of the
+fetch unit's walk FIFO (``clk_leaf_822``, ``827``, ``830`` and ``831``, each a
+``BUFx12f_ASAP7_75t_R``, entries 20 to 23).
+
+``route_vt.tcl`` now lifts the derates after the setup and slew swaps, reads the latest rise at
+every register clock pin, swaps the buffer that drives each pin later than 347 ps to its faster
+variant, in up to three rounds, and restores the constraints. It fails if the swaps leave hold
+at FF negative and worse than before. Trial E22 ran the step of c618ec6 on E19's ``5_repair.odb``
+in a folder of its own, filled it, and ran the hand-off's extraction, the clock report and the
+targets on it. Its figures are given in the table below; the swaps for setup and slew were those
+of E21.
+
+=============================================== ============== ==============
+figure                                          E21            E22
+=============================================== ============== ==============
+latest clk sink at SS, the step's own reading   355.9 ps       346.4 ps
+leaf drivers swapped                                           7, in one round
+setup WNS at SS, flow's extraction              +6.3 ps        +6.3 ps
+hold WNS at FF, flow's extraction               +8.5 ps        +8.5 ps
+clk insertion at SS, flops and macros           355.9 ps       346.4 ps
+clk skew at SS, flops and macros                73.6 ps        64.1 ps
+every item of the targets at the final database 4 fail         pass
+=============================================== ============== ==============
+
+The clock figures come from the clock report and the targets on each database with the hand-off's
+extraction (E21 from run F5). No GDS was streamed from E22 and no sign-off run has judged it.
