@@ -11,12 +11,11 @@ document gives what the tile needs to place, connect, time and power it. The beh
 ports is specified in the TXE Interface document, and the sizes and budgets come from the TXE
 Specification.
 
-The block is not signed off. The hand-off views were written by ``make handoff`` from route R10,
-the newest routed database. R10 holds the RTL of 9f43dc2 in the outline used before commit
-5ec80cb, and its layout is not clean (section 11). The outline, pins and grid of sections 2, 3,
-8 and 9 are those of the specification and of the present floorplan scripts, from which R10
-differs in its outline. Every figure names the run that gave it. Timing figures rest on the
-typical-only views of the SRAMs and are estimates.
+The block is not signed off (section 11). The hand-off views were written by ``make handoff``
+within ``make signoff`` of run F5, at commit ca732b1, from the database of run E21: pass 7, the
+present RTL placed with the stacked banks 0.096 um apart, routed with no router marker, repaired
+after routing and closed by threshold-voltage swaps. Every figure names the run that gave it.
+Timing figures rest on the typical-only views of the SRAMs and are estimates.
 
 The views are listed in the table below. ``make handoff`` writes them into ``build/handoff/``,
 and ``make clock-report`` adds the clock report there.
@@ -64,9 +63,6 @@ route on M1 to M7, and M8 and M9 carry only the supply. The pin map holds for th
 R0. The pass-through bus enters on the west edge and leaves on the east edge, so the block must
 not be mirrored about the y axis.
 
-R10 has the earlier outline of 322.002 x 202.770 um, and every position in its views differs from
-those below.
-
 3. Pin Map
 ==========
 
@@ -86,7 +82,7 @@ north  ``host_wr_*``, ``host_wack_*``          356   M5    x = 161.628 to 282.39
 east   ``tx_*``                                170   M6    y = 86.224 to 129.488    0.256        0.069 x 0.032
 east   ``pass_out[575:0]``                     576   M4    y = 2.316 to 199.644     0.336, 0.384 0.240 x 0.024
 west   ``pass_in[575:0]``                      576   M4    as ``pass_out``          0.336, 0.384 0.240 x 0.024
-west   ``scan_in[14:0]``, ``scan_out[14:0]``   30    M6    y = 89.296 to 196.624    section 7    0.240 x 0.032
+west   ``scan_in[14:0]``, ``scan_out[14:0]``   30    M6    y = 89.360 to 196.624    section 7    0.240 x 0.032
 west   ``scan_en``                             1     M6    y = 101.264                           0.240 x 0.032
 south  ``ring_in``, ``ring_out``,              76    M5    x = 176.796 to 191.196   0.192        0.024 x 0.084
        ``ring_clk``, ``ring_rst_n``,
@@ -134,36 +130,37 @@ minimum delay. The models hold no on-chip variation in their delays, so the top'
 to the ``txe`` cell as to any other cell. Their setup and hold values already hold the block's
 5% derates and must not be derated again.
 
-The worst port slack of R10 in func is given in the table below, from ``txe_ports.rpt``. The
-block columns are flat timing with the extracted parasitics and the committed SDC, one corner a
-session, as sign-off sets it up. The model columns come from a top that holds the models alone,
-with the same budgets, drivers, loads and derates. These figures are estimates.
+The worst port slack of E21 in func is given in the table below, from the port report of run F5
+(``txe_ports.rpt.failed``, section 11). The block columns are flat timing with the extracted
+parasitics and the committed SDC, one corner a session, as sign-off sets it up. The model columns
+come from a top that holds the models alone, with the same budgets, drivers, loads and derates.
+These figures are estimates.
 
 ====================== ============== ============== ============== ==============
 ports                  setup SS       setup SS       hold FF        hold FF
                        block (ps)     model (ps)     block (ps)     model (ps)
 ====================== ============== ============== ============== ==============
-``host_*`` in          88.1           92.4           -13.1          -15.9
-``host_*`` out         134.1          131.1          26.4           29.1
-``tx_*`` in            81.9           85.1           17.7           15.5
-``tx_*`` out           346.4          343.7          32.3           35.1
-``pass_*`` in          147.9          151.9          -1.1           -4.0
-``pass_*`` out         143.2          140.1          53.1           55.9
-``ring_*`` in          2126.6         2131.3         14.3           11.1
-``ring_*`` out         1917.5         1913.4         71.0           74.1
-``scan_*`` in          384.7          388.9          9.6            6.7
-``scan_*`` out         467.7          464.9          36.4           39.4
+``host_*`` in          79.6           81.2           8.4            8.4
+``host_*`` out         181.9          182.5          27.1           27.5
+``tx_*`` in            107.3          107.6          16.8           17.2
+``tx_*`` out           371.5          371.7          48.1           48.4
+``pass_*`` in          91.0           92.5           8.5            8.7
+``pass_*`` out         138.5          138.5          57.5           58.0
+``ring_*`` in          2178.5         2179.9         10.6           11.9
+``ring_*`` out         1909.1         1909.4         63.6           63.9
+``scan_*`` in          358.1          359.7          14.4           14.4
+``scan_*`` out         313.9          314.0          60.2           60.6
 ====================== ============== ============== ============== ==============
 
-Every port of R10 meets its setup budget at every corner in both modes. In func, hold at the
-inputs misses at FF on ``host_*`` (-13.1 ps) and ``pass_in`` (-1.1 ps), and at TT on ``host_*``
-(-5.3 ps). In shift, whose reference register is clocked about 10 ps later, only ``host_*`` misses
-hold, by 3.4 ps at FF, and setup has over 5.4 ns of slack.
+Every port of E21 meets its setup and hold budgets at every corner in both modes. The smallest
+hold slack at an input is 8.4 ps, on ``host_*`` at FF in func. In shift, whose reference register
+is clocked 3 to 11 ps later, setup has over 5.5 ns of slack.
 
-Outside ``pass_in`` the models agree with the block within 5.6 ps at every port, corner and
-mode, and at FF within 7.8 ps everywhere. At SS 10 bits of ``pass_in`` (3 at TT) differ by 10.5
-to 17.5 ps, the model having less setup slack and more hold slack. Their port nets carry 22 to
-31 fF, against a median of 3.4 fF. The model sees such a net as a lumped load on the top's
+Outside ``pass_in`` the models agree with the block within 5.7 ps at every port, corner and
+mode. At SS 111 of the 4,810 port slacks (67 at TT and 17 at FF) differ by more than 10 ps, all
+on bits of ``pass_in``, the model having less setup slack and more hold slack, by up to 30.8 ps
+at SS. In pass 7 the placer spread stage 1 of the pass-through over the core, so the port nets of
+these bits run up to 197 um to their registers (section 10). The model sees such a net as a lumped load on the top's
 driver, where flat timing has the driver's resistance in front of the wire, so the driver's delay
 reads too long. The hand-off check allows 10 ps and fails on these bits (section 11).
 
@@ -184,38 +181,44 @@ the centre of the core and ``ring_clk`` in the central channel. The tile balance
 against the insertion delay inside the block, which the timing models give on each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, without derates. The port budgets count from
 the reference arrival, the earliest and latest clock arrival at the register nearest the mean of
-all registers, with the derates. The reference arrivals count from the clock edge ahead of the SDC's port driver on
-the clock pin (a BUFx4_ASAP7_75t_R), so they include its delay, 19.8 to 24.8 ps at SS in the
-flat timing of R10. Both figures are given in the table below for R10.
+all registers, with the derates. The reference arrivals count from the clock edge ahead of the SDC's port driver on the clock pin (a
+BUFx4_ASAP7_75t_R), so they include its delay. Both figures are given in the table below for E21,
+from the models and the port report of run F5.
 
 ============ ======== =============================== ================================
 clock        corner   tree from the pin, min to max   reference arrival, func (shift)
 ============ ======== =============================== ================================
-``clk``      SS       312.0 to 447.2 ps               370.5 to 426.0 ps (383.1 to 436.1)
-``clk``      TT       230.3 to 343.8 ps               274.1 to 315.2 ps (286.3 to 324.8)
-``clk``      FF       183.5 to 284.7 ps               221.0 to 251.0 ps (230.7 to 262.3)
-``ring_clk`` SS       111.1 to 126.5 ps               123.5 to 141.6 ps
-``ring_clk`` TT       84.4 to 96.8 ps                 91.9 to 105.2 ps
-``ring_clk`` FF       69.0 to 80.1 ps                 74.2 to 85.1 ps
+``clk``      SS       265.1 to 349.9 ps               290.1 to 340.2 ps (292.5 to 343.7)
+``clk``      TT       195.2 to 274.6 ps               224.3 to 264.1 ps (232.3 to 271.5)
+``clk``      FF       154.6 to 240.7 ps               189.7 to 221.5 ps (200.2 to 232.6)
+``ring_clk`` SS       54.7 to 116.4 ps                90.4 to 106.9 ps
+``ring_clk`` TT       42.6 to 100.3 ps                77.0 to 90.4 ps
+``ring_clk`` FF       36.0 to 92.5 ps                 69.5 to 80.4 ps
 ============ ======== =============================== ================================
 
 Insertion and skew by sink group are given in the table below, in ps, from ``txe_clock.rpt`` of
-R10 in func. Shift gives the same figures. The arrivals are the latest rise at each sink with
-every derate removed, and they include the SDC's port driver. Port registers hold both
+E21 in func (run F5). Shift gives the same figures. The arrivals are the latest rise at each sink
+with every derate removed, and they include the SDC's port driver. Port registers hold both
 pass-through stages, and the other flip-flops are the rest. The specification's limits are 350
-ps of insertion and 80 ps of skew for ``clk`` at SS, flops and macros together, which R10 misses.
+ps of insertion and 80 ps of skew for ``clk`` at SS, flops and macros together. E21 meets the
+skew and misses the insertion by 5.9 ps, at the leaves of the fetch unit's walk FIFO.
 
 ========================== ======= ======================== ==================== ====================
 group                      sinks   SS, min to max (skew)    TT, max (skew)       FF, max (skew)
 ========================== ======= ======================== ==================== ====================
-other flip-flops           26,656  345.7 to 463.3 (117.6)   353.0 (97.8)         290.6 (86.6)
-port registers             2,294   372.1 to 458.8 (86.7)    350.1 (77.7)         288.8 (72.9)
-west pass-through stage    576     393.7 to 458.7 (65.0)    350.0 (56.3)         288.7 (52.1)
-east pass-through stage    576     404.5 to 458.8 (54.3)    350.1 (50.5)         288.8 (49.3)
-macro clock pins           20      331.9 to 451.2 (119.3)   335.3 (92.7)         269.3 (77.7)
-flops and macros           28,970  331.9 to 463.3 (131.4)   353.0 (110.5)        290.6 (99.0)
-``ring_clk``, every sink   169     128.4 to 140.0 (11.6)    104.5 (9.5)          84.8 (8.8)
+other flip-flops           27,380  282.3 to 355.9 (73.6)    278.5 (71.7)         243.7 (80.1)
+port registers             2,294   313.9 to 340.1 (26.2)    275.9 (40.4)         242.1 (50.5)
+west pass-through stage    576     314.5 to 339.7 (25.2)    274.1 (25.9)         241.3 (38.1)
+east pass-through stage    576     313.9 to 339.7 (25.7)    274.1 (25.0)         240.4 (36.3)
+macro clock pins           20      296.7 to 312.7 (16.0)    254.0 (23.7)         228.5 (36.6)
+flops and macros           29,694  282.3 to 355.9 (73.6)    278.5 (71.7)         243.7 (80.1)
+``ring_clk``, every sink   169     61.8 to 122.2 (60.4)     104.0 (56.7)         95.4 (55.5)
 ========================== ======= ======================== ==================== ====================
+
+The present scripts swap the drivers of the latest leaves to a faster threshold voltage after
+routing. On the same routed database that gives 346.4 ps of insertion and 64.1 ps of skew at SS
+for flops and macros together (trial E22, own clock report and targets), but no hand-off views
+have been written from it yet.
 
 6. Resets
 =========
@@ -247,27 +250,27 @@ Chains 0 to 14 run on ``clk``. Chain k takes the k-th of 15 bands of equal count
 so its ports stand at the height of its band on the west edge. Chain 15 runs on ``ring_clk`` and
 has its ports with the ring pins. No chain crosses a clock domain or needs a lockup latch. Shift
 runs both clocks at 10 ns with ``scan_en`` high, and every clock gate is then open. The chains are
-given in the table below, with the port positions of the present floorplan and the lengths of R10
-(``scan_chains.txt`` of its flow).
+given in the table below, with the pin centres and the lengths of E21 (``txe.lef`` and
+``scan_chains.txt`` of run F5).
 
 ====== ============= ==================== ==================== ====== =========
 chain  clock         scan_in (um)         scan_out (um)        flops  inverted
 ====== ============= ==================== ==================== ====== =========
-0      ``clk``       west, y = 89.296     west, y = 90.576     1,930  no
-1      ``clk``       west, y = 96.848     west, y = 98.128     1,930  no
-2      ``clk``       west, y = 104.400    west, y = 105.680    1,930  no
-3      ``clk``       west, y = 112.016    west, y = 113.296    1,930  no
-4      ``clk``       west, y = 119.568    west, y = 120.848    1,930  no
-5      ``clk``       west, y = 127.184    west, y = 128.464    1,930  no
-6      ``clk``       west, y = 134.736    west, y = 136.016    1,930  no
-7      ``clk``       west, y = 142.288    west, y = 143.568    1,930  no
-8      ``clk``       west, y = 149.904    west, y = 151.184    1,930  no
-9      ``clk``       west, y = 157.456    west, y = 158.736    1,930  no
-10     ``clk``       west, y = 165.008    west, y = 166.288    1,930  no
-11     ``clk``       west, y = 172.624    west, y = 173.904    1,930  no
-12     ``clk``       west, y = 180.176    west, y = 181.456    1,930  no
-13     ``clk``       west, y = 187.792    west, y = 189.072    1,930  no
-14     ``clk``       west, y = 195.344    west, y = 196.624    1,930  no
+0      ``clk``       west, y = 89.360     west, y = 90.640     1,979  yes
+1      ``clk``       west, y = 96.912     west, y = 98.192     1,979  yes
+2      ``clk``       west, y = 104.528    west, y = 105.808    1,979  yes
+3      ``clk``       west, y = 112.080    west, y = 113.360    1,979  yes
+4      ``clk``       west, y = 119.632    west, y = 120.912    1,978  no
+5      ``clk``       west, y = 127.248    west, y = 128.528    1,978  no
+6      ``clk``       west, y = 134.800    west, y = 136.080    1,978  no
+7      ``clk``       west, y = 142.352    west, y = 143.632    1,978  no
+8      ``clk``       west, y = 149.904    west, y = 151.184    1,978  no
+9      ``clk``       west, y = 157.520    west, y = 158.800    1,978  no
+10     ``clk``       west, y = 165.072    west, y = 166.352    1,978  no
+11     ``clk``       west, y = 172.624    west, y = 173.904    1,978  no
+12     ``clk``       west, y = 180.176    west, y = 181.456    1,978  no
+13     ``clk``       west, y = 187.792    west, y = 189.072    1,978  no
+14     ``clk``       west, y = 195.344    west, y = 196.624    1,978  no
 15     ``ring_clk``  south, x = 191.004   south, x = 191.196   169    yes
 ====== ============= ==================== ==================== ====== =========
 
@@ -341,48 +344,49 @@ are not in the abstract.
 neither reset changes it. Bit i of both buses stands at the same height, bit 0 at the south end,
 so the bus keeps the neighbour's bit order at both edges and tiles in a row meet pin to pin.
 
-Stage 1 stands in the west column of the core and stage 2 in the east column, each 6.048 um
-wide. In the present floorplan their centres are 312.8 um apart, which the wire between them
-crosses in a full cycle. At each edge the tile's wire and the neighbour's register path must fit
-in the 500 ps of section 4, counted from this block's reference arrival. In R10 the west stage is
-clocked 393.7 to 458.7 ps and the east stage 404.5 to 458.8 ps after the clock edge at SS
+The plan puts stage 1 in the west column of the core and stage 2 in the east column, each 6.048
+um wide, 312.8 um apart, which the wire between them crosses in a full cycle. In E21 the placer
+spread both stages over the core: of the 576 registers of stage 1, 12 stand within 10 um of the
+west edge and 306 by the east edge, so some ``pass_in`` nets run up to 197 um from the pin's
+buffer to the register. The present scripts put each register in its column, in the row at its
+pin's height (pass 8, ``runs/pass_columns.rst``); pass 8 has been placed and routed globally but
+has no hand-off views yet. At each edge the tile's wire and the neighbour's register path must fit
+in the 500 ps of section 4, counted from this block's reference arrival. In E21 the west stage is
+clocked 314.5 to 339.7 ps and the east stage 313.9 to 339.7 ps after the clock edge at SS
 (section 5).
 
 11. Known Limits and Listed Misses
 ==================================
 
 The block is not signed off. The misses that bear on integration are listed in the table below,
-each with its run. Those of F1 stand in ``signoff/pending``. R10 has had no sign-off run, and its
-figures come from the hand-off's own sessions.
+each with its run; each stands in ``signoff/pending``.
 
 ========================================= ================================================ ==============
 miss                                      figure against the limit                         run
 ========================================= ================================================ ==============
-setup with extracted parasitics, SS, func -56.9 ps at 85 endpoints, against 0              F1 on R9
-hold at the inputs, FF, func              -13.1 ps on ``host_*``, -1.1 ps on ``pass_in``   R10, flat
-slew                                      92 pins over 0.32 ns at SS, worst 0.453 ns       F1 on R9
-clock slew at TT                          80 pins over 60 ps, worst 181.65 ps              F1 on R9
-``clk`` insertion, flops and macros       482.1 ps at SS (463.3 ps in R10), against 350 ps F1, R10
-``clk`` skew, flops and macros            126.0 ps at SS (131.4 ps in R10), against 80 ps  F1, R10
-static drop on VDD                        6.24% (2.30% with the present grid), against 3%  F1, T6
-detailed routing                          68,832 router markers after one iteration        R10
-routing check, DRC and LVS                9,657 shorts, 17 DRC rules, 3,576 LVS shorts     F1 on R9
-final netlist against the RTL             86 registers differ, cause not found             F1 on R9
-sustained rate, 4 or more packets a grant 1.792 cycles a packet, against 1.5               bench, 54c56b1
+``clk`` insertion, flops and macros       355.9 ps at SS, against 350 ps; 346.4 ps after   F5 on E21;
+                                          the clock swaps of the present scripts           trial E22
+hand-off models against flat port timing  111 of 4,810 port slacks at SS apart by more     F5 on E21
+                                          than 10 ps, all on ``pass_in`` (section 4)
+sustained rate, 4 or more packets a grant 1.564 cycles a packet, against 1.5               bench
+starting utilization                      55.88%, against 54 +/- 1                         F5 (floorplan)
 ========================================= ================================================ ==============
+
+Setup and hold with extracted parasitics, slew, the kit's DRC deck, LVS and the final netlist
+against the RTL pass in run F5. F5's routing, clocks, power and IR checks had not ended when this
+was written, so section 8 gives the earlier runs' figures for the static drop.
 
 The hand-off views have limits of their own:
 
-- They come from R10 (RTL 9f43dc2, earlier outline), which has had no sign-off run. The present
-  RTL and scripts have not been routed yet.
-- The check of the models against the block fails at SS and TT on the ``pass_in`` bits of
-  section 4, whose port nets are long in R10, so ``make handoff`` ends in error with the report
-  kept as ``txe_ports.rpt.failed``. Every other view is written before the check.
-- Hold at the inputs misses in R10's flat timing at FF and TT (section 4).
+- They come from E21, the layout of pass 7. The present scripts place the pass-through stages in
+  their columns and swap the latest clock leaves (pass 8 and trial E22), which changes the port
+  nets of ``pass_in`` and the clock arrivals of sections 4 and 5.
+- The check of the models against the block fails on the ``pass_in`` bits of section 4, so
+  ``make handoff`` ends in error with the report kept as ``txe_ports.rpt.failed``. Every other
+  view is written before the check.
 - The kit ships one set of extraction rules, so the three SPEF files hold the same extraction,
   and every corner uses the macros' typical views.
 - The models hold a plain setup check on ``rst_n`` and ``ring_rst_n`` in place of the block's
   bound of section 6.
-- The models assume at each input the slew that the block's port driver gives there, at ``clk``
-  49.8 ps rising at SS, 33.2 ps at TT and 23.9 ps at FF. A tile clock with a slower edge adds
-  insertion delay that the models do not show.
+- The models assume at each input the slew that the block's port driver gives there. A tile clock
+  with a slower edge adds insertion delay that the models do not show.
