@@ -84,6 +84,23 @@ proc faster_master {master} {
   return $faster
 }
 
+# Swaps each named cell that has a faster variant, and gives the count.
+proc swap_faster {names} {
+  set swapped 0
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set faster [faster_master [$inst getMaster]]
+    if {$faster ne "NULL"} {
+      replace_cell [get_cells $name] [$faster getName]
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
 # =============================================================================
 # Setup
 # =============================================================================
@@ -127,18 +144,7 @@ for {set round 1} {$round <= 3} {incr round} {
       dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
     }
   }
-  set swapped 0
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set faster [faster_master [$inst getMaster]]
-    if {$faster ne "NULL"} {
-      replace_cell [get_cells $name] [$faster getName]
-      incr swapped
-    }
-  }
+  set swapped [swap_faster [dict keys $drivers]]
   puts [format "route_vt: slew round %d, %d of %d drivers swapped, %d pins over" \
     $round $swapped [dict size $drivers] [llength [slew_pins]]]
   incr slew_swaps $swapped
@@ -182,18 +188,7 @@ unset_timing_derate
 set clock_swaps 0
 for {set round 1} {$round <= 3} {incr round} {
   lassign [late_leaves $insertion_aim] worst drivers
-  set swapped 0
-  foreach name $drivers {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set faster [faster_master [$inst getMaster]]
-    if {$faster ne "NULL"} {
-      replace_cell [get_cells $name] [$faster getName]
-      incr swapped
-    }
-  }
+  set swapped [swap_faster $drivers]
   puts [format "route_vt: clock round %d, latest sink %.1f ps, %d of %d leaf drivers swapped" \
     $round $worst $swapped [llength $drivers]]
   incr clock_swaps $swapped
