@@ -108,20 +108,17 @@ elapsed "incremental global route"
 # Detailed route
 # =============================================================================
 
-# REPAIR_ROUTE=changed (the default) routes only the nets without wires:
-# those that the leaf step or the repair changed. The router routes every
-# net that has guides, so the guides of the routed nets are set aside for
-# the route and put back after it, and their wires, with the router's patch
-# shapes, stay as they are. Without the patches, which an extraction in the
-# same session had removed, such a route reported some two million
-# violations at the vias of the wires that it kept (runs E12c and E14);
-# with them, a route of 20 nets on R11 showed none 20% into its first
-# iteration (run E15).
+# REPAIR_ROUTE=full (the default) destroys every signal wire and routes the
+# whole block again from its guides, as E13 and E19 did; part of the
+# repair's gain can be lost to the new wires.
 #
-# REPAIR_ROUTE=full destroys every signal wire and routes the whole block
-# again from its guides, as E13 did; the repair's gain is then partly lost
-# to the new wires.
-set route_mode [expr {[info exists ::env(REPAIR_ROUTE)] ? $::env(REPAIR_ROUTE) : "changed"}]
+# REPAIR_ROUTE=changed routes only the nets without wires: those that the
+# leaf step or the repair changed. The router routes every net that has
+# guides, so the guides of the routed nets are set aside for the route and
+# put back after it, and their wires, with the router's patch shapes, stay
+# as they are. It stopped on a kept net's pin without an access point
+# (DRT-1231, run E18), so it is not used.
+set route_mode [expr {[info exists ::env(REPAIR_ROUTE)] ? $::env(REPAIR_ROUTE) : "full"}]
 if {$route_mode ni {changed full}} {
   error "route_repair: REPAIR_ROUTE must be changed or full, not $route_mode"
 }
@@ -139,7 +136,7 @@ foreach net [$block getNets] {
     $net clearGuides
   }
 }
-puts "route_repair: route of $route_mode nets: wires of $destroyed nets destroyed,\
+puts "route_repair: $route_mode route: wires of $destroyed nets destroyed,\
  guides of [dict size $set_aside] routed nets set aside"
 # The database before the route is kept as 5_repair_eco.odb.
 write_db $flow_dir/5_repair_eco.odb
