@@ -19,7 +19,7 @@ after global routing below comes from pass 7.
 The block is **not signed off**. The latest layout is pass 7 (E21): the present RTL, placed with
 the stacked banks 0.096 um apart, routed with no router marker, repaired after routing, routed
 again in full, and closed by threshold-voltage swaps that keep every wire
-(`runs/route_repair.rst`). `make signoff` on it at commit ca732b1 is run F5; the figures below
+(`runs/route_repair.rst`). `make signoff` on it at commit ca732b1 is run F5 (`runs/signoff_f5.rst`); the figures below
 name it. Timing figures rest on the typical-only SRAM views with a 10% derate and are estimates.
 The RTL is frozen at commit 506c4c6 (specification section 15); the fixes after it that keep its
 function are listed in `runs/place_p7.rst`, `runs/rate_t7.rst` and `runs/rate_avail.rst`.
