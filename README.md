@@ -16,13 +16,13 @@ The present scripts build pass 8: pass 7's flow with the pass-through stages in 
 columns and the clock-leaf swaps of trial E22. Pass 8 has no routed database yet, so every figure
 after global routing below comes from pass 7.
 
-The block is **not signed off**. The latest layout is pass 7 (E21): the present RTL, placed with
-the stacked banks 0.096 um apart, routed with no router marker, repaired after routing, routed
-again in full, and closed by threshold-voltage swaps that keep every wire
-(`runs/route_repair.rst`). `make signoff` on it at commit ca732b1 is run F5 (`runs/signoff_f5.rst`); the figures below
-name it. Timing figures rest on the typical-only SRAM views with a 10% derate and are estimates.
-The RTL is frozen at commit 506c4c6 (specification section 15); the fixes after it that keep its
-function are listed in `runs/place_p7.rst`, `runs/rate_t7.rst` and `runs/rate_avail.rst`.
+The block is **not signed off**. The latest layout is pass 7 (E21): the present RTL, placed with the
+stacked banks 0.096 um apart, routed with no router marker, repaired after routing, routed again in
+full, and closed by threshold-voltage swaps that keep every wire (`runs/route_repair.rst`). `make
+signoff` on it at commit ca732b1 is run F5 (`runs/signoff_f5.rst`); the figures below name it.
+Timing figures rest on the typical-only SRAM views with a 10% derate and are estimates. The RTL is
+frozen at commit 506c4c6 (specification section 15); the fixes after it that keep its function are
+listed in `runs/place_p7.rst`, `runs/rate_t7.rst` and `runs/rate_avail.rst`.
 
 Closed in F5:
 - setup and hold with extracted parasitics in both modes at every corner (worst setup +6.3 ps
