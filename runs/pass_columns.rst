@@ -90,5 +90,16 @@ ps), which the global-route stage repairs. The 2,110 more hold buffers are on th
 from ``pass_in`` to stage 1, which now stand by their pins. The 57 slew pins of G14 are the ``SE``
 pins of ``u_ring_node.incoming`` and ``u_ring_node.ring_out`` (up to 941 ps) on the ``scan_en``
 tree: the global-route stage repairs with the case analysis of ``scan_en`` in place, so it leaves
-that net alone, and the repair after routing lifts it. Pass 8 is being routed (R14); its GDS and
-sign-off are not yet made.
+that net alone, and the repair after routing lifts it.
+
+4. Pass 8: Detailed Route and Leaf Step
+---------------------------------------
+
+``make gds ROUTE_THREADS=10`` went on from G14 in the same clone, at 842fe9e for the route and
+the leaf step. R14, the detailed route, ends with no marker: its markers by iteration were 48,819,
+7,375, 5,705, 202, 10, 3, 3 and 0, in 1 h 2 min 34 s on 10 threads at a peak of 26.4 GB (R12:
+51,800 to 0 in 1 h 17 min on 14 threads). L15, the leaf step on it, split 4 leaves, after which
+the worst clock pin reads 54.5 ps at TT on estimates for the split nets, with none over 55 ps.
+Before its repair, R14 reads -25.9 ps of setup at SS (TNS -0.100 ns, 11 endpoints), +2.2 ps of
+hold at FF and 288 slew pins with the flow's extraction, most of them on the ``scan_en`` tree of
+section 3. The repair (E23) was running when this record was written.
