@@ -100,6 +100,6 @@ the leaf step. R14, the detailed route, ends with no marker: its markers by iter
 7,375, 5,705, 202, 10, 3, 3 and 0, in 1 h 2 min 34 s on 10 threads at a peak of 26.4 GB (R12:
 51,800 to 0 in 1 h 17 min on 14 threads). L15, the leaf step on it, split 4 leaves, after which
 the worst clock pin reads 54.5 ps at TT on estimates for the split nets, with none over 55 ps.
-Before its repair, R14 reads -25.9 ps of setup at SS (TNS -0.100 ns, 11 endpoints), +2.2 ps of
+Before the repair, L15's database reads -25.9 ps of setup at SS (TNS -0.100 ns, 11 endpoints), +2.2 ps of
 hold at FF and 288 slew pins with the flow's extraction, most of them on the ``scan_en`` tree of
 section 3. The repair (E23) was running when this record was written.
