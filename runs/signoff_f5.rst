@@ -11,9 +11,10 @@ macros' typical-only views and are estimates.
 ----------------
 
 The lines that the command had printed when this record was written are given below, without
-their times, with the notes that bear on the figures. The routing, clocks, power, IR, macros,
-placement, sdc, constrained and exceptions checks had not printed a line; the command was then
-running its audit of the constraints in mode func at SS, port by port.
+their times, with the notes that bear on the figures. The routing, IR, macros, constrained and
+exceptions checks had not printed a line; the command was then running its audit of the
+constraints in mode shift at SS, port by port, after that of mode func at SS, which took about
+1 h 30 min on one thread.
 
 .. code-block:: text
 
@@ -47,9 +48,15 @@ running its audit of the constraints in mode func at SS, port by port.
    PASS  corners      11 of 11 items passed
            note: one set of RC rules serves the slow and the fast corner
    PASS  grid         7 of 7 items passed
+   FAIL  clocks       16 of 17 items passed
+           fail pending/slew*: nothing fails under the pending row txe:clocks:slew*: remove the row
+   PASS  sdc          21 of 21 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  power        4 of 4 items passed
+           note: activity comes from a run without cell delays, so glitch power is left out
 
-The three failures are the pending rows of drc, slew and setup, under which nothing fails any
-more; the rows have since been removed. The command judged setup and hold with the extracted
+The four failures are the pending rows of drc, slew, setup and clock slew, under which nothing
+fails any more; the rows have since been removed. The command judged setup and hold with the extracted
 parasitics of E21 in both modes at every corner; its reports give the worst slacks in the table
 below.
 

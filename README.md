@@ -32,6 +32,8 @@ Closed in F5:
   LVS of every pin and port;
 - the final netlist against the RTL (rtl), equivalence, structure, crossings, gate-level runs,
   bench, coverage, mutants, grid, parasitics and corners;
+- clock propagation, sharp clock edges at every sink (clock slew) and port registers near the mean
+  arrival (clocks), the SDC against the specification (sdc), placement and power;
 - the own checks: scan shift through all 16 chains, no unknown control output after reset, clock
   skew at SS (73.6 ps against 80), and the port registers' clock spread.
 
@@ -48,8 +50,8 @@ Open:
   (R14) was running when this was written.
 - The sustained rate is 1.564 cycles a packet against 1.5 (three attempts, `runs/rate_attempt3.rst`),
   and starting utilization is 55.88% against 54 +/- 1 in the outline held since RTL freeze.
-- F5's routing, clocks, power, IR, macros, placement and constraint checks had not ended when
-  this was written; their rows below still give the earlier runs' figures.
+- F5's routing, IR, macros, constrained and exceptions checks had not ended when this was
+  written; their rows below still give the earlier runs' figures.
 
 Earlier passes and their records are listed in `runs/runs.rst`; section 1 there gives each run's
 commit and scripts.
@@ -90,14 +92,14 @@ views with a 10% derate and are estimates.
 | routing check | no open, short or rule marker | no open or short; 3 M4 spacing markers at joints of stacked macros (miss) | run F3 on R11 |
 | equivalence, structure, crossings | pass | pass | run F5 |
 | final netlist against the RTL (rtl check) | pass | passes (7 of 7 items) | run F5 |
-| placement, macros, grid, power | pass | pass (F1); grid passes on E13 (F4) | runs F1, F4 |
+| placement, macros, grid, power | pass | placement, grid and power pass (F5); macros pass (F1) | runs F5, F1 |
 | scan shift through every chain | all 16 chains | 16 of 16 | run F5 |
 | no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | run F5 |
 | gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F5 (24 of 24 items) |
 | gate-level runs, final netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F5 (24 of 24 items) |
 | static IR drop, power | within 3% per rail | VDD 6.24% (43.7 mV) at a run-state macro (miss), VSS 3.00%, 0.115 W; with the M8 straps of e9770f6 on R9's database, VDD 2.30% and VSS 2.71%; estimates | runs F1, T6 |
-| clock slew | at most 60 ps | 46 sink pins over at TT on R11, worst 91.8 ps (miss), on 4 leaves of the fetch unit's beat data and the walker's command FIFO; the leaf step splits them, and they read 53.9 ps at worst on estimates; on R12, 35 pins over, worst 67.6 ps, and 53.9 ps after 6 splits (estimate); the command's clocks check on E13 did not end | the flow's extraction timed by `clock_leaves.tcl`: runs L4 (R11) and L5 (R12); run F4 stopped |
-| port registers near the mean clock arrival, SDC, constrained, exceptions | pass | pass | run F1 |
+| clock slew | at most 60 ps | met at every sink (clocks check); 46 pins over at TT on R11 before the leaf step | run F5; run L4 |
+| port registers near the mean clock arrival, SDC, constrained, exceptions | pass | port registers and SDC pass (F5); constrained and exceptions pass (F1) | runs F5, F1 |
 | DRC | clean | passes in 139 of the die's 693 windows drawn by the command | run F5 |
 | LVS | clean | passes: every pin and port on its net in the GDS's metal (the kit has no LVS deck; the macros are taken as their LEF pins) | run F5 |
 
