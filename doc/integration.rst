@@ -373,8 +373,9 @@ starting utilization                      55.88%, against 54 +/- 1              
 ========================================= ================================================ ==============
 
 Setup and hold with extracted parasitics, slew, the kit's DRC deck, LVS and the final netlist
-against the RTL pass in run F5. F5's routing, clocks, power and IR checks had not ended when this
-was written, so section 8 gives the earlier runs' figures for the static drop.
+against the RTL pass in run F5, as do clock slew, power and the constraint check against the
+specification. F5's routing and IR checks had not ended when this was written, so section 8
+gives the earlier runs' figures for the static drop.
 
 The hand-off views have limits of their own:
 
