@@ -305,21 +305,22 @@ above (``signoff/txe.power.toml``). The VDD points lie at x = 14.16 + 40i, the V
 x = 24.16 + 40i (i = 0 to 7), and both at y = 20.98 + 40j (j = 0 to 4), each on a strap of its
 net. The tile must reach every feed point from above through V9, which the abstract leaves free.
 
-The static drop is given in the table below. Both runs analysed R9's database with sign-off's ir
-check at TT (0.70 V), with the power of the bench's workload on the final netlist (0.115 W in all)
-and the macro power of the TXE Specification, section 12 (33 mW), and with ideal sources at the
-feed points. The figures rest on the macros' typical views and are estimates.
+The static drop is given in the table below, from sign-off's ir check at TT (0.70 V) with the
+power of the bench's workload on the final netlist and the macro power of the TXE Specification,
+section 12, and with ideal sources at the feed points. F1 and T6 analysed R9's database, F5 that
+of E21. The figures rest on the macros' typical views and are estimates.
 
 ============ ========================================= ================== ==================
 run          grid                                      VDD                VSS
 ============ ========================================= ================== ==================
 F1           M8 every 20 um, before e9770f6            6.24% (43.7 mV)    3.00% (21.0 mV)
 T6           M8 every 10 um a net, as ``pdn.tcl`` now  2.30% (16.1 mV)    2.71% (19.0 mV)
+F5           as ``pdn.tcl`` now, layout E21            2.11% (14.8 mV)    2.39% (16.7 mV)
 ============ ========================================= ================== ==================
 
-The specification allows 3% (21 mV) on each rail from the feed points to the cells. The drop in
-the tile's grid above the feed points is not in that budget, and it adds to the block's. No
-layout built with the present grid has been analysed yet.
+The specification allows 3% (21 mV) on each rail from the feed points to the cells, which E21
+meets. The drop in the tile's grid above the feed points is not in that budget, and it adds to
+the block's.
 
 9. Keep-outs and Routing Blockages
 ==================================
@@ -374,8 +375,8 @@ starting utilization                      55.88%, against 54 +/- 1              
 
 Setup and hold with extracted parasitics, slew, the kit's DRC deck, LVS and the final netlist
 against the RTL pass in run F5, as do clock slew, power and the constraint check against the
-specification. F5's routing and IR checks had not ended when this was written, so section 8
-gives the earlier runs' figures for the static drop.
+specification, and the static drop of section 8. F5's routing check had not ended when this was
+written.
 
 The hand-off views have limits of their own:
 

@@ -11,8 +11,8 @@ macros' typical-only views and are estimates.
 ----------------
 
 The lines that the command had printed when this record was written are given below, without
-their times, with the notes that bear on the figures. The routing, IR, macros, constrained and
-exceptions checks had not printed a line; the command was then running its audit of the
+their times, with the notes that bear on the figures. The routing, macros, constrained and exceptions
+checks had not printed a line; the command was then running its audit of the
 constraints in mode shift at SS, port by port, after that of mode func at SS, which took about
 1 h 30 min on one thread.
 
@@ -54,9 +54,12 @@ constraints in mode shift at SS, port by port, after that of mode func at SS, wh
    PASS  placement    4 of 4 items passed
    PASS  power        4 of 4 items passed
            note: activity comes from a run without cell delays, so glitch power is left out
+   FAIL  ir           2 of 3 items passed
+           fail pending/drop/VDD: nothing fails under the pending row txe:ir:drop/VDD: remove the row
 
-The four failures are the pending rows of drc, slew, setup and clock slew, under which nothing
-fails any more; the rows have since been removed. The command judged setup and hold with the extracted
+The five failures are the pending rows of drc, slew, setup, clock slew and the drop on VDD, under
+which nothing fails any more; the rows have since been removed. The ir check's logs give a worst
+static drop of 14.8 mV (2.11%) on VDD and 16.7 mV (2.39%) on VSS at TT. The command judged setup and hold with the extracted
 parasitics of E21 in both modes at every corner; its reports give the worst slacks in the table
 below.
 

@@ -34,6 +34,7 @@ Closed in F5:
   bench, coverage, mutants, grid, parasitics and corners;
 - clock propagation, sharp clock edges at every sink (clock slew) and port registers near the mean
   arrival (clocks), the SDC against the specification (sdc), placement and power;
+- the static drop: 2.11% on VDD and 2.39% on VSS against 3% (ir);
 - the own checks: scan shift through all 16 chains, no unknown control output after reset, clock
   skew at SS (73.6 ps against 80), and the port registers' clock spread.
 
@@ -50,8 +51,8 @@ Open:
   (R14) was running when this was written.
 - The sustained rate is 1.564 cycles a packet against 1.5 (three attempts, `runs/rate_attempt3.rst`),
   and starting utilization is 55.88% against 54 +/- 1 in the outline held since RTL freeze.
-- F5's routing, IR, macros, constrained and exceptions checks had not ended when this was
-  written; their rows below still give the earlier runs' figures.
+- F5's routing, macros, constrained and exceptions checks had not ended when this was written;
+  their rows below still give the earlier runs' figures.
 
 Earlier passes and their records are listed in `runs/runs.rst`; section 1 there gives each run's
 commit and scripts.
@@ -97,7 +98,7 @@ views with a 10% derate and are estimates.
 | no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | run F5 |
 | gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F5 (24 of 24 items) |
 | gate-level runs, final netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F5 (24 of 24 items) |
-| static IR drop, power | within 3% per rail | VDD 6.24% (43.7 mV) at a run-state macro (miss), VSS 3.00%, 0.115 W; with the M8 straps of e9770f6 on R9's database, VDD 2.30% and VSS 2.71%; estimates | runs F1, T6 |
+| static IR drop, power | within 3% per rail | VDD 2.11% (14.8 mV), VSS 2.39% (16.7 mV), at TT with the power of the bench's workload; 6.24% on VDD on R9 before the M8 straps of e9770f6; estimates on the macros' typical views | run F5 (E21); run F1 |
 | clock slew | at most 60 ps | met at every sink (clocks check); 46 pins over at TT on R11 before the leaf step | run F5; run L4 |
 | port registers near the mean clock arrival, SDC, constrained, exceptions | pass | port registers and SDC pass (F5); constrained and exceptions pass (F1) | runs F5, F1 |
 | DRC | clean | passes in 139 of the die's 693 windows drawn by the command | run F5 |
