@@ -85,6 +85,7 @@ E20 E19, threshold-voltage swaps   vt swap   +6.3 ps   0.0 ns    +8.5 ps        
 E21 E19, swaps kept on the wires   vt swap   +6.3 ps   0.0 ns    +8.5 ps           0
 E22 E19, swaps at the clock leaves vt swap   +6.3 ps   0.0 ns    +8.5 ps           not run
 F5  E21, make signoff at ca732b1   sign-off  +6.3 ps   0.0 ns    +8.4 ps           pass
+F6  E21, signoff --only layout     sign-off                                        stopped
 P13 P12's floorplan, pass columns  detailed  -26.2 ps  -0.120 ns -9.2 ps           not run 36,785 (58%) 139,443
 P14 P12's floorplan, pass columns  detailed  -26.2 ps  -0.120 ns -9.2 ps           not run 36,785 (58%) 139,443
 C14 P14, tree and repair           cts       -13.4 ps  -0.021 ns +10.0 ps          not run
@@ -151,7 +152,10 @@ L5 with the full route, ``make gds`` at a193b04 with ``REPAIR_ROUTE=full`` (sect
 the threshold-voltage step on it, ``make gds`` at ec2d89b, whose swaps left 7 nets without wires; E21 is
 the step again at ca732b1 with the swaps made by the database (section 13 there). E22 is the step of
 c618ec6, with swaps at the latest clock leaves, on E19's database in a folder of its own (section 14
-there). F5 is ``make signoff`` at ca732b1 on E21 (``signoff_f5.rst``). P13 is a placement
+there). F5 is ``make signoff`` at ca732b1 on E21 (``signoff_f5.rst``). F6 is
+``signoff run --only routing,power,ir,clocks,macros,placement`` on the same GDS into a folder of
+its own, started while F5 audited its constraints; it passed placement and power and was stopped
+once F5 had judged those checks itself. P13 is a placement
 trial with the pass-through stages in their columns, 3 threads, in a folder of its own
 (``pass_columns.rst``). P14, C14 and G14 are pass 8, ``make grt`` at 798f733 in a clone of its own
 with those columns (section 3 there); R14 and L15 are its detailed route and leaf step, with L15's
