@@ -370,13 +370,14 @@ miss                                      figure against the limit              
 hand-off models against flat port timing  111 of 4,810 port slacks at SS apart by more     F5 on E21
                                           than 10 ps, all on ``pass_in`` (section 4)
 sustained rate, 4 or more packets a grant 1.564 cycles a packet, against 1.5               bench
+routing check                             1 M3 corner-spacing marker at (199.035, 106.821) F5 on E21
 starting utilization                      55.88%, against 54 +/- 1                         F5 (floorplan)
 ========================================= ================================================ ==============
 
 Setup and hold with extracted parasitics, slew, the kit's DRC deck, LVS and the final netlist
 against the RTL pass in run F5, as do clock slew, power and the constraint check against the
-specification, and the static drop of section 8. F5's routing check had not ended when this was
-written.
+specification, and the static drop of section 8. F5's routing check finds one M3 corner-spacing
+marker inside the block, at (199.035, 106.821) um; it does not touch the pins or the abstract.
 
 The hand-off views have limits of their own:
 

@@ -10,11 +10,9 @@ macros' typical-only views and are estimates.
 1. Command Lines
 ----------------
 
-The lines that the command had printed when this record was written are given below, without
-their times, with the notes that bear on the figures. The routing, macros, constrained and exceptions
-checks had not printed a line; the command was then running its audit of the
-constraints in mode shift at SS, port by port, after that of mode func at SS, which took about
-1 h 30 min on one thread.
+The command's lines are given below, without their times, with the notes that bear on the
+figures. The run took 3 h 54 min; its audit of the constraints took about 1 h 30 min on one thread
+in each mode at SS, and its routing check about 3 h 50 min.
 
 .. code-block:: text
 
@@ -56,9 +54,33 @@ constraints in mode shift at SS, port by port, after that of mode func at SS, wh
            note: activity comes from a run without cell delays, so glitch power is left out
    FAIL  ir           2 of 3 items passed
            fail pending/drop/VDD: nothing fails under the pending row txe:ir:drop/VDD: remove the row
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  macros       23 of 23 items passed
+   OPEN  routing      5 of 6 items passed
+           fail rules/Corner_Spacing/M3: 1 in violations.txt: net23684 and net27265 at 199.035 106.821 um
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        2 of 3 items passed
+           fail bench_cycles_per_packet: 1.564 (at most 1.5)
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       12 of 18 items passed
+           fail bench_cycles_per_packet: 1.564, recorded as 2.646 (within 0.0529)
+           fail bench_one_packet_grant_cycles_per_packet: 13.586, recorded as 14.84 (within 0.297)
+           fail cell_area_um2: 22412, recorded as 21741 (within 435)
+           fail setup_slack_ns: 0.00631, recorded as -0.056903 (within 0.0224)
+           fail synth_cells: 1.3788e+05, recorded as 1.2712e+05 (within 2.54e+03)
+           fail timed_endpoints: 1.2602e+05, recorded as 1.2312e+05 (within 2.46e+03)
+   SIGNOFF FAIL txe (not signed off): 21 passed; failed: ir, drc, slack, clocks, electrical, record;
+   open: routing, goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The five failures are the pending rows of drc, slew, setup, clock slew and the drop on VDD, under
-which nothing fails any more; the rows have since been removed. The ir check's logs give a worst
+The verdict is SIGNOFF FAIL. Five of the failures are the pending rows of drc, slew, setup, clock
+slew and the drop on VDD, under which nothing fails any more; the rows have since been removed.
+The sixth is the record check: ``runs/signoff.csv`` still holds the figures of run F1, and only a
+run with ``--record`` renews it, so a pending row now names it. The routing check finds one M3
+corner-spacing marker, between ``net23684`` and ``net27265`` at (199.035, 106.821) um, where the
+router's own check ended with none (E19); it stands under the routing row, and its cause has not
+been looked into. The goal left open is the sustained rate. The main figures that the command
+printed include 115.68 mW of power, 1,463,500 um of wire and 22,412 um2 of cell area. The ir check's logs give a worst
 static drop of 14.8 mV (2.11%) on VDD and 16.7 mV (2.39%) on VSS at TT. The command judged setup and hold with the extracted
 parasitics of E21 in both modes at every corner; its reports give the worst slacks in the table
 below.

@@ -19,7 +19,9 @@ after global routing below comes from pass 7.
 The block is **not signed off**. The latest layout is pass 7 (E21): the present RTL, placed with the
 stacked banks 0.096 um apart, routed with no router marker, repaired after routing, routed again in
 full, and closed by threshold-voltage swaps that keep every wire (`runs/route_repair.rst`). `make
-signoff` on it at commit ca732b1 is run F5 (`runs/signoff_f5.rst`); the figures below name it.
+signoff` on it at commit ca732b1 is run F5 (`runs/signoff_f5.rst`); the figures below name it. Its
+verdict is SIGNOFF FAIL: five of its six failures were pending rows under which nothing failed any
+more (since removed), and the sixth is the record of figures, which only the release run renews.
 Timing figures rest on the typical-only SRAM views with a 10% derate and are estimates. The RTL is
 frozen at commit 506c4c6 (specification section 15); the fixes after it that keep its function are
 listed in `runs/place_p7.rst`, `runs/rate_t7.rst` and `runs/rate_avail.rst`.
@@ -33,7 +35,7 @@ Closed in F5:
 - the final netlist against the RTL (rtl), equivalence, structure, crossings, gate-level runs,
   bench, coverage, mutants, grid, parasitics and corners;
 - clock propagation, sharp clock edges at every sink (clock slew) and port registers near the mean
-  arrival (clocks), the SDC against the specification (sdc), placement and power;
+  arrival (clocks), the constraints (sdc, constrained, exceptions), macros, placement and power;
 - the static drop: 2.11% on VDD and 2.39% on VSS against 3% (ir);
 - the own checks: scan shift through all 16 chains, no unknown control output after reset, clock
   skew at SS (73.6 ps against 80), and the port registers' clock spread.
@@ -51,8 +53,11 @@ Open:
   (R14) was running when this was written.
 - The sustained rate is 1.564 cycles a packet against 1.5 (three attempts, `runs/rate_attempt3.rst`),
   and starting utilization is 55.88% against 54 +/- 1 in the outline held since RTL freeze.
-- F5's routing, macros, constrained and exceptions checks had not ended when this was written;
-  their rows below still give the earlier runs' figures.
+- The routing check finds one M3 corner-spacing marker on E21, between `net23684` and `net27265`
+  at (199.035, 106.821) um, where the router's own check ended with none; its cause has not been
+  looked into.
+- `runs/signoff.csv` still holds run F1's figures, so the record check fails until the release
+  run renews it with `--record`.
 
 Earlier passes and their records are listed in `runs/runs.rst`; section 1 there gives each run's
 commit and scripts.
@@ -90,17 +95,17 @@ views with a 10% derate and are estimates.
 | scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,979 flip-flops | run F5 (`scan_chains.txt` of pass 7) |
 | global route | no overflow | no overflow | runs G7, G8, G11, G12 |
 | detailed route | clean | no marker at the router's end on R12, and after the repair's new route (E19) | runs R12, E19 |
-| routing check | no open, short or rule marker | no open or short; 3 M4 spacing markers at joints of stacked macros (miss) | run F3 on R11 |
+| routing check | no open, short or rule marker | no open or short; 1 M3 corner-spacing marker (miss); 3 M4 spacing markers on R11 at flush stack joints | run F5 (E21); run F3 |
 | equivalence, structure, crossings | pass | pass | run F5 |
 | final netlist against the RTL (rtl check) | pass | passes (7 of 7 items) | run F5 |
-| placement, macros, grid, power | pass | placement, grid and power pass (F5); macros pass (F1) | runs F5, F1 |
+| placement, macros, grid, power | pass | pass; 115.68 mW on the bench's workload | run F5 |
 | scan shift through every chain | all 16 chains | 16 of 16 | run F5 |
 | no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | run F5 |
 | gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F5 (24 of 24 items) |
 | gate-level runs, final netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F5 (24 of 24 items) |
 | static IR drop, power | within 3% per rail | VDD 2.11% (14.8 mV), VSS 2.39% (16.7 mV), at TT with the power of the bench's workload; 6.24% on VDD on R9 before the M8 straps of e9770f6; estimates on the macros' typical views | run F5 (E21); run F1 |
 | clock slew | at most 60 ps | met at every sink (clocks check); 46 pins over at TT on R11 before the leaf step | run F5; run L4 |
-| port registers near the mean clock arrival, SDC, constrained, exceptions | pass | port registers and SDC pass (F5); constrained and exceptions pass (F1) | runs F5, F1 |
+| port registers near the mean clock arrival, SDC, constrained, exceptions | pass | pass | run F5 |
 | DRC | clean | passes in 139 of the die's 693 windows drawn by the command | run F5 |
 | LVS | clean | passes: every pin and port on its net in the GDS's metal (the kit has no LVS deck; the macros are taken as their LEF pins) | run F5 |
 
