@@ -102,4 +102,24 @@ the leaf step. R14, the detailed route, ends with no marker: its markers by iter
 the worst clock pin reads 54.5 ps at TT on estimates for the split nets, with none over 55 ps.
 Before the repair, L15's database reads -25.9 ps of setup at SS (TNS -0.100 ns, 11 endpoints), +2.2 ps of
 hold at FF and 288 slew pins with the flow's extraction, most of them on the ``scan_en`` tree of
-section 3. The repair (E23) was running when this record was written.
+section 3.
+
+E23, the repair on L15 with the repair script of 5d72320, added 428 cells, resized 14 and changed 870 nets, and
+routed the block again in full on 10 threads: markers by iteration 49,356, 7,508, 5,353, 165, 5
+and 0, in 1 h 13 min at a peak of 31.4 GB. Its figures after the route, with the flow's
+extraction, are given in the table below against pass 7's repair (E19).
+
+=============================================== ============== ==============
+figure                                          E19 (pass 7)   E23 (pass 8)
+=============================================== ============== ==============
+setup WNS at SS before repair                   -8.5 ps        -25.9 ps
+setup WNS at SS after the route                 -0.4 ps        -2.5 ps
+setup TNS at SS after the route                 -0.0004 ns     -0.0025 ns
+hold WNS at FF after the route                  +8.5 ps        +10.1 ps
+slew pins before repair                         57             288
+slew pins after the route                       3              12
+router markers                                  0              0
+=============================================== ============== ==============
+
+The threshold-voltage step (E24) had just started when the session's runs were stopped, so pass 8
+has no swapped, filled or streamed database yet, and its hand-off models have not been checked.

@@ -13,8 +13,8 @@ ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 ## Status
 
 The present scripts build pass 8: pass 7's flow with the pass-through stages in their edge
-columns and the clock-leaf swaps of trial E22. Pass 8 has no routed database yet, so every figure
-after global routing below comes from pass 7.
+columns and the clock-leaf swaps of trial E22. Pass 8 has been routed and repaired but not yet
+swapped, streamed or signed off, so the sign-off figures below come from pass 7.
 
 The block is **not signed off**. The latest layout is pass 7 (E21): the present RTL, placed with the
 stacked banks 0.096 um apart, routed with no router marker, repaired after routing, routed again in
@@ -49,8 +49,9 @@ Open:
   at SS (67 at TT, 17 at FF), all on `pass_in` bits whose nets run up to 197 um, because the
   placer spread the pass-through stages over the core. The present scripts put each stage in its
   edge column, as the plan has it (pass 8, `runs/pass_columns.rst`); pass 8 is placed and
-  routed globally (G14: +2.9 ps of setup, +7.9 ps of hold, no overflow), and its detailed route
-  (R14) was running when this was written.
+  routed globally (G14: +2.9 ps of setup, +7.9 ps of hold, no overflow), routed in detail with
+  no marker (R14), and repaired with a full route (E23: -2.5 ps of setup, +10.1 ps of hold, 12 slew
+  pins, no marker); its threshold-voltage step, GDS and sign-off are still to run.
 - The sustained rate is 1.564 cycles a packet against 1.5 (three attempts, `runs/rate_attempt3.rst`),
   and starting utilization is 55.88% against 54 +/- 1 in the outline held since RTL freeze.
 - The routing check finds one M3 corner-spacing marker on E21, between `net23684` and `net27265`
