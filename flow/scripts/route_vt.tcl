@@ -85,13 +85,16 @@ proc faster_master {master} {
 }
 
 # Swaps each named cell that has a faster variant, and gives the count.
+# The names come from the timer, which drops the escapes that the database
+# keeps in names such as addr\[36\], so each cell is found through the timer.
 proc swap_faster {names} {
   set swapped 0
   foreach name $names {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-      continue
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      error "route_vt: no cell $name"
     }
+    set inst [sta::sta_to_db_inst $cell]
     set faster [faster_master [$inst getMaster]]
     if {$faster ne "NULL"} {
       replace_cell [get_cells $name] [$faster getName]
