@@ -121,5 +121,47 @@ slew pins after the route                       3              12
 router markers                                  0              0
 =============================================== ============== ==============
 
-The threshold-voltage step (E24) had just started when the session's runs were stopped, so pass 8
-has no swapped, filled or streamed database yet, and its hand-off models have not been checked.
+The threshold-voltage step (E24) had just started when the session's runs were stopped.
+
+5. Pass 8: Threshold-Voltage Step
+---------------------------------
+
+E25 is ``make gds`` at 9183d10 from E23, with the build folder of the clone moved into the main
+build folder. Its setup swaps took WNS at SS from -2.5 ps to +9.8 ps with 4 cells, and its first slew
+round swapped one of the two drivers it named and left one pin over:
+
+.. code-block:: text
+
+   route_vt: slew round 1, 1 of 2 drivers swapped, 1 pins over
+   route_vt: slew round 2, 0 of 1 drivers swapped, 1 pins over
+
+   Pin                                    Limit    Slew   Slack
+   _142316_/A2                           320.00  322.42   -2.42 (VIOLATED)
+
+The pin's net runs 85 um from the QN pin of the scan flip-flop
+``u_queue_context.ctx_front_resp_desc_addr[36]$_DFF_P_`` (an SDFHx1 at LVT) and carries 23.3 fF of
+wire. The flip-flop has an SLVT variant of the same outline, but the step looked each driver up in
+the database by the name that the timer gives, and the timer drops the escapes that the database
+keeps in that name, so the lookup failed and the driver was skipped without a message. The step
+now finds each cell through the timer and stops on a name that it cannot find (67315ca). A second
+``make gds`` with only that change was stopped while it applied the same swaps as E25.
+
+E26 is ``make gds`` at 67315ca from E23. It swapped both drivers in the first slew round and left
+no pin over. Its figures, from the step's summary with the flow's extraction, are given in the
+table below.
+
+=============================== ========== ==========
+figure                          E23        E26
+=============================== ========== ==========
+setup WNS at SS                 -2.5 ps    +9.8 ps
+setup TNS at SS                 -0.0025 ns 0.0 ns
+hold WNS at FF                  +10.1 ps   +10.1 ps
+slew pins at SS                 12         0
+capacitance pins                0          0
+cells swapped                              6
+latest clk sink, no derates                333.4 ps
+=============================== ========== ==========
+
+No clock leaf arrives later than 347 ps at SS without derates (333.4 ps), so the clock round
+swapped nothing. On pass 7, E21 read 355.9 ps in the hand-off clock report before its clock
+swaps.

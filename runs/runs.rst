@@ -93,6 +93,8 @@ G14 C14, repair                    grt       +2.9 ps   0.0 ns    +7.9 ps  0     
 R14 G14, 10 threads, to the end    route                                           0
 L15 R14, leaf step                 leaves    -25.9 ps  -0.100 ns +2.2 ps           not run
 E23 L15, repair, full route        repair    -2.5 ps   -0.003 ns +10.1 ps          0
+E25 E23, swaps, 1 slew pin left    vt swap   +9.8 ps   0.0 ns    +10.1 ps          0
+E26 E23, swaps found by the timer  vt swap   +9.8 ps   0.0 ns    +10.1 ps          0
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -161,7 +163,9 @@ trial with the pass-through stages in their columns, 3 threads, in a folder of i
 (``pass_columns.rst``). P14, C14 and G14 are pass 8, ``make grt`` at 798f733 in a clone of its own
 with those columns (section 3 there); R14 and L15 are its detailed route and leaf step, with L15's
 timing from the repair's extraction before the repair, and E23 is its repair with the full route
-(section 4 there). F4 is ``make signoff``
+(section 4 there). E25 and E26 are its threshold-voltage step, ``make gds`` at 9183d10 and
+67315ca in the main build folder; E25 left one slew pin whose driver it failed to look up, and E26
+left none (section 5 there). F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing
 trials W1 to W15 on cuts of R10's placement, which are not flow runs and have no row, and the
