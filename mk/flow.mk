@@ -153,11 +153,10 @@ $(FLOW_OUT)/5_grt.odb: $(FLOW_OUT)/grt.inputs
 	set -o pipefail; $(OPENROAD) -threads 8 flow/scripts/grt.tcl 2>&1 | tee $(FLOW_LOGS)/5_grt.log
 	test -s $@
 
-# Detailed routing runs alone, and needs swap on this machine. It filled the
-# 47 GB on 8 threads (R6) and on 14 (R10) alike. On a window of R10 about
-# 240 MB a thread of its memory followed the thread count, so the count is
-# chosen for time.
-ROUTE_THREADS ?= 14
+# Detailed routing runs alone. Pass 8 routed on 10 threads at a peak of
+# 26.4 GB (R14) and 31.4 GB with the repair's route (E23), and a route
+# repeats exactly only at the same thread count, so the default keeps 10.
+ROUTE_THREADS ?= 10
 # A route of the changed nets alone stopped on a kept net's pin without an
 # access point (DRT-1231, run E18), so the whole block is routed again.
 REPAIR_ROUTE  ?= full

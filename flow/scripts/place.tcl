@@ -186,7 +186,7 @@ foreach {pattern side} {pass_in* west pass_out* east} {
     set row_y [lindex $row_ys $index]
     lassign [dict get $rows $row_y] orient row_left row_right
     set width [[$flop getMaster] getWidth]
-    # One site in from the tap that ends each row
+    # Two sites in from the tap that ends each row
     if {$side eq "west"} {
       set x [expr {max($row_left, [$core xMin]) + 2 * $site_width}]
     } else {
@@ -283,6 +283,46 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # =============================================================================
+# Input buffers
+# =============================================================================
+
+# A timing model takes an input's whole port net as a lumped load on the
+# top's driver. In E26 four host_rdata_data inputs ran 73 to 102 um to their
+# wire buffers, and the models read up to 21 ps from flat timing there. A
+# buffer that is the only load of an input is moved beside the input's pin,
+# so that it drives the long wire, and it is held there while the detailed
+# placement improves the wire length.
+set dbu_per_um  [$block getDbUnitsPerMicron]
+set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_buffers {}
+set moved       0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set master [$buffer getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  lappend pin_buffers $buffer
+  lassign [pin_centre $bterm] pin_x pin_y
+  lassign [$buffer getLocation] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) < 10 * $dbu_per_um} {
+    continue
+  }
+  set x [expr {min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($pin_y - $row_height / 2, [$core yMin]), [$core yMax] - $row_height)}]
+  $buffer setLocation $x $y
+  incr moved
+}
+puts "place: $moved of [llength $pin_buffers] input buffers moved beside their pins"
+
+# =============================================================================
 # Detailed placement
 # =============================================================================
 
@@ -290,8 +330,14 @@ set_case_analysis 0 [get_ports scan_en]
 # 42 um from the nearest row and beyond the default search of 100 rows
 # (DPL-0036), so the search reaches 50 um.
 detailed_placement -max_displacement {50 50}
+foreach buffer $pin_buffers {
+  $buffer setPlacementStatus FIRM
+}
 improve_placement
 optimize_mirroring
+foreach buffer $pin_buffers {
+  $buffer setPlacementStatus PLACED
+}
 check_placement -verbose
 
 global_connect

@@ -1,0 +1,78 @@
+Input Buffers at Their Pins
+===========================
+
+1. Cause
+--------
+
+The hand-off check of run F7 compares the port slacks of the timing models, placed in a top,
+with flat timing of E26. It fails on 8 of the 4,810 slacks at SS (4 at TT, none at FF), all on
+``host_rdata_data[110]``, ``[112]``, ``[113]`` and ``[114]``:
+
+.. code-block:: text
+
+   FAIL  host_rdata_data[113] setup slack 283.0 ps in the model, 304.0 ps in the block
+   FAIL  host_rdata_data[113] hold slack 86.3 ps in the model, 68.7 ps in the block
+   FAIL  func at slow: 4810 slacks compared, 8 apart by more than 10.0 ps or timed on one side
+
+Each of these inputs drives a single BUFx12f wire buffer, which stood 73 to 102 um west of its pin
+in E26 and already in the global placement, and each buffer drives a register of the fetch
+unit's beat buffer about 88 um below the north edge. The model gives such a pin the whole port
+net as its capacitance (23.2 fF for ``[113]`` against about 0.9 fF at a pin with its buffer
+beside it), so the top's BUFx4 driver sees a lumped load where flat timing sees the wire's
+resistance in front of it, and the driver's delay reads up to 21.0 ps too long. In P14, the place
+stage of pass 8, 121 inputs that drive a single cell reach it more than 20 um from the pin, the
+farthest 109.0 um away: the wire buffers above, and port buffers of ``buffer_ports`` that the
+detailed placement left away from their pins.
+
+2. Fix
+------
+
+After the electrical repair the place stage moves every buffer that is the only load of an input
+beside the input's pin, and it holds those buffers fixed while ``improve_placement`` and
+``optimize_mirroring`` run. The buffer then drives the long wire, and the port net is a few
+microns long.
+
+3. Trial P15
+------------
+
+P15 is the place stage of the fix on pass 8's floorplan, ``place.tcl`` run alone on 8 threads
+in a clone with a build folder of its own. A first try moved the wire buffers but did not hold
+the buffers afterwards, and 88 inputs still reached their single load more than 20 um away; the
+port buffer of ``host_rdata_data[408]`` ended 68 um below its pin. The stage as committed moved 24 of the 1,208 buffers that are the
+only load of an input (the wire buffers) and held the rest, the port buffers, beside their pins.
+Its figures are given in the table below against P14, the place stage of pass 8.
+
+=================================================== ============ ============
+figure                                              P14          P15
+=================================================== ============ ============
+setup WNS at SS, after placement                    -26.2 ps     -13.5 ps
+setup TNS at SS                                     -0.120 ns    -0.037 ns
+hold WNS at FF, ideal clocks                        -9.2 ps      -9.3 ps
+single-load inputs reached more than 20 um away     121          0
+farthest single load of an input                    109.0 um     9.2 um
+=================================================== ============ ============
+
+The setup figure of global placement is the same in both (-197.5 ps), as the move comes after
+it.
+
+C15 and G15 take P15 through the committed tree and global-route stages in the same folder, on 8
+threads. Their figures are given in the table below against C14 and G14 of pass 8.
+
+=================================================== ============== ==============
+figure                                              C14, G14       C15, G15
+=================================================== ============== ==============
+clk insertion at SS, tree stage                     310.3 ps       312.1 ps
+clk skew at SS, tree stage                          36.4 ps        43.3 ps
+setup WNS at SS after the tree and repair           -13.4 ps       -3.5 ps
+hold WNS at FF after the tree and repair            +10.0 ps       +11.9 ps
+hold buffers (share of cell area)                   6,811 (2.22%)  6,682 (2.18%)
+setup WNS at SS after global routing and repair     +2.9 ps        +3.1 ps
+hold WNS at FF after global routing and repair      +7.9 ps        +4.4 ps
+global-route overflow                               0              0
+slew pins after global routing and repair           57             52
+=================================================== ============== ==============
+
+As in G14, the slew pins left after global routing lie on the ``scan_en`` tree to the ring
+node's SE pins, which the repair after routing takes up. The change has not been routed in
+detail, so its effect on the hand-off models has not been measured; pass 8's layout E26 and the
+hand-off views of F7 are without it.
