@@ -12,9 +12,10 @@ ports is specified in the TXE Interface document, and the sizes and budgets come
 Specification.
 
 The block is not signed off (section 11). The hand-off views were written by ``make handoff``
-within ``make signoff`` of run F5, at commit ca732b1, from the database of run E21: pass 7, the
-present RTL placed with the stacked banks 0.096 um apart, routed with no router marker, repaired
-after routing and closed by threshold-voltage swaps. Every figure names the run that gave it.
+within ``make signoff`` of run F7, at commit 67315ca, from the database of run E26: pass 8, the
+present RTL placed with the stacked banks 0.096 um apart and the pass-through stages in their
+edge columns, routed with no router marker, repaired after routing and closed by
+threshold-voltage swaps. Every figure names the run that gave it.
 Timing figures rest on the typical-only views of the SRAMs and are estimates.
 
 The views are listed in the table below. ``make handoff`` writes them into ``build/handoff/``,
@@ -130,7 +131,7 @@ minimum delay. The models hold no on-chip variation in their delays, so the top'
 to the ``txe`` cell as to any other cell. Their setup and hold values already hold the block's
 5% derates and must not be derated again.
 
-The worst port slack of E21 in func is given in the table below, from the port report of run F5
+The worst port slack of E26 in func is given in the table below, from the port report of run F7
 (``txe_ports.rpt.failed``, section 11). The block columns are flat timing with the extracted
 parasitics and the committed SDC, one corner a session, as sign-off sets it up. The model columns
 come from a top that holds the models alone, with the same budgets, drivers, loads and derates.
@@ -140,29 +141,33 @@ These figures are estimates.
 ports                  setup SS       setup SS       hold FF        hold FF
                        block (ps)     model (ps)     block (ps)     model (ps)
 ====================== ============== ============== ============== ==============
-``host_*`` in          79.6           81.2           8.4            8.4
-``host_*`` out         181.9          182.5          27.1           27.5
-``tx_*`` in            107.3          107.6          16.8           17.2
-``tx_*`` out           371.5          371.7          48.1           48.4
-``pass_*`` in          91.0           92.5           8.5            8.7
-``pass_*`` out         138.5          138.5          57.5           58.0
-``ring_*`` in          2178.5         2179.9         10.6           11.9
-``ring_*`` out         1909.1         1909.4         63.6           63.9
-``scan_*`` in          358.1          359.7          14.4           14.4
-``scan_*`` out         313.9          314.0          60.2           60.6
+``host_*`` in          65.9           67.3           10.7           10.7
+``host_*`` out         170.5          171.4          33.7           34.1
+``tx_*`` in            28.7           29.3           15.7           15.7
+``tx_*`` out           323.4          324.3          40.4           40.7
+``pass_*`` in          34.8           34.5           13.7           13.8
+``pass_*`` out         369.6          369.7          30.3           30.8
+``ring_*`` in          2150.0         2151.2         23.6           23.9
+``ring_*`` out         1890.3         1891.6         64.5           64.8
+``scan_*`` in          349.3          350.8          17.1           17.1
+``scan_*`` out         285.3          285.4          54.6           55.1
 ====================== ============== ============== ============== ==============
 
-Every port of E21 meets its setup and hold budgets at every corner in both modes. The smallest
-hold slack at an input is 8.4 ps, on ``host_*`` at FF in func. In shift, whose reference register
-is clocked 3 to 11 ps later, setup has over 5.5 ns of slack.
+Every port of E26 meets its setup and hold budgets at every corner in both modes. The smallest
+setup slack is 28.7 ps, on ``tx_*`` inputs at SS, and the smallest hold slack at an input is
+10.7 ps, on ``host_*`` at FF, both in func. In shift setup has over 5.3 ns of slack.
 
-Outside ``pass_in`` the models agree with the block within 5.7 ps at every port, corner and
-mode. At SS 111 of the 4,810 port slacks (67 at TT and 17 at FF) differ by more than 10 ps, all
-on bits of ``pass_in``, the model having less setup slack and more hold slack, by up to 30.8 ps
-at SS. In pass 7 the placer spread stage 1 of the pass-through over the core, so the port nets of
-these bits run up to 197 um to their registers (section 10). The model sees such a net as a lumped load on the top's
-driver, where flat timing has the driver's resistance in front of the wire, so the driver's delay
-reads too long. The hand-off check allows 10 ps and fails on these bits (section 11).
+Outside four bits of ``host_rdata_data`` the models agree with the block within 10 ps at every
+port, corner and mode. At SS 8 of the 4,810 port slacks (4 at TT, none at FF) differ by more than
+10 ps, on the setup and hold of ``host_rdata_data[110]``, ``[112]``, ``[113]`` and ``[114]``, the
+model having less setup slack and more hold slack, by up to 21.0 ps at SS. Each of these port
+nets runs from the pin at x = 153 um to a BUFx12f wire buffer placed 73 to 102 um to the
+west, and its model pin reads up to 23.2 fF where the other inputs read about 0.9 fF. The model
+sees such a net as a lumped load on the top's driver, where flat timing has the driver's
+resistance in front of the wire, so the driver's delay reads too long. Their registers, in the
+fetch unit's beat buffer, stand about 88 um below the north edge. The hand-off check allows 10 ps
+and fails on these bits (section 11). In E21 of pass 7 the same check failed on 111 slacks at SS,
+all on ``pass_in`` bits whose registers the placer had spread over the core (section 10).
 
 5. Clocks
 =========
@@ -182,43 +187,42 @@ against the insertion delay inside the block, which the timing models give on ea
 ``min_clock_tree_path`` and ``max_clock_tree_path``, without derates. The port budgets count from
 the reference arrival, the earliest and latest clock arrival at the register nearest the mean of
 all registers, with the derates. The reference arrivals count from the clock edge ahead of the SDC's port driver on the clock pin (a
-BUFx4_ASAP7_75t_R), so they include its delay. Both figures are given in the table below for E21,
-from the models and the port report of run F5.
+BUFx4_ASAP7_75t_R), so they include its delay. Both figures are given in the table below for E26,
+from the models and the port report of run F7.
 
 ============ ======== =============================== ================================
 clock        corner   tree from the pin, min to max   reference arrival, func (shift)
 ============ ======== =============================== ================================
-``clk``      SS       265.1 to 349.9 ps               290.1 to 340.2 ps (292.5 to 343.7)
-``clk``      TT       195.2 to 274.6 ps               224.3 to 264.1 ps (232.3 to 271.5)
-``clk``      FF       154.6 to 240.7 ps               189.7 to 221.5 ps (200.2 to 232.6)
-``ring_clk`` SS       54.7 to 116.4 ps                90.4 to 106.9 ps
-``ring_clk`` TT       42.6 to 100.3 ps                77.0 to 90.4 ps
-``ring_clk`` FF       36.0 to 92.5 ps                 69.5 to 80.4 ps
+``clk``      SS       259.2 to 346.4 ps               276.6 to 324.3 ps (274.7 to 322.2)
+``clk``      TT       198.8 to 264.7 ps               212.3 to 249.2 ps (215.7 to 251.7)
+``clk``      FF       157.0 to 232.4 ps               179.2 to 207.7 ps (184.7 to 214.9)
+``ring_clk`` SS       56.7 to 147.3 ps                101.4 to 118.6 ps
+``ring_clk`` TT       44.1 to 128.5 ps                86.3 to 100.4 ps
+``ring_clk`` FF       37.1 to 119.1 ps                78.6 to 91.1 ps
 ============ ======== =============================== ================================
 
 Insertion and skew by sink group are given in the table below, in ps, from ``txe_clock.rpt`` of
-E21 in func (run F5). Shift gives the same figures. The arrivals are the latest rise at each sink
+E26 in func (run F7). Shift gives the same figures. The arrivals are the latest rise at each sink
 with every derate removed, and they include the SDC's port driver. Port registers hold both
 pass-through stages, and the other flip-flops are the rest. The specification's limits are 350
-ps of insertion and 80 ps of skew for ``clk`` at SS, flops and macros together. E21 meets the
-skew and misses the insertion by 5.9 ps, at the leaves of the fetch unit's walk FIFO.
+ps of insertion and 80 ps of skew for ``clk`` at SS, flops and macros together, which E26 meets
+with 333.4 ps and 57.9 ps.
 
 ========================== ======= ======================== ==================== ====================
 group                      sinks   SS, min to max (skew)    TT, max (skew)       FF, max (skew)
 ========================== ======= ======================== ==================== ====================
-other flip-flops           27,380  282.3 to 355.9 (73.6)    278.5 (71.7)         243.7 (80.1)
-port registers             2,294   313.9 to 340.1 (26.2)    275.9 (40.4)         242.1 (50.5)
-west pass-through stage    576     314.5 to 339.7 (25.2)    274.1 (25.9)         241.3 (38.1)
-east pass-through stage    576     313.9 to 339.7 (25.7)    274.1 (25.0)         240.4 (36.3)
-macro clock pins           20      296.7 to 312.7 (16.0)    254.0 (23.7)         228.5 (36.6)
-flops and macros           29,694  282.3 to 355.9 (73.6)    278.5 (71.7)         243.7 (80.1)
-``ring_clk``, every sink   169     61.8 to 122.2 (60.4)     104.0 (56.7)         95.4 (55.5)
+other flip-flops           27,380  287.1 to 333.4 (46.3)    255.2 (46.3)         221.0 (56.4)
+port registers             2,294   289.7 to 326.5 (36.8)    253.2 (30.4)         219.3 (33.4)
+west pass-through stage    576     300.5 to 310.8 (10.3)    250.6 (10.1)         219.3 (10.4)
+east pass-through stage    576     289.7 to 308.3 (18.6)    244.7 (21.9)         211.5 (23.7)
+macro clock pins           20      275.5 to 291.8 (16.3)    230.8 (13.3)         199.0 (13.0)
+flops and macros           29,694  275.5 to 333.4 (57.9)    255.2 (46.3)         221.0 (56.4)
+``ring_clk``, every sink   169     64.0 to 138.5 (74.6)     118.6 (69.5)         109.3 (68.1)
 ========================== ======= ======================== ==================== ====================
 
-The present scripts swap the drivers of the latest leaves to a faster threshold voltage after
-routing. On the same routed database that gives 346.4 ps of insertion and 64.1 ps of skew at SS
-for flops and macros together (trial E22, own clock report and targets), but no hand-off views
-have been written from it yet.
+In E21 of pass 7 the latest leaf arrived at 355.9 ps at SS. In pass 8 the clock tree is built
+with the pass-through stages in their columns, and no leaf of E26 arrives later than 347 ps, so
+the threshold-voltage step swapped no clock driver.
 
 6. Resets
 =========
@@ -250,8 +254,8 @@ Chains 0 to 14 run on ``clk``. Chain k takes the k-th of 15 bands of equal count
 so its ports stand at the height of its band on the west edge. Chain 15 runs on ``ring_clk`` and
 has its ports with the ring pins. No chain crosses a clock domain or needs a lockup latch. Shift
 runs both clocks at 10 ns with ``scan_en`` high, and every clock gate is then open. The chains are
-given in the table below, with the pin centres and the lengths of E21 (``txe.lef`` and
-``scan_chains.txt`` of run F5).
+given in the table below, with the pin centres and the lengths of E26 (``txe.lef`` and
+``scan_chains.txt`` of pass 8).
 
 ====== ============= ==================== ==================== ====== =========
 chain  clock         scan_in (um)         scan_out (um)        flops  inverted
@@ -308,7 +312,7 @@ net. The tile must reach every feed point from above through V9, which the abstr
 The static drop is given in the table below, from sign-off's ir check at TT (0.70 V) with the
 power of the bench's workload on the final netlist and the macro power of the TXE Specification,
 section 12, and with ideal sources at the feed points. F1 and T6 analysed R9's database, F5 that
-of E21. The figures rest on the macros' typical views and are estimates.
+of E21 and F7 that of E26. The figures rest on the macros' typical views and are estimates.
 
 ============ ========================================= ================== ==================
 run          grid                                      VDD                VSS
@@ -316,9 +320,10 @@ run          grid                                      VDD                VSS
 F1           M8 every 20 um, before e9770f6            6.24% (43.7 mV)    3.00% (21.0 mV)
 T6           M8 every 10 um a net, as ``pdn.tcl`` now  2.30% (16.1 mV)    2.71% (19.0 mV)
 F5           as ``pdn.tcl`` now, layout E21            2.11% (14.8 mV)    2.39% (16.7 mV)
+F7           as ``pdn.tcl`` now, layout E26            2.10% (14.7 mV)    2.38% (16.6 mV)
 ============ ========================================= ================== ==================
 
-The specification allows 3% (21 mV) on each rail from the feed points to the cells, which E21
+The specification allows 3% (21 mV) on each rail from the feed points to the cells, which E26
 meets. The drop in the tile's grid above the feed points is not in that budget, and it adds to
 the block's.
 
@@ -345,15 +350,12 @@ are not in the abstract.
 neither reset changes it. Bit i of both buses stands at the same height, bit 0 at the south end,
 so the bus keeps the neighbour's bit order at both edges and tiles in a row meet pin to pin.
 
-The plan puts stage 1 in the west column of the core and stage 2 in the east column, each 6.048
-um wide, 312.8 um apart, which the wire between them crosses in a full cycle. In E21 the placer
-spread both stages over the core: of the 576 registers of stage 1, 12 stand within 10 um of the
-west edge and 306 by the east edge, so some ``pass_in`` nets run up to 197 um from the pin's
-buffer to the register. The present scripts put each register in its column, in the row at its
-pin's height (pass 8, ``runs/pass_columns.rst``); pass 8 has been placed and routed globally but
-has no hand-off views yet. At each edge the tile's wire and the neighbour's register path must fit
-in the 500 ps of section 4, counted from this block's reference arrival. In E21 the west stage is
-clocked 314.5 to 339.7 ps and the east stage 313.9 to 339.7 ps after the clock edge at SS
+Stage 1 stands in the west column of the core and stage 2 in the east column, each 6.048 um
+wide and 312.8 um apart, which the wire between them crosses in a full cycle. Each register sits
+in the row nearest its pin, two sites in from the row-end tap cell (pass 8,
+``runs/pass_columns.rst``). At each edge the tile's wire and the neighbour's register path must
+fit in the 500 ps of section 4, counted from this block's reference arrival. In E26 the west stage
+is clocked 300.5 to 310.8 ps and the east stage 289.7 to 308.3 ps after the clock edge at SS
 (section 5).
 
 11. Known Limits and Listed Misses
@@ -365,28 +367,24 @@ each with its run; each stands in ``signoff/pending``.
 ========================================= ================================================ ==============
 miss                                      figure against the limit                         run
 ========================================= ================================================ ==============
-``clk`` insertion, flops and macros       355.9 ps at SS, against 350 ps; 346.4 ps after   F5 on E21;
-                                          the clock swaps of the present scripts           trial E22
-hand-off models against flat port timing  111 of 4,810 port slacks at SS apart by more     F5 on E21
-                                          than 10 ps, all on ``pass_in`` (section 4)
+hand-off models against flat port timing  8 of 4,810 port slacks at SS apart by more than  F7 on E26
+                                          10 ps, on four ``host_rdata_data`` bits
+                                          (section 4)
 sustained rate, 4 or more packets a grant 1.564 cycles a packet, against 1.5               bench
-routing check                             1 M3 corner-spacing marker at (199.035, 106.821) F5 on E21
-starting utilization                      55.88%, against 54 +/- 1                         F5 (floorplan)
+starting utilization                      55.88%, against 54 +/- 1                         F7 (floorplan)
 ========================================= ================================================ ==============
 
-Setup and hold with extracted parasitics, slew, the kit's DRC deck, LVS and the final netlist
-against the RTL pass in run F5, as do clock slew, power and the constraint check against the
-specification, and the static drop of section 8. F5's routing check finds one M3 corner-spacing
-marker inside the block, at (199.035, 106.821) um; it does not touch the pins or the abstract.
+Setup and hold with extracted parasitics, slew, the routing check, the kit's DRC deck, LVS and
+the final netlist against the RTL pass in run F7, as do clock slew, power and the constraint
+check against the specification, the clock insertion and skew of section 5, and the static drop
+of section 8.
 
 The hand-off views have limits of their own:
 
-- They come from E21, the layout of pass 7. The present scripts place the pass-through stages in
-  their columns and swap the latest clock leaves (pass 8 and trial E22), which changes the port
-  nets of ``pass_in`` and the clock arrivals of sections 4 and 5.
-- The check of the models against the block fails on the ``pass_in`` bits of section 4, so
-  ``make handoff`` ends in error with the report kept as ``txe_ports.rpt.failed``. Every other
-  view is written before the check.
+- The check of the models against the block fails on the four ``host_rdata_data`` bits of
+  section 4, so ``make handoff`` ends in error with the report kept as ``txe_ports.rpt.failed``.
+  Every other view is written before the check. The present scripts hold the buffer on each of
+  those inputs beside its pin (``runs/input_buffers.rst``), which has not been routed yet.
 - The kit ships one set of extraction rules, so the three SPEF files hold the same extraction,
   and every corner uses the macros' typical views.
 - The models hold a plain setup check on ``rst_n`` and ``ring_rst_n`` in place of the block's

@@ -95,6 +95,10 @@ L15 R14, leaf step                 leaves    -25.9 ps  -0.100 ns +2.2 ps        
 E23 L15, repair, full route        repair    -2.5 ps   -0.003 ns +10.1 ps          0
 E25 E23, swaps, 1 slew pin left    vt swap   +9.8 ps   0.0 ns    +10.1 ps          0
 E26 E23, swaps found by the timer  vt swap   +9.8 ps   0.0 ns    +10.1 ps          0
+P15 P14's scripts, input buffers   detailed  -13.5 ps  -0.037 ns -9.3 ps           not run 36,785 (58%) 139,443
+C15 P15, tree and repair           cts       -3.5 ps   -0.004 ns +11.9 ps          not run
+G15 C15, repair                    grt       +3.1 ps   0.0 ns    +4.4 ps  0        not run
+F7  E26, make signoff at 67315ca   sign-off  +9.8 ps   0.0 ns    +10.1 ps          pass
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -165,7 +169,9 @@ with those columns (section 3 there); R14 and L15 are its detailed route and lea
 timing from the repair's extraction before the repair, and E23 is its repair with the full route
 (section 4 there). E25 and E26 are its threshold-voltage step, ``make gds`` at 9183d10 and
 67315ca in the main build folder; E25 left one slew pin whose driver it failed to look up, and E26
-left none (section 5 there). F4 is ``make signoff``
+left none (section 5 there). P15, C15 and G15 are the place, tree and global-route stages with
+the input buffers held beside their pins, run alone on 8 threads in a clone with a build folder of
+its own (``input_buffers.rst``). F7 is ``make signoff`` at 67315ca on E26 (``signoff_f7.rst``). F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing
 trials W1 to W15 on cuts of R10's placement, which are not flow runs and have no row, and the
@@ -174,8 +180,8 @@ first steps of the repair after routing on R10 are in ``route_study.rst``.
 2. Picture
 ----------
 
-``route.png`` shows the GDS of E21 (pass 7: R12 after the leaf step, the repair and the
-threshold-voltage step), filled, as ``make gds`` at ca732b1 streamed it: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
+``route.png`` shows the GDS of E26 (pass 8: R14 after the leaf step, the repair and the
+threshold-voltage step), filled, as ``make gds`` at 67315ca streamed it: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
 M2, M3 and M6 are left out. ``place.png`` shows P8 after detailed placement, with the macro band
 along the south edge of the core across its width, the five channels between its columns and the completion queue's pin
 channel at the east end. Cells are grey, macro blockages blue and the M9 power straps red.

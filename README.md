@@ -8,57 +8,53 @@ MSI-X requests where the event-index test asks for one. A register ring node set
 the receive tile's 576-bit host-write bus passes through two register stages. The block is flat, in
 ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
-![Metals M4, M5 and M7 and the M9 straps of the GDS of run E21, the repaired and routed layout of pass 7](runs/route.png)
+![Metals M4, M5 and M7 and the M9 straps of the GDS of run E26, the repaired and routed layout of pass 8](runs/route.png)
 
 ## Status
 
-The present scripts build pass 8: pass 7's flow with the pass-through stages in their edge
-columns and the clock-leaf swaps of trial E22. Pass 8 has been routed and repaired but not yet
-swapped, streamed or signed off, so the sign-off figures below come from pass 7.
+The block is **not signed off**. The latest layout is pass 8 (E26): the present RTL, placed with
+the stacked banks 0.096 um apart and the pass-through stages in their edge columns, routed with
+no router marker, repaired after routing, routed again in full, and closed by threshold-voltage
+swaps that keep every wire (`runs/pass_columns.rst`). `make signoff` on it at commit 67315ca is
+run F7 (`runs/signoff_f7.rst`); the figures below name it. Its verdict is SIGNOFF FAIL on the
+pending row of the routing check alone, under which nothing failed any more (since removed), with
+the sustained rate and the record of figures left open. Timing figures rest on the typical-only
+SRAM views with a 10% derate and are estimates. The RTL is frozen at commit 506c4c6
+(specification section 15); the fixes after it that keep its function are listed in
+`runs/place_p7.rst`, `runs/rate_t7.rst` and `runs/rate_avail.rst`.
 
-The block is **not signed off**. The latest layout is pass 7 (E21): the present RTL, placed with the
-stacked banks 0.096 um apart, routed with no router marker, repaired after routing, routed again in
-full, and closed by threshold-voltage swaps that keep every wire (`runs/route_repair.rst`). `make
-signoff` on it at commit ca732b1 is run F5 (`runs/signoff_f5.rst`); the figures below name it. Its
-verdict is SIGNOFF FAIL: five of its six failures were pending rows under which nothing failed any
-more (since removed), and the sixth is the record of figures, which only the release run renews.
-Timing figures rest on the typical-only SRAM views with a 10% derate and are estimates. The RTL is
-frozen at commit 506c4c6 (specification section 15); the fixes after it that keep its function are
-listed in `runs/place_p7.rst`, `runs/rate_t7.rst` and `runs/rate_avail.rst`.
+F7 was built stage by stage in the build folder, each stage redone when its inputs' content
+changed, and the route on 10 threads. The release run, `make signoff` from a clean checkout with
+an empty build folder and `--record`, takes about 9 hours (about 5 of flow and 4 of sign-off) and
+has not been made, so no release is declared.
 
-Closed in F5:
-- setup and hold with extracted parasitics in both modes at every corner (worst setup +6.3 ps
-  at SS in func, worst hold +8.4 ps at FF);
+Closed in F7:
+- setup and hold with extracted parasitics in both modes at every corner (worst setup +9.8 ps
+  at SS in func, worst hold +10.1 ps at FF);
 - slew, capacitance and port buffers at every corner;
+- the routing check, with no open, short or rule marker;
 - the kit's DRC deck on the GDS (139 of the die's 693 windows, as the command draws them), and
   LVS of every pin and port;
 - the final netlist against the RTL (rtl), equivalence, structure, crossings, gate-level runs,
   bench, coverage, mutants, grid, parasitics and corners;
 - clock propagation, sharp clock edges at every sink (clock slew) and port registers near the mean
   arrival (clocks), the constraints (sdc, constrained, exceptions), macros, placement and power;
-- the static drop: 2.11% on VDD and 2.39% on VSS against 3% (ir);
-- the own checks: scan shift through all 16 chains, no unknown control output after reset, clock
-  skew at SS (73.6 ps against 80), and the port registers' clock spread.
+- the static drop: 2.10% on VDD and 2.38% on VSS against 3% (ir);
+- the own checks: scan shift through all 16 chains, no unknown control output after reset, `clk`
+  insertion at SS (333.4 ps against 350), clock skew at SS (57.9 ps against 80), and the port
+  registers' clock spread.
 
 Open:
-- `clk` insertion at SS is 355.9 ps against 350 in E21, at the leaves of the fetch unit's walk
-  FIFO. The threshold-voltage step now swaps the drivers of the latest leaves, and on the same
-  routed database it gives 346.4 ps and 64.1 ps of skew (trial E22, own clock report and
-  targets); no sign-off run has judged that layout yet.
-- The hand-off timing models miss flat port timing by more than 10 ps at 111 of 4,810 port slacks
-  at SS (67 at TT, 17 at FF), all on `pass_in` bits whose nets run up to 197 um, because the
-  placer spread the pass-through stages over the core. The present scripts put each stage in its
-  edge column, as the plan has it (pass 8, `runs/pass_columns.rst`); pass 8 is placed and
-  routed globally (G14: +2.9 ps of setup, +7.9 ps of hold, no overflow), routed in detail with
-  no marker (R14), and repaired with a full route (E23: -2.5 ps of setup, +10.1 ps of hold, 12 slew
-  pins, no marker); its threshold-voltage step, GDS and sign-off are still to run.
+- The hand-off timing models miss flat port timing by more than 10 ps at 8 of 4,810 port slacks
+  at SS (4 at TT, none at FF), on `host_rdata_data[110]`, `[112]`, `[113]` and `[114]`, whose
+  wire buffers stand 73 to 102 um from their pins. The present scripts hold every buffer that is
+  an input's only load beside its pin (`runs/input_buffers.rst`); placed, built into a tree and
+  routed globally in trials P15, C15 and G15 (+3.1 ps of setup, +4.4 ps of hold, no overflow), not
+  yet routed in detail. `make` in this tree therefore rebuilds from placement.
 - The sustained rate is 1.564 cycles a packet against 1.5 (three attempts, `runs/rate_attempt3.rst`),
   and starting utilization is 55.88% against 54 +/- 1 in the outline held since RTL freeze.
-- The routing check finds one M3 corner-spacing marker on E21, between `net23684` and `net27265`
-  at (199.035, 106.821) um, where the router's own check ended with none; its cause has not been
-  looked into.
-- `runs/signoff.csv` still holds run F1's figures, so the record check fails until the release
-  run renews it with `--record`.
+- `runs/signoff.csv` still holds run F1's figures, so the record check stays open until the
+  release run renews it with `--record`.
 
 Earlier passes and their records are listed in `runs/runs.rst`; section 1 there gives each run's
 commit and scripts.
@@ -71,44 +67,44 @@ views with a 10% derate and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items) | run F5 (`make signoff` at ca732b1 on E21) |
-| line and branch coverage | 90% | passes | run F5 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; survivors 21, 29, 90 and 97 | `make bench CORES=3` on the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1); passes in run F5 |
+| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items) | run F7 (`make signoff` at 67315ca on E26) |
+| line and branch coverage | 90% | passes | run F7 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; survivors 21, 29, 90 and 97 | `make bench CORES=3` on the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1); passes in run F7 |
 | sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | 1.564 cycles a packet; 1.561 to 1.941 with seeds 1 to 8 before the slot rule (miss) | bench run workload (`runs/closure_pass5.rst`, `runs/rate_avail.rst`) |
 | rate with one packet a grant | 2 cycles a packet (specification) | 13.586 cycles a packet (miss); the run storage bounds it near 6.7 (specification section 2.4) | bench run single (`runs/closure_pass5.rst`) |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
 | cells (plan) | about 52,000 | 139,443 standard cells after placement, 29,843 flip-flops (far over) | run P14 (pass 8 placement) |
-| starting utilization | 54% | 55.88% in the outline held since freeze (pending) | floorplan targets of run F5 |
-| outline aspect | die at 1.6:1 | 323.136 x 201.960 um die; the targets read 1.6131 from the core | floorplan of 54c56b1 at 5ec80cb; run F5 |
+| starting utilization | 54% | 55.88% in the outline held since freeze (pending) | floorplan targets of run F7 |
+| outline aspect | die at 1.6:1 | 323.136 x 201.960 um die; the targets read 1.6131 from the core | floorplan of 54c56b1 at 5ec80cb; run F7 |
 | die area | at most 65,300 um2 | 65,260.5 um2 | floorplan of 54c56b1 at 5ec80cb |
-| setup at SS, after placement | WNS no worse than -56 ps | -26.2 ps, TNS -0.120 ns, with the pass-through stages in their columns; -71.7 ps on P12 (miss) | run P14 (pass 8), ideal clocks; run P12 |
-| setup at SS, after the tree and repair | no negative slack | -13.4 ps on C14, on a path to `scan_out[3]`, which the global-route stage repairs; +0.7 ps on C12 | runs C14, C12, placement estimates |
+| setup at SS, after placement | WNS no worse than -56 ps | -26.2 ps, TNS -0.120 ns, with the pass-through stages in their columns; -13.5 ps with the input buffers at their pins (P15); -71.7 ps on P12 (miss) | runs P14 (pass 8) and P15, ideal clocks; run P12 |
+| setup at SS, after the tree and repair | no negative slack | -13.4 ps on C14, on a path to `scan_out[3]`, which the global-route stage repairs; -3.5 ps on C15; +0.7 ps on C12 | runs C14, C15, C12, placement estimates |
 | hold at FF, after the tree and repair | no negative slack | +10.0 ps on C14, 6,811 hold buffers (2.22% of cell area); +11.7 ps on C12 | runs C14, C12 |
 | setup and hold after global routing and repair | no negative slack | +2.9 ps and +7.9 ps on G14; +0.1 ps and +11.8 ps on G12 | runs G14, G12, global-route estimates |
-| setup with extracted parasitics, every mode and corner | no negative slack | met: +6.3 ps at SS in func, every other mode and corner with more; -26.7 ps on E13 | run F5 (E21); run F4 |
-| hold with extracted parasitics, every mode and corner | no negative slack | met: +8.4 ps at FF, +9.9 ps at TT, +12.1 ps at SS | run F5 |
-| slew | at most 0.32 ns | met at every corner, every digital port with its buffer; 12 pins over at SS on E13 | run F5; run F4 |
-| SLVT share | at most 28% of cells | 7.76% | run F5 (targets on E21) |
-| hold buffers | under 10% of cell area | 1.89% | run F5 (targets on E21) |
-| insertion delay | at most 350 ps at SS | 355.9 ps at the flops (miss), 312.7 ps at the macros, 340.1 ps at the port registers, in both modes; 346.4 ps after the clock swaps of trial E22 | run F5, E21 with extracted parasitics (clock report and targets); trial E22 (own clock report and targets) |
-| skew | at most 80 ps | 73.6 ps at the flops and over flops and macros together, 16.0 ps at the macros, at SS in both modes; 64.1 ps in trial E22 | run F5 (clock report and targets); trial E22 |
-| skew among port registers | at most 80 ps | 26.2 ps at SS | run F5 (targets on E21) |
-| scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,979 flip-flops | run F5 (`scan_chains.txt` of pass 7) |
-| global route | no overflow | no overflow | runs G7, G8, G11, G12 |
-| detailed route | clean | no marker at the router's end on R12, and after the repair's new route (E19) | runs R12, E19 |
-| routing check | no open, short or rule marker | no open or short; 1 M3 corner-spacing marker (miss); 3 M4 spacing markers on R11 at flush stack joints | run F5 (E21); run F3 |
-| equivalence, structure, crossings | pass | pass | run F5 |
-| final netlist against the RTL (rtl check) | pass | passes (7 of 7 items) | run F5 |
-| placement, macros, grid, power | pass | pass; 115.68 mW on the bench's workload | run F5 |
-| scan shift through every chain | all 16 chains | 16 of 16 | run F5 |
-| no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | run F5 |
-| gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F5 (24 of 24 items) |
-| gate-level runs, final netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F5 (24 of 24 items) |
-| static IR drop, power | within 3% per rail | VDD 2.11% (14.8 mV), VSS 2.39% (16.7 mV), at TT with the power of the bench's workload; 6.24% on VDD on R9 before the M8 straps of e9770f6; estimates on the macros' typical views | run F5 (E21); run F1 |
-| clock slew | at most 60 ps | met at every sink (clocks check); 46 pins over at TT on R11 before the leaf step | run F5; run L4 |
-| port registers near the mean clock arrival, SDC, constrained, exceptions | pass | pass | run F5 |
-| DRC | clean | passes in 139 of the die's 693 windows drawn by the command | run F5 |
-| LVS | clean | passes: every pin and port on its net in the GDS's metal (the kit has no LVS deck; the macros are taken as their LEF pins) | run F5 |
+| setup with extracted parasitics, every mode and corner | no negative slack | met: +9.8 ps at SS in func, every other mode and corner with more; +6.3 ps on E21 | run F7 (E26); run F5 |
+| hold with extracted parasitics, every mode and corner | no negative slack | met: +10.1 ps at FF, +15.1 ps at TT, +12.3 ps at SS | run F7 |
+| slew | at most 0.32 ns | met at every corner, every digital port with its buffer; 12 pins over at SS on E13 | run F7; run F4 |
+| SLVT share | at most 28% of cells | 7.57% | run F7 (targets on E26) |
+| hold buffers | under 10% of cell area | 2.59% | run F7 (targets on E26) |
+| insertion delay | at most 350 ps at SS | 333.4 ps at the flops, 291.8 ps at the macros, 326.5 ps at the port registers, in both modes; 355.9 ps on E21 (pass 7) | run F7, E26 with extracted parasitics (clock report and targets); run F5 |
+| skew | at most 80 ps | 57.9 ps over flops and macros together, 46.3 ps at the flops, 16.3 ps at the macros, at SS in both modes | run F7 (clock report and targets) |
+| skew among port registers | at most 80 ps | 36.8 ps at SS | run F7 (targets on E26) |
+| scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,979 flip-flops | run F7 (`scan_chains.txt` of pass 8) |
+| global route | no overflow | no overflow | runs G12, G14, G15 |
+| detailed route | clean | no marker at the router's end on R14, and after the repair's new route (E23) | runs R14, E23 |
+| routing check | no open, short or rule marker | passes with no marker; 1 M3 corner-spacing marker on E21 | run F7 (E26); run F5 |
+| equivalence, structure, crossings | pass | pass | run F7 |
+| final netlist against the RTL (rtl check) | pass | passes (7 of 7 items) | run F7 |
+| placement, macros, grid, power | pass | pass; 116.88 mW on the bench's workload | run F7 |
+| scan shift through every chain | all 16 chains | 16 of 16 | run F7 |
+| no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | run F7 |
+| gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F7 (24 of 24 items) |
+| gate-level runs, final netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F7 (24 of 24 items) |
+| static IR drop, power | within 3% per rail | VDD 2.10% (14.7 mV), VSS 2.38% (16.6 mV), at TT with the power of the bench's workload; 6.24% on VDD on R9 before the M8 straps of e9770f6; estimates on the macros' typical views | run F7 (E26); run F1 |
+| clock slew | at most 60 ps | met at every sink (clocks check); 46 pins over at TT on R11 before the leaf step | run F7; run L4 |
+| port registers near the mean clock arrival, SDC, constrained, exceptions | pass | pass | run F7 |
+| DRC | clean | passes in 139 of the die's 693 windows drawn by the command | run F7 |
+| LVS | clean | passes: every pin and port on its net in the GDS's metal (the kit has no LVS deck; the macros are taken as their LEF pins) | run F7 |
 
 ## Layout of the repository
 
