@@ -90,7 +90,7 @@ hand-off              fails its model check: 8 of 4,810 port slacks at SS (4 at 
 ===================== ==========================================================================
 
 The rows of ``clk`` insertion were removed from ``signoff/pending`` after the run, and the targets
-step was run again on the same database and views; it then passes (section 3).
+step was run again on the same database and views; it then passes.
 
 3. Against Pass 7
 -----------------
