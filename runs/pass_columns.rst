@@ -163,5 +163,11 @@ latest clk sink, no derates                333.4 ps
 =============================== ========== ==========
 
 No clock leaf arrives later than 347 ps at SS without derates (333.4 ps), so the clock round
-swapped nothing. On pass 7, E21 read 355.9 ps in the hand-off clock report before its clock
+swapped nothing. ``make route-vt-selftest`` on E26's repaired database and swaps, in a folder of
+its own, destroyed the wires of ``_034343_`` and the step stopped on its wire check, as it should:
+
+.. code-block:: text
+
+   route_vt_apply: self-test: wires of _034343_ destroyed
+   Error: route_vt_apply.tcl, 94 route_vt_apply: the swaps changed the wires of 1 nets, among them _034343_ On pass 7, E21 read 355.9 ps in the hand-off clock report before its clock
 swaps.

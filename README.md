@@ -143,8 +143,9 @@ machine's sign-off command `signoff`, which the project needs and does not conta
 The block is flat, so a timing check across a hierarchy has nothing to judge here.
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`).
-Detailed routing on 14 threads needs more than 48 GB of memory (runs R6 and R7), so a 48 GB
-machine needs swap for it; the repair's route of pass 7 peaked at 35.4 GB on 12 threads (E19)
+Detailed routing runs on 10 threads (`ROUTE_THREADS`), at which a route repeats exactly. Pass 8's
+routes peaked at 26.4 GB (R14) and 31.4 GB (E23, the repair's route); earlier layouts filled 48 GB
+on 14 threads (R6, R7), so a machine of 48 GB should have swap as a margin
 (`fallocate -l 32G FILE`, `mkswap FILE`, `swapon FILE` as root).
 Each stage reruns only when the content of its inputs changes.
 
@@ -168,4 +169,6 @@ the rate misses are the design's; the rest are listed under Status above.
   only a cycle of timing (`runs/bench_cases.rst`, section 2.1).
 - A route of only the nets that the repair changes stops on a kept net's pin without an access
   point (run E18), so the repair routes the whole block again (about 75 minutes).
-- The wire check of `route_vt_apply.tcl` has not yet been seen to fail on a bad input.
+- The wire check of `route_vt_apply.tcl` fails on a planted fault: `make route-vt-selftest` on
+  E26's database and swaps destroys the wires of `_034343_`, and the step stops with "the swaps
+  changed the wires of 1 nets" and writes no database.
