@@ -169,5 +169,6 @@ its own, destroyed the wires of ``_034343_`` and the step stopped on its wire ch
 .. code-block:: text
 
    route_vt_apply: self-test: wires of _034343_ destroyed
-   Error: route_vt_apply.tcl, 94 route_vt_apply: the swaps changed the wires of 1 nets, among them _034343_ On pass 7, E21 read 355.9 ps in the hand-off clock report before its clock
-swaps.
+   Error: route_vt_apply.tcl, 94 route_vt_apply: the swaps changed the wires of 1 nets, among them _034343_
+
+On pass 7, E21 read 355.9 ps in the hand-off clock report before its clock swaps.
