@@ -76,3 +76,8 @@ As in G14, the slew pins left after global routing lie on the ``scan_en`` tree t
 node's SE pins, which the repair after routing takes up. The change has not been routed in
 detail, so its effect on the hand-off models has not been measured; pass 8's layout E26 and the
 hand-off views of F7 are without it.
+
+P16 is ``make grt`` at fc91a97 in the main build folder. Its place stage gave the same figures as
+P15 (-13.5 ps of setup, TNS -0.037 ns, -9.3 ps of hold, 24 of 1,208 buffers moved), so the trial
+repeats under make. P16 was stopped in its tree stage when the session's runs ended; its
+``3_place.odb`` stays in the build folder with its stamp.

@@ -62,8 +62,9 @@ commit and scripts.
 ## Targets and results
 
 The table gives each target of the specification against the latest measured figure, with the run
-that measured it. Runs are listed in `runs/runs.rst`. Timing figures rest on the typical-only SRAM
-views with a 10% derate and are estimates.
+that measured it. Runs are listed in `runs/runs.rst` with their commits; run F7 is `make signoff` at
+commit 67315ca on E26, and P15, C15 and G15 are trials of the scripts of fc91a97. Timing figures rest
+on the typical-only SRAM views with a 10% derate and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
