@@ -5,15 +5,16 @@ TXE Design Review
 1. Review of the Plan
 =====================
 
-The plan was reviewed before any design work, from the requirements and the plan alone. Each
-finding below was shown with a failing case, and the plan was changed as its fix says.
+The findings of this section were raised against the plan before any design work, from the
+requirements and the plan alone. Each finding below was shown with a failing case, and the plan
+was changed as its fix says.
 
 The outcomes in this document come from three runs. The testbench at commit d5d7845 passed all
 twelve runs under ``signoff run signoff/txe.toml --only lock,design,bench``, with 16 of 16 bench
 items. ``make model`` passed both protocol models, and each of its ten broken variants failed the
 property that it must fail. ``make floorplan-check`` on the placed run P2 of ``runs/runs.rst``
 passed 15 of its 16 items, and the scan chain length is pending. A passing run shows only what
-its own checks test, and a model result holds for the model, not for the RTL. The findings are
+its checks test, and a model result holds for the model, not for the RTL. The findings are
 listed in the table below.
 
 .. list-table::
@@ -30,15 +31,15 @@ listed in the table below.
        batch needs 148.8 M reads/s, each holding a tag for 750 ns, which is 112 tags. Eight tags
        cap the rate near 21 cycles a packet, and two reads of one queue can return out of order.
      - serious
-     - Retirement never waits for a read. A 512-bit test-pending map allows one used_event read
+     - Retirement does not wait for a read. A 512-bit test-pending map allows one used_event read
        per queue in flight, the test uses the used index acknowledged before the read, and a bit
        set again causes one more read. The worst interrupt delay is specified.
      - ``+test=workload`` and ``+test=event`` pass. Under ``make model`` BUG_UNACKED_INDEX and
        BUG_NO_RETEST fail as expected. The workload figure is an open miss (R9).
    * - R2
      - The engine writes avail_event = 20 while the driver publishes entry 20 and reads the old
-       avail_event of 12. need_event(12, 21, 20) is false, so no doorbell comes, and none ever
-       will.
+       avail_event of 12. need_event(12, 21, 20) is false, so no doorbell comes, then or
+       later.
      - serious
      - After each avail_event write is acknowledged the avail index is read back and applied
        like a doorbell.
@@ -59,11 +60,10 @@ listed in the table below.
      - A grant serves up to 16 packets of one queue, and used elements are written one aligned
        line at a time. The 1.5-cycle rate is claimed with four or more packets a grant, and the
        one-packet rate is specified.
-     - ``+test=workload`` and ``+test=single`` pass their checks. Both figures are open misses.
-       The workload gives 1.564 cycles a packet against 1.5, for the cause given with R9. The
-       single run gives 13.586 against 2.0, because the 40 runs between the head stage and the
-       walker cover 80 of the 680 cycles of a descriptor read at one packet a grant
-       (specification section 2.4).
+     - ``+test=workload`` and ``+test=single`` pass their checks. Both figures are open misses. The
+       workload figure and its cause are given with R9. The single run gives 13.586 against 2.0,
+       because the 40 runs between the head stage and the walker cover 80 of the 680 cycles of a
+       descriptor read at one packet a grant (specification section 2.4).
    * - R5
      - A queue enabled after power-up keeps old indices, so its first doorbell makes 26,053
        entries look pending. A disable with 40 commands and two reads in flight lets old
@@ -126,8 +126,8 @@ listed in the table below.
 2. Second Review
 ================
 
-A second review worked cases through the revised plan. Its findings are now the design rules C1
-to C6 of the specification, listed in the table below.
+Working cases through the revised plan gave the findings in the table below. They are now the
+design rules C1 to C6 of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +141,7 @@ to C6 of the specification, listed in the table below.
    * - C1
      - A read-back sets K = 30 and the engine claims up to P = 30. A doorbell with index 25, sent
        earlier, then arrives. Taking its index would set K = 25 below P, and the next claim would
-       see (u16)(K - P) = 65531 entries and fetch positions that the driver never published.
+       see (u16)(K - P) = 65531 entries and fetch positions that the driver had not published.
      - serious
      - K changes only when (u16)(new - K) is 1 to size, for doorbells and read-backs alike.
      - ``+test=readback`` passes. BUG_NO_SIZE_RULE fails as expected under ``make model``.
@@ -170,7 +170,7 @@ to C6 of the specification, listed in the table below.
        pass. BUG_NO_INVALIDATE fails as expected under ``make model``.
    * - C5
      - The plan required a 12-cycle hit on an idle queue with resident entries, but avail reads
-       never pass K, so no idle queue can have its next entries resident.
+       do not pass K, so no idle queue can have its next entries resident.
      - moderate
      - A read-back that moves K holds the queue. Its run is fetched but not issued until a
        doorbell arrives or 256 cycles pass.
@@ -207,9 +207,8 @@ fix is given, the specification states it.
      - minor
      - None, since the host-write port takes one line a cycle. The rate is specified as 2 cycles
        for used_addr mod 8 = 4 and 2.25 otherwise.
-     - ``+test=single`` passes its checks. Its figure of 13.586 cycles a packet at used_addr
-       mod 8 = 4 is an open miss against 2.0 (R4). The rate at used_addr mod 8 = 0 is not
-       measured.
+     - ``+test=single`` passes its checks. Its figure at used_addr mod 8 = 4 is an open miss
+       against 2.0 (R4). The rate at used_addr mod 8 = 0 is not measured.
    * - S2
      - A held run that waits at an in-order walker input stops all queues. In the race of R2 no
        doorbell follows, so all queues stall for 256 cycles at each such read-back.
@@ -314,7 +313,7 @@ switch named with a finding is the broken variant that shows its failing case un
      - The batch is formed before the run-state read returns U, so the cut at ring slot
        size-1 cannot be found from U in time.
      - moderate
-     - Each entry issues its own USED_ADD with n = 1, and the batch is formed after U returns,
+     - Each entry issues a separate USED_ADD with n = 1, and the batch is formed after U returns,
        so the cut is taken from the U of each entry. The pipeline model does not model the cut.
      - ``+test=sizes`` passes.
 
@@ -340,7 +339,7 @@ Sign-off runs and the layout flow gave the findings in the table below.
      - serious
      - The index wraps with ``% 32`` (commit 056c1cd).
      - Before the fix, ``+test=workload`` failed at cycle 9877 on the RTL as Yosys reads it and
-       on a trial netlist. After it, every bench run passes on the RTL as Yosys reads it
+       on a trial netlist. After it, all bench runs pass on the RTL as Yosys reads it
        (``signoff run --only mutants``, with no mutant on). The gate-level check of the routed
        netlist has not run on the fixed RTL yet.
    * - I2
@@ -365,36 +364,36 @@ Sign-off runs and the layout flow gave the findings in the table below.
    * - I4
      - The band of R10 left a 79 um logic column east of the macros. The read buses of the queue
        context and run state crossed the run-state and completion-queue columns on M6, the only
-       east-west layer over the macros, to reach the completion logic in that column: 2,124
+       east-west layer over the macros, to reach the completion logic in that column, and 2,124
        global-route edges overflowed there (run G4).
      - serious
-     - The band fills the core's width: each channel is 8 um plus a share of the spare width in
-       proportion to the macro pins that face it (13.7 to 28.5 um), and the completion queue
-       faces a pin channel of its own in the east column (plan section 7.1). This changes the
-       channel widths of R10, 8 to 10 um, which came from a core of 267 um.
+     - The band fills the width of the core. Each channel is 8 um plus a share of the spare width in
+       proportion to the macro pins that face it (13.7 to 28.5 um), and the completion queue faces a
+       separate pin channel in the east column (specification section 7.1). This changes the channel
+       widths of R10, 8 to 10 um, which came from a core of 267 um.
      - The floorplan check in CI (channels of 8 to 40 um) and the global route of the new
        placement, recorded in ``runs/``.
    * - I5
      - On a miss with no free slot, ``txe_desc_cache`` let the walker take any slot that was not
-       filling, which could be a slot pinned by a run in flight, against section 4.3. In the
-       victim run, queue 71's run waits with four blocks prefetched while queue 70's walker
+       filling, which could be a slot pinned by a run in flight, against specification section 4.3.
+       In the victim run, queue 71's run waits with four blocks prefetched while queue 70's walker
        misses through a 140-block chain, and those four blocks were read 13 times.
      - moderate
      - A walker miss takes a free slot or one of the walker's own, then slot 63, which the head
-       stage never reads into or pins, and otherwise repeats its lookup. Slots are pinned in
+       stage does not read into or pin, and otherwise repeats its lookup. Slots are pinned in
        epochs of eight runs instead of sixteen, so that the head stage does not run out of
-       slots without slot 63. Section 4.3 gives the rule and why the walker cannot wait for
-       ever.
+       slots without slot 63. Specification section 4.3 gives the rule and the reason that the
+       walker cannot wait indefinitely.
      - The victim run passes, and fails on the RTL before the fix with 14 fetch reads of queue
        71 where the model expects 5. The twelve runs pass (``runs/slot_replacement.rst``).
        ``make model`` passes the slot model, whose variants BUG_TAKE_QUIET and BUG_NO_SPARE
        fail as expected. Placed timing of this RTL has not run yet.
    * - I6
      - The FSM pass of synthesis recoded the reset-less state registers ``u_completion.side_kind``
-       and ``u_run_state.s1_kind`` one-hot under their own names. The rtl check paired the RTL's
+       and ``u_run_state.s1_kind`` one-hot under the same names. The rtl check paired the RTL's
        binary ``side_kind[0]`` with the netlist's one-hot bit of that name. 86 registers then
        differed, and 2,247 registers and 370 macro inputs behind them were not matched (run F1).
-       gatesim passed every bench run on the same netlist.
+       gatesim passed all bench runs on the same netlist.
      - moderate
      - Synthesis keeps the RTL's state encodings (``-nofsm`` in ``flow/config.mk``).
      - The check repeats F1's result on the former synthesis (V1) and passes on the new one (V2,

@@ -6,16 +6,15 @@ TXE Integration Notes
 ========
 
 TXE is a flat hard block of the network-emulation tile in ASAP7. It runs its core at 1.120 ns on
-``clk`` and its register-ring node at 4.000 ns on ``ring_clk``, and it holds 16 SRAM macros. This
-document gives what the tile needs to place, connect, time and power it. The behaviour at the
-ports is specified in the TXE Interface document, and the sizes and budgets come from the TXE
-Specification.
+``clk`` and its register-ring node at 4.000 ns on ``ring_clk``, and it holds 16 SRAM macros. The
+behaviour at the ports is specified in the TXE Interface document, and the sizes and budgets come
+from the TXE Specification.
 
 The block is not signed off (section 11). The hand-off views were written by ``make handoff``
-within ``make signoff`` of run F7, at commit 67315ca, from the database of run E26: pass 8, the
-present RTL placed with the stacked banks 0.096 um apart and the pass-through stages in their
-edge columns, routed with no router marker, repaired after routing and closed by
-threshold-voltage swaps. Every figure names the run that gave it.
+within ``make signoff`` of run F7, at commit 67315ca, from the database of run E26. E26 is pass
+8, which holds the present RTL placed with the stacked banks 0.096 um apart and the pass-through
+stages in their edge columns, routed with no router marker, repaired after routing and closed by
+threshold-voltage swaps. Each figure names the run that gave it.
 Timing figures rest on the typical-only views of the SRAMs and are estimates.
 
 The views are listed in the table below. ``make handoff`` writes them into ``build/handoff/``,
@@ -30,13 +29,13 @@ file                               content
 ``txe.lef``                        abstract with signal pins, M9 supply pins and obstructions
 ``txe.v``                          netlist without supplies and physical-only cells, as sign-off
                                    reads it
-``txe_pg.v``                       netlist with supplies and every cell, for LVS
+``txe_pg.v``                       netlist with supplies and all cells, for LVS
 ``txe_CORNER.spef``                extracted parasitics at slow (SS), typical (TT) and fast (FF),
                                    every driver annotated
 ``txe_CORNER.lib``                 timing model for max analysis at each corner
 ``txe_CORNER_min.lib``             timing model for min analysis at each corner
 ``txe_MODE.sdc``                   constraints of func and shift, as committed
-``txe_MODE_standalone.sdc``        the same, with every budget resolved to a reference pin
+``txe_MODE_standalone.sdc``        the same, with each budget resolved to a reference pin
 ``txe_ports.rpt``                  port slack of the flat block and of the models in a top, and
                                    the reference clock arrivals, by mode and corner
 ``txe_clock.rpt``                  clock insertion and skew by sink group, mode and corner
@@ -101,7 +100,7 @@ node's wires come down to the edge.
 
 Every port is registered inside the block (TXE Interface, section 1). The external delay that
 the tile may take at each port is given by mode in the table below. Each counts from the mean
-clock arrival at the block's registers, and every minimum delay is zero, so hold at the ports is
+clock arrival at the block's registers, and all minimum delays are zero, so hold at the ports is
 closed inside the block.
 
 ============================= ============ ============== ================= ===============
@@ -123,7 +122,7 @@ shift. The resets are bounded separately (section 6).
 
 Each corner has two timing models, ``txe_CORNER.lib`` for max analysis and ``txe_CORNER_min.lib``
 for min analysis, read with ``read_liberty -max`` and ``-min``. They differ only in the clock to
-output, which is the latest in the first and the earliest in the second. Every arc counts from the
+output, which is the latest in the first and the earliest in the second. All arcs count from the
 block's ``clk`` or ``ring_clk`` pin. At the top, with the clock pin driven as in the block's SDC,
 an input delay is therefore the budget plus the reference arrival of section 5, and an output
 delay is the budget minus it, with the latest arrival for a maximum delay and the earliest for a
@@ -153,12 +152,12 @@ ports                  setup SS       setup SS       hold FF        hold FF
 ``scan_*`` out         285.3          285.4          54.6           55.1
 ====================== ============== ============== ============== ==============
 
-Every port of E26 meets its setup and hold budgets at every corner in both modes. The smallest
+All ports of E26 meet their setup and hold budgets at each corner in both modes. The smallest
 setup slack is 28.7 ps, on ``tx_*`` inputs at SS, and the smallest hold slack at an input is
 10.7 ps, on ``host_*`` at FF, both in func. In shift setup has over 5.3 ns of slack.
 
-Outside four bits of ``host_rdata_data`` the models agree with the block within 10 ps at every
-port, corner and mode. At SS 8 of the 4,810 port slacks (4 at TT, none at FF) differ by more than
+Outside four bits of ``host_rdata_data`` the models agree with the block within 10 ps at all
+ports, corners and modes. At SS 8 of the 4,810 port slacks (4 at TT, none at FF) differ by more than
 10 ps, on the setup and hold of ``host_rdata_data[110]``, ``[112]``, ``[113]`` and ``[114]``, the
 model having less setup slack and more hold slack, by up to 21.0 ps at SS. Each of these port
 nets runs from the pin at x = 153 um to a BUFx12f wire buffer placed 73 to 102 um to the
@@ -181,14 +180,14 @@ clock        port         func         shift        domain
 ``ring_clk`` south        4.000 ns     10 ns        ring side of the ring node, 169 flip-flops
 ============ ============ ============ ============ ===============================================
 
-The clocks are asynchronous to each other. Each has its own tree inside the block, ``clk`` from
-the centre of the core and ``ring_clk`` in the central channel. The tile balances its own tree
-against the insertion delay inside the block, which the timing models give on each clock pin as
-``min_clock_tree_path`` and ``max_clock_tree_path``, without derates. The port budgets count from
-the reference arrival, the earliest and latest clock arrival at the register nearest the mean of
-all registers, with the derates. The reference arrivals count from the clock edge ahead of the SDC's port driver on the clock pin (a
-BUFx4_ASAP7_75t_R), so they include its delay. Both figures are given in the table below for E26,
-from the models and the port report of run F7.
+The clocks are asynchronous to each other. Each has a separate tree inside the block, ``clk``
+from the centre of the core and ``ring_clk`` in the central channel. The tile balances its clock
+tree against the insertion delay inside the block, which the timing models give on each clock pin
+as ``min_clock_tree_path`` and ``max_clock_tree_path``, without derates. The port budgets count
+from the reference arrival, which is the earliest and latest clock arrival at the register nearest
+the mean of all registers, with the derates. The reference arrivals count from the clock edge
+ahead of the SDC's port driver on the clock pin (a BUFx4_ASAP7_75t_R), so they include its delay.
+Both figures are given in the table below for E26, from the models and the port report of run F7.
 
 ============ ======== =============================== ================================
 clock        corner   tree from the pin, min to max   reference arrival, func (shift)
@@ -203,10 +202,10 @@ clock        corner   tree from the pin, min to max   reference arrival, func (s
 
 Insertion and skew by sink group are given in the table below, in ps, from ``txe_clock.rpt`` of
 E26 in func (run F7). Shift gives the same figures. The arrivals are the latest rise at each sink
-with every derate removed, and they include the SDC's port driver. Port registers hold both
-pass-through stages, and the other flip-flops are the rest. The specification's limits are 350
-ps of insertion and 80 ps of skew for ``clk`` at SS, flops and macros together, which E26 meets
-with 333.4 ps and 57.9 ps.
+with all derates removed, and they include the SDC's port driver. Port registers hold both
+pass-through stages, and the other flip-flops are the rest. The limits of the specification are
+350 ps of insertion and 80 ps of skew for ``clk`` at SS, taken over flops and macros together.
+E26 meets both (row "flops and macros").
 
 ========================== ======= ======================== ==================== ====================
 group                      sinks   SS, min to max (skew)    TT, max (skew)       FF, max (skew)
@@ -239,12 +238,12 @@ reset          clears                              minimum length
                core side of the crossing
 ============== =================================== =================================
 
-``rst_n`` must reset the host interface and the east side on the same edge, because the block
-drops its outstanding reads, writes, commands, acknowledges and credits. While the core is in
-reset the ring node answers each access to this node with an error flit and forwards the others. The pass-through bus
-has no reset. Inside the block each reset reaches its synchronisers within one ``clk`` period
-(1,120 ps, latency ignored), and it has no hold check, so the tile needs no timing on the reset
-nets beyond a glitch-free drive.
+``rst_n`` must reset the host interface and the east side on the same edge, because the block drops
+its outstanding reads, writes, commands, acknowledges and credits. While the core is in reset the
+ring node answers each access to this node with an error flit and forwards the others. The
+pass-through bus has no reset. Inside the block each reset reaches its synchronisers within one
+``clk`` period (1,120 ps, latency ignored), and it has no hold check, so the tile needs no timing on
+the reset nets beyond a glitch-free drive.
 
 7. Scan Chains
 ==============
@@ -253,7 +252,7 @@ The block has full scan in 16 chains of SDFHx1 flip-flops, stitched by location 
 Chains 0 to 14 run on ``clk``. Chain k takes the k-th of 15 bands of equal count from the south,
 so its ports stand at the height of its band on the west edge. Chain 15 runs on ``ring_clk`` and
 has its ports with the ring pins. No chain crosses a clock domain or needs a lockup latch. Shift
-runs both clocks at 10 ns with ``scan_en`` high, and every clock gate is then open. The chains are
+runs both clocks at 10 ns with ``scan_en`` high, and all clock gates are then open. The chains are
 given in the table below, with the pin centres and the lengths of E26 (``txe.lef`` and
 ``scan_chains.txt`` of pass 8).
 
@@ -307,7 +306,7 @@ M1, M2 0.018        0.54         horizontal cell rails
 The block is fed at 40 points on M9 for each net, on a 40 um grid that stands for the tile's grid
 above (``signoff/txe.power.toml``). The VDD points lie at x = 14.16 + 40i, the VSS points at
 x = 24.16 + 40i (i = 0 to 7), and both at y = 20.98 + 40j (j = 0 to 4), each on a strap of its
-net. The tile must reach every feed point from above through V9, which the abstract leaves free.
+net. The tile must reach each feed point from above through V9, which the abstract leaves free.
 
 The static drop is given in the table below, from sign-off's ir check at TT (0.70 V) with the
 power of the bench's workload on the final netlist and the macro power of the TXE Specification,
@@ -330,7 +329,7 @@ the block's.
 9. Keep-outs and Routing Blockages
 ==================================
 
-The abstract obstructs every layer that the block uses over its whole outline: M1 to M9 and the
+The abstract obstructs all layers that the block uses over its whole outline: M1 to M9 and the
 threshold-voltage layers. The tile routes nothing across the block, and reaches each signal pin on
 the pin's layer from outside the die edge. V9 and the pad layer above it are not obstructed, so
 the tile's grid lands on the M9 supply pins. The block keeps 2.160 um without cells inside its
@@ -354,15 +353,14 @@ Stage 1 stands in the west column of the core and stage 2 in the east column, ea
 wide and 312.8 um apart, which the wire between them crosses in a full cycle. Each register sits
 in the row nearest its pin, two sites in from the row-end tap cell (pass 8,
 ``runs/pass_columns.rst``). At each edge the tile's wire and the neighbour's register path must
-fit in the 500 ps of section 4, counted from this block's reference arrival. In E26 the west stage
-is clocked 300.5 to 310.8 ps and the east stage 289.7 to 308.3 ps after the clock edge at SS
-(section 5).
+fit in the 500 ps of section 4, counted from the reference arrival of this block. The clock
+arrivals of both stages in E26 are given in section 5.
 
 11. Known Limits and Listed Misses
 ==================================
 
 The block is not signed off. The misses that bear on integration are listed in the table below,
-each with its run; each stands in ``signoff/pending``.
+each with its run. Each of them is listed in ``signoff/pending``.
 
 ========================================= ================================================ ==============
 miss                                      figure against the limit                         run
@@ -379,14 +377,14 @@ the final netlist against the RTL pass in run F7, as do clock slew, power and th
 check against the specification, the clock insertion and skew of section 5, and the static drop
 of section 8.
 
-The hand-off views have limits of their own:
+The hand-off views have further limits:
 
 - The check of the models against the block fails on the four ``host_rdata_data`` bits of
   section 4, so ``make handoff`` ends in error with the report kept as ``txe_ports.rpt.failed``.
-  Every other view is written before the check. The present scripts hold the buffer on each of
+  All other views are written before the check. The present scripts hold the buffer on each of
   those inputs beside its pin (``runs/input_buffers.rst``), which has not been routed yet.
 - The kit ships one set of extraction rules, so the three SPEF files hold the same extraction,
-  and every corner uses the macros' typical views.
+  and all corners use the typical views of the macros.
 - The models hold a plain setup check on ``rst_n`` and ``ring_rst_n`` in place of the block's
   bound of section 6.
 - The models assume at each input the slew that the block's port driver gives there. A tile clock

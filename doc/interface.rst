@@ -185,7 +185,7 @@ need_event(event, new, old) = (u16)(new - event - 1) < (u16)(new - old).
 
 Each queue has a known avail index K, which the engine sets to 0 when the queue is enabled. A
 doorbell {idx, q} for a disabled queue is accepted and dropped. For an enabled queue, K becomes
-idx only if (u16)(idx - K) is 1 to size. Any other doorbell (late, repeated or bogus) changes
+idx only if (u16)(idx - K) is 1 to size. Any other doorbell (late, repeated or invalid) changes
 nothing. The engine applies the avail index that it reads back after an avail_event write by the
 same rule.
 
@@ -212,11 +212,12 @@ used_event     avail_addr + 4 + 2 x size                   2                    
 avail index    avail_addr + 2                              2                                       56 to 63
 ============== =========================================== ======================================= ==================
 
-An avail read starts at the first position p, from a claimed run up to 96 positions past its
-end, whose entry is neither cached nor requested, so the engine reads ahead of its claims, and it
-never covers a position at or above K. It is also cut short before a later 32-entry segment of
-the queue that is cached or requested already, so it can be shorter than the table gives. A descriptor read
-fetches the block of 16 descriptors that holds head h, or the whole table when size is below 16.
+An avail read starts at the first position p whose entry is neither cached nor requested,
+searched from a claimed run up to 96 positions past its end. The engine therefore reads ahead of
+its claims. An avail read does not cover a position at or above K, and it is cut short before a
+later 32-entry segment of the queue that is cached or requested already, so it can be shorter
+than the table gives. A descriptor read fetches the block of 16 descriptors that holds head h, or
+the whole table when size is below 16.
 A tag is not reused until the last beat of its request has arrived.
 
 A head index h of size or more is taken as h mod size, for the descriptor read, for the
@@ -247,8 +248,8 @@ used-index write whose value is the queue's used index after the batch. An eleme
 straddles two lines is written in two writes. Avail_event writes may come between any two
 writes.
 
-An idle transition happens when a claim takes all the entries that the queue knows. The engine then
-writes avail_event = K, and once that write is acknowledged it reads the avail index back.
+An idle transition happens when a claim takes all the entries that the queue knows. The engine
+then writes avail_event = K, and once that write is acknowledged it reads the avail index back.
 
 6. Payload Commands, Completions and MSI-X
 ==========================================
@@ -337,13 +338,13 @@ kind  name             payload
 A valid WRITE or READ header whose node id equals ``NODE_ID`` (8'h05) is addressed to this node.
 The node removes it from the ring, and for a WRITE also the flit of the next cycle, which it takes
 as the DATA flit whatever its valid bit and kind. The master must therefore send a WRITE header's
-DATA flit in the very next cycle. Every other flit is forwarded unchanged. A flit sampled on
+DATA flit in the next cycle. Every other flit is forwarded unchanged. A flit sampled on
 ``ring_in`` at ``ring_clk`` edge t is sampled on ``ring_out`` at edge t + 2.
 
 The node serves one access at a time and answers each access addressed to it with one response
 flit. The response is placed in the first slot after the answer is ready whose incoming flit is
-not valid and does not follow an addressed WRITE header, so it never takes the slot of a removed
-flit. An access that arrives while another is in progress, or while the core is in reset
+not valid and does not follow an addressed WRITE header, so it does not take the slot of a
+removed flit. An access that arrives while another is in progress, or while the core is in reset
 (section 8), is refused. It has no effect, its DATA flit is removed as well, and it is answered
 with RESPONSE ERROR in the next such free slot. Up to 15 of these error answers can wait for a
 free slot, and a refused access that finds 15 waiting gets no answer. When error answers and the
@@ -409,11 +410,11 @@ its rings.
 
 Let A be the ``clk`` edge at which ``rst_n`` is first sampled low, and E the first ``clk`` edge at
 which it is sampled high again. The reset passes the two synchroniser flops and is applied at
-edge A + 2, so every valid, ready and credit output in ``clk`` is low at each edge from A + 3 up
+edge A + 2, so all valid, ready and credit outputs in ``clk`` are low at each edge from A + 3 up
 to and including E + 2. Outputs sampled at edges A + 1 and A + 2 may still be high, and work
 transferred at those edges counts as outstanding and is dropped. A ready or valid output can
-first be sampled high at edge E + 3. ``host_rdata_credit`` is sampled high at exactly the four
-edges E + 3 to E + 6 and then only for drained beats.
+first be sampled high at edge E + 3. ``host_rdata_credit`` is sampled high at each of the four
+edges E + 3 to E + 6 and after that only for drained beats.
 
 ``rst_n`` resets the whole core, and the host interface and the east side must be reset by the
 same ``rst_n``. All reads, writes, commands, acknowledges and credits that are outstanding when the
@@ -427,7 +428,7 @@ Let B be the ``ring_clk`` edge at which ``ring_rst_n`` is first sampled low, and
 at each edge from B + 3 up to and including F + 2. Flits sampled on ``ring_in`` from B + 1 up to
 F + 1 may be dropped, and a flit sampled at edge F + 2 or later is handled.
 
-The resets act on their own domains as follows:
+When only one of the resets is asserted, the block behaves as follows:
 
 * While ``rst_n`` holds the core in reset and ``ring_rst_n`` is high, the ring node forwards each
   flit that is not addressed to it and refuses each access addressed to it with RESPONSE ERROR.
@@ -512,7 +513,7 @@ resource, the outcome or the fact that the order is free.
 A chain that is longer than the ring, or whose NEXT index is size or more, ends as section 6.1
 gives, and a head index of size or more is taken modulo size (section 5.1). A completion with a
 tag that has no packet outstanding, or a second completion for one packet, is an error of the
-east side. A free completion entry never retires, and its done bit is cleared when the entry is
+east side. A free completion entry does not retire, and its done bit is cleared when the entry is
 next allocated, so such a completion affects at most the next packet that is given that tag.
-That packet can be marked done before its own completion, and the used ring of its queue is not
+That packet can be marked done before its completion arrives, and the used ring of its queue is not
 specified from then on. The engine keeps serving the other queues.

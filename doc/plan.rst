@@ -69,13 +69,13 @@ entries ahead of the engine, heads that are used in order so that each block of 
 serves 16 packets, and a host read latency of 750 ns x READS_IN_FLIGHT / 32.
 
 The workload run measures 1.564 cycles a packet, and 1.561 to 1.941 with seeds 1 to 8 (1.690
-on average), so the figure is an open miss (``runs/rate_avail.rst``). The avail cache still
-limits the rate. With 16 busy queues a read of 128 entries for each queue fills the 64 segments
-with almost no margin (section 2.8), so reads ahead are held back or dropped, and the avail reads
-of the steady state average 103 entries. Seeds 4 and 7 are slower still, because in each the
-head stage once waits about 540 cycles for avail entries that were read late, and the walker,
-whose runs have drained meanwhile, then waits a whole read latency for a descriptor slot, as a
-trace of the run shows.
+on average). The figure is therefore an open miss (``runs/rate_avail.rst``). The avail cache
+still limits the rate. With 16 busy queues a read of 128 entries for each queue fills the 64
+segments with almost no margin. Reads ahead are then held back or dropped, which shortens the
+avail reads of the steady state (section 2.8). Seeds 4 and 7 are slower still. A trace of the
+run shows that in each of them the head stage once waits about 540 cycles for avail entries that
+were read late. The walker, whose runs have drained meanwhile, then waits a whole read latency
+for a descriptor slot.
 
 2.2 Reads in Flight
 -------------------
@@ -94,11 +94,11 @@ READS_IN_FLIGHT     packets in flight       latency covered        bench read la
 48                  683                     1,147 ns               1,125 ns (1,004 cycles)
 =================== ======================= ====================== ====================
 
-The latency that the rate holds through scales with the tag count, and the workload run uses
-750 ns x READS_IN_FLIGHT / 32. At 32 tags the margin is 14.6 ns for each tag, so a tag must not be
-held more than 13 cycles beyond the host latency, counting its last beat, the drain into the cache
-and the issue of the next read. Host read latency is counted from the edge at which the request
-is sampled to the edge at which its first beat is sampled.
+The latency that the rate holds through scales with the tag count, and the workload run scales its
+host read latency in the same way (section 2.1). At 32 tags the margin is 14.6 ns for each tag. A
+tag must therefore not be held more than 13 cycles beyond the host latency, counting its last beat,
+the drain into the cache and the issue of the next read. Host read latency is counted from the edge
+at which the request is sampled to the edge at which its first beat is sampled.
 
 The completion unit's 2-byte reads use tags 48 to 63 and take nothing from the fetch tags. They
 do share the request credits, and a waiting event or avail-index read goes before any fetch
@@ -107,20 +107,19 @@ read, so that the interrupt delay of section 2.6 does not grow with fetch traffi
 2.3 Buffer Sizes
 ----------------
 
-The read data of the workload is 4 beats for each descriptor read and 4 for each avail read, so
-0.281 beats a packet or 0.1875 beats a cycle. The four beat credits carry that rate while the
+The read data of the workload is 4 beats for each descriptor read and 4 for each avail read, which
+gives 0.281 beats a packet or 0.1875 beats a cycle. The four beat credits carry that rate while the
 credit loop (credit pulse, host reaction, beat register, drain) stays within 21 cycles.
 
 The completion queue of 512 entries holds each packet between its first command and its
 retirement. At 1.5 cycles a packet it covers 768 cycles (860 ns) of transmit completion latency
 before the walker stalls on a full queue.
 
-The write tracking holds the used-index and avail_event writes that are queued or
-unacknowledged, and element lines are not tracked. With one packet a grant such a write leaves
-every two cycles, so the 16 entries keep the rate of section 2.4 while the host acknowledges
-each write within 32 cycles (35.8 ns). With four packets a grant the limit is 48 cycles
-(53.8 ns). A longer acknowledge latency stalls retirement, and the batches then grow towards 16
-elements.
+The write tracking holds the used-index and avail_event writes that are queued or unacknowledged,
+and element lines are not tracked. With one packet a grant such a write leaves every two cycles, and
+the 16 entries then keep the rate of section 2.4 while the host acknowledges each write within 32
+cycles (35.8 ns). With four packets a grant the limit is 48 cycles (53.8 ns). A longer acknowledge
+latency stalls retirement, and the batches then grow towards 16 elements.
 
 The 64 descriptor slots hold the 455 packets in flight at 32 tags in about 29 slots, and the rest
 serve the runs that the walker is working on. Section 2.8 gives the occupancy of the 64 avail
@@ -130,16 +129,16 @@ segments.
 ----------------------
 
 With RUN_LIMIT = 1 and several busy queues, consecutive completion entries belong to different
-queues. Each batch is one element, so each packet costs an element line and a used-index write
+queues. Each batch is one element, and each packet then costs an element line and a used-index write
 on a host-write port of one line a cycle. The rate is then 2 cycles a packet when no used element
-crosses a 32-byte line, which is the case when used_addr mod 8 = 4. When used_addr mod 8 = 0,
-one element in four straddles two lines and needs a second line write, and the rate is 2.25
-cycles a packet.
+crosses a 32-byte line, which is the case when used_addr mod 8 = 4. When used_addr mod 8 = 0, one
+element in four straddles two lines and needs a second line write, and the rate is 2.25 cycles a
+packet.
 
 The single run, with every used ring at used_addr mod 8 = 4, measures 13.586 cycles a packet, an
 open miss against 2.0 (``runs/closure_pass5.rst``). The run storage sets the bound. The head stage
 requests a descriptor slot when the first run that needs it enters the walk FIFO, and at most 40
-runs stand between it and the walker, the 32 of the walk FIFO and 8 packets in the walker. At
+runs stand between it and the walker (32 in the walk FIFO and 8 packets in the walker). At
 one packet a run and 2 cycles a packet they cover 80 of the 680 cycles of a descriptor read,
 which would need about 340 runs. With the heads of each queue in order, a queue needs a new slot
 every 16 of its packets, and Q queues that advance together need theirs in the same round of 16Q
@@ -171,9 +170,9 @@ the figure.
 A queue gets a used_event read once all its used-index writes are acknowledged (rule C2 of
 section 4.9). Eight tags serve the test-pending map in round-robin order. In the worst case all
 512 queues are pending at once, which takes 64 rounds of reads. A queue whose bit is set again
-while its read is out waits for that read first, so the MSI-X request of a queue is raised at
-most 65 host read latencies after the queue's last used-index write is acknowledged. At 750 ns
-that is 48.8 us, to which any back-pressure on ``tx_msix_ready`` adds.
+while its read is out waits for that read first. The MSI-X request of a queue is therefore raised
+at most 65 host read latencies after the last used-index write of the queue is acknowledged. At
+750 ns that is 48.8 us, to which any back-pressure on ``tx_msix_ready`` adds.
 
 A queue that retires batches back to back always has a used-index write outstanding while the
 host takes longer to acknowledge than the queue takes to retire the next batch. Its event test
@@ -220,16 +219,16 @@ arrival margin                 16      avail reads take 689 to 1,071 cycles from
 total                          126
 ============================== ======= ====================================================
 
-Sixteen queues then need 2,016 of the 2,048 entries, so reads of 128 entries fit with almost no
-margin for queues that drift apart or reads that arrive early. Reads of 96 entries need 110
-entries a queue, 55 segments in all. While a segment was taken when its read was issued, a queue
-also held one read latency of its own advance, 30 to 45 entries, which took 16 queues to 2,500 to
-2,700 entries, and the reads were cut to 74 entries on average.
+Sixteen queues then need 2,016 of the 2,048 entries. Reads of 128 entries therefore leave almost
+no margin for queues that drift apart or reads that arrive early. Reads of 96 entries need 110
+entries a queue, 55 segments in all. When a segment was still taken at the issue of its read, a
+queue also held the entries of one read latency of its advance (30 to 45 entries). Sixteen
+queues then needed 2,500 to 2,700 entries, and the reads were cut to 74 entries on average.
 
 A fetch tag is held for about 677 cycles: the host latency of 670 cycles, three more beats, the
 drain and the issue of the next read. A packet costs one sixteenth of a descriptor read and 1/L
-of an avail read of L entries, so at 32 tags the rate is at least 677/32 x (1/16 + 1/L) cycles a
-packet. The table below gives this bound for the read lengths above.
+of an avail read of L entries. At 32 tags the rate is then at least 677/32 x (1/16 + 1/L) cycles
+a packet. The table below gives this bound for the read lengths above.
 
 ================== ================
 avail read entries cycles a packet
@@ -239,13 +238,13 @@ avail read entries cycles a packet
 74                 1.61
 ================== ================
 
-The reach of LOW_WATER = 96 entries lets a read ahead leave while the stage is still three
-segments short of its first entry. A queue advances 28 to 40 entries in one read latency at the
-measured rates, and the stage looks at a queue once a run, so the data of a read ahead usually
-arrives before a run needs it and takes its segment on arrival. The allowance of eight segments
-for the admission of a read ahead (section 4.3) is about half of what the walker frees in one
-read latency at 1.5 cycles a packet, one segment every 48 cycles. Both values were chosen from
-trials of the workload run (``runs/rate_avail.rst``).
+The reach of LOW_WATER = 96 entries lets a read ahead leave while the stage is still three segments
+short of its first entry. A queue advances 28 to 40 entries in one read latency at the measured
+rates, and the stage looks at a queue once a run. The data of a read ahead therefore usually arrives
+before a run needs it and takes its segment on arrival. The allowance of eight segments for the
+admission of a read ahead (section 4.3) is about half of what the walker frees in one read latency
+at 1.5 cycles a packet (one segment every 48 cycles). Both values were chosen from trials of the
+workload run (``runs/rate_avail.rst``).
 
 In the steady window of the workload run with seeds 1 to 8, the avail reads average 103 entries,
 59 to 62 segments are valid, 64 parts in all are dropped and read again, and 28.0 to 31.6 of the
@@ -324,10 +323,10 @@ and the walker waits for each slot and issues the commands.
 ------------
 
 The hit path is budgeted at 12 register stages, listed in the table below. The doorbell register
-is loaded at the acceptance edge (edge 0), so the output register is loaded at edge 11 and
+is loaded at the acceptance edge (edge 0). The output register is then loaded at edge 11, and
 ``tx_cmd_valid`` is first sampled high at edge 12, at the limit. Each FIFO on the path is bypassed
-when it is empty. The latency run measures 11 cycles, one fewer than the table counts. The stage
-that the run does not see has not been traced.
+when it is empty. The latency run measures one cycle fewer than the table counts (section 2.5).
+The stage that the run does not see has not been traced.
 
 ===== ========================= ====================================================
 stage register loaded at edge   work
@@ -349,8 +348,8 @@ stage register loaded at edge   work
 The doorbell's UPDATE_KNOWN goes to the run state beside this path. Its two-cycle response is
 not waited for, because any doorbell for a held queue releases it and the release is taken from
 the doorbell register at stage 1. A run that is held at the walker input has already passed
-stages 5 to 7 and enters at stage 8 once it is released, so the table is the longest path that
-a hit can take.
+stages 5 to 7 and enters at stage 8 once it is released. The table is therefore the longest
+path that a hit can take.
 
 4. Operation
 ============
@@ -360,8 +359,8 @@ a hit can take.
 
 A doorbell {idx, q} passes the doorbell FIFO (a two-entry skid buffer and four entries) and is
 dropped if queue q is disabled. Otherwise it goes to the run state as UPDATE_KNOWN, which moves
-K only by rule C1 (section 4.9). A doorbell that moves K sets the queue's pending
-bit. An avail-index read-back is applied by the same operation under the same rule.
+K only by rule C1 (section 4.9). A doorbell that moves K sets the pending bit of the queue. An
+avail-index read-back is applied by the same operation under the same rule.
 
 4.2 Scheduling and Claims
 -------------------------
@@ -377,35 +376,35 @@ the queue is idle and the scheduler sends an idle notice {q, K} to the completio
 4.3 Fetch and Caches
 --------------------
 
-The avail stage checks the entries of each run and then looks past it, up to the run's reach:
-LOW_WATER = 96 entries beyond the run's end, or K when that is nearer. A read starts at the first
-entry up to the reach that is neither cached nor requested, with the address and length of TXE
-Interface, section 5.1. It stops at K, at the end of the ring, at the end of the fourth 32-entry
-segment and before a segment that is cached or requested already, so it does not read an entry
-that the driver has not published and no entry is requested twice. A read that holds entries of
-the run itself is a demand read, and any other is a read ahead. At most eight avail reads are in
+The avail stage checks the entries of each run and then looks past it, up to the run's reach. The
+reach is LOW_WATER = 96 entries beyond the end of the run, or K when that is nearer. A read starts
+at the first entry up to the reach that is neither cached nor requested, with the address and length
+of TXE Interface, section 5.1. It stops at K, at the end of the ring, at the end of the fourth
+32-entry segment and before a segment that is cached or requested already. A read therefore holds no
+entry that the driver has not published, and no entry is requested twice. A read that holds entries
+of the run itself is a demand read, and any other is a read ahead. At most eight avail reads are in
 flight.
 
 The share of a read that falls in one segment is a part. A part is bound to a segment when a run
-first needs one of its entries or when its data arrives, whichever comes first, so the parts of
-a demand read that hold the run's own entries are bound when the read is issued. An arriving part
-takes only a free segment, one that is neither valid nor being filled. When none is free, the
-part is dropped with every later part of its read, and the run that needs those entries reads
-them again. A part that a run needs is never dropped. A run takes a free segment, or else a stale
-one whose last run has left the walker, and waits when there is neither. A later part of a demand
-read that finds no segment cuts the read before it, because waiting for the walker to free one
-would stop every run behind it, hits included. A read ahead is issued only when a read slot is
-free and the free segments, with an allowance of eight for those that the walker frees while the
-read is out, cover the parts in flight that are not yet bound and four more. Otherwise it is left
-to the queue's next run. Section 2.8 derives these figures.
+first needs one of its entries or when its data arrives, whichever comes first. The parts of a
+demand read that hold entries of the run itself are therefore bound when the read is issued. An
+arriving part takes only a free segment, that is, one that is neither valid nor being filled. When
+none is free, the part is dropped with all later parts of its read, and the run that needs those
+entries reads them again. A part that a run needs is never dropped. A run takes a free segment, or
+else a stale one whose last run has left the walker, and waits when there is neither. A later part
+of a demand read that finds no segment cuts the read before it, because waiting for the walker to
+free one would stop all runs behind it, hits included. A read ahead is issued only when a read slot
+is free and the free segments, with an allowance of eight for those that the walker frees while the
+read is out, cover the parts in flight that are not yet bound and four more. Otherwise it is left to
+the queue's next run. Section 2.8 derives these figures.
 
 The head stage waits for a run's entries in order, reads the heads, and requests the slot
 {q, h[15:4]} for each head whose slot is neither cached nor in flight. The walker and the head
 stage share the descriptor cache's lookup port. A head-stage lookup that is refused in one cycle
-goes first in the next, so the walker waits one cycle at most and a walker that streams hits does
-not hold off the prefetch. A descriptor read stops at the end of the table. Read requests are
-built in four register stages after the queue-context read, and the builder holds at most five
-requests including those waiting for a credit.
+goes first in the next. The walker therefore waits one cycle at most, and a walker that streams
+hits does not hold off the prefetch. A descriptor read stops at the end of the table. Read
+requests are built in four register stages after the queue-context read, and the builder holds
+at most five requests including those waiting for a credit.
 
 A run whose avail entries are all cached can take one cycle more in the head stage than stages 5
 to 7 of section 3.1 give. A held run has passed those stages before its release, and the hit
@@ -416,7 +415,7 @@ the slot's read. A lookup for the packet at position p hits only if (u16)(K_slot
 A slot whose read is still in flight counts as a hit, and the walker waits for its last beat.
 Two slots with the same tag {q, h[15:4]} can therefore be valid at once, and each packet uses
 the slot that its own lookup resolved. When the walker finishes the packet at position
-K_slot - 1 of q, every slot of q with that K_slot is invalidated. Segments in use by a run in
+K_slot - 1 of q, all slots of q with that K_slot are invalidated. Segments in use by a run in
 flight are not replaced, and an avail segment is freed once the walker has consumed its last
 entry. The read-data buffer holds four beats and returns a beat credit for each beat that it
 drains.
@@ -428,39 +427,39 @@ the order changes no command.
 
 A slot is pinned by the run of its last lookup while that run is in flight. Runs are counted in
 epochs of eight by their claim sequence, and a pin holds while the run's epoch lies between the
-epoch of the oldest run that the walker has not finished and that of the newest claim, so a pin
-can outlast its run by up to seven runs. Slot 63 is kept for walker misses, and the head stage
+epoch of the oldest run that the walker has not finished and that of the newest claim. A pin can
+therefore outlast its run by up to seven runs. Slot 63 is kept for walker misses, and the head stage
 reads into the other 63. A lookup that misses takes a slot as the table below gives, and a slot
 that is filling is never taken.
 
 =========== =============================================== ======================================
 lookup      slots that it may replace, in order             when none is available
 =========== =============================================== ======================================
-head stage  a slot other than 63 that is invalid or not     no read; the walker reads the block
-            pinned                                          when it misses
+head stage  a slot other than 63 that is invalid or not     no read, and the walker reads the
+            pinned                                          block when it misses
 walker      a slot other than 63 that is invalid or not     the lookup is repeated after 15
-            pinned, or one of the walker's own; then slot   cycles
-            63
+            pinned, or one of the walker's own, and then    cycles
+            slot 63
 =========== =============================================== ======================================
 
 The walker's own slots are those that a walker miss read and that no head-stage lookup has hit
 since. The walker's run pins them, so the head stage does not take one before the walker has
 used it. A head-stage hit pins its slot for the run that hit it and ends the walker's claim on
-it. Slot 63 is the exception, since nothing pins it, and a run that hit it can find the block
-replaced and then reads it again. Any other slot that a head-stage lookup read or hit for a run
-in flight is therefore never replaced. A walker lookup whose window fails reads the block again
-into the slot that it hit. K_slot is never more than a ring size ahead of a packet in flight, so the
-window fails only once the walker's position has passed K_slot. Every later run has passed it
+it. Slot 63 is the exception. Nothing pins it, and a run that hit it can find the block replaced
+and then reads it again. Any other slot that a head-stage lookup read or hit for a run in flight
+is therefore never replaced. A walker lookup whose window fails reads the block again into the
+slot that it hit. K_slot is at most a ring size ahead of a packet in flight, and the window
+therefore fails only once the walker's position has passed K_slot. All later runs have passed it
 too, and no run in flight loses a block that it can use.
 
-The walker cannot wait for ever on a slot. The head stage never reads into slot 63, so slot 63
-is filling only after a walker miss, and that fill ends because no read waits for the walker (an
-avail read that finds no free segment stops instead). While the oldest packet's lookup waits to
-be repeated, the walker issues no other lookup. Only the lookups issued before it can take slot
-63 first, and once their fills end the repeat finds slot 63 not filling. The block that the
-repeat reads stays in its slot, because the head stage does not take it and the walker's next
-lookup is the one that hits it. The oldest packet therefore always moves on, and the pins of the
-runs behind it end in turn.
+The walker cannot wait indefinitely on a slot. The head stage does not read into slot 63, and slot
+63 is therefore filling only after a walker miss. That fill ends because no read waits for the
+walker (an avail read that finds no free segment stops instead). While the oldest packet's lookup
+waits to be repeated, the walker issues no other lookup. Only the lookups issued before it can take
+slot 63 first, and once their fills end the repeat finds slot 63 not filling. The block that the
+repeat reads stays in its slot, because the head stage does not take it and the walker's next lookup
+is the one that hits it. The oldest packet therefore always moves on, and the pins of the runs
+behind it end in turn.
 
 4.4 Walker
 ----------
@@ -490,8 +489,8 @@ Any doorbell accepted for a held queue releases it, whatever its index. The rele
 from the doorbell register at the port, ahead of the doorbell FIFO. A doorbell whose index
 equals K then leaves K unchanged, and a doorbell that moves K also sets the pending bit. The
 hold also ends when the queue is disabled, and when HOLD_CYCLES have passed since it was set.
-The hold is set a few cycles after the read-back beat is sampled, so a held run is not issued
-without a doorbell within HOLD_CYCLES of that beat.
+The hold is set a few cycles after the read-back beat is sampled. A held run is therefore not
+issued without a doorbell within HOLD_CYCLES of that beat.
 
 The held queues are kept in the hold table beside the walker input. A read-back that finds the
 table full does not hold, and a read-back for a queue that is already held does not restart its
@@ -504,8 +503,8 @@ This is how a queue legally reaches the hit state of section 2.5. The driver pub
 around the time of the engine's avail_event write, and its doorbell for them arrives after the
 read-back has seen them. The read-back moves K, and the entries and descriptors of the held run
 are fetched while the doorbell is on its way. The doorbell then releases the run, and its first
-command leaves within 12 cycles. No other sequence leaves an idle queue
-with entries resident, because avail reads do not pass K and a slot does not hit at or above its
+command leaves within the hit latency of section 2.5. No other sequence leaves an idle queue with
+entries resident, because avail reads do not pass K and a slot does not hit at or above its
 K_slot.
 
 4.6 Completion and Used Writes
@@ -519,17 +518,17 @@ element bytes. A batch ends when the next entry belongs to another queue, when i
 the line writer is free, at ring slot size-1, or at 16 elements. Batches therefore grow while the
 host-write port is busy. After each batch the used index is written.
 
-Each retired entry issues its own USED_ADD with n = 1 on the run state's completion port, which
-returns U and stores U + 1. The batch is formed after U returns, so the cut at ring slot size-1
-is taken from the U of each entry. Entries of one queue can retire in consecutive cycles, with a
-16-bit increment and a forwarding mux after the run-state read. The mux covers the results of
-the previous two cycles, because a read in the cycle of a write to the same row returns the old
-row. The data stage of the port cannot stall, so room for the writes of the entry's batch
-(element lines and used index) is reserved before the entry issues USED_ADD. The used-index and
-avail_event writes that are queued or unacknowledged are held in the write tracking, and
-retirement stalls while it is full. The host-write port sends writes in the order they are
-queued, and the host acknowledges them in that order, so the used index of a batch is not
-visible before its elements.
+Each retired entry issues a separate USED_ADD with n = 1 on the completion port of the run state,
+which returns U and stores U + 1. The batch is formed after U returns, and the cut at ring slot
+size-1 is therefore taken from the U of each entry. Entries of one queue can retire in consecutive
+cycles, with a 16-bit increment and a forwarding mux after the run-state read. The mux covers the
+results of the previous two cycles, because a read in the cycle of a write to the same row returns
+the old row. Because the data stage of the port cannot stall, room for the writes of the entry's
+batch (element lines and used index) is reserved before the entry issues USED_ADD. The used-index
+and avail_event writes that are queued or unacknowledged are held in the write tracking, and
+retirement stalls while it is full. The host-write port sends writes in the order they are queued,
+and the host acknowledges them in that order. The used index of a batch is therefore not visible
+before its elements.
 
 4.7 Event Test and MSI-X
 ------------------------
@@ -539,8 +538,8 @@ queue gets a used_event read (tags 48 to 55) when it has no used_event read in f
 USED_ADD in the run-state pipeline, no used-index write queued or unacknowledged, and a tag is
 free. The test reads U through the run state's completion port, where retirement goes first,
 and the tag entry records that U. A USED_ADD still in the pipeline has not yet queued its write,
-and forwarding would hand the test its new U, so the test must wait for it as well as for the
-writes. When the read returns e, the unit computes need_event(e, U_recorded, S), stores
+and forwarding would hand the test its new U. The test must therefore wait for it as well as for
+the writes. When the read returns e, the unit computes need_event(e, U_recorded, S), stores
 S = U_recorded, and queues an MSI-X request if the test passed and the queue's vector is not
 0x7FF. A bit set again while the read was out causes one more read. The tag of each used_event
 and avail-index read is chosen and registered in the cycle before the read is issued.
@@ -564,14 +563,14 @@ issued. The response waits until the queue is quiet, that is when all of the fol
 * every host write queued before that point is acknowledged,
 * no test-pending bit, used_event read, avail-index read or MSI-X request of the queue waits.
 
-The ring node serves one access at a time, and a ring reset does not end the wait (section 10),
-so no COMMIT or ENABLE can reach a queue that is still being disabled.
+The ring node serves one access at a time, and a ring reset does not end the wait (section 10).
+No COMMIT or ENABLE can therefore reach a queue that is still being disabled.
 
 4.9 Design Rules
 ----------------
 
-The rules in the table below settle cases that the second design review raised. Each is stated
-where it applies, and the TXE Design Review lists the runs that cover them.
+The rules in the table below settle the cases raised in TXE Design Review, section 2 (Second
+Review). Each rule is stated where it applies, and that section lists the runs that test it.
 
 ====== ==================================================================== ===========
 rule   statement                                                            section
@@ -596,8 +595,8 @@ C6     After every completed event test, S takes the tested used index,     4.7
 ===========
 
 The design uses 16 macros of the ASAP7 platform, listed in the table below. Their Liberty views
-are typical only (218 ps clock to output, 50 ps setup and hold), so all figures that rest on
-them are estimates, and timing applies a 10% derate to them.
+are typical only (218 ps clock to output, 50 ps setup and hold). All figures that rest on them
+are therefore estimates, and timing applies a 10% derate to them.
 
 ================== ==================== ===== =============== ==================================
 function           macro                count size (um)       organisation
@@ -646,16 +645,16 @@ die aspect                            1.6000
 die area                              65,260.5 um2
 ===================================== ================
 
-The die is the outline that chip integration places, so the 1.6:1 ratio is the die's. The core
-is the die less a margin of 2.160 um on each side, which is 8 rows, 40 sites and 45 tracks of M4
-and M5, so rows, sites and macro pins stay on their grids. The core area at 54% is the area at
-the start divided by 0.54. With the die width at 1.6 times its height, that area gives a core
-height of 197.69 um, which is rounded down to the 0.270 um row height (732 rows, 197.640 um).
-The core width is then 1.6 x (197.640 + 4.320) - 4.320 = 318.816 um, exactly 5,904 sites of
-0.054 um, so the die is 1.6000:1 and the starting utilization 54.03%. The die area stays under
-the specification's limit of 65,300 um2. The plan's first estimate, 267 x 167 um from 14,000
-flip-flops and 38,000 other cells, is superseded, because the RTL holds 2.1 times the planned
-flip-flops.
+The die is the outline that chip integration places, and the 1.6:1 ratio therefore applies to
+the die. The core is the die less a margin of 2.160 um on each side, which is 8 rows, 40 sites
+and 45 tracks of M4 and M5. Rows, sites and macro pins therefore stay on their grids. The core
+area at 54% is the area at the start divided by 0.54. With the die width at 1.6 times its height,
+that area gives a core height of 197.69 um, which is rounded down to the 0.270 um row height
+(732 rows, 197.640 um). The core width is then 1.6 x (197.640 + 4.320) - 4.320 = 318.816 um,
+a whole number of sites (5,904 of 0.054 um). The die is then 1.6000:1, and the starting
+utilization is 54.03%. The die area stays under the specification's limit of 65,300 um2. The
+first estimate of this specification, 267 x 167 um from 14,000 flip-flops and 38,000 other cells,
+is superseded, because the RTL holds 2.1 times the flip-flops of that estimate.
 
 7. Floorplan
 ============
@@ -665,8 +664,8 @@ flip-flops.
 
 The 16 macros stand in one band, 84.096 um tall, along the south edge of the core. Every column
 starts at that edge. Each macro has all its signal pins on one long edge on M4 (the west edge in
-the LEF's orientation), so the columns are placed in mirrored pairs whose pin edges face a shared
-channel. The order from west to east, with the widths, is given in the table below.
+the LEF's orientation), and the columns are therefore placed in mirrored pairs whose pin edges
+face a shared channel. The order from west to east, with the widths, is given in the table below.
 
 =========================== ============ ============================================
 column or channel           width (um)   contents
@@ -695,19 +694,19 @@ script fails if the core is narrower than the band with channels of 8 um.
 
 The band fills the core's width, so that no logic stands beside the macros. Over the macros M1
 to M4 are blocked, and the only east-west layer is M6. On the first routed pass the band left a
-79 um logic column east of the macros, with channels of 9.5 um, and the read buses of the queue
-context and run state crossed the run-state and completion-queue columns on M6 to reach the
-completion logic in that column: 2,124 global-route edges overflowed there (run G4,
-``runs/first_pass.rst``). With the band across the core every macro wire leaves its channel
+79 um logic column east of the macros, with channels of 9.5 um. The read buses of the queue
+context and run state then crossed the run-state and completion-queue columns on M6 to reach the
+completion logic in that column, and 2,124 global-route edges overflowed there (run G4,
+``runs/first_pass.rst``). With the band across the core each macro wire leaves its channel
 northward, where M3, M5 and M7 run north-south, over the macros too.
 
-The banks of a stack stand 0.096 um apart. Every M4 obstruction of a macro is wider than
-0.025 um, so the technology's M4 spacing table asks 0.072 um between it and any other M4 shape,
-and the kit counts obstructions at their own width. The supply bar on the south edge of a bank
-starts at the edge and the lowest signal pin 0.048 um above it, so the gap must be at least
-0.072 um. Macro origins stay on the 0.048 um M4 track grid, which sets the gap at two tracks.
-The stacks of two 42 um banks are then 84.096 um tall, and the run-state stacks 67.296 um, with
-the rows above them holding run-state logic.
+The banks of a stack stand 0.096 um apart. Each M4 obstruction of a macro is wider than 0.025 um,
+and the kit counts obstructions at their own width. The technology's M4 spacing table therefore
+requires 0.072 um between such an obstruction and any other M4 shape. The supply bar on the south
+edge of a bank starts at the edge and the lowest signal pin 0.048 um above it, and the gap must
+therefore be at least 0.072 um. Macro origins stay on the 0.048 um M4 track grid, which sets the gap
+at two tracks. The stacks of two 42 um banks are then 84.096 um tall, and the run-state stacks
+67.296 um, with the rows above them holding run-state logic.
 
 The avail and descriptor caches lie under the fetch unit, the queue context either side of the
 central channel with the ring node just north of it, and the run state and completion queue
@@ -719,8 +718,8 @@ their routing is not crowded by logic.
 
 The logic band above the macros is 113.544 um tall, the core's 197.640 um less the macro band.
 From west to east it holds the doorbell and scheduler, fetch with its read-data buffer, the
-walker, and the completion unit. Signals route on M1 to M7, and M8 and M9 carry only power. M1 to
-M4 are blocked over the macros.
+walker, and the completion unit. Signals route on M1 to M7, and M8 and M9 carry only power. The
+blockages over the macros are given in section 7.1.
 
 7.3 Pins
 --------
@@ -744,16 +743,16 @@ south   ``ring_in``, ``ring_out``, ``ring_clk``, ``ring_rst_n``,      76
         channel 4
 ======= ============================================================ ======
 
-The north edge needs a pitch of 0.27 um and the east edge 0.22 um, several routing tracks a pin
-at the 0.048 um pitch of M4 and M5. The ports of the 15 core scan chains stand on the west edge,
+The north edge needs a pitch of 0.27 um and the east edge 0.22 um, which is several routing tracks a
+pin at the 0.048 um pitch of M4 and M5. The ports of the 15 core scan chains stand on the west edge,
 each at the height of the band of flops that its chain is stitched from, on M6, which the
 pass-through pins leave free. The ring chain's ports go with the ring pins.
 
 7.4 Pass-through Columns
 ------------------------
 
-Bit i of ``pass_in`` and bit i of ``pass_out`` are placed at the same height, so the bus keeps
-the neighbour's bit order at both edges. Stage 1 stands in the west column and stage 2 in the
+Bit i of ``pass_in`` and bit i of ``pass_out`` are placed at the same height. The bus thus keeps
+the bit order of the neighbour at both edges. Stage 1 stands in the west column and stage 2 in the
 east column. 576 SDFHx1 need 155.5 um of rows at one cell a row, and the rest of each 6 um column
 holds the port buffers and taps. The net from stage 1 to stage 2 runs about 313 um between the
 two columns of the 318.8 um core with a full cycle (section 9.1).
@@ -782,14 +781,14 @@ cells from the port.
 
 Clock gates are placed in the RTL through ``txe_clock_gate``, one for each register group with a
 common enable. Before the tree is built, each gate is moved to the centre of the registers that
-it drives. A gate then stands in for a region buffer and drives a single buffer beside it, the
-gate buffer, which drives the group's leaves, so that a gated flip-flop sees as many cells as a
-free one. The ICGx1 cell reaches 86 ps of slew at the slow corner with 5.8 fF of load, so each gate
-drives nothing but its gate buffer. A gate whose registers spread over several groups takes its
-clock one level higher, where the wires are as long as its own, and builds the lower levels
-inside its group. The macro clock pins hang on region buffers through a buffer of their own, one
-cell fewer than the flip-flops, so that their clock comes about one leaf delay early, which
-eases hold at the macro inputs and gives setup to their read paths.
+it drives. A gate then stands in for a region buffer and drives a single buffer beside it (the
+gate buffer), which drives the leaves of the group. A gated flip-flop thus sees as many cells as
+a free one. Because the ICGx1 cell reaches 86 ps of slew at the slow corner with 5.8 fF of load,
+each gate drives only its gate buffer. A gate whose registers spread over several groups takes
+its clock one level higher, where the wires are as long as its own, and builds the lower levels
+inside its group. The macro clock pins hang on region buffers through one macro buffer for each
+macro, one cell fewer than the flip-flops. Their clock therefore comes about one leaf delay
+early, which eases hold at the macro inputs and gives setup to their read paths.
 
 The levels are listed in the table below, with the cells of run T21 on placement P8. Spans are
 half-perimeters of the loads of one buffer.
@@ -811,9 +810,9 @@ macro buffer   16      2                -          the clock pins of one macro
 The root is a BUFx24 at the port. The trunk buffers are drawn from the centre of their loads
 toward their parent, trunk2 halfway and trunk1 a quarter of the way, so that the wire is shared
 between the two nets. A gate on the root or on trunk2 moves halfway toward it with its gate
-buffer, so that its weak input does not end one of the longest wires. All buffers are BUFx8 to BUFx24, in SLVT as built. Each buffer is sized for
-its estimated load and grown by one size while a load pin sees over 45 ps of slew at the slow
-corner.
+buffer, so that its weak input does not end one of the longest wires. All buffers are BUFx8 to
+BUFx24, in SLVT as built. Each buffer is sized for its estimated load and grown by one size while
+a load pin sees over 45 ps of slew at the slow corner.
 
 ``ring_clk`` has its own tree in channel 4, a BUFx24 root at its port and 12 leaves.
 
@@ -821,7 +820,7 @@ corner.
 ----------------------
 
 The delay from the port to a free flip-flop at the slow corner is derived in the table below,
-level by level, with every tree buffer in SLVT. The cell delays follow from the kit's tables at
+level by level, with all tree buffers in SLVT. The cell delays follow from the kit's tables at
 the loads of section 8.1, about 26 to 34 ps, and the wire delays from M5 (19.3 ohm and 0.172 fF
 per um) over the distances between the levels. The figures are the medians of run T21 with each
 tree buffer set back to SLVT, with placement parasitics.
@@ -839,23 +838,23 @@ group          27.0       2.0          241.3
 leaf           26.3       1.9          269.5      to the flip-flop clock pins
 ============== ========== ============ ========== =============================================
 
-Seven cells give 196 ps and the wire 67 ps, so a free flip-flop is expected at about 270 ps. A
-gate and its gate buffer take 54 ps where a region and a group buffer with their wires take
-75 ps, so a gated flip-flop comes about 20 ps earlier. The leaves spread around these values with
-their wire and load. In run T21 before balance they end between 222 ps and 306 ps, with the
-median at 260 ps and 99% by 298 ps. The latest leaves belong to the front response registers of
-the queue context, 128 flip-flops behind one gate and spread over 177 x 181 um.
+Seven cells give 196 ps and the wire 67 ps, so a free flip-flop is expected at about 270 ps. A gate
+and its gate buffer take 54 ps where a region and a group buffer with their wires take 75 ps, and a
+gated flip-flop therefore comes about 20 ps earlier. The leaves spread around these values with
+their wire and load. In run T21 before balance they end between 222 ps and 306 ps, with the median
+at 260 ps and 99% by 298 ps. The latest leaves belong to the front response registers of the queue
+context, 128 flip-flops behind one gate and spread over 177 x 181 um.
 
-The spread is then taken up by slowing the early subtrees. From the top down, each buffer moves
-to LVT (1.18 times the SLVT delay) or RVT (1.48 times), which keeps its footprint, as far as the
-latest leaf below it stays at or before the latest leaf of the tree. The macro buffers aim 20 ps
-before that leaf. So the insertion is the latest leaf before balance, about 306 ps. Six levels of
+The spread is then taken up by slowing the early subtrees. From the top down, each buffer moves to
+LVT (1.18 times the SLVT delay) or RVT (1.48 times), which keeps its footprint, as far as the latest
+leaf below it stays at or before the latest leaf of the tree. The macro buffers aim 20 ps before
+that leaf. The insertion is therefore the latest leaf before balance, about 306 ps. Six levels of
 RVT can add about 80 ps to a subtree, and the smallest step, a leaf buffer to LVT, is about 5 ps.
-What remains is the skew between subtrees that share an ancestor but not their latest leaf,
-and is expected below 60 ps.
+What remains is the skew between subtrees that share an ancestor but not their latest leaf, and is
+expected below 60 ps.
 
 The table below gives the measured figures of run T21 at the slow corner, with placement
-parasitics and every derate removed. Figures at the macros rest on their typical views and are
+parasitics and all derates removed. Figures at the macros rest on their typical views and are
 estimates. Functional and shift mode give the same figures.
 
 ==================== ======== ============= ========== =========== ===========
@@ -880,8 +879,8 @@ figures are estimates, and none has yet been taken with extracted parasitics.
 8.3 Targets
 -----------
 
-The clock targets are listed in the table below. Insertion and skew hold at the slow corner with
-extracted parasitics, for each sink group and in each mode.
+The clock targets are listed in the table below. The insertion and skew limits apply at the slow
+corner with extracted parasitics, for each sink group and in each mode.
 
 =========================================== ============ ===================================
 target                                      limit        scope
@@ -909,10 +908,10 @@ both neighbours' budgets.
 9.1 Ports
 ---------
 
-Port delays count from the mean clock arrival at the registers, and the minimum port delays
-are zero, so hold at the ports is closed inside the block. The internal budgets per interface are
-given in the table below. Each budget covers the path from the pin to the flop's D pin including
-its setup, or from the flop's clock pin to the pin including its clock to output.
+Port delays count from the mean clock arrival at the registers, and the minimum port delays are
+zero. Hold at the ports is therefore closed inside the block. The internal budgets per interface are
+given in the table below. Each budget covers the path from the pin to the flop's D pin including its
+setup, or from the flop's clock pin to the pin including its clock to output.
 
 ============================ ============== ============== =========== ===================
 interface                    clock          external delay uncertainty internal budget
@@ -994,7 +993,7 @@ the logic behind it is in reset.
 The minimum lengths follow from the crossing. When ``rst_n`` falls, the ring side sees
 ``core_reset_ring`` within 3 ``ring_clk`` periods (12 ns) and clears its request, and that change
 reaches the core through ``txe_sync`` within 3 ``clk`` periods (3.4 ns). The core must still be in
-reset then, so ``rst_n`` must stay low for at least 15.4 ns. In the other direction,
+reset then, and ``rst_n`` must therefore stay low for at least 15.4 ns. In the other direction,
 ``ring_rst_n`` reaches the core within 3.4 ns, and the cleared acknowledge reaches the ring side
 within 12 ns, which needs 15.4 ns too. The table below gives the minimum lengths, which also
 cover the two synchroniser flops and one reset cycle in each domain.
@@ -1016,8 +1015,9 @@ Full scan uses the ASAP7 SDFHx1 flip-flop, which the flow swaps in for each DFFH
 synthesis. The flops are stitched by location into 16 chains, 15 on ``clk`` and one on
 ``ring_clk``, so no chain crosses a clock domain and no lockup latch is needed. Each chain holds
 at most 2,000 flops, which allows up to 30,000 flops on ``clk`` against about 29,000 in the RTL
-(29,120 flip-flops at 54c56b1). No chain ends on the first flop of a synchroniser. SDFHx1 has only an inverted output,
-so each chain inverts, and the flow records the parity of each chain.
+(29,120 flip-flops at 54c56b1). No chain ends on the first flop of a synchroniser. Because
+SDFHx1 has only an inverted output, each chain inverts, and the flow records the parity of each
+chain.
 
 The RTL declares ``scan_en``, ``scan_in`` and ``scan_out`` and ties ``scan_out`` low.
 ``scan_en`` drives the test enable of each ``txe_clock_gate`` (ICGx1), so all gated registers
@@ -1094,17 +1094,16 @@ readback         late doorbells after a read-back (rule C1), the hold (rule C5),
                  at once
 ================ ==========================================================================
 
-The sizes run reaches the 16-bit index wrap only through traffic. Every enable sets the indices
-to 0, K moves only to a published index at most size ahead, and every position below K is
-transmitted, so the wrap queue sends 65,536 packets. This takes about 140,000 cycles, or 8 s in
-Verilator.
+The sizes run reaches the 16-bit index wrap only through traffic. Each enable sets the indices to 0,
+K moves only to a published index at most size ahead, and all positions below K are transmitted. The
+wrap queue therefore sends 65,536 packets. This takes about 140,000 cycles, or 8 s in Verilator.
 
 The steady window of the workload run starts at packet 800 and ends at the last packet sent
-while every queue still has at least 128 published entries ahead of its next command. The run
+while each queue still has at least 128 published entries ahead of its next command. The run
 fails if the window holds fewer than 1,000 packets.
 
-Every free-running stimulus draws from its own random stream, seeded from ``+seed`` and the
-stream's name, so that a change of timing in the design does not move the other random choices.
+Each free-running stimulus draws from a separate random stream, seeded from ``+seed`` and the name
+of the stream, so that a change of timing in the design does not move the other random choices.
 
 The runs print the figures that the table below lists, and end with ``BENCH PASS``.
 
@@ -1114,12 +1113,12 @@ printed line                                     goal          run
 ``FIGURE cycles_per_packet X``                   1.5 or less   workload, over at least 1,000
                                                                packets in the steady state
 ``FIGURE doorbell_to_command_cycles N``          12 or less    latency
-``FIGURE one_packet_grant_cycles_per_packet X``  2.0 or less   single, all used_addr mod 8 = 4 
+``FIGURE one_packet_grant_cycles_per_packet X``  2.0 or less   single, all used_addr mod 8 = 4
 ``FIGURE one_packet_grant_cycles_per_packet X``  2.25 or less  single, any used_addr
 ================================================ ============= ==================================
 
 The ordering rules of the split ring are model-checked in Murphi before the completion and fetch
-RTL, in three models described in the Protocol Models document: one of the messages, one of the
+RTL, in three models described in TXE Protocol Models: one of the messages, one of the
 completion and run-state pipeline, and one of the descriptor slots that the head stage and the
 walker share.
 

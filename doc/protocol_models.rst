@@ -22,9 +22,9 @@ and on a time-out, a crash or a build error. Output goes to ``build/model/``. Th
 type is needed because the 16-bit index arithmetic of the models overflows the 16-bit type that
 Rumur would choose.
 
-Indices are 16-bit values and every model starts one or two positions before the wrap at 65536,
+Indices are 16-bit values and each model starts one or two positions before the wrap at 65536,
 so each run crosses it. Fields that hold no information are cleared when their entry is freed,
-which keeps equal states equal.
+so that states that differ only in those fields are counted as one.
 
 2. Message Model
 ================
@@ -32,7 +32,7 @@ which keeps equal states equal.
 2.1 Contents
 ------------
 
-One queue with a ring of two entries is modelled. Every step of an agent is one rule, so all
+One queue with a ring of two entries is modelled. Each step of an agent is one rule, so all
 interleavings are explored. Host memory holds the descriptor table, the avail ring, the used
 ring, both indices, used_event and avail_event.
 
@@ -75,15 +75,15 @@ DB_DEPTH       2      doorbell FIFO entries
 2.2 What It Leaves Out
 ----------------------
 
-Packets are single descriptors, so NEXT chains and the walker's own slot fetch are not
-modelled. The slot model of section 4 covers the walker's own fetch. The avail segments are not modelled either. Each ring entry stands for its segment, and
-any read may be dropped, whereas the RTL drops only parts that no run has needed yet. There is
-one queue, so the pending map, the round robin and the table of held queues are absent.
-HOLD_CYCLES is a step that can fire at any time while the queue is held. Credits and beats are
-not modelled, and a read returns in one message. Enable, disable (rule C3) and the resets are
-not modelled, and the queue always has an MSI-X vector. The host answers the used_event read
-and the avail-index read in the step that consumes the answer. A later answer only delays an
-MSI-X request or a read-back, which the receiver takes at any time anyway.
+Packets are single descriptors, so NEXT chains and the fetch that the walker makes on a miss are not
+modelled. The slot model of section 4 checks that fetch. The avail segments are not modelled either.
+Each ring entry stands for its segment, and any read may be dropped, whereas the RTL drops only
+parts that no run has needed yet. There is one queue, so the pending map, the round robin and the
+table of held queues are absent. HOLD_CYCLES is a step that can fire at any time while the queue is
+held. Credits and beats are not modelled, and a read returns in one message. Enable, disable (rule
+C3) and the resets are not modelled, and the queue always has an MSI-X vector. The host answers the
+used_event read and the avail-index read in the step that consumes the answer. A later answer only
+delays an MSI-X request or a read-back, which the receiver takes at any time anyway.
 
 An earlier version of the model with TOTAL = 4 had explored 35 million states without an end
 when it reached the limit of 300 s. The model was therefore cut to three packets, which still
@@ -190,7 +190,7 @@ no deadlock                                      liveness   the end state can be
 
 The slot model checks the replacement rule of specification section 4.3. Three packets are
 walked in order, each starting in one of four descriptor blocks and passing into a second one or
-not, and every choice of blocks is a start state. Every step of the head stage, the walker and
+not, and each choice of blocks is a start state. Each step of the head stage, the walker and
 the host is one rule.
 
 The head stage looks up the first block of each packet ahead of the walker. It uses a slot that
@@ -218,8 +218,8 @@ SLOTS          3      descriptor slots
 SPARE          2      the slot kept for walker misses
 ============== ====== =====================================================================
 
-With two slots for the head stage, a later packet can hold a slot of its own while the walker's
-packet holds the other, which is the case of the victim run.
+With two slots for the head stage, a later packet can hold one slot while the packet of the
+walker holds the other, which is the case of the victim run.
 
 4.2 What It Leaves Out
 ----------------------
@@ -252,8 +252,8 @@ deadlock                       Rumur      no state without an enabled rule, exce
 All three models pass. The figures in the table below were measured with ``make model`` (two
 threads) on the project's build machine, with the reads ahead and dropped reads of section 2.1
 in the message model. The messages and pipeline rows come from a run with eleven broken
-variants and no slot model, which took 5 min 47 s; the slots row comes from a run with the
-slot model before the reads ahead were added, which also took 5 min 47 s. Every variant failed
+variants and no slot model, which took 5 min 47 s. The slots row comes from a run with the
+slot model before the reads ahead were added, which also took 5 min 47 s. Each variant failed
 its property, and the traces in section 6 other than that of BUG_READ_PAST_KNOWN are those of
 the run before the reads ahead were added.
 
@@ -266,12 +266,12 @@ slots      2,047,712    2,952,912      8 s      no error
 ========== ============ ============== ======== ========
 
 With rules R1, R2 and R3 and rules C1, C2, C4 and C6 in place, no property of the message model
-fails at its size, across the 16-bit wrap, with reads ahead up to K and dropped avail reads.
-A read ahead past K hands the walker a stale head (BUG_READ_PAST_KNOWN). Rule C6 is present
-there, but only the pipeline model has a property that fails without it. In the pipeline model no property fails with two-cycle
-forwarding of USED_ADD, the in-order write and acknowledge path, the test-pending map with one
-more read for a bit set again, and the extended rule C2 of section 6. In the slot model no
-prefetched block is read again and the walker always finishes, with every choice of blocks.
+fails at its size, across the 16-bit wrap, with reads ahead up to K and dropped avail reads. A read
+ahead past K hands the walker a stale head (BUG_READ_PAST_KNOWN). Rule C6 is present there, but only
+the pipeline model has a property that fails without it. In the pipeline model no property fails
+with two-cycle forwarding of USED_ADD, the in-order write and acknowledge path, the test-pending map
+with one more read for a bit set again, and the extended rule C2 of section 6. In the slot model no
+prefetched block is read again and the walker always finishes, with all choices of blocks.
 
 6. Findings and Decisions
 =========================
@@ -294,13 +294,13 @@ The following decisions were taken to build the models and must hold in the RTL:
   while retirements continue, and no index is lost because the last one is tested.
 * A slot read in flight counts as a hit for later positions within its window. Two slots of one
   tag can be valid at once. The walker uses the slot that the head stage resolved, and the
-  invalidation at K_slot - 1 applies to every slot of the queue with that K_slot.
+  invalidation at K_slot - 1 applies to all slots of the queue with that K_slot.
 * A batch formed before the run-state read returns U cannot find the ring's last position from U.
   The design therefore issues one USED_ADD of 1 for each retired entry and forms the batch after
-  U returns, so the cut at the ring's last slot comes from each entry's own U. The pipeline model
+  U returns, so the cut at the ring's last slot comes from the U of each entry. The pipeline model
   leaves this cut out (section 3.2).
-* One slot is kept for walker misses and is never pinned. Without it, a walker miss can find
-  every slot pinned by the packets behind it and wait for ever (variant BUG_NO_SPARE).
+* One slot is kept for walker misses and is not pinned. Without it, a walker miss can find
+  all slots pinned by the packets behind it and wait for ever (variant BUG_NO_SPARE).
 
 7. Broken Variants
 ==================
@@ -400,9 +400,9 @@ search at once, so another run can give a different trace of the same kind.
      - none
 
 The two variants of the slot model come from the later run of section 5. No run of the bench
-pins every slot but the spare, which BUG_NO_SPARE needs, and only a scratch scenario outside the
+pins all slots but the spare, which BUG_NO_SPARE needs, and only a scenario outside the
 bench has reached that case on the RTL.
 
-For the testbench, the sizes run takes BUG_ONE_FORWARD at ring size 1, where every element ends
-a batch and batches of one queue follow each other every cycle or every other cycle. The
+For the testbench, the sizes run takes BUG_ONE_FORWARD at ring size 1, where each element ends
+a batch, and batches of one queue follow each other in consecutive or alternate cycles. The
 readback run takes BUG_NO_SIZE_RULE as a read-back that arrives after a newer doorbell.

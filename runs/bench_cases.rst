@@ -21,8 +21,8 @@ held slots             readback     Three runs are held at once with 16, 32 and 
                                     (``tests/cases/slots.scn``). Their lookups come back to back, so
                                     the victims alternate between the lowest free slot from the pointer
                                     and the highest free slot, and the later lookups land just below the
-                                    slots of the earlier held runs. No held run may lose a slot, so
-                                    every block is read once.
+                                    slots of the earlier held runs. No held run may lose a slot, and
+                                    each block is read once.
 claim under retirement latency      300 completions are released newest first, so that retirement
                                     issues a USED_ADD in nearly every cycle. A doorbell for an idle
                                     queue in that burst must reach its avail read within 40 cycles.
@@ -32,8 +32,8 @@ workload rate          workload     The run fails above 1.90 cycles a packet. Se
                                     to 1.844 on the present RTL. The goal of 1.5 is still judged only
                                     at sign-off.
 size select            sizes        Five queues of sizes 4 to 64 in five groups of 32, with different
-                                    low queue bits, ring their doorbells one after the other, and every
-                                    round crosses each ring's end (``tests/cases/sizes.scn``).
+                                    low queue bits, ring their doorbells one after the other, and each
+                                    round crosses the end of each ring (``tests/cases/sizes.scn``).
 victim                 readback     One chain through 140 blocks is walked while queue 71's run waits
                                     with four blocks prefetched (``tests/cases/victim.scn``). Queue
                                     71's blocks must be read once each.
@@ -41,7 +41,7 @@ victim                 readback     One chain through 140 blocks is walked while
 
 The victim case failed on the RTL of that time, and a failing sign-off run stops the coverage
 and mutants checks altogether. A trial ``make bench`` with the case inside the reuse run gave
-this:
+the following.
 
 .. code-block:: text
 
@@ -55,7 +55,7 @@ The case therefore ran outside the sign-off runs until the slot rule of specific
 2. Mutant Survivors
 -------------------
 
-The draw follows the text of the RTL, so its numbers change when the RTL does. Section 2.1 gives
+The draw follows the text of the RTL, and its numbers change when the RTL does. Section 2.1 gives
 the draw of the present RTL, and section 2.2 the earlier draw of run F1.
 
 2.1 Present Draw
@@ -64,7 +64,7 @@ the draw of the present RTL, and section 2.2 the earlier draw of run F1.
 The sign-off draw of the present RTL (``signoff run signoff/txe.toml --only
 bench,coverage,mutants``, as ``make bench`` runs it) left eight survivors. Three cases were added
 for four of them, each inside an existing run. The east side of the bench gained a stop for them,
-which holds back every command while a named queue has sent exactly a given number of packets
+which holds back all commands while a named queue has sent exactly a given number of packets
 (``knobs.cmd_stop_queue`` and ``knobs.cmd_stop_position``). The cases are listed in the table
 below.
 
@@ -82,7 +82,7 @@ enable clears pending setup    Queue 100 is disabled while it still has entries 
                                pending while no claim can be made, and round robin from queue 120
                                must grant queue 98 first.
 last free slots       readback First after reset, queue 85 publishes 250 packets whose heads lie
-                               in blocks of their own, three packets a run, and the east side
+                               in separate blocks, three packets a run, and the east side
                                stops after 72 packets. The head stage must read a block for each
                                lookup while a slot is invalid or not pinned (section 4.3). From a
                                fresh reset the pins of finished runs release slots for exactly 135
@@ -140,7 +140,7 @@ number change                                            outcome
 
 Mutants 90 and 97 change only the cycle in which a lookup or a context read is served. The
 specification bounds the hit latency and the packet rate, and these mutants leave both within the
-figures of the present RTL, so only a cycle-exact reference could tell them apart. Mutant 21 was
+figures of the present RTL. Only a cycle-exact reference could tell them apart. Mutant 21 was
 traced only as far as the inverted mask of ``tag_state``, which holds bit 0 of tag 2 at bit 4.
 The rest of its outcome is carried over from the earlier draw, where the same change was number
 21.
@@ -174,7 +174,7 @@ whole ``make bench``               17 min 54 s  14 min 25 s
 ================================== ============ ============
 
 The wall time of each run is given in the table below, from the same two runs. The machine
-carried other work in both, so runs that did not change moved by up to 25%. The three changed
+carried other work in both, and runs that did not change moved by up to 25%. The three changed
 runs gained 1,906 cycles (latency), 5,499 cycles (setup) and 3,082 cycles (readback).
 
 ============ ======== ========
@@ -263,9 +263,9 @@ case the random traffic of the same run catches them later, on the avail reads o
 4. Review Row I5
 ----------------
 
-The victim case failed on the RTL of that time with the line below. Queue 71's four blocks are read 13
-times in all, because the walker's 140 misses sweep every quiet slot once the free ones are gone.
-Commands stay correct.
+The victim case failed on the RTL of that time with the line below. Queue 71's four blocks are
+read 13 times in all, because the walker's 140 misses sweep all quiet slots once the free ones
+are gone. Commands stay correct.
 
 .. code-block:: text
 
@@ -277,14 +277,14 @@ It passes the victim run, but the workload falls to 2.799 cycles a packet and th
 sends 1,135 of its 1,600 packets within its limit. In the second, a walker miss takes a quiet
 slot that the walker filled itself and that no head-stage lookup has touched since, and only then
 any quiet slot. It passes the victim run and all twelve runs with the same figures (1.792, 11
-and 14.813). Where no such slot is quiet the walker still replaces another, so section 4.3 must
+and 14.813). Where no such slot is quiet the walker still replaces another, and section 4.3 must
 state that case too. The RTL is unchanged.
 
 5. Run Times
 ------------
 
 The wall time of each run is given in the table below, from the two ``make bench`` runs. The
-machine carried other work in both, so runs that did not change moved by up to 20%.
+machine carried other work in both, and runs that did not change moved by up to 20%.
 
 ============ ======== ========
 run          before   after

@@ -4,7 +4,7 @@ Bench Cases for the Walker Retry and Review Row I5
 The victim case of ``runs/bench_cases.rst`` passes since the slot rule of specification section
 4.3, and it now runs inside the twelve sign-off runs. A second case reaches the walker's retry,
 which none of the twelve runs reached before. ``make bench-open``, ``mk/open.mk`` and the
-pending row ``bench_open_victim`` are gone, so ``make test`` no longer fails on a passing case.
+pending row ``bench_open_victim`` are gone, and ``make test`` no longer fails on a passing case.
 
 The figures come from three sources. ``make bench CORES=3`` ran in this folder after the change.
 Benches built with Verilator outside signoff ran single runs (``+test=NAME +period_ns=1.12``,
@@ -26,36 +26,36 @@ victim       readback     ``tests/cases/victim.scn`` after the held-slot and rea
                           walked while queue 71's run waits with four blocks prefetched, and
                           queue 71's blocks must be read once each.
 walker retry latency      ``tests/cases/retry.scn``, first after reset. Queues 90 to 93 publish
-                          32 packets each with every head in its own block. Packet 14 of queue 93
+                          32 packets each with each head in a separate block. Packet 14 of queue 93
                           chains into block 1008, which nothing else reads. Commands, used index,
                           avail_event, MSI-X requests and fetch reads are compared with the model.
 ============ ============ ========================================================================
 
-The retry case works as follows. The eight runs of 16 packets are claimed in the first epoch, so
-every pin holds until the last of them is walked. The four first runs need 64 slots, and the
-head stage reads into 63, so packet 15 of queue 93 is the only first-run head that is not
+The retry case works as follows. The eight runs of 16 packets are claimed in the first epoch, and
+all pins hold until the last of them is walked. The four first runs need 64 slots, and the
+head stage reads into 63. Packet 15 of queue 93 is the only first-run head that is not
 prefetched. Packet 14 hits its head, and the walker's lookup for packet 15, issued behind it,
 misses and takes slot 63. The lookup for descriptor 1008 then finds slot 63 filling and no other
 slot, and it is repeated after 15 cycles until the fill ends. The case must stay first in its run,
 because the epochs are counted from reset.
 
-The model reads every block once. Section 4.3 lets a block that only walker misses read be
-replaced before its packet uses it, since slot 63 is never pinned and the walker's own slots go
-to later walker misses. A new scenario step, ``reread Q D ...``, names such blocks. Each may be
-seen once more than the model reads it, and never twice more. ``model/gen_cases.py`` encodes the
-step for the bench (code 16) and leaves it out of the text that the model reads. The retry case
-names the heads of the four second runs and the head of packet 15 of queue 93, none of which the
-head stage reads. Every other block must match the model exactly.
-The test of the committed cases in ``model/test_txe_model.py`` reads the scenarios through the
-same filter. ``python3 -m pytest -q model`` passes 56 tests, and fails that test for the retry
-case when a word of ``retry_expect.hex`` is changed.
+The model reads each block once. Section 4.3 lets a block that only walker misses read be replaced
+before its packet uses it, since slot 63 is never pinned and the slots that the walker took go to
+later walker misses. A new scenario step, ``reread Q D ...``, names such blocks. Each may be seen
+once more than the model reads it, and never twice more. ``model/gen_cases.py`` encodes the step for
+the bench (code 16) and leaves it out of the text that the model reads. The retry case names the
+heads of the four second runs and the head of packet 15 of queue 93, none of which the head stage
+reads. All other blocks must match the model exactly. The test of the committed cases in
+``model/test_txe_model.py`` reads the scenarios through the same filter.
+``python3 -m pytest -q model`` passes 56 tests, and fails that test for the retry case when a word
+of ``retry_expect.hex`` is changed.
 
 2. Results
 ----------
 
 On the RTL before cc5d75d the readback run fails at the victim case, and the latency run passes.
-Queue 71's blocks are read ten times here instead of 14 in the case's own run, because the case
-now follows two other scenarios. On the present RTL both runs pass.
+Queue 71's blocks are read ten times here instead of 14 when the case had a run to itself, because
+the case now follows two other scenarios. On the present RTL both runs pass.
 
 .. code-block:: text
 
@@ -109,11 +109,11 @@ modules, and 90, 96, 97 and 103 in control.
 ---------------------
 
 No check that catches them was found. Hand-built forms of both pass all twelve runs in the
-standalone bench with ``+verilator+seed+1``: 96 as a search over all slots that skips slots 32
-to 39 in ``u_free_low``, and 103 as slot 48 loading its epoch in every cycle. Form 103 moves the
-single run to 13.988 cycles a packet from 13.228, which no check binds. In the retry case the head stage fills the slots
-upward from 0 and downward from 62, and the search from the pointer reaches slots 32 to 39 before
-it wraps, so form 96 changes nothing there.
+standalone bench with ``+verilator+seed+1``: 96 as a search over all slots that skips slots 32 to 39
+in ``u_free_low``, and 103 as slot 48 loading its epoch in every cycle. Form 103 moves the single
+run to 13.988 cycles a packet from 13.228, which no check binds. In the retry case the head stage
+fills the slots upward from 0 and downward from 62, and the search from the pointer reaches slots 32
+to 39 before it wraps. Form 96 changes nothing there.
 
 A trial scenario held four runs of 16, 16, 16 and 15 single-descriptor packets, 63 blocks in all,
 and checked that no held run made a fetch read after its first command. The present RTL issued

@@ -1,24 +1,24 @@
 Clock Leaf Splits
 =================
 
-``clock_leaves.tcl`` splits the leaves of the clock tree whose register clock pins are slow at
-the typical corner. ``route_repair.tcl`` sources it once the SPEF and the constraints are read
-and the incremental global route is open, before ``repair_design``. A leaf is split at its own
-level. A clone of the leaf buffer, driven from the same parent net, takes the half of the sinks
-that lies farther from the buffer, so no sink gets another stage. The stage then legalises the
-clone with the cells that repair adds and routes the changed nets with theirs. Figures that
-include the macros' clock pins rest on the macros' typical-only views and are estimates.
+``clock_leaves.tcl`` splits the leaves of the clock tree whose register clock pins are slow at the
+typical corner. ``route_repair.tcl`` sources it once the SPEF and the constraints are read and the
+incremental global route is open, before ``repair_design``. A leaf is split at the same level of the
+tree. A clone of the leaf buffer, driven from the same parent net, takes the half of the sinks that
+lies farther from the buffer, and no sink gets another stage. The stage then legalises the clone
+with the cells that repair adds and routes the changed nets with theirs. Figures that include the
+macros' clock pins rest on the macros' typical-only views and are estimates.
 
 1. Operation
 ------------
 
 The step walks the tree from the ``clk`` and ``ring_clk`` ports through buffers and clock gates.
 A leaf net is a tree net named ``clk_*_net`` or ``ring_clk_*_net`` that a buffer drives and whose
-loads are all register or macro clock pins. Every sink is timed at TT (section 2), and each leaf
+loads are all register or macro clock pins. All sinks are timed at TT (section 2), and each leaf
 whose worst sink is above the limit is split. The sinks are cut at the median across the longer
 side of their box, and the clone is placed at the centroid of the half it takes. The changed
-nets are then estimated again and the tree is timed again, for at most three rounds, so a half
-that is still over the limit is split in the next round. The log lists every split leaf with
+nets are then estimated again and the tree is timed again, for at most three rounds. A half
+that is still over the limit is split in the next round. The log lists each split leaf with
 each sink's slew before and after and the net that drives it now, and ends with a summary line.
 
 The settings are given in the table below.
@@ -38,53 +38,53 @@ A clone of ``clk_leaf_98`` is named ``clk_leaf_98_split`` and drives ``clk_leaf_
 Where either name exists already, as when a clone is split again, ``_2``, ``_3`` and so on is
 added, and a net is never given the name of a cell, which keeps the SPEF readable
 (``clock_tree_p8.rst``, section 4). The clone keeps the leaf buffer's master and is placed but
-not legalised. Every cell that repair leaves unchanged is locked during legalisation, so the
-clone moves and the tree cells around it stay.
+not legalised. All cells that repair leaves unchanged are locked during legalisation. The clone
+moves, and the tree cells around it stay.
 
 2. Measurement at TT
 --------------------
 
 The repair session holds the slow and fast scenes only. A typical scene cannot be added to it,
-for two reasons found on a copy of P8's tree. Every scene stays for the rest of the session and
+for two reasons found on a copy of P8's tree. Each scene stays for the rest of the session and
 is timed by repair, and a TT scene there showed worse hold than the fast scene (-58.7 ps against
 -54.9 ps on that copy). The parasitic estimator keeps its wire RC for the scenes that existed
 when ``common.tcl`` was read, and it stopped on an assertion in ``estimateWireParasiticSteiner``
 at its first estimate after a third scene was defined.
 
 The step therefore writes the tree out and times it in a separate OpenSTA session (``sta``,
-3.1.0, one thread). The netlist holds the tree's buffers and gates and every sink cell with its
+3.1.0, one thread). The netlist holds the tree's buffers and gates and each sink cell with its
 clock pins alone, under short names. Each tree net carries its pi model and its Elmore delay to
-each load, as the repair session reduces them from its own parasitics (extracted in the stage,
+each load, as the repair session reduces them from its parasitics (extracted in the stage,
 global-route or placement estimates in the trials). The session reads the kit's views of one
 corner and drives both clock ports with ``BUFx4_ASAP7_75t_R``, as the constraints do.
 
-Before the first split the tree is also timed at SS, and every sink must agree with the repair
+Before the first split the tree is also timed at SS, and each sink must agree with the repair
 session's slow scene within 0.5 ps, or the step stops. On L1 to L3 the sinks agreed within
 0.006 to 0.008 ps. In a scratch session with a TT scene added, the written tree gave 27.16 ps at
 TT on a clock pin of ``clk_leaf_1024`` where the scene gave 27.16 ps.
 
-The changed nets are estimated on Steiner trees whatever the source of the other parasitics,
-so the step's after-figures for split leaves are placement estimates. On P11 they read low
+The changed nets are estimated on Steiner trees whatever the source of the other parasitics. The
+after-figures of the step for split leaves are therefore placement estimates. On P11 they read low
 against the nets' global routes (section 4.3).
 
 3. Split Limit
 --------------
 
-The specification limits every register clock pin to 60 ps at TT on the final extraction. In the
-stage the step measures the stage's own extraction of the routed design, and a leaf that is not
-split keeps its wires through repair. Between the step and sign-off such a leaf can change only
+The specification limits each register clock pin to 60 ps at TT on the final extraction. In the
+stage the step measures the extraction of the routed design made in the stage, and a leaf that is
+not split keeps its wires through repair. Between the step and sign-off such a leaf can change only
 by the load that clones add to its parent net, by coupling to signal nets that repair reroutes
-beside it, and by any difference between the stage's extraction and sign-off's, which use the
-same extractor and rule file. The first was at most 0.11 ps on P11, where one clone joined each
-parent, and 1.11 ps in L2, where three joined one parent (section 4). The other two were not
-measured. A split leaf ends well below the limit, at most 37.7 ps after its global route on
-P11. The limit is therefore set 5 ps under 60 ps, which covers the parent effect of L2 four
-times over and leaves the rest for the two unmeasured terms.
+beside it, and by any difference between the stage's extraction and sign-off's, which use the same
+extractor and rule file. The first was at most 0.11 ps on P11, where one clone joined each parent,
+and 1.11 ps in L2, where three joined one parent (section 4). The other two were not measured. A
+split leaf ends well below the limit, at most 37.7 ps after its global route on P11. The limit is
+therefore set 5 ps under 60 ps, which covers the parent effect of L2 four times over and leaves the
+rest for the two unmeasured terms.
 
 4. Trials
 ---------
 
-Each trial ran on a copy of a database in a build folder of its own, with two threads, and
+Each trial ran on a copy of a database in a separate build folder, with two threads, and
 without the rest of the repair stage.
 
 4.1 Placement Estimates (L1)
@@ -103,7 +103,7 @@ clock pins over 30 ps (TT)          348          0
 =================================== ============ ============
 
 All 34 leaves were split in one round, and the step took 64 s. The worst clock pin at SS was
-45.6 ps afterwards, and it was not taken before. With every other cell locked,
+45.6 ps afterwards, and it was not taken before. With all other cells locked,
 ``detailed_placement`` moved the 34 clones by at most 2.0 um, and ``check_placement`` passed.
 
 4.2 Spread Leaf (L2)
@@ -130,8 +130,8 @@ and ``clk_leaf_1024_split_split``), in 93 s. Sinks of the leaves left whole rose
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 L3 ran on a copy of P11's ``5_grt.odb`` with global-route parasitics. It opened the incremental
-route, ran the step at 55 ps, legalised the clones with every other cell locked, closed the
-incremental route and estimated every net from its global route again. Insertion and skew are
+route, ran the step at 55 ps, legalised the clones with all other cells locked, closed the
+incremental route and estimated all nets from their global routes again. Insertion and skew are
 those of the ``clk`` sinks at SS without derates, as in the tree stage's report. The table gives
 the figures before the step and after the route.
 
@@ -210,7 +210,7 @@ every sink has a slew                  a single line of output                  
   neighbours and the difference between the stage's extraction and sign-off's were not measured.
 - The split halves are timed in the step on Steiner estimates, which read up to 14 ps low on
   P11, so a round that should follow on a half routed far from its estimate may not run.
-- The scan chains are not stitched again. Registers of one leaf now sit on two leaves, so a
+- The scan chains are not stitched again. Registers of one leaf now sit on two leaves, and a
   chain link between the halves can see the skew between them, which the stage's hold repair
   must cover.
 - No make target runs ``tests/cases/clock_leaves/spread_leaf.tcl``.

@@ -3,25 +3,25 @@ Clock Tree of P8
 
 This record takes placement P8 (RTL 54c56b1, scripts c2559fa) through the tree stage. It finds
 why hold repair stopped in runs C8 and T10, and replaces the tool's tree builder with a tree
-that ``cts.tcl`` builds itself (specification section 8). Each trial ran in a build folder of
-its own on a copy of P8's ``3_place.odb``, with 4 threads. Unless a figure says otherwise it is
+that ``cts.tcl`` builds itself (specification section 8). Each trial ran in a separate build
+folder on a copy of P8's ``3_place.odb``, with 4 threads. Unless a figure says otherwise it is
 taken at the slow corner with placement parasitics and without derates, and figures that
 involve the macros rest on their typical views and are estimates.
 
 1. Hold Repair Stop (T11)
 -------------------------
 
-T10 was repeated with the repairer's debug output (``set_debug_level RSZ repair_hold 3``) and
-ended exactly as T10, at -17.490 ps with 645 buffers reported. The repairer made two passes over
-the failing endpoints. A pass visits each endpoint once and puts at most one buffer on each
-driver of its worst path, so an endpoint 76 ps short, such as the shift path into
-``u_passthrough.west_stage[287]``, needs several passes. Its count of inserted buffers fell back
-to zero six times during the passes, each time at an endpoint behind a gate with little setup
-slack, the descriptor cache's tag compare (``s1_match``, about 30 ps) or ``queue_clear_queue``
-into a run bank's read address. There the repairer inserted a buffer, found that it cost setup
-and took it out again. ``hold30436``, inserted on the path to ``s1_match[11]``, is missing from
-T10's database, while ``hold30435`` and ``hold30437`` stand. After the second pass the count was
-below that of the first, and the repairer stopped:
+T10 was repeated with the repairer's debug output (``set_debug_level RSZ repair_hold 3``) and ended
+as T10 did, at -17.490 ps with 645 buffers reported. The repairer made two passes over the failing
+endpoints. A pass visits each endpoint once and puts at most one buffer on each driver of its worst
+path. An endpoint 76 ps short, such as the shift path into ``u_passthrough.west_stage[287]``,
+needs several passes. Its count of inserted buffers fell back to zero six times during the
+passes, each time at an endpoint behind a gate with little setup slack, the descriptor cache's tag
+compare (``s1_match``, about 30 ps) or ``queue_clear_queue`` into a run bank's read address. There
+the repairer inserted a buffer, found that it cost setup and took it out again. ``hold30436``,
+inserted on the path to ``s1_match[11]``, is missing from T10's database, while ``hold30435`` and
+``hold30437`` stand. After the second pass the count was below that of the first, and the repairer
+stopped:
 
 .. code-block:: text
 
@@ -30,7 +30,7 @@ below that of the first, and the repairer stopped:
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
    [INFO RSZ-0032] Inserted 645 hold buffers.
 
-So RSZ-0032 gives the count since the last take-back, and T10's database holds 9,113 hold
+RSZ-0032 therefore gives the count since the last take-back, and T10's database holds 9,113 hold
 buffers (664 um2). A new session on T10's database found 375 endpoints short and repaired them
 all to +6.5 ps with 455 buffers, which shows that nothing in the paths themselves stops the
 repair.
@@ -54,11 +54,11 @@ with ``u_ring_node.incoming[0]`` unchanged for 1,000 iterations, was not examine
 2. Tree Structure (T12 to T18)
 ------------------------------
 
-T10's log shows how the builder arranged the tree. It put the 302 clock-gate pins on a macro
-tree of their own and the 11,686 free flip-flops on a register tree (CTS-0011), built a tree
+T10's log shows how the builder arranged the tree. It put the 302 clock-gate pins on a separate
+macro tree and the 11,686 free flip-flops on a register tree (CTS-0011), built a tree
 below each gate, and balanced them with delay buffers. A gated walker register got its clock
 through ten cells, 209 ps at the fast corner, and a pass-through register through eleven,
-277 ps. The gate pins saw the clock early, and each gate then added its own levels.
+277 ps. The gate pins saw the clock early, and each gate then added the levels of its subtree.
 
 ``cts.tcl`` now builds both trees itself (specification section 8.1), and a new step,
 ``clock_gates.tcl``, moves each gate to the centre of its registers first. The trials below
@@ -87,16 +87,16 @@ T21     T19 with the gate on the root drawn halfway       305.6 ps    47.9 ps   
         toward it, net names apart from instance names
 ======= ================================================ =========== ========= ===========
 
-T12 drove the six trunk buffers from one root net, and their inputs saw 140 to 200 ps of slew.
-In T13 the one gate whose registers cover the east half, the queue context's front response
-gate, came 74 ps after the latest free register. T15 failed: a swap drops the wire estimate of the nets at
-the cell, so every measurement after a swap read fast, and every buffer went to RVT. From T16
-the change of delay is predicted from the cell's measured delay, and the tree is measured
-again between two passes. T18 is T17's tree with the rest of the stage, and its tree figures
-repeat T17's, since repair does not touch the clock nets. T20 and T21 ran the whole stage, after
-T19 (section 3). In T21 the front response gate, which hangs on the root, moved halfway toward
-it with its gate buffer, since its input had ended the longest root wire with 112 ps of slew.
-The latest leaf came 11.5 ps earlier, and with it the insertion.
+T12 drove the six trunk buffers from one root net, and their inputs saw 140 to 200 ps of slew. In
+T13 the one gate whose registers cover the east half, the queue context's front response gate, came
+74 ps after the latest free register. T15 failed. A swap drops the wire estimate of the nets at the
+cell, all measurements after a swap read fast, and all buffers went to RVT. From T16 the
+change of delay is predicted from the cell's measured delay, and the tree is measured again between
+two passes. T18 is T17's tree with the rest of the stage, and its tree figures repeat T17's, since
+repair does not touch the clock nets. T20 and T21 ran the whole stage, after T19 (section 3). In T21
+the front response gate, which hangs on the root, moved halfway toward it with its gate buffer,
+since its input had ended the longest root wire with 112 ps of slew. The latest leaf came 11.5 ps
+earlier, and with it the insertion.
 
 With the tool's builder, T10 had 132 clock pins over 60 ps at the slow corner, and 32 over
 60 ps at the typical corner, the worst 107.1 ps. T17 to T21 have none at either corner, the
@@ -105,11 +105,11 @@ worst 47.7 ps at the slow corner and 36.3 ps at the typical corner.
 3. Chains by Leaf (T19)
 -----------------------
 
-After the tree, ``scan_stitch.tcl`` cuts the core flip-flops into 15 bands of equal count and
-keeps the flops of each leaf together within a chain. A leaf spans up to 45 um, several bands
-of about 13 um on average, so its flops fell into several chains, and each piece added a link
-between two leaves, where the clock can differ by the skew. In T19 the bands are cut by the centre of
-each leaf instead, and the chains keep their lengths:
+After the tree, ``scan_stitch.tcl`` cuts the core flip-flops into 15 bands of equal count and keeps
+the flops of each leaf together within a chain. A leaf spans up to 45 um, several bands of about
+13 um on average, so its flops fell into several chains, and each piece added a link between two
+leaves, where the clock can differ by the skew. In T19 the bands are cut by the centre of each leaf
+instead, and the chains keep their lengths:
 
 =================================== ============ ============
 figure                              T18          T19
@@ -138,7 +138,7 @@ legalized HPWL                      1,224,999 um 1,224,399 um
 4. Global Route Estimate
 ------------------------
 
-The databases of T19, T20 and T21 were routed globally in a session of their own, with the layer
+The databases of T19, T20 and T21 were routed globally in separate sessions, with the layer
 adjustments of ``grt.tcl``, pin access and ``global_route`` (10 extra iterations), without
 repair, and the clock was measured with the global-route parasitics (4 threads, about 75
 minutes each). None overflowed. The table below gives the clock at the slow corner.
@@ -164,7 +164,7 @@ larger buffers of T20 did not help there, and cost insertion.
 The parasitics of T20 were written as SPEF and read back at the typical corner. 2,038 drivers
 came back partly unannotated, because each tree net had the name of its buffer, and the reader
 took the net's inner nodes (``clk_leaf_4:30``) for pins of the instance. From T21 the tree nets
-end in ``_net``. T21's SPEF read back with every tree net annotated, and gives a worst clock pin
+end in ``_net``. T21's SPEF read back with all tree nets annotated, and gives a worst clock pin
 slew of 64.6 ps at the typical corner, on seven pins of ``clk_leaf_1024``.
 
 The stage's new checks were each run once on a bad copy of P8, and each stopped it with its
@@ -175,7 +175,7 @@ net given the name of the first leaf's net (``cts: net clk_leaf_1_net exists alr
 5. Not Checked
 --------------
 
-- No trial was routed in detail, so nothing here is judged with extracted parasitics, and
+- No trial was routed in detail, and nothing here is judged with extracted parasitics, and
   sign-off's pending rows for clock insertion, skew and clock slew stay. With global-route
   parasitics, seven clock pins of one leaf are over the 60 ps limit at the typical corner.
 - ``mk/flow.mk`` now lists ``clock_gates.tcl`` and ``scan_stitch.tcl`` among the inputs of the

@@ -1,7 +1,7 @@
 Outline at 1.6:1 and Placements P9, P10
 =======================================
 
-The die is the outline that chip integration places, so its ratio is the one that must be
+The die is the outline that chip integration places, and its ratio is the one that must be
 1.6:1. The outline fixed at freeze had a core of 1.6008 but a die of 322.002 x 202.770 um
 (1.588). Commit 5ec80cb sets the die to 1.6:1 at the same starting utilization, and the
 specification's limit on the die area (65,300 um2) holds. The scan chain limit rises to 2,000
@@ -22,7 +22,7 @@ die aspect                  1.5880                  1.6000
 die area                    65,292.4 um2            65,260.5 um2
 =========================== ======================= =======================
 
-The feed rows are centred in the core, so they move from y = 21.385 um to 20.980 um, and the
+Because the feed rows are centred in the core, they move from y = 21.385 um to 20.980 um. The
 offset of the M8 straps follows (``flow/scripts/pdn.tcl``), so that a VDD strap still lies on
 each row. ``signoff/txe.power.toml`` was generated again from the new database. The floorplan
 printed these channel widths:
@@ -55,7 +55,7 @@ global placement passed lock, placement, exceptions, constrained and sdc.
 P9 is ``make place`` of the RTL of 54c56b1 in the new outline with ``-nofsm``
 (``runs/rtl_check.rst``). P10 is the same at cc5d75d, which adds the slot rule of review row I5.
 Both ran beside other work at 8 threads. The figures are estimates on the typical-only SRAM
-views, with ideal clocks.
+views, with ideal clocks. The table below compares them with P8.
 
 =============================== ============ ============ ============
 figure                          P8           P9           P10
@@ -94,7 +94,7 @@ coverage and mutants:
    figures: bench_cycles_per_packet=1.564 bench_doorbell_to_command_cycles=11 bench_one_packet_grant_cycles_per_packet=13.586
 
 Mutants are 26 of 30 and 16 of 20 in control. The survivors are 5, 15, 21 and 29, and 90, 96, 97
-and 102 in control; the draw follows the RTL, so the numbers differ from earlier draws. ``make
+and 102 in control. The draw follows the RTL, and the numbers differ from earlier draws. ``make
 model`` passed the three models, and each broken variant failed its property.
 
 The table below gives the bench figures of each RTL.
@@ -125,5 +125,5 @@ utilization of 55.88%, with 20,076.3 um2 of cells after the scan swap against 18
    PASS  scan_chain_length 1,979 flops in the longest of 16 traced chains against 2,000; 29,843 scan flops
 
 The outline is held at its size from RTL freeze, and at 1.6:1 the die-area limit of 65,300 um2
-leaves it no room to grow, so the item stands in ``signoff/pending``. The global placement
+leaves it no room to grow. The item stands in ``signoff/pending``. The global placement
 ended at setup WNS -86.3 ps (TNS -6.77 ns) before the placement's repair.

@@ -4,8 +4,8 @@ Pass 6: the Present RTL to a Converged Route
 Pass 6 takes the present RTL (5842755, with the slot rule of cc5d75d and ``-nofsm``) through
 the flow in the 1.6:1 outline: placement P11, the tree of ``cts.tcl`` (C11), global route and
 repair (G11), the router to its end (R11) and fill. It is the first route of the block that the
-router ends on its own. The router left three markers, all at joints of stacked SRAM macros,
-which the floorplan causes (section 3). The repair stage after routing (E11) did not finish, so
+router brings to its end. The router left three markers, all at joints of stacked SRAM macros,
+which the floorplan causes (section 3). The repair stage after routing (E11) did not finish, and
 the filled database is R11's route without repair. Figures are estimates on the typical-only
 SRAM views.
 
@@ -13,7 +13,7 @@ SRAM views.
 ---------
 
 The stages ran with ``make`` from the committed scripts, with the thread counts of
-``mk/flow.mk``. The table below gives each stage's figures at the slow corner for setup and the
+``mk/flow.mk``. The table below gives the figures of each stage at the slow corner for setup and the
 fast corner for hold.
 
 ========== ============================== ========== ========= ========= ======== =========
@@ -25,12 +25,12 @@ G11        global route and repair        51 min     -14.7 ps  -0.017 ns +5.8 ps
 R11        detailed route, 14 threads     51 min     -30.0 ps  -0.387 ns +1.6 ps  145,778
 ========== ============================== ========== ========= ========= ======== =========
 
-R11's figures come from the first step of E11, which extracts the routed wires with OpenRCX and
-the kit's rules and reads the SPEF at both corners. The placement and tree figures use placement
-estimates, and G11's the global-route estimates. P11's worst paths run from ``u_fetch.row_change`` to the descriptor cache's tag compare
-(``s1_match``), as in P9 and P10. After the tree and global routing, two endpoints remain short,
-both clock-gate enables of descriptor slots behind ``u_desc_cache.last_valid``. G11 has no
-overflow (34.0% of the capacity used, 1,754,058 um of wire).
+R11's figures come from the first step of E11, which extracts the routed wires with OpenRCX and the
+kit's rules and reads the SPEF at both corners. The placement and tree figures use placement
+estimates, and G11's the global-route estimates. P11's worst paths run from ``u_fetch.row_change``
+to the descriptor cache's tag compare (``s1_match``), as in P9 and P10. After the tree and global
+routing, two endpoints remain short, both clock-gate enables of descriptor slots behind
+``u_desc_cache.last_valid``. G11 has no overflow (34.0% of the capacity used, 1,754,058 um of wire).
 
 The tree of C11 meets its targets with placement parasitics, as T21 did on P8:
 
@@ -66,7 +66,7 @@ whole route                    not run             51 min 2 s (9 h 20 min of CPU
 markers at the end             --                  3
 ============================== =================== ===================
 
-R11 differs from R10 in its RTL, outline, tree, layer adjustments and track grids at once, so the
+R11 differs from R10 in its RTL, outline, tree, layer adjustments and track grids at once, and the
 gain is not split among them here. The window trials of ``route_study.rst`` credit the
 adjustments with about a fifth of the markers and the track grids with about a fifth of the
 router's time. They do not explain the drop in memory, which the windows showed at 10%.
@@ -103,10 +103,10 @@ pairs and the completion queue pair:
 
 ``floorplan.tcl`` stacks the banks of a column with no gap. The lowest pin of the upper macro
 (``rd_out[0]`` of fakeram7_256x32 and fakeram_256x64) lies 48 nm above its bottom edge, and the
-lower macro's obstruction reaches its top edge, so the pin stands 48 nm from the obstruction.
+lower macro's obstruction reaches its top edge. The pin stands 48 nm from the obstruction.
 The register files of the run state are stacked the same way, but their lowest pin lies farther
 from the edge and gives no marker. The router cannot move either shape. A gap between stacked
-macros removes the cause, and it changes the floorplan, so it goes into the next pass.
+macros removes the cause. Because it changes the floorplan, it goes into the next pass.
 
 4. Repair after Routing
 -----------------------
@@ -137,8 +137,8 @@ nets to route again                 670
 
 The incremental route that follows then failed. The router reported 23,847 nets whose guides do
 not reach every pin ("pin not visited"), 1,218 of them clock nets, ended its first iteration
-with 5,678,375 markers, and stopped on a segmentation fault in the connectivity check. The
-first route of R11 had no such net, so the guides that the repair session hands the router are
+with 5,678,375 markers, and stopped on a segmentation fault in the connectivity check. Because the
+first route of R11 had no such net, the guides that the repair session hands the router are
 not those of G11. The cause is not found. ``mk/flow.mk`` therefore fills R11 itself, and the
 repair stage stays outside the chain (``make route-repair``).
 
@@ -150,15 +150,15 @@ R11's extraction gives a worst clock pin slew of 91.8 ps at the typical corner, 
 data with the pass-through stages, and of the walker's command FIFO. The step of
 ``clock_leaves.tcl`` (``runs/clock_leaves.rst``) split four of them in one round, after which
 it read a worst slew of 53.9 ps with the split nets on Steiner estimates. The repair could not
-follow it (section 4), so R11 keeps its leaves, and the clock slew row stays pending.
+follow it (section 4). R11 therefore keeps its leaves, and the clock slew row stays pending.
 
 6. Sign-off Checks on R11
 -------------------------
 
 Run F3 is ``signoff run signoff/txe.toml --only`` on R11's filled database and GDS, in three
 runs side by side: drc and lvs, the timing checks (slack, clocks, electrical, parasitics,
-corners), and routing, antenna and macros. The lvs check passes every item on R11. Its only
-failure was the pending row of F1's 3,576 shorts, under which nothing failed any longer, so the
+corners), and routing, antenna and macros. The lvs check passes all items on R11. Its only
+failure was the pending row of F1's 3,576 shorts, under which nothing failed any longer, and the
 row is removed:
 
 .. code-block:: text
@@ -173,7 +173,7 @@ blocks also break are not judged. antenna is N/A, since the kit has no antenna r
 passes 23 of 23 items.
 
 The timing checks give the figures of the flow's extraction. parasitics and corners pass. slack
-passes 35 of 36 items: hold is met at every corner in both modes, and setup misses only in func
+passes 35 of 36 items. Hold is met at all corners in both modes, and setup misses only in func
 at SS.
 
 .. code-block:: text
@@ -182,13 +182,13 @@ at SS.
         u_front.u_desc_cache.g_slot[6].u_gate.u_icg/ENA; 33 of 61809 endpoints miss, by 0.3873 ns in all
    fail slew/func/SS: 63 pins over; worst u_passthrough.west_stage[241]$_DFF_P_/D 0.5113 ns (at most 0.32)
 
-electrical passes its port buffer item, so F1's row for the scan_out ports is removed. The slew
+electrical passes its port buffer item, and F1's row for the scan_out ports is removed. The slew
 items fail with 63 pins at SS, 7 at TT and 9 at FF. The routing check finds no open or short and
-passes 5 of its 6 items. The sixth is the three M4 spacing markers of section 3, at the same
-places. The clocks check had not ended after 54 minutes and was stopped with its run at the end of the
-session, so the timing run wrote no report.json and its figures above are from its printed
-output. The verdict lines of the three runs, against the pending list as it stood before the
-rows for drc, lvs and the port buffers were removed, are:
+passes 5 of its 6 items. The sixth is the three M4 spacing markers of section 3, at the same places.
+The clocks check had not ended after 54 minutes and was stopped with its run at the end of the
+session. The timing run wrote no report.json, and its figures above are from its printed
+output. The verdict lines of the three runs, against the pending list as it stood before the rows
+for drc, lvs and the port buffers were removed, are:
 
 .. code-block:: text
 
@@ -205,12 +205,12 @@ rows for drc, lvs and the port buffers were removed, are:
 7. Not Checked
 --------------
 
-- No full sign-off run has been made on R11, and the clocks check of F3 did not finish, so clock
-  insertion, skew and slew are not judged by the command on R11. The figures of sections 1 and 5 come from the flow's
-  own extraction, not from the sign-off command's.
+- No full sign-off run has been made on R11, and the clocks check of F3 did not finish. Clock
+  insertion, skew and slew are therefore not judged by the command on R11. The figures of
+  sections 1 and 5 come from the extraction of the flow, not from that of the sign-off command.
 - The three markers of section 3 are the router's. Whether the kit's deck flags the same joints
   in the GDS is not known, since the fakeram layouts are the kit's.
 - The repair stage and the clock leaf step have not run to their end on any route.
 - The causes of EST-0104 and of the broken guides in the repair session are not found.
-- The memory of R11 was not compared with R10's at equal inputs, so the drop from 47 GB to
-  26.5 GB is not explained.
+- The memory of R11 was not compared with R10's at equal inputs, and the drop from 47 GB
+  to 26.5 GB is not explained.

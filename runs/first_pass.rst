@@ -5,10 +5,10 @@ First Routed Pass
 -----------------------------
 
 Run P4 took the RTL of commit 458642c through synthesis, floorplan, scan stitching and placement
-with the committed scripts. This RTL still holds the avail-cache select fault I1 and the ring
-reset fault I2 of the review table, both fixed later (commits 056c1cd and 506c4c6), so the
-netlist of this pass is known to fail the workload run at the gate level. The pass was run to
-prove the stages from clock tree to GDS, and its timing figures describe the physical design.
+with the committed scripts. This RTL still holds the avail-cache select fault I1 and the ring reset
+fault I2 of the review table, both fixed later (commits 056c1cd and 506c4c6). The netlist of this
+pass is therefore known to fail the workload run at the gate level. The pass was run to prove the
+stages from clock tree to GDS, and its timing figures describe the physical design.
 
 .. code-block:: text
 
@@ -24,11 +24,11 @@ prove the stages from clock tree to GDS, and its timing figures describe the phy
 ------------------
 
 ``cts.tcl`` took the 20 macro clock pins off ``clk``, built the tree (BUFx4 to BUFx12 in LVT,
-clusters of 30 sinks within 50 um, no level balancing, no dummy loads) and hung each macro on its
-own BUFx4 from the tree net that brought it nearest to 20 ps before the median flop. The tree had
-depth 8 on the 11,672 free flops and 4 to 5 to the 301 clock gates, whose 17,120 flops follow
-through 2 or 3 more levels. Setup repair then reached -15.4 ps. Hold repair, with ``scan_en``
-free, inserted 19,605 buffers and stopped at -63.8 ps (RSZ-0064).
+clusters of 30 sinks within 50 um, no level balancing, no dummy loads) and hung each macro on a
+separate BUFx4 from the tree net that brought it nearest to 20 ps before the median flop. The tree
+had depth 8 on the 11,672 free flops and 4 to 5 to the 301 clock gates, whose 17,120 flops follow
+through 2 or 3 more levels. Setup repair then reached -15.4 ps. Hold repair, with ``scan_en`` free,
+inserted 19,605 buffers and stopped at -63.8 ps (RSZ-0064).
 
 .. code-block:: text
 
@@ -38,7 +38,8 @@ free, inserted 19,605 buffers and stopped at -63.8 ps (RSZ-0064).
    hold WNS (fast)               -63.8 ps
    hold TNS (fast)            -60782.0 ps
 
-``scripts/targets.py`` on the tree database (slow corner, derates off, placement estimates):
+``scripts/targets.py`` read the tree database as follows (slow corner, derates off, placement
+estimates).
 
 .. code-block:: text
 
@@ -53,7 +54,7 @@ free, inserted 19,605 buffers and stopped at -63.8 ps (RSZ-0064).
 Three causes were read from the reports.
 
 * The clock gates are clocked about 150 ps before the flops that drive their enables, because
-  their own subtrees come after them. The worst setup path ends on a gate's enable:
+  their subtrees come after them. The worst setup path ends on the enable of a gate.
   ``queue_clear_queue[6]`` is launched at 463 ps and the gate ``u_desc_jobs.u_head_gate`` is
   clocked at 321 ps (slack -15.5 ps after repair, -195 ps before).
 * The 1,152 pass-through flops at the west edge are clocked 83 ps after the mean arrival at the
@@ -80,7 +81,7 @@ session, without pin access or repair, with five extra iterations and congestion
 
 The overflow is horizontal and lies over the east end of the macro band (x = 225 to 240 um,
 y = 30 to 85 um), where the read-data buses of the queue-context and run-state macros cross the
-band. M2 and M4 are blocked over the macros, so M6 carries them alone there. The grid stage now
+band. M6 carries them alone there, because M2 and M4 are blocked over the macros. The grid stage now
 bounds the extra iterations at 10 and passes the overflow on (commit bfbc6f2).
 
 4. Detailed Route (R4, failed)
@@ -130,7 +131,7 @@ The gate-level check ran on the same two netlists with the bench of 7ffb6bb (``-
            fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after:
            [cycle 9838] CHECK FAILED: queue 5 position 10 descriptor 0
 
-Every failing run shows the descriptor of the neighbouring avail entry at a position that a fill
+Each failing run shows the descriptor of the neighbouring avail entry at a position that a fill
 with an odd offset wrote, which is fault I1 of this netlist. The netlist of the frozen RTL has not
 been simulated at the gate level.
 
@@ -153,8 +154,8 @@ The runs above point at the following changes, in this order.
 7. Other Checks
 ---------------
 
-On the G4 database, ``signoff run signoff/txe.toml -D layout=... --only
-placement,macros,grid,antenna``:
+Four more checks were run on the G4 database (``signoff run signoff/txe.toml -D layout=... --only
+placement,macros,grid,antenna``).
 
 .. code-block:: text
 
@@ -164,7 +165,7 @@ placement,macros,grid,antenna``:
    N/A   antenna      the kit has no antenna rules
    figures: die_area_um2=65249 core_area_um2=63001 cell_area_um2=22248
 
-The project's own checks:
+The checks written for the project gave the following.
 
 .. code-block:: text
 

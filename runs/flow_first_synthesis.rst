@@ -4,12 +4,12 @@ First Synthesis of the Full RTL
 1. Runs
 -------
 
-The full RTL was synthesised three times while the units were still being edited, each time
-by the flow's synthesis stage (ORFS, ASAP7 at the WC corner, flavours LVT, RVT and SLVT with
-LVT flops, slang front end, ``SYNTH_ARGS = -noabc``, no adder map, ``ABC_AREA = 1`` against
-1,120 ps, DFFHQx4 kept out). The first two runs kept the module hierarchy, so that cells could be counted
-by unit. The third run is flat and is the netlist in ``build/flow/1_synth.v``. The RTL differed
-between the runs, so the flop count moved from 29,223 to 29,851.
+The full RTL was synthesised three times while the units were still being edited, each time by the
+flow's synthesis stage (ORFS, ASAP7 at the WC corner, flavours LVT, RVT and SLVT with LVT flops,
+slang front end, ``SYNTH_ARGS = -noabc``, no adder map, ``ABC_AREA = 1`` against 1,120 ps, DFFHQx4
+kept out). The first two runs kept the module hierarchy, so that cells could be counted by unit. The
+third run is flat and is the netlist in ``build/flow/1_synth.v``. The flop count moved from 29,223
+to 29,851 because the RTL differed between the runs.
 
 Both constraint files were then read on the flat netlist by
 ``signoff run signoff/txe.toml --early build/flow/1_synth.v``. The checks lock, sdc,
@@ -50,11 +50,11 @@ total                            143,041  29,223   33,793       52,000
 3. Hierarchy and Inverters
 --------------------------
 
-ASAP7's DFFHQNx1 has only an inverted output, so Yosys places an inverter behind every flop,
+The ASAP7 DFFHQNx1 has only an inverted output. Yosys places an inverter behind each such flop,
 and ABC removes it only where it can fold it into the logic that follows. Where a flop feeds a
 kept module boundary, the inverter stays. The hierarchical netlists held about 24,700 INVx1,
-close to one per flop. Flat synthesis folds about 10,000 of them, so the flow now
-synthesises flat (``SYNTH_HIERARCHICAL = 0``) and per-unit counts come from a hierarchical run
+close to one per flop. Flat synthesis folds about 10,000 of them. The flow therefore
+synthesises flat (``SYNTH_HIERARCHICAL = 0``), and per-unit counts come from a hierarchical run
 when they are needed. The table below compares the second hierarchical run with the flat run.
 
 ===================== ============== ============
@@ -95,5 +95,5 @@ generate index, which the macro search of ``floorplan.tcl`` does not read.
    floorplan: core 328.158 x 204.930 um, utilization 54.00%, aspect 1.6013
    Error: floorplan.tcl, 113 floorplan: macro u_front.u_avail_cache/g_bank\[0\].u_avail_bank/g_fakeram7_256x32.u_macro has no bank in its name
 
-No placement, and so no placed timing, exists yet for this netlist in the project's flow. The
+No placement, and therefore no placed timing, exists yet for this netlist in the project flow. The
 netlist was not simulated and was not checked for equivalence.

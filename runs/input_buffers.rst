@@ -15,20 +15,20 @@ with flat timing of E26. It fails on 8 of the 4,810 slacks at SS (4 at TT, none 
    FAIL  func at slow: 4810 slacks compared, 8 apart by more than 10.0 ps or timed on one side
 
 Each of these inputs drives a single BUFx12f wire buffer, which stood 73 to 102 um west of its pin
-in E26 and already in the global placement, and each buffer drives a register of the fetch
-unit's beat buffer about 88 um below the north edge. The model gives such a pin the whole port
-net as its capacitance (23.2 fF for ``[113]`` against about 0.9 fF at a pin with its buffer
-beside it), so the top's BUFx4 driver sees a lumped load where flat timing sees the wire's
-resistance in front of it, and the driver's delay reads up to 21.0 ps too long. In P14, the place
+in E26 and already in the global placement, and each buffer drives a register of the fetch unit's
+beat buffer about 88 um below the north edge. The model gives such a pin the whole port net as its
+capacitance (23.2 fF for ``[113]`` against about 0.9 fF at a pin with its buffer beside it). The
+BUFx4 driver of the top therefore sees a lumped load where flat timing sees the resistance of the
+wire in front of it, and the delay of the driver reads up to 21.0 ps too long. In P14, the place
 stage of pass 8, 121 inputs that drive a single cell reach it more than 20 um from the pin, the
-farthest 109.0 um away: the wire buffers above, and port buffers of ``buffer_ports`` that the
-detailed placement left away from their pins.
+farthest 109.0 um away. These are the wire buffers above and port buffers of ``buffer_ports`` that
+the detailed placement left away from their pins.
 
 2. Fix
 ------
 
-After the electrical repair the place stage moves every buffer that is the only load of an input
-beside the input's pin, and it holds those buffers fixed while ``improve_placement`` and
+After the electrical repair the place stage moves each buffer that is the only load of an input
+beside the pin of that input, and it holds those buffers fixed while ``improve_placement`` and
 ``optimize_mirroring`` run. The buffer then drives the long wire, and the port net is a few
 microns long.
 
@@ -36,11 +36,12 @@ microns long.
 ------------
 
 P15 is the place stage of the fix on pass 8's floorplan, ``place.tcl`` run alone on 8 threads
-in a clone with a build folder of its own. A first try moved the wire buffers but did not hold
-the buffers afterwards, and 88 inputs still reached their single load more than 20 um away; the
-port buffer of ``host_rdata_data[408]`` ended 68 um below its pin. The stage as committed moved 24 of the 1,208 buffers that are the
-only load of an input (the wire buffers) and held the rest, the port buffers, beside their pins.
-Its figures are given in the table below against P14, the place stage of pass 8.
+in a clone with a separate build folder. A first try moved the wire buffers but did not hold
+the buffers afterwards, and 88 inputs still reached their single load more than 20 um away. The
+port buffer of ``host_rdata_data[408]`` ended 68 um below its pin. The stage as committed moved
+24 of the 1,208 buffers that are the only load of an input (the wire buffers) and held the rest,
+the port buffers, beside their pins. Its figures are given in the table below against P14, the
+place stage of pass 8.
 
 =================================================== ============ ============
 figure                                              P14          P15
@@ -74,10 +75,10 @@ slew pins after global routing and repair           57             52
 
 As in G14, the slew pins left after global routing lie on the ``scan_en`` tree to the ring
 node's SE pins, which the repair after routing takes up. The change has not been routed in
-detail, so its effect on the hand-off models has not been measured; pass 8's layout E26 and the
-hand-off views of F7 are without it.
+detail, so its effect on the hand-off models has not been measured. The layout E26 of pass 8 and
+the hand-off views of F7 are without it.
 
 P16 is ``make grt`` at fc91a97 in the main build folder. Its place stage gave the same figures as
-P15 (-13.5 ps of setup, TNS -0.037 ns, -9.3 ps of hold, 24 of 1,208 buffers moved), so the trial
-repeats under make. P16 was stopped in its tree stage when the session's runs ended; its
+P15 (-13.5 ps of setup, TNS -0.037 ns, -9.3 ps of hold, 24 of 1,208 buffers moved), and the trial
+repeats under make. P16 was stopped in its tree stage when the runs of the session ended. Its
 ``3_place.odb`` stays in the build folder with its stamp.

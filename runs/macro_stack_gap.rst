@@ -5,7 +5,7 @@ Route R11 converged to 3 markers, which the router could not remove in 60 iterat
 are M4 spacing markers at the joint of two stacked banks, where the lowest signal pin of the upper
 bank stood 0.048 um from the M4 obstruction of the bank below. The banks of a stack now stand
 0.096 um apart, which raises the macro band from 84.000 to 84.096 um. A check of the placed
-database measures every joint against the rule, and a routing trial of the avail-cache stacks
+database measures each joint against the rule, and a routing trial of the avail-cache stacks
 leaves no marker where the flush stacks left the two of R11. The global placement of the new
 floorplan is 108.6 ps worse in setup WNS than that of the flush stacks, and the cause is open
 (section 6).
@@ -44,9 +44,9 @@ spacing, either shape 0.025 wide or more     0.072
 end-of-line spacing (edge under 0.025)       0.024
 ============================================ ==========
 
-The spacing table has one parallel-run row (0), so the wide-metal value holds at any run length.
-The LEF sets ``USEMINSPACING OBS OFF``, so an obstruction counts at its own width and every
-macro obstruction is wide. Any M4 shape must therefore stand 0.072 um from the neighbour's
+The spacing table has one parallel-run row (0), and the wide-metal value holds at any run length.
+The LEF sets ``USEMINSPACING OBS OFF``. An obstruction therefore counts at its actual width, and
+all macro obstructions are wide. Any M4 shape must therefore stand 0.072 um from the neighbour's
 obstruction. With a gap g between two banks, the shapes across the joint stand as the next table
 gives.
 
@@ -58,17 +58,17 @@ lowest signal pin, upper bank, to obstruction 0.048 + g    0.096      0.144
 ``VDD`` bar, lower bank, to obstruction       0.048 + g    0.096      0.144
 ============================================= ============ ========== ==========
 
-A gap of 0.048 um would clear the signal pins, which are the router's own shapes, but would leave
-the ``VSS`` bar 0.048 um from the lower obstruction. The router does not judge two fixed shapes,
-so that pair gives no marker, but it breaks the same rule. The gap is therefore 0.096 um, the
-least multiple of the 0.048 um M4 pitch that clears every pin, so macro origins stay on the M4
+A gap of 0.048 um would clear the signal pins, which the router judges, but would leave the
+``VSS`` bar 0.048 um from the lower obstruction. The router does not judge two fixed shapes.
+That pair gives no marker, but it breaks the same rule. The gap is therefore 0.096 um, the
+least multiple of the 0.048 um M4 pitch that clears all pins. Macro origins then stay on the M4
 track grid, as the floorplan check's ``macro_grid`` item requires. The columns keep their x
-positions on the 0.432 um grid, so sites, M5 tracks and the M5 stripes that feed the macro bars
+positions on the 0.432 um grid, and sites, M5 tracks and the M5 stripes that feed the macro bars
 are unchanged.
 
 Banks above the core's south edge were off the 0.27 um row grid before the change (42 um is
 155.6 rows) and stay off it. No row lies within 2 um of a gap, because the taps cut the rows 2 um
-around every macro, so the gap touches no row. A gap that also put the upper banks on rows
+around each macro. The gap touches no row. A gap that also put the upper banks on rows
 would be 1.2 um (43.2 um is 160 rows and 900 tracks).
 
 3. Floorplan
@@ -100,10 +100,10 @@ core above the band (um)                     113.640    113.544
 channels                                     unchanged  unchanged
 ============================================ ========== ==========
 
-The band still fits the 197.640 um core by a wide margin. The soft blockages over the channel
-mouths follow the band top. ``pins.tcl`` takes the band top from the placed macros, so the
-20 west scan ports that stand in it rose by 0.064 to 0.128 um, and the pin placer assigned 130
-of the 170 ``tx_*`` pins of the east edge to other slots, up to 41.5 um away.
+The band still fits the 197.640 um core by a wide margin. The soft blockages over the channel mouths
+follow the band top. ``pins.tcl`` takes the band top from the placed macros. The 20 west scan ports
+that stand in it rose by 0.064 to 0.128 um, and the pin placer assigned 130 of the 170
+``tx_*`` pins of the east edge to other slots, up to 41.5 um away.
 
 4. Checks
 ---------
@@ -133,11 +133,11 @@ above another, and the band top at the tallest macro plus one gap. The grid shap
 five gaps (M5 to M9 straps and their vias) are the same with and without the gap, and no M1, M2
 or M4 grid shape lies in a gap.
 
-``check_stack_gap.py`` finds each pair of banks stacked in a column, takes every M4 pin shape of
+``check_stack_gap.py`` finds each pair of banks stacked in a column, takes all M4 pin shapes of
 each bank (signal and supply) and the other bank's obstruction, and compares their distance with
 the spacing that the technology gives for the wider shape and their parallel run. It fails on a
 missing joint (5 are expected) and on a database it cannot read. ``make floorplan-check`` runs it
-after the floorplan check, and ``make floorplan-check-selftest`` moves every bank above the south
+after the floorplan check, and ``make floorplan-check-selftest`` moves all banks above the south
 edge 0.096 um down in a copy and expects all five joints to fail. The self-test passed on the
 global placement of this record, with the copy failing at 0.048 um (0.090 um for the run state)
 for the signal pins and 0 for the supply bars. The supply bars and the grid shapes in the gaps
@@ -148,12 +148,12 @@ project's checks.
 ----------------
 
 The window trial routes the two avail-cache stacks alone. The floorplan database keeps the four
-banks and the whole power grid. Every other cell is removed, and each of the 297 signal nets on
-the banks' pins gets one port on the north die edge above the avail columns (x = 0 to 48 um), so
-every wire leaves north through channel 1 as in the block. The band and channel hold no logic
-cells before repair, so the trial needs no placement. ``global_route`` and ``detailed_route``
-then run on 2 threads with signals on M2 to M7. The cut is made by a run-time script and is not
-part of the flow.
+banks and the whole power grid. All other cells are removed, and each of the 297 signal nets on the
+banks' pins gets one port on the north die edge above the avail columns (x = 0 to 48 um). All wires
+leave north through channel 1 as in the block. Because the band and channel hold no logic
+cells before repair, the trial needs no placement. ``global_route`` and ``detailed_route`` then run
+on 2 threads with signals on M2 to M7. The cut is made by a run-time script and is not part of the
+flow.
 
 The results are given in the table below.
 
@@ -183,7 +183,7 @@ report.
 6. Not Checked
 --------------
 
-- Pass 7 was routed in detail on the new floorplan (R12): 1 h 16 min 55 s on 14 threads, at a
+- Pass 7 was routed in detail on the new floorplan (R12) in 1 h 16 min 55 s on 14 threads, at a
   peak of 25.5 GB, with 51,800, 7,669, 5,732, 170 and 5 markers after iterations 0 to 4 and
   none after iteration 5. ``signoff`` was not run on it.
 - The completion-queue joint was not routed in a trial. Its pins, obstruction and gap are those
@@ -196,7 +196,7 @@ report.
   this comes from the moved ``tx_*`` pins or from the placer's response to a small change was not
   found. The whole placement stage with its repair, run on the new floorplan as pass P12, ended
   at -71.7 ps against P11's -93.7 ps on the flush stacks, and P12's tree stage at +0.7 ps of setup
-  and +11.7 ps of hold against C11's -10.6 ps and +11.8 ps, so the difference of the global
-  placement did not last (``runs.rst``).
-- The kit's deck was not run. The macros have no layout in the GDS, so it would not see the
-  obstructions.
+  and +11.7 ps of hold against C11's -10.6 ps and +11.8 ps. The difference of the global
+  placement therefore did not last (``runs.rst``).
+- The kit's deck was not run. Because the macros have no layout in the GDS, it would not see
+  the obstructions.

@@ -5,10 +5,10 @@ Placement of the RTL at d5d7845
 ------
 
 P3 ran ``make synth floorplan place`` on the RTL after the front-end path cuts, the completion
-fixes and the wrap fix (commit d5d7845; the later strobe change in the completion unit came after
-it). Synthesis, floorplan, global placement with scan stitching, port buffers, ``repair_design``
-and detailed placement ran in one pass with 8 threads. No ``repair_timing`` runs at this stage, and
-clocks are ideal, so the figures show the RTL's own paths.
+fixes and the wrap fix (commit d5d7845, before the later strobe change in the completion
+unit). Synthesis, floorplan, global placement with scan stitching, port buffers, ``repair_design``
+and detailed placement ran in one pass with 8 threads. No ``repair_timing`` runs at this stage and
+clocks are ideal. The figures therefore show the paths of the RTL itself.
 
 2. Results
 ----------
@@ -42,7 +42,7 @@ read into the walker's slot register.
    u_front.u_walker.pending_slot[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)              1172.64
    slack (VIOLATED)                                                      -109.85
 
-3. Diagnosis and next fix
+3. Diagnosis and Next Fix
 -------------------------
 
 The read data of the four descriptor banks is selected by small OAI gates that drive the 90 um

@@ -1,10 +1,18 @@
 Placement of the Frozen RTL (P5)
 ================================
 
-Run P5 placed the frozen RTL (506c4c6) with the committed scripts (``make place`` at a00ebd3),
-slow corner, ideal clocks, placement parasitics, no timing repair. Against run P4 (458642c) the RTL
-differs by the registered descriptor-cache result, the registered ``cq_alloc_ready`` in the walker,
-the avail-cache select fix and the ring-reset fix.
+1. Run
+------
+
+Run P5 placed the frozen RTL (506c4c6) with the committed scripts (``make place`` at a00ebd3).
+The figures are at the slow corner with ideal clocks and placement parasitics, and no timing
+repair ran. Against run P4 (458642c) the RTL differs by the registered descriptor-cache result,
+the registered ``cq_alloc_ready`` in the walker, the avail-cache select fix and the ring-reset fix.
+
+2. Results
+----------
+
+The summary of the stage reads as follows.
 
 .. code-block:: text
 

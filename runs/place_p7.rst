@@ -9,9 +9,9 @@ within the 5% target of -56 ps.
 -------------------------------
 
 The RTL was frozen at 506c4c6 (specification section 15). Two changes followed, each for a path
-that missed the placed target in a run of its own. Neither changes what the block does. Lock,
+that missed the placed target in a separate run. Neither changes what the block does. Lock,
 design, bench, coverage and mutants pass on 9f43dc2, with the figures and the mutant survivors
-of run F1.
+of run F1. The table below gives the two changes.
 
 =========================== =============================================== ==========================
 module                      path and cause                                  change
@@ -63,6 +63,8 @@ standard cells                  128,715      128,611      128,457
 SLVT share of cells             7.6%         7.6%         7.8%
 =============================== ============ ============ ============
 
+The summary of the P7 stage reads as follows.
+
 .. code-block:: text
 
    setup WNS (slow)               17.8 ps
@@ -80,5 +82,5 @@ routing in F1, is not among the worst ten here. It is unchanged in the RTL and c
 another placement.
 
 After P7 the rate fixes of 54c56b1 changed the RTL again, and its placement P8 (``make place`` at
-c2559fa) gives -34.3 ps (``rate_t7.rst``). ``place.png`` shows P8: the logic fills the whole
+c2559fa) gives -34.3 ps (``rate_t7.rst``). ``place.png`` shows P8. The logic fills the whole
 area above the macro band, and the ring registers sit at the foot of the central channel.

@@ -4,7 +4,7 @@ Placement of the Second and Third RTL Snapshots
 1. Runs
 -------
 
-Both runs used the project's own stages (``make synth floorplan place``) after the macro search
+Both runs used the project stages (``make synth floorplan place``) after the macro search
 and the balanced chains of ``place_trial.rst`` were in place. The RTL changed while the runs were
 made, and the synthesis stamp of each run holds the hashes of the files it read. P1 synthesised
 the second snapshot (28,017 flops) and P2 the third (28,538 flops). P1 sized its outline on the
@@ -25,8 +25,8 @@ stitching ran as part of the stage.
 
 The stitching now runs before the global placement database is written, so that the checks on
 that database see the chains. At global placement P1 read -12.2 ps without chains and P2
-read -196.8 ps with them. The RTL differs between the two, so the share of the chains in that
-difference is not known.
+read -196.8 ps with them. Because the RTL differs between the two, the share of the chains in
+that difference is not known.
 
 3. Stops in P2
 --------------
@@ -73,7 +73,7 @@ SLVT share                6.4%        5.6%
 slew violations           not read    31
 ========================= =========== ===========
 
-The floorplan check on the P2 global placement database passed every item except the chain
+The floorplan check on the P2 global placement database passed all items except the chain
 length.
 
 .. code-block:: text
@@ -83,9 +83,8 @@ length.
    FAIL  scan_chain_length 1,892 flops in the longest of 16 traced chains against 1,000; 28,538 scan flops
 
 The early sign-off run passed on the unstitched P1 database and, on the P2 database, failed
-only its sdc check. Once the chains are
-stitched, the scan ports are judged in functional mode, and the specification gives them no
-port budget there.
+only its sdc check. Once the chains are stitched, the scan ports are judged in functional mode,
+and the specification gives them no port budget there.
 
 .. code-block:: text
 

@@ -9,7 +9,7 @@ placement, stitching, repair and detailed placement with copies of ``floorplan.t
 ``scan_stitch.tcl`` that were patched outside the repository. The copies differed from the
 project's scripts in two places, the macro search and the chain length limit, and both were
 then changed in the project's scripts as described below. The figures are those of the
-script's own summary at the slow corner, with placement parasitics and ideal clocks.
+summary printed by the script at the slow corner, with placement parasitics and ideal clocks.
 
 2. Macro Search
 ---------------
@@ -20,19 +20,19 @@ The project's floorplan stage stopped on the first macro of the avail cache.
 
    Error: floorplan.tcl, 113 floorplan: macro u_front.u_avail_cache/g_bank\[0\].u_avail_bank/g_fakeram7_256x32.u_macro has no bank in its name
 
-The front end instantiates its banks in a generate loop, so the bank number is the loop index
+The front end instantiates its banks in a generate loop. The bank number is the loop index
 and not a suffix of the instance name. ``floorplan.tcl`` now finds the macros by master name and
-reads the kind (avail, desc, context, run or cq) and the bank from the path. The bank is the
-number after ``_bank`` or, where there is none, the only index in the path. The stage lists and
-stops on every macro that names no kind or no single bank, every duplicate, every macro whose
-master does not suit its column, and every column bank that finds no macro.
+reads the kind (avail, desc, context, run or cq) and the bank from the path. The bank is the number
+after ``_bank`` or, where there is none, the only index in the path. The stage lists the following
+and then stops: macros that name no kind or no single bank, duplicate macros, macros whose master
+does not suit their column, and column banks that find no macro.
 
 3. Chain Length
 ---------------
 
 With 29,054 flops on ``clk``, 15 chains need 1,937 flops each against the target of 1,000, and
 the stitching stopped on the target. The chains are now stitched balanced whatever their length,
-and ``scripts/check_floorplan.py`` reports the length as its own item, ``scan_chain_length``.
+and ``scripts/check_floorplan.py`` reports the length as a separate item, ``scan_chain_length``.
 That item fails, or shows PENDING while ``signoff/pending`` holds a row under the same key.
 
 4. Utilization
@@ -45,7 +45,7 @@ The floorplan check read the placed trial as follows.
    FAIL  utilization      52.91% of the core (netlist cells and macros; target 54 +/- 1)
 
 The outline was sized at 54% on the netlist with its 9,979 synthesis buffers, and placement
-removed those buffers first, so the placed logic filled 1.1 points less. ``remove_buffers`` now
+removed those buffers first, and the placed logic filled 1.1 points less. ``remove_buffers`` now
 runs in the floorplan stage ahead of the sizing, and the outline counts the logic that
 placement sees.
 

@@ -12,7 +12,7 @@ present interfaces, macros and workload reaches 1.5 with any margin.
 1. Bound
 --------
 
-Every avail and descriptor read holds one of the 32 fetch tags from its issue until the cycle
+Each avail and descriptor read holds one of the 32 fetch tags from its issue until the cycle
 after its last beat is registered. With a turnaround of H cycles a tag, B tags busy on average,
 and r reads a packet, the rate is
 
@@ -39,19 +39,18 @@ r_avail                      1/128                         an avail read of at m
 The ideal turnaround is therefore 676 cycles. A request issued in cycle c is sampled by the host
 at edge c + 2, the first beat at c + 672, the last beat at c + 675, and the busy bit clears at
 c + 676, when the tag can be issued again. At that turnaround the descriptor reads alone cost
-676/32 x 1/16 = 1.320 cycles a packet, and avail reads of 128 entries add 0.165, so even the
-ideal engine runs at 1.485 cycles a packet, 1.0% under the goal. Reaching 1.5 then needs 31.69 of
-the 32 tags busy on average, with every avail read at 128 entries and no block read twice.
+676/32 x 1/16 = 1.320 cycles a packet, and avail reads of 128 entries add 0.165. Even the
+ideal engine therefore runs at 1.485 cycles a packet, 1.0% under the goal. Reaching 1.5 then needs
+31.69 of the 32 tags busy on average, with all avail reads at 128 entries and no block read twice.
 
 2. Measured Terms
 -----------------
 
 A probe bound into the bench for the diagnosis (not kept) counted the terms of the bound over
-commands 800 to 3,800 of the workload run, with seeds 1 to 8 (``+seed=N +verilator+seed+N``) on
-the RTL of this checkout before the change. The hold runs from the issue of a read to its last
-beat in the data register, so the turnaround is one cycle more. The last column gives H x r / B
-from the measured terms. The row marked none is the sign-off seed, which sets only
-``+verilator+seed+1``.
+commands 800 to 3,800 of the workload run, with seeds 1 to 8 (``+seed=N +verilator+seed+N``) on the
+RTL of this checkout before the change. The hold runs from the issue of a read to its last beat in
+the data register, which makes the turnaround one cycle more. The last column gives H x r / B from
+the measured terms. The row marked none is the sign-off seed, which sets only ``+verilator+seed+1``.
 
 ====== ============ ========== ========== ========= ========= ========= =========== ==========
 seed   workload     probe      tags busy  all busy  r_desc    r_avail   hold        H x r / B
@@ -69,35 +68,35 @@ none   1.564        1.576      31.23      73.8%     0.0627    0.0090    677.2   
 ====== ============ ========== ========== ========= ========= ========= =========== ==========
 
 The shortest hold that the probe saw, 672 cycles for an avail read of one beat, agrees with the
-count of section 1. The product follows the probe's own window within 5%, and closely for the good
-seeds, so the tags are the limit in every seed. The runs carry exactly 16 packets each. Against the
+count of section 1. The product follows the probe window within 5%, and closely for the good seeds.
+The tags are therefore the limit in all seeds. The runs carry exactly 16 packets each. Against the
 ideal of section 1 the losses of seed 1, the best seed, are 0.6% in the hold (beats of reads that
-return together interleave, and avail beats return their credits only after the drain), 1.3% in
-idle tags and 2.0% in reads above 1/16 + 1/128. Seeds 4 and 7 read 9% to 10% more descriptor blocks
-than the packets need and keep fewer than 30 tags busy, which fits the late avail reads and the
-walker misses that ``runs/rate_avail.rst`` traced in them.
+return together interleave, and avail beats return their credits only after the drain), 1.3% in idle
+tags and 2.0% in reads above 1/16 + 1/128. Seeds 4 and 7 read 9% to 10% more descriptor blocks than
+the packets need and keep fewer than 30 tags busy, which fits the late avail reads and the walker
+misses that ``runs/rate_avail.rst`` traced in them.
 
 When a tag was free but no request was ready, the head stage was mostly still working on the run
 that it had taken when the walk FIFO last had room (8% to 21% of the window), or the request was in
-the four builder stages (4% to 10%). The head stage enters a run only when the walk FIFO has room,
-so the lookahead of the descriptor reads is the 32 runs of that FIFO.
+the four builder stages (4% to 10%). Because the head stage enters a run only when the walk FIFO has
+room, the lookahead of the descriptor reads is the 32 runs of that FIFO.
 
-The avail reads fall short of 128 entries mainly because parts dropped on arrival are read again.
-In the whole run of seed 1, 71 avail reads brought 5,920 entries for 5,120 packets, so 800 entries
-were read twice, and 336 descriptor reads served the 320 blocks that the packets used. One queue
-read 448 entries for its 320 packets in reads of 3, 125, 32, 128, 32, 64 and 64 entries, of which
-the third, fifth and sixth read again parts that had found no free segment.
+The avail reads fall short of 128 entries mainly because parts dropped on arrival are read again. In
+the whole run of seed 1, 71 avail reads brought 5,920 entries for 5,120 packets. Of these, 800
+entries were read twice, and 336 descriptor reads served the 320 blocks that the packets used. One
+queue read 448 entries for its 320 packets in reads of 3, 125, 32, 128, 32, 64 and 64 entries, of
+which the third, fifth and sixth read again parts that had found no free segment.
 
 3. Change
 ---------
 
 The turnaround is the only term in the table of section 1 that the engine sets by itself. A tag
-whose last beat stands in the data register is now issued again in that same cycle when no
-other tag is free, rather than waiting a cycle for its busy bit to clear. The ideal turnaround
-falls from 676 to 675 cycles, so the expected rate is 1/680 lower than before at the measured
-mean turnaround, about 0.002 cycles a packet. That is well inside the variation from seed to
-seed, and the bound at the ideal terms moves from 1.485 to 1.483. The diff of ``rtl/txe_fetch.sv``
-is given in the table below. No other file of the RTL, model, bench or tests changed.
+whose last beat stands in the data register is now issued again in that same cycle when no other tag
+is free, rather than waiting a cycle for its busy bit to clear. The ideal turnaround falls from 676
+to 675 cycles, and the expected rate is therefore 1/680 lower than before at the measured mean
+turnaround, about 0.002 cycles a packet. That is well inside the variation from seed to seed, and
+the bound at the ideal terms moves from 1.485 to 1.483. The diff of ``rtl/txe_fetch.sv`` is given in
+the table below. No other file of the RTL, model, bench or tests changed.
 
 ============================================== ==================================================
 line                                           change
@@ -111,15 +110,15 @@ line                                           change
 ``host_rreq_tag``                              loaded from ``issue_tag`` in place of ``free_tag``
 ``tag_busy``, ``tag_beat``, tag clock gates    set, cleared and enabled by ``issue_tag``. The
                                                issue already took priority over the clear of the
-                                               same tag, so a returning tag stays busy
+                                               same tag, and a returning tag therefore stays busy
 ============================================== ==================================================
 
-The host frees a tag when it sends the last beat, and the new request reaches it two edges
-after that beat is sampled, so no tag is reused while outstanding. The kind, queue and reference
-of the returning tag are read in the cycle of its last beat and loaded with the new request at
-the end of it. The reference model has no tag numbers, and the expected files of
-``tests/cases/`` are unchanged. The tag hold of specification sections 2.2 and 2.8 stays as
-written, since the project's RTL keeps the one-cycle wait.
+The host frees a tag when it sends the last beat, and the new request reaches it two edges after
+that beat is sampled. No tag is reused while outstanding. The kind, queue and reference of
+the returning tag are read in the cycle of its last beat and loaded with the new request at the end
+of it. The reference model has no tag numbers, and the expected files of ``tests/cases/`` are
+unchanged. The tag hold of specification sections 2.2 and 2.8 stays as written, since the project's
+RTL keeps the one-cycle wait.
 
 4. Results
 ----------
@@ -142,7 +141,7 @@ mean   1.690         1.689
 none   1.564         1.563
 ====== ============= =============
 
-Seeds 4 and 7 fail the bench's own limit of 1.90 in both builds, as before. With the change the
+Seeds 4 and 7 fail the limit of 1.90 in the bench in both builds, as before. With the change the
 tags were all busy in 83.6% of the window of seed 1 against 78.2%, and on average 31.66 against
 31.59 were busy. The figure of the sign-off seed and the checks of ``make bench CORES=2`` are
 given in section 6.
@@ -170,11 +169,11 @@ measured terms of the sign-off seed                            1.557 (miss by 3.
 
 With 64 avail segments the reads do not reach those lengths. Specification section 2.8 gives
 62 + L/2 entries a queue, which is 1,984 of the 2,048 entries for 16 queues at L = 124. Of that, the
-walker window (30 entries a queue) is held because the walker reads every head from the cache
+walker window (30 entries a queue) is held because the walker reads each head from the cache
 again, and the consumed part of the walker's segment (16) because a segment is freed whole. In the
 measured windows there is one avail read for every 93 packets on average over seeds 1 to 8, and for
-every 111 in seed 1, because parts read twice cost reads of their own. A design that reads 110
-entries on average with every tag busy and every turnaround ideal would run at 1.512 cycles a
+every 111 in seed 1, because parts read twice cost extra reads. A design that reads 110
+entries on average with all tags busy and all turnarounds ideal would run at 1.512 cycles a
 packet.
 
 6. Checks

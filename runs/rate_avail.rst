@@ -12,7 +12,7 @@ design, bench, coverage and mutants pass on the new RTL, and the figure is still
 1. Cause
 --------
 
-A segment was taken when its read was issued, so every queue held one read latency of its own
+A segment was taken when its read was issued. Each queue therefore held one read latency of its
 advance in segments that had no data yet. A probe bound into the bench for the diagnosis (not
 kept) gave the figures below for the steady part of the workload run with seed 1, packets 800 to
 2,800.
@@ -44,7 +44,7 @@ the rules and the occupancy.
 
 A lookup of the stage takes three cycles, and a stale segment that it finds could be replaced
 under it. Arriving parts therefore never replace a valid segment. The fill engine and the stage
-share one victim, and every decision to bind, drop or allocate uses table state at most one cycle
+share one victim, and each decision to bind, drop or allocate uses table state at most one cycle
 old and waits out the cycle after any change to either table.
 
 3. Trials
@@ -68,13 +68,13 @@ this RTL with LOW_WATER 80, allowance 4                                   1.775
 this RTL with LOW_WATER 80, allowance 16                                  1.837
 ============================================================ ============ ==============
 
-The rows marked this RTL ran before the two searches of section 5 were rebuilt, which moved the
-mean of seeds 1 to 8 at LOW_WATER 96 from 1.691 to 1.690. Seed 1 of the third row sent commands
-with wrong descriptors. A segment that the stage had found stale and was recording for its run
-was replaced by an arriving part in the same cycles, which is why arriving parts now take free
-segments only. Entry FIFOs of 8 and 16 runs, with reads ahead from the stage's own position, and
-a read table of 16 slots were tried on earlier versions and were slower. Seeds 17 to 32 gave
-1.936 with LOW_WATER 96 and 1.998 at 54c56b1, so the workload figure varies widely from seed to
+The rows marked this RTL ran before the two searches of section 5 were rebuilt, which moved the mean
+of seeds 1 to 8 at LOW_WATER 96 from 1.691 to 1.690. Seed 1 of the third row sent commands with
+wrong descriptors. A segment that the stage had found stale and was recording for its run was
+replaced by an arriving part in the same cycles, which is why arriving parts now take free segments
+only. Entry FIFOs of 8 and 16 runs, with reads ahead from the position of the stage itself, and a
+read table of 16 slots were tried on earlier versions and were slower. Seeds 17 to 32 gave 1.936
+with LOW_WATER 96 and 1.998 at 54c56b1. The workload figure varies widely from seed to
 seed with either RTL.
 
 4. Results
@@ -120,20 +120,19 @@ then folded into the one victim search, and the read slot is found by a plain lo
 search that always starts at slot 0 has a second half that nothing observes.
 
 ``python3 -m pytest -q model`` passes 55 tests. The model gains the reach rule, and
-``model/gen_cases.py`` writes every expected file of ``tests/cases/`` unchanged, because K is
-fixed while the model settles a queue, so the reads ahead are the reads that later runs would
-have issued. The new tests of the reach fail with LOW_WATER set to 0. ``make model`` passes both
-models and all eleven broken variants, among them BUG_READ_PAST_KNOWN (TXE Protocol Models,
-section 6).
+``model/gen_cases.py`` writes all expected files of ``tests/cases/`` unchanged. K is fixed while the
+model settles a queue, and the reads ahead are therefore the reads that later runs would have
+issued. The new tests of the reach fail with LOW_WATER set to 0. ``make model`` passes both models
+and all eleven broken variants, among them BUG_READ_PAST_KNOWN (TXE Protocol Models, section 6).
 
 A synthesis of the avail cache alone with Yosys and the slow LVT libraries, outside the flow,
-gave 5,710 flip-flops and 24,922 cells against 5,204 and 19,944 for 54c56b1, so the block grows
-by about 500 flip-flops and 5,000 cells.
+gave 5,710 flip-flops and 24,922 cells against 5,204 and 19,944 for 54c56b1, a growth of
+about 500 flip-flops and 5,000 cells.
 
 6. Placement Trial
 ------------------
 
-``make place`` on this RTL, in this checkout's own build folder with the scripts of the checkout,
+``make place`` on this RTL, in the build folder of this checkout with the scripts of the checkout,
 gave the figures below against P8, the placement of 54c56b1. All figures are estimates on the
 typical-only SRAM views.
 
@@ -148,8 +147,8 @@ setup TNS                       -0.13 ns       -3.13 ns
 hold WNS (fast, ideal)          -10.6 ps       -10.6 ps
 =============================== ============== ==============
 
-No path of the avail cache fails. Its worst endpoint, a ``segment_requested`` flop, keeps +70.2
-ps. The 81 failing endpoints lie in the descriptor cache (72, worst -96.4 ps, from the head
+No path of the avail cache fails. Its worst endpoint, a ``segment_requested`` flop, keeps
++70.2 ps. The 81 failing endpoints lie in the descriptor cache (72, worst -96.4 ps, from the head
 stage's ``row_change`` into the tag compare ``s1_match``), in fetch (4, worst -80.3 ps) and in
 the run state (5, worst -16.8 ps). The tag compare and the run state also held the worst paths
 of P8 and F1. The larger design places them longer, and the limit of -56 ps after placement is
@@ -167,9 +166,9 @@ missed.
   cycles a packet there.
 * An intermediate version failed the setup run at the sign-off seed. A doorbell that the bench
   rings with an index beyond the published one reached the engine only after K had come within
-  one ring of that index, so rule C1 moved K to it. The final RTL passes the run, and no other
-  seed of 1 to 12 showed it. The bench's own check of such doorbells depends on when they are
-  taken, so other timing can bring it back.
+  one ring of that index, and rule C1 moved K to it. The final RTL passes the run, and no other
+  seed of 1 to 12 showed it. The check that the bench makes on such doorbells depends on when
+  they are taken, so other timing can bring it back.
 * Setup after placement misses -56 ps by 40 ps (section 6), on paths outside the avail cache.
 * The design holds about 4,900 more cells and 500 more flip-flops after placement, against a
-  design that is already far over the plan's 52,000 cells.
+  design that is already far over the planned 52,000 cells.

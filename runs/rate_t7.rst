@@ -21,7 +21,7 @@ read tags in flight, of 32                              19.5 on average
 ======================================================= =================
 
 The avail stage took the first segment of a read and then waited for the walker to free each
-further one. Every run behind it waited too, hits included, so the head stage ran dry, the
+further one. Each run behind it waited too, hits included. The head stage ran dry, the
 descriptor reads stopped and the tags drained, until freed segments let the reads leave at once.
 A read that finds no free segment for its next part is now cut after the segments that it
 holds, as the existing cut at a cached segment does.
@@ -45,19 +45,20 @@ doorbell to command, cycles           11           11
 one packet a grant, cycles a packet   14.84        14.8
 ===================================== ============ ============
 
-The limit is now the avail cache. With 16 busy queues that advance together, each holds its
-walker window and a read ahead, about 68 to 72 segments where the cache has 64, so the avail
-reads average 74 entries in the steady state. At 32 tags, each held about 677 cycles, that bounds
-the rate at about 1.64 cycles a packet. The seed figures come from the bench built outside the
-sign-off command. The hit latency can grow by one cycle when a head-stage lookup meets the walker
-at the port, which the latency run does not provoke.
+The limit is now the avail cache. With 16 busy queues that advance together, each holds its walker
+window and a read ahead, about 68 to 72 segments where the cache has 64. The avail reads therefore
+average 74 entries in the steady state. At 32 tags, each held about 677 cycles, that bounds the rate
+at about 1.64 cycles a packet. The seed figures come from the bench built outside the sign-off
+command. The hit latency can grow by one cycle when a head-stage lookup meets the walker at the
+port, which the latency run does not provoke.
 
 3. Placement Trials
 -------------------
 
-Trial T7 placed 54c56b1 with the scripts of b20bf3b in a build folder of its own (``make
-place``). Trial T8 also compared the walker's and the head stage's requests with every tag before
-the select, so that the walker's late valid selects only the 64 results.
+Trial T7 placed 54c56b1 with the scripts of b20bf3b in a separate build folder (``make place``).
+Trial T8 also compared the walker's and the head stage's requests with every tag before the select,
+so that the walker's late valid selects only the 64 results. The table below compares the trials
+with P7.
 
 =============================== ============ ============ ============
 figure                          P7           T7           T8
@@ -72,5 +73,5 @@ T7's worst path runs from the walker's ``in_flight`` count through the request s
 descriptor cache's tag compare (``s1_match``), the path that missed by 54.2 ps after routing in
 F1 and by 3.8 ps at global route in G8. T8 clears that path but adds 2,500 cells, and its worst
 path is another one, from ``queue_clear_queue`` to the read enable of a run-state macro. That
-path was not among the worst ten of P7 or T7, so the difference between T7 and T8 is within what
-one placement changes from another. The double compare is not taken.
+path was not among the worst ten of P7 or T7. The difference between T7 and T8 is therefore
+within what one placement changes from another. The double compare is not taken.

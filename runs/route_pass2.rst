@@ -7,9 +7,9 @@ Second Routed Pass
 The global route of the first pass (run G4) overflowed over the east end of the macro band, where
 the read buses of the queue context and run state crossed the run-state and completion-queue
 columns on M6 to reach logic in the 79 um column that the band left free east of the macros. The
-floorplan now spreads the band over the core's width: each channel is 8 um plus a share of the
-spare width in proportion to the macro pins that face it, and the completion queue faces a pin
-channel of its own (plan section 7.1, review row I4).
+floorplan now spreads the band over the width of the core. Each channel is 8 um plus a share of
+the spare width in proportion to the macro pins that face it, and the completion queue faces a
+separate pin channel (specification section 7.1, review row I4).
 
 .. code-block:: text
 
@@ -21,7 +21,7 @@ channel of its own (plan section 7.1, review row I4).
    floorplan: channel  246.824 to  271.296 um, 24.472 um wide
 
 Run P6 placed the frozen RTL (506c4c6) on this floorplan (``make place`` at 38b81a2, slow corner,
-ideal clocks, no timing repair).
+ideal clocks, no timing repair). The table below compares P6 with P5.
 
 =================== ========== ==========
 figure              P5         P6
@@ -39,8 +39,8 @@ repair of the tree stage closes it (C6 below).
 2. Global Route Trials
 ----------------------
 
-Two global routes without repair, each in a session of its own (``global_route -allow_congestion
--congestion_iterations 10``), compared the floorplans.
+Two global routes without repair, each in a separate session (``global_route -allow_congestion
+-congestion_iterations 10``), compared the floorplans as shown in the table below.
 
 =========================================== ========== ============ ==========
 database                                    overflow   wirelength   run time
@@ -68,6 +68,8 @@ cell.
         build, joined delaynet_24_clk of u_front.u_walker.u_command_fifo.g_store.g_entry\[3\].u_gate.u_icg (0.0 um away)
    cts: median flop arrival 441.5 ps, macro target 421.5 ps
 
+The table below compares the three tree stages.
+
 ============================ ============ ============ ============
 figure                       C4 (P4)      C5 (P5)      C6 (P6)
 ============================ ============ ============ ============
@@ -81,7 +83,7 @@ skew, port registers (SS)    102.8 ps     63.3 ps      53.2 ps
 stage time                   about 60 min 15 min       23 min
 ============================ ============ ============ ============
 
-The figures of the last four rows come from ``scripts/targets.py`` on each stage's database
+The figures of the last four rows come from ``scripts/targets.py`` on the database of each stage
 (placement parasitics, derates off). The restitch by leaf removed most shift-path hold misses, and
 the remaining misses of C6 are mostly the west pass-through flops, whose inputs arrive at the mean
 clock arrival while the flops are clocked about 80 ps after it. Insertion delay and skew still miss
@@ -90,8 +92,8 @@ the targets of 350 ps and 80 ps.
 4. Global Route (G6)
 --------------------
 
-``grt.tcl`` on C6: pin access took 16 minutes, and the global route, with the clock nets, needed 8
-of its 10 extra iterations and ended without overflow in 5 minutes.
+``grt.tcl`` ran on C6. Pin access took 16 minutes, and the global route, with the clock nets, needed
+8 of its 10 extra iterations and ended without overflow in 5 minutes.
 
 .. code-block:: text
 
@@ -120,22 +122,22 @@ passes, which took 25 minutes, and was met after the final incremental placement
 ---------------------------------------------
 
 The gate-level check ran on the synthesised netlist of the frozen RTL with the bench of commit
-36e3f54 (``signoff run signoff/txe.toml --only gatesim -j 2``), while detailed routing was still
-running, so its final-netlist items had no database to read.
+36e3f54 (``signoff run signoff/txe.toml --only gatesim -j 2``). Detailed routing was still running
+at the time, and the final-netlist items of the check had no database to read.
 
 .. code-block:: text
 
    OPEN  gatesim      12 of 13 items passed, 456 s
            error final/build: files.odb: there is no file build/flow/6_final.odb
 
-Every one of the twelve runs passes on the synthesised netlist from three random starts and from
+All twelve runs pass on the synthesised netlist from three random starts and from
 all ones. This is the first gate-level result on the frozen RTL, and it shows that fault I1 is
 gone from the netlist.
 
 6. Detailed Route (R6)
 ----------------------
 
-``drt.tcl`` on G6 (``make route``, 8 threads). Pin access took another 16 minutes, since the
+``drt.tcl`` ran on G6 (``make route``, 8 threads). Pin access took another 16 minutes, since the
 database does not keep the access points of the global-route stage. The first iteration took two
 hours and left 78,645 violations, most of them on M2:
 
@@ -150,11 +152,11 @@ hours and left 78,645 violations, most of them on M2:
    eolKeepOut           0  19479      0   3453      0   3800      0    378      0     45      0      0
    [INFO DRT-0267] cpu time = 15:56:29, elapsed time = 02:02:49, memory = 47616.61 (MB), peak = 47724.84 (MB)
 
-The router's resident memory followed the same course as in R4: 17 GB at 10% of the first
+The router's resident memory followed the same course as in R4. It was 17 GB at 10% of the first
 iteration, 38 GB from 30% on, and 47.7 GB at its end, which is the whole memory of the machine. A
 16 GB swap file, added 60 minutes into the route, held the run, and up to 10 GB of it was in use.
-R4, with 2,124 overflowing edges, and R6, with none, reached the same figures at the same
-points, so the memory does not follow the overflow.
+R4, with 2,124 overflowing edges, and R6, with none, reached the same figures at the same points.
+The memory therefore does not follow the overflow.
 
 R6 went on into its second iteration, which reached 10% in 15 minutes. It then reported no further
 progress for 40 minutes, while a global-route trial ran beside it and the machine swapped, and it
@@ -165,7 +167,7 @@ came out of this pass.
 ---------------
 
 A global route of C6 with the adjustments on M2 and M3 raised to 0.55 and 0.40 (M4 to M7 at 0.25,
-a trial in a session of its own, no repair) ended without overflow after three rounds of extra
+a trial in a separate session, no repair) ended without overflow after three rounds of extra
 iterations, in 26 minutes instead of 5:
 
 =========== ================ ================
@@ -182,10 +184,10 @@ The global-route stage itself (``make grt`` on C6, with pin access, 14 threads) 
 these adjustments. Its access points left less room than the trial had, and after 35 minutes it
 was still removing overflow in a fourth round of extra iterations, with the NDR of three clock
 nets dropped. It was stopped, and ``grt.tcl`` keeps the adjustment of 0.25 that routed G6 without
-overflow in 5 minutes. The stopped stage had already removed the database of G6, so the next pass
-starts again at the global route.
+overflow in 5 minutes. Because the stopped stage had already removed the database of G6, the next
+pass starts again at the global route.
 
 Detailed routing now runs on 14 threads. Before the next detailed route, the adjustments on M2 and
 M3 are to be judged again at the global-route stage, with values between G6 and the trial. If the
 route still misses its time, the placement density (0.685 against a uniform 0.580) is the next
-lever, since the logic band packs its cells more densely than the spread would need.
+setting to change, since the logic band packs its cells more densely than the spread would need.

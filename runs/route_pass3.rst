@@ -8,10 +8,9 @@ one working session, and its result is not clean.
 1. Global Route (G7)
 --------------------
 
-``make grt`` on C6 at commit ae517e2, with ``FLOW_THREADS=14``. Pin access took 11 minutes, the
-global route 5 minutes 27 seconds, and the whole stage 54 minutes; hold repair added 1,550
-buffers. Every figure equals that of G6, so
-the stage repeats exactly:
+``make grt`` ran on C6 at commit ae517e2 with ``FLOW_THREADS=14``. Pin access took 11 minutes,
+the global route 5 minutes 27 seconds, and the whole stage 54 minutes. Hold repair added 1,550
+buffers. The figures below are the same as those of G6.
 
 .. code-block:: text
 
@@ -24,9 +23,9 @@ the stage repeats exactly:
 2. Cell Density
 ---------------
 
-``scripts/density_map.tcl`` on G7 gives the standard-cell area in each 20 um tile as a percentage
-of the tile's area outside macros (taps, clock and hold buffers included; ``--`` marks tiles
-that are over 80% macro; the east column is the 2 um strip at the die's edge):
+``scripts/density_map.tcl`` on G7 gives the standard-cell area in each 20 um tile as a percentage of
+the tile's area outside macros (taps, clock and hold buffers included). The mark ``--`` stands for
+tiles that are over 80% macro, and the east column is the 2 um strip at the edge of the die.
 
 .. code-block:: text
 
@@ -51,10 +50,10 @@ repair add to it afterwards.
 3. Detailed Route (R7)
 ----------------------
 
-``make route`` on G7 at commit 07c1d99 (14 threads, ``-droute_end_iter 1``). Pin access took 10
-minutes. The first iteration repeated R6 exactly (78,645 violations) in 1 hour 30 minutes instead
-of 2 hours 3 minutes on 8 threads. The option runs iterations 0 to N, so a second iteration
-followed; it took 2 hours 7 minutes and left 16,123 violations:
+``make route`` ran on G7 at commit 07c1d99 (14 threads, ``-droute_end_iter 1``). Pin access took 10
+minutes. The first iteration repeated the count of R6 (78,645 violations) in 1 hour 30 minutes
+instead of 2 hours 3 minutes on 8 threads. Because the option runs iterations 0 to N, a second
+iteration followed. It took 2 hours 7 minutes and left 16,123 violations.
 
 .. code-block:: text
 
@@ -70,7 +69,7 @@ followed; it took 2 hours 7 minutes and left 16,123 violations:
    Total wire length = 1456208 um.
 
 The router's memory went past the machine's 48 GB in both iterations, and up to 23 GB of swap
-was in use; in the second iteration the router stood in single-threaded phases that waited on
+was in use. In the second iteration the router stood in single-threaded phases that waited on
 the swap. The stage then stopped in the fill, before writing any database:
 
 .. code-block:: text
@@ -78,9 +77,9 @@ the swap. The stage then stopped in the fill, before writing any database:
    [ERROR DPL-0050] No fillers found for RVTN.
    Error: drt.tcl, 42 DPL-0050
 
-The placer fills each threshold-voltage class with fillers of its own class, and ``drt.tcl`` gave
+The placer fills each threshold-voltage class with fillers of the same class, and ``drt.tcl`` gave
 only the LVT fillers. The route was lost with the process. ``drt.tcl`` now writes
-``5_route.odb`` directly after routing and gives the fillers of all three classes; the fill alone,
+``5_route.odb`` directly after routing and gives the fillers of all three classes. The fill alone,
 run on G7 in a scratch session, placed 823,501 fillers with ``check_placement`` clean.
 
 The router's DRC report, mapped by ``scripts/drc_map.py`` (``--die 0 0 322.002 202.770``), shows
@@ -102,10 +101,11 @@ where the 16,123 violations lie:
         0     4     0     0     0     0     4     3     0     0     2     1     0     5     4     0     0     0
 
 The macro band is nearly clean. The worst tiles lie under the north edge between x = 120 and
-160 um, where the port placer packed the host read side into one M5 track each: the 512 bits of
+160 um, where the port placer packed the host read side into one M5 track each. The 512 bits of
 ``host_rdata_data`` stand between x = 135.0 and 159.6 um, and with the request, tag and doorbell
-ports about 620 pins fill 30 um; ``host_wr_data`` and ``host_wr_strb`` fill 161 to 178 um. The
-pins were placed with ``-min_distance 1 -min_distance_in_tracks``, so nothing kept them apart. The
+ports about 620 pins fill 30 um. The ports ``host_wr_data`` and ``host_wr_strb`` fill 161 to
+178 um. The pins were placed with ``-min_distance 1 -min_distance_in_tracks``, which kept
+nothing apart. The
 descriptor cache and fetch unit under them are among the densest tiles of section 2. The other
 dense tiles (60 to 80% cell area) give a few hundred violations each.
 
@@ -119,13 +119,13 @@ and it was stopped during pin access, so that the machine served the placement t
 5. Placement Trials T1 and T2
 -----------------------------
 
-Both trials ran the floorplan and placement stages from the synthesis of the frozen RTL in build
-folders of their own, with run-time copies of the scripts that differ from commit 997ff5e in two
-lines: ports four M5 or M6 tracks apart (``place_pins -min_distance 4``), and the target density
-at the uniform density plus 10% (T1) or 5% (T2) of the room above it, instead of 25%. Each was
-then routed globally without clock nets and with the adjustments of section 7 of
-``route_pass2.rst`` (M2 0.55, M3 0.40, M4 to M7 0.25), which leave less room than the stage's
-0.25, so that the placements differ at global route.
+Both trials ran the floorplan and placement stages from the synthesis of the frozen RTL in separate
+build folders, with run-time copies of the scripts that differ from commit 997ff5e in two lines:
+ports four M5 or M6 tracks apart (``place_pins -min_distance 4``), and the target density at the
+uniform density plus 10% (T1) or 5% (T2) of the room above it, instead of 25%. Each was then routed
+globally without clock nets and with the adjustments of section 7 of ``route_pass2.rst`` (M2 0.55,
+M3 0.40, M4 to M7 0.25), which leave less room than the stage's 0.25, so that the placements differ
+at global route. The table below compares the trials with P6.
 
 =============================== ============ ============ ============
 figure                          P6           T1           T2
@@ -141,19 +141,19 @@ global route, overflow          0            4            0
 wirelength (global route)       1,460,347 um 1,474,644 um 1,475,630 um
 =============================== ============ ============ ============
 
-The density map of T1 (``scripts/density_map.tcl`` on its detailed placement) shows the logic at
-54 to 67% of its tiles, and the tiles under the north-west and north-east ends of the edge at 30
-to 55%, where P6 left 8 to 36%. T1's four overflowing edges lie at the east side of the first
-channel (x = 30 to 33 um, y = 53 um, M4 and M6), on the descriptor cache's read data. T1 gives the best setup WNS of
-the three, 6.3 ps better than P6, but more endpoints fail, so TNS is worse. T2 spreads the
-cells further and loses 9 ps of WNS to P6.
+The density map of T1 (``scripts/density_map.tcl`` on its detailed placement) shows the logic at 54
+to 67% of its tiles, and the tiles under the north-west and north-east ends of the edge at 30 to
+55%, where P6 left 8 to 36%. T1's four overflowing edges lie at the east side of the first channel
+(x = 30 to 33 um, y = 53 um, M4 and M6), on the descriptor cache's read data. T1 gives the best
+setup WNS of the three, 6.3 ps better than P6, but more endpoints fail and its TNS is worse. T2
+spreads the cells further and loses 9 ps of WNS to P6.
 
 6. Next Changes
 ---------------
 
-- Ports: keep four tracks between ports (``place_pins -min_distance 4 -min_distance_in_tracks``
+- Ports are to stay four tracks apart (``place_pins -min_distance 4 -min_distance_in_tracks``
   in ``pins.tcl``). A trial in a scratch session, which placed the host, east and ring ports of
-  the floorplan database again with that setting, gave these spans (um along the edge):
+  the floorplan database again with that setting, gave the spans below (um along the edge).
 
   .. code-block:: text
 
@@ -163,12 +163,12 @@ cells further and loses 9 ps of WNS to P6.
      tx_cmd_data        86.5 .. 129.5     tx_cpl_data        88.5 .. 129.0
 
   against 135.0 to 159.6 um for ``host_rdata_data`` and 161.0 to 177.8 um for ``host_wr_data``
-  in the floorplan of this pass. This is a floorplan change, so every stage runs again.
-- Placement density: the target of 0.685 packs the logic to 60 to 80% of its tiles once the tree
+  in the floorplan of this pass. Because this is a floorplan change, all stages run again.
+- The placement density target of 0.685 packs the logic to 60 to 80% of its tiles once the tree
   and hold repair are in (G7). T1 (0.622 with the port spread) is the candidate for the next
-  pass: its setup WNS is better than P6's, and its densest tile is 5 points lower. It is to be
-  judged through the tree stage and the real global route before the next detailed route; the
-  east side of the first channel is the place to watch.
+  pass. Its setup WNS is better than that of P6, and its densest tile is 5 points lower. It is to
+  be judged through the tree stage and the real global route before the next detailed route, and
+  the east side of the first channel is the place to watch.
 - Detailed routing needs more memory than the machine has at 14 threads. A route to convergence
-  takes several iterations beyond the two of R7, each about two hours at present; the two
+  takes several iterations beyond the two of R7, each about two hours at present. The two
   changes above are meant to cut both the count of violations and the time per iteration.

@@ -9,7 +9,7 @@ extraction, the packed north-edge ports and the packed logic.
 1. Clock Tree (C7)
 ------------------
 
-``make cts`` on P7 at commit db0e718 with the working copy of ``cts.tcl`` and
+``make cts`` ran on P7 at commit db0e718 with the working copy of ``cts.tcl`` and
 ``scan_stitch.tcl`` that landed as b20bf3b (8 threads). The chains were stitched again by leaf,
 each scan_out port kept its buffer, and repair gave:
 
@@ -22,11 +22,11 @@ each scan_out port kept its buffer, and repair gave:
    hold WNS (fast)                10.9 ps
    [INFO RSZ-0032] Inserted 3759 hold buffers.
 
-The slews are read at the slow corner with placement parasitics, so they bound sign-off's clock
-slew at TT from above. The summary counted some macro clock pins twice; a listing of every
-register and macro clock pin over 60 ps on C7's database finds 158, and ``cts.tcl`` now counts
-each pin once. No ``ring_clk`` pin is among them: the ring registers sit in the channel beside
-their ports. The table below groups them by driver.
+The slews are read at the slow corner with placement parasitics and therefore bound the clock
+slew of sign-off at TT from above. The summary counted some macro clock pins twice. A listing of
+all register and macro clock pins over 60 ps on the database of C7 finds 158, and ``cts.tcl`` now
+counts each pin once. No ``ring_clk`` pin is among them, because the ring registers sit in the
+channel beside their ports. The table below groups them by driver.
 
 =============================================== ====== ========== ==========================
 driver                                          pins   worst      sinks
@@ -42,8 +42,8 @@ into the east column of the macro band.
 2. Smaller Leaf Clusters (T5)
 -----------------------------
 
-Trial T5 ran the same stage on P7 in a build folder of its own (6 threads), with leaf clusters
-of at most 20 sinks within 30 um instead of 30 within 50 um:
+Trial T5 ran the same stage on P7 in a separate build folder (6 threads), with leaf clusters
+of at most 20 sinks within 30 um instead of 30 within 50 um. The table below compares it with C7.
 
 ================================= ========== ==========
 figure                            C7         T5
@@ -55,14 +55,14 @@ hold WNS (fast)                   +10.9 ps   +10.4 ps
 hold buffers                      3,759      9,528
 ================================= ========== ==========
 
-T5 leaves the gated subtree, the macros and one register pin over 60 ps, but it takes 2.5 times the hold
-buffers, which adds about 5,800 cells to a layout whose routing is the first problem. Why the
-smaller clusters need so many more was not found, so the pass goes on with C7.
+T5 leaves the gated subtree, the macros and one register pin over 60 ps, but it takes 2.5 times the
+hold buffers, which adds about 5,800 cells to a layout whose routing is the first problem. Why the
+smaller clusters need so many more was not found, and the pass goes on with C7.
 
 3. Global Route (G8)
 --------------------
 
-``make grt`` on C7 at commit b20bf3b with the setup repair aiming 20 ps above zero instead of
+``make grt`` ran on C7 at commit b20bf3b with the setup repair aiming 20 ps above zero instead of
 5, since F1 read setup 60 ps worse with extracted parasitics than G7 did (14 threads). The global
 route had no overflow:
 
@@ -93,14 +93,14 @@ F1 read 6.24% of VDD drop at the run-state macro ``u_run_bank2`` and 3.00% on VS
 that F1 wrote for each feed point shows the cause. Each VDD feed point sits on M9 about 12 um from
 the nearest VDD M8 strap, and its whole current, up to 8.77 mA, runs that length of M9 (about
 0.25 ohm/um on a 1.6 um strap), about 25 mV. The VSS feeds lie about 2 um from theirs. The VDD drop
-is about twice the VSS drop in every 40 um tile, as a loss at the feed would give. The macros are
-joined as planned: every M4 supply bar meets every M5 stripe that crosses it, and the straps above
+is about twice the VSS drop in each 40 um tile, as a loss at the feed would give. The macros are
+joined as intended. Each M4 supply bar meets each M5 stripe that crosses it, and the straps above
 the band are all connected.
 
 Trial T6 rebuilt the grid of R9's database with M8 every 10 um for each net, a VDD strap centred
-on each row of feed points and a VSS strap 1.175 um above it, and ran the sign-off command's grid
-and ir checks on it (the signal wiring of R9 was left in place, so no other check means anything
-on that database):
+on each row of feed points and a VSS strap 1.175 um above it, and ran the grid and ir checks of the
+sign-off command on it. The signal wiring of R9 was left in place, and no other check is
+meaningful on that database. The table below gives the drop on each rail.
 
 ============ ================== ==================
 rail         F1 (R9)            T6
@@ -110,14 +110,14 @@ VSS          3.00% (21.0 mV)    2.71% (19.0 mV)
 ============ ================== ==================
 
 The grid check passed. Total power stays at 0.115 W, and the figures rest on the macros' typical
-views. The M8 change is in ``pdn.tcl`` from this pass on; it costs no signal track, since signals
-stop at M7. Its DRC and the rest of sign-off have not run yet, so the pending row stays until a
+views. The M8 change is in ``pdn.tcl`` from this pass on. It costs no signal track, since signals
+stop at M7. Its DRC and the rest of sign-off have not run yet, and the pending row stays until a
 layout built with it is checked.
 
 5. Detailed Route (R10)
 -----------------------
 
-``make route gds`` on G8 at commit e9770f6 (14 threads, one router iteration, as in R9). The
+``make route gds`` ran on G8 at commit e9770f6 (14 threads, one router iteration, as in R9). The
 iteration took 1 hour 30 minutes, with a peak of 47.2 GB, and left 68,832 violations against
 78,645 in R9. The fill placed 821,722 fillers, and the GDS was streamed in 50 seconds.
 
@@ -150,16 +150,16 @@ which lists at most 10,000 of a type, in 20 um tiles:
        20     7     0     5     1     0     9     0     0     0     1     0     0     9     6     2    29     2
         0    60    14    13     0     0    12     0     0     1    10     1     0     8    24     0     9     0
 
-The north edge no longer stands out as it did in R7, so spreading the ports helped there. The
-markers now spread over the whole logic area at 300 to 1,100 a tile, and two thirds of them lie
-on M2 and V2, led by end-of-line keep-outs. The first iteration routes every net once, so these
-counts say where the router must work, not what it leaves after convergence. No sign-off run
-was made on R10, and its timing after routing was not read.
+The north edge no longer stands out as it did in R7, which shows that spreading the ports helped
+there. The markers now spread over the whole logic area at 300 to 1,100 a tile, and two thirds of
+them lie on M2 and V2, led by end-of-line keep-outs. Because the first iteration routes each net
+once, these counts say where the router must work, not what it leaves after convergence. No sign-off
+run was made on R10, and its timing after routing was not read.
 
 6. Layer Adjustments (T9)
 -------------------------
 
-Trial T9 routed C7's database globally in a session of its own (6 threads, no repair), with less
+Trial T9 routed the database of C7 globally in a separate session (6 threads, no repair), with less
 room on the lower layers than the flat 0.25 of G8: 0.55 on M2, 0.40 on M3, 0.25 on M4 and 0.15
 on M5 to M7. The table below gives the demand on each layer.
 
@@ -176,15 +176,16 @@ M7     10,447       26,386
 
 The route ended without overflow, and the wirelength rose from 1,709,465 to 1,714,899 um. A third
 of the M2 demand moved up, mostly to M5 and M6. ``grt.tcl`` uses these adjustments from this pass
-on; the placer does not read them. Whether they cut the router's M2 markers has not been seen,
+on. The placer does not read them. Whether they cut the router's M2 markers has not been seen,
 since no detailed route has run on them.
 
 7. Tree of the Present RTL (C8, T10)
 ------------------------------------
 
-``make cts`` on P8 (RTL 54c56b1) at commit cbb31ca gave run C8, and trial T10 repeated the stage
-in a folder of its own with the change of cf5b98d, which starts each restitched chain behind
-its scan_in port buffer. In C8 the chains' first flops hung on the scan_in ports directly.
+``make cts`` on P8 (RTL 54c56b1) at commit cbb31ca gave run C8, and trial T10 repeated the stage in
+a separate folder with the change of cf5b98d, which starts each restitched chain behind its scan_in
+port buffer. In C8 the chains' first flops hung on the scan_in ports directly. The table below
+compares the two runs.
 
 =============================== ============ ============
 figure                          C8           T10
@@ -197,7 +198,7 @@ clock pins over 60 ps (slow)    132          132
 =============================== ============ ============
 
 Hold repair stopped early in both (RSZ-0064), against 3,759 buffers in C7. In C8 the ten worst
-endpoints were scan_in paths; in T10 one is left (-16.0 ps), and the worst are shift paths from
+endpoints were scan_in paths. In T10 one is left (-16.0 ps), and the worst are shift paths from
 the walker's command registers into the pass-through flops, whose clock arrives 68 ps later.
 Why repair gives up was not found. The global route of P8 has not run.
 

@@ -10,7 +10,7 @@ detailed routing. Full-design figures are R10's unless another run is named. Fig
 1. Iteration 0 of R10
 ---------------------
 
-The table gives the router's own figures for R10 (14 threads, ``6_route.log``).
+The table gives the figures that the router reported for R10 (14 threads, ``6_route.log``).
 
 ================================== =========================================
 figure                             R10
@@ -24,10 +24,10 @@ markers on M3 and V3               18,130 (26%)
 largest type                       end-of-line keep-out on M2, 17,607
 ================================== =========================================
 
-Pin access found a point for every standard-cell pin (``#stdCellPinNoAp = 0``). Of the 12,347
-valid points on the 534 unique instances, 68 are planar, so nearly every pin is reached by a V1
-via and a landing on M2. The router's report lists at most 10,000 markers of a type, so the
-analyses of section 2 use the 45,603 it holds.
+Pin access found a point for every standard-cell pin (``#stdCellPinNoAp = 0``). Of the 12,347 valid
+points on the 534 unique instances, 68 are planar, and nearly all pins are reached by a V1
+via and a landing on M2. The router's report lists at most 10,000 markers of a type. The analyses of
+section 2 use the 45,603 it holds.
 
 2. Where the Markers Lie
 ------------------------
@@ -51,8 +51,8 @@ M3 guide length against tracks         0.86
 
 In the 70 full logic tiles (x = 20 to 280 um, y = 100 to 180 um) the cell density is 41 to 77%
 (mean 63%), and G8's guides cover 57 to 99% of the free M2 tracks, with a median of 85%. The
-global route's flat adjustment of 0.25 gave the guides most of M2, while every pin also needs
-its own M2 landing. The next table gives the markers a tile by cell density.
+global route's flat adjustment of 0.25 gave the guides most of M2, while each pin also needs
+a separate M2 landing. The next table gives the markers a tile by cell density.
 
 ============ ====== ======================
 density      tiles  M2 and V2 markers a tile
@@ -64,15 +64,15 @@ density      tiles  M2 and V2 markers a tile
 70 to 80%    11     338
 ============ ====== ======================
 
-The macro band (y below 86 um) holds 537 of the 45,603 listed markers (1.2%), so the macro pin
-channels are not a cause.
+The macro band (y below 86 um) holds 537 of the 45,603 listed markers (1.2%). The macro pin
+channels are therefore not a cause.
 
 2.2 By Cell
 ~~~~~~~~~~~
 
 Of the 23,948 listed M2 and V2 markers above y = 90 um, 92.6% lie on a cell, against 59.5% of
 random points in the same rows. Among points on a cell, 15.9% of the markers and 16.3% of the
-random points lie within two sites of an edge that abuts the next cell, so the markers do not
+random points lie within two sites of an edge that abuts the next cell. The markers therefore do not
 gather where cells abut. The masters under them do stand out, by their share of the markers
 against their share of the cell area in the same rows:
 
@@ -109,7 +109,7 @@ other nets, or one of them                  218      85
 =========================================== ======== ========
 
 The largest group is the landings of two pins of one cell, and AO221 alone is 45% of it at 2.3%
-of the window's cell area. This group stays near 400 to 550 in every window trial, whatever the
+of the window's cell area. This group stays near 400 to 550 in each window trial, whatever the
 guides, the density or the padding. Less room for the guides on M2 removes most of the markers
 against other nets.
 
@@ -120,11 +120,11 @@ Each window holds the cells of R10's ``5_grt.odb`` whose centre lies in x = 100 
 y = 120 to 170 um (10,552 cells, 69.7% of the window's area), and the nets among them. The die
 is cut to the window plus 8 um, ports and other cells are removed, and nets that leave the
 window keep only their inside pins. Each trial then runs ``pin_access``, the global route of
-``grt.tcl`` without repair, and the router's iteration 0. Nets crossing the edge are short, so
+``grt.tcl`` without repair, and the router's iteration 0. Because nets crossing the edge are short,
 the markers are also counted in the inner 30 x 30 um box. The same window with the full die kept
 (W1) gave 4,317 markers against 4,622 for W2, which sets the noise near 7%.
 
-The table lists the trials. Router CPU time varied with the load of the shared machine: W2 and
+The table lists the trials. Router CPU time varied with the load of the shared machine. W2 and
 W13 route the same input in 1 h 27 min and 1 h 17 min of CPU. Time is therefore compared only
 between trials run back to back, and the time of W11 is not told apart from the load. Markers
 repeat exactly for the same input, on 2, 4 or 5 threads.
@@ -151,7 +151,7 @@ W14 as W10, just after W13                     4      4,618   1,900 983   1 h 03
 
 The spread trials scale the cell positions about the window's centre and legalise them, so the
 same cells cover a larger window. The padding trials legalise with ``set_placement_padding``
-inside hard blockages around the window; two taps at its edge fail the row check there, which
+inside hard blockages around the window. Two taps at its edge fail the row check there, which
 does not touch the routing.
 
 The findings are:
@@ -160,9 +160,9 @@ The findings are:
   all of them markers against other nets (section 2.3). T9's values routed the whole of C7
   without overflow (trial T9), and ``grt.tcl`` keeps them.
 - A lower density cuts the markers by 14% at the logic band's mean of 62% and by 21% at 55.5%.
-  The outline is fixed, so only the peaks can come down, and they come after placement: P7's
-  tiles reach 66%, and R10's 78% once the tree, the hold buffers and repair are in.
-- Padding gives nothing measurable, neither on every cell nor on AO221x1 alone, whose same-cell
+  Because the outline is fixed, only the peaks can come down, and they come after placement.
+  P7's tiles reach 66%, and R10's 78% once the tree, the hold buffers and repair are in.
+- Padding gives nothing measurable, neither on all cells nor on AO221x1 alone, whose same-cell
   markers stayed at 225 against 198 in W2.
 - Removing the track grids above M7 leaves the markers as they were (4,618 against 4,622). Run
   back to back (W13, W14), it took 18% less router CPU time and wall time and 510 MB less memory
@@ -171,16 +171,16 @@ The findings are:
 4. Memory
 ---------
 
-Only a small part of the router's memory follows its threads. In the window, W3 (2 threads)
-peaked at 4,555 MB, W13 (4 threads) at 5,352 MB and W2 (5 threads) at 5,271 MB, with the same
-markers, so a thread adds 0.25 to 0.4 GB. The rest, 3.2 to 3.6 GB above the 0.9 GB held before
-routing, follows the routed content. Scaled by the instance count (150,603 against 10,552), that
-content needs 46 to 51 GB on the full design, on top of R10's 4.6 GB before routing. R6 on 8
-threads (peak 47,725 MB) and R10 on 14 (47,230 MB) both filled the machine, and R6's memory log
-shows 48,788,812 kB resident with 5 MB available. No thread count therefore leaves 8 GB free on
-this layout, and a route of the full design needs swap. Removing the tracks above M7 saved
-510 MB (10%) of the window's peak, and limiting the allocator's arenas (W11) about 3%. The
-thread count of the route is set by time, and stays at 14.
+Only a small part of the router's memory follows its threads. In the window, W3 (2 threads) peaked
+at 4,555 MB, W13 (4 threads) at 5,352 MB and W2 (5 threads) at 5,271 MB, with the same markers. A
+thread therefore adds 0.25 to 0.4 GB. The rest, 3.2 to 3.6 GB above the 0.9 GB held before routing,
+follows the routed content. Scaled by the instance count (150,603 against 10,552), that content
+needs 46 to 51 GB on the full design, on top of R10's 4.6 GB before routing. R6 on 8 threads (peak
+47,725 MB) and R10 on 14 (47,230 MB) both filled the machine, and R6's memory log shows
+48,788,812 kB resident with 5 MB available. No thread count therefore leaves 8 GB free on this
+layout, and a route of the full design needs swap. Removing the tracks above M7 saved 510 MB (10%)
+of the window's peak, and limiting the allocator's arenas (W11) about 3%. The thread count of the
+route is set by time, and stays at 14.
 
 5. Changes
 ----------
@@ -204,23 +204,22 @@ after placement.
 6. Full-Design Trial (prepared, not run)
 ----------------------------------------
 
-The trial routes C7, R10's own tree, so that it differs from R10 only by the scripts:
-``grt.tcl`` as it now stands, then ``drt.tcl`` bounded to iteration 0. It runs from
-``build/trial/run_trial.sh`` in the study's build folder, with its own copies of C7's and T10's
-``4_cts.odb``:
+The trial routes C7, the tree of R10, so that it differs from R10 only by the scripts: ``grt.tcl``
+as it now stands, then ``drt.tcl`` bounded to iteration 0. It runs from ``build/trial/run_trial.sh``
+in the study's build folder, with separate copies of the ``4_cts.odb`` of C7 and T10:
 
 .. code-block:: text
 
    ROOT=<project with these changes> /var/cache/txe-h_route/trial/run_trial.sh
    CTS_DB=/var/cache/txe-h_route/trial/inputs/4_cts_t10.odb ...   (the present tree instead)
 
-It takes the whole machine: 8 threads for the global route and repair (about 1 hour, as G8), then
-14 for the router, whose pin access took 14 minutes and iteration 0 1 h 30 min in R10. From the
-windows (W12 against W2), the markers should fall by about a fifth, to near 55,000, and the
-router's time by about 18%. The memory should stay near the machine's size, about 10% below
-what R10 would have needed, so swap must be on. The script samples the router's resident memory,
-its swap and the machine's free memory every 30 seconds, and ends with the markers by type and
-layer and ``drc_map.py``'s map, for comparison with section 1.
+It takes the whole machine, with 8 threads for the global route and repair (about 1 hour, as G8) and
+then 14 for the router, whose pin access took 14 minutes and iteration 0 1 h 30 min in R10. From the
+windows (W12 against W2), the markers should fall by about a fifth, to near 55,000, and the router's
+time by about 18%. The memory should stay near the machine's size, about 10% below what R10 would
+have needed. Swap must therefore be on. The script samples the router's resident memory, its swap
+and the machine's free memory every 30 seconds, and ends with the markers by type and layer and
+``drc_map.py``'s map, for comparison with section 1.
 
 7. Repair after Routing
 -----------------------
@@ -229,15 +228,15 @@ layer and ``drc_map.py``'s map, for comparison with section 1.
 the kit's rules, reads the SPEF at both corners and then the constraints, and repairs in this
 order: slew and capacitance (``repair_design`` with scan_en free), setup with a 10 ps margin,
 and hold with a 12 ps margin with scan_en free. Cells left unchanged are locked while the new
-and resized cells are legalised. Every net whose pins changed, or that touches a new or resized
-cell, loses its wires, the global route is finished incrementally, and the router runs again. A
+and resized cells are legalised. Each net whose pins changed, or that touches a new or resized
+cell, loses its wires. The global route is finished incrementally, and the router runs again. A
 stop on DRT-1231 destroys the wires of the nets it names and runs the router again, up to three
 times. The stage writes ``5_repair.odb``, which ``fill.tcl`` reads, and a summary with the
 figures before and after on a fresh extraction.
 
-No route is clean yet, so the stage ran only up to the incremental route, on R10's ``6_final.odb``
-with its 821,722 fillers removed (``REPAIR_UNTIL=legalise``, one thread, 15 min 12 s, peak
-7.2 GB resident):
+Because no route is clean yet, the stage ran only up to the incremental route, on R10's
+``6_final.odb`` with its 821,722 fillers removed (``REPAIR_UNTIL=legalise``, one thread, 15 min
+12 s, peak 7.2 GB resident):
 
 =============================== =============== ================================
 figure                          R10 extracted   after repair, changed nets
@@ -252,19 +251,19 @@ capacitance violations          0               0
 =============================== =============== ================================
 
 Repair added 513 cells (486 of them BUFx2 hold buffers) and resized 17, and 1,061 nets are to be
-routed again; the other 144,734 keep their wires. The steps took 48 s to read the database and
+routed again. The other 144,734 keep their wires. The steps took 48 s to read the database and
 remove the fillers, 4 min 14 s to extract and read the SPEF, 4 min 5 s for the constraints,
 the figures before repair and slew and capacitance, 2 min 2 s for setup, 3 min 13 s for hold,
-and 45 s to legalise and find the changed nets. R10's
-routes hold 68,832 markers, so these figures are estimates of what the stage does on a clean
+and 45 s to legalise and find the changed nets. Because R10's
+routes hold 68,832 markers, these figures are estimates of what the stage does on a clean
 route.
 
 8. Not Checked
 --------------
 
-- The full-design trial of section 6 has not run, so its time, memory and markers are
+- The full-design trial of section 6 has not run, and its time, memory and markers are
   expectations from windows.
-- No window was routed past iteration 0 except W15 below, so whether the same-cell landings of
+- No window was routed past iteration 0 except W15 below. Whether the same-cell landings of
   section 2.3 clear in later iterations is seen only there.
 - The incremental route, the DRT-1231 retry and the summary of ``route_repair.tcl`` have not
   run. Nor has the fill stage on its own.

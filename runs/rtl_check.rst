@@ -1,12 +1,12 @@
 RTL Check Against the Synthesis (V1, S2, V2)
 ============================================
 
-The rtl check of run F1 compared the final netlist of R9 with the RTL and did not match them:
-86 registers differed, 2,247 were not matched, and so were 370 macro inputs and the output
-``host_wack_ready``. equiv passed on the same netlist, so the difference was already there in
-the synthesis. The cause is the FSM pass of synthesis, which recoded two state registers that
-have no reset. Synthesis now keeps the RTL's encodings, and the check passes on the new
-synthesised netlist. The RTL and the bench are unchanged.
+The rtl check of run F1 compared the final netlist of R9 with the RTL and did not match them. It
+found 86 registers that differed and 2,247 that were not matched, and 370 macro inputs and the
+output ``host_wack_ready`` differed as well. Because equiv passed on the same netlist, the
+difference was already there in the synthesis. The cause is the FSM pass of synthesis, which recoded
+two state registers that have no reset. Synthesis now keeps the RTL's encodings, and the check
+passes on the new synthesised netlist. The RTL and the bench are unchanged.
 
 1. Runs
 -------
@@ -41,7 +41,7 @@ show the mismatch:
    only in the final netlist: u_run_state.s1_kind[6]
    only in the RTL: u_run_state.s1_kind[0]
 
-Yosys's FSM pass finds five state registers in the RTL and recodes each one-hot. Run on the RTL
+The FSM pass of Yosys finds five state registers in the RTL and recodes each one-hot. Run on the RTL
 alone (``read_slang``, ``synth -run coarse:fine``), it logs for the completion unit:
 
 .. code-block:: text
@@ -62,7 +62,7 @@ name, so the check paired the RTL's binary ``side_kind[0]`` with the netlist's o
 
 The netlist itself is correct. In R9 the D input of ``side_stage3`` is ``side_stage2`` AND
 (``side_kind[0]`` OR ``side_kind[1]`` OR ``side_kind[2]``) under the reset, which is the RTL's
-``side_kind != SIDE_TEST`` in one-hot form. Every register that decodes ``side_kind``
+``side_kind != SIDE_TEST`` in one-hot form. Each register that decodes ``side_kind``
 (``side_base``, ``side_offset``, ``side_stage3``, ``side_result_write``) was reported as
 different, and the registers behind them could not be matched: the MSI-X queue counters, the tag
 table and the acknowledge count, then through ``rs_cpl_valid`` and ``ctx_cpl_valid`` the run-state
@@ -72,11 +72,11 @@ bits could not be matched, which gave 240 of the 370 macro inputs.
 
 Two other explanations were tested and ruled out:
 
-- A race at clock-gated registers that capture data of the same edge. The RTL as the check reads
-  it (``read_slang``, ``proc``, ``flatten`` and the check's ``opt_expr``, ``wreduce`` and
-  ``opt_clean`` steps, written out as Verilog) was built with the bench, and all twelve runs
-  pass with one seed. A flip-flop clocked by ``txe_clock_gate`` takes the value from before the edge in
-  both Verilator and Icarus.
+- A race at clock-gated registers that capture data of the same edge. The RTL as the check reads it
+  (``read_slang``, ``proc``, ``flatten`` and the check's ``opt_expr``, ``wreduce`` and ``opt_clean``
+  steps, written out as Verilog) was built with the bench, and all twelve runs pass with one seed. A
+  flip-flop clocked by ``txe_clock_gate`` takes the value from before the edge in both Verilator and
+  Icarus.
 - The merge of ``add_queue`` into ``previous_queue``. Synthesis still merges it, as it merges the
   16-bit groups of ``r1_mask``, ``host_wack_ready`` into ``tx_cpl_ready`` and ``ack_port_ready``
   into ``cpl_port_ready``. With the encodings kept, V2 proves all of them.
@@ -84,7 +84,7 @@ Two other explanations were tested and ruled out:
 3. Fix
 ------
 
-``flow/config.mk`` adds ``-nofsm`` to ``SYNTH_ARGS``, so that every state register keeps the
+``flow/config.mk`` adds ``-nofsm`` to ``SYNTH_ARGS``, so that all state registers keep the
 encoding written in the RTL. A reset on the two registers might also let the check map the
 recoded form, as it does for the other three, but that was not tried. The synthesis reports
 give the figures below.
@@ -117,12 +117,12 @@ netlist registers, no partner 29                     29               0
 time                          2,392 s (make signoff) 1,225 s (1 core) 988 s (2 cores)
 ============================= ====================== ================ ===============
 
-In V2 every item of the check passes. The one register not proved,
+In V2 all items of the check pass. The one register not proved,
 ``u_front.u_walker.packet_limit[15]``, was left undecided by the proof and rests on the check's
 64 random runs of 20,000 cycles, which found no difference. The three RTL registers without a
 partner (two bits of ``u_front.u_fetch.avail_jobs_entries`` and ``build1_position[15]``) also
-stand in its points, and no item fails on them. The run ends in FAIL only because the pending row ``txe:rtl`` has
-nothing left to excuse:
+stand in its points, and no item fails on them. The run ends in FAIL only because the pending
+row ``txe:rtl`` has nothing left to excuse:
 
 .. code-block:: text
 
@@ -138,7 +138,7 @@ gave the same items and the same points in 1,059 s on one core.
 --------------
 
 No layout of S2 exists. The layouts of R9 and R10 were built from a synthesis with the FSM pass,
-so the rtl check still fails on them, and the pending row stays until a layout of S2 is judged.
+and the rtl check still fails on them, and the pending row stays until a layout of S2 is judged.
 S2 has not been placed or timed, and equiv and gatesim have not run on it. No bench case was
-added: the RTL and the netlists of both synthesis settings behave alike in every bench run
-(gatesim of F1 passed all twelve runs on R9), so no bench case fails on the old behaviour.
+added. The RTL and the netlists of both synthesis settings behave alike in all bench runs
+(gatesim of F1 passed all twelve runs on R9), and no bench case fails on the old behaviour.

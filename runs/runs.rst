@@ -1,6 +1,8 @@
 Flow Runs
 =========
 
+The table below lists the flow runs and their main figures.
+
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 id  netlist and scripts            stage     setup WNS setup TNS hold WNS overflow DRC     area (um2)   cells
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======

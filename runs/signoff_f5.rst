@@ -3,7 +3,7 @@ Sign-off Run F5
 
 F5 is ``make signoff CORES=10`` at ca732b1 in the main build folder on E21, the layout of pass 7
 after the repair with its full route (E19) and the threshold-voltage step (E21,
-``route_repair.rst``, sections 12 and 13). The make found every stage up to date and ran the
+``route_repair.rst``, sections 12 and 13). The make found all stages up to date and ran the
 command and the own steps side by side. Figures that include the macros' clock pins rest on the
 macros' typical-only views and are estimates.
 
@@ -11,7 +11,7 @@ macros' typical-only views and are estimates.
 ----------------
 
 The command's lines are given below, without their times, with the notes that bear on the
-figures. The run took 3 h 54 min; its audit of the constraints took about 1 h 30 min on one thread
+figures. The run took 3 h 54 min. Its audit of the constraints took about 1 h 30 min on one thread
 in each mode at SS, and its routing check about 3 h 50 min.
 
 .. code-block:: text
@@ -74,16 +74,16 @@ in each mode at SS, and its routing check about 3 h 50 min.
    open: routing, goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The verdict is SIGNOFF FAIL. Five of the failures are the pending rows of drc, slew, setup, clock
-slew and the drop on VDD, under which nothing fails any more; the rows have since been removed.
-The sixth is the record check: ``runs/signoff.csv`` still holds the figures of run F1, and only a
-run with ``--record`` renews it, so a pending row now names it. The routing check finds one M3
+slew and the drop on VDD, under which nothing fails any more. The rows have since been removed. The
+sixth is the record check. ``runs/signoff.csv`` still holds the figures of run F1, and only a run
+with ``--record`` renews it, so a pending row now names it. The routing check finds one M3
 corner-spacing marker, between ``net23684`` and ``net27265`` at (199.035, 106.821) um, where the
-router's own check ended with none (E19); it stands under the routing row, and its cause has not
-been looked into. The goal left open is the sustained rate. The main figures that the command
-printed include 115.68 mW of power, 1,463,500 um of wire and 22,412 um2 of cell area. The ir check's logs give a worst
-static drop of 14.8 mV (2.11%) on VDD and 16.7 mV (2.39%) on VSS at TT. The command judged setup and hold with the extracted
-parasitics of E21 in both modes at every corner; its reports give the worst slacks in the table
-below.
+check of the router itself ended with none (E19). It stands under the routing row, and its cause has
+not been looked into. The goal left open is the sustained rate. The main figures that the command
+printed include 115.68 mW of power, 1,463,500 um of wire and 22,412 um2 of cell area. The ir check's
+logs give a worst static drop of 14.8 mV (2.11%) on VDD and 16.7 mV (2.39%) on VSS at TT. The
+command judged setup and hold with the extracted parasitics of E21 in both modes at all corners. Its
+reports give the worst slacks in the table below.
 
 =========== ============ ============ ============ ============ ============ ============
 mode        setup SS     setup TT     setup FF     hold SS      hold TT      hold FF
@@ -100,13 +100,13 @@ The own steps ended as given in the table below.
 ===================== ==========================================================================
 step                  result
 ===================== ==========================================================================
-scan shift            passes: 16 of 16 chains shift 2,076 cycles correctly
-xcheck                passes: 0 unknown values on 9 control outputs over 200 cycles after reset
+scan shift            passes, 16 of 16 chains shift 2,076 cycles correctly
+xcheck                passes, 0 unknown values on 9 control outputs over 200 cycles after reset
 floorplan targets     pass, with utilization pending at 55.88%
-targets, final        fail: clk insertion 355.9 ps at the flops against 350 in both modes; skew
-                      73.6 ps, port registers 26.2 ps, macros 312.7 ps (16.0 ps), SLVT 7.76%,
-                      hold buffers 1.89% pass
-clock report          written, every driver annotated at each corner
-hand-off              fails its model check: 111 of 4,810 port slacks at SS (67 at TT, 17 at
-                      FF) apart by more than 10 ps, all on ``pass_in``; every view is written
+targets, final        fails on clk insertion, 355.9 ps at the flops against 350 in both modes.
+                      Skew 73.6 ps, port registers 26.2 ps, macros 312.7 ps (16.0 ps), SLVT
+                      7.76% and hold buffers 1.89% pass
+clock report          written, with all drivers annotated at each corner
+hand-off              fails its model check with 111 of 4,810 port slacks at SS (67 at TT, 17
+                      at FF) apart by more than 10 ps, all on ``pass_in``. All views are written
 ===================== ==========================================================================

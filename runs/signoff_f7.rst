@@ -1,9 +1,9 @@
 Sign-off Run F7
 ===============
 
-F7 is ``make signoff CORES=10`` at 67315ca in the main build folder on E26, the layout of pass 8:
-the pass-through stages in their edge columns, the repair with its full route (E23) and the
-threshold-voltage step (E26, ``pass_columns.rst``, section 5). The make found every stage up to
+F7 is ``make signoff CORES=10`` at 67315ca in the main build folder on E26, the layout of pass 8
+with the pass-through stages in their edge columns, the repair with its full route (E23) and the
+threshold-voltage step (E26, ``pass_columns.rst``, section 5). The make found all stages up to
 date and ran the command and the own steps side by side. The run took 3 h 55 min (13:51 to
 17:46). Figures that include the macros' clock pins rest on the macros' typical-only views and are
 estimates.
@@ -53,11 +53,12 @@ figures shortened.
    SIGNOFF FAIL txe (not signed off): 26 passed; failed: routing; open: goals, record;
    not applicable: frozen, antenna, rebuilt, levels, faults
 
-The verdict is SIGNOFF FAIL, on the pending row of the routing check alone: the check found no
-open, short or rule marker on E26, so the row for E21's M3 corner-spacing marker has been removed.
+The verdict is SIGNOFF FAIL, on the pending row of the routing check alone. The check found no
+open, short or rule marker on E26, and the row for the M3 corner-spacing marker of E21 has been
+removed.
 The checks left open are the sustained rate (1.564 cycles a packet against 1.5) and the record
 of figures, since ``runs/signoff.csv`` still holds run F1's figures and only the release run
-renews it. Every other check passes. The command printed 116.88 mW of power, 1,480,300 um of
+renews it. All other checks pass. The command printed 116.88 mW of power, 1,480,300 um of
 wire, 22,486 um2 of cell area and 126,020 timed endpoints. The ir check's logs give a worst
 static drop of 14.7 mV (2.10%) on VDD and 16.6 mV (2.38%) on VSS at TT. The worst slacks of the
 command's timing reports, with the extracted parasitics of E26, are given in the table below.
@@ -77,20 +78,20 @@ The own steps ended as given in the table below.
 ===================== ==========================================================================
 step                  result
 ===================== ==========================================================================
-scan shift            passes: 16 of 16 chains shift 2,076 cycles correctly
-xcheck                passes: 0 unknown values on 9 control outputs over 200 cycles after reset
+scan shift            passes, 16 of 16 chains shift 2,076 cycles correctly
+xcheck                passes, 0 unknown values on 9 control outputs over 200 cycles after reset
 floorplan targets     pass, with utilization pending at 55.88%
-targets, final        fail on the four pending rows of ``clk`` insertion, which now passes:
+targets, final        fails on the four pending rows of ``clk`` insertion, which now passes at
                       333.4 ps at the flops in both modes, skew 57.9 ps, port registers 326.5 ps
                       (36.8 ps), macros 291.8 ps (16.3 ps), SLVT 7.57%, hold buffers 2.59%
-clock report          written, every driver annotated at each corner
-hand-off              fails its model check: 8 of 4,810 port slacks at SS (4 at TT, none at FF)
-                      apart by more than 10 ps, on four ``host_rdata_data`` bits
-                      (``input_buffers.rst``); every view is written
+clock report          written, with all drivers annotated at each corner
+hand-off              fails its model check with 8 of 4,810 port slacks at SS (4 at TT, none at
+                      FF) apart by more than 10 ps, on four ``host_rdata_data`` bits
+                      (``input_buffers.rst``). All views are written
 ===================== ==========================================================================
 
 The rows of ``clk`` insertion were removed from ``signoff/pending`` after the run, and the targets
-step was run again on the same database and views; it then passes.
+step was run again on the same database and views. It then passes.
 
 3. Against Pass 7
 -----------------

@@ -3,16 +3,16 @@ First Full Sign-off Pass
 
 This pass takes the global route of run G7 (frozen RTL 506c4c6, placement P6, tree C6) through
 one bounded detailed route (R9), fill and GDS, and runs ``make signoff`` on the result (F1). The
-layout is not clean, and the sign-off verdict is SIGNOFF FAIL; every figure below comes from these two
-runs unless another run is named. Timing figures rest on the typical-only SRAM views and are
+layout is not clean, and the sign-off verdict is SIGNOFF FAIL. The figures below come from these
+two runs unless another run is named. Timing figures rest on the typical-only SRAM views and are
 estimates.
 
 1. Detailed Route (R9)
 ----------------------
 
-``make route`` at commit 6447601 on G7 (14 threads, ``-droute_end_iter 0``), 1 hour 39 minutes
-in all. Pin access took 12 minutes; the first and only iteration took 1 hour 27 minutes and left
-the same count as R6 and R7. Memory peaked at 47.8 GB, and 3 GB of swap were in use at one
+``make route`` ran at commit 6447601 on G7 (14 threads, ``-droute_end_iter 0``) and took 1 hour 39
+minutes in all. Pin access took 12 minutes. The first and only iteration took 1 hour 27 minutes and
+left the same count as R6 and R7. Memory peaked at 47.8 GB, and 3 GB of swap were in use at one
 reading:
 
 .. code-block:: text
@@ -25,8 +25,8 @@ The fill with the fillers of all three threshold-voltage classes ran clean this 
 GDS stream-out (``make gds``) took 45 seconds. ``runs/route.png`` shows M4, M5, M7 and the M9
 straps of the GDS.
 
-The router's report lists at most 10,000 markers of a type, so it holds 48,085 of the 78,645.
-``scripts/drc_map.py`` on it (``--die 0 0 322.002 202.770``):
+Because the router's report lists at most 10,000 markers of a type, it holds 48,085 of the 78,645.
+``scripts/drc_map.py`` (``--die 0 0 322.002 202.770``) maps that report as follows.
 
 .. code-block:: text
 
@@ -50,16 +50,16 @@ The router's report lists at most 10,000 markers of a type, so it holds 48,085 o
 
 The rows below y = 80 um (the macro band, left out above) hold under 160 a tile. As after R7's
 second iteration, the worst tiles form the column x = 120 to 160 um from y = 140 um up to the
-north edge, under the host read-side ports that stand one track apart; after one iteration the
+north edge, under the host read-side ports that stand one track apart. After one iteration the
 whole logic area above the band is dense with markers.
 
 2. Sign-off Run (F1)
 --------------------
 
-``make signoff CORES=10 SIGNOFF_FLAGS=--record`` at commit 6447601, started on R9 and its GDS.
+``make signoff CORES=10 SIGNOFF_FLAGS=--record`` was started at commit 6447601 on R9 and its GDS.
 The target ran ``signoff run signoff/txe.toml`` in full (both modes, corners SS, TT and FF)
-beside the own steps. The command's lines, in the order printed, with the detail lines
-shortened or summarised:
+beside the own steps. The lines of the command are given below in the order printed, with the
+detail lines shortened or summarised.
 
 .. code-block:: text
 
@@ -128,15 +128,15 @@ shortened or summarised:
 
 The command took 4 hours 18 minutes. It ran its timing audits one at a time (func at SS alone
 took 57 minutes on one core), and the routing check, which traces the layout in tiles, ended
-last. Every net is connected; the shorts and rule markers are those the router left.
+last. All nets are connected, and the shorts and rule markers are those the router left.
 ``runs/signoff.csv`` holds the figures of this run (``--record``). Of the failed checks, gatesim
-fails only on its stale pending row, which is removed; ir, drc, lvs, slack, clocks and
-electrical have pending rows now, so that the next run reads OPEN where nothing else changes.
+fails only on its stale pending row, which is removed. The checks ir, drc, lvs, slack, clocks
+and electrical now have pending rows, so that the next run reads OPEN where nothing else changes.
 
-The clocks check passes the port registers' arrivals against their mean and fails the clock slew
-at TT: 80 sink pins over 60 ps, the worst on the ring-clock flip-flop that also held up T4's hold
-repair (section 7). The drop on VDD peaks at a macro of the run-state banks at the south edge of
-the band, twice the limit; VSS reads 3.00%, which passes.
+The clocks check passes the port registers' arrivals against their mean and fails the clock slew at
+TT. Of the sink pins, 80 are over 60 ps, the worst on the ring-clock flip-flop that also held up the
+hold repair of T4 (section 7). The drop on VDD peaks at a macro of the run-state banks at the south
+edge of the band, twice the limit. VSS reads 3.00%, which passes.
 
 The surviving mutants are stuck-at faults on the enable decoder's enable (5), bit 4 of an
 inverter in ``u_completion.tag_state`` (21), ``write_place[3]`` in a batch place compare (28), a
@@ -145,7 +145,8 @@ state (94), the first-set search's found flag (96), a bank compare in the queue 
 read (97), and both polarities of the slot epoch update condition in the descriptor cache (103,
 104). None was examined further in this pass.
 
-Worst slack by mode and corner, from the command's timing tables (``timing/MODE/CORNER/sta.tsv``):
+The table below gives the worst slack by mode and corner from the timing tables of the command
+(``timing/MODE/CORNER/sta.tsv``).
 
 ====== ====== ============ ======================= ============
 mode   corner setup WNS    setup endpoints missed  hold WNS
@@ -158,24 +159,26 @@ shift  TT     +964.4 ps    0                       +8.5 ps
 shift  FF     +1007.1 ps   0                       +1.9 ps
 ====== ====== ============ ======================= ============
 
-Setup at SS in func lost 60.6 ps against G7's global-route estimate (+3.7 ps); hold is met at
-every corner in both modes.
+Setup at SS in func lost 60.6 ps against G7's global-route estimate (+3.7 ps). Hold is met at
+all corners in both modes.
 
 3. Own Steps of ``make signoff``
 --------------------------------
+
+The table below gives the result of each own step.
 
 =============== ====== ==========================================================================
 step            status result
 =============== ====== ==========================================================================
 floorplan       pass   utilization 54.00%, aspect 1.6008 on ``2_floorplan.odb``
-targets         pass   aspect 1.6008, SLVT 6.94%, hold buffers 4.01% of cell area; clock figures pending
+targets         pass   aspect 1.6008, SLVT 6.94%, hold buffers 4.01% of cell area, clock figures pending
 handoff         pass   LEF, netlists, SPEF and a timing model at each corner, SDC of each mode
 clock-report    pass   ``build/handoff/txe_clock.rpt`` (below)
 scan-shift      fail   Icarus stopped: no model of ``FILLER_ASAP7_75t_L`` in the netlist
 xcheck          fail   the same
 =============== ====== ==========================================================================
 
-The netlist that the two simulations read was written with every filler of the routed database,
+The netlist that the two simulations read was written with all fillers of the routed database,
 and the kit has models of the RVT fillers only. ``scripts/write_netlist.tcl`` now leaves out cells
 without signal pins (commit 04efbea). Both steps were rerun on the same database with that
 netlist (``make OWN_OUT=build/signoff/rerun signoff-step-scan-shift signoff-step-xcheck``):
@@ -186,8 +189,8 @@ netlist (``make OWN_OUT=build/signoff/rerun signoff-step-scan-shift signoff-step
    PASS  xcheck  0 unknown values on 9 control outputs over 200 cycles after reset
 
 The targets step of F1 judged the clock with placement estimates (flops 475.8 ps, as in C6).
-``scripts/targets.py`` now reads the hand-off's SPEF at the final stage (commit 637d22b); run on
-R9 it gives the figures of the clock report:
+``scripts/targets.py`` now reads the hand-off's SPEF at the final stage (commit 637d22b). Run on
+R9, it gives the figures of the clock report.
 
 .. code-block:: text
 
@@ -203,7 +206,7 @@ R9 it gives the figures of the clock report:
 Shift gives the same figures, since the scan enable only selects data.
 
 Run F2 repeats ``make signoff CORES=10 SIGNOFF_FLAGS=--record`` at commit 13ef83c on the same
-database, with its own output folders (``SIGNOFF_OUT=build/signoff/full2
+database, with separate output folders (``SIGNOFF_OUT=build/signoff/full2
 OWN_OUT=build/signoff/own2``), so that one run holds these fixes. All six own steps pass in it
 (floorplan, targets with extracted parasitics, handoff, clock-report, scan-shift, xcheck), and
 the command's gatesim passes 24 of 24 items without the stale row. The command had not ended
@@ -212,8 +215,9 @@ when this record was written.
 4. Clock Report
 ---------------
 
-``make clock-report`` (``scripts/clock_report.py``) with the hand-off's extracted parasitics, latest
-rise at each sink, derates removed. ``clk`` in func (shift is equal):
+``make clock-report`` (``scripts/clock_report.py``) ran with the extracted parasitics of the
+hand-off, the latest rise at each sink and derates removed. The table below gives ``clk`` in func
+(shift is equal).
 
 ======== ======== ====== ======== ========= ======== ========
 corner   group    sinks  min (ps) median    max (ps) skew
@@ -226,25 +230,26 @@ typical  all      28970  260.9    312.0     354.9    94.0
 fast     all      28970  206.7    249.7     286.4    79.7
 ======== ======== ====== ======== ========= ======== ========
 
-``ring_clk`` at slow: 169 sinks, 196.1 to 263.9 ps, skew 67.8 ps. The extraction left 212
-drivers unannotated; the routing check finds no open net, and the cause was not examined.
+At the slow corner ``ring_clk`` has 169 sinks at 196.1 to 263.9 ps, a skew of 67.8 ps. The
+extraction left 212 drivers unannotated. The routing check finds no open net, and the cause was
+not examined.
 
 5. Layout Checks
 ----------------
 
-- drc: the kit's deck ran on 139 of the die's 693 windows, so its counts cover a fifth of the
-  die. Besides rules that stock blocks break too, it found 17 rules with markers, led by M4
-  (749 "M4 may not bend", 598 and 630 M4 spacing markers). Counted in 20 um tiles from the
-  check's marker list, they spread over the logic above the macro band, most at x = 80 to
-  180 um and 260 to 300 um, the same tiles as the router's markers in section 1.
-- lvs: 3,576 shorts, among them host read-data ports shorted to each other and to internal nets,
-  and VDD to VSS. These are the router's 10,000 and more short markers.
-- routing: no net is open; 9,657 shorts and 53,355 rule markers in 34 rules (section 2).
+- drc ran the deck of the kit on 139 of the 693 windows of the die, and its counts cover a fifth of
+  the die. Besides rules that stock blocks break too, it found 17 rules with markers, led by M4 (749
+  "M4 may not bend", 598 and 630 M4 spacing markers). Counted in 20 um tiles from the marker list of
+  the check, they spread over the logic above the macro band, most at x = 80 to 180 um and 260 to
+  300 um, the same tiles as the router's markers in section 1.
+- lvs found 3,576 shorts, among them host read-data ports shorted to each other and to internal
+  nets, and VDD to VSS. These are the router's 10,000 and more short markers.
+- routing finds no open net, 9,657 shorts and 53,355 rule markers in 34 rules (section 2).
 - grid, placement, macros and power pass. Power and IR drop rest on the macros' Liberty and the
   power.macro_mw figures and are estimates. The drop analysis of VSS reported 0.115 W in all and a
-  worst drop of 21.0 mV (3.00%); ir fails on VDD at 6.24% (section 2). The check's node
-  voltages (``ir/VDD.voltage.csv``), as the worst drop in mV per 40 um tile, show that the drop
-  lies in the macro band:
+  worst drop of 21.0 mV (3.00%). The ir check fails on VDD at 6.24% (section 2). The check's node
+  voltages (``ir/VDD.voltage.csv``), as the worst drop in mV per 40 um tile, show that the drop lies
+  in the macro band:
 
   .. code-block:: text
 
@@ -262,23 +267,24 @@ drivers unannotated; the routing check finds no open net, and the cause was not 
 6. Logic Checks
 ---------------
 
-equiv proves the final netlist equal to its synthesis (scan held off). gatesim passes every run
-on the synthesised and the final netlist (24 of 24 items); only the stale pending row fails it,
+equiv proves the final netlist equal to its synthesis (scan held off). gatesim passes all runs
+on the synthesised and the final netlist (24 of 24 items). Only the stale pending row fails it,
 and the row is removed. The rtl check compares the final netlist with the RTL and does not match
-them: 86 registers are reported different (64 bits of ``u_completion.side_base``, 18 of
+them. It reports 86 registers as different (64 bits of ``u_completion.side_base``, 18 of
 ``side_offset``, ``side_kind[0]``, ``side_stage3``, ``side_result_write`` and
 ``u_run_state.s1_bank``), 2,247 more are not matched (the largest groups are
 ``u_completion.test_pending``, ``tag_queue``, ``tag_used`` and the FIFO entries of the doorbell and
 fetch units), 370 inputs of ``u_run_state.u_run_bank3`` differ, and so does the output
 ``host_wack_ready``. The cause was not found in this pass. The RTL around ``side_base`` was read,
-and nothing there explains it; the flip-flops of the netlist carry the RTL's register names. With gatesim passing every bench run from random starts on this netlist, a real
-difference would have to lie outside what the bench reaches; this is not shown either way.
+and nothing there explains it. The flip-flops of the netlist carry the register names of the RTL.
+Because gatesim passes all bench runs from random starts on this netlist, a real difference would
+have to lie outside what the bench reaches. This is not shown either way.
 
-One lead was read after the run: of the 123 RTL registers without a partner, ``add_queue`` is
-loaded on the same enable (``retire_pop``) from the same data (``head_queue``) as
-``previous_queue``, and in the synthesised netlist ``u_completion.add_queue`` is only a net
-driven by the ``previous_queue`` flip-flops, so synthesis merged the two registers. Whether the
-unpartnered registers explain the 86 that differ was not established.
+One more finding was read after the run. Of the 123 RTL registers without a partner, ``add_queue``
+is loaded on the same enable (``retire_pop``) from the same data (``head_queue``) as
+``previous_queue``, and in the synthesised netlist ``u_completion.add_queue`` is only a net driven
+by the ``previous_queue`` flip-flops, which shows that synthesis merged the two registers. Whether
+the unpartnered registers explain the 86 that differ was not established.
 
 Runs V1 and V2 later traced the failure to the FSM pass of synthesis, which recoded two
 reset-less state registers one-hot (``rtl_check.rst``).
@@ -287,32 +293,32 @@ reset-less state registers one-hot (``rtl_check.rst``).
 ---------------------------------------------
 
 While F1 ran, the committed ``cts.tcl`` and ``grt.tcl`` (8 threads) ran on trial T1's placement
-(ports four tracks apart, target density 0.622; ``route_pass3.rst`` section 5) in its own build
-folder:
+(ports four tracks apart, target density 0.622, ``route_pass3.rst`` section 5) in a separate build
+folder. The results were as follows.
 
-- tree and repair (T3), 19 minutes: setup +0.3 ps at SS, hold +11.3 ps at FF, 10,067 hold
-  buffers (C6: +6.4 ps, +11.2 ps).
-- global route (T4): no overflow after 9 extra iterations, wirelength 1,712,710 um (G7:
-  1,715,143 um); setup repaired to +5.3 ps. Hold repair found 1,218 endpoints and brought TNS
-  from -2,332 to -50 ps with about 1,400 buffers, but its worst endpoint
-  (``u_ring_node.incoming[0]``) stood at -23.8 ps through 1,000 iterations, and the run was
-  stopped after 53 minutes.
+- The tree and repair (T3) took 19 minutes and gave setup +0.3 ps at SS, hold +11.3 ps at FF and
+  10,067 hold buffers (C6 gave +6.4 ps and +11.2 ps).
+- The global route (T4) left no overflow after 9 extra iterations, with a wirelength of 1,712,710 um
+  (1,715,143 um in G7), and setup was repaired to +5.3 ps. Hold repair found 1,218 endpoints and
+  brought TNS from -2,332 to -50 ps with about 1,400 buffers, but its worst endpoint
+  (``u_ring_node.incoming[0]``) stood at -23.8 ps through 1,000 iterations, and the run was stopped
+  after 53 minutes.
 
 8. Next Changes
 ---------------
 
-- Routing: ports four tracks apart and the lower target density of T1, then one more router
-  iteration or more, judged from the violation map before GDS. The hold repair at global route
-  must first end on ``u_ring_node.incoming``; its path is to be read.
+- For routing, the ports go four tracks apart with the lower target density of T1, followed by
+  one more router iteration or more, judged from the violation map before GDS. The hold repair at
+  global route must first end on ``u_ring_node.incoming``, and its path is to be read.
 - A buffer between each scan-out flip-flop and its port in ``scan_stitch.tcl`` (port_buffers).
 - A post-route repair stage on the routed database for the 92 slew pins and the 85 setup
   endpoints at SS.
-- The rtl check: read the check's points and the synthesis of ``u_completion`` to find why the
-  side-path registers differ, starting from the merged ``add_queue`` (section 6).
+- For the rtl check, the points of the check and the synthesis of ``u_completion`` are to be read
+  to find why the side-path registers differ, starting from the merged ``add_queue`` (section 6).
 - The grid over the macro band, where VDD drops 20 to 44 mV against 6 to 16 mV above it.
-- The ring-clock leaf that drives ``u_ring_node.incoming`` (clock slew 181.65 ps at TT). Read from
-  R9's database: the leaf buffer ``clkbuf_4_5_0_ring_clk`` at (248.0, 85.1) um drives ten
-  ``incoming`` flip-flops spread over x = 255 to 310 um and y = 8 to 97 um, inside the macro
-  band's east end; ``incoming[0]`` sits at (306.7, 7.8) um, about 135 um of wire from it. The
+- The ring-clock leaf that drives ``u_ring_node.incoming`` (clock slew 181.65 ps at TT). In the
+  database of R9 the leaf buffer ``clkbuf_4_5_0_ring_clk`` at (248.0, 85.1) um drives ten
+  ``incoming`` flip-flops spread over x = 255 to 310 um and y = 8 to 97 um, inside the east end of
+  the macro band. ``incoming[0]`` sits at (306.7, 7.8) um, about 135 um of wire from it. The
   ``ring_in`` ports stand on the south edge near x = 177 um. Keeping the ring node's input
   registers together near their ports, or a smaller cluster for this tree, is the fix to try.

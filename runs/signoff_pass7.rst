@@ -4,7 +4,7 @@ Sign-off Run F4
 F4 is ``make signoff CORES=12`` at 7e37802 in a clone whose build folder was a copy of R11's. The
 make ran the leaf step (L4), the repair with its full detailed route (E13), the fill and the GDS,
 then the command and the own steps side by side (``route_repair.rst``, section 6). The run was
-stopped after 4 h 14 min, before the command had ended, so it wrote no verdict and no
+stopped after 4 h 14 min, before the command had ended, and it wrote no verdict and no
 ``report.json``. Figures that include the macros' clock pins rest on the macros' typical-only
 views and are estimates.
 
@@ -13,7 +13,7 @@ views and are estimates.
 
 The lines that the command had printed when it was stopped are given below, without their times.
 The clocks, routing, power, IR, macros, placement, sdc, constrained and exceptions checks had not
-printed a line; the last process running was the timing session of mode shift at SS.
+printed a line. The last process running was the timing session of mode shift at SS.
 
 .. code-block:: text
 
@@ -43,7 +43,7 @@ The failing items are listed in the table below.
 ===================== ==========================================================================
 item                  what the command printed
 ===================== ==========================================================================
-rtl, pending          nothing fails under the pending row ``txe:rtl``; the row is removed;
+rtl, pending          nothing fails under the pending row ``txe:rtl`` (the row is removed), and
                       3 of 93,042 compare points rest on 20,000 random cycles
 drc, gds/wires        17 wires, vias or pins of the database missing from the GDS
 drc, rules            V1.M2.EN.2 at 44,035 places, M3.S.6 at 3,179, M2.S.6 at 541, V1.S.3 at
@@ -59,13 +59,13 @@ setup/func/SS         -0.02674 ns, ``u_fetch.row_change[1]`` to ``u_desc_cache.s
 
 The own steps ended before the stop. The scan shift step passed 16 of 16 chains, the reset step
 found 0 unknown values on 9 control outputs over 200 cycles, and the floorplan targets passed. The
-hand-off failed its port model check: 150 of 4,810 port slacks at SS, 90 at TT and 22 at FF are
+hand-off failed its port model check, with 150 of 4,810 port slacks at SS, 90 at TT and 22 at FF
 more than 10 ps apart in each mode, all at bits of ``pass_in``. The targets step passed the
-aspect, SLVT share (7.76%) and hold buffer area (1.62%), and every clock insertion and skew target,
+aspect, SLVT share (7.76%) and hold buffer area (1.62%), and all clock insertion and skew targets,
 whose twelve pending rows then failed as stale and are removed.
 
 The clock report's rows for mode func at SS are given below (latest rise at each sink, extracted
-parasitics, derates removed; insertion is max_ps and skew is max_ps minus min_ps).
+parasitics, derates removed). Insertion is max_ps, and skew is max_ps minus min_ps.
 
 .. code-block:: text
 
@@ -79,6 +79,6 @@ parasitics, derates removed; insertion is max_ps and skew is max_ps minus min_ps
    ring_clk func   slow     flops        97    124.2      125.8    144.5     20.3
    ring_clk func   slow     ports        72     59.4      118.0    146.2     86.8
 
-The ``all`` row of the report counts the register files' write clocks, which the targets do not,
-so the targets give 58.1 ps. The ring_clk port registers spread over 86.8 ps at SS; the targets
-judge the port registers of ``clk`` only, and this spread was noticed and not judged further.
+The ``all`` row of the report counts the write clocks of the register files, which the targets do
+not count, and the targets give 58.1 ps. The ring_clk port registers spread over 86.8 ps at SS.
+The targets judge the port registers of ``clk`` only, and this spread was not judged further.

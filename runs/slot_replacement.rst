@@ -46,10 +46,10 @@ mask replaces the mask of slots that are not filling, and slot 63 needs one regi
 2. Results
 ----------
 
-The table below compares the RTL before and after the fix. Before is ``signoff run
+The table below compares the RTL before and after the fix. The before column is from ``signoff run
 signoff/txe.toml --only design,bench,coverage -j 3`` on a copy of this folder with the four files
-restored, after is ``make bench CORES=3``. The mutant figures before are those of
-``runs/bench_cases.rst``.
+restored, and the after column is from ``make bench CORES=3``. The mutant figures before are those
+of ``runs/bench_cases.rst``.
 
 ================================ ==================== ====================
 item                             before               after
@@ -82,7 +82,7 @@ seed   before  after
 ====== ======= =======
 
 The difference at seed 1 is 7 cycles at the end of the measured window (packets 800 to 2,538).
-After the window the old RTL runs out of slots and the new one does not, so packet 5,000 leaves
+After the window the old RTL runs out of slots and the new one does not. Packet 5,000 then leaves
 at cycle 18,397 against 19,859. These two figures come from scratch builds with a commit counter
 added. The single run gives 13.227 against 14.816, 10.409 for both, 13.239 against 14.078 and
 12.820 against 13.570 for seeds 1 to 4.
@@ -91,19 +91,19 @@ Mutants 96 (the free-slot search misses slots 32 to 39) and 103 (a slot takes th
 lookup) now survive. Both only take slots away from the head stage, and the workload rate caught
 them while it ran at the edge of the slot supply, which it no longer does.
 
-3. Every Other Slot Pinned
---------------------------
+3. All Other Slots Pinned
+-------------------------
 
-A scratch scenario, run from a folder outside the project with its own expected-value files,
-pins every slot but 63. Queues 71 to 74 publish 32 packets each with every head in its own block,
-so the first run of each holds 16 blocks and the second runs find no free slot, and packet 14 of
+A scratch scenario, run from a folder outside the project with separate expected-value files, pins
+all slots but 63. Queues 71 to 74 publish 32 packets each with each head in a separate block. The
+first run of each holds 16 blocks and the second runs find no free slot. Packet 14 of
 queue 74 is a chain into a block that nothing has read. All 128 packets are sent, and only the
-fetch-read check fails. The walker repeated a lookup 99 times and read into slot 63 23 times. Two blocks
-(queue 72 at descriptor 336 and queue 74 at 240) were read twice, both of them blocks that a
-walker miss had read and another walker miss replaced before use. No block that the head stage
-read or hit was read again. The old RTL sends the same packets in 3,578 cycles against 4,138 and
-reads no block twice here. The pinned slots that it took belonged to finished runs whose epoch
-was still live, which the new rule does not tell apart from the slots of runs in flight.
+fetch-read check fails. The walker repeated a lookup 99 times and read into slot 63 23 times. Two
+blocks (queue 72 at descriptor 336 and queue 74 at 240) were read twice, both of them blocks that a
+walker miss had read and another walker miss replaced before use. No block that the head stage read
+or hit was read again. The old RTL sends the same packets in 3,578 cycles against 4,138 and reads no
+block twice here. The pinned slots that it took belonged to finished runs whose epoch was still
+live, which the new rule does not tell apart from the slots of runs in flight.
 
 4. Models
 ---------
@@ -122,7 +122,7 @@ runs (``txe_walker.sv`` lines 443, 558 and 578 in ``coverage/uncovered.txt``), w
 fix it was. Only the scratch scenario of section 3 reaches it. The victim run stayed in ``make
 bench-open``, which then failed with ``FAIL  victim passes``, because all twelve runs of the
 sign-off bench were in use. Both cases have since moved into the sign-off runs
-(``runs/bench_retry.rst``). No synthesis or placement of this RTL has run, so its timing is not
+(``runs/bench_retry.rst``). No synthesis or placement of this RTL has run, and its timing is not
 known. The new logic ends in registers outside the tag compare, but the walker's lookup epoch is
 one bit wider and loads the select of that path with one more mux. The gate-level runs and the
 equivalence check were not repeated.

@@ -1,7 +1,7 @@
 # TXE
 
 TXE is the virtio-net multi-queue transmit engine of a DPU network-emulation tile. It serves 512
-split-ring queues with the event index negotiated: it takes doorbells, fetches avail entries and
+split-ring queues with the event index negotiated. It takes doorbells, fetches avail entries and
 descriptors from host memory with up to `READS_IN_FLIGHT` tagged reads in flight, walks descriptor
 chains into payload commands, writes used elements, used indices and avail_event back, and raises
 MSI-X requests where the event-index test asks for one. A register ring node sets the queues up, and
@@ -10,61 +10,60 @@ ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
 ![Metals M4, M5 and M7 and the M9 straps of the GDS of run E26, the repaired and routed layout of pass 8](runs/route.png)
 
-## Status
+## 1. Status
 
-The block is **not signed off**. The latest layout is pass 8 (E26): the present RTL, placed with
-the stacked banks 0.096 um apart and the pass-through stages in their edge columns, routed with
-no router marker, repaired after routing, routed again in full, and closed by threshold-voltage
-swaps that keep every wire (`runs/pass_columns.rst`). `make signoff` on it at commit 67315ca is
-run F7 (`runs/signoff_f7.rst`); the figures below name it. Its verdict is SIGNOFF FAIL on the
-pending row of the routing check alone, under which nothing failed any more (since removed), with
-the sustained rate and the record of figures left open. Timing figures rest on the typical-only
-SRAM views with a 10% derate and are estimates. The RTL is frozen at commit 506c4c6
-(specification section 15); the fixes after it that keep its function are listed in
-`runs/place_p7.rst`, `runs/rate_t7.rst` and `runs/rate_avail.rst`.
+The block is **not signed off**. The latest layout is pass 8 (E26). It holds the present RTL,
+placed with the stacked banks 0.096 um apart and the pass-through stages in their edge columns,
+routed with no router marker, repaired after routing, routed again in full, and closed by
+threshold-voltage swaps that keep all wires (`runs/pass_columns.rst`). `make signoff` on it at
+commit 67315ca is run F7 (`runs/signoff_f7.rst`), and the figures below name it. Its verdict is
+SIGNOFF FAIL on a single item, the pending row of the routing check, under which nothing failed
+any more. That row has since been removed. The sustained rate and the record of figures stay
+open. Timing figures rest on the typical-only SRAM views with a 10% derate and are estimates.
+The RTL is frozen at commit 506c4c6 (specification section 15). The fixes after it that keep its
+function are listed in `runs/place_p7.rst`, `runs/rate_t7.rst` and `runs/rate_avail.rst`.
 
-F7 was built stage by stage in the build folder, each stage redone when its inputs' content
-changed, and the route on 10 threads. The release run, `make signoff` from a clean checkout with
-an empty build folder and `--record`, takes about 9 hours (about 5 of flow and 4 of sign-off) and
-has not been made, so no release is declared.
+F7 was built stage by stage in the build folder. Each stage was redone when the content of its
+inputs changed, and the route ran on 10 threads. The release run, `make signoff` from a clean
+checkout with an empty build folder and `--record`, takes about 9 hours (about 5 of flow and 4 of
+sign-off) and has not been made, so no release is declared.
 
-Closed in F7:
-- setup and hold with extracted parasitics in both modes at every corner (worst setup +9.8 ps
-  at SS in func, worst hold +10.1 ps at FF);
-- slew, capacitance and port buffers at every corner;
-- the routing check, with no open, short or rule marker;
-- the kit's DRC deck on the GDS (139 of the die's 693 windows, as the command draws them), and
-  LVS of every pin and port;
+The checks below pass in F7, with the figures given in section 2:
+- setup and hold with extracted parasitics in both modes at each corner
+- slew, capacitance and port buffers at each corner
+- the routing check, with no open, short or rule marker
+- the kit's DRC deck on the GDS (in the windows that the command draws), and LVS of all pins and
+  ports
 - the final netlist against the RTL (rtl), equivalence, structure, crossings, gate-level runs,
-  bench, coverage, mutants, grid, parasitics and corners;
-- clock propagation, sharp clock edges at every sink (clock slew) and port registers near the mean
-  arrival (clocks), the constraints (sdc, constrained, exceptions), macros, placement and power;
-- the static drop: 2.10% on VDD and 2.38% on VSS against 3% (ir);
-- the own checks: scan shift through all 16 chains, no unknown control output after reset, `clk`
-  insertion at SS (333.4 ps against 350), clock skew at SS (57.9 ps against 80), and the port
-  registers' clock spread.
+  bench, coverage, mutants, grid, parasitics and corners
+- clock propagation, sharp clock edges at each sink (clock slew) and port registers near the mean
+  arrival (clocks), the constraints (sdc, constrained, exceptions), macros, placement and power
+- the static drop on both rails (ir)
+- the project's checks of scan shift through all 16 chains, no unknown control output after
+  reset, `clk` insertion and clock skew at SS, and the clock spread of the port registers
 
-Open:
+The items below stay open:
 - The hand-off timing models miss flat port timing by more than 10 ps at 8 of 4,810 port slacks
   at SS (4 at TT, none at FF), on `host_rdata_data[110]`, `[112]`, `[113]` and `[114]`, whose
-  wire buffers stand 73 to 102 um from their pins. The present scripts hold every buffer that is
-  an input's only load beside its pin (`runs/input_buffers.rst`); placed, built into a tree and
-  routed globally in trials P15, C15 and G15 (+3.1 ps of setup, +4.4 ps of hold, no overflow), not
-  yet routed in detail. `make` in this tree therefore rebuilds from placement.
+  wire buffers stand 73 to 102 um from their pins. The present scripts hold each buffer that is
+  the only load of an input beside its pin (`runs/input_buffers.rst`). Trials P15, C15 and G15
+  of these scripts placed the block, built the tree and routed globally (+3.1 ps of setup, +4.4 ps
+  of hold, no overflow), but the result has not been routed in detail yet. `make` in this tree
+  therefore rebuilds from placement.
 - The sustained rate is 1.564 cycles a packet against 1.5 (three attempts, `runs/rate_attempt3.rst`),
   and starting utilization is 55.88% against 54 +/- 1 in the outline held since RTL freeze.
 - `runs/signoff.csv` still holds run F1's figures, so the record check stays open until the
   release run renews it with `--record`.
 
-Earlier passes and their records are listed in `runs/runs.rst`; section 1 there gives each run's
-commit and scripts.
+Earlier passes and their records are listed in `runs/runs.rst`. Section 1 there gives the commit
+and scripts of each run.
 
-## Targets and results
+## 2. Targets and Results
 
-The table gives each target of the specification against the latest measured figure, with the run
-that measured it. Runs are listed in `runs/runs.rst` with their commits; run F7 is `make signoff` at
-commit 67315ca on E26, and P15, C15 and G15 are trials of the scripts of fc91a97. Timing figures rest
-on the typical-only SRAM views with a 10% derate and are estimates.
+The table below gives each target of the specification against the latest measured figure, with
+the run that measured it. Runs are listed in `runs/runs.rst` with their commits. Run F7 is defined
+in section 1, and P15, C15 and G15 are trials of the scripts of fc91a97. Timing figures rest on
+the typical-only SRAM views with a 10% derate and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -105,59 +104,62 @@ on the typical-only SRAM views with a 10% derate and are estimates.
 | clock slew | at most 60 ps | met at every sink (clocks check); 46 pins over at TT on R11 before the leaf step | run F7; run L4 |
 | port registers near the mean clock arrival, SDC, constrained, exceptions | pass | pass | run F7 |
 | DRC | clean | passes in 139 of the die's 693 windows drawn by the command | run F7 |
-| LVS | clean | passes: every pin and port on its net in the GDS's metal (the kit has no LVS deck; the macros are taken as their LEF pins) | run F7 |
+| LVS | clean | passes, with every pin and port on its net in the metal of the GDS (the kit has no LVS deck, and the macros are taken as their LEF pins) | run F7 |
 
-## Layout of the repository
+## 3. Layout of the Repository
+
+The folders of the repository are listed in the table below.
 
 | path | content |
 |---|---|
 | `rtl/` | the RTL, one module per file, with the SRAM, clock-gate and synchroniser wrappers |
 | `macros/` | the simulation model of the 128x64 register file (the kit ships none that matches its LEF) |
 | `tb/` | the self-checking top-level testbench (twelve runs) |
-| `model/` | the transaction-level reference model and its tests; `gen_cases.py` writes the expected-value files in `tests/cases/` |
+| `model/` | the transaction-level reference model and its tests, with `gen_cases.py`, which writes the expected-value files in `tests/cases/` |
 | `protocol/` | the Murphi models of the split-ring protocol, the completion pipeline and the descriptor slots |
-| `flow/` | constraints by mode (`flow/sdc/`), ORFS synthesis settings and the own Tcl stages |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state reset, targets) and two layout reports (cell density per tile, router violations per tile) |
+| `flow/` | constraints by mode (`flow/sdc/`), ORFS synthesis settings and the project's Tcl stages |
+| `scripts/` | the project's checks (floorplan and scan targets, scan shift, four-state reset, targets) and two layout reports (cell density per tile, router violations per tile) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification (`plan.rst`), interface, design review, protocol models |
 | `runs/` | the table of runs, run records and the layout picture |
 
-## Use
+## 4. Use
 
 The tools are the installed ones: Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`), Verilator, Icarus Verilog, Python 3 with pytest, rumur for the protocol models, and the
-machine's sign-off command `signoff`, which the project needs and does not contain.
+machine's sign-off command `signoff`, which the project needs and does not contain. The make
+targets are listed in the table below.
 
 | command | what it does |
 |---|---|
-| `make test` | CI: model tests, `signoff run signoff/txe.toml --only lock,design,bench,coverage,mutants`, then the flow through global placement with `signoff --early` and the floorplan check (`.ci/run` calls it) |
+| `make test` | the CI target, called by `.ci/run`, which runs the model tests, `signoff run signoff/txe.toml --only lock,design,bench,coverage,mutants`, then the flow through global placement with `signoff --early` and the floorplan check |
 | `make model` | both Murphi models and their broken variants (outside CI, about 4 minutes) |
 | `make synth floorplan place` | the flow through detailed placement into `build/flow/` |
-| `make cts grt drt route gds` | clock tree and repair, global routing and repair, detailed routing to the router's end (`5_route.odb`), clock leaf splits (`5_leaves.odb`), repair on extracted parasitics with a new route of the whole block (`5_repair.odb`), threshold-voltage swaps that keep every wire (`5_vt.odb`), fill (`6_final.odb`), and the GDS |
+| `make cts grt drt route gds` | clock tree and repair, global routing and repair, detailed routing to the router's end (`5_route.odb`), clock leaf splits (`5_leaves.odb`), repair on extracted parasitics with a new route of the whole block (`5_repair.odb`), threshold-voltage swaps that keep all wires (`5_vt.odb`), fill (`6_final.odb`), and the GDS |
 | `make route-leaves route-repair route-vt` | the three steps on the routed database alone (`runs/route_repair.rst`) |
 | `make route-vt-selftest` | plants a lost wire after the threshold-voltage swaps and checks that the step's wire check fails on it |
-| `make signoff` | the flow to GDS, then `signoff run signoff/txe.toml` in full and the own checks side by side: scan shift, four-state reset check, targets at the floorplan and the final database, hand-off views and the clock report; it fails if any of them fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make handoff` | GDS with the macros' abstracts drawn in, abstract LEF with the M9 supply pins, netlists, SPEF with every driver annotated, max and min timing models for each corner checked against flat port timing, and the SDC of each mode, into `build/handoff/`; doc/integration.rst describes them |
+| `make signoff` | the flow to GDS, then `signoff run signoff/txe.toml` in full, with the project's checks beside it (scan shift, four-state reset check, targets at the floorplan and the final database, hand-off views and the clock report). It fails if any of them fails, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | GDS with the macros' abstracts drawn in, abstract LEF with the M9 supply pins, netlists, SPEF with every driver annotated, max and min timing models for each corner checked against flat port timing, and the SDC of each mode, into `build/handoff/`, as described in the TXE Integration Notes (`doc/integration.rst`) |
 | `make clock-report` | insertion delay and skew by sink group, mode and corner (`build/handoff/txe_clock.rpt`) |
 | `make floorplan-check` | the floorplan and scan targets on the placed database |
 
-The block is flat, so a timing check across a hierarchy has nothing to judge here.
+Because the block is flat, no timing check across a hierarchy applies.
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`).
-Detailed routing runs on 10 threads (`ROUTE_THREADS`), at which a route repeats exactly. Pass 8's
-routes peaked at 26.4 GB (R14) and 31.4 GB (E23, the repair's route); earlier layouts filled 48 GB
-on 14 threads (R6, R7), so a machine of 48 GB should have swap as a margin
-(`fallocate -l 32G FILE`, `mkswap FILE`, `swapon FILE` as root).
+Detailed routing runs on 10 threads (`ROUTE_THREADS`), at which repeated routes give identical
+results. The routes of pass 8 peaked at 26.4 GB (R14) and 31.4 GB (E23, the route of the repair).
+Earlier layouts filled 48 GB on 14 threads (R6, R7), so a machine of 48 GB should have swap as a
+margin (`fallocate -l 32G FILE`, `mkswap FILE`, `swapon FILE` as root).
 Each stage reruns only when the content of its inputs changes.
 
-## Open items
+## 5. Open Items
 
-Every miss stands in `signoff/pending`, with its best figure and its cause. The block's size and
-the rate misses are the design's; the rest are listed under Status above.
+Each miss is listed in `signoff/pending` with its best figure and its cause. The misses of block
+size and rate come from the design and are described below. The others are listed in section 1.
 
-- The design holds about 140,000 standard cells and 29,800 flip-flops against the plan's 52,000
-  and 14,000. The causes are per-unit structures of the implementation (segment and slot tables,
-  run FIFOs, the 512-bit maps and per-queue size flops); the counts by unit are in
+- The design holds about 140,000 standard cells and 29,800 flip-flops against the 52,000 and
+  14,000 of the plan. The causes are per-unit structures of the implementation (segment and slot
+  tables, run FIFOs, the 512-bit maps and per-queue size flops). The counts by unit are in
   `runs/flow_first_synthesis.rst`.
 - The sustained rate misses 1.5 cycles a packet (1.564). With 16 busy queues the 64 avail
   segments hold a read of 128 entries for each queue with almost no margin, so reads ahead are
@@ -165,11 +167,11 @@ the rate misses are the design's; the rest are listed under Status above.
 - With one packet a grant the rate is far from the specified 2 cycles (13.586). The 40 runs
   between the head stage and the walker cover 80 of the 680 cycles of a descriptor read, which
   bounds the rate at 6.7 cycles a packet for eight queues (specification section 2.4).
-- Mutants: 28 of 30 and 18 of 20 in control are caught, which passes the bars of 26 and 14. The
-  survivors are 21 and 29, which no legal input reaches, and 90 and 97 in control, which change
-  only a cycle of timing (`runs/bench_cases.rst`, section 2.1).
+- The bench catches 28 of 30 mutants, and 18 of 20 in control, which meets the limits of 26
+  and 14. The survivors are 21 and 29, which no legal input reaches, and 90 and 97 in control,
+  which change only a cycle of timing (`runs/bench_cases.rst`, section 2.1).
 - A route of only the nets that the repair changes stops on a kept net's pin without an access
   point (run E18), so the repair routes the whole block again (about 75 minutes).
-- The wire check of `route_vt_apply.tcl` fails on a planted fault: `make route-vt-selftest` on
-  E26's database and swaps destroys the wires of `_034343_`, and the step stops with "the swaps
-  changed the wires of 1 nets" and writes no database.
+- The wire check of `route_vt_apply.tcl` fails on a planted fault. `make route-vt-selftest` on
+  the database and swaps of E26 destroys the wires of `_034343_`, and the step stops with "the
+  swaps changed the wires of 1 nets" and writes no database.
