@@ -9,7 +9,7 @@ The findings of this section were raised against the plan before any design work
 requirements and the plan alone. Each finding below was shown with a failing case, and the plan
 was changed as its fix says.
 
-The outcomes in this document come from three runs. The testbench at commit d5d7845 passed all
+The outcomes of sections 1 to 4 come from three runs. The testbench at commit d5d7845 passed all
 twelve runs under ``signoff run signoff/txe.toml --only lock,design,bench``, with 16 of 16 bench
 items. ``make model`` passed both protocol models, and each of its ten broken variants failed the
 property that it must fail. ``make floorplan-check`` on the placed run P2 of ``runs/runs.rst``
@@ -174,8 +174,8 @@ design rules C1 to C6 of the specification.
      - moderate
      - A read-back that moves K holds the queue. Its run is fetched but not issued until a
        doorbell arrives or 256 cycles pass.
-     - ``+test=latency`` passes with 10 cycles from doorbell to command, and
-       ``+test=readback`` passes.
+     - ``+test=latency`` passes with 10 cycles from doorbell to command (11 since the change of
+       row I3), and ``+test=readback`` passes.
    * - C6
      - S updated only when an MSI-X is raised leaves an old S after a failed test. A later test
        then spans the already tested range and raises an interrupt that the driver did not ask
@@ -222,7 +222,7 @@ fix is given, the specification states it.
      - moderate
      - Any doorbell for a held queue releases it (S6), so the release is taken from the
        doorbell register without a compare, and the UPDATE_KNOWN runs beside the hit path.
-     - ``+test=latency`` passes with 10 cycles.
+     - ``+test=latency`` passes with 10 cycles (11 since the change of row I3).
    * - S4
      - A queue that retires batches back to back, with an acknowledge latency longer than the
        time between its batches, always has a used-index write outstanding. By rule C2 its event
@@ -340,8 +340,8 @@ Sign-off runs and the layout flow gave the findings in the table below.
      - The index wraps with ``% 32`` (commit 056c1cd).
      - Before the fix, ``+test=workload`` failed at cycle 9877 on the RTL as Yosys reads it and
        on a trial netlist. After it, all bench runs pass on the RTL as Yosys reads it
-       (``signoff run --only mutants``, with no mutant on). The gate-level check of the routed
-       netlist has not run on the fixed RTL yet.
+       (``signoff run --only mutants``, with no mutant on). The gate-level runs pass on the final
+       netlist of E26, which holds the fixed RTL (12 of 12 runs, run F7).
    * - I2
      - A ring reset cleared the access state machine of the ring crossing, and with it the
        wait of a disable for its queue to become quiet. A COMMIT or ENABLE could then reach a
@@ -359,8 +359,8 @@ Sign-off runs and the layout flow gave the findings in the table below.
      - moderate
      - The selected descriptor is registered at the cache output. The hit path is one cycle
        longer (commit 056c1cd).
-     - ``+test=latency`` measures 11 cycles against 12. Placed timing of this RTL has not run
-       yet.
+     - ``+test=latency`` measures 11 cycles against 12. Placed timing of this RTL is -26.2 ps at
+       SS (run P14), and setup with extracted parasitics is met with +9.8 ps (run F7 on E26).
    * - I4
      - The band of R10 left a 79 um logic column east of the macros. The read buses of the queue
        context and run state crossed the run-state and completion-queue columns on M6, the only
@@ -387,7 +387,8 @@ Sign-off runs and the layout flow gave the findings in the table below.
      - The victim run passes, and fails on the RTL before the fix with 14 fetch reads of queue
        71 where the model expects 5. The twelve runs pass (``runs/slot_replacement.rst``).
        ``make model`` passes the slot model, whose variants BUG_TAKE_QUIET and BUG_NO_SPARE
-       fail as expected. Placed timing of this RTL has not run yet.
+       fail as expected. Setup with extracted parasitics on this RTL is met with +9.8 ps (run F7
+       on E26).
    * - I6
      - The FSM pass of synthesis recoded the reset-less state registers ``u_completion.side_kind``
        and ``u_run_state.s1_kind`` one-hot under the same names. The rtl check paired the RTL's
@@ -398,4 +399,5 @@ Sign-off runs and the layout flow gave the findings in the table below.
      - Synthesis keeps the RTL's state encodings (``-nofsm`` in ``flow/config.mk``).
      - The check repeats F1's result on the former synthesis (V1) and passes on the new one (V2,
        ``runs/rtl_check.rst``). No bench case fails on the old netlist, since the fix changes
-       only its register encoding. No layout of the new synthesis exists yet.
+       only its register encoding. E26 is a layout of the new synthesis, and the rtl check passes
+       on its final netlist in run F7 (7 of 7 items).

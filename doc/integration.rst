@@ -98,10 +98,10 @@ node's wires come down to the edge.
 4. Port Budgets
 ===============
 
-Every port is registered inside the block (TXE Interface, section 1). The external delay that
-the tile may take at each port is given by mode in the table below. Each counts from the mean
-clock arrival at the block's registers, and all minimum delays are zero, so hold at the ports is
-closed inside the block.
+Every port is registered inside the block, except that three ready inputs reach their registers
+through one gate (TXE Interface, section 1). The external delay that the tile may take at each
+port is given by mode in the table below. Each counts from the reference arrival of section 5,
+and all minimum delays are zero, so hold at the ports is closed inside the block.
 
 ============================= ============ ============== ================= ===============
 ports                         clock        func, external shift, external   uncertainty

@@ -254,8 +254,12 @@ threads) on the project's build machine, with the reads ahead and dropped reads 
 in the message model. The messages and pipeline rows come from a run with eleven broken
 variants and no slot model, which took 5 min 47 s. The slots row comes from a run with the
 slot model before the reads ahead were added, which also took 5 min 47 s. Each variant failed
-its property, and the traces in section 6 other than that of BUG_READ_PAST_KNOWN are those of
+its property, and the traces in section 7 other than that of BUG_READ_PAST_KNOWN are those of
 the run before the reads ahead were added.
+
+``make model`` at commit 1d8488b ran the three models and all 13 broken variants in 6 min 37 s,
+beside a placement run on 8 threads. Each model reached the states and rules of the table below
+(95 s, 61 s and 8 s), and each variant failed its property.
 
 ========== ============ ============== ======== ========
 model      states       rules fired    time     result

@@ -303,9 +303,10 @@ cells swapped                                                  5 (3 for setup, 2
 run time                                                       744 s
 =============================================== ============== ==============
 
-The fill and the stream-out followed, and ``make signoff`` judges E21's GDS (run F5). The check
-of the wires in ``route_vt_apply.tcl`` has not yet been seen to fail on a bad input. E20's loss was
-found by the check of open nets in the hand-off.
+The fill and the stream-out followed, and ``make signoff`` judges E21's GDS (run F5). At the time of E21
+the check of the wires in ``route_vt_apply.tcl`` had not been seen to fail on a bad input, and
+E20's loss was found by the check of open nets in the hand-off. ``make route-vt-selftest`` has
+since seen the check fail on a planted lost wire (``pass_columns.rst``, section 5).
 
 14. E22: Swaps at the Latest Clock Leaves
 -----------------------------------------

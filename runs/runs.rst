@@ -149,8 +149,8 @@ at SS on placement parasitics, worst clock pin slew 48.4 ps, and 4,701 hold buff
 cell area). L4 and E13 are the leaf step and the repair of ``make signoff`` at 7e37802 on a copy
 of R11's build folder, with E13's figures from its own extraction after the route
 (``route_repair.rst``, section 6); G12 is P12's global route. E14 routes 20 nets of E13 with the
-other wires kept and was stopped in its first iteration (section 7 there); it was stopped after 4 h 14 min with its clocks, routing, power, IR, macros, placement
-and constraint checks unfinished (``signoff_pass7.rst``). E16 runs the leaf step with the extraction
+other wires kept and was stopped in its first iteration (section 7 there). F4, ``make signoff`` on E13, was stopped after 4 h 14 min with its clocks,
+routing, power, IR, macros, placement and constraint checks unfinished (``signoff_pass7.rst``). E16 runs the leaf step with the extraction
 in a session of its own on R11 and keeps the patch shapes (section 9 there). R12, L5 and E17 are
 pass 7 on the stack-gap floorplan, ``make gds`` in a fresh clone, at 3e71231 for the stages through
 R12 and c2c9ae7 for the steps after it; R12 ends with no marker, and E17, whose figures are from

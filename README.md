@@ -133,7 +133,7 @@ targets are listed in the table below.
 | command | what it does |
 |---|---|
 | `make test` | the CI target, called by `.ci/run`, which runs the model tests, `signoff run signoff/txe.toml --only lock,design,bench,coverage,mutants`, then the flow through global placement with `signoff --early` and the floorplan check |
-| `make model` | both Murphi models and their broken variants (outside CI, about 4 minutes) |
+| `make model` | the three Murphi models (messages, pipeline, slots) and their 13 broken variants, outside CI (6 min 37 s at commit 1d8488b, `doc/protocol_models.rst`, section 5) |
 | `make synth floorplan place` | the flow through detailed placement into `build/flow/` |
 | `make cts grt drt route gds` | clock tree and repair, global routing and repair, detailed routing to the router's end (`5_route.odb`), clock leaf splits (`5_leaves.odb`), repair on extracted parasitics with a new route of the whole block (`5_repair.odb`), threshold-voltage swaps that keep all wires (`5_vt.odb`), fill (`6_final.odb`), and the GDS |
 | `make route-leaves route-repair route-vt` | the three steps on the routed database alone (`runs/route_repair.rst`) |
