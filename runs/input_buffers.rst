@@ -82,3 +82,28 @@ P16 is ``make grt`` at fc91a97 in the main build folder. Its place stage gave th
 P15 (-13.5 ps of setup, TNS -0.037 ns, -9.3 ps of hold, 24 of 1,208 buffers moved), and the trial
 repeats under make. P16 was stopped in its tree stage when the runs of the session ended. Its
 ``3_place.odb`` stays in the build folder with its stamp.
+
+4. Pass 9 in a Fresh Clone
+--------------------------
+
+Pass 9 is ``make gds`` at 9ec1ad2 in a fresh clone whose build folder started empty, with the
+thread counts of ``mk/flow.mk`` (8 for the tree and global route, 10 for the detailed route and
+the repair's route). It started at 19:16 and reached the repair at 22:43. Its place, tree and
+global-route stages (P17, C17, G17) repeat P15, C15 and G15 in every figure of section 3, and
+``3_place.odb`` is the same file as P16's, byte for byte. The synthesised netlist is the same
+file as that of the main build folder.
+
+R17, the detailed route, ends with no marker. The table below gives its markers by iteration
+against R14 of pass 8.
+
+=============== =========================================================== ============
+route           markers by iteration                                        time
+=============== =========================================================== ============
+R14 (pass 8)    48,819, 7,375, 5,705, 202, 10, 3, 3, 0                      1 h 3 min
+R17 (pass 9)    50,795, 7,352, 5,572, 196, 1, 1, 0                          1 h 20 min
+=============== =========================================================== ============
+
+R17 has 1,477,939 um of wire and 1,702,252 vias (R14: 1,479,962 um and 1,707,887). Its pin access
+took 16 min 38 s against 11 min 48 s in R14, with 43% more processor time for a block of the
+same size, so the machine ran slower than in pass 8. The peak was 26.2 GB. The leaf step on R17
+split 13 leaves, after which the worst clock pin reads 53.9 ps at TT, with none over 55 ps.

@@ -102,6 +102,10 @@ C15 P15, tree and repair           cts       -3.5 ps   -0.004 ns +11.9 ps       
 G15 C15, repair                    grt       +3.1 ps   0.0 ns    +4.4 ps  0        not run
 F7  E26, make signoff at 67315ca   sign-off  +9.8 ps   0.0 ns    +10.1 ps          pass
 P16 the present scripts, make grt  detailed  -13.5 ps  -0.037 ns -9.3 ps           not run 36,785 (58%) 139,443
+P17 9ec1ad2, fresh clone, make gds detailed  -13.5 ps  -0.037 ns -9.3 ps           not run 36,785 (58%) 139,443
+C17 P17, tree and repair           cts       -3.5 ps   -0.004 ns +11.9 ps          not run
+G17 C17, repair                    grt       +3.1 ps   0.0 ns    +4.4 ps  0        not run
+R17 G17, 10 threads, to the end    route                                           0
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -176,7 +180,9 @@ left none (section 5 there). P15, C15 and G15 are the place, tree and global-rou
 the input buffers held beside their pins, run alone on 8 threads in a clone with a build folder of
 its own (``input_buffers.rst``). F7 is ``make signoff`` at 67315ca on E26 (``signoff_f7.rst``). P16 is ``make grt`` at fc91a97 in
 the main build folder; its place stage repeats P15 to the picosecond, and it was stopped in the
-tree stage when the session's runs ended. F4 is ``make signoff``
+tree stage when the session's runs ended. P17, C17, G17 and R17 are pass 9, ``make gds`` at
+9ec1ad2 in a fresh clone with an empty build folder, the flow of the present scripts from
+synthesis (``input_buffers.rst``, section 4). F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing
 trials W1 to W15 on cuts of R10's placement, which are not flow runs and have no row, and the

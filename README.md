@@ -28,6 +28,12 @@ inputs changed, and the route ran on 10 threads. The release run, `make signoff`
 checkout with an empty build folder and `--record`, takes about 9 hours (about 5 of flow and 4 of
 sign-off) and has not been made, so no release is declared.
 
+Pass 9 is `make gds` at 9ec1ad2 in a fresh clone with an empty build folder, the first half of
+such a run. It holds each buffer that is the only load of an input beside its pin. Its place,
+tree and global-route stages repeat trials P15, C15 and G15 in every figure, and its detailed
+route R17 ends with no marker (`runs/input_buffers.rst`, section 4). Its repair, threshold-voltage
+step and GDS, and a sign-off run on it, are not recorded yet.
+
 The checks below pass in F7, with the figures given in section 2:
 - setup and hold with extracted parasitics in both modes at each corner
 - slew, capacitance and port buffers at each corner
@@ -48,8 +54,8 @@ The items below stay open:
   wire buffers stand 73 to 102 um from their pins. The present scripts hold each buffer that is
   the only load of an input beside its pin (`runs/input_buffers.rst`). Trials P15, C15 and G15
   of these scripts placed the block, built the tree and routed globally (+3.1 ps of setup, +4.4 ps
-  of hold, no overflow), but the result has not been routed in detail yet. `make` in this tree
-  therefore rebuilds from placement.
+  of hold, no overflow), and pass 9 routes them in detail with no marker (R17). Hand-off views of
+  pass 9 have not been written yet.
 - The sustained rate is 1.564 cycles a packet against 1.5 (three attempts, `runs/rate_attempt3.rst`),
   and starting utilization is 55.88% against 54 +/- 1 in the outline held since RTL freeze.
 - `runs/signoff.csv` still holds run F1's figures, so the record check stays open until the
@@ -90,8 +96,8 @@ the typical-only SRAM views with a 10% derate and are estimates.
 | skew | at most 80 ps | 57.9 ps over flops and macros together, 46.3 ps at the flops, 16.3 ps at the macros, at SS in both modes | run F7 (clock report and targets) |
 | skew among port registers | at most 80 ps | 36.8 ps at SS | run F7 (targets on E26) |
 | scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,979 flip-flops | run F7 (`scan_chains.txt` of pass 8) |
-| global route | no overflow | no overflow | runs G12, G14, G15 |
-| detailed route | clean | no marker at the router's end on R14, and after the repair's new route (E23) | runs R14, E23 |
+| global route | no overflow | no overflow | runs G12, G14, G15, G17 |
+| detailed route | clean | no marker at the router's end on R14 and R17, and after the repair's new route (E23) | runs R14, R17, E23 |
 | routing check | no open, short or rule marker | passes with no marker; 1 M3 corner-spacing marker on E21 | run F7 (E26); run F5 |
 | equivalence, structure, crossings | pass | pass | run F7 |
 | final netlist against the RTL (rtl check) | pass | passes (7 of 7 items) | run F7 |
