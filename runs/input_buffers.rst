@@ -107,3 +107,42 @@ R17 has 1,477,939 um of wire and 1,702,252 vias (R14: 1,479,962 um and 1,707,887
 took 16 min 38 s against 11 min 48 s in R14, with 43% more processor time for a block of the
 same size, so the machine ran slower than in pass 8. The peak was 26.2 GB. The leaf step on R17
 split 13 leaves, after which the worst clock pin reads 53.9 ps at TT, with none over 55 ps.
+
+E27, the repair on L17, added 342 cells, resized 54 and changed 794 nets, and routed the block
+again in full. Its markers by iteration were 50,746, 7,270, 5,698, 150, 4 and 0, in 1 h 5 min on
+10 threads at a peak of 35.3 GB, and the whole step took 6,090 s. Its figures with the flow's
+extraction are given in the table below against E23 of pass 8.
+
+=============================================== ============== ==============
+figure                                          E23 (pass 8)   E27 (pass 9)
+=============================================== ============== ==============
+setup WNS at SS before repair                   -25.9 ps       -31.7 ps
+setup TNS at SS before repair                   -0.100 ns      -0.134 ns
+hold WNS at FF before repair                    +2.2 ps        -5.7 ps
+slew pins before repair                         288            197
+setup WNS at SS after the route                 -2.5 ps        -4.2 ps
+setup TNS at SS after the route                 -0.0025 ns     -0.0080 ns
+hold WNS at FF after the route                  +10.1 ps       +7.4 ps
+slew pins after the route                       12             2
+router markers                                  0              0
+=============================================== ============== ==============
+
+E28, the threshold-voltage step on E27, swapped 6 cells, one of them for slew, and kept every
+wire. It closes setup at +6.0 ps at SS (TNS 0) with +7.4 ps of hold at FF and no slew pin, with
+the flow's extraction. The latest ``clk`` sink arrives 338.0 ps after the edge at SS without
+derates (E26: 333.4 ps). The fill and the GDS followed, and ``make gds`` ended 5 h 26 min after it
+started (19:16 to 00:42). The table below gives the step against E26 of pass 8.
+
+=============================================== ============== ==============
+figure                                          E26 (pass 8)   E28 (pass 9)
+=============================================== ============== ==============
+setup WNS at SS                                 +9.8 ps        +6.0 ps
+hold WNS at FF                                  +10.1 ps       +7.4 ps
+slew pins                                       0              0
+cells swapped                                   6              6
+latest ``clk`` sink at SS, without derates      333.4 ps       338.0 ps
+run time                                        882 s          970 s
+=============================================== ============== ==============
+
+No sign-off run, hand-off views or hand-off model check has been made on E28, so its effect on
+the models of section 1 has not been measured.

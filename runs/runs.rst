@@ -106,6 +106,9 @@ P17 9ec1ad2, fresh clone, make gds detailed  -13.5 ps  -0.037 ns -9.3 ps        
 C17 P17, tree and repair           cts       -3.5 ps   -0.004 ns +11.9 ps          not run
 G17 C17, repair                    grt       +3.1 ps   0.0 ns    +4.4 ps  0        not run
 R17 G17, 10 threads, to the end    route                                           0
+L17 R17, leaf step                 leaves    -31.7 ps  -0.134 ns -5.7 ps           not run
+E27 L17, repair, full route        repair    -4.2 ps   -0.008 ns +7.4 ps           0
+E28 E27, threshold-voltage swaps   vt swap   +6.0 ps   0.0 ns    +7.4 ps           0
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -180,9 +183,10 @@ left none (section 5 there). P15, C15 and G15 are the place, tree and global-rou
 the input buffers held beside their pins, run alone on 8 threads in a clone with a build folder of
 its own (``input_buffers.rst``). F7 is ``make signoff`` at 67315ca on E26 (``signoff_f7.rst``). P16 is ``make grt`` at fc91a97 in
 the main build folder; its place stage repeats P15 to the picosecond, and it was stopped in the
-tree stage when the session's runs ended. P17, C17, G17 and R17 are pass 9, ``make gds`` at
-9ec1ad2 in a fresh clone with an empty build folder, the flow of the present scripts from
-synthesis (``input_buffers.rst``, section 4). F4 is ``make signoff``
+tree stage when the session's runs ended. P17, C17, G17, R17, L17, E27 and E28 are pass 9, ``make gds``
+at 9ec1ad2 in a fresh clone with an empty build folder, the flow of the present scripts from
+synthesis, with L17's timing from the repair's extraction before the repair
+(``input_buffers.rst``, section 4). F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing
 trials W1 to W15 on cuts of R10's placement, which are not flow runs and have no row, and the
@@ -191,8 +195,8 @@ first steps of the repair after routing on R10 are in ``route_study.rst``.
 2. Picture
 ----------
 
-``route.png`` shows the GDS of E26 (pass 8: R14 after the leaf step, the repair and the
-threshold-voltage step), filled, as ``make gds`` at 67315ca streamed it: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
+``route.png`` shows the GDS of E28 (pass 9: R17 after the leaf step, the repair and the
+threshold-voltage step), filled, as ``make gds`` at 9ec1ad2 streamed it in a fresh clone: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
 M2, M3 and M6 are left out. ``place.png`` shows P8 after detailed placement, with the macro band
 along the south edge of the core across its width, the five channels between its columns and the completion queue's pin
 channel at the east end. Cells are grey, macro blockages blue and the M9 power straps red.

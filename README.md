@@ -8,11 +8,11 @@ MSI-X requests where the event-index test asks for one. A register ring node set
 the receive tile's 576-bit host-write bus passes through two register stages. The block is flat, in
 ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
-![Metals M4, M5 and M7 and the M9 straps of the GDS of run E26, the repaired and routed layout of pass 8](runs/route.png)
+![Metals M4, M5 and M7 and the M9 straps of the GDS of run E28, the repaired and routed layout of pass 9](runs/route.png)
 
 ## 1. Status
 
-The block is **not signed off**. The latest layout is pass 8 (E26). It holds the present RTL,
+The block is **not signed off**. The latest layout judged by sign-off is pass 8 (E26). It holds the present RTL,
 placed with the stacked banks 0.096 um apart and the pass-through stages in their edge columns,
 routed with no router marker, repaired after routing, routed again in full, and closed by
 threshold-voltage swaps that keep all wires (`runs/pass_columns.rst`). `make signoff` on it at
@@ -30,9 +30,12 @@ sign-off) and has not been made, so no release is declared.
 
 Pass 9 is `make gds` at 9ec1ad2 in a fresh clone with an empty build folder, the first half of
 such a run. It holds each buffer that is the only load of an input beside its pin. Its place,
-tree and global-route stages repeat trials P15, C15 and G15 in every figure, and its detailed
-route R17 ends with no marker (`runs/input_buffers.rst`, section 4). Its repair, threshold-voltage
-step and GDS, and a sign-off run on it, are not recorded yet.
+tree and global-route stages repeat trials P15, C15 and G15 in every figure. Its detailed route
+R17 ends with no marker, and its repair E27 routes the block again with no marker. The
+threshold-voltage step E28 closes setup at +6.0 ps at SS with +7.4 ps of hold at FF and no slew
+pin, with the flow's extraction, and the latest `clk` sink at SS arrives at 338.0 ps
+(`runs/input_buffers.rst`, section 4). `make gds` took 5 h 26 min. No sign-off run has been made
+on E28, so the figures of section 2 are still those of run F7 on E26.
 
 The checks below pass in F7, with the figures given in section 2:
 - setup and hold with extracted parasitics in both modes at each corner
@@ -54,8 +57,8 @@ The items below stay open:
   wire buffers stand 73 to 102 um from their pins. The present scripts hold each buffer that is
   the only load of an input beside its pin (`runs/input_buffers.rst`). Trials P15, C15 and G15
   of these scripts placed the block, built the tree and routed globally (+3.1 ps of setup, +4.4 ps
-  of hold, no overflow), and pass 9 routes them in detail with no marker (R17). Hand-off views of
-  pass 9 have not been written yet.
+  of hold, no overflow), and pass 9 takes them to GDS (E28). Hand-off views of pass 9 have not
+  been written yet.
 - The sustained rate is 1.564 cycles a packet against 1.5 (three attempts, `runs/rate_attempt3.rst`),
   and starting utilization is 55.88% against 54 +/- 1 in the outline held since RTL freeze.
 - `runs/signoff.csv` still holds run F1's figures, so the record check stays open until the
@@ -153,7 +156,9 @@ Because the block is flat, no timing check across a hierarchy applies.
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`).
 Detailed routing runs on 10 threads (`ROUTE_THREADS`), at which repeated routes give identical
-results. The routes of pass 8 peaked at 26.4 GB (R14) and 31.4 GB (E23, the route of the repair).
+results. The routes of pass 8 peaked at 26.4 GB (R14) and 31.4 GB (E23, the route of the repair),
+and those of pass 9 at 26.2 GB (R17) and 35.3 GB (E27). `make gds` from an empty build folder
+took 5 h 26 min in pass 9.
 Earlier layouts filled 48 GB on 14 threads (R6, R7), so a machine of 48 GB should have swap as a
 margin (`fallocate -l 32G FILE`, `mkswap FILE`, `swapon FILE` as root).
 Each stage reruns only when the content of its inputs changes.
