@@ -360,7 +360,8 @@ arrivals of both stages in E26 are given in section 5.
 ==================================
 
 The block is not signed off. The misses that bear on integration are listed in the table below,
-each with its run. Each of them is listed in ``signoff/pending``.
+each with its run. The first is a miss of the views of E26, which E28 no longer shows (section 4
+of ``runs/input_buffers.rst``), and the others are listed in ``signoff/pending``.
 
 ========================================= ================================================ ==============
 miss                                      figure against the limit                         run
@@ -382,7 +383,8 @@ The hand-off views have further limits:
 - The check of the models against the block fails on the four ``host_rdata_data`` bits of
   section 4, so ``make handoff`` ends in error with the report kept as ``txe_ports.rpt.failed``.
   All other views are written before the check. The present scripts hold the buffer on each of
-  those inputs beside its pin (``runs/input_buffers.rst``), which has not been routed yet.
+  those inputs beside its pin (``runs/input_buffers.rst``). On E28, the layout of pass 9 built
+  with them, the check passes in both modes at every corner (``make handoff`` at b8e633c).
 - The kit ships one set of extraction rules, so the three SPEF files hold the same extraction,
   and all corners use the typical views of the macros.
 - The models hold a plain setup check on ``rst_n`` and ``ring_rst_n`` in place of the block's

@@ -52,13 +52,14 @@ The checks below pass in F7, with the figures given in section 2:
   reset, `clk` insertion and clock skew at SS, and the clock spread of the port registers
 
 The items below stay open:
-- The hand-off timing models miss flat port timing by more than 10 ps at 8 of 4,810 port slacks
-  at SS (4 at TT, none at FF), on `host_rdata_data[110]`, `[112]`, `[113]` and `[114]`, whose
+- The hand-off timing models of E26 (run F7) miss flat port timing by more than 10 ps at 8 of
+  4,810 port slacks at SS (4 at TT, none at FF), on `host_rdata_data[110]`, `[112]`, `[113]` and `[114]`, whose
   wire buffers stand 73 to 102 um from their pins. The present scripts hold each buffer that is
   the only load of an input beside its pin (`runs/input_buffers.rst`). Trials P15, C15 and G15
   of these scripts placed the block, built the tree and routed globally (+3.1 ps of setup, +4.4 ps
-  of hold, no overflow), and pass 9 takes them to GDS (E28). Hand-off views of pass 9 have not
-  been written yet.
+  of hold, no overflow), and pass 9 takes them to GDS (E28). On E28 the model check passes, with
+  none of the 4,810 port slacks apart by more than 10 ps in either mode at any corner (`make
+  handoff` at b8e633c, `runs/input_buffers.rst`, section 4).
 - The sustained rate is 1.564 cycles a packet against 1.5 (three attempts, `runs/rate_attempt3.rst`),
   and starting utilization is 55.88% against 54 +/- 1 in the outline held since RTL freeze.
 - `runs/signoff.csv` still holds run F1's figures, so the record check stays open until the
