@@ -144,8 +144,8 @@ latest ``clk`` sink at SS, without derates      333.4 ps       338.0 ps
 run time                                        882 s          970 s
 =============================================== ============== ==============
 
-``make -j 6 handoff`` at b8e633c on E28's database, into a folder of its own, wrote every view in
-17 min. Its model check passes in both modes at every corner:
+H1, ``make -j 6 handoff`` at b8e633c on E28's database, into a folder of its own, wrote every
+view in 17 min. Its model check passes in both modes at every corner:
 
 .. code-block:: text
 

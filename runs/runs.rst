@@ -109,6 +109,7 @@ R17 G17, 10 threads, to the end    route                                        
 L17 R17, leaf step                 leaves    -31.7 ps  -0.134 ns -5.7 ps           not run
 E27 L17, repair, full route        repair    -4.2 ps   -0.008 ns +7.4 ps           0
 E28 E27, threshold-voltage swaps   vt swap   +6.0 ps   0.0 ns    +7.4 ps           0
+H1  E28, make handoff at b8e633c   hand-off
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -186,7 +187,9 @@ the main build folder; its place stage repeats P15 to the picosecond, and it was
 tree stage when the session's runs ended. P17, C17, G17, R17, L17, E27 and E28 are pass 9, ``make gds``
 at 9ec1ad2 in a fresh clone with an empty build folder, the flow of the present scripts from
 synthesis, with L17's timing from the repair's extraction before the repair
-(``input_buffers.rst``, section 4). F4 is ``make signoff``
+(``input_buffers.rst``, section 4). H1 is ``make -j 6 handoff`` at b8e633c on E28's database
+into a folder of its own, whose model check passes with no port slack apart by more than 10 ps
+(section 4 there). F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing
 trials W1 to W15 on cuts of R10's placement, which are not flow runs and have no row, and the

@@ -91,17 +91,18 @@ the typical-only SRAM views with a 10% derate and are estimates.
 | setup at SS, after the tree and repair | no negative slack | -13.4 ps on C14, on a path to `scan_out[3]`, which the global-route stage repairs; -3.5 ps on C15; +0.7 ps on C12 | runs C14, C15, C12, placement estimates |
 | hold at FF, after the tree and repair | no negative slack | +10.0 ps on C14, 6,811 hold buffers (2.22% of cell area); +11.7 ps on C12 | runs C14, C12 |
 | setup and hold after global routing and repair | no negative slack | +2.9 ps and +7.9 ps on G14; +0.1 ps and +11.8 ps on G12 | runs G14, G12, global-route estimates |
-| setup with extracted parasitics, every mode and corner | no negative slack | met: +9.8 ps at SS in func, every other mode and corner with more; +6.3 ps on E21 | run F7 (E26); run F5 |
-| hold with extracted parasitics, every mode and corner | no negative slack | met: +10.1 ps at FF, +15.1 ps at TT, +12.3 ps at SS | run F7 |
+| setup with extracted parasitics, every mode and corner | no negative slack | met: +9.8 ps at SS in func, every other mode and corner with more; +6.3 ps on E21; +6.0 ps at SS on E28 with the flow's extraction, not signed off | run F7 (E26); run F5; run E28 (`make gds` at 9ec1ad2) |
+| hold with extracted parasitics, every mode and corner | no negative slack | met: +10.1 ps at FF, +15.1 ps at TT, +12.3 ps at SS; +7.4 ps at FF on E28 with the flow's extraction, not signed off | run F7; run E28 (`make gds` at 9ec1ad2) |
 | slew | at most 0.32 ns | met at every corner, every digital port with its buffer; 12 pins over at SS on E13 | run F7; run F4 |
 | SLVT share | at most 28% of cells | 7.57% | run F7 (targets on E26) |
 | hold buffers | under 10% of cell area | 2.59% | run F7 (targets on E26) |
-| insertion delay | at most 350 ps at SS | 333.4 ps at the flops, 291.8 ps at the macros, 326.5 ps at the port registers, in both modes; 355.9 ps on E21 (pass 7) | run F7, E26 with extracted parasitics (clock report and targets); run F5 |
+| insertion delay | at most 350 ps at SS | 333.4 ps at the flops, 291.8 ps at the macros, 326.5 ps at the port registers, in both modes; 355.9 ps on E21 (pass 7); latest sink 338.0 ps on E28 without derates, from the flow's extraction | run F7, E26 with extracted parasitics (clock report and targets); run F5; run E28 (`make gds` at 9ec1ad2) |
 | skew | at most 80 ps | 57.9 ps over flops and macros together, 46.3 ps at the flops, 16.3 ps at the macros, at SS in both modes | run F7 (clock report and targets) |
 | skew among port registers | at most 80 ps | 36.8 ps at SS | run F7 (targets on E26) |
 | scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,979 flip-flops | run F7 (`scan_chains.txt` of pass 8) |
 | global route | no overflow | no overflow | runs G12, G14, G15, G17 |
-| detailed route | clean | no marker at the router's end on R14 and R17, and after the repair's new route (E23) | runs R14, R17, E23 |
+| detailed route | clean | no marker at the router's end on R14 and R17, and after the repair's new routes (E23, E27) | runs R14, R17, E23, E27 (`make gds` at 9ec1ad2 for R17 and E27) |
+| hand-off timing models against flat port timing | every port slack within 10 ps | 0 of 4,810 port slacks apart in both modes at SS, TT and FF on E28; 8 at SS and 4 at TT on E26 | run H1 (`make handoff` at b8e633c on E28); run F7 |
 | routing check | no open, short or rule marker | passes with no marker; 1 M3 corner-spacing marker on E21 | run F7 (E26); run F5 |
 | equivalence, structure, crossings | pass | pass | run F7 |
 | final netlist against the RTL (rtl check) | pass | passes (7 of 7 items) | run F7 |
