@@ -131,6 +131,7 @@ module txe_front #(
   logic        run_slot_free;
   logic        hold_set_valid;
   logic [8:0]  hold_set_queue;
+  logic [15:0] hold_set_position;
   logic        scheduler_quiet;
 
   txe_scheduler #(
@@ -172,6 +173,7 @@ module txe_front #(
     .idle_known          (idle_known),
     .hold_set_valid      (hold_set_valid),
     .hold_set_queue      (hold_set_queue),
+    .hold_set_position   (hold_set_position),
     .queue_clear_valid   (queue_clear_valid),
     .queue_clear_queue   (queue_clear_queue),
     .quiesce_active      (quiesce_active),
@@ -531,6 +533,7 @@ module txe_front #(
     .run_segment1         (walk_run_segment1),
     .hold_set_valid       (hold_set_valid),
     .hold_set_queue       (hold_set_queue),
+    .hold_set_position    (hold_set_position),
     .release_valid        (release_valid),
     .release_queue        (release_queue),
     .row_request          (walker_row_request),

@@ -47,6 +47,7 @@ module txe_scheduler #(
 
   output logic              hold_set_valid,
   output logic [8:0]        hold_set_queue,
+  output logic [15:0]       hold_set_position,
 
   input  logic              queue_clear_valid,
   input  logic [8:0]        queue_clear_queue,
@@ -125,11 +126,20 @@ module txe_scheduler #(
   end
 
   // The pointer of the picked group is taken along, and forwarded when the
-  // queue stage moves that same pointer at this edge.
+  // queue stage moves that same pointer at this edge. Bits taken before a
+  // disable can wait here for credits longer than the disable lasts, so the
+  // bit of a queue being disabled is cleared from bits that are kept.
   always_ff @(posedge clk) begin
     if (group_stage_load) begin
       group_stage_group <= group_pick;
       group_stage_bits  <= eligible[group_pick*32 +: 32];
+    end else if (quiesce_active && (quiesce_queue[8:5] == group_stage_group)) begin
+      group_stage_bits[quiesce_queue[4:0]] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_stage_load) begin
       if (claim_load && pick_valid && (group_pick == group_stage_group)) begin
         group_stage_pointer <= bit_pick + 1'b1;
       end else begin
@@ -198,23 +208,27 @@ module txe_scheduler #(
   // Run-state front port
   // ===========================================================================
 
+  // A cancelled claim is never offered to the run state: its credits come
+  // back through claim_cancel alone, and a waiting update takes the port.
   logic prefer_update;
   logic choose_update;
+  logic claim_live;
   logic accept;
 
-  assign choose_update  = update_valid && (!claim_valid || prefer_update);
-  assign rs_front_valid = update_valid || (claim_valid && !claim_cancel);
+  assign claim_live     = claim_valid && !claim_cancel;
+  assign choose_update  = update_valid && (!claim_live || prefer_update);
+  assign rs_front_valid = update_valid || claim_live;
   assign rs_front_op    = choose_update ? OP_UPDATE_KNOWN : OP_CLAIM;
   assign rs_front_queue = choose_update ? update_queue : claim_queue;
   assign rs_front_index = choose_update ? update_index : {11'b0, run_limit};
   assign update_ready   = choose_update && rs_front_ready;
-  assign claim_accept   = !choose_update && claim_valid && !claim_cancel && rs_front_ready;
+  assign claim_accept   = !choose_update && claim_live && rs_front_ready;
   assign accept         = rs_front_valid && rs_front_ready;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       prefer_update <= 1'b0;
-    end else if (accept && update_valid && claim_valid) begin
+    end else if (accept && update_valid && claim_live) begin
       prefer_update <= !choose_update;
     end
   end
@@ -323,6 +337,9 @@ module txe_scheduler #(
     run_known      <= response_known;
     run_size_log2  <= response_size_log2;
     hold_set_queue <= response_queue;
+    // P when the read-back passed the run state: every run claimed before
+    // it starts below P, every run claimed after it at P or above
+    hold_set_position <= response_next;
   end
 
   // ===========================================================================

@@ -22,6 +22,7 @@ module txe_walker (
   // hold
   input  logic         hold_set_valid,
   input  logic [8:0]   hold_set_queue,
+  input  logic [15:0]  hold_set_position,
   input  logic         release_valid,
   input  logic [8:0]   release_queue,
 
@@ -98,11 +99,16 @@ module txe_walker (
   logic [HOLD_ENTRIES-1:0]               hold_held;
   logic [HOLD_ENTRIES-1:0]               hold_parked;
   logic [HOLD_ENTRIES-1:0][8:0]          hold_queue;
+  logic [HOLD_ENTRIES-1:0][15:0]         hold_position;
   logic [HOLD_ENTRIES-1:0][7:0]          hold_timer;
   logic [HOLD_ENTRIES-1:0][RUN_BITS-1:0] hold_run;
 
   logic [RUN_BITS-1:0]     incoming_run;
   logic [HOLD_ENTRIES-1:0] incoming_match;
+  logic [HOLD_ENTRIES-1:0] incoming_found;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [HOLD_ENTRIES-1:0][15:0] incoming_offset;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [HOLD_ENTRIES-1:0] releasing;
   logic [HOLD_ENTRIES-1:0] ready_parked;
   logic [HOLD_ENTRIES-1:0] set_match;
@@ -118,6 +124,11 @@ module txe_walker (
   always_comb begin
     for (int entry = 0; entry < HOLD_ENTRIES; entry++) begin
       incoming_match[entry] = hold_valid[entry] && (hold_queue[entry] == run_queue);
+      // A run from P at the read-back upwards holds entries that the
+      // read-back found. A run below it was claimed before the read-back
+      // and is not held. Runs in flight span far less than half the index.
+      incoming_offset[entry] = run_position - hold_position[entry];
+      incoming_found[entry]  = incoming_match[entry] && !incoming_offset[entry][15];
       set_match[entry]      = hold_valid[entry] && (hold_queue[entry] == hold_set_queue);
       releasing[entry]      = hold_valid[entry] && hold_held[entry]
                            && ((release_valid && (release_queue == hold_queue[entry]))
@@ -160,7 +171,7 @@ module txe_walker (
   logic                intake_valid;
 
   assign incoming_blocked = |(incoming_match & hold_parked);
-  assign incoming_held    = |(incoming_match & hold_held);
+  assign incoming_held    = |(incoming_found & hold_held);
   assign take_parked      = reader_run_ready && (|ready_parked);
   assign park_incoming    = run_valid && !incoming_blocked && incoming_held && !take_parked;
   assign take_incoming    = run_valid && !incoming_blocked && !incoming_held
@@ -223,7 +234,8 @@ module txe_walker (
 
     always_ff @(posedge clk) begin
       if (set_new && (free_entry == 2'(entry))) begin
-        hold_queue[entry] <= hold_set_queue;
+        hold_queue[entry]    <= hold_set_queue;
+        hold_position[entry] <= hold_set_position;
       end
     end
   end

@@ -147,7 +147,6 @@ def measure():
     design.evalTclString(f"set ::env(HANDOFF_CORNER) {args.corner}")
     design.evalTclString(f"source {ROOT}/flow/scripts/handoff_corner.tcl")
     design.evalTclString(f"read_sdc {ROOT}/{MODES[args.mode]}")
-    design.evalTclString("unset_timing_derate")
     design.evalTclString("set_propagated_clock [all_clocks]")
 
     # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so
@@ -356,11 +355,11 @@ for corner in corners:
     lines.append(f"parasitics   {corner:<8} {describe(corner)}")
 lines += [
     "",
-    "Arrivals are the latest rise at each sink clock pin, with propagated clocks and every",
-    "derate removed, in one OpenROAD session for each corner and mode. Insertion is max_ps",
-    "and skew is max_ps minus min_ps. Shift is timed with scan_en free, since OpenSTA passes",
-    "no rising edge through a clock gate whose SE is held at 1. The macro pin loads come from",
-    "their typical views at every corner.",
+    "Arrivals are the latest rise at each sink clock pin, with propagated clocks and the",
+    "constraints' derates (5% OCV), in one OpenROAD session for each corner and mode.",
+    "Insertion is max_ps and skew is max_ps minus min_ps. Shift is timed with scan_en free,",
+    "since OpenSTA passes no rising edge through a clock gate whose SE is held at 1. The macro",
+    "pin loads come from their typical views at every corner.",
     "",
     "Flops, macros and ports are grouped as in scripts/targets.py, and all is their union.",
     "Macros also hold the write clocks (wclk) of the register files, which carry checks only",

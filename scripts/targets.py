@@ -241,7 +241,6 @@ if args.spef_dir:
         design.evalTclString(f"read_spef -corner {corner} {path}")
 for mode, sdc in MODES.items():
     design.evalTclString(f"read_sdc {ROOT}/{sdc}")
-    design.evalTclString("unset_timing_derate")
     design.evalTclString("set_propagated_clock [all_clocks]")
     if mode == "shift":
         # OpenSTA passes no rising edge through an ICG whose SE is held at 1,

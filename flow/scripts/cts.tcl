@@ -745,9 +745,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock pin arrivals and slews at the slow corner, by sink group and
-# without derates, as the targets are those of the tree itself. Macros
-# count every clock pin, the register files' wclk too.
+# Clock pin arrivals and slews at the slow corner, by sink group, with the
+# constraints' 5% OCV as in the targets. Macros count every clock pin, the
+# register files' wclk too.
 set sink_group [dict create]
 foreach {tier group} {0 gated 1 wide 2 wide 3 wide} {
   foreach id [dict get $leaf_tiers $tier] {
@@ -764,7 +764,6 @@ foreach id $ring_leaves {
   dict set sink_group [$node_net($id) getName] ring_clk
 }
 
-unset_timing_derate
 set sinks [dict create]
 set macros [get_cells -filter "ref_name =~ fake*" *]
 foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $macros -filter "is_clock == 1"]] {
@@ -780,7 +779,6 @@ foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $macros -f
   dict set sinks $key [list [dict get $sink_group [$net getName]] \
     [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
 }
-read_sdc $sdc_file
 
 set groups [dict create]
 dict for {key sink} $sinks {
@@ -808,7 +806,7 @@ foreach group {free gated wide macros clk ring_clk} {
 }
 set tree_file [open $report_dir/4_cts_tree.rpt w]
 puts $tree_file "Tree levels, estimated loads in fF\n\n[join $tree_lines \n]\n"
-puts $tree_file "Clock pins at the slow corner, placement parasitics, no derates\n\n[join $clock_lines \n]"
+puts $tree_file "Clock pins at the slow corner, placement parasitics, 5% OCV\n\n[join $clock_lines \n]"
 close $tree_file
 puts [join $clock_lines \n]
 

@@ -161,13 +161,11 @@ elapsed "slew swaps"
 # Clock leaves
 # =============================================================================
 
-# The specification allows 350 ps of clk insertion at SS, counted without
-# derates. The buffer that drives each register clock pin arriving later
-# than 347 ps is swapped to its faster variant, in rounds, so the latest
-# leaves of the tree arrive sooner while the rest keep their arrival. The
-# derates are lifted while the arrivals are read and restored with the
-# constraints after. E21 read 355.9 ps at the walk FIFO's leaves in the
-# hand-off's clock report.
+# The specification allows 350 ps of clk insertion at SS with 5% OCV, so
+# arrivals are read with the constraints' late derates. The buffer that
+# drives each register clock pin arriving later than 347 ps is swapped to its
+# faster variant, in rounds, so the latest leaves of the tree arrive sooner
+# while the rest keep their arrival.
 set insertion_aim 347.0
 proc late_leaves {aim} {
   set worst   0.0
@@ -187,7 +185,6 @@ proc late_leaves {aim} {
   return [list $worst [dict keys $drivers]]
 }
 
-unset_timing_derate
 set clock_swaps 0
 for {set round 1} {$round <= 3} {incr round} {
   lassign [late_leaves $insertion_aim] worst drivers
@@ -200,9 +197,8 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 lassign [late_leaves $insertion_aim] worst drivers
-puts [format "route_vt: latest clock sink %.1f ps without derates, %d leaf drivers later than %.1f ps" \
+puts [format "route_vt: latest clock sink %.1f ps with derates, %d leaf drivers later than %.1f ps" \
   $worst [llength $drivers] $insertion_aim]
-read_sdc $sdc_file
 elapsed "clock swaps"
 
 # =============================================================================
