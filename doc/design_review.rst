@@ -149,7 +149,7 @@ design rules C1 to C6 of the specification.
      - A used_event read issued while a used-index write is still unacknowledged tests an index
        that the driver may not yet see, and the MSI-X can overtake the write it signals.
      - serious
-     - A used_event read is issued only when the queue has no used-index write queued or
+     - A used_event read is chosen only when the queue has no used-index write queued or
        unacknowledged, and its tag records that index.
      - ``+test=event`` passes. BUG_UNACKED_INDEX and BUG_TEST_UNACKED fail as expected under
        ``make model``.

@@ -290,16 +290,18 @@ element is written as section 5.2 gives.
 ------------------
 
 The engine raises MSI-X requests through the event test. After a used-index write of queue q is
-acknowledged, the engine reads used_event of q once q has no packet in retirement and no
-used-index write queued or unacknowledged. The read is made for the used index U that was
-acknowledged last, with S the U of the previous completed test (0 after enable). When it
-returns e, the engine raises one MSI-X request with the queue's vector if need_event(e, U, S)
+acknowledged, the engine chooses a used_event read of q once q has no packet in retirement and
+no used-index write queued or unacknowledged. The read is made for the used index U that was
+acknowledged last when the read was chosen, with S the U of the previous completed test (0 after
+enable). It leaves when a request credit is free, and later writes of q may come before it. When
+it returns e, the engine raises one MSI-X request with the queue's vector if need_event(e, U, S)
 holds and the vector is not 0x7FF. In either case S then takes U. A queue has at most one
-used_event read in flight, and an acknowledge that comes while it is out causes one more read
-after it returns.
+used_event read in flight, and an acknowledge that comes between the choice of a read and its
+return causes one more read after it returns.
 
 An MSI-X request therefore always follows the acknowledge of the used-index write that it
-signals. Requests leave in the order of their tests. The MSI-X output register is loaded only
+signals. Requests of one queue leave in the order of its tests, and the order across queues is
+free. The MSI-X output register is loaded only
 while it is empty, so ``tx_msix_valid`` is low for at least one cycle after each transfer, and
 the port carries at most one request every two cycles.
 
@@ -344,7 +346,10 @@ DATA flit in the next cycle. Every other flit is forwarded unchanged. A flit sam
 The node serves one access at a time and answers each access addressed to it with one response
 flit. The response is placed in the first slot after the answer is ready whose incoming flit is
 not valid and does not follow an addressed WRITE header, so it does not take the slot of a
-removed flit. An access that arrives while another is in progress, or while the core is in reset
+removed flit. An access ends when the crossing handshake of its response is released, up to two
+``ring_clk`` cycles after its response slot. A header sampled in the first of these cycles is
+refused, one sampled in the second may be, and one sampled from the third on is served. An
+access that arrives while another is in progress, or while the core is in reset
 (section 8), is refused. It has no effect, its DATA flit is removed as well, and it is answered
 with RESPONSE ERROR in the next such free slot. Up to 15 of these error answers can wait for a
 free slot, and a refused access that finds 15 waiting gets no answer. When error answers and the
@@ -391,7 +396,8 @@ dropped from then on, and it gets no new grant, but packets that it had already 
 transmitted and completed. The OK response is held until the queue is quiet: no run, read, slot
 fill or hold of the queue remains in the front end, every packet of the queue has retired, every
 host write queued for it is acknowledged, and no event test, avail-index read or MSI-X request of
-the queue waits. After that response the engine makes no command, host access or MSI-X request
+the queue waits. These are carried out before the response. A passed test raises its MSI-X
+request, and the value of the read-back is dropped. After that response the engine makes no command, host access or MSI-X request
 for the queue. An ENABLE write of 0 to a disabled queue has no other effect. It waits for the
 queue to be quiet in the same way and then responds with OK.
 
@@ -494,8 +500,8 @@ resource, the outcome or the fact that the order is free.
        before the OK response (section 7.3). No command, host access or MSI-X request of the
        queue follows that response.
    * - used-index write and event test on one queue
-     - A used_event read is issued only when the queue has no used-index write queued or
-       unacknowledged, and tests the acknowledged index. A write acknowledged while the read is
+     - A used_event read is chosen only when the queue has no used-index write queued or
+       unacknowledged, and tests the index acknowledged last at that time. A write acknowledged while the read is
        out causes one more read. S takes the tested index after each test.
    * - writes to one used-ring line
      - Element, used-index and avail_event writes strobe disjoint bytes, and the host performs

@@ -171,8 +171,16 @@ A queue gets a used_event read once all its used-index writes are acknowledged (
 section 4.9). Eight tags serve the test-pending map in round-robin order. In the worst case all
 512 queues are pending at once, which takes 64 rounds of reads. A queue whose bit is set again
 while its read is out waits for that read first. The MSI-X request of a queue is therefore raised
-at most 65 host read latencies after the last used-index write of the queue is acknowledged. At
-750 ns that is 48.8 us, to which any back-pressure on ``tx_msix_ready`` adds.
+at most 65 x (L + c) cycles after the last used-index write of the queue is acknowledged, where L
+is the host read latency in cycles and c the engine's own cycles in each round.
+
+c is at most 90 cycles. A read reaches ``host_rreq`` 6 cycles after it is chosen, its test ends 5
+cycles after its first beat is sampled, and the map scan and candidate check take up to 4 cycles
+before the tag is chosen again. That makes 15 cycles. The side pipeline is shared, and serves one
+read every 6 cycles and one test every 3 cycles, so the requests of the other seven tags can add
+up to 75 cycles. At L = 670 the bound is 49,400 cycles (55.3 us). Waits for request credits,
+avail-index reads of other queues, which go before event reads, and back-pressure on
+``tx_msix_ready`` add to it.
 
 A queue that retires batches back to back always has a used-index write outstanding while the
 host takes longer to acknowledge than the queue takes to retire the next batch. Its event test
@@ -489,13 +497,17 @@ Any doorbell accepted for a held queue releases it, whatever its index. The rele
 from the doorbell register at the port, ahead of the doorbell FIFO. A doorbell whose index
 equals K then leaves K unchanged, and a doorbell that moves K also sets the pending bit. The
 hold also ends when the queue is disabled, and when HOLD_CYCLES have passed since it was set.
-The hold is set a few cycles after the read-back beat is sampled. A held run is therefore not
-issued without a doorbell within HOLD_CYCLES of that beat.
+The hold is set six cycles after the read-back beat is sampled. A doorbell accepted from one
+cycle before the beat until then is applied to K but does not release the hold, and the held run
+then leaves after HOLD_CYCLES. A held run is therefore not issued without a doorbell within
+HOLD_CYCLES of that beat.
 
-The held queues are kept in the hold table beside the walker input. A read-back that finds the
-table full does not hold, and a read-back for a queue that is already held does not restart its
-timer. The first run of a held queue that reaches the walker input is set aside in its table
-entry, so that runs of other queues pass it. A later run of the same queue waits at the walker
+The held queues are kept in the hold table beside the walker input. Each entry records P as the
+read-back passed the run state. Every run claimed before the read-back starts below it and
+passes, and every run claimed after it starts at or above it. A read-back that finds the table
+full does not hold, and a read-back for a queue that is already held does not restart its timer.
+The first run of a held queue that starts at or above the recorded P is set aside in its table
+entry when it reaches the walker input, so that runs of other queues pass it. A later run of the same queue waits at the walker
 input until the set-aside run has been taken, to keep avail order, and the runs behind it wait
 too.
 
@@ -534,15 +546,18 @@ before its elements.
 ------------------------
 
 An acknowledged used-index write sets the queue's bit in a 512-bit test-pending map. A pending
-queue gets a used_event read (tags 48 to 55) when it has no used_event read in flight, no
+queue gets a used_event read (tags 48 to 55) chosen when it has no used_event read in flight, no
 USED_ADD in the run-state pipeline, no used-index write queued or unacknowledged, and a tag is
 free. The test reads U through the run state's completion port, where retirement goes first,
 and the tag entry records that U. A USED_ADD still in the pipeline has not yet queued its write,
 and forwarding would hand the test its new U. The test must therefore wait for it as well as for
 the writes. When the read returns e, the unit computes need_event(e, U_recorded, S), stores
 S = U_recorded, and queues an MSI-X request if the test passed and the queue's vector is not
-0x7FF. A bit set again while the read was out causes one more read. The tag of each used_event
-and avail-index read is chosen and registered in the cycle before the read is issued.
+0x7FF. A bit set again between the choice of the read and its return causes one more read. A
+used_event read takes its tag in the cycle in which it is chosen, and an avail-index read takes
+the tag registered in the cycle before. Either read reaches ``host_rreq`` 6 cycles after it is
+chosen, or later when no request credit is free, and later writes of the queue may come before
+it.
 
 Avail_event is written on each idle notice {q, K} as 2 bytes at used_addr + 4 + 8 x size. Its
 acknowledge starts the read-back of section 4.5.
@@ -577,7 +592,7 @@ rule   statement                                                            sect
 ====== ==================================================================== ===========
 C1     K changes only when (u16)(new - K) is 1 to size, from a doorbell or  4.1
        a read-back, so a late doorbell never moves K backwards.
-C2     A used_event read is issued only when the queue has no USED_ADD in   4.7
+C2     A used_event read is chosen only when the queue has no USED_ADD in   4.7
        the run-state pipeline and no used-index write queued or
        unacknowledged, and its tag records that index.
 C3     A disable is acknowledged only when the queue also has no queued or  4.8

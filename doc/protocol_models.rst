@@ -352,7 +352,7 @@ search at once, so another run can give a different trace of the same kind.
      - messages
      - no lost interrupt
      - 67
-     - The used_event read is issued while the write of used index 0 is queued. The test passes on 0 and its MSI-X reaches the driver before it sleeps, the driver still reads the old used index and sleeps, and no later test fires.
+     - The used_event read is chosen while the write of used index 0 is queued. The test passes on 0 and its MSI-X reaches the driver before it sleeps, the driver still reads the old used index and sleeps, and no later test fires.
      - event
    * - BUG_READ_PAST_KNOWN
      - messages
