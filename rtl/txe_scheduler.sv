@@ -208,16 +208,18 @@ module txe_scheduler #(
   // Run-state front port
   // ===========================================================================
 
-  // A cancelled claim is never offered to the run state: its credits come
-  // back through claim_cancel alone, and a waiting update takes the port.
+  // A cancelled claim is never offered to the run state, and its credits
+  // come back through claim_cancel alone. An update that waits beside it
+  // goes in the next cycle. The cancel compare is kept off the port select,
+  // which drives the run state's size lookup.
   logic prefer_update;
   logic choose_update;
   logic claim_live;
   logic accept;
 
   assign claim_live     = claim_valid && !claim_cancel;
-  assign choose_update  = update_valid && (!claim_live || prefer_update);
-  assign rs_front_valid = update_valid || claim_live;
+  assign choose_update  = update_valid && (!claim_valid || prefer_update);
+  assign rs_front_valid = choose_update || claim_live;
   assign rs_front_op    = choose_update ? OP_UPDATE_KNOWN : OP_CLAIM;
   assign rs_front_queue = choose_update ? update_queue : claim_queue;
   assign rs_front_index = choose_update ? update_index : {11'b0, run_limit};
@@ -228,7 +230,7 @@ module txe_scheduler #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       prefer_update <= 1'b0;
-    end else if (accept && update_valid && claim_live) begin
+    end else if (accept && update_valid && claim_valid) begin
       prefer_update <= !choose_update;
     end
   end
