@@ -10,7 +10,13 @@ package txe_bench_pkg;
   // Design constants
   // ===========================================================================
 
+  // A build with TXE_READS_IN_FLIGHT defined runs the engine and the host at
+  // that tag count. The signoff bench leaves it undefined.
+`ifdef TXE_READS_IN_FLIGHT
+  localparam int READS_IN_FLIGHT = `TXE_READS_IN_FLIGHT;
+`else
   localparam int READS_IN_FLIGHT = 32;
+`endif
   localparam int BEAT_BUFFER     = 4;
   localparam int HOLD_CYCLES     = 256;
   localparam int QUEUES          = 512;
@@ -84,6 +90,7 @@ package txe_bench_pkg;
     bit  reverse_completions;
     bit  full_batches;        // every packet sent is done before retirement starts
     int  bogus_doorbell_pct;
+    bit  beats_oldest_first;  // beats in read order, not from a random ready read
   } knobs_t;
 
   knobs_t knobs;
@@ -113,6 +120,7 @@ package txe_bench_pkg;
     knobs.reverse_completions = 0;
     knobs.full_batches      = 0;
     knobs.bogus_doorbell_pct = 0;
+    knobs.beats_oldest_first = 0;
   endfunction
 
   // ===========================================================================

@@ -93,7 +93,15 @@ module txe_tb;
   assign scan_en = 1'b0;
   assign scan_in = 16'h0000;
 
+  // The signoff bench must not override a parameter of the engine, so the
+  // tag count is passed only in a build that sets TXE_READS_IN_FLIGHT.
+`ifdef TXE_READS_IN_FLIGHT
+  txe #(
+    .READS_IN_FLIGHT (READS_IN_FLIGHT)
+  ) dut (
+`else
   txe dut (
+`endif
     .clk               (clk),
     .rst_n             (rst_n),
     .ring_clk          (ring_clk),
@@ -756,6 +764,115 @@ module txe_tb;
     bench::wait_drained(20000, "single");
     figure = bench::cycles_per_packet(500, 1400);
     $display("FIGURE one_packet_grant_cycles_per_packet %.3f", figure);
+  endtask
+
+  // ===========================================================================
+  // rate and rate_single
+  // ===========================================================================
+
+  // Long runs at a steady lead for the packet rate, outside the signoff bench.
+  // rate sends from 16 queues, rate_single from eight with RUN_LIMIT = 1 and
+  // every used ring at used_addr mod 8 = 4.
+
+  localparam int RATE_RING     = 1024;
+  localparam int RATE_LEAD     = 256;
+  localparam int RATE_CHUNK    = 128;
+  localparam int RATE_WARMUP   = 6000;
+  localparam int RATE_MEASURED = 30000;
+  localparam int RATE_WATCHDOG = 2000000;
+
+  bit rate_driver_on;
+
+  // The driver tops a queue up by one chunk and a doorbell whenever its lead
+  // over the next command has fallen to RATE_LEAD - RATE_CHUNK.
+  always @(posedge clk) begin
+    int q;
+
+    if (rst_n && rate_driver_on) begin
+      foreach (active_queues[i]) begin
+        q = active_queues[i];
+        if (ahead(queues[q].avail_idx, queues[q].cmd_pos) <= RATE_LEAD - RATE_CHUNK &&
+            ahead(queues[q].avail_idx, queues[q].last_used) + RATE_CHUNK <= queues[q].size &&
+            free_descriptors(q) >= RATE_CHUNK) begin
+          repeat (RATE_CHUNK) begin
+            publish_chain(q, 1);
+          end
+          make_visible(q, KICK_ALWAYS);
+        end
+      end
+    end
+  end
+
+  task automatic run_rate(bit single);
+    string  what;
+    int     q;
+    int     least_lead;
+    int     desc_reads [2];
+    int     avail_reads [2];
+    longint start;
+    real    figure;
+
+    what = single ? "rate_single" : "rate";
+    knobs.read_latency       = workload_latency();
+    knobs.read_jitter        = 0;
+    knobs.ack_delay_min      = 8;
+    knobs.ack_delay_max      = 24;
+    knobs.cpl_delay_min      = 64;
+    knobs.cpl_delay_max      = 128;
+    knobs.cpl_error_pct      = 0;
+    knobs.foreign_flit_pct   = 0;
+    knobs.beats_oldest_first = 1;
+    if (single) begin
+      bench::reg_write(REG_RUN_LIMIT, 1);
+      bench::reg_expect(REG_RUN_LIMIT, 1);
+    end
+
+    // Queues
+    for (int i = 0; i < (single ? 8 : 16); i++) begin
+      q = spread_queue(single ? i + 60 : i);
+      if (single) begin
+        bench::setup_queue(q, RATE_RING, ALLOC_IN_ORDER, USED_EVENT_DELAYED, 1, 1, RATE_CHUNK, 4);
+      end else begin
+        bench::setup_queue(q, RATE_RING, ALLOC_IN_ORDER, (i % 2 == 0) ? USED_EVENT_EVERY : USED_EVENT_DELAYED,
+                           1, 1, RATE_CHUNK);
+      end
+      active_queues.push_back(q);
+    end
+
+    // Warm-up and measured window
+    rate_driver_on = 1;
+    least_lead = RATE_LEAD;
+    desc_reads = '{0, 0};
+    avail_reads = '{0, 0};
+    start = cycle;
+    for (int part = 0; part < 2; part++) begin
+      while (packets_total <= (part == 0 ? RATE_WARMUP : RATE_WARMUP + RATE_MEASURED)) begin
+        @(posedge clk);
+        if (part == 1) begin
+          foreach (active_queues[i]) begin
+            if (ahead(queues[active_queues[i]].avail_idx, queues[active_queues[i]].cmd_pos) < least_lead) begin
+              least_lead = ahead(queues[active_queues[i]].avail_idx, queues[active_queues[i]].cmd_pos);
+            end
+          end
+        end
+        if (cycle - start > 40 * (RATE_WARMUP + RATE_MEASURED)) begin
+          fail($sformatf("%s: %0d packets sent within %0d cycles", what, packets_total, cycle - start));
+          return;
+        end
+      end
+      foreach (active_queues[i]) begin
+        desc_reads[part] += queues[active_queues[i]].desc_reads;
+        avail_reads[part] += queues[active_queues[i]].avail_reads;
+      end
+    end
+    rate_driver_on = 0;
+    bench::wait_drained(100000, what);
+
+    figure = bench::cycles_per_packet(RATE_WARMUP, RATE_WARMUP + RATE_MEASURED);
+    $display("%s: %0d tags, read latency %0d cycles, packets %0d to %0d, %0d descriptor and %0d avail reads, least lead %0d",
+             what, READS_IN_FLIGHT, knobs.read_latency, RATE_WARMUP, RATE_WARMUP + RATE_MEASURED,
+             desc_reads[1] - desc_reads[0], avail_reads[1] - avail_reads[0], least_lead);
+    $display("FIGURE %s_cycles_per_packet %.3f", what, figure);
   endtask
 
   // ===========================================================================
@@ -1800,6 +1917,8 @@ module txe_tb;
       "event":        run_event();
       "reuse":        run_reuse();
       "single":       run_single();
+      "rate":         run_rate(0);
+      "rate_single":  run_rate(1);
       "setup":        run_setup();
       "sizes":        run_sizes();
       "chains":       run_chains();
@@ -1818,13 +1937,16 @@ module txe_tb;
 
   longint watchdog_cycles;
 
-  // The wrap in run sizes needs about 140,000 cycles, every other run less
-  // than 50,000.
+  // The wrap in run sizes needs about 140,000 cycles, every other run of the
+  // signoff bench less than 50,000.
   initial begin
     string test;
     watchdog_cycles = 100000;
     if ($value$plusargs("test=%s", test) && test == "sizes") begin
       watchdog_cycles = 260000;
+    end
+    if ($value$plusargs("test=%s", test) && test inside {"rate", "rate_single"}) begin
+      watchdog_cycles = RATE_WATCHDOG;
     end
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     wait (cycle > 0);

@@ -678,7 +678,16 @@ module txe_tb_host
             end
           end
           if (ready_tags.size() > 0) begin
-            tag = ready_tags[pick_random.below(ready_tags.size())];
+            if (knobs.beats_oldest_first) begin
+              tag = ready_tags[0];
+              foreach (ready_tags[i]) begin
+                if (tag_ready[ready_tags[i]] < tag_ready[tag]) begin
+                  tag = ready_tags[i];
+                end
+              end
+            end else begin
+              tag = ready_tags[pick_random.below(ready_tags.size())];
+            end
             if (!tag_sampled[tag]) begin
               sample_read(tag);
             end
