@@ -369,7 +369,8 @@ miss                                      figure against the limit              
 hand-off models against flat port timing  8 of 4,810 port slacks at SS apart by more than  F7 on E26
                                           10 ps, on four ``host_rdata_data`` bits
                                           (section 4)
-sustained rate, 4 or more packets a grant 1.564 cycles a packet, against 1.5               bench
+sustained rate, 4 or more packets a grant 1.630 to 1.681 cycles a packet at 32 tags,       make rate
+                                          against 1.5
 starting utilization                      55.88%, against 54 +/- 1                         F7 (floorplan)
 ========================================= ================================================ ==============
 

@@ -51,31 +51,48 @@ over 16 bits, and position p names ring slot p mod size.
 ==============
 
 The measured values in this section come from the testbench, run by
-``signoff run signoff/txe.toml --only lock,design,bench``, in which all twelve runs pass, and
-from the seed runs and traces of ``runs/rate_avail.rst``. The interrupt delay, the buffer limits
+``signoff run signoff/txe.toml --only lock,design,bench``, in which every run passes, from the
+long runs of ``make rate`` at 16, 32 and 48 tags and seeds 1 to 8 (``runs/rate_tags.rst``), and
+from the traces of ``runs/rate_avail.rst``. The interrupt delay, the buffer limits
 and the cost of idle transitions are not measured.
 
 2.1 Packet Rate
 ---------------
 
-A 400 Gb/s port carries at most 595.2 Mpps of minimum-size frames. The engine sustains one
+A 400 Gb/s port carries at most 595.2 Mpps of minimum-size frames. The target is one
 single-descriptor packet every 1.5 cycles, and 595.2 Mpps x 1.5 = 892.8 MHz sets the clock at
-893 MHz (1.120 ns). The figure holds when each grant carries four or more packets. A grant then
+893 MHz (1.120 ns). The target applies when each grant carries four or more packets. A grant then
 retires as a batch of at least four used elements, which costs at most three host writes (two
 element lines and the used index) in the six cycles of four packets.
 
-The figure assumes the traffic of the workload run: several busy queues, the driver at least 128
+The target assumes the traffic of the workload runs: several busy queues, the driver at least 128
 entries ahead of the engine, heads that are used in order so that each block of 16 descriptors
 serves 16 packets, and a host read latency of 750 ns x READS_IN_FLIGHT / 32.
 
-The workload run measures 1.564 cycles a packet, and 1.561 to 1.941 with seeds 1 to 8 (1.690
-on average). The figure is therefore an open miss (``runs/rate_avail.rst``). The avail cache
-still limits the rate. With 16 busy queues a read of 128 entries for each queue fills the 64
-segments with almost no margin. Reads ahead are then held back or dropped, which shortens the
-avail reads of the steady state (section 2.8). Seeds 4 and 7 are slower still. A trace of the
-run shows that in each of them the head stage once waits about 540 cycles for avail entries that
-were read late. The walker, whose runs have drained meanwhile, then waits a whole read latency
-for a descriptor slot.
+The engine does not reach the target, which is an open miss. The table below gives the rate
+that ``make rate`` measures over seeds 1 to 8 at the three accepted tag counts, with the host
+read latency scaled as section 2.2 gives (``runs/rate_tags.rst``). The run ``rate`` sends from
+16 queues of 1,024 entries with the driver 128 to 256 entries ahead, and takes the figure over
+30,000 packets after 6,000 of warm-up. The short workload run of the bench, 16 queues of 512
+entries with a window of about 1,750 packets, is given at 32 tags. Its seed 4 exceeds the run's
+own limit of 1.90 and fails.
+
+=================== ========================= ================== ==========================
+READS_IN_FLIGHT     run                       cycles a packet    mean
+=================== ========================= ================== ==========================
+16                  ``rate``                  1.581 to 1.604     1.588
+32                  ``rate``                  1.630 to 1.681     1.659
+48                  ``rate``                  1.933 to 1.952     1.946
+32                  ``workload`` (bench)      1.570 to 1.908     1.714, and 1.813 with the
+                                                                 bench's own seed
+=================== ========================= ================== ==========================
+
+The avail cache limits the rate. With 16 busy queues a read of 128 entries for each queue fills
+the 64 segments with almost no margin. Reads ahead are then held back or dropped, which shortens
+the avail reads of the steady state (section 2.8). In the slowest seeds of the short run a trace
+showed the head stage once waiting about 540 cycles for avail entries that were read late, and
+the walker, whose runs had drained meanwhile, then waiting a whole read latency for a descriptor
+slot (``runs/rate_avail.rst``).
 
 2.2 Reads in Flight
 -------------------
@@ -91,11 +108,14 @@ READS_IN_FLIGHT     packets in flight       latency covered        bench read la
 =================== ======================= ====================== ====================
 16                  228                     382 ns                 375 ns (335 cycles)
 32                  455                     765 ns                 750 ns (670 cycles)
-48                  683                     1,147 ns               1,125 ns (1,004 cycles)
+48                  683                     1,147 ns               1,125 ns (1,005 cycles)
 =================== ======================= ====================== ====================
 
-The latency that the rate holds through scales with the tag count, and the workload run scales its
-host read latency in the same way (section 2.1). At 32 tags the margin is 14.6 ns for each tag. A
+The workload runs scale their host read latency with the tag count in the same way (section 2.1).
+The rate does not scale with it above 32 tags. At 48 tags and 1,005 cycles the avail cache
+refuses most reads ahead, each run then reads its own avail entries, and the head stage waits a
+read latency for them. Only about 38 of the 48 tags are then busy, and the rate falls to 1.93 to
+1.95 cycles a packet (``runs/rate_tags.rst``, section 3). At 32 tags the margin is 14.6 ns for each tag. A
 tag must therefore not be held more than 13 cycles beyond the host latency, counting its last beat,
 the drain into the cache and the issue of the next read. Host read latency is counted from the edge
 at which the request is sampled to the edge at which its first beat is sampled.
@@ -135,8 +155,11 @@ crosses a 32-byte line, which is the case when used_addr mod 8 = 4. When used_ad
 element in four straddles two lines and needs a second line write, and the rate is 2.25 cycles a
 packet.
 
-The single run, with every used ring at used_addr mod 8 = 4, measures 13.586 cycles a packet, an
-open miss against 2.0 (``runs/closure_pass5.rst``). The run storage sets the bound. The head stage
+The long run ``rate_single`` of ``make rate``, eight queues of 1,024 entries with every used ring
+at used_addr mod 8 = 4, measures 14.102, 14.114 and 14.125 cycles a packet at 16, 32 and 48 tags,
+the same on every seed from 1 to 8 (``runs/rate_tags.rst``). The bench's shorter single run
+measures 12.568 to 13.677 over those seeds at 32 tags, and 13.587 with its own seed. The figure
+is an open miss against 2.0. The run storage sets the bound. The head stage
 requests a descriptor slot when the first run that needs it enters the walk FIFO, and at most 40
 runs stand between it and the walker (32 in the walk FIFO and 8 packets in the walker). At
 one packet a run and 2 cycles a packet they cover 80 of the 680 cycles of a descriptor read,

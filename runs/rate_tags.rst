@@ -70,7 +70,15 @@ of 1.90 and fails:
    [cycle 21254] CHECK FAILED: workload: 1.908 cycles a packet, worse than the recorded rate (limit 1.90)
 
 The signoff bench at this commit (``+verilator+seed+1`` alone) gives 1.813 for ``workload`` and
-13.587 for ``single``, not the 1.564 and 13.586 of earlier RTL.
+13.587 for ``single``, not the 1.564 and 13.586 of the RTL of 291aa5b. The change comes from the
+hold of af17d99 alone. The run of one queue that was claimed before its read-back now passes the
+walker instead of waiting 780 ns in the hold, and the short window of ``workload`` interleaves
+differently from then on.
+
+The same testbench with the RTL of 291aa5b, before the fixes, and of 0c62026 gives the figures
+of the table for ``rate`` with seeds 1 and 2 at 32 and 48 tags (1.642, 1.665, 1.952 and 1.952),
+so the fixes leave the long run unchanged. Seed 4 of ``workload`` also fails on 291aa5b, with
+1.941.
 
 3. Forty-eight Tags
 -------------------
