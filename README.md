@@ -144,6 +144,7 @@ targets are listed in the table below.
 | command | what it does |
 |---|---|
 | `make test` | the CI target, called by `.ci/run`, which runs the model tests, `signoff run signoff/txe.toml --only lock,design,bench,coverage,mutants`, then the flow through global placement with `signoff --early` and the floorplan check |
+| `make rate` | the long rate runs `rate` and `rate_single` at 16, 32 and 48 fetch tags and the bench's `workload` and `single` runs at 32, each over seeds 1 to 8, outside CI; it writes `build/rate/rate.txt` and fails if a run fails or gives no figure (5 min 13 s on four cores, `runs/rate_tags.rst`) |
 | `make model` | the three Murphi models (messages, pipeline, slots) and their 13 broken variants, outside CI (6 min 37 s at commit 1d8488b, `doc/protocol_models.rst`, section 5) |
 | `make synth floorplan place` | the flow through detailed placement into `build/flow/` |
 | `make cts grt drt route gds` | clock tree and repair, global routing and repair, detailed routing to the router's end (`5_route.odb`), clock leaf splits (`5_leaves.odb`), repair on extracted parasitics with a new route of the whole block (`5_repair.odb`), threshold-voltage swaps that keep all wires (`5_vt.odb`), fill (`6_final.odb`), and the GDS |
