@@ -374,9 +374,9 @@ module txe_tb;
              packets_total, WORKLOAD_WARMUP, window_end - 1, knobs.read_latency, reads_total, writes_total, msix_total);
     $display("FIGURE cycles_per_packet %.3f", figure);
 
-    // The goal of 1.5 is judged at sign-off. The run fails only when the rate
-    // falls well behind the 1.78 to 1.84 cycles a packet of seeds 1 to 8, as
-    // it does when prefetches are lost and the walker reads its own blocks.
+    // The goal of 1.5 is judged at sign-off. The run fails when the rate falls
+    // behind 1.90, as it does when prefetches are lost and the walker reads
+    // its own blocks. Seeds 1 to 8 give 1.570 to 1.908, and seed 4 fails.
     if (figure > WORKLOAD_LIMIT) begin
       fail($sformatf("workload: %.3f cycles a packet, worse than the recorded rate (limit %.2f)", figure, WORKLOAD_LIMIT));
     end
@@ -1885,6 +1885,637 @@ module txe_tb;
   endtask
 
   // ===========================================================================
+  // Silent queues and packet starts
+  // ===========================================================================
+
+  // A queue whose disable has been answered must stay silent from the cycle
+  // in which the response is seen on ring_out until its next ENABLE write.
+  // The ports are watched here directly, beside the checks of the models.
+  longint silent_since [QUEUES];
+  bit     silent_broken [QUEUES];
+  string  silent_reason [QUEUES];
+
+  // Packet starts of the watched queues by position, with the cycle in which
+  // each was first offered and how long tx_cmd had been idle before it
+  bit     start_watch [QUEUES];
+  int     starts_seen [QUEUES];
+  longint start_offered [longint];
+  longint start_idle [longint];
+  longint last_taken_cycle;
+  longint offered_cycle;
+  bit     offer_open;
+
+  initial begin
+    for (int q = 0; q < QUEUES; q++) begin
+      silent_since[q]  = -1;
+      silent_broken[q] = 0;
+      start_watch[q]   = 0;
+      starts_seen[q]   = 0;
+    end
+    last_taken_cycle = 0;
+    offered_cycle    = 0;
+    offer_open       = 0;
+  end
+
+  // The first breach of each silent window is reported.
+  function automatic void break_silence(int q, string what);
+    if (q < 0 || q >= QUEUES || silent_since[q] < 0 || cycle < silent_since[q] || silent_broken[q]) begin
+      return;
+    end
+    silent_broken[q] = 1;
+    fail($sformatf("queue %0d: %s %0d cycles after %s", q, what, cycle - silent_since[q], silent_reason[q]));
+  endfunction
+
+  always @(posedge clk) begin
+    int     q;
+    int     tag;
+    longint key;
+
+    if (!rst_n) begin
+      offer_open = 0;
+    end else begin
+
+      // Commands
+      if (tx_cmd_valid) begin
+        q = int'(tx_cmd_data[31:23]);
+        break_silence(q, $sformatf("command %h offered", tx_cmd_data));
+        if (!offer_open) begin
+          offer_open    = 1;
+          offered_cycle = cycle;
+        end
+        if (tx_cmd_ready) begin
+          if (tx_cmd_data[12] && start_watch[q]) begin
+            key = packet_key(q, 16'(starts_seen[q]));
+            start_offered[key] = offered_cycle;
+            start_idle[key]    = offered_cycle - last_taken_cycle;
+            starts_seen[q]++;
+          end
+          last_taken_cycle = cycle;
+          offer_open       = 0;
+        end
+      end
+
+      // Host accesses
+      if (host_rreq_valid) begin
+        break_silence(queue_of_address(host_rreq_addr),
+                      $sformatf("read at %h length %0d tag %0d", host_rreq_addr, host_rreq_len, host_rreq_tag));
+      end
+      if (host_wr_valid) begin
+        break_silence(queue_of_address(host_wr_addr), $sformatf("write at %h strobe %h", host_wr_addr, host_wr_strb));
+      end
+
+      // Completions and MSI-X
+      if (tx_cpl_valid && tx_cpl_ready) begin
+        tag = int'(tx_cpl_data[24:16]);
+        if (tag_busy[tag]) begin
+          break_silence(int'(tag_packet[tag] >> 16), $sformatf("completion of tag %0d taken", tag));
+        end
+      end
+      if (tx_msix_valid) begin
+        for (int v = 0; v < QUEUES; v++) begin
+          if (silent_since[v] >= 0 && queues[v].vector == tx_msix_vector) begin
+            break_silence(v, $sformatf("MSI-X request with vector %0d offered", tx_msix_vector));
+          end
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // disable
+  // ===========================================================================
+
+  localparam int DISABLE_ROUNDS = 150;
+  localparam int STALL_CLAIMS   = 300;
+  localparam int STALL_BEFORE   = 800;
+  localparam int STALL_AFTER    = 600;
+  localparam int CLAIM_WAIT     = 150;
+  localparam int STREAM_CYCLES  = 150;
+  localparam int PROGRESS_LIMIT = 2000;
+
+  // A claim that is cancelled while an update of another queue waits at the
+  // run state is the hazard, so doorbells of the other queues are repeated
+  // at the visible avail index while a disable takes effect.
+  bit     doorbell_stream_on;
+  int     doorbell_stream_queues [$];
+  int     doorbell_stream_next;
+  longint disable_answered;
+
+  initial begin
+    doorbell_stream_on   = 0;
+    doorbell_stream_next = 0;
+    disable_answered     = -1;
+  end
+
+  always @(posedge clk) begin
+    int q;
+    if (rst_n && doorbell_stream_on && doorbell_stream_queues.size() > 0 && doorbell_fifo.size() < 2) begin
+      q = doorbell_stream_queues[doorbell_stream_next % doorbell_stream_queues.size()];
+      doorbell_stream_next++;
+      if (queues[q].enabled) begin
+        ring_doorbell(q, host_memory::read16(queues[q].avail_addr + 2));
+      end
+    end
+  end
+
+  // Every packet below K must go out, so tx_cmd may not stay idle for long
+  // while the watched queues have known entries left to send.
+  bit     progress_on;
+  bit     progress_failed;
+  longint progress_since;
+  int     progress_queues [$];
+
+  initial begin
+    progress_on     = 0;
+    progress_failed = 0;
+  end
+
+  always @(posedge clk) begin
+    string waiting;
+    if (rst_n && progress_on && !progress_failed && knobs.cmd_ready_pct > 0 &&
+        cycle - last_taken_cycle > PROGRESS_LIMIT && cycle - progress_since > PROGRESS_LIMIT) begin
+      waiting = "";
+      foreach (progress_queues[i]) begin
+        if (queues[progress_queues[i]].enabled &&
+            queues[progress_queues[i]].cmd_pos != queues[progress_queues[i]].known) begin
+          waiting = {waiting, $sformatf(" %0d (%0d unsent)", progress_queues[i],
+                                        ahead(queues[progress_queues[i]].known, queues[progress_queues[i]].cmd_pos))};
+        end
+      end
+      if (waiting != "") begin
+        progress_failed = 1;
+        fail($sformatf("no command for %0d cycles while queues%s have known entries", PROGRESS_LIMIT, waiting));
+      end
+    end
+  end
+
+  // ENABLE = 0, with the response taken in the clk cycle in which it is seen.
+  // A queue that can get no grant before the write takes effect is silent
+  // from the write on, and any other from the response.
+  task automatic disable_silent(int q, bit from_write = 0, int timeout = 20000);
+    ring_response_t response;
+    longint         start;
+
+    ring_requests.push_back('{write: 1, node: NODE_ID, address: REG_ENABLE, data: 0, second_while_busy: 0});
+    start = cycle;
+    silent_broken[q] = 0;
+    if (from_write) begin
+      silent_since[q]  = cycle;
+      silent_reason[q] = "its disable was written while its claim waited for run credits";
+    end
+    while (ring_responses.size() == 0) begin
+      @(cycle);
+      if (cycle - start > timeout) begin
+        fail($sformatf("queue %0d: disable not answered within %0d cycles", q, timeout));
+        return;
+      end
+    end
+    disable_answered = cycle;
+    if (!from_write) begin
+      silent_since[q]  = cycle;
+      silent_reason[q] = "its disable was answered";
+    end
+    response = ring_responses.pop_front();
+    if (response.kind != KIND_OK) begin
+      fail($sformatf("queue %0d: disable answered with kind %0d", q, response.kind));
+    end
+    if (!queue_quiet(q)) begin
+      fail($sformatf("queue %0d: disable answered before the queue was quiet: %s", q, quiet_reason(q)));
+    end
+    queues[q].enabled = 0;
+  endtask
+
+  function automatic bit doorbell_waiting(int q);
+    foreach (doorbell_fifo[i]) begin
+      if (doorbell_fifo[i].q == q) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A doorbell of the old rings that reached the engine after the enable
+  // would move K on the new ones, so the enable waits for it to leave.
+  task automatic reopen_queue(int q);
+    longint start;
+    start = cycle;
+    while (doorbell_waiting(q)) begin
+      @(cycle);
+      if (cycle - start > 2000) begin
+        fail($sformatf("queue %0d: doorbell not taken before the enable", q));
+        break;
+      end
+    end
+    bench::reg_write(REG_QUEUE_SELECT, q);
+    bench::fresh_rings(q);
+    silent_since[q]   = -1;
+    queues[q].enabled = 1;
+    bench::reg_write(REG_ENABLE, 1);
+  endtask
+
+  // One entry and a doorbell. The claim that takes it makes the queue idle,
+  // and its avail_event write shows that the claim has been made.
+  task automatic claim_one(input int q, output bit claimed);
+    longint start;
+    publish_chain(q, 1);
+    void'(publish_batch(q, 0));
+    ring_doorbell(q, queues[q].avail_idx);
+    claimed = 0;
+    start = cycle;
+    while (cycle - start < CLAIM_WAIT) begin
+      @(cycle);
+      if (host_memory::read16(avail_event_address(q)) == queues[q].avail_idx) begin
+        claimed = 1;
+        return;
+      end
+    end
+  endtask
+
+  // Claim waiting for run credits
+  //
+  // The east side takes no command, so every run stays in the front end. The
+  // first pass claims single entries of the other queues in turn until a
+  // claim waits, which gives the number of runs the front end holds. After a
+  // drain the second pass claims exactly that many, so that the target's
+  // claim is the one that waits when its disable is written. No credit comes
+  // back while the east side is stalled, so the target must get no grant at
+  // all, and it is silent from the write on. The answer itself may wait for
+  // the stalled packets, whose completion entries were allocated before it.
+  task automatic disable_with_east_stalled(int target, int others[$]);
+    int        capacity;
+    int        reads;
+    bit        claimed;
+    bit [15:0] published;
+    longint    stalled;
+    longint    start;
+
+    stop_traffic();
+    foreach (active_queues[i]) begin
+      queues[active_queues[i]].budget = 0;
+    end
+    bench::wait_drained(40000, "before the stalled east side");
+
+    // first pass
+    knobs.cmd_ready_pct = 0;
+    bench::wait_cycles(4);
+    capacity = 0;
+    claimed  = 1;
+    while (claimed && capacity < STALL_CLAIMS) begin
+      claim_one(others[capacity % others.size()], claimed);
+      if (claimed) begin
+        capacity++;
+      end
+    end
+    if (claimed) begin
+      fail($sformatf("stalled east side: %0d runs claimed while tx_cmd_ready was low and none waited", capacity));
+    end
+    $display("disable: the front end holds %0d runs while tx_cmd_ready is low", capacity);
+    knobs.cmd_ready_pct = 100;
+    bench::wait_drained(40000, "first pass of the stalled east side");
+
+    // second pass
+    knobs.cmd_ready_pct = 0;
+    bench::wait_cycles(4);
+    stalled = cycle;
+    for (int i = 0; i < capacity; i++) begin
+      claim_one(others[i % others.size()], claimed);
+      if (!claimed) begin
+        fail($sformatf("stalled east side: claim %0d of %0d waited in the second pass", i + 1, capacity));
+        break;
+      end
+    end
+
+    // target pending behind the full front end
+    reads = queues[target].avail_reads + queues[target].desc_reads;
+    publish_chain(target, 1);
+    publish_chain(target, 2);
+    void'(publish_batch(target, 0));
+    ring_doorbell(target, queues[target].avail_idx);
+    published = queues[target].avail_idx;
+    start = cycle;
+    while (queues[target].doorbell_cycle < start) begin
+      @(cycle);
+      if (cycle - start > 2000) begin
+        fail($sformatf("queue %0d: doorbell not taken", target));
+        break;
+      end
+    end
+    bench::reg_write(REG_QUEUE_SELECT, target);
+    while (cycle - stalled < STALL_BEFORE) begin
+      @(cycle);
+    end
+    if (host_memory::read16(avail_event_address(target)) == published ||
+        queues[target].avail_reads + queues[target].desc_reads != reads) begin
+      fail($sformatf("stalled east side: queue %0d was claimed, so its claim did not wait for run credits", target));
+    end
+
+    // disable with updates of the other queues waiting
+    fork
+      disable_silent(target, 1);
+      begin
+        start = cycle;
+        doorbell_stream_on = 1;
+        bench::wait_cycles(STREAM_CYCLES);
+        doorbell_stream_on = 0;
+        while (disable_answered < start && cycle - start < STALL_AFTER) begin
+          @(cycle);
+        end
+        if (disable_answered >= start) begin
+          $display("disable: queue %0d answered %0d cycles after its disable, tx_cmd_ready low for %0d cycles",
+                   target, disable_answered - start, cycle - stalled);
+        end else begin
+          $display("disable: queue %0d not answered within %0d cycles of its disable, tx_cmd_ready released after %0d cycles",
+                   target, STALL_AFTER, cycle - stalled);
+        end
+        knobs.cmd_ready_pct = 100;
+      end
+    join
+    bench::wait_drained(40000, "east side released after the disable");
+    reopen_queue(target);
+  endtask
+
+  // Six light queues carry traffic while a seventh, the target, is disabled
+  // and enabled again every 100 to 450 cycles. Before each disable the target
+  // gets a few entries and a doorbell, with doorbells of the other queues
+  // streaming, so that its claim often meets the disable. Commands, used
+  // elements and final indices of the six are checked by the scoreboard, the
+  // target by its silent windows.
+  task automatic run_disable();
+    int           q;
+    int           target;
+    int           others[$];
+    int           count;
+    int           rounds;
+    int           cancelled;
+    bit [15:0]    sent;
+    longint       start;
+    random_stream round_random;
+
+    round_random = new("disable rounds");
+    for (int i = 0; i < 6; i++) begin
+      q = spread_queue(i + 170);
+      bench::setup_queue(q, (i < 3) ? 64 : 128, ALLOC_IN_ORDER, USED_EVENT_RANDOM, 1, 2, 1);
+      queues[q].budget = 100000;
+      active_queues.push_back(q);
+      others.push_back(q);
+    end
+    target = spread_queue(176);
+    bench::setup_queue(target, 64, ALLOC_IN_ORDER, USED_EVENT_EVERY, 1, 2);
+    active_queues.push_back(target);
+    doorbell_stream_queues = others;
+    progress_queues        = others;
+    publish_pct = 1;
+    start_traffic();
+
+    cancelled      = 0;
+    rounds         = 0;
+    progress_since = cycle;
+    progress_on    = 1;
+    while (rounds < DISABLE_ROUNDS && !progress_failed) begin
+      rounds++;
+      bench::wait_cycles(round_random.between(100, 450));
+
+      // entries and a doorbell behind a stream of other doorbells
+      count = round_random.between(1, 6);
+      for (int i = 0; i < count; i++) begin
+        publish_chain(target, round_random.between(1, 2));
+      end
+      void'(publish_batch(target, 0));
+      doorbell_stream_on = 1;
+      bench::wait_cycles(4);
+      ring_doorbell(target, queues[target].avail_idx);
+      start = cycle;
+      while (queues[target].doorbell_cycle < start) begin
+        @(cycle);
+        if (cycle - start > 2000) begin
+          fail($sformatf("queue %0d: doorbell not taken", target));
+          break;
+        end
+      end
+
+      sent = queues[target].cmd_pos;
+      fork
+        disable_silent(target);
+        begin
+          bench::wait_cycles(STREAM_CYCLES);
+          doorbell_stream_on = 0;
+        end
+      join
+      if (queues[target].cmd_pos == sent) begin
+        cancelled++;
+      end
+      bench::wait_cycles(round_random.between(20, 200));
+      reopen_queue(target);
+    end
+    progress_on = 0;
+    $display("disable: %0d disables of queue %0d, %0d with none of its new packets sent, %0d packets of the other queues",
+             rounds, target, cancelled, packets_total);
+
+    // A stopped engine would only run into the timeouts of the drains below.
+    if (progress_failed) begin
+      return;
+    end
+    disable_with_east_stalled(target, others);
+    bench::wait_drained(40000, "disable");
+  endtask
+
+  // ===========================================================================
+  // hold
+  // ===========================================================================
+
+  localparam int HOLD_ROUNDS  = 8;
+  localparam int HOLD_BACKLOG = 40;
+  localparam int WALKER_IDLE  = 40;
+  localparam int HIT_LIMIT    = 12;
+
+  // Packet start on a watched queue: offered cycle and idle time before it
+  function automatic bit start_seen(int q, bit [15:0] position, output longint offered, output int idle);
+    longint key;
+    key = packet_key(q, position);
+    offered = -1;
+    idle    = -1;
+    if (!start_offered.exists(key)) begin
+      return 0;
+    end
+    offered = start_offered[key];
+    idle    = int'(start_idle[key]);
+    return 1;
+  endfunction
+
+  // Read-back race
+  //
+  // The backlog queue keeps the walker busy with 40 packets while the east
+  // side takes one command in four. The held queue then gets two packets and
+  // a doorbell, and its claim takes both, so the engine writes avail_event.
+  // Two more entries are made visible when that write is accepted, with no
+  // doorbell, and the read-back finds them and holds the queue. Only those
+  // two are held. The first run must leave as soon as the walker reaches it,
+  // the other queue, kicked during the hold, must not wait for it, and a
+  // doorbell then releases the held run within the hit latency.
+  task automatic run_hold();
+    int           backlog;
+    int           held;
+    int           other;
+    bit [15:0]    first;
+    bit [15:0]    other_first;
+    bit [15:0]    backlog_end;
+    longint       round_start;
+    longint       moved;
+    longint       start;
+    longint       offered;
+    longint       other_offered;
+    int           idle;
+    int           other_idle;
+    int           latency;
+    int           idle_max;
+    int           latency_max;
+    random_stream round_random;
+
+    round_random = new("hold rounds");
+    knobs.read_latency  = 6;
+    knobs.read_jitter   = 0;
+    knobs.ack_delay_min = 4;
+    knobs.ack_delay_max = 4;
+    backlog = spread_queue(180);
+    held    = spread_queue(181);
+    other   = spread_queue(182);
+    bench::setup_queue(backlog, 256, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
+    bench::setup_queue(held, 256, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
+    bench::setup_queue(other, 256, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
+    active_queues.push_back(backlog);
+    active_queues.push_back(held);
+    active_queues.push_back(other);
+    start_watch[held]  = 1;
+    start_watch[other] = 1;
+    idle_max    = 0;
+    latency_max = 0;
+
+    for (int round = 0; round < HOLD_ROUNDS; round++) begin
+      round_start = cycle;
+      first       = queues[held].cmd_pos;
+      other_first = queues[other].cmd_pos;
+      knobs.cmd_ready_pct = 25;
+
+      // backlog
+      for (int i = 0; i < HOLD_BACKLOG; i++) begin
+        publish_chain(backlog, 1);
+      end
+      void'(publish_batch(backlog, 0));
+      ring_doorbell(backlog, queues[backlog].avail_idx);
+      backlog_end = queues[backlog].avail_idx;
+      start = cycle;
+      while (queues[backlog].cmd_pos == backlog_end - 16'(HOLD_BACKLOG)) begin
+        @(cycle);
+        if (cycle - start > 2000) begin
+          fail($sformatf("hold round %0d: queue %0d sent nothing", round, backlog));
+          break;
+        end
+      end
+      bench::wait_cycles(round_random.between(0, 8));
+
+      // Two packets claimed at once, and two more made visible during the
+      // avail_event write. The held entries take heads from a block of their
+      // own. With heads in the block of the first run, whose slot serves only
+      // positions below the read-back, the walker reads that block again
+      // after the release and the first held command follows the doorbell by
+      // 33 cycles.
+      publish_packet(held, 1, '{(32 * round) % 256});
+      publish_packet(held, 1, '{(32 * round + 1) % 256});
+      void'(publish_batch(held, 0));
+      ring_doorbell(held, queues[held].avail_idx);
+      publish_packet(held, 1, '{(32 * round + 16) % 256});
+      publish_packet(held, 1, '{(32 * round + 17) % 256});
+      hook_publish_mode[held]    = 0;
+      hook_publish_trigger[held] = 1;
+
+      start = cycle;
+      while (queues[held].readback_moved_cycle < round_start) begin
+        @(cycle);
+        if (cycle - start > 2000) begin
+          fail($sformatf("hold round %0d: no read-back moved the known index of queue %0d", round, held));
+          return;
+        end
+      end
+      moved = queues[held].readback_moved_cycle;
+      if (queues[held].held_position != first + 16'd2 || queues[held].known != first + 16'd4) begin
+        fail($sformatf("hold round %0d: read-back moved K of queue %0d from %0d to %0d, expected %0d to %0d",
+                       round, held, queues[held].held_position, queues[held].known, first + 16'd2, first + 16'd4));
+      end
+      if (queues[held].cmd_pos != first || queues[backlog].cmd_pos == backlog_end) begin
+        fail($sformatf("hold round %0d: at the read-back queue %0d had sent %0d of 2 packets and queue %0d %0d of %0d, so the first run was not behind the backlog",
+                       round, held, ahead(queues[held].cmd_pos, first), backlog,
+                       HOLD_BACKLOG - ahead(backlog_end, queues[backlog].cmd_pos), HOLD_BACKLOG));
+      end
+
+      // another queue during the hold
+      publish_chain(other, 1);
+      publish_chain(other, 1);
+      void'(publish_batch(other, 0));
+      ring_doorbell(other, queues[other].avail_idx);
+
+      // The releasing doorbell must come while the hold still runs, so the
+      // wait for the other queue ends 64 cycles before HOLD_CYCLES.
+      while (queues[other].cmd_pos != other_first + 16'd2 && cycle < moved + HOLD_CYCLES - 64) begin
+        @(cycle);
+      end
+      knobs.cmd_ready_pct = 100;
+      bench::wait_cycles(4);
+      if (queues[held].cmd_pos != first + 16'd2) begin
+        fail($sformatf("hold round %0d: queue %0d sent %0d of the 2 packets claimed before the read-back within %0d cycles of it",
+                       round, held, ahead(queues[held].cmd_pos, first), cycle - moved));
+      end
+      if (queues[other].cmd_pos != other_first + 16'd2) begin
+        fail($sformatf("hold round %0d: queue %0d sent %0d of 2 packets within %0d cycles of the read-back of queue %0d, so the hold delayed it",
+                       round, other, ahead(queues[other].cmd_pos, other_first), cycle - moved, held));
+      end
+      if (queues[held].held_issue_cycle >= 0) begin
+        fail($sformatf("hold round %0d: queue %0d held run issued %0d cycles after the read-back with no doorbell",
+                       round, held, queues[held].held_issue_cycle - moved));
+      end
+
+      // releasing doorbell
+      start = cycle;
+      ring_doorbell(held, queues[held].avail_idx);
+      while (!(queues[held].doorbell_cycle >= start && queues[held].held_issue_cycle > queues[held].doorbell_cycle)) begin
+        @(cycle);
+        if (cycle - start > 2000) begin
+          fail($sformatf("hold round %0d: queue %0d held run not issued after its doorbell", round, held));
+          break;
+        end
+      end
+      latency = int'(queues[held].held_issue_cycle - queues[held].doorbell_cycle);
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+      if (latency > HIT_LIMIT) begin
+        fail($sformatf("hold round %0d: queue %0d held run offered %0d cycles after the releasing doorbell, limit %0d",
+                       round, held, latency, HIT_LIMIT));
+      end
+
+      // Walker idle before the first run. The other queue's run is fetched
+      // only after the read-back, so its start is judged by the hold alone.
+      if (!start_seen(held, first, offered, idle)) begin
+        fail($sformatf("hold round %0d: queue %0d position %0d never started", round, held, first));
+      end else begin
+        if (idle > idle_max) begin
+          idle_max = idle;
+        end
+        if (idle > WALKER_IDLE) begin
+          fail($sformatf("hold round %0d: queue %0d position %0d, claimed before the read-back, offered %0d cycles after it with tx_cmd idle for %0d cycles, limit %0d",
+                         round, held, first, offered - moved, idle, WALKER_IDLE));
+        end
+        $display("hold round %0d: queue %0d first run offered %0d cycles after the read-back with tx_cmd idle %0d cycles before it, queue %0d %s",
+                 round, held, offered - moved, idle, other,
+                 start_seen(other, other_first, other_offered, other_idle) ?
+                   $sformatf("%0d cycles after it", other_offered - moved) : "not yet sent");
+      end
+      bench::wait_drained(20000, $sformatf("hold round %0d", round));
+    end
+    $display("hold: %0d rounds, tx_cmd idle at most %0d cycles before a first run, held runs offered at most %0d cycles after their doorbell",
+             HOLD_ROUNDS, idle_max, latency_max);
+  endtask
+
+  // ===========================================================================
   // Run selection
   // ===========================================================================
 
@@ -1926,6 +2557,8 @@ module txe_tb;
       "reset":        run_reset();
       "ring":         run_ring();
       "readback":     run_readback();
+      "disable":      run_disable();
+      "hold":         run_hold();
       default:        fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
@@ -1937,8 +2570,8 @@ module txe_tb;
 
   longint watchdog_cycles;
 
-  // The wrap in run sizes needs about 140,000 cycles, every other run of the
-  // signoff bench less than 50,000.
+  // The wrap in run sizes needs about 140,000 cycles and run disable about
+  // 150,000, every other run of the signoff bench less than 50,000.
   initial begin
     string test;
     watchdog_cycles = 100000;
@@ -1947,6 +2580,9 @@ module txe_tb;
     end
     if ($value$plusargs("test=%s", test) && test inside {"rate", "rate_single"}) begin
       watchdog_cycles = RATE_WATCHDOG;
+    end
+    if (test == "disable") begin
+      watchdog_cycles = 300000;
     end
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     wait (cycle > 0);
