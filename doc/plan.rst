@@ -1101,7 +1101,8 @@ is far below 80 ps, and their fast-corner clock to output is about 35 ps.
 
 A Python reference model (``model/txe_model.py``) holds the rules of sections 4.1 to 4.8 and
 decides the expected outcomes. The self-checking testbench ``txe_tb`` is written from this
-specification and runs once for each of the runs in the table below.
+specification and runs once for each of the runs in the table below. The signoff bench runs all
+of them but ``rate`` and ``rate_single``.
 
 ================ ==========================================================================
 run              content
@@ -1130,6 +1131,16 @@ ring             every register, errors, forwarding, a second access while busy,
                  while an MSI-X request waits, commits across one queue group
 readback         late doorbells after a read-back (rule C1), the hold (rule C5), four holds
                  at once
+disable          one queue disabled and enabled again 150 times, each while it has new
+                 entries and a doorbell and six other queues stream doorbells, and once
+                 while the east side stalls; the queue is silent after each OK response,
+                 and every other queue's packets carry their published descriptors
+hold             the read-back race behind a backlog of another queue: the run claimed
+                 before the read-back leaves as the walker reaches it, a third queue is
+                 not delayed, and the doorbell releases the held run
+rate,            long runs of ``make rate`` outside the signoff bench (section 2.1):
+rate_single      16 queues of 1,024 entries, and eight with RUN_LIMIT = 1, each over
+                 30,000 packets after 6,000 of warm-up
 ================ ==========================================================================
 
 The sizes run reaches the 16-bit index wrap only through traffic. Each enable sets the indices to 0,
