@@ -15,8 +15,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=event", "+test=reuse", "+test=single", "+test=setup",
-                 "+test=sizes", "+test=chains", "+test=backpressure", "+test=reset", "+test=ring", "+test=readback",
-                 "+test=disable", "+test=hold"]
+                 "+test=sizes", "+test=chains", "+test=backpressure", "+test=reset", "+test=ring", "+test=readback"]
   },
   "spec": "doc/plan.rst",
   "model": "model/txe_model.py",

@@ -164,8 +164,8 @@ design rules C1 to C6 of the specification.
      - The disable also waits for all queued or unacknowledged host writes, pending event test,
        avail-index read and waiting MSI-X request of the queue. A claim of the queue that waits
        for credits when the disable starts is cancelled and never reaches the run state.
-     - ``+test=setup`` and ``+test=disable`` pass. ``+test=disable`` fails on the RTL of 291aa5b,
-       where a cancelled claim was still executed when an update waited beside it.
+     - ``+test=setup`` passes. Its disables under traffic fail on the RTL of 291aa5b, where a
+       cancelled claim was still executed when an update waited beside it.
    * - C4
      - A slot read at K_slot = 16 for positions 0 to 15 hits again when the 16-bit position 3
        comes round after 65,536 packets, and sends a descriptor from the previous wrap.
@@ -221,9 +221,9 @@ fix is given, the specification states it.
      - A held run is set aside in the hold table, and runs of other queues pass it. Later runs of
        the held queue wait behind it. Only a run from P at the read-back upwards is held, so the
        run claimed before the read-back passes the walker input.
-     - ``+test=readback``, ``+test=hold`` and ``+test=workload`` pass. ``+test=hold`` fails on the
-       RTL of 291aa5b, where the run claimed before the read-back was held for HOLD_CYCLES and
-       stopped the walker.
+     - ``+test=readback`` and ``+test=workload`` pass. The read-back race of ``+test=readback``
+       fails on the RTL of 291aa5b, where the run claimed before the read-back was held for
+       HOLD_CYCLES and stopped the walker.
    * - S3
      - A release that waits for the doorbell's UPDATE_KNOWN response (two cycles) before the
        walker starts makes the hit path 13 cycles.

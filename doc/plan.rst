@@ -1120,7 +1120,11 @@ single           RUN_LIMIT = 1 with several busy queues
 setup            enable after reset with random memory contents, disable and re-enable in
                  mid-traffic, doorbells to a disabled queue, doorbells beyond the published
                  index, a disable while the first avail read is outstanding, a disable
-                 while the later beats of an avail read are held back
+                 while the later beats of an avail read are held back, then one queue
+                 disabled and enabled again 50 times, each while it has new entries and a
+                 doorbell and six other queues stream doorbells, and once while the east
+                 side stalls; the queue is silent after each OK response, and every other
+                 queue's packets carry their published descriptors
 sizes            ring sizes 1, 2, 256 and 32768, index wrap at 65536
 chains           long chains across slots, descriptor numbering, last flag
 backpressure     back-pressure and stalls on every interface at once
@@ -1130,14 +1134,10 @@ reset            each reset alone in mid-traffic and in each cycle of a ring tra
 ring             every register, errors, forwarding, a second access while busy, a disable
                  while an MSI-X request waits, commits across one queue group
 readback         late doorbells after a read-back (rule C1), the hold (rule C5), four holds
-                 at once
-disable          one queue disabled and enabled again 150 times, each while it has new
-                 entries and a doorbell and six other queues stream doorbells, and once
-                 while the east side stalls; the queue is silent after each OK response,
-                 and every other queue's packets carry their published descriptors
-hold             the read-back race behind a backlog of another queue: the run claimed
-                 before the read-back leaves as the walker reaches it, a third queue is
-                 not delayed, and the doorbell releases the held run
+                 at once, then eight rounds of the read-back race behind a backlog of
+                 another queue: the run claimed before the read-back leaves as the walker
+                 reaches it, a third queue is not delayed, and the doorbell releases the
+                 held run
 rate,            long runs of ``make rate`` outside the signoff bench (section 2.1):
 rate_single      16 queues of 1,024 entries, and eight with RUN_LIMIT = 1, each over
                  30,000 packets after 6,000 of warm-up

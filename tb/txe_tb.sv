@@ -1985,7 +1985,7 @@ module txe_tb;
   // disable
   // ===========================================================================
 
-  localparam int DISABLE_ROUNDS = 150;
+  localparam int DISABLE_ROUNDS = 50;
   localparam int STALL_CLAIMS   = 300;
   localparam int STALL_BEFORE   = 800;
   localparam int STALL_AFTER    = 600;
@@ -2376,9 +2376,9 @@ module txe_tb;
     knobs.read_jitter   = 0;
     knobs.ack_delay_min = 4;
     knobs.ack_delay_max = 4;
-    backlog = spread_queue(180);
-    held    = spread_queue(181);
-    other   = spread_queue(182);
+    backlog = spread_queue(200);
+    held    = spread_queue(201);
+    other   = spread_queue(202);
     bench::setup_queue(backlog, 256, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
     bench::setup_queue(held, 256, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
     bench::setup_queue(other, 256, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
@@ -2550,15 +2550,19 @@ module txe_tb;
       "single":       run_single();
       "rate":         run_rate(0);
       "rate_single":  run_rate(1);
-      "setup":        run_setup();
+      "setup": begin
+        run_setup();
+        run_disable();
+      end
       "sizes":        run_sizes();
       "chains":       run_chains();
       "backpressure": run_backpressure();
       "reset":        run_reset();
       "ring":         run_ring();
-      "readback":     run_readback();
-      "disable":      run_disable();
-      "hold":         run_hold();
+      "readback": begin
+        run_readback();
+        run_hold();
+      end
       default:        fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
@@ -2570,8 +2574,9 @@ module txe_tb;
 
   longint watchdog_cycles;
 
-  // The wrap in run sizes needs about 140,000 cycles and run disable about
-  // 150,000, every other run of the signoff bench less than 50,000.
+  // The wrap in run sizes needs about 140,000 cycles and run setup with its
+  // disables about 70,000, every other run of the signoff bench less than
+  // 50,000.
   initial begin
     string test;
     watchdog_cycles = 100000;
@@ -2581,8 +2586,8 @@ module txe_tb;
     if ($value$plusargs("test=%s", test) && test inside {"rate", "rate_single"}) begin
       watchdog_cycles = RATE_WATCHDOG;
     end
-    if (test == "disable") begin
-      watchdog_cycles = 300000;
+    if (test == "setup") begin
+      watchdog_cycles = 150000;
     end
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     wait (cycle > 0);

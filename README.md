@@ -125,7 +125,7 @@ The folders of the repository are listed in the table below.
 |---|---|
 | `rtl/` | the RTL, one module per file, with the SRAM, clock-gate and synchroniser wrappers |
 | `macros/` | the simulation model of the 128x64 register file (the kit ships none that matches its LEF) |
-| `tb/` | the self-checking top-level testbench (fourteen runs in the signoff bench, and the long rate runs) |
+| `tb/` | the self-checking top-level testbench (twelve runs in the signoff bench, and the long rate runs) |
 | `model/` | the transaction-level reference model and its tests, with `gen_cases.py`, which writes the expected-value files in `tests/cases/` |
 | `protocol/` | the Murphi models of the split-ring protocol, the completion pipeline and the descriptor slots |
 | `flow/` | constraints by mode (`flow/sdc/`), ORFS synthesis settings and the project's Tcl stages |
