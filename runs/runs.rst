@@ -110,6 +110,10 @@ L17 R17, leaf step                 leaves    -31.7 ps  -0.134 ns -5.7 ps        
 E27 L17, repair, full route        repair    -4.2 ps   -0.008 ns +7.4 ps           0
 E28 E27, threshold-voltage swaps   vt swap   +6.0 ps   0.0 ns    +7.4 ps           0
 H1  E28, make handoff at b8e633c   hand-off
+P18 af17d99, fresh clone, make gds detailed  -48.1 ps  -0.139 ns -10.4 ps          not run              140,041
+P19 0c62026, fresh clone, make gds detailed  -101.5 ps -1.842 ns -8.7 ps           not run 36,920 (59%) 141,098
+C19 P19, tree and repair           cts       -24.0 ps  -0.053 ns +11.3 ps          not run
+G19 C19, repair                    grt       +18.1 ps  0.0 ns    +7.9 ps  0        not run
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -189,7 +193,9 @@ at 9ec1ad2 in a fresh clone with an empty build folder, the flow of the present 
 synthesis, with L17's timing from the repair's extraction before the repair
 (``input_buffers.rst``, section 4). H1 is ``make -j 6 handoff`` at b8e633c on E28's database
 into a folder of its own, whose model check passes with no port slack apart by more than 10 ps
-(section 4 there). F4 is ``make signoff``
+(section 4 there). P18 is ``make gds`` at af17d99 in a fresh clone, stopped in the tree stage,
+and P19, C19 and G19 are pass 10, ``make gds`` at 0c62026 in a fresh clone with an empty build
+folder (``design_fixes.rst``). F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing
 trials W1 to W15 on cuts of R10's placement, which are not flow runs and have no row, and the

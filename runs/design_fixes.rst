@@ -1,0 +1,118 @@
+Claim Cancel, Read-back Hold and Insertion with OCV (Pass 10)
+=============================================================
+
+Two faults of the RTL of 291aa5b were mended, each with a testbench check that fails before the
+mend and passes after it, and the clock insertion is now read with the constraints' 5% OCV.
+The block is laid out again from synthesis as pass 10, ``make gds`` at 0c62026 in a fresh
+clone with an empty build folder. A first placement at af17d99 (P18) was stopped, because its
+worst paths ran through the new cancel term into the run state's size lookup.
+
+1. Cancelled Claim
+------------------
+
+A claim that waits for credits is cancelled when its queue starts to be disabled
+(``claim_cancel``). The run-state port chose between a waiting update and the claim without
+looking at the cancel, so when an update waited and the claim had the turn, the port carried the
+cancelled claim with a valid taken from the update. The run state executed it, and the
+scheduler returned its run and idle credits as cancelled at the same time. The run reached the
+fetch unit after the quiesce had sampled the front end, so the OK response could leave before
+its commands, and the extra credit later pushed a claim into the full claim FIFO, which dropped
+it. The next run of that queue was then walked at the dropped claim's positions.
+
+In ``txe_scheduler`` the port is now valid for a claim only while it is not cancelled
+(``claim_live``). The choice between update and claim stays the plain one, so the cancel
+compare does not reach the port select, and an update that waits beside a cancelled claim goes
+one cycle later. A cancelled claim therefore never reaches the run state and returns its
+credits once. Group-stage bits that wait for credits also lose the bit of the queue being
+disabled, so that a claim cannot be loaded from bits taken before a disable once the disable
+has been answered.
+
+2. Hold of a Run Claimed Before the Read-back
+---------------------------------------------
+
+The walker set aside any run of a held queue. A run claimed before the read-back, such as the
+run whose claim made the queue idle, could then reach the walker input after the hold was set.
+It was parked, the read-back's own run then waited behind it at the walker input, and the
+walker stopped until HOLD_CYCLES had passed. The hold entry now records P as the read-back
+passed the run state (``hold_set_position``). A run of the held queue is set aside only if it
+starts at or above that P, so a run claimed before the read-back passes.
+
+3. Checks
+---------
+
+The disable check follows the other parts of run ``setup``: one queue is disabled and enabled
+again 50 times, each time with new entries and a doorbell while six other queues stream
+doorbells, and once while the east side stalls. The queue must be silent after each OK
+response, and the scoreboard checks every other queue's descriptors, avail order and used
+heads. The hold check follows run ``readback``: eight rounds of the read-back race behind a
+40-packet backlog of another queue with ``tx_cmd_ready`` high one cycle in four. The run claimed
+before the read-back must leave within 40 cycles of the previous command, a third queue must
+send within 192 cycles, and the held run must wait for its doorbell and leave within 12 cycles
+of it. The signoff bench takes twelve runs at most, so both checks joined existing runs.
+
+The table below gives ``signoff run signoff/txe.toml --only bench`` with the testbench of
+b63918b on the RTL before and after the mends.
+
+=========== ===================== ========================================================
+RTL         bench                 failing line
+=========== ===================== ========================================================
+291aa5b     14 of 16 items        setup: no command for 2000 cycles while queues 151 (13
+                                  unsent) ... 336 (15 unsent) have known entries;
+                                  readback: hold round 0: queue 274 sent 0 of the 2
+                                  packets claimed before the read-back within 196 cycles
+0c62026     16 of 16 items        none
+=========== ===================== ========================================================
+
+Standalone runs of the two checks, made while they were still runs of their own, with seeds 1 to
+16 all pass on af17d99, and on 291aa5b the hold check fails on every
+seed and the disable check within 8 to 18 disables on seeds 1 to 8.
+
+4. Insertion with OCV
+---------------------
+
+The specification's insertion limit of 350 ps stands at SS with 5% OCV. ``targets.py``,
+``clock_report.py``, the tree report of ``cts.tcl`` and the aim of ``route_vt.tcl`` read the
+arrivals with the derates removed, so the 333.4 ps of run F7 and the 338.0 ps of E28 were about
+350.1 and 354.9 ps with the SDC's late derate of 1.05. All four now keep the derates, and the
+threshold-voltage step aims the latest ``clk`` sink at 347 ps with them.
+
+5. Pass 10
+----------
+
+P18 is the placement of af17d99, which read -48.1 ps at SS (TNS -0.139 ns) against -13.5 ps for
+P17. Its worst paths ran from the selected queue (``queue_clear_queue``) through the cancel
+compare and ``choose_update`` into the 512-way size lookup to ``u_run_state.s1_size_log2``. It
+was stopped in the tree stage, and 0c62026 took the cancel off the port select.
+
+The table below gives the stages of pass 10 as they ended, from the flow's own reports.
+
+====== ========= ========= ========= ======== ======== ============================================
+run    stage     setup WNS setup TNS hold WNS overflow note
+====== ========= ========= ========= ======== ======== ============================================
+P18    placement -48.1 ps  -0.139 ns -10.4 ps          af17d99, stopped in the tree stage
+P19    placement -101.5 ps -1.842 ns -8.7 ps           141,098 cells, 29,907 flip-flops
+C19    tree      -24.0 ps  -0.053 ns +11.3 ps          insertion 322.7 ps with OCV, skew 57.5 ps,
+                                                       7,555 hold buffers (2.44%)
+G19    global    +18.1 ps  0.0 ns    +7.9 ps  0        1,764,564 um of global route
+====== ========= ========= ========= ======== ======== ============================================
+
+P19 misses the specification's limit of -56 ps after placement. Its worst path runs from the
+selected queue to the full flag of the fetch unit's avail job FIFO (``u_avail_jobs.full``)
+through a buffer and an inverter that drive 20 and 16 loads with 126 and 154 ps of slew, the
+estimate before the tree stage's repair. The tree stage and the global route repaired it, and
+G19 closes with 18.1 ps to spare.
+
+6. Weaknesses Found
+-------------------
+
+* When the held entries' heads share a descriptor block with the run claimed before the
+  read-back, the walker reads the block again after the release, and the first held command
+  comes 33 cycles after the doorbell, on both RTLs. The specification's hit latency of 12
+  cycles then is not met. The hold check places the held heads in a block of their own (11
+  cycles), so this case is not checked.
+* A doorbell in every cycle stops retirement of every queue on both RTLs, and a disable then
+  went unanswered for over 20,000 cycles. At one doorbell every two cycles the event test of a
+  disabled queue never ran. The disable check streams doorbells for 150 cycles at a time.
+* The clearing of kept group-stage bits has no check that fails without it. With the east side
+  stalled, the disable waits for the stalled packets' completions, and credits return before
+  the OK response on both RTLs.
