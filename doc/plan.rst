@@ -70,8 +70,8 @@ entries ahead of the engine, heads that are used in order so that each block of 
 serves 16 packets, and a host read latency of 750 ns x READS_IN_FLIGHT / 32.
 
 The engine does not reach the target, which is an open miss. The table below gives the rate
-that ``make rate`` measures over seeds 1 to 8 at the three accepted tag counts, with the host
-read latency scaled as section 2.2 gives (``runs/rate_tags.rst``). The run ``rate`` sends from
+that ``make rate`` at d077aab measures over seeds 1 to 8 at the three accepted tag counts, with
+the host read latency scaled as section 2.2 gives (``runs/rate_tags.rst``). The run ``rate`` sends from
 16 queues of 1,024 entries with the driver 128 to 256 entries ahead, and takes the figure over
 30,000 packets after 6,000 of warm-up. The short workload run of the bench, 16 queues of 512
 entries with a window of about 1,750 packets, is given at 32 tags. Its seed 4 exceeds the run's

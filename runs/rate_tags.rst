@@ -157,7 +157,10 @@ as the signoff bench.
    build/rate/48/obj/bench +verilator+seed+1 +seed=1 +test=rate +period_ns=1.12
    taskset -c 8-11 signoff run signoff/txe.toml --only design,bench -j 4 --out build/signoff/bench
 
-``make rate`` in an empty ``build/rate`` took 5 min 13 s, three builds included. A ``rate`` run
+``make rate`` in an empty ``build/rate`` took 5 min 13 s, three builds included. ``make rate`` at
+d077aab, with the RTL of 0c62026 and the checks of pass 10 in runs ``setup`` and ``readback``,
+gives every figure of section 2 again, to the last digit, and fails on seed 4 of ``workload``
+in the same way. A ``rate`` run
 takes 4 to 7 s and a ``rate_single`` run 20 to 30 s, the longer ones at 48 tags. ``signoff run ...
 --only design,bench`` passes design (14 of 14) and bench (16 of 16) with the changed testbench.
 

@@ -80,8 +80,8 @@ the typical-only SRAM views with a 10% derate and are estimates.
 | testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items) | run F7 (`make signoff` at 67315ca on E26) |
 | line and branch coverage | 90% | passes | run F7 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; survivors 21, 29, 90 and 97 | `make bench CORES=3` on the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1); passes in run F7 |
-| sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | miss, over seeds 1 to 8: 1.581 to 1.604 at 16 tags, 1.630 to 1.681 at 32, 1.933 to 1.952 at 48 (run rate); 1.570 to 1.908 at 32 in the bench's short run, whose seed 4 fails its limit of 1.90, and 1.813 with the bench's seed | `make rate` on the RTL of af17d99 (`runs/rate_tags.rst`); bench run workload |
-| rate with one packet a grant | 2 cycles a packet (specification) | miss: 14.102, 14.114 and 14.125 at 16, 32 and 48 tags on every seed (run rate_single); 12.568 to 13.677 at 32 in the bench's short run, 13.587 with its seed; the run storage bounds it near 6.7 (specification section 2.4) | `make rate` on the RTL of af17d99 (`runs/rate_tags.rst`); bench run single |
+| sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | miss, over seeds 1 to 8: 1.581 to 1.604 at 16 tags, 1.630 to 1.681 at 32, 1.933 to 1.952 at 48 (run rate); 1.570 to 1.908 at 32 in the bench's short run, whose seed 4 fails its limit of 1.90, and 1.813 with the bench's seed | `make rate` at d077aab (`runs/rate_tags.rst`); bench run workload |
+| rate with one packet a grant | 2 cycles a packet (specification) | miss: 14.102, 14.114 and 14.125 at 16, 32 and 48 tags on every seed (run rate_single); 12.568 to 13.677 at 32 in the bench's short run, 13.587 with its seed; the run storage bounds it near 6.7 (specification section 2.4) | `make rate` at d077aab (`runs/rate_tags.rst`); bench run single |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
 | cells (plan) | about 52,000 | 139,443 standard cells after placement, 29,843 flip-flops (far over) | run P14 (pass 8 placement) |
 | starting utilization | 54% | 55.88% in the outline held since freeze (pending) | floorplan targets of run F7 |
