@@ -12,32 +12,39 @@ ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
 ## 1. Status
 
-The block is **not signed off**. The latest layout judged by sign-off is pass 8 (E26). It holds the present RTL,
-placed with the stacked banks 0.096 um apart and the pass-through stages in their edge columns,
-routed with no router marker, repaired after routing, routed again in full, and closed by
-threshold-voltage swaps that keep all wires (`runs/pass_columns.rst`). `make signoff` on it at
-commit 67315ca is run F7 (`runs/signoff_f7.rst`), and the figures below name it. Its verdict is
-SIGNOFF FAIL on a single item, the pending row of the routing check, under which nothing failed
-any more. That row has since been removed. The sustained rate and the record of figures stay
-open. Timing figures rest on the typical-only SRAM views with a 10% derate and are estimates.
-The RTL is frozen at commit 506c4c6 (specification section 15). The fixes after it that keep its
-function are listed in `runs/place_p7.rst`, `runs/rate_t7.rst` and `runs/rate_avail.rst`.
+The block is **not signed off**. The present RTL (0c62026) mends two faults of the RTL of
+291aa5b. A claim cancelled for a queue being disabled was still executed when an update waited
+beside it, and the read-back hold set aside a run claimed before the read-back and stopped the
+walker. Runs `setup` and `readback` of the testbench check both, and they fail on the RTL of
+291aa5b. Clock insertion and skew are now read with the constraints' 5% OCV, as the specification
+states them, in the targets, the clock report, the tree report and the aim of the
+threshold-voltage step (`runs/design_fixes.rst`).
 
-F7 was built stage by stage in the build folder. Each stage was redone when the content of its
-inputs changed, and the route ran on 10 threads. The release run, `make signoff` from a clean
-checkout with an empty build folder and `--record`, takes about 9 hours (about 5 of flow and 4 of
-sign-off) and has not been made, so no release is declared.
+The present RTL has not been judged by sign-off. Pass 10, `make gds` at 0c62026 in a fresh clone
+with an empty build folder, has placed the block (P19, -101.5 ps at SS, a miss of the -56 ps
+limit after placement), built the tree (C19, 322.7 ps of insertion with OCV) and routed it
+globally (G19, +18.1 ps of setup and +7.9 ps of hold, no overflow). Its detailed route was still
+running when these records were written. The table of section 2 gives those stages' figures, and
+the figures that name F7, E28 or earlier runs are of the RTL before the mends.
 
-Pass 9 is `make gds` at 9ec1ad2 in a fresh clone with an empty build folder, the first half of
-such a run. It holds each buffer that is the only load of an input beside its pin. Its place,
-tree and global-route stages repeat trials P15, C15 and G15 in every figure. Its detailed route
-R17 ends with no marker, and its repair E27 routes the block again with no marker. The
-threshold-voltage step E28 closes setup at +6.0 ps at SS with +7.4 ps of hold at FF and no slew
-pin, with the flow's extraction, and the latest `clk` sink at SS arrives at 338.0 ps
-(`runs/input_buffers.rst`, section 4). `make gds` took 5 h 26 min. No sign-off run has been made
-on E28, so the figures of section 2 are still those of run F7 on E26.
+The latest layout judged by sign-off is E26 of pass 8, routed with no router marker, repaired
+after routing and closed by threshold-voltage swaps that keep all wires (`runs/pass_columns.rst`).
+`make signoff` on it at commit 67315ca is run F7 (`runs/signoff_f7.rst`). Its verdict was SIGNOFF
+FAIL on a single item, the pending row of the routing check, under which nothing failed any more,
+and that row has since been removed. F7 read the insertion without derates (333.4 ps), about
+350.1 ps with them. Pass 9 (E28, `make gds` at 9ec1ad2, `runs/input_buffers.rst`, section 4)
+took the RTL of 291aa5b to GDS with +6.0 ps of setup and +7.4 ps of hold in the flow's
+extraction, and its hand-off models pass the model check (run H1). Timing figures rest on the
+typical-only SRAM views with a 10% derate and are estimates. The RTL was frozen at commit 506c4c6
+(specification section 15). The fixes after it are listed in `runs/place_p7.rst`,
+`runs/rate_t7.rst`, `runs/rate_avail.rst` and `runs/design_fixes.rst`.
 
-The checks below pass in F7, with the figures given in section 2:
+The release run, `make signoff` from a clean checkout with an empty build folder and `--record`,
+takes about 9 hours (about 5 of flow and 4 of sign-off) and has not been made, so no release is
+declared. No ECO script or patch of an earlier layout is kept: every layout step of the tree is
+part of `make gds`.
+
+The checks below passed in F7, on the RTL before the mends:
 - setup and hold with extracted parasitics in both modes at each corner
 - slew, capacitance and port buffers at each corner
 - the routing check, with no open, short or rule marker
@@ -49,21 +56,24 @@ The checks below pass in F7, with the figures given in section 2:
   arrival (clocks), the constraints (sdc, constrained, exceptions), macros, placement and power
 - the static drop on both rails (ir)
 - the project's checks of scan shift through all 16 chains, no unknown control output after
-  reset, `clk` insertion and clock skew at SS, and the clock spread of the port registers
+  reset, and the clock spread of the port registers
 
 The items below stay open:
-- The hand-off timing models of E26 (run F7) miss flat port timing by more than 10 ps at 8 of
-  4,810 port slacks at SS (4 at TT, none at FF), on `host_rdata_data[110]`, `[112]`, `[113]` and `[114]`, whose
-  wire buffers stand 73 to 102 um from their pins. The present scripts hold each buffer that is
-  the only load of an input beside its pin (`runs/input_buffers.rst`). Trials P15, C15 and G15
-  of these scripts placed the block, built the tree and routed globally (+3.1 ps of setup, +4.4 ps
-  of hold, no overflow), and pass 9 takes them to GDS (E28). On E28 the model check passes, with
-  none of the 4,810 port slacks apart by more than 10 ps in either mode at any corner (`make
-  handoff` at b8e633c, `runs/input_buffers.rst`, section 4).
-- The sustained rate is 1.564 cycles a packet against 1.5 (three attempts, `runs/rate_attempt3.rst`),
-  and starting utilization is 55.88% against 54 +/- 1 in the outline held since RTL freeze.
+- Sign-off of the present RTL: pass 10 must be taken to GDS and `make signoff` run on it.
+- Clock insertion with OCV: E26 and E28 read about 350.1 and 354.9 ps against 350. The
+  threshold-voltage step of pass 10 aims the latest sink at 347 ps with the derates.
+- Setup after placement: P19 reads -101.5 ps against the limit of -56 ps (`runs/design_fixes.rst`,
+  section 5).
+- The sustained rate misses 1.5 cycles a packet at every tag count, and the rate with one packet
+  a grant misses 2 (section 2, `runs/rate_tags.rst`). Seed 4 of the bench's short workload run
+  exceeds that run's own limit of 1.90.
+- Starting utilization is 55.88% against 54 +/- 1 in the outline held since RTL freeze.
 - `runs/signoff.csv` still holds run F1's figures, so the record check stays open until the
   release run renews it with `--record`.
+- The weaknesses of `runs/design_fixes.rst`, section 6: the hit latency is 33 cycles when the held
+  entries share a descriptor block with the run claimed before the read-back, a doorbell in every
+  cycle stops retirement, and the clearing of kept group-stage bits has no check that fails
+  without it.
 
 Earlier passes and their records are listed in `runs/runs.rst`. Section 1 there gives the commit
 and scripts of each run.
@@ -71,36 +81,37 @@ and scripts of each run.
 ## 2. Targets and Results
 
 The table below gives each target of the specification against the latest measured figure, with
-the run that measured it. Runs are listed in `runs/runs.rst` with their commits. Run F7 is defined
-in section 1, and P15, C15 and G15 are trials of the scripts of fc91a97. Timing figures rest on
-the typical-only SRAM views with a 10% derate and are estimates.
+the run that measured it. Runs are listed in `runs/runs.rst` with their commits. P19, C19 and G19
+are pass 10 on the present RTL, P18 is its first placement at af17d99, and F7, E28 and every
+earlier run hold the RTL before the mends. Timing figures rest on the typical-only SRAM views
+with a 10% derate and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items) | run F7 (`make signoff` at 67315ca on E26) |
-| line and branch coverage | 90% | passes | run F7 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; survivors 21, 29, 90 and 97 | `make bench CORES=3` on the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1); passes in run F7 |
+| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items); on the RTL of 291aa5b runs setup and readback fail on the checks of the two mends | `signoff run --only lock,design,bench,coverage,mutants` at b63918b (RTL of 0c62026); `--only bench` with the RTL of 291aa5b (`runs/design_fixes.rst`) |
+| line and branch coverage | 90% | passes | the same run at b63918b |
+| mutants | 26 of 30, 14 of 20 in control | passes; survivors 21, 29, 90 and 97, as on the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1) | the same run at b63918b (654 s) |
 | sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | miss, over seeds 1 to 8: 1.581 to 1.604 at 16 tags, 1.630 to 1.681 at 32, 1.933 to 1.952 at 48 (run rate); 1.570 to 1.908 at 32 in the bench's short run, whose seed 4 fails its limit of 1.90, and 1.813 with the bench's seed | `make rate` at d077aab (`runs/rate_tags.rst`); bench run workload |
 | rate with one packet a grant | 2 cycles a packet (specification) | miss: 14.102, 14.114 and 14.125 at 16, 32 and 48 tags on every seed (run rate_single); 12.568 to 13.677 at 32 in the bench's short run, 13.587 with its seed; the run storage bounds it near 6.7 (specification section 2.4) | `make rate` at d077aab (`runs/rate_tags.rst`); bench run single |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
-| cells (plan) | about 52,000 | 139,443 standard cells after placement, 29,843 flip-flops (far over) | run P14 (pass 8 placement) |
+| cells (plan) | about 52,000 | 141,098 standard cells after placement, 29,907 flip-flops (far over) | run P19 (pass 10 placement) |
 | starting utilization | 54% | 55.88% in the outline held since freeze (pending) | floorplan targets of run F7 |
 | outline aspect | die at 1.6:1 | 323.136 x 201.960 um die; the targets read 1.6131 from the core | floorplan of 54c56b1 at 5ec80cb; run F7 |
 | die area | at most 65,300 um2 | 65,260.5 um2 | floorplan of 54c56b1 at 5ec80cb |
-| setup at SS, after placement | WNS no worse than -56 ps | -26.2 ps, TNS -0.120 ns, with the pass-through stages in their columns; -13.5 ps with the input buffers at their pins (P15); -71.7 ps on P12 (miss) | runs P14 (pass 8) and P15, ideal clocks; run P12 |
-| setup at SS, after the tree and repair | no negative slack | -13.4 ps on C14, on a path to `scan_out[3]`, which the global-route stage repairs; -3.5 ps on C15; +0.7 ps on C12 | runs C14, C15, C12, placement estimates |
-| hold at FF, after the tree and repair | no negative slack | +10.0 ps on C14, 6,811 hold buffers (2.22% of cell area); +11.7 ps on C12 | runs C14, C12 |
-| setup and hold after global routing and repair | no negative slack | +2.9 ps and +7.9 ps on G14; +0.1 ps and +11.8 ps on G12 | runs G14, G12, global-route estimates |
+| setup at SS, after placement | WNS no worse than -56 ps | -101.5 ps, TNS -1.842 ns (miss), on a path from the selected queue to the avail job FIFO's full flag, before the tree stage's repair; -48.1 ps on P18 (af17d99); -13.5 ps on P17 (RTL of 291aa5b) | runs P19 (pass 10), P18, P17, ideal clocks (`runs/design_fixes.rst`) |
+| setup at SS, after the tree and repair | no negative slack | -24.0 ps on C19, on a path from `pass_out` to `scan_out[5]`, which the global-route stage repairs; -3.5 ps on C17 | runs C19, C17, placement estimates |
+| hold at FF, after the tree and repair | no negative slack | +11.3 ps on C19, 7,555 hold buffers (2.44% of cell area) | run C19 |
+| setup and hold after global routing and repair | no negative slack | +18.1 ps and +7.9 ps on G19; +3.1 ps and +4.4 ps on G17 | runs G19, G17, global-route estimates |
 | setup with extracted parasitics, every mode and corner | no negative slack | met: +9.8 ps at SS in func, every other mode and corner with more; +6.3 ps on E21; +6.0 ps at SS on E28 with the flow's extraction, not signed off | run F7 (E26); run F5; run E28 (`make gds` at 9ec1ad2) |
 | hold with extracted parasitics, every mode and corner | no negative slack | met: +10.1 ps at FF, +15.1 ps at TT, +12.3 ps at SS; +7.4 ps at FF on E28 with the flow's extraction, not signed off | run F7; run E28 (`make gds` at 9ec1ad2) |
 | slew | at most 0.32 ns | met at every corner, every digital port with its buffer; 12 pins over at SS on E13 | run F7; run F4 |
 | SLVT share | at most 28% of cells | 7.57% | run F7 (targets on E26) |
 | hold buffers | under 10% of cell area | 2.59% | run F7 (targets on E26) |
-| insertion delay | at most 350 ps at SS | 333.4 ps at the flops, 291.8 ps at the macros, 326.5 ps at the port registers, in both modes; 355.9 ps on E21 (pass 7); latest sink 338.0 ps on E28 without derates, from the flow's extraction | run F7, E26 with extracted parasitics (clock report and targets); run F5; run E28 (`make gds` at 9ec1ad2) |
-| skew | at most 80 ps | 57.9 ps over flops and macros together, 46.3 ps at the flops, 16.3 ps at the macros, at SS in both modes | run F7 (clock report and targets) |
+| insertion delay | at most 350 ps at SS with 5% OCV | 322.7 ps on C19 with the SDC's derates; F7 read 333.4 ps at the flops and E28 338.0 ps without them, about 350.1 and 354.9 ps with the late derate of 1.05 (a miss on both) | run C19 (placement parasitics); run F7 (E26, extracted); run E28 |
+| skew | at most 80 ps | 57.5 ps on C19 with the derates; 57.9 ps over flops and macros at SS in both modes on F7, read without them | run C19; run F7 (clock report and targets) |
 | skew among port registers | at most 80 ps | 36.8 ps at SS | run F7 (targets on E26) |
 | scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,979 flip-flops | run F7 (`scan_chains.txt` of pass 8) |
-| global route | no overflow | no overflow | runs G12, G14, G15, G17 |
+| global route | no overflow | no overflow | runs G12, G14, G15, G17, G19 |
 | detailed route | clean | no marker at the router's end on R14 and R17, and after the repair's new routes (E23, E27) | runs R14, R17, E23, E27 (`make gds` at 9ec1ad2 for R17 and E27) |
 | hand-off timing models against flat port timing | every port slack within 10 ps | 0 of 4,810 port slacks apart in both modes at SS, TT and FF on E28; 8 at SS and 4 at TT on E26 | run H1 (`make handoff` at b8e633c on E28); run F7 |
 | routing check | no open, short or rule marker | passes with no marker; 1 M3 corner-spacing marker on E21 | run F7 (E26); run F5 |
