@@ -918,7 +918,9 @@ figures are estimates, and none has yet been taken with extracted parasitics.
 -----------
 
 The clock targets are listed in the table below. The insertion and skew limits apply at the slow
-corner with extracted parasitics, for each sink group and in each mode.
+corner with extracted parasitics and the constraints' 5% OCV (late derate 1.05), for each sink
+group and in each mode. The figures of section 8.2 were taken without derates and stand about 5%
+lower.
 
 =========================================== ============ ===================================
 target                                      limit        scope
