@@ -96,6 +96,10 @@ C19    tree      -24.0 ps  -0.053 ns +11.3 ps          insertion 322.7 ps with O
 G19    global    +18.1 ps  0.0 ns    +7.9 ps  0        1,764,564 um of global route
 ====== ========= ========= ========= ======== ======== ============================================
 
+``signoff run signoff/txe.toml --early`` on P19's global placement passes lock, placement,
+exceptions, constrained and sdc, and ``make floorplan-check`` on it passes every item but the
+pending utilization, which reads 56.12% of the core.
+
 P19 misses the specification's limit of -56 ps after placement. Its worst path runs from the
 selected queue to the full flag of the fetch unit's avail job FIFO (``u_avail_jobs.full``)
 through a buffer and an inverter that drive 20 and 16 loads with 126 and 154 ps of slew, the

@@ -67,7 +67,7 @@ The items below stay open:
 - The sustained rate misses 1.5 cycles a packet at every tag count, and the rate with one packet
   a grant misses 2 (section 2, `runs/rate_tags.rst`). Seed 4 of the bench's short workload run
   exceeds that run's own limit of 1.90.
-- Starting utilization is 55.88% against 54 +/- 1 in the outline held since RTL freeze.
+- Starting utilization is 56.12% against 54 +/- 1 in the outline held since RTL freeze (P19).
 - `runs/signoff.csv` still holds run F1's figures, so the record check stays open until the
   release run renews it with `--record`.
 - The weaknesses of `runs/design_fixes.rst`, section 6: the hit latency is 33 cycles when the held
@@ -95,7 +95,7 @@ with a 10% derate and are estimates.
 | rate with one packet a grant | 2 cycles a packet (specification) | miss: 14.102, 14.114 and 14.125 at 16, 32 and 48 tags on every seed (run rate_single); 12.568 to 13.677 at 32 in the bench's short run, 13.587 with its seed; the run storage bounds it near 6.7 (specification section 2.4) | `make rate` at d077aab (`runs/rate_tags.rst`); bench run single |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
 | cells (plan) | about 52,000 | 141,098 standard cells after placement, 29,907 flip-flops (far over) | run P19 (pass 10 placement) |
-| starting utilization | 54% | 55.88% in the outline held since freeze (pending) | floorplan targets of run F7 |
+| starting utilization | 54% | 56.12% in the outline held since freeze (pending); 55.88% on the RTL before the mends | `make floorplan-check` on the global placement of P19; floorplan targets of run F7 |
 | outline aspect | die at 1.6:1 | 323.136 x 201.960 um die; the targets read 1.6131 from the core | floorplan of 54c56b1 at 5ec80cb; run F7 |
 | die area | at most 65,300 um2 | 65,260.5 um2 | floorplan of 54c56b1 at 5ec80cb |
 | setup at SS, after placement | WNS no worse than -56 ps | -101.5 ps, TNS -1.842 ns (miss), on a path from the selected queue to the avail job FIFO's full flag, before the tree stage's repair; -48.1 ps on P18 (af17d99); -13.5 ps on P17 (RTL of 291aa5b) | runs P19 (pass 10), P18, P17, ideal clocks (`runs/design_fixes.rst`) |
