@@ -204,8 +204,10 @@ Insertion and skew by sink group are given in the table below, in ps, from ``txe
 E26 in func (run F7). Shift gives the same figures. The arrivals are the latest rise at each sink
 with all derates removed, and they include the SDC's port driver. Port registers hold both
 pass-through stages, and the other flip-flops are the rest. The limits of the specification are
-350 ps of insertion and 80 ps of skew for ``clk`` at SS, taken over flops and macros together.
-E26 meets both (row "flops and macros").
+350 ps of insertion and 80 ps of skew for ``clk`` at SS with 5% OCV, taken over flops and macros
+together. With the late derate of 1.05 the 333.4 ps of E26 is about 350.1 ps, a miss of the
+insertion limit, and its skew of 57.9 ps is about 60.8 ps (row "flops and macros"). The present
+clock report and targets read the arrivals with the derates.
 
 ========================== ======= ======================== ==================== ====================
 group                      sinks   SS, min to max (skew)    TT, max (skew)       FF, max (skew)
@@ -221,7 +223,8 @@ flops and macros           29,694  275.5 to 333.4 (57.9)    255.2 (46.3)        
 
 In E21 of pass 7 the latest leaf arrived at 355.9 ps at SS. In pass 8 the clock tree is built
 with the pass-through stages in their columns, and no leaf of E26 arrives later than 347 ps, so
-the threshold-voltage step swapped no clock driver.
+the threshold-voltage step, which then aimed at 347 ps without derates, swapped no clock driver.
+It now aims at 347 ps with them.
 
 6. Resets
 =========
@@ -376,8 +379,9 @@ starting utilization                      55.88%, against 54 +/- 1              
 
 Setup and hold with extracted parasitics, slew, the routing check, the kit's DRC deck, LVS and
 the final netlist against the RTL pass in run F7, as do clock slew, power and the constraint
-check against the specification, the clock insertion and skew of section 5, and the static drop
-of section 8.
+check against the specification, the clock skew of section 5, and the static drop of section 8.
+F7 holds the RTL before the mends of ``runs/design_fixes.rst``, and read the insertion without
+derates.
 
 The hand-off views have further limits:
 
