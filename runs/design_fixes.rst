@@ -94,7 +94,13 @@ P19    placement -101.5 ps -1.842 ns -8.7 ps           141,098 cells, 29,907 fli
 C19    tree      -24.0 ps  -0.053 ns +11.3 ps          insertion 322.7 ps with OCV, skew 57.5 ps,
                                                        7,555 hold buffers (2.44%)
 G19    global    +18.1 ps  0.0 ns    +7.9 ps  0        1,764,564 um of global route
+R19    route                                           no marker after six iterations, 1 h 10 min on
+                                                       10 threads, 27.3 GB peak
 ====== ========= ========= ========= ======== ======== ============================================
+
+The detailed route R19 ends with no marker. Its markers after each iteration were 48,813, 7,029,
+5,371, 165, 9 and 0 (R17 of pass 9: 50,795, 7,352, 5,572, 196, 1, 1 and 0), with 1,485,877 um of
+wire and 1,715,739 vias.
 
 ``signoff run signoff/txe.toml --early`` on P19's global placement passes lock, placement,
 exceptions, constrained and sdc, and ``make floorplan-check`` on it passes every item but the

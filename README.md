@@ -23,8 +23,8 @@ threshold-voltage step (`runs/design_fixes.rst`).
 The present RTL has not been judged by sign-off. Pass 10, `make gds` at 0c62026 in a fresh clone
 with an empty build folder, has placed the block (P19, -101.5 ps at SS, a miss of the -56 ps
 limit after placement), built the tree (C19, 322.7 ps of insertion with OCV) and routed it
-globally (G19, +18.1 ps of setup and +7.9 ps of hold, no overflow). Its detailed route was still
-running when these records were written. The table of section 2 gives those stages' figures, and
+globally (G19, +18.1 ps of setup and +7.9 ps of hold, no overflow), and routed it in detail with
+no marker (R19). Its steps after the route were still running when these records were written. The table of section 2 gives those stages' figures, and
 the figures that name F7, E28 or earlier runs are of the RTL before the mends.
 
 The latest layout judged by sign-off is E26 of pass 8, routed with no router marker, repaired
@@ -112,7 +112,7 @@ with a 10% derate and are estimates.
 | skew among port registers | at most 80 ps | 36.8 ps at SS | run F7 (targets on E26) |
 | scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,979 flip-flops | run F7 (`scan_chains.txt` of pass 8) |
 | global route | no overflow | no overflow | runs G12, G14, G15, G17, G19 |
-| detailed route | clean | no marker at the router's end on R14 and R17, and after the repair's new routes (E23, E27) | runs R14, R17, E23, E27 (`make gds` at 9ec1ad2 for R17 and E27) |
+| detailed route | clean | no marker at the router's end on R19 (pass 10), R14 and R17, and after the repair's new routes (E23, E27) | runs R19 (`make gds` at 0c62026), R14, R17, E23, E27 |
 | hand-off timing models against flat port timing | every port slack within 10 ps | 0 of 4,810 port slacks apart in both modes at SS, TT and FF on E28; 8 at SS and 4 at TT on E26 | run H1 (`make handoff` at b8e633c on E28); run F7 |
 | routing check | no open, short or rule marker | passes with no marker; 1 M3 corner-spacing marker on E21 | run F7 (E26); run F5 |
 | equivalence, structure, crossings | pass | pass | run F7 |
