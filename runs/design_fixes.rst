@@ -96,11 +96,15 @@ C19    tree      -24.0 ps  -0.053 ns +11.3 ps          insertion 322.7 ps with O
 G19    global    +18.1 ps  0.0 ns    +7.9 ps  0        1,764,564 um of global route
 R19    route                                           no marker after six iterations, 1 h 10 min on
                                                        10 threads, 27.3 GB peak
+L19    leaves    -10.1 ps  -0.037 ns -6.6 ps           6 leaves split, worst clock pin 54.9 ps at TT;
+                                                       77 slew pins, from the repair's extraction
+                                                       before the repair
 ====== ========= ========= ========= ======== ======== ============================================
 
 The detailed route R19 ends with no marker. Its markers after each iteration were 48,813, 7,029,
 5,371, 165, 9 and 0 (R17 of pass 9: 50,795, 7,352, 5,572, 196, 1, 1 and 0), with 1,485,877 um of
-wire and 1,715,739 vias.
+wire and 1,715,739 vias. Before the repair, L19 reads -10.1 ps (TNS -0.037 ns), -6.6 ps of hold
+and 77 slew pins, against -31.7 ps, -0.134 ns, -5.7 ps and 197 pins for L17.
 
 ``signoff run signoff/txe.toml --early`` on P19's global placement passes lock, placement,
 exceptions, constrained and sdc, and ``make floorplan-check`` on it passes every item but the
