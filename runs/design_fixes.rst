@@ -99,6 +99,9 @@ R19    route                                           no marker after six itera
 L19    leaves    -10.1 ps  -0.037 ns -6.6 ps           6 leaves split, worst clock pin 54.9 ps at TT;
                                                        77 slew pins, from the repair's extraction
                                                        before the repair
+E29    repair    +10.7 ps  0.0 ns    +8.1 ps           238 cells added, 23 resized, 521 nets; full
+                                                       route 48,378 to 0 markers in 1 h 19 min,
+                                                       36.4 GB peak; 11 slew pins
 ====== ========= ========= ========= ======== ======== ============================================
 
 The detailed route R19 ends with no marker. Its markers after each iteration were 48,813, 7,029,
