@@ -102,7 +102,23 @@ L19    leaves    -10.1 ps  -0.037 ns -6.6 ps           6 leaves split, worst clo
 E29    repair    +10.7 ps  0.0 ns    +8.1 ps           238 cells added, 23 resized, 521 nets; full
                                                        route 48,378 to 0 markers in 1 h 19 min,
                                                        36.4 GB peak; 11 slew pins
+E30    vt swap   +10.7 ps  0.0 ns    +6.8 ps           107 swaps, no slew pin, every net keeps its
+                                                       wires; latest clk sink 355.0 ps with OCV
 ====== ========= ========= ========= ======== ======== ============================================
+
+The threshold-voltage step E30 found the latest ``clk`` sink at 359.9 ps with the derates, and
+swapped 102 of the 110 leaf drivers later than 347 ps in its first round, then 3 and 1. Its
+report lines are below. The 21 drivers that remain have no faster variant, so the insertion with
+OCV stays at 355.0 ps, a miss of the 350 ps limit, with the flow's extraction. The leaf swaps
+moved the captures earlier and took hold from +8.1 to +6.8 ps.
+
+.. code-block:: text
+
+   route_vt: clock round 1, latest sink 359.9 ps, 102 of 110 leaf drivers swapped
+   route_vt: clock round 2, latest sink 355.0 ps, 3 of 24 leaf drivers swapped
+   route_vt: clock round 3, latest sink 355.0 ps, 1 of 22 leaf drivers swapped
+   route_vt: latest clock sink 355.0 ps with derates, 21 leaf drivers later than 347.0 ps
+   route_vt_apply: 107 cells swapped, every net keeps its wires
 
 The detailed route R19 ends with no marker. Its markers after each iteration were 48,813, 7,029,
 5,371, 165, 9 and 0 (R17 of pass 9: 50,795, 7,352, 5,572, 196, 1, 1 and 0), with 1,485,877 um of

@@ -117,6 +117,7 @@ G19 C19, repair                    grt       +18.1 ps  0.0 ns    +7.9 ps  0     
 R19 G19, 10 threads, to the end    route                                           0
 L19 R19, leaf step                 leaves    -10.1 ps  -0.037 ns -6.6 ps           not run
 E29 L19, repair, full route        repair    +10.7 ps  0.0 ns    +8.1 ps           0
+E30 E29, threshold-voltage swaps   vt swap   +10.7 ps  0.0 ns    +6.8 ps           0
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -197,7 +198,7 @@ synthesis, with L17's timing from the repair's extraction before the repair
 (``input_buffers.rst``, section 4). H1 is ``make -j 6 handoff`` at b8e633c on E28's database
 into a folder of its own, whose model check passes with no port slack apart by more than 10 ps
 (section 4 there). P18 is ``make gds`` at af17d99 in a fresh clone, stopped in the tree stage,
-and P19, C19, G19, R19, L19 and E29 are pass 10, ``make gds`` at 0c62026 in a fresh clone with an empty build
+and P19, C19, G19, R19, L19, E29 and E30 are pass 10, ``make gds`` at 0c62026 in a fresh clone with an empty build
 folder, with L19's timing from the repair's extraction before the repair (``design_fixes.rst``).
 F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
