@@ -108,7 +108,7 @@ E30    vt swap   +10.7 ps  0.0 ns    +6.8 ps           107 swaps, no slew pin, e
 
 The threshold-voltage step E30 found the latest ``clk`` sink at 359.9 ps with the derates, and
 swapped 102 of the 110 leaf drivers later than 347 ps in its first round, then 3 and 1. Its
-report lines are below. The 21 drivers that remain have no faster variant, so the insertion with
+report lines are below. The 21 drivers that remain have no faster variant that the step may use, so the insertion with
 OCV stays at 355.0 ps, a miss of the 350 ps limit, with the flow's extraction. The leaf swaps
 moved the captures earlier and took hold from +8.1 to +6.8 ps.
 

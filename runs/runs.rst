@@ -209,8 +209,9 @@ first steps of the repair after routing on R10 are in ``route_study.rst``.
 2. Picture
 ----------
 
-``route.png`` shows the GDS of E28 (pass 9: R17 after the leaf step, the repair and the
-threshold-voltage step), filled, as ``make gds`` at 9ec1ad2 streamed it in a fresh clone: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
+``route.png`` shows the GDS of E30 (pass 10: R19 after the leaf step, the repair and the
+threshold-voltage step), filled, as ``make gds`` at 0c62026 streamed it in a fresh clone, drawn by
+``scripts/layout_png.py``: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
 M2, M3 and M6 are left out. ``place.png`` shows P8 after detailed placement, with the macro band
 along the south edge of the core across its width, the five channels between its columns and the completion queue's pin
 channel at the east end. Cells are grey, macro blockages blue and the M9 power straps red.

@@ -8,7 +8,7 @@ MSI-X requests where the event-index test asks for one. A register ring node set
 the receive tile's 576-bit host-write bus passes through two register stages. The block is flat, in
 ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
-![Metals M4, M5 and M7 and the M9 straps of the GDS of run E28, the repaired and routed layout of pass 9](runs/route.png)
+![Metals M4, M5 and M7 and the M9 straps of the GDS of run E30, the repaired and routed layout of pass 10](runs/route.png)
 
 ## 1. Status
 
@@ -24,7 +24,10 @@ The present RTL has not been judged by sign-off. Pass 10, `make gds` at 0c62026 
 with an empty build folder, has placed the block (P19, -101.5 ps at SS, a miss of the -56 ps
 limit after placement), built the tree (C19, 322.7 ps of insertion with OCV) and routed it
 globally (G19, +18.1 ps of setup and +7.9 ps of hold, no overflow), and routed it in detail with
-no marker (R19). Its steps after the route were still running when these records were written. The table of section 2 gives those stages' figures, and
+no marker (R19). The repair E29 routed it again with no marker, and the threshold-voltage step
+E30 closes setup at +10.7 ps at SS with +6.8 ps of hold at FF and no slew pin, with the flow's
+extraction. The latest `clk` sink arrives at 355.0 ps with OCV, a miss of 350 ps. `make gds`
+took 5 h 40 min (16:20 to 22:00). No sign-off run has been made on E30. The table of section 2 gives those stages' figures, and
 the figures that name F7, E28 or earlier runs are of the RTL before the mends.
 
 The latest layout judged by sign-off is E26 of pass 8, routed with no router marker, repaired
