@@ -62,9 +62,11 @@ The checks below passed in F7, on the RTL before the mends:
   reset, and the clock spread of the port registers
 
 The items below stay open:
-- Sign-off of the present RTL: pass 10 must be taken to GDS and `make signoff` run on it.
-- Clock insertion with OCV: E26 and E28 read about 350.1 and 354.9 ps against 350. The
-  threshold-voltage step of pass 10 aims the latest sink at 347 ps with the derates.
+- Sign-off of the present RTL: `make signoff` has not been run on E30, the GDS of pass 10.
+- Clock insertion with OCV: the latest `clk` sink of E30 arrives at 355.0 ps against 350, with the
+  flow's extraction. The threshold-voltage step swapped 106 leaf drivers toward its aim of 347 ps,
+  and the 21 drivers still later have no faster variant that it may use. E26 and E28 read about
+  350.1 and 354.9 ps.
 - Setup after placement: P19 reads -101.5 ps against the limit of -56 ps (`runs/design_fixes.rst`,
   section 5).
 - The sustained rate misses 1.5 cycles a packet at every tag count, and the rate with one packet
@@ -105,12 +107,12 @@ with a 10% derate and are estimates.
 | setup at SS, after the tree and repair | no negative slack | -24.0 ps on C19, on a path from `pass_out` to `scan_out[5]`, which the global-route stage repairs; -3.5 ps on C17 | runs C19, C17, placement estimates |
 | hold at FF, after the tree and repair | no negative slack | +11.3 ps on C19, 7,555 hold buffers (2.44% of cell area) | run C19 |
 | setup and hold after global routing and repair | no negative slack | +18.1 ps and +7.9 ps on G19; +3.1 ps and +4.4 ps on G17 | runs G19, G17, global-route estimates |
-| setup with extracted parasitics, every mode and corner | no negative slack | met: +9.8 ps at SS in func, every other mode and corner with more; +6.3 ps on E21; +6.0 ps at SS on E28 with the flow's extraction, not signed off | run F7 (E26); run F5; run E28 (`make gds` at 9ec1ad2) |
-| hold with extracted parasitics, every mode and corner | no negative slack | met: +10.1 ps at FF, +15.1 ps at TT, +12.3 ps at SS; +7.4 ps at FF on E28 with the flow's extraction, not signed off | run F7; run E28 (`make gds` at 9ec1ad2) |
+| setup with extracted parasitics, every mode and corner | no negative slack | met: +9.8 ps at SS in func, every other mode and corner with more; +6.3 ps on E21; +10.7 ps at SS on E30 (pass 10) and +6.0 ps on E28 with the flow's extraction, not signed off | run F7 (E26); run F5; run E28 (`make gds` at 9ec1ad2); run E30 (`make gds` at 0c62026) |
+| hold with extracted parasitics, every mode and corner | no negative slack | met: +10.1 ps at FF, +15.1 ps at TT, +12.3 ps at SS; +6.8 ps at FF on E30 and +7.4 ps on E28 with the flow's extraction, not signed off | run F7; run E28 (`make gds` at 9ec1ad2); run E30 |
 | slew | at most 0.32 ns | met at every corner, every digital port with its buffer; 12 pins over at SS on E13 | run F7; run F4 |
 | SLVT share | at most 28% of cells | 7.57% | run F7 (targets on E26) |
 | hold buffers | under 10% of cell area | 2.59% | run F7 (targets on E26) |
-| insertion delay | at most 350 ps at SS with 5% OCV | 322.7 ps on C19 with the SDC's derates; F7 read 333.4 ps at the flops and E28 338.0 ps without them, about 350.1 and 354.9 ps with the late derate of 1.05 (a miss on both) | run C19 (placement parasitics); run F7 (E26, extracted); run E28 |
+| insertion delay | at most 350 ps at SS with 5% OCV | 355.0 ps at the latest `clk` sink of E30 with the SDC's derates, the flow's extraction (miss); 322.7 ps on C19; F7 read 333.4 ps at the flops and E28 338.0 ps without derates, about 350.1 and 354.9 ps with the late derate of 1.05 (a miss on both) | run E30 (threshold-voltage step); run C19 (placement parasitics); run F7 (E26, extracted); run E28 |
 | skew | at most 80 ps | 57.5 ps on C19 with the derates; 57.9 ps over flops and macros at SS in both modes on F7, read without them | run C19; run F7 (clock report and targets) |
 | skew among port registers | at most 80 ps | 36.8 ps at SS | run F7 (targets on E26) |
 | scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,979 flip-flops | run F7 (`scan_chains.txt` of pass 8) |
