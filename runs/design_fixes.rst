@@ -135,6 +135,19 @@ through a buffer and an inverter that drive 20 and 16 loads with 126 and 154 ps 
 estimate before the tree stage's repair. The tree stage and the global route repaired it, and
 G19 closes with 18.1 ps to spare.
 
+``make -j 6 handoff`` on E30 in the same clone (run H2, 17 min) wrote the views and stopped at
+the model check, which compares the slack of every port in the flat block and in its timing
+model. Four of the 4,810 port slacks at SS, in each mode, are apart by more than 10 ps, and none
+at TT or FF. E28 of pass 9 had none. The cause is not yet traced.
+
+.. code-block:: text
+
+   FAIL  pass_in[27] setup slack 28.4 ps in the model, 41.4 ps in the block
+   FAIL  pass_in[27] hold slack 354.4 ps in the model, 341.5 ps in the block
+   FAIL  pass_in[17] setup slack 106.5 ps in the model, 116.9 ps in the block
+   FAIL  pass_in[17] hold slack 294.4 ps in the model, 283.9 ps in the block
+   FAIL  func at slow: 4810 slacks compared, 4 apart by more than 10.0 ps or timed on one side
+
 6. Weaknesses Found
 -------------------
 

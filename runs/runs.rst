@@ -118,6 +118,7 @@ R19 G19, 10 threads, to the end    route                                        
 L19 R19, leaf step                 leaves    -10.1 ps  -0.037 ns -6.6 ps           not run
 E29 L19, repair, full route        repair    +10.7 ps  0.0 ns    +8.1 ps           0
 E30 E29, threshold-voltage swaps   vt swap   +10.7 ps  0.0 ns    +6.8 ps           0
+H2  E30, make handoff at 0c62026   hand-off
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -199,7 +200,7 @@ synthesis, with L17's timing from the repair's extraction before the repair
 into a folder of its own, whose model check passes with no port slack apart by more than 10 ps
 (section 4 there). P18 is ``make gds`` at af17d99 in a fresh clone, stopped in the tree stage,
 and P19, C19, G19, R19, L19, E29 and E30 are pass 10, ``make gds`` at 0c62026 in a fresh clone with an empty build
-folder, with L19's timing from the repair's extraction before the repair (``design_fixes.rst``).
+folder, and H2 is ``make -j 6 handoff`` on E30 in the same clone, with L19's timing from the repair's extraction before the repair (``design_fixes.rst``).
 F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing

@@ -63,6 +63,8 @@ The checks below passed in F7, on the RTL before the mends:
 
 The items below stay open:
 - Sign-off of the present RTL: `make signoff` has not been run on E30, the GDS of pass 10.
+- The hand-off models of E30 miss flat port timing by more than 10 ps at 4 of 4,810 port slacks at
+  SS, on `pass_in[27]` and `pass_in[17]` (run H2, `runs/design_fixes.rst`, section 5).
 - Clock insertion with OCV: the latest `clk` sink of E30 arrives at 355.0 ps against 350, with the
   flow's extraction. The threshold-voltage step swapped 106 leaf drivers toward its aim of 347 ps,
   and the 21 drivers still later have no faster variant that it may use. E26 and E28 read about
@@ -118,7 +120,7 @@ with a 10% derate and are estimates.
 | scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,979 flip-flops | run F7 (`scan_chains.txt` of pass 8) |
 | global route | no overflow | no overflow | runs G12, G14, G15, G17, G19 |
 | detailed route | clean | no marker at the router's end on R19 (pass 10), R14 and R17, and after the repair's new routes (E23, E27) | runs R19 (`make gds` at 0c62026), R14, R17, E23, E27 |
-| hand-off timing models against flat port timing | every port slack within 10 ps | 0 of 4,810 port slacks apart in both modes at SS, TT and FF on E28; 8 at SS and 4 at TT on E26 | run H1 (`make handoff` at b8e633c on E28); run F7 |
+| hand-off timing models against flat port timing | every port slack within 10 ps | 4 of 4,810 port slacks apart at SS in each mode on E30 (`pass_in[27]` by 13.0 ps, `pass_in[17]` by 10.4 ps), none at TT and FF (miss); none on E28 | run H2 (`make -j 6 handoff` at 0c62026 on E30); run H1 (E28) |
 | routing check | no open, short or rule marker | passes with no marker; 1 M3 corner-spacing marker on E21 | run F7 (E26); run F5 |
 | equivalence, structure, crossings | pass | pass | run F7 |
 | final netlist against the RTL (rtl check) | pass | passes (7 of 7 items) | run F7 |
