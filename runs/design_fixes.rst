@@ -148,6 +148,21 @@ at TT or FF. E28 of pass 9 had none. The cause is not yet traced.
    FAIL  pass_in[17] hold slack 294.4 ps in the model, 283.9 ps in the block
    FAIL  func at slow: 4810 slacks compared, 4 apart by more than 10.0 ps or timed on one side
 
+``make clock-report`` on E30 with the hand-off's extraction reads the arrivals with the derates.
+The table below gives its figures for ``clk`` at SS, the same in func and shift.
+
+============== ======= ========== =========== ======== ========
+group          sinks   min (ps)   median (ps) max (ps) skew (ps)
+============== ======= ========== =========== ======== ========
+flip-flops     27,444  296.1      332.8       354.7    58.7
+port registers 2,294   319.8      334.4       355.0    35.2
+macro pins     20      285.0      317.0       324.5    39.5
+all            29,758  285.0      332.9       355.0    70.1
+============== ======= ========== =========== ======== ========
+
+The insertion misses 350 ps at the flip-flops and the port registers, and is listed in
+``signoff/pending``. The skew of 70.1 ps meets 80 ps.
+
 6. Weaknesses Found
 -------------------
 

@@ -114,8 +114,8 @@ with a 10% derate and are estimates.
 | slew | at most 0.32 ns | met at every corner, every digital port with its buffer; 12 pins over at SS on E13 | run F7; run F4 |
 | SLVT share | at most 28% of cells | 7.57% | run F7 (targets on E26) |
 | hold buffers | under 10% of cell area | 2.59% | run F7 (targets on E26) |
-| insertion delay | at most 350 ps at SS with 5% OCV | 355.0 ps at the latest `clk` sink of E30 with the SDC's derates, the flow's extraction (miss); 322.7 ps on C19; F7 read 333.4 ps at the flops and E28 338.0 ps without derates, about 350.1 and 354.9 ps with the late derate of 1.05 (a miss on both) | run E30 (threshold-voltage step); run C19 (placement parasitics); run F7 (E26, extracted); run E28 |
-| skew | at most 80 ps | 57.5 ps on C19 with the derates; 57.9 ps over flops and macros at SS in both modes on F7, read without them | run C19; run F7 (clock report and targets) |
+| insertion delay | at most 350 ps at SS with 5% OCV | 355.0 ps over all sinks of E30 with the SDC's derates (354.7 ps at the flops, 355.0 ps at the port registers, 324.5 ps at the macros), in both modes (miss); 322.7 ps on C19; F7 read 333.4 ps at the flops without derates, about 350.1 ps with the late derate of 1.05 | `make clock-report` on E30 with the hand-off's extraction (run H2); run C19; run F7 |
+| skew | at most 80 ps | 70.1 ps over flops and macros at SS with the derates on E30, 58.7 ps at the flops; 57.9 ps on F7 without derates | `make clock-report` on E30 (run H2); run F7 |
 | skew among port registers | at most 80 ps | 36.8 ps at SS | run F7 (targets on E26) |
 | scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,979 flip-flops | run F7 (`scan_chains.txt` of pass 8) |
 | global route | no overflow | no overflow | runs G12, G14, G15, G17, G19 |
