@@ -199,8 +199,10 @@ synthesis, with L17's timing from the repair's extraction before the repair
 (``input_buffers.rst``, section 4). H1 is ``make -j 6 handoff`` at b8e633c on E28's database
 into a folder of its own, whose model check passes with no port slack apart by more than 10 ps
 (section 4 there). P18 is ``make gds`` at af17d99 in a fresh clone, stopped in the tree stage,
-and P19, C19, G19, R19, L19, E29 and E30 are pass 10, ``make gds`` at 0c62026 in a fresh clone with an empty build
-folder, and H2 is ``make -j 6 handoff`` on E30 in the same clone, with L19's timing from the repair's extraction before the repair (``design_fixes.rst``).
+and P19, C19, G19, R19, L19, E29 and E30 are pass 10, ``make gds`` at 0c62026 in a fresh clone
+with an empty build folder, with L19's timing from the repair's extraction before the repair. H2
+is ``make -j 6 handoff`` followed by ``make clock-report`` on E30 in the same clone
+(``design_fixes.rst``).
 F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing

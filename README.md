@@ -111,7 +111,7 @@ with a 10% derate and are estimates.
 | setup and hold after global routing and repair | no negative slack | +18.1 ps and +7.9 ps on G19; +3.1 ps and +4.4 ps on G17 | runs G19, G17, global-route estimates |
 | setup with extracted parasitics, every mode and corner | no negative slack | met: +9.8 ps at SS in func, every other mode and corner with more; +6.3 ps on E21; +10.7 ps at SS on E30 (pass 10) and +6.0 ps on E28 with the flow's extraction, not signed off | run F7 (E26); run F5; run E28 (`make gds` at 9ec1ad2); run E30 (`make gds` at 0c62026) |
 | hold with extracted parasitics, every mode and corner | no negative slack | met: +10.1 ps at FF, +15.1 ps at TT, +12.3 ps at SS; +6.8 ps at FF on E30 and +7.4 ps on E28 with the flow's extraction, not signed off | run F7; run E28 (`make gds` at 9ec1ad2); run E30 |
-| slew | at most 0.32 ns | met at every corner, every digital port with its buffer; 12 pins over at SS on E13 | run F7; run F4 |
+| slew | at most 0.32 ns | met at every corner in F7, every digital port with its buffer; no slew pin at SS on E30 with the flow's extraction, not signed off; 12 pins over at SS on E13 | run F7; run E30 (`make gds` at 0c62026); run F4 |
 | SLVT share | at most 28% of cells | 7.57% | run F7 (targets on E26) |
 | hold buffers | under 10% of cell area | 2.59% | run F7 (targets on E26) |
 | insertion delay | at most 350 ps at SS with 5% OCV | 355.0 ps over all sinks of E30 with the SDC's derates (354.7 ps at the flops, 355.0 ps at the port registers, 324.5 ps at the macros), in both modes (miss); 322.7 ps on C19; F7 read 333.4 ps at the flops without derates, about 350.1 ps with the late derate of 1.05 | `make clock-report` on E30 with the hand-off's extraction (run H2); run C19; run F7 |
