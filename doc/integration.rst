@@ -11,10 +11,10 @@ behaviour at the ports is specified in the TXE Interface document, and the sizes
 from the TXE Specification.
 
 The block is not signed off (section 11). The hand-off views were written by ``make handoff``
-within ``make signoff`` of run F7, at commit 67315ca, from the database of run E26. E26 is pass
-8, which holds the present RTL placed with the stacked banks 0.096 um apart and the pass-through
-stages in their edge columns, routed with no router marker, repaired after routing and closed by
-threshold-voltage swaps. Each figure names the run that gave it.
+within ``make signoff`` of run F8, at commit 3ce18cc, from the database of run E30. E30 is pass
+10, which holds the present RTL (0c62026), built by ``make gds`` from an empty build folder,
+routed with no router marker, repaired after routing and closed by threshold-voltage swaps. Each
+figure names the run that gave it.
 Timing figures rest on the typical-only views of the SRAMs and are estimates.
 
 The views are listed in the table below. ``make handoff`` writes them into ``build/handoff/``,
@@ -130,7 +130,7 @@ minimum delay. The models hold no on-chip variation in their delays, so the top'
 to the ``txe`` cell as to any other cell. Their setup and hold values already hold the block's
 5% derates and must not be derated again.
 
-The worst port slack of E26 in func is given in the table below, from the port report of run F7
+The worst port slack of E30 in func is given in the table below, from the port report of run F8
 (``txe_ports.rpt.failed``, section 11). The block columns are flat timing with the extracted
 parasitics and the committed SDC, one corner a session, as sign-off sets it up. The model columns
 come from a top that holds the models alone, with the same budgets, drivers, loads and derates.
@@ -140,33 +140,34 @@ These figures are estimates.
 ports                  setup SS       setup SS       hold FF        hold FF
                        block (ps)     model (ps)     block (ps)     model (ps)
 ====================== ============== ============== ============== ==============
-``host_*`` in          65.9           67.3           10.7           10.7
-``host_*`` out         170.5          171.4          33.7           34.1
-``tx_*`` in            28.7           29.3           15.7           15.7
-``tx_*`` out           323.4          324.3          40.4           40.7
-``pass_*`` in          34.8           34.5           13.7           13.8
-``pass_*`` out         369.6          369.7          30.3           30.8
-``ring_*`` in          2150.0         2151.2         23.6           23.9
-``ring_*`` out         1890.3         1891.6         64.5           64.8
-``scan_*`` in          349.3          350.8          17.1           17.1
-``scan_*`` out         285.3          285.4          54.6           55.1
+``host_*`` in          66.0           67.5           8.9            8.9
+``host_*`` out         131.7          132.2          31.6           32.0
+``tx_*`` in            31.3           32.9           11.4           11.4
+``tx_*`` out           362.0          362.6          57.3           57.7
+``pass_*`` in          11.3           2.8            14.3           14.4
+``pass_*`` out         406.2          406.3          46.6           47.1
+``ring_*`` in          2158.3         2159.9         21.0           21.0
+``ring_*`` out         1861.2         1862.3         45.6           46.1
+``scan_*`` in          339.5          341.1          11.7           11.8
+``scan_*`` out         240.1          240.3          63.8           64.2
 ====================== ============== ============== ============== ==============
 
-All ports of E26 meet their setup and hold budgets at each corner in both modes. The smallest
-setup slack is 28.7 ps, on ``tx_*`` inputs at SS, and the smallest hold slack at an input is
-10.7 ps, on ``host_*`` at FF, both in func. In shift setup has over 5.3 ns of slack.
+All ports of E30 meet their setup and hold budgets at each corner in both modes. The smallest
+setup slack is 11.3 ps, on ``pass_in`` at SS, and the smallest hold slack at an input is 8.9 ps,
+on ``host_*`` at FF, both in func. In shift setup has over 5.3 ns of slack.
 
-Outside four bits of ``host_rdata_data`` the models agree with the block within 10 ps at all
-ports, corners and modes. At SS 8 of the 4,810 port slacks (4 at TT, none at FF) differ by more than
-10 ps, on the setup and hold of ``host_rdata_data[110]``, ``[112]``, ``[113]`` and ``[114]``, the
-model having less setup slack and more hold slack, by up to 21.0 ps at SS. Each of these port
-nets runs from the pin at x = 153 um to a BUFx12f wire buffer placed 73 to 102 um to the
-west, and its model pin reads up to 23.2 fF where the other inputs read about 0.9 fF. The model
-sees such a net as a lumped load on the top's driver, where flat timing has the driver's
-resistance in front of the wire, so the driver's delay reads too long. Their registers, in the
-fetch unit's beat buffer, stand about 88 um below the north edge. The hand-off check allows 10 ps
-and fails on these bits (section 11). In E21 of pass 7 the same check failed on 111 slacks at SS,
-all on ``pass_in`` bits whose registers the placer had spread over the core (section 10).
+Outside two bits of ``pass_in`` the models agree with the block within 10 ps at all ports,
+corners and modes. At SS 4 of the 4,810 port slacks in each mode (none at TT or FF) differ by
+more than 10 ps, on the setup and hold of ``pass_in[27]`` (13.0 ps) and ``pass_in[17]``
+(10.5 ps), the model having less setup slack and more hold slack. The model's worst ``pass_in``
+setup slack, 2.8 ps, is that of ``pass_in[29]``, 9.0 ps below the block's. The 14 ports
+``pass_in[17]`` to ``[24]``, ``[26]`` to ``[29]``, ``[38]`` and ``[44]`` on the west edge
+(y = 8.2 to 17.4 um) reach their only load, a hold buffer, over 14 to 20 fF and 1.3 to 2.9 kOhm
+of wire in ``txe_slow.spef``, where every other port reads under 9 fF. The model sees such a net
+as a lumped load on the top's driver, where flat timing has the driver's resistance in front of
+the wire, so the driver's delay reads too long, by 6 to 13 ps on these ports. The hand-off check
+allows 10 ps and fails on the two bits (section 11). A top that times these inputs with the
+models is pessimistic in setup and optimistic in hold by up to 13 ps there.
 
 5. Clocks
 =========
@@ -187,44 +188,46 @@ as ``min_clock_tree_path`` and ``max_clock_tree_path``, without derates. The por
 from the reference arrival, which is the earliest and latest clock arrival at the register nearest
 the mean of all registers, with the derates. The reference arrivals count from the clock edge
 ahead of the SDC's port driver on the clock pin (a BUFx4_ASAP7_75t_R), so they include its delay.
-Both figures are given in the table below for E26, from the models and the port report of run F7.
+Both figures are given in the table below for E30, from the models and the port report of run F8.
+The tree columns are the rising edge at the clock pin, as the models give it (their falling-edge
+figures run up to 357.9 ps at SS).
 
 ============ ======== =============================== ================================
 clock        corner   tree from the pin, min to max   reference arrival, func (shift)
 ============ ======== =============================== ================================
-``clk``      SS       259.2 to 346.4 ps               276.6 to 324.3 ps (274.7 to 322.2)
-``clk``      TT       198.8 to 264.7 ps               212.3 to 249.2 ps (215.7 to 251.7)
-``clk``      FF       157.0 to 232.4 ps               179.2 to 207.7 ps (184.7 to 214.9)
-``ring_clk`` SS       56.7 to 147.3 ps                101.4 to 118.6 ps
-``ring_clk`` TT       44.1 to 128.5 ps                86.3 to 100.4 ps
-``ring_clk`` FF       37.1 to 119.1 ps                78.6 to 91.1 ps
+``clk``      SS       254.2 to 332.1 ps               280.1 to 333.3 ps (282.2 to 332.5)
+``clk``      TT       199.0 to 274.4 ps               220.0 to 259.3 ps (225.5 to 263.5)
+``clk``      FF       165.7 to 245.1 ps               187.5 to 219.6 ps (194.2 to 228.3)
+``ring_clk`` SS       54.4 to 128.3 ps                98.4 to 116.1 ps
+``ring_clk`` TT       42.7 to 111.0 ps                82.2 to 95.0 ps
+``ring_clk`` FF       36.7 to 102.5 ps                74.7 to 86.2 ps
 ============ ======== =============================== ================================
 
 Insertion and skew by sink group are given in the table below, in ps, from ``txe_clock.rpt`` of
-E26 in func (run F7). Shift gives the same figures. The arrivals are the latest rise at each sink
-with all derates removed, and they include the SDC's port driver. Port registers hold both
-pass-through stages, and the other flip-flops are the rest. The limits of the specification are
-350 ps of insertion and 80 ps of skew for ``clk`` at SS with 5% OCV, taken over flops and macros
-together. With the late derate of 1.05 the 333.4 ps of E26 is about 350.1 ps, a miss of the
-insertion limit, and its skew of 57.9 ps is about 60.8 ps (row "flops and macros"). The present
-clock report and targets read the arrivals with the derates.
+E30 in func (run F8). Shift gives the same figures. The arrivals are the latest rise at each sink
+with the constraints' derates (5% OCV), and they include the SDC's port driver. Port registers
+hold both pass-through stages and the other registers on ports, and the other flip-flops are the
+rest. The limits of the specification are 350 ps of insertion and 80 ps of skew for ``clk`` at
+SS with 5% OCV, taken over flops and macros together. E30 misses the insertion limit by 5.0 ps,
+at the port registers and the other flip-flops, and meets the skew limit with 70.1 ps (row
+"flops and macros").
 
 ========================== ======= ======================== ==================== ====================
 group                      sinks   SS, min to max (skew)    TT, max (skew)       FF, max (skew)
 ========================== ======= ======================== ==================== ====================
-other flip-flops           27,380  287.1 to 333.4 (46.3)    255.2 (46.3)         221.0 (56.4)
-port registers             2,294   289.7 to 326.5 (36.8)    253.2 (30.4)         219.3 (33.4)
-west pass-through stage    576     300.5 to 310.8 (10.3)    250.6 (10.1)         219.3 (10.4)
-east pass-through stage    576     289.7 to 308.3 (18.6)    244.7 (21.9)         211.5 (23.7)
-macro clock pins           20      275.5 to 291.8 (16.3)    230.8 (13.3)         199.0 (13.0)
-flops and macros           29,694  275.5 to 333.4 (57.9)    255.2 (46.3)         221.0 (56.4)
-``ring_clk``, every sink   169     64.0 to 138.5 (74.6)     118.6 (69.5)         109.3 (68.1)
+other flip-flops           27,444  296.1 to 354.7 (58.7)    292.2 (67.3)         260.5 (74.3)
+port registers             2,294   319.8 to 355.0 (35.2)    292.1 (47.9)         260.0 (58.0)
+west pass-through stage    576     330.3 to 340.2 (9.9)     278.9 (13.9)         247.7 (17.1)
+east pass-through stage    576     319.8 to 351.6 (31.7)    284.0 (26.8)         248.9 (23.5)
+macro clock pins           20      285.0 to 324.5 (39.5)    264.3 (37.6)         232.6 (36.8)
+flops and macros           29,758  285.0 to 355.0 (70.1)    292.2 (67.3)         260.5 (74.3)
+``ring_clk``, every sink   169     65.6 to 140.8 (75.2)     120.5 (70.1)         110.7 (67.8)
 ========================== ======= ======================== ==================== ====================
 
-In E21 of pass 7 the latest leaf arrived at 355.9 ps at SS. In pass 8 the clock tree is built
-with the pass-through stages in their columns, and no leaf of E26 arrives later than 347 ps, so
-the threshold-voltage step, which then aimed at 347 ps without derates, swapped no clock driver.
-It now aims at 347 ps with them.
+The threshold-voltage step aims the latest ``clk`` sink at 347 ps with the derates. On E30 it
+swapped 106 leaf drivers, and the 21 leaf drivers still later than 347 ps have no faster variant
+that it may use (``runs/design_fixes.rst``, section 5). E26 of pass 8 read 333.4 ps without
+derates, about 350.1 ps with them.
 
 6. Resets
 =========
@@ -256,27 +259,27 @@ Chains 0 to 14 run on ``clk``. Chain k takes the k-th of 15 bands of equal count
 so its ports stand at the height of its band on the west edge. Chain 15 runs on ``ring_clk`` and
 has its ports with the ring pins. No chain crosses a clock domain or needs a lockup latch. Shift
 runs both clocks at 10 ns with ``scan_en`` high, and all clock gates are then open. The chains are
-given in the table below, with the pin centres and the lengths of E26 (``txe.lef`` and
-``scan_chains.txt`` of pass 8).
+given in the table below, with the pin centres and the lengths of E30 (``txe.lef`` and
+``scan_chains.txt`` of pass 10).
 
 ====== ============= ==================== ==================== ====== =========
 chain  clock         scan_in (um)         scan_out (um)        flops  inverted
 ====== ============= ==================== ==================== ====== =========
-0      ``clk``       west, y = 89.360     west, y = 90.640     1,979  yes
-1      ``clk``       west, y = 96.912     west, y = 98.192     1,979  yes
-2      ``clk``       west, y = 104.528    west, y = 105.808    1,979  yes
-3      ``clk``       west, y = 112.080    west, y = 113.360    1,979  yes
-4      ``clk``       west, y = 119.632    west, y = 120.912    1,978  no
-5      ``clk``       west, y = 127.248    west, y = 128.528    1,978  no
-6      ``clk``       west, y = 134.800    west, y = 136.080    1,978  no
-7      ``clk``       west, y = 142.352    west, y = 143.632    1,978  no
-8      ``clk``       west, y = 149.904    west, y = 151.184    1,978  no
-9      ``clk``       west, y = 157.520    west, y = 158.800    1,978  no
-10     ``clk``       west, y = 165.072    west, y = 166.352    1,978  no
-11     ``clk``       west, y = 172.624    west, y = 173.904    1,978  no
-12     ``clk``       west, y = 180.176    west, y = 181.456    1,978  no
-13     ``clk``       west, y = 187.792    west, y = 189.072    1,978  no
-14     ``clk``       west, y = 195.344    west, y = 196.624    1,978  no
+0      ``clk``       west, y = 89.360     west, y = 90.640     1,983  yes
+1      ``clk``       west, y = 96.912     west, y = 98.192     1,983  yes
+2      ``clk``       west, y = 104.528    west, y = 105.808    1,983  yes
+3      ``clk``       west, y = 112.080    west, y = 113.360    1,983  yes
+4      ``clk``       west, y = 119.632    west, y = 120.912    1,983  yes
+5      ``clk``       west, y = 127.248    west, y = 128.528    1,983  yes
+6      ``clk``       west, y = 134.800    west, y = 136.080    1,983  yes
+7      ``clk``       west, y = 142.352    west, y = 143.632    1,983  yes
+8      ``clk``       west, y = 149.904    west, y = 151.184    1,982  no
+9      ``clk``       west, y = 157.520    west, y = 158.800    1,982  no
+10     ``clk``       west, y = 165.072    west, y = 166.352    1,982  no
+11     ``clk``       west, y = 172.624    west, y = 173.904    1,982  no
+12     ``clk``       west, y = 180.176    west, y = 181.456    1,982  no
+13     ``clk``       west, y = 187.792    west, y = 189.072    1,982  no
+14     ``clk``       west, y = 195.344    west, y = 196.624    1,982  no
 15     ``ring_clk``  south, x = 191.004   south, x = 191.196   169    yes
 ====== ============= ==================== ==================== ====== =========
 
@@ -314,7 +317,8 @@ net. The tile must reach each feed point from above through V9, which the abstra
 The static drop is given in the table below, from sign-off's ir check at TT (0.70 V) with the
 power of the bench's workload on the final netlist and the macro power of the TXE Specification,
 section 12, and with ideal sources at the feed points. F1 and T6 analysed R9's database, F5 that
-of E21 and F7 that of E26. The figures rest on the macros' typical views and are estimates.
+of E21, F7 that of E26 and F8 that of E30. The figures rest on the macros' typical views and are
+estimates.
 
 ============ ========================================= ================== ==================
 run          grid                                      VDD                VSS
@@ -323,9 +327,10 @@ F1           M8 every 20 um, before e9770f6            6.24% (43.7 mV)    3.00% 
 T6           M8 every 10 um a net, as ``pdn.tcl`` now  2.30% (16.1 mV)    2.71% (19.0 mV)
 F5           as ``pdn.tcl`` now, layout E21            2.11% (14.8 mV)    2.39% (16.7 mV)
 F7           as ``pdn.tcl`` now, layout E26            2.10% (14.7 mV)    2.38% (16.6 mV)
+F8           as ``pdn.tcl`` now, layout E30            2.10% (14.7 mV)    2.38% (16.6 mV)
 ============ ========================================= ================== ==================
 
-The specification allows 3% (21 mV) on each rail from the feed points to the cells, which E26
+The specification allows 3% (21 mV) on each rail from the feed points to the cells, which E30
 meets. The drop in the tile's grid above the feed points is not in that budget, and it adds to
 the block's.
 
@@ -357,39 +362,39 @@ wide and 312.8 um apart, which the wire between them crosses in a full cycle. Ea
 in the row nearest its pin, two sites in from the row-end tap cell (pass 8,
 ``runs/pass_columns.rst``). At each edge the tile's wire and the neighbour's register path must
 fit in the 500 ps of section 4, counted from the reference arrival of this block. The clock
-arrivals of both stages in E26 are given in section 5.
+arrivals of both stages in E30 are given in section 5.
 
 11. Known Limits and Listed Misses
 ==================================
 
-The block is not signed off. The misses that bear on integration are listed in the table below,
-each with its run. The first is a miss of the views of E26, which E28 no longer shows (section 4
-of ``runs/input_buffers.rst``), and the others are listed in ``signoff/pending``.
+The block is not signed off. Run F8 passes every check of the sign-off command on E30 but the
+goals check, which stays open on the rate, and a stale pending row of the record check, since
+removed (``runs/signoff_f8.rst``). The misses that bear on integration are listed in the table
+below, each with its run, and in ``signoff/pending``.
 
 ========================================= ================================================ ==============
 miss                                      figure against the limit                         run
 ========================================= ================================================ ==============
-hand-off models against flat port timing  8 of 4,810 port slacks at SS apart by more than  F7 on E26
-                                          10 ps, on four ``host_rdata_data`` bits
+hand-off models against flat port timing  4 of 4,810 port slacks at SS apart by more than  F8 on E30
+                                          10 ps, on ``pass_in[27]`` and ``pass_in[17]``
                                           (section 4)
+``clk`` insertion at SS with 5% OCV       355.0 ps against 350 (section 5)                 F8 on E30
 sustained rate, 4 or more packets a grant 1.630 to 1.681 cycles a packet at 32 tags,       make rate
                                           against 1.5
-starting utilization                      55.88%, against 54 +/- 1                         F7 (floorplan)
+starting utilization                      56.06%, against 54 +/- 1                         F8 (floorplan)
 ========================================= ================================================ ==============
 
 Setup and hold with extracted parasitics, slew, the routing check, the kit's DRC deck, LVS and
-the final netlist against the RTL pass in run F7, as do clock slew, power and the constraint
+the final netlist against the RTL pass in run F8, as do clock slew, power and the constraint
 check against the specification, the clock skew of section 5, and the static drop of section 8.
-F7 holds the RTL before the mends of ``runs/design_fixes.rst``, and read the insertion without
-derates.
 
 The hand-off views have further limits:
 
-- The check of the models against the block fails on the four ``host_rdata_data`` bits of
-  section 4, so ``make handoff`` ends in error with the report kept as ``txe_ports.rpt.failed``.
-  All other views are written before the check. The present scripts hold the buffer on each of
-  those inputs beside its pin (``runs/input_buffers.rst``). On E28, the layout of pass 9 built
-  with them, the check passes in both modes at every corner (``make handoff`` at b8e633c).
+- The check of the models against the block fails on the two ``pass_in`` bits of section 4, so
+  ``make handoff`` ends in error with the report kept as ``txe_ports.rpt.failed``. All other
+  views are written before the check. The cause is the placement of the hold buffers on 14
+  ``pass_in`` ports after the global-route stage (``runs/design_fixes.rst``, section 5); a layout
+  that holds them at their pins has not been made.
 - The kit ships one set of extraction rules, so the three SPEF files hold the same extraction,
   and all corners use the typical views of the macros.
 - The models hold a plain setup check on ``rst_n`` and ``ring_rst_n`` in place of the block's

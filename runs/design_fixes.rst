@@ -85,6 +85,8 @@ compare and ``choose_update`` into the 512-way size lookup to ``u_run_state.s1_s
 was stopped in the tree stage, and 0c62026 took the cancel off the port select.
 
 The table below gives the stages of pass 10 as they ended, from the flow's own reports.
+Sign-off run F8 on E30 reads the same setup at SS (+10.7 ps) and hold at FF (+6.8 ps)
+(``signoff_f8.rst``).
 
 ====== ========= ========= ========= ======== ======== ============================================
 run    stage     setup WNS setup TNS hold WNS overflow note
@@ -138,7 +140,7 @@ G19 closes with 18.1 ps to spare.
 ``make -j 6 handoff`` on E30 in the same clone (run H2, 17 min) wrote the views and stopped at
 the model check, which compares the slack of every port in the flat block and in its timing
 model. Four of the 4,810 port slacks at SS, in each mode, are apart by more than 10 ps, and none
-at TT or FF. E28 of pass 9 had none. The cause is not yet traced.
+at TT or FF. E28 of pass 9 had none. Run F8 wrote the views again and gives the same lines.
 
 .. code-block:: text
 
@@ -147,6 +149,32 @@ at TT or FF. E28 of pass 9 had none. The cause is not yet traced.
    FAIL  pass_in[17] setup slack 106.5 ps in the model, 116.9 ps in the block
    FAIL  pass_in[17] hold slack 294.4 ps in the model, 283.9 ps in the block
    FAIL  func at slow: 4810 slacks compared, 4 apart by more than 10.0 ps or timed on one side
+
+The cause was read from ``txe_slow.spef`` of the hand-off and from the flow's databases with short
+OpenROAD scripts, outside the flow. In ``txe_slow.spef`` the nets of 14 west-edge ports,
+``pass_in[17]`` to ``[24]``, ``[26]`` to ``[29]``, ``[38]`` and ``[44]`` (pins at y = 8.2 to 17.4
+um), hold 14 to 20 fF and 1.3 to 2.9 kOhm of wire, where every other port net holds under 9 fF. Each
+of them drives one cell, a hold buffer that the tree stage's repair put between the pin and the
+input buffer. In ``4_cts.odb`` these buffers stand 2.3 to 5.0 um from the west edge; in
+``5_grt.odb`` they stand 19.0 to 22.7 um from it. The global-route stage's repair adds 90 buffers
+for slew, 30 for setup and 1,353 hold buffers, and each of its two legalizations reports a largest
+move of about 20 um. The south-west box of x < 22 um and y < 13 um, which the soft blockage of a
+macro channel enters at x = 16.6 um, holds 368 BUFx2 cells in ``5_grt.odb`` against 314 in
+``4_cts.odb``. The model takes the port net as a lumped load on the top's driver, where flat timing
+has the driver's resistance in front of the wire, so the driver's delay reads too long. The other
+ports of the group read 6 to 9 ps apart at SS. ``place.tcl`` holds a port's only load beside its pin
+at placement, but the tree and global-route stages do not. A fix holds it there through those
+legalizations too, which needs a new layout from the tree stage, and has not been made.
+
+=============== ============ ======================= ======== ================
+port            hold buffer  x in 4_cts, 5_grt (um)  net (fF) gap, setup, hold
+=============== ============ ======================= ======== ================
+``pass_in[17]`` hold36666    5.0, 21.1               19.1     10.5, 10.5 ps
+``pass_in[21]`` hold36679    4.4, 21.1               20.2     5.9, 8.9 ps
+``pass_in[26]`` hold36660    3.6, 20.8               19.1     8.2, 9.0 ps
+``pass_in[27]`` hold36671    2.3, 21.7               18.9     13.0, 12.9 ps
+``pass_in[29]`` hold36658    4.0, 22.2               13.8     9.0, 9.1 ps
+=============== ============ ======================= ======== ================
 
 ``make clock-report`` on E30 with the hand-off's extraction reads the arrivals with the derates.
 The table below gives its figures for ``clk`` at SS, the same in func and shift.

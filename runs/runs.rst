@@ -119,6 +119,7 @@ L19 R19, leaf step                 leaves    -10.1 ps  -0.037 ns -6.6 ps        
 E29 L19, repair, full route        repair    +10.7 ps  0.0 ns    +8.1 ps           0
 E30 E29, threshold-voltage swaps   vt swap   +10.7 ps  0.0 ns    +6.8 ps           0
 H2  E30, make handoff at 0c62026   hand-off
+F8  E30, make signoff at 3ce18cc   sign-off  +10.7 ps  0.0 ns    +6.8 ps           pass
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -202,7 +203,8 @@ into a folder of its own, whose model check passes with no port slack apart by m
 and P19, C19, G19, R19, L19, E29 and E30 are pass 10, ``make gds`` at 0c62026 in a fresh clone
 with an empty build folder, with L19's timing from the repair's extraction before the repair. H2
 is ``make -j 6 handoff`` followed by ``make clock-report`` on E30 in the same clone
-(``design_fixes.rst``).
+(``design_fixes.rst``). F8 is ``make signoff CORES=12 SIGNOFF_FLAGS=--record`` at 3ce18cc on E30,
+in a clean checkout whose build folder holds pass 10's databases and stamps (``signoff_f8.rst``).
 F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing

@@ -16,38 +16,36 @@ The block is **not signed off**. The present RTL (0c62026) mends two faults of t
 291aa5b. A claim cancelled for a queue being disabled was still executed when an update waited
 beside it, and the read-back hold set aside a run claimed before the read-back and stopped the
 walker. Runs `setup` and `readback` of the testbench check both, and they fail on the RTL of
-291aa5b. Clock insertion and skew are now read with the constraints' 5% OCV, as the specification
+291aa5b. Clock insertion and skew are read with the constraints' 5% OCV, as the specification
 states them, in the targets, the clock report, the tree report and the aim of the
 threshold-voltage step (`runs/design_fixes.rst`).
 
-The present RTL has not been judged by sign-off. Pass 10, `make gds` at 0c62026 in a fresh clone
-with an empty build folder, has placed the block (P19, -101.5 ps at SS, a miss of the -56 ps
-limit after placement), built the tree (C19, 322.7 ps of insertion with OCV) and routed it
-globally (G19, +18.1 ps of setup and +7.9 ps of hold, no overflow), and routed it in detail with
-no marker (R19). The repair E29 routed it again with no marker, and the threshold-voltage step
-E30 closes setup at +10.7 ps at SS with +6.8 ps of hold at FF and no slew pin, with the flow's
-extraction. The latest `clk` sink arrives at 355.0 ps with OCV, a miss of 350 ps. `make gds`
-took 5 h 40 min (16:20 to 22:00). No sign-off run has been made on E30. The table of section 2 gives those stages' figures, and
-the figures that name F7, E28 or earlier runs are of the RTL before the mends.
+Pass 10, `make gds` at 0c62026 in a fresh clone with an empty build folder (5 h 40 min), took
+the present RTL to GDS: placement P19, tree C19, global route G19, detailed route R19 with no
+marker, the leaf step L19, the repair E29 with a new route of the whole block, and the
+threshold-voltage step E30. `make signoff CORES=12 SIGNOFF_FLAGS=--record` at 3ce18cc on E30 is
+run F8 (`runs/signoff_f8.rst`, 5 h 7 min). The command's verdict is SIGNOFF FAIL on one item, the
+pending row of the record check, under which nothing failed once the run had renewed
+`runs/signoff.csv`; the row has since been removed. The goals check stays open on the rate, and
+the other 27 checks pass. Of the project's own steps, the hand-off fails its model check (see
+below), and scan shift, the reset check, both targets steps and the clock report pass.
 
-The latest layout judged by sign-off is E26 of pass 8, routed with no router marker, repaired
-after routing and closed by threshold-voltage swaps that keep all wires (`runs/pass_columns.rst`).
-`make signoff` on it at commit 67315ca is run F7 (`runs/signoff_f7.rst`). Its verdict was SIGNOFF
-FAIL on a single item, the pending row of the routing check, under which nothing failed any more,
-and that row has since been removed. F7 read the insertion without derates (333.4 ps), about
-350.1 ps with them. Pass 9 (E28, `make gds` at 9ec1ad2, `runs/input_buffers.rst`, section 4)
-took the RTL of 291aa5b to GDS with +6.0 ps of setup and +7.4 ps of hold in the flow's
-extraction, and its hand-off models pass the model check (run H1). Timing figures rest on the
-typical-only SRAM views with a 10% derate and are estimates. The RTL was frozen at commit 506c4c6
-(specification section 15). The fixes after it are listed in `runs/place_p7.rst`,
+In F8, setup has +10.7 ps at SS in func and hold +6.8 ps at FF, every other mode and corner
+with more, and the static drop is 2.10% on VDD and 2.38% on VSS. The latest `clk` sink arrives
+at 355.0 ps at SS with OCV, a miss of 350 ps, and the skew is 70.1 ps. Timing figures rest on
+the typical-only SRAM views with a 10% derate and are estimates. The RTL was frozen at commit
+506c4c6 (specification section 15). The fixes after it are listed in `runs/place_p7.rst`,
 `runs/rate_t7.rst`, `runs/rate_avail.rst` and `runs/design_fixes.rst`.
 
-The release run, `make signoff` from a clean checkout with an empty build folder and `--record`,
-takes about 9 hours (about 5 of flow and 4 of sign-off) and has not been made, so no release is
-declared. No ECO script or patch of an earlier layout is kept: every layout step of the tree is
-part of `make gds`.
+The flow of pass 10 ran from an empty build folder at 0c62026, and F8 ran from a clean checkout
+of 3ce18cc over its results. No flow input changed between the two commits, and the make redid
+no stage (each stage's stamp holds the content of its inputs). Together they form the release
+run, `make signoff` with `--record` from an empty build folder, in two parts (5 h 40 min of flow
+and 5 h 7 min of sign-off). No release is declared, since the verdict is not SIGNOFF PASS. No ECO
+script or patch of an earlier layout is kept: every layout step of the tree is part of
+`make gds`.
 
-The checks below passed in F7, on the RTL before the mends:
+The checks below pass in F8:
 - setup and hold with extracted parasitics in both modes at each corner
 - slew, capacitance and port buffers at each corner
 - the routing check, with no open, short or rule marker
@@ -62,21 +60,22 @@ The checks below passed in F7, on the RTL before the mends:
   reset, and the clock spread of the port registers
 
 The items below stay open:
-- Sign-off of the present RTL: `make signoff` has not been run on E30, the GDS of pass 10.
-- The hand-off models of E30 miss flat port timing by more than 10 ps at 4 of 4,810 port slacks at
-  SS, on `pass_in[27]` and `pass_in[17]` (run H2, `runs/design_fixes.rst`, section 5).
-- Clock insertion with OCV: the latest `clk` sink of E30 arrives at 355.0 ps against 350, with the
-  flow's extraction. The threshold-voltage step swapped 106 leaf drivers toward its aim of 347 ps,
-  and the 21 drivers still later have no faster variant that it may use. E26 and E28 read about
-  350.1 and 354.9 ps.
+- The hand-off models of E30 miss flat port timing by more than 10 ps at 4 of 4,810 port slacks
+  at SS in each mode, on `pass_in[27]` (13.0 ps) and `pass_in[17]` (10.5 ps). The global-route
+  stage's legalization moved the hold buffers on 14 west-edge `pass_in` ports 15 to 20 um further
+  from their pins, and the model takes the long port net as a lumped load (`runs/design_fixes.rst`,
+  section 5). Holding those buffers at their pins needs a new layout from the tree stage.
+- Clock insertion with OCV: the latest `clk` sink of E30 arrives at 355.0 ps against 350. The
+  threshold-voltage step swapped 106 leaf drivers toward its aim of 347 ps, and the 21 drivers
+  still later have no faster variant that it may use.
 - Setup after placement: P19 reads -101.5 ps against the limit of -56 ps (`runs/design_fixes.rst`,
   section 5).
 - The sustained rate misses 1.5 cycles a packet at every tag count, and the rate with one packet
   a grant misses 2 (section 2, `runs/rate_tags.rst`). Seed 4 of the bench's short workload run
   exceeds that run's own limit of 1.90.
-- Starting utilization is 56.12% against 54 +/- 1 in the outline held since RTL freeze (P19).
-- `runs/signoff.csv` still holds run F1's figures, so the record check stays open until the
-  release run renews it with `--record`.
+- Starting utilization is 56.06% against 54 +/- 1 in the outline held since RTL freeze (F8).
+- The verdict without the removed record row has not been seen in a run: `signoff run --only
+  record` cannot judge the record without the other checks' figures.
 - The weaknesses of `runs/design_fixes.rst`, section 6: the hit latency is 33 cycles when the held
   entries share a descriptor block with the run claimed before the read-back, a doorbell in every
   cycle stops retirement, and the clearing of kept group-stage bits has no check that fails
@@ -88,52 +87,52 @@ and scripts of each run.
 ## 2. Targets and Results
 
 The table below gives each target of the specification against the latest measured figure, with
-the run that measured it. Runs are listed in `runs/runs.rst` with their commits. P19, C19 and G19
-are pass 10 on the present RTL, P18 is its first placement at af17d99, and F7, E28 and every
-earlier run hold the RTL before the mends. Timing figures rest on the typical-only SRAM views
+the run that measured it. Runs are listed in `runs/runs.rst` with their commits. P19 to E30 are
+pass 10 on the present RTL and F8 is its sign-off run, P18 is its first placement at af17d99, and
+F7, E28 and every earlier run hold the RTL before the mends. Timing figures rest on the typical-only SRAM views
 with a 10% derate and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items); on the RTL of 291aa5b runs setup and readback fail on the checks of the two mends | `signoff run --only lock,design,bench,coverage,mutants` at b63918b (RTL of 0c62026); `--only bench` with the RTL of 291aa5b (`runs/design_fixes.rst`) |
-| line and branch coverage | 90% | passes | the same run at b63918b |
-| mutants | 26 of 30, 14 of 20 in control | passes; survivors 21, 29, 90 and 97, as on the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1) | the same run at b63918b (654 s) |
+| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items); on the RTL of 291aa5b runs setup and readback fail on the checks of the two mends | run F8 (`make signoff` at 3ce18cc); `--only bench` with the RTL of 291aa5b (`runs/design_fixes.rst`) |
+| line and branch coverage | 90% | passes | run F8 |
+| mutants | 26 of 30, 14 of 20 in control | passes; survivors 21, 29, 90 and 97, as on the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1) | run F8; `signoff run --only lock,design,bench,coverage,mutants` at b63918b |
 | sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | miss, over seeds 1 to 8: 1.581 to 1.604 at 16 tags, 1.630 to 1.681 at 32, 1.933 to 1.952 at 48 (run rate); 1.570 to 1.908 at 32 in the bench's short run, whose seed 4 fails its limit of 1.90, and 1.813 with the bench's seed | `make rate` at d077aab (`runs/rate_tags.rst`); bench run workload |
 | rate with one packet a grant | 2 cycles a packet (specification) | miss: 14.102, 14.114 and 14.125 at 16, 32 and 48 tags on every seed (run rate_single); 12.568 to 13.677 at 32 in the bench's short run, 13.587 with its seed; the run storage bounds it near 6.7 (specification section 2.4) | `make rate` at d077aab (`runs/rate_tags.rst`); bench run single |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
 | cells (plan) | about 52,000 | 141,098 standard cells after placement, 29,907 flip-flops (far over) | run P19 (pass 10 placement) |
-| starting utilization | 54% | 56.12% in the outline held since freeze (pending); 55.88% on the RTL before the mends | `make floorplan-check` on the global placement of P19; floorplan targets of run F7 |
-| outline aspect | die at 1.6:1 | 323.136 x 201.960 um die; the targets read 1.6131 from the core | floorplan of 54c56b1 at 5ec80cb; run F7 |
+| starting utilization | 54% | 56.06% in the outline held since freeze (pending); 56.12% on the global placement of P19; 55.88% on the RTL before the mends | floorplan targets of run F8; `make floorplan-check` on P19; run F7 |
+| outline aspect | die at 1.6:1 | 323.136 x 201.960 um die; the targets read 1.6131 from the core | floorplan of 54c56b1 at 5ec80cb; run F8 |
 | die area | at most 65,300 um2 | 65,260.5 um2 | floorplan of 54c56b1 at 5ec80cb |
 | setup at SS, after placement | WNS no worse than -56 ps | -101.5 ps, TNS -1.842 ns (miss), on a path from the selected queue to the avail job FIFO's full flag, before the tree stage's repair; -48.1 ps on P18 (af17d99); -13.5 ps on P17 (RTL of 291aa5b) | runs P19 (pass 10), P18, P17, ideal clocks (`runs/design_fixes.rst`) |
 | setup at SS, after the tree and repair | no negative slack | -24.0 ps on C19, on a path from `pass_out` to `scan_out[5]`, which the global-route stage repairs; -3.5 ps on C17 | runs C19, C17, placement estimates |
 | hold at FF, after the tree and repair | no negative slack | +11.3 ps on C19, 7,555 hold buffers (2.44% of cell area) | run C19 |
 | setup and hold after global routing and repair | no negative slack | +18.1 ps and +7.9 ps on G19; +3.1 ps and +4.4 ps on G17 | runs G19, G17, global-route estimates |
-| setup with extracted parasitics, every mode and corner | no negative slack | met: +9.8 ps at SS in func, every other mode and corner with more; +6.3 ps on E21; +10.7 ps at SS on E30 (pass 10) and +6.0 ps on E28 with the flow's extraction, not signed off | run F7 (E26); run F5; run E28 (`make gds` at 9ec1ad2); run E30 (`make gds` at 0c62026) |
-| hold with extracted parasitics, every mode and corner | no negative slack | met: +10.1 ps at FF, +15.1 ps at TT, +12.3 ps at SS; +6.8 ps at FF on E30 and +7.4 ps on E28 with the flow's extraction, not signed off | run F7; run E28 (`make gds` at 9ec1ad2); run E30 |
-| slew | at most 0.32 ns | met at every corner in F7, every digital port with its buffer; no slew pin at SS on E30 with the flow's extraction, not signed off; 12 pins over at SS on E13 | run F7; run E30 (`make gds` at 0c62026); run F4 |
-| SLVT share | at most 28% of cells | 7.57% | run F7 (targets on E26) |
-| hold buffers | under 10% of cell area | 2.59% | run F7 (targets on E26) |
-| insertion delay | at most 350 ps at SS with 5% OCV | 355.0 ps over all sinks of E30 with the SDC's derates (354.7 ps at the flops, 355.0 ps at the port registers, 324.5 ps at the macros), in both modes (miss); 322.7 ps on C19; F7 read 333.4 ps at the flops without derates, about 350.1 ps with the late derate of 1.05 | `make clock-report` on E30 with the hand-off's extraction (run H2); run C19; run F7 |
-| skew | at most 80 ps | 70.1 ps over flops and macros at SS with the derates on E30, 58.7 ps at the flops; 57.9 ps on F7 without derates | `make clock-report` on E30 (run H2); run F7 |
-| skew among port registers | at most 80 ps | 36.8 ps at SS | run F7 (targets on E26) |
-| scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,979 flip-flops | run F7 (`scan_chains.txt` of pass 8) |
+| setup with extracted parasitics, every mode and corner | no negative slack | met: +10.7 ps at SS in func, +193.8 ps at TT, +267.4 ps at FF, shift +879.2 ps; +9.8 ps on E26 before the mends | run F8 (E30); run F7 (E26) |
+| hold with extracted parasitics, every mode and corner | no negative slack | met: +6.8 ps at FF, +13.6 ps at TT, +14.0 ps at SS, the same in shift; +10.1 ps at FF on E26 | run F8 (E30); run F7 (E26) |
+| slew | at most 0.32 ns | met at every corner, every digital port with its buffer (electrical check); 12 pins over at SS on E13 | run F8 (E30); run F4 |
+| SLVT share | at most 28% of cells | 7.90%; 7.57% on E26 | run F8 (targets on E30); run F7 |
+| hold buffers | under 10% of cell area | 2.93%; 2.59% on E26 | run F8 (targets on E30); run F7 |
+| insertion delay | at most 350 ps at SS with 5% OCV | 355.0 ps over all sinks of E30 with the SDC's derates (354.7 ps at the flops, 355.0 ps at the port registers, 324.5 ps at the macros), in both modes (miss, pending); 322.7 ps on C19; F7 read 333.4 ps at the flops without derates, about 350.1 ps with the late derate of 1.05 | run F8 (targets and clock report on E30); run C19; run F7 |
+| skew | at most 80 ps | 70.1 ps over flops and macros at SS with the derates on E30, 58.7 ps at the flops; 57.9 ps on F7 without derates | run F8 (targets and clock report on E30); run F7 |
+| skew among port registers | at most 80 ps | 35.2 ps at SS with the derates | run F8 (targets on E30) |
+| scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,983 flip-flops | run F8 (`scan_chains.txt` of pass 10) |
 | global route | no overflow | no overflow | runs G12, G14, G15, G17, G19 |
 | detailed route | clean | no marker at the router's end on R19 (pass 10), R14 and R17, and after the repair's new routes (E23, E27) | runs R19 (`make gds` at 0c62026), R14, R17, E23, E27 |
-| hand-off timing models against flat port timing | every port slack within 10 ps | 4 of 4,810 port slacks apart at SS in each mode on E30 (`pass_in[27]` by 13.0 ps, `pass_in[17]` by 10.4 ps), none at TT and FF (miss); none on E28 | run H2 (`make -j 6 handoff` at 0c62026 on E30); run H1 (E28) |
-| routing check | no open, short or rule marker | passes with no marker; 1 M3 corner-spacing marker on E21 | run F7 (E26); run F5 |
-| equivalence, structure, crossings | pass | pass | run F7 |
-| final netlist against the RTL (rtl check) | pass | passes (7 of 7 items) | run F7 |
-| placement, macros, grid, power | pass | pass; 116.88 mW on the bench's workload | run F7 |
-| scan shift through every chain | all 16 chains | 16 of 16 | run F7 |
-| no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | run F7 |
-| gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F7 (24 of 24 items) |
-| gate-level runs, final netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F7 (24 of 24 items) |
-| static IR drop, power | within 3% per rail | VDD 2.10% (14.7 mV), VSS 2.38% (16.6 mV), at TT with the power of the bench's workload; 6.24% on VDD on R9 before the M8 straps of e9770f6; estimates on the macros' typical views | run F7 (E26); run F1 |
-| clock slew | at most 60 ps | met at every sink (clocks check); 46 pins over at TT on R11 before the leaf step | run F7; run L4 |
-| port registers near the mean clock arrival, SDC, constrained, exceptions | pass | pass | run F7 |
-| DRC | clean | passes in 139 of the die's 693 windows drawn by the command | run F7 |
-| LVS | clean | passes, with every pin and port on its net in the metal of the GDS (the kit has no LVS deck, and the macros are taken as their LEF pins) | run F7 |
+| hand-off timing models against flat port timing | every port slack within 10 ps | 4 of 4,810 port slacks apart at SS in each mode on E30 (`pass_in[27]` by 13.0 ps, `pass_in[17]` by 10.5 ps), none at TT and FF (miss, pending; cause in `runs/design_fixes.rst`, section 5); none on E28 | run F8 and run H2 (E30); run H1 (E28) |
+| routing check | no open, short or rule marker | passes with no marker; 1 M3 corner-spacing marker on E21 | run F8 (E30); run F7 (E26); run F5 |
+| equivalence, structure, crossings | pass | pass | run F8 |
+| final netlist against the RTL (rtl check) | pass | passes (7 of 7 items) | run F8 |
+| placement, macros, grid, power | pass | pass; 117.07 mW on the bench's workload | run F8 |
+| scan shift through every chain | all 16 chains | 16 of 16 | run F8 |
+| no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | run F8 |
+| gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F8 (24 of 24 items) |
+| gate-level runs, final netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F8 (24 of 24 items) |
+| static IR drop, power | within 3% per rail | VDD 2.10% (14.7 mV), VSS 2.38% (16.6 mV), at TT with the power of the bench's workload; 6.24% on VDD on R9 before the M8 straps of e9770f6; estimates on the macros' typical views | run F8 (E30); run F1 |
+| clock slew | at most 60 ps | met at every sink (clocks check); 46 pins over at TT on R11 before the leaf step | run F8; run L4 |
+| port registers near the mean clock arrival, SDC, constrained, exceptions | pass | pass | run F8 |
+| DRC | clean | passes in 139 of the die's 693 windows drawn by the command | run F8 |
+| LVS | clean | passes, with every pin and port on its net in the metal of the GDS (the kit has no LVS deck, and the macros are taken as their LEF pins) | run F8 |
 
 ## 3. Layout of the Repository
 
@@ -178,8 +177,9 @@ Because the block is flat, no timing check across a hierarchy applies.
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`).
 Detailed routing runs on 10 threads (`ROUTE_THREADS`), at which repeated routes give identical
 results. The routes of pass 8 peaked at 26.4 GB (R14) and 31.4 GB (E23, the route of the repair),
-and those of pass 9 at 26.2 GB (R17) and 35.3 GB (E27). `make gds` from an empty build folder
-took 5 h 26 min in pass 9.
+those of pass 9 at 26.2 GB (R17) and 35.3 GB (E27), and those of pass 10 at 27.3 GB (R19) and
+36.4 GB (E29). `make gds` from an empty build folder took 5 h 26 min in pass 9 and 5 h 40 min in
+pass 10, and `make signoff CORES=12` on the result took 5 h 7 min (F8).
 Earlier layouts filled 48 GB on 14 threads (R6, R7), so a machine of 48 GB should have swap as a
 margin (`fallocate -l 32G FILE`, `mkswap FILE`, `swapon FILE` as root).
 Each stage reruns only when the content of its inputs changes.
