@@ -57,17 +57,18 @@ figures shortened.
    SIGNOFF FAIL txe (not signed off): 27 passed; failed: record; open: goals;
    not applicable: frozen, antenna, rebuilt, levels, faults
 
-The verdict is SIGNOFF FAIL, on the pending row of the record check alone. With ``--record`` the
-run wrote its 16 figures to ``runs/signoff.csv``, so nothing failed under the row any more, and
-the row has been removed from ``signoff/pending``. ``signoff run --only record`` cannot judge the
-record without the other checks' figures (at 817265b, with the row removed, it ends "the checks
-that ran gave no figure"), so the verdict without that row has not been seen in a run; the other lines leave the rate of the goals
-check open. Every other check passes, the routing check among them. The command printed 117.07 mW
-of power, 1,486,160 um of wire, 22,683 um2 of cell area, 139,291 synthesised cells and 126,274
-timed endpoints. The ir check's logs give a worst static drop of 14.7 mV (2.10%) on VDD and
-16.6 mV (2.38%) on VSS at TT. After the row's removal, ``signoff run --only lock,design`` at 817265b passes
-both checks, so the edited ``signoff/pending`` still reads. The worst slacks of the command's
-timing reports, with the extracted parasitics of E30, are given in the table below.
+The verdict is SIGNOFF FAIL, on the pending row of the record check alone. With ``--record`` the run
+wrote its 16 figures to ``runs/signoff.csv``, so nothing failed under the row any more, and the row
+has been removed from ``signoff/pending``. ``signoff run --only record`` cannot judge the record
+without the other checks' figures (at 817265b, with the row removed, it ends "the checks that ran
+gave no figure"), so the verdict without that row has not been seen in a run; the other lines leave
+the rate of the goals check open. Every other check passes, the routing check among them. The
+command printed 117.07 mW of power, 1,486,160 um of wire, 22,683 um2 of cell area, 139,291
+synthesised cells and 126,274 timed endpoints. The ir check's logs give a worst static drop of 14.7
+mV (2.10%) on VDD and 16.6 mV (2.38%) on VSS at TT. After the row's removal, ``signoff run --only
+lock,design`` at 817265b passes both checks, so the edited ``signoff/pending`` still reads. The
+worst slacks of the command's timing reports, with the extracted parasitics of E30, are given in the
+table below.
 
 =========== ============ ============ ============ ============ ============ ============
 mode        setup SS     setup TT     setup FF     hold SS      hold TT      hold FF
