@@ -346,9 +346,9 @@ DATA flit in the next cycle. Every other flit is forwarded unchanged. A flit sam
 The node serves one access at a time and answers each access addressed to it with one response
 flit. The response is placed in the first slot after the answer is ready whose incoming flit is
 not valid and does not follow an addressed WRITE header, so it does not take the slot of a
-removed flit. An access ends when the crossing handshake of its response is released, up to two
-``ring_clk`` cycles after its response slot. A header sampled in the first of these cycles is
-refused, one sampled in the second may be, and one sampled from the third on is served. An
+removed flit. An access ends once its response has been placed and the crossing handshake of
+the response has been released, at most two ``ring_clk`` cycles after the response slot. A header
+sampled in those two cycles may be refused, and one sampled later is served. An
 access that arrives while another is in progress, or while the core is in reset
 (section 8), is refused. It has no effect, its DATA flit is removed as well, and it is answered
 with RESPONSE ERROR in the next such free slot. Up to 15 of these error answers can wait for a

@@ -520,9 +520,12 @@ Any doorbell accepted for a held queue releases it, whatever its index. The rele
 from the doorbell register at the port, ahead of the doorbell FIFO. A doorbell whose index
 equals K then leaves K unchanged, and a doorbell that moves K also sets the pending bit. The
 hold also ends when the queue is disabled, and when HOLD_CYCLES have passed since it was set.
-The hold is set six cycles after the read-back beat is sampled. A doorbell accepted from one
-cycle before the beat until then is applied to K but does not release the hold, and the held run
-then leaves after HOLD_CYCLES. A held run is therefore not issued without a doorbell within
+A doorbell accepted from one to seven cycles after the edge at which the read-back beat is
+sampled is applied to K but does not release the hold, and the held run then leaves after
+HOLD_CYCLES. The window grows by each cycle that the read-back waits for the front port of the
+run state. At most two doorbell updates wait ahead of it, and claims and completion accesses
+take the port in turn with them, which adds up to nine cycles, and an enable write that zeroes a
+queue meanwhile adds one more. A held run is therefore not issued without a doorbell within
 HOLD_CYCLES of that beat.
 
 The held queues are kept in the hold table beside the walker input. Each entry records P as the
