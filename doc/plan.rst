@@ -1119,7 +1119,9 @@ latency          the hit case, reached through the read-back hold, a held run on
 event            used_event moved during a read, publishing during an avail_event write,
                  rules C2 and C6, rings that straddle 2^61 to 2^63, full batches,
                  disables in mid-run, disables of queues whose idle notice waits behind
-                 those of other queues
+                 those of other queues, then a doorbell in every cycle over eight queues
+                 for 14,050 cycles, during which retirement, used_event reads and the
+                 disable of a busy queue must go on
 reuse            descriptor reuse within a block of 16 and across a ring lap
 single           RUN_LIMIT = 1 with several busy queues
 setup            enable after reset with random memory contents, disable and re-enable in
@@ -1142,7 +1144,9 @@ readback         late doorbells after a read-back (rule C1), the hold (rule C5),
                  at once, then eight rounds of the read-back race behind a backlog of
                  another queue: the run claimed before the read-back leaves as the walker
                  reaches it, a third queue is not delayed, and the doorbell releases the
-                 held run
+                 held run, then twelve rounds with the held heads in the descriptor
+                 block of the run claimed before the read-back, each held run within the
+                 hit latency of a doorbell sent once reads and commands are quiet
 rate,            long runs of ``make rate`` outside the signoff bench (section 2.1):
 rate_single      16 queues of 1,024 entries, and eight with RUN_LIMIT = 1, each over
                  30,000 packets after 6,000 of warm-up

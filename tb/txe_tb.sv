@@ -622,6 +622,7 @@ module txe_tb;
     move_used_event = 0;
 
     disables_behind_idle_notices();
+    doorbell_storm();
   endtask
 
   // Seven queues and then a target send one packet each while the host
@@ -1905,6 +1906,9 @@ module txe_tb;
   longint offered_cycle;
   bit     offer_open;
 
+  // last host read request
+  longint last_read_cycle;
+
   initial begin
     for (int q = 0; q < QUEUES; q++) begin
       silent_since[q]  = -1;
@@ -1915,6 +1919,7 @@ module txe_tb;
     last_taken_cycle = 0;
     offered_cycle    = 0;
     offer_open       = 0;
+    last_read_cycle  = 0;
   end
 
   // The first breach of each silent window is reported.
@@ -1957,6 +1962,7 @@ module txe_tb;
 
       // Host accesses
       if (host_rreq_valid) begin
+        last_read_cycle = cycle;
         break_silence(queue_of_address(host_rreq_addr),
                       $sformatf("read at %h length %0d tag %0d", host_rreq_addr, host_rreq_len, host_rreq_tag));
       end
@@ -2320,13 +2326,242 @@ module txe_tb;
   endtask
 
   // ===========================================================================
+  // Doorbell storm
+  // ===========================================================================
+
+  localparam int STORM_QUEUES     = 8;
+  localparam int STORM_WARMUP     = 1500;
+  localparam int STORM_DISABLE_AT = 500;
+  localparam int STORM_LATENCY    = 20;
+  localparam int STORM_JITTER     = 60;
+  localparam int STORM_ACK_MAX    = 24;
+
+  // A done packet at the head of the completion queue waits only for room in
+  // the 16-entry write tracking, and the host acknowledges each tracked write
+  // within STORM_ACK_MAX cycles.
+  localparam int STORM_RETIRE_LIMIT = 16 * STORM_ACK_MAX;
+
+  // 65 rounds of the event tags after the last used-index acknowledge, each
+  // of the longest read latency here and up to 90 cycles of the engine's own
+  localparam int STORM_EVENT_LIMIT = 65 * (STORM_LATENCY + STORM_JITTER + 90);
+
+  // The disabled queue's last packet takes two reads, its completion, its
+  // retirement and an acknowledge, at most about 610 cycles here, and its
+  // last event read then follows and returns. 1,000 cycles cover all but the
+  // wait for that read.
+  localparam int STORM_DISABLE_LIMIT = STORM_EVENT_LIMIT + 1000;
+
+  // The stream outlasts the disable's limit, so every bound is judged while
+  // a doorbell is offered in every cycle.
+  localparam int STORM_CYCLES = STORM_DISABLE_AT + STORM_DISABLE_LIMIT + 1500;
+
+  // ENABLE = 0 answered for the storm's target, which is silent from then on
+  function automatic void take_storm_answer(int target);
+    ring_response_t response;
+    response = ring_responses.pop_front();
+    if (response.kind != KIND_OK) begin
+      fail($sformatf("doorbell storm: disable of queue %0d answered with kind %0d", target, response.kind));
+    end
+    if (!queue_quiet(target)) begin
+      fail($sformatf("doorbell storm: disable of queue %0d answered before the queue was quiet: %s",
+                     target, quiet_reason(target)));
+    end
+    queues[target].enabled = 0;
+    silent_broken[target]  = 0;
+    silent_since[target]   = cycle;
+    silent_reason[target]  = "its disable was answered";
+  endfunction
+
+  // Eight queues carry light traffic while a doorbell at the published
+  // index of one of them is offered in every cycle. Most of them change
+  // nothing, but each takes the run state's front port. Retirement, the
+  // event reads and the disable of a busy queue must go on meanwhile.
+  task automatic doorbell_storm();
+    int             q;
+    int             target;
+    int             storm[$];
+    bit [15:0]      acked [STORM_QUEUES];
+    longint         acked_cycle [STORM_QUEUES];
+    bit [15:0]      sent_before [STORM_QUEUES];
+    bit [15:0]      retired_before [STORM_QUEUES];
+    int             sent;
+    int             retired;
+    longint         head_key;
+    longint         head_done;
+    int             waited;
+    int             retire_max;
+    int             event_max;
+    bit             retire_failed;
+    bit             event_failed;
+    bit             disable_failed;
+    int             offered;
+    int             taken;
+    longint         start;
+    longint         written;
+    longint         answered;
+
+    knobs.read_latency       = STORM_LATENCY;
+    knobs.read_jitter        = STORM_JITTER;
+    knobs.ack_delay_min      = 8;
+    knobs.ack_delay_max      = STORM_ACK_MAX;
+    knobs.cpl_delay_min      = 4;
+    knobs.cpl_delay_max      = 40;
+    knobs.beat_gap_pct       = 0;
+    knobs.write_ready_pct    = 100;
+    knobs.cmd_ready_pct      = 100;
+    knobs.msix_ready_pct     = 100;
+    knobs.doorbell_gap_pct   = 0;
+    knobs.bogus_doorbell_pct = 0;
+
+    // Queues and traffic
+    for (int i = 0; i < STORM_QUEUES; i++) begin
+      q = spread_queue(i + 50);
+      bench::setup_queue(q, 64, ALLOC_IN_ORDER, USED_EVENT_EVERY, 1, 1, 3);
+      queues[q].budget = 100000;
+      active_queues.push_back(q);
+      storm.push_back(q);
+    end
+    target = storm[0];
+    bench::reg_write(REG_QUEUE_SELECT, target);
+    publish_pct = 2;
+    start_traffic();
+    bench::wait_cycles(STORM_WARMUP);
+
+    // Stream
+    foreach (storm[i]) begin
+      acked[i]          = queues[storm[i]].used_idx_acked;
+      acked_cycle[i]    = cycle;
+      sent_before[i]    = queues[storm[i]].cmd_pos;
+      retired_before[i] = queues[storm[i]].used_written;
+    end
+    head_key       = -1;
+    head_done      = 0;
+    retire_max     = 0;
+    event_max      = 0;
+    retire_failed  = 0;
+    event_failed   = 0;
+    disable_failed = 0;
+    offered        = 0;
+    taken          = 0;
+    written        = -1;
+    answered       = -1;
+    doorbell_stream_queues = storm;
+    doorbell_stream_on     = 1;
+    start = cycle;
+    while (cycle - start < STORM_CYCLES) begin
+      @(cycle);
+      offered += int'(host_db_valid);
+      taken   += int'(host_db_valid && host_db_ready);
+
+      // disable of the target once it has packets in flight
+      if (written < 0 && cycle - start >= STORM_DISABLE_AT &&
+          queues[target].cmd_pos != queues[target].used_written) begin
+        queues[target].budget = 0;
+        ring_requests.push_back('{write: 1, node: NODE_ID, address: REG_ENABLE, data: 0, second_while_busy: 0});
+        written = cycle;
+      end
+      if (written >= 0 && answered < 0 && ring_responses.size() > 0) begin
+        answered = cycle;
+        take_storm_answer(target);
+        doorbell_stream_queues = storm[1:$];
+      end
+      if (written >= 0 && answered < 0 && !disable_failed && cycle - written > STORM_DISABLE_LIMIT) begin
+        fail($sformatf("doorbell storm: disable of queue %0d not answered within %0d cycles of its write, doorbells taken in %0d of %0d cycles, queue state: %s",
+                       target, STORM_DISABLE_LIMIT, taken, cycle - start, quiet_reason(target)));
+        disable_failed = 1;
+      end
+
+      // oldest done packet
+      if (retire_order.size() > 0 && packet_done.exists(retire_order[0]) && packet_done[retire_order[0]]) begin
+        if (retire_order[0] != head_key) begin
+          head_key  = retire_order[0];
+          head_done = cycle;
+        end
+        waited = int'(cycle - head_done);
+        if (waited > retire_max) begin
+          retire_max = waited;
+        end
+        if (!retire_failed && waited > STORM_RETIRE_LIMIT) begin
+          fail($sformatf("doorbell storm: retirement stopped, queue %0d position %0d done and oldest for %0d cycles without its used element, limit %0d",
+                         int'(head_key >> 16), head_key[15:0], waited, STORM_RETIRE_LIMIT));
+          retire_failed = 1;
+        end
+      end else begin
+        head_key = -1;
+      end
+
+      // used_event reads after the last used-index acknowledge
+      foreach (storm[i]) begin
+        q = storm[i];
+        if (queues[q].used_idx_acked != acked[i]) begin
+          acked[i]       = queues[q].used_idx_acked;
+          acked_cycle[i] = cycle;
+        end
+        if (!queues[q].enabled || !queues[q].test_pending || queues[q].used_idx_out != 0 ||
+            queues[q].event_read_out) begin
+          continue;
+        end
+        waited = int'(cycle - acked_cycle[i]);
+        if (waited > event_max) begin
+          event_max = waited;
+        end
+        if (!event_failed && waited > STORM_EVENT_LIMIT) begin
+          fail($sformatf("doorbell storm: used_event reads stopped, queue %0d has had no read for %0d cycles since its used index %0d was acknowledged, limit %0d",
+                         q, waited, acked[i], STORM_EVENT_LIMIT));
+          event_failed = 1;
+        end
+      end
+    end
+    doorbell_stream_on = 0;
+
+    sent    = 0;
+    retired = 0;
+    foreach (storm[i]) begin
+      sent    += ahead(queues[storm[i]].cmd_pos, sent_before[i]);
+      retired += ahead(queues[storm[i]].used_written, retired_before[i]);
+    end
+    $display("event: doorbell storm of %0d cycles, doorbells offered in %0d and taken in %0d, %0d packets sent and %0d retired",
+             STORM_CYCLES, offered, taken, sent, retired);
+    $display("event: oldest done packet written within %0d cycles (limit %0d), used_event read within %0d cycles of the last acknowledge (limit %0d)",
+             retire_max, STORM_RETIRE_LIMIT, event_max, STORM_EVENT_LIMIT);
+
+    // A disable still waiting is answered once the stream stops, and its
+    // response is taken here so that later ring accesses stay in step.
+    if (written < 0) begin
+      fail($sformatf("doorbell storm: queue %0d had no packet in flight to disable", target));
+    end else if (answered >= 0) begin
+      $display("event: disable of queue %0d answered %0d cycles after its write (limit %0d)",
+               target, answered - written, STORM_DISABLE_LIMIT);
+    end else begin
+      while (ring_responses.size() == 0 && cycle - written < 4 * STORM_DISABLE_LIMIT) begin
+        @(cycle);
+      end
+      if (ring_responses.size() == 0) begin
+        fail($sformatf("doorbell storm: disable of queue %0d never answered", target));
+        return;
+      end
+      take_storm_answer(target);
+      $display("event: disable of queue %0d answered %0d cycles after its write, %0d cycles after the stream stopped",
+               target, cycle - written, cycle - start - STORM_CYCLES);
+    end
+
+    foreach (storm[i]) begin
+      queues[storm[i]].budget = 0;
+    end
+    bench::wait_drained(40000, "doorbell storm");
+  endtask
+
+  // ===========================================================================
   // hold
   // ===========================================================================
 
-  localparam int HOLD_ROUNDS  = 8;
-  localparam int HOLD_BACKLOG = 40;
-  localparam int WALKER_IDLE  = 40;
-  localparam int HIT_LIMIT    = 12;
+  localparam int HOLD_ROUNDS   = 8;
+  localparam int SHARED_ROUNDS = 12;
+  localparam int HOLD_BACKLOG  = 40;
+  localparam int WALKER_IDLE   = 40;
+  localparam int HIT_LIMIT     = 12;
+  localparam int READS_QUIET   = 30;
+  localparam int TX_QUIET      = 10;
 
   // Packet start on a watched queue: offered cycle and idle time before it
   function automatic bit start_seen(int q, bit [15:0] position, output longint offered, output int idle);
@@ -2349,13 +2584,28 @@ module txe_tb;
   // a doorbell, and its claim takes both, so the engine writes avail_event.
   // Two more entries are made visible when that write is accepted, with no
   // doorbell, and the read-back finds them and holds the queue. Only those
-  // two are held. The first run must leave as soon as the walker reaches it,
-  // the other queue, kicked during the hold, must not wait for it, and a
-  // doorbell then releases the held run within the hit latency.
+  // two are held, and the first run must leave as soon as the walker reaches
+  // it.
+  //
+  // In the first eight rounds the held entries take heads from a block of
+  // their own, and another queue kicked during the hold must not wait for
+  // the held run. The next twelve rounds take the four heads in order from
+  // one block, as a driver that allocates in order does. The slot filled for
+  // the first run then has a K_slot below the held positions, so the held
+  // run needs a fresh copy of the block before its release. In these rounds
+  // the east side takes every command once the first run has left, and the
+  // doorbell waits until no read has been made for 30 cycles and tx_cmd has
+  // been idle for 10.
+  //
+  // In every round the releasing doorbell must reach the held run's first
+  // command within the hit latency.
   task automatic run_hold();
     int           backlog;
     int           held;
     int           other;
+    bit           shared;
+    int           head;
+    int           held_head;
     bit [15:0]    first;
     bit [15:0]    other_first;
     bit [15:0]    backlog_end;
@@ -2368,7 +2618,8 @@ module txe_tb;
     int           other_idle;
     int           latency;
     int           idle_max;
-    int           latency_max;
+    int           latency_max [2];
+    int           misses [2];
     random_stream round_random;
 
     round_random = new("hold rounds");
@@ -2388,9 +2639,11 @@ module txe_tb;
     start_watch[held]  = 1;
     start_watch[other] = 1;
     idle_max    = 0;
-    latency_max = 0;
+    latency_max = '{0, 0};
+    misses      = '{0, 0};
 
-    for (int round = 0; round < HOLD_ROUNDS; round++) begin
+    for (int round = 0; round < HOLD_ROUNDS + SHARED_ROUNDS; round++) begin
+      shared      = round >= HOLD_ROUNDS;
       round_start = cycle;
       first       = queues[held].cmd_pos;
       other_first = queues[other].cmd_pos;
@@ -2413,18 +2666,15 @@ module txe_tb;
       end
       bench::wait_cycles(round_random.between(0, 8));
 
-      // Two packets claimed at once, and two more made visible during the
-      // avail_event write. The held entries take heads from a block of their
-      // own. With heads in the block of the first run, whose slot serves only
-      // positions below the read-back, the walker reads that block again
-      // after the release and the first held command follows the doorbell by
-      // 33 cycles.
-      publish_packet(held, 1, '{(32 * round) % 256});
-      publish_packet(held, 1, '{(32 * round + 1) % 256});
+      // two claimed, two made visible during the avail_event write
+      head      = shared ? 4 * (round - HOLD_ROUNDS) : (32 * round) % 256;
+      held_head = shared ? head + 2 : head + 16;
+      publish_packet(held, 1, '{head});
+      publish_packet(held, 1, '{head + 1});
       void'(publish_batch(held, 0));
       ring_doorbell(held, queues[held].avail_idx);
-      publish_packet(held, 1, '{(32 * round + 16) % 256});
-      publish_packet(held, 1, '{(32 * round + 17) % 256});
+      publish_packet(held, 1, '{held_head});
+      publish_packet(held, 1, '{held_head + 1});
       hook_publish_mode[held]    = 0;
       hook_publish_trigger[held] = 1;
 
@@ -2447,26 +2697,48 @@ module txe_tb;
                        HOLD_BACKLOG - ahead(backlog_end, queues[backlog].cmd_pos), HOLD_BACKLOG));
       end
 
-      // another queue during the hold
-      publish_chain(other, 1);
-      publish_chain(other, 1);
-      void'(publish_batch(other, 0));
-      ring_doorbell(other, queues[other].avail_idx);
+      if (shared) begin
 
-      // The releasing doorbell must come while the hold still runs, so the
-      // wait for the other queue ends 64 cycles before HOLD_CYCLES.
-      while (queues[other].cmd_pos != other_first + 16'd2 && cycle < moved + HOLD_CYCLES - 64) begin
-        @(cycle);
-      end
-      knobs.cmd_ready_pct = 100;
-      bench::wait_cycles(4);
-      if (queues[held].cmd_pos != first + 16'd2) begin
-        fail($sformatf("hold round %0d: queue %0d sent %0d of the 2 packets claimed before the read-back within %0d cycles of it",
-                       round, held, ahead(queues[held].cmd_pos, first), cycle - moved));
-      end
-      if (queues[other].cmd_pos != other_first + 16'd2) begin
-        fail($sformatf("hold round %0d: queue %0d sent %0d of 2 packets within %0d cycles of the read-back of queue %0d, so the hold delayed it",
-                       round, other, ahead(queues[other].cmd_pos, other_first), cycle - moved, held));
+        // first run out, then quiet
+        while (queues[held].cmd_pos != first + 16'd2 && cycle < moved + HOLD_CYCLES - 64) begin
+          @(cycle);
+        end
+        knobs.cmd_ready_pct = 100;
+        if (queues[held].cmd_pos != first + 16'd2) begin
+          fail($sformatf("hold round %0d: queue %0d sent %0d of the 2 packets claimed before the read-back within %0d cycles of it",
+                         round, held, ahead(queues[held].cmd_pos, first), cycle - moved));
+        end
+        while ((cycle - last_read_cycle < READS_QUIET || cycle - last_taken_cycle < TX_QUIET || offer_open) &&
+               cycle < moved + HOLD_CYCLES - 32) begin
+          @(cycle);
+        end
+        if (cycle >= moved + HOLD_CYCLES - 32) begin
+          fail($sformatf("hold round %0d: reads or commands went on until %0d cycles after the read-back of queue %0d, too late to release the hold",
+                         round, cycle - moved, held));
+        end
+      end else begin
+
+        // another queue during the hold
+        publish_chain(other, 1);
+        publish_chain(other, 1);
+        void'(publish_batch(other, 0));
+        ring_doorbell(other, queues[other].avail_idx);
+
+        // The releasing doorbell must come while the hold still runs, so the
+        // wait for the other queue ends 64 cycles before HOLD_CYCLES.
+        while (queues[other].cmd_pos != other_first + 16'd2 && cycle < moved + HOLD_CYCLES - 64) begin
+          @(cycle);
+        end
+        knobs.cmd_ready_pct = 100;
+        bench::wait_cycles(4);
+        if (queues[held].cmd_pos != first + 16'd2) begin
+          fail($sformatf("hold round %0d: queue %0d sent %0d of the 2 packets claimed before the read-back within %0d cycles of it",
+                         round, held, ahead(queues[held].cmd_pos, first), cycle - moved));
+        end
+        if (queues[other].cmd_pos != other_first + 16'd2) begin
+          fail($sformatf("hold round %0d: queue %0d sent %0d of 2 packets within %0d cycles of the read-back of queue %0d, so the hold delayed it",
+                         round, other, ahead(queues[other].cmd_pos, other_first), cycle - moved, held));
+        end
       end
       if (queues[held].held_issue_cycle >= 0) begin
         fail($sformatf("hold round %0d: queue %0d held run issued %0d cycles after the read-back with no doorbell",
@@ -2484,12 +2756,13 @@ module txe_tb;
         end
       end
       latency = int'(queues[held].held_issue_cycle - queues[held].doorbell_cycle);
-      if (latency > latency_max) begin
-        latency_max = latency;
+      if (latency > latency_max[shared]) begin
+        latency_max[shared] = latency;
       end
       if (latency > HIT_LIMIT) begin
-        fail($sformatf("hold round %0d: queue %0d held run offered %0d cycles after the releasing doorbell, limit %0d",
-                       round, held, latency, HIT_LIMIT));
+        misses[shared]++;
+        fail($sformatf("hold round %0d: queue %0d held run (heads %0d and %0d, %s) offered %0d cycles after the releasing doorbell, limit %0d",
+                       round, held, held_head, held_head + 1, shared ? "in the block of the first run" : "in a block of their own", latency, HIT_LIMIT));
       end
 
       // Walker idle before the first run. The other queue's run is fetched
@@ -2504,15 +2777,23 @@ module txe_tb;
           fail($sformatf("hold round %0d: queue %0d position %0d, claimed before the read-back, offered %0d cycles after it with tx_cmd idle for %0d cycles, limit %0d",
                          round, held, first, offered - moved, idle, WALKER_IDLE));
         end
-        $display("hold round %0d: queue %0d first run offered %0d cycles after the read-back with tx_cmd idle %0d cycles before it, queue %0d %s",
-                 round, held, offered - moved, idle, other,
-                 start_seen(other, other_first, other_offered, other_idle) ?
-                   $sformatf("%0d cycles after it", other_offered - moved) : "not yet sent");
+        if (shared) begin
+          $display("hold round %0d: queue %0d first run offered %0d cycles after the read-back with tx_cmd idle %0d cycles before it, doorbell %0d cycles after it, held run offered %0d cycles after the doorbell",
+                   round, held, offered - moved, idle, queues[held].doorbell_cycle - moved, latency);
+        end else begin
+          $display("hold round %0d: queue %0d first run offered %0d cycles after the read-back with tx_cmd idle %0d cycles before it, queue %0d %s",
+                   round, held, offered - moved, idle, other,
+                   start_seen(other, other_first, other_offered, other_idle) ?
+                     $sformatf("%0d cycles after it", other_offered - moved) : "not yet sent");
+        end
       end
       bench::wait_drained(20000, $sformatf("hold round %0d", round));
     end
-    $display("hold: %0d rounds, tx_cmd idle at most %0d cycles before a first run, held runs offered at most %0d cycles after their doorbell",
-             HOLD_ROUNDS, idle_max, latency_max);
+    $display("hold: tx_cmd idle at most %0d cycles before a first run", idle_max);
+    $display("hold: %0d rounds with the held heads in a block of their own, %0d over the limit, held runs offered at most %0d cycles after their doorbell",
+             HOLD_ROUNDS, misses[0], latency_max[0]);
+    $display("hold: %0d rounds with the held heads in the block of the first run, %0d over the limit, held runs offered at most %0d cycles after their doorbell",
+             SHARED_ROUNDS, misses[1], latency_max[1]);
   endtask
 
   // ===========================================================================
@@ -2574,9 +2855,9 @@ module txe_tb;
 
   longint watchdog_cycles;
 
-  // The wrap in run sizes needs about 140,000 cycles and run setup with its
-  // disables about 70,000, every other run of the signoff bench less than
-  // 50,000.
+  // The wrap in run sizes needs about 140,000 cycles, run setup with its
+  // disables about 70,000 and run event with its doorbell storm about 66,000,
+  // every other run of the signoff bench less than 50,000.
   initial begin
     string test;
     watchdog_cycles = 100000;
