@@ -257,7 +257,6 @@ module txe_desc_cache #(
   logic                    s3_forwarded;
   logic                    s3_window_ok;
   logic                    s3_filling;
-  logic                    s3_pinned;
   logic                    s3_spare;
 
   logic                    s2_last_forward;
@@ -292,7 +291,6 @@ module txe_desc_cache #(
       s3_context   <= s2_context;
       s3_window_ok <= (s2_distance & ~s2_size_mask) == 16'd0;
       s3_filling   <= slot_filling[s2_slot];
-      s3_pinned    <= live_slot_epochs[slot_epoch[s2_slot]];
       s3_spare     <= s2_slot == SPARE_SLOT;
       if (s2_last_forward) begin
         s3_hit       <= 1'b1;
@@ -488,7 +486,10 @@ module txe_desc_cache #(
     end else if (s3_valid) begin
       if (hit && (hit_filling || s3_window_ok)) begin
         touch = 1'b1;
-      end else if (hit && !s3_pinned && !s3_spare) begin
+      end else if (hit && !s3_spare) begin
+        // A later run beyond the slot's window reads the block again in
+        // place, even while an earlier run pins it. The earlier run's
+        // descriptors are unchanged, so it only waits for the new fill.
         allocate_wanted = 1'b1;
       end else if (!hit && victim_free_found) begin
         allocate_wanted = 1'b1;

@@ -474,7 +474,9 @@ module txe_queue_context (
 
   // A commit comes first. Completion and front reads alternate on a bank when
   // both ask. ctx_cpl_ready does not depend on ctx_cpl_valid, so the
-  // completion unit can pick its request from it.
+  // completion unit can pick its request from it. The turn moves on every
+  // read granted, because the completion unit asks only while its ready is
+  // high.
   logic [1:0]        completion_won_last;
   logic [1:0]        bank_commit;
   logic [1:0]        bank_cpl;
@@ -512,7 +514,7 @@ module txe_queue_context (
       completion_won_last <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        if (bank_cpl[bank] && bank_front[bank] && !bank_commit[bank]) begin
+        if (take_cpl[bank] || take_front[bank]) begin
           completion_won_last[bank] <= take_cpl[bank];
         end
       end

@@ -56,7 +56,9 @@ module txe_run_state (
 
   // ZERO comes first because it is rare. The completion and front ports
   // alternate when both ask, and neither ready looks at its own valid, so the
-  // completion unit can use rs_cpl_ready to choose what it issues.
+  // completion unit can use rs_cpl_ready to choose what it issues. The turn
+  // moves on every grant, because the completion unit asks only while its
+  // ready is high and would otherwise never take the turn back.
   logic       completion_won_last;
   logic       take_zero;
   logic       take_cpl;
@@ -109,7 +111,7 @@ module txe_run_state (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       completion_won_last <= 1'b0;
-    end else if (!zero_valid && rs_cpl_valid && rs_front_valid) begin
+    end else if (take_cpl || take_front) begin
       completion_won_last <= take_cpl;
     end
   end
