@@ -79,6 +79,8 @@ module txe_desc_cache #(
   logic [SLOTS-1:0][15:0] slot_known;
   logic [SLOTS-1:0][3:0]  slot_epoch;
   logic [SLOTS-1:0]       slot_walker;
+  logic [SLOTS-1:0]       slot_held;
+  logic [SLOTS-1:0]       slot_pinned;
 
   // ===========================================================================
   // Request select
@@ -333,7 +335,7 @@ module txe_desc_cache #(
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       free_slot[slot]                   = !slot_filling[slot] && (6'(slot) != SPARE_SLOT)
-                                       && (!slot_valid[slot] || !live_slot_epochs[slot_epoch[slot]]);
+                                       && (!slot_valid[slot] || !slot_pinned[slot]);
       walker_slot[slot]                 = free_slot[slot]
                                        || (!slot_filling[slot] && slot_walker[slot] && (6'(slot) != SPARE_SLOT));
       free_reversed[SLOTS - 1 - slot]   = free_slot[slot];
@@ -621,6 +623,21 @@ module txe_desc_cache #(
         slot_epoch[slot] <= s3_epoch;
       end
     end
+
+    // The pin ends once its epoch leaves the live range. Epoch numbers come
+    // round every 128 runs, and at 48 tags the range can span 13 of the 16
+    // epochs, so a stale epoch would otherwise pin the slot again.
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        slot_held[slot] <= 1'b0;
+      end else if (allocate_here || touch_select[slot]) begin
+        slot_held[slot] <= 1'b1;
+      end else if (!live_slot_epochs[slot_epoch[slot]]) begin
+        slot_held[slot] <= 1'b0;
+      end
+    end
+
+    assign slot_pinned[slot] = slot_held[slot] && live_slot_epochs[slot_epoch[slot]];
   end
 
   // ===========================================================================
