@@ -61,7 +61,7 @@ listed in the table below.
        line at a time. The 1.5-cycle rate is claimed with four or more packets a grant, and the
        one-packet rate is specified.
      - ``+test=workload`` and ``+test=single`` pass their checks. Both figures are open misses. The
-       workload figure and its cause are given with R9. The single run gives 13.587 against 2.0
+       workload figure and its cause are given with R9. The single run gives 12.557 against 2.0
        (14.114 in the long run of ``make rate``),
        because the 40 runs between the head stage and the walker cover 80 of the 680 cycles of a
        descriptor read at one packet a grant (specification section 2.4).
@@ -105,9 +105,9 @@ listed in the table below.
      - The workload runs at 750 ns x READS_IN_FLIGHT / 32, as the requirements let the latency
        scale with the count.
      - ``+test=workload`` at READS_IN_FLIGHT = 32 passes its checks with the bench's seed, and
-       the rate is an open miss against 1.5 (1.630 to 1.681 over seeds 1 to 8 in the long run of
-       ``make rate``). At 48 tags it falls to 1.933 to 1.952, so the latency that the rate holds
-       through does not scale with the count (``runs/rate_tags.rst``). The reads had left in bursts far below the
+       the rate is an open miss against 1.5 (1.650 to 1.675 over seeds 1 to 8 in the long run of
+       ``make rate``). At 48 tags it falls to 1.932 to 1.957, so the latency that the rate holds
+       through does not scale with the count (``runs/rate_tags.rst``, ``runs/storm_and_slots.rst``). The reads had left in bursts far below the
        tag limit (2.65 cycles a packet), because a read that found no free avail segment for a
        later part waited for the walker, and the walker held the descriptor cache's lookup port
        against the prefetch. Both are fixed (specification section 4.3). The 64 avail segments

@@ -379,7 +379,7 @@ hand-off models against flat port timing  4 of 4,810 port slacks at SS apart by 
                                           10 ps, on ``pass_in[27]`` and ``pass_in[17]``
                                           (section 4)
 ``clk`` insertion at SS with 5% OCV       355.0 ps against 350 (section 5)                 F8 on E30
-sustained rate, 4 or more packets a grant 1.630 to 1.681 cycles a packet at 32 tags,       make rate
+sustained rate, 4 or more packets a grant 1.650 to 1.675 cycles a packet at 32 tags,       make rate
                                           against 1.5
 starting utilization                      56.06%, against 54 +/- 1                         F8 (floorplan)
 ========================================= ================================================ ==============

@@ -52,7 +52,7 @@ over 16 bits, and position p names ring slot p mod size.
 
 The measured values in this section come from the testbench, run by
 ``signoff run signoff/txe.toml --only lock,design,bench``, in which every run passes, from the
-long runs of ``make rate`` at 16, 32 and 48 tags and seeds 1 to 8 (``runs/rate_tags.rst``), and
+long runs of ``make rate`` at 16, 32 and 48 tags (``runs/storm_and_slots.rst``), and
 from the traces of ``runs/rate_avail.rst``. The interrupt delay, the buffer limits
 and the cost of idle transitions are not measured.
 
@@ -70,20 +70,20 @@ entries ahead of the engine, heads that are used in order so that each block of 
 serves 16 packets, and a host read latency of 750 ns x READS_IN_FLIGHT / 32.
 
 The engine does not reach the target, which is an open miss. The table below gives the rate
-that ``make rate`` at d077aab measures over seeds 1 to 8 at the three accepted tag counts, with
-the host read latency scaled as section 2.2 gives (``runs/rate_tags.rst``). The run ``rate`` sends from
-16 queues of 1,024 entries with the driver 128 to 256 entries ahead, and takes the figure over
-30,000 packets after 6,000 of warm-up. The short workload run of the bench, 16 queues of 512
-entries with a window of about 1,750 packets, is given at 32 tags. Its seed 4 exceeds the run's
-own limit of 1.90 and fails.
+that ``make rate`` at b4a7210 measures over seeds 1 to 8 at the three accepted tag counts, with
+the host read latency scaled as section 2.2 gives (``runs/storm_and_slots.rst``). The run ``rate``
+sends from 16 queues of 1,024 entries with the driver 128 to 256 entries ahead, and takes the
+figure over 30,000 packets after 6,000 of warm-up. The short workload run of the bench, 16 queues
+of 512 entries with a window of about 1,750 packets, is given at 32 tags. Its seed 7 exceeds the
+run's own limit of 1.90 and fails.
 
 =================== ========================= ================== ==========================
 READS_IN_FLIGHT     run                       cycles a packet    mean
 =================== ========================= ================== ==========================
-16                  ``rate``                  1.581 to 1.604     1.588
-32                  ``rate``                  1.630 to 1.681     1.659
-48                  ``rate``                  1.933 to 1.952     1.946
-32                  ``workload`` (bench)      1.570 to 1.908     1.714, and 1.813 with the
+16                  ``rate``                  1.578 to 1.610     1.591
+32                  ``rate``                  1.650 to 1.675     1.665
+48                  ``rate``                  1.932 to 1.957     1.950
+32                  ``workload`` (bench)      1.569 to 2.025     1.723, and 1.836 with the
                                                                  bench's own seed
 =================== ========================= ================== ==========================
 
@@ -93,6 +93,11 @@ the avail reads of the steady state (section 2.8). In the slowest seeds of the s
 showed the head stage once waiting about 540 cycles for avail entries that were read late, and
 the walker, whose runs had drained meanwhile, then waiting a whole read latency for a descriptor
 slot (``runs/rate_avail.rst``).
+
+Over seeds 9 to 40 the run ``rate`` gives 1.632 to 1.687 at 32 tags, and 1.918 to 1.966 at 48
+tags on 31 seeds. Seed 13 at 48 tags fails, because element writes wait behind an avail_event
+write whose read-back finds no free tag (section 4.6). In seed 7 of the short run, head-stage
+re-reads of blocks that earlier runs still use (section 4.3) stall the walker in the warm-up.
 
 2.2 Reads in Flight
 -------------------
@@ -115,7 +120,7 @@ The workload runs scale their host read latency with the tag count in the same w
 The rate does not scale with it above 32 tags. At 48 tags and 1,005 cycles the avail cache
 refuses most reads ahead, each run then reads its own avail entries, and the head stage waits a
 read latency for them. Only about 38 of the 48 tags are then busy, and the rate falls to 1.93 to
-1.95 cycles a packet (``runs/rate_tags.rst``, section 3). At 32 tags the margin is 14.6 ns for each tag. A
+1.96 cycles a packet (``runs/rate_tags.rst``, section 3, and ``runs/storm_and_slots.rst``). At 32 tags the margin is 14.6 ns for each tag. A
 tag must therefore not be held more than 13 cycles beyond the host latency, counting its last beat,
 the drain into the cache and the issue of the next read. Host read latency is counted from the edge
 at which the request is sampled to the edge at which its first beat is sampled.
@@ -158,7 +163,7 @@ packet.
 The long run ``rate_single`` of ``make rate``, eight queues of 1,024 entries with every used ring
 at used_addr mod 8 = 4, measures 14.102, 14.114 and 14.125 cycles a packet at 16, 32 and 48 tags,
 the same on every seed from 1 to 8 (``runs/rate_tags.rst``). The bench's shorter single run
-measures 12.568 to 13.677 over those seeds at 32 tags, and 13.587 with its own seed. The figure
+measures 12.557 to 13.679 over those seeds at 32 tags, and 12.557 with its own seed. The figure
 is an open miss against 2.0. The run storage sets the bound. The head stage
 requests a descriptor slot when the first run that needs it enters the walk FIFO, and at most 40
 runs stand between it and the walker (32 in the walk FIFO and 8 packets in the walker). At
@@ -453,13 +458,15 @@ drains.
 
 A descriptor slot is filled one row across the four banks a beat, and a walker read uses one
 bank. A fill and a walker read can meet on one bank, and their order is free. A slot becomes
-visible to lookups only after its last beat is written, and a slot in use is not filled, so
-the order changes no command.
+visible to lookups only after its last beat is written, and a lookup that hits a filling slot
+waits for that beat, so the order changes no command.
 
 A slot is pinned by the run of its last lookup while that run is in flight. Runs are counted in
 epochs of eight by their claim sequence, and a pin holds while the run's epoch lies between the
 epoch of the oldest run that the walker has not finished and that of the newest claim. A pin can
-therefore outlast its run by up to seven runs. Slot 63 is kept for walker misses, and the head stage
+therefore outlast its run by up to seven runs. It ends once the epoch leaves that range and does
+not return when the four-bit epoch number comes round again, because at 48 tags the range can
+span 13 of the 16 epochs. Slot 63 is kept for walker misses, and the head stage
 reads into the other 63. A lookup that misses takes a slot as the table below gives, and a slot
 that is filling is never taken.
 
@@ -481,7 +488,10 @@ and then reads it again. Any other slot that a head-stage lookup read or hit for
 is therefore never replaced. A walker lookup whose window fails reads the block again into the
 slot that it hit. K_slot is at most a ring size ahead of a packet in flight, and the window
 therefore fails only once the walker's position has passed K_slot. All later runs have passed it
-too, and no run in flight loses a block that it can use.
+too, and no run in flight loses a block that it can use. A head-stage lookup whose window fails
+also reads the block again into the slot that it hit, even while an earlier run pins it, so that
+the block of a held run is read before its doorbell. The earlier run's descriptors in the block
+are unchanged, and its lookups wait for the new fill.
 
 The walker cannot wait indefinitely on a slot. The head stage does not read into slot 63, and slot
 63 is therefore filling only after a walker miss. That fill ends because no read waits for the
@@ -550,7 +560,9 @@ K_slot.
 
 The completion queue (512 entries) holds {queue, head} for each packet in flight, with a
 512-bit done map in flip-flops. Transmit completions set done bits in any order. Retirement is
-strictly in allocation order and never waits for a host read. Consecutive retirements of one
+strictly in allocation order and frees the entry. The used element is written later, and its
+write can wait behind an avail_event write whose read-back finds no free tag, since the write
+tracking is popped in order. Consecutive retirements of one
 queue are coalesced into aligned 32-byte used-ring line writes whose strobes cover only the
 element bytes. A batch ends when the next entry belongs to another queue, when it is not done and
 the line writer is free, at ring slot size-1, or at 16 elements. Batches therefore grow while the

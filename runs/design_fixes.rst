@@ -198,10 +198,12 @@ The insertion misses 350 ps at the flip-flops and the port registers, and is lis
   read-back, the walker reads the block again after the release, and the first held command
   comes 33 cycles after the doorbell, on both RTLs. The specification's hit latency of 12
   cycles then is not met. The hold check places the held heads in a block of their own (11
-  cycles), so this case is not checked.
+  cycles), so this case is not checked. Mended in 0a83ada, with rounds of run ``readback`` that
+  check it (``storm_and_slots.rst``, section 2).
 * A doorbell in every cycle stops retirement of every queue on both RTLs, and a disable then
   went unanswered for over 20,000 cycles. At one doorbell every two cycles the event test of a
   disabled queue never ran. The disable check streams doorbells for 150 cycles at a time.
+  Mended in 0a83ada, with a doorbell storm in run ``event`` (``storm_and_slots.rst``, section 1).
 * The clearing of kept group-stage bits has no check that fails without it. With the east side
   stalled, the disable waits for the stalled packets' completions, and credits return before
   the OK response on both RTLs.

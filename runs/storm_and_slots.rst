@@ -1,0 +1,157 @@
+Doorbell Storm, Shared Descriptor Block and Slot Epochs (Pass 11)
+=================================================================
+
+Three faults of the RTL of 04e37c3 were mended: the completion port of the run state and of the
+queue context could be shut out by a front port that stayed valid, a held run whose heads shared
+a descriptor block with the run before it found its block only after its doorbell, and descriptor
+slots counted as pinned again when their epoch number came round. The first two have testbench
+checks that fail before the mends and pass after them. The third is measured by ``make rate``.
+The block is laid out again from synthesis as pass 11, ``make gds`` at b4a7210 in a fresh clone
+with an empty build folder.
+
+1. Completion Port Shut Out
+---------------------------
+
+The run state lets its completion and front ports alternate through ``completion_won_last``,
+which moved only in a cycle in which both ports asked. The completion unit raises
+``rs_cpl_valid`` only while ``rs_cpl_ready`` is high, because it chooses what it issues from the
+ready. Once the completion port had won one cycle, its ready was low whenever the front port was
+valid, so it never asked again and the flag never moved. A doorbell in every cycle keeps the
+front port valid, and retirement, the event tests and the answer to a disable then stopped. The
+queue context's per-bank flags had the same rule and the same fault. In both the turn now moves
+on every grant.
+
+Every arbiter and fixed priority of ``rtl/`` was traced for a requester whose valid depends on
+its ready. These two were the only ones. The scheduler's choice between update and claim, the
+descriptor cache's head turn, the fetch unit's job choice and the completion unit's side
+requests have valid inputs that do not depend on their ready, or are bounded by their sources.
+
+Run ``event`` now ends with a doorbell in every cycle over eight queues of 64 entries for 14,050
+cycles, with light traffic and a disable of a busy queue 500 cycles in. The table below gives the
+run before and after the mend.
+
+=============================== ============================= =================================
+item                            RTL of 04e37c3                RTL of b4a7210
+=============================== ============================= =================================
+oldest done packet without its  491 to 5,253 cycles over      13 cycles (limit 384)
+used element                    seeds 1 to 8 and the bench's
+                                seed, each a failure
+used_event read after the last  6,360 to 9,530 cycles         333 cycles (limit 11,050)
+acknowledge
+disable answered                not within 12,050 cycles on   1,067 cycles
+                                7 of 9 seeds
+doorbells taken                 12,027 of 12,551 cycles       7,979 of 14,050 cycles
+=============================== ============================= =================================
+
+The first failure on the RTL of 04e37c3, with the bench's seed:
+
+.. code-block:: text
+
+   [cycle 46788] CHECK FAILED: doorbell storm: retirement stopped, queue 356 position 226 done
+   and oldest for 385 cycles without its used element, limit 384
+
+2. Held Run in a Shared Descriptor Block
+----------------------------------------
+
+A descriptor slot records K_slot from the claim of the run whose lookup started its read. When
+the held entries' heads shared a block with the run claimed before the read-back, that run's
+lookup had read the block, and the held positions failed the slot's window. A head-stage lookup
+that hit a pinned slot outside its window took no branch, so the block was read again only by
+the walker after the release, and the first held command came 33 cycles after the doorbell. The
+head-stage lookup now reads the block again into the slot that it hit. The earlier run's
+descriptors in the block are unchanged, so its lookups only wait for the new fill.
+
+Run ``readback`` adds twelve rounds in which the held heads (h + 2, h + 3) share the block of the
+first run's heads (h, h + 1), with the releasing doorbell sent once no read has been made for 30
+cycles and ``tx_cmd`` has been idle for 10. On the RTL of 04e37c3 all twelve rounds miss the
+12-cycle limit with 33 cycles with the bench's seed, and 107 of 108 rounds over seeds 1 to 8. On
+the RTL of b4a7210 no round misses, and the held runs issue at most 11 cycles after their
+doorbell. Rounds with the held heads moved to another block gave 11 cycles on the RTL of 04e37c3,
+so the misses come from the shared block and not from the wait.
+
+3. Slot Epochs at 48 Tags
+-------------------------
+
+Slot pins are kept by epochs of eight runs, and the epoch is four bits of the claim sequence, so
+its number comes round every 128 runs. At READS_IN_FLIGHT = 48 the claim, entry and walk FIFOs
+hold about 100 runs, and the live range spans up to 13 of the 16 epochs. A finished slot that
+stayed valid counted as pinned again when the claims reached its epoch number. The head stage
+then found no free slot, each refused run waited for a walker miss, and the walker looks up only
+its oldest packet, so one descriptor read was out at a time. Probes in seed 19 of run ``rate`` at
+48 tags showed 0 free slots at cycle 52,000 (63 valid, 44 filling, 15 pinned by a stale epoch),
+18 refused head-stage lookups over the run, and 17 walker misses at about 1,040 cycles each from
+cycle 53,153 to 70,958.
+
+Each slot now has a held bit, set by an allocation or a touch and cleared once the slot's epoch
+is out of the live range. A slot is pinned only while both hold.
+
+=========================== =========================== ====================================
+run rate at 48 tags         RTL of 0a83ada              RTL of b4a7210
+=========================== =========================== ====================================
+seed 10                     2.212                       1.951
+seed 19                     2.484                       1.956
+seed 28                     2.123                       1.932
+seed 33                     2.307                       1.932
+=========================== =========================== ====================================
+
+The RTL of 0a83ada, which has the first two mends, also gave 2.349 and 2.511 on seeds 6 and 7.
+
+4. Rate
+-------
+
+``make rate`` at b4a7210 gives the figures below in cycles a packet. Seed 7 of ``workload``
+exceeds that run's limit of 1.90 and fails, and every other run passes.
+
+====== ============ ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+tags   run          seed 1  seed 2  seed 3  seed 4  seed 5  seed 6  seed 7  seed 8  min     max     mean
+====== ============ ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+16     rate         1.589   1.589   1.589   1.578   1.593   1.588   1.591   1.610   1.578   1.610   1.591
+32     rate         1.653   1.675   1.650   1.673   1.661   1.672   1.666   1.671   1.650   1.675   1.665
+48     rate         1.957   1.952   1.949   1.954   1.949   1.953   1.952   1.932   1.932   1.957   1.950
+16     rate_single  14.102  14.102  14.102  14.102  14.102  14.102  14.102  14.102  14.102  14.102  14.102
+32     rate_single  14.114  14.114  14.114  14.114  14.114  14.114  14.114  14.114  14.114  14.114  14.114
+48     rate_single  14.125  14.125  14.125  14.125  14.125  14.125  14.125  14.125  14.125  14.125  14.125
+32     workload     1.743   1.569   1.767   1.829   1.605   1.627   2.025   1.622   1.569   2.025   1.723
+32     single       12.557  12.570  12.564  12.568  13.597  13.679  12.568  13.349  12.557  13.679  12.931
+====== ============ ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+Run ``rate`` over seeds 9 to 40 at the same commit gives 1.632 to 1.687 at 32 tags and, at 48
+tags, 1.918 to 1.966 on 31 seeds, while seed 13 fails (section 5). The signoff bench gives
+1.836 for ``workload`` and 12.557 for ``single`` (1.813 and 13.587 on the RTL of 04e37c3).
+
+5. Weaknesses Found
+-------------------
+
+* The head-stage re-read of section 2 makes the earlier run wait for the new fill when the walker
+  reaches it first. In seed 7 of ``workload`` seven such re-reads came in the warm-up, each while
+  an earlier run of a queue was still in flight, and each stalled the walker for up to a read
+  latency. The run gives 2.025 cycles a packet. With the re-read left out and the other mends in
+  place it gives 1.725, with one walker miss instead.
+* Seed 13 of run ``rate`` at 48 tags fails. The write tracking FIFO takes acknowledges in order,
+  and an avail_event entry at its head waits for a free avail-index read tag before it is popped.
+  With eight such tags and 1,005 cycles of read latency, element writes stopped behind it from
+  about cycle 84,000. Retirement went on into the formation FIFO, the completion queue filled,
+  and completion tags were given again before their used elements had been written. The bench
+  rejects that reuse, and its record of tags is then out of step, so it also reports packets
+  retired before their completions. Retirement thus can wait for a host read, which
+  specification section 4.6 excludes. The same seed passes on the RTL of 04e37c3, whose
+  arbiters gave the completion unit fewer turns.
+* A head-stage lookup that hits a slot still filling is taken as a hit without its window. A
+  held run whose heads share a block with a read still in flight therefore finds the block only
+  after its doorbell. This was found by reading the RTL and was not run.
+* The bench's ``workload`` run built at 48 tags fails its limit of 1.90 with 5.1 to 9.9 cycles a
+  packet, on the RTL of 04e37c3 with and without the epoch mend. It was not looked into.
+
+6. Checks Run
+-------------
+
+* ``signoff run signoff/txe.toml --only lock,design,bench`` on the RTL of 04e37c3 with each new
+  check alone: run ``event`` fails on the storm, and run ``readback`` on the shared-block rounds,
+  every other run passes.
+* The same command at b4a7210: 16 of 16 items.
+* ``--only lock,design,bench,coverage,mutants`` at 0a83ada passes all five. The survivors are 21,
+  29, 90 and 96, the last being the mutant numbered 97 in the earlier draw (a context read of an
+  even queue also asks for bank 1).
+* ``make rate`` at b4a7210, and run ``rate`` over seeds 9 to 40 at 32 and 48 tags.
+* The Murphi slot model was not changed or run, because it keeps pins per packet and has no
+  epochs or windows.

@@ -12,11 +12,22 @@ ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
 ## 1. Status
 
-The block is **not signed off**. The present RTL (0c62026) mends two faults of the RTL of
-291aa5b. A claim cancelled for a queue being disabled was still executed when an update waited
-beside it, and the read-back hold set aside a run claimed before the read-back and stopped the
-walker. Runs `setup` and `readback` of the testbench check both, and they fail on the RTL of
-291aa5b. Clock insertion and skew are read with the constraints' 5% OCV, as the specification
+The block is **not signed off**. The present RTL (b4a7210) mends three faults of the RTL of
+04e37c3 (`runs/storm_and_slots.rst`):
+- the completion port of the run state and of the queue context was shut out while the front
+  port stayed valid, so a doorbell in every cycle stopped retirement, event tests and the answer
+  to a disable;
+- a held run whose heads shared a descriptor block with the run claimed before the read-back found
+  the block only after its doorbell, 33 cycles before its first command;
+- a descriptor slot counted as pinned again when its epoch number came round, which at 48 tags
+  left one descriptor read in flight for thousands of cycles.
+
+Runs `event` and `readback` of the testbench check the first two and fail on the RTL of 04e37c3,
+and `make rate` measures the third. Pass 11, `make gds` at b4a7210 from an empty build folder, lays
+out the present RTL. The layout and sign-off figures below are those of pass 10 and run F8, on
+the RTL of 0c62026, which mended two earlier faults: a claim cancelled for a queue being disabled
+was still executed when an update waited beside it, and the read-back hold set aside a run
+claimed before the read-back and stopped the walker. Clock insertion and skew are read with the constraints' 5% OCV, as the specification
 states them, in the targets, the clock report, the tree report and the aim of the
 threshold-voltage step (`runs/design_fixes.rst`).
 
@@ -76,10 +87,18 @@ The items below stay open:
 - Starting utilization is 56.06% against 54 +/- 1 in the outline held since RTL freeze (F8).
 - The verdict without the removed record row has not been seen in a run: `signoff run --only
   record` cannot judge the record without the other checks' figures.
-- The weaknesses of `runs/design_fixes.rst`, section 6: the hit latency is 33 cycles when the held
-  entries share a descriptor block with the run claimed before the read-back, a doorbell in every
-  cycle stops retirement, and the clearing of kept group-stage bits has no check that fails
-  without it.
+- The weaknesses found (`runs/storm_and_slots.rst`, section 5, and `runs/design_fixes.rst`,
+  section 6):
+  - a head-stage re-read of a block that an earlier run still uses makes that run wait for the
+    new fill, and in seed 7 of the short workload run such re-reads in the warm-up stall the
+    walker (2.025 cycles a packet against 1.725 without them);
+  - element writes wait behind an avail_event write whose read-back finds no free tag, and in
+    seed 13 of run `rate` at 48 tags the completion queue fills and tags are given again before
+    their used elements are written, which the bench rejects;
+  - a head-stage lookup that finds its block still filling takes it without its window, so a
+    held run whose block read is still in flight finds the block after its doorbell (found by
+    reading the RTL, not run);
+  - the clearing of kept group-stage bits has no check that fails without it.
 
 Earlier passes and their records are listed in `runs/runs.rst`. Section 1 there gives the commit
 and scripts of each run.
@@ -97,9 +116,9 @@ with a 10% derate and are estimates.
 | testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items); on the RTL of 291aa5b runs setup and readback fail on the checks of the two mends | run F8 (`make signoff` at 3ce18cc); `--only bench` with the RTL of 291aa5b (`runs/design_fixes.rst`) |
 | line and branch coverage | 90% | passes | run F8 |
 | mutants | 26 of 30, 14 of 20 in control | passes; survivors 21, 29, 90 and 97, as on the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1) | run F8; `signoff run --only lock,design,bench,coverage,mutants` at b63918b |
-| sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | miss, over seeds 1 to 8: 1.581 to 1.604 at 16 tags, 1.630 to 1.681 at 32, 1.933 to 1.952 at 48 (run rate); 1.570 to 1.908 at 32 in the bench's short run, whose seed 4 fails its limit of 1.90, and 1.813 with the bench's seed | `make rate` at d077aab (`runs/rate_tags.rst`); bench run workload |
-| rate with one packet a grant | 2 cycles a packet (specification) | miss: 14.102, 14.114 and 14.125 at 16, 32 and 48 tags on every seed (run rate_single); 12.568 to 13.677 at 32 in the bench's short run, 13.587 with its seed; the run storage bounds it near 6.7 (specification section 2.4) | `make rate` at d077aab (`runs/rate_tags.rst`); bench run single |
-| doorbell to command on a held queue | at most 12 cycles | 11 cycles | bench run latency at 7ffb6bb |
+| sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | miss, over seeds 1 to 8: 1.578 to 1.610 at 16 tags, 1.650 to 1.675 at 32, 1.932 to 1.957 at 48 (run rate); over seeds 9 to 40, 1.632 to 1.687 at 32 and 1.918 to 1.966 at 48, where seed 13 fails; 1.569 to 2.025 at 32 in the bench's short run, whose seed 7 fails its limit of 1.90, and 1.836 with the bench's seed | `make rate` at b4a7210 (`runs/storm_and_slots.rst`); bench run workload |
+| rate with one packet a grant | 2 cycles a packet (specification) | miss: 14.102, 14.114 and 14.125 at 16, 32 and 48 tags on every seed (run rate_single); 12.557 to 13.679 at 32 in the bench's short run, 12.557 with its seed; the run storage bounds it near 6.7 (specification section 2.4) | `make rate` at b4a7210 (`runs/storm_and_slots.rst`); bench run single |
+| doorbell to command on a held queue | at most 12 cycles | 11 cycles; at most 11 cycles in the 20 read-back rounds of run readback, 12 of them with the held heads in the descriptor block of the run before | bench run latency at 7ffb6bb; bench run readback at b4a7210 (`runs/storm_and_slots.rst`) |
 | cells (plan) | about 52,000 | 141,098 standard cells after placement, 29,907 flip-flops (far over) | run P19 (pass 10 placement) |
 | starting utilization | 54% | 56.06% in the outline held since freeze (pending); 56.12% on the global placement of P19; 55.88% on the RTL before the mends | floorplan targets of run F8; `make floorplan-check` on P19; run F7 |
 | outline aspect | die at 1.6:1 | 323.136 x 201.960 um die; the targets read 1.6131 from the core | floorplan of 54c56b1 at 5ec80cb; run F8 |
@@ -193,11 +212,11 @@ size and rate come from the design and are described below. The others are liste
   14,000 of the plan. The causes are per-unit structures of the implementation (segment and slot
   tables, run FIFOs, the 512-bit maps and per-queue size flops). The counts by unit are in
   `runs/flow_first_synthesis.rst`.
-- The sustained rate misses 1.5 cycles a packet (1.630 to 1.681 at 32 tags over seeds 1 to 8).
+- The sustained rate misses 1.5 cycles a packet (1.650 to 1.675 at 32 tags over seeds 1 to 8).
   With 16 busy queues the 64 avail segments hold a read of 128 entries for each queue with almost
   no margin, so reads ahead are held back or dropped (specification section 2.8). The rate does
   not scale with the tag count: at 48 tags and 1,005 cycles of latency most reads ahead are
-  refused, and the rate falls to 1.933 to 1.952 (`runs/rate_tags.rst`).
+  refused, and the rate falls to 1.932 to 1.957 (`runs/rate_tags.rst`, `runs/storm_and_slots.rst`).
 - With one packet a grant the rate is far from the specified 2 cycles (14.114 at 32 tags). The 40 runs
   between the head stage and the walker cover 80 of the 680 cycles of a descriptor read, which
   bounds the rate at 6.7 cycles a packet for eight queues (specification section 2.4).
