@@ -149,9 +149,10 @@ tags, 1.918 to 1.966 on 31 seeds, while seed 13 fails (section 5). The signoff b
   check alone: run ``event`` fails on the storm, and run ``readback`` on the shared-block rounds,
   every other run passes.
 * The same command at b4a7210: 16 of 16 items.
-* ``--only lock,design,bench,coverage,mutants`` at 0a83ada passes all five. The survivors are 21,
-  29, 90 and 96, the last being the mutant numbered 97 in the earlier draw (a context read of an
-  even queue also asks for bank 1).
+* ``--only lock,design,bench,coverage,mutants`` at 0a83ada and at b4a7210 passes all five, with
+  28 of 30 mutants caught and 18 of 20 in control. The survivors at b4a7210 are 21, 29, 91 and 97
+  (21, 29, 90 and 96 at 0a83ada). They are the four changes that survived on the bench of
+  9cbab63, numbered 21, 29, 90 and 97 there (``bench_cases.rst``, section 2.1).
 * ``make rate`` at b4a7210, and run ``rate`` over seeds 9 to 40 at 32 and 48 tags.
 * The Murphi slot model was not changed or run, because it keeps pins per packet and has no
   epochs or windows.

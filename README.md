@@ -113,9 +113,9 @@ with a 10% derate and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items); on the RTL of 291aa5b runs setup and readback fail on the checks of the two mends | run F8 (`make signoff` at 3ce18cc); `--only bench` with the RTL of 291aa5b (`runs/design_fixes.rst`) |
+| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items); on the RTL of 04e37c3 runs event and readback fail on the checks of the doorbell storm and the shared descriptor block | `signoff run --only lock,design,bench` at b4a7210; the same with the RTL of 04e37c3 (`runs/storm_and_slots.rst`) |
 | line and branch coverage | 90% | passes | run F8 |
-| mutants | 26 of 30, 14 of 20 in control | passes; survivors 21, 29, 90 and 97, as on the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1) | run F8; `signoff run --only lock,design,bench,coverage,mutants` at b63918b |
+| mutants | 26 of 30, 14 of 20 in control | passes, 28 of 30 and 18 of 20; survivors 21, 29, 91 and 97, the same four changes as 21, 29, 90 and 97 of the draw on the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1) | `signoff run --only lock,design,bench,coverage,mutants` at b4a7210 (`runs/storm_and_slots.rst`) |
 | sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | miss, over seeds 1 to 8: 1.578 to 1.610 at 16 tags, 1.650 to 1.675 at 32, 1.932 to 1.957 at 48 (run rate); over seeds 9 to 40, 1.632 to 1.687 at 32 and 1.918 to 1.966 at 48, where seed 13 fails; 1.569 to 2.025 at 32 in the bench's short run, whose seed 7 fails its limit of 1.90, and 1.836 with the bench's seed | `make rate` at b4a7210 (`runs/storm_and_slots.rst`); bench run workload |
 | rate with one packet a grant | 2 cycles a packet (specification) | miss: 14.102, 14.114 and 14.125 at 16, 32 and 48 tags on every seed (run rate_single); 12.557 to 13.679 at 32 in the bench's short run, 12.557 with its seed; the run storage bounds it near 6.7 (specification section 2.4) | `make rate` at b4a7210 (`runs/storm_and_slots.rst`); bench run single |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles; at most 11 cycles in the 20 read-back rounds of run readback, 12 of them with the held heads in the descriptor block of the run before | bench run latency at 7ffb6bb; bench run readback at b4a7210 (`runs/storm_and_slots.rst`) |
@@ -221,7 +221,7 @@ size and rate come from the design and are described below. The others are liste
   between the head stage and the walker cover 80 of the 680 cycles of a descriptor read, which
   bounds the rate at 6.7 cycles a packet for eight queues (specification section 2.4).
 - The bench catches 28 of 30 mutants, and 18 of 20 in control, which meets the limits of 26
-  and 14. The survivors are 21 and 29, which no legal input reaches, and 90 and 97 in control,
+  and 14. The survivors are 21 and 29, which no legal input reaches, and 91 and 97 in control,
   which change only a cycle of timing (`runs/bench_cases.rst`, section 2.1).
 - A route of only the nets that the repair changes stops on a kept net's pin without an access
   point (run E18), so the repair routes the whole block again (about 75 minutes).
