@@ -120,6 +120,9 @@ E29 L19, repair, full route        repair    +10.7 ps  0.0 ns    +8.1 ps        
 E30 E29, threshold-voltage swaps   vt swap   +10.7 ps  0.0 ns    +6.8 ps           0
 H2  E30, make handoff at 0c62026   hand-off
 F8  E30, make signoff at 3ce18cc   sign-off  +10.7 ps  0.0 ns    +6.8 ps           pass
+P20 b4a7210, fresh clone, make gds detailed  -59.8 ps  -0.860 ns -10.3 ps          not run 36,991 (59%) 141,026
+C20 P20, tree and repair           cts       -42.2 ps  -0.042 ns +10.6 ps          not run
+G20 C20, repair, stopped           grt                                    2        not run
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in

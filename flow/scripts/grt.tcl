@@ -24,7 +24,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # On the first routed pass, the extra iterations against overflow ran for
 # over 45 minutes without an end, so they are bounded, and what overflow is
-# left goes to the congestion report and on to detailed routing.
+# left goes to the congestion report and on to detailed routing. Pass 11
+# needed 11 of them to clear its last overflow (2 on one M4 cell above the
+# completion queue's macros), and the incremental route after the repair
+# stops on any overflow left, so the bound is 30.
 # Route R10 left 57% of its markers on M2 and V2, where G8's guides took a
 # median 85% of the free tracks of a logic tile besides every pin's own
 # landing, while M5 and M7 carried 14% and 1% of the demand. Less room on
@@ -37,7 +40,7 @@ set_global_routing_layer_adjustment M4    0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 
 pin_access
-global_route -congestion_iterations 10 -allow_congestion \
+global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $report_dir/5_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
