@@ -123,6 +123,7 @@ F8  E30, make signoff at 3ce18cc   sign-off  +10.7 ps  0.0 ns    +6.8 ps        
 P20 b4a7210, fresh clone, make gds detailed  -59.8 ps  -0.860 ns -10.3 ps          not run 36,991 (59%) 141,026
 C20 P20, tree and repair           cts       -42.2 ps  -0.042 ns +10.6 ps          not run
 G20 C20, repair, stopped           grt                                    2        not run
+G21 C20, repair, at 7f77566        grt       +8.6 ps   0.0 ns    +5.9 ps  0        not run
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -207,7 +208,10 @@ and P19, C19, G19, R19, L19, E29 and E30 are pass 10, ``make gds`` at 0c62026 in
 with an empty build folder, with L19's timing from the repair's extraction before the repair. H2
 is ``make -j 6 handoff`` followed by ``make clock-report`` on E30 in the same clone
 (``design_fixes.rst``). F8 is ``make signoff CORES=12 SIGNOFF_FLAGS=--record`` at 3ce18cc on E30,
-in a clean checkout whose build folder holds pass 10's databases and stamps (``signoff_f8.rst``).
+in a clean checkout whose build folder holds pass 10's databases and stamps (``signoff_f8.rst``). P20, C20 and G20 are pass 11, ``make gds`` at b4a7210 in a fresh clone with an empty build
+folder, which stopped in the global-route stage on an overflow of 2. G21 and the runs after it
+repeat that stage and go on at 7f77566, whose global route takes up to 30 extra iterations, with
+the placement and tree of P20 and C20 kept (``storm_and_slots.rst``, section 7).
 F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing

@@ -156,3 +156,37 @@ tags, 1.918 to 1.966 on 31 seeds, while seed 13 fails (section 5). The signoff b
 * ``make rate`` at b4a7210, and run ``rate`` over seeds 9 to 40 at 32 and 48 tags.
 * The Murphi slot model was not changed or run, because it keeps pins per packet and has no
   epochs or windows.
+
+7. Pass 11
+----------
+
+``make gds`` at b4a7210 in a fresh clone with an empty build folder placed and built the tree
+of the present RTL in 50 minutes. Its global-route stage stopped: the first route ended with an
+overflow of 2 on one M4 cell above the completion queue's macros after its 10 extra iterations,
+and the incremental route after ``repair_design`` stops on any overflow left.
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+   comment: capacity:16 usage:17 overflow:1
+   bbox = (288.4200, 107.7300) - (288.9900, 108.3000) on Layer -
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The same first route on C20's database with a bound of 30 or of 60 extra iterations cleared the
+overflow at iteration 11 and ended with none on any layer. The bound is now 30 (7f77566), and the
+flow went on from the global-route stage with the placement and tree kept. The table below gives
+the stages from the flow's own reports.
+
+====== ========= ========= ========= ======== ======== ============================================
+run    stage     setup WNS setup TNS hold WNS overflow note
+====== ========= ========= ========= ======== ======== ============================================
+P20    placement -59.8 ps  -0.860 ns -10.3 ps          141,026 cells, 29,965 flip-flops, 59%
+C20    tree      -42.2 ps  -0.042 ns +10.6 ps          insertion 335.5 ps with OCV, skew 51.5 ps, 7,163 hold
+                                                       buffers (2.31%)
+G20    global                                 2        stopped on GRT-0116 after repair_design
+G21    global    +8.6 ps   0.0 ns    +5.9 ps  0        7f77566, -120.2 ps and -32.1 ps before the
+                                                       repair
+====== ========= ========= ========= ======== ======== ============================================
+
+P20's setup after placement misses the limit of -56 ps by 3.8 ps (P19 read -101.5 ps).
+

@@ -106,9 +106,9 @@ and scripts of each run.
 ## 2. Targets and Results
 
 The table below gives each target of the specification against the latest measured figure, with
-the run that measured it. Runs are listed in `runs/runs.rst` with their commits. P19 to E30 are
-pass 10 on the present RTL and F8 is its sign-off run, P18 is its first placement at af17d99, and
-F7, E28 and every earlier run hold the RTL before the mends. Timing figures rest on the typical-only SRAM views
+the run that measured it. Runs are listed in `runs/runs.rst` with their commits. P20 to G21 are
+pass 11 on the present RTL (b4a7210). P19 to E30 are pass 10 on the RTL of 0c62026 and F8 is its
+sign-off run, and F7, E28 and every earlier run hold older RTL. Timing figures rest on the typical-only SRAM views
 with a 10% derate and are estimates.
 
 | target | limit | measured | run |
@@ -119,14 +119,14 @@ with a 10% derate and are estimates.
 | sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | miss, over seeds 1 to 8: 1.578 to 1.610 at 16 tags, 1.650 to 1.675 at 32, 1.932 to 1.957 at 48 (run rate); over seeds 9 to 40, 1.632 to 1.687 at 32 and 1.918 to 1.966 at 48, where seed 13 fails; 1.569 to 2.025 at 32 in the bench's short run, whose seed 7 fails its limit of 1.90, and 1.836 with the bench's seed | `make rate` at b4a7210 (`runs/storm_and_slots.rst`); bench run workload |
 | rate with one packet a grant | 2 cycles a packet (specification) | miss: 14.102, 14.114 and 14.125 at 16, 32 and 48 tags on every seed (run rate_single); 12.557 to 13.679 at 32 in the bench's short run, 12.557 with its seed; the run storage bounds it near 6.7 (specification section 2.4) | `make rate` at b4a7210 (`runs/storm_and_slots.rst`); bench run single |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles; at most 11 cycles in the 20 read-back rounds of run readback, 12 of them with the held heads in the descriptor block of the run before | bench run latency at 7ffb6bb; bench run readback at b4a7210 (`runs/storm_and_slots.rst`) |
-| cells (plan) | about 52,000 | 141,098 standard cells after placement, 29,907 flip-flops (far over) | run P19 (pass 10 placement) |
+| cells (plan) | about 52,000 | 141,026 standard cells after placement, 29,965 flip-flops (far over) | run P20 (pass 11 placement) |
 | starting utilization | 54% | 56.06% in the outline held since freeze (pending); 56.12% on the global placement of P19; 55.88% on the RTL before the mends | floorplan targets of run F8; `make floorplan-check` on P19; run F7 |
 | outline aspect | die at 1.6:1 | 323.136 x 201.960 um die; the targets read 1.6131 from the core | floorplan of 54c56b1 at 5ec80cb; run F8 |
 | die area | at most 65,300 um2 | 65,260.5 um2 | floorplan of 54c56b1 at 5ec80cb |
-| setup at SS, after placement | WNS no worse than -56 ps | -101.5 ps, TNS -1.842 ns (miss), on a path from the selected queue to the avail job FIFO's full flag, before the tree stage's repair; -48.1 ps on P18 (af17d99); -13.5 ps on P17 (RTL of 291aa5b) | runs P19 (pass 10), P18, P17, ideal clocks (`runs/design_fixes.rst`) |
-| setup at SS, after the tree and repair | no negative slack | -24.0 ps on C19, on a path from `pass_out` to `scan_out[5]`, which the global-route stage repairs; -3.5 ps on C17 | runs C19, C17, placement estimates |
-| hold at FF, after the tree and repair | no negative slack | +11.3 ps on C19, 7,555 hold buffers (2.44% of cell area) | run C19 |
-| setup and hold after global routing and repair | no negative slack | +18.1 ps and +7.9 ps on G19; +3.1 ps and +4.4 ps on G17 | runs G19, G17, global-route estimates |
+| setup at SS, after placement | WNS no worse than -56 ps | -59.8 ps, TNS -0.860 ns on P20 (miss); -101.5 ps, TNS -1.842 ns on P19, on a path from the selected queue to the avail job FIFO's full flag, before the tree stage's repair; -48.1 ps on P18 (af17d99); -13.5 ps on P17 (RTL of 291aa5b) | runs P20 (pass 11, `runs/storm_and_slots.rst`), P19 (pass 10), P18, P17, ideal clocks (`runs/design_fixes.rst`) |
+| setup at SS, after the tree and repair | no negative slack | -42.2 ps on C20, which the global-route stage repairs; -24.0 ps on C19, on a path from `pass_out` to `scan_out[5]`, which the global-route stage repairs; -3.5 ps on C17 | runs C20, C19, C17, placement estimates |
+| hold at FF, after the tree and repair | no negative slack | +10.6 ps on C20, 7,163 hold buffers (2.31% of cell area); +11.3 ps on C19 | runs C20, C19 |
+| setup and hold after global routing and repair | no negative slack | +8.6 ps and +5.9 ps on G21; +18.1 ps and +7.9 ps on G19 | runs G21, G19, global-route estimates |
 | setup with extracted parasitics, every mode and corner | no negative slack | met: +10.7 ps at SS in func, +193.8 ps at TT, +267.4 ps at FF, shift +879.2 ps; +9.8 ps on E26 before the mends | run F8 (E30); run F7 (E26) |
 | hold with extracted parasitics, every mode and corner | no negative slack | met: +6.8 ps at FF, +13.6 ps at TT, +14.0 ps at SS, the same in shift; +10.1 ps at FF on E26 | run F8 (E30); run F7 (E26) |
 | slew | at most 0.32 ns | met at every corner, every digital port with its buffer (electrical check); 12 pins over at SS on E13 | run F8 (E30); run F4 |
@@ -136,7 +136,7 @@ with a 10% derate and are estimates.
 | skew | at most 80 ps | 70.1 ps over flops and macros at SS with the derates on E30, 58.7 ps at the flops; 57.9 ps on F7 without derates | run F8 (targets and clock report on E30); run F7 |
 | skew among port registers | at most 80 ps | 35.2 ps at SS with the derates | run F8 (targets on E30) |
 | scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,983 flip-flops | run F8 (`scan_chains.txt` of pass 10) |
-| global route | no overflow | no overflow | runs G12, G14, G15, G17, G19 |
+| global route | no overflow | no overflow on G21 with up to 30 extra iterations; G20 stopped with an overflow of 2 after 10 | runs G21, G20, G19, G17 |
 | detailed route | clean | no marker at the router's end on R19 (pass 10), R14 and R17, and after the repair's new routes (E23, E27) | runs R19 (`make gds` at 0c62026), R14, R17, E23, E27 |
 | hand-off timing models against flat port timing | every port slack within 10 ps | 4 of 4,810 port slacks apart at SS in each mode on E30 (`pass_in[27]` by 13.0 ps, `pass_in[17]` by 10.5 ps), none at TT and FF (miss, pending; cause in `runs/design_fixes.rst`, section 5); none on E28 | run F8 and run H2 (E30); run H1 (E28) |
 | routing check | no open, short or rule marker | passes with no marker; 1 M3 corner-spacing marker on E21 | run F8 (E30); run F7 (E26); run F5 |
