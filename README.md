@@ -32,7 +32,7 @@ states them, in the targets, the clock report, the tree report and the aim of th
 threshold-voltage step (`runs/design_fixes.rst`).
 
 Pass 10, `make gds` at 0c62026 in a fresh clone with an empty build folder (5 h 40 min), took
-the present RTL to GDS: placement P19, tree C19, global route G19, detailed route R19 with no
+the RTL of 0c62026 to GDS: placement P19, tree C19, global route G19, detailed route R19 with no
 marker, the leaf step L19, the repair E29 with a new route of the whole block, and the
 threshold-voltage step E30. `make signoff CORES=12 SIGNOFF_FLAGS=--record` at 3ce18cc on E30 is
 run F8 (`runs/signoff_f8.rst`, 5 h 7 min). The command's verdict is SIGNOFF FAIL on one item, the
@@ -79,8 +79,8 @@ The items below stay open:
 - Clock insertion with OCV: the latest `clk` sink of E30 arrives at 355.0 ps against 350. The
   threshold-voltage step swapped 106 leaf drivers toward its aim of 347 ps, and the 21 drivers
   still later have no faster variant that it may use.
-- Setup after placement: P19 reads -101.5 ps against the limit of -56 ps (`runs/design_fixes.rst`,
-  section 5).
+- Setup after placement: P20 reads -59.8 ps against the limit of -56 ps, and P19 read -101.5 ps
+  (`runs/storm_and_slots.rst`, section 7, and `runs/design_fixes.rst`, section 5).
 - The sustained rate misses 1.5 cycles a packet at every tag count, and the rate with one packet
   a grant misses 2 (section 2, `runs/rate_tags.rst`). Seed 4 of the bench's short workload run
   exceeds that run's own limit of 1.90.
