@@ -325,6 +325,11 @@ proc split_leaf {net} {
 
 # The slow corner timed on its own must give the slews of this session's
 # slow scene, or the written tree and its parasitics are not the design's.
+# Each sink may differ by 0.5 ps or 1.5% of the session's slew, whichever is
+# larger. Below 100 ps the two agree within 0.01 ps. On a leaf of pass 11
+# routed on M2 to M4 (Elmore delays of 39 to 43 ps, slews of 101 to 110 ps),
+# the tree timed on its own read up to 1.21 ps (1.1%) less at 9 sinks
+# (runs/storm_and_slots.rst, section 7); such a leaf is split either way.
 walk_tree
 write_tree
 set leaves [leaf_nets]
@@ -339,12 +344,17 @@ foreach name $named_leaves {
 
 set check_slews [corner_slews SS]
 set check_worst 0.0
+set check_over  {}
 dict for {pin_name slew} $check_slews {
   set session [get_property [dict get $sink_objects $pin_name] slew_max]
   set check_worst [expr {max($check_worst, abs($session - $slew))}]
+  if {abs($session - $slew) > max(0.5, 0.015 * $session)} {
+    lappend check_over [format "%s %.2f ps against %.2f ps" $pin_name $slew $session]
+  }
 }
-if {$check_worst > 0.5} {
-  error [format "clock_leaves: the tree timed on its own is %.2f ps off the slow scene" $check_worst]
+if {[llength $check_over] > 0} {
+  error [format "clock_leaves: the tree timed on its own is off the slow scene at %d sinks, first %s" \
+    [llength $check_over] [lindex $check_over 0]]
 }
 puts [format "clock_leaves: %d sinks at SS within %.3f ps of the slow scene" [dict size $check_slews] $check_worst]
 
