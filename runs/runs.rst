@@ -124,6 +124,10 @@ P20 b4a7210, fresh clone, make gds detailed  -59.8 ps  -0.860 ns -10.3 ps       
 C20 P20, tree and repair           cts       -42.2 ps  -0.042 ns +10.6 ps          not run
 G20 C20, repair, stopped           grt                                    2        not run
 G21 C20, repair, at 7f77566        grt       +8.6 ps   0.0 ns    +5.9 ps  0        not run
+R21 G21, 10 threads, to the end    route                                           0
+L21 R21, leaf step, at 5de41a0     leaves    -35.4 ps  -0.160 ns -0.6 ps           not run
+E31 L21, repair, full route        repair    -6.4 ps   -0.007 ns +7.3 ps           0
+E32 E31, threshold-voltage swaps   vt swap   +7.7 ps   0.0 ns    +6.1 ps           0
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -210,8 +214,12 @@ is ``make -j 6 handoff`` followed by ``make clock-report`` on E30 in the same cl
 (``design_fixes.rst``). F8 is ``make signoff CORES=12 SIGNOFF_FLAGS=--record`` at 3ce18cc on E30,
 in a clean checkout whose build folder holds pass 10's databases and stamps (``signoff_f8.rst``). P20, C20 and G20 are pass 11, ``make gds`` at b4a7210 in a fresh clone with an empty build
 folder, which stopped in the global-route stage on an overflow of 2. G21 and the runs after it
-repeat that stage and go on at 7f77566, whose global route takes up to 30 extra iterations, with
-the placement and tree of P20 and C20 kept (``storm_and_slots.rst``, section 7).
+repeat that stage at 7f77566, whose global route takes up to 30 extra iterations, with
+the placement and tree of P20 and C20 kept. ``make gds`` at 8197c19, whose flow inputs equal
+7f77566's, in a fresh clone with an empty build folder on another machine, repeated P20, C20 and
+G21 to the picosecond and went on to R21; its leaf step stopped on the check of the tree's
+timing, and L21, E31 and E32 are the same flow at 5de41a0, which widened that check's bound, with
+L21's timing from the repair's extraction before the repair (``storm_and_slots.rst``, section 7).
 F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing
@@ -221,8 +229,8 @@ first steps of the repair after routing on R10 are in ``route_study.rst``.
 2. Picture
 ----------
 
-``route.png`` shows the GDS of E30 (pass 10: R19 after the leaf step, the repair and the
-threshold-voltage step), filled, as ``make gds`` at 0c62026 streamed it in a fresh clone, drawn by
+``route.png`` shows the GDS of E32 (pass 11: R21 after the leaf step, the repair and the
+threshold-voltage step), filled, as ``make gds`` at 5de41a0 streamed it in a fresh clone, drawn by
 ``scripts/layout_png.py``: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
 M2, M3 and M6 are left out. ``place.png`` shows P8 after detailed placement, with the macro band
 along the south edge of the core across its width, the five channels between its columns and the completion queue's pin

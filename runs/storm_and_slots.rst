@@ -173,9 +173,21 @@ and the incremental route after ``repair_design`` stops on any overflow left.
    [ERROR GRT-0116] Global routing finished with congestion.
 
 The same first route on C20's database with a bound of 30 or of 60 extra iterations cleared the
-overflow at iteration 11 and ended with none on any layer. The bound is now 30 (7f77566), and the
-flow went on from the global-route stage with the placement and tree kept. The table below gives
-the stages from the flow's own reports.
+overflow at iteration 11 and ended with none on any layer. The bound is now 30 (7f77566). A
+detailed route of that global route was stopped after two iterations, with the machine it ran
+on, and left no result.
+
+``make gds`` at 8197c19, whose flow inputs equal those of 7f77566, then ran again in a fresh
+clone with an empty build folder, on another machine of the same kind. Its placement, tree and
+global route repeat P20, C20 and G21 to the picosecond: the same slacks, 7,163 hold buffers and
+335.5 ps of insertion. The detailed route R21 ended with no marker. The leaf step then stopped on
+its measurement check, which requires the clock tree timed on its own by OpenSTA to give the
+session's slow-scene slews. The two differed by 1.21 ps at one sink, against a bound of 0.5 ps.
+All 9 sinks over the bound lie on ``clk_leaf_713_net``, a leaf of 33 flip-flops of the walker's
+command FIFO routed on M2 to M4 (91 um of wire, a pi resistance of 1,337 ohm). Its Elmore delays
+are 39 to 43 ps and its slews 101 to 110 ps at SS. The other 29,976 sinks agree within 0.005 ps.
+The bound is now 0.5 ps or 1.5% of the session's slew, whichever is larger (5de41a0), and the
+flow went on from the leaf step. The table below gives the stages from the flow's own reports.
 
 ====== ========= ========= ========= ======== ======== ============================================
 run    stage     setup WNS setup TNS hold WNS overflow note
@@ -186,7 +198,37 @@ C20    tree      -42.2 ps  -0.042 ns +10.6 ps          insertion 335.5 ps with O
 G20    global                                 2        stopped on GRT-0116 after repair_design
 G21    global    +8.6 ps   0.0 ns    +5.9 ps  0        7f77566, -120.2 ps and -32.1 ps before the
                                                        repair
+R21    route                                           no marker after six iterations, 38 min on 10
+                                                       threads, 26.4 GB peak
+L21    leaves    -35.4 ps  -0.160 ns -0.6 ps           7 leaves split, worst clock pin 104.2 ps at
+                                                       TT before and 53.7 ps after; 170 slew pins,
+                                                       from the repair's extraction before the repair
+E31    repair    -6.4 ps   -0.007 ns +7.3 ps           370 cells added, 40 resized, 823 nets; full
+                                                       route 49,090 to 0 markers in 42 min, 35.2 GB
+                                                       peak; 6 slew pins
+E32    vt swap   +7.7 ps   0.0 ns    +6.1 ps           233 cells swapped, no slew pin, every net
+                                                       keeps its wires; latest clk sink 373.0 ps
+                                                       with OCV
 ====== ========= ========= ========= ======== ======== ============================================
 
-P20's setup after placement misses the limit of -56 ps by 3.8 ps (P19 read -101.5 ps).
+P20's setup after placement misses the limit of -56 ps by 3.8 ps (P19 read -101.5 ps). R21's
+markers after each iteration were 48,734, 7,045, 5,066, 149, 5 and 0, with 1,510,403 um of wire
+and 1,735,523 vias. Before its splits, the leaf step found 74 sinks over 55 ps at TT and 51 over
+60 ps, on the walker's command FIFO and nearby leaves (L19: 77 slew pins and a worst clock pin of
+54.9 ps after the splits). E31 ends with 1,510,576 um of wire and 1,739,192 vias.
 
+The threshold-voltage step E32 found the latest ``clk`` sink at 376.1 ps with the derates, and
+swapped 225 of the 255 leaf drivers later than 347 ps in its first round, then 22. The 139
+drivers that remain have no faster variant that the step may use, so the insertion with OCV stays
+at 373.0 ps with the flow's extraction, a miss of the 350 ps limit (E30: 355.0 ps). Its report
+lines are below.
+
+.. code-block:: text
+
+   route_vt: clock round 1, latest sink 376.1 ps, 225 of 255 leaf drivers swapped
+   route_vt: clock round 2, latest sink 373.0 ps, 22 of 146 leaf drivers swapped
+   route_vt: clock round 3, latest sink 373.0 ps, 0 of 139 leaf drivers swapped
+   route_vt: latest clock sink 373.0 ps with derates, 139 leaf drivers later than 347.0 ps
+
+The flow took 3 h 56 min on this machine, the stop in the leaf step left out. Its GDS is the
+source of ``route.png``.
