@@ -10,11 +10,14 @@ TXE is a flat hard block of the network-emulation tile in ASAP7. It runs its cor
 behaviour at the ports is specified in the TXE Interface document, and the sizes and budgets come
 from the TXE Specification.
 
-The block is not signed off (section 11). The hand-off views were written by ``make handoff``
-within ``make signoff`` of run F8, at commit 3ce18cc, from the database of run E30. E30 is pass
-10, which holds the present RTL (0c62026), built by ``make gds`` from an empty build folder,
-routed with no router marker, repaired after routing and closed by threshold-voltage swaps. Each
-figure names the run that gave it.
+The block is not signed off (section 11). The present RTL (b4a7210) is laid out as E32, pass 11,
+built by ``make gds`` from an empty build folder, routed with no router marker, repaired after
+routing and closed by threshold-voltage swaps (``runs/storm_and_slots.rst``, section 7). Its
+hand-off views were written by ``make handoff`` at 5de41a0 (run H3). The figures of sections 2
+to 10 are those of E30, pass 10, on the RTL of 0c62026, whose views ``make handoff`` wrote
+within ``make signoff`` of run F8 at 3ce18cc, unless E32 is named. Each figure names the run
+that gave it. On E32 the latest ``clk`` sink arrives at 373.0 ps at SS with 5% OCV, the skew over
+flops and macros is 84.0 ps, and the model check misses on ``pass_in[43]`` (section 11).
 Timing figures rest on the typical-only views of the SRAMs and are estimates.
 
 The views are listed in the table below. ``make handoff`` writes them into ``build/handoff/``,
@@ -369,16 +372,20 @@ arrivals of both stages in E30 are given in section 5.
 
 The block is not signed off. Run F8 passes every check of the sign-off command on E30 but the
 goals check, which stays open on the rate, and a stale pending row of the record check, since
-removed (``runs/signoff_f8.rst``). The misses that bear on integration are listed in the table
-below, each with its run, and in ``signoff/pending``.
+removed (``runs/signoff_f8.rst``). The whole command has not been run on E32, the layout of the
+present RTL (``runs/signoff_f9.rst``). The misses that bear on integration are listed in the
+table below, each with its run, and in ``signoff/pending``.
 
 ========================================= ================================================ ==============
 miss                                      figure against the limit                         run
 ========================================= ================================================ ==============
-hand-off models against flat port timing  4 of 4,810 port slacks at SS apart by more than  F8 on E30
-                                          10 ps, on ``pass_in[27]`` and ``pass_in[17]``
-                                          (section 4)
-``clk`` insertion at SS with 5% OCV       355.0 ps against 350 (section 5)                 F8 on E30
+hand-off models against flat port timing  2 of 4,810 port slacks at SS and at TT apart by   H3 on E32
+                                          more than 10 ps, on ``pass_in[43]`` (14.2 ps)
+                                          4 of 4,810 at SS, on ``pass_in[27]`` and         F8 on E30
+                                          ``pass_in[17]`` (section 4)
+``clk`` insertion at SS with 5% OCV       373.0 ps against 350                             H3 on E32
+                                          355.0 ps against 350 (section 5)                 F8 on E30
+``clk`` skew over flops and macros        84.0 ps against 80                               H3 on E32
 sustained rate, 4 or more packets a grant 1.650 to 1.675 cycles a packet at 32 tags,       make rate
                                           against 1.5
 starting utilization                      56.06%, against 54 +/- 1                         F8 (floorplan)

@@ -128,6 +128,9 @@ R21 G21, 10 threads, to the end    route                                        
 L21 R21, leaf step, at 5de41a0     leaves    -35.4 ps  -0.160 ns -0.6 ps           not run
 E31 L21, repair, full route        repair    -6.4 ps   -0.007 ns +7.3 ps           0
 E32 E31, threshold-voltage swaps   vt swap   +7.7 ps   0.0 ns    +6.1 ps           0
+H3  E32, make handoff at 5de41a0   hand-off
+F9  E32, --only 22 checks          sign-off  +7.7 ps   0.0 ns    +6.1 ps           pass
+F10 E32, --only gatesim            sign-off
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -219,7 +222,11 @@ the placement and tree of P20 and C20 kept. ``make gds`` at 8197c19, whose flow 
 7f77566's, in a fresh clone with an empty build folder on another machine, repeated P20, C20 and
 G21 to the picosecond and went on to R21; its leaf step stopped on the check of the tree's
 timing, and L21, E31 and E32 are the same flow at 5de41a0, which widened that check's bound, with
-L21's timing from the repair's extraction before the repair (``storm_and_slots.rst``, section 7).
+L21's timing from the repair's extraction before the repair (``storm_and_slots.rst``, section 7). H3
+is ``make handoff`` and ``make clock-report`` on E32 at 5de41a0 within the own steps of
+``make signoff``, run without the command. F9 is ``signoff run`` at 5de41a0 on E32 with
+``--only`` and 22 checks, without slack, goals and record, and F10 the gate-level check alone;
+F9's setup and hold are the worst slacks of its timing sessions' reports (``signoff_f9.rst``).
 F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing

@@ -156,6 +156,9 @@ tags, 1.918 to 1.966 on 31 seeds, while seed 13 fails (section 5). The signoff b
 * ``make rate`` at b4a7210, and run ``rate`` over seeds 9 to 40 at 32 and 48 tags.
 * The Murphi slot model was not changed or run, because it keeps pins per packet and has no
   epochs or windows.
+* ``make test``, the command of ``.ci/run``, at 8197c19 in a clean clone with an empty HOME and
+  ``CORES=4``: passes in 31 min 31 s (model tests, lock, design, bench, coverage, mutants, and the
+  early sign-off and floorplan checks on the global placement).
 
 7. Pass 11
 ----------

@@ -8,7 +8,7 @@ MSI-X requests where the event-index test asks for one. A register ring node set
 the receive tile's 576-bit host-write bus passes through two register stages. The block is flat, in
 ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
-![Metals M4, M5 and M7 and the M9 straps of the GDS of run E30, the repaired and routed layout of pass 10](runs/route.png)
+![Metals M4, M5 and M7 and the M9 straps of the GDS of run E32, the repaired and routed layout of pass 11](runs/route.png)
 
 ## 1. Status
 
@@ -23,70 +23,51 @@ The block is **not signed off**. The present RTL (b4a7210) mends three faults of
   left one descriptor read in flight for thousands of cycles.
 
 Runs `event` and `readback` of the testbench check the first two and fail on the RTL of 04e37c3,
-and `make rate` measures the third. Pass 11, `make gds` at b4a7210 from an empty build folder, lays
-out the present RTL. The layout and sign-off figures below are those of pass 10 and run F8, on
-the RTL of 0c62026, which mended two earlier faults: a claim cancelled for a queue being disabled
-was still executed when an update waited beside it, and the read-back hold set aside a run
-claimed before the read-back and stopped the walker. Clock insertion and skew are read with the constraints' 5% OCV, as the specification
-states them, in the targets, the clock report, the tree report and the aim of the
-threshold-voltage step (`runs/design_fixes.rst`).
+and `make rate` measures the third. Pass 11 lays out the present RTL: `make gds` from an empty
+build folder at 8197c19 and, from the leaf step on, at 5de41a0, which widened the bound of the
+leaf step's check of the tree's timing (3 h 56 min). It gives placement P20, tree C20, global
+route G21, detailed route R21 with no marker, the leaf step L21, the repair E31 with a new route
+of the whole block, and the threshold-voltage step E32 (`runs/storm_and_slots.rst`, section 7).
+Clock insertion and skew are read with the constraints' 5% OCV, as the specification states them.
+Timing figures rest on the typical-only SRAM views with a 10% derate and are estimates.
 
-Pass 10, `make gds` at 0c62026 in a fresh clone with an empty build folder (5 h 40 min), took
-the RTL of 0c62026 to GDS: placement P19, tree C19, global route G19, detailed route R19 with no
-marker, the leaf step L19, the repair E29 with a new route of the whole block, and the
-threshold-voltage step E30. `make signoff CORES=12 SIGNOFF_FLAGS=--record` at 3ce18cc on E30 is
-run F8 (`runs/signoff_f8.rst`, 5 h 7 min). The command's verdict is SIGNOFF FAIL on one item, the
-pending row of the record check, under which nothing failed once the run had renewed
-`runs/signoff.csv`; the row has since been removed. The goals check stays open on the rate, and
-the other 27 checks pass. Of the project's own steps, the hand-off fails its model check (see
-below), and scan shift, the reset check, both targets steps and the clock report pass.
+The whole sign-off command has not been run on E32. Run F9 is `signoff run` with `--only` and 22
+of its checks on E32 at 5de41a0, and F10 the gate-level check alone (`runs/signoff_f9.rst`).
+The slack check, whose timing audits at SS took about 3 h in F8, and the goals and record checks
+were not run on E32. Setup and hold of E32 are therefore the flow's own figures with its
+extraction: +7.7 ps of setup at SS and +6.1 ps of hold at FF. Bench, coverage and mutants pass
+on the present RTL (`make test` at 8197c19). The project's own steps ran on E32 at 5de41a0 as
+`make signoff` runs them, without the command: scan shift, the reset check, both targets steps
+and the clock report pass or list only pending rows, and the hand-off fails its model check.
 
-In F8, setup has +10.7 ps at SS in func and hold +6.8 ps at FF, every other mode and corner
-with more, and the static drop is 2.10% on VDD and 2.38% on VSS. The latest `clk` sink arrives
-at 355.0 ps at SS with OCV, a miss of 350 ps, and the skew is 70.1 ps. Timing figures rest on
-the typical-only SRAM views with a 10% derate and are estimates. The RTL was frozen at commit
-506c4c6 (specification section 15). The fixes after it are listed in `runs/place_p7.rst`,
-`runs/rate_t7.rst`, `runs/rate_avail.rst` and `runs/design_fixes.rst`.
-
-The flow of pass 10 ran from an empty build folder at 0c62026, and F8 ran from a clean checkout
-of 3ce18cc over its results. No flow input changed between the two commits, and the make redid
-no stage (each stage's stamp holds the content of its inputs). Together they form the release
-run, `make signoff` with `--record` from an empty build folder, in two parts (5 h 40 min of flow
-and 5 h 7 min of sign-off). No release is declared, since the verdict is not SIGNOFF PASS. No ECO
-script or patch of an earlier layout is kept: every layout step of the tree is part of
-`make gds`.
-
-The checks below pass in F8:
-- setup and hold with extracted parasitics in both modes at each corner
-- slew, capacitance and port buffers at each corner
-- the routing check, with no open, short or rule marker
-- the kit's DRC deck on the GDS (in the windows that the command draws), and LVS of all pins and
-  ports
-- the final netlist against the RTL (rtl), equivalence, structure, crossings, gate-level runs,
-  bench, coverage, mutants, grid, parasitics and corners
-- clock propagation, sharp clock edges at each sink (clock slew) and port registers near the mean
-  arrival (clocks), the constraints (sdc, constrained, exceptions), macros, placement and power
-- the static drop on both rails (ir)
-- the project's checks of scan shift through all 16 chains, no unknown control output after
-  reset, and the clock spread of the port registers
+F9 was stopped while it ran the timing audit of func at SS. Its 12 checks that ended pass on
+E32: lock, size, structure, equiv, crossings, lvs, grid, rtl, drc (in the windows that the
+command draws), placement, electrical and parasitics, corners; F10 passes the gate-level runs
+(24 of 24 items). Macros, routing, power, ir, clocks, sdc, constrained and exceptions have no
+result on E32; they passed in F8 on E30 (`runs/signoff_f8.rst`). The reports of F9's timing
+sessions read setup +7.7 ps at SS in func and hold +6.1 ps at FF, every other mode and corner
+with more.
 
 The items below stay open:
-- The hand-off models of E30 miss flat port timing by more than 10 ps at 4 of 4,810 port slacks
-  at SS in each mode, on `pass_in[27]` (13.0 ps) and `pass_in[17]` (10.5 ps). The global-route
-  stage's legalization moved the hold buffers on 14 west-edge `pass_in` ports 15 to 20 um further
-  from their pins, and the model takes the long port net as a lumped load (`runs/design_fixes.rst`,
-  section 5). Holding those buffers at their pins needs a new layout from the tree stage.
-- Clock insertion with OCV: the latest `clk` sink of E30 arrives at 355.0 ps against 350. The
-  threshold-voltage step swapped 106 leaf drivers toward its aim of 347 ps, and the 21 drivers
-  still later have no faster variant that it may use.
-- Setup after placement: P20 reads -59.8 ps against the limit of -56 ps, and P19 read -101.5 ps
-  (`runs/storm_and_slots.rst`, section 7, and `runs/design_fixes.rst`, section 5).
+- Clock insertion with OCV: the latest `clk` sink of E32 arrives at 373.0 ps against 350 (E30 of
+  pass 10: 355.0 ps). R21 routed leaves of the walker's command FIFO on M2 to M4, and the leaf
+  step found 74 sinks over 55 ps at TT before its splits. The threshold-voltage step swapped 247
+  leaf drivers toward its aim of 347 ps, and the 139 drivers still later have no faster variant
+  that it may use.
+- Clock skew over flops and macros: 84.0 ps against 80 (85.0 ps in the clock report). The macros'
+  clock pins arrive from 288.0 ps and the latest flop at 373.0 ps; the flops alone read 72.9 ps.
+- The hand-off models of E32 miss flat port timing by more than 10 ps at 2 of 4,810 port slacks
+  at SS and at TT in each mode, on `pass_in[43]` (14.2 ps at SS). Its port net carries 20.4 fF to
+  its only load, a hold buffer that the global-route stage's legalization moved away from the pin,
+  and the model takes the net as a lumped load. Holding such buffers at their pins needs a new
+  layout from the tree stage.
+- Setup after placement: P20 reads -59.8 ps against the limit of -56 ps.
 - The sustained rate misses 1.5 cycles a packet at every tag count, and the rate with one packet
-  a grant misses 2 (section 2, `runs/rate_tags.rst`). Seed 4 of the bench's short workload run
+  a grant misses 2 (section 2, `runs/rate_tags.rst`). Seed 7 of the bench's short workload run
   exceeds that run's own limit of 1.90.
-- Starting utilization is 56.06% against 54 +/- 1 in the outline held since RTL freeze (F8).
-- The verdict without the removed record row has not been seen in a run: `signoff run --only
-  record` cannot judge the record without the other checks' figures.
+- Starting utilization is 56.06% against 54 +/- 1 in the outline held since RTL freeze.
+- `runs/signoff.csv` holds the figures of F8 (pass 10); no run with `--record` has been made on
+  E32.
 - The weaknesses found (`runs/storm_and_slots.rst`, section 5, and `runs/design_fixes.rst`,
   section 6):
   - a head-stage re-read of a block that an earlier run still uses makes that run wait for the
@@ -100,21 +81,27 @@ The items below stay open:
     reading the RTL, not run);
   - the clearing of kept group-stage bits has no check that fails without it.
 
+No ECO script or patch of an earlier layout is kept: every layout step of the tree is part of
+`make gds`. The RTL was frozen at commit 506c4c6 (specification section 15). The fixes after it
+are listed in `runs/place_p7.rst`, `runs/rate_t7.rst`, `runs/rate_avail.rst`,
+`runs/design_fixes.rst` and `runs/storm_and_slots.rst`.
+
 Earlier passes and their records are listed in `runs/runs.rst`. Section 1 there gives the commit
 and scripts of each run.
 
 ## 2. Targets and Results
 
 The table below gives each target of the specification against the latest measured figure, with
-the run that measured it. Runs are listed in `runs/runs.rst` with their commits. P20 to G21 are
-pass 11 on the present RTL (b4a7210). P19 to E30 are pass 10 on the RTL of 0c62026 and F8 is its
+the run that measured it. Runs are listed in `runs/runs.rst` with their commits. P20 to E32 are
+pass 11 on the present RTL (b4a7210), with the sign-off runs F9 and F10 and the hand-off H3 and
+own steps at 5de41a0 (`runs/signoff_f9.rst`). P19 to E30 are pass 10 on the RTL of 0c62026 and F8 is its
 sign-off run, and F7, E28 and every earlier run hold older RTL. Timing figures rest on the typical-only SRAM views
 with a 10% derate and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items); on the RTL of 04e37c3 runs event and readback fail on the checks of the doorbell storm and the shared descriptor block | `signoff run --only lock,design,bench` at b4a7210; the same with the RTL of 04e37c3 (`runs/storm_and_slots.rst`) |
-| line and branch coverage | 90% | passes | run F8 |
+| line and branch coverage | 90% | passes | `make test` at 8197c19 (the RTL of E32); run F8 |
 | mutants | 26 of 30, 14 of 20 in control | passes, 28 of 30 and 18 of 20; survivors 21, 29, 91 and 97, the same four changes as 21, 29, 90 and 97 of the draw on the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1) | `signoff run --only lock,design,bench,coverage,mutants` at b4a7210 (`runs/storm_and_slots.rst`) |
 | sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | miss, over seeds 1 to 8: 1.578 to 1.610 at 16 tags, 1.650 to 1.675 at 32, 1.932 to 1.957 at 48 (run rate); over seeds 9 to 40, 1.632 to 1.687 at 32 and 1.918 to 1.966 at 48, where seed 13 fails; 1.569 to 2.025 at 32 in the bench's short run, whose seed 7 fails its limit of 1.90, and 1.836 with the bench's seed | `make rate` at b4a7210 (`runs/storm_and_slots.rst`); bench run workload |
 | rate with one packet a grant | 2 cycles a packet (specification) | miss: 14.102, 14.114 and 14.125 at 16, 32 and 48 tags on every seed (run rate_single); 12.557 to 13.679 at 32 in the bench's short run, 12.557 with its seed; the run storage bounds it near 6.7 (specification section 2.4) | `make rate` at b4a7210 (`runs/storm_and_slots.rst`); bench run single |
@@ -127,31 +114,31 @@ with a 10% derate and are estimates.
 | setup at SS, after the tree and repair | no negative slack | -42.2 ps on C20, which the global-route stage repairs; -24.0 ps on C19, on a path from `pass_out` to `scan_out[5]`, which the global-route stage repairs; -3.5 ps on C17 | runs C20, C19, C17, placement estimates |
 | hold at FF, after the tree and repair | no negative slack | +10.6 ps on C20, 7,163 hold buffers (2.31% of cell area); +11.3 ps on C19 | runs C20, C19 |
 | setup and hold after global routing and repair | no negative slack | +8.6 ps and +5.9 ps on G21; +18.1 ps and +7.9 ps on G19 | runs G21, G19, global-route estimates |
-| setup with extracted parasitics, every mode and corner | no negative slack | met: +10.7 ps at SS in func, +193.8 ps at TT, +267.4 ps at FF, shift +879.2 ps; +9.8 ps on E26 before the mends | run F8 (E30); run F7 (E26) |
-| hold with extracted parasitics, every mode and corner | no negative slack | met: +6.8 ps at FF, +13.6 ps at TT, +14.0 ps at SS, the same in shift; +10.1 ps at FF on E26 | run F8 (E30); run F7 (E26) |
-| slew | at most 0.32 ns | met at every corner, every digital port with its buffer (electrical check); 12 pins over at SS on E13 | run F8 (E30); run F4 |
-| SLVT share | at most 28% of cells | 7.90%; 7.57% on E26 | run F8 (targets on E30); run F7 |
-| hold buffers | under 10% of cell area | 2.93%; 2.59% on E26 | run F8 (targets on E30); run F7 |
-| insertion delay | at most 350 ps at SS with 5% OCV | 355.0 ps over all sinks of E30 with the SDC's derates (354.7 ps at the flops, 355.0 ps at the port registers, 324.5 ps at the macros), in both modes (miss, pending); 322.7 ps on C19; F7 read 333.4 ps at the flops without derates, about 350.1 ps with the late derate of 1.05 | run F8 (targets and clock report on E30); run C19; run F7 |
-| skew | at most 80 ps | 70.1 ps over flops and macros at SS with the derates on E30, 58.7 ps at the flops; 57.9 ps on F7 without derates | run F8 (targets and clock report on E30); run F7 |
-| skew among port registers | at most 80 ps | 35.2 ps at SS with the derates | run F8 (targets on E30) |
-| scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,983 flip-flops | run F8 (`scan_chains.txt` of pass 10) |
+| setup with extracted parasitics, every mode and corner | no negative slack | met with the flow's extraction on E32: +7.7 ps at SS in func (the slack check of the command was not run on E32); in F8 on E30, +10.7 ps at SS in func, +193.8 ps at TT, +267.4 ps at FF, shift +879.2 ps | run E32 (pass 11, flow report); run F8 (E30) |
+| hold with extracted parasitics, every mode and corner | no negative slack | met with the flow's extraction on E32: +6.1 ps at FF (the slack check of the command was not run on E32); in F8 on E30, +6.8 ps at FF, +13.6 ps at TT, +14.0 ps at SS, the same in shift | run E32 (flow report); run F8 (E30) |
+| slew | at most 0.32 ns | met at every corner on E32, every digital port with its buffer (electrical check, 13 of 13 items); 12 pins over at SS on E13 | run F9 (E32); run F4 |
+| SLVT share | at most 28% of cells | 9.19% on E32; 7.90% on E30 | targets of the own steps at 5de41a0 (E32); run F8 |
+| hold buffers | under 10% of cell area | 3.08% on E32; 2.93% on E30 | targets of the own steps at 5de41a0 (E32); run F8 |
+| insertion delay | at most 350 ps at SS with 5% OCV | 373.0 ps over all sinks of E32 with the SDC's derates (373.0 ps at the flops, 371.3 ps at the port registers, 321.7 ps at the macros), in both modes (miss, pending); 355.0 ps on E30; 335.5 ps on C20 after the tree stage | targets and clock report of the own steps at 5de41a0 (E32); run F8 (E30); run C20 |
+| skew | at most 80 ps | 84.0 ps over flops and macros at SS with the derates on E32 (miss, pending; 85.0 ps in the clock report), 72.9 ps at the flops; 70.1 ps on E30 | targets and clock report of the own steps at 5de41a0 (E32); run F8 (E30) |
+| skew among port registers | at most 80 ps | 66.6 ps at SS with the derates on E32; 35.2 ps on E30 | targets of the own steps at 5de41a0 (E32); run F8 (E30) |
+| scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,987 flip-flops | `scan_chains.txt` of pass 11 |
 | global route | no overflow | no overflow on G21 with up to 30 extra iterations; G20 stopped with an overflow of 2 after 10 | runs G21, G20, G19, G17 |
-| detailed route | clean | no marker at the router's end on R19 (pass 10), R14 and R17, and after the repair's new routes (E23, E27) | runs R19 (`make gds` at 0c62026), R14, R17, E23, E27 |
-| hand-off timing models against flat port timing | every port slack within 10 ps | 4 of 4,810 port slacks apart at SS in each mode on E30 (`pass_in[27]` by 13.0 ps, `pass_in[17]` by 10.5 ps), none at TT and FF (miss, pending; cause in `runs/design_fixes.rst`, section 5); none on E28 | run F8 and run H2 (E30); run H1 (E28) |
-| routing check | no open, short or rule marker | passes with no marker; 1 M3 corner-spacing marker on E21 | run F8 (E30); run F7 (E26); run F5 |
-| equivalence, structure, crossings | pass | pass | run F8 |
-| final netlist against the RTL (rtl check) | pass | passes (7 of 7 items) | run F8 |
-| placement, macros, grid, power | pass | pass; 117.07 mW on the bench's workload | run F8 |
-| scan shift through every chain | all 16 chains | 16 of 16 | run F8 |
-| no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles | run F8 |
-| gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F8 (24 of 24 items) |
-| gate-level runs, final netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F8 (24 of 24 items) |
-| static IR drop, power | within 3% per rail | VDD 2.10% (14.7 mV), VSS 2.38% (16.6 mV), at TT with the power of the bench's workload; 6.24% on VDD on R9 before the M8 straps of e9770f6; estimates on the macros' typical views | run F8 (E30); run F1 |
-| clock slew | at most 60 ps | met at every sink (clocks check); 46 pins over at TT on R11 before the leaf step | run F8; run L4 |
-| port registers near the mean clock arrival, SDC, constrained, exceptions | pass | pass | run F8 |
-| DRC | clean | passes in 139 of the die's 693 windows drawn by the command | run F8 |
-| LVS | clean | passes, with every pin and port on its net in the metal of the GDS (the kit has no LVS deck, and the macros are taken as their LEF pins) | run F8 |
+| detailed route | clean | no marker at the router's end on R21 and after the repair's new route (E31) of pass 11; also on R19, R14, R17, E23, E27 and E29 | runs R21 and E31 (pass 11), R19, R14, R17, E23, E27, E29 |
+| hand-off timing models against flat port timing | every port slack within 10 ps | 2 of 4,810 port slacks apart at SS and at TT in each mode on E32 (`pass_in[43]` by 14.2 ps at SS and 10.4 ps at TT), none at FF (miss, pending; its port net carries 20.4 fF to a hold buffer moved from its pin); 4 at SS on E30; none on E28 | run H3 (E32, own steps at 5de41a0); runs F8 and H2 (E30); run H1 (E28) |
+| routing check | no open, short or rule marker | not run on E32 (F9 stopped before it ended); passes with no marker on E30; 1 M3 corner-spacing marker on E21 | run F8 (E30); run F7 (E26); run F5 |
+| equivalence, structure, crossings | pass | pass on E32 | run F9 (E32); run F8 (E30) |
+| final netlist against the RTL (rtl check) | pass | passes on E32 (7 of 7 items; 3 of 93,456 compare points rest on 20,000 random cycles) | run F9 (E32); run F8 (E30) |
+| placement, macros, grid, power | pass | placement and grid pass on E32; macros and power not run on E32; all four pass on E30, 117.07 mW on the bench's workload | run F9 (E32); run F8 (E30) |
+| scan shift through every chain | all 16 chains | 16 of 16 on E32, 2,084 cycles | own steps at 5de41a0 (E32); run F8 (E30) |
+| no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles on E32 | own steps at 5de41a0 (E32); run F8 (E30) |
+| gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F10 (24 of 24 items, E32); run F8 |
+| gate-level runs, final netlist | all pass | 12 of 12 runs on E32, each from three random starts and all ones | run F10 (24 of 24 items, E32); run F8 (E30) |
+| static IR drop, power | within 3% per rail | not run on E32; on E30 VDD 2.10% (14.7 mV), VSS 2.38% (16.6 mV), at TT with the power of the bench's workload; 6.24% on VDD on R9 before the M8 straps of e9770f6; estimates on the macros' typical views | run F8 (E30); run F1 |
+| clock slew | at most 60 ps | not run on E32, whose leaf step estimated 53.7 ps at worst at TT; met at every sink on E30 (clocks check); 46 pins over at TT on R11 before the leaf step | run L21; run F8 (E30); run L4 |
+| port registers near the mean clock arrival, SDC, constrained, exceptions | pass | not run on E32; pass on E30 | run F8 (E30) |
+| DRC | clean | passes on E32 in 139 of the die's 693 windows drawn by the command; 109,571 markers in 16 rules that stock blocks break too are not judged | run F9 (E32); run F8 (E30) |
+| LVS | clean | passes on E32, with every pin and port on its net in the metal of the GDS (the kit has no LVS deck, and the macros are taken as their LEF pins) | run F9 (E32); run F8 (E30) |
 
 ## 3. Layout of the Repository
 
@@ -196,9 +183,11 @@ Because the block is flat, no timing check across a hierarchy applies.
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`).
 Detailed routing runs on 10 threads (`ROUTE_THREADS`), at which repeated routes give identical
 results. The routes of pass 8 peaked at 26.4 GB (R14) and 31.4 GB (E23, the route of the repair),
-those of pass 9 at 26.2 GB (R17) and 35.3 GB (E27), and those of pass 10 at 27.3 GB (R19) and
-36.4 GB (E29). `make gds` from an empty build folder took 5 h 26 min in pass 9 and 5 h 40 min in
-pass 10, and `make signoff CORES=12` on the result took 5 h 7 min (F8).
+those of pass 9 at 26.2 GB (R17) and 35.3 GB (E27), those of pass 10 at 27.3 GB (R19) and
+36.4 GB (E29), and those of pass 11 at 26.4 GB (R21) and 35.2 GB (E31). `make gds` from an empty
+build folder took 5 h 26 min in pass 9, 5 h 40 min in pass 10 and 3 h 56 min in pass 11 on another
+machine of the same kind, and `make signoff CORES=12` on pass 10 took 5 h 7 min (F8), of which the timing
+audits at SS, one mode after the other, took 3 h.
 Earlier layouts filled 48 GB on 14 threads (R6, R7), so a machine of 48 GB should have swap as a
 margin (`fallocate -l 32G FILE`, `mkswap FILE`, `swapon FILE` as root).
 Each stage reruns only when the content of its inputs changes.
