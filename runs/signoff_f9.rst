@@ -47,7 +47,7 @@ and exceptions, so those eight checks have no result on E32.
 F10 prints ``PASS gatesim 24 of 24 items passed, 710 s``: the bench's twelve runs pass on the
 synthesised and the final netlist of E32, each from three random starts and from all ones.
 
-F9 has no verdict line, since it was stopped. Its 12 checks that ended all pass, and antenna has
+F9 has no verdict line, since it was stopped. Its 13 checks that ended all pass, and antenna has
 nothing to judge. The checks without a result on E32 passed in F8 on E30.
 
 The slack, goals and record checks were not run on E32, and neither were bench, coverage and

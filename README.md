@@ -40,9 +40,9 @@ on the present RTL (`make test` at 8197c19). The project's own steps ran on E32 
 `make signoff` runs them, without the command: scan shift, the reset check, both targets steps
 and the clock report pass or list only pending rows, and the hand-off fails its model check.
 
-F9 was stopped while it ran the timing audit of func at SS. Its 12 checks that ended pass on
+F9 was stopped while it ran the timing audit of func at SS. Its 13 checks that ended pass on
 E32: lock, size, structure, equiv, crossings, lvs, grid, rtl, drc (in the windows that the
-command draws), placement, electrical and parasitics, corners; F10 passes the gate-level runs
+command draws), placement, electrical, parasitics and corners; F10 passes the gate-level runs
 (24 of 24 items). Macros, routing, power, ir, clocks, sdc, constrained and exceptions have no
 result on E32; they passed in F8 on E30 (`runs/signoff_f8.rst`). The reports of F9's timing
 sessions read setup +7.7 ps at SS in func and hold +6.1 ps at FF, every other mode and corner
