@@ -51,7 +51,8 @@ with more.
 The items below stay open:
 - Clock insertion with OCV: the latest `clk` sink of E32 arrives at 373.0 ps against 350 (E30 of
   pass 10: 355.0 ps). R21 routed leaves of the walker's command FIFO on M2 to M4, and the leaf
-  step found 74 sinks over 55 ps at TT before its splits. The threshold-voltage step swapped 247
+  step found 74 sinks over 55 ps at TT before its splits; which sinks arrive latest on E32 was
+  not read out. The threshold-voltage step swapped 247
   leaf drivers toward its aim of 347 ps, and the 139 drivers still later have no faster variant
   that it may use.
 - Clock skew over flops and macros: 84.0 ps against 80 (85.0 ps in the clock report). The macros'
