@@ -125,6 +125,7 @@ C20 P20, tree and repair           cts       -42.2 ps  -0.042 ns +10.6 ps       
 G20 C20, repair, stopped           grt                                    2        not run
 G21 C20, repair, at 7f77566        grt       +8.6 ps   0.0 ns    +5.9 ps  0        not run
 R21 G21, 10 threads, to the end    route                                           0
+L20 R21, leaf step, stopped        leaves                                          not run
 L21 R21, leaf step, at 5de41a0     leaves    -35.4 ps  -0.160 ns -0.6 ps           not run
 E31 L21, repair, full route        repair    -6.4 ps   -0.007 ns +7.3 ps           0
 E32 E31, threshold-voltage swaps   vt swap   +7.7 ps   0.0 ns    +6.1 ps           0
@@ -220,8 +221,8 @@ folder, which stopped in the global-route stage on an overflow of 2. G21 and the
 repeat that stage at 7f77566, whose global route takes up to 30 extra iterations, with
 the placement and tree of P20 and C20 kept. ``make gds`` at 8197c19, whose flow inputs equal
 7f77566's, in a fresh clone with an empty build folder on another machine, repeated P20, C20 and
-G21 to the picosecond and went on to R21; its leaf step stopped on the check of the tree's
-timing, and L21, E31 and E32 are the same flow at 5de41a0, which widened that check's bound, with
+G21 to the picosecond and went on to R21; its leaf step L20 stopped on the check of the tree's
+timing (1.21 ps against 0.5 ps), and L21, E31 and E32 are the same flow at 5de41a0, which widened that check's bound, with
 L21's timing from the repair's extraction before the repair (``storm_and_slots.rst``, section 7). H3
 is ``make handoff`` and ``make clock-report`` on E32 at 5de41a0 within the own steps of
 ``make signoff``, run without the command. F9 is ``signoff run`` at 5de41a0 on E32 with

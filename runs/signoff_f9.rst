@@ -90,6 +90,30 @@ hand-off (H3)         fails its model check with 2 of 4,810 port slacks at SS an
                       views are written
 ===================== ==========================================================================
 
+The final targets step printed the lines below for ``clk`` in func (shift gives the same), before
+the two skew rows were added to ``signoff/pending``.
+
+.. code-block:: text
+
+   PASS     slvt_share                            9.19%        28%
+   PASS     hold_buffer_area                      3.08%        10%
+   PENDING  clock_insertion_func_all            373.0ps      350ps
+   FAIL     clock_skew_func_all                  84.0ps       80ps
+   PENDING  clock_insertion_func_flops          373.0ps      350ps
+   PASS     clock_skew_func_flops                72.9ps       80ps
+   PASS     clock_insertion_func_macros         321.7ps      350ps
+   PASS     clock_skew_func_macros               32.7ps       80ps
+   PENDING  clock_insertion_func_ports          371.3ps      350ps
+   PASS     clock_skew_func_ports                66.6ps       80ps
+
+The hand-off's model check printed the lines below at SS in func.
+
+.. code-block:: text
+
+   FAIL  pass_in[43] setup slack 109.6 ps in the model, 123.8 ps in the block
+   FAIL  pass_in[43] hold slack 296.7 ps in the model, 282.5 ps in the block
+   FAIL  func at slow: 4810 slacks compared, 2 apart by more than 10.0 ps or timed on one side
+
 The port net of ``pass_in[43]`` carries 20.4 fF in the hand-off's SPEF, the most of the 576
 ``pass_in`` nets (``pass_in[40]`` 18.9 fF, ``pass_in[29]`` 18.0 fF), which is the cause named for
 the misses of E30 (``design_fixes.rst``, section 5).

@@ -183,7 +183,7 @@ on, and left no result.
 ``make gds`` at 8197c19, whose flow inputs equal those of 7f77566, then ran again in a fresh
 clone with an empty build folder, on another machine of the same kind. Its placement, tree and
 global route repeat P20, C20 and G21 to the picosecond: the same slacks, 7,163 hold buffers and
-335.5 ps of insertion. The detailed route R21 ended with no marker. The leaf step then stopped on
+335.5 ps of insertion. The detailed route R21 ended with no marker. The leaf step then stopped (L20) on
 its measurement check, which requires the clock tree timed on its own by OpenSTA to give the
 session's slow-scene slews. The two differed by 1.21 ps at one sink, against a bound of 0.5 ps.
 All 9 sinks over the bound lie on ``clk_leaf_713_net``, a leaf of 33 flip-flops of the walker's
@@ -201,6 +201,8 @@ C20    tree      -42.2 ps  -0.042 ns +10.6 ps          insertion 335.5 ps with O
 G20    global                                 2        stopped on GRT-0116 after repair_design
 G21    global    +8.6 ps   0.0 ns    +5.9 ps  0        7f77566, -120.2 ps and -32.1 ps before the
                                                        repair
+L20    leaves                                          8197c19, stopped on the check of the tree's
+                                                       timing, 1.21 ps against 0.5 ps
 R21    route                                           no marker after six iterations, 38 min on 10
                                                        threads, 26.4 GB peak
 L21    leaves    -35.4 ps  -0.160 ns -0.6 ps           7 leaves split, worst clock pin 104.2 ps at
