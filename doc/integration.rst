@@ -320,7 +320,7 @@ net. The tile must reach each feed point from above through V9, which the abstra
 The static drop is given in the table below, from sign-off's ir check at TT (0.70 V) with the
 power of the bench's workload on the final netlist and the macro power of the TXE Specification,
 section 12, and with ideal sources at the feed points. F1 and T6 analysed R9's database, F5 that
-of E21, F7 that of E26 and F8 that of E30. The figures rest on the macros' typical views and are
+of E21, F7 that of E26, F8 that of E30 and F11 that of E32. The figures rest on the macros' typical views and are
 estimates.
 
 ============ ========================================= ================== ==================
@@ -331,10 +331,11 @@ T6           M8 every 10 um a net, as ``pdn.tcl`` now  2.30% (16.1 mV)    2.71% 
 F5           as ``pdn.tcl`` now, layout E21            2.11% (14.8 mV)    2.39% (16.7 mV)
 F7           as ``pdn.tcl`` now, layout E26            2.10% (14.7 mV)    2.38% (16.6 mV)
 F8           as ``pdn.tcl`` now, layout E30            2.10% (14.7 mV)    2.38% (16.6 mV)
+F11          as ``pdn.tcl`` now, layout E32            2.10% (14.7 mV)    2.38% (16.6 mV)
 ============ ========================================= ================== ==================
 
 The specification allows 3% (21 mV) on each rail from the feed points to the cells, which E30
-meets. The drop in the tile's grid above the feed points is not in that budget, and it adds to
+and E32 meet. The drop in the tile's grid above the feed points is not in that budget, and it adds to
 the block's.
 
 9. Keep-outs and Routing Blockages
@@ -370,10 +371,10 @@ arrivals of both stages in E30 are given in section 5.
 11. Known Limits and Listed Misses
 ==================================
 
-The block is not signed off. Run F8 passes every check of the sign-off command on E30 but the
-goals check, which stays open on the rate, and a stale pending row of the record check, since
-removed (``runs/signoff_f8.rst``). The whole command has not been run on E32, the layout of the
-present RTL (``runs/signoff_f9.rst``). The misses that bear on integration are listed in the
+The block is not signed off. Run F11 passes every check of the sign-off command on E32 but the
+goals check, which stays open on the rate (``runs/signoff_f11.rst``), and so did run F8 on E30
+but for a stale pending row of the record check, since removed (``runs/signoff_f8.rst``). The
+misses that bear on integration are listed in the
 table below, each with its run, and in ``signoff/pending``.
 
 ========================================= ================================================ ==============
@@ -392,8 +393,9 @@ starting utilization                      56.06%, against 54 +/- 1              
 ========================================= ================================================ ==============
 
 Setup and hold with extracted parasitics, slew, the routing check, the kit's DRC deck, LVS and
-the final netlist against the RTL pass in run F8, as do clock slew, power and the constraint
-check against the specification, the clock skew of section 5, and the static drop of section 8.
+the final netlist against the RTL pass in runs F11 (E32) and F8 (E30), as do clock slew, power,
+the constraint check against the specification and the static drop of section 8. The command's
+clocks check passes in both runs (16 of 16 items on E32).
 
 The hand-off views have further limits:
 

@@ -132,6 +132,7 @@ E32 E31, threshold-voltage swaps   vt swap   +7.7 ps   0.0 ns    +6.1 ps        
 H3  E32, make handoff at 5de41a0   hand-off
 F9  E32, --only 22 checks          sign-off  +7.7 ps   0.0 ns    +6.1 ps           pass
 F10 E32, --only gatesim            sign-off
+F11 E32, make signoff at 596d2e9   sign-off  +7.7 ps   0.0 ns    +6.1 ps           pass
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -228,6 +229,8 @@ is ``make handoff`` and ``make clock-report`` on E32 at 5de41a0 within the own s
 ``make signoff``, run without the command. F9 is ``signoff run`` at 5de41a0 on E32 with
 ``--only`` and 22 checks, without slack, goals and record, and F10 the gate-level check alone;
 F9's setup and hold are the worst slacks of its timing sessions' reports (``signoff_f9.rst``).
+F11 is ``make signoff CORES=12 SIGNOFF_FLAGS=--record`` at 596d2e9 on E32, whose verdict is
+SIGNOFF OPEN on the rate alone (``signoff_f11.rst``).
 F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing

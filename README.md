@@ -31,22 +31,14 @@ of the whole block, and the threshold-voltage step E32 (`runs/storm_and_slots.rs
 Clock insertion and skew are read with the constraints' 5% OCV, as the specification states them.
 Timing figures rest on the typical-only SRAM views with a 10% derate and are estimates.
 
-The whole sign-off command has not been run on E32. Run F9 is `signoff run` with `--only` and 22
-of its checks on E32 at 5de41a0, and F10 the gate-level check alone (`runs/signoff_f9.rst`).
-The slack check, whose timing audits at SS took about 3 h in F8, and the goals and record checks
-were not run on E32. Setup and hold of E32 are therefore the flow's own figures with its
-extraction: +7.7 ps of setup at SS and +6.1 ps of hold at FF. Bench, coverage and mutants pass
-on the present RTL (`make test` at 8197c19). The project's own steps ran on E32 at 5de41a0 as
-`make signoff` runs them, without the command: scan shift, the reset check, both targets steps
-and the clock report pass or list only pending rows, and the hand-off fails its model check.
-
-F9 was stopped while it ran the timing audit of func at SS. Its 13 checks that ended pass on
-E32: lock, size, structure, equiv, crossings, lvs, grid, rtl, drc (in the windows that the
-command draws), placement, electrical, parasitics and corners; F10 passes the gate-level runs
-(24 of 24 items). Macros, routing, power, ir, clocks, sdc, constrained and exceptions have no
-result on E32; they passed in F8 on E30 (`runs/signoff_f8.rst`). The reports of F9's timing
-sessions read setup +7.7 ps at SS in func and hold +6.1 ps at FF, every other mode and corner
-with more.
+Run F11 is `make signoff CORES=12 SIGNOFF_FLAGS=--record` at 596d2e9 on E32, the whole sign-off
+command with the project's own steps beside it (`runs/signoff_f11.rst`, 2 h 17 min). Its verdict
+is SIGNOFF OPEN: 27 checks pass, the layout checks among them (slack, clocks, routing, drc in the
+windows that the command draws, lvs, ir, macros, sdc), and the goals check leaves the rate open.
+The worst slacks of its timing reports are +7.7 ps of setup at SS in func and +6.1 ps of hold at
+FF. The own steps pass or list only pending rows, except the hand-off, whose model check fails
+on `pass_in[43]`, so `make signoff` ends with an error. F9 and F10 are earlier partial runs on
+E32 (`runs/signoff_f9.rst`).
 
 The items below stay open:
 - Clock insertion with OCV: the latest `clk` sink of E32 arrives at 373.0 ps against 350 (E30 of
@@ -67,8 +59,6 @@ The items below stay open:
   a grant misses 2 (section 2, `runs/rate_tags.rst`). Seed 7 of the bench's short workload run
   exceeds that run's own limit of 1.90.
 - Starting utilization is 56.06% against 54 +/- 1 in the outline held since RTL freeze.
-- `runs/signoff.csv` holds the figures of F8 (pass 10); no run with `--record` has been made on
-  E32.
 - The weaknesses found (`runs/storm_and_slots.rst`, section 5, and `runs/design_fixes.rst`,
   section 6):
   - a head-stage re-read of a block that an earlier run still uses makes that run wait for the
@@ -94,8 +84,8 @@ and scripts of each run.
 
 The table below gives each target of the specification against the latest measured figure, with
 the run that measured it. Runs are listed in `runs/runs.rst` with their commits. P20 to E32 are
-pass 11 on the present RTL (b4a7210), with the sign-off runs F9 and F10 and the hand-off H3 and
-own steps at 5de41a0 (`runs/signoff_f9.rst`). P19 to E30 are pass 10 on the RTL of 0c62026 and F8 is its
+pass 11 on the present RTL (b4a7210), with the sign-off run F11 at 596d2e9 (`runs/signoff_f11.rst`),
+the partial runs F9 and F10 and the hand-off H3 and own steps at 5de41a0 (`runs/signoff_f9.rst`). P19 to E30 are pass 10 on the RTL of 0c62026 and F8 is its
 sign-off run, and F7, E28 and every earlier run hold older RTL. Timing figures rest on the typical-only SRAM views
 with a 10% derate and are estimates.
 
@@ -115,9 +105,9 @@ with a 10% derate and are estimates.
 | setup at SS, after the tree and repair | no negative slack | -42.2 ps on C20, which the global-route stage repairs; -24.0 ps on C19, on a path from `pass_out` to `scan_out[5]`, which the global-route stage repairs; -3.5 ps on C17 | runs C20, C19, C17, placement estimates |
 | hold at FF, after the tree and repair | no negative slack | +10.6 ps on C20, 7,163 hold buffers (2.31% of cell area); +11.3 ps on C19 | runs C20, C19 |
 | setup and hold after global routing and repair | no negative slack | +8.6 ps and +5.9 ps on G21; +18.1 ps and +7.9 ps on G19 | runs G21, G19, global-route estimates |
-| setup with extracted parasitics, every mode and corner | no negative slack | met with the flow's extraction on E32: +7.7 ps at SS in func (the slack check of the command was not run on E32); in F8 on E30, +10.7 ps at SS in func, +193.8 ps at TT, +267.4 ps at FF, shift +879.2 ps | run E32 (pass 11, flow report); run F8 (E30) |
-| hold with extracted parasitics, every mode and corner | no negative slack | met with the flow's extraction on E32: +6.1 ps at FF (the slack check of the command was not run on E32); in F8 on E30, +6.8 ps at FF, +13.6 ps at TT, +14.0 ps at SS, the same in shift | run E32 (flow report); run F8 (E30) |
-| slew | at most 0.32 ns | met at every corner on E32, every digital port with its buffer (electrical check, 13 of 13 items); 12 pins over at SS on E13 | run F9 (E32); run F4 |
+| setup with extracted parasitics, every mode and corner | no negative slack | met on E32: +7.7 ps at SS, +205.4 ps at TT and +281.8 ps at FF in func, +872.5 ps at SS in shift (slack check, 36 of 36 items); +10.7 ps at SS in func on E30 | run F11 (E32); run F8 (E30) |
+| hold with extracted parasitics, every mode and corner | no negative slack | met on E32: +6.1 ps at FF, +11.7 ps at TT, +11.4 ps at SS, the same in shift; +6.8 ps at FF on E30 | run F11 (E32); run F8 (E30) |
+| slew | at most 0.32 ns | met at every corner on E32, every digital port with its buffer (electrical check, 13 of 13 items); 12 pins over at SS on E13 | run F11 (E32); run F4 |
 | SLVT share | at most 28% of cells | 9.19% on E32; 7.90% on E30 | targets of the own steps at 5de41a0 (E32); run F8 |
 | hold buffers | under 10% of cell area | 3.08% on E32; 2.93% on E30 | targets of the own steps at 5de41a0 (E32); run F8 |
 | insertion delay | at most 350 ps at SS with 5% OCV | 373.0 ps over all sinks of E32 with the SDC's derates (373.0 ps at the flops, 371.3 ps at the port registers, 321.7 ps at the macros), in both modes (miss, pending); 355.0 ps on E30; 335.5 ps on C20 after the tree stage | targets and clock report of the own steps at 5de41a0 (E32); run F8 (E30); run C20 |
@@ -127,19 +117,19 @@ with a 10% derate and are estimates.
 | global route | no overflow | no overflow on G21 with up to 30 extra iterations; G20 stopped with an overflow of 2 after 10 | runs G21, G20, G19, G17 |
 | detailed route | clean | no marker at the router's end on R21 and after the repair's new route (E31) of pass 11; also on R19, R14, R17, E23, E27 and E29 | runs R21 and E31 (pass 11), R19, R14, R17, E23, E27, E29 |
 | hand-off timing models against flat port timing | every port slack within 10 ps | 2 of 4,810 port slacks apart at SS and at TT in each mode on E32 (`pass_in[43]` by 14.2 ps at SS and 10.4 ps at TT), none at FF (miss, pending; its port net carries 20.4 fF to a hold buffer moved from its pin); 4 at SS on E30; none on E28 | run H3 (E32, own steps at 5de41a0); runs F8 and H2 (E30); run H1 (E28) |
-| routing check | no open, short or rule marker | not run on E32 (F9 stopped before it ended); passes with no marker on E30; 1 M3 corner-spacing marker on E21 | run F8 (E30); run F7 (E26); run F5 |
-| equivalence, structure, crossings | pass | pass on E32 | run F9 (E32); run F8 (E30) |
-| final netlist against the RTL (rtl check) | pass | passes on E32 (7 of 7 items; 3 of 93,456 compare points rest on 20,000 random cycles) | run F9 (E32); run F8 (E30) |
-| placement, macros, grid, power | pass | placement and grid pass on E32; macros and power not run on E32; all four pass on E30, 117.07 mW on the bench's workload | run F9 (E32); run F8 (E30) |
+| routing check | no open, short or rule marker | passes with no marker on E32 (6 of 6 items) and on E30; 1 M3 corner-spacing marker on E21 | run F11 (E32); run F8 (E30); run F5 |
+| equivalence, structure, crossings | pass | pass on E32 | run F11 (E32); run F9 (E32) |
+| final netlist against the RTL (rtl check) | pass | passes on E32 (7 of 7 items; 3 of 93,456 compare points rest on 20,000 random cycles) | run F11 (E32); run F9 (E32) |
+| placement, macros, grid, power | pass | all four pass on E32, 117.75 mW on the bench's workload (estimate, macros by their Liberty views); 117.07 mW on E30 | run F11 (E32); run F8 (E30) |
 | scan shift through every chain | all 16 chains | 16 of 16 on E32, 2,084 cycles | own steps at 5de41a0 (E32); run F8 (E30) |
 | no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles on E32 | own steps at 5de41a0 (E32); run F8 (E30) |
-| gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F10 (24 of 24 items, E32); run F8 |
-| gate-level runs, final netlist | all pass | 12 of 12 runs on E32, each from three random starts and all ones | run F10 (24 of 24 items, E32); run F8 (E30) |
-| static IR drop, power | within 3% per rail | not run on E32; on E30 VDD 2.10% (14.7 mV), VSS 2.38% (16.6 mV), at TT with the power of the bench's workload; 6.24% on VDD on R9 before the M8 straps of e9770f6; estimates on the macros' typical views | run F8 (E30); run F1 |
-| clock slew | at most 60 ps | not run on E32, whose leaf step estimated 53.7 ps at worst at TT; met at every sink on E30 (clocks check); 46 pins over at TT on R11 before the leaf step | run L21; run F8 (E30); run L4 |
-| port registers near the mean clock arrival, SDC, constrained, exceptions | pass | not run on E32; pass on E30 | run F8 (E30) |
-| DRC | clean | passes on E32 in 139 of the die's 693 windows drawn by the command; 109,571 markers in 16 rules that stock blocks break too are not judged | run F9 (E32); run F8 (E30) |
-| LVS | clean | passes on E32, with every pin and port on its net in the metal of the GDS (the kit has no LVS deck, and the macros are taken as their LEF pins) | run F9 (E32); run F8 (E30) |
+| gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F11 (24 of 24 items, E32); run F10 |
+| gate-level runs, final netlist | all pass | 12 of 12 runs on E32, each from three random starts and all ones | run F11 (24 of 24 items, E32); run F10 (E32) |
+| static IR drop, power | within 3% per rail | VDD 2.10% (14.7 mV), VSS 2.38% (16.6 mV) on E32, at TT with the power of the bench's workload, the same as on E30; 6.24% on VDD on R9 before the M8 straps of e9770f6; estimates on the macros' typical views | run F11 (E32); run F8 (E30); run F1 |
+| clock slew | at most 60 ps | met at every sink on E32 (clocks check, 16 of 16 items), whose leaf step estimated 53.7 ps at worst at TT; 46 pins over at TT on R11 before the leaf step | run F11 (E32); run L21; run L4 |
+| port registers near the mean clock arrival, SDC, constrained, exceptions | pass | pass on E32 and on E30 | run F11 (E32); run F8 (E30) |
+| DRC | clean | passes on E32 in 139 of the die's 693 windows drawn by the command; 109,571 markers in 16 rules that stock blocks break too are not judged | run F11 (E32); run F9 (E32) |
+| LVS | clean | passes on E32, with every pin and port on its net in the metal of the GDS (the kit has no LVS deck, and the macros are taken as their LEF pins) | run F11 (E32); run F9 (E32) |
 
 ## 3. Layout of the Repository
 
@@ -187,8 +177,8 @@ results. The routes of pass 8 peaked at 26.4 GB (R14) and 31.4 GB (E23, the rout
 those of pass 9 at 26.2 GB (R17) and 35.3 GB (E27), those of pass 10 at 27.3 GB (R19) and
 36.4 GB (E29), and those of pass 11 at 26.4 GB (R21) and 35.2 GB (E31). `make gds` from an empty
 build folder took 5 h 26 min in pass 9, 5 h 40 min in pass 10 and 3 h 56 min in pass 11 on another
-machine of the same kind, and `make signoff CORES=12` on pass 10 took 5 h 7 min (F8), of which the timing
-audits at SS, one mode after the other, took 3 h.
+machine of the same kind, and `make signoff CORES=12` took 5 h 7 min on pass 10 (F8), of which the timing
+audits at SS, one mode after the other, took 3 h, and 2 h 17 min on pass 11 (F11).
 Earlier layouts filled 48 GB on 14 threads (R6, R7), so a machine of 48 GB should have swap as a
 margin (`fallocate -l 32G FILE`, `mkswap FILE`, `swapon FILE` as root).
 Each stage reruns only when the content of its inputs changes.
