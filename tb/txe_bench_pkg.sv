@@ -91,6 +91,9 @@ package txe_bench_pkg;
     bit  full_batches;        // every packet sent is done before retirement starts
     int  bogus_doorbell_pct;
     bit  beats_oldest_first;  // beats in read order, not from a random ready read
+    int  desc_delay_queue;    // queue whose next descriptor reads are held back (-1: none)
+    int  desc_delay_reads;    // reads still to hold back, counted down by the host
+    int  desc_delay_cycles;   // added to the read latency of each
   } knobs_t;
 
   knobs_t knobs;
@@ -121,6 +124,9 @@ package txe_bench_pkg;
     knobs.full_batches      = 0;
     knobs.bogus_doorbell_pct = 0;
     knobs.beats_oldest_first = 0;
+    knobs.desc_delay_queue  = -1;
+    knobs.desc_delay_reads  = 0;
+    knobs.desc_delay_cycles = 0;
   endfunction
 
   // ===========================================================================

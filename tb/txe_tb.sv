@@ -2797,6 +2797,280 @@ module txe_tb;
   endtask
 
   // ===========================================================================
+  // readback_filling
+  // ===========================================================================
+
+  localparam int FILLING_ROUNDS = 12;
+  localparam int FILLING_DELAY  = 100;
+
+  // Fetch reads of the probed queue, with the cycles of the request and of
+  // the last beat
+  typedef struct {
+    bit     descriptor;
+    int     slot;
+    longint requested;
+    longint returned;
+  } probe_read_t;
+
+  int          probe_queue;
+  probe_read_t probe_reads [$];
+  int          probe_tag_read [64];
+
+  initial begin
+    probe_queue = -1;
+    foreach (probe_tag_read[t]) begin
+      probe_tag_read[t] = -1;
+    end
+  end
+
+  always @(posedge clk) begin
+    int          tag;
+    int          q;
+    probe_read_t read;
+
+    if (rst_n && probe_queue >= 0) begin
+      q = probe_queue;
+      tag = int'(host_rdata_tag);
+      if (host_rdata_valid && host_rdata_last && probe_tag_read[tag] >= 0) begin
+        probe_reads[probe_tag_read[tag]].returned = cycle;
+        probe_tag_read[tag] = -1;
+      end
+      tag = int'(host_rreq_tag);
+      if (host_rreq_valid && tag < READS_IN_FLIGHT && queue_of_address(host_rreq_addr) == q) begin
+        read.descriptor = inside_window(host_rreq_addr, queues[q].desc_addr, 16 * queues[q].size);
+        read.slot       = read.descriptor ? int'((host_rreq_addr - queues[q].desc_addr) >> 4)
+                                          : int'((host_rreq_addr - queues[q].avail_addr - 64'd4) >> 1);
+        read.requested  = cycle;
+        read.returned   = -1;
+        probe_tag_read[tag] = probe_reads.size();
+        probe_reads.push_back(read);
+      end
+    end
+  end
+
+  // Read-back race with the block still filling
+  //
+  // The rounds are the shared rounds of run hold, except that the first
+  // run's descriptor read is answered late (FILLING_DELAY cycles, or
+  // +fill_delay=N). The held run's entries then come back while that read is
+  // out, so its head-stage lookup finds the slot filling. Only the host side
+  // is seen here. A block read after the first is a re-read, made before the
+  // doorbell by the head stage, which finds the filled slot outside its
+  // window, or after it by the walker. The lookup is taken to have found the
+  // slot filling when the block's last beat came after that of the held
+  // entries and the head stage read no block. The lookup follows the entries
+  // by about 15 cycles, so a later beat alone does not show it.
+  //
+  // In every round the releasing doorbell must reach the held run's first
+  // command within the hit latency. With +fill_delay=0 the rounds are those
+  // of run hold.
+  task automatic run_hold_filling();
+    int           backlog;
+    int           held;
+    int           delay;
+    int           head;
+    bit [15:0]    first;
+    bit [15:0]    backlog_end;
+    int           held_slot;
+    longint       round_start;
+    longint       moved;
+    longint       start;
+    longint       doorbell;
+    longint       issued;
+    int           block;
+    longint       block_back;
+    longint       entries_back;
+    bit           filling;
+    string        state;
+    string        rereads;
+    int           head_rereads;
+    int           early_rereads;
+    int           late_rereads;
+    int           latency;
+    int           latency_max;
+    int           misses;
+    int           filling_rounds;
+    random_stream round_random;
+
+    if (!$value$plusargs("fill_delay=%d", delay)) begin
+      delay = FILLING_DELAY;
+    end
+    round_random = new("filling rounds");
+    knobs.read_latency  = 6;
+    knobs.read_jitter   = 0;
+    knobs.ack_delay_min = 4;
+    knobs.ack_delay_max = 4;
+    backlog = spread_queue(200);
+    held    = spread_queue(201);
+    bench::setup_queue(backlog, 256, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
+    bench::setup_queue(held, 256, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
+    active_queues.push_back(backlog);
+    active_queues.push_back(held);
+    probe_queue    = held;
+    latency_max    = 0;
+    misses         = 0;
+    filling_rounds = 0;
+    early_rereads  = 0;
+    late_rereads   = 0;
+    $display("filling: first run's block read answered %0d cycles late", delay);
+
+    for (int round = 0; round < FILLING_ROUNDS; round++) begin
+      round_start = cycle;
+      first       = queues[held].cmd_pos;
+      held_slot   = int'(first + 16'd2) % queues[held].size;
+      knobs.cmd_ready_pct = 25;
+      probe_reads.delete();
+      foreach (probe_tag_read[t]) begin
+        probe_tag_read[t] = -1;
+      end
+
+      // backlog
+      for (int i = 0; i < HOLD_BACKLOG; i++) begin
+        publish_chain(backlog, 1);
+      end
+      void'(publish_batch(backlog, 0));
+      ring_doorbell(backlog, queues[backlog].avail_idx);
+      backlog_end = queues[backlog].avail_idx;
+      start = cycle;
+      while (queues[backlog].cmd_pos == backlog_end - 16'(HOLD_BACKLOG)) begin
+        @(cycle);
+        if (cycle - start > 2000) begin
+          fail($sformatf("filling round %0d: queue %0d sent nothing", round, backlog));
+          break;
+        end
+      end
+      bench::wait_cycles(round_random.between(0, 8));
+
+      // first run's block read held back
+      knobs.desc_delay_queue  = held;
+      knobs.desc_delay_reads  = 1;
+      knobs.desc_delay_cycles = delay;
+
+      // two claimed, two made visible during the avail_event write
+      head = 4 * round;
+      publish_packet(held, 1, '{head});
+      publish_packet(held, 1, '{head + 1});
+      void'(publish_batch(held, 0));
+      ring_doorbell(held, queues[held].avail_idx);
+      publish_packet(held, 1, '{head + 2});
+      publish_packet(held, 1, '{head + 3});
+      hook_publish_mode[held]    = 0;
+      hook_publish_trigger[held] = 1;
+
+      start = cycle;
+      while (queues[held].readback_moved_cycle < round_start) begin
+        @(cycle);
+        if (cycle - start > 2000) begin
+          fail($sformatf("filling round %0d: no read-back moved the known index of queue %0d", round, held));
+          return;
+        end
+      end
+      moved = queues[held].readback_moved_cycle;
+      if (queues[held].held_position != first + 16'd2 || queues[held].known != first + 16'd4) begin
+        fail($sformatf("filling round %0d: read-back moved K of queue %0d from %0d to %0d, expected %0d to %0d",
+                       round, held, queues[held].held_position, queues[held].known, first + 16'd2, first + 16'd4));
+      end
+
+      // first run out, then quiet
+      while (queues[held].cmd_pos != first + 16'd2 && cycle < moved + HOLD_CYCLES - 64) begin
+        @(cycle);
+      end
+      knobs.cmd_ready_pct = 100;
+      if (queues[held].cmd_pos != first + 16'd2) begin
+        fail($sformatf("filling round %0d: queue %0d sent %0d of the 2 packets claimed before the read-back within %0d cycles of it",
+                       round, held, ahead(queues[held].cmd_pos, first), cycle - moved));
+      end
+      while ((cycle - last_read_cycle < READS_QUIET || cycle - last_taken_cycle < TX_QUIET || offer_open) &&
+             cycle < moved + HOLD_CYCLES - 32) begin
+        @(cycle);
+      end
+      if (cycle >= moved + HOLD_CYCLES - 32) begin
+        fail($sformatf("filling round %0d: reads or commands went on until %0d cycles after the read-back of queue %0d, too late to release the hold",
+                       round, cycle - moved, held));
+      end
+      if (queues[held].held_issue_cycle >= 0) begin
+        fail($sformatf("filling round %0d: queue %0d held run issued %0d cycles after the read-back with no doorbell",
+                       round, held, queues[held].held_issue_cycle - moved));
+      end
+
+      // releasing doorbell
+      start = cycle;
+      ring_doorbell(held, queues[held].avail_idx);
+      while (!(queues[held].doorbell_cycle >= start && queues[held].held_issue_cycle > queues[held].doorbell_cycle)) begin
+        @(cycle);
+        if (cycle - start > 2000) begin
+          fail($sformatf("filling round %0d: queue %0d held run not issued after its doorbell", round, held));
+          return;
+        end
+      end
+      doorbell = queues[held].doorbell_cycle;
+      issued   = queues[held].held_issue_cycle;
+      latency  = int'(issued - doorbell);
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+
+      // host view of the round
+      block        = -1;
+      entries_back = -1;
+      rereads      = "";
+      head_rereads = 0;
+      foreach (probe_reads[i]) begin
+        if (!probe_reads[i].descriptor) begin
+          if (probe_reads[i].slot == held_slot) begin
+            entries_back = probe_reads[i].returned;
+          end
+        end else if (block < 0) begin
+          block = i;
+        end else begin
+          rereads = {rereads, $sformatf(" %0d (doorbell %s%0d)", probe_reads[i].requested,
+                                        (probe_reads[i].requested < doorbell) ? "-" : "+",
+                                        (probe_reads[i].requested < doorbell) ? doorbell - probe_reads[i].requested
+                                                                             : probe_reads[i].requested - doorbell)};
+          if (probe_reads[i].requested < doorbell) begin
+            head_rereads++;
+            early_rereads++;
+          end else begin
+            late_rereads++;
+          end
+        end
+      end
+      if (block < 0 || entries_back < 0) begin
+        fail($sformatf("filling round %0d: queue %0d made no %s read before its doorbell", round, held,
+                       (block < 0) ? "descriptor" : "held-entry"));
+        block_back = -1;
+        filling    = 0;
+      end else begin
+        block_back = probe_reads[block].returned;
+        filling    = block_back > entries_back && head_rereads == 0;
+      end
+      state = "no";
+      if (filling) begin
+        filling_rounds++;
+        state = "yes";
+      end
+      if (delay > 0 && !filling) begin
+        fail($sformatf("filling round %0d: block of queue %0d came back at %0d, held entries at %0d, %0d block reads before the doorbell after the first, so the held lookup did not find it filling",
+                       round, held, block_back, entries_back, head_rereads));
+      end
+      $display("filling round %0d: doorbell %0d, block read %0d back %0d, held entries back %0d, block filling at the held lookup %s, re-reads%s, held run offered %0d, %0d cycles after the doorbell",
+               round, doorbell, (block >= 0) ? probe_reads[block].requested : -1, block_back, entries_back,
+               state, (rereads == "") ? " none" : rereads, issued, latency);
+      if (latency > HIT_LIMIT) begin
+        misses++;
+        fail($sformatf("filling round %0d: queue %0d held run (heads %0d and %0d, block filling %s at its lookup) offered %0d cycles after the releasing doorbell, limit %0d",
+                       round, held, head + 2, head + 3, state, latency, HIT_LIMIT));
+      end
+      knobs.desc_delay_queue = -1;
+      bench::wait_drained(20000, $sformatf("filling round %0d", round));
+    end
+    probe_queue = -1;
+    $display("filling: %0d rounds, block filling in %0d, %0d re-reads before the doorbell and %0d after it, %0d over the limit, held runs offered at most %0d cycles after their doorbell",
+             FILLING_ROUNDS, filling_rounds, early_rereads, late_rereads, misses, latency_max);
+    $display("FIGURE held_doorbell_to_command_cycles %0d", latency_max);
+  endtask
+
+  // ===========================================================================
   // Run selection
   // ===========================================================================
 
@@ -2844,6 +3118,7 @@ module txe_tb;
         run_readback();
         run_hold();
       end
+      "readback_filling": run_hold_filling();
       default:        fail($sformatf("unknown run %s", test));
     endcase
     finish_run();

@@ -251,6 +251,10 @@ module txe_tb_host
     if (latency < 1) begin
       latency = 1;
     end
+    if (kind == READ_DESC && q == knobs.desc_delay_queue && knobs.desc_delay_reads > 0) begin
+      knobs.desc_delay_reads--;
+      latency += knobs.desc_delay_cycles;
+    end
     tag_out[tag]     = 1;
     reads_outstanding++;
     tag_address[tag] = address;
