@@ -1157,8 +1157,10 @@ readback         late doorbells after a read-back (rule C1), the hold (rule C5),
                  another queue: the run claimed before the read-back leaves as the walker
                  reaches it, a third queue is not delayed, and the doorbell releases the
                  held run, then twelve rounds with the held heads in the descriptor
-                 block of the run claimed before the read-back, each held run within the
-                 hit latency of a doorbell sent once reads and commands are quiet
+                 block of the run claimed before the read-back, and twelve more in which
+                 that run's block read is answered 100 cycles late and the held run's
+                 lookup finds the block still filling, each held run within the hit
+                 latency of a doorbell sent once reads and commands are quiet
 rate,            long runs of ``make rate`` outside the signoff bench (section 2.1):
 rate_single      16 queues of 1,024 entries, and eight with RUN_LIMIT = 1, each over
                  30,000 packets after 6,000 of warm-up

@@ -2563,6 +2563,10 @@ module txe_tb;
   localparam int READS_QUIET   = 30;
   localparam int TX_QUIET      = 10;
 
+  // rounds with the first run's block read late
+  localparam int FILLING_ROUNDS = 12;
+  localparam int FILLING_DELAY  = 100;
+
   // Packet start on a watched queue: offered cycle and idle time before it
   function automatic bit start_seen(int q, bit [15:0] position, output longint offered, output int idle);
     longint key;
@@ -2575,6 +2579,114 @@ module txe_tb;
     offered = start_offered[key];
     idle    = int'(start_idle[key]);
     return 1;
+  endfunction
+
+  // Fetch reads of one queue, with the cycles of the request and of the last
+  // beat
+  typedef struct {
+    bit     descriptor;
+    int     slot;
+    longint requested;
+    longint returned;
+  } watched_read_t;
+
+  int            watched_queue;
+  watched_read_t watched_reads [$];
+  int            watched_read_of_tag [64];
+
+  initial begin
+    watched_queue = -1;
+  end
+
+  function automatic void watch_reads(int q);
+    watched_queue = q;
+    watched_reads.delete();
+    foreach (watched_read_of_tag[t]) begin
+      watched_read_of_tag[t] = -1;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    int            tag;
+    int            q;
+    watched_read_t read;
+
+    if (rst_n && watched_queue >= 0) begin
+      q = watched_queue;
+      tag = int'(host_rdata_tag);
+      if (host_rdata_valid && host_rdata_last && watched_read_of_tag[tag] >= 0) begin
+        watched_reads[watched_read_of_tag[tag]].returned = cycle;
+        watched_read_of_tag[tag] = -1;
+      end
+      tag = int'(host_rreq_tag);
+      if (host_rreq_valid && tag < READS_IN_FLIGHT && queue_of_address(host_rreq_addr) == q) begin
+        read.descriptor = inside_window(host_rreq_addr, queues[q].desc_addr, 16 * queues[q].size);
+        read.slot       = read.descriptor ? int'((host_rreq_addr - queues[q].desc_addr) >> 4)
+                                          : int'((host_rreq_addr - queues[q].avail_addr - 64'd4) >> 1);
+        read.requested  = cycle;
+        read.returned   = -1;
+        watched_read_of_tag[tag] = watched_reads.size();
+        watched_reads.push_back(read);
+      end
+    end
+  end
+
+  // Block filling at the held lookup
+  //
+  // Only the host side is seen here, through the reads of the watched queue.
+  // A block read after the first is a re-read, made before the doorbell by
+  // the head stage, which finds the filled slot outside its window, or after
+  // it by the walker. The lookup is taken to have found the slot filling when
+  // the block's last beat came after that of the held entries and the head
+  // stage read no block. The lookup follows the entries by about 15 cycles,
+  // so a later beat alone does not show it.
+  function automatic bit block_filling(int round, bit [15:0] held_position, longint doorbell, bit expected,
+                                       output longint block_back, inout int early_rereads, inout int late_rereads);
+    int     held_slot;
+    int     block;
+    int     head_rereads;
+    longint entries_back;
+    string  rereads;
+    bit     filling;
+    string  state;
+
+    held_slot    = int'(held_position) % queues[watched_queue].size;
+    block        = -1;
+    head_rereads = 0;
+    entries_back = -1;
+    rereads      = "";
+    foreach (watched_reads[i]) begin
+      if (!watched_reads[i].descriptor) begin
+        if (watched_reads[i].slot == held_slot) begin
+          entries_back = watched_reads[i].returned;
+        end
+      end else if (block < 0) begin
+        block = i;
+      end else begin
+        if (watched_reads[i].requested < doorbell) begin
+          rereads = {rereads, $sformatf(" %0d (doorbell -%0d)", watched_reads[i].requested,
+                                        doorbell - watched_reads[i].requested)};
+          head_rereads++;
+          early_rereads++;
+        end else begin
+          rereads = {rereads, $sformatf(" %0d (doorbell +%0d)", watched_reads[i].requested,
+                                        watched_reads[i].requested - doorbell)};
+          late_rereads++;
+        end
+      end
+    end
+
+    block_back = (block >= 0) ? watched_reads[block].returned : -1;
+    filling    = block >= 0 && entries_back >= 0 && block_back > entries_back && head_rereads == 0;
+    state      = filling ? "yes" : "no";
+    $display("hold round %0d: doorbell %0d, block read %0d back %0d, held entries back %0d, block filling at the held lookup %s, re-reads%s",
+             round, doorbell, (block >= 0) ? watched_reads[block].requested : -1, block_back, entries_back,
+             state, (rereads == "") ? " none" : rereads);
+    if (expected && !filling) begin
+      fail($sformatf("hold round %0d: block of queue %0d back at %0d, held entries at %0d, %0d block reads by the head stage after the first, so the held lookup did not find it filling",
+                     round, watched_queue, block_back, entries_back, head_rereads));
+    end
+    return filling;
   endfunction
 
   // Read-back race
@@ -2597,6 +2709,13 @@ module txe_tb;
   // doorbell waits until no read has been made for 30 cycles and tx_cmd has
   // been idle for 10.
   //
+  // The last twelve rounds repeat the shared ones with the first run's block
+  // read answered FILLING_DELAY cycles late (+fill_delay=N sets another
+  // delay, and 0 makes them shared rounds again). The held entries then come
+  // back while that read is out, so the held run's head-stage lookup finds
+  // the slot still filling. A late round in which the host side does not
+  // show this fails, so the case cannot pass unexercised.
+  //
   // In every round the releasing doorbell must reach the held run's first
   // command within the hit latency.
   task automatic run_hold();
@@ -2604,6 +2723,9 @@ module txe_tb;
     int           held;
     int           other;
     bit           shared;
+    bit           late;
+    int           kind;
+    int           delay;
     int           head;
     int           held_head;
     bit [15:0]    first;
@@ -2618,10 +2740,20 @@ module txe_tb;
     int           other_idle;
     int           latency;
     int           idle_max;
-    int           latency_max [2];
-    int           misses [2];
+    int           latency_max [3];
+    int           misses [3];
+    bit           filling;
+    longint       block_back;
+    int           filling_rounds;
+    int           early_rereads;
+    int           late_rereads;
+    string        where;
+    string        idle_from;
     random_stream round_random;
 
+    if (!$value$plusargs("fill_delay=%d", delay)) begin
+      delay = FILLING_DELAY;
+    end
     round_random = new("hold rounds");
     knobs.read_latency  = 6;
     knobs.read_jitter   = 0;
@@ -2638,16 +2770,25 @@ module txe_tb;
     active_queues.push_back(other);
     start_watch[held]  = 1;
     start_watch[other] = 1;
-    idle_max    = 0;
-    latency_max = '{0, 0};
-    misses      = '{0, 0};
+    knobs.desc_delay_queue  = held;
+    knobs.desc_delay_cycles = delay;
+    idle_max       = 0;
+    latency_max    = '{0, 0, 0};
+    misses         = '{0, 0, 0};
+    filling_rounds = 0;
+    early_rereads  = 0;
+    late_rereads   = 0;
 
-    for (int round = 0; round < HOLD_ROUNDS + SHARED_ROUNDS; round++) begin
+    for (int round = 0; round < HOLD_ROUNDS + SHARED_ROUNDS + FILLING_ROUNDS; round++) begin
       shared      = round >= HOLD_ROUNDS;
+      late        = round >= HOLD_ROUNDS + SHARED_ROUNDS;
+      kind        = int'(shared) + int'(late);
       round_start = cycle;
       first       = queues[held].cmd_pos;
       other_first = queues[other].cmd_pos;
-      knobs.cmd_ready_pct = 25;
+      knobs.cmd_ready_pct    = 25;
+      knobs.desc_delay_reads = int'(late);
+      watch_reads(held);
 
       // backlog
       for (int i = 0; i < HOLD_BACKLOG; i++) begin
@@ -2756,30 +2897,44 @@ module txe_tb;
         end
       end
       latency = int'(queues[held].held_issue_cycle - queues[held].doorbell_cycle);
-      if (latency > latency_max[shared]) begin
-        latency_max[shared] = latency;
+      if (latency > latency_max[kind]) begin
+        latency_max[kind] = latency;
+      end
+      where = shared ? "in the block of the first run" : "in a block of their own";
+      if (late) begin
+        filling = block_filling(round, first + 16'd2, queues[held].doorbell_cycle, delay > 0, block_back,
+                                early_rereads, late_rereads);
+        filling_rounds += int'(filling);
+        where = {where, filling ? ", still filling at the held lookup" : ", read late"};
       end
       if (latency > HIT_LIMIT) begin
-        misses[shared]++;
+        misses[kind]++;
         fail($sformatf("hold round %0d: queue %0d held run (heads %0d and %0d, %s) offered %0d cycles after the releasing doorbell, limit %0d",
-                       round, held, held_head, held_head + 1, shared ? "in the block of the first run" : "in a block of their own", latency, HIT_LIMIT));
+                       round, held, held_head, held_head + 1, where, latency, HIT_LIMIT));
       end
 
       // Walker idle before the first run. The other queue's run is fetched
       // only after the read-back, so its start is judged by the hold alone.
+      // In a late round the backlog can run dry while the first run waits for
+      // its own block, so the idle time counts from that block's last beat.
       if (!start_seen(held, first, offered, idle)) begin
         fail($sformatf("hold round %0d: queue %0d position %0d never started", round, held, first));
       end else begin
+        idle_from = "";
+        if (late && offered - block_back < idle) begin
+          idle      = int'(offered - block_back);
+          idle_from = "its block back and ";
+        end
         if (idle > idle_max) begin
           idle_max = idle;
         end
         if (idle > WALKER_IDLE) begin
-          fail($sformatf("hold round %0d: queue %0d position %0d, claimed before the read-back, offered %0d cycles after it with tx_cmd idle for %0d cycles, limit %0d",
-                         round, held, first, offered - moved, idle, WALKER_IDLE));
+          fail($sformatf("hold round %0d: queue %0d position %0d, claimed before the read-back, offered %0d cycles after it with %stx_cmd idle for %0d cycles, limit %0d",
+                         round, held, first, offered - moved, idle_from, idle, WALKER_IDLE));
         end
         if (shared) begin
-          $display("hold round %0d: queue %0d first run offered %0d cycles after the read-back with tx_cmd idle %0d cycles before it, doorbell %0d cycles after it, held run offered %0d cycles after the doorbell",
-                   round, held, offered - moved, idle, queues[held].doorbell_cycle - moved, latency);
+          $display("hold round %0d: queue %0d first run offered %0d cycles after the read-back with %stx_cmd idle %0d cycles before it, doorbell %0d cycles after it, held run offered %0d cycles after the doorbell",
+                   round, held, offered - moved, idle_from, idle, queues[held].doorbell_cycle - moved, latency);
         end else begin
           $display("hold round %0d: queue %0d first run offered %0d cycles after the read-back with tx_cmd idle %0d cycles before it, queue %0d %s",
                    round, held, offered - moved, idle, other,
@@ -2794,280 +2949,12 @@ module txe_tb;
              HOLD_ROUNDS, misses[0], latency_max[0]);
     $display("hold: %0d rounds with the held heads in the block of the first run, %0d over the limit, held runs offered at most %0d cycles after their doorbell",
              SHARED_ROUNDS, misses[1], latency_max[1]);
-  endtask
-
-  // ===========================================================================
-  // readback_filling
-  // ===========================================================================
-
-  localparam int FILLING_ROUNDS = 12;
-  localparam int FILLING_DELAY  = 100;
-
-  // Fetch reads of the probed queue, with the cycles of the request and of
-  // the last beat
-  typedef struct {
-    bit     descriptor;
-    int     slot;
-    longint requested;
-    longint returned;
-  } probe_read_t;
-
-  int          probe_queue;
-  probe_read_t probe_reads [$];
-  int          probe_tag_read [64];
-
-  initial begin
-    probe_queue = -1;
-    foreach (probe_tag_read[t]) begin
-      probe_tag_read[t] = -1;
-    end
-  end
-
-  always @(posedge clk) begin
-    int          tag;
-    int          q;
-    probe_read_t read;
-
-    if (rst_n && probe_queue >= 0) begin
-      q = probe_queue;
-      tag = int'(host_rdata_tag);
-      if (host_rdata_valid && host_rdata_last && probe_tag_read[tag] >= 0) begin
-        probe_reads[probe_tag_read[tag]].returned = cycle;
-        probe_tag_read[tag] = -1;
-      end
-      tag = int'(host_rreq_tag);
-      if (host_rreq_valid && tag < READS_IN_FLIGHT && queue_of_address(host_rreq_addr) == q) begin
-        read.descriptor = inside_window(host_rreq_addr, queues[q].desc_addr, 16 * queues[q].size);
-        read.slot       = read.descriptor ? int'((host_rreq_addr - queues[q].desc_addr) >> 4)
-                                          : int'((host_rreq_addr - queues[q].avail_addr - 64'd4) >> 1);
-        read.requested  = cycle;
-        read.returned   = -1;
-        probe_tag_read[tag] = probe_reads.size();
-        probe_reads.push_back(read);
-      end
-    end
-  end
-
-  // Read-back race with the block still filling
-  //
-  // The rounds are the shared rounds of run hold, except that the first
-  // run's descriptor read is answered late (FILLING_DELAY cycles, or
-  // +fill_delay=N). The held run's entries then come back while that read is
-  // out, so its head-stage lookup finds the slot filling. Only the host side
-  // is seen here. A block read after the first is a re-read, made before the
-  // doorbell by the head stage, which finds the filled slot outside its
-  // window, or after it by the walker. The lookup is taken to have found the
-  // slot filling when the block's last beat came after that of the held
-  // entries and the head stage read no block. The lookup follows the entries
-  // by about 15 cycles, so a later beat alone does not show it.
-  //
-  // In every round the releasing doorbell must reach the held run's first
-  // command within the hit latency. With +fill_delay=0 the rounds are those
-  // of run hold.
-  task automatic run_hold_filling();
-    int           backlog;
-    int           held;
-    int           delay;
-    int           head;
-    bit [15:0]    first;
-    bit [15:0]    backlog_end;
-    int           held_slot;
-    longint       round_start;
-    longint       moved;
-    longint       start;
-    longint       doorbell;
-    longint       issued;
-    int           block;
-    longint       block_back;
-    longint       entries_back;
-    bit           filling;
-    string        state;
-    string        rereads;
-    int           head_rereads;
-    int           early_rereads;
-    int           late_rereads;
-    int           latency;
-    int           latency_max;
-    int           misses;
-    int           filling_rounds;
-    random_stream round_random;
-
-    if (!$value$plusargs("fill_delay=%d", delay)) begin
-      delay = FILLING_DELAY;
-    end
-    round_random = new("filling rounds");
-    knobs.read_latency  = 6;
-    knobs.read_jitter   = 0;
-    knobs.ack_delay_min = 4;
-    knobs.ack_delay_max = 4;
-    backlog = spread_queue(200);
-    held    = spread_queue(201);
-    bench::setup_queue(backlog, 256, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
-    bench::setup_queue(held, 256, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
-    active_queues.push_back(backlog);
-    active_queues.push_back(held);
-    probe_queue    = held;
-    latency_max    = 0;
-    misses         = 0;
-    filling_rounds = 0;
-    early_rereads  = 0;
-    late_rereads   = 0;
-    $display("filling: first run's block read answered %0d cycles late", delay);
-
-    for (int round = 0; round < FILLING_ROUNDS; round++) begin
-      round_start = cycle;
-      first       = queues[held].cmd_pos;
-      held_slot   = int'(first + 16'd2) % queues[held].size;
-      knobs.cmd_ready_pct = 25;
-      probe_reads.delete();
-      foreach (probe_tag_read[t]) begin
-        probe_tag_read[t] = -1;
-      end
-
-      // backlog
-      for (int i = 0; i < HOLD_BACKLOG; i++) begin
-        publish_chain(backlog, 1);
-      end
-      void'(publish_batch(backlog, 0));
-      ring_doorbell(backlog, queues[backlog].avail_idx);
-      backlog_end = queues[backlog].avail_idx;
-      start = cycle;
-      while (queues[backlog].cmd_pos == backlog_end - 16'(HOLD_BACKLOG)) begin
-        @(cycle);
-        if (cycle - start > 2000) begin
-          fail($sformatf("filling round %0d: queue %0d sent nothing", round, backlog));
-          break;
-        end
-      end
-      bench::wait_cycles(round_random.between(0, 8));
-
-      // first run's block read held back
-      knobs.desc_delay_queue  = held;
-      knobs.desc_delay_reads  = 1;
-      knobs.desc_delay_cycles = delay;
-
-      // two claimed, two made visible during the avail_event write
-      head = 4 * round;
-      publish_packet(held, 1, '{head});
-      publish_packet(held, 1, '{head + 1});
-      void'(publish_batch(held, 0));
-      ring_doorbell(held, queues[held].avail_idx);
-      publish_packet(held, 1, '{head + 2});
-      publish_packet(held, 1, '{head + 3});
-      hook_publish_mode[held]    = 0;
-      hook_publish_trigger[held] = 1;
-
-      start = cycle;
-      while (queues[held].readback_moved_cycle < round_start) begin
-        @(cycle);
-        if (cycle - start > 2000) begin
-          fail($sformatf("filling round %0d: no read-back moved the known index of queue %0d", round, held));
-          return;
-        end
-      end
-      moved = queues[held].readback_moved_cycle;
-      if (queues[held].held_position != first + 16'd2 || queues[held].known != first + 16'd4) begin
-        fail($sformatf("filling round %0d: read-back moved K of queue %0d from %0d to %0d, expected %0d to %0d",
-                       round, held, queues[held].held_position, queues[held].known, first + 16'd2, first + 16'd4));
-      end
-
-      // first run out, then quiet
-      while (queues[held].cmd_pos != first + 16'd2 && cycle < moved + HOLD_CYCLES - 64) begin
-        @(cycle);
-      end
-      knobs.cmd_ready_pct = 100;
-      if (queues[held].cmd_pos != first + 16'd2) begin
-        fail($sformatf("filling round %0d: queue %0d sent %0d of the 2 packets claimed before the read-back within %0d cycles of it",
-                       round, held, ahead(queues[held].cmd_pos, first), cycle - moved));
-      end
-      while ((cycle - last_read_cycle < READS_QUIET || cycle - last_taken_cycle < TX_QUIET || offer_open) &&
-             cycle < moved + HOLD_CYCLES - 32) begin
-        @(cycle);
-      end
-      if (cycle >= moved + HOLD_CYCLES - 32) begin
-        fail($sformatf("filling round %0d: reads or commands went on until %0d cycles after the read-back of queue %0d, too late to release the hold",
-                       round, cycle - moved, held));
-      end
-      if (queues[held].held_issue_cycle >= 0) begin
-        fail($sformatf("filling round %0d: queue %0d held run issued %0d cycles after the read-back with no doorbell",
-                       round, held, queues[held].held_issue_cycle - moved));
-      end
-
-      // releasing doorbell
-      start = cycle;
-      ring_doorbell(held, queues[held].avail_idx);
-      while (!(queues[held].doorbell_cycle >= start && queues[held].held_issue_cycle > queues[held].doorbell_cycle)) begin
-        @(cycle);
-        if (cycle - start > 2000) begin
-          fail($sformatf("filling round %0d: queue %0d held run not issued after its doorbell", round, held));
-          return;
-        end
-      end
-      doorbell = queues[held].doorbell_cycle;
-      issued   = queues[held].held_issue_cycle;
-      latency  = int'(issued - doorbell);
-      if (latency > latency_max) begin
-        latency_max = latency;
-      end
-
-      // host view of the round
-      block        = -1;
-      entries_back = -1;
-      rereads      = "";
-      head_rereads = 0;
-      foreach (probe_reads[i]) begin
-        if (!probe_reads[i].descriptor) begin
-          if (probe_reads[i].slot == held_slot) begin
-            entries_back = probe_reads[i].returned;
-          end
-        end else if (block < 0) begin
-          block = i;
-        end else begin
-          rereads = {rereads, $sformatf(" %0d (doorbell %s%0d)", probe_reads[i].requested,
-                                        (probe_reads[i].requested < doorbell) ? "-" : "+",
-                                        (probe_reads[i].requested < doorbell) ? doorbell - probe_reads[i].requested
-                                                                             : probe_reads[i].requested - doorbell)};
-          if (probe_reads[i].requested < doorbell) begin
-            head_rereads++;
-            early_rereads++;
-          end else begin
-            late_rereads++;
-          end
-        end
-      end
-      if (block < 0 || entries_back < 0) begin
-        fail($sformatf("filling round %0d: queue %0d made no %s read before its doorbell", round, held,
-                       (block < 0) ? "descriptor" : "held-entry"));
-        block_back = -1;
-        filling    = 0;
-      end else begin
-        block_back = probe_reads[block].returned;
-        filling    = block_back > entries_back && head_rereads == 0;
-      end
-      state = "no";
-      if (filling) begin
-        filling_rounds++;
-        state = "yes";
-      end
-      if (delay > 0 && !filling) begin
-        fail($sformatf("filling round %0d: block of queue %0d came back at %0d, held entries at %0d, %0d block reads before the doorbell after the first, so the held lookup did not find it filling",
-                       round, held, block_back, entries_back, head_rereads));
-      end
-      $display("filling round %0d: doorbell %0d, block read %0d back %0d, held entries back %0d, block filling at the held lookup %s, re-reads%s, held run offered %0d, %0d cycles after the doorbell",
-               round, doorbell, (block >= 0) ? probe_reads[block].requested : -1, block_back, entries_back,
-               state, (rereads == "") ? " none" : rereads, issued, latency);
-      if (latency > HIT_LIMIT) begin
-        misses++;
-        fail($sformatf("filling round %0d: queue %0d held run (heads %0d and %0d, block filling %s at its lookup) offered %0d cycles after the releasing doorbell, limit %0d",
-                       round, held, head + 2, head + 3, state, latency, HIT_LIMIT));
-      end
-      knobs.desc_delay_queue = -1;
-      bench::wait_drained(20000, $sformatf("filling round %0d", round));
-    end
-    probe_queue = -1;
-    $display("filling: %0d rounds, block filling in %0d, %0d re-reads before the doorbell and %0d after it, %0d over the limit, held runs offered at most %0d cycles after their doorbell",
-             FILLING_ROUNDS, filling_rounds, early_rereads, late_rereads, misses, latency_max);
-    $display("FIGURE held_doorbell_to_command_cycles %0d", latency_max);
+    $display("hold: %0d rounds with that block read %0d cycles late, %0d over the limit, held runs offered at most %0d cycles after their doorbell",
+             FILLING_ROUNDS, delay, misses[2], latency_max[2]);
+    $display("hold: block filling at %0d of %0d held lookups, %0d block re-reads before the releasing doorbell and %0d after it",
+             filling_rounds, FILLING_ROUNDS, early_rereads, late_rereads);
+    knobs.desc_delay_queue = -1;
+    watched_queue          = -1;
   endtask
 
   // ===========================================================================
@@ -3118,7 +3005,6 @@ module txe_tb;
         run_readback();
         run_hold();
       end
-      "readback_filling": run_hold_filling();
       default:        fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
