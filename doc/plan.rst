@@ -70,12 +70,13 @@ entries ahead of the engine, heads that are used in order so that each block of 
 serves 16 packets, and a host read latency of 750 ns x READS_IN_FLIGHT / 32.
 
 The engine does not reach the target, which is an open miss. The table below gives the rate
-that ``make rate`` at b4a7210 measures over seeds 1 to 8 at the three accepted tag counts, with
-the host read latency scaled as section 2.2 gives (``runs/storm_and_slots.rst``). The run ``rate``
+that ``make rate`` measures over seeds 1 to 8 at the three accepted tag counts, with the host
+read latency scaled as section 2.2 gives (``runs/storm_and_slots.rst`` at b4a7210, and the same
+figures with the moved blocks of section 4.3 except the workload row). The run ``rate``
 sends from 16 queues of 1,024 entries with the driver 128 to 256 entries ahead, and takes the
 figure over 30,000 packets after 6,000 of warm-up. The short workload run of the bench, 16 queues
-of 512 entries with a window of about 1,750 packets, is given at 32 tags. Its seed 7 exceeds the
-run's own limit of 1.90 and fails.
+of 512 entries with a window of about 1,750 packets, is given at 32 tags. Its seeds 7 and 8
+exceed the run's own limit of 1.90 and fail.
 
 =================== ========================= ================== ==========================
 READS_IN_FLIGHT     run                       cycles a packet    mean
@@ -83,7 +84,7 @@ READS_IN_FLIGHT     run                       cycles a packet    mean
 16                  ``rate``                  1.578 to 1.610     1.591
 32                  ``rate``                  1.650 to 1.675     1.665
 48                  ``rate``                  1.932 to 1.957     1.950
-32                  ``workload`` (bench)      1.569 to 2.025     1.723, and 1.836 with the
+32                  ``workload`` (bench)      1.570 to 2.025     1.764, and 1.836 with the
                                                                  bench's own seed
 =================== ========================= ================== ==========================
 
@@ -96,8 +97,10 @@ slot (``runs/rate_avail.rst``).
 
 Over seeds 9 to 40 the run ``rate`` gives 1.632 to 1.687 at 32 tags, and 1.918 to 1.966 at 48
 tags on 31 seeds. Seed 13 at 48 tags fails, because element writes wait behind an avail_event
-write whose read-back finds no free tag (section 4.6). In seed 7 of the short run, head-stage
-re-reads of blocks that earlier runs still use (section 4.3) stall the walker in the warm-up.
+write whose read-back finds no free tag (section 4.6). In seeds 7 and 8 of the short run,
+head-stage re-reads and moves of blocks that earlier runs still use (section 4.3) stall the
+walker in the warm-up. Seed 8 gave 1.622 before blocks were moved out of filling slots, and its
+whole run now takes 21,586 cycles instead of 23,590.
 
 2.2 Reads in Flight
 -------------------
@@ -447,19 +450,22 @@ to 7 of section 3.1 give. A held run has passed those stages before its release,
 path is not affected.
 
 Each slot records K_slot, the known index returned by the claim of the run whose lookup started
-the slot's read. A lookup for the packet at position p hits only if (u16)(K_slot - 1 - p) < size.
-A slot whose read is still in flight counts as a hit, and the walker waits for its last beat.
-Two slots with the same tag {q, h[15:4]} can therefore be valid at once, and each packet uses
-the slot that its own lookup resolved. When the walker finishes the packet at position
-K_slot - 1 of q, all slots of q with that K_slot are invalidated. Segments in use by a run in
+the slot's read. The claim precedes the read, so every descriptor below K_slot was written before
+the read was issued. A lookup for the packet at position p is within the slot's window only if
+(u16)(K_slot - 1 - p) < size. For a slot allocated after the lookup's tag compare, the window is
+taken from the K of the lookup that allocated it. At most one valid slot holds a tag
+{q, h[15:4]}, because the tag compare takes the number and K_slot of the one slot that matches.
+A slot that was invalidated while its read is in flight can share the tag with a valid slot.
+When the walker finishes the packet at position K_slot - 1 of q, all slots of q with that K_slot
+are invalidated. Segments in use by a run in
 flight are not replaced, and an avail segment is freed once the walker has consumed its last
 entry. The read-data buffer holds four beats and returns a beat credit for each beat that it
 drains.
 
 A descriptor slot is filled one row across the four banks a beat, and a walker read uses one
 bank. A fill and a walker read can meet on one bank, and their order is free. A slot becomes
-visible to lookups only after its last beat is written, and a lookup that hits a filling slot
-waits for that beat, so the order changes no command.
+visible to lookups only after its last beat is written, and a walker lookup that hits a filling
+slot waits for that beat and is then repeated, so the order changes no command.
 
 A slot is pinned by the run of its last lookup while that run is in flight. Runs are counted in
 epochs of eight by their claim sequence, and a pin holds while the run's epoch lies between the
@@ -467,8 +473,8 @@ epoch of the oldest run that the walker has not finished and that of the newest 
 therefore outlast its run by up to seven runs. It ends once the epoch leaves that range and does
 not return when the four-bit epoch number comes round again, because at 48 tags the range can
 span 13 of the 16 epochs. Slot 63 is kept for walker misses, and the head stage
-reads into the other 63. A lookup that misses takes a slot as the table below gives, and a slot
-that is filling is never taken.
+reads into the other 63. A lookup that misses, and a head-stage lookup that moves a block, takes a
+slot as the table below gives, and a slot that is filling is never taken.
 
 =========== =============================================== ======================================
 lookup      slots that it may replace, in order             when none is available
@@ -485,22 +491,45 @@ since. The walker's run pins them, so the head stage does not take one before th
 used it. A head-stage hit pins its slot for the run that hit it and ends the walker's claim on
 it. Slot 63 is the exception. Nothing pins it, and a run that hit it can find the block replaced
 and then reads it again. Any other slot that a head-stage lookup read or hit for a run in flight
-is therefore never replaced. A walker lookup whose window fails reads the block again into the
-slot that it hit. K_slot is at most a ring size ahead of a packet in flight, and the window
-therefore fails only once the walker's position has passed K_slot. All later runs have passed it
-too, and no run in flight loses a block that it can use. A head-stage lookup whose window fails
-also reads the block again into the slot that it hit, even while an earlier run pins it, so that
-the block of a held run is read before its doorbell. The earlier run's descriptors in the block
-are unchanged, and its lookups wait for the new fill.
+therefore keeps its block until the run is finished or a later lookup moves the block.
+
+A lookup whose window fails reads the block again as the table below gives. K_slot is at most a
+ring size ahead of a packet in flight, so the window of the new read covers every packet in
+flight. An earlier run that uses the block finds its descriptors unchanged and waits for the new
+read. A walker lookup's window fails only once the walker's position has passed K_slot, and all
+later runs have passed it too. A head-stage lookup's window fails when a later run needs a block
+that an earlier run has read, such as a held run whose heads share a block with the run claimed
+before the read-back. Its block is then read before its doorbell.
+
+=========== ============================= ==================================================
+lookup      slot that it hit              read
+=========== ============================= ==================================================
+walker      any, once filled              into the slot that it hit
+head stage  not filling, other than 63    into the slot that it hit, even while an earlier
+                                          run pins it
+head stage  filling                       into a free slot (the block is moved), and the slot
+                                          that it hit is invalidated
+head stage  63, not filling               none
+=========== ============================= ==================================================
+
+A filling slot is never read again in place, because the beats of two reads of one slot can
+interleave and the older read could overwrite or end the newer one. A moved block's old slot stays
+filling until its read ends, so it is not taken before then. The cache reports the slot to the
+fetch unit one cycle after the move, and the fetch unit discards the remaining beats of its read,
+so they neither write the banks nor stall the lookups. A read that had no tag yet at the report
+fills the invalid slot, where no lookup reads it. The new slot is pinned by the later run, so
+the lookups of the earlier run find the block there. When no slot is free, a head-stage lookup
+that hits a filling slot counts as a hit, and the walker reads the block again after the fill.
 
 The walker cannot wait indefinitely on a slot. The head stage does not read into slot 63, and slot
 63 is therefore filling only after a walker miss. That fill ends because no read waits for the
 walker (an avail read that finds no free segment stops instead). While the oldest packet's lookup
 waits to be repeated, the walker issues no other lookup. Only the lookups issued before it can take
 slot 63 first, and once their fills end the repeat finds slot 63 not filling. The block that the
-repeat reads stays in its slot, because the head stage does not take it and the walker's next lookup
-is the one that hits it. The oldest packet therefore always moves on, and the pins of the runs
-behind it end in turn.
+repeat reads stays cached, because the head stage does not take slot 63. A head-stage lookup can
+move the block while it fills, but the new slot is pinned by a run behind the oldest packet, and
+the walker's next lookup finds the block there. The oldest packet therefore always moves on, and
+the pins of the runs behind it end in turn.
 
 4.4 Walker
 ----------

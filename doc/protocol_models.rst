@@ -48,14 +48,17 @@ read-back moves K, claims runs, reads avail entries ahead of its claims up to K,
 head to a descriptor slot with the hit rule and issues packets in order. The data of any avail
 read may be dropped on arrival, as a read ahead that finds no free segment is, and the entries
 are then read again. A slot records K when its read is issued, and a slot is invalidated when
-the walker finishes the packet at K_slot - 1. The completion unit retires in order, writes used
+the walker finishes the packet at K_slot - 1. A head-stage lookup that finds no slot within its
+window reads the block into a slot that no packet uses, and a slot that is still filling is then
+dropped. The packets that resolved to the dropped slot move to the new one, and the data of the
+dropped read are discarded on arrival. The completion unit retires in order, writes used
 elements and the used index through an in-order write queue, runs the event test on acknowledged
 indices and writes avail_event on each idle notice. The acknowledge of that write starts the
 avail-index read-back.
 
 A message that its receiver does not expect is an error. This covers avail data for an entry
-that is not being read, descriptor data for a slot that is not being filled, and an
-acknowledge for a write that the host has not performed.
+that is not being read, descriptor data for a slot that is neither being filled nor dropped,
+and an acknowledge for a write that the host has not performed.
 
 The sizes of the model are listed in the table below.
 
@@ -206,6 +209,11 @@ found since. A head-stage lookup that finds one takes it from the walker, and on
 spare pins nothing. The head stage does not take a slot that the walker read for the packet that
 it is walking, as the epoch of the walker's run prevents in the RTL.
 
+A head-stage lookup that finds its block in a filling slot may also read the block into a slot
+that it may take and drop the filling slot, as the RTL does when the lookup lies outside the
+slot's window. The window is not modelled, so any such lookup may move the block. A dropped slot
+holds no block and becomes empty when its read ends, and a pin on an empty slot holds nothing.
+
 The sizes of the model are listed in the table below.
 
 ============== ====== =====================================================================
@@ -258,24 +266,29 @@ its property, and the traces in section 7 other than that of BUG_READ_PAST_KNOWN
 the run before the reads ahead were added.
 
 ``make model`` at commit 1d8488b ran the three models and all 13 broken variants in 6 min 37 s,
-beside a placement run on 8 threads. Each model reached the states and rules of the table below
-(95 s, 61 s and 8 s), and each variant failed its property.
+beside a placement run on 8 threads, and the message model reached 9,191,571 states. With the
+dropped slots of sections 2.1 and 4.1, ``make model`` ran them in 8 min 17 s beside a sign-off
+run. Each model reached the states and rules of the table below, and each variant failed its
+property. The dropped slots more than double the states of the message model, which gives
+9,191,571 again when a copy never drops a slot. Its 196 s leave about 100 s of the limit of
+300 s.
 
 ========== ============ ============== ======== ========
 model      states       rules fired    time     result
 ========== ============ ============== ======== ========
-messages   9,191,571    51,846,468     107 s    no error
-pipeline   288,763      4,437,692      56 s     no error
-slots      2,047,712    2,952,912      8 s      no error
+messages   20,073,203   117,459,684    196 s    no error
+pipeline   288,763      4,437,692      44 s     no error
+slots      2,826,312    4,244,960      12 s     no error
 ========== ============ ============== ======== ========
 
 With rules R1, R2 and R3 and rules C1, C2, C4 and C6 in place, no property of the message model
-fails at its size, across the 16-bit wrap, with reads ahead up to K and dropped avail reads. A read
-ahead past K hands the walker a stale head (BUG_READ_PAST_KNOWN). Rule C6 is present there, but only
-the pipeline model has a property that fails without it. In the pipeline model no property fails
-with two-cycle forwarding of USED_ADD, the in-order write and acknowledge path, the test-pending map
-with one more read for a bit set again, and the extended rule C2 of section 6. In the slot model no
-prefetched block is read again and the walker always finishes, with all choices of blocks.
+fails at its size, across the 16-bit wrap, with reads ahead up to K, dropped avail reads and
+dropped descriptor slots. A read ahead past K hands the walker a stale head (BUG_READ_PAST_KNOWN).
+Rule C6 is present there, but only the pipeline model has a property that fails without it. In
+the pipeline model no property fails with two-cycle forwarding of USED_ADD, the in-order write and
+acknowledge path, the test-pending map with one more read for a bit set again, and the extended
+rule C2 of section 6. In the slot model no prefetched block is read again and the walker always
+finishes, with all choices of blocks and with blocks moved out of filling slots.
 
 6. Findings and Decisions
 =========================
@@ -296,9 +309,13 @@ The following decisions were taken to build the models and must hold in the RTL:
   stage of the run-state port cannot stall.
 * Retirement has priority over an event test on the run-state port. The test can only wait
   while retirements continue, and no index is lost because the last one is tested.
-* A slot read in flight counts as a hit for later positions within its window. Two slots of one
-  tag can be valid at once. The walker uses the slot that the head stage resolved, and the
-  invalidation at K_slot - 1 applies to all slots of the queue with that K_slot.
+* A slot read in flight counts as a hit for later positions within its window. A slot that is
+  still filling is never read again in place, because the older read could land after the newer
+  one. A lookup outside its window reads the block into another slot and drops the filling one.
+  Two slots of one tag can be valid at once in the model, where a valid slot outside the window
+  stays for the packets that use it and the RTL reads it again in place. The walker uses the
+  slot that the head stage resolved, and the invalidation at K_slot - 1 applies to all slots of
+  the queue with that K_slot.
 * A batch formed before the run-state read returns U cannot find the ring's last position from U.
   The design therefore issues one USED_ADD of 1 for each retired entry and forms the batch after
   U returns, so the cut at the ring's last slot comes from the U of each entry. The pipeline model

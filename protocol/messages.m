@@ -61,7 +61,7 @@ var
                   pos : index_t; head : head_t;
                 end;
   slots       : array [slot_t] of record
-                  state : enum { SLOT_EMPTY, SLOT_FILLING, SLOT_VALID };
+                  state : enum { SLOT_EMPTY, SLOT_FILLING, SLOT_VALID, SLOT_DROPPED };
                   known : index_t; data : array [head_t] of buffer_t;
                 end;
   slot_of     : array [head_t] of slot_t;
@@ -103,7 +103,7 @@ function need_event(event : index_t; new : index_t; old : index_t) : boolean; be
 end;
 
 function slot_hits(s : slot_t; pos : index_t) : boolean; begin
-  return slots[s].state != SLOT_EMPTY
+  return (slots[s].state = SLOT_FILLING | slots[s].state = SLOT_VALID)
        & (BUG_NO_SLOT_INDEX | sub16(sub16(slots[s].known, 1), pos) < SIZE);
 end;
 
@@ -266,7 +266,8 @@ ruleset t : tag_t do
     tags[t].len := len;
   end;
 
-  rule "host serves a fetch read" tags[t].state = TAG_ISSUED ==> begin
+  rule "host serves a fetch read" tags[t].state = TAG_ISSUED
+    & (tags[t].avail | slots[tags[t].slot].state != SLOT_DROPPED) ==> begin
     for i : head_t do
       if !tags[t].avail then
         tags[t].data[i] := desc[i];
@@ -277,7 +278,9 @@ ruleset t : tag_t do
     tags[t].state := TAG_SERVED;
   end;
 
-  rule "fetch takes read data" tags[t].state = TAG_SERVED ==>
+  -- The data of a dropped slot's read are discarded whenever they come.
+  rule "fetch takes read data" tags[t].state = TAG_SERVED
+    | tags[t].state = TAG_ISSUED & !tags[t].avail & slots[tags[t].slot].state = SLOT_DROPPED ==>
   var e : head_t;
   begin
     for i : head_t do
@@ -291,11 +294,14 @@ ruleset t : tag_t do
       endif;
     endfor;
     if !tags[t].avail then
-      if slots[tags[t].slot].state != SLOT_FILLING then
+      if slots[tags[t].slot].state = SLOT_DROPPED then
+        clear slots[tags[t].slot];
+      elsif slots[tags[t].slot].state != SLOT_FILLING then
         error "descriptor data for a slot that is not being filled";
+      else
+        slots[tags[t].slot].state := SLOT_VALID;
+        slots[tags[t].slot].data := tags[t].data;
       endif;
-      slots[tags[t].slot].state := SLOT_VALID;
-      slots[tags[t].slot].data := tags[t].data;
     endif;
     clear tags[t];
   end;
@@ -312,12 +318,31 @@ ruleset t : tag_t do
 end;
 
 -- Two slots of one tag can be valid at once. The hit rule keeps both correct.
+-- A slot still filling outside the window is dropped, and the packets that
+-- resolved to it move to the new read.
 ruleset s : slot_t; t : tag_t do
   rule "head stage finds or fills the slot" head_pos != next
     & entries[head_pos % SIZE].state = ENTRY_VALID
     & (slot_hits(s, head_pos) | tags[t].state = TAG_FREE & !slot_in_use(s)
+       & (slots[s].state = SLOT_EMPTY | slots[s].state = SLOT_VALID)
        & !(exists r : slot_t do slot_hits(r, head_pos) endexists)) ==> begin
     if !slot_hits(s, head_pos) then
+      for r : slot_t do
+        if slots[r].state = SLOT_FILLING then
+          clear slots[r];
+          slots[r].state := SLOT_DROPPED;
+          for u : tag_t do
+            if tags[u].state = TAG_SERVED & !tags[u].avail & tags[u].slot = r then
+              clear tags[u].data;
+            endif;
+          endfor;
+          for i : head_t do
+            if i < sub16(head_pos, walk_pos) & slot_of[add16(walk_pos, i) % SIZE] = r then
+              slot_of[add16(walk_pos, i) % SIZE] := s;
+            endif;
+          endfor;
+        endif;
+      endfor;
       clear slots[s];
       slots[s].state := SLOT_FILLING;
       slots[s].known := known;
@@ -514,7 +539,8 @@ invariant "no lost interrupt" quiescent() -> used_idx = last_used;
 -- A slot left valid past its last position would hit again 65536 positions later.
 invariant "slot invalidated after its window" BUG_NO_SLOT_INDEX
   | forall s : slot_t do
-      slots[s].state != SLOT_EMPTY -> sub16(sub16(slots[s].known, 1), walk_pos) < SIZE
+      (slots[s].state = SLOT_FILLING | slots[s].state = SLOT_VALID)
+      -> sub16(sub16(slots[s].known, 1), walk_pos) < SIZE
     endforall;
 
 invariant "known index never passes the driver"

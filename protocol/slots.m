@@ -24,7 +24,7 @@ type
 var
   chain      : array [packet_t] of array [step_t] of link_t;
   slots      : array [slot_t] of record
-                 state  : enum { SLOT_EMPTY, SLOT_FILLING, SLOT_VALID };
+                 state  : enum { SLOT_EMPTY, SLOT_FILLING, SLOT_VALID, SLOT_DROPPED };
                  block  : block_t;
                  walker : boolean;     -- read on a walker miss, no head-stage hit since
                  reader : packet_t;
@@ -39,7 +39,7 @@ var
 -- =============================================================================
 
 function holds(s : slot_t; b : link_t) : boolean; begin
-  return slots[s].state != SLOT_EMPTY & slots[s].block = b;
+  return (slots[s].state = SLOT_FILLING | slots[s].state = SLOT_VALID) & slots[s].block = b;
 end;
 
 function cached(b : link_t) : boolean; begin
@@ -55,17 +55,19 @@ function pinned(s : slot_t) : boolean; begin
 end;
 
 -- The walker's own slots stay out of the head stage's reach until the packet
--- that read them is finished, as the run's epoch keeps them in the RTL.
+-- that read them is finished, as the run's epoch keeps them in the RTL. A pin
+-- on an empty slot holds nothing.
 function head_may_take(s : slot_t) : boolean; begin
-  return s != SPARE & slots[s].state != SLOT_FILLING & !pinned(s)
+  return s != SPARE & (slots[s].state = SLOT_EMPTY | slots[s].state = SLOT_VALID)
+       & (slots[s].state = SLOT_EMPTY | !pinned(s))
        & !(slots[s].state != SLOT_EMPTY & slots[s].walker & slots[s].reader = walk_pos);
 end;
 
 function walker_may_take(s : slot_t) : boolean; begin
-  return slots[s].state != SLOT_FILLING
+  return (slots[s].state = SLOT_EMPTY | slots[s].state = SLOT_VALID)
        & (BUG_TAKE_QUIET
           | s = SPARE & !BUG_NO_SPARE
-          | s != SPARE & (!pinned(s) | slots[s].walker));
+          | s != SPARE & (slots[s].state = SLOT_EMPTY | !pinned(s) | slots[s].walker));
 end;
 
 function current_block() : link_t; begin
@@ -100,6 +102,26 @@ ruleset s : slot_t do
   end;
 end;
 
+-- A lookup outside the window of a filling slot reads the block into a free
+-- slot and drops the one that it hit. The window is not modelled, so any hit
+-- on a filling slot may do so.
+ruleset s : slot_t; r : slot_t do
+  rule "head stage moves a filling block" head_pos < PACKETS
+    & slots[s].state = SLOT_FILLING & slots[s].block = chain[head_pos][0]
+    & head_may_take(r) ==> begin
+    slots[s].state := SLOT_DROPPED;
+    slots[s].walker := false;
+    slots[s].reader := 0;
+    slots[r].state := SLOT_FILLING;
+    slots[r].block := chain[head_pos][0];
+    slots[r].walker := false;
+    slots[r].reader := 0;
+    prefetched[head_pos].valid := true;
+    prefetched[head_pos].slot := r;
+    head_pos := head_pos + 1;
+  end;
+end;
+
 rule "head stage finds no free slot" head_pos < PACKETS & !cached(chain[head_pos][0])
   & !(exists s : slot_t do head_may_take(s) endexists) ==> begin
   head_pos := head_pos + 1;
@@ -108,6 +130,10 @@ end;
 ruleset s : slot_t do
   rule "host fills a slot" slots[s].state = SLOT_FILLING ==> begin
     slots[s].state := SLOT_VALID;
+  end;
+
+  rule "host ends a dropped read" slots[s].state = SLOT_DROPPED ==> begin
+    clear slots[s];
   end;
 end;
 

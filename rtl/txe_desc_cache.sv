@@ -45,9 +45,12 @@ module txe_desc_cache #(
   output logic [10:0]             job_group,
   output logic [3:0]              job_size_log2,
   input  logic                    job_space,
+  output logic                    drop_valid,
+  output logic [5:0]              drop_slot,
 
   // fills
   input  logic                    fill_valid,
+  input  logic                    fill_dropped,
   input  logic [5:0]              fill_slot,
   input  logic [1:0]              fill_beat,
   input  logic                    fill_last,
@@ -235,10 +238,12 @@ module txe_desc_cache #(
   logic [5:0]  last_slot;
   logic [8:0]  last_queue;
   logic [10:0] last_group;
+  logic [15:0] last_known;
   logic        older_valid;
   logic [5:0]  older_slot;
   logic [8:0]  older_queue;
   logic [10:0] older_group;
+  logic [15:0] older_known;
   logic        touched_valid;
 
   // ===========================================================================
@@ -258,6 +263,10 @@ module txe_desc_cache #(
   logic [5:0]              s3_slot;
   logic                    s3_forwarded;
   logic                    s3_window_ok;
+  logic                    s3_ahead_window_ok;
+  logic                    s3_last_window_ok;
+  logic                    s3_older_window_ok;
+  logic                    s3_from_older;
   logic                    s3_filling;
   logic                    s3_spare;
 
@@ -265,13 +274,21 @@ module txe_desc_cache #(
   logic                    s2_older_forward;
   logic                    s2_replaced;
   logic [15:0]             s2_distance;
+  logic [15:0]             s2_last_distance;
+  logic [15:0]             s2_older_distance;
+  logic [15:0]             s2_ahead_distance;
 
   assign s2_last_forward  = last_valid && (last_queue == s2_queue) && (last_group == s2_group);
   assign s2_older_forward = older_valid && (older_queue == s2_queue) && (older_group == s2_group);
   assign s2_replaced      = (last_valid && (last_slot == s2_slot)) || (older_valid && (older_slot == s2_slot));
 
   // The packet at p hits only if K_slot - 1 - p lies below the ring size.
-  assign s2_distance = s2_slot_known - s2_position_next;
+  // A forwarded slot takes its K from its allocation, which may also be the
+  // one that the request in stage 3 makes at this edge.
+  assign s2_distance       = s2_slot_known - s2_position_next;
+  assign s2_last_distance  = last_known - s2_position_next;
+  assign s2_older_distance = older_known - s2_position_next;
+  assign s2_ahead_distance = s3_known - s2_position_next;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -294,6 +311,10 @@ module txe_desc_cache #(
       s3_window_ok <= (s2_distance & ~s2_size_mask) == 16'd0;
       s3_filling   <= slot_filling[s2_slot];
       s3_spare     <= s2_slot == SPARE_SLOT;
+      s3_from_older      <= !s2_last_forward;
+      s3_ahead_window_ok <= (s2_ahead_distance & ~s2_size_mask) == 16'd0;
+      s3_last_window_ok  <= (s2_last_distance & ~s2_size_mask) == 16'd0;
+      s3_older_window_ok <= (s2_older_distance & ~s2_size_mask) == 16'd0;
       if (s2_last_forward) begin
         s3_hit       <= 1'b1;
         s3_slot      <= last_slot;
@@ -450,10 +471,12 @@ module txe_desc_cache #(
   logic       hit;
   logic [5:0] hit_slot;
   logic       hit_filling;
+  logic       window_ok;
   logic       read_hit;
   logic       allocate;
   logic       allocate_wanted;
   logic [5:0] allocate_slot;
+  logic       move_wanted;
   logic       touch;
   logic [1:0] status;
   logic [5:0] status_slot;
@@ -462,11 +485,15 @@ module txe_desc_cache #(
   assign hit_slot     = last_forward ? last_slot : s3_slot;
   assign hit          = last_forward || (s3_hit && !(last_valid && (last_slot == s3_slot)));
   assign hit_filling  = last_forward || s3_forwarded || s3_filling;
+  assign window_ok    = last_forward  ? s3_ahead_window_ok
+                      : !s3_forwarded ? s3_window_ok
+                      : s3_from_older ? s3_older_window_ok : s3_last_window_ok;
 
   always_comb begin
     read_hit        = 1'b0;
     allocate_wanted = 1'b0;
     allocate_slot   = hit_slot;
+    move_wanted     = 1'b0;
     touch           = 1'b0;
     status          = STATUS_RETRY;
     status_slot     = hit_slot;
@@ -486,16 +513,23 @@ module txe_desc_cache #(
         status_slot     = allocate_slot;
       end
     end else if (s3_valid) begin
-      if (hit && (hit_filling || s3_window_ok)) begin
+      if (hit && window_ok) begin
         touch = 1'b1;
-      end else if (hit && !s3_spare) begin
+      end else if (hit && !hit_filling && !s3_spare) begin
         // A later run beyond the slot's window reads the block again in
         // place, even while an earlier run pins it. The earlier run's
         // descriptors are unchanged, so it only waits for the new fill.
         allocate_wanted = 1'b1;
-      end else if (!hit && victim_free_found) begin
+      end else if ((!hit || hit_filling) && victim_free_found) begin
+        // A slot that is still filling is not read again in place, because
+        // beats of the older read could land after those of the new one.
+        // The block goes to a free slot instead and the slot that it hit
+        // is dropped, so the earlier run's lookups follow the new read.
         allocate_wanted = 1'b1;
         allocate_slot   = victim_free;
+        move_wanted     = hit;
+      end else if (hit && hit_filling) begin
+        touch = 1'b1;
       end
     end
   end
@@ -524,14 +558,29 @@ module txe_desc_cache #(
     end
   end
 
+  // Reads of dropped slots are discarded in the fetch unit
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      drop_valid <= 1'b0;
+    end else begin
+      drop_valid <= advance && allocate && move_wanted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_slot <= hit_slot;
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       last_slot   <= allocate_slot;
       last_queue  <= s3_queue;
       last_group  <= s3_group;
+      last_known  <= s3_known;
       older_slot  <= last_slot;
       older_queue <= last_queue;
       older_group <= last_group;
+      older_known <= last_known;
     end
   end
 
@@ -558,11 +607,13 @@ module txe_desc_cache #(
 
   logic [SLOTS-1:0] allocate_select;
   logic [SLOTS-1:0] touch_select;
+  logic [SLOTS-1:0] moved_select;
   logic [SLOTS-1:0] filled_select;
 
   txe_decoder #(.BITS (6)) u_allocate_decode (.index (allocate_slot), .enable (advance && allocate), .select (allocate_select));
   txe_decoder #(.BITS (6)) u_touch_decode    (.index (hit_slot),      .enable (advance && touch),    .select (touch_select));
-  txe_decoder #(.BITS (6)) u_filled_decode   (.index (fill_slot),     .enable (fill_valid && fill_last), .select (filled_select));
+  txe_decoder #(.BITS (6)) u_moved_decode    (.index (hit_slot),      .enable (advance && allocate && move_wanted), .select (moved_select));
+  txe_decoder #(.BITS (6)) u_filled_decode   (.index (fill_slot),     .enable ((fill_valid || fill_dropped) && fill_last), .select (filled_select));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -579,8 +630,9 @@ module txe_desc_cache #(
           if (touch_select[slot]) begin
             slot_walker[slot] <= 1'b0;
           end
-          if ((invalidate_pending && (slot_queue[slot] == invalidate_pending_queue)
-               && (slot_known[slot] == invalidate_pending_known))
+          if (moved_select[slot]
+              || (invalidate_pending && (slot_queue[slot] == invalidate_pending_queue)
+                  && (slot_known[slot] == invalidate_pending_known))
               || (queue_clear_valid && (slot_queue[slot] == queue_clear_queue))) begin
             slot_valid[slot] <= 1'b0;
           end

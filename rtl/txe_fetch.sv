@@ -92,7 +92,10 @@ module txe_fetch #(
   input  logic [5:0]   desc_job_slot,
   input  logic [10:0]  desc_job_group,
   input  logic [3:0]   desc_job_size_log2,
+  input  logic         desc_drop_valid,
+  input  logic [5:0]   desc_drop_slot,
   output logic         desc_fill_valid,
+  output logic         desc_fill_dropped,
   output logic [5:0]   desc_fill_slot,
   output logic [1:0]   desc_fill_beat,
   output logic         desc_fill_last,
@@ -717,6 +720,7 @@ module txe_fetch #(
   // ===========================================================================
 
   logic [TAGS-1:0]      tag_busy;
+  logic [TAGS-1:0]      tag_dropped;
   logic [TAGS-1:0]      tag_kind;
   logic [TAGS-1:0][8:0] tag_queue;
   logic [TAGS-1:0][5:0] tag_reference;
@@ -793,6 +797,7 @@ module txe_fetch #(
   logic       data_event;
   logic       data_fetch;
   logic       data_kind;
+  logic       data_dropped;
   logic [5:0] data_reference;
   logic [TAG_BITS-1:0] data_index;
 
@@ -814,19 +819,21 @@ module txe_fetch #(
   assign data_event     = data_valid && (data_tag[5:4] == 2'b11);
   assign data_fetch     = data_valid && (data_tag < 6'(TAGS)) && tag_busy[data_index];
   assign data_kind      = tag_kind[data_index];
+  assign data_dropped   = tag_dropped[data_index];
   assign data_reference = tag_reference[data_index];
 
   assign evt_rdata_valid = data_event;
   assign evt_rdata_tag   = data_tag;
   assign evt_rdata_value = beat_data[15:0];
 
-  assign desc_fill_valid  = data_fetch && (data_kind == KIND_DESC);
-  assign desc_fill_slot   = data_reference;
-  assign desc_fill_beat   = tag_beat[data_index];
-  assign desc_fill_last   = data_last;
-  assign avail_beat_valid = data_fetch && (data_kind == KIND_AVAIL);
-  assign avail_beat_read  = data_reference[2:0];
-  assign avail_beat_last  = data_last;
+  assign desc_fill_valid   = data_fetch && (data_kind == KIND_DESC) && !data_dropped;
+  assign desc_fill_dropped = data_fetch && (data_kind == KIND_DESC) && data_dropped;
+  assign desc_fill_slot    = data_reference;
+  assign desc_fill_beat    = tag_beat[data_index];
+  assign desc_fill_last    = data_last;
+  assign avail_beat_valid  = data_fetch && (data_kind == KIND_AVAIL);
+  assign avail_beat_read   = data_reference[2:0];
+  assign avail_beat_last   = data_last;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -837,6 +844,24 @@ module txe_fetch #(
           tag_busy[tag] <= 1'b1;
         end else if (data_fetch && data_last && (data_tag == 6'(tag))) begin
           tag_busy[tag] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A dropped slot has no other read in flight, so the slot compare finds
+  // at most its own tag. Beats of a read still waiting for a tag are
+  // written as usual into the invalid slot.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      tag_dropped <= '0;
+    end else begin
+      for (int tag = 0; tag < TAGS; tag++) begin
+        if (issue_fetch && (free_tag == 6'(tag))) begin
+          tag_dropped[tag] <= 1'b0;
+        end else if (desc_drop_valid && tag_busy[tag] && (tag_kind[tag] == KIND_DESC)
+                     && (tag_reference[tag] == desc_drop_slot)) begin
+          tag_dropped[tag] <= 1'b1;
         end
       end
     end

@@ -254,7 +254,10 @@ module txe_front #(
   logic [5:0]   desc_job_slot;
   logic [10:0]  desc_job_group;
   logic [3:0]   desc_job_size_log2;
+  logic         desc_drop_valid;
+  logic [5:0]   desc_drop_slot;
   logic         desc_fill_valid;
+  logic         desc_fill_dropped;
   logic [5:0]   desc_fill_slot;
   logic [1:0]   desc_fill_beat;
   logic         desc_fill_last;
@@ -350,7 +353,10 @@ module txe_front #(
     .desc_job_slot             (desc_job_slot),
     .desc_job_group            (desc_job_group),
     .desc_job_size_log2        (desc_job_size_log2),
+    .desc_drop_valid           (desc_drop_valid),
+    .desc_drop_slot            (desc_drop_slot),
     .desc_fill_valid           (desc_fill_valid),
+    .desc_fill_dropped         (desc_fill_dropped),
     .desc_fill_slot            (desc_fill_slot),
     .desc_fill_beat            (desc_fill_beat),
     .desc_fill_last            (desc_fill_last),
@@ -499,7 +505,10 @@ module txe_front #(
     .job_group         (desc_job_group),
     .job_size_log2     (desc_job_size_log2),
     .job_space         (desc_job_space),
+    .drop_valid        (desc_drop_valid),
+    .drop_slot         (desc_drop_slot),
     .fill_valid        (desc_fill_valid),
+    .fill_dropped      (desc_fill_dropped),
     .fill_slot         (desc_fill_slot),
     .fill_beat         (desc_fill_beat),
     .fill_last         (desc_fill_last),
