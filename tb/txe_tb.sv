@@ -2635,11 +2635,12 @@ module txe_tb;
   //
   // Only the host side is seen here, through the reads of the watched queue.
   // A block read after the first is a re-read, made before the doorbell by
-  // the head stage, which finds the filled slot outside its window, or after
-  // it by the walker. The lookup is taken to have found the slot filling when
-  // the block's last beat came after that of the held entries and the head
-  // stage read no block. The lookup follows the entries by about 15 cycles,
-  // so a later beat alone does not show it.
+  // the head stage or after it by the walker. The lookup is taken to have
+  // found the slot filling when the block's last beat came after that of the
+  // held entries and the head stage made no re-read once that beat was back.
+  // The lookup follows the entries by about 15 cycles, so a later beat alone
+  // does not show it. A re-read requested while the first read is still out
+  // comes from a lookup that found the slot filling.
   function automatic bit block_filling(int round, bit [15:0] held_position, longint doorbell, bit expected,
                                        output longint block_back, inout int early_rereads, inout int late_rereads);
     int     held_slot;
@@ -2666,7 +2667,9 @@ module txe_tb;
         if (watched_reads[i].requested < doorbell) begin
           rereads = {rereads, $sformatf(" %0d (doorbell -%0d)", watched_reads[i].requested,
                                         doorbell - watched_reads[i].requested)};
-          head_rereads++;
+          if (watched_reads[block].returned < 0 || watched_reads[i].requested >= watched_reads[block].returned) begin
+            head_rereads++;
+          end
           early_rereads++;
         end else begin
           rereads = {rereads, $sformatf(" %0d (doorbell +%0d)", watched_reads[i].requested,
@@ -2683,7 +2686,7 @@ module txe_tb;
              round, doorbell, (block >= 0) ? watched_reads[block].requested : -1, block_back, entries_back,
              state, (rereads == "") ? " none" : rereads);
     if (expected && !filling) begin
-      fail($sformatf("hold round %0d: block of queue %0d back at %0d, held entries at %0d, %0d block reads by the head stage after the first, so the held lookup did not find it filling",
+      fail($sformatf("hold round %0d: block of queue %0d back at %0d, held entries at %0d, %0d block reads by the head stage after that, so the held lookup did not find it filling",
                      round, watched_queue, block_back, entries_back, head_rereads));
     end
     return filling;
