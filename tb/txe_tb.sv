@@ -2640,7 +2640,8 @@ module txe_tb;
   // held entries and the head stage made no re-read once that beat was back.
   // The lookup follows the entries by about 15 cycles, so a later beat alone
   // does not show it. A re-read requested while the first read is still out
-  // comes from a lookup that found the slot filling.
+  // comes from a lookup that found the slot filling. The first read can still
+  // be out here, after the held run's command, and its back cycle is then -1.
   function automatic bit block_filling(int round, bit [15:0] held_position, longint doorbell, bit expected,
                                        output longint block_back, inout int early_rereads, inout int late_rereads);
     int     held_slot;
@@ -2667,7 +2668,7 @@ module txe_tb;
         if (watched_reads[i].requested < doorbell) begin
           rereads = {rereads, $sformatf(" %0d (doorbell -%0d)", watched_reads[i].requested,
                                         doorbell - watched_reads[i].requested)};
-          if (watched_reads[block].returned < 0 || watched_reads[i].requested >= watched_reads[block].returned) begin
+          if (watched_reads[block].returned >= 0 && watched_reads[i].requested >= watched_reads[block].returned) begin
             head_rereads++;
           end
           early_rereads++;
@@ -2680,7 +2681,7 @@ module txe_tb;
     end
 
     block_back = (block >= 0) ? watched_reads[block].returned : -1;
-    filling    = block >= 0 && entries_back >= 0 && block_back > entries_back && head_rereads == 0;
+    filling    = block >= 0 && entries_back >= 0 && (block_back < 0 || block_back > entries_back) && head_rereads == 0;
     state      = filling ? "yes" : "no";
     $display("hold round %0d: doorbell %0d, block read %0d back %0d, held entries back %0d, block filling at the held lookup %s, re-reads%s",
              round, doorbell, (block >= 0) ? watched_reads[block].requested : -1, block_back, entries_back,
