@@ -835,33 +835,26 @@ module txe_fetch #(
   assign avail_beat_read   = data_reference[2:0];
   assign avail_beat_last   = data_last;
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      tag_busy <= '0;
-    end else begin
-      for (int tag = 0; tag < TAGS; tag++) begin
-        if (issue_fetch && (free_tag == 6'(tag))) begin
-          tag_busy[tag] <= 1'b1;
-        end else if (data_fetch && data_last && (data_tag == 6'(tag))) begin
-          tag_busy[tag] <= 1'b0;
-        end
-      end
-    end
-  end
-
   // A dropped slot has no other read in flight, so the slot compare finds
   // at most its own tag. Beats of a read still waiting for a tag are
   // written as usual into the invalid slot.
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      tag_busy    <= '0;
       tag_dropped <= '0;
     end else begin
       for (int tag = 0; tag < TAGS; tag++) begin
         if (issue_fetch && (free_tag == 6'(tag))) begin
+          tag_busy[tag]    <= 1'b1;
           tag_dropped[tag] <= 1'b0;
-        end else if (desc_drop_valid && tag_busy[tag] && (tag_kind[tag] == KIND_DESC)
-                     && (tag_reference[tag] == desc_drop_slot)) begin
-          tag_dropped[tag] <= 1'b1;
+        end else begin
+          if (data_fetch && data_last && (data_tag == 6'(tag))) begin
+            tag_busy[tag] <= 1'b0;
+          end
+          if (desc_drop_valid && tag_busy[tag] && (tag_kind[tag] == KIND_DESC)
+              && (tag_reference[tag] == desc_drop_slot)) begin
+            tag_dropped[tag] <= 1'b1;
+          end
         end
       end
     end
