@@ -10,15 +10,17 @@ TXE is a flat hard block of the network-emulation tile in ASAP7. It runs its cor
 behaviour at the ports is specified in the TXE Interface document, and the sizes and budgets come
 from the TXE Specification.
 
-The block is not signed off (section 11). The present RTL (b4a7210) is laid out as E32, pass 11,
-built by ``make gds`` from an empty build folder, routed with no router marker, repaired after
-routing and closed by threshold-voltage swaps (``runs/storm_and_slots.rst``, section 7). Its
-hand-off views were written by ``make handoff`` at 5de41a0 (run H3). The figures of sections 2
-to 10 are those of E30, pass 10, on the RTL of 0c62026, whose views ``make handoff`` wrote
-within ``make signoff`` of run F8 at 3ce18cc, unless E32 is named. Each figure names the run
-that gave it. On E32 the latest ``clk`` sink arrives at 373.0 ps at SS with 5% OCV, the skew over
-flops and macros is 84.0 ps, and the model check misses on ``pass_in[43]`` (section 11).
-Timing figures rest on the typical-only views of the SRAMs and are estimates.
+The block is not signed off (section 11). The present RTL (29a7d14) has not been laid out. Its
+ports and timing budgets equal those of the RTL of b4a7210, which lacks only the move of a
+descriptor block out of a filling slot and is laid out as E32, pass 11, built by ``make gds`` from
+an empty build folder, routed with no router marker, repaired after routing and closed by
+threshold-voltage swaps (``runs/storm_and_slots.rst``, section 7). Its hand-off views were written
+by ``make handoff`` at 5de41a0 (run H3). The figures of sections 2 to 10 are those of E30, pass 10,
+on the RTL of 0c62026, whose views ``make handoff`` wrote within ``make signoff`` of run F8 at
+3ce18cc, unless E32 is named. Each figure names the run that gave it. On E32 the latest ``clk``
+sink arrives at 373.0 ps at SS with 5% OCV, the skew over flops and macros is 84.0 ps, and the
+model check misses on ``pass_in[43]`` (section 11). Timing figures rest on the typical-only views
+of the SRAMs and are estimates.
 
 The views are listed in the table below. ``make handoff`` writes them into ``build/handoff/``,
 and ``make clock-report`` adds the clock report there.

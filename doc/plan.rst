@@ -71,9 +71,8 @@ serves 16 packets, and a host read latency of 750 ns x READS_IN_FLIGHT / 32.
 
 The engine does not reach the target, which is an open miss. The table below gives the rate
 that ``make rate`` measures over seeds 1 to 8 at the three accepted tag counts, with the host
-read latency scaled as section 2.2 gives (``runs/storm_and_slots.rst`` at b4a7210, and the same
-figures with the moved blocks of section 4.3 except the workload row). The run ``rate``
-sends from 16 queues of 1,024 entries with the driver 128 to 256 entries ahead, and takes the
+read latency scaled as section 2.2 gives (``runs/storm_and_slots.rst``, section 8, at
+29a7d14). The run ``rate`` sends from 16 queues of 1,024 entries with the driver 128 to 256 entries ahead, and takes the
 figure over 30,000 packets after 6,000 of warm-up. The short workload run of the bench, 16 queues
 of 512 entries with a window of about 1,750 packets, is given at 32 tags. Its seeds 7 and 8
 exceed the run's own limit of 1.90 and fail.
@@ -95,12 +94,13 @@ showed the head stage once waiting about 540 cycles for avail entries that were 
 the walker, whose runs had drained meanwhile, then waiting a whole read latency for a descriptor
 slot (``runs/rate_avail.rst``).
 
-Over seeds 9 to 40 the run ``rate`` gives 1.632 to 1.687 at 32 tags, and 1.918 to 1.966 at 48
-tags on 31 seeds. Seed 13 at 48 tags fails, because element writes wait behind an avail_event
-write whose read-back finds no free tag (section 4.6). In seeds 7 and 8 of the short run,
-head-stage re-reads and moves of blocks that earlier runs still use (section 4.3) stall the
-walker in the warm-up. Seed 8 gave 1.622 before blocks were moved out of filling slots, and its
-whole run now takes 21,586 cycles instead of 23,590.
+Over seeds 9 to 40 the run ``rate`` at b4a7210 gives 1.632 to 1.687 at 32 tags, and 1.918 to
+1.966 at 48 tags on 31 seeds. Seed 13 at 48 tags fails, because element writes wait behind an
+avail_event write whose read-back finds no free tag (section 4.6). In seed 7 of the short run,
+head-stage re-reads of blocks that earlier runs still use (section 4.3) stall the walker in the
+warm-up. In seed 8, earlier runs wait for the new read of blocks moved out of filling slots
+(section 4.3). It gave 1.622 before the move, and its whole run now takes 21,586 cycles instead
+of 23,590.
 
 2.2 Reads in Flight
 -------------------

@@ -267,8 +267,8 @@ the run before the reads ahead were added.
 
 ``make model`` at commit 1d8488b ran the three models and all 13 broken variants in 6 min 37 s,
 beside a placement run on 8 threads, and the message model reached 9,191,571 states. With the
-dropped slots of sections 2.1 and 4.1, ``make model`` ran them in 8 min 17 s beside a sign-off
-run. Each model reached the states and rules of the table below, and each variant failed its
+dropped slots of sections 2.1 and 4.1, ``make model`` at a12a96b ran them in 8 min 17 s beside
+a sign-off run. Each model reached the states and rules of the table below, and each variant failed its
 property. The dropped slots more than double the states of the message model, which gives
 9,191,571 again when a copy never drops a slot. Its 196 s leave about 100 s of the limit of
 300 s.

@@ -138,7 +138,8 @@ tags, 1.918 to 1.966 on 31 seeds, while seed 13 fails (section 5). The signoff b
   arbiters gave the completion unit fewer turns.
 * A head-stage lookup that hits a slot still filling is taken as a hit without its window. A
   held run whose heads share a block with a read still in flight therefore finds the block only
-  after its doorbell. This was found by reading the RTL and was not run.
+  after its doorbell. This was found by reading the RTL, and section 8 gives the run that shows
+  it and its mend.
 * The bench's ``workload`` run built at 48 tags fails its limit of 1.90 with 5.1 to 9.9 cycles a
   packet, on the RTL of 04e37c3 with and without the epoch mend. It was not looked into.
 
@@ -237,3 +238,69 @@ lines are below.
 
 The flow took 3 h 56 min on this machine, the stop in the leaf step left out. Its GDS is the
 source of ``route.png``.
+
+8. Held Run with Its Block Still Filling
+----------------------------------------
+
+The mend of section 2 covers a held run whose shared block has already been filled. When the
+first run's block read is still in flight at the held run's head-stage lookup, the lookup hit a
+filling slot, which counted as a hit whatever its window gave, and K_slot stayed that of the
+first run's claim. After the fill the walker's lookup for the held run failed the window, the
+block was read again only after the releasing doorbell, and the first held command came 33 or 34
+cycles after it.
+
+Run ``readback`` now adds twelve rounds to the shared ones in which the host answers the first
+run's block read 100 cycles late (``+fill_delay`` sets the delay). The bench sees only the
+ports, so it takes the held lookup to have found the block filling when the block's last beat
+came after that of the held entries and the head stage made no block read after that beat, and
+it fails a round in which the case is not reached. On the RTL of 596d2e9 all twelve rounds miss
+the 12-cycle limit with 33 cycles, and the lookup found the block filling in 12 of 12. With the
+delay at 0 the same rounds give 11 cycles. The same rounds, run first as a separate test on that
+RTL, missed with 34, 34 and 33 cycles over seeds 2 to 4, in every round at delays of 30, 40, 60
+and 100, and in 2 of 12 rounds at 25.
+
+A filling slot is not read again in place, because the beats of two reads of one slot interleave
+and the older read could overwrite or end the newer one. A head-stage lookup outside the window
+of a filling slot (commit a12a96b) now reads the block into a free slot, with K_slot from its
+own claim, and invalidates the slot that it hit. The earlier run's lookups follow the block to
+the new slot, whose window covers them. One cycle later the cache reports the old slot to the
+fetch unit, which discards the remaining beats of its read, and the old slot stays filling, so
+it is not taken, until that read ends. A forwarded hit, on a slot allocated by one of the three
+lookups ahead, now takes its window from that allocation's K. With no free slot the lookup counts
+as a hit as before. The specification states the rule in section 4.3, and 29a7d14 only joins
+the fetch tag's busy and dropped bits in one register block.
+
+The results are given in the table below. The rounds of section 2 give 11 cycles on both RTLs.
+
+=============================== ============================= =================================
+check                           RTL of 596d2e9                RTL of 29a7d14
+=============================== ============================= =================================
+late-block rounds, seed 1       12 of 12 over, 33 cycles      0 over, at most 11 cycles
+lookup found the block filling  12 of 12                      12 of 12
+block read again before the     0 of 12                       12 of 12
+doorbell
+run ``workload``, seed 8        1.622                         1.946 (fails its limit of 1.90)
+=============================== ============================= =================================
+
+The move costs the earlier run the latency of the new read where it would have used its own
+read. In seed 8 of the short ``workload`` run of ``make rate`` the earlier runs of four queues
+wait for such reads, which gives 1.946 cycles a packet against 1.622 and fails the run's limit of
+1.90, although the whole run takes 21,586 cycles instead of 23,590. Every other figure of
+``make rate`` at 29a7d14 equals that at b4a7210, except seed 2 of ``workload`` (1.570 against
+1.569).
+
+The checks below were run on the present RTL.
+
+* ``signoff run signoff/txe.toml --only lock,design,bench`` at 29a7d14 passes 16 of 16 items,
+  and the same bench on the RTL of 596d2e9 fails run ``readback`` in the twelve late-block rounds
+  alone.
+* ``--only lock,design,bench,coverage,mutants`` at 29a7d14 passes all five, with 27 of 30 mutants
+  caught and 18 of 20 in control. The survivors are 11, 21 and 27, and 91 and 97 in control.
+  Mutant 11 clears bit 0 of the known index that the walker takes from the walk FIFO, and it is
+  new in this draw. 21 and 27 are the changes numbered 21 and 29 at b4a7210.
+* ``make rate`` at 29a7d14 (2 min 44 s on four jobs): seeds 7 and 8 of ``workload`` fail their
+  limit, as given above.
+* ``make model`` at a12a96b, whose message and slot models take the moved blocks, passes all
+  three models, and all 13 broken variants fail (8 min 17 s).
+* The present RTL has not been laid out, and no sign-off run has been made on it.
+

@@ -12,22 +12,26 @@ ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
 ## 1. Status
 
-The block is **not signed off**. The present RTL (b4a7210) mends three faults of the RTL of
-04e37c3 (`runs/storm_and_slots.rst`):
+The block is **not signed off**, and the present RTL (29a7d14) has not been laid out. It mends
+four faults of the RTL of 04e37c3 (`runs/storm_and_slots.rst`):
 - the completion port of the run state and of the queue context was shut out while the front
   port stayed valid, so a doorbell in every cycle stopped retirement, event tests and the answer
   to a disable;
 - a held run whose heads shared a descriptor block with the run claimed before the read-back found
   the block only after its doorbell, 33 cycles before its first command;
+- the same happened when that run's block read was still in flight at the held run's lookup,
+  which now moves the block to a free slot (section 8 there);
 - a descriptor slot counted as pinned again when its epoch number came round, which at 48 tags
   left one descriptor read in flight for thousands of cycles.
 
-Runs `event` and `readback` of the testbench check the first two and fail on the RTL of 04e37c3,
-and `make rate` measures the third. Pass 11 lays out the present RTL: `make gds` from an empty
-build folder at 8197c19 and, from the leaf step on, at 5de41a0, which widened the bound of the
-leaf step's check of the tree's timing (3 h 56 min). It gives placement P20, tree C20, global
-route G21, detailed route R21 with no marker, the leaf step L21, the repair E31 with a new route
-of the whole block, and the threshold-voltage step E32 (`runs/storm_and_slots.rst`, section 7).
+Runs `event` and `readback` of the testbench check the first three and fail on the RTL of
+04e37c3, and `readback` fails on the RTL of b4a7210 in its rounds with a late block read. `make
+rate` measures the fourth. Pass 11 lays out the RTL of b4a7210, which lacks the third mend:
+`make gds` from an empty build folder at 8197c19 and, from the leaf step on, at 5de41a0, which
+widened the bound of the leaf step's check of the tree's timing (3 h 56 min). It gives placement
+P20, tree C20, global route G21, detailed route R21 with no marker, the leaf step L21, the repair
+E31 with a new route of the whole block, and the threshold-voltage step E32
+(`runs/storm_and_slots.rst`, section 7). The layout figures below are those of E32.
 Clock insertion and skew are read with the constraints' 5% OCV, as the specification states them.
 Timing figures rest on the typical-only SRAM views with a 10% derate and are estimates.
 
@@ -54,10 +58,12 @@ The items below stay open:
   its only load, a hold buffer that the global-route stage's legalization moved away from the pin,
   and the model takes the net as a lumped load. Holding such buffers at their pins needs a new
   layout from the tree stage.
+- The present RTL (29a7d14) has no layout and no sign-off run. Its bench, coverage and mutants
+  pass (`runs/storm_and_slots.rst`, section 8).
 - Setup after placement: P20 reads -59.8 ps against the limit of -56 ps.
 - The sustained rate misses 1.5 cycles a packet at every tag count, and the rate with one packet
-  a grant misses 2 (section 2, `runs/rate_tags.rst`). Seed 7 of the bench's short workload run
-  exceeds that run's own limit of 1.90.
+  a grant misses 2 (section 2, `runs/rate_tags.rst`). Seeds 7 and 8 of the bench's short
+  workload run exceed that run's own limit of 1.90.
 - Starting utilization is 56.06% against 54 +/- 1 in the outline held since RTL freeze.
 - The weaknesses found (`runs/storm_and_slots.rst`, section 5, and `runs/design_fixes.rst`,
   section 6):
@@ -67,9 +73,11 @@ The items below stay open:
   - element writes wait behind an avail_event write whose read-back finds no free tag, and in
     seed 13 of run `rate` at 48 tags the completion queue fills and tags are given again before
     their used elements are written, which the bench rejects;
-  - a head-stage lookup that finds its block still filling takes it without its window, so a
-    held run whose block read is still in flight finds the block after its doorbell (found by
-    reading the RTL, not run);
+  - a block moved out of a filling slot makes the earlier run that used it wait for the new
+    read, and in seed 8 of the short workload run this gives 1.946 cycles a packet against 1.622
+    before the move;
+  - the bench has no check that fails when the walker takes bit 0 of its runs' known index as 0
+    (mutant 11 of the draw at 29a7d14);
   - the clearing of kept group-stage bits has no check that fails without it.
 
 No ECO script or patch of an earlier layout is kept: every layout step of the tree is part of
@@ -83,20 +91,22 @@ and scripts of each run.
 ## 2. Targets and Results
 
 The table below gives each target of the specification against the latest measured figure, with
-the run that measured it. Runs are listed in `runs/runs.rst` with their commits. P20 to E32 are
-pass 11 on the present RTL (b4a7210), with the sign-off run F11 at 596d2e9 (`runs/signoff_f11.rst`),
-the partial runs F9 and F10 and the hand-off H3 and own steps at 5de41a0 (`runs/signoff_f9.rst`). P19 to E30 are pass 10 on the RTL of 0c62026 and F8 is its
-sign-off run, and F7, E28 and every earlier run hold older RTL. Timing figures rest on the typical-only SRAM views
-with a 10% derate and are estimates.
+the run that measured it. Runs are listed in `runs/runs.rst` with their commits. Figures of the
+bench and of `make rate` at 29a7d14 hold the present RTL. P20 to E32 are pass 11 on the RTL of
+b4a7210, with the sign-off run F11 at 596d2e9 (`runs/signoff_f11.rst`), the partial runs F9 and
+F10 and the hand-off H3 and own steps at 5de41a0 (`runs/signoff_f9.rst`). P19 to E30 are pass
+10 on the RTL of 0c62026 and F8 is its sign-off run, and F7, E28 and every earlier run hold
+older RTL. Timing figures rest on the typical-only SRAM views with a 10% derate and are
+estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items); on the RTL of 04e37c3 runs event and readback fail on the checks of the doorbell storm and the shared descriptor block | `signoff run --only lock,design,bench` at b4a7210; the same with the RTL of 04e37c3 (`runs/storm_and_slots.rst`) |
-| line and branch coverage | 90% | passes | `make test` at 8197c19 (the RTL of E32); run F8 |
-| mutants | 26 of 30, 14 of 20 in control | passes, 28 of 30 and 18 of 20; survivors 21, 29, 91 and 97, the same four changes as 21, 29, 90 and 97 of the draw on the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1) | `signoff run --only lock,design,bench,coverage,mutants` at b4a7210 (`runs/storm_and_slots.rst`) |
-| sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | miss, over seeds 1 to 8: 1.578 to 1.610 at 16 tags, 1.650 to 1.675 at 32, 1.932 to 1.957 at 48 (run rate); over seeds 9 to 40, 1.632 to 1.687 at 32 and 1.918 to 1.966 at 48, where seed 13 fails; 1.569 to 2.025 at 32 in the bench's short run, whose seed 7 fails its limit of 1.90, and 1.836 with the bench's seed | `make rate` at b4a7210 (`runs/storm_and_slots.rst`); bench run workload |
-| rate with one packet a grant | 2 cycles a packet (specification) | miss: 14.102, 14.114 and 14.125 at 16, 32 and 48 tags on every seed (run rate_single); 12.557 to 13.679 at 32 in the bench's short run, 12.557 with its seed; the run storage bounds it near 6.7 (specification section 2.4) | `make rate` at b4a7210 (`runs/storm_and_slots.rst`); bench run single |
-| doorbell to command on a held queue | at most 12 cycles | 11 cycles; at most 11 cycles in the 20 read-back rounds of run readback, 12 of them with the held heads in the descriptor block of the run before | bench run latency at 7ffb6bb; bench run readback at b4a7210 (`runs/storm_and_slots.rst`) |
+| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items); run readback fails in its twelve rounds with a late block read on the RTL of b4a7210, and runs event and readback fail on the RTL of 04e37c3 on the checks of the doorbell storm and the shared descriptor block | `signoff run --only lock,design,bench` at 29a7d14, and with the RTL of b4a7210 (`runs/storm_and_slots.rst`, section 8); the same with the RTL of 04e37c3 |
+| line and branch coverage | 90% | passes | `signoff run --only lock,design,bench,coverage,mutants` at 29a7d14; run F11 (the RTL of E32) |
+| mutants | 26 of 30, 14 of 20 in control | passes, 27 of 30 and 18 of 20; survivors 11, 21, 27, 91 and 97, of which 21, 27, 91 and 97 are the changes of the draws since the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1) and 11 clears bit 0 of the walker's known index; 28 of 30 at b4a7210 | `signoff run --only lock,design,bench,coverage,mutants` at 29a7d14 (`runs/storm_and_slots.rst`, section 8); run F11 (b4a7210) |
+| sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | miss, over seeds 1 to 8: 1.578 to 1.610 at 16 tags, 1.650 to 1.675 at 32, 1.932 to 1.957 at 48 (run rate); at b4a7210 over seeds 9 to 40, 1.632 to 1.687 at 32 and 1.918 to 1.966 at 48, where seed 13 fails; 1.570 to 2.025 at 32 in the bench's short run, whose seeds 7 and 8 fail its limit of 1.90, and 1.836 with the bench's seed | `make rate` at 29a7d14 (`runs/storm_and_slots.rst`, section 8) and at b4a7210; bench run workload |
+| rate with one packet a grant | 2 cycles a packet (specification) | miss: 14.102, 14.114 and 14.125 at 16, 32 and 48 tags on every seed (run rate_single); 12.557 to 13.679 at 32 in the bench's short run, 12.557 with its seed; the run storage bounds it near 6.7 (specification section 2.4) | `make rate` at 29a7d14; bench run single |
+| doorbell to command on a held queue | at most 12 cycles | 11 cycles; at most 11 cycles in the 32 read-back rounds of run readback, 12 with the held heads in the descriptor block of the run before and 12 more with that block read 100 cycles late | bench run latency at 7ffb6bb; bench run readback at 29a7d14 (`runs/storm_and_slots.rst`, section 8) |
 | cells (plan) | about 52,000 | 141,026 standard cells after placement, 29,965 flip-flops (far over) | run P20 (pass 11 placement) |
 | starting utilization | 54% | 56.06% in the outline held since freeze (pending); 56.12% on the global placement of P19; 55.88% on the RTL before the mends | floorplan targets of run F8; `make floorplan-check` on P19; run F7 |
 | outline aspect | die at 1.6:1 | 323.136 x 201.960 um die; the targets read 1.6131 from the core | floorplan of 54c56b1 at 5ec80cb; run F8 |
