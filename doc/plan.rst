@@ -1174,7 +1174,11 @@ setup            enable after reset with random memory contents, disable and re-
                  side stalls; the queue is silent after each OK response, and every other
                  queue's packets carry their published descriptors
 sizes            ring sizes 1, 2, 256 and 32768, index wrap at 65536
-chains           long chains across slots, descriptor numbering, last flag
+chains           long chains across slots, descriptor numbering, last flag, then three
+                 rounds over 48 queues behind a stopped east side, in which the last
+                 packet of each claim chains into a block that only the walker reads,
+                 each packet sent within 200 cycles a queue once the east side takes
+                 commands again
 backpressure     back-pressure and stalls on every interface at once
 reset            each reset alone in mid-traffic and in each cycle of a ring transfer, both
                  together, at the minimum lengths, with an access in the first cycle after

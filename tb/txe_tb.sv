@@ -1281,9 +1281,82 @@ module txe_tb;
     void'(publish_batch(big, 1));
     active_queues.push_back(big);
 
+    // The queues of the rounds below are set up while this traffic drains
     publish_pct = 30;
     start_traffic();
-    bench::wait_drained(200000, "chains");
+    fork
+      bench::wait_drained(200000, "chains");
+      setup_beyond_queues();
+    join
+
+    chains_beyond_head_block();
+  endtask
+
+  // Each round gives every queue one packet, the last that its claim takes,
+  // with its head in block 0 and its second descriptor in block 1, which no
+  // head uses. The walker therefore reads block 1 itself, and the packet
+  // stands at K_slot - 1 of that slot. The east side stops while the round
+  // is claimed, so that the runs queue up for the walker. Every round writes
+  // descriptors 0 and 16 again with new buffers, and K is 1, 2 and 3.
+  localparam int BEYOND_QUEUES = 48;
+  localparam int BEYOND_ROUNDS = 3;
+  localparam int BEYOND_STOP   = 600;
+
+  int beyond_queues[$];
+
+  task automatic setup_beyond_queues();
+    int q;
+    for (int i = 0; i < BEYOND_QUEUES; i++) begin
+      q = spread_queue(i + 140);
+      bench::setup_queue(q, 32, ALLOC_IN_ORDER, USED_EVENT_EVERY);
+      beyond_queues.push_back(q);
+      active_queues.push_back(q);
+    end
+  endtask
+
+  task automatic chains_beyond_head_block();
+    int     descs[$];
+    int     q;
+    int     ready_pct;
+    int     limit;
+    int     waiting;
+    longint reopened;
+
+    ready_pct = knobs.cmd_ready_pct;
+    for (int round = 0; round < BEYOND_ROUNDS; round++) begin
+      knobs.cmd_ready_pct = 0;
+      foreach (beyond_queues[i]) begin
+        descs = '{0, 16};
+        publish_packet(beyond_queues[i], 0, descs);
+        void'(publish_batch(beyond_queues[i], 1));
+      end
+      bench::wait_cycles(BEYOND_STOP);
+      knobs.cmd_ready_pct = ready_pct;
+
+      // The walker's own reads are served one at a time for the oldest
+      // packet, about 40 cycles each at this read latency. The bound allows
+      // five times that.
+      reopened = cycle;
+      limit    = BEYOND_QUEUES * 200;
+      do begin
+        @(posedge clk);
+        waiting = 0;
+        foreach (beyond_queues[i]) begin
+          if (queues[beyond_queues[i]].cmd_pos != queues[beyond_queues[i]].avail_idx) begin
+            waiting++;
+          end
+        end
+      end while (waiting > 0 && cycle - reopened <= limit);
+      $display("chains beyond the head block: round %0d sent in %0d cycles", round, cycle - reopened);
+      foreach (beyond_queues[i]) begin
+        q = beyond_queues[i];
+        if (queues[q].cmd_pos != queues[q].avail_idx) begin
+          fail($sformatf("queue %0d: packet at %0d, the last of its claim, not sent within %0d cycles of the east side taking commands",
+                         q, queues[q].cmd_pos, limit));
+        end
+      end
+      bench::wait_drained(20000, "chains beyond the head block");
+    end
   endtask
 
   // ===========================================================================
@@ -3021,8 +3094,9 @@ module txe_tb;
   longint watchdog_cycles;
 
   // The wrap in run sizes needs about 140,000 cycles, run setup with its
-  // disables about 70,000 and run event with its doorbell storm about 66,000,
-  // every other run of the signoff bench less than 50,000.
+  // disables about 70,000, run event with its doorbell storm about 66,000 and
+  // run chains about 58,000, every other run of the signoff bench less than
+  // 50,000.
   initial begin
     string test;
     watchdog_cycles = 100000;
