@@ -296,8 +296,17 @@ The checks below were run on the present RTL.
   alone.
 * ``--only lock,design,bench,coverage,mutants`` at 29a7d14 passes all five, with 27 of 30 mutants
   caught and 18 of 20 in control. The survivors are 11, 21 and 27, and 91 and 97 in control.
-  Mutant 11 clears bit 0 of the known index that the walker takes from the walk FIFO, and it is
-  new in this draw. 21 and 27 are the changes numbered 21 and 29 at b4a7210.
+  Mutant 11 clears bit 0 of the known index that the walker takes from one entry of the walk
+  FIFO, and it is new in this draw. 21 and 27 are the changes numbered 21 and 29 at b4a7210.
+* Mutant 11 hangs the walker when a walker miss reads the block of the last packet of a claim
+  whose K is odd: the slot gets K - 1, the window fails and the walker reads the block again
+  without end. Run ``chains`` at 5650a3d ends with three rounds of 48 queues whose packets chain
+  into a block that only the walker reads, with K of 1, 2 and 3 and the east side stopped while
+  the runs are claimed, and each packet must be sent within 200 cycles a queue. A copy of the RTL
+  with the mutant in any one of the 31 entries fails the run, and the RTL of 29a7d14 passes it
+  over seeds 1 to 9. ``--only lock,design,bench,coverage,mutants`` at 5650a3d passes all five
+  with 28 of 30 caught (11 by run ``chains``) and 18 of 20 in control, survivors 21, 27, 91 and
+  97 (11 min 17 s).
 * ``make rate`` at 29a7d14 (2 min 44 s on four jobs): seeds 7 and 8 of ``workload`` fail their
   limit, as given above.
 * ``make model`` at a12a96b, whose message and slot models take the moved blocks, passes all

@@ -76,8 +76,6 @@ The items below stay open:
   - a block moved out of a filling slot makes the earlier run that used it wait for the new
     read, and in seed 8 of the short workload run this gives 1.946 cycles a packet against 1.622
     before the move;
-  - the bench has no check that fails when the walker takes bit 0 of its runs' known index as 0
-    (mutant 11 of the draw at 29a7d14);
   - the clearing of kept group-stage bits has no check that fails without it.
 
 No ECO script or patch of an earlier layout is kept: every layout step of the tree is part of
@@ -103,7 +101,7 @@ estimates.
 |---|---|---|---|
 | testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items); run readback fails in its twelve rounds with a late block read on the RTL of b4a7210, and runs event and readback fail on the RTL of 04e37c3 on the checks of the doorbell storm and the shared descriptor block | `signoff run --only lock,design,bench` at 29a7d14, and with the RTL of b4a7210 (`runs/storm_and_slots.rst`, section 8); the same with the RTL of 04e37c3 |
 | line and branch coverage | 90% | passes | `signoff run --only lock,design,bench,coverage,mutants` at 29a7d14; run F11 (the RTL of E32) |
-| mutants | 26 of 30, 14 of 20 in control | passes, 27 of 30 and 18 of 20; survivors 11, 21, 27, 91 and 97, of which 21, 27, 91 and 97 are the changes of the draws since the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1) and 11 clears bit 0 of the walker's known index; 28 of 30 at b4a7210 | `signoff run --only lock,design,bench,coverage,mutants` at 29a7d14 (`runs/storm_and_slots.rst`, section 8); run F11 (b4a7210) |
+| mutants | 26 of 30, 14 of 20 in control | passes, 28 of 30 and 18 of 20; survivors 21, 27, 91 and 97, the changes of the draws since the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1); mutant 11 of this draw, which clears bit 0 of the walker's known index in one walk FIFO entry, is caught by run chains since 5650a3d | `signoff run --only lock,design,bench,coverage,mutants` at 5650a3d, with the RTL of 29a7d14 (`runs/storm_and_slots.rst`, section 8); run F11 (b4a7210) |
 | sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | miss, over seeds 1 to 8: 1.578 to 1.610 at 16 tags, 1.650 to 1.675 at 32, 1.932 to 1.957 at 48 (run rate); at b4a7210 over seeds 9 to 40, 1.632 to 1.687 at 32 and 1.918 to 1.966 at 48, where seed 13 fails; 1.570 to 2.025 at 32 in the bench's short run, whose seeds 7 and 8 fail its limit of 1.90, and 1.836 with the bench's seed | `make rate` at 29a7d14 (`runs/storm_and_slots.rst`, section 8) and at b4a7210; bench run workload |
 | rate with one packet a grant | 2 cycles a packet (specification) | miss: 14.102, 14.114 and 14.125 at 16, 32 and 48 tags on every seed (run rate_single); 12.557 to 13.679 at 32 in the bench's short run, 12.557 with its seed; the run storage bounds it near 6.7 (specification section 2.4) | `make rate` at 29a7d14; bench run single |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles; at most 11 cycles in the 32 read-back rounds of run readback, 12 with the held heads in the descriptor block of the run before and 12 more with that block read 100 cycles late | bench run latency at 7ffb6bb; bench run readback at 29a7d14 (`runs/storm_and_slots.rst`, section 8) |
