@@ -133,6 +133,9 @@ H3  E32, make handoff at 5de41a0   hand-off
 F9  E32, --only 22 checks          sign-off  +7.7 ps   0.0 ns    +6.1 ps           pass
 F10 E32, --only gatesim            sign-off
 F11 E32, make signoff at 596d2e9   sign-off  +7.7 ps   0.0 ns    +6.1 ps           pass
+P21 29a7d14, fresh clone, make gds detailed  -102.3 ps -5.077 ns -8.8 ps          not run 37,019 (59%) 141,443
+C21 P21, tree and repair           cts       +5.1 ps   0.0 ns    +11.7 ps          not run
+G22 C21, repair                    grt       +19.3 ps  0.0 ns    +8.0 ps  0        not run
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -230,7 +233,9 @@ is ``make handoff`` and ``make clock-report`` on E32 at 5de41a0 within the own s
 ``--only`` and 22 checks, without slack, goals and record, and F10 the gate-level check alone;
 F9's setup and hold are the worst slacks of its timing sessions' reports (``signoff_f9.rst``).
 F11 is ``make signoff CORES=12 SIGNOFF_FLAGS=--record`` at 596d2e9 on E32, whose verdict is
-SIGNOFF OPEN on the rate alone (``signoff_f11.rst``).
+SIGNOFF OPEN on the rate alone (``signoff_f11.rst``). P21, C21 and G22 are pass 12, ``make gds``
+at 29a7d14, the present RTL, in a fresh clone with an empty build folder
+(``storm_and_slots.rst``, section 9).
 F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing

@@ -313,3 +313,30 @@ The checks below were run on the present RTL.
   three models, and all 13 broken variants fail (8 min 17 s).
 * The present RTL has not been laid out, and no sign-off run has been made on it.
 
+
+9. Pass 12
+----------
+
+Pass 12 lays out the present RTL (29a7d14) with ``make gds`` in a fresh clone with an empty build
+folder, from 04:41, with the thread counts of ``mk/flow.mk``. No flow script changed after pass
+11. The stages are given in the table below, with the flow's own reports.
+
+====== ========= ========= ========= ======== ======== ============================================
+run    stage     setup WNS setup TNS hold WNS overflow notes
+====== ========= ========= ========= ======== ======== ============================================
+P21    placement -102.3 ps -5.077 ns -8.8 ps           141,443 cells, 30,040 flops, 37,019 um2
+C21    tree      +5.1 ps   0.0 ns    +11.7 ps          insertion 322.8 ps, skew 53.6 ps, 8,381 hold
+                                                       buffers (2.69% of cell area)
+G22    global    +19.3 ps  0.0 ns    +8.0 ps  0        -91.3 ps and -29.1 ps before repair, no
+       route                                           overflow after 6 extra iterations
+====== ========= ========= ========= ======== ======== ============================================
+
+P21 misses the placement limit of -56 ps by more than P20 did (-59.8 ps). Its worst path runs
+from ``u_queue_context.queue_clear_queue[7]`` through 19 cells to the read address of the run
+state's register file ``u_run_bank0``, which the mend did not change, and the tree stage's repair
+closes it. The early sign-off on P21's global placement passes lock, placement, exceptions,
+constrained and sdc, and the floorplan check passes 15 of 16 items with utilization pending at
+56.31%.
+
+``make test``, the command of ``.ci/run``, at e974975 in a clean clone with an empty HOME and
+``CORES=4``, passes in 30 min 26 s beside the pass 12 flow.
