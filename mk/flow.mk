@@ -15,7 +15,7 @@ ORFS          := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DONT_USE_CELLS="$(FLOW_DONT_USE)"
 OPENROAD      := openroad -no_init -exit
 
-.PHONY: synth floorplan gpl place cts grt drt route-leaves route-repair route-vt route-vt-selftest route gds FORCE
+.PHONY: synth floorplan gpl place cts grt drt route-leaves route-repair route-vt route-slew route-vt-selftest route gds FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -27,6 +27,7 @@ drt:       $(FLOW_OUT)/5_route.odb
 route-leaves: $(FLOW_OUT)/5_leaves.odb
 route-repair: $(FLOW_OUT)/5_repair.odb
 route-vt:  $(FLOW_OUT)/5_vt.odb
+route-slew: $(FLOW_OUT)/5_slew.odb
 route:     $(FLOW_OUT)/6_final.odb
 gds:       $(FLOW_OUT)/6_final.gds
 
@@ -88,9 +89,15 @@ $(FLOW_OUT)/vt.inputs:        STAGE_INPUTS   = $(FLOW_OUT)/5_repair.odb flow/scr
                                                flow/sdc/txe_func.sdc flow/scripts/route_eco.tcl flow/scripts/route_vt.tcl \
                                                flow/scripts/route_vt_apply.tcl
 
-$(FLOW_OUT)/fill.inputs:      $(FLOW_OUT)/5_vt.odb
+$(FLOW_OUT)/slew.inputs:      $(FLOW_OUT)/5_vt.odb
+$(FLOW_OUT)/slew.inputs:      STAGE_SETTINGS = $(shell openroad -version)
+$(FLOW_OUT)/slew.inputs:      STAGE_INPUTS   = $(FLOW_OUT)/5_vt.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
+                                               flow/sdc/txe_func.sdc flow/scripts/route_eco.tcl flow/scripts/route_extract.tcl \
+                                               flow/scripts/route_slew.tcl
+
+$(FLOW_OUT)/fill.inputs:      $(FLOW_OUT)/5_slew.odb
 $(FLOW_OUT)/fill.inputs:      STAGE_SETTINGS = $(shell openroad -version)
-$(FLOW_OUT)/fill.inputs:      STAGE_INPUTS   = $(FLOW_OUT)/5_vt.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
+$(FLOW_OUT)/fill.inputs:      STAGE_INPUTS   = $(FLOW_OUT)/5_slew.odb flow/scripts/common.tcl flow/scripts/liberty.tcl \
                                                flow/scripts/fill.tcl
 
 $(FLOW_OUT)/gds.inputs:       $(FLOW_OUT)/6_final.odb
@@ -208,6 +215,15 @@ route-vt-selftest:
 	grep -q 'the swaps changed the wires of 1 nets' $(VT_SELFTEST)/cut.log
 	test ! -e $(VT_SELFTEST)/cut.odb
 	@echo "route-vt-selftest: the wire check fails on the planted fault"
+
+# A pin that the threshold-voltage swaps leave over its slew limit gets a
+# buffer beside its net's driver, and only the split nets are routed again
+# (flow/scripts/route_slew.tcl). With no such pin, 5_vt.odb is copied.
+$(FLOW_OUT)/5_slew.odb: $(FLOW_OUT)/slew.inputs
+	@mkdir -p $(FLOW_LOGS)
+	rm -f $@
+	set -o pipefail; FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/scripts/route_slew.tcl 2>&1 | tee $(FLOW_LOGS)/5_slew.log
+	test -s $@
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/fill.inputs
 	@mkdir -p $(FLOW_LOGS)

@@ -31,7 +31,7 @@ HANDOFF_MACRO_LEFS := $(foreach macro,fakeram7_256x256 fakeregfile_128x64 fakera
 HANDOFF_ENV        := HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_WORK) \
                       HANDOFF_PARASITICS=$(HANDOFF_PARASITICS)
 
-.PHONY: handoff clock-report clock-report-selftest FORCE
+.PHONY: handoff clock-report clock-levels clock-report-selftest FORCE
 
 # An unrouted database (HANDOFF_PARASITICS=placement) gives the views that
 # need no wires, with timing models from placement estimates.
@@ -275,6 +275,16 @@ CLOCK_SELFTEST := $(HANDOFF_WORK)/clock_selftest
 clock-report:
 	$(CLOCK_REPORT) $(CLOCK_DB) --out $(HANDOFF_OUT)/txe_clock.rpt --jobs $(CLOCK_JOBS) \
 	  --spef-dir $(HANDOFF_OUT) --spef-stamp $(HANDOFF_WORK)/spef.inputs
+
+# Arrivals of the clk tree's buffers by level at SS, with the hand-off's
+# extraction (scripts/clock_levels.py), a read-out for the layout records.
+# CLOCK_LEVELS_SPEF=estimate reads a tree-stage database with the placement
+# estimate.
+CLOCK_LEVELS_SPEF ?= $(HANDOFF_OUT)/txe_slow.spef
+CLOCK_LEVELS_OUT  ?= $(HANDOFF_OUT)/txe_clock_levels.rpt
+
+clock-levels:
+	openroad -python -exit -no_init -threads 2 scripts/clock_levels.py $(CLOCK_DB) $(CLOCK_LEVELS_SPEF) $(CLOCK_LEVELS_OUT)
 
 # A copy of the database has the clock pin of its first macro disconnected.
 # The report must pass on the original, fail on the copy with that pin named,

@@ -10,8 +10,9 @@ if {[info exists ::env(FLOW_BUILD_DIR)]} {
 
 set_thread_count 4
 
-# The routed database after the repair and the threshold-voltage swaps.
-read_db $flow_dir/5_vt.odb
+# The routed database after the repair, the threshold-voltage swaps and the
+# slew buffers.
+read_db $flow_dir/5_slew.odb
 source $script_dir/common.tcl
 
 # Filler cells carry only the M1 rails, so they go in after routing. The
