@@ -136,6 +136,15 @@ F11 E32, make signoff at 596d2e9   sign-off  +7.7 ps   0.0 ns    +6.1 ps        
 P21 29a7d14, fresh clone, make gds detailed  -102.3 ps -5.077 ns -8.8 ps          not run 37,019 (59%) 141,443
 C21 P21, tree and repair           cts       +5.1 ps   0.0 ns    +11.7 ps          not run
 G22 C21, repair                    grt       +19.3 ps  0.0 ns    +8.0 ps  0        not run
+R22 G22, 10 threads, to the end    route                                           0
+L22 R22, leaf step                 leaves    -8.7 ps   -0.018 ns -9.9 ps           not run
+E33 L22, repair, full route        repair    +5.6 ps   0.0 ns    +8.1 ps           0
+E34 E33, threshold-voltage swaps   vt swap   +5.6 ps   0.0 ns    +8.1 ps           0
+H4  E34, make handoff at 5b59d50   hand-off
+F12 E34, make signoff at f1f3840   sign-off  +5.6 ps   0.0 ns    +8.1 ps           pass
+E35 E34, slew buffers at 2d521e0   slew      +5.6 ps   0.0 ns    +8.1 ps           0
+H5  E35, make handoff at 81b9dfb   hand-off
+F13 E35, --only 6 checks, 81b9dfb  sign-off                                        pass
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -234,8 +243,15 @@ is ``make handoff`` and ``make clock-report`` on E32 at 5de41a0 within the own s
 F9's setup and hold are the worst slacks of its timing sessions' reports (``signoff_f9.rst``).
 F11 is ``make signoff CORES=12 SIGNOFF_FLAGS=--record`` at 596d2e9 on E32, whose verdict is
 SIGNOFF OPEN on the rate alone (``signoff_f11.rst``). P21, C21 and G22 are pass 12, ``make gds``
-at 29a7d14, the present RTL, in a fresh clone with an empty build folder
-(``storm_and_slots.rst``, section 9).
+at 29a7d14, the present RTL, in a fresh clone with an empty build folder, and R22, L22, E33
+and E34 are the same make to GDS (3 h 8 min in all), with L22's timing from the repair's
+extraction before the repair. H4 is ``make -j 6 handoff`` and ``make clock-report`` on E34 at
+5b59d50, whose flow inputs equal 29a7d14's. F12 is ``make signoff CORES=12
+SIGNOFF_FLAGS=--record`` at f1f3840 on E34, which fails the electrical check on two slew pins.
+E35 is the slew stage of 2d521e0 (``make route-slew``, then fill and GDS) on E34, H5 is ``make
+-j 6 handoff``, ``make clock-report`` and the final targets on E35 at 81b9dfb, and F13 is
+``signoff run`` at 81b9dfb on E35 with ``--only`` and six checks (``storm_and_slots.rst``,
+sections 9 and 10).
 F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing
@@ -245,8 +261,8 @@ first steps of the repair after routing on R10 are in ``route_study.rst``.
 2. Picture
 ----------
 
-``route.png`` shows the GDS of E32 (pass 11: R21 after the leaf step, the repair and the
-threshold-voltage step), filled, as ``make gds`` at 5de41a0 streamed it in a fresh clone, drawn by
+``route.png`` shows the GDS of E35 (pass 12: R22 after the leaf step, the repair, the
+threshold-voltage step and the slew stage), filled, as ``make gds`` at 2d521e0 streamed it, drawn by
 ``scripts/layout_png.py``: M4 (green), M5 (orange), M7 (blue) and the M9 straps (red);
 M2, M3 and M6 are left out. ``place.png`` shows P8 after detailed placement, with the macro band
 along the south edge of the core across its width, the five channels between its columns and the completion queue's pin

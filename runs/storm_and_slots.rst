@@ -329,6 +329,15 @@ C21    tree      +5.1 ps   0.0 ns    +11.7 ps          insertion 322.8 ps, skew 
                                                        buffers (2.69% of cell area)
 G22    global    +19.3 ps  0.0 ns    +8.0 ps  0        -91.3 ps and -29.1 ps before repair, no
        route                                           overflow after 6 extra iterations
+R22    detailed                                        markers 50,135, 7,361, 5,445, 182, 10 and 0,
+       route                                           37 min 53 s on 10 threads, peak 26.8 GB
+L22    leaf step -8.7 ps   -0.018 ns -9.9 ps           3 leaves split, worst clock pin 54.1 ps at
+                                                       TT; 137 slew pins before the repair
+E33    repair    +5.6 ps   0.0 ns    +8.1 ps           354 cells added, 50 resized, 790 nets; full
+                                                       route to 0 markers in 37 min 37 s, peak
+                                                       35.1 GB; 12 slew pins left
+E34    vt swap   +5.6 ps   0.0 ns    +8.1 ps           3 swaps, 2 slew pins left, latest clock sink
+                                                       344.9 ps
 ====== ========= ========= ========= ======== ======== ============================================
 
 P21 misses the placement limit of -56 ps by more than P20 did (-59.8 ps). Its worst path runs
@@ -340,3 +349,96 @@ constrained and sdc, and the floorplan check passes 15 of 16 items with utilizat
 
 ``make test``, the command of ``.ci/run``, at e974975 in a clean clone with an empty HOME and
 ``CORES=4``, passes in 30 min 26 s beside the pass 12 flow.
+
+``make gds`` ran from 04:41 to 07:49 (3 h 8 min). The timing figures of E33 and E34 are the
+flow's, from its own extraction. The slew pins that E34 leaves are ``_156138_/A2`` (331.9 ps
+against 320 ps at SS), at the end of a 105 um net from an ``AO21x1`` (``_156135_``), and the
+``SI`` pin of ``u_claim_fifo.pop_data[32]`` (325.5 ps), 109 um from the ``QN`` of a scan flop of
+the scheduler's idle FIFO. Neither driver has a faster variant of the same outline, so the
+threshold-voltage step swapped none of them.
+
+H4 is ``make -j 6 handoff`` and ``make clock-report`` on E34. The model check passes: 0 of 4,810
+port slacks are apart by more than 10 ps in either mode at SS, TT or FF, where E32 missed on
+``pass_in[43]``. The clock report reads 344.9 ps of ``clk`` insertion and 72.4 ps of skew over
+flops and macros at SS with the 5% OCV (flops 272.5 to 344.9 ps, macros 279.7 to 312.2 ps,
+port registers 306.5 to 343.1 ps), against 373.0 ps and 84.0 ps on E32. The targets step then
+failed the insertion and skew rows only because their pending rows were still listed, and
+f1f3840 removes them with the hand-off row.
+
+F12 is ``make signoff CORES=12 SIGNOFF_FLAGS=--record`` at f1f3840 on E34, 14:56 to 17:13. Its
+verdict is SIGNOFF FAIL: 26 checks pass, the electrical check fails 2 of 13 items, on the two
+slew pins above in func and in shift at SS, and the goals check leaves the rate open at 1.836.
+Every other check that judges the layout passes (slack 36 of 36, clocks 16 of 16, routing 6 of
+6, drc, lvs, ir, macros, sdc, constrained, exceptions, placement, power, grid). Its figures in
+``runs/signoff.csv``: setup slack +5.6 ps, hold slack +8.1 ps, 117.20 mW, 1,496,880 um of wire,
+22,812 um2 of cell area, 139,857 synthesised cells and 126,806 timed endpoints. The ir check's
+logs give 14.7 mV (2.10%) of static drop on VDD and 16.6 mV (2.38%) on VSS. Every own step
+passes: scan shift, xcheck, floorplan targets (utilization pending), targets on the final
+database with no clock row pending, the hand-off and the clock report.
+
+10. Slew Stage and Clock Arrivals of Pass 12
+--------------------------------------------
+
+The slew stage of 2d521e0 (``flow/scripts/route_slew.tcl``, ``make route-slew``) reads
+``5_vt.odb`` and, for each pin still over its slew limit at SS, puts a ``BUFx4f`` a fifth of the
+way from the net's driver to the late loads and moves those loads onto it. The buffers are
+legalised with every other cell locked, and only the split nets are routed again, while every
+other net keeps its wires and its guides. The route of the changed nets alone of run E18 stopped
+on a kept net without guides (``DRT-1231``); here the kept nets keep their guides, and the
+router met no such pin. The resizer's ``insert_buffer`` stopped with signal 8 in the placer's
+legal-position search in this session, so the buffer is made in the database. The stage fails
+if a net is left without wires, if the router leaves a marker, or if a pin is still over its
+limit.
+
+E35 is that stage on E34, followed by fill and the GDS, in a copy of pass 12's build folder. It
+added ``slew_buffer_1`` at (26.6, 8.4) um for the single load of ``_114555_`` and
+``slew_buffer_2`` at (208.0, 148.8) um for the ``SI`` load of ``_029349_``, whose near load stays
+on the flop. Four nets were routed again. The router's markers were 107, 6, 5, 2, 2 and 0 by
+iteration, in 16 min 51 s on 8 threads at a peak of 35.4 GB, and the stage took 39 min 14 s.
+From the stage's extraction, the slew pins went from 2 to 0, with setup +5.6 ps and hold +8.1 ps
+as before. The extraction's estimate before the SPEF is read warns of 113 nets whose global
+routes miss a pin (``EST-0026``); every routed net then takes its parasitics from the SPEF.
+
+The clock arrivals of the tree's buffers by level at SS with the 5% OCV are read out by
+``scripts/clock_levels.py`` (``make clock-levels``): the tree-stage databases with the placement
+estimate, the routed ones with the hand-off's extraction. The figures in ps are given in the
+table below.
+
+==================================== ========== ========== ========== ==========
+figure                               C20        E32        C21        E34
+==================================== ========== ========== ========== ==========
+trunk1 input slew, worst             79.2       100.2      68.6       72.2
+branch input slew, worst             80.0       104.3      127.4      155.7
+region output, median / latest       238.7/252.3 247.4/287.5 230.2/250.8 236.7/261.9
+group output, median / latest        279.9/294.7 289.0/332.1 271.9/283.6 278.6/299.1
+leaf input, median / latest          279.0/305.9 289.7/336.7 268.1/290.8 277.5/303.7
+leaf output, median / latest         316.4/335.4 325.1/363.5 309.3/321.1 318.0/340.9
+leaf wire to its latest sink         n/a        2 to 11    n/a        1 to 16
+==================================== ========== ========== ========== ==========
+
+The latest sink of E32 (373.0 ps, under ``clk_leaf_75``) hangs under ``clk_branch_4`` (input
+slew 92.3 ps), ``clk_region_5`` (output 287.5 ps, 40 ps after the regions' median) and
+``clk_group_6`` (output 332.1 ps). The drivers of the twelve latest leaves (``clk_leaf_65`` to
+``clk_leaf_78``, 128, 130, 153 and 157) take their input at 334 to 337 ps, and their nets add
+only 2 to 11 ps to their latest sinks, mostly on M2 and M3 over 35 to 66 um. The routed layout
+of pass 11 is thus late above the leaves, in the upper nets of the tree, whose extracted delays
+and slews exceed the M5 estimate of the tree stage. The leaf nets on low metal are not the
+cause. Only the path of ``clk_leaf_75`` was traced level by level. In pass 12 the same levels grow less (leaf inputs 13 ps later at the latest,
+9 ps at the median), and E34 meets both limits without a change of the tree, leaf or route
+steps. The routed layout still does not hold the tree stage's figures: 344.9 ps against 322.8 ps
+of insertion and 72.4 ps against 53.6 ps of skew. Holding them needs the upper clock nets
+routed so that their extraction matches the estimate, for example with wider wires and spacing,
+which is a change of the tree stage and a new layout from it; it has not been tried.
+
+H5 is ``make -j 6 handoff``, ``make clock-report`` and ``make targets`` on E35's final database at
+81b9dfb. The model check passes with 0 of 4,810 port slacks apart in either mode at SS, TT and
+FF, the clock report reads the same ``clk`` figures as on E34 (344.9 ps of insertion, 72.4 ps of
+skew over flops and macros, 36.6 ps at the port registers, at SS with the 5% OCV), and every
+final target passes with no row pending (SLVT share 7.67%, hold buffers 2.99%).
+
+F13 is ``signoff run signoff/txe.toml --only electrical,slack,parasitics,routing,lvs,drc`` at
+81b9dfb on E35, with its own output folder. It ran from 19:21 to 20:02
+(40 min 36 s). All six checks pass: electrical 13 of 13 items, slack 36 of 36, parasitics 3 of
+3, routing 6 of 6, lvs 7 of 7 and drc 3 of 3 (139 of the die's 693 windows). Its verdict is
+SIGNOFF PARTIAL, since the other checks were not run, and no full sign-off run has been made on
+E35.
