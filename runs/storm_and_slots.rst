@@ -396,11 +396,27 @@ added ``slew_buffer_1`` at (26.6, 8.4) um for the single load of ``_114555_`` an
 on the flop. Four nets were routed again. The router's markers were 107, 6, 5, 2, 2 and 0 by
 iteration, in 16 min 51 s on 8 threads at a peak of 35.4 GB, and the stage took 39 min 14 s.
 From the stage's extraction, the slew pins went from 2 to 0, with setup +5.6 ps and hold +8.1 ps
-as before. The extraction's estimate before the SPEF is read warns of 113 nets whose global
+as before. The stage's summary (``5_slew_summary.txt``) is given below.
+
+.. code-block:: text
+
+                                before      after
+   setup WNS (slow)                5.6        5.6 ps
+   setup TNS (slow)                0.0        0.0 ps
+   hold WNS (fast)                 8.1        8.1 ps
+   hold TNS (fast)                 0.0        0.0 ps
+   slew violations                 2.0        0.0 pins
+   capacitance violations          0.0        0.0 pins
+   buffers added                     2
+   nets rerouted                     4
+   router markers                    0
+   run time                       2354 s
+
+The extraction's estimate before the SPEF is read warns of 113 nets whose global
 routes miss a pin (``EST-0026``); every routed net then takes its parasitics from the SPEF.
 
 The clock arrivals of the tree's buffers by level at SS with the 5% OCV are read out by
-``scripts/clock_levels.py`` (``make clock-levels``): the tree-stage databases with the placement
+``scripts/clock_levels.py`` of 2d521e0 (``make clock-levels``): the tree-stage databases with the placement
 estimate, the routed ones with the hand-off's extraction. The figures in ps are given in the
 table below.
 
@@ -416,7 +432,10 @@ leaf output, median / latest         316.4/335.4 325.1/363.5 309.3/321.1 318.0/3
 leaf wire to its latest sink         n/a        2 to 11    n/a        1 to 16
 ==================================== ========== ========== ========== ==========
 
-The latest sink of E32 (373.0 ps, under ``clk_leaf_75``) hangs under ``clk_branch_4`` (input
+The latest sinks and their leaf drivers are read out by ``scripts/clock_sinks.py`` (the 300
+latest sinks of E32 and 200 of E34, with the hand-off's extraction at SS), and the path above
+``clk_leaf_75`` of E32 by ``scripts/clock_path.py``; both scripts ran in their committed form
+before 46531b9. The latest sink of E32 (373.0 ps, under ``clk_leaf_75``) hangs under ``clk_branch_4`` (input
 slew 92.3 ps), ``clk_region_5`` (output 287.5 ps, 40 ps after the regions' median) and
 ``clk_group_6`` (output 332.1 ps). The drivers of the twelve latest leaves (``clk_leaf_65`` to
 ``clk_leaf_78``, 128, 130, 153 and 157) take their input at 334 to 337 ps, and their nets add
@@ -438,7 +457,19 @@ final target passes with no row pending (SLVT share 7.67%, hold buffers 2.99%).
 
 F13 is ``signoff run signoff/txe.toml --only electrical,slack,parasitics,routing,lvs,drc`` at
 81b9dfb on E35, with its own output folder. It ran from 19:21 to 20:02
-(40 min 36 s). All six checks pass: electrical 13 of 13 items, slack 36 of 36, parasitics 3 of
+(40 min 36 s). Its lines, without the notes, are given below.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 287 s
+   PASS  drc          3 of 3 items passed, 706 s
+   PASS  parasitics   3 of 3 items passed, 1850 s
+   PASS  electrical   13 of 13 items passed, 1850 s
+   PASS  slack        36 of 36 items passed, 1852 s
+   PASS  routing      6 of 6 items passed, 2436 s
+   SIGNOFF PARTIAL txe (not signed off): 6 passed; not run: lock, design, bench, ...
+
+All six checks pass: electrical 13 of 13 items, slack 36 of 36, parasitics 3 of
 3, routing 6 of 6, lvs 7 of 7 and drc 3 of 3 (139 of the die's 693 windows). Its verdict is
 SIGNOFF PARTIAL, since the other checks were not run, and no full sign-off run has been made on
 E35.

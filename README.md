@@ -153,7 +153,7 @@ The folders of the repository are listed in the table below.
 | `model/` | the transaction-level reference model and its tests, with `gen_cases.py`, which writes the expected-value files in `tests/cases/` |
 | `protocol/` | the Murphi models of the split-ring protocol, the completion pipeline and the descriptor slots |
 | `flow/` | constraints by mode (`flow/sdc/`), ORFS synthesis settings and the project's Tcl stages |
-| `scripts/` | the project's checks (floorplan and scan targets, scan shift, four-state reset, targets) and two layout reports (cell density per tile, router violations per tile) |
+| `scripts/` | the project's checks (floorplan and scan targets, scan shift, four-state reset, targets), two layout reports (cell density per tile, router violations per tile) and three clock read-outs (`clock_levels.py`, `clock_sinks.py`, `clock_path.py`) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification (`plan.rst`), interface, design review, protocol models |
 | `runs/` | the table of runs, run records and the layout picture |
