@@ -10,17 +10,17 @@ TXE is a flat hard block of the network-emulation tile in ASAP7. It runs its cor
 behaviour at the ports is specified in the TXE Interface document, and the sizes and budgets come
 from the TXE Specification.
 
-The block is not signed off (section 11). The present RTL (29a7d14) is laid out as pass 12,
-built by ``make gds`` from an empty build folder, routed with no router marker, repaired after
-routing and closed by threshold-voltage swaps (E34), then given two slew buffers on data nets by
-the slew stage (E35, ``runs/storm_and_slots.rst``, sections 9 and 10). Its ports and timing
-budgets equal those of the earlier layouts. The hand-off views of E34 were written by ``make
-handoff`` at 5b59d50 (run H4) and again within run F12; those of E35 have not been written. The
-figures of sections 2 to 10 are those of E30, pass 10, on the RTL of 0c62026, whose views ``make
-handoff`` wrote within ``make signoff`` of run F8 at 3ce18cc, unless E34 is named. Each figure
-names the run that gave it. On E34 the latest ``clk`` sink arrives at 344.9 ps at SS with 5% OCV,
-the skew over flops and macros is 72.4 ps, and the model check passes at every corner in both
-modes. Timing figures rest on the typical-only views of the SRAMs and are estimates.
+The block is not signed off (section 11). The present RTL (29a7d14) is laid out as pass 12, built by
+``make gds`` from an empty build folder, routed with no router marker, repaired after routing and
+closed by threshold-voltage swaps (E34), then given two slew buffers on data nets by the slew stage
+(E35, ``runs/storm_and_slots.rst``, sections 9 and 10). Its ports and timing budgets equal those of
+the earlier layouts. The hand-off views of E35 were written by ``make handoff`` at 81b9dfb (run H5)
+and were current within run F14, the sign-off run on E35. The figures of sections 2 to 10 are those
+of E30, pass 10, on the RTL of 0c62026, whose views ``make handoff`` wrote within ``make signoff``
+of run F8 at 3ce18cc, unless E34 or E35 is named. Each figure names the run that gave it. On E35, as
+on E34, the latest ``clk`` sink arrives at 344.9 ps at SS with 5% OCV, the skew over flops and
+macros is 72.4 ps, and the model check passes at every corner in both modes (runs H5 and F14).
+Timing figures rest on the typical-only views of the SRAMs and are estimates.
 
 The views are listed in the table below. ``make handoff`` writes them into ``build/handoff/``,
 and ``make clock-report`` adds the clock report there.
@@ -319,11 +319,11 @@ above (``signoff/txe.power.toml``). The VDD points lie at x = 14.16 + 40i, the V
 x = 24.16 + 40i (i = 0 to 7), and both at y = 20.98 + 40j (j = 0 to 4), each on a strap of its
 net. The tile must reach each feed point from above through V9, which the abstract leaves free.
 
-The static drop is given in the table below, from sign-off's ir check at TT (0.70 V) with the
-power of the bench's workload on the final netlist and the macro power of the TXE Specification,
-section 12, and with ideal sources at the feed points. F1 and T6 analysed R9's database, F5 that
-of E21, F7 that of E26, F8 that of E30, F11 that of E32 and F12 that of E34. The figures rest on the macros' typical views and are
-estimates.
+The static drop is given in the table below, from sign-off's ir check at TT (0.70 V) with the power
+of the bench's workload on the final netlist and the macro power of the TXE Specification, section
+12, and with ideal sources at the feed points. F1 and T6 analysed R9's database, F5 that of E21, F7
+that of E26, F8 that of E30, F11 that of E32, F12 that of E34 and F14 that of E35. The figures rest
+on the macros' typical views and are estimates.
 
 ============ ========================================= ================== ==================
 run          grid                                      VDD                VSS
@@ -335,11 +335,12 @@ F7           as ``pdn.tcl`` now, layout E26            2.10% (14.7 mV)    2.38% 
 F8           as ``pdn.tcl`` now, layout E30            2.10% (14.7 mV)    2.38% (16.6 mV)
 F11          as ``pdn.tcl`` now, layout E32            2.10% (14.7 mV)    2.38% (16.6 mV)
 F12          as ``pdn.tcl`` now, layout E34            2.10% (14.7 mV)    2.38% (16.6 mV)
+F14          as ``pdn.tcl`` now, layout E35            2.10% (14.7 mV)    2.38% (16.6 mV)
 ============ ========================================= ================== ==================
 
-The specification allows 3% (21 mV) on each rail from the feed points to the cells, which E30,
-E32 and E34 meet. The drop in the tile's grid above the feed points is not in that budget, and it adds to
-the block's.
+The specification allows 3% (21 mV) on each rail from the feed points to the cells, which E30, E32,
+E34 and E35 meet. The drop in the tile's grid above the feed points is not in that budget, and it
+adds to the block's.
 
 9. Keep-outs and Routing Blockages
 ==================================
@@ -374,37 +375,35 @@ arrivals of both stages in E30 are given in section 5.
 11. Known Limits and Listed Misses
 ==================================
 
-The block is not signed off. Run F12 on E34 passes every check of the sign-off command but the
-electrical check, which fails on two pins over the slew limit at SS, and the goals check, which
-stays open on the rate (``runs/signoff_f12.rst``). The slew stage of E35 buffers those two pins,
-and run F13 judges E35 with six checks only. The misses that bear on integration are listed in
-the table below, each with its run, and in ``signoff/pending``.
+The block is not signed off. Run F14 on E35 passes every check of the sign-off command that
+applies but the goals check, which stays open on the rate (``runs/signoff_f14.rst``); its
+verdict is SIGNOFF OPEN. The misses that bear on integration are listed in the table below, each
+with its run, and in ``signoff/pending``.
 
 ========================================= ================================================ ==============
 miss                                      figure against the limit                         run
 ========================================= ================================================ ==============
-slew at SS                                2 pins over 0.32 ns on E34 (331.9 ps and         F12 on E34
-                                          325.5 ps); 0 on E35 in the flow's extraction      E35
 sustained rate, 4 or more packets a grant 1.650 to 1.675 cycles a packet at 32 tags,       make rate
                                           against 1.5
-starting utilization                      56.25%, against 54 +/- 1                         F12 (floorplan)
+starting utilization                      56.25%, against 54 +/- 1                         F14 (floorplan)
 ========================================= ================================================ ==============
 
-Setup and hold with extracted parasitics, the routing check, the kit's DRC deck, LVS and the
-final netlist against the RTL pass in runs F12 (E34) and F8 (E30), as do clock slew, power, the
-constraint check against the specification and the static drop of section 8. The command's
-clocks check passes in both runs (16 of 16 items on E34). On E34 ``clk`` insertion is 344.9 ps
-and the skew over flops and macros 72.4 ps at SS with 5% OCV, within 350 ps and 80 ps; E30 read
-355.0 ps and 70.1 ps (section 5).
+Setup and hold with extracted parasitics, slew and capacitance, the routing check, the kit's DRC
+deck, LVS and the final netlist against the RTL pass in run F14 (E35), as do clock slew, power,
+the constraint check against the specification and the static drop of section 8. The command's
+clocks check passes (16 of 16 items). On E35 ``clk`` insertion is 344.9 ps and the skew over
+flops and macros 72.4 ps at SS with 5% OCV, within 350 ps and 80 ps; E30 read 355.0 ps and
+70.1 ps (section 5). Run F12 on E34, before the slew stage, failed the electrical check on two
+pins over 0.32 ns at SS (331.9 ps and 325.5 ps); on E35 the worst slew at SS is 317.0 ps.
 
 The hand-off views have further limits:
 
-- The check of the models against the block passes on E34 (runs H4 and F12) but failed on E30
-  on the two ``pass_in`` bits of section 4 and on E32 on ``pass_in[43]``. When it fails, ``make
-  handoff`` ends in error with the report kept as ``txe_ports.rpt.failed``, after every other
-  view is written. The cause of those misses is the placement of the hold buffers on
-  ``pass_in`` ports after the global-route stage (``runs/design_fixes.rst``, section 5); the
-  flow does not hold them at their pins, so a later layout can miss again.
+- The check of the models against the block passes on E35 (runs H5 and F14) and E34 (runs H4 and
+  F12) but failed on E30 on the two ``pass_in`` bits of section 4 and on E32 on ``pass_in[43]``.
+  When it fails, ``make handoff`` ends in error with the report kept as ``txe_ports.rpt.failed``,
+  after every other view is written. The cause of those misses is the placement of the hold buffers
+  on ``pass_in`` ports after the global-route stage (``runs/design_fixes.rst``, section 5); the flow
+  does not hold them at their pins, so a later layout can miss again.
 - The kit ships one set of extraction rules, so the three SPEF files hold the same extraction,
   and all corners use the typical views of the macros.
 - The models hold a plain setup check on ``rst_n`` and ``ring_rst_n`` in place of the block's

@@ -145,6 +145,7 @@ F12 E34, make signoff at f1f3840   sign-off  +5.6 ps   0.0 ns    +8.1 ps        
 E35 E34, slew buffers at 2d521e0   slew      +5.6 ps   0.0 ns    +8.1 ps           0
 H5  E35, make handoff at 81b9dfb   hand-off
 F13 E35, --only 6 checks, 81b9dfb  sign-off                                        pass
+F14 E35, make signoff at b0a16db   sign-off  +5.6 ps   0.0 ns    +8.1 ps           pass
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -251,7 +252,8 @@ SIGNOFF_FLAGS=--record`` at f1f3840 on E34, which fails the electrical check on 
 E35 is the slew stage of 2d521e0 (``make route-slew``, then fill and GDS) on E34, H5 is ``make
 -j 6 handoff``, ``make clock-report`` and the final targets on E35 at 81b9dfb, and F13 is
 ``signoff run`` at 81b9dfb on E35 with ``--only`` and six checks (``storm_and_slots.rst``,
-sections 9 and 10).
+sections 9 and 10). F14 is ``make signoff CORES=12 SIGNOFF_FLAGS=--record`` at b0a16db on
+E35, whose verdict is SIGNOFF OPEN on the rate alone (``signoff_f14.rst``).
 F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing

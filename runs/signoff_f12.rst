@@ -105,4 +105,5 @@ wire length                                1,510,580 um       1,496,880 um
 --------------
 
 F12 judges E34. E35, which adds the slew stage's two buffers, is judged by F13 with six checks
-only (``storm_and_slots.rst``, section 10). No full sign-off run has been made on E35.
+only (``storm_and_slots.rst``, section 10). F14 is the full sign-off run on E35
+(``signoff_f14.rst``).

@@ -471,5 +471,9 @@ F13 is ``signoff run signoff/txe.toml --only electrical,slack,parasitics,routing
 
 All six checks pass: electrical 13 of 13 items, slack 36 of 36, parasitics 3 of
 3, routing 6 of 6, lvs 7 of 7 and drc 3 of 3 (139 of the die's 693 windows). Its verdict is
-SIGNOFF PARTIAL, since the other checks were not run, and no full sign-off run has been made on
-E35.
+SIGNOFF PARTIAL, since the other checks were not run.
+
+F14 is ``make signoff CORES=12 SIGNOFF_FLAGS=--record`` at b0a16db on E35, the full sign-off run
+on the layout of pass 12 with its slew stage. No stage was redone. Its verdict is SIGNOFF OPEN:
+27 checks pass, the goals check stays open on the rate, and every own step passes
+(``signoff_f14.rst``).

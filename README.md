@@ -12,9 +12,10 @@ ASAP7 at 893 MHz (1.120 ns), with 16 SRAM macros.
 
 ## 1. Status
 
-The block is **not signed off**. The present RTL (29a7d14) is laid out as pass 12, and the last
-full sign-off run, F12 on E34, fails one check: two pins over the slew limit at SS. The slew
-stage E35 mends them, and run F13 judges E35 with six checks only.
+The block is **not signed off**: its last full sign-off run, F14, ends SIGNOFF OPEN on the
+rate alone, which is a listed miss of the design. The present RTL (29a7d14) is laid out as pass
+12 with its slew stage (E35), and every other check of the sign-off command that applies
+passes on it.
 
 The RTL mends four faults of the RTL of 04e37c3 (`runs/storm_and_slots.rst`):
 - the completion port of the run state and of the queue context was shut out while the front
@@ -40,22 +41,16 @@ and 10). Clock insertion and skew are read with the constraints' 5% OCV, as the 
 states them. Timing figures rest on the typical-only SRAM views with a 10% derate and are
 estimates.
 
-Run F12 is `make signoff CORES=12 SIGNOFF_FLAGS=--record` at f1f3840 on E34
-(`runs/signoff_f12.rst`, 2 h 17 min). Its verdict is SIGNOFF FAIL: 26 checks pass, among them
-slack, clocks, routing, drc, lvs, ir, macros and sdc; the electrical check fails on
-`_156138_/A2` (331.9 ps) and the `SI` pin of `u_claim_fifo.pop_data[32]` (325.5 ps) against
-320 ps at SS; the goals check leaves the rate open. Every own step passes, the hand-off's model
-check and the targets among them, with 344.9 ps of `clk` insertion and 72.4 ps of skew over
-flops and macros.
-
-Run F13 is `signoff run --only electrical,slack,parasitics,routing,lvs,drc` at 81b9dfb on E35
-(40 min 36 s): all six pass (electrical 13 of 13, slack 36 of 36, routing 6 of 6), and its
-verdict is SIGNOFF PARTIAL, since the other checks were not run. Run H5, the hand-off, clock
-report and final targets on E35, passes, with the same clock figures as E34.
+Run F14 is `make signoff CORES=12 SIGNOFF_FLAGS=--record` at b0a16db on E35
+(`runs/signoff_f14.rst`, 2 h 20 min). Its verdict is SIGNOFF OPEN: 27 checks pass, among them
+slack, electrical, clocks, routing, drc, lvs, ir, macros and sdc, and the goals check leaves the
+rate open. Every own step passes, the hand-off's model check and the final targets among them,
+with 344.9 ps of `clk` insertion and 72.4 ps of skew over flops and macros at SS with 5% OCV.
+The worst slew at SS is 317.0 ps against 320 ps. The run before it, F12 on E34 at f1f3840
+(`runs/signoff_f12.rst`), failed the electrical check on the two pins that the slew stage of
+E35 buffers (331.9 ps and 325.5 ps at SS).
 
 The items below stay open:
-- No full sign-off run has been made on E35: F13 ran six checks. `make signoff` on E35's build
-  folder reruns no stage and is the next step.
 - The routed layout does not hold the tree stage's clock figures: 344.9 ps against 322.8 ps of
   insertion and 72.4 ps against 53.6 ps of skew. The upper nets of the tree (trunk to group)
   extract slower than the tree stage's M5 estimate; the leaf nets add 1 to 16 ps
@@ -91,55 +86,55 @@ and scripts of each run.
 
 ## 2. Targets and Results
 
-The table below gives each target of the specification against the latest measured figure, with
-the run that measured it. Runs are listed in `runs/runs.rst` with their commits. Figures of the
-bench and of `make rate` at 29a7d14 hold the present RTL. P21 to E34 are pass 12 on the present
-RTL, F12 is its sign-off run on E34 at f1f3840 (`runs/signoff_f12.rst`), E35 adds the slew stage,
-and F13 judges E35 with six checks. P20 to E32 and F11 are pass 11 on the RTL of b4a7210, and
-every earlier run holds older RTL. Timing figures rest on the typical-only SRAM views with a 10%
-derate and are estimates.
+The table below gives each target of the specification against the latest measured figure, with the
+run that measured it. Runs are listed in `runs/runs.rst` with their commits. Figures of the bench
+and of `make rate` at 29a7d14 hold the present RTL. P21 to E34 are pass 12 on the present RTL, F12
+is a sign-off run on E34 at f1f3840 (`runs/signoff_f12.rst`), E35 adds the slew stage, and F14 is
+the sign-off run on E35 at b0a16db (`runs/signoff_f14.rst`). P20 to E32 and F11 are pass 11 on the
+RTL of b4a7210, and every earlier run holds older RTL. Timing figures rest on the typical-only SRAM
+views with a 10% derate and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items); run readback fails in its twelve rounds with a late block read on the RTL of b4a7210, and runs event and readback fail on the RTL of 04e37c3 on the checks of the doorbell storm and the shared descriptor block | run F12 (29a7d14); `signoff run --only lock,design,bench` with the RTL of b4a7210 (`runs/storm_and_slots.rst`, section 8); the same with the RTL of 04e37c3 |
-| line and branch coverage | 90% | passes | run F12 (29a7d14) |
-| mutants | 26 of 30, 14 of 20 in control | passes, 28 of 30 and 18 of 20; survivors 21, 27, 91 and 97, the changes of the draws since the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1); mutant 11 of this draw, which clears bit 0 of the walker's known index in one walk FIFO entry, is caught by run chains since 5650a3d | run F12; `signoff run --only lock,design,bench,coverage,mutants` at 5650a3d (`runs/storm_and_slots.rst`, section 8) |
+| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items); run readback fails in its twelve rounds with a late block read on the RTL of b4a7210, and runs event and readback fail on the RTL of 04e37c3 on the checks of the doorbell storm and the shared descriptor block | run F14 (29a7d14); `signoff run --only lock,design,bench` with the RTL of b4a7210 (`runs/storm_and_slots.rst`, section 8); the same with the RTL of 04e37c3 |
+| line and branch coverage | 90% | passes, 99.59% of lines and 98.74% of branches | run F14 (29a7d14) |
+| mutants | 26 of 30, 14 of 20 in control | passes, 28 of 30 and 18 of 20; survivors 21, 27, 91 and 97, the changes of the draws since the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1); mutant 11 of this draw, which clears bit 0 of the walker's known index in one walk FIFO entry, is caught by run chains since 5650a3d | run F14; `signoff run --only lock,design,bench,coverage,mutants` at 5650a3d (`runs/storm_and_slots.rst`, section 8) |
 | sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | miss, over seeds 1 to 8: 1.578 to 1.610 at 16 tags, 1.650 to 1.675 at 32, 1.932 to 1.957 at 48 (run rate); at b4a7210 over seeds 9 to 40, 1.632 to 1.687 at 32 and 1.918 to 1.966 at 48, where seed 13 fails; 1.570 to 2.025 at 32 in the bench's short run, whose seeds 7 and 8 fail its limit of 1.90, and 1.836 with the bench's seed | `make rate` at 29a7d14 (`runs/storm_and_slots.rst`, section 8) and at b4a7210; bench run workload |
 | rate with one packet a grant | 2 cycles a packet (specification) | miss: 14.102, 14.114 and 14.125 at 16, 32 and 48 tags on every seed (run rate_single); 12.557 to 13.679 at 32 in the bench's short run, 12.557 with its seed; the run storage bounds it near 6.7 (specification section 2.4) | `make rate` at 29a7d14; bench run single |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles; at most 11 cycles in the 32 read-back rounds of run readback, 12 with the held heads in the descriptor block of the run before and 12 more with that block read 100 cycles late | bench run latency at 7ffb6bb; bench run readback at 29a7d14 (`runs/storm_and_slots.rst`, section 8) |
 | cells (plan) | about 52,000 | 141,443 standard cells after placement, 30,040 flip-flops (far over) | run P21 (pass 12 placement) |
-| starting utilization | 54% | 56.25% in the floorplan targets of pass 12 in the outline held since freeze (pending), 56.31% on its global placement; 56.06% in pass 11 | floorplan targets of run F12; `make floorplan-check` on P21 |
+| starting utilization | 54% | 56.25% in the floorplan targets of pass 12 in the outline held since freeze (pending), 56.31% on its global placement; 56.06% in pass 11 | floorplan targets of run F14; `make floorplan-check` on P21 |
 | outline aspect | die at 1.6:1 | 323.136 x 201.960 um die; the targets read 1.6131 from the core | floorplan of 54c56b1 at 5ec80cb; run F8 |
 | die area | at most 65,300 um2 | 65,260.5 um2 | floorplan of 54c56b1 at 5ec80cb |
 | setup at SS, after placement | WNS no worse than -56 ps | -102.3 ps, TNS -5.077 ns on P21 (miss), on a path from `u_queue_context.queue_clear_queue[7]` to the read address of the run state's register file, which the tree stage's repair closes; -59.8 ps on P20 | runs P21 (pass 12), P20 (pass 11) |
 | setup at SS, after the tree and repair | no negative slack | +5.1 ps on C21; -42.2 ps on C20 | runs C21, C20, placement estimates |
 | hold at FF, after the tree and repair | no negative slack | +11.7 ps on C21, 8,381 hold buffers (2.69% of cell area) | run C21 |
 | setup and hold after global routing and repair | no negative slack | +19.3 ps and +8.0 ps on G22 | run G22, global-route estimates |
-| setup with extracted parasitics, every mode and corner | no negative slack | met on E34: worst +5.6 ps (slack check, 36 of 36 items); +5.6 ps on E35 from the flow's extraction; F13 passes the slack check on E35 (36 of 36 items) | run F12 (E34); run E35; F13 |
-| hold with extracted parasitics, every mode and corner | no negative slack | met on E34: worst +8.1 ps; +8.1 ps on E35 from the flow's extraction | run F12 (E34); run E35; F13 |
-| slew | at most 0.32 ns | 2 pins over at SS on E34 (331.9 ps at `_156138_/A2`, 325.5 ps at the `SI` of `u_claim_fifo.pop_data[32]`); 0 on E35 from the slew stage's extraction; F13 passes the electrical check on E35 (13 of 13 items) | run F12 (E34); runs E35 and F13 |
-| SLVT share | at most 28% of cells | 7.67% on E34 | targets of run F12 (E34) |
-| hold buffers | under 10% of cell area | 2.99% on E34 | targets of run F12 (E34) |
-| insertion delay | at most 350 ps at SS with 5% OCV | 344.9 ps over all sinks of E34 and of E35 with the SDC's derates (343.1 ps at the port registers, 312.2 ps at the macros), in both modes; 373.0 ps on E32 (pass 11), 355.0 ps on E30 (pass 10); 322.8 ps on C21 after the tree stage | targets and clock report of run F12 (E34); runs H4 and H5 (E35); run C21 |
-| skew | at most 80 ps | 72.4 ps over flops and macros at SS with the derates on E34 and E35; 84.0 ps on E32 | targets and clock report of run F12 (E34); runs H4 and H5 (E35) |
-| skew among port registers | at most 80 ps | 36.6 ps at SS with the derates on E34 | targets of run F12 (E34) |
+| setup with extracted parasitics, every mode and corner | no negative slack | met on E35: worst +5.6 ps at SS (slack check, 36 of 36 items); the same on E34 | run F14 (E35); run F12 (E34) |
+| hold with extracted parasitics, every mode and corner | no negative slack | met on E35: worst +8.1 ps at FF; the same on E34 | run F14 (E35); run F12 (E34) |
+| slew | at most 0.32 ns | met on E35: 0 pins over, worst 317.0 ps at SS (electrical check, 13 of 13 items); 2 pins over at SS on E34 (331.9 ps at `_156138_/A2`, 325.5 ps at the `SI` of `u_claim_fifo.pop_data[32]`), which the slew stage buffers | run F14 (E35); run F12 (E34) |
+| SLVT share | at most 28% of cells | 7.67% on E35 and on E34 | targets of runs F14 (E35) and F12 (E34) |
+| hold buffers | under 10% of cell area | 2.99% on E35 and on E34 | targets of runs F14 (E35) and F12 (E34) |
+| insertion delay | at most 350 ps at SS with 5% OCV | 344.9 ps over all sinks of E35 with the SDC's derates (343.1 ps at the port registers, 312.2 ps at the macros), in both modes, the same as on E34; 373.0 ps on E32 (pass 11), 355.0 ps on E30 (pass 10); 322.8 ps on C21 after the tree stage | targets and clock report of run F14 (E35); run F12 (E34); run C21 |
+| skew | at most 80 ps | 72.4 ps over flops and macros at SS with the derates on E35 and E34; 84.0 ps on E32 | targets and clock report of run F14 (E35); run F12 (E34) |
+| skew among port registers | at most 80 ps | 36.6 ps at SS with the derates on E35; the clocks check reads at most 38.1 ps (at FF) from the mean arrival, against 56 ps | targets and clocks check of run F14 (E35) |
 | scan chains | 16 chains of at most 2,000 flip-flops | 16 chains, up to 1,992 flip-flops | `scan_chains.txt` of pass 12 |
 | global route | no overflow | no overflow on G22 after 6 extra iterations | run G22 |
 | detailed route | clean | no marker at the router's end on R22, after the repair's new route (E33) and after the slew stage's route of four nets (E35) | runs R22, E33 and E35 (pass 12) |
-| hand-off timing models against flat port timing | every port slack within 10 ps | 0 of 4,810 port slacks apart in either mode at SS, TT and FF on E34 and E35; 2 at SS and TT on E32 | runs H4 and F12 (E34); run H5 (E35); run H3 (E32) |
-| routing check | no open, short or rule marker | passes with no marker on E34 (6 of 6 items) and on E35 | run F12 (E34); F13 (E35) |
-| equivalence, structure, crossings | pass | pass on E34 | run F12 (E34) |
-| final netlist against the RTL (rtl check) | pass | passes on E34 (7 of 7 items; 3 of 93,681 compare points rest on 20,000 random cycles) | run F12 (E34) |
-| placement, macros, grid, power | pass | all four pass on E34, 117.20 mW on the bench's workload (estimate, macros by their Liberty views) | run F12 (E34) |
-| scan shift through every chain | all 16 chains | 16 of 16 on E34, 2,089 cycles | own steps of run F12 (E34) |
-| no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles on E34 | own steps of run F12 (E34) |
-| gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F12 (24 of 24 items, E34) |
-| gate-level runs, final netlist | all pass | 12 of 12 runs on E34, each from three random starts and all ones | run F12 (24 of 24 items, E34) |
-| static IR drop, power | within 3% per rail | VDD 2.10% (14.7 mV), VSS 2.38% (16.6 mV) on E34, at TT with the power of the bench's workload; estimates on the macros' typical views | run F12 (E34) |
-| clock slew | at most 60 ps | met at every sink on E34 (clocks check, 16 of 16 items), whose leaf step estimated 54.1 ps at worst at TT | run F12 (E34); run L22 |
-| port registers near the mean clock arrival, SDC, constrained, exceptions | pass | pass on E34 | run F12 (E34) |
-| DRC | clean | passes on E34 in 139 of the die's 693 windows drawn by the command; 109,355 markers in 16 rules that stock blocks break too are not judged; passes on E35 | run F12 (E34); F13 (E35) |
-| LVS | clean | passes on E34, with every pin and port on its net in the metal of the GDS (the kit has no LVS deck, and the macros are taken as their LEF pins); passes on E35 | run F12 (E34); F13 (E35) |
+| hand-off timing models against flat port timing | every port slack within 10 ps | 0 of 4,810 port slacks apart in either mode at SS, TT and FF on E35 and E34; 2 at SS and TT on E32 | run H5 (E35), whose views were current in run F14; runs H4 and F12 (E34); run H3 (E32) |
+| routing check | no open, short or rule marker | passes with no marker on E35 (6 of 6 items) and on E34 | run F14 (E35); run F12 (E34) |
+| equivalence, structure, crossings | pass | pass on E35 | run F14 (E35) |
+| final netlist against the RTL (rtl check) | pass | passes on E35 (7 of 7 items; 3 of 93,681 compare points rest on 20,000 random cycles) | run F14 (E35) |
+| placement, macros, grid, power | pass | all four pass on E35, 117.20 mW on the bench's workload (estimate, macros by their Liberty views) | run F14 (E35) |
+| scan shift through every chain | all 16 chains | 16 of 16 on E35, 2,089 cycles | own steps of run F14 (E35) |
+| no unknown control output after reset | 0 | 0 of 9 outputs over 200 cycles on E35 | own steps of run F14 (E35) |
+| gate-level runs, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and all ones | run F14 (24 of 24 items, E35) |
+| gate-level runs, final netlist | all pass | 12 of 12 runs on E35, each from three random starts and all ones | run F14 (24 of 24 items, E35) |
+| static IR drop, power | within 3% per rail | VDD 2.10% (14.7 mV), VSS 2.38% (16.6 mV) on E35, at TT with the power of the bench's workload; estimates on the macros' typical views | run F14 (E35) |
+| clock slew | at most 60 ps | 54.6 ps at worst at TT on E35, 0 of 30,040 pins over (clocks check, 16 of 16 items); the leaf step estimated 54.1 ps | run F14 (E35); run L22 |
+| port registers near the mean clock arrival, SDC, constrained, exceptions | pass | pass on E35 | run F14 (E35) |
+| DRC | clean | passes on E35 in 139 of the die's 693 windows drawn by the command; 109,356 markers in 16 rules that stock blocks break too are not judged | run F14 (E35) |
+| LVS | clean | passes on E35, with every pin and port on its net in the metal of the GDS (the kit has no LVS deck, and the macros are taken as their LEF pins) | run F14 (E35) |
 
 ## 3. Layout of the Repository
 
@@ -191,7 +186,8 @@ those of pass 9 at 26.2 GB (R17) and 35.3 GB (E27), those of pass 10 at 27.3 GB 
 from an empty build folder took 5 h 26 min in pass 9, 5 h 40 min in pass 10, 3 h 56 min in pass
 11 on another machine of the same kind and 3 h 8 min in pass 12 without the slew stage, and `make
 signoff CORES=12` took 5 h 7 min on pass 10 (F8), of which the timing audits at SS, one mode
-after the other, took 3 h, and 2 h 17 min on pass 11 (F11) and on pass 12 (F12).
+after the other, took 3 h, 2 h 17 min on pass 11 (F11) and on pass 12 (F12), and 2 h 20 min on
+E35 (F14).
 Earlier layouts filled 48 GB on 14 threads (R6, R7), so a machine of 48 GB should have swap as a
 margin (`fallocate -l 32G FILE`, `mkswap FILE`, `swapon FILE` as root).
 Each stage reruns only when the content of its inputs changes.
@@ -214,8 +210,9 @@ size and rate come from the design and are described below. The others are liste
   between the head stage and the walker cover 80 of the 680 cycles of a descriptor read, which
   bounds the rate at 6.7 cycles a packet for eight queues (specification section 2.4).
 - The bench catches 28 of 30 mutants, and 18 of 20 in control, which meets the limits of 26
-  and 14. The survivors are 21 and 29, which no legal input reaches, and 91 and 97 in control,
-  which change only a cycle of timing (`runs/bench_cases.rst`, section 2.1).
+  and 14 (run F14). The survivors are 21 and 27, which no legal input reaches, and 91 and 97 in
+  control, which change only a cycle of timing; 21 and 27 are the changes numbered 21 and 29 in
+  `runs/bench_cases.rst`, section 2.1 (`runs/storm_and_slots.rst`, section 8).
 - A route of only the nets that the repair changes stopped on a kept net's pin without an access
   point in run E18, where the kept nets had no guides, so the repair routes the whole block again
   (about 60 minutes in pass 12). The slew stage keeps every net's guides and routed its four nets
