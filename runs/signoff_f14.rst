@@ -129,3 +129,13 @@ The goals check stays open on the rate, which the layout does not change (``rate
 ``storm_and_slots.rst``, section 8). The DRC deck ran on 139 of the die's 693 windows, which the
 command draws; the other windows were not run. The three compare points of the rtl check that
 rest on random cycles were not proved.
+
+5. Checks after the Records
+---------------------------
+
+Once the records of F14 were written (dc19507), ``signoff run signoff/txe.toml --only lock,design``
+with an output folder of its own passed both checks (lock 2 of 2, design 14 of 14), with the
+utilization row of ``signoff/pending`` naming F14. ``.ci/run`` in a fresh clone of dc19507, with an
+empty HOME and an empty build folder, ran ``make test`` to its end with no make error in 24 min
+26 s; the lock check is not applicable in a clone outside the machine's shared layout. The layout
+picture ``route.png`` is the GDS of E35, the layout that F14 judged.
