@@ -400,6 +400,7 @@ module txe_tb;
 
     claim_during_retirement();
     groups_in_turn();
+    reads_ahead_of_claims();
   endtask
 
   // Claim under retirement
@@ -555,6 +556,91 @@ module txe_tb;
     end
     $display("latency: groups in turn, longest streak %0d packets (limit %0d)", longest, TURN_STREAK);
     bench::wait_drained(20000, "groups in turn");
+  endtask
+
+  // Reads ahead of the claims
+  //
+  // Queue 11 (size 256) is given 200 packets of one descriptor by one
+  // doorbell, with one packet a grant. The first avail read ends at entry 127,
+  // where its fourth segment ends. The engine searches from each claimed run
+  // up to 96 entries past its end for an entry that is neither cached nor
+  // requested (TXE Interface, section 5.1; specification section 4.3), so
+  // the run of entry 32 at the latest starts a read ahead at entry 128. That
+  // run is claimed before its own command leaves. Read slots and free
+  // segments are plentiful on this quiet engine, so the read ahead is not
+  // held back. An engine that reads only the entries of its claims reads
+  // entry 128 when that entry's own run is claimed. Between a claim and its
+  // command stand at most the 32 runs of the walk FIFO, the walker's 8
+  // packets and the runs in the avail and head stages (specification
+  // section 2.4), so that read comes some 40 commands before entry 128's own
+  // at the earliest. The read of entry 128 must therefore leave before the
+  // command of entry AHEAD_LIMIT.
+  localparam int AHEAD_QUEUE   = 11;
+  localparam int AHEAD_PACKETS = 200;
+  localparam int AHEAD_ENTRY   = 128;
+  localparam int AHEAD_LIMIT   = 64;
+
+  bit ahead_watch;
+  int ahead_read_at;
+
+  initial begin
+    ahead_watch   = 0;
+    ahead_read_at = -1;
+  end
+
+  // Commands of the queue sent when an avail read that holds AHEAD_ENTRY was
+  // requested
+  always @(posedge clk) begin
+    int first;
+    int count;
+
+    if (rst_n && ahead_watch && host_rreq_valid && int'(host_rreq_tag) < READS_IN_FLIGHT &&
+        queue_of_address(host_rreq_addr) == AHEAD_QUEUE &&
+        !inside_window(host_rreq_addr, queues[AHEAD_QUEUE].desc_addr, 16 * queues[AHEAD_QUEUE].size)) begin
+      first = int'((host_rreq_addr - queues[AHEAD_QUEUE].avail_addr - 64'd4) >> 1);
+      count = int'(host_rreq_len) / 2;
+      if (ahead_read_at < 0 && first <= AHEAD_ENTRY && AHEAD_ENTRY < first + count) begin
+        ahead_read_at = ahead(queues[AHEAD_QUEUE].cmd_pos, 16'd0);
+      end
+    end
+  end
+
+  task automatic reads_ahead_of_claims();
+    longint start;
+
+    knobs.read_latency  = 20;
+    knobs.read_jitter   = 0;
+    knobs.cpl_delay_min = 4;
+    knobs.cpl_delay_max = 40;
+    bench::reg_write(REG_RUN_LIMIT, 1);
+    bench::reg_expect(REG_RUN_LIMIT, 1);
+    bench::setup_queue(AHEAD_QUEUE, 256, ALLOC_IN_ORDER, USED_EVENT_DELAYED);
+    active_queues.push_back(AHEAD_QUEUE);
+    ahead_read_at = -1;
+    ahead_watch   = 1;
+    for (int p = 0; p < AHEAD_PACKETS; p++) begin
+      publish_chain(AHEAD_QUEUE, 1);
+    end
+    void'(publish_batch(AHEAD_QUEUE, 0));
+    ring_doorbell(AHEAD_QUEUE, queues[AHEAD_QUEUE].avail_idx);
+
+    start = cycle;
+    while (queues[AHEAD_QUEUE].cmd_pos != queues[AHEAD_QUEUE].avail_idx) begin
+      @(cycle);
+      if (cycle - start > 20000) begin
+        fail($sformatf("reads ahead: %0d of %0d packets sent", queues[AHEAD_QUEUE].cmd_pos, AHEAD_PACKETS));
+        break;
+      end
+    end
+    ahead_watch = 0;
+    $display("latency: avail read of entry %0d requested after %0d commands of queue %0d (limit %0d)",
+             AHEAD_ENTRY, ahead_read_at, AHEAD_QUEUE, AHEAD_LIMIT);
+    if (ahead_read_at < 0 || ahead_read_at >= AHEAD_LIMIT) begin
+      fail($sformatf("reads ahead: entry %0d of queue %0d read after %0d commands, limit %0d",
+                     AHEAD_ENTRY, AHEAD_QUEUE, ahead_read_at, AHEAD_LIMIT));
+    end
+    bench::wait_drained(20000, "reads ahead");
+    bench::reg_write(REG_RUN_LIMIT, 16);
   endtask
 
   // ===========================================================================
