@@ -87,7 +87,7 @@ on the machine, and signoff noted that over 40 s makes gatesim and mutants slow.
 Later the same command ran at 9adc849 (B3) and then at cf86ac5 (B4), one after the other, alone on
 the machine. Signoff counted 44 s for the runs of B3 and 48 s for those of B4, and noted both
 over 40 s. The latency run took 0.81 s in B3 and 1.65 s in B4. The bench before the case thus
-also passes 40 s when the machine is slow, and the case adds about a fifth to the latency run's
+also passes 40 s when the machine is slow, and the case adds about a quarter to the latency run's
 cycles. ``.ci/run`` in a fresh clone of cf86ac5, with an empty HOME, ran to its end with no
 make error in 36 min 7 s. Its bench check passed 16 of 16 items, and signoff counted 41 s for
 the runs.
