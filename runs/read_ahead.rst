@@ -3,12 +3,14 @@ Bench Case for Reads Ahead of the Claims
 
 The bench gains one check, inside the latency run, for a fault of the avail cache's read admission
 that passed every run of the bench before it. The RTL is unchanged (29a7d14). The figures come
-from three sources, each named where it is used:
+from these runs, each named where it is used:
 
-- B1: ``make bench CORES=8`` at ea62818, with its own build folder;
-- B2: ``signoff run signoff/txe.toml --only lock,design,bench -j 8`` at ea62818, alone on the
-  machine;
-- M1: the same with ``-j 4`` in a clone of ea62818 whose RTL carries the fault.
+- F15: ``signoff run signoff/txe.toml --only lock,design,bench -j 8`` at 9adc849, before the case;
+- F16: the same with ``-j 4`` in a clone of ea62818 whose RTL carries the fault;
+- F17: ``make bench CORES=8`` at ea62818, with its own build folder, beside F16;
+- F18: the command of F15 at ea62818, alone on the machine;
+- F19 and F20: the command of F15 at 9adc849 and then at cf86ac5, one after the other, alone on the
+  machine.
 
 Benches built outside signoff with its Verilator command gave the figures by seed.
 
@@ -28,7 +30,7 @@ then read only when its own run is claimed. Commands, used elements and every ru
 model stay correct.
 
 The rate runs can't show the fault. With the bench's seed it makes both rates better: 1.795
-cycles a packet in run workload against 1.836, and 11.903 in run single against 12.557 (M1, B1).
+cycles a packet in run workload against 1.836, and 11.903 in run single against 12.557 (F16, F17).
 Specification section 2.4 gives 11.9 cycles a packet in run single for a trial without the look
 past the run.
 
@@ -67,26 +69,24 @@ present (29a7d14)        32 on each seed 64          pass
 with the fault           128 on each seed 64         fail
 ======================== =============== =========== =========
 
-In M1 the bench check fails on run latency alone, with 15 of 16 items, and the line below.
+In F16 the bench check fails on run latency alone, with 15 of 16 items, and the line below.
 
 .. code-block:: text
 
    CHECK FAILED: reads ahead: entry 128 of queue 11 read after 128 commands, limit 64
 
-The sign-off figures of B1 are the same as those of run F14. The bench passes 16 of 16 items.
+The sign-off figures of F17 are the same as those of run F14. The bench passes 16 of 16 items.
 Lines are 99.59% covered and branches 98.74%. The bench catches 28 of 30 mutants, and 18 of 20
 in control. The survivors are 21, 27, 91 and 97, and 108 is set aside. The figures are 1.836
 cycles a packet, 11 cycles from doorbell to command and 12.557 with one packet a grant.
 
-The latency run takes 17,831 cycles, against 14,270 before the case. In B2 it took 1.21 s and
-the twelve runs 39.1 s together. The same command at 9adc849, before the case, gave 0.71 s and
-30.7 s on this machine. The eleven runs that did not change took 26% longer in B2, so the
-machine's speed moved between the two. In B1 the runs took 41 s together, with M1 beside them
+The latency run takes 17,831 cycles, against 14,270 before the case. In F18 it took 1.21 s and
+the twelve runs 39.1 s together. The same command at 9adc849, before the case (F15), gave 0.71 s and
+30.7 s on this machine. The eleven runs that did not change took 26% longer in F18, so the
+machine's speed moved between the two. In F17 the runs took 41 s together, with F16 beside them
 on the machine, and signoff noted that over 40 s makes gatesim and mutants slow.
 
-Later the same command ran at 9adc849 (B3) and then at cf86ac5 (B4), one after the other, alone on
-the machine. Signoff counted 44 s for the runs of B3 and 48 s for those of B4, and noted both
-over 40 s. The latency run took 0.81 s in B3 and 1.65 s in B4. The bench before the case thus
+Signoff counted 44 s for the runs of F19 and 48 s for those of F20, and noted both over 40 s. The latency run took 0.81 s in F19 and 1.65 s in F20. The bench before the case thus
 also passes 40 s when the machine is slow, and the case adds about a quarter to the latency run's
 cycles. ``.ci/run`` in a fresh clone of cf86ac5, with an empty HOME, ran to its end with no
 make error in 36 min 7 s. Its bench check passed 16 of 16 items, and signoff counted 41 s for

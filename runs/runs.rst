@@ -146,6 +146,12 @@ E35 E34, slew buffers at 2d521e0   slew      +5.6 ps   0.0 ns    +8.1 ps        
 H5  E35, make handoff at 81b9dfb   hand-off
 F13 E35, --only 6 checks, 81b9dfb  sign-off                                        pass
 F14 E35, make signoff at b0a16db   sign-off  +5.6 ps   0.0 ns    +8.1 ps           pass
+F15 9adc849, --only bench          sign-off                                        pass
+F16 ea62818, read-admission fault  sign-off                                        fail
+F17 make bench at ea62818          sign-off                                        pass
+F18 ea62818, --only bench          sign-off                                        pass
+F19 9adc849, --only bench, again   sign-off                                        pass
+F20 cf86ac5, --only bench          sign-off                                        pass
 === ============================== ========= ========= ========= ======== ======== ======= ============ =======
 
 S1 is described in ``flow_first_synthesis.rst``, P0 in ``place_trial.rst``, and P1 and P2 in
@@ -254,6 +260,12 @@ E35 is the slew stage of 2d521e0 (``make route-slew``, then fill and GDS) on E34
 ``signoff run`` at 81b9dfb on E35 with ``--only`` and six checks (``storm_and_slots.rst``,
 sections 9 and 10). F14 is ``make signoff CORES=12 SIGNOFF_FLAGS=--record`` at b0a16db on
 E35, whose verdict is SIGNOFF OPEN on the rate alone (``signoff_f14.rst``).
+F15 to F20 run only the function checks, on the sources and with no layout. F15 is ``signoff
+run --only lock,design,bench`` at 9adc849, before the reads-ahead case of run latency. F16 is the
+same in a clone of ea62818 whose read admission admits demand reads alone, and its bench check
+fails on that case. F17 is ``make bench CORES=8`` at ea62818, which adds the case. F18 to F20
+time the twelve runs with ``--only lock,design,bench``: F18 at ea62818, then F19 at 9adc849 and
+F20 at cf86ac5 one after the other (``read_ahead.rst``).
 F4 is ``make signoff``
 at 7e37802 on E13; E15 shows that the extraction removes the router's patch shapes (section 8
 there). The windowed routing

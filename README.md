@@ -32,7 +32,7 @@ Runs `event` and `readback` of the testbench check the first three and fail on t
 04e37c3, and `readback` fails on the RTL of b4a7210 in its rounds with a late block read. `make
 rate` measures the fourth. Run `latency` also checks that a claimed run reads ahead of its end,
 and fails on a read admission that admits demand reads alone (`runs/read_ahead.rst`). That case
-came after run F14, whose bench lacks it; `make bench` at ea62818 passes with it, and the
+came after run F14, whose bench lacks it; `make bench` at ea62818 (run F17) passes with it, and the
 gate-level runs have not been repeated with it.
 
 Pass 12 is `make gds` at 29a7d14 from an empty build folder (3 h 8 min): placement P21, tree
@@ -99,9 +99,9 @@ views with a 10% derate and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items); run readback fails in its twelve rounds with a late block read on the RTL of b4a7210, and runs event and readback fail on the RTL of 04e37c3 on the checks of the doorbell storm and the shared descriptor block | run F14 (29a7d14); `make bench` at ea62818, with the reads-ahead case of run latency, which fails on a read admission that admits demand reads alone (`runs/read_ahead.rst`); `signoff run --only lock,design,bench` with the RTL of b4a7210 (`runs/storm_and_slots.rst`, section 8); the same with the RTL of 04e37c3 |
-| line and branch coverage | 90% | passes, 99.59% of lines and 98.74% of branches | run F14 (29a7d14); the same in `make bench` at ea62818 |
-| mutants | 26 of 30, 14 of 20 in control | passes, 28 of 30 and 18 of 20; survivors 21, 27, 91 and 97, the changes of the draws since the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1); mutant 11 of this draw, which clears bit 0 of the walker's known index in one walk FIFO entry, is caught by run chains since 5650a3d | run F14; the same in `make bench` at ea62818 (`runs/read_ahead.rst`); `signoff run --only lock,design,bench,coverage,mutants` at 5650a3d (`runs/storm_and_slots.rst`, section 8) |
+| testbench, twelve runs | all pass | 12 of 12 pass (16 of 16 items); run readback fails in its twelve rounds with a late block read on the RTL of b4a7210, and runs event and readback fail on the RTL of 04e37c3 on the checks of the doorbell storm and the shared descriptor block | run F14 (29a7d14); `make bench` at ea62818 (run F17), with the reads-ahead case of run latency, which fails on a read admission that admits demand reads alone (run F16, `runs/read_ahead.rst`); `signoff run --only lock,design,bench` with the RTL of b4a7210 (`runs/storm_and_slots.rst`, section 8); the same with the RTL of 04e37c3 |
+| line and branch coverage | 90% | passes, 99.59% of lines and 98.74% of branches | run F14 (29a7d14); the same in run F17 (`make bench` at ea62818) |
+| mutants | 26 of 30, 14 of 20 in control | passes, 28 of 30 and 18 of 20; survivors 21, 27, 91 and 97, the changes of the draws since the bench of 9cbab63 (`runs/bench_cases.rst`, section 2.1); mutant 11 of this draw, which clears bit 0 of the walker's known index in one walk FIFO entry, is caught by run chains since 5650a3d | run F14; the same in run F17 (`make bench` at ea62818, `runs/read_ahead.rst`); `signoff run --only lock,design,bench,coverage,mutants` at 5650a3d (`runs/storm_and_slots.rst`, section 8) |
 | sustained rate, 4 or more packets a grant | at most 1.5 cycles a packet | miss, over seeds 1 to 8: 1.578 to 1.610 at 16 tags, 1.650 to 1.675 at 32, 1.932 to 1.957 at 48 (run rate); at b4a7210 over seeds 9 to 40, 1.632 to 1.687 at 32 and 1.918 to 1.966 at 48, where seed 13 fails; 1.570 to 2.025 at 32 in the bench's short run, whose seeds 7 and 8 fail its limit of 1.90, and 1.836 with the bench's seed | `make rate` at 29a7d14 (`runs/storm_and_slots.rst`, section 8) and at b4a7210; bench run workload |
 | rate with one packet a grant | 2 cycles a packet (specification) | miss: 14.102, 14.114 and 14.125 at 16, 32 and 48 tags on every seed (run rate_single); 12.557 to 13.679 at 32 in the bench's short run, 12.557 with its seed; the run storage bounds it near 6.7 (specification section 2.4) | `make rate` at 29a7d14; bench run single |
 | doorbell to command on a held queue | at most 12 cycles | 11 cycles; at most 11 cycles in the 32 read-back rounds of run readback, 12 with the held heads in the descriptor block of the run before and 12 more with that block read 100 cycles late | bench run latency at 7ffb6bb; bench run readback at 29a7d14 (`runs/storm_and_slots.rst`, section 8) |
